@@ -1,0 +1,1013 @@
+Nitratine-FB interface
+======================
+
+Nitratine-FB builds the cells of one DVB-C2 signal (4K FFT, 3,408 carriers) for
+an IFFT neighbour. Four partitions (``nfb_slice``) each build one data slice of
+up to 840 carriers from a BICM cell stream: they packetize FECFrames with their
+headers, time-interleave over four symbols, frequency-interleave and map the
+cells to 12-bit I/Q. The top (``nfb_top``) places the slices, notches and pilots
+on the carrier raster, builds the preamble symbol from L1 part 2 cells and sends
+P carriers a cycle to the IFFT neighbour. P is the number of lanes (``LANES`` in
+``nfb_pkg``, 2 in this design).
+
+This document gives what you see at the ports and registers of ``nfb_top`` and
+of ``nfb_slice``. Every rule that a testbench needs is stated once. All of
+``clk``'s logic runs at 130 MHz. The register port has its own clock
+``reg_clk`` (25 MHz, asynchronous to ``clk``).
+
+Cells and samples
+-----------------
+
+BICM cells, stored cells and L1 cells are 16 bits wide.
+
+========== =========== ============== ========== ========================
+cell       bits 15     bits 14:12     bits 11:0  use
+========== =========== ============== ========== ========================
+BICM cell  FECFrame    PLP            label      ``bicm_cell``
+           start
+stored     header flag PLP            label      interleaver banks
+cell
+L1 cell    block start 0              label      ``bicm_l1_cell``
+========== =========== ============== ========== ========================
+
+A header cell is a stored cell with the flag set, the two code bits in
+label[1:0] and label[11:2] = 0. A dummy cell has the flag set, label 0xFFF and
+PLP 0. A data cell has the flag clear. Two stored cells share a 32-bit word: the
+cell with the even index is in bits 15:0 and the odd one in bits 31:16.
+
+An I/Q sample is 24 bits: I in bits 23:12, Q in bits 11:0, both two's
+complement. Lane l of ``cell_iq`` or ``ifft_iq`` is bits 24l+23 to 24l. Lane 0
+carries the lower carrier of a beat.
+
+Top ports
+---------
+
+All ports except ``reg_*`` belong to ``clk``. Every output is driven from a
+register. Every input is captured in a register, except ``ifft_ready``, which
+drives the hold of the output register and the read of the output queue through
+one level of logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 130 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset of the ``clk`` domain, asynchronous assert, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     - register port clock, 25 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reset of the ``reg_clk`` side of the register port, active low
+   * - ``bicm_valid``
+     - in
+     - 4
+     - bit s: slice s offers a cell
+   * - ``bicm_ready``
+     - out
+     - 4
+     - bit s: slice s takes a cell
+   * - ``bicm_cell``
+     - in
+     - 64
+     - BICM cell of slice s in bits 16s+15 to 16s
+   * - ``bicm_l1_valid``
+     - in
+     - 1
+     - an L1 cell is offered
+   * - ``bicm_l1_ready``
+     - out
+     - 1
+     - the preamble builder takes an L1 cell
+   * - ``bicm_l1_cell``
+     - in
+     - 16
+     - L1 cell
+   * - ``ifft_valid``
+     - out
+     - 1
+     - a beat is offered
+   * - ``ifft_ready``
+     - in
+     - 1
+     - the IFFT neighbour takes the beat
+   * - ``ifft_iq``
+     - out
+     - 24P
+     - P samples, lane l in bits 24l+23 to 24l
+   * - ``ifft_first``
+     - out
+     - 1
+     - first beat of a symbol
+   * - ``ifft_preamble``
+     - out
+     - 1
+     - beat of a preamble symbol
+   * - ``reg_req``
+     - in
+     - 1
+     - register request (``reg_clk``)
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write (``reg_clk``)
+   * - ``reg_addr``
+     - in
+     - 12
+     - register address (``reg_clk``)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data (``reg_clk``)
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge (``reg_clk``)
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` = 1 (``reg_clk``)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - scan mode, bypasses every reset synchronizer
+   * - ``scan_in``
+     - in
+     - 21
+     - chain inputs; bits 4s+3 to 4s go to ``u_slice``\ s
+   * - ``scan_out``
+     - out
+     - 21
+     - chain outputs; bits 20:16 belong to the top's own chains
+
+In function mode ``scan_en`` and ``scan_mode`` are 0. The chains are stitched in
+layout, so ``scan_out`` reads 0 in RTL simulation.
+
+Partition ports
+---------------
+
+``nfb_slice`` has the ports below. The top instantiates it four times as
+``u_slice0`` to ``u_slice3`` and connects BICM stream s and scan bits 4s+3 to 4s
+to ``u_slice``\ s. Every input is captured in a register and every output is
+driven from a register, with no logic between the pin and its register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, synchronized inside the partition
+   * - ``bicm_valid``
+     - in
+     - 1
+     - a BICM cell is offered
+   * - ``bicm_ready``
+     - out
+     - 1
+     - the partition takes a cell
+   * - ``bicm_cell``
+     - in
+     - 16
+     - BICM cell
+   * - ``req_lanes``
+     - in
+     - P
+     - lane l requests the slice's next cell
+   * - ``req_first``
+     - in
+     - 1
+     - first beat of a data symbol
+   * - ``slice_ready``
+     - out
+     - 1
+     - a complete symbol is ready and prefetched
+   * - ``cell_valid``
+     - out
+     - P
+     - lane l carries a response
+   * - ``cell_iq``
+     - out
+     - 24P
+     - mapped cells, lane l in bits 24l+23 to 24l
+   * - ``cfg_sel``
+     - in
+     - 1
+     - configuration access to this partition
+   * - ``cfg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 8
+     - register address
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - bypasses the reset synchronizer
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs, 0 in RTL
+
+Handshakes
+----------
+
+Cell streams
+~~~~~~~~~~~~
+
+``bicm_*`` (top and partition) and ``bicm_l1_*`` are valid/ready streams. A cell
+is transferred in every cycle in which valid and ready are both 1. The sender
+keeps the cell stable while valid is 1 and ready is 0. Ready is a register, so
+it can fall in the cycle after a transfer and the receiver must still take any
+cell offered while ready is 1. Ready is 0 while the logic behind the port is in
+reset.
+
+Output beats
+~~~~~~~~~~~~
+
+A beat on ``ifft_*`` is transferred in every cycle in which ``ifft_valid`` and
+``ifft_ready`` are both 1. While ``ifft_valid`` is 1 and ``ifft_ready`` is 0,
+the block holds ``ifft_iq``, ``ifft_first`` and ``ifft_preamble`` stable (a
+stall cycle). ``ifft_valid`` can be 0 between beats, also inside a symbol.
+``ifft_ready`` can fall in any cycle and no beat is lost. A symbol is
+ceil(3408 / P) beats. ``ifft_first`` is 1 on the first beat of every symbol and
+``ifft_preamble`` is 1 on every beat of a preamble symbol.
+
+Requests to a partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top presents ``req_lanes`` and ``req_first`` for one cycle per beat (cycle
+t). The partition answers at its output ports in cycle t+5 exactly, with
+``cell_valid[l]`` = 1 and the mapped cell on lane l for every l that was
+requested, and ``cell_valid[l]`` = 0 on the others. Cells are handed out in
+request order, lane 0 before lane 1 within a beat. There is no back-pressure on
+the responses.
+
+``req_first`` = 1 marks the first beat of a data symbol. It goes to every
+enabled slice in that beat, also when ``req_lanes`` is 0 there. The partition
+moves to its next symbol at ``req_first``. Cells of the previous symbol that
+were never requested are then discarded and ``SHORT_SYMBOLS`` counts the
+symbol. A request beyond the cells of the current symbol is answered with zero
+I and Q and ``cell_valid`` = 1, and ``UNDERRUNS`` counts each such cell.
+
+``slice_ready`` is 1 while the read half of the frequency interleaver holds a
+complete symbol that has not been started and the lane queue holds
+min(16, cells of that symbol) of its cells, so a request stream at full rate
+never waits. It falls in the cycle after the partition captures the
+``req_first`` that starts that symbol, and rises again when the next symbol is
+complete and prefetched. The top starts a data symbol only while every enabled
+slice shows ``slice_ready`` = 1.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The top's register file drives ``cfg_*`` in ``clk``. A write is one cycle: with
+``cfg_sel`` = 1 and ``cfg_write`` = 1 in cycle t, register ``cfg_addr`` takes
+``cfg_wdata``. A read is one cycle too: with ``cfg_sel`` = 1 and
+``cfg_write`` = 0 in cycle t, ``cfg_rdata`` shows register ``cfg_addr`` in cycle
+t+2, where the top samples it. ``cfg_rdata`` is 0 in the other cycles.
+Unmapped addresses read 0 and ignore writes.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase handshake in ``reg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The block performs the access in ``clk`` and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is 1.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. ``reg_rdata`` returns to 0. The host can then
+   start the next access.
+
+``reg_req`` is registered in ``reg_clk`` (reset by ``reg_rst_n``) and then
+synchronized into ``clk`` with a two-flop synchronizer. The done level returns
+into ``reg_clk`` the same way. Address and data cross as qualified data, held
+stable by the handshake. ``reg_ack`` and ``reg_rdata`` are registers in
+``reg_clk``.
+
+A write to a read-only register and an access to an unmapped address are
+acknowledged and have no effect. Such a read returns 0. Upper bits that a
+register does not hold read 0.
+
+Top register map
+----------------
+
+Top registers are 32 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 12 44
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ID
+     - ro
+     - 0x4E464201
+     - identification
+   * - 0x001
+     - CTRL
+     - rw
+     - 0
+     - [0] RUN: the scheduler starts frames
+   * - 0x002
+     - STATUS
+     - ro
+     -
+     - [0] commit armed, [1] preamble symbol in progress, [2] L1 block
+       complete, [4+s] ``slice_ready`` of slice s
+   * - 0x003
+     - FRAME_SYMBOLS
+     - rw
+     - 448
+     - [11:2] data symbols per frame divided by 4, [1:0] read 0, and 0 is
+       taken as 4
+   * - 0x004
+     - SYMBOL_COUNT
+     - ro
+     - 0
+     - data symbols started since reset, wraps at 2^32
+   * - 0x005
+     - COMMIT_BLOCK
+     - rw
+     - 0
+     - [15:0] output block at which the shadow values take effect
+   * - 0x006
+     - COMMIT
+     - rw
+     - 0
+     - [0] write 1 to arm and 0 to disarm, reads 1 while armed
+   * - 0x008 + s
+     - SLICE_START[s]
+     - rw shadow
+     - 24 + 840s
+     - [11:0] first carrier of slice s
+   * - 0x00C + s
+     - SLICE_END[s]
+     - rw shadow
+     - 863 + 840s
+     - [11:0] last carrier of slice s
+   * - 0x010
+     - SLICE_ENABLE
+     - rw shadow
+     - 0xF
+     - [3:0] slice s is placed when bit s is 1
+   * - 0x014 + 2b
+     - NOTCH_START[b]
+     - rw shadow
+     - 0
+     - [11:0] first carrier of notch b (b = 0 to 3)
+   * - 0x015 + 2b
+     - NOTCH_END[b]
+     - rw shadow
+     - 0
+     - [11:0] last carrier of notch b
+   * - 0x01C
+     - NOTCH_ENABLE
+     - rw shadow
+     - 0
+     - [3:0] notch b is applied when bit b is 1
+   * - 0x020
+     - PILOT_SCALE_SP
+     - rw
+     - 1400
+     - [11:0] amplitude of scattered pilots
+   * - 0x021
+     - PILOT_SCALE_CP
+     - rw
+     - 1400
+     - [11:0] amplitude of continual pilots
+   * - 0x022
+     - PILOT_SCALE_PRE
+     - rw
+     - 1400
+     - [11:0] amplitude of preamble pilots
+   * - 0x023
+     - L1_SCALE
+     - rw
+     - 1024
+     - [11:0] scale of L1 cells
+   * - 0x024
+     - L1_MODE
+     - rw
+     - 1
+     - [2:0] constellation of L1 cells, coded as PLP_MODE
+   * - 0x025
+     - L1_CELLS
+     - rw
+     - 2840
+     - [11:3] L1 block length divided by 8, [2:0] read 0, 0 is taken as 8
+       and more than 2840 as 2840
+   * - 0x026
+     - L1_OFFSET
+     - rw
+     - 0
+     - [11:0] L1 cell placed on the preamble's first L1 carrier
+   * - 0x030
+     - OUT_STALLS
+     - ro
+     - 0
+     - stall cycles on ``ifft_*``, saturating at 2^32 - 1
+   * - 0x100 to 0x4FF
+     - slice registers
+     -
+     -
+     - slice s = addr[10:8] - 1, slice register addr[7:0], 16 bits with
+       [31:16] reading 0
+   * - 0x800 to 0xBFF
+     - PILOT_MAP
+     - rw
+     - not reset
+     - pilot map word addr[9:1], bits 31:0 for addr[0] = 0 and bits 63:32
+       for addr[0] = 1
+
+Every other address is unmapped.
+
+Slice register map
+------------------
+
+Slice registers are 16 bits wide. You reach them through the top at
+0x100 + 0x100s + addr.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 10 46
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ID
+     - ro
+     - 0x5C01
+     - identification
+   * - 0x01
+     - TI_CELLS
+     - rw shadow
+     - 840
+     - [9:0] N, the TI block's columns (cells per symbol position)
+   * - 0x02 + s
+     - SYMBOL_CELLS[s]
+     - rw shadow
+     - 840
+     - [9:0] n_s, data cells of symbol s (0 to 3) of a TI block
+   * - 0x06
+     - COMMIT_BLOCK
+     - rw
+     - 0
+     - [15:0] input TI block at which the shadow values take effect
+   * - 0x07
+     - COMMIT
+     - rw
+     - 0
+     - [0] write 1 to arm and 0 to disarm, reads 1 while armed
+   * - 0x08
+     - STATUS
+     - ro
+     -
+     - [0] commit armed, [1] in FECFrame, [2] ``slice_ready``, [3] first
+       TI block complete
+   * - 0x09
+     - BLOCK_COUNT
+     - ro
+     - 0
+     - input TI block being written, from 0 after reset, wraps at 2^16
+   * - 0x0A
+     - DUMMY_COUNT
+     - ro
+     - 0
+     - dummy cells inserted, saturating
+   * - 0x0B
+     - UNDERRUNS
+     - ro
+     - 0
+     - cells requested beyond their symbol, saturating
+   * - 0x0C
+     - SHORT_SYMBOLS
+     - ro
+     - 0
+     - symbols ended by ``req_first`` with cells left, saturating
+   * - 0x0D
+     - FRAME_ERRORS
+     - ro
+     - 0
+     - FECFrame start inside a frame, or data cell outside a frame,
+       saturating
+   * - 0x0E
+     - HEADER_SCALE
+     - rw
+     - 1024
+     - [11:0] scale of header and dummy cells
+   * - 0x0F
+     - ACTIVE_TI_CELLS
+     - ro
+     - 840
+     - N in use
+   * - 0x40 + 4p
+     - PLP_MODE[p]
+     - rw
+     - 0
+     - [2:0] constellation of PLP p (p = 0 to 7), see the mapper
+   * - 0x41 + 4p
+     - PLP_SCALE[p]
+     - rw
+     - 1024
+     - [11:0] unsigned scale
+   * - 0x42 + 4p
+     - PLP_FRAME_CELLS[p]
+     - rw
+     - 8100
+     - data cells in one FECFrame of PLP p (0 is taken as 1)
+   * - 0x43 + 4p
+     - PLP_HEADER[p]
+     - rw
+     - 0
+     - FECFrame header word
+
+The counters are cleared only by reset and saturate at 0xFFFF. At a commit a
+value of TI_CELLS below 8 is taken as 8 and one above 840 as 840, and
+SYMBOL_CELLS[s] is limited to 1 to N. The registers read back what was written.
+
+Partition cell path
+-------------------
+
+Intake and packetizer
+~~~~~~~~~~~~~~~~~~~~~
+
+A BICM cell passes a skid register and a 16-cell FIFO to the packetizer. A cell
+with the FECFrame start bit opens a frame for its PLP p. The packetizer first
+emits the 16 header cells, then passes the frame's F = PLP_FRAME_CELLS[p] data
+cells, the start cell being the first. F and PLP_HEADER[p] are read when the
+start cell reaches the packetizer and hold for that frame.
+
+The header code of word w = PLP_HEADER[p] is 32 bits:
+
+* c[15:0] = w
+* c[31:16] = w xor {w[14:0], w[15]} xor 0xB38F
+
+Header cell h (h = 0 to 15) carries label[1:0] = c[2h+1:2h], PLP p and the
+header flag. A frame is complete after its F data cells. A start cell that
+arrives before that ends the current frame early, counts in ``FRAME_ERRORS`` and
+opens a new frame. A cell without the start bit outside a frame is passed as a
+data cell of its own PLP and counts in ``FRAME_ERRORS``.
+
+Dummy cells are inserted only when all of these hold:
+
+* no frame is open (between frames, never inside one),
+* the first TI block has been completely written,
+* the intake FIFO and skid register are empty,
+* the TI write stream is more than 64 positions behind the TI read stream of
+  the block that it follows. When that read stream has finished its block, the
+  lag is 4N minus the write position.
+
+At most one dummy is inserted a cycle, and ``DUMMY_COUNT`` counts them. If BICM
+pauses inside a frame, nothing is inserted. The partition then waits, and
+``slice_ready`` stays 0 once the prepared symbols are used up.
+
+Time interleaver
+~~~~~~~~~~~~~~~~
+
+The time interleaver works in place on a block of M = 4N cell positions. Input
+position j (j = 0 to M-1) belongs to output symbol s = j mod 4 and carrier
+c = j div 4. Position j is a fill position when c >= n_s (SYMBOL_CELLS[s]). The
+writer skips a fill position, so it takes no cell and makes no write. The
+packetizer's cells go, in order, to the positions that are not fill.
+
+Block k (counted from the last N change, see below) writes position j at cell
+address
+
+* A_k(j) = (j * m_k) mod (M - 1) for j < M - 1,
+* A_k(M - 1) = M - 1,
+
+with m_k = 4^k mod (M - 1), so m_0 = 1. Cell address a is in word a div 2, half
+a mod 2, of the TI region.
+
+Output cell i (i = 0 to M-1) of block k is read at A_(k+1)(i), the address that
+block k+1 writes for its position i. It carries input position 4c + s of block
+k, where s = i div N and c = i mod N, which is the rectangular interleaver. The
+reader skips outputs with c >= n_s (they hold fill), so symbol s of a block
+gives exactly n_s cells to the frequency interleaver, in the order c = 0 to
+n_s - 1. Block k's reads start only when block k is completely written. Block 0
+after reset has no reads.
+
+The read stream of block k and the write stream of block k+1 use the same
+address sequence. Position j of block k+1 is written only after output j of
+block k has been read, or when that output is skipped. Each address is
+therefore read before it is written. Because m_k cycles with the powers of 4
+modulo M - 1, every block order of this cycle occurs in long traffic.
+
+The multiplier restarts at m = 1 after reset and after every N change.
+
+Frequency interleaver
+~~~~~~~~~~~~~~~~~~~~~
+
+The frequency interleaver has two halves, A and B, of 840 cells each. Symbol s
+with n = n_s cells writes its cell q (q = 0 to n-1, in TI output order) to
+position F(q) of the write half. F enumerates t = 0 to 1023, takes
+a = bitrev10(t) (the ten bits of t reversed) and skips every a >= n, so F(q) is
+the q-th a that is kept. F is a permutation of 0 to n-1. Position a is in word
+a div 2, half a mod 2, of the half's region.
+
+The lane queue reads the read half in position order, one word (two cells) an
+access, and holds up to 16 cells. After reset the first symbol is written to
+half A. The halves swap when the lane queue has taken the read half's last word
+and the write half holds a complete symbol. The frequency interleaver starts on
+a half only after the lane queue has taken that half's last word. Every symbol
+keeps the cell counts of its own TI block through the frequency interleaver and
+the lane queue.
+
+Banks
+~~~~~
+
+The TI block and both halves share five 512 x 32 single-port SRAMs (banks). Word
+w of a region is in bank (sum of the base-5 digits of w) mod 5, at row
+base + w div 5.
+
+======== ======= ========= ========== =========
+region   cells   words w   base row   rows
+======== ======= ========= ========== =========
+TI block 3,360   0 to 1679 0          0 to 335
+half A   840     0 to 419  336        336 to 419
+half B   840     0 to 419  420        420 to 503
+unused                                504 to 511
+======== ======= ========= ========== =========
+
+For example, word 420 of the TI region (base-5 digits 3140) is in bank 3 at row
+84, and word 7 of half B (digits 12) is in bank 3 at row 421.
+
+Each bank has its own arbiter with fixed priority: lane prefetch, TI read, TI
+write, frequency-interleaver write. A stream makes at most one access a cycle.
+The lane prefetch and the TI reads read whole words. The TI writes and the
+frequency-interleaver writes write one 16-bit cell with the bit mask, so the
+other cell of the word keeps its value.
+
+Mapper
+~~~~~~
+
+A data cell of PLP p is mapped with constellation code PLP_MODE[p] and scale
+PLP_SCALE[p]. Header and dummy cells are mapped as QPSK from label[1:0] with
+HEADER_SCALE, so a dummy gives (+1, +1).
+
+=========== ========= =====
+code        points    m
+=========== ========= =====
+0, 6, 7     QPSK      1
+1           16-QAM    2
+2           64-QAM    3
+3           256-QAM   4
+4           1024-QAM  5
+5           4096-QAM  6
+=========== ========= =====
+
+Label bits [2m-1:m] give I and bits [m-1:0] give Q. Label bits above 2m-1 are
+ignored. Each m-bit field g is Gray-decoded to j = g xor (g >> 1) xor (g >> 2)
+and so on up to (g >> (m-1)), and the level is 2j - (2^m - 1). Each sample is
+
+   sample = saturate((level * scale + 16) >>> 5)
+
+with an arithmetic shift (rounding half up) and saturation to -2048 to 2047.
+
+=================== ======= ====== ========
+case                level   scale  sample
+=================== ======= ====== ========
+QPSK, g = 1         +1      1024   +32
+QPSK, g = 0         -1      1024   -32
+4096-QAM, g = 32    +63     1024   +2016
+4096-QAM, g = 0     -63     4095   -2048
+16-QAM, g = 3       +1      48     +2
+16-QAM, g = 1       -1      48     -1
+=================== ======= ====== ========
+
+(The last two rows show the rounding: 64 / 32 = 2 and -32 / 32 = -1. The
+fourth row saturates.)
+
+Top
+---
+
+Scheduler
+~~~~~~~~~
+
+The scheduler walks the raster P carriers a beat. Beat b of a symbol carries
+carriers k = P * b + l on lanes l = 0 to P-1 (b = 0 to ceil(3408 / P) - 1).
+A lane past carrier 3407 sends zero.
+
+A frame is one preamble symbol followed by FRAME_SYMBOLS data symbols. The data
+symbol's phase is s = (its index within the frame) mod 4. With CTRL.RUN = 1 the
+scheduler starts a frame when the preamble builder holds a complete, unused L1
+block. It starts each data symbol when every enabled slice shows
+``slice_ready`` = 1, and it sends ``req_first`` to every enabled slice in that
+symbol's first beat. RUN = 0 stops the scheduler at the next frame boundary, so
+a frame in progress is finished. FRAME_SYMBOLS is read when a frame starts.
+
+The pilot map holds one byte for each carrier k, in word k div 8, byte k mod 8
+(byte 0 in bits 7:0).
+
+=========== =================================================
+bits        meaning
+=========== =================================================
+[3:0]       bit s: scattered pilot in data symbols of phase s
+[4]         continual pilot
+[5]         PRBS bit w_k
+[6]         preamble pilot
+[7]         reserved
+=========== =================================================
+
+Carriers 3408 to 4095 are not used. The pilot map is an SRAM that reset does
+not clear, so you must write it before you set RUN.
+
+A pilot cell has I = (1 - 2 w_k) * scale saturated to -2048 to 2047, and Q = 0.
+The scale is PILOT_SCALE_CP for a continual pilot (it wins over scattered),
+PILOT_SCALE_SP for a scattered pilot and PILOT_SCALE_PRE in the preamble.
+
+In a data symbol each carrier k is, in this order:
+
+1. zero, if it lies in an enabled notch [NOTCH_START, NOTCH_END],
+2. a pilot, if bit 4 or bit s of its map entry is set,
+3. a cell requested from the lowest-numbered enabled slice whose range
+   [SLICE_START, SLICE_END] holds k,
+4. zero otherwise.
+
+A notch or slice with start > end is empty. Notches, slices and their enables
+are shadow registers. They take effect together when the scheduler starts the
+first data symbol of output block COMMIT_BLOCK while the commit is armed. Output
+block B is data symbols 4B to 4B+3 since reset (counted modulo 2^16 blocks). The
+armed bit then clears.
+
+Preamble builder
+~~~~~~~~~~~~~~~~
+
+L1 cells arrive on ``bicm_l1_*``. A cell with bit 15 set restarts the write
+position at 0 and discards a partial block. The builder takes L = L1_CELLS when
+it writes a block's first cell and keeps it for that block and its preamble.
+With C = L / 8, cell i (i = 0 to L-1) is written at position
+p = (i mod 8) * C + (i div 8), in word w = p div 4, bits 16(p mod 4)+15 to
+16(p mod 4). Even words are in buffer 0 and odd words in buffer 1, at row
+w div 2. After L cells the block is complete. ``bicm_l1_ready`` is 0 while a
+complete unused block is held and while the preamble symbol is read, and
+returns to 1 after the preamble's last read. The next block is written from
+position 0.
+
+In the preamble symbol each carrier k is, in this order:
+
+1. zero, if it lies in an enabled notch; its L1 cell is skipped unless k is a
+   preamble pilot,
+2. a pilot with PILOT_SCALE_PRE, if bit 6 of its map entry is set,
+3. the next L1 cell otherwise.
+
+The L1 cells are the positions of the stored block in order, from position
+L1_OFFSET, wrapping from L-1 to 0. An L1_OFFSET at or above L starts at position
+0. L1 cells are mapped like data cells with L1_MODE and L1_SCALE.
+
+Merge and output
+~~~~~~~~~~~~~~~~
+
+Every response returns at a fixed latency, and the top selects each lane with a
+delayed copy of the lane's owner (slice, pilot, L1 cell or zero). Nothing is
+reordered. The merge ends in a 16-beat output queue and the output register.
+
+The scheduler issues a beat only against a credit. There are 11 credits, so at
+most 11 beats are between the request register and their transfer on
+``ifft_*``. A transfer in cycle T returns its credit in time for an issue in
+cycle T+2 at the latest (T+1 if the credit is counted from ``ifft_ready``
+directly). Within a symbol the scheduler issues a beat in every cycle in which
+it holds a credit. Full rate needs 10 credits with the later return.
+
+=================================== =======
+cycle                               stage
+=================================== =======
+0                                   scheduler request register (top)
+1                                   partition input register
+2                                   lane queue output
+3                                   mapper levels
+4                                   mapper product
+5                                   partition output register
+6                                   merge first level (top)
+7                                   merge second level, output queue write
+8                                   output register on ``ifft_*``
+=================================== =======
+
+Measured figures
+----------------
+
+The testbench prints each figure on a line of its own as
+``FIGURE <name> <value>``.
+
+``request_latency``
+   Beats are numbered in transfer order from 0 after reset. For beat b, A(b)
+   is the first cycle in which ``ifft_valid`` shows it and T(b) the cycle in
+   which it is transferred. Its request cycle Q(b) is
+
+   * A(b) - 8 if b is the first beat of a symbol,
+   * max(Q(b-1) + 1, T(b-11) + 1) otherwise, where the second term is left
+     out for b < 11.
+
+   The request latency of beat b is the number of cycles from Q(b) up to but
+   not including A(b) that are not stall cycles. With an empty queue it is 8.
+   The bound is 11 for every beat, and the figure is the largest value over the
+   run. Q(b) is the issue cycle of a block that follows the credit rule above.
+   A block that issues later, or whose path is longer than 8 cycles, shows a
+   larger latency.
+
+``symbol_cycles``
+   In the sustained workload every BICM stream and the L1 stream offer a cell
+   in every cycle and ``ifft_ready`` is held at 1. The figure is the largest
+   number of cycles between the transfers of the first beats of two
+   consecutive symbols, over every pair of the run whose earlier symbol is
+   the run's first data symbol or a later one. The bound is 3408 / P + 16 (1,720 at P = 2).
+
+``lanes``
+   P, the number of samples in a beat.
+
+Configuration changes
+---------------------
+
+Commit
+~~~~~~
+
+N (TI_CELLS), the cell counts n_s and the top's slice and notch registers are
+shadowed. Writing them has no other effect. They take effect at a named block,
+so that every partition and the top switch at the same output symbol although
+their BICM streams run apart:
+
+1. Read BLOCK_COUNT of every enabled slice and choose B at least 2 above the
+   largest.
+2. Write the shadow registers, write B to every slice's COMMIT_BLOCK and to the
+   top's COMMIT_BLOCK, and write 1 to every COMMIT.
+3. Each partition applies its shadow values from input TI block B, when its
+   TI write stream starts that block. The top applies its values from the first
+   data symbol of output block B. Input block B leaves the partition as output
+   block B.
+4. Each armed bit clears when its commit takes effect. You can poll STATUS[0].
+
+A commit whose block has already passed stays armed until the block number
+comes round again (2^16 blocks later). You can disarm it by writing 0.
+
+If the commit changes N, the partition reads the whole old block out before it
+writes the first cell of block B, and block B is written with m = 1 and read
+with m = 4 (it counts as block 0 of the new N). Only after block B is complete
+can output block B start, so the output pauses for about 4N cycles at that
+point while the scheduler waits for ``slice_ready``. The old symbols in the
+frequency interleaver and the lane queue keep their own cell counts. If only
+the n_s change, there is no pause.
+
+PLP entries and scales
+~~~~~~~~~~~~~~~~~~~~~~
+
+A PLP entry takes effect on the next cell that the mapper or packetizer handles.
+Rewrite only an entry that no stored cell uses: fill a free entry, then let BICM
+switch the PLP field at an FECFrame start. HEADER_SCALE, the pilot scales,
+L1_SCALE and L1_MODE take effect on the next cell mapped. L1_OFFSET is read when
+a preamble symbol starts.
+
+Pilot map
+~~~~~~~~~
+
+The scheduler reads the pilot map one word per 8 carriers, ahead of the beats.
+A register access to the pilot map waits for a cycle in which the scheduler does
+not use the SRAM. The scheduler reads at most one word every 8 / P cycles, so
+the wait is short. A write while RUN = 1 takes effect from the next symbol that starts after
+the write is acknowledged. In the symbol in progress the eight carriers of that
+word use either the old or the new entry, the same one for all eight, and the
+order is free. A change of the pilots in traffic also changes the cells that a
+slice's symbols need, so write it while the scheduler is stopped or together
+with a commit of matching n_s.
+
+Meeting points
+--------------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - meeting
+     - outcome
+   * - two streams on one bank in a cycle
+     - The higher-priority stream wins (lane prefetch, TI read, TI write,
+       frequency-interleaver write) and the other retries in the next cycle.
+       No data outcome depends on the order, because the streams never access
+       the same word in one cycle.
+   * - TI read and TI write of one address
+     - The read of output j of block k comes before the write of position j of
+       block k+1, always in an earlier cycle. A write to the other cell of the
+       same word leaves the unread cell intact through the bit mask.
+   * - lane prefetch and frequency-interleaver write on one half
+     - Cannot meet. The writer starts on a half only after the lane queue has
+       taken its last word.
+   * - swap of the halves
+     - Happens in the cycle after both conditions hold (read half taken, write
+       half complete), in either order of their arrival.
+   * - ``req_first`` while cells of the previous symbol remain
+     - The rest is discarded and ``SHORT_SYMBOLS`` counts one.
+   * - request beyond the symbol's cells
+     - Zero I/Q with ``cell_valid`` = 1, counted in ``UNDERRUNS``.
+   * - shadow register write in traffic
+     - No effect until the commit.
+   * - commit and block start in the same cycle
+     - The block start uses the new values when the armed bit was set at least
+       one cycle before; otherwise the commit waits for block B to come round.
+   * - PLP entry write in traffic
+     - The next cell mapped (or frame opened) uses the new entry.
+   * - pilot map write while it is read
+     - See Pilot map: either value for the word's eight carriers in the symbol
+       in progress, the new value from the next symbol.
+   * - pilot map register access and scheduler read
+     - The scheduler wins and the register access waits for the next free
+       cycle.
+   * - L1 write while the preamble is read
+     - Cannot meet: ``bicm_l1_ready`` is 0 while a complete block is held and
+       while it is read.
+   * - register access during ``rst_n``
+     - Not acknowledged. It is performed after the ``clk`` domain leaves reset
+       and then acknowledged.
+   * - register access during ``reg_rst_n``
+     - Not acknowledged and not started. A request still held when the reset
+       ends is performed then, so a write held through the reset can be
+       performed twice.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain: the top's register file, scheduler,
+preamble builder, merge and output queue, and each partition through its own
+reset synchronizer. Every register takes its reset value, counters clear,
+stored cells are dropped and the TI multiplier restarts at 1. SRAM contents are
+kept, so the pilot map survives. During and after ``rst_n`` the ports show
+``bicm_ready`` = 0, ``bicm_l1_ready`` = 0, ``ifft_valid`` = 0 and
+``slice_ready`` = 0. The ready outputs rise within 16 cycles of the release.
+A partition ignores ``cfg_*`` and ``req_*`` while it is in reset. ``reg_ack`` falls within three
+``reg_clk`` cycles when ``rst_n`` is asserted during an access, and a request
+that is still held is performed after the release. A register write that was
+acknowledged before ``rst_n`` is lost with the reset. The top sends no
+configuration access to a partition in the first four cycles after its own
+release, because the partitions' synchronizers can release one cycle later.
+
+``reg_rst_n`` resets only the ``reg_clk`` side of the register port: the
+request register, the done synchronizer, ``reg_ack`` and ``reg_rdata``. The
+``clk`` domain, its registers and the traffic go on. While ``reg_rst_n`` is
+asserted ``reg_ack`` is 0 and no access starts. An access in the first
+``reg_clk`` cycle after either reset ends is performed normally.
+
+No port accepts a transfer while the logic behind it is in reset: the BICM and
+L1 ports hold ready at 0, the output holds valid at 0, and the register port
+does not acknowledge.
+
+Other outcomes
+--------------
+
+A slice that is disabled receives no requests and no ``req_first``. It keeps its
+stored cells and its symbol count stops, so when you enable it again it
+continues with the symbol it holds and its block numbers then differ from the
+top's output blocks by the blocks it missed. The scheduler does not wait for a
+disabled slice. With no slice enabled, data symbols carry pilots and zeros only.

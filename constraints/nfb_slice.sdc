@@ -1,0 +1,26 @@
+# Slice partition, functional mode
+
+# Main clock, 130 MHz
+create_clock -name clk -period 7.692 [get_ports clk]
+set_clock_uncertainty -setup 0.23 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Hold the test controls in functional mode. The flow lifts the scan_en case
+# so that the shift paths get hold repair.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Ports
+source constraints/nfb_slice_ports.sdc
+
+# The reset is asserted asynchronously and released through the partition's
+# own synchronizer, so its pin is bounded to reach that synchronizer within a
+# quarter cycle and has no hold check.
+set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

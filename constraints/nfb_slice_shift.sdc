@@ -1,0 +1,25 @@
+# Slice partition, scan shift mode
+
+# Shift clock, 25 MHz
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.23 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Shift through the chains with the reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Ports, with the functional budgets
+source constraints/nfb_slice_ports.sdc
+
+# With the synchronizers bypassed the reset reaches every register straight
+# from its pin. It is released only between shift sequences, so it is bounded
+# to a quarter of the shift cycle and has no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,80 @@
+# IHP SG13G2 views, corners and wires
+
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Corner names of the cells and of the SRAMs
+array set cell_corner {
+  slow slow_1p08V_125C
+  typ  typ_1p20V_25C
+  fast fast_1p32V_m40C
+}
+array set sram_corner {
+  slow slow_1p08V_125C
+  typ  typ_1p20V_25C
+  fast fast_1p32V_m55C
+}
+
+# Views of a macro: an SRAM of the kit, or a hardened block of this project
+proc macro_lef {macro} {
+  if {[string match RM_IHPSG13_* $macro]} {
+    return $::kit_ref/sg13g2_sram/lef/$macro.lef
+  }
+  return build/$macro/abstract/$macro.lef
+}
+
+proc macro_lib {macro corner} {
+  if {[string match RM_IHPSG13_* $macro]} {
+    return $::kit_ref/sg13g2_sram/lib/${macro}_$::sram_corner($corner).lib
+  }
+  return build/$macro/abstract/${macro}_$corner.lib
+}
+
+proc cell_lib {corner} {
+  return $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+}
+
+proc read_kit_lefs {macros} {
+  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef [macro_lef $macro]
+  }
+}
+
+# Load Liberty for each corner; one corner needs no corner names
+proc load_corners {corners macros} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_liberty -corner $corner [cell_lib $corner]
+      foreach macro $macros {
+        read_liberty -corner $corner [macro_lib $macro $corner]
+      }
+    }
+  } else {
+    read_liberty [cell_lib $corners]
+    foreach macro $macros {
+      read_liberty [macro_lib $macro $corners]
+    }
+  }
+}
+
+# Tracks on the cells' grid: 0.48 um across and 0.42 um along the rows
+proc make_kit_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Wire values of the kit's flow, and its extraction rules
+proc set_kit_rc {} {
+  source $::kit_platform/setRC.tcl
+}
+set kit_rcx_rules $kit_platform/rcx_patterns.rules
+
+# Cells that layout does not use: clock gates and bus holders come only from
+# the RTL, latches are never wanted, and the kit's own flow bars the other two
+set kit_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}

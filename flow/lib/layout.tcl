@@ -1,0 +1,66 @@
+# Layout helpers
+
+proc macro_instances {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pairs of a macro output pin and the register that alone captures it
+proc macro_captures {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach name [macro_instances] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set sinks {}
+      foreach term [[$iterm getNet] getITerms] {
+        if {[$term isInputSignal]} {
+          lappend sinks $term
+        }
+      }
+      if {[llength $sinks] != 1} continue
+      set register [[lindex $sinks 0] getInst]
+      if {[[$register getMaster] isSequential]} {
+        lappend pairs $iterm $register
+      }
+    }
+  }
+  return $pairs
+}
+
+# Keep repairs off the wires from the macros to their capture registers
+proc hold_macro_captures {} {
+  set count 0
+  foreach {iterm register} [macro_captures] {
+    [$iterm getNet] setDoNotTouch 1
+    incr count
+  }
+  puts "layout: $count macro outputs go straight to their capture registers"
+}
+
+# Move each capture register to just outside the macro's halo, facing its
+# pin, for the legalizer to settle
+proc place_macro_captures {halo} {
+  set block [ord::get_db_block]
+  set gap [expr {round($halo * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach {iterm register} [macro_captures] {
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set master [$register getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+    if {[$pin yMin] <= [$box yMin]} {
+      set y [expr {[$box yMin] - $gap - [$master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $gap}]
+    }
+    $register setLocation $x $y
+    incr moved
+  }
+  puts "layout: $moved capture registers moved to their macro pins"
+}

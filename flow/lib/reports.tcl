@@ -1,0 +1,76 @@
+# Stage reports
+
+# Wires for timing: estimated until the detailed routes exist
+proc stage_parasitics {stage} {
+  switch $stage {
+    floorplan { return 0 }
+    place - cts { estimate_parasitics -placement }
+    grt { estimate_parasitics -global_routing }
+    default { extract_parasitics -for_timing -ext_model_file $::kit_rcx_rules }
+  }
+  return 1
+}
+
+# Cells and macros over the core, fill aside
+proc utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [list $area $core_area]
+}
+
+proc report_stage {stage} {
+  set dir $::reports
+  set slow [lindex $::corners 0]
+  set fast [lindex $::corners end]
+  set figures {}
+
+  lassign [utilization] area core_area
+  dict set figures cell_area_um2 [format %.0f $area]
+  dict set figures utilization_pct [format %.1f [expr {100.0 * $area / $core_area}]]
+  dict set figures instances [llength [[ord::get_db_block] getInsts]]
+  report_design_area > $dir/area.rpt
+
+  if {[stage_parasitics $stage]} {
+    # Slack at the slow corner, hold at both
+    dict set figures setup_wns_ns [format %.3f [worst_slack -max -corner $slow]]
+    dict set figures setup_tns_ns [format %.3f [total_negative_slack -max -corner $slow]]
+    dict set figures hold_wns_ns [format %.3f [worst_slack -min]]
+    dict set figures hold_tns_ns [format %.3f [total_negative_slack -min]]
+
+    # Worst paths: overall, from the macros, and at the ports
+    set fields {slew capacitance fanout}
+    report_checks -path_delay max -corner $slow -group_path_count 10 -fields $fields -digits 3 > $dir/setup.rpt
+    report_checks -path_delay min -group_path_count 10 -fields $fields -digits 3 > $dir/hold.rpt
+    set macros [macro_instances]
+    if {[llength $macros]} {
+      report_checks -path_delay max -corner $slow -from [get_cells $macros] -group_path_count 10 -fields $fields -digits 3 > $dir/macro_read.rpt
+      report_checks -path_delay max -corner $slow -to [get_cells $macros] -group_path_count 5 -fields $fields -digits 3 > $dir/macro_write.rpt
+    }
+    report_checks -path_delay max -corner $slow -from [all_inputs] -group_path_count 5 -fields $fields -digits 3 > $dir/inputs.rpt
+    report_checks -path_delay max -corner $slow -to [all_outputs] -group_path_count 5 -fields $fields -digits 3 > $dir/outputs.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
+    dict set figures slew_violations [sta::max_slew_violation_count]
+    dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+    dict set figures fanout_violations [sta::max_fanout_violation_count]
+  }
+  if {$::clock_tree_built} {
+    report_clock_latency > $dir/clock_latency.rpt
+    report_clock_skew > $dir/clock_skew.rpt
+  }
+
+  # One line a figure, for the run table
+  set out [open $::build/$stage.summary w]
+  dict for {key value} $figures {
+    puts $out "$key $value"
+  }
+  close $out
+  puts "stage $stage: $figures"
+}

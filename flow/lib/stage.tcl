@@ -1,0 +1,57 @@
+# Stage driver
+
+set design $::env(BLOCK)
+set stage $::env(STAGE)
+set build $::env(BUILD_DIR)
+set reports $build/reports/$stage
+file mkdir $reports
+
+source flow/lib/kit.tcl
+source flow/lib/constraints.tcl
+source flow/lib/reports.tcl
+source flow/lib/scan.tcl
+source flow/lib/layout.tcl
+source flow/$design/setup.tcl
+
+# Stages in order, each with the block's scripts that it runs
+set stages {floorplan place cts grt drt finish}
+set stage_scripts {
+  floorplan {floorplan pdn}
+  place     {place}
+  cts       {cts}
+  grt       {route}
+  drt       {route eco}
+  finish    {finish}
+}
+set position [lsearch -exact $stages $stage]
+if {$position < 0} {
+  error "unknown stage $stage"
+}
+
+# Load the netlist, or the database of the stage before
+if {$stage eq "floorplan"} {
+  read_kit_lefs $macros
+  load_corners $corners $macros
+  read_verilog $build/synth/$design.v
+  link_design $design
+} else {
+  read_db $build/[lindex $stages [expr {$position - 1}]].odb
+  load_corners $corners $macros
+}
+set_kit_rc
+set_dont_use $dont_use
+set_thread_count $::env(THREADS)
+
+# Constraints, with the tree's latencies once it is built
+set ::clock_tree_built [expr {$position > [lsearch -exact $stages cts]}]
+read_block_constraints
+
+foreach script [dict get $stage_scripts $stage] {
+  puts "stage $stage: flow/$design/$script.tcl"
+  source flow/$design/$script.tcl
+}
+
+# Save and report
+write_db $build/$stage.odb
+write_def $build/$stage.def
+report_stage $stage

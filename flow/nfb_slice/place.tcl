@@ -1,0 +1,23 @@
+# Slice placement
+
+# Keep each SRAM output on a bare wire to its capture register
+hold_macro_captures
+
+# Place once, then chain the scan flops by where they landed
+global_placement -timing_driven -density $place_density
+scan_stitch $scan_chains {scan_in[%d]} {scan_out[%d]} sg13g2_buf_2 $reports/scan_chains.txt
+
+# Place again with the chains, and pull each SRAM's capture registers to its pins
+global_placement -timing_driven -incremental -density $place_density
+place_macro_captures $sram_halo
+
+# Repair limits and timing, then legalize
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose

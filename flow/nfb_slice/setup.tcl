@@ -1,0 +1,29 @@
+# Slice partition settings
+
+# Views and constraints
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist}
+set corners {slow fast}
+set sdc constraints/nfb_slice.sdc
+set flow_free_ports {scan_en}
+set dont_use $kit_dont_use
+
+# Floorplan
+set die_width 1300.0
+set die_height 960.0
+set core_margin {3.78 3.78 4.8 4.8}
+set sram_halo 10.0
+set pin_layers {Metal2 Metal4}
+
+# Routing
+set signal_layers Metal2-Metal5
+
+# Placement
+set place_density 0.65
+
+# Clock tree
+set sram_clock_lead 0.5
+
+# Scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_plain {*meta*}

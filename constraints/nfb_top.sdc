@@ -1,0 +1,42 @@
+# Top level, functional mode
+
+# Main clock, 130 MHz, and the register-port clock, 25 MHz
+create_clock -name clk -period 7.692 [get_ports clk]
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Hold the test controls in functional mode. The flow lifts the scan_en case
+# so that the shift paths get hold repair.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Ports
+source constraints/nfb_top_ports.sdc
+
+# The tester's share is 40% of the clk period in both modes. Here it keeps the
+# last flop of each chain near its pin, so that shift timing does not depend on
+# the functional placement.
+set_input_delay {*}$outside -max 3.08 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3.08 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Both resets are asserted asynchronously and released through synchronizers,
+# so their pins are bounded to one clk period and have no hold check.
+set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# The request and done levels cross through two-flop synchronizers, and the
+# access and read data are held by the handshake until the other side has seen
+# them, so every crossing is bounded to one clk period and has no hold check.
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,111 @@
+# Top level floorplan
+
+set block [ord::get_db_block]
+proc microns {value} { ord::dbu_to_microns $value }
+proc port_names {patterns} { lmap port [get_ports $patterns] { get_name $port } }
+
+# Size the L from the partition's abstract
+set partition [[ord::get_db] findMaster $partition_master]
+set partition_width [microns [$partition getWidth]]
+set partition_height [microns [$partition getHeight]]
+set lower_columns 0
+set upper_columns 0
+dict for {name slot} $partition_slots {
+  lassign $slot column row orientation
+  if {$row == 0} { set lower_columns [expr {max($lower_columns, $column + 1)}] }
+  if {$row == 1} { set upper_columns [expr {max($upper_columns, $column + 1)}] }
+}
+set die_width [expr {$lower_columns * $partition_width + ($lower_columns - 1) * $channel}]
+set notch_x [expr {$upper_columns * ($partition_width + $channel)}]
+set notch_y [expr {$strip_height + 2 * $channel + $partition_height}]
+set die_height [expr {$notch_y + $partition_height}]
+set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+puts [format "floorplan: die %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
+
+# Draw the die as the L, with rows over all of it
+initialize_floorplan -die_area $outline -core_area $outline -site CoreSite
+make_kit_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Places the partitions in their slots by the database, because the core is cut back to whole
+# sites and rows and the partitions on the die's north and east edges reach past it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set name [$inst getName]
+  if {![dict exists $partition_slots $name]} { error "floorplan: $name has no slot" }
+  lassign [dict get $partition_slots $name] column row orientation
+  set x [expr {$column * ($partition_width + $channel)}]
+  set y [expr {$strip_height + $channel + $row * ($partition_height + $channel)}]
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  puts "floorplan: $name at ($x, $y) $orientation"
+}
+
+# Place the strip's SRAMs on its south edge, pins facing north
+set preamble_buffers {}
+set pilot_maps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {[string match $preamble_pattern [$inst getName]]} { lappend preamble_buffers [$inst getName] }
+  if {[string match $pilot_pattern [$inst getName]]} { lappend pilot_maps [$inst getName] }
+}
+set sram_width [microns [[[ord::get_db] findMaster $sram_master] getWidth]]
+set sram_height [microns [[[ord::get_db] findMaster $sram_master] getHeight]]
+set x $preamble_x
+foreach name [lsort $preamble_buffers] {
+  place_macro -macro_name $name -location [list $x 0] -orientation MX -exact
+  set x [expr {$x + $sram_width + 2 * $sram_halo}]
+}
+set x $pilot_x
+foreach name [lsort $pilot_maps] {
+  place_macro -macro_name $name -location [list $x 0] -orientation MX -exact
+  set x [expr {$x + $sram_width + 2 * $sram_halo}]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      $inst setPlacementStatus FIRM
+      puts "floorplan: [$inst getName] at ([microns [lindex [$inst getLocation] 0]], 0) MX"
+    } else {
+      error "floorplan: macro [$inst getName] has no place"
+    }
+  }
+}
+
+# Cut the rows under the macros
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Blocks the channels and the band under the notch while the logic is placed, because the
+# placer pulls logic towards the partitions' pins. Placement opens them for repeaters later.
+create_blockage -region [list 0 $strip_height $die_width $notch_y]
+create_blockage -region [list 0 $notch_y $notch_x $die_height]
+
+# Place the IFFT pins on the notch's south edge, centred on the channel below it
+set west_side [[$block findInst [lindex $ifft_channel 0]] getBBox]
+set east_side [[$block findInst [lindex $ifft_channel 1]] getBBox]
+set mouth [microns [expr {([$west_side xMax] + [$east_side xMin]) / 2}]]
+set ifft_pins [lsort -dictionary [port_names $ifft_ports]]
+set first [expr {round(($mouth - $ifft_pin_pitch * ([llength $ifft_pins] - 1) / 2.0) / 0.48) * 0.48}]
+foreach name $ifft_pins {
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $first [expr {$notch_y - 1.0}]] -pin_size {0.2 2.0}
+  set first [expr {$first + $ifft_pin_pitch}]
+}
+
+# Place the BICM pins on the strip's west edge above the SRAMs
+set bicm_low [expr {$sram_height + $sram_halo}]
+set_io_pin_constraint -pin_names [port_names $bicm_ports] -region left:$bicm_low-$strip_height
+
+# Place the register, scan, clock and reset pins on the south edge beside the SRAMs
+set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
+set excluded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  lappend excluded -exclude bottom:[microns [$box xMin]]-[microns [$box xMax]]
+}
+lappend excluded -exclude left:0-$bicm_low -exclude left:$strip_height-$die_height -exclude top:* -exclude right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+
+# Swap the registers for scan flops ahead of the grid
+scan_swap scan_en $scan_plain

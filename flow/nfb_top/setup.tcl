@@ -1,0 +1,50 @@
+# Top level settings
+
+# Views and constraints
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist nfb_slice}
+set corners {slow fast}
+set sdc constraints/nfb_top.sdc
+set flow_free_ports {scan_en}
+set dont_use $kit_dont_use
+
+# Floorplan: partitions in columns and rows above the top strip, sized by their abstract
+set partition_master nfb_slice
+set partition_slots {
+  u_slice1 {0 0 R0}
+  u_slice2 {1 0 R0}
+  u_slice3 {2 0 MY}
+  u_slice0 {0 1 R0}
+}
+set strip_height 330.0
+set channel 40.0
+
+# Floorplan: the strip's SRAMs on its south edge, pins facing north
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_halo 10.0
+set preamble_pattern *preamble*
+set pilot_pattern *pilot*
+set preamble_x 20.0
+set pilot_x 1720.0
+
+# Floorplan: pins
+set bicm_ports {bicm_valid* bicm_ready* bicm_cell* bicm_l1_valid bicm_l1_ready bicm_l1_cell*}
+set ifft_ports {ifft_valid ifft_ready ifft_iq* ifft_first ifft_preamble}
+set south_ports {reg_* scan_* clk rst_n}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set ifft_pin_pitch 1.44
+set ifft_channel {u_slice2 u_slice3}
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-Metal5
+
+# Placement: the strip's logic at the starting utilization of the specification
+set target_utilization 0.62
+set place_density 0.65
+
+# Placement: cells that may stand in the channels
+set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
+
+# Scan: the first stage of every synchronizer stays a plain flop
+set scan_plain {*meta*}

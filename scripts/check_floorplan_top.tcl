@@ -1,0 +1,269 @@
+# Top level floorplan check
+
+source flow/lib/kit.tcl
+source flow/nfb_top/setup.tcl
+
+# Targets
+set max_l_area_mm2 7.0
+set neighbour_box {1340.0 1370.0 3980.0 2330.0}
+set max_channel 40.0
+set partition_orientations {R0 MY}
+set unrotated {R0 MX MY R180}
+set ifft_reach 200.0
+set top_signal_layer TopMetal1
+set top_supply_layer TopMetal2
+set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# Read the stage
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/nfb_top"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set database $build/$stage.odb
+if {![file exists $database]} {
+  puts "check: $database is missing"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+puts "check: floorplan targets of $database"
+
+set passed 0
+set failed 0
+proc result {name ok text} {
+  if {$ok} { incr ::passed } else { incr ::failed }
+  puts [format "check: %-12s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $text]
+}
+proc um {value} { format %.2f [ord::dbu_to_microns $value] }
+proc dbu {value} { ord::microns_to_dbu $value }
+proc box_of {object} { list [$object xMin] [$object yMin] [$object xMax] [$object yMax] }
+proc boxes_meet {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+proc inside_polygon {points x y} {
+  set inside 0
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + ($x1 - $x0) * ($y - $y0) / double($y1 - $y0)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+proc polygon_meets_box {points box} {
+  lassign $box bx0 by0 bx1 by1
+  foreach point $points {
+    lassign $point x y
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} { return 1 }
+  }
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+    if {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} { return 1 }
+    if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} { return 1 }
+  }
+  inside_polygon $points [expr {($bx0 + $bx1) / 2.0}] [expr {($by0 + $by1) / 2.0}]
+}
+
+# Gather the macros
+set partitions {}
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $partition_master} { dict set partitions [$inst getName] $inst }
+  if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
+}
+puts "check: [dict size $partitions] partitions, [llength $macros] macros, [llength $cells] cells"
+
+# Check the L's area
+set outline [[$block getDieAreaPolygon] getPoints]
+set area 0.0
+set count [llength $outline]
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $outline $i] x0 y0
+  lassign [lindex $outline [expr {($i + 1) % $count}]] x1 y1
+  set area [expr {$area + ($x0 * double($y1) - $x1 * double($y0)) / 2.0}]
+}
+set area_mm2 [expr {abs($area) / pow([$block getDbUnitsPerMicron], 2) / 1e6}]
+set die [$block getDieArea]
+set box_mm2 [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]] / 1e6}]
+result l_area [expr {$area_mm2 <= $max_l_area_mm2}] [format "L %.3f mm2 of at most %.1f, bounding box %.3f mm2, %d corners" $area_mm2 $max_l_area_mm2 $box_mm2 $count]
+
+# Check that the neighbour's notch holds nothing of the top
+set notch [lmap value $neighbour_box { dbu $value }]
+set intruders {}
+if {[polygon_meets_box $outline $notch]} { lappend intruders die }
+foreach inst [$block getInsts] {
+  if {[boxes_meet [box_of [$inst getBBox]] $notch]} { lappend intruders [$inst getName] }
+}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[boxes_meet [box_of $shape] $notch]} { lappend intruders [$term getName] }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[boxes_meet [box_of $shape] $notch]} { lappend intruders [$net getName]; break }
+    }
+  }
+  set routed [$net getWire]
+  if {$routed ne "NULL" && [boxes_meet [box_of [$routed getBBox]] $notch]} { lappend intruders [$net getName] }
+}
+result notch [expr {![llength $intruders]}] "neighbour box $neighbour_box um; inside it: [lrange [lsort -unique $intruders] 0 5]"
+
+# Check the pin edges
+set strip_top [dbu $strip_height]
+set mouth [expr {([[[dict get $partitions u_slice2] getBBox] xMax] + [[[dict get $partitions u_slice3] getBBox] xMin]) / 2}]
+set misplaced {}
+set groups {bicm 0 ifft 0 south 0 other 0}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set pins [$term getBPins]
+  if {![llength $pins]} { lappend misplaced "$name unplaced"; continue }
+  lassign [box_of [lindex [[lindex $pins 0] getBoxes] 0]] x0 y0 x1 y1
+  if {[string match bicm* $name]} {
+    dict incr groups bicm
+    if {$x0 != 0 || $y1 > $strip_top} { lappend misplaced "$name at ([um $x0], [um $y0])" }
+  } elseif {[string match ifft* $name]} {
+    dict incr groups ifft
+    if {$y1 != [lindex $notch 1] || abs(($x0 + $x1) / 2 - $mouth) > [dbu $ifft_reach]} { lappend misplaced "$name at ([um $x0], [um $y0])" }
+  } elseif {[string match reg_* $name] || [string match scan_* $name]} {
+    dict incr groups south
+    if {$y0 != 0} { lappend misplaced "$name at ([um $x0], [um $y0])" }
+  } else {
+    dict incr groups other
+    if {$x0 != 0 && $y0 != 0 && $x1 != [$die xMax] && $y1 != [$die yMax]} { lappend misplaced "$name off the edge" }
+  }
+}
+result pins [expr {![llength $misplaced]}] "[dict get $groups bicm] BICM west, [dict get $groups ifft] IFFT at the mouth x=[um $mouth], [dict get $groups south] south; wrong: [lrange $misplaced 0 5]"
+
+# Check the macro orientations
+set turned {}
+foreach inst $macros {
+  set allowed [expr {[dict exists $partitions [$inst getName]] ? $partition_orientations : $unrotated}]
+  if {[$inst getOrient] ni $allowed} { lappend turned "[$inst getName] [$inst getOrient]" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend turned "[$inst getName] [$inst getPlacementStatus]" }
+}
+set orientations [lmap name [lsort [dict keys $partitions]] { list $name [[dict get $partitions $name] getOrient] }]
+result orientation [expr {![llength $turned]}] "partitions [join $orientations {, }]; wrong: $turned"
+
+# Check the channels between partitions and above the strip
+set widths {}
+set wide {}
+set lowest_row [tcl::mathfunc::min {*}[lmap inst [dict values $partitions] { [$inst getBBox] yMin }]]
+dict for {name inst} $partitions {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  if {$y0 < $strip_top} { lappend wide "$name reaches into the strip" }
+  if {$y0 == $lowest_row} {
+    lappend widths [um [expr {$y0 - $strip_top}]]
+    if {$y0 - $strip_top > [dbu $max_channel]} { lappend wide "$name [um [expr {$y0 - $strip_top}]] above the strip" }
+  }
+  set east {}
+  set north {}
+  dict for {other neighbour} $partitions {
+    lassign [box_of [$neighbour getBBox]] u0 v0 u1 v1
+    if {$other eq $name} continue
+    if {$v0 < $y1 && $y0 < $v1 && $u0 >= $x1} { lappend east [expr {$u0 - $x1}] }
+    if {$u0 < $x1 && $x0 < $u1 && $v0 >= $y1} { lappend north [expr {$v0 - $y1}] }
+    if {[boxes_meet [list $x0 $y0 $x1 $y1] [list $u0 $v0 $u1 $v1]]} { lappend wide "$name overlaps $other" }
+  }
+  foreach gap [concat [lsort -integer $east] [lsort -integer $north]] {
+    lappend widths [um $gap]
+    if {$gap > [dbu $max_channel]} { lappend wide "$name gap [um $gap]" }
+    break
+  }
+}
+set stray {}
+foreach inst $cells {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
+  if {[[$inst getBBox] yMin] < $strip_top} continue
+  set master [[$inst getMaster] getName]
+  set repeater 0
+  foreach pattern $repeater_masters { if {[string match $pattern $master]} { set repeater 1 } }
+  if {!$repeater} { lappend stray "[$inst getName] ($master)" }
+}
+result channels [expr {![llength $wide] && ![llength $stray]}] "gaps [lsort -unique $widths] um of at most $max_channel; wrong: [lrange $wide 0 3]; logic outside the strip: [llength $stray] [lrange $stray 0 2]"
+
+# Check the keep-outs around macros
+set halo [dbu $sram_halo]
+set crowded {}
+foreach inst $macros {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  set zone [list [expr {$x0 - $halo + 1}] [expr {$y0 - $halo + 1}] [expr {$x1 + $halo - 1}] [expr {$y1 + $halo - 1}]]
+  foreach row [$block getRows] {
+    if {[boxes_meet [box_of [$row getBBox]] $zone]} { lappend crowded "[$inst getName] row [$row getName]"; break }
+  }
+}
+result keepouts [expr {![llength $crowded]}] "no rows within [um $halo] um of [llength $macros] macros; wrong: [lrange $crowded 0 3]"
+
+# Check the strip's utilization
+set strip [list 0 0 [$die xMax] $strip_top]
+set free [expr {double([$die xMax]) * $strip_top}]
+foreach inst $macros {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  if {$y0 >= $strip_top} continue
+  set free [expr {$free - double($x1 - $x0 + 2 * $halo) * (min($y1 + $halo, $strip_top) - max($y0 - $halo, 0))}]
+}
+set cell_area 0.0
+foreach inst $cells {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set cell_area [expr {$cell_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+}
+set utilization [expr {$cell_area / $free}]
+set macro_area 0.0
+foreach inst $macros { set macro_area [expr {$macro_area + double([[$inst getBBox] dx]) * [[$inst getBBox] dy]}] }
+set whole [expr {($cell_area + $macro_area) / abs($area)}]
+result utilization [expr {$utilization <= $target_utilization + 0.005}] [format "cells %.1f%% of the strip's free %.3f mm2 (at most %.0f%%), cells and macros %.1f%% of the L" [expr {100 * $utilization}] [expr {$free / pow([$block getDbUnitsPerMicron], 2) / 1e6}] [expr {100 * $target_utilization}] [expr {100 * $whole}]]
+
+# Check the routing layers
+set tech [ord::get_db_tech]
+lassign [split $signal_layers -] lowest highest
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+set problems {}
+if {$highest ne $top_signal_layer} { lappend problems "signal layers end at $highest" }
+set supply_layers {}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      dict set supply_layers [$layer getName] 1
+      if {[$layer getRoutingLevel] > $supply_level} { lappend problems "supply on [$layer getName]" }
+    }
+  }
+}
+if {![dict exists $supply_layers $top_supply_layer]} { lappend problems "no $top_supply_layer straps" }
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend problems "[$term getName] on [[$shape getTechLayer] getName]" }
+    }
+  }
+}
+
+# Reads the routed wires segment by segment, which only a routed stage has.
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  incr routed_nets
+  $decoder begin [$net getWire]
+  while {[set operation [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$operation ni [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} continue
+    if {[[$decoder getLayer] getRoutingLevel] > $top_level} { lappend problems "[$net getName] on [[$decoder getLayer] getName]"; break }
+  }
+}
+result layers [expr {![llength $problems]}] "signals $signal_layers ($routed_nets nets routed), supply on [lsort [dict keys $supply_layers]]; wrong: [lrange $problems 0 3]"
+
+puts "check_floorplan_top: $passed passed, $failed failed"
+exit [expr {$failed > 0}]

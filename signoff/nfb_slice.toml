@@ -1,0 +1,42 @@
+# Nitratine-FB slice partition, sign-off configuration
+
+include = "signoff/nfb_slice.limits.toml"
+design = "designs/nfb_slice.json"
+patience = 3
+
+[files]
+synth = "build/nfb_slice/synth/nfb_slice.v"
+def = "build/nfb_slice/final.def"
+gds = "build/nfb_slice/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nfb_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nfb_slice.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the partition synchronizes its reset itself, asserting asynchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer in test, so the tester drives the reset directly"
+
+[decks]
+extra_rules = false

@@ -1,7 +1,14 @@
 # Top level placement
 
-# Keep each SRAM output on a bare wire to its capture register
-hold_macro_captures
+# Keep each SRAM output on a bare wire to its capture register. The
+# partitions' outputs cross the strip and stay open to repeaters.
+set sram_captures {}
+foreach {iterm register} [macro_captures] {
+  if {[[[$iterm getInst] getMaster] getName] ne $sram_master} continue
+  [$iterm getNet] setDoNotTouch 1
+  lappend sram_captures $iterm $register
+}
+puts "place: [expr {[llength $sram_captures] / 2}] SRAM outputs go straight to their capture registers"
 
 # Place the logic in the strip while the channels are blocked
 global_placement -timing_driven -density $place_density
@@ -63,9 +70,15 @@ foreach {chain cells} $chains {
 }
 close $chain_file
 
-# Place again with the chains, and pull each SRAM's capture registers to its pins
+# Place again with the chains, and pull each SRAM's capture registers to its
+# pins, just outside its halo, for the legalizer to settle
 global_placement -timing_driven -incremental -density $place_density
-place_macro_captures $sram_halo
+set gap [ord::microns_to_dbu $sram_halo]
+foreach {iterm register} $sram_captures {
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
+  $register setLocation $x [expr {[[[$iterm getInst] getBBox] yMax] + $gap}]
+}
 detailed_placement
 
 # Open the channels to repeaters

@@ -48,3 +48,13 @@ set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp
 
 # Scan: the first stage of every synchronizer stays a plain flop
 set scan_plain {*meta*}
+
+# Clock tree: the SRAMs on a branch of their own, clocked ahead of their capture registers
+set clock_max_skew 0.15
+set sram_clock_buffer sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_4
+set sram_clock_lead 0.5
+set hold_margin 0.1
+
+# Routing: diodes in hand below the antenna ratios
+set antenna_margin 10

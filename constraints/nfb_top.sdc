@@ -20,13 +20,24 @@ set_case_analysis 0 [get_ports scan_en]
 # Ports
 source constraints/nfb_top_ports.sdc
 
-# The tester's share is 40% of the clk period in both modes. Here it keeps the
-# last flop of each chain near its pin, so that shift timing does not depend on
-# the functional placement.
-set_input_delay {*}$outside -max 3.08 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 3.08 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# The tester's share is 40% of each chain's clock period in both modes. Here it
+# keeps the last flop of each chain near its pin, so that shift timing does not
+# depend on the functional placement. Chains 0 to 19 shift on clk, chain 20 on
+# reg_clk.
+set clock_scan_in {}
+set clock_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend clock_scan_in "scan_in\[$chain\]"
+  lappend clock_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 3.08 [get_ports $clock_scan_in]
+set_input_delay {*}$outside -min 0.0 [get_ports $clock_scan_in]
+set_output_delay {*}$outside -max 3.08 [get_ports $clock_scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports $clock_scan_out]
+set_input_delay {*}$register_side -max 16.0 [get_ports {scan_in[20]}]
+set_input_delay {*}$register_side -min 0.0 [get_ports {scan_in[20]}]
+set_output_delay {*}$register_side -max 16.0 [get_ports {scan_out[20]}]
+set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[20]}]
 
 # Both resets are asserted asynchronously and released through synchronizers,
 # so their pins are bounded to one clk period and have no hold check.

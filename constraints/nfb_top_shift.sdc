@@ -20,11 +20,22 @@ set_case_analysis 1 [get_ports scan_en]
 # Ports, with the functional budgets
 source constraints/nfb_top_ports.sdc
 
-# The tester's share is 40% of the shift period at each end of a chain.
-set_input_delay {*}$outside -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# The tester's share is 40% of the shift period at each end of a chain. Chains
+# 0 to 19 shift on clk, chain 20 on reg_clk.
+set clock_scan_in {}
+set clock_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend clock_scan_in "scan_in\[$chain\]"
+  lappend clock_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 16.0 [get_ports $clock_scan_in]
+set_input_delay {*}$outside -min 0.0 [get_ports $clock_scan_in]
+set_output_delay {*}$outside -max 16.0 [get_ports $clock_scan_out]
+set_output_delay {*}$outside -min 0.0 [get_ports $clock_scan_out]
+set_input_delay {*}$register_side -max 16.0 [get_ports {scan_in[20]}]
+set_input_delay {*}$register_side -min 0.0 [get_ports {scan_in[20]}]
+set_output_delay {*}$register_side -max 16.0 [get_ports {scan_out[20]}]
+set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[20]}]
 
 # With the synchronizers bypassed the resets reach the registers straight from
 # their pins. They are released only between shift sequences, so they are

@@ -84,11 +84,13 @@ $(1): $(BUILD)/$(1).odb
 endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
-# GDS from the final DEF
-$(BUILD)/$(BLOCK).gds: $(BUILD)/finish.odb flow/lib/merge_gds.py
+# GDS from the final DEF, and the final layout under the names that sign-off reads
+$(BUILD)/final.gds: $(BUILD)/finish.odb flow/lib/merge_gds.py
+	ln -sf finish.def $(BUILD)/final.def
+	ln -sf finish.odb $(BUILD)/final.odb
 	$(call gds_command,$(BUILD)/finish.def,$@) > $(BUILD)/gds.log 2>&1
 
-finish: $(BUILD)/$(BLOCK).gds
+finish: $(BUILD)/final.gds
 
 # Abstract views: LEF and Liberty, each corner in a session of its own
 ABSTRACT_FROM ?= finish

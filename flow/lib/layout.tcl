@@ -64,3 +64,15 @@ proc place_macro_captures {halo} {
   }
   puts "layout: $moved capture registers moved to their macro pins"
 }
+
+# Rising clock arrival at a pin, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Figures that a stage script adds to its summary
+set stage_figures {}

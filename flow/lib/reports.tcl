@@ -66,6 +66,8 @@ proc report_stage {stage} {
     report_clock_skew > $dir/clock_skew.rpt
   }
 
+  set figures [dict merge $figures $::stage_figures]
+
   # One line a figure, for the run table
   set out [open $::build/$stage.summary w]
   dict for {key value} $figures {

@@ -13,17 +13,22 @@ set die_height 960.0
 set core_margin {3.78 3.78 4.8 4.8}
 set sram_halo 10.0
 set pin_layers {Metal2 Metal4}
-
-# Routing
 set signal_layers Metal2-Metal5
-
-# Placement
-set place_density 0.65
-
-# Clock tree
-set sram_clock_lead 0.5
 
 # Scan
 set scan_chains 4
 set scan_enable scan_en
 set scan_plain {*meta*}
+
+# Placement
+set place_density 0.65
+
+# Clock tree
+set clock_max_skew 0.15
+set sram_clock_buffer sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_4
+set sram_clock_lead 0.5
+set hold_margin 0.1
+
+# Routing
+set antenna_margin 10

@@ -1,0 +1,71 @@
+# Abstract views of a block at one corner
+
+set design $::env(BLOCK)
+set corner $::env(CORNER)
+set build $::env(BUILD_DIR)
+set source_stage $::env(SOURCE)
+source flow/lib/kit.tcl
+source flow/lib/layout.tcl
+source flow/$design/setup.tcl
+file mkdir $build/abstract
+
+# Copy the constraints into one file without the driving cells, which the
+# timing model would otherwise count into every arc
+proc flatten_sdc {path out} {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
+      flatten_sdc $inner $out
+      continue
+    }
+    puts $out $line
+  }
+  close $file
+}
+set abstract_sdc $build/abstract/${design}_$corner.sdc
+set out [open $abstract_sdc w]
+flatten_sdc $sdc $out
+close $out
+
+# Time the layout at this corner alone, with its tree
+read_db $build/$source_stage.odb
+load_corners [list $corner] $macros
+set_kit_rc
+set ::clock_tree_built 1
+read_sdc $abstract_sdc
+set_propagated_clock [all_clocks]
+if {$source_stage in {drt finish}} {
+  extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
+# The LEF blocks every layer that the partition routes on. Its TopMetal1
+# holds only the supply straps, which are pins, so the blockage on that layer
+# is dropped to leave the tracks between the straps to the level above.
+proc drop_obstruction {path layer} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set out [open $path w]
+  set in_obstruction 0
+  set skipping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\M} $line]} {
+      set in_obstruction 1
+    }
+    if {$in_obstruction && [regexp {^\s*(LAYER\s+(\S+)|END)} $line -> word name]} {
+      set skipping [expr {$name eq $layer}]
+    }
+    if {!$skipping} {
+      puts $out $line
+    }
+  }
+  close $out
+}
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+  drop_obstruction $build/abstract/$design.lef TopMetal1
+}

@@ -1,0 +1,63 @@
+# Slice clock tree
+
+# Take the SRAM clock pins off the register tree
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach name [macro_instances] {
+  set iterm [[$block findInst $name] findITerm A_CLK]
+  $iterm disconnect
+  lappend sram_clock_pins $iterm
+}
+
+# Build the register tree with its skew bounded, so that the port registers
+# stay near the mean arrival
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Feed the SRAMs by a branch of their own from the clock pin, so that they
+# are clocked ahead of their capture registers
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_root]
+set sram_clock [odb::dbNet_create $block sram_clock]
+[$root findITerm A] connect [port_net clk]
+[$root findITerm X] connect $sram_clock
+foreach iterm $sram_clock_pins {
+  $iterm connect $sram_clock
+}
+set clock_pin [[[port_net clk] getBTerms] getBBox]
+$root setLocation [$clock_pin xMin] [expr {[$clock_pin yMax] + 2 * [$block getDbUnitsPerMicron]}]
+$root setPlacementStatus PLACED
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 8
+
+# Set the lead of the SRAM branch over the registers' mean arrival at the
+# slow corner: buffers ahead of the register tree delay all registers alike
+set ::clock_tree_built 1
+estimate_parasitics -placement
+proc sram_clock_lead {} {
+  set arrivals [lmap name [macro_instances] {clock_arrival [get_pins $name/A_CLK] slow}]
+  expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set lead [sram_clock_lead]
+set delays 0
+while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
+  set tree_roots {}
+  foreach iterm [[port_net clk] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "sram_clock_root"} {
+      lappend tree_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $tree_roots \
+    -buffer_name clock_delay -net_name clock_delay -location [list [expr {[$clock_pin xMin] / 1000.0}] 12.0]
+  estimate_parasitics -placement
+  set lead [sram_clock_lead]
+  incr delays
+}
+dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
+puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
+
+# Time the tree as built, then repair setup and hold
+read_block_constraints
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose

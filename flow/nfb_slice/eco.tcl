@@ -1,0 +1,18 @@
+# Slice timing ECO on the detailed routes
+
+extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+dict set stage_figures eco_setup_before_ns [format %.3f $setup_before]
+dict set stage_figures eco_hold_before_ns [format %.3f $hold_before]
+
+# Repair what the extracted wires miss, then route the changed nets again
+if {$setup_before < 0 || $hold_before < 0} {
+  global_route -start_incremental
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/drc_eco.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 0
+  dict set stage_figures router_violations [detailed_route_num_drvs]
+}

@@ -1,11 +1,14 @@
 # Constraints of a stage
 
 # Read the block's mode for the flow, then free the ports that the flow leaves
-# open so that their paths are repaired too
+# open, so that the paths they enable get hold repair. Such a port (the scan
+# enable) switches only at the shift clock, so its own paths keep no setup
+# check at the functional clock.
 proc read_block_constraints {} {
   read_sdc $::sdc
   foreach port $::flow_free_ports {
     unset_case_analysis [get_ports $port]
+    set_false_path -setup -from [get_ports $port]
   }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]

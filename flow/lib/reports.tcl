@@ -47,8 +47,8 @@ proc report_stage {stage} {
 
     # Worst paths: overall, from the macros, and at the ports
     set fields {slew capacitance fanout}
-    report_checks -path_delay max -corner $slow -group_path_count 10 -fields $fields -digits 3 > $dir/setup.rpt
-    report_checks -path_delay min -group_path_count 10 -fields $fields -digits 3 > $dir/hold.rpt
+    report_checks -path_delay max -corner $slow -group_path_count 20 -sort_by_slack -fields $fields -digits 3 > $dir/setup.rpt
+    report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields $fields -digits 3 > $dir/hold.rpt
     set macros [macro_instances]
     if {[llength $macros]} {
       report_checks -path_delay max -corner $slow -from [get_cells $macros] -group_path_count 10 -fields $fields -digits 3 > $dir/macro_read.rpt

@@ -159,13 +159,17 @@ def main():
     check(not wrong, "all %d signal pins on the south edge between the south SRAMs%s" % (
         len(design["pins"]), (", not " + " ".join(sorted(wrong)[:5])) if wrong else ""))
 
-    # Utilization: cells and macros over the core rows' extent
+    # Utilization: cells and macros over the core, the box of the rows and macros
     area = sum(sizes[master][0] * sizes[master][1] for master, place in placed.values()
                if master in sizes and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
-    rows = design["rows"]
-    core_width = max(x + count * step for x, y, count, step in rows) / units - min(x for x, *rest in rows) / units
-    core_height = (max(y for x, y, *rest in rows) - min(y for x, y, *rest in rows)) / units + sizes["sg13g2_inv_1"][1]
-    utilization = 100.0 * area / (core_width * core_height)
+    row_height = sizes["sg13g2_inv_1"][1]
+    xs = [x / units for x, y, count, step in design["rows"]] + [box[0] for box in boxes.values()]
+    xs += [(x + count * step) / units for x, y, count, step in design["rows"]]
+    xs += [box[0] + width for box in boxes.values()]
+    ys = [y / units for x, y, count, step in design["rows"]] + [box[1] for box in boxes.values()]
+    ys += [y / units + row_height for x, y, count, step in design["rows"]]
+    ys += [box[1] + height for box in boxes.values()]
+    utilization = 100.0 * area / ((max(xs) - min(xs)) * (max(ys) - min(ys)))
     check(UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1], "utilization %.1f%% within %.0f to %.0f%%" % (
         utilization, *UTILIZATION_PCT))
 

@@ -88,7 +88,8 @@ set mouth [microns [expr {([$west_side xMax] + [$east_side xMin]) / 2}]]
 set ifft_pins [lsort -dictionary [port_names $ifft_ports]]
 set first [expr {round(($mouth - $ifft_pin_pitch * ([llength $ifft_pins] - 1) / 2.0) / 0.48) * 0.48}]
 foreach name $ifft_pins {
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $first [expr {$notch_y - 1.0}]] -pin_size {0.2 2.0}
+  set y [expr {$notch_y - $notch_pin_gap - 1.0}]
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $first $y] -pin_size {0.2 2.0}
   set first [expr {$first + $ifft_pin_pitch}]
 }
 
@@ -96,7 +97,8 @@ foreach name $ifft_pins {
 set bicm_low [expr {$sram_height + $sram_halo}]
 set_io_pin_constraint -pin_names [port_names $bicm_ports] -region left:$bicm_low-$strip_height
 
-# Place the register, scan, clock and reset pins on the south edge beside the SRAMs
+# Keep the register, scan, clock and reset pins on the south edge beside the
+# SRAMs. The grid script places them once its vias are there.
 set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
 set excluded {}
 foreach inst [$block getInsts] {
@@ -105,7 +107,7 @@ foreach inst [$block getInsts] {
   lappend excluded -exclude bottom:[microns [$box xMin]]-[microns [$box xMax]]
 }
 lappend excluded -exclude left:0-$bicm_low -exclude left:$strip_height-$die_height -exclude top:* -exclude right:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+set pin_arguments [list -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded]
 
 # Swap the registers for scan flops ahead of the grid
 scan_swap scan_en $scan_plain

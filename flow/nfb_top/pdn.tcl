@@ -34,3 +34,6 @@ define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Place the pins that the floorplan constrained, clear of the grid's vias
+place_pins {*}$pin_arguments

@@ -35,6 +35,10 @@ set pin_layer_vertical Metal4
 set ifft_pin_pitch 1.44
 set ifft_channel {u_slice2 u_slice3}
 
+# The router counts a pin that touches the notch as a short with it, so the
+# IFFT pins stop this far inside the L, at Metal4's spacing and a little more.
+set notch_pin_gap 0.3
+
 # Routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-Metal5

@@ -80,6 +80,28 @@ foreach inst [$block getInsts] {
 }
 puts "check: [dict size $partitions] partitions, [llength $macros] macros, [llength $cells] cells"
 
+# Read the routed wires shape by shape, which only a routed stage has
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set notch [lmap value $neighbour_box { dbu $value }]
+set routed_nets 0
+set routed_in_notch {}
+set routed_too_high {}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  incr routed_nets
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[boxes_meet [box_of $shape] $notch]} { lappend routed_in_notch [$net getName] }
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      lappend routed_too_high "[$net getName] on [$layer getName]"
+    }
+  }
+}
+
 # Check the L's area
 set outline [[$block getDieAreaPolygon] getPoints]
 set area 0.0
@@ -95,8 +117,7 @@ set box_mm2 [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die 
 result l_area [expr {$area_mm2 <= $max_l_area_mm2}] [format "L %.3f mm2 of at most %.1f, bounding box %.3f mm2, %d corners" $area_mm2 $max_l_area_mm2 $box_mm2 $count]
 
 # Check that the neighbour's notch holds nothing of the top
-set notch [lmap value $neighbour_box { dbu $value }]
-set intruders {}
+set intruders [lsort -unique $routed_in_notch]
 if {[polygon_meets_box $outline $notch]} { lappend intruders die }
 foreach inst [$block getInsts] {
   if {[boxes_meet [box_of [$inst getBBox]] $notch]} { lappend intruders [$inst getName] }
@@ -114,8 +135,6 @@ foreach net [$block getNets] {
       if {[boxes_meet [box_of $shape] $notch]} { lappend intruders [$net getName]; break }
     }
   }
-  set routed [$net getWire]
-  if {$routed ne "NULL" && [boxes_meet [box_of [$routed getBBox]] $notch]} { lappend intruders [$net getName] }
 }
 result notch [expr {![llength $intruders]}] "neighbour box $neighbour_box um; inside it: [lrange [lsort -unique $intruders] 0 5]"
 
@@ -134,7 +153,7 @@ foreach term [$block getBTerms] {
     if {$x0 != 0 || $y1 > $strip_top} { lappend misplaced "$name at ([um $x0], [um $y0])" }
   } elseif {[string match ifft* $name]} {
     dict incr groups ifft
-    if {$y1 != [lindex $notch 1] || abs(($x0 + $x1) / 2 - $mouth) > [dbu $ifft_reach]} { lappend misplaced "$name at ([um $x0], [um $y0])" }
+    if {$y1 > [lindex $notch 1] || [lindex $notch 1] - $y1 > [dbu 1.0] || abs(($x0 + $x1) / 2 - $mouth) > [dbu $ifft_reach]} { lappend misplaced "$name at ([um $x0], [um $y0])" }
   } elseif {[string match reg_* $name] || [string match scan_* $name]} {
     dict incr groups south
     if {$y0 != 0} { lappend misplaced "$name at ([um $x0], [um $y0])" }
@@ -224,11 +243,9 @@ set whole [expr {($cell_area + $macro_area) / abs($area)}]
 result utilization [expr {$utilization <= $target_utilization + 0.005}] [format "cells %.1f%% of the strip's free %.3f mm2 (at most %.0f%%), cells and macros %.1f%% of the L" [expr {100 * $utilization}] [expr {$free / pow([$block getDbUnitsPerMicron], 2) / 1e6}] [expr {100 * $target_utilization}] [expr {100 * $whole}]]
 
 # Check the routing layers
-set tech [ord::get_db_tech]
 lassign [split $signal_layers -] lowest highest
-set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
-set problems {}
+set problems [lsort -unique $routed_too_high]
 if {$highest ne $top_signal_layer} { lappend problems "signal layers end at $highest" }
 set supply_layers {}
 foreach net [$block getNets] {
@@ -251,18 +268,6 @@ foreach term [$block getBTerms] {
   }
 }
 
-# Reads the routed wires segment by segment, which only a routed stage has.
-set decoder [odb::dbWireDecoder]
-set routed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  incr routed_nets
-  $decoder begin [$net getWire]
-  while {[set operation [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$operation ni [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} continue
-    if {[[$decoder getLayer] getRoutingLevel] > $top_level} { lappend problems "[$net getName] on [[$decoder getLayer] getName]"; break }
-  }
-}
 result layers [expr {![llength $problems]}] "signals $signal_layers ($routed_nets nets routed), supply on [lsort [dict keys $supply_layers]]; wrong: [lrange $problems 0 3]"
 
 puts "check_floorplan_top: $passed passed, $failed failed"

@@ -293,10 +293,11 @@ were never requested are then discarded and ``SHORT_SYMBOLS`` counts the
 symbol. A request beyond the cells of the current symbol is answered with zero
 I and Q and ``cell_valid`` = 1, and ``UNDERRUNS`` counts each such cell.
 
-``slice_ready`` is 1 while the read half of the frequency interleaver holds a
-complete symbol that has not been started and the lane queue holds
+``slice_ready`` is 1 while the symbol that the next ``req_first`` starts is
+complete in the frequency interleaver and the lane queue holds
 min(16, cells of that symbol) of its cells, so a request stream at full rate
-never waits. It falls in the cycle after the partition captures the
+never waits. With 16 or fewer cells a symbol, the lane queue can hold the rest
+of one symbol and the start of the next. It falls in the cycle after the partition captures the
 ``req_first`` that starts that symbol, and rises again when the next symbol is
 complete and prefetched. The top starts a data symbol only while every enabled
 slice shows ``slice_ready`` = 1.

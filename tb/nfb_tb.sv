@@ -1,0 +1,1801 @@
+`timescale 1ns/1ps
+
+// Frame builder top-level testbench
+
+module nfb_tb;
+
+  import nfb_pkg::LANES;
+  import nfb_tb_pkg::*;
+
+  localparam int BEATS = (RASTER + LANES - 1) / LANES;
+  localparam int SYMBOL_BOUND = RASTER / LANES + 16;
+  localparam int LATENCY_BOUND = 11;
+  localparam int CREDITS = 11;
+  localparam int PATH_CYCLES = 8;
+  localparam int READY_RISE_CYCLES = 16;
+  localparam int L1_HOLD_SLACK = 4;
+  localparam int IDLE_LIMIT = 30000;
+
+  // top registers
+  localparam int ADDR_ID = 'h000;
+  localparam int ADDR_CTRL = 'h001;
+  localparam int ADDR_STATUS = 'h002;
+  localparam int ADDR_FRAME_SYMBOLS = 'h003;
+  localparam int ADDR_SYMBOL_COUNT = 'h004;
+  localparam int ADDR_COMMIT_BLOCK = 'h005;
+  localparam int ADDR_COMMIT = 'h006;
+  localparam int ADDR_SLICE_START = 'h008;
+  localparam int ADDR_SLICE_END = 'h00C;
+  localparam int ADDR_SLICE_ENABLE = 'h010;
+  localparam int ADDR_NOTCH_START = 'h014;
+  localparam int ADDR_NOTCH_END = 'h015;
+  localparam int ADDR_NOTCH_ENABLE = 'h01C;
+  localparam int ADDR_PILOT_SCALE_SP = 'h020;
+  localparam int ADDR_PILOT_SCALE_CP = 'h021;
+  localparam int ADDR_PILOT_SCALE_PRE = 'h022;
+  localparam int ADDR_L1_SCALE = 'h023;
+  localparam int ADDR_L1_MODE = 'h024;
+  localparam int ADDR_L1_CELLS = 'h025;
+  localparam int ADDR_L1_OFFSET = 'h026;
+  localparam int ADDR_OUT_STALLS = 'h030;
+  localparam int ADDR_PILOT_MAP = 'h800;
+
+  // slice registers
+  localparam int SLICE_ID = 'h00;
+  localparam int SLICE_TI_CELLS = 'h01;
+  localparam int SLICE_SYMBOL_CELLS = 'h02;
+  localparam int SLICE_COMMIT_BLOCK = 'h06;
+  localparam int SLICE_COMMIT = 'h07;
+  localparam int SLICE_STATUS = 'h08;
+  localparam int SLICE_BLOCK_COUNT = 'h09;
+  localparam int SLICE_DUMMY_COUNT = 'h0A;
+  localparam int SLICE_UNDERRUNS = 'h0B;
+  localparam int SLICE_SHORT_SYMBOLS = 'h0C;
+  localparam int SLICE_FRAME_ERRORS = 'h0D;
+  localparam int SLICE_HEADER_SCALE = 'h0E;
+  localparam int SLICE_ACTIVE_TI_CELLS = 'h0F;
+  localparam int SLICE_PLP = 'h40;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic [3:0] bicm_valid;
+  wire [3:0] bicm_ready;
+  logic [63:0] bicm_cell;
+  logic bicm_l1_valid;
+  wire bicm_l1_ready;
+  logic [15:0] bicm_l1_cell;
+  wire ifft_valid;
+  logic ifft_ready;
+  wire [24*LANES-1:0] ifft_iq;
+  wire ifft_first;
+  wire ifft_preamble;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [20:0] scan_in;
+  wire [20:0] scan_out;
+
+  nfb_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .bicm_valid    (bicm_valid),
+    .bicm_ready    (bicm_ready),
+    .bicm_cell     (bicm_cell),
+    .bicm_l1_valid (bicm_l1_valid),
+    .bicm_l1_ready (bicm_l1_ready),
+    .bicm_l1_cell  (bicm_l1_cell),
+    .ifft_valid    (ifft_valid),
+    .ifft_ready    (ifft_ready),
+    .ifft_iq       (ifft_iq),
+    .ifft_first    (ifft_first),
+    .ifft_preamble (ifft_preamble),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.692;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #13.1;
+    forever #20.0 reg_clk = ~reg_clk;
+  end
+
+  // run state
+  string test_name;
+  int seed;
+  longint cycle;
+  longint watchdog_cycles;
+  bit failed;
+  bit passed;
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic void fail(string reason);
+    if (failed || passed) return;
+    failed = 1;
+    $display("BENCH FAIL test=%s cycle %0d: %s", test_name, cycle, reason);
+    $finish;
+  endfunction
+
+  function automatic string iq_text(logic [23:0] iq);
+    return $sformatf("(%0d,%0d)", $signed(iq[23:12]), $signed(iq[11:0]));
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Model state
+  // ---------------------------------------------------------------
+
+  // pilot map
+  logic [7:0] pilot_class [4096];
+
+  // top registers that act at once
+  int frame_symbols;
+  int pilot_scale_sp;
+  int pilot_scale_cp;
+  int pilot_scale_pre;
+  int l1_scale;
+  int l1_mode;
+  int l1_cells;
+  int l1_offset;
+
+  // staged top shadows and their versions by output block
+  int stage_start [4];
+  int stage_end [4];
+  int stage_enable;
+  int stage_notch_low [4];
+  int stage_notch_high [4];
+  int stage_notch_enable;
+  int top_versions;
+  int top_from [8];
+  int top_start [8][4];
+  int top_end [8][4];
+  int top_enable [8];
+  int notch_low [8][4];
+  int notch_high [8][4];
+  int notch_enable [8];
+
+  // slice tables
+  int plp_mode [4][8];
+  int plp_scale [4][8];
+  int plp_frame_cells [4][8];
+  logic [15:0] plp_header [4][8];
+  int header_scale [4];
+
+  // staged slice shadows and their versions by TI block
+  int stage_columns [4];
+  int stage_cells [4][4];
+  int slice_versions [4];
+  int slice_from [4][8];
+  int slice_columns [4][8];
+  int slice_cells [4][8][4];
+
+  // BICM streams
+  logic [15:0] send_queue [4][$];
+  int expected_queue [4][$];
+  bit in_frame [4];
+  int frame_left [4];
+  int frame_errors_model [4];
+  int plp_rotation [4][4];
+  int plp_rotation_size [4];
+  int plp_rotation_next [4];
+  bit bicm_enable;
+  bit bicm_pending [4];
+  int bicm_accepted [4];
+  int stream_position [4];
+  bit pause_armed [4];
+  int pause_window_low [4];
+  int pause_window_high [4];
+  int pause_length [4];
+  int pause_left [4];
+  int pause_count [4];
+  int truncate_next [4];
+  bit orphan_next [4];
+
+  // L1 stream
+  logic [15:0] l1_send_queue [$];
+  int l1_plan [$];
+  bit l1_enable;
+  bit l1_pending;
+  int l1_pause_at;
+  int l1_sent;
+  int l1_build [2840];
+  int l1_build_cells;
+  int l1_position;
+  int l1_done [$];
+  int l1_done_cells [$];
+  int l1_blocks_complete;
+  int l1_held_accepts;
+  int l1_current [2840];
+  int l1_current_cells;
+
+  // output monitor
+  int ready_mode;
+  int stall_left;
+  bit run_expected;
+  bit stop_at_frame_end;
+  bit stopped;
+  bit symbol_active;
+  bit symbol_preamble;
+  int symbol_beat;
+  int frame_position;
+  int frame_length;
+  int data_count;
+  int phase;
+  int symbol_block;
+  int symbol_index;
+  int symbol_version;
+  longint symbol_first_cycle;
+  longint last_first_cycle;
+  bit last_first_valid;
+  bit first_data_seen;
+  int worst_symbol_cycles;
+  bit bound_check;
+  int preambles_checked;
+  int l1_carrier;
+  int l1_start;
+  longint idle_cycles;
+  longint beats_transferred;
+  longint stall_cycles;
+  int stall_before [$];
+  bit beat_shown;
+  longint shown_cycle;
+  logic [24*LANES-1:0] shown_iq;
+  logic shown_first;
+  logic shown_preamble;
+  longint transfer_cycle [CREDITS];
+  longint previous_request;
+  int worst_latency;
+  longint latency_beats;
+
+  // slice symbol and block assembly
+  logic [23:0] symbol_iq [4][840];
+  int symbol_carrier [4][840];
+  longint symbol_cycle [4][840];
+  int symbol_fill [4];
+  logic [23:0] block_iq [4][3360];
+  int block_carrier [4][3360];
+  longint block_cycle [4][3360];
+  int blocks_checked [4];
+  int cells_checked [4];
+  int dummies_seen [4];
+  int fi_order [1024];
+
+  // ---------------------------------------------------------------
+  // Reference model
+  // ---------------------------------------------------------------
+
+  function automatic int top_version_for(int block);
+    int version;
+    version = 0;
+    for (int v = 0; v < top_versions; v++) if (top_from[v] <= block) version = v;
+    return version;
+  endfunction
+
+  function automatic int slice_version_for(int slice, int block);
+    int version;
+    version = 0;
+    for (int v = 0; v < slice_versions[slice]; v++) if (slice_from[slice][v] <= block) version = v;
+    return version;
+  endfunction
+
+  function automatic bit notched(int version, int carrier);
+    for (int b = 0; b < 4; b++)
+      if (notch_enable[version][b] && carrier >= notch_low[version][b] && carrier <= notch_high[version][b]) return 1;
+    return 0;
+  endfunction
+
+  function automatic int owner(int version, int carrier);
+    for (int s = 0; s < 4; s++)
+      if (top_enable[version][s] && carrier >= top_start[version][s] && carrier <= top_end[version][s]) return s;
+    return -1;
+  endfunction
+
+  function automatic bit staged_notched(int carrier);
+    for (int b = 0; b < 4; b++)
+      if (stage_notch_enable[b] && carrier >= stage_notch_low[b] && carrier <= stage_notch_high[b]) return 1;
+    return 0;
+  endfunction
+
+  // data carriers that the staged top shadows give a slice in one phase
+  function automatic int staged_cells(int slice, int symbol_phase);
+    int count;
+    count = 0;
+    if (!stage_enable[slice]) return 0;
+    for (int k = stage_start[slice]; k <= stage_end[slice]; k++) begin
+      bit taken;
+      taken = 0;
+      for (int s = 0; s < slice; s++)
+        if (stage_enable[s] && k >= stage_start[s] && k <= stage_end[s]) taken = 1;
+      if (!taken && !staged_notched(k) && !pilot_class[k][4] && !pilot_class[k][symbol_phase]) count++;
+    end
+    return count;
+  endfunction
+
+  // derive the slice shadows from the staged top shadows
+  function automatic void stage_slice_cells(int slice, int columns);
+    int widest;
+    widest = 8;
+    for (int s = 0; s < 4; s++) begin
+      stage_cells[slice][s] = staged_cells(slice, s);
+      if (stage_cells[slice][s] > widest) widest = stage_cells[slice][s];
+    end
+    stage_columns[slice] = columns > widest ? columns : widest;
+  endfunction
+
+  function automatic void add_top_version(int block);
+    int v;
+    v = top_versions;
+    top_versions++;
+    top_from[v] = block;
+    for (int s = 0; s < 4; s++) begin
+      top_start[v][s] = stage_start[s];
+      top_end[v][s] = stage_end[s];
+      notch_low[v][s] = stage_notch_low[s];
+      notch_high[v][s] = stage_notch_high[s];
+    end
+    top_enable[v] = stage_enable;
+    notch_enable[v] = stage_notch_enable;
+  endfunction
+
+  function automatic void add_slice_version(int slice, int block);
+    int v;
+    v = slice_versions[slice];
+    slice_versions[slice]++;
+    slice_from[slice][v] = block;
+    slice_columns[slice][v] = stage_columns[slice];
+    for (int s = 0; s < 4; s++) slice_cells[slice][v][s] = stage_cells[slice][s];
+  endfunction
+
+  function automatic logic [23:0] stored_iq(int slice, logic [15:0] entry);
+    if (entry[15]) return map_header(entry[1:0], header_scale[slice]);
+    return map_label(entry[11:0], plp_mode[slice][entry[14:12]], plp_scale[slice][entry[14:12]]);
+  endfunction
+
+  function automatic logic [23:0] dummy_iq(int slice);
+    return map_header(DUMMY_LABEL[1:0], header_scale[slice]);
+  endfunction
+
+  function automatic string stored_text(logic [15:0] entry);
+    if (entry[15]) return $sformatf("header PLP %0d bits %0d", entry[14:12], entry[1:0]);
+    return $sformatf("data PLP %0d label 0x%03h", entry[14:12], entry[11:0]);
+  endfunction
+
+  // packetizer: header cells ahead of each FECFrame, bit 16 marks a place where a dummy may go
+  function automatic void packetize(int slice, logic [15:0] entry);
+    int p;
+    int length;
+    p = entry[14:12];
+    if (entry[15]) begin
+      if (in_frame[slice]) frame_errors_model[slice]++;
+      for (int h = 0; h < HEADER_CELLS; h++)
+        expected_queue[slice].push_back({15'd0, h == 0 && !in_frame[slice], 1'b1, entry[14:12], 10'd0, header_bits(plp_header[slice][p], h)});
+      expected_queue[slice].push_back({15'd0, 1'b0, 1'b0, entry[14:0]});
+      length = plp_frame_cells[slice][p] == 0 ? 1 : plp_frame_cells[slice][p];
+      frame_left[slice] = length - 1;
+      in_frame[slice] = frame_left[slice] > 0;
+      stream_position[slice] += HEADER_CELLS + 1;
+    end else if (in_frame[slice]) begin
+      expected_queue[slice].push_back({15'd0, 1'b0, 1'b0, entry[14:0]});
+      frame_left[slice]--;
+      in_frame[slice] = frame_left[slice] > 0;
+      stream_position[slice]++;
+    end else begin
+      expected_queue[slice].push_back({15'd0, 1'b1, 1'b0, entry[14:0]});
+      frame_errors_model[slice]++;
+      stream_position[slice]++;
+    end
+  endfunction
+
+  function automatic void generate_frame(int slice);
+    int p;
+    int length;
+    logic [15:0] entry;
+    p = plp_rotation[slice][plp_rotation_next[slice]];
+    plp_rotation_next[slice] = (plp_rotation_next[slice] + 1) % plp_rotation_size[slice];
+    length = plp_frame_cells[slice][p] == 0 ? 1 : plp_frame_cells[slice][p];
+    if (truncate_next[slice] > 0) begin
+      length = truncate_next[slice];
+      truncate_next[slice] = 0;
+    end
+    for (int i = 0; i < length; i++) begin
+      entry = {i == 0, 3'(p), 12'(next_random())};
+      send_queue[slice].push_back(entry);
+      packetize(slice, entry);
+    end
+    if (orphan_next[slice] && !in_frame[slice]) begin
+      entry = {1'b0, 3'(p), 12'(next_random())};
+      send_queue[slice].push_back(entry);
+      packetize(slice, entry);
+      orphan_next[slice] = 0;
+    end
+  endfunction
+
+  function automatic void generate_l1_block();
+    int length;
+    length = l1_plan.size() > 0 ? l1_plan.pop_front() : l1_cells;
+    for (int i = 0; i < length; i++) l1_send_queue.push_back({i == 0, 3'd0, 12'(next_random())});
+  endfunction
+
+  // preamble builder: take one accepted L1 entry
+  function automatic void l1_take(logic [15:0] entry);
+    if (entry[15]) begin
+      l1_position = 0;
+      l1_build_cells = l1_cells;
+    end
+    if (l1_done.size() > 0) begin
+      l1_held_accepts++;
+      if (l1_held_accepts > L1_HOLD_SLACK)
+        fail($sformatf("bicm_l1_ready: %0d L1 cells taken while a complete block waits for its preamble", l1_held_accepts));
+    end
+    l1_build[l1_position] = entry[11:0];
+    l1_position++;
+    if (l1_position == l1_build_cells) begin
+      for (int i = 0; i < l1_build_cells; i++) l1_done.push_back(l1_build[i]);
+      l1_done_cells.push_back(l1_build_cells);
+      l1_blocks_complete++;
+      l1_position = 0;
+    end
+  endfunction
+
+  // FI position a holds TI output entry fi_order[a]
+  function automatic void build_fi_order(int cells);
+    int q;
+    q = 0;
+    for (int t = 0; t < 1024; t++) begin
+      int a;
+      a = bit_reverse10(t);
+      if (a < cells) begin
+        fi_order[a] = q;
+        q++;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Block check: undo FI and TI, then walk the packetizer stream
+  // ---------------------------------------------------------------
+
+  function automatic void miss_slice(int slice, int block, int position, string what, logic [23:0] expected, logic [23:0] actual);
+    $display("MISS slice %0d block %0d data symbol %0d carrier %0d cycle %0d: %s, expected %s got %s",
+             slice, block, 4 * block + position % 4, block_carrier[slice][position], block_cycle[slice][position],
+             what, iq_text(expected), iq_text(actual));
+    fail($sformatf("slice %0d cell differs from the reference (block %0d)", slice, block));
+  endfunction
+
+  function automatic void check_block(int slice, int block);
+    int version;
+    int columns;
+    int cells;
+    int dummies;
+    version = slice_version_for(slice, block);
+    columns = slice_columns[slice][version];
+    cells = 0;
+    dummies = 0;
+    for (int j = 0; j < 4 * columns; j++) begin
+      logic [23:0] actual;
+      bit boundary;
+      logic [15:0] entry;
+      if (failed) return;
+      if (j / 4 >= slice_cells[slice][version][j % 4]) continue;
+      actual = block_iq[slice][j];
+      if (expected_queue[slice].size() == 0) begin
+        boundary = !in_frame[slice];
+        entry = 16'd0;
+      end else begin
+        boundary = expected_queue[slice][0][16];
+        entry = expected_queue[slice][0][15:0];
+      end
+      if (expected_queue[slice].size() > 0 && stored_iq(slice, entry) === actual) begin
+        void'(expected_queue[slice].pop_front());
+        cells++;
+      end else if (boundary && block > 0 && actual === dummy_iq(slice)) begin
+        dummies++;
+      end else if (expected_queue[slice].size() == 0) begin
+        miss_slice(slice, block, j, "no cell was sent for this place", 24'd0, actual);
+      end else if (actual === dummy_iq(slice)) begin
+        miss_slice(slice, block, j, $sformatf("dummy where no dummy may go, before %s", stored_text(entry)), stored_iq(slice, entry), actual);
+      end else begin
+        miss_slice(slice, block, j, stored_text(entry), stored_iq(slice, entry), actual);
+      end
+    end
+    blocks_checked[slice]++;
+    cells_checked[slice] += cells;
+    dummies_seen[slice] += dummies;
+    $display("  slice %0d block %0d: %0d cells and %0d dummies match (N %0d)", slice, block, cells, dummies, columns);
+  endfunction
+
+  // place one data symbol of a slice into its TI block
+  function automatic void close_slice_symbol(int slice);
+    int version;
+    int cells;
+    version = slice_version_for(slice, symbol_block);
+    cells = slice_cells[slice][version][symbol_index];
+    if (symbol_fill[slice] != cells)
+      fail($sformatf("bench plan: slice %0d got %0d carriers in data symbol %0d, its n_s is %0d",
+                     slice, symbol_fill[slice], data_count, cells));
+    build_fi_order(cells);
+    for (int a = 0; a < cells; a++) begin
+      int j;
+      j = 4 * fi_order[a] + symbol_index;
+      block_iq[slice][j] = symbol_iq[slice][a];
+      block_carrier[slice][j] = symbol_carrier[slice][a];
+      block_cycle[slice][j] = symbol_cycle[slice][a];
+    end
+    if (symbol_index == 3) check_block(slice, symbol_block);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Output monitor
+  // ---------------------------------------------------------------
+
+  function automatic void start_symbol(bit preamble);
+    bit want_preamble;
+    want_preamble = frame_position < 0;
+    if (!run_expected && !stop_at_frame_end) fail("a symbol starts while RUN is 0");
+    if (stopped) fail("a symbol starts after RUN = 0 ended the frame");
+    if (preamble !== want_preamble)
+      fail($sformatf("ifft_preamble is %0d at a symbol start, expected %0d (frame position %0d)", preamble, want_preamble, frame_position));
+    if (first_data_seen && last_first_valid) begin
+      longint span;
+      span = cycle - last_first_cycle;
+      if (span > worst_symbol_cycles) worst_symbol_cycles = int'(span);
+      if (bound_check && span > SYMBOL_BOUND)
+        fail($sformatf("symbol starts %0d cycles after the previous one, bound %0d", span, SYMBOL_BOUND));
+    end
+    last_first_cycle = cycle;
+    last_first_valid = 1;
+    symbol_first_cycle = cycle;
+    symbol_active = 1;
+    symbol_preamble = preamble;
+    symbol_beat = 0;
+    if (preamble) begin
+      int block;
+      if (l1_done_cells.size() == 0) begin
+        fail("preamble starts without a complete L1 block");
+        return;
+      end
+      l1_current_cells = l1_done_cells.pop_front();
+      for (int i = 0; i < l1_current_cells; i++) l1_current[i] = l1_done.pop_front();
+      l1_held_accepts = 0;
+      l1_carrier = 0;
+      l1_start = l1_offset >= l1_current_cells ? 0 : l1_offset;
+      block = data_count > 0 ? (data_count - 1) / 4 : -1;
+      symbol_version = top_version_for(block);
+      frame_position = 0;
+      frame_length = frame_symbols;
+    end else begin
+      first_data_seen = 1;
+      phase = frame_position % 4;
+      symbol_block = data_count / 4;
+      symbol_index = data_count % 4;
+      if (phase != symbol_index) fail("bench plan: frame phase and TI symbol differ");
+      symbol_version = top_version_for(symbol_block);
+      for (int s = 0; s < 4; s++) symbol_fill[s] = 0;
+    end
+  endfunction
+
+  function automatic void end_symbol();
+    symbol_active = 0;
+    if (symbol_preamble) begin
+      preambles_checked++;
+      $display("[%0d] preamble %0d exact, L1 block of %0d cells from offset %0d", cycle, preambles_checked,
+               l1_current_cells, l1_start);
+      return;
+    end
+    $display("[%0d] data symbol %0d (block %0d, phase %0d) carriers exact outside the slices", cycle, data_count,
+             symbol_block, phase);
+    for (int s = 0; s < 4; s++) if (top_enable[symbol_version][s]) close_slice_symbol(s);
+    data_count++;
+    frame_position++;
+    if (frame_position == frame_length) begin
+      frame_position = -1;
+      if (stop_at_frame_end) stopped = 1;
+    end
+  endfunction
+
+  function automatic void expect_carrier(int carrier, logic [23:0] expected, logic [23:0] actual, string what);
+    if (actual !== expected)
+      fail($sformatf("%s symbol after %0d data symbols, carrier %0d (%s): expected %s got %s",
+                     symbol_preamble ? "preamble" : "data", data_count, carrier, what, iq_text(expected), iq_text(actual)));
+  endfunction
+
+  function automatic void check_carrier(int carrier, logic [23:0] actual);
+    logic [7:0] class_bits;
+    if (carrier >= RASTER) begin
+      expect_carrier(carrier, 24'd0, actual, "past the raster");
+      return;
+    end
+    class_bits = pilot_class[carrier];
+    if (symbol_preamble) begin
+      int position;
+      if (notched(symbol_version, carrier)) begin
+        if (!class_bits[6]) l1_carrier++;
+        expect_carrier(carrier, 24'd0, actual, "notch");
+      end else if (class_bits[6]) begin
+        expect_carrier(carrier, pilot_iq(class_bits[5], pilot_scale_pre), actual, "preamble pilot");
+      end else begin
+        position = (l1_start + l1_carrier) % l1_current_cells;
+        l1_carrier++;
+        expect_carrier(carrier, map_label(12'(l1_current[l1_input_index(position, l1_current_cells)]), l1_mode, l1_scale),
+                       actual, $sformatf("L1 position %0d", position));
+      end
+      return;
+    end
+    if (notched(symbol_version, carrier)) begin
+      expect_carrier(carrier, 24'd0, actual, "notch");
+    end else if (class_bits[4]) begin
+      expect_carrier(carrier, pilot_iq(class_bits[5], pilot_scale_cp), actual, "continual pilot");
+    end else if (class_bits[phase]) begin
+      expect_carrier(carrier, pilot_iq(class_bits[5], pilot_scale_sp), actual, "scattered pilot");
+    end else begin
+      int slice;
+      slice = owner(symbol_version, carrier);
+      if (slice < 0) begin
+        expect_carrier(carrier, 24'd0, actual, "outside the slices");
+      end else if (symbol_fill[slice] >= 840) begin
+        fail($sformatf("slice %0d holds more than 840 carriers", slice));
+      end else begin
+        symbol_iq[slice][symbol_fill[slice]] = actual;
+        symbol_carrier[slice][symbol_fill[slice]] = carrier;
+        symbol_cycle[slice][symbol_fill[slice]] = cycle;
+        symbol_fill[slice]++;
+      end
+    end
+  endfunction
+
+  function automatic void take_beat(logic [24*LANES-1:0] iq, logic first, logic preamble);
+    if (first === 1'b1) begin
+      if (symbol_active) fail($sformatf("ifft_first at beat %0d of a symbol", symbol_beat));
+      start_symbol(preamble);
+    end else if (first !== 1'b0) begin
+      fail("ifft_first is unknown");
+    end else if (!symbol_active) begin
+      fail("beat without ifft_first at a symbol start");
+    end
+    if (failed) return;
+    if (preamble !== symbol_preamble) fail($sformatf("ifft_preamble changes at beat %0d", symbol_beat));
+    for (int l = 0; l < LANES; l++) check_carrier(LANES * symbol_beat + l, iq[24 * l +: 24]);
+    symbol_beat++;
+    if (symbol_beat == BEATS) end_symbol();
+  endfunction
+
+  // request latency of the beat that shows first in this cycle
+  function automatic void measure_latency(logic first);
+    longint request;
+    longint span;
+    longint stalls;
+    if (first === 1'b1) begin
+      request = cycle - PATH_CYCLES;
+    end else begin
+      request = previous_request + 1;
+      if (beats_transferred >= CREDITS && transfer_cycle[beats_transferred % CREDITS] + 1 > request)
+        request = transfer_cycle[beats_transferred % CREDITS] + 1;
+    end
+    previous_request = request;
+    if (request < 0) request = 0;
+    span = cycle - request;
+    stalls = stall_before[cycle] - stall_before[request];
+    span = span - stalls;
+    latency_beats++;
+    if (span > worst_latency) worst_latency = int'(span);
+    if (span > LATENCY_BOUND)
+      fail($sformatf("beat %0d: request latency %0d cycles, bound %0d", beats_transferred, span, LATENCY_BOUND));
+  endfunction
+
+  function automatic void drive_ready();
+    case (ready_mode)
+      0: ifft_ready = 1'b1;
+      1: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          ifft_ready = 1'b0;
+        end else if (random_below(500) == 0) begin
+          stall_left = 20 + random_below(60);
+          ifft_ready = 1'b0;
+        end else begin
+          ifft_ready = random_below(4) != 0;
+        end
+      end
+      default: ifft_ready = 1'b1;
+    endcase
+  endfunction
+
+  function automatic void watch_output();
+    bit stall;
+    bit transfer;
+    drive_ready();
+    stall_before.push_back(int'(stall_cycles));
+    if (ifft_valid === 1'bx || ifft_valid === 1'bz) begin
+      fail("ifft_valid is unknown");
+      return;
+    end
+    stall = ifft_valid && !ifft_ready;
+    transfer = ifft_valid && ifft_ready;
+    if (stall) stall_cycles++;
+    if (beat_shown) begin
+      if (!ifft_valid) fail("ifft_valid falls before the beat is taken");
+      else if (ifft_iq !== shown_iq || ifft_first !== shown_first || ifft_preamble !== shown_preamble)
+        fail("the beat changes during a stall");
+    end else if (ifft_valid) begin
+      beat_shown = 1;
+      shown_cycle = cycle;
+      shown_iq = ifft_iq;
+      shown_first = ifft_first;
+      shown_preamble = ifft_preamble;
+      measure_latency(ifft_first);
+    end
+    if (transfer) begin
+      beat_shown = 0;
+      transfer_cycle[beats_transferred % CREDITS] = cycle;
+      beats_transferred++;
+      idle_cycles = 0;
+      take_beat(ifft_iq, ifft_first, ifft_preamble);
+    end else begin
+      idle_cycles++;
+      if (run_expected && !stopped && idle_cycles > IDLE_LIMIT)
+        fail($sformatf("no beat for %0d cycles", IDLE_LIMIT));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Stream drivers
+  // ---------------------------------------------------------------
+
+  function automatic void drive_bicm();
+    for (int s = 0; s < 4; s++) begin
+      if (bicm_pending[s]) begin
+        void'(send_queue[s].pop_front());
+        bicm_accepted[s]++;
+        bicm_pending[s] = 0;
+      end
+      if (pause_left[s] > 0) pause_left[s]--;
+      if (bicm_enable && send_queue[s].size() == 0 && pause_left[s] == 0) begin
+        if (pause_armed[s] && !in_frame[s] && stream_position[s] % 840 >= pause_window_low[s]
+            && stream_position[s] % 840 <= pause_window_high[s]) begin
+          pause_armed[s] = 0;
+          pause_left[s] = pause_length[s];
+          pause_count[s]++;
+          $display("[%0d] slice %0d stream pauses for %0d cycles after %0d cells", cycle, s, pause_length[s], stream_position[s]);
+        end else begin
+          generate_frame(s);
+        end
+      end
+      bicm_valid[s] = bicm_enable && pause_left[s] == 0 && send_queue[s].size() > 0;
+      bicm_cell[16 * s +: 16] = send_queue[s].size() > 0 ? send_queue[s][0] : 16'd0;
+      if (bicm_valid[s] && bicm_ready[s] === 1'bx) fail($sformatf("bicm_ready[%0d] is unknown", s));
+      bicm_pending[s] = bicm_valid[s] && bicm_ready[s] === 1'b1;
+    end
+  endfunction
+
+  function automatic void drive_l1();
+    if (l1_pending) begin
+      l1_take(l1_send_queue.pop_front());
+      l1_sent++;
+      l1_pending = 0;
+    end
+    if (l1_enable && l1_send_queue.size() == 0) generate_l1_block();
+    bicm_l1_valid = l1_enable && l1_send_queue.size() > 0 && (l1_pause_at < 0 || l1_sent < l1_pause_at);
+    bicm_l1_cell = l1_send_queue.size() > 0 ? l1_send_queue[0] : 16'd0;
+    if (bicm_l1_valid && bicm_l1_ready === 1'bx) fail("bicm_l1_ready is unknown");
+    l1_pending = bicm_l1_valid && bicm_l1_ready === 1'b1;
+  endfunction
+
+  // reset: ports closed, then ready within the stated cycles
+  int release_cycles;
+
+  function automatic void watch_reset();
+    if (cycle > 3 && bicm_ready !== 4'd0) fail($sformatf("bicm_ready is %b during rst_n", bicm_ready));
+    if (cycle > 3 && bicm_l1_ready !== 1'b0) fail("bicm_l1_ready is 1 during rst_n");
+    if (cycle > 3 && ifft_valid !== 1'b0) fail("ifft_valid is 1 during rst_n");
+    bicm_valid = 4'd0;
+    bicm_l1_valid = 1'b0;
+    ifft_ready = 1'b1;
+    stall_before.push_back(int'(stall_cycles));
+    release_cycles = 0;
+  endfunction
+
+  always @(negedge clk) begin
+    cycle++;
+    if (!failed && !passed) begin
+      if (watchdog_cycles > 0 && cycle > watchdog_cycles) fail("watchdog: the run took too long");
+      if (rst_n !== 1'b1) begin
+        watch_reset();
+      end else begin
+        if (release_cycles >= 0) begin
+          release_cycles++;
+          if (bicm_ready === 4'hF && bicm_l1_ready === 1'b1) release_cycles = -1;
+          else if (release_cycles > READY_RISE_CYCLES)
+            fail($sformatf("ready outputs %b/%b not up %0d cycles after rst_n", bicm_ready, bicm_l1_ready, READY_RISE_CYCLES));
+        end
+        watch_output();
+        drive_bicm();
+        drive_l1();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------
+
+  bit reg_releasing;
+  int reg_accesses;
+
+  always @(negedge reg_clk) begin
+    if (!failed && !passed && reg_rst_n === 1'b1 && rst_n === 1'b1) begin
+      if (reg_ack === 1'b1 && !reg_req && !reg_releasing) fail("reg_ack rises without a request");
+    end
+    if (!failed && !passed && reg_rst_n === 1'b0 && reg_ack !== 1'b0) fail("reg_ack is not 0 during reg_rst_n");
+  end
+
+  task automatic register_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);
+    int waited;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = 12'(address);
+    reg_wdata = data;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("register access to 0x%03h not acknowledged", address));
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    result = reg_rdata;
+    reg_req = 1'b0;
+    reg_releasing = 1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("reg_ack of 0x%03h does not fall", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+    reg_releasing = 0;
+    if (reg_rdata !== 32'd0) fail("reg_rdata is not 0 after reg_ack falls");
+    reg_accesses++;
+  endtask
+
+  task automatic write_register(input int address, input logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_register(input int address, output logic [31:0] data);
+    register_access(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic expect_register(input int address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("register %s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data, expected));
+  endtask
+
+  function automatic int slice_address(int slice, int offset);
+    return 'h100 * (slice + 1) + offset;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Plans and programming
+  // ---------------------------------------------------------------
+
+  function automatic void build_pilot_map(bit dense);
+    logic [10:0] prbs;
+    prbs = 11'h7FF;
+    for (int k = 0; k < 4096; k++) begin
+      logic [7:0] bits;
+      bits = 8'd0;
+      if (k < RASTER) begin
+        bit outer;
+        outer = k < 24 || k >= 24 + 4 * 840;
+        bits[5] = prbs[10];
+        bits[6] = k % 6 == 0;
+        if (dense || outer) begin
+          bits[4] = k % 97 == 5;
+          for (int s = 0; s < 4; s++) bits[s] = k % 12 == 3 * s;
+        end
+      end
+      pilot_class[k] = bits;
+      prbs = prbs_step(prbs);
+    end
+  endfunction
+
+  function automatic void reset_model();
+    frame_symbols = 448;
+    pilot_scale_sp = 1400;
+    pilot_scale_cp = 1400;
+    pilot_scale_pre = 1400;
+    l1_scale = 1024;
+    l1_mode = 1;
+    l1_cells = 2840;
+    l1_offset = 0;
+    for (int s = 0; s < 4; s++) begin
+      stage_start[s] = 24 + 840 * s;
+      stage_end[s] = 863 + 840 * s;
+      stage_notch_low[s] = 0;
+      stage_notch_high[s] = 0;
+      header_scale[s] = 1024;
+      for (int p = 0; p < 8; p++) begin
+        plp_mode[s][p] = 0;
+        plp_scale[s][p] = 1024;
+        plp_frame_cells[s][p] = 8100;
+        plp_header[s][p] = 16'd0;
+      end
+      stage_columns[s] = 840;
+      for (int i = 0; i < 4; i++) stage_cells[s][i] = 840;
+      slice_versions[s] = 0;
+      add_slice_version(s, -1);
+      send_queue[s].delete();
+      expected_queue[s].delete();
+      in_frame[s] = 0;
+      frame_left[s] = 0;
+      frame_errors_model[s] = 0;
+      plp_rotation_size[s] = 1;
+      plp_rotation[s][0] = 0;
+      plp_rotation_next[s] = 0;
+      bicm_pending[s] = 0;
+      bicm_accepted[s] = 0;
+      stream_position[s] = 0;
+      pause_armed[s] = 0;
+      pause_left[s] = 0;
+      truncate_next[s] = 0;
+      orphan_next[s] = 0;
+      blocks_checked[s] = 0;
+      cells_checked[s] = 0;
+      dummies_seen[s] = 0;
+      symbol_fill[s] = 0;
+    end
+    stage_enable = 'hF;
+    stage_notch_enable = 0;
+    top_versions = 0;
+    add_top_version(-1);
+    bicm_enable = 0;
+    l1_send_queue.delete();
+    l1_plan.delete();
+    l1_enable = 0;
+    l1_pending = 0;
+    l1_pause_at = -1;
+    l1_sent = 0;
+    l1_position = 0;
+    l1_build_cells = 2840;
+    l1_done.delete();
+    l1_done_cells.delete();
+    l1_held_accepts = 0;
+    run_expected = 0;
+    stop_at_frame_end = 0;
+    stopped = 0;
+    symbol_active = 0;
+    frame_position = -1;
+    frame_length = 448;
+    data_count = 0;
+    last_first_valid = 0;
+    first_data_seen = 0;
+    beat_shown = 0;
+    beats_transferred = 0;
+    previous_request = 0;
+    idle_cycles = 0;
+  endfunction
+
+  // two PLPs a slice, each with its own constellation
+  function automatic void plan_plps(int slice, int first, int first_mode, int first_scale, int first_cells,
+                                    int second, int second_mode, int second_scale, int second_cells);
+    plp_mode[slice][first] = first_mode;
+    plp_scale[slice][first] = first_scale;
+    plp_frame_cells[slice][first] = first_cells;
+    plp_header[slice][first] = 16'(next_random()) & 16'hFFFC;
+    plp_mode[slice][second] = second_mode;
+    plp_scale[slice][second] = second_scale;
+    plp_frame_cells[slice][second] = second_cells;
+    plp_header[slice][second] = (16'(next_random()) & 16'hFFFC) | 16'd1;
+    plp_rotation[slice][0] = first;
+    plp_rotation[slice][1] = second;
+    plp_rotation_size[slice] = 2;
+    header_scale[slice] = 2000;
+  endfunction
+
+  function automatic void plan_default_plps();
+    plan_plps(0, 0, 0, 1024, 610, 3, 3, 900, 1201);
+    plan_plps(1, 1, 1, 1100, 777, 5, 5, 640, 1500);
+    plan_plps(2, 2, 2, 1300, 950, 4, 4, 800, 333);
+    plan_plps(3, 7, 6, 1500, 420, 0, 1, 1024, 1024);
+  endfunction
+
+  // a data entry must never look like a dummy
+  function automatic void check_plan(int slice);
+    for (int p = 0; p < 8; p++)
+      if (constellation_hits(plp_mode[slice][p], plp_scale[slice][p], dummy_iq(slice)))
+        fail($sformatf("bench plan: PLP %0d of slice %0d can map onto the dummy cell", p, slice));
+  endfunction
+
+  task automatic program_plp(int slice, int p);
+    write_register(slice_address(slice, SLICE_PLP + 4 * p), plp_mode[slice][p]);
+    write_register(slice_address(slice, SLICE_PLP + 4 * p + 1), plp_scale[slice][p]);
+    write_register(slice_address(slice, SLICE_PLP + 4 * p + 2), plp_frame_cells[slice][p]);
+    write_register(slice_address(slice, SLICE_PLP + 4 * p + 3), plp_header[slice][p]);
+  endtask
+
+  task automatic program_slice_shadows(int slice);
+    write_register(slice_address(slice, SLICE_TI_CELLS), stage_columns[slice]);
+    for (int s = 0; s < 4; s++) write_register(slice_address(slice, SLICE_SYMBOL_CELLS + s), stage_cells[slice][s]);
+  endtask
+
+  task automatic program_slice_commit(int slice, int block);
+    write_register(slice_address(slice, SLICE_COMMIT_BLOCK), block);
+    write_register(slice_address(slice, SLICE_COMMIT), 1);
+  endtask
+
+  task automatic program_top_shadows();
+    for (int s = 0; s < 4; s++) begin
+      write_register(ADDR_SLICE_START + s, stage_start[s]);
+      write_register(ADDR_SLICE_END + s, stage_end[s]);
+      write_register(ADDR_NOTCH_START + 2 * s, stage_notch_low[s]);
+      write_register(ADDR_NOTCH_END + 2 * s, stage_notch_high[s]);
+    end
+    write_register(ADDR_SLICE_ENABLE, stage_enable);
+    write_register(ADDR_NOTCH_ENABLE, stage_notch_enable);
+  endtask
+
+  task automatic program_top_commit(int block);
+    write_register(ADDR_COMMIT_BLOCK, block);
+    write_register(ADDR_COMMIT, 1);
+  endtask
+
+  task automatic program_pilot_map();
+    $display("[%0d] writing the pilot map", cycle);
+    for (int w = 0; w < (RASTER + 7) / 8; w++)
+      for (int half = 0; half < 2; half++)
+        write_register(ADDR_PILOT_MAP + 2 * w + half,
+                       {pilot_class[8 * w + 4 * half + 3], pilot_class[8 * w + 4 * half + 2],
+                        pilot_class[8 * w + 4 * half + 1], pilot_class[8 * w + 4 * half]});
+    $display("[%0d] pilot map written", cycle);
+  endtask
+
+  task automatic program_top_scalars();
+    write_register(ADDR_FRAME_SYMBOLS, frame_symbols);
+    write_register(ADDR_PILOT_SCALE_SP, pilot_scale_sp);
+    write_register(ADDR_PILOT_SCALE_CP, pilot_scale_cp);
+    write_register(ADDR_PILOT_SCALE_PRE, pilot_scale_pre);
+    write_register(ADDR_L1_SCALE, l1_scale);
+    write_register(ADDR_L1_MODE, l1_mode);
+    write_register(ADDR_L1_CELLS, l1_cells);
+    write_register(ADDR_L1_OFFSET, l1_offset);
+  endtask
+
+  // slices first so their first block fills while the pilot map is written
+  task automatic bring_up(bit write_map);
+    for (int s = 0; s < 4; s++) begin
+      check_plan(s);
+      for (int i = 0; i < plp_rotation_size[s]; i++) program_plp(s, plp_rotation[s][i]);
+      write_register(slice_address(s, SLICE_HEADER_SCALE), header_scale[s]);
+      program_slice_shadows(s);
+      program_slice_commit(s, 0);
+      add_slice_version(s, 0);
+    end
+    bicm_enable = 1;
+    $display("[%0d] slices configured, BICM streams running", cycle);
+    program_top_scalars();
+    if (write_map) program_pilot_map();
+    program_top_shadows();
+    program_top_commit(0);
+    add_top_version(0);
+    l1_enable = 1;
+    write_register(ADDR_CTRL, 1);
+    run_expected = 1;
+    idle_cycles = 0;
+    $display("[%0d] RUN set", cycle);
+  endtask
+
+  // the test waits on rising edges, so the monitor's falling-outer updates are settled
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_data_symbols(int count);
+    while (data_count < count && !failed) @(posedge clk);
+  endtask
+
+  task automatic wait_preambles(int count);
+    while (preambles_checked < count && !failed) @(posedge clk);
+  endtask
+
+  task automatic stop_run();
+    write_register(ADDR_CTRL, 0);
+    run_expected = 0;
+    stop_at_frame_end = 1;
+    while (!stopped && !failed) @(posedge clk);
+    wait_cycles(2000);
+    if (beat_shown || ifft_valid) fail("beats go on after RUN = 0 ended the frame");
+    $display("[%0d] scheduler stopped at the frame end", cycle);
+  endtask
+
+  task automatic expect_slice_counters(int slice, int frame_errors);
+    expect_register(slice_address(slice, SLICE_UNDERRUNS), 0, "UNDERRUNS");
+    expect_register(slice_address(slice, SLICE_SHORT_SYMBOLS), 0, "SHORT_SYMBOLS");
+    expect_register(slice_address(slice, SLICE_FRAME_ERRORS), frame_errors, "FRAME_ERRORS");
+  endtask
+
+  task automatic expect_blocks(int count);
+    for (int s = 0; s < 4; s++)
+      if (blocks_checked[s] < count) fail($sformatf("slice %0d: only %0d blocks checked, %0d planned", s, blocks_checked[s], count));
+  endtask
+
+  function automatic void print_figures();
+    $display("FIGURE symbol_cycles %0d", worst_symbol_cycles);
+    $display("FIGURE lanes %0d", LANES);
+    $display("FIGURE request_latency %0d", worst_latency);
+  endfunction
+
+  function automatic void summary();
+    for (int s = 0; s < 4; s++)
+      $display("slice %0d: %0d blocks, %0d cells, %0d dummies checked", s, blocks_checked[s], cells_checked[s], dummies_seen[s]);
+    $display("%0d preambles, %0d data symbols, %0d beats, %0d stall cycles, worst latency %0d, worst symbol %0d cycles",
+             preambles_checked, data_count, beats_transferred, stall_cycles, worst_latency, worst_symbol_cycles);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------
+
+  task automatic test_workload();
+    build_pilot_map(0);
+    plan_default_plps();
+    frame_symbols = 8;
+    l1_offset = 100;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 1;
+    watchdog_cycles = 120000;
+    bring_up(1);
+    wait_data_symbols(10);
+    stop_run();
+    expect_register(ADDR_SYMBOL_COUNT, data_count, "SYMBOL_COUNT");
+    expect_register(ADDR_STATUS, 'hF4, "STATUS");
+    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    expect_blocks(4);
+    print_figures();
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] value;
+    build_pilot_map(1);
+    plan_default_plps();
+    frame_symbols = 4;
+    pilot_scale_sp = 1800;
+    pilot_scale_cp = 3000;
+    stage_notch_low[0] = 1000;
+    stage_notch_high[0] = 1011;
+    stage_notch_low[1] = 2530;
+    stage_notch_high[1] = 2560;
+    stage_notch_enable = 'b0011;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 0;
+    ready_mode = 1;
+    watchdog_cycles = 120000;
+    bring_up(1);
+    wait_data_symbols(12);
+    ready_mode = 0;
+    wait_cycles(100);
+    read_register(ADDR_OUT_STALLS, value);
+    if (value !== 32'(stall_cycles)) fail($sformatf("OUT_STALLS reads %0d, %0d stall cycles seen", value, stall_cycles));
+    $display("[%0d] OUT_STALLS matches %0d stall cycles", cycle, stall_cycles);
+    expect_blocks(3);
+    $display("FIGURE request_latency %0d", worst_latency);
+  endtask
+
+  task automatic assert_clk_reset(int cycles);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_clk();
+    logic [31:0] value;
+    build_pilot_map(0);
+    plan_default_plps();
+    frame_symbols = 8;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 1;
+    watchdog_cycles = 150000;
+    bring_up(1);
+    wait_data_symbols(5);
+    while (symbol_beat < BEATS / 2) @(posedge clk);
+
+    // reset in mid-symbol with a read held through it
+    $display("[%0d] rst_n asserted in data symbol %0d, beat %0d", cycle, data_count, symbol_beat);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    reset_model();
+    fork
+      begin
+        wait_cycles(60);
+        if (reg_ack !== 1'b0) fail("reg_ack rises while rst_n is asserted");
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+        $display("[%0d] rst_n released", cycle);
+      end
+      begin
+        read_register(ADDR_FRAME_SYMBOLS, value);
+      end
+    join
+    if (value !== 32'd448) fail($sformatf("read held through rst_n gives FRAME_SYMBOLS 0x%0h, expected reset value 448", value));
+    $display("[%0d] read held through rst_n completed after the release", cycle);
+
+    // access in the first reg_clk cycle after a release
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    wait_cycles(20);
+    @(negedge reg_clk);
+    #2.0;
+    rst_n = 1'b1;
+    write_register(ADDR_FRAME_SYMBOLS, 12);
+    expect_register(ADDR_FRAME_SYMBOLS, 12, "FRAME_SYMBOLS");
+    expect_register(ADDR_CTRL, 0, "CTRL");
+    expect_register(ADDR_SYMBOL_COUNT, 0, "SYMBOL_COUNT");
+    $display("[%0d] access in the first reg_clk cycle after rst_n done", cycle);
+
+    // traffic again from a clean start, pilot map kept
+    build_pilot_map(0);
+    plan_default_plps();
+    frame_symbols = 4;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bring_up(0);
+    wait_data_symbols(8);
+    wait_preambles(3);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    expect_blocks(2);
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    build_pilot_map(0);
+    plan_default_plps();
+    frame_symbols = 8;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 1;
+    watchdog_cycles = 120000;
+    bring_up(1);
+    wait_data_symbols(5);
+
+    // offset-port reset with a read held through it
+    $display("[%0d] reg_rst_n asserted in data symbol %0d", cycle, data_count);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (8) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        $display("[%0d] reg_rst_n released", cycle);
+      end
+      begin
+        read_register(ADDR_FRAME_SYMBOLS, value);
+      end
+    join
+    if (value !== 32'd8) fail($sformatf("FRAME_SYMBOLS reads %0d after reg_rst_n, expected the written 8", value));
+
+    // access in the first reg_clk cycle after a release
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (5) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    expect_register(ADDR_CTRL, 1, "CTRL");
+    write_register(ADDR_PILOT_SCALE_SP, pilot_scale_sp);
+    expect_register(ADDR_PILOT_SCALE_SP, pilot_scale_sp, "PILOT_SCALE_SP");
+    $display("[%0d] register port works after reg_rst_n, traffic unchanged", cycle);
+    wait_data_symbols(16);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    expect_blocks(4);
+  endtask
+
+  task automatic test_preamble();
+    build_pilot_map(1);
+    plan_default_plps();
+    frame_symbols = 4;
+    l1_cells = 1000;
+    l1_offset = 123;
+    stage_notch_low[2] = 600;
+    stage_notch_high[2] = 620;
+    stage_notch_enable = 'b0100;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 0;
+    watchdog_cycles = 140000;
+
+    // partial block discarded by the next start mark
+    l1_plan.push_back(300);
+    l1_plan.push_back(1000);
+    l1_plan.push_back(1000);
+    l1_plan.push_back(1000);
+    l1_pause_at = 300 + 1000 + 1000 + 600;
+    bring_up(1);
+
+    // offset at or above L starts at position 0
+    wait_data_symbols(1);
+    write_register(ADDR_L1_OFFSET, 1234);
+    l1_offset = 1234;
+    wait_data_symbols(5);
+    write_register(ADDR_L1_OFFSET, 777);
+    l1_offset = 777;
+
+    // the third block stops short at the frame end
+    wait_data_symbols(8);
+    if (l1_blocks_complete != 2) fail($sformatf("%0d L1 blocks complete, 2 planned", l1_blocks_complete));
+    wait_cycles(3000);
+    if (preambles_checked != 2 || symbol_active) fail("a preamble started without a complete L1 block");
+    $display("[%0d] preamble waits for the incomplete L1 block", cycle);
+    l1_pause_at = -1;
+    wait_preambles(4);
+    wait_data_symbols(16);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    expect_blocks(4);
+  endtask
+
+  task automatic test_ti_blocks(bit narrow);
+    build_pilot_map(narrow);
+    plan_default_plps();
+    frame_symbols = 16;
+    if (narrow) begin
+      stage_start[0] = 24;
+      stage_end[0] = 31;
+      stage_start[1] = 900;
+      stage_end[1] = 940;
+      stage_start[2] = 2000;
+      stage_end[2] = 2120;
+      stage_start[3] = 3000;
+      stage_end[3] = 3383;
+      stage_slice_cells(0, 8);
+      stage_slice_cells(1, 45);
+      stage_slice_cells(2, 8);
+      stage_slice_cells(3, 8);
+    end else begin
+      for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    end
+    bound_check = 1;
+    watchdog_cycles = 150000;
+    bring_up(1);
+    wait_data_symbols(32);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    expect_blocks(8);
+  endtask
+
+  task automatic test_starve();
+    build_pilot_map(0);
+    plan_default_plps();
+    plp_frame_cells[2][2] = 250;
+    plp_frame_cells[2][4] = 250;
+    frame_symbols = 16;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 1;
+    watchdog_cycles = 130000;
+    bring_up(1);
+    wait_data_symbols(4);
+    pause_window_low[2] = 450;
+    pause_window_high[2] = 600;
+    pause_length[2] = 3000;
+    pause_armed[2] = 1;
+    wait_data_symbols(16);
+    if (pause_count[2] != 1) fail("the slice 2 stream never paused");
+    if (dummies_seen[2] == 0) fail("no dummy cells seen in the starved slice");
+    begin
+      logic [31:0] value;
+      read_register(slice_address(2, SLICE_DUMMY_COUNT), value);
+      if (value < dummies_seen[2]) fail($sformatf("DUMMY_COUNT of slice 2 is %0d, %0d dummies seen", value, dummies_seen[2]));
+      $display("[%0d] slice 2 DUMMY_COUNT %0d, %0d dummies seen in its blocks", cycle, value, dummies_seen[2]);
+    end
+    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    expect_blocks(4);
+  endtask
+
+  task automatic test_reconfig();
+    logic [31:0] value;
+    int block;
+    build_pilot_map(1);
+    plan_default_plps();
+    frame_symbols = 8;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 0;
+    watchdog_cycles = 150000;
+    bring_up(1);
+
+    // FECFrame errors on slice 3: an early start and a entry outside a frame
+    truncate_next[3] = 100;
+    orphan_next[3] = 1;
+
+    // commit at least two blocks ahead of every slice
+    do read_register(ADDR_COMMIT, value); while (value[0] === 1'b1 && !failed);
+    block = 0;
+    for (int s = 0; s < 4; s++) begin
+      read_register(slice_address(s, SLICE_BLOCK_COUNT), value);
+      if (int'(value) > block) block = int'(value);
+    end
+    block += 2;
+    $display("[%0d] commit at block %0d: slice 1 to 600 carriers, notch in slice 2", cycle, block);
+    stage_end[1] = stage_start[1] + 599;
+    stage_notch_low[0] = 1900;
+    stage_notch_high[0] = 1911;
+    stage_notch_enable = 'b0001;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, s == 1 ? 600 : 840);
+    for (int s = 0; s < 4; s++) begin
+      program_slice_shadows(s);
+      program_slice_commit(s, block);
+      add_slice_version(s, block);
+    end
+    program_top_shadows();
+    program_top_commit(block);
+    add_top_version(block);
+
+    // switch slice 0 to a PLP entry filled in traffic
+    wait_data_symbols(3);
+    plp_mode[0][6] = 5;
+    plp_scale[0][6] = 700;
+    plp_frame_cells[0][6] = 400;
+    plp_header[0][6] = 16'h2462;
+    check_plan(0);
+    program_plp(0, 6);
+    plp_rotation[0][0] = 6;
+    plp_rotation_next[0] = 0;
+    $display("[%0d] slice 0 switches to PLP 6 at its next FECFrame", cycle);
+
+    wait_data_symbols(4 * (block + 2));
+    for (int s = 0; s < 4; s++) expect_register(slice_address(s, SLICE_COMMIT), 0, "slice COMMIT");
+    expect_register(ADDR_COMMIT, 0, "COMMIT");
+    expect_register(slice_address(1, SLICE_ACTIVE_TI_CELLS), 600, "ACTIVE_TI_CELLS");
+    for (int s = 0; s < 4; s++) expect_slice_counters(s, frame_errors_model[s]);
+    if (frame_errors_model[3] != 2) fail("bench plan: slice 3 frame errors not sent");
+    expect_blocks(block + 2);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+
+    // reset values
+    $display("[%0d] reset values", cycle);
+    expect_register(ADDR_ID, 32'h4E464201, "ID");
+    expect_register(ADDR_CTRL, 0, "CTRL");
+    expect_register(ADDR_STATUS, 0, "STATUS");
+    expect_register(ADDR_FRAME_SYMBOLS, 448, "FRAME_SYMBOLS");
+    expect_register(ADDR_SYMBOL_COUNT, 0, "SYMBOL_COUNT");
+    expect_register(ADDR_COMMIT_BLOCK, 0, "COMMIT_BLOCK");
+    expect_register(ADDR_COMMIT, 0, "COMMIT");
+    for (int s = 0; s < 4; s++) begin
+      expect_register(ADDR_SLICE_START + s, 24 + 840 * s, "SLICE_START");
+      expect_register(ADDR_SLICE_END + s, 863 + 840 * s, "SLICE_END");
+      expect_register(ADDR_NOTCH_START + 2 * s, 0, "NOTCH_START");
+      expect_register(ADDR_NOTCH_END + 2 * s, 0, "NOTCH_END");
+    end
+    expect_register(ADDR_SLICE_ENABLE, 'hF, "SLICE_ENABLE");
+    expect_register(ADDR_NOTCH_ENABLE, 0, "NOTCH_ENABLE");
+    expect_register(ADDR_PILOT_SCALE_SP, 1400, "PILOT_SCALE_SP");
+    expect_register(ADDR_PILOT_SCALE_CP, 1400, "PILOT_SCALE_CP");
+    expect_register(ADDR_PILOT_SCALE_PRE, 1400, "PILOT_SCALE_PRE");
+    expect_register(ADDR_L1_SCALE, 1024, "L1_SCALE");
+    expect_register(ADDR_L1_MODE, 1, "L1_MODE");
+    expect_register(ADDR_L1_CELLS, 2840, "L1_CELLS");
+    expect_register(ADDR_L1_OFFSET, 0, "L1_OFFSET");
+    expect_register(ADDR_OUT_STALLS, 0, "OUT_STALLS");
+    for (int s = 0; s < 4; s++) begin
+      expect_register(slice_address(s, SLICE_ID), 'h5C01, "slice ID");
+      expect_register(slice_address(s, SLICE_TI_CELLS), 840, "TI_CELLS");
+      for (int i = 0; i < 4; i++) expect_register(slice_address(s, SLICE_SYMBOL_CELLS + i), 840, "SYMBOL_CELLS");
+      expect_register(slice_address(s, SLICE_COMMIT_BLOCK), 0, "slice COMMIT_BLOCK");
+      expect_register(slice_address(s, SLICE_COMMIT), 0, "slice COMMIT");
+      expect_register(slice_address(s, SLICE_STATUS), 0, "slice STATUS");
+      expect_register(slice_address(s, SLICE_BLOCK_COUNT), 0, "BLOCK_COUNT");
+      expect_register(slice_address(s, SLICE_DUMMY_COUNT), 0, "DUMMY_COUNT");
+      expect_register(slice_address(s, SLICE_UNDERRUNS), 0, "UNDERRUNS");
+      expect_register(slice_address(s, SLICE_SHORT_SYMBOLS), 0, "SHORT_SYMBOLS");
+      expect_register(slice_address(s, SLICE_FRAME_ERRORS), 0, "FRAME_ERRORS");
+      expect_register(slice_address(s, SLICE_HEADER_SCALE), 1024, "HEADER_SCALE");
+      expect_register(slice_address(s, SLICE_ACTIVE_TI_CELLS), 840, "ACTIVE_TI_CELLS");
+      for (int p = 0; p < 8; p++) begin
+        expect_register(slice_address(s, SLICE_PLP + 4 * p), 0, "PLP_MODE");
+        expect_register(slice_address(s, SLICE_PLP + 4 * p + 1), 1024, "PLP_SCALE");
+        expect_register(slice_address(s, SLICE_PLP + 4 * p + 2), 8100, "PLP_FRAME_CELLS");
+        expect_register(slice_address(s, SLICE_PLP + 4 * p + 3), 0, "PLP_HEADER");
+      end
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    $display("[%0d] unmapped addresses", cycle);
+    begin
+      int unmapped [12] = '{'h007, 'h011, 'h01D, 'h027, 'h02F, 'h031, 'h0FF, 'h500, 'h7FF, 'hC00, 'hFFF,
+                             slice_address(1, 'h3F)};
+      for (int i = 0; i < 12; i++) begin
+        write_register(unmapped[i], 32'hFFFF_FFFF);
+        expect_register(unmapped[i], 0, "unmapped");
+      end
+      for (int s = 0; s < 4; s++) begin
+        write_register(slice_address(s, 'h10), 16'hFFFF);
+        expect_register(slice_address(s, 'h10), 0, "slice unmapped");
+        expect_register(slice_address(s, 'h60), 0, "slice unmapped");
+      end
+    end
+
+    // read-only registers keep their values
+    $display("[%0d] read-only registers", cycle);
+    write_register(ADDR_ID, 0);
+    expect_register(ADDR_ID, 32'h4E464201, "ID");
+    write_register(ADDR_SYMBOL_COUNT, 32'h55);
+    expect_register(ADDR_SYMBOL_COUNT, 0, "SYMBOL_COUNT");
+    write_register(ADDR_OUT_STALLS, 32'h55);
+    expect_register(ADDR_OUT_STALLS, 0, "OUT_STALLS");
+    write_register(ADDR_STATUS, 32'hFF);
+    expect_register(ADDR_STATUS, 0, "STATUS");
+    write_register(slice_address(2, SLICE_ID), 0);
+    expect_register(slice_address(2, SLICE_ID), 'h5C01, "slice ID");
+    write_register(slice_address(2, SLICE_DUMMY_COUNT), 7);
+    expect_register(slice_address(2, SLICE_DUMMY_COUNT), 0, "DUMMY_COUNT");
+    write_register(slice_address(2, SLICE_ACTIVE_TI_CELLS), 9);
+    expect_register(slice_address(2, SLICE_ACTIVE_TI_CELLS), 840, "ACTIVE_TI_CELLS");
+
+    // read-write fields hold exactly their bits
+    $display("[%0d] read-write fields", cycle);
+    write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CTRL, 0, "CTRL");
+    write_register(ADDR_FRAME_SYMBOLS, 32'hFFFF_FFFF);
+    expect_register(ADDR_FRAME_SYMBOLS, 'hFFC, "FRAME_SYMBOLS");
+    write_register(ADDR_COMMIT_BLOCK, 32'hFFFF_ABCD);
+    expect_register(ADDR_COMMIT_BLOCK, 'hABCD, "COMMIT_BLOCK");
+    for (int s = 0; s < 4; s++) begin
+      write_register(ADDR_SLICE_START + s, 32'hF000 + 100 * s + 1);
+      write_register(ADDR_SLICE_END + s, 32'hF000 + 100 * s + 2);
+      write_register(ADDR_NOTCH_START + 2 * s, 32'hF000 + 100 * s + 3);
+      write_register(ADDR_NOTCH_END + 2 * s, 32'hF000 + 100 * s + 4);
+    end
+    for (int s = 0; s < 4; s++) begin
+      expect_register(ADDR_SLICE_START + s, 100 * s + 1, "SLICE_START");
+      expect_register(ADDR_SLICE_END + s, 100 * s + 2, "SLICE_END");
+      expect_register(ADDR_NOTCH_START + 2 * s, 100 * s + 3, "NOTCH_START");
+      expect_register(ADDR_NOTCH_END + 2 * s, 100 * s + 4, "NOTCH_END");
+    end
+    write_register(ADDR_SLICE_ENABLE, 32'hFFFF_FFF5);
+    expect_register(ADDR_SLICE_ENABLE, 'h5, "SLICE_ENABLE");
+    write_register(ADDR_NOTCH_ENABLE, 32'hFFFF_FFFA);
+    expect_register(ADDR_NOTCH_ENABLE, 'hA, "NOTCH_ENABLE");
+    write_register(ADDR_PILOT_SCALE_SP, 32'hFFFF_F123);
+    expect_register(ADDR_PILOT_SCALE_SP, 'h123, "PILOT_SCALE_SP");
+    write_register(ADDR_PILOT_SCALE_CP, 32'h0000_1FFF);
+    expect_register(ADDR_PILOT_SCALE_CP, 'hFFF, "PILOT_SCALE_CP");
+    write_register(ADDR_PILOT_SCALE_PRE, 32'h0000_0ABC);
+    expect_register(ADDR_PILOT_SCALE_PRE, 'hABC, "PILOT_SCALE_PRE");
+    write_register(ADDR_L1_SCALE, 32'hFFFF_F456);
+    expect_register(ADDR_L1_SCALE, 'h456, "L1_SCALE");
+    write_register(ADDR_L1_MODE, 32'hFFFF_FFFD);
+    expect_register(ADDR_L1_MODE, 'h5, "L1_MODE");
+    write_register(ADDR_L1_CELLS, 32'hFFFF_FFFF);
+    expect_register(ADDR_L1_CELLS, 'hFF8, "L1_CELLS");
+    write_register(ADDR_L1_OFFSET, 32'hFFFF_F777);
+    expect_register(ADDR_L1_OFFSET, 'h777, "L1_OFFSET");
+
+    // top commit arms and disarms
+    write_register(ADDR_COMMIT, 1);
+    expect_register(ADDR_COMMIT, 1, "COMMIT");
+    expect_register(ADDR_STATUS, 1, "STATUS armed");
+    write_register(ADDR_COMMIT, 0);
+    expect_register(ADDR_COMMIT, 0, "COMMIT");
+
+    // slice windows are separate
+    $display("[%0d] slice windows", cycle);
+    for (int s = 0; s < 4; s++) begin
+      write_register(slice_address(s, SLICE_HEADER_SCALE), 32'hFFFF_F000 | (s * 'h111 + 5));
+      write_register(slice_address(s, SLICE_PLP + 4 * s + 3), 32'hABCD_0000 | (16'h1357 + s));
+      write_register(slice_address(s, SLICE_PLP + 4 * s + 2), 32'h0001_FFFF - s);
+      write_register(slice_address(s, SLICE_PLP + 4 * s), 32'hFFFF_FFFF);
+      write_register(slice_address(s, SLICE_PLP + 4 * s + 1), 32'hFFFF_FFFF);
+      write_register(slice_address(s, SLICE_COMMIT_BLOCK), 32'h0003_0000 | (s + 1));
+      write_register(slice_address(s, SLICE_TI_CELLS), 32'hFFFF_FC00 | (100 + s));
+      write_register(slice_address(s, SLICE_SYMBOL_CELLS + s), 32'hFFFF_FC00 | (90 + s));
+    end
+    for (int s = 0; s < 4; s++) begin
+      expect_register(slice_address(s, SLICE_HEADER_SCALE), s * 'h111 + 5, "HEADER_SCALE");
+      expect_register(slice_address(s, SLICE_PLP + 4 * s + 3), 16'h1357 + s, "PLP_HEADER");
+      expect_register(slice_address(s, SLICE_PLP + 4 * s + 2), 16'hFFFF - s, "PLP_FRAME_CELLS");
+      expect_register(slice_address(s, SLICE_PLP + 4 * s), 7, "PLP_MODE");
+      expect_register(slice_address(s, SLICE_PLP + 4 * s + 1), 'hFFF, "PLP_SCALE");
+      expect_register(slice_address(s, SLICE_COMMIT_BLOCK), s + 1, "slice COMMIT_BLOCK");
+      expect_register(slice_address(s, SLICE_TI_CELLS), 100 + s, "TI_CELLS");
+      expect_register(slice_address(s, SLICE_SYMBOL_CELLS + s), 90 + s, "SYMBOL_CELLS");
+      expect_register(slice_address(s, SLICE_ACTIVE_TI_CELLS), 840, "ACTIVE_TI_CELLS");
+      for (int p = 0; p < 8; p++)
+        if (p != s) expect_register(slice_address(s, SLICE_PLP + 4 * p + 3), 0, "PLP_HEADER");
+    end
+
+    // pilot map window, both halves
+    $display("[%0d] pilot map window", cycle);
+    for (int i = 0; i < 6; i++) begin
+      int word;
+      word = i < 3 ? i * 211 : 425 + (i - 3) * 43;
+      write_register(ADDR_PILOT_MAP + 2 * word, 32'h1000_0001 * (i + 1) ^ 32'hA5A5_5A5A);
+      write_register(ADDR_PILOT_MAP + 2 * word + 1, 32'h0101_0101 * (i + 3) ^ 32'h3C3C_C3C3);
+    end
+    for (int i = 0; i < 6; i++) begin
+      int word;
+      word = i < 3 ? i * 211 : 425 + (i - 3) * 43;
+      expect_register(ADDR_PILOT_MAP + 2 * word, 32'h1000_0001 * (i + 1) ^ 32'hA5A5_5A5A, "PILOT_MAP low");
+      expect_register(ADDR_PILOT_MAP + 2 * word + 1, 32'h0101_0101 * (i + 3) ^ 32'h3C3C_C3C3, "PILOT_MAP high");
+    end
+    write_register(ADDR_PILOT_MAP + 2 * 211, 32'h0BAD_F00D);
+    expect_register(ADDR_PILOT_MAP + 2 * 211, 32'h0BAD_F00D, "PILOT_MAP low");
+    expect_register(ADDR_PILOT_MAP + 2 * 211 + 1, 32'h0101_0101 * 4 ^ 32'h3C3C_C3C3, "PILOT_MAP high");
+
+    // slice 0 commit at block 0 takes effect with its first entry
+    $display("[%0d] slice commit and status", cycle);
+    reset_model();
+    plp_frame_cells[0][0] = 200;
+    program_plp(0, 0);
+    write_register(slice_address(0, SLICE_TI_CELLS), 8);
+    write_register(slice_address(0, SLICE_SYMBOL_CELLS), 8);
+    write_register(slice_address(0, SLICE_SYMBOL_CELLS + 1), 7);
+    write_register(slice_address(0, SLICE_SYMBOL_CELLS + 2), 8);
+    write_register(slice_address(0, SLICE_SYMBOL_CELLS + 3), 6);
+    write_register(slice_address(0, SLICE_COMMIT_BLOCK), 0);
+    write_register(slice_address(0, SLICE_COMMIT), 1);
+    expect_register(slice_address(0, SLICE_COMMIT), 1, "slice COMMIT");
+    expect_register(slice_address(0, SLICE_STATUS), 1, "slice STATUS armed");
+    expect_register(slice_address(0, SLICE_ACTIVE_TI_CELLS), 840, "ACTIVE_TI_CELLS");
+    plp_rotation[0][0] = 0;
+    truncate_next[0] = 1;
+    for (int s = 1; s < 4; s++) pause_left[s] = 1 << 30;
+    bicm_enable = 1;
+    while (bicm_accepted[0] < 1 && !failed) @(posedge clk);
+    bicm_enable = 0;
+    wait_cycles(50);
+    expect_register(slice_address(0, SLICE_COMMIT), 0, "slice COMMIT");
+    expect_register(slice_address(0, SLICE_ACTIVE_TI_CELLS), 8, "ACTIVE_TI_CELLS");
+    expect_register(slice_address(0, SLICE_STATUS), 2, "slice STATUS in frame");
+
+    // start entry inside a frame, then enough cells for block 0 and symbol 0
+    plp_frame_cells[0][0] = 30;
+    program_plp(0, 0);
+    bicm_enable = 1;
+    while (bicm_accepted[0] < 20 && !failed) @(posedge clk);
+    bicm_enable = 0;
+    wait_cycles(200);
+    expect_register(slice_address(0, SLICE_FRAME_ERRORS), 1, "FRAME_ERRORS");
+    read_register(slice_address(0, SLICE_STATUS), value);
+    if (value[3:2] !== 2'b11) fail($sformatf("slice STATUS 0x%0h: first block complete and slice_ready expected", value));
+    read_register(slice_address(0, SLICE_BLOCK_COUNT), value);
+    if (value < 1) fail("BLOCK_COUNT did not advance after block 0");
+    read_register(ADDR_STATUS, value);
+    if (value[7:4] !== 4'b0001) fail($sformatf("STATUS 0x%0h: slice_ready of slice 0 alone expected", value));
+
+    // one L1 block of eight cells
+    write_register(ADDR_L1_CELLS, 8);
+    l1_cells = 8;
+    l1_enable = 1;
+    while (l1_blocks_complete < 1 && !failed) @(posedge clk);
+    l1_enable = 0;
+    wait_cycles(50);
+    read_register(ADDR_STATUS, value);
+    if (value[2] !== 1'b1) fail($sformatf("STATUS 0x%0h: L1 block complete expected", value));
+    if (bicm_l1_ready !== 1'b0) fail("bicm_l1_ready is 1 while a complete L1 block is held");
+    $display("[%0d] %0d register accesses checked", cycle, reg_accesses);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------
+
+  initial begin
+    cycle = 0;
+    failed = 0;
+    passed = 0;
+    watchdog_cycles = 0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    bicm_valid = 4'd0;
+    bicm_cell = 64'd0;
+    bicm_l1_valid = 1'b0;
+    bicm_l1_cell = 16'd0;
+    ifft_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 12'd0;
+    reg_wdata = 32'd0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 21'd0;
+    ready_mode = 0;
+    stall_left = 0;
+    stall_cycles = 0;
+    worst_latency = 0;
+    latency_beats = 0;
+    worst_symbol_cycles = 0;
+    preambles_checked = 0;
+    release_cycles = -1;
+    reg_releasing = 0;
+    reg_accesses = 0;
+    bound_check = 0;
+    l1_blocks_complete = 0;
+    l1_current_cells = 0;
+    for (int i = 0; i < CREDITS; i++) transfer_cycle[i] = 0;
+    stall_before.push_back(0);
+    for (int s = 0; s < 4; s++) begin
+      pause_count[s] = 0;
+      pause_length[s] = 0;
+      pause_window_low[s] = 0;
+      pause_window_high[s] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h9E37_79B9 ^ seed;
+    reset_model();
+    $display("test %s, seed %0d, %0d lanes, clk %0.3f ns", test_name, seed, LANES, period_ns);
+
+    // reset both domains
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    wait_cycles(10);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    release_cycles = 0;
+    wait_cycles(20);
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "reset_clk": test_reset_clk();
+      "reset_reg": test_reset_reg();
+      "regs": test_regs();
+      "reconfig": test_reconfig();
+      "starve": test_starve();
+      "preamble": test_preamble();
+      "ti_blocks_840": test_ti_blocks(0);
+      "ti_blocks_small": test_ti_blocks(1);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!failed) begin
+      summary();
+      passed = 1;
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

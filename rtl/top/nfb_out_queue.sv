@@ -44,10 +44,11 @@ module nfb_out_queue
   assign in_beat = {in_first, in_preamble, in_iq};
   assign empty = count == '0;
   assign load = !ifft_valid || ifft_ready;
-  assign pop = load && !empty;
 
-  // Queue a beat unless it goes straight to the empty queue's output register
-  assign push = in_valid && !(load && empty);
+  // Write every beat into the queue, and take it straight back out when the queue was empty
+  // The writes then never depend on ifft_ready, which only moves the read side.
+  assign push = in_valid;
+  assign pop = load && (!empty || in_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -58,7 +58,9 @@ module nfb_preamble
   logic [5:0]                 queue_write;
   logic [5:0]                 queue_read;
   logic [5:0]                 queue_level;
-  logic [5:0]                 pop_pointer [LANES+1];
+  logic [LABEL_BITS-1:0]      head [LANES];
+  logic [2:0]                 taken [LANES+1];
+  logic [LABEL_BITS-1:0]      lane_label [LANES];
   logic [LABEL_BITS-1:0]      queue [QUEUE_CELLS];
   logic [1:0]                 pushes;
   logic [LANES-1:0]           take_delayed [2];
@@ -212,10 +214,26 @@ module nfb_preamble
     end
   end
 
+  for (genvar r = 0; r < LANES; r++) begin : g_head
+    logic [3:0] slot;
+
+    assign slot = queue_read[3:0] + 4'(r);
+    assign head[r] = queue[slot];
+  end
+
+  // Give each taking lane the next head cell, in lane order
   always_comb begin
-    pop_pointer[0] = queue_read;
+    taken[0] = '0;
     for (int l = 1; l <= LANES; l++) begin
-      pop_pointer[l] = pop_pointer[l-1] + 6'(take_delayed[1][l-1]);
+      taken[l] = taken[l-1] + 3'(take_delayed[1][l-1]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_label[l] = head[0];
+      for (int r = 1; r < LANES; r++) begin
+        if (taken[l] == 3'(r)) begin
+          lane_label[l] = head[r];
+        end
+      end
     end
   end
 
@@ -223,10 +241,10 @@ module nfb_preamble
     if (start) begin
       queue_read <= 6'(start_position[1:0]);
     end else begin
-      queue_read <= pop_pointer[LANES];
+      queue_read <= queue_read + 6'(taken[LANES]);
     end
     for (int l = 0; l < LANES; l++) begin
-      label_cell[CELL_BITS*l +: CELL_BITS] <= {4'd0, queue[pop_pointer[l][3:0]]};
+      label_cell[CELL_BITS*l +: CELL_BITS] <= {4'd0, lane_label[l]};
     end
   end
 

@@ -21,3 +21,7 @@ picture_command = QT_QPA_PLATFORM=offscreen BLOCK=$(BLOCK) DEF=$(1) IMAGE=$(2) \
 # GDS of a routed DEF with the cells' layouts
 gds_command = BLOCK=$(BLOCK) DEF=$(1) GDS=$(2) \
   klayout -zz -r flow/lib/merge_gds.py
+
+# Timing of stage $(1) in mode $(2)
+mode_timing_command = BLOCK=$(BLOCK) STAGE=$(1) MODE=$(2) BUILD_DIR=$(BUILD) \
+  laypnr -exit -no_splash -threads $(THREADS) flow/lib/mode_timing.tcl

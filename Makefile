@@ -3,11 +3,12 @@
 BLOCK ?= nfb_slice
 THREADS ?= 8
 BUILD := build/$(BLOCK)
+STAGE ?= place
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place cts grt drt finish abstract picture clean
+.PHONY: FORCE synth floorplan place cts grt drt finish abstract timing picture clean
 
 include tools/tools.mk
 
@@ -105,8 +106,15 @@ $(BUILD)/abstract/$(BLOCK).lef: $(BUILD)/abstract/$(BLOCK)_slow.lib
 
 abstract: $(ABSTRACT_LIBS) $(BUILD)/abstract/$(BLOCK).lef
 
+# Timing of a stage in another mode than the flow's
+MODE ?= shift
+timing: $(BUILD)/$(STAGE).$(MODE).summary
+
+$(BUILD)/$(STAGE).$(MODE).summary: $(BUILD)/$(STAGE).odb flow/lib/mode_timing.tcl $(SDC_FILES)
+	$(call mode_timing_command,$(STAGE),$(MODE)) > $(BUILD)/$(STAGE).$(MODE).log 2>&1
+	@cat $@
+
 # Picture of a stage
-STAGE ?= place
 picture: $(BUILD)/$(STAGE).png
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/lib/picture.tcl

@@ -19,7 +19,9 @@ with open("flow/%s/setup.tcl" % block) as setup:
 def macro_file(macro, kind):
     if macro.startswith("RM_IHPSG13_"):
         return "%s/libs.ref/sg13g2_sram/%s/%s.%s" % (kit, kind, macro, kind)
-    return "build/%s/%s.%s" % (macro, macro, kind)
+    if kind == "lef":
+        return "build/%s/abstract/%s.lef" % (macro, macro)
+    return "build/%s/final.gds" % macro
 
 
 lefs = [kit + "/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",

@@ -1,0 +1,96 @@
+// Bank arbiters and SRAMs
+
+module nfb_bank_ctrl
+  import nfb_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            prefetch_valid,
+  input  logic [BANKS-1:0]                prefetch_bank,
+  input  logic [BANK_ADDR_BITS-1:0]       prefetch_row,
+  output logic                            prefetch_grant,
+  input  logic                            read_valid,
+  input  logic [BANKS-1:0]                read_bank,
+  input  logic [BANK_ADDR_BITS-1:0]       read_row,
+  output logic                            read_grant,
+  input  logic                            write_valid,
+  input  logic [BANKS-1:0]                write_bank,
+  input  logic [BANK_ADDR_BITS-1:0]       write_row,
+  input  logic                            write_half,
+  input  logic [CELL_BITS-1:0]            write_cell,
+  output logic                            write_grant,
+  input  logic                            scatter_valid,
+  input  logic [BANKS-1:0]                scatter_bank,
+  input  logic [BANK_ADDR_BITS-1:0]       scatter_row,
+  input  logic                            scatter_half,
+  input  logic [CELL_BITS-1:0]            scatter_cell,
+  output logic [BANKS-1:0]                scatter_busy,
+  output logic [BANKS*BANK_DATA_BITS-1:0] capture
+);
+
+  logic [BANKS-1:0] prefetch_wants;
+  logic [BANKS-1:0] read_wants;
+  logic [BANKS-1:0] write_wants;
+  logic [BANKS-1:0] scatter_wants;
+  logic [BANKS-1:0] prefetch_wins;
+  logic [BANKS-1:0] read_wins;
+  logic [BANKS-1:0] write_wins;
+  logic [BANKS-1:0] scatter_wins;
+
+  // Arbitrate each bank by fixed priority
+  assign prefetch_wants = prefetch_bank & {BANKS{prefetch_valid}};
+  assign read_wants = read_bank & {BANKS{read_valid}};
+  assign write_wants = write_bank & {BANKS{write_valid}};
+  assign scatter_wants = scatter_bank & {BANKS{scatter_valid}};
+
+  assign prefetch_wins = prefetch_wants;
+  assign read_wins = read_wants & ~prefetch_wants;
+  assign write_wins = write_wants & ~prefetch_wants & ~read_wants;
+  assign scatter_wins = scatter_wants & ~prefetch_wants & ~read_wants & ~write_wants;
+
+  // Tell the writer which banks are taken before it chooses
+  assign scatter_busy = prefetch_wants | read_wants | write_wants;
+
+  assign prefetch_grant = |prefetch_wins;
+  assign read_grant = |read_wins;
+  assign write_grant = |write_wins;
+
+  for (genvar b = 0; b < BANKS; b++) begin : bank
+    logic                      enable;
+    logic                      write;
+    logic [BANK_ADDR_BITS-1:0] address;
+    logic                      half;
+    logic [CELL_BITS-1:0]      cell_data;
+    logic [BANK_DATA_BITS-1:0] read_data;
+
+    // Steer the winner to the SRAM pins
+    assign enable = prefetch_wants[b] | read_wants[b] | write_wants[b] | scatter_wants[b];
+    assign write = write_wins[b] | scatter_wins[b];
+    assign address = ({BANK_ADDR_BITS{prefetch_wins[b]}} & prefetch_row)
+                   | ({BANK_ADDR_BITS{read_wins[b]}} & read_row)
+                   | ({BANK_ADDR_BITS{write_wins[b]}} & write_row)
+                   | ({BANK_ADDR_BITS{scatter_wins[b]}} & scatter_row);
+    assign half = write_wins[b] ? write_half : scatter_half;
+    assign cell_data = write_wins[b] ? write_cell : scatter_cell;
+
+    nfb_sram_512x32 u_sram (
+      .clk   (clk),
+      .enable(enable),
+      .write (write),
+      .addr  (address),
+      .wdata ({cell_data, cell_data}),
+      .wmask ({{CELL_BITS{half}}, {CELL_BITS{~half}}}),
+      .rdata (read_data)
+    );
+
+    // Capture the read data next to the pins, with nothing else on those wires
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture[BANK_DATA_BITS*b +: BANK_DATA_BITS] <= '0;
+      end else begin
+        capture[BANK_DATA_BITS*b +: BANK_DATA_BITS] <= read_data;
+      end
+    end
+  end
+
+endmodule

@@ -26,7 +26,7 @@ module nfb_lane_queue
 );
 
   localparam int SLOT_WORDS = 8;
-  localparam int BACKLOG_BITS = 10;
+  localparam int BACKLOG_BITS = 12;
   localparam int LANE_INDEX_BITS = LANES > 1 ? $clog2(LANES) : 1;
 
   typedef enum logic [1:0] {
@@ -85,7 +85,7 @@ module nfb_lane_queue
   logic [2:0]                served;
   logic [2:0]                zeros;
   logic [BACKLOG_BITS-1:0]   backlog;
-  logic [BACKLOG_BITS:0]     backlog_total;
+  logic [BACKLOG_BITS-1:0]   backlog_total;
 
   assign upcoming = ~current;
   assign current_next = req_first ? upcoming : current;
@@ -327,7 +327,7 @@ module nfb_lane_queue
   end
 
   // Pulse once for every underrun cell, later when several come together
-  assign backlog_total = {1'b0, backlog} + {{(BACKLOG_BITS-2){1'b0}}, zeros};
+  assign backlog_total = backlog + BACKLOG_BITS'(zeros);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,11 +335,7 @@ module nfb_lane_queue
       underrun <= 1'b0;
     end else begin
       underrun <= backlog_total != '0;
-      if (backlog_total[BACKLOG_BITS]) begin
-        backlog <= '1;
-      end else if (backlog_total != '0) begin
-        backlog <= backlog_total[BACKLOG_BITS-1:0] - 1'b1;
-      end
+      backlog <= backlog_total - BACKLOG_BITS'(backlog_total != '0);
     end
   end
 

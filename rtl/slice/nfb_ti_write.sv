@@ -142,7 +142,7 @@ module nfb_ti_write
       last <= 1'b0;
     end else begin
       commit_taken <= 1'b0;
-      case (state)
+      unique case (state)
         BEGIN: begin
           if (buffer_count != 2'd0) begin
             if (commit_now) begin
@@ -193,9 +193,6 @@ module nfb_ti_write
             first_block_done <= 1'b1;
             state <= BEGIN;
           end
-        end
-        default: begin
-          state <= BEGIN;
         end
       endcase
     end

@@ -28,13 +28,16 @@ $root setLocation [$clock_pin xMin] [expr {[$clock_pin yMax] + 2 * [$block getDb
 $root setPlacementStatus PLACED
 clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 8
 
-# Set the lead of the SRAM branch over the registers' mean arrival at the
-# slow corner: buffers ahead of the register tree delay all registers alike
+# Set the lead of the SRAM branch over the capture registers at the slow
+# corner: buffers ahead of the register tree delay all registers alike
 set ::clock_tree_built 1
 estimate_parasitics -placement
 proc sram_clock_lead {} {
-  set arrivals [lmap name [macro_instances] {clock_arrival [get_pins $name/A_CLK] slow}]
-  expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+  set sram [lmap name [macro_instances] {clock_arrival [get_pins $name/A_CLK] slow}]
+  set capture [lmap {iterm register} [macro_captures] {
+    clock_arrival [get_pins [$register getName]/CLK] slow
+  }]
+  expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - [tcl::mathop::+ {*}$sram] / [llength $sram]}
 }
 set lead [sram_clock_lead]
 set delays 0
@@ -46,13 +49,31 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
     }
   }
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $tree_roots \
-    -buffer_name clock_delay -net_name clock_delay -location [list [expr {[$clock_pin xMin] / 1000.0}] 12.0]
+    -buffer_name clock_delay -net_name clock_delay -location [list [expr {double([$clock_pin xMin]) / [$block getDbUnitsPerMicron]}] 12.0]
   estimate_parasitics -placement
   set lead [sram_clock_lead]
   incr delays
 }
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
 puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
+
+# Spread of the port registers' arrivals about the mean, which the port
+# budgets count from
+set data_inputs [get_ports {bicm_* req_* cfg_*} -filter "direction == input"]
+set port_register_clocks {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+  if {[get_name $pin] eq "CLK"} {
+    lappend port_register_clocks $pin
+  } elseif {[get_name $pin] eq "D"} {
+    lappend port_register_clocks [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+  }
+}
+set mean [mean_clock_arrival clk slow]
+set spread 0.0
+foreach pin $port_register_clocks {
+  set spread [expr {max($spread, abs([clock_arrival $pin slow] - $mean))}]
+}
+dict set stage_figures port_register_spread_ns [format %.3f $spread]
 
 # Time the tree as built, then repair setup and hold
 read_block_constraints

@@ -10,7 +10,7 @@ module nfb_reset_sync (
   logic meta;
   logic synced;
 
-  // assert at once, release after two edges
+  // Release after two edges
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       meta <= 1'b0;
@@ -21,7 +21,7 @@ module nfb_reset_sync (
     end
   end
 
-  // bypass in scan so the reset stays controllable from the pin
+  // Bypass in scan mode
   assign rst_n_out = scan_mode ? rst_n_in : synced;
 
 endmodule

@@ -10,7 +10,7 @@ module nfb_sram_512x64 (
   output logic [63:0] rdata
 );
 
-  // tie off BIST, fixed read delay setting
+  // Tie off the BIST port
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),

@@ -48,7 +48,7 @@ module nfb_bank_ctrl
   assign write_wins = write_wants & ~prefetch_wants & ~read_wants;
   assign scatter_wins = scatter_wants & ~prefetch_wants & ~read_wants & ~write_wants;
 
-  // Tell the writer which banks are taken before it chooses
+  // Report the taken banks to the writer
   assign scatter_busy = prefetch_wants | read_wants | write_wants;
 
   assign prefetch_grant = |prefetch_wins;
@@ -75,7 +75,7 @@ module nfb_bank_ctrl
 
     nfb_sram_512x32 u_sram (
       .clk   (clk),
-      .enable(enable),
+      .enable (enable),
       .write (write),
       .addr  (address),
       .wdata ({cell_data, cell_data}),
@@ -83,7 +83,8 @@ module nfb_bank_ctrl
       .rdata (read_data)
     );
 
-    // Capture the read data next to the pins, with nothing else on those wires
+    // Capture the read data
+    // Each read data bit drives this flop alone, because the SRAM access leaves little of the cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         capture[BANK_DATA_BITS*b +: BANK_DATA_BITS] <= '0;

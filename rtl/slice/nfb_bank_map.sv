@@ -66,7 +66,8 @@ module nfb_bank_map
   logic [3:0]                digit_total;
   logic [2:0]                bank_index;
 
-  // Divide the upper six bits; the two top quotient bits are always zero for an 11-bit word
+  // Divide the upper six bits
+  // An 11-bit word has a quotient below 410, so the top two quotient bits are dropped.
   always_comb begin
     logic [3:0] result;
     result = '0;

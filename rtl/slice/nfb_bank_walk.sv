@@ -18,7 +18,8 @@ module nfb_bank_walk
   logic [2:0] wraps;
   logic [3:0] bank_total;
 
-  // Count the word in base 5; each digit that wraps from 4 moves the digit sum by one more
+  // Count the word in base 5
+  // Each digit that wraps from 4 to 0 adds one to the bank step.
   assign carry[0] = 1'b1;
 
   for (genvar d = 0; d < 4; d++) begin : chain

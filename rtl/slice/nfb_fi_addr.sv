@@ -21,7 +21,8 @@ module nfb_fi_addr (
   logic       upper_kept;
   logic       skip;
 
-  // Take t = 2u and 2u+1 together: their reversals are r and r + 512
+  // Pair t = 2u with t = 2u+1
+  // Their reversals are r and r + 512, and both are tested in one cycle.
   always_comb begin
     for (int b = 0; b < 9; b++) begin
       reversed[b] = pair[8-b];

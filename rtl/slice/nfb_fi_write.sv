@@ -82,7 +82,8 @@ module nfb_fi_write
     end
   end
 
-  // The writer asks only for a free bank, so every request is granted
+  // Finish at the last write
+  // A request names a free bank and is always granted.
   assign finish = request_valid && final_write;
   assign write_done = finish;
 
@@ -139,7 +140,8 @@ module nfb_fi_write
     end
   end
 
-  // Write whichever of two paired cells has its bank free; order inside a symbol does not matter
+  // Write a paired cell whose bank is free
+  // The cells of a symbol can be written in any order.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_open[s] = slot_valid[s] && (slot_bank[s] & bank_busy) == '0;
@@ -153,7 +155,7 @@ module nfb_fi_write
   assign request_half = slot_half[chosen];
   assign request_cell = slot_cell[chosen];
 
-  // Pair the next position with the next cell into a free slot
+  // Pair the next position with the next cell
   assign fill_slot = slot_valid[0] && !(request_valid && !chosen);
   assign pair = fifo_count != 4'd0 && cell_valid && !(slot_valid[0] && slot_valid[1] && !request_valid);
   assign cell_take = pair;
@@ -182,7 +184,7 @@ module nfb_fi_write
     end
   end
 
-  // The symbol's last position and last cell arrive together
+  // Check the pairing
   always_ff @(posedge clk) begin
     if (pair) begin
       assert (fifo_flags[fifo_read][1] == cell_last);

@@ -91,9 +91,11 @@ module nfb_lane_queue
   assign current_next = req_first ? upcoming : current;
 
   // Take the next complete half into the free slot
+  // One slot serves the current symbol and the other prefetches the next complete one, so the next
+  // symbol can be ready before the current one has been requested to its end.
   assign take_slot = !slot_valid[upcoming] && half_state[queue_half] == COMPLETE && !req_first;
 
-  // Fetch as decided in the previous cycle; the walkers hold each slot's next word
+  // Fetch the word chosen a cycle earlier
   assign request_valid = fetch_valid;
   assign request_bank = walk_bank[fetch_slot];
   assign request_row = walk_row[fetch_slot];
@@ -149,7 +151,8 @@ module nfb_lane_queue
     end
   end
 
-  // Follow each fetch to its capture register; a dropped symbol's fetches die on the way
+  // Track the fetches to the capture registers
+  // Fetches of a symbol dropped at req_first are cancelled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_tag_valid <= 1'b0;
@@ -204,7 +207,8 @@ module nfb_lane_queue
     end
   end
 
-  // Hand out cells in request order; req_first switches to the upcoming symbol in the same beat
+  // Hand out cells in request order
+  // The beat that carries req_first already takes cells of the upcoming symbol.
   assign source = current_next;
 
   always_comb begin
@@ -237,7 +241,7 @@ module nfb_lane_queue
     end
   end
 
-  // Work out the slots' next counts
+  // Work out the next counts and the next fetch
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       valid_next[s] = slot_valid[s];
@@ -326,7 +330,8 @@ module nfb_lane_queue
     end
   end
 
-  // Pulse once for every underrun cell, later when several come together
+  // Pulse once per underrun cell
+  // Underruns of one beat are spread over the following cycles.
   assign backlog_total = backlog + BACKLOG_BITS'(zeros);
 
   always_ff @(posedge clk or negedge rst_n) begin

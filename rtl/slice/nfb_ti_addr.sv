@@ -22,7 +22,7 @@ module nfb_ti_addr (
   logic [12:0] doubled;
   logic [11:0] doubled_wrapped;
 
-  // Step by the multiplier modulo 4N-1, both sums at once
+  // Step the address modulo 4N-1
   assign cursor_sum = cursor + multiplier;
   assign cursor_wrapped = {1'b0, cursor} + multiplier_wrap;
 
@@ -42,10 +42,11 @@ module nfb_ti_addr (
     end
   end
 
-  // Keep the block's last position on itself
+  // Fix the last position
   assign address = last ? modulus : cursor;
 
-  // Multiply by four for the next block, one doubling a cycle after the load
+  // Prepare the next block's multiplier
+  // It is doubled twice modulo 4N-1, one step a cycle after the load.
   assign doubled = {multiplier_next, 1'b0};
   assign doubled_wrapped = 12'(doubled - {1'b0, modulus});
 

@@ -78,12 +78,12 @@ module nfb_ti_read
   logic [2:0]                cell_read;
   logic [3:0]                cell_count;
 
-  // Walk the outputs of the block in order: symbol s, carrier c
+  // Walk the outputs in order
   assign next_symbol = position_symbol + {1'b0, position_carrier == last_carrier};
   assign next_carrier = position_carrier == last_carrier ? 10'd0 : position_carrier + 10'd1;
   assign next_symbol_cells = block_symbol_cells[10*next_symbol +: 10];
 
-  // A symbol's first cell also queues its cell count for the frequency interleaver
+  // Issue the reads and queue each symbol's cell count
   assign symbol_push = issue && position_carrier == 10'd0;
   assign issue = running && !skip && pending != 3'(DEPTH) && outstanding != 4'(CELL_DEPTH) && (position_carrier != 10'd0 || symbol_count != 2'd2);
   assign advance = running && (skip || issue);
@@ -189,7 +189,7 @@ module nfb_ti_read
   assign request_bank = fifo_bank[fifo_read];
   assign request_row = fifo_row[fifo_read];
 
-  // Report the positions read or skipped so far, for the write stream
+  // Report the cleared positions
   assign busy = running || pending != 3'd0;
   assign cleared = pending != 3'd0 ? pending_position[pending_read] : position;
 
@@ -244,7 +244,8 @@ module nfb_ti_read
     end
   end
 
-  // Queue the cells for the frequency interleaver; outstanding reserves room at issue
+  // Queue the cells
+  // Room is reserved when a read is issued, which keeps the queue from overflowing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < CELL_DEPTH; e++) begin

@@ -87,7 +87,8 @@ module nfb_ti_write
   logic [12:0]               follow_index;
   logic [12:0]               lag;
 
-  // Buffer two cells so that in_ready comes from a register
+  // Buffer two input cells
+  // Two entries let in_ready come from a register at full rate.
   assign buffer_push = in_valid & in_ready;
   assign buffer_count_next = buffer_count + {1'b0, buffer_push} - {1'b0, issue};
 
@@ -110,7 +111,7 @@ module nfb_ti_write
     end
   end
 
-  // Take the commit when the block starts with the armed block number
+  // Check the commit
   assign commit_now = commit_armed && commit_block == block_count;
   assign commit_cells = ti_cells_shadow < 10'd8 ? 10'd8 : (ti_cells_shadow > 10'd840 ? 10'd840 : ti_cells_shadow);
   assign restart_now = fresh || (commit_now && commit_cells != cells);
@@ -231,7 +232,8 @@ module nfb_ti_write
     .out_tag   (map_tag)
   );
 
-  // Queue the requests; pending counts the map stages too, so the queue never overflows
+  // Queue the requests
+  // pending also counts the map stages, which keeps the queue from overflowing.
   assign pop = request_valid & request_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -266,7 +268,7 @@ module nfb_ti_write
   assign request_half = fifo_tag[fifo_read][16];
   assign request_cell = fifo_tag[fifo_read][15:0];
 
-  // Ask for dummies while the write lags the read it follows by more than 64
+  // Ask for dummy cells
   always_comb begin
     case (state)
       RUN: write_index = {1'b0, position};

@@ -64,5 +64,6 @@ read_block_constraints
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+pull_logic_into_strip
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   global_route -start_incremental
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+  pull_logic_into_strip
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/drc_eco.rpt -bottom_routing_layer Metal1 -top_routing_layer $highest -verbose 0

@@ -100,15 +100,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
-# Pull any logic that repair left in the channels back to the strip's top row
-set pulled 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [inst_y $inst] < $strip_top} continue
-  if {[matches_any [$master getName] $repeater_masters]} continue
-  $inst setLocation [inst_x $inst] [expr {$strip_top - [$master getHeight]}]
-  incr pulled
-}
-puts "place: $pulled cells pulled back into the strip"
+pull_logic_into_strip
 detailed_placement
 check_placement -verbose

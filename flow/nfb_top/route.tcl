@@ -35,8 +35,12 @@ if {$stage eq "grt"} {
     }
   }
   global_connect
-  detailed_placement
   puts "route: $diodes diodes at the partitions' pins and loads"
+
+  # Repair the fanout and loads that the diodes add
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
   dict set stage_figures partition_diodes $diodes
 
   # Give Metal2 and Metal3 room for pin access, which crowds them most
@@ -58,6 +62,7 @@ if {$stage eq "grt"} {
   estimate_parasitics -global_routing
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+  pull_logic_into_strip
   detailed_placement
   check_placement -verbose
 }

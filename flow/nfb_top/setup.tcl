@@ -15,7 +15,9 @@ set partition_slots {
   u_slice3 {2 0 MY}
   u_slice0 {0 1 R0}
 }
-set strip_height 330.0
+# The strip holds 0.55 mm2 beside its SRAMs and their halos, for the top's
+# 0.32 mm2 of placed logic at about the starting utilization of 62%.
+set strip_height 260.0
 set channel 40.0
 
 # Floorplan: the strip's SRAMs on its south edge, pins facing north
@@ -30,7 +32,7 @@ set pilot_x 1720.0
 set bicm_ports {bicm_valid* bicm_ready* bicm_cell* bicm_l1_valid bicm_l1_ready bicm_l1_cell*}
 set ifft_ports {ifft_valid ifft_ready ifft_iq* ifft_first ifft_preamble}
 set south_ports {reg_* scan_* clk rst_n}
-set pin_layer_horizontal Metal3
+set pin_layer_horizontal {Metal3 Metal5}
 set pin_layer_vertical Metal4
 set ifft_pin_pitch 1.44
 set ifft_channel {u_slice2 u_slice3}
@@ -49,6 +51,21 @@ set place_density 0.65
 
 # Placement: cells that may stand in the channels
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
+
+# Move any logic that a repair left in the channels to the strip's top row,
+# for the next legalization to settle
+proc pull_logic_into_strip {} {
+  set strip_top [ord::microns_to_dbu $::strip_height]
+  set pulled 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [inst_y $inst] < $strip_top} continue
+    if {[matches_any [$master getName] $::repeater_masters]} continue
+    $inst setLocation [inst_x $inst] [expr {$strip_top - [$master getHeight]}]
+    incr pulled
+  }
+  puts "layout: $pulled cells pulled back into the strip"
+}
 
 # Scan: the first stage of every synchronizer stays a plain flop
 set scan_plain {*meta*}

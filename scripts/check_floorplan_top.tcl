@@ -5,7 +5,7 @@ source flow/nfb_top/setup.tcl
 
 # Targets
 set max_l_area_mm2 7.0
-set neighbour_box {1340.0 1370.0 3980.0 2330.0}
+set neighbour_size {2640.0 960.0}
 set max_channel 40.0
 set partition_orientations {R0 MY}
 set unrotated {R0 MX MY R180}
@@ -80,10 +80,15 @@ foreach inst [$block getInsts] {
 }
 puts "check: [dict size $partitions] partitions, [llength $macros] macros, [llength $cells] cells"
 
+# Place the neighbour's box in the die's north-east corner
+set die [$block getDieArea]
+lassign $neighbour_size neighbour_width neighbour_height
+set notch [list [expr {[$die xMax] - [dbu $neighbour_width]}] [expr {[$die yMax] - [dbu $neighbour_height]}] [$die xMax] [$die yMax]]
+set neighbour_box [lmap value $notch { um $value }]
+
 # Read the routed wires shape by shape, which only a routed stage has
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
-set notch [lmap value $neighbour_box { dbu $value }]
 set routed_nets 0
 set routed_in_notch {}
 set routed_too_high {}
@@ -112,7 +117,6 @@ for {set i 0} {$i < $count} {incr i} {
   set area [expr {$area + ($x0 * double($y1) - $x1 * double($y0)) / 2.0}]
 }
 set area_mm2 [expr {abs($area) / pow([$block getDbUnitsPerMicron], 2) / 1e6}]
-set die [$block getDieArea]
 set box_mm2 [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]] / 1e6}]
 result l_area [expr {$area_mm2 <= $max_l_area_mm2}] [format "L %.3f mm2 of at most %.1f, bounding box %.3f mm2, %d corners" $area_mm2 $max_l_area_mm2 $box_mm2 $count]
 

@@ -6,12 +6,12 @@ module nfb_fi_addr (
   input  logic       start,
   input  logic [9:0] start_cells,
   input  logic       space,
-  output logic       busy,
   output logic       out_valid,
-  output logic [9:0] out_position,
-  output logic       out_last
+  output logic [9:0] out_position
 );
 
+  logic       busy;
+  logic       final_position;
   logic [9:0] cells;
   logic [9:0] remaining;
   logic [8:0] pair;
@@ -34,7 +34,7 @@ module nfb_fi_addr (
   assign skip = busy && !upper && !lower_kept;
   assign out_valid = busy && space && (upper || lower_kept);
   assign out_position = {upper, reversed};
-  assign out_last = remaining == 10'd1;
+  assign final_position = remaining == 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,7 +53,7 @@ module nfb_fi_addr (
       pair <= pair + 9'd1;
     end else if (out_valid) begin
       remaining <= remaining - 10'd1;
-      if (out_last) begin
+      if (final_position) begin
         busy <= 1'b0;
       end
       if (upper || !upper_kept) begin

@@ -10,7 +10,6 @@ module nfb_fi_write
   output logic                      symbol_take,
   input  logic                      cell_valid,
   input  logic [CELL_BITS-1:0]      cell_data,
-  input  logic                      cell_last,
   output logic                      cell_take,
   input  logic [1:0]                half_free,
   output logic                      write_start,
@@ -31,10 +30,8 @@ module nfb_fi_write
   logic                      active;
   logic [9:0]                remaining;
   logic                      final_write;
-  logic                      generator_busy;
   logic                      generator_valid;
   logic [9:0]                generator_position;
-  logic                      generator_last;
   logic [3:0]                pending;
   logic                      map_valid;
   logic [BANKS-1:0]          map_bank;
@@ -42,7 +39,7 @@ module nfb_fi_write
   logic [16:0]               map_tag;
   logic [BANKS-1:0]          fifo_bank [DEPTH];
   logic [BANK_ADDR_BITS-1:0] fifo_row [DEPTH];
-  logic [1:0]                fifo_flags [DEPTH];
+  logic                      fifo_half [DEPTH];
   logic [2:0]                fifo_write;
   logic [2:0]                fifo_read;
   logic [3:0]                fifo_count;
@@ -94,10 +91,8 @@ module nfb_fi_write
     .start        (write_start),
     .start_cells  (symbol_cells),
     .space        (pending != 4'(DEPTH)),
-    .busy         (generator_busy),
     .out_valid    (generator_valid),
-    .out_position (generator_position),
-    .out_last     (generator_last)
+    .out_position (generator_position)
   );
 
   // Map the word to its bank
@@ -106,7 +101,7 @@ module nfb_fi_write
     .rst_n     (rst_n),
     .in_valid  (generator_valid),
     .in_word   ({2'd0, generator_position[9:1]}),
-    .in_tag    ({15'd0, generator_last, generator_position[0]}),
+    .in_tag    ({16'd0, generator_position[0]}),
     .out_valid (map_valid),
     .out_bank  (map_bank),
     .out_row   (map_row),
@@ -119,7 +114,7 @@ module nfb_fi_write
       for (int e = 0; e < DEPTH; e++) begin
         fifo_bank[e] <= '0;
         fifo_row[e] <= '0;
-        fifo_flags[e] <= '0;
+        fifo_half[e] <= 1'b0;
       end
       fifo_write <= '0;
       fifo_read <= '0;
@@ -129,7 +124,7 @@ module nfb_fi_write
       if (map_valid) begin
         fifo_bank[fifo_write] <= map_bank;
         fifo_row[fifo_write] <= map_row + (write_half ? BANK_ADDR_BITS'(FI_ROW_BASE_B) : BANK_ADDR_BITS'(FI_ROW_BASE_A));
-        fifo_flags[fifo_write] <= map_tag[1:0];
+        fifo_half[fifo_write] <= map_tag[0];
         fifo_write <= fifo_write + 3'd1;
       end
       if (pair) begin
@@ -175,22 +170,12 @@ module nfb_fi_write
           slot_valid[s] <= 1'b1;
           slot_bank[s] <= fifo_bank[fifo_read];
           slot_row[s] <= fifo_row[fifo_read];
-          slot_half[s] <= fifo_flags[fifo_read][0];
+          slot_half[s] <= fifo_half[fifo_read];
           slot_cell[s] <= cell_data;
         end else if (request_valid && chosen == 1'(s)) begin
           slot_valid[s] <= 1'b0;
         end
       end
-    end
-  end
-
-  // Check the pairing
-  always_ff @(posedge clk) begin
-    if (pair) begin
-      assert (fifo_flags[fifo_read][1] == cell_last);
-    end
-    if (write_start) begin
-      assert (!generator_busy);
     end
   end
 

@@ -41,7 +41,6 @@ module nfb_slice_mem
   logic                            symbol_take;
   logic                            cell_valid;
   logic [CELL_BITS-1:0]            cell_data;
-  logic                            cell_last;
   logic                            cell_take;
   logic [1:0]                      half_free;
   logic                            write_start;
@@ -124,7 +123,6 @@ module nfb_slice_mem
     .symbol_take        (symbol_take),
     .cell_valid         (cell_valid),
     .cell_data               (cell_data),
-    .cell_last          (cell_last),
     .cell_take          (cell_take)
   );
 
@@ -137,7 +135,6 @@ module nfb_slice_mem
     .symbol_take   (symbol_take),
     .cell_valid    (cell_valid),
     .cell_data          (cell_data),
-    .cell_last     (cell_last),
     .cell_take     (cell_take),
     .half_free     (half_free),
     .write_start   (write_start),

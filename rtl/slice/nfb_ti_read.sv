@@ -23,7 +23,6 @@ module nfb_ti_read
   input  logic                        symbol_take,
   output logic                        cell_valid,
   output logic [CELL_BITS-1:0]        cell_data,
-  output logic                        cell_last,
   input  logic                        cell_take
 );
 
@@ -36,7 +35,6 @@ module nfb_ti_read
   logic [1:0]                position_symbol;
   logic [9:0]                position_carrier;
   logic                      skip;
-  logic                      symbol_end;
   logic                      last;
   logic [1:0]                next_symbol;
   logic [9:0]                next_carrier;
@@ -56,7 +54,7 @@ module nfb_ti_read
   logic [16:0]               map_tag;
   logic [BANKS-1:0]          fifo_bank [DEPTH];
   logic [BANK_ADDR_BITS-1:0] fifo_row [DEPTH];
-  logic [1:0]                fifo_flags [DEPTH];
+  logic                      fifo_half [DEPTH];
   logic [1:0]                fifo_write;
   logic [1:0]                fifo_read;
   logic [2:0]                fifo_count;
@@ -68,12 +66,12 @@ module nfb_ti_read
   logic                      symbol_push;
   logic                      fetch_valid;
   logic [BANKS-1:0]          fetch_bank;
-  logic [1:0]                fetch_flags;
+  logic                      fetch_half;
   logic                      arrive_valid;
   logic [BANKS-1:0]          arrive_bank;
-  logic [1:0]                arrive_flags;
+  logic                      arrive_half;
   logic [BANK_DATA_BITS-1:0] arrive_word;
-  logic [16:0]               cell_fifo [CELL_DEPTH];
+  logic [CELL_BITS-1:0]      cell_fifo [CELL_DEPTH];
   logic [2:0]                cell_write;
   logic [2:0]                cell_read;
   logic [3:0]                cell_count;
@@ -97,7 +95,6 @@ module nfb_ti_read
       position_carrier <= '0;
       position <= '0;
       skip <= 1'b0;
-      symbol_end <= 1'b0;
       last <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
@@ -107,7 +104,6 @@ module nfb_ti_read
       position_carrier <= '0;
       position <= '0;
       skip <= 1'b0;
-      symbol_end <= start_symbol_cells[9:0] == 10'd1;
       last <= 1'b0;
     end else if (advance) begin
       if (last) begin
@@ -117,7 +113,6 @@ module nfb_ti_read
       position_carrier <= next_carrier;
       position <= position + 12'd1;
       skip <= next_carrier >= next_symbol_cells;
-      symbol_end <= next_carrier + 10'd1 == next_symbol_cells;
       last <= next_symbol == 2'd3 && next_carrier == last_carrier;
     end
   end
@@ -141,7 +136,7 @@ module nfb_ti_read
     .rst_n     (rst_n),
     .in_valid  (issue),
     .in_word   (address[11:1]),
-    .in_tag    ({15'd0, symbol_end, address[0]}),
+    .in_tag    ({16'd0, address[0]}),
     .out_valid (map_valid),
     .out_bank  (map_bank),
     .out_row   (map_row),
@@ -156,7 +151,7 @@ module nfb_ti_read
       for (int e = 0; e < DEPTH; e++) begin
         fifo_bank[e] <= '0;
         fifo_row[e] <= '0;
-        fifo_flags[e] <= '0;
+        fifo_half[e] <= 1'b0;
         pending_position[e] <= '0;
       end
       fifo_write <= '0;
@@ -169,7 +164,7 @@ module nfb_ti_read
       if (map_valid) begin
         fifo_bank[fifo_write] <= map_bank;
         fifo_row[fifo_write] <= map_row;
-        fifo_flags[fifo_write] <= map_tag[1:0];
+        fifo_half[fifo_write] <= map_tag[0];
         fifo_write <= fifo_write + 2'd1;
       end
       if (issue) begin
@@ -221,17 +216,17 @@ module nfb_ti_read
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_bank <= '0;
-      fetch_flags <= '0;
+      fetch_half <= 1'b0;
       arrive_valid <= 1'b0;
       arrive_bank <= '0;
-      arrive_flags <= '0;
+      arrive_half <= 1'b0;
     end else begin
       fetch_valid <= pop;
       fetch_bank <= request_bank;
-      fetch_flags <= fifo_flags[fifo_read];
+      fetch_half <= fifo_half[fifo_read];
       arrive_valid <= fetch_valid;
       arrive_bank <= fetch_bank;
-      arrive_flags <= fetch_flags;
+      arrive_half <= fetch_half;
     end
   end
 
@@ -257,7 +252,7 @@ module nfb_ti_read
       outstanding <= '0;
     end else begin
       if (arrive_valid) begin
-        cell_fifo[cell_write] <= {arrive_flags[1], arrive_flags[0] ? arrive_word[31:16] : arrive_word[15:0]};
+        cell_fifo[cell_write] <= arrive_half ? arrive_word[31:16] : arrive_word[15:0];
         cell_write <= cell_write + 3'd1;
       end
       if (cell_take) begin
@@ -269,7 +264,6 @@ module nfb_ti_read
   end
 
   assign cell_valid = cell_count != 4'd0;
-  assign cell_data = cell_fifo[cell_read][15:0];
-  assign cell_last = cell_fifo[cell_read][16];
+  assign cell_data = cell_fifo[cell_read];
 
 endmodule

@@ -33,15 +33,22 @@ $root setLocation [$clock_pin xMin] [expr {[$clock_pin yMax] + 2 * [$block getDb
 $root setPlacementStatus PLACED
 clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 8
 
-# Set the lead of the SRAM branch over the registers' mean arrival at the
-# slow corner: buffers ahead of the register tree delay all registers alike
+# Set the lead of the SRAM branch over their capture registers at the slow
+# corner: buffers ahead of the register tree delay all registers alike
 set ::clock_tree_built 1
 estimate_parasitics -placement
-proc sram_clock_lead {srams} {
-  set arrivals [lmap name $srams { clock_arrival [get_pins $name/A_CLK] slow }]
-  expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+set capture_clocks {}
+foreach {iterm register} [macro_captures] {
+  if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+    lappend capture_clocks [get_pins [$register getName]/CLK]
+  }
 }
-set lead [sram_clock_lead $srams]
+proc sram_clock_lead {srams capture_clocks} {
+  set sram [lmap name $srams { clock_arrival [get_pins $name/A_CLK] slow }]
+  set capture [lmap pin $capture_clocks { clock_arrival $pin slow }]
+  expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - [tcl::mathop::+ {*}$sram] / [llength $sram]}
+}
+set lead [sram_clock_lead $srams $capture_clocks]
 set delays 0
 while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
   set tree_roots {}
@@ -53,11 +60,30 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $tree_roots \
     -buffer_name clock_delay -net_name clock_delay -location [list [ord::dbu_to_microns [$clock_pin xMin]] 12.0]
   estimate_parasitics -placement
-  set lead [sram_clock_lead $srams]
+  set lead [sram_clock_lead $srams $capture_clocks]
   incr delays
 }
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
 puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
+
+# Spread of the clk port registers' arrivals about the mean, which the port
+# budgets count from
+set data_inputs [get_ports {bicm_* ifft_ready} -filter "direction == input"]
+set data_outputs [get_ports {bicm_*ready* ifft_*} -filter "direction == output"]
+set port_register_clocks {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to $data_outputs -startpoints_only]] {
+  if {[get_name $pin] eq "CLK"} {
+    lappend port_register_clocks $pin
+  } elseif {[get_name $pin] eq "D"} {
+    lappend port_register_clocks [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+  }
+}
+set mean [mean_clock_arrival clk slow]
+set spread 0.0
+foreach pin $port_register_clocks {
+  set spread [expr {max($spread, abs([clock_arrival $pin slow] - $mean))}]
+}
+dict set stage_figures port_register_spread_ns [format %.3f $spread]
 
 # Time the trees as built, then repair setup and hold
 read_block_constraints

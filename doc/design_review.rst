@@ -1,0 +1,148 @@
+Nitratine-FB design review
+==========================
+
+The plan was reviewed against the requirements for ordinary operation, limits
+with errors and mode changes, and its budgets. Every finding below was shown
+with a failing case and is fixed in the plan and in ``interface.rst``. The last
+column gives the test or run that covers it and whether it has been run.
+Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 25 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - high
+     - An in-place TI that alternates two address orders. At N = 840 the
+       second block is read in natural order, so output 1 finds input cell 4
+       where cell 840 belongs, and every second block leaves with 3,358 of
+       3,360 cells misplaced. A test of one block passes.
+     - Block k is stored with multiplier m_k = 4^k mod (4N - 1), the last cell
+       fixed, and read with m_(k+1).
+     - Model tests over ten blocks at N = 840 and at N = 8, 9 and 13, and over
+       a whole multiplier cycle at N = 8. ``ti_blocks_840``,
+       ``ti_blocks_small`` against the generated cases.
+     - model passed (fails with the alternating orders); testbench runs to be
+       run
+   * - DR-2
+     - high
+     - Bank = w mod 5. A TI column steps by N/2 words, 420 at N = 840, a
+       multiple of five, so up to 672 accesses of one block in a row go to one
+       bank and a symbol needs 1,934 cycles against 1,720.
+     - Bank = (sum of the base-5 digits of w) mod 5, separate TI read and
+       write streams.
+     - Model sweep over every N from 8 to 840 and every block order: longest
+       TI run 37, worst symbol 1,704 cycles at P = 2. ``workload`` with
+       ``FIGURE symbol_cycles``.
+     - sweep passed; ``workload`` to be run
+   * - DR-3
+     - high
+     - P chosen on cell count alone. At P = 4 a symbol is 852 beats and at
+       P = 3 1,136, but the FI writer, last in priority, needs up to 1,598
+       cycles.
+     - P is 1 or 2 only; 3 or 4 need another bank plan that the sweep shows
+       meeting the bound.
+     - Model sweep at P = 3 and 4 (worst 1,591 and 1,581 cycles against 1,152
+       and 868). Cell counts at P = 1 and 2 in the run records.
+     - sweep passed; synthesis at P = 1 and 2 to be run
+   * - DR-4
+     - medium
+     - 16 credits for the output queue. After any ``ifft_ready`` stall the
+       queue stays eight beats deep and every later request takes 15 to 16
+       cycles against 11.
+     - 11 credits, so at most 11 beats are between the request register and
+       their transfer.
+     - Model output stage: worst 10 cycles with random stalls, and a path of
+       12 cycles is caught. ``stalls`` with ``FIGURE request_latency``. A
+       credit count above 11 gives the same streams at the top's ports, so an
+       assertion on the beats in flight inside the top covers it.
+     - model passed; ``stalls`` and the assertion to be run
+   * - DR-5
+     - high
+     - A rectangular die of 3.98 x 2.33 mm with the notch blocked: 9.27 mm2,
+       a hand-off LEF that covers the IFFT neighbour, and ``ifft_*`` pins
+       0.96 mm inside its outline.
+     - The die is the L polygon (6.74 mm2), with the ``ifft_*`` pins on its
+       inner edge and the L as the LEF outline.
+     - Floorplan check in CI (L area, pin edges, empty notch) and the hand-off
+       LEF's outline.
+     - to be run
+   * - DR-6
+     - medium
+     - Configuration written in traffic. A PLP entry rewritten mid-block maps
+       about 1,680 cells with the wrong constellation, and N and the slice
+       carriers written in separate accesses give symbols of the wrong length
+       and a TI modulus that changes inside a block.
+     - Shadow registers for N, n_s, slice carriers and notches, applied
+       together at a commit. A PLP entry in use is never rewritten.
+     - ``reconfig`` against ``tests/cases/reconfig.txt``; model test of an N
+       change.
+     - model passed; ``reconfig`` to be run
+   * - DR-7
+     - medium
+     - One BICM stream pauses for 3,000 cycles after 500 of a symbol's cells.
+       Its slice never completes the symbol, the scheduler waits for every
+       slice, and the whole output stops with it.
+     - The packetizer inserts counted dummy cells when the intake is dry and
+       the slice falls behind.
+     - ``starve`` with the other slices and the symbol bound checked.
+     - to be run
+   * - R2-1
+     - high
+     - Scattered pilots that move from symbol to symbol. A slice of 840
+       carriers that starts at a multiple of 96 needs 831, 831, 831 and 832
+       cells in the four symbols, so no single N fits. Cells then land on
+       wrong carriers.
+     - The TI stays rectangular at N with fill positions, and each symbol
+       carries its own count n_s through the FI, the lane queue and
+       ``slice_ready``.
+     - Model tests of the 831/831/831/832 block and of the scheduler's counts.
+       ``ti_blocks_small`` (n_s = 13, 12, 13, 11) and ``workload`` with
+       moving pilots.
+     - model passed; testbench runs to be run
+   * - R2-2
+     - high
+     - Dummy cells inserted inside a FECFrame. A 4096-QAM frame of 5,400 cells
+       pauses after 3,000, 100 dummies go in, and the receiver loses the frame
+       and looks for the next header 100 cells early. A model built the same
+       way agrees with it.
+     - Frame length from PLP_FRAME_CELLS, dummies only between frames. A pause
+       inside a frame inserts nothing.
+     - Model packetizer test (a dummy inside a frame is refused). ``starve``
+       with pauses inside and between frames, checking ``DUMMY_COUNT``.
+     - model passed; ``starve`` to be run
+   * - R2-3
+     - high
+     - N changes from 840 to 420 at a block boundary. The new block's writes
+       modulo 1,679 reach address 420 at once, while the old block reads it
+       only at step 1,680, so unread cells are overwritten.
+     - On an N change the old block is read out completely before the new one
+       is written, and the multiplier restarts at 1.
+     - Model test of 840 to 420 and back over twelve blocks. ``reconfig``.
+     - model passed; ``reconfig`` to be run
+   * - R2-4
+     - high
+     - A commit applies N and the slice carriers at the next block boundary,
+       but partitions reach their boundaries at different times and still hold
+       old-size symbols, so the top asks 420 cells of symbols of 840.
+     - The commit names a block number. Each partition applies it from that
+       input block, the top from the first data symbol of the same output
+       block.
+     - ``reconfig`` with slices whose BICM streams run apart.
+     - to be run
+   * - R2-5
+     - medium
+     - Half of an L1 block has arrived when the last data symbol ends. A
+       preamble started then mixes two frames' L1 cells, and without a start
+       mark the following blocks can stay displaced.
+     - A preamble starts only with a complete, unused L1 block. Bit 15 of an
+       L1 cell marks a block's first cell and restarts the write position.
+     - Model preamble tests. ``preamble`` with late, partial and restarted
+       blocks.
+     - model passed; ``preamble`` to be run

@@ -476,7 +476,9 @@ Slice register map
 ------------------
 
 Slice registers are 16 bits wide. You reach them through the top at
-0x100 + 0x100s + addr.
+0x100 + 0x100s + addr, where a write takes ``reg_wdata[15:0]`` and a read
+returns 0 in bits 31:16. A shadow register reads back the value written to it,
+not the value in use.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +579,7 @@ Slice registers are 16 bits wide. You reach them through the top at
 
 The counters are cleared only by reset and saturate at 0xFFFF. At a commit a
 value of TI_CELLS below 8 is taken as 8 and one above 840 as 840, and
-SYMBOL_CELLS[s] is limited to 1 to N. The registers read back what was written.
+SYMBOL_CELLS[s] is limited to 1 to N.
 
 Partition cell path
 -------------------

@@ -533,7 +533,7 @@ that are the partition's supply pins. The top routes signals up to TopMetal1 and
 draws the chip's TopMetal2 straps over the whole L, joined to the partitions'
 TopMetal1 pins. Those straps feed IR analysis.
 
-The static drop allowed on each rail, 2.5%, is shared between the levels,
+The static drop allowed on each rail, 2.5%, is split between the levels,
 because their drops add.
 
 ========== ======== ================== ==================

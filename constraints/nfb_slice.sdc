@@ -16,8 +16,14 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Ports
+# Functional ports
 source constraints/nfb_slice_ports.sdc
+
+# Scan pins at the functional budget, where the chains end on ports
+set_input_delay {*}$outside -max $budget_max [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$outside -min $budget_min [get_ports {scan_in[*] scan_en scan_mode}]
+set_output_delay {*}$outside -max $budget_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # The reset is asserted asynchronously and released through the partition's
 # own synchronizer, so its pin is bounded to reach that synchronizer within a

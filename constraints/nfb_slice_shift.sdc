@@ -11,12 +11,18 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Shift through the chains with the reset synchronizers bypassed
+# Bypass the reset synchronizers in test; scan_en stays timed, so that both
+# shift and capture cycles are checked at the shift clock
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
-# Ports, with the functional budgets
+# Functional ports at their functional budgets
 source constraints/nfb_slice_ports.sdc
+
+# Scan pins at half the shift cycle
+set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$outside -min $budget_min [get_ports {scan_in[*] scan_en scan_mode}]
+set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # With the synchronizers bypassed the reset reaches every register straight
 # from its pin. It is released only between shift sequences, so it is bounded

@@ -18,7 +18,7 @@ sdc = ["constraints/nfb_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nfb_slice.sdc"]
+sdc = ["constraints/nfb_slice_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -28,7 +28,7 @@ sdc = ["constraints/nfb_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nfb_top.sdc"]
+sdc = ["constraints/nfb_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -24,7 +24,10 @@ module nfb_preamble
   output logic [IQ_BITS*LANES-1:0]   l1_iq
 );
 
-  localparam int QUEUE_CELLS = 16;
+  // Four cells arrive per fetch, so more than two lanes need a deeper queue to keep up
+  localparam int QUEUE_BITS = (LANES > 2) ? 5 : 4;
+  localparam int QUEUE_CELLS = 1 << QUEUE_BITS;
+  localparam int PRIME_FETCHES = QUEUE_CELLS / 4 - 1;
 
   logic                       reading;
   logic                       accept;
@@ -62,7 +65,7 @@ module nfb_preamble
   logic [2:0]                 taken [LANES+1];
   logic [LABEL_BITS-1:0]      lane_label [LANES];
   logic [LABEL_BITS-1:0]      queue [QUEUE_CELLS];
-  logic [1:0]                 pushes;
+  logic [2:0]                 pushes;
   logic [LANES-1:0]           take_delayed [2];
   logic [1:0]                 done_delayed;
   logic [LANES-1:0]           label_valid;
@@ -168,8 +171,8 @@ module nfb_preamble
     end else begin
       fetch_stage <= {fetch_stage[0], fetch};
       if (fetch_stage[1] && !primed) begin
-        pushes <= pushes + 2'd1;
-        primed <= pushes == 2'd2;
+        pushes <= pushes + 3'd1;
+        primed <= pushes == 3'(PRIME_FETCHES - 1);
       end else if (done_delayed[1]) begin
         primed <= 1'b0;
       end
@@ -194,7 +197,7 @@ module nfb_preamble
     end
     if (fetch_stage[1]) begin
       for (int c = 0; c < 4; c++) begin
-        queue[{queue_write[3:2], 2'(c)}] <= captured[fetch_buffer[1]][16*c +: LABEL_BITS];
+        queue[{queue_write[QUEUE_BITS-1:2], 2'(c)}] <= captured[fetch_buffer[1]][16*c +: LABEL_BITS];
       end
     end
   end
@@ -215,9 +218,9 @@ module nfb_preamble
   end
 
   for (genvar r = 0; r < LANES; r++) begin : g_head
-    logic [3:0] slot;
+    logic [QUEUE_BITS-1:0] slot;
 
-    assign slot = queue_read[3:0] + 4'(r);
+    assign slot = queue_read[QUEUE_BITS-1:0] + QUEUE_BITS'(r);
     assign head[r] = queue[slot];
   end
 

@@ -97,7 +97,8 @@
  "spec": "doc/interface.rst",
  "model": "model/nfb_model.py",
  "macros": [
-  "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  "RM_IHPSG13_1P_512x32_c2_bm_bist",
+  "RM_IHPSG13_1P_512x64_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

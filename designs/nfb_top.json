@@ -86,7 +86,8 @@
  "model": "model/nfb_model.py",
  "macros": [
   "RM_IHPSG13_1P_512x32_c2_bm_bist",
-  "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  "RM_IHPSG13_1P_512x64_c2_bm_bist",
+  "nfb_slice"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

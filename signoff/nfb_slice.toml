@@ -12,6 +12,10 @@ gds = "build/nfb_slice/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The top's SRAM, needed only by the top-level testbench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nfb_slice.sdc"]

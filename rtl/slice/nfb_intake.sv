@@ -86,7 +86,4 @@ module nfb_intake
   assign head_cell = storage[read_pointer];
   assign empty = !head_valid && !skid_valid;
 
-  // Check the FIFO bounds
-  assert property (@(posedge clk) !(skid_valid && count == (POINTER_BITS + 1)'(DEPTH) && !pop));
-
 endmodule

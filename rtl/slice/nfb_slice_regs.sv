@@ -27,7 +27,7 @@ module nfb_slice_regs
   input  logic [15:0]                  block_count,
   input  logic [9:0]                   active_ti_cells,
   input  logic                         dummy_inserted,
-  input  logic [LANES-1:0]             underrun_lanes,
+  input  logic                         underrun,
   input  logic                         short_symbol,
   input  logic                         frame_error
 );
@@ -66,21 +66,9 @@ module nfb_slice_regs
   logic [15:0] frame_errors;
   logic [15:0] read_value;
 
-  // Add to a counter that stops at its top value
-  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [2:0] increment);
-    logic [16:0] sum;
-    sum = {1'b0, count} + {14'd0, increment};
-    return sum[16] ? 16'hFFFF : sum[15:0];
-  endfunction
-
-  // Count the bits set in a lane mask
-  function automatic logic [2:0] lane_count(input logic [LANES-1:0] lanes);
-    logic [2:0] total;
-    total = '0;
-    for (int l = 0; l < LANES; l++) begin
-      total = total + {2'd0, lanes[l]};
-    end
-    return total;
+  // Count an event unless the counter is full
+  function automatic logic [15:0] saturating_count(input logic [15:0] count, input logic event_pulse);
+    return (event_pulse && count != 16'hFFFF) ? count + 16'd1 : count;
   endfunction
 
   assign register_write = access & write;
@@ -154,10 +142,10 @@ module nfb_slice_regs
       short_symbols <= '0;
       frame_errors <= '0;
     end else begin
-      dummy_count <= saturating_add(dummy_count, {2'd0, dummy_inserted});
-      underruns <= saturating_add(underruns, lane_count(underrun_lanes));
-      short_symbols <= saturating_add(short_symbols, {2'd0, short_symbol});
-      frame_errors <= saturating_add(frame_errors, {2'd0, frame_error});
+      dummy_count <= saturating_count(dummy_count, dummy_inserted);
+      underruns <= saturating_count(underruns, underrun);
+      short_symbols <= saturating_count(short_symbols, short_symbol);
+      frame_errors <= saturating_count(frame_errors, frame_error);
     end
   end
 

@@ -48,6 +48,8 @@ if {$stage eq "grt"} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
   global_route -congestion_report_file $reports/congestion.rpt
+  # Without -allow_congestion the global router stops on any overflow
+  dict set stage_figures overflow 0
 
   # Repair antennas with diodes, then route what they touched
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin

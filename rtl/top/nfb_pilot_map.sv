@@ -14,7 +14,8 @@ module nfb_pilot_map
   input  logic [9:0]  map_addr,
   input  logic [31:0] map_wdata,
   output logic        map_ack,
-  output logic [31:0] map_rdata
+  output logic [31:0] map_rdata,
+  output logic        map_written
 );
 
   localparam int MAP_WORDS = RASTER_CARRIERS / 8;
@@ -69,6 +70,8 @@ module nfb_pilot_map
   // Serve the register port in a cycle without a fetch
   assign grant = map_req && !granted && !fetch;
 
+  assign map_written = grant && map_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       granted <= 1'b0;
@@ -81,7 +84,7 @@ module nfb_pilot_map
         granted <= 1'b0;
       end
       read_stage <= {read_stage[0], grant && !map_write};
-      map_ack <= (grant && map_write) || read_stage[1];
+      map_ack <= map_written || read_stage[1];
     end
   end
 

@@ -20,6 +20,7 @@ module nfb_scheduler
   output logic [31:0]                      symbol_count,
   output logic                             map_restart,
   output logic                             map_consume,
+  input  logic                             map_written,
   input  logic [63:0]                      map_word,
   input  logic                             map_word_valid,
   input  logic                             l1_complete,
@@ -84,6 +85,7 @@ module nfb_scheduler
   logic                         enter_data;
   logic                         frame_end;
   logic                         block_start;
+  logic                         refetch;
 
   // Check readiness of the enabled slices
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,6 +120,10 @@ module nfb_scheduler
   assign enter_data = last_issue && (preamble || !frame_end);
   assign block_start = symbol_count[1:0] == 2'd0 && symbol_count[17:2] == commit_block;
 
+  // Fetch the map again after a map write while the symbol waits to start
+  // The symbol then uses the new entries, although its first words were already read.
+  assign refetch = map_written && state == WAIT && !(cur_valid && start_ok);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -131,7 +137,7 @@ module nfb_scheduler
       l1_done <= 1'b0;
     end else begin
       commit_take <= enter_data && commit_armed && block_start;
-      map_restart <= enter_preamble || enter_data;
+      map_restart <= enter_preamble || enter_data || refetch;
       l1_start <= enter_preamble;
       l1_done <= last_issue && preamble;
       case (state)
@@ -232,7 +238,9 @@ module nfb_scheduler
       first_pending <= 1'b0;
       last_loaded <= 1'b1;
     end else begin
-      if (load) begin
+      if (map_restart) begin
+        cur_valid <= 1'b0;
+      end else if (load) begin
         cur_valid <= 1'b1;
       end else if (issue) begin
         cur_valid <= 1'b0;

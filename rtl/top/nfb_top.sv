@@ -74,6 +74,7 @@ module nfb_top
   logic [31:0]                       out_stalls;
   logic                              map_restart;
   logic                              map_consume;
+  logic                              map_written;
   logic [63:0]                       map_word;
   logic                              map_word_valid;
   logic                              l1_complete;
@@ -354,6 +355,7 @@ module nfb_top
     .symbol_count     (symbol_count),
     .map_restart      (map_restart),
     .map_consume      (map_consume),
+    .map_written      (map_written),
     .map_word         (map_word),
     .map_word_valid   (map_word_valid),
     .l1_complete      (l1_complete),
@@ -374,41 +376,42 @@ module nfb_top
   );
 
   nfb_pilot_map u_pilot_map (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .restart    (map_restart),
-    .consume    (map_consume),
-    .word       (map_word),
-    .word_valid (map_word_valid),
-    .map_req    (map_req),
-    .map_write  (map_write),
-    .map_addr   (map_addr),
-    .map_wdata  (map_wdata),
-    .map_ack    (map_ack),
-    .map_rdata  (map_rdata)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .restart     (map_restart),
+    .consume     (map_consume),
+    .word        (map_word),
+    .word_valid  (map_word_valid),
+    .map_req     (map_req),
+    .map_write   (map_write),
+    .map_addr    (map_addr),
+    .map_wdata   (map_wdata),
+    .map_ack     (map_ack),
+    .map_rdata   (map_rdata),
+    .map_written (map_written)
   );
 
   // Preamble builder
   nfb_preamble u_preamble (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
+    .clk        (clk),
+    .rst_n      (core_rst_n),
     .port_valid (bicm_l1_valid),
     .port_ready (bicm_l1_ready),
     .port_first (bicm_l1_cell[CELL_BITS-1]),
     .port_hold  (l1_hold),
-    .in_valid  (l1_valid),
-    .in_ready  (l1_ready),
-    .in_cell   (l1_cell),
+    .in_valid   (l1_valid),
+    .in_ready   (l1_ready),
+    .in_cell    (l1_cell),
     .l1_columns (l1_columns),
-    .l1_offset (l1_offset),
-    .l1_mode   (l1_mode),
-    .l1_scale  (l1_scale),
-    .start     (l1_start),
-    .done      (l1_done),
-    .complete  (l1_complete),
-    .primed    (l1_primed),
-    .take      (l1_take),
-    .l1_iq     (l1_iq)
+    .l1_offset  (l1_offset),
+    .l1_mode    (l1_mode),
+    .l1_scale   (l1_scale),
+    .start      (l1_start),
+    .done       (l1_done),
+    .complete   (l1_complete),
+    .primed     (l1_primed),
+    .take       (l1_take),
+    .l1_iq      (l1_iq)
   );
 
   // Merge and output queue

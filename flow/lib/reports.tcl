@@ -54,8 +54,8 @@ proc report_stage {stage} {
       report_checks -path_delay max -corner $slow -from [get_cells $macros] -group_path_count 10 -fields $fields -digits 3 > $dir/macro_read.rpt
       report_checks -path_delay max -corner $slow -to [get_cells $macros] -group_path_count 5 -fields $fields -digits 3 > $dir/macro_write.rpt
     }
-    report_checks -path_delay max -corner $slow -from [all_inputs] -group_path_count 5 -fields $fields -digits 3 > $dir/inputs.rpt
-    report_checks -path_delay max -corner $slow -to [all_outputs] -group_path_count 5 -fields $fields -digits 3 > $dir/outputs.rpt
+    report_checks -path_delay max -corner $slow -from [all_inputs] -group_path_count 10 -sort_by_slack -fields $fields -digits 3 > $dir/inputs.rpt
+    report_checks -path_delay max -corner $slow -to [all_outputs] -group_path_count 10 -sort_by_slack -fields $fields -digits 3 > $dir/outputs.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.rpt
     dict set figures slew_violations [sta::max_slew_violation_count]
     dict set figures capacitance_violations [sta::max_capacitance_violation_count]

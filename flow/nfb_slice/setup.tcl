@@ -9,7 +9,7 @@ set dont_use $kit_dont_use
 
 # Floorplan
 set die_width 1300.0
-set die_height 960.0
+set die_height 904.0
 set core_margin {3.78 3.78 4.8 4.8}
 set sram_halo 10.0
 set pin_layers {Metal2 Metal4}

@@ -66,7 +66,8 @@ module nfb_merge
   assign {final_first, final_preamble, final_owner} = tag_delay[FINAL_STAGE][TAG_BITS-1:LANES];
 
   // Join slice 0 with slice 1 and slice 2 with slice 3
-  // The owner's low bit is the slice number's low bit, so it selects within each pair.
+  // This level is placed next to its two partitions, and its multiplexer is the only logic on their output
+  // paths. The owner's low bit is the slice number's low bit, so it selects within each pair.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       pair_low[IQ_BITS*l +: IQ_BITS] <= pair_owner[3*l] ? slice_iq[IQ_LANES*1 + IQ_BITS*l +: IQ_BITS]

@@ -269,7 +269,7 @@ module nfb_preamble
     l1_iq <= sample;
   end
 
-  // Drive the two buffers: even words in buffer 0, odd words in buffer 1
+  // Drive the two buffers, even words in buffer 0 and odd words in buffer 1
   assign wdata = {4{4'd0, in_cell[LABEL_BITS-1:0]}};
   assign wmask = {{48{1'b0}}, {16{1'b1}}} << (16 * position[1:0]);
 

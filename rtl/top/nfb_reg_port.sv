@@ -43,7 +43,7 @@ module nfb_reg_port (
   end
 
   // Acknowledge while the access is done and still requested
-  // If rst_n falls during an access, done falls with it and so does reg_ack; a request still held is then
+  // If rst_n falls during an access, done falls with it and so does reg_ack. A request still held is then
   // performed again after the release.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin

@@ -114,7 +114,7 @@ module nfb_scheduler
     end
   end
 
-  // Sequence the frame: preamble, then the data symbols
+  // Sequence the frame, a preamble and then the data symbols
   assign frame_end = data_index[1:0] == 2'd3 && data_index[11:2] == frame_length - 10'd1;
   assign enter_preamble = state == IDLE && run && l1_complete;
   assign enter_data = last_issue && (preamble || !frame_end);

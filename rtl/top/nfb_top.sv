@@ -114,7 +114,8 @@ module nfb_top
   logic                              credit_return;
   logic [TOP_CHAINS-1:SLICE_SCAN]    scan_in_unused;
 
-  // Synchronize the resets; the partitions synchronize rst_n themselves
+  // Synchronize the resets
+  // The partitions synchronize rst_n themselves, so they get it straight from the pin.
   nfb_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -196,7 +197,7 @@ module nfb_top
     .out_stalls      (out_stalls)
   );
 
-  // BICM streams: a skid register at the pins, another in front of each partition
+  // Pass each BICM stream through a skid register at the pins and another in front of its partition
   for (genvar s = 0; s < SLICES; s++) begin : g_stream
     nfb_bicm_skid u_edge_skid (
       .clk       (clk),
@@ -450,7 +451,7 @@ module nfb_top
     .out_stalls    (out_stalls)
   );
 
-  // Tie the top's own chains; they are stitched in layout
+  // Tie off the top's own chains, which are stitched in layout
   assign scan_out[TOP_CHAINS-1:SLICE_SCAN] = '0;
   assign scan_in_unused = scan_in[TOP_CHAINS-1:SLICE_SCAN];
 

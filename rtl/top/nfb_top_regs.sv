@@ -84,7 +84,7 @@ module nfb_top_regs
     end
   endfunction
 
-  // Bits that each field holds; the others read 0
+  // Bits that each field holds, the others read 0
   function automatic logic [11:0] field_mask(input int field);
     if (field == FIELD_FRAME_SYMBOLS) begin
       return 12'hFFC;

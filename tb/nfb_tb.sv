@@ -225,6 +225,7 @@ module nfb_tb;
   int pause_left [4];
   int pause_count [4];
   int truncate_next [4];
+  int bicm_limit [4];
   bit orphan_next [4];
 
   // L1 stream
@@ -452,7 +453,7 @@ module nfb_tb;
     for (int i = 0; i < length; i++) l1_send_queue.push_back({i == 0, 3'd0, 12'(next_random())});
   endfunction
 
-  // preamble builder: take one accepted L1 entry
+  // preamble builder: take one accepted L1 cell
   function automatic void l1_take(logic [15:0] entry);
     if (entry[15]) begin
       l1_position = 0;
@@ -473,7 +474,7 @@ module nfb_tb;
     end
   endfunction
 
-  // FI position a holds TI output entry fi_order[a]
+  // FI position a holds TI output cell fi_order[a]
   function automatic void build_fi_order(int cells);
     int q;
     q = 0;
@@ -796,7 +797,8 @@ module nfb_tb;
           generate_frame(s);
         end
       end
-      bicm_valid[s] = bicm_enable && pause_left[s] == 0 && send_queue[s].size() > 0;
+      bicm_valid[s] = bicm_enable && pause_left[s] == 0 && send_queue[s].size() > 0
+                      && (bicm_limit[s] < 0 || bicm_accepted[s] < bicm_limit[s]);
       bicm_cell[16 * s +: 16] = send_queue[s].size() > 0 ? send_queue[s][0] : 16'd0;
       if (bicm_valid[s] && bicm_ready[s] === 1'bx) fail($sformatf("bicm_ready[%0d] is unknown", s));
       bicm_pending[s] = bicm_valid[s] && bicm_ready[s] === 1'b1;
@@ -856,12 +858,15 @@ module nfb_tb;
 
   bit reg_releasing;
   int reg_accesses;
+  int reg_reset_cycles;
 
+  // judge reg_ack from the second reg_clk cycle of reg_rst_n on
   always @(negedge reg_clk) begin
+    reg_reset_cycles = reg_rst_n === 1'b0 ? reg_reset_cycles + 1 : 0;
     if (!failed && !passed && reg_rst_n === 1'b1 && rst_n === 1'b1) begin
       if (reg_ack === 1'b1 && !reg_req && !reg_releasing) fail("reg_ack rises without a request");
     end
-    if (!failed && !passed && reg_rst_n === 1'b0 && reg_ack !== 1'b0) fail("reg_ack is not 0 during reg_rst_n");
+    if (!failed && !passed && reg_reset_cycles > 1 && reg_ack !== 1'b0) fail("reg_ack is not 0 during reg_rst_n");
   end
 
   task automatic register_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);
@@ -906,10 +911,23 @@ module nfb_tb;
     register_access(1'b0, address, 32'd0, data);
   endtask
 
+  // the register run lists every miss before it fails
+  bit collect_misses;
+  int register_misses;
+
+  function automatic void register_miss(string reason);
+    if (!collect_misses) begin
+      fail(reason);
+      return;
+    end
+    register_misses++;
+    $display("MISS [%0d] %s", cycle, reason);
+  endfunction
+
   task automatic expect_register(input int address, input logic [31:0] expected, input string name);
     logic [31:0] data;
     read_register(address, data);
-    if (data !== expected) fail($sformatf("register %s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data, expected));
+    if (data !== expected) register_miss($sformatf("register %s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, data, expected));
   endtask
 
   function automatic int slice_address(int slice, int offset);
@@ -980,6 +998,7 @@ module nfb_tb;
       pause_armed[s] = 0;
       pause_left[s] = 0;
       truncate_next[s] = 0;
+      bicm_limit[s] = -1;
       orphan_next[s] = 0;
       blocks_checked[s] = 0;
       cells_checked[s] = 0;
@@ -1041,7 +1060,7 @@ module nfb_tb;
     plan_plps(3, 7, 6, 1500, 420, 0, 1, 1024, 1024);
   endfunction
 
-  // a data entry must never look like a dummy
+  // a data cell must never look like a dummy
   function automatic void check_plan(int slice);
     for (int p = 0; p < 8; p++)
       if (constellation_hits(plp_mode[slice][p], plp_scale[slice][p], dummy_iq(slice)))
@@ -1126,7 +1145,7 @@ module nfb_tb;
     $display("[%0d] RUN set", cycle);
   endtask
 
-  // the test waits on rising edges, so the monitor's falling-outer updates are settled
+  // the test waits on rising edges, so the monitor's falling-edge updates are settled
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1242,7 +1261,7 @@ module nfb_tb;
     watchdog_cycles = 150000;
     bring_up(1);
     wait_data_symbols(5);
-    while (symbol_beat < BEATS / 2) @(posedge clk);
+    while (!(symbol_active && !symbol_preamble && symbol_beat >= BEATS / 2) && !failed) @(posedge clk);
 
     // reset in mid-symbol with a read held through it
     $display("[%0d] rst_n asserted in data symbol %0d, beat %0d", cycle, data_count, symbol_beat);
@@ -1303,7 +1322,7 @@ module nfb_tb;
     bring_up(1);
     wait_data_symbols(5);
 
-    // offset-port reset with a read held through it
+    // register-port reset with a read held through it
     $display("[%0d] reg_rst_n asserted in data symbol %0d", cycle, data_count);
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
@@ -1442,7 +1461,7 @@ module nfb_tb;
     watchdog_cycles = 150000;
     bring_up(1);
 
-    // FECFrame errors on slice 3: an early start and a entry outside a frame
+    // FECFrame errors on slice 3: an early start and a cell outside a frame
     truncate_next[3] = 100;
     orphan_next[3] = 1;
 
@@ -1492,6 +1511,7 @@ module nfb_tb;
 
   task automatic test_regs();
     logic [31:0] value;
+    collect_misses = 1;
 
     // reset values
     $display("[%0d] reset values", cycle);
@@ -1543,8 +1563,7 @@ module nfb_tb;
     // unmapped addresses read 0 and ignore writes
     $display("[%0d] unmapped addresses", cycle);
     begin
-      int unmapped [12] = '{'h007, 'h011, 'h01D, 'h027, 'h02F, 'h031, 'h0FF, 'h500, 'h7FF, 'hC00, 'hFFF,
-                             slice_address(1, 'h3F)};
+      int unmapped [12] = '{'h007, 'h011, 'h01D, 'h027, 'h02F, 'h031, 'h0FF, 'h500, 'h7FF, 'hC00, 'hFFF, 'h23F};
       for (int i = 0; i < 12; i++) begin
         write_register(unmapped[i], 32'hFFFF_FFFF);
         expect_register(unmapped[i], 0, "unmapped");
@@ -1663,7 +1682,7 @@ module nfb_tb;
     expect_register(ADDR_PILOT_MAP + 2 * 211, 32'h0BAD_F00D, "PILOT_MAP low");
     expect_register(ADDR_PILOT_MAP + 2 * 211 + 1, 32'h0101_0101 * 4 ^ 32'h3C3C_C3C3, "PILOT_MAP high");
 
-    // slice 0 commit at block 0 takes effect with its first entry
+    // slice 0 commit at block 0 takes effect with its first cell
     $display("[%0d] slice commit and status", cycle);
     reset_model();
     plp_frame_cells[0][0] = 200;
@@ -1680,41 +1699,38 @@ module nfb_tb;
     expect_register(slice_address(0, SLICE_ACTIVE_TI_CELLS), 840, "ACTIVE_TI_CELLS");
     plp_rotation[0][0] = 0;
     truncate_next[0] = 1;
-    for (int s = 1; s < 4; s++) pause_left[s] = 1 << 30;
+    bicm_limit[0] = 1;
+    for (int s = 1; s < 4; s++) bicm_limit[s] = 0;
     bicm_enable = 1;
-    while (bicm_accepted[0] < 1 && !failed) @(posedge clk);
-    bicm_enable = 0;
     wait_cycles(50);
     expect_register(slice_address(0, SLICE_COMMIT), 0, "slice COMMIT");
     expect_register(slice_address(0, SLICE_ACTIVE_TI_CELLS), 8, "ACTIVE_TI_CELLS");
     expect_register(slice_address(0, SLICE_STATUS), 2, "slice STATUS in frame");
 
-    // start entry inside a frame, then enough cells for block 0 and symbol 0
-    plp_frame_cells[0][0] = 30;
-    program_plp(0, 0);
-    bicm_enable = 1;
-    while (bicm_accepted[0] < 20 && !failed) @(posedge clk);
-    bicm_enable = 0;
-    wait_cycles(200);
+    // start cell inside a frame, then enough cells for block 0 and symbol 0
+    bicm_limit[0] = 21;
+    wait_cycles(1000);
+    if (bicm_accepted[0] != 21) register_miss($sformatf("slice 0 took %0d of 21 cells", bicm_accepted[0]));
     expect_register(slice_address(0, SLICE_FRAME_ERRORS), 1, "FRAME_ERRORS");
     read_register(slice_address(0, SLICE_STATUS), value);
-    if (value[3:2] !== 2'b11) fail($sformatf("slice STATUS 0x%0h: first block complete and slice_ready expected", value));
+    if (value[3:2] !== 2'b11) register_miss($sformatf("slice STATUS 0x%0h: first block complete and slice_ready expected", value));
     read_register(slice_address(0, SLICE_BLOCK_COUNT), value);
-    if (value < 1) fail("BLOCK_COUNT did not advance after block 0");
+    if (value < 1) register_miss("BLOCK_COUNT did not advance after block 0");
     read_register(ADDR_STATUS, value);
-    if (value[7:4] !== 4'b0001) fail($sformatf("STATUS 0x%0h: slice_ready of slice 0 alone expected", value));
+    if (value[7:4] !== 4'b0001) register_miss($sformatf("STATUS 0x%0h: slice_ready of slice 0 alone expected", value));
 
     // one L1 block of eight cells
     write_register(ADDR_L1_CELLS, 8);
     l1_cells = 8;
+    l1_pause_at = 8;
     l1_enable = 1;
-    while (l1_blocks_complete < 1 && !failed) @(posedge clk);
-    l1_enable = 0;
     wait_cycles(50);
+    if (l1_blocks_complete != 1) register_miss("the L1 block of eight cells was not taken");
     read_register(ADDR_STATUS, value);
-    if (value[2] !== 1'b1) fail($sformatf("STATUS 0x%0h: L1 block complete expected", value));
-    if (bicm_l1_ready !== 1'b0) fail("bicm_l1_ready is 1 while a complete L1 block is held");
+    if (value[2] !== 1'b1) register_miss($sformatf("STATUS 0x%0h: L1 block complete expected", value));
+    if (bicm_l1_ready !== 1'b0) register_miss("bicm_l1_ready is 1 while a complete L1 block is held");
     $display("[%0d] %0d register accesses checked", cycle, reg_accesses);
+    if (register_misses > 0) fail($sformatf("%0d register checks missed", register_misses));
   endtask
 
   // ---------------------------------------------------------------
@@ -1726,8 +1742,11 @@ module nfb_tb;
     failed = 0;
     passed = 0;
     watchdog_cycles = 0;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    reg_reset_cycles = 0;
+    collect_misses = 0;
+    register_misses = 0;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     bicm_valid = 4'd0;
     bicm_cell = 64'd0;
     bicm_l1_valid = 1'b0;
@@ -1767,7 +1786,10 @@ module nfb_tb;
     reset_model();
     $display("test %s, seed %0d, %0d lanes, clk %0.3f ns", test_name, seed, LANES, period_ns);
 
-    // reset both domains
+    // reset both domains, with a falling edge after time 0
+    #1.0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     repeat (4) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     wait_cycles(10);

@@ -48,7 +48,7 @@ package nfb_tb_pkg;
     return map_label({10'd0, bits}, 0, scale);
   endfunction
 
-  // FECFrame header code bits of entry h
+  // FECFrame header code bits of cell h
   function automatic logic [1:0] header_bits(logic [15:0] word, int h);
     logic [31:0] code;
     code[15:0] = word;
@@ -71,7 +71,7 @@ package nfb_tb_pkg;
     return {amplitude[11:0], 12'd0};
   endfunction
 
-  // L1 input entry that sits at buffer position p of an L-entry block
+  // L1 input cell that sits at buffer position p of an L-cell block
   function automatic int l1_input_index(int position, int cells);
     int columns;
     columns = cells / 8;

@@ -14,6 +14,8 @@ SCAN_CHAINS = 4
 UTILIZATION_PCT = (58.0, 68.0)
 TOP_SIGNAL_LAYER = "Metal5"
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+PORT_REGISTER_REACH_UM = 50.0
+UNREGISTERED_PORTS = ("clk", "rst_n", "scan_en", "scan_mode", "scan_in", "scan_out")
 SCAN_TWINS = ("sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2")
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -261,6 +263,42 @@ def main():
     # A buffer tree on the scan enable
     enable_loads = [term for term in design["nets"].get(pin_nets.get(("PIN", "scan_en")), []) if term[0] != "PIN"]
     check(len(enable_loads) <= 8, "scan_en drives a buffer tree (%d loads on the pin's net)" % len(enable_loads))
+
+    # Every port registered near its pin, through buffers at most
+    def through_buffers(net, forward):
+        """Register pins that a net reaches through buffers, forward to D or back to Q."""
+        found, seen, queue = [], set(), [net]
+        while queue:
+            current = queue.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for inst, pin in design["nets"].get(current, []):
+                master = placed.get(inst, ("",))[0]
+                if master in SCAN_TWINS and pin == ("D" if forward else "Q"):
+                    found.append(inst)
+                elif master.startswith("sg13g2_buf_") and pin == ("A" if forward else "X"):
+                    queue.append(pin_nets.get((inst, "X" if forward else "A")))
+        return found
+
+    far_ports = []
+    for port, (layer, place) in design["pins"].items():
+        if port.split("[")[0] in UNREGISTERED_PORTS or place is None:
+            continue
+        net = pin_nets.get(("PIN", port))
+        registers = through_buffers(net, not any(term[0] != "PIN" and term[1] in ("Q", "X", "Y")
+                                                for term in design["nets"].get(net, [])))
+        for register in registers or [None]:
+            if register is None:
+                far_ports.append(port)
+                continue
+            master, (status, x, y, orient) = placed[register]
+            cx = int(x) / units + sizes[master][0] / 2
+            cy = int(y) / units + sizes[master][1] / 2
+            if abs(cx - place[0] / units) + abs(cy - place[1] / units) > PORT_REGISTER_REACH_UM:
+                far_ports.append(port)
+    check(not far_ports, "every port registered within %.0f um of its pin%s" % (
+        PORT_REGISTER_REACH_UM, (", not " + " ".join(sorted(far_ports)[:6]) + " (%d)" % len(far_ports)) if far_ports else ""))
 
     # Signal wires end at the top signal layer
     too_high = [layer for layer in design["net_layers"]

@@ -76,3 +76,52 @@ proc clock_arrival {pin corner} {
 
 # Figures that a stage script adds to its summary
 set stage_figures {}
+
+# Register that a port's net reaches through buffers: forward to a D pin for
+# an input, back to a Q pin for an output
+proc port_register {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set queue [list [$bterm getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isSequential] && $pin eq [expr {$input ? "D" : "Q"}]} {
+        return [$iterm getInst]
+      }
+      if {[string match sg13g2_buf_* [$master getName]] && $pin eq [expr {$input ? "A" : "X"}]} {
+        lappend queue [[[$iterm getInst] findITerm [expr {$input ? "X" : "A"}]] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# Move each port register next to its pin on the die's edge, for the
+# legalizer to settle; ports that match a pattern of skip are left alone
+proc place_port_registers {skip} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND} || [matches_any [$bterm getName] $skip]} continue
+    set register [port_register $bterm]
+    if {$register eq "NULL"} continue
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+    if {[$pin yMax] <= [$core yMin]} {
+      set y [$core yMin]
+    } elseif {[$pin yMin] >= [$core yMax]} {
+      set y [expr {[$core yMax] - [[$register getMaster] getHeight]}]
+    } else {
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    $register setLocation $x $y
+    incr moved
+  }
+  puts "layout: $moved port registers moved to their pins"
+}

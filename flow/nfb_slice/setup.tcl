@@ -13,6 +13,7 @@ set die_height 904.0
 set core_margin {3.78 3.78 4.8 4.8}
 set sram_halo 10.0
 set pin_layers {Metal2 Metal4}
+set loose_ports {clk rst_n scan_en scan_mode scan_in* scan_out*}
 set signal_layers Metal2-Metal5
 
 # Scan

@@ -264,7 +264,7 @@ def main():
     enable_loads = [term for term in design["nets"].get(pin_nets.get(("PIN", "scan_en")), []) if term[0] != "PIN"]
     check(len(enable_loads) <= 8, "scan_en drives a buffer tree (%d loads on the pin's net)" % len(enable_loads))
 
-    # Every port registered near its pin, through buffers at most
+    # Every port registered near its pin, through buffers and hold delay cells at most
     def through_buffers(net, forward):
         """Register pins that a net reaches through buffers, forward to D or back to Q."""
         found, seen, queue = [], set(), [net]
@@ -277,7 +277,7 @@ def main():
                 master = placed.get(inst, ("",))[0]
                 if master in SCAN_TWINS and pin == ("D" if forward else "Q"):
                     found.append(inst)
-                elif master.startswith("sg13g2_buf_") and pin == ("A" if forward else "X"):
+                elif master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == ("A" if forward else "X"):
                     queue.append(pin_nets.get((inst, "X" if forward else "A")))
         return found
 

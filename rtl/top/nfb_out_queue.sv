@@ -77,6 +77,7 @@ module nfb_out_queue
   end
 
   // Load the output register from the queue head, or from the merge when the queue is empty
+  // The data only change with a beat, so they hold between beats.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ifft_valid <= 1'b0;
@@ -86,7 +87,7 @@ module nfb_out_queue
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (pop) begin
       {ifft_first, ifft_preamble, ifft_iq} <= empty ? in_beat : entry[head];
     end
   end

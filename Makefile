@@ -14,7 +14,7 @@ include tools/tools.mk
 
 # Kit views for synthesis: the slow corner, macros last
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 MACROS := $(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(BLOCK)/setup.tcl)
 macro_slow_lib = $(if $(filter RM_IHPSG13_%,$(1)),$(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib,build/$(1)/abstract/$(1)_slow.lib)
 SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

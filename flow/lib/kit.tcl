@@ -15,9 +15,13 @@ array set sram_corner {
   fast fast_1p32V_m55C
 }
 
-# Views of a macro: an SRAM of the kit, or a hardened block of this project
+# Views of a macro: an SRAM of the kit (its flow's LEF where it has one, as
+# sign-off takes it), or a hardened block of this project
 proc macro_lef {macro} {
   if {[string match RM_IHPSG13_* $macro]} {
+    if {[file exists $::kit_platform/lef/$macro.lef]} {
+      return $::kit_platform/lef/$macro.lef
+    }
     return $::kit_ref/sg13g2_sram/lef/$macro.lef
   }
   return build/$macro/abstract/$macro.lef
@@ -34,9 +38,11 @@ proc cell_lib {corner} {
   return $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
 }
 
+# Technology and cells as the kit's flow states them, whose via rules and
+# pitches sign-off reads the layout with
 proc read_kit_lefs {macros} {
-  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $::kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $::kit_platform/lef/sg13g2_tech.lef
+  read_lef $::kit_platform/lef/sg13g2_stdcell.lef
   foreach macro $macros {
     read_lef [macro_lef $macro]
   }
@@ -65,7 +71,7 @@ proc make_kit_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
   }
-  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 

@@ -6,6 +6,7 @@ import pya
 
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2"
 tech_dir = kit + "/libs.tech/klayout/tech"
+platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
 block = os.environ["BLOCK"]
 
 # Macros of the block, read from its settings as the make file does
@@ -18,14 +19,16 @@ with open("flow/%s/setup.tcl" % block) as setup:
 
 def macro_file(macro, kind):
     if macro.startswith("RM_IHPSG13_"):
+        flow_view = "%s/%s/%s.%s" % (platform, kind, macro, kind)
+        if os.path.exists(flow_view):
+            return flow_view
         return "%s/libs.ref/sg13g2_sram/%s/%s.%s" % (kit, kind, macro, kind)
     if kind == "lef":
         return "build/%s/abstract/%s.lef" % (macro, macro)
     return "build/%s/final.gds" % macro
 
 
-lefs = [kit + "/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-        kit + "/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+lefs = [platform + "/lef/sg13g2_tech.lef", platform + "/lef/sg13g2_stdcell.lef"]
 lefs += [macro_file(macro, "lef") for macro in macros]
 gds_files = [kit + "/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
 gds_files += [macro_file(macro, "gds") for macro in macros]

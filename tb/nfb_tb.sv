@@ -832,9 +832,10 @@ module nfb_tb;
     release_cycles = 0;
   endfunction
 
+  // a four-state start gives a falling edge at time 0, which is not a cycle
   always @(negedge clk) begin
-    cycle++;
-    if (!failed && !passed) begin
+    if ($realtime > 0) cycle++;
+    if ($realtime > 0 && !failed && !passed) begin
       if (watchdog_cycles > 0 && cycle > watchdog_cycles) fail("watchdog: the run took too long");
       if (rst_n !== 1'b1) begin
         watch_reset();
@@ -862,11 +863,13 @@ module nfb_tb;
 
   // judge reg_ack from the second reg_clk cycle of reg_rst_n on
   always @(negedge reg_clk) begin
-    reg_reset_cycles = reg_rst_n === 1'b0 ? reg_reset_cycles + 1 : 0;
-    if (!failed && !passed && reg_rst_n === 1'b1 && rst_n === 1'b1) begin
-      if (reg_ack === 1'b1 && !reg_req && !reg_releasing) fail("reg_ack rises without a request");
+    if ($realtime > 0) begin
+      reg_reset_cycles = reg_rst_n === 1'b0 ? reg_reset_cycles + 1 : 0;
+      if (!failed && !passed && reg_rst_n === 1'b1 && rst_n === 1'b1) begin
+        if (reg_ack === 1'b1 && !reg_req && !reg_releasing) fail("reg_ack rises without a request");
+      end
+      if (!failed && !passed && reg_reset_cycles > 1 && reg_ack !== 1'b0) fail("reg_ack is not 0 during reg_rst_n");
     end
-    if (!failed && !passed && reg_reset_cycles > 1 && reg_ack !== 1'b0) fail("reg_ack is not 0 during reg_rst_n");
   end
 
   task automatic register_access(input bit write, input int address, input logic [31:0] data, output logic [31:0] result);

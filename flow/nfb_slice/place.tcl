@@ -7,8 +7,11 @@ hold_macro_captures
 global_placement -timing_driven -density $place_density
 scan_stitch $scan_chains {scan_in[%d]} {scan_out[%d]} sg13g2_buf_2 $reports/scan_chains.txt
 
-# Place again with the chains, and pull each SRAM's capture registers and
-# each port's register to their pins
+# Buffer every port, so that no pin meets logic directly
+buffer_ports -inputs -outputs
+
+# Place again with the chains and port buffers, and pull each SRAM's capture
+# registers and each port's register to their pins
 global_placement -timing_driven -incremental -density $place_density
 place_macro_captures $sram_halo
 place_port_registers $loose_ports

@@ -5,7 +5,6 @@ source flow/nfb_top/setup.tcl
 
 # Targets
 set max_l_area_mm2 7.0
-set neighbour_size {2640.0 960.0}
 set max_channel 40.0
 set partition_orientations {R0 MY}
 set unrotated {R0 MX MY R180}

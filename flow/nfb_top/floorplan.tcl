@@ -15,10 +15,11 @@ dict for {name slot} $partition_slots {
   if {$row == 0} { set lower_columns [expr {max($lower_columns, $column + 1)}] }
   if {$row == 1} { set upper_columns [expr {max($upper_columns, $column + 1)}] }
 }
+lassign $neighbour_size neighbour_width neighbour_height
 set die_width [expr {$lower_columns * $partition_width + ($lower_columns - 1) * $channel}]
-set notch_x [expr {$upper_columns * ($partition_width + $channel)}]
+set notch_x [expr {min($upper_columns * ($partition_width + $channel), $die_width - $neighbour_width)}]
 set notch_y [expr {$strip_height + 2 * $channel + $partition_height}]
-set die_height [expr {$notch_y + $partition_height}]
+set die_height [expr {$notch_y + max($partition_height, $neighbour_height)}]
 set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 puts [format "floorplan: die %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
 

@@ -20,6 +20,10 @@ set partition_slots {
 set strip_height 260.0
 set channel 40.0
 
+# Floorplan: the IFFT neighbour's box, which the L leaves free in its
+# north-east corner whatever size the partitions take
+set neighbour_size {2640.0 960.0}
+
 # Floorplan: the strip's SRAMs on its south edge, pins facing north
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_halo 10.0

@@ -70,6 +70,9 @@ foreach {chain cells} $chains {
 }
 close $chain_file
 
+# Buffer every port, so that no pin meets logic directly
+buffer_ports -inputs -outputs
+
 # Place again with the chains, and pull each SRAM's capture registers to its
 # pins, just outside its halo, for the legalizer to settle
 global_placement -timing_driven -incremental -density $place_density

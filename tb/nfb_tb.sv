@@ -226,6 +226,8 @@ module nfb_tb;
   int pause_count [4];
   int truncate_next [4];
   int bicm_limit [4];
+  bit midframe_armed [4];
+  int midframe_length [4];
   bit orphan_next [4];
 
   // L1 stream
@@ -292,6 +294,11 @@ module nfb_tb;
   logic [23:0] block_iq [4][3360];
   int block_carrier [4][3360];
   longint block_cycle [4][3360];
+  bit block_seen [4][3360];
+  int slice_symbols [4];
+  int underruns_model [4];
+  int short_model [4];
+  bit allow_mismatch;
   int blocks_checked [4];
   int cells_checked [4];
   int dummies_seen [4];
@@ -493,8 +500,8 @@ module nfb_tb;
   // ---------------------------------------------------------------
 
   function automatic void miss_slice(int slice, int block, int position, string what, logic [23:0] expected, logic [23:0] actual);
-    $display("MISS slice %0d block %0d data symbol %0d carrier %0d cycle %0d: %s, expected %s got %s",
-             slice, block, 4 * block + position % 4, block_carrier[slice][position], block_cycle[slice][position],
+    $display("MISS slice %0d block %0d symbol %0d carrier %0d cycle %0d: %s, expected %s got %s",
+             slice, block, position % 4, block_carrier[slice][position], block_cycle[slice][position],
              what, iq_text(expected), iq_text(actual));
     fail($sformatf("slice %0d cell differs from the reference (block %0d)", slice, block));
   endfunction
@@ -514,6 +521,11 @@ module nfb_tb;
       logic [15:0] entry;
       if (failed) return;
       if (j / 4 >= slice_cells[slice][version][j % 4]) continue;
+      if (!block_seen[slice][j]) begin
+        if (expected_queue[slice].size() == 0) miss_slice(slice, block, j, "stream ran dry under a discarded cell", 24'd0, 24'd0);
+        else void'(expected_queue[slice].pop_front());
+        continue;
+      end
       actual = block_iq[slice][j];
       if (expected_queue[slice].size() == 0) begin
         boundary = !in_frame[slice];
@@ -541,24 +553,38 @@ module nfb_tb;
     $display("  slice %0d block %0d: %0d cells and %0d dummies match (N %0d)", slice, block, cells, dummies, columns);
   endfunction
 
-  // place one data symbol of a slice into its TI block
+  // place one data symbol of a slice into its own TI block
+  // Requests past n_s get zero I/Q, and cells that were never requested are dropped unseen.
   function automatic void close_slice_symbol(int slice);
     int version;
     int cells;
-    version = slice_version_for(slice, symbol_block);
-    cells = slice_cells[slice][version][symbol_index];
-    if (symbol_fill[slice] != cells)
+    int block;
+    int index;
+    block = slice_symbols[slice] / 4;
+    index = slice_symbols[slice] % 4;
+    if (index != phase) fail($sformatf("bench plan: slice %0d symbol %0d in phase %0d", slice, index, phase));
+    version = slice_version_for(slice, block);
+    cells = slice_cells[slice][version][index];
+    if (symbol_fill[slice] != cells && !allow_mismatch)
       fail($sformatf("bench plan: slice %0d got %0d carriers in data symbol %0d, its n_s is %0d",
                      slice, symbol_fill[slice], data_count, cells));
     build_fi_order(cells);
     for (int a = 0; a < cells; a++) begin
       int j;
-      j = 4 * fi_order[a] + symbol_index;
+      j = 4 * fi_order[a] + index;
+      block_seen[slice][j] = a < symbol_fill[slice];
       block_iq[slice][j] = symbol_iq[slice][a];
       block_carrier[slice][j] = symbol_carrier[slice][a];
       block_cycle[slice][j] = symbol_cycle[slice][a];
     end
-    if (symbol_index == 3) check_block(slice, symbol_block);
+    for (int a = cells; a < symbol_fill[slice]; a++)
+      if (symbol_iq[slice][a] !== 24'd0)
+        fail($sformatf("slice %0d carrier %0d: request past the symbol's %0d cells gives %s, expected zero",
+                       slice, symbol_carrier[slice][a], cells, iq_text(symbol_iq[slice][a])));
+    if (symbol_fill[slice] > cells) underruns_model[slice] += symbol_fill[slice] - cells;
+    if (symbol_fill[slice] < cells) short_model[slice]++;
+    slice_symbols[slice]++;
+    if (index == 3) check_block(slice, block);
   endfunction
 
   // ---------------------------------------------------------------
@@ -784,6 +810,12 @@ module nfb_tb;
         void'(send_queue[s].pop_front());
         bicm_accepted[s]++;
         bicm_pending[s] = 0;
+        if (midframe_armed[s] && send_queue[s].size() > 0 && !send_queue[s][0][15]) begin
+          midframe_armed[s] = 0;
+          pause_left[s] = midframe_length[s] + 1;
+          pause_count[s]++;
+          $display("[%0d] slice %0d stream pauses inside a frame for %0d cycles", cycle, s, midframe_length[s]);
+        end
       end
       if (pause_left[s] > 0) pause_left[s]--;
       if (bicm_enable && send_queue[s].size() == 0 && pause_left[s] == 0) begin
@@ -1002,6 +1034,10 @@ module nfb_tb;
       pause_left[s] = 0;
       truncate_next[s] = 0;
       bicm_limit[s] = -1;
+      midframe_armed[s] = 0;
+      slice_symbols[s] = 0;
+      underruns_model[s] = 0;
+      short_model[s] = 0;
       orphan_next[s] = 0;
       blocks_checked[s] = 0;
       cells_checked[s] = 0;
@@ -1058,8 +1094,8 @@ module nfb_tb;
 
   function automatic void plan_default_plps();
     plan_plps(0, 0, 0, 1024, 610, 3, 3, 900, 1201);
-    plan_plps(1, 1, 1, 1100, 777, 5, 5, 640, 1500);
-    plan_plps(2, 2, 2, 1300, 950, 4, 4, 800, 333);
+    plan_plps(1, 1, 1, 1100, 777, 5, 5, 1500, 1500);
+    plan_plps(2, 2, 2, 1296, 950, 4, 4, 800, 333);
     plan_plps(3, 7, 6, 1500, 420, 0, 1, 1024, 1024);
   endfunction
 
@@ -1171,10 +1207,10 @@ module nfb_tb;
     $display("[%0d] scheduler stopped at the frame end", cycle);
   endtask
 
-  task automatic expect_slice_counters(int slice, int frame_errors);
-    expect_register(slice_address(slice, SLICE_UNDERRUNS), 0, "UNDERRUNS");
-    expect_register(slice_address(slice, SLICE_SHORT_SYMBOLS), 0, "SHORT_SYMBOLS");
-    expect_register(slice_address(slice, SLICE_FRAME_ERRORS), frame_errors, "FRAME_ERRORS");
+  task automatic expect_slice_counters(int slice);
+    expect_register(slice_address(slice, SLICE_UNDERRUNS), underruns_model[slice], "UNDERRUNS");
+    expect_register(slice_address(slice, SLICE_SHORT_SYMBOLS), short_model[slice], "SHORT_SYMBOLS");
+    expect_register(slice_address(slice, SLICE_FRAME_ERRORS), frame_errors_model[slice], "FRAME_ERRORS");
   endtask
 
   task automatic expect_blocks(int count);
@@ -1212,7 +1248,7 @@ module nfb_tb;
     stop_run();
     expect_register(ADDR_SYMBOL_COUNT, data_count, "SYMBOL_COUNT");
     expect_register(ADDR_STATUS, 'hF4, "STATUS");
-    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
     expect_blocks(4);
     print_figures();
   endtask
@@ -1310,7 +1346,7 @@ module nfb_tb;
     bring_up(0);
     wait_data_symbols(8);
     wait_preambles(3);
-    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
     expect_blocks(2);
   endtask
 
@@ -1351,7 +1387,7 @@ module nfb_tb;
     expect_register(ADDR_PILOT_SCALE_SP, pilot_scale_sp, "PILOT_SCALE_SP");
     $display("[%0d] register port works after reg_rst_n, traffic unchanged", cycle);
     wait_data_symbols(16);
-    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
     expect_blocks(4);
   endtask
 
@@ -1393,7 +1429,7 @@ module nfb_tb;
     l1_pause_at = -1;
     wait_preambles(4);
     wait_data_symbols(16);
-    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
     expect_blocks(4);
   endtask
 
@@ -1421,7 +1457,7 @@ module nfb_tb;
     watchdog_cycles = 150000;
     bring_up(1);
     wait_data_symbols(32);
-    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
     expect_blocks(8);
   endtask
 
@@ -1440,8 +1476,14 @@ module nfb_tb;
     pause_window_high[2] = 600;
     pause_length[2] = 3000;
     pause_armed[2] = 1;
+
+    // no dummy may go inside a frame
+    wait_data_symbols(10);
+    midframe_length[0] = 500;
+    midframe_armed[0] = 1;
     wait_data_symbols(16);
     if (pause_count[2] != 1) fail("the slice 2 stream never paused");
+    if (pause_count[0] != 1) fail("the slice 0 stream never paused");
     if (dummies_seen[2] == 0) fail("no dummy cells seen in the starved slice");
     begin
       logic [31:0] value;
@@ -1449,7 +1491,7 @@ module nfb_tb;
       if (value < dummies_seen[2]) fail($sformatf("DUMMY_COUNT of slice 2 is %0d, %0d dummies seen", value, dummies_seen[2]));
       $display("[%0d] slice 2 DUMMY_COUNT %0d, %0d dummies seen in its blocks", cycle, value, dummies_seen[2]);
     end
-    for (int s = 0; s < 4; s++) expect_slice_counters(s, 0);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
     expect_blocks(4);
   endtask
 
@@ -1476,12 +1518,19 @@ module nfb_tb;
       if (int'(value) > block) block = int'(value);
     end
     block += 2;
-    $display("[%0d] commit at block %0d: slice 1 to 600 carriers, notch in slice 2", cycle, block);
+    $display("[%0d] commit at block %0d: slice 1 to 600 carriers, notch in slice 2, slice 3 off, slice 0 n_s off by -3 and +2",
+             cycle, block);
     stage_end[1] = stage_start[1] + 599;
     stage_notch_low[0] = 1900;
     stage_notch_high[0] = 1911;
     stage_notch_enable = 'b0001;
-    for (int s = 0; s < 4; s++) stage_slice_cells(s, s == 1 ? 600 : 840);
+    stage_enable = 'b0111;
+    for (int s = 0; s < 3; s++) stage_slice_cells(s, s == 1 ? 600 : 840);
+
+    // slice 0 symbols of phase 0 run short of requests, those of phase 1 keep cells unrequested
+    stage_cells[0][0] -= 3;
+    stage_cells[0][1] += 2;
+    allow_mismatch = 1;
     for (int s = 0; s < 4; s++) begin
       program_slice_shadows(s);
       program_slice_commit(s, block);
@@ -1503,13 +1552,24 @@ module nfb_tb;
     plp_rotation_next[0] = 0;
     $display("[%0d] slice 0 switches to PLP 6 at its next FECFrame", cycle);
 
+    // slice 3 comes back one block later and goes on with the symbol it holds
+    do read_register(ADDR_COMMIT, value); while (value[0] === 1'b1 && !failed);
+    stage_enable = 'hF;
+    write_register(ADDR_SLICE_ENABLE, stage_enable);
+    program_top_commit(block + 1);
+    add_top_version(block + 1);
+    $display("[%0d] slice 3 enabled again from block %0d", cycle, block + 1);
+
     wait_data_symbols(4 * (block + 2));
+    stop_run();
+    expect_register(ADDR_SYMBOL_COUNT, data_count, "SYMBOL_COUNT");
     for (int s = 0; s < 4; s++) expect_register(slice_address(s, SLICE_COMMIT), 0, "slice COMMIT");
     expect_register(ADDR_COMMIT, 0, "COMMIT");
     expect_register(slice_address(1, SLICE_ACTIVE_TI_CELLS), 600, "ACTIVE_TI_CELLS");
-    for (int s = 0; s < 4; s++) expect_slice_counters(s, frame_errors_model[s]);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
     if (frame_errors_model[3] != 2) fail("bench plan: slice 3 frame errors not sent");
-    expect_blocks(block + 2);
+    if (underruns_model[0] == 0 || short_model[0] == 0) fail("bench plan: no underrun or short symbol in slice 0");
+    expect_blocks(block + 1);
   endtask
 
   task automatic test_regs();
@@ -1746,6 +1806,7 @@ module nfb_tb;
     passed = 0;
     watchdog_cycles = 0;
     reg_reset_cycles = 0;
+    allow_mismatch = 0;
     collect_misses = 0;
     register_misses = 0;
     rst_n = 1'b1;

@@ -26,10 +26,11 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* \
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
-# Sources and constraints of each block
+# Sources and constraints of each block; the top takes the partition as a
+# hardened block from its abstract views
 RTL_COMMON := rtl/common/nfb_pkg.sv $(filter-out rtl/common/nfb_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_nfb_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
-RTL_nfb_top := $(RTL_nfb_slice) $(sort $(wildcard rtl/top/*.sv))
+RTL_nfb_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 RTL_FILES ?= $(RTL_$(BLOCK))
 SDC ?= constraints/$(BLOCK).sdc
 SDC_FILES := $(SDC) $(wildcard constraints/$(BLOCK)_*.sdc)
@@ -86,7 +87,10 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 # GDS from the final DEF, and the final layout under the names that sign-off reads
-$(BUILD)/final.gds: $(BUILD)/finish.odb flow/lib/merge_gds.py
+$(BUILD)/gds.sum: $(BUILD)/finish.odb FORCE
+	$(call stamp,$(call gds_command,$(BUILD)/finish.def,$(BUILD)/final.gds),$(BUILD)/finish.def flow/lib/merge_gds.py flow/$(BLOCK)/setup.tcl)
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum
 	ln -sf finish.def $(BUILD)/final.def
 	ln -sf finish.odb $(BUILD)/final.odb
 	$(call gds_command,$(BUILD)/finish.def,$@) > $(BUILD)/gds.log 2>&1
@@ -96,15 +100,17 @@ finish: $(BUILD)/final.gds
 # Abstract views: LEF and Liberty, each corner in a session of its own
 ABSTRACT_FROM ?= finish
 CORNERS := slow typ fast
-ABSTRACT_LIBS := $(CORNERS:%=$(BUILD)/abstract/$(BLOCK)_%.lib)
 
-$(BUILD)/abstract/$(BLOCK)_%.lib: $(BUILD)/$(ABSTRACT_FROM).odb flow/lib/abstract.tcl $(SDC_FILES)
+$(BUILD)/abstract.sum: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
+	$(call stamp,$(call abstract_command,CORNER),$(BUILD)/$(ABSTRACT_FROM).odb flow/lib/abstract.tcl flow/lib/kit.tcl flow/lib/layout.tcl flow/$(BLOCK)/setup.tcl $(SDC_FILES))
+
+$(BUILD)/abstract/$(BLOCK)_%.lib: $(BUILD)/abstract.sum
 	@mkdir -p $(@D)
 	$(call abstract_command,$*) > $(@D)/$*.log 2>&1
 
 $(BUILD)/abstract/$(BLOCK).lef: $(BUILD)/abstract/$(BLOCK)_slow.lib
 
-abstract: $(ABSTRACT_LIBS) $(BUILD)/abstract/$(BLOCK).lef
+abstract: $(CORNERS:%=$(BUILD)/abstract/$(BLOCK)_%.lib) $(BUILD)/abstract/$(BLOCK).lef
 
 # Timing of a stage in another mode than the flow's
 MODE ?= shift

@@ -13,7 +13,7 @@ Changes
 
 The die follows the partition: 3980 x 2204 um, an L of 6.238 mm2. The L's upper
 arm is kept 0.96 mm high, the IFFT neighbour's height, so its box stays free
-although u_slice0 is only 0.904 mm high; this leaves 56 um spare above u_slice0.
+although u_slice0 is only 0.904 mm high, which leaves 56 um spare above u_slice0.
 Every top port now has a buffer at its pin, as the partition's ports do.
 
 =========================  ==============  ==============

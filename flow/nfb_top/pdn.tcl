@@ -14,8 +14,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
-# Puts one more strap pair in the middle of every upright channel, because the strip's
-# straps miss most of the channels' short rails.
+
+# Put one more strap pair in the middle of every upright channel, because the
+# strip's straps miss most of the channels' short rails
 set channel_pitch [expr {$partition_width + $channel}]
 set channel_offset [expr {$partition_width + $channel / 2.0 - 2.2 - 1.0}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch $channel_pitch -offset $channel_offset

@@ -15,6 +15,7 @@ set partition_slots {
   u_slice3 {2 0 MY}
   u_slice0 {0 1 R0}
 }
+
 # The strip holds 0.55 mm2 beside its SRAMs and their halos, for the top's
 # 0.32 mm2 of placed logic at about the starting utilization of 62%.
 set strip_height 260.0

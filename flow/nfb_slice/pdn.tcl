@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails under TopMetal1 straps, which are the partition's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps across each SRAM's Metal4 supply pins, joined to TopMetal1

@@ -15,6 +15,7 @@ set sram_halo 10.0
 set pin_layers {Metal2 Metal4}
 set loose_ports {clk rst_n scan_en scan_mode scan_in* scan_out*}
 set signal_layers Metal2-Metal5
+set strap_pitch 50.4
 
 # Scan
 set scan_chains 4

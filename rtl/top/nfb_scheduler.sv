@@ -104,13 +104,18 @@ module nfb_scheduler
   assign issue = state == BEATS && cur_valid && credit_ok;
   assign last_issue = issue && cur_last;
 
+  // The assertion checks that no more credits come back than beats left, so that at most
+  // REQUEST_LATENCY beats are in flight.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 4'(REQUEST_LATENCY);
-    end else if (issue && !credit_return) begin
-      credits <= credits - 4'd1;
-    end else if (credit_return && !issue) begin
-      credits <= credits + 4'd1;
+    end else begin
+      assert (credits <= 4'(REQUEST_LATENCY));
+      if (issue && !credit_return) begin
+        credits <= credits - 4'd1;
+      end else if (credit_return && !issue) begin
+        credits <= credits + 4'd1;
+      end
     end
   end
 

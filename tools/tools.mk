@@ -7,7 +7,7 @@ synth_command = TMPDIR=/tmp THREADS=$(THREADS) TOP=$(BLOCK) OUT_DIR=$(BUILD)/syn
   gatesyn tools/synth.tcl
 
 # Layout stage $(1)
-stage_command = BLOCK=$(BLOCK) STAGE=$(1) BUILD_DIR=$(BUILD) THREADS=$(THREADS) \
+stage_command = BLOCK=$(BLOCK) STAGE=$(1) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FLOW_HOOKS=tools/hooks.tcl \
   laypnr -exit -no_splash -threads $(THREADS) flow/lib/stage.tcl
 
 # Abstract of the block at corner $(1)

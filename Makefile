@@ -34,7 +34,7 @@ RTL_nfb_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 RTL_FILES ?= $(RTL_$(BLOCK))
 SDC ?= constraints/$(BLOCK).sdc
 SDC_FILES := $(SDC) $(wildcard constraints/$(BLOCK)_*.sdc)
-FLOW_LIB := $(addprefix flow/lib/,stage.tcl kit.tcl constraints.tcl reports.tcl scan.tcl layout.tcl)
+FLOW_LIB := $(addprefix flow/lib/,stage.tcl kit.tcl constraints.tcl reports.tcl scan.tcl layout.tcl) tools/hooks.tcl
 
 FORCE:
 

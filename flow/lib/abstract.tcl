@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc $abstract_sdc
 set_propagated_clock [all_clocks]
 if {$source_stage in {drt finish}} {
-  extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+  extract_for_timing $build/abstract/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -81,6 +81,13 @@ proc set_kit_rc {} {
 }
 set kit_rcx_rules $kit_platform/rcx_patterns.rules
 
+# Extract the routed wires and hand them to the timer through a SPEF file
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Cells that layout does not use: clock gates and bus holders come only from
 # the RTL, latches are never wanted, and the kit's own flow bars the other two
 set kit_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}

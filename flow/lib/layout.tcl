@@ -125,3 +125,22 @@ proc place_port_registers {skip} {
   }
   puts "layout: $moved port registers moved to their pins"
 }
+
+# Put a new buffer ahead of the given input pins, which share one net, at a
+# place in microns; returns the buffer
+proc insert_buffer_before {master iterms name x y} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

@@ -18,7 +18,7 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$stage in {drt finish}} {
-  extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+  extract_for_timing $build/$stage.$mode.spef
 } else {
   estimate_parasitics -placement
 }

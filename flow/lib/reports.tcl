@@ -6,7 +6,7 @@ proc stage_parasitics {stage} {
     floorplan { return 0 }
     place - cts { estimate_parasitics -placement }
     grt { estimate_parasitics -global_routing }
-    default { extract_parasitics -for_timing -ext_model_file $::kit_rcx_rules }
+    default { extract_for_timing $::build/$stage.spef }
   }
   return 1
 }

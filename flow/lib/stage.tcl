@@ -13,6 +13,12 @@ source flow/lib/scan.tcl
 source flow/lib/layout.tcl
 source flow/$design/setup.tcl
 
+# Options that only the tools in use take, from the tool layer's hook
+set cts_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
 # Stages in order, each with the block's scripts that it runs
 set stages {floorplan place cts grt drt finish}
 set stage_scripts {

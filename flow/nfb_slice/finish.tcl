@@ -8,5 +8,4 @@ check_placement -verbose
 
 # Hand-off netlist and parasitics
 write_verilog $build/$design.v
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $build/$design.spef
+extract_for_timing $build/$design.spef

@@ -10,7 +10,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place cts grt drt finish abstract timing picture clean
 
-include tools/tools.mk
+include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 # Kit views for synthesis: the slow corner, macros last
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

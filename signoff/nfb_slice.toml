@@ -44,3 +44,30 @@ reason = "scan_mode bypasses the reset synchronizer in test, so the tester drive
 
 [decks]
 extra_rules = false
+
+# Port budgets of the partition, derived in the plan: the top's launching
+# register and up to 2.5 mm of repeated wire take 6.192 ns of the cycle, and
+# the partition keeps 1.5 ns at its pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.3, 6.192]
+output_ns = [0.0, 6.192]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan pins in shift, half the 40 ns shift cycle on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.3, 20.0]
+output_ns = [0.0, 20.0]
+
+# Functional pins keep their budgets in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.3, 6.192]
+output_ns = [0.0, 6.192]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -38,3 +38,46 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 
 [decks]
 extra_rules = false
+
+# Ready flags to BICM: the neighbour takes them into the register that
+# launches its cells, so they get the cells' 3.4 ns share
+[[timing.port]]
+name = "bicm*ready*"
+output_ns = [0.0, 3.4]
+
+# Ready from the IFFT neighbour's load-window register, the carriers' 2.7 ns share
+[[timing.port]]
+name = "ifft_ready"
+input_ns = [0.0, 2.7]
+
+# Scan pins of the clk chains in func, 40% of the cycle outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.08]
+output_ns = [0.0, 3.08]
+
+# Scan pins in shift, 40% of the 40 ns shift cycle outside
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# BICM and IFFT pins keep their functional budgets in shift
+[[timing.port]]
+name = "bicm*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ifft*"
+modes = ["shift"]
+output_ns = [0.0, 2.7]
+
+# Every pin: a neighbour's register through a mid-size buffer, one register
+# input and about 40 um of wire as load
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10

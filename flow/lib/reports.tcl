@@ -26,6 +26,75 @@ proc utilization {} {
   return [list $area $core_area]
 }
 
+# Macros outside the die or over another macro
+proc illegal_macro_count {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend boxes [$inst getBBox]
+  }
+  set count 0
+  foreach box $boxes {
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      incr count
+    }
+  }
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+      set a [lindex $boxes $i]
+      set b [lindex $boxes $j]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Supply pins of cells and macros that no net reaches
+proc unconnected_supply_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Signal nets with two or more pins and no routed wire
+proc unrouted_net_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Endpoints that no constraint reaches, one indented line each in the report
+proc unconstrained_endpoint_count {report} {
+  check_setup -verbose -unconstrained_endpoints > $report
+  set count 0
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[string match "  *" $line]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
 proc report_stage {stage} {
   set dir $::reports
   set slow [lindex $::corners 0]
@@ -60,6 +129,14 @@ proc report_stage {stage} {
     dict set figures slew_violations [sta::max_slew_violation_count]
     dict set figures capacitance_violations [sta::max_capacitance_violation_count]
     dict set figures fanout_violations [sta::max_fanout_violation_count]
+    dict set figures unconstrained_endpoints [unconstrained_endpoint_count $dir/unconstrained.rpt]
+  }
+
+  # Legality of macros and supplies, and routing completeness once routed
+  dict set figures illegal_macros [illegal_macro_count]
+  dict set figures unconnected_supply_pins [unconnected_supply_count]
+  if {$stage in {drt finish}} {
+    dict set figures unrouted_nets [unrouted_net_count]
   }
   if {$::clock_tree_built} {
     report_clock_latency > $dir/clock_latency.rpt

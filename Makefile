@@ -30,7 +30,8 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* \
 # hardened block from its abstract views
 RTL_COMMON := rtl/common/nfb_pkg.sv $(filter-out rtl/common/nfb_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_nfb_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
-RTL_nfb_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
+# The top takes the partition from its abstract, and shares its mapper
+RTL_nfb_top := $(RTL_COMMON) rtl/slice/nfb_mapper_lane.sv rtl/slice/nfb_mapper.sv $(sort $(wildcard rtl/top/*.sv))
 RTL_FILES ?= $(RTL_$(BLOCK))
 SDC ?= constraints/$(BLOCK).sdc
 SDC_FILES := $(SDC) $(wildcard constraints/$(BLOCK)_*.sdc)

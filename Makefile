@@ -129,3 +129,8 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/lib/picture.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# Checks of the project, as CI runs them; CHECKS=name... runs a selection
+.PHONY: test
+test:
+	bash scripts/run_checks.sh $(CHECKS)

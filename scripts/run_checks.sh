@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Project checks, as CI runs them
+
+set -u
+cd "$(dirname "$0")/.."
+out=build/checks
+mkdir -p "$out"
+
+# One line a check: name, then the command
+checks=(
+  "model|python3 -m pytest -q model"
+  "bench_nfb_slice|signoff run signoff/nfb_slice.toml --only lock,design,bench --out $out/signoff-nfb_slice"
+  "bench_nfb_top|signoff run signoff/nfb_top.toml --only lock,design,bench --out $out/signoff-nfb_top"
+  "flow_nfb_slice|make drt BLOCK=nfb_slice"
+  "gate_nfb_slice|python3 scripts/check_flow.py nfb_slice build/nfb_slice/drt.summary signoff/pending"
+  "early_nfb_slice|signoff run signoff/nfb_slice.toml --early build/nfb_slice/place.def --out $out/early-nfb_slice"
+  "floorplan_nfb_slice|make check-floorplan BLOCK=nfb_slice STAGE=place"
+  "equivalence_nfb_slice|make eqcheck BLOCK=nfb_slice"
+  "abstract_nfb_slice|make finish abstract BLOCK=nfb_slice"
+  "flow_nfb_top|make drt BLOCK=nfb_top"
+  "gate_nfb_top|python3 scripts/check_flow.py nfb_top build/nfb_top/drt.summary signoff/pending"
+  "early_nfb_top|signoff run signoff/nfb_top.toml --early build/nfb_top/place.def --out $out/early-nfb_top"
+  "floorplan_nfb_top|make check-floorplan BLOCK=nfb_top STAGE=place"
+  "equivalence_nfb_top|make eqcheck BLOCK=nfb_top"
+  "xcheck|make xcheck"
+)
+
+# Run a selection by name, or all
+selected=("$@")
+passed=0
+failed=0
+failed_names=()
+for entry in "${checks[@]}"; do
+  name=${entry%%|*}
+  command=${entry#*|}
+  if [ ${#selected[@]} -gt 0 ] && [[ ! " ${selected[*]} " == *" $name "* ]]; then
+    continue
+  fi
+  echo "check $name: $command"
+  start=$(date +%s)
+  if bash -c "$command" > "$out/$name.log" 2>&1; then
+    status=PASS
+    passed=$((passed + 1))
+  else
+    status=FAIL
+    failed=$((failed + 1))
+    failed_names+=("$name")
+    tail -n 15 "$out/$name.log" | sed 's/^/    /'
+  fi
+  echo "$status $name ($(( $(date +%s) - start )) s, log $out/$name.log)"
+done
+
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failed_names[*]}"
+fi
+echo "checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]

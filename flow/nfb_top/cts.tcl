@@ -16,7 +16,7 @@ foreach name $srams {
 # Build the register trees with their skew bounded, so that the port registers
 # stay near the mean arrival. The partitions' clock pins are sinks of the clk
 # tree, balanced by the insertion delay that their timing views give.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Feed the SRAMs by a branch of their own from the clock pin, so that they
@@ -54,11 +54,11 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
   set tree_roots {}
   foreach iterm [[port_net clk] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "sram_clock_root"} {
-      lappend tree_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend tree_roots $iterm
     }
   }
-  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $tree_roots \
-    -buffer_name clock_delay -net_name clock_delay -location [list [ord::dbu_to_microns [$clock_pin xMin]] 12.0]
+  insert_buffer_before $clock_delay_buffer $tree_roots clock_delay_$delays \
+    [ord::dbu_to_microns [$clock_pin xMin]] [expr {12.0 + 4 * $delays}]
   estimate_parasitics -placement
   set lead [sram_clock_lead $srams $capture_clocks]
   incr delays

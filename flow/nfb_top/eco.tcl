@@ -1,6 +1,6 @@
 # Top level timing ECO on the detailed routes
 
-extract_parasitics -for_timing -ext_model_file $kit_rcx_rules
+extract_for_timing $build/$stage.spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 dict set stage_figures eco_setup_before_ns [format %.3f $setup_before]

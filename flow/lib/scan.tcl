@@ -129,24 +129,23 @@ proc drives_anything {inst} {
   return 0
 }
 
-# Stitch the scan flops into chains by location. The die is cut into one
-# vertical slab a chain, west to east, each holding as many flops. A chain runs
-# up the west half of its slab and back down the east half, so that it starts
-# and ends near the south edge, where the scan pins are.
-proc scan_stitch {chains scan_in scan_out buffer report} {
+# Stitch the given scan flops into chains by location, numbered from first.
+# The flops are cut into one vertical slab a chain, west to east, each holding
+# as many flops. A chain runs up the west half of its slab and back down the
+# east half, so that it starts and ends near the south edge, where the scan
+# pins are. Each link goes to the open channel report as a line "chain flop".
+proc scan_stitch {cells chains first scan_in scan_out buffer report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {20 * $dbu}]
-  set cells [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} [scan_cells]]
+  set cells [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $cells]
   set count [llength $cells]
-  set out [open $report w]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set slab [lrange $cells $first $last]
-    set half [expr {[llength $slab] / 2}]
-    set order [concat [serpentine [lrange $slab 0 [expr {$half - 1}]] $band 1] \
-                      [serpentine [lrange $slab $half end] $band 0]]
+  for {set slab 0} {$slab < $chains} {incr slab} {
+    set chain [expr {$first + $slab}]
+    set slab_cells [lrange $cells [expr {$slab * $count / $chains}] [expr {($slab + 1) * $count / $chains - 1}]]
+    set half [expr {[llength $slab_cells] / 2}]
+    set order [concat [serpentine [lrange $slab_cells 0 [expr {$half - 1}]] $band 1] \
+                      [serpentine [lrange $slab_cells $half end] $band 0]]
 
     # Chain the flops from scan_in to scan_out
     set net [port_net [format $scan_in $chain]]
@@ -155,7 +154,7 @@ proc scan_stitch {chains scan_in scan_out buffer report} {
       $scd disconnect
       $scd connect $net
       set net [pin_net $inst Q]
-      puts $out "$chain [$inst getName]"
+      puts $report "$chain [$inst getName]"
     }
 
     # Drive the scan output from the last flop through a buffer in place of its tie
@@ -178,5 +177,4 @@ proc scan_stitch {chains scan_in scan_out buffer report} {
     $inst setPlacementStatus PLACED
     puts "scan: chain $chain of [llength $order] flops"
   }
-  close $out
 }

@@ -5,7 +5,9 @@ hold_macro_captures
 
 # Place once, then chain the scan flops by where they landed
 global_placement -timing_driven -density $place_density
-scan_stitch $scan_chains {scan_in[%d]} {scan_out[%d]} sg13g2_buf_2 $reports/scan_chains.txt
+set chain_file [open $reports/scan_chains.txt w]
+scan_stitch [scan_cells] $scan_chains 0 {scan_in[%d]} {scan_out[%d]} sg13g2_buf_2 $chain_file
+close $chain_file
 
 # Buffer every port, so that no pin meets logic directly
 buffer_ports -inputs -outputs

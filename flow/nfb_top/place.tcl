@@ -14,60 +14,21 @@ puts "place: [expr {[llength $sram_captures] / 2}] SRAM outputs go straight to t
 global_placement -timing_driven -density $place_density
 detailed_placement
 
-# Chain the scan flops where they landed: four chains on clk, west to east,
-# and one on reg_clk. Each chain runs up the west half of its slab and back
-# down the east half, so it starts and ends near the south edge's scan pins.
-set block [ord::get_db_block]
+# Chain the scan flops where they landed: the clk flops in four chains, west
+# to east, and the reg_clk flops in one
 set register_side [lmap cell [all_registers -clock reg_clk -cells] { [sta::sta_to_db_inst $cell] getName }]
-set main_cells {}
+set clock_cells {}
 set register_cells {}
 foreach inst [scan_cells] {
   if {[$inst getName] in $register_side} {
     lappend register_cells $inst
   } else {
-    lappend main_cells $inst
+    lappend clock_cells $inst
   }
 }
-set main_cells [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $main_cells]
-set chains {}
-for {set slab 0} {$slab < 4} {incr slab} {
-  set first [expr {$slab * [llength $main_cells] / 4}]
-  set last [expr {($slab + 1) * [llength $main_cells] / 4 - 1}]
-  lappend chains [expr {16 + $slab}] [lrange $main_cells $first $last]
-}
-lappend chains 20 [lsort -command {apply {{a b} {expr {[inst_x $a] - [inst_x $b]}}}} $register_cells]
-
-set band [expr {20 * [$block getDbUnitsPerMicron]}]
 set chain_file [open $reports/scan_chains.txt w]
-foreach {chain cells} $chains {
-  set half [expr {[llength $cells] / 2}]
-  set order [concat [serpentine [lrange $cells 0 [expr {$half - 1}]] $band 1] \
-                    [serpentine [lrange $cells $half end] $band 0]]
-  set net [port_net "scan_in\[$chain\]"]
-  foreach inst $order {
-    set scan_data [$inst findITerm SCD]
-    $scan_data disconnect
-    $scan_data connect $net
-    set net [pin_net $inst Q]
-    puts $chain_file "$chain [$inst getName]"
-  }
-
-  # Drive the scan output from the chain's last flop in place of its tie
-  set port [port_net "scan_out\[$chain\]"]
-  foreach iterm [$port getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    $iterm disconnect
-    if {![drives_anything $driver]} { odb::dbInst_destroy $driver }
-  }
-  set tail [lindex $order end]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port
-  $buffer setLocation [inst_x $tail] [inst_y $tail]
-  $buffer setPlacementStatus PLACED
-  puts "scan: chain $chain of [llength $order] flops"
-}
+scan_stitch $clock_cells {*}$scan_clock_chains {scan_in[%d]} {scan_out[%d]} sg13g2_buf_2 $chain_file
+scan_stitch $register_cells {*}$scan_register_chains {scan_in[%d]} {scan_out[%d]} sg13g2_buf_2 $chain_file
 close $chain_file
 
 # Buffer every port, so that no pin meets logic directly
@@ -85,6 +46,7 @@ foreach {iterm register} $sram_captures {
 detailed_placement
 
 # Open the channels to repeaters
+set block [ord::get_db_block]
 set strip_top [ord::microns_to_dbu $strip_height]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

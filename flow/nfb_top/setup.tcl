@@ -75,6 +75,11 @@ proc pull_logic_into_strip {} {
 # Scan: the first stage of every synchronizer stays a plain flop
 set scan_plain {*meta*}
 
+# Scan: the partitions hold chains 0 to 15, the top's clk flops chains 16 to
+# 19 and its reg_clk flops chain 20, as count and first chain
+set scan_clock_chains {4 16}
+set scan_register_chains {1 20}
+
 # Clock tree: the SRAMs on a branch of their own, clocked ahead of their capture registers
 set clock_max_skew 0.15
 set sram_clock_buffer sg13g2_buf_8

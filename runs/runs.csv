@@ -11,3 +11,4 @@ top-05-partition-abstract,2026-12-22,nfb_top,finish,1.067,0.000,0.101,0,0,547943
 slice-05-port-buffers,2026-12-22,nfb_slice,finish,0.432,0.000,0.124,0,0,750031
 slice-06-grid,2026-12-22,nfb_slice,finish,0.437,0.000,0.125,0,0,750025
 slice-07-openroad-options,2026-12-22,nfb_slice,finish,0.443,0.000,0.123,0,0,749931
+top-06-openroad-options,2026-12-22,nfb_top,finish,1.180,0.000,0.097,0,0,5477177

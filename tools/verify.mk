@@ -1,0 +1,61 @@
+# Verification checks: equivalence, unknowns after reset, scan shift
+
+VERIFY := build/verify
+VERIFY_THREADS := 4
+.PHONY: eqcheck xcheck scan-shift
+
+# Sources of a design as sign-off reads them
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# Kit models for simulation
+sram_models = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+cell_models = $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+# Equivalence of the final netlist with the RTL; the partitions are black
+# boxes at the top. EQCHECK_NETLIST names another candidate.
+EQCHECK_NETLIST ?= $(BUILD)/$(BLOCK).v
+EQCHECK_BUDGET ?= 1800
+eqcheck_reference_options_nfb_top := --blackbox nfb_slice
+
+eqcheck_command = env BLOCK=$(BLOCK) NETLIST=$(EQCHECK_NETLIST) WORK=$(VERIFY)/eqcheck/$(BLOCK) \
+  RTL_FILES="$(call design_files,$(BLOCK))" LIBERTY="$(filter-out build/%,$(SYNTH_LIBS))" \
+  REF_OPTIONS="$(eqcheck_reference_options_$(BLOCK))" THREADS=$(VERIFY_THREADS) BUDGET=$(EQCHECK_BUDGET) \
+  tools/eqcheck/check.sh
+
+eqcheck:
+	@scripts/run_check.sh $(VERIFY)/eqcheck/$(BLOCK).log $$(($(EQCHECK_BUDGET) + 300)) $(eqcheck_command)
+
+# Four-state run of the top's RTL: control outputs known after reset.
+# XCHECK_ARGS adds plusargs, +skip_reset for one.
+XCHECK_ARGS ?=
+xcheck_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(VERIFY)/xcheck/files.f \
+  --top nfb_xcheck_tb --seed 1 --threads $(VERIFY_THREADS) $(XCHECK_ARGS)
+
+xcheck:
+	@mkdir -p $(VERIFY)/xcheck
+	@printf '%s\n' $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v \
+	  tests/xcheck/nfb_xcheck_tb.sv > $(VERIFY)/xcheck/files.f
+	@scripts/run_check.sh $(VERIFY)/xcheck/xcheck.log 600 $(xcheck_command)
+
+# Scan shift through every chain of the final netlist, with the partition's
+# final netlist linked in at the top. SCAN_NETLIST names another netlist.
+SCAN_NETLIST ?= $(BUILD)/$(BLOCK).v
+scan_chains_nfb_slice := --own build/nfb_slice/reports/place/scan_chains.txt
+scan_chains_nfb_top := --own build/nfb_top/reports/place/scan_chains.txt \
+  --partition build/nfb_slice/reports/place/scan_chains.txt --instances 4
+scan_netlists_nfb_slice = $(SCAN_NETLIST)
+scan_netlists_nfb_top = $(SCAN_NETLIST) build/nfb_slice/nfb_slice.v
+scan_defines_nfb_top := +define+TOP
+
+scan_command = poppy sim -nospecify +define+FUNCTIONAL $(scan_defines_$(BLOCK)) -I$(VERIFY)/scan/$(BLOCK) \
+  $(cell_models) $(sram_models) $(scan_netlists_$(BLOCK)) tests/scan/nfb_scan_tb.sv \
+  --top nfb_scan_tb --seed 1 --threads $(VERIFY_THREADS)
+
+scan-shift:
+	@mkdir -p $(VERIFY)/scan/$(BLOCK)
+	@python3 scripts/scan_chains.py $(scan_chains_$(BLOCK)) -o $(VERIFY)/scan/$(BLOCK)/lengths.svh \
+	  || { echo "0 passed, 1 failed"; exit 1; }
+	@for netlist in $(scan_netlists_$(BLOCK)); do \
+	  echo "scan: netlist $$netlist, sha256 $$(sha256sum $$netlist 2>/dev/null | cut -c1-16)"; done
+	@scripts/run_check.sh $(VERIFY)/scan/$(BLOCK)/scan.log 900 $(scan_command)

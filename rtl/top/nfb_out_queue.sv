@@ -86,9 +86,19 @@ module nfb_out_queue
     end
   end
 
+  // Reset the beat flags, since they qualify beats as control outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ifft_first <= 1'b0;
+      ifft_preamble <= 1'b0;
+    end else if (pop) begin
+      {ifft_first, ifft_preamble} <= empty ? in_beat[BEAT_BITS-1 -: 2] : entry[head][BEAT_BITS-1 -: 2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {ifft_first, ifft_preamble, ifft_iq} <= empty ? in_beat : entry[head];
+      ifft_iq <= empty ? in_iq : entry[head][IQ_BITS*LANES-1:0];
     end
   end
 

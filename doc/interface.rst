@@ -8,7 +8,8 @@ headers, time-interleave over four symbols, frequency-interleave and map the
 cells to 12-bit I/Q. The top (``nfb_top``) places the slices, notches and pilots
 on the carrier raster, builds the preamble symbol from L1 part 2 cells and sends
 P carriers a cycle to the IFFT neighbour. P is the number of lanes (``LANES`` in
-``nfb_pkg``, 2 in this design).
+``nfb_pkg``, 2 in this design). ``LANES`` must divide 8, so that the carriers
+of a beat share one pilot map word, and the bank plan allows only 1 or 2.
 
 This document gives what you see at the ports and registers of ``nfb_top`` and
 of ``nfb_slice``. Every rule that a testbench needs is stated once. All of
@@ -294,13 +295,12 @@ symbol. A request beyond the cells of the current symbol is answered with zero
 I and Q and ``cell_valid`` = 1, and ``UNDERRUNS`` counts each such cell.
 
 ``slice_ready`` is 1 while the symbol that the next ``req_first`` starts is
-complete in the frequency interleaver and the lane queue holds
-min(16, cells of that symbol) of its cells, so a request stream at full rate
-never waits. With 16 or fewer cells a symbol, the lane queue can hold the rest
-of one symbol and the start of the next. It falls in the cycle after the partition captures the
-``req_first`` that starts that symbol, and rises again when the next symbol is
-complete and prefetched. The top starts a data symbol only while every enabled
-slice shows ``slice_ready`` = 1.
+complete in the frequency interleaver and the lane queue's prefetch slot holds
+min(16, cells of that symbol) of its cells (see Lane queue), so a request
+stream at full rate never waits. It falls in the cycle after the partition
+captures the ``req_first`` that starts that symbol, and rises again when the
+next symbol is complete and prefetched. The top starts a data symbol only while
+every enabled slice shows ``slice_ready`` = 1.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
@@ -309,7 +309,7 @@ The top's register file drives ``cfg_*`` in ``clk``. A write is one cycle: with
 ``cfg_sel`` = 1 and ``cfg_write`` = 1 in cycle t, register ``cfg_addr`` takes
 ``cfg_wdata``. A read is one cycle too: with ``cfg_sel`` = 1 and
 ``cfg_write`` = 0 in cycle t, ``cfg_rdata`` shows register ``cfg_addr`` in cycle
-t+2, where the top samples it. ``cfg_rdata`` is 0 in the other cycles.
+t+2, where the top samples it. ``cfg_rdata`` is 0 in every other cycle.
 Unmapped addresses read 0 and ignore writes.
 
 Register port
@@ -661,13 +661,32 @@ a = bitrev10(t) (the ten bits of t reversed) and skips every a >= n, so F(q) is
 the q-th a that is kept. F is a permutation of 0 to n-1. Position a is in word
 a div 2, half a mod 2, of the half's region.
 
-The lane queue reads the read half in position order, one word (two cells) an
-access, and holds up to 16 cells. After reset the first symbol is written to
-half A. The halves swap when the lane queue has taken the read half's last word
-and the write half holds a complete symbol. The frequency interleaver starts on
-a half only after the lane queue has taken that half's last word. Every symbol
-keeps the cell counts of its own TI block through the frequency interleaver and
-the lane queue.
+The halves are written in turn, A first after reset. The frequency interleaver
+starts a symbol on its next half once that half is free, and the half is
+complete after the symbol's last write. A half is free again once the lane
+queue has fetched its last word, or once its symbol is discarded at
+``req_first``. Every symbol keeps the cell counts of its own TI block through
+the frequency interleaver and the lane queue.
+
+Lane queue
+~~~~~~~~~~
+
+The lane queue has two slots of 16 cells. One serves the symbol being
+requested, and the other prefetches the next complete symbol. The prefetch slot
+takes the next complete half, in the order the halves were written, as soon as
+it is free. Each slot reads its half in position order, one word (two cells) an
+access, and keeps up to 16 cells of its symbol ahead of the requests.
+
+At ``req_first`` the prefetch slot becomes the slot that is requested, and the
+cells of that beat already come from it. The other slot drops what is left of
+the previous symbol and is free for the next complete half. ``slice_ready`` is
+1 while the prefetch slot holds min(16, n) cells of its symbol, where n is the
+symbol's cell count.
+
+Two slots are needed because the top can request fewer cells than a symbol
+holds. A single queue of 16 cells would then stay full of unrequested cells,
+the next symbol could never be prefetched, and the top would wait for
+``slice_ready`` for ever.
 
 Banks
 ~~~~~
@@ -790,15 +809,20 @@ Preamble builder
 ~~~~~~~~~~~~~~~~
 
 L1 cells arrive on ``bicm_l1_*``. A cell with bit 15 set restarts the write
-position at 0 and discards a partial block. The builder takes L = L1_CELLS when
-it writes a block's first cell and keeps it for that block and its preamble.
+position at 0 and discards a partial block. The top takes L = L1_CELLS when a
+block's first cell is transferred at ``bicm_l1_*`` and keeps it for that block
+and its preamble.
 With C = L / 8, cell i (i = 0 to L-1) is written at position
 p = (i mod 8) * C + (i div 8), in word w = p div 4, bits 16(p mod 4)+15 to
 16(p mod 4). Even words are in buffer 0 and odd words in buffer 1, at row
-w div 2. After L cells the block is complete. ``bicm_l1_ready`` is 0 while a
-complete unused block is held and while the preamble symbol is read, and
-returns to 1 after the preamble's last read. The next block is written from
+w div 2. After L cells the block is complete. The next block is written from
 position 0.
+
+The top counts the cells transferred at ``bicm_l1_*`` from the last start
+mark. ``bicm_l1_ready`` is 0 from the cycle after the transfer of a block's
+L-th cell until the preamble has read that block's last cell, so no cell of the
+next block is taken while a complete block is held or read. It returns to 1
+before the preamble's last beat is transferred on ``ifft_*``.
 
 In the preamble symbol each carrier k is, in this order:
 
@@ -820,10 +844,10 @@ reordered. The merge ends in a 16-beat output queue and the output register.
 
 The scheduler issues a beat only against a credit. There are 11 credits, so at
 most 11 beats are between the request register and their transfer on
-``ifft_*``. A transfer in cycle T returns its credit in time for an issue in
-cycle T+2 at the latest (T+1 if the credit is counted from ``ifft_ready``
-directly). Within a symbol the scheduler issues a beat in every cycle in which
-it holds a credit. Full rate needs 10 credits with the later return.
+``ifft_*``. The credit of a beat comes back through a register, so a transfer
+in cycle T allows the next issue in cycle T+2. Within a symbol the scheduler
+issues a beat in every cycle in which it holds a credit. Full rate needs 10
+credits, so one is kept in hand.
 
 =================================== =======
 cycle                               stage
@@ -857,9 +881,10 @@ The testbench prints each figure on a line of its own as
    The request latency of beat b is the number of cycles from Q(b) up to but
    not including A(b) that are not stall cycles. With an empty queue it is 8.
    The bound is 11 for every beat, and the figure is the largest value over the
-   run. Q(b) is the issue cycle of a block that follows the credit rule above.
-   A block that issues later, or whose path is longer than 8 cycles, shows a
-   larger latency.
+   run. Q(b) is the earliest issue that 11 credits allow. When the credits
+   bind, this design issues one cycle later, because its credits come back
+   through a register, and the bound covers that cycle. A block that issues
+   later still, or whose path is longer than 8 cycles, shows a larger latency.
 
 ``symbol_cycles``
    In the sustained workload every BICM stream and the L1 stream offer a cell
@@ -916,10 +941,12 @@ Pilot map
 ~~~~~~~~~
 
 The scheduler reads the pilot map one word per 8 carriers, ahead of the beats.
-A register access to the pilot map waits for a cycle in which the scheduler does
-not use the SRAM. The scheduler reads at most one word every 8 / P cycles, so
-the wait is short. A write while RUN = 1 takes effect from the next symbol that starts after
-the write is acknowledged. In the symbol in progress the eight carriers of that
+It reads the map again from word 0 at the start of every symbol, and once more
+when the map is written while a symbol waits to start. A register access to
+the pilot map waits for a cycle in which the scheduler does not use the SRAM.
+The scheduler reads at most one word every 8 / P cycles, so the wait is short.
+A write while RUN = 1 takes effect from the next symbol that starts after the
+write is acknowledged. In the symbol in progress the eight carriers of that
 word use either the old or the new entry, the same one for all eight, and the
 order is free. A change of the pilots in traffic also changes the cells that a
 slice's symbols need, so write it while the scheduler is stopped or together
@@ -947,10 +974,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
        same word leaves the unread cell intact through the bit mask.
    * - lane prefetch and frequency-interleaver write on one half
      - Cannot meet. The writer starts on a half only after the lane queue has
-       taken its last word.
-   * - swap of the halves
-     - Happens in the cycle after both conditions hold (read half taken, write
-       half complete), in either order of their arrival.
+       fetched its last word or dropped its symbol.
+   * - complete half while the prefetch slot is busy
+     - The half waits until the prefetch slot is free, after the next
+       ``req_first``.
+   * - two enabled slices whose ranges hold one carrier
+     - The lowest-numbered slice takes the carrier, and the other is not asked
+       for a cell for it.
    * - ``req_first`` while cells of the previous symbol remain
      - The rest is discarded and ``SHORT_SYMBOLS`` counts one.
    * - request beyond the symbol's cells
@@ -1005,6 +1035,11 @@ asserted ``reg_ack`` is 0 and no access starts. An access in the first
 No port accepts a transfer while the logic behind it is in reset: the BICM and
 L1 ports hold ready at 0, the output holds valid at 0, and the register port
 does not acknowledge.
+
+Keep ``clk`` running while ``rst_n`` is asserted. The clock gate of every gated
+register with a reset is open during reset, so that register holds its reset
+value from the first ``clk`` edge of the reset, also in a simulation in which
+``rst_n`` is low from time 0.
 
 Other outcomes
 --------------

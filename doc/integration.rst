@@ -1,0 +1,293 @@
+Nitratine-FB partition integration
+==================================
+
+The data-slice partition ``nfb_slice`` is hardened once and placed four times
+in ``nfb_top``, as ``u_slice0`` to ``u_slice3``. It is a block of
+1,300 x 904 um that holds its five SRAMs, its own clock tree, its reset
+synchronizer and four scan chains. Every signal pin is on its south edge and
+its supply pins are TopMetal1 straps (top-05-partition-abstract).
+
+The RTL is not yet frozen. The freeze will be declared in the README and in
+*Nitratine-FB plan*, with its commit. Until then the views below are rebuilt
+from the sources at hand. The layout runs recorded so far used the partition
+RTL of commit f33355f.
+
+Pins
+----
+
+The 126 signal pins lie on the south edge (y = 0) between the two south SRAMs,
+3.36 um apart. Each pin is 0.2 um wide and 0.72 um deep. The pins are on
+Metal2 and Metal4 in turn, and every group starts with Metal2 at its west end.
+Within a group the pins follow the dictionary order of their names, so bit 0
+of a bus is the westmost. Widths are for ``LANES`` = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 8 8 14 10
+
+   * - group
+     - ports, west to east
+     - dir
+     - width
+     - edge
+     - x of the west pin edges (um)
+     - layer
+   * - scan in
+     - ``scan_en``, ``scan_in[3:0]``, ``scan_mode``
+     - in
+     - 6
+     - south
+     - 440.06 to 456.86
+     - Metal2, Metal4
+   * - BICM
+     - ``bicm_cell[15:0]``, ``bicm_ready``, ``bicm_valid``
+     - in, ``bicm_ready`` out
+     - 18
+     - south
+     - 460.22 to 517.34
+     - Metal2, Metal4
+   * - configuration
+     - ``cfg_addr[7:0]``, ``cfg_rdata[15:0]``, ``cfg_sel``,
+       ``cfg_wdata[15:0]``, ``cfg_write``
+     - in, ``cfg_rdata`` out
+     - 42
+     - south
+     - 520.70 to 658.46
+     - Metal2, Metal4
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - in
+     - 2
+     - south
+     - 661.82 to 665.18
+     - Metal2, Metal4
+   * - requests
+     - ``req_first``, ``req_lanes[1:0]``, ``slice_ready``
+     - in, ``slice_ready`` out
+     - 4
+     - south
+     - 668.54 to 678.62
+     - Metal2, Metal4
+   * - cells
+     - ``cell_iq[47:0]``, ``cell_valid[1:0]``
+     - out
+     - 50
+     - south
+     - 681.98 to 846.62
+     - Metal2, Metal4
+   * - scan out
+     - ``scan_out[3:0]``
+     - out
+     - 4
+     - south
+     - 849.98 to 860.06
+     - Metal2, Metal4
+
+The meaning and timing of each port are given in *Nitratine-FB interface*,
+section Partition ports. Every input is registered and every output is driven
+from a register, each within 50 um of its pin and behind a buffer
+(slice-03-port-registers, slice-05-port-buffers).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the partition's registers,
+not from the ``clk`` pin. Of each 7.692 ns cycle the partition keeps 1.5 ns at
+its pins. The top gets the other 6.192 ns for its launching register, its
+clock-to-output and up to 2.5 mm of repeated wire to the pin, and likewise
+from the pin to its capturing register. The top's shortest path to an input
+must take at least 0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - ports
+     - mode
+     - input delay, max / min
+     - output delay, max / min
+   * - ``bicm_valid``, ``bicm_cell``, ``req_lanes``, ``req_first``,
+       ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - func, shift
+     - 6.192 / 0.3 ns
+     -
+   * - ``bicm_ready``, ``slice_ready``, ``cell_valid``, ``cell_iq``,
+       ``cfg_rdata``
+     - func, shift
+     -
+     - 6.192 / 0 ns
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
+     - func
+     - 6.192 / 0.3 ns
+     -
+   * - ``scan_out``
+     - func
+     -
+     - 6.192 / 0 ns
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
+     - shift
+     - 20 / 0.3 ns
+     -
+   * - ``scan_out``
+     - shift
+     -
+     - 20 / 0 ns
+
+Every input is driven by an ``sg13g2_buf_4`` and every output carries 20 fF.
+The shift clock is 40 ns. ``scan_en`` and ``scan_mode`` are held at 0 in
+function mode, and ``scan_mode`` at 1 in shift. The budgets are stated in
+``constraints/nfb_slice_ports.sdc`` and repeated for sign-off in
+``signoff/nfb_slice.limits.toml``.
+
+Views
+-----
+
+The make targets build every view from the project's root into
+``build/nfb_slice/``. ``make finish abstract BLOCK=nfb_slice`` runs the whole
+flow from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - view
+     - file
+     - target
+   * - LEF abstract
+     - ``abstract/nfb_slice.lef``
+     - ``make abstract BLOCK=nfb_slice``
+   * - Liberty, slow, typ and fast
+     - ``abstract/nfb_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``make abstract BLOCK=nfb_slice``
+   * - GDS
+     - ``final.gds``
+     - ``make finish BLOCK=nfb_slice``
+   * - netlist
+     - ``nfb_slice.v``
+     - ``make finish BLOCK=nfb_slice``
+   * - SPEF
+     - ``nfb_slice.spef``
+     - ``make finish BLOCK=nfb_slice``
+
+The LEF is a ``CLASS BLOCK`` of 1300 by 904 um. It gives the signal pins on
+Metal2 and Metal4, ``VDD`` and ``VSS`` on TopMetal1, and obstructions over the
+whole block on Metal1 to Metal5. TopMetal1 carries no obstruction, so the top
+can route across the partition between its straps. The Liberty models are
+timed from the finished layout with its extracted wires, one corner each.
+
+The top's flow reads the LEF and Liberty from ``build/nfb_slice/abstract/``
+and the GDS from ``build/nfb_slice/final.gds``. The top's sign-off reads the
+same files and the partition's own sign-off report,
+``build/signoff/nfb_slice/report.json``, which
+``signoff run signoff/nfb_slice.toml`` writes.
+
+The latest partition run, slice-07-openroad-options, gave these figures.
+
+================================================ ======================
+check                                            result
+================================================ ======================
+setup slack, sign-off, slow corner               +0.499 ns
+hold slack, sign-off                             +0.138 ns
+shift mode setup / hold                          +5.445 / +0.123 ns
+sign-off's slack, electrical, clocks,            passed
+placement, grid, macros, antenna, routing,
+DRC and LVS
+sign-off's IR drop and power                     not yet run
+RTL, netlist and equivalence checks              not yet run
+================================================ ======================
+
+Placement
+---------
+
+Each instance is placed R0 or MY, never rotated. A rotation would turn the
+SRAMs' and the grid's preferred directions, and MX or R180 would put the pins
+on the north edge. Since every signal pin is on the south edge, one pin
+placement serves all four instances. Under MY the order along the edge runs
+from east to west.
+
+============ ========== ========== ===========
+instance     x (um)     y (um)     orientation
+============ ========== ========== ===========
+``u_slice1`` 0          300        R0
+``u_slice2`` 1,340      300        R0
+``u_slice3`` 2,680      300        MY
+``u_slice0`` 0          1,244      R0
+============ ========== ========== ===========
+
+The figures are the lower-left corners in top-05-partition-abstract.
+``u_slice1`` to ``u_slice3`` face the top strip across a 40 um channel.
+``u_slice0`` faces ``u_slice1``, and its nets cross ``u_slice1`` on TopMetal1.
+The channels between the partitions are 40 um wide and hold routing and
+repeaters only.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the partition's TopMetal1 straps. They are 2.2 um wide,
+run the full height of the block and repeat every 50.4 um for each net, with
+``VSS`` at x = 17.3 um and ``VDD`` at x = 42.5 um first (slice-06-grid). Inside,
+they feed Metal1 rails and Metal5 straps over the SRAMs' Metal4 supply pins.
+
+The top draws the chip's TopMetal2 straps, 4 um wide every 50 um, over the
+whole L. A macro grid for ``nfb_slice`` places TopMetal1 to TopMetal2 vias
+wherever those straps cross the partition's supply pins. The partition needs
+no other supply connection.
+
+The static drop allowed on each rail is 2.5%, split between the levels because
+their drops add.
+
+=========== ====== ================= ======================================
+level       share  at 1.2 V nominal  estimate so far
+=========== ====== ================= ======================================
+partition   1.5%   18 mV             0.25% VDD, 0.62% VSS (slice-06-grid)
+top         1.0%   12 mV             not yet run
+=========== ====== ================= ======================================
+
+The partition's estimate is taken at the typical corner with every input
+toggling in a tenth of the cycles. Sign-off's own drop at both levels waits
+for the workload's activity.
+
+Clock
+-----
+
+The partition builds its own tree from its ``clk`` pin. At the slow corner
+the register tree has 0.91 to 0.98 ns of latency, and the SRAM branch arrives
+about 0.5 ns earlier, so the SRAM reads gain that much (slice-02-full-size).
+The Liberty gives this insertion delay as the ``clk`` pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+The top's clock tree reads that delay from the Liberty and balances its own
+registers against the partitions' registers. Its registers are then clocked
+about 2.2 ns after the chip's clock pin (top-05-partition-abstract). Because
+the port budgets count from the mean arrival at the partition's registers, the
+top must keep that balance for the budgets to hold.
+
+Scan
+----
+
+The partition has four scan chains on ``clk``, from ``scan_in[c]`` to
+``scan_out[c]``. Its registers are swapped for muxed scan flops after the
+floorplan and stitched by location after the first global placement, so the
+chains exist only in the layout's netlist. In the RTL ``scan_out`` is tied to
+0. The chains held 802 flops each in slice-02-full-size. The first flop of
+every synchronizer stays out of the chains.
+
+``scan_en`` selects shift and also opens every clock gate, as its test enable.
+``scan_mode`` = 1 bypasses the reset synchronizer. In the top, ``u_slice``\ s
+takes ``scan_in[4s+3:4s]`` and drives ``scan_out[4s+3:4s]``.
+
+Reset
+-----
+
+``rst_n`` asserts the partition's reset asynchronously, and the partition
+synchronizes the release itself over two flops. The top therefore distributes
+``rst_n`` without a synchronizer of its own for the partitions. Because the
+four partitions can release one cycle apart, the top sends no configuration
+access to them in the first four cycles after its own release (*Nitratine-FB
+interface*, section Resets).
+
+``scan_mode`` = 1 bypasses the synchronizer, so in test ``rst_n`` reaches every
+register straight from the pin. Inside the partition the path from ``rst_n``
+is held to 2.0 ns in function mode and 10 ns in shift, without a hold check.
+While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
+``cfg_rdata`` are 0.

@@ -13,7 +13,7 @@ module nfb_tb;
   localparam int CREDITS = 11;
   localparam int PATH_CYCLES = 8;
   localparam int READY_RISE_CYCLES = 16;
-  localparam int L1_HOLD_SLACK = 4;
+  localparam int L1_HOLD_SLACK = 1;
   localparam int IDLE_LIMIT = 30000;
 
   // top registers
@@ -157,9 +157,7 @@ module nfb_tb;
     return $sformatf("(%0d,%0d)", $signed(iq[23:12]), $signed(iq[11:0]));
   endfunction
 
-  // ---------------------------------------------------------------
-  // Model state
-  // ---------------------------------------------------------------
+  // model state
 
   // pilot map
   logic [7:0] pilot_class [4096];
@@ -244,10 +242,11 @@ module nfb_tb;
   int l1_done_cells [$];
   int l1_blocks_complete;
   int l1_held_accepts;
+  int l1_worst_held;
   int l1_current [2840];
   int l1_current_cells;
 
-  // output monitor
+  // monitor state
   int ready_mode;
   int stall_left;
   bit run_expected;
@@ -304,9 +303,7 @@ module nfb_tb;
   int dummies_seen [4];
   int fi_order [1024];
 
-  // ---------------------------------------------------------------
-  // Reference model
-  // ---------------------------------------------------------------
+  // reference model
 
   function automatic int top_version_for(int block);
     int version;
@@ -404,7 +401,8 @@ module nfb_tb;
     return $sformatf("data PLP %0d label 0x%03h", entry[14:12], entry[11:0]);
   endfunction
 
-  // packetizer: header cells ahead of each FECFrame, bit 16 marks a place where a dummy may go
+  // queue the stored cells as the packetizer emits them
+  // Bit 16 marks a place where a dummy cell may go.
   function automatic void packetize(int slice, logic [15:0] entry);
     int p;
     int length;
@@ -460,16 +458,18 @@ module nfb_tb;
     for (int i = 0; i < length; i++) l1_send_queue.push_back({i == 0, 3'd0, 12'(next_random())});
   endfunction
 
-  // preamble builder: take one accepted L1 cell
+  // take one accepted L1 cell into the preamble builder
   function automatic void l1_take(logic [15:0] entry);
     if (entry[15]) begin
       l1_position = 0;
       l1_build_cells = l1_cells;
     end
-    if (l1_done.size() > 0) begin
+    // the output runs at most 11 beats behind the preamble's reads
+    if (l1_done.size() > 0 || (symbol_active && symbol_preamble && symbol_beat < BEATS - 16)) begin
       l1_held_accepts++;
+      if (l1_held_accepts > l1_worst_held) l1_worst_held = l1_held_accepts;
       if (l1_held_accepts > L1_HOLD_SLACK)
-        fail($sformatf("bicm_l1_ready: %0d L1 cells taken while a complete block waits for its preamble", l1_held_accepts));
+        fail($sformatf("bicm_l1_ready: %0d L1 cells taken while a complete block is held or read", l1_held_accepts));
     end
     l1_build[l1_position] = entry[11:0];
     l1_position++;
@@ -495,9 +495,7 @@ module nfb_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------
-  // Block check: undo FI and TI, then walk the packetizer stream
-  // ---------------------------------------------------------------
+  // block check
 
   function automatic void miss_slice(int slice, int block, int position, string what, logic [23:0] expected, logic [23:0] actual);
     $display("MISS slice %0d block %0d symbol %0d carrier %0d cycle %0d: %s, expected %s got %s",
@@ -506,6 +504,7 @@ module nfb_tb;
     fail($sformatf("slice %0d cell differs from the reference (block %0d)", slice, block));
   endfunction
 
+  // undo FI and TI, then walk the packetizer stream
   function automatic void check_block(int slice, int block);
     int version;
     int columns;
@@ -587,9 +586,7 @@ module nfb_tb;
     if (index == 3) check_block(slice, block);
   endfunction
 
-  // ---------------------------------------------------------------
-  // Output monitor
-  // ---------------------------------------------------------------
+  // output monitor
 
   function automatic void start_symbol(bit preamble);
     bit want_preamble;
@@ -619,7 +616,6 @@ module nfb_tb;
       end
       l1_current_cells = l1_done_cells.pop_front();
       for (int i = 0; i < l1_current_cells; i++) l1_current[i] = l1_done.pop_front();
-      l1_held_accepts = 0;
       l1_carrier = 0;
       l1_start = l1_offset >= l1_current_cells ? 0 : l1_offset;
       block = data_count > 0 ? (data_count - 1) / 4 : -1;
@@ -640,6 +636,7 @@ module nfb_tb;
   function automatic void end_symbol();
     symbol_active = 0;
     if (symbol_preamble) begin
+      l1_held_accepts = 0;
       preambles_checked++;
       $display("[%0d] preamble %0d exact, L1 block of %0d cells from offset %0d", cycle, preambles_checked,
                l1_current_cells, l1_start);
@@ -800,9 +797,7 @@ module nfb_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------
-  // Stream drivers
-  // ---------------------------------------------------------------
+  // stream drivers
 
   function automatic void drive_bicm();
     for (int s = 0; s < 4; s++) begin
@@ -850,7 +845,7 @@ module nfb_tb;
     l1_pending = bicm_l1_valid && bicm_l1_ready === 1'b1;
   endfunction
 
-  // reset: ports closed, then ready within the stated cycles
+  // check the closed ports during rst_n
   int release_cycles;
 
   function automatic void watch_reset();
@@ -885,9 +880,7 @@ module nfb_tb;
     end
   end
 
-  // ---------------------------------------------------------------
-  // Register port
-  // ---------------------------------------------------------------
+  // register port
 
   bit reg_releasing;
   int reg_accesses;
@@ -969,9 +962,7 @@ module nfb_tb;
     return 'h100 * (slice + 1) + offset;
   endfunction
 
-  // ---------------------------------------------------------------
-  // Plans and programming
-  // ---------------------------------------------------------------
+  // plans and programming
 
   function automatic void build_pilot_map(bit dense);
     logic [10:0] prbs;
@@ -1060,6 +1051,7 @@ module nfb_tb;
     l1_done.delete();
     l1_done_cells.delete();
     l1_held_accepts = 0;
+    l1_worst_held = 0;
     run_expected = 0;
     stop_at_frame_end = 0;
     stopped = 0;
@@ -1229,11 +1221,10 @@ module nfb_tb;
       $display("slice %0d: %0d blocks, %0d cells, %0d dummies checked", s, blocks_checked[s], cells_checked[s], dummies_seen[s]);
     $display("%0d preambles, %0d data symbols, %0d beats, %0d stall cycles, worst latency %0d, worst symbol %0d cycles",
              preambles_checked, data_count, beats_transferred, stall_cycles, worst_latency, worst_symbol_cycles);
+    $display("at most %0d L1 cells taken while a complete block was held or read", l1_worst_held);
   endfunction
 
-  // ---------------------------------------------------------------
-  // Tests
-  // ---------------------------------------------------------------
+  // tests
 
   task automatic test_workload();
     build_pilot_map(0);
@@ -1466,10 +1457,10 @@ module nfb_tb;
     plan_default_plps();
     plp_frame_cells[2][2] = 250;
     plp_frame_cells[2][4] = 250;
-    frame_symbols = 16;
+    frame_symbols = 20;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 1;
-    watchdog_cycles = 130000;
+    watchdog_cycles = 150000;
     bring_up(1);
     wait_data_symbols(4);
     pause_window_low[2] = 450;
@@ -1477,11 +1468,12 @@ module nfb_tb;
     pause_length[2] = 3000;
     pause_armed[2] = 1;
 
-    // no dummy may go inside a frame
-    wait_data_symbols(10);
-    midframe_length[0] = 500;
+    // no dummy may go inside a frame, so the partition waits and the symbol bound lapses
+    wait_data_symbols(12);
+    bound_check = 0;
+    midframe_length[0] = 2500;
     midframe_armed[0] = 1;
-    wait_data_symbols(16);
+    wait_data_symbols(20);
     if (pause_count[2] != 1) fail("the slice 2 stream never paused");
     if (pause_count[0] != 1) fail("the slice 0 stream never paused");
     if (dummies_seen[2] == 0) fail("no dummy cells seen in the starved slice");
@@ -1492,7 +1484,7 @@ module nfb_tb;
       $display("[%0d] slice 2 DUMMY_COUNT %0d, %0d dummies seen in its blocks", cycle, value, dummies_seen[2]);
     end
     for (int s = 0; s < 4; s++) expect_slice_counters(s);
-    expect_blocks(4);
+    expect_blocks(5);
   endtask
 
   task automatic test_reconfig();
@@ -1796,9 +1788,7 @@ module nfb_tb;
     if (register_misses > 0) fail($sformatf("%0d register checks missed", register_misses));
   endtask
 
-  // ---------------------------------------------------------------
-  // Main
-  // ---------------------------------------------------------------
+  // main
 
   initial begin
     cycle = 0;

@@ -253,8 +253,8 @@ read_verilog $top_dir/nfb_top.v
 link_design -hier nfb_top
 
 # Read the top's parasitics ahead of the partitions'. A net that crosses a
-# partition's edge is joined into one network only in that order; the other
-# way round the top's part of the net is dropped.
+# partition's edge is joined into one network only in that order. Read the
+# other way round, such nets were timed with the wrong load and no warning.
 file mkdir $flat_dir/$session
 corner_spef $top_dir/nfb_top.spef $corner $flat_dir/$session/nfb_top.spef
 corner_spef $partition_dir/$partition.spef $corner $flat_dir/$session/$partition.spef

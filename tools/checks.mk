@@ -25,11 +25,12 @@ flat-timing:
 	$(flat_summary_command)
 
 # Floorplan targets of a stage: the top's in laypnr, which reads its database,
-# the partition's from the stage's DEF
+# the partition's from the stage's DEF. The check reads the stage as it is
+# built and never runs the flow, so that it cannot leave a block half rebuilt.
 check_floorplan_nfb_top = BUILD_DIR=$(BUILD) STAGE=$(STAGE) \
   laypnr -exit -no_splash -threads $(THREADS) scripts/check_floorplan_top.tcl
 check_floorplan_nfb_slice = python3 scripts/check_slice_floorplan.py $(BUILD)/$(STAGE).def
 
-check-floorplan: $(BUILD)/$(STAGE).odb
+check-floorplan:
 	$(if $(check_floorplan_$(BLOCK)),,$(error no floorplan check for $(BLOCK)))
 	$(check_floorplan_$(BLOCK)) 2>&1 | tee $(BUILD)/check_floorplan_$(STAGE).log

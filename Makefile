@@ -134,3 +134,10 @@ clean:
 .PHONY: test
 test:
 	bash scripts/run_checks.sh $(CHECKS)
+
+# The README's layout picture: the top's final layout without its supply
+# wires, scaled down (generated; rebuild with make readme-picture)
+.PHONY: readme-picture
+readme-picture:
+	PICTURE_SUPPLIES=hidden $(call picture_command,build/nfb_top/finish.def,build/nfb_top/readme.png) > build/nfb_top/readme.picture.log 2>&1
+	convert build/nfb_top/readme.png -resize 900x doc/images/nfb_top.png

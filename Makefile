@@ -138,6 +138,7 @@ test:
 # The README's layout picture: the top's final layout without its supply
 # wires, scaled down (generated; rebuild with make readme-picture)
 .PHONY: readme-picture
+readme-picture: BLOCK := nfb_top
 readme-picture:
 	PICTURE_SUPPLIES=hidden $(call picture_command,build/nfb_top/finish.def,build/nfb_top/readme.png) > build/nfb_top/readme.picture.log 2>&1
 	convert build/nfb_top/readme.png -resize 900x doc/images/nfb_top.png

@@ -13,7 +13,7 @@ module nfb_tb;
   localparam int CREDITS = 11;
   localparam int PATH_CYCLES = 8;
   localparam int READY_RISE_CYCLES = 16;
-  localparam int L1_HOLD_SLACK = 1;
+  localparam int L1_HOLD_SLACK = 0;
   localparam int IDLE_LIMIT = 30000;
 
   // top registers
@@ -243,6 +243,7 @@ module nfb_tb;
   int l1_blocks_complete;
   int l1_held_accepts;
   int l1_worst_held;
+  longint l1_ready_cycle;
   int l1_current [2840];
   int l1_current_cells;
 
@@ -636,6 +637,7 @@ module nfb_tb;
   function automatic void end_symbol();
     symbol_active = 0;
     if (symbol_preamble) begin
+      if (l1_ready_cycle < symbol_first_cycle) fail("bicm_l1_ready stays 0 up to the preamble's last beat");
       l1_held_accepts = 0;
       preambles_checked++;
       $display("[%0d] preamble %0d exact, L1 block of %0d cells from offset %0d", cycle, preambles_checked,
@@ -833,6 +835,7 @@ module nfb_tb;
   endfunction
 
   function automatic void drive_l1();
+    if (bicm_l1_ready === 1'b1) l1_ready_cycle = cycle;
     if (l1_pending) begin
       l1_take(l1_send_queue.pop_front());
       l1_sent++;
@@ -1052,6 +1055,7 @@ module nfb_tb;
     l1_done_cells.delete();
     l1_held_accepts = 0;
     l1_worst_held = 0;
+    l1_ready_cycle = 0;
     run_expected = 0;
     stop_at_frame_end = 0;
     stopped = 0;

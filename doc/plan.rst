@@ -9,9 +9,10 @@ data slice of up to 840 carriers, time-interleaved over four symbols. The top
 (``nfb_top``) places the slices around notches, adds the pilots, builds the
 preamble from L1 part 2 cells and merges everything into the output stream.
 
-The ports, registers and behaviour are specified in ``interface.rst``. This
-plan gives the design behind them: data flow, memories, floorplan, clocks,
-budgets and sizes.
+The ports, registers and behaviour are specified in *Nitratine-FB interface*,
+and the partition's hand-off to the top in *Nitratine-FB partition
+integration*. The RTL is not yet frozen. The freeze will be declared here and
+in the README, with its commit.
 
 Data flow
 ---------
@@ -40,8 +41,9 @@ Partition
      - Bit-reversal with skip into the write half of a ping-pong. The halves
        swap when the read half is drained and the write half is complete.
    * - lane queue
-     - Prefetches the read half, one word (two cells) an access, into 16 cells,
-       and hands out up to P cells a cycle in request order.
+     - Two slots of 16 cells, filled one word (two cells) an access. One slot
+       serves the symbol being requested and the other prefetches the next
+       complete symbol. Hands out up to P cells a cycle in request order.
    * - mapper
      - Gray-coded QPSK to 4096-QAM levels, per-PLP scale, half-up rounding and
        12-bit saturation, in two pipeline stages.
@@ -86,7 +88,7 @@ Top
        crossbar between replicated units.
    * - output queue
      - 16 beats and the output register. The scheduler issues a beat only
-       against one of 11 credits.
+       against one of 11 credits, which come back through a register.
 
 Memories
 --------
@@ -110,7 +112,7 @@ Memories
 
 Every SRAM is behind a wrapper that ties the BIST pins inactive and ``A_DLY``
 to 1. The bank map and the regions of the five partition banks are given in
-``interface.rst``.
+*Nitratine-FB interface*, section Banks.
 
 Bank load
 ~~~~~~~~~
@@ -172,8 +174,14 @@ scheduler. At P = 2 the FI writer finds its bank taken by a higher stream about
 a third of the time, and its worst symbol takes 1,615 cycles against a window
 of about 1,704, a margin of 5%. At P = 3 and 4 a symbol would have to be
 written in about 1,136 or 852 cycles, while the FI writer needs up to 1,598 with
-this bank plan. The sizing rule therefore
-chooses between P = 1 and P = 2 only.
+this bank plan. The sizing rule therefore chooses between P = 1 and P = 2
+only.
+
+The sweep's cycle model has a single lane queue of 16 cells, where the RTL has
+two slots (*Nitratine-FB interface*, section Lane queue), so its figures rest on
+the bank arbitration and not on the RTL's exact queue. On the RTL the
+testbench's ``workload`` measures 1,712 cycles a symbol at N = 840 and P = 2,
+against the bound of 1,720.
 
 ================================= ========= ===================
 longest run on one bank           digit sum plain w mod 5
@@ -212,13 +220,14 @@ cycle register
 
 With 11 credits at most 11 beats are between the request register and their
 transfer. ``ifft_ready`` can then fall in any cycle without loss, and after a
-stall no beat waits longer than the credits allow. Full rate needs 9 credits
-when a transfer frees its credit for the next cycle's issue, and 10 when the
-credit counter is registered. More credits would not raise the throughput and
-would lengthen every request after a stall. The model's output-stage check
-(``test_request_latency_bound_with_stalls``) gives a worst latency of 10 cycles
-under random stalls as ``interface.rst`` defines it at the ports, and 8 without
-stalls.
+stall no beat waits longer than the credits allow. The credit comes back
+through a register, so a transfer in cycle T allows an issue in cycle T+2 and
+full rate needs 10 credits. The eleventh is kept in hand. More credits would
+not raise the throughput and would lengthen every request after a stall. The
+model's output-stage check (``test_request_latency_bound_with_stalls``) gives a
+worst latency of 10 cycles under random stalls, as *Nitratine-FB interface*
+defines it in section Measured figures, and 8 without stalls. The testbench
+measures the same on the RTL: 10 in ``stalls`` and 8 in ``workload``.
 
 Each path between a top register and a partition register is a single cycle
 over up to 2.5 mm, repeated in the top strip or the channels.
@@ -227,19 +236,20 @@ Floorplan
 ---------
 
 The die is drawn as an L around the IFFT neighbour, which holds the north-east
-corner. ``initialize_floorplan`` takes the L as a polygon. If a later step fails
-on the polygon, the fallback is the bounding box with the notch blocked for
-placement and routing on every layer, and that run is recorded. The hand-off LEF
-gives the L as its outline (OVERLAP shapes), so that it does not cover the
-neighbour.
+corner. ``initialize_floorplan`` takes the L as a polygon, and every stage of
+the top has run on it since top-01-outline. The hand-off LEF will give the L as
+its outline (OVERLAP shapes), so that it does not cover the neighbour.
+
+The figures below are those of top-05-partition-abstract, the first top run
+with the partition's own abstract.
 
 ============================ ==================== ===========
 figure                       size                 area (mm2)
 ============================ ==================== ===========
-bounding box                 3.98 x 2.33 mm       9.27
-notch (IFFT neighbour)       x 1.34 to 3.98,      2.53 (27%)
-                             y 1.37 to 2.33
-L                                                 6.74
+bounding box                 3.980 x 2.204 mm     8.772
+notch (IFFT neighbour)       x 1.34 to 3.98,      2.534 (29%)
+                             y 1.244 to 2.204
+L                                                 6.238
 limit                                             7.0
 ============================ ==================== ===========
 
@@ -253,28 +263,32 @@ limit                                             7.0
      - orientation
    * - top strip (all top logic and its three SRAMs)
      - 0 to 3.98
-     - 0 to 0.33
+     - 0 to 0.26
      -
    * - ``u_slice1``
      - 0 to 1.30
-     - 0.37 to 1.33
+     - 0.30 to 1.204
      - R0
    * - ``u_slice2``
      - 1.34 to 2.64
-     - 0.37 to 1.33
+     - 0.30 to 1.204
      - R0
    * - ``u_slice3``
      - 2.68 to 3.98
-     - 0.37 to 1.33
+     - 0.30 to 1.204
      - MY
    * - ``u_slice0``
      - 0 to 1.30
-     - 1.37 to 2.33
+     - 1.244 to 2.148
      - R0
    * - notch (outside the L)
      - 1.34 to 3.98
-     - 1.37 to 2.33
+     - 1.244 to 2.204
      -
+
+The L's upper arm is kept 0.96 mm high, the IFFT neighbour's height, so the
+neighbour's box stays free although ``u_slice0`` is only 0.904 mm high. This
+leaves 56 um spare above ``u_slice0`` (top-05-partition-abstract).
 
 Instances are placed R0 or MY only, because a rotation would turn the SRAMs'
 and the grid's preferred directions. Channels between partitions are 40 um and
@@ -282,69 +296,84 @@ hold routing and repeaters only.
 
 Inside the partition, three SRAMs sit on the north edge (R0, pins facing south)
 and two at the ends of the south edge (MX, pins facing north), with the logic
-band between them. The signal pins are all on the south edge between the two
-south SRAMs, so one pin placement serves every instance, mirrored or not.
+band between them. The 126 signal pins are all on the south edge between the
+two south SRAMs, 3.36 um apart from x = 440 um to 860 um on Metal2 and Metal4
+in turn, so one pin placement serves every instance, mirrored or not
+(top-05-partition-abstract).
 ``u_slice1`` to ``u_slice3`` face the top strip directly. ``u_slice0``'s nets
 cross ``u_slice1`` on TopMetal1, where its straps leave tracks.
 
-All BICM pins are on the west end of the top strip. The streams of ``u_slice2``
-and ``u_slice3`` cross the L inside the strip. The ``ifft_*`` pins are on the
-notch's south edge, an inner edge of the L, at the mouth of the channel between
-``u_slice2`` and ``u_slice3``, and the merge lies in the strip below them. The
-register port and scan pins are on the south edge. In the strip, the preamble
-buffers lie at the west end near the L1 input and the pilot map near the
-scheduler, each with pins facing the logic.
+All BICM pins are on the west end of the top strip, on Metal3 and Metal5,
+because Metal3 alone has too few places above the preamble SRAMs
+(top-04-strip-260). The streams of ``u_slice2`` and ``u_slice3`` cross the L
+inside the strip. The ``ifft_*`` pins are on the notch's south edge, an inner
+edge of the L, at the mouth of the channel between ``u_slice2`` and
+``u_slice3``, and the merge lies in the strip below them. They stop 0.3 um
+inside the notch edge, because the router counts a pin that touches the notch
+as a short with it (top-02-notch-pins). The register port and scan pins are on
+the south edge. In the strip, the preamble buffers lie at the west end near the
+L1 input and the pilot map near the scheduler, each with pins facing the
+logic.
 
 Sizes
 ~~~~~
 
-The outlines come from the planned cell counts at the starting utilization.
-The average cell area of 19 um2 is an estimate for a design of this kind in
-SG13G2 (a scan flop is 64 to 69 um2, a NAND2 7.3 um2) and will be replaced by
-the synthesized figure.
+The outlines are sized from the first synthesis and the layout runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - item
      - partition
      - top
-   * - planned cells
-     - 26,000
-     - 23,000
-   * - cell area at 19 um2 a cell
-     - 0.49 mm2
-     - 0.44 mm2
-   * - placement area at 63% / 62%
-     - 0.78 mm2
-     - 0.70 mm2
+   * - cells after synthesis, ``LANES`` = 2 (sizing-01)
+     - 16,987
+     - 13,483
+   * - cells as routed, fill aside (sizing-01)
+     - 19,593
+     - 17,689
+   * - logic area
+     - 0.33 mm2 with the scan flops, at the floorplan (slice-02-full-size)
+     - 0.32 mm2 placed (top-04-strip-260)
    * - SRAMs with 10 um halos
      - 5 x 0.092 = 0.46 mm2
      - 3 x 0.170 = 0.51 mm2
-   * - needed
-     - 1.25 mm2
-     - 1.21 mm2
    * - outline
-     - 1.30 x 0.96 mm = 1.25 mm2
-     - strip 3.98 x 0.33 mm = 1.31 mm2
+     - 1.300 x 0.904 mm = 1.175 mm2 (slice-02-full-size)
+     - strip 3.98 x 0.26 mm = 1.035 mm2 (top-04-strip-260)
+   * - utilization
+     - 63% of the core at the floorplan, SRAMs and scan flops counted
+       (slice-02-full-size)
+     - 56.7% of the strip at placement (top-04-strip-260,
+       top-05-partition-abstract)
 
-Three 416.64 um SRAMs take 1,250 um of the partition's 1,300 um width, which
-leaves about 12 um at each halo. The two south SRAMs leave a 447 um stretch of
-the south edge between them, for 126 signal pins.
+The partition keeps its width of 1,300 um, because three 416.64 um SRAMs take
+1,250 um of it and leave about 12 um at each halo. Its height came down from
+960 um to 904 um, so that the synthesized cells, the SRAMs and the scan flops
+fill 63% of the core at the floorplan. The strip came down from 330 um to
+260 um, so that the top's placed logic fills about 62% of what its SRAMs and
+halos leave. The strip, two 40 um channels, one partition and the
+neighbour's 0.96 mm then give a die of 3,980 x 2,204 um
+(top-05-partition-abstract).
 
 Measured sizes
 ~~~~~~~~~~~~~~
 
-The figures below are the planned ones. They will be replaced by those of the
-first synthesis, and the outlines sized again from them at 63% and 62%.
+Both levels were synthesized at one and at two lanes (sizing-01). The routed
+counts add port buffers, repair and the clock trees.
 
-============ =============== ==============
-level        planned cells   synthesized
-============ =============== ==============
-partition    26,000          not yet run
-top          23,000          not yet run
-============ =============== ==============
+======================= =========== =========== ===================
+cells                   ``LANES`` 1 ``LANES`` 2 routed, ``LANES`` 2
+======================= =========== =========== ===================
+partition               15,816      16,987      19,593
+top (own logic)         9,726       13,483      17,689
+four partitions and top 72,990      81,431      96,061
+======================= =========== =========== ===================
+
+Both lane counts lie below the size first estimated for the design, and two
+lanes come nearest it, so ``LANES`` stays 2. Three and four lanes are excluded
+by the bank plan (see Bank load).
 
 Clocks, resets and test
 -----------------------
@@ -370,6 +399,9 @@ Scan is full scan with muxed flops, swapped after the floorplan and stitched by
 location after the first global placement. Each partition has four chains on
 ``clk`` (16 in all). The top has four on ``clk`` and one on ``reg_clk``. Every
 chain has its own ``scan_in``/``scan_out`` pair at the top, so there are 21.
+The partitions' chains hold 802 flops each, the top's ``clk`` chains 757 or
+758 and its ``reg_clk`` chain 81, and every chain shifts through in the final
+netlists (verify-01).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -397,11 +429,18 @@ address and data inputs pay for it from about 5 ns of spare time, since they
 have negative setup. The early clock also helps their hold, which is 0.3 to
 0.4 ns at the fast corner.
 
+The layouts lead the SRAM clocks by 0.528 ns in the partition and by 1.247 ns
+in the top, where the top's registers are balanced against the partitions'
+insertion delay (top-06-openroad-options). With ideal clocks the worst slack
+at placement is 0.402 ns in the partition and 0.365 ns in the top, on the SRAM
+reads in both (slice-02-full-size, top-05-partition-abstract).
+
 Port budgets
 ------------
 
 Every partition port is registered within 50 um of its pin. Of each 7.692 ns
-cycle the partition gets 1.5 ns at its pins and the top the rest.
+cycle the partition gets 1.5 ns at its pins and the top the rest. Both count
+from the mean clock arrival at the partition's registers.
 
 For an input, the 1.5 ns covers 0.23 ns of uncertainty, 0.31 ns of setup,
 about 0.3 ns of pin buffer and 50 um of wire, and 0.66 ns for the difference in
@@ -410,10 +449,15 @@ register. For an output it covers the clock-to-output of the port register
 (about 0.5 ns at slow), the same buffer and wire, the uncertainty and the clock
 difference.
 
-The top then has 6.19 ns from its register to the partition pin, or from the
+The top then has 6.192 ns from its register to the partition pin, or from the
 pin to its register. A launch takes about 0.5 ns and a repeated wire of 3 mm on
 Metal5 or TopMetal1 about 1.5 ns (estimate), so the top keeps about 4 ns for its
 own logic and for detours.
+
+In the partition's layout the port paths have room. At placement the worst
+input has +0.854 ns and the worst output +0.729 ns (slice-02-full-size), and the
+port registers lie within 0.022 ns of the mean clock arrival
+(slice-07-openroad-options).
 
 Partition ``nfb_slice``, as its constraints state them:
 
@@ -435,31 +479,43 @@ Partition ``nfb_slice``, as its constraints state them:
      - scan shift at 25 MHz
    * - ``bicm_valid``, ``bicm_cell``, ``req_lanes``, ``req_first``,
        ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-     - func
-     - input delay max 6.19 ns, min 0.30 ns
+     - both
+     - input delay max 6.192 ns, min 0.3 ns
      - top's share of the cycle; the top's shortest path is a register and a
        repeated wire
    * - ``bicm_ready``, ``slice_ready``, ``cell_valid``, ``cell_iq``,
        ``cfg_rdata``
-     - func
-     - output delay max 6.19 ns, min 0.0 ns
+     - both
+     - output delay max 6.192 ns, min 0 ns
      - top's share; the top's capture registers hold on their own
-   * - ``scan_in``, ``scan_en``
+   * - ``scan_in``, ``scan_en``, ``scan_mode``, ``scan_out``
+     - func
+     - the functional budgets above
+     - the chains end on ports
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
      - shift
-     - input delay 20 ns
+     - input delay max 20 ns, min 0.3 ns
      - half the shift cycle
    * - ``scan_out``
      - shift
-     - output delay 20 ns
+     - output delay max 20 ns, min 0 ns
      - half the shift cycle
    * - ``scan_mode``, ``scan_en``
-     - both
-     - constant 0 in func; ``scan_mode`` 1 in shift
+     - func
+     - constant 0
      - test pins
+   * - ``scan_mode``
+     - shift
+     - constant 1
+     - bypasses the reset synchronizer
    * - ``rst_n``
-     - both
-     - false path to the reset synchronizer
+     - func
+     - max delay 2.0 ns from the pin, no hold check
      - asynchronous assert, release synchronized inside
+   * - ``rst_n``
+     - shift
+     - max delay 10 ns from the pin, no hold check
+     - reaches every register directly, released between shift sequences
    * - inputs
      - both
      - driving cell ``sg13g2_buf_4``
@@ -469,7 +525,8 @@ Partition ``nfb_slice``, as its constraints state them:
      - load 20 fF
      - the top's first repeater and 50 um of wire
 
-Top ``nfb_top``:
+Top ``nfb_top``, where every budget counts from the mean clock arrival at the
+top's registers:
 
 .. list-table::
    :header-rows: 1
@@ -480,58 +537,84 @@ Top ``nfb_top``:
      - constraint
      - reason
    * - ``bicm_valid``, ``bicm_cell``, ``bicm_l1_valid``, ``bicm_l1_cell``
-     - func
-     - input delay 3.4 ns on ``clk``
+     - both
+     - input delay max 3.4 ns, min 0 ns on ``clk``
      - BICM neighbour
    * - ``bicm_ready``, ``bicm_l1_ready``
-     - func
-     - output delay 2.7 ns on ``clk``
-     - the BICM neighbour captures them as the IFFT neighbour does
+     - both
+     - output delay max 3.4 ns, min 0 ns on ``clk``
+     - the BICM neighbour takes them into the register that launches its
+       cells
    * - ``ifft_valid``, ``ifft_iq``, ``ifft_first``, ``ifft_preamble``
-     - func
-     - output delay 2.7 ns on ``clk``
+     - both
+     - output delay max 2.7 ns, min 0 ns on ``clk``
      - IFFT neighbour
    * - ``ifft_ready``
-     - func
-     - input delay 3.4 ns on ``clk``
-     - launched by the IFFT neighbour's register like a BICM cell; leaves 4 ns
-       for the output register's hold and the queue's read
+     - both
+     - input delay max 2.7 ns, min 0 ns on ``clk``
+     - driven by the IFFT neighbour's load-window register, with the
+       carriers' share
    * - ``reg_*``
-     - func, shift
+     - both
      - 18 ns in and out on ``reg_clk``
      - register port
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+   * - ``scan_in``, ``scan_out`` of the 20 ``clk`` chains
+     - func
+     - 3.08 ns in and out on ``clk``
+     - 40% of the cycle outside; keeps each chain's last flop near its pin
+   * - ``scan_in``, ``scan_out`` of the 20 ``clk`` chains
      - shift
-     - 18 ns in and out on ``clk`` (40 ns)
-     - same south-edge pin class and rate as the register port
+     - 16 ns in and out on ``clk`` (40 ns)
+     - 40% of the shift cycle outside
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - both
+     - 16 ns in and out on ``reg_clk``
+     - the ``reg_clk`` chain
    * - ``scan_mode``, ``scan_en``
-     - both
-     - constant 0 in func; ``scan_mode`` 1 in shift
+     - func
+     - constant 0
      - test pins
+   * - ``scan_mode``, ``scan_en``
+     - shift
+     - constant 1
+     - shift with the clock gates open and the synchronizers bypassed
    * - ``rst_n``, ``reg_rst_n``
-     - both
-     - false path to the reset synchronizers
-     - asynchronous
+     - func
+     - max delay 7.692 ns from the pin, no hold check
+     - asynchronous, released through synchronizers
+   * - ``rst_n``, ``reg_rst_n``
+     - shift
+     - max delay 10 ns from the pin, no hold check
+     - released between shift sequences
    * - inputs
      - both
      - driving cell ``sg13g2_buf_4``
-     - a neighbour's output driver
+     - a neighbour's register through a mid-size buffer
    * - outputs
      - both
-     - load 20 fF
-     - a neighbour's input register over a short wire
+     - load 10 fF
+     - one register input of a neighbour and about 40 um of wire
 
-A project script holds each partition budget against the flat arrival in all
-four instances.
+Flat timing of the top with the partition's netlist in all four instances
+holds every budget in both modes at slow, typ and fast (top-07-flat-timing).
+The closest is ``cell_iq[19]`` of ``u_slice0``, which leaves its port buffer
+1.446 ns after the mean arrival, 0.054 ns inside the 1.5 ns. That buffer
+drives 0.41 pF of the top's wire with no repeater, where the partition's
+constraints assume 20 fF. Most outputs of ``u_slice0`` and ``u_slice2`` carry
+more than 0.1 pF, and a repeater next to each pin would give the margin back.
+The earliest input arrives 0.118 ns after the mean (``req_lanes`` of
+``u_slice3`` at fast), below the 0.3 ns that the partition assumes for hold,
+although flat hold passes.
 
 Power grid
 ----------
 
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
 Metal5 straps that cross the SRAMs' Metal4 supply pins, and TopMetal1 straps
-that are the partition's supply pins. The top routes signals up to TopMetal1 and
-draws the chip's TopMetal2 straps over the whole L, joined to the partitions'
-TopMetal1 pins. Those straps feed IR analysis.
+2.2 um wide every 50.4 um that are the partition's supply pins. The top routes
+signals up to TopMetal1 and draws the chip's TopMetal2 straps, 4 um wide every
+50 um, over the whole L, joined to the partitions' TopMetal1 pins. Those straps
+feed IR analysis.
 
 The static drop allowed on each rail, 2.5%, is split between the levels,
 because their drops add.
@@ -544,6 +627,12 @@ top        1.0%     12 mV              11 mV
 total      2.5%     30 mV              27 mV
 ========== ======== ================== ==================
 
+With straps every 75.6 um the partition's estimated worst drop was 1.16% on
+VDD. Every 50.4 um it is 0.25% on VDD and 0.62% on VSS (slice-06-grid). That
+estimate is taken at the typical corner with every input toggling in a tenth
+of the cycles. Sign-off's own drop at both levels waits for the workload's
+activity and has not yet been run.
+
 Verification
 ------------
 
@@ -554,8 +643,10 @@ level, and ``bank_sweep.py`` the cycle model of the banks. Run
 ``python3 model/bank_sweep.py`` for the sweep. ``model/gen_cases.py`` writes
 the cases in ``tests/cases/``.
 
-The self-checking testbench is written from ``interface.rst`` and checks every
-output against its own model of the specification.
+The self-checking testbench is written from *Nitratine-FB interface* and
+checks every output against its own model of the specification. Sign-off runs
+it in the simulator (``signoff run signoff/nfb_top.toml --only bench``), and
+*Nitratine-FB design review* gives the result of each run.
 
 =================== ====================================================
 run                 what it shows

@@ -9,8 +9,8 @@ its supply pins are TopMetal1 straps (top-05-partition-abstract).
 
 The RTL is not yet frozen. The freeze will be declared in the README and in
 *Nitratine-FB plan*, with its commit. Until then the views below are rebuilt
-from the sources at hand. The layout runs recorded so far used the partition
-RTL of commit f33355f.
+from the sources at hand. The partition's latest layout was built from RTL
+commit 1229232 (top-06-openroad-options).
 
 Pins
 ----
@@ -139,6 +139,18 @@ function mode, and ``scan_mode`` at 1 in shift. The budgets are stated in
 ``constraints/nfb_slice_ports.sdc`` and repeated for sign-off in
 ``signoff/nfb_slice.limits.toml``.
 
+Flat timing of the top with the partition's netlist in all four instances met
+every budget in both modes at every corner (top-07-flat-timing). Two figures
+show where the top must take care:
+
+* ``u_slice0``'s ``cell_iq[19]`` leaves its port buffer 1.446 ns after the mean
+  arrival, 0.054 ns inside the 1.5 ns, because the buffer drives 0.41 pF of
+  the top's wire where the budgets assume 20 fF. Put a repeater next to every
+  output pin that drives a long wire.
+* The earliest input arrives 0.118 ns after the mean (``req_lanes`` of
+  ``u_slice3`` at fast), below the 0.3 ns that the budgets assume. Flat hold
+  still passes.
+
 Views
 -----
 
@@ -181,20 +193,43 @@ same files and the partition's own sign-off report,
 ``build/signoff/nfb_slice/report.json``, which
 ``signoff run signoff/nfb_slice.toml`` writes.
 
-The latest partition run, slice-07-openroad-options, gave these figures.
+The partition's layout and checks stand as follows.
 
-================================================ ======================
-check                                            result
-================================================ ======================
-setup slack, sign-off, slow corner               +0.499 ns
-hold slack, sign-off                             +0.138 ns
-shift mode setup / hold                          +5.445 / +0.123 ns
-sign-off's slack, electrical, clocks,            passed
-placement, grid, macros, antenna, routing,
-DRC and LVS
-sign-off's IR drop and power                     not yet run
-RTL, netlist and equivalence checks              not yet run
-================================================ ======================
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - check
+     - result
+     - run
+   * - setup slack, sign-off, slow corner
+     - +0.499 ns
+     - slice-07-openroad-options
+   * - hold slack, sign-off
+     - +0.138 ns
+     - slice-07-openroad-options
+   * - shift mode setup / hold
+     - +5.445 / +0.123 ns
+     - slice-07-openroad-options
+   * - sign-off's slack, electrical, clocks, placement, grid, macros,
+       antenna, routing, DRC and LVS
+     - passed
+     - slice-07-openroad-options
+   * - final netlist equal to the RTL
+     - proved
+     - verify-01
+   * - scan shift through the four chains
+     - passed
+     - verify-01
+   * - flat timing in the top, every budget
+     - met
+     - top-07-flat-timing
+   * - sign-off's IR drop and power
+     - not yet run
+     -
+   * - sign-off's RTL and netlist checks
+     - not yet run
+     -
 
 Placement
 ---------
@@ -257,10 +292,11 @@ The Liberty gives this insertion delay as the ``clk`` pin's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 The top's clock tree reads that delay from the Liberty and balances its own
-registers against the partitions' registers. Its registers are then clocked
-about 2.2 ns after the chip's clock pin (top-05-partition-abstract). Because
-the port budgets count from the mean arrival at the partition's registers, the
-top must keep that balance for the budgets to hold.
+registers against the partitions' registers. Because the port budgets count
+from the mean arrival at the partition's registers, the top must keep that
+balance for the budgets to hold. In flat timing at slow the mean arrival is
+1.986 ns at the top's registers and 1.807 to 1.839 ns in the four partitions
+(top-07-flat-timing).
 
 Scan
 ----
@@ -269,8 +305,9 @@ The partition has four scan chains on ``clk``, from ``scan_in[c]`` to
 ``scan_out[c]``. Its registers are swapped for muxed scan flops after the
 floorplan and stitched by location after the first global placement, so the
 chains exist only in the layout's netlist. In the RTL ``scan_out`` is tied to
-0. The chains held 802 flops each in slice-02-full-size. The first flop of
-every synchronizer stays out of the chains.
+0. The chains hold 802 flops each, and every chain shifts through in the final
+netlist (verify-01). The first flop of every synchronizer stays out of the
+chains.
 
 ``scan_en`` selects shift and also opens every clock gate, as its test enable.
 ``scan_mode`` = 1 bypasses the reset synchronizer. In the top, ``u_slice``\ s

@@ -1018,7 +1018,9 @@ reset synchronizer. Every register takes its reset value, counters clear,
 stored cells are dropped and the TI multiplier restarts at 1. SRAM contents are
 kept, so the pilot map survives. During and after ``rst_n`` the ports show
 ``bicm_ready`` = 0, ``bicm_l1_ready`` = 0, ``ifft_valid`` = 0 and
-``slice_ready`` = 0. The ready outputs rise within 16 cycles of the release.
+``slice_ready`` = 0. ``ifft_first`` and ``ifft_preamble`` are 0 from reset
+until the first beat, while ``ifft_iq`` is not reset and is undefined until
+then. The ready outputs rise within 16 cycles of the release.
 A partition ignores ``cfg_*`` and ``req_*`` while it is in reset. ``reg_ack`` falls within three
 ``reg_clk`` cycles when ``rst_n`` is asserted during an access, and a request
 that is still held is performed after the release. A register write that was

@@ -1,11 +1,38 @@
 Nitratine-FB design review
 ==========================
 
-The plan was reviewed against the requirements for ordinary operation, limits
+The plan was checked against the requirements for ordinary operation, limits
 with errors and mode changes, and its budgets. Every finding below was shown
-with a failing case and is fixed in the plan and in ``interface.rst``. The last
-column gives the test or run that covers it and whether it has been run.
-Testbench runs are named by their ``+test=`` argument.
+with a failing case and is fixed in *Nitratine-FB plan* and *Nitratine-FB
+interface*. The last two columns give what covers each finding now and the
+result of what has been run. A finding counts as passed only for the parts
+that were run.
+
+Testbench runs are named by their ``+test=`` argument. All ten ran in the
+simulator (Verilator 5.046) under sign-off's bench check
+(``signoff run signoff/nfb_top.toml --only lock,design,bench``) on commit
+07611a9, and all ten passed. No miss is listed in ``signoff/pending``.
+
+=================== ======== ==========================================
+run                 result   figures
+=================== ======== ==========================================
+``workload``        passed   ``symbol_cycles`` 1712 (bound 1720),
+                             ``lanes`` 2, ``request_latency`` 8
+``stalls``          passed   ``request_latency`` 10 (bound 11)
+``reset_clk``       passed
+``reset_reg``       passed
+``regs``            passed
+``reconfig``        passed
+``starve``          passed
+``preamble``        passed
+``ti_blocks_840``   passed
+``ti_blocks_small`` passed
+=================== ======== ==========================================
+
+The model's self-tests (``python3 -m pytest model``, 32 tests) and its bank
+sweep (``python3 model/bank_sweep.py``) were run and passed on the model as it
+stands at 07611a9. Every run of the testbench also checks the scheduler's
+assertion that its credits never exceed 11.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +53,9 @@ Testbench runs are named by their ``+test=`` argument.
      - Block k is stored with multiplier m_k = 4^k mod (4N - 1), the last cell
        fixed, and read with m_(k+1).
      - Model tests over ten blocks at N = 840 and at N = 8, 9 and 13, and over
-       a whole multiplier cycle at N = 8. ``ti_blocks_840``,
-       ``ti_blocks_small`` against the generated cases.
-     - model passed (fails with the alternating orders); testbench runs to be
-       run
+       a whole multiplier cycle at N = 8. ``ti_blocks_840`` and
+       ``ti_blocks_small``, which check eight TI blocks of every slice.
+     - model passed; ``ti_blocks_840`` and ``ti_blocks_small`` passed
    * - DR-2
      - high
      - Bank = w mod 5. A TI column steps by N/2 words, 420 at N = 840, a
@@ -39,8 +65,8 @@ Testbench runs are named by their ``+test=`` argument.
        write streams.
      - Model sweep over every N from 8 to 840 and every block order: longest
        TI run 37, worst symbol 1,704 cycles at P = 2. ``workload`` with
-       ``FIGURE symbol_cycles``.
-     - sweep passed; ``workload`` to be run
+       ``FIGURE symbol_cycles``, 1,712 cycles against 1,720 on the RTL.
+     - sweep passed; ``workload`` passed
    * - DR-3
      - high
      - P chosen on cell count alone. At P = 4 a symbol is 852 beats and at
@@ -49,8 +75,9 @@ Testbench runs are named by their ``+test=`` argument.
      - P is 1 or 2 only; 3 or 4 need another bank plan that the sweep shows
        meeting the bound.
      - Model sweep at P = 3 and 4 (worst 1,591 and 1,581 cycles against 1,152
-       and 868). Cell counts at P = 1 and 2 in the run records.
-     - sweep passed; synthesis at P = 1 and 2 to be run
+       and 868). Synthesis at P = 1 and 2 in sizing-01: 72,990 and 81,431
+       cells for four partitions and the top, so ``LANES`` stays 2.
+     - sweep passed; synthesis at P = 1 and 2 run (sizing-01)
    * - DR-4
      - medium
      - 16 credits for the output queue. After any ``ifft_ready`` stall the
@@ -59,20 +86,24 @@ Testbench runs are named by their ``+test=`` argument.
      - 11 credits, so at most 11 beats are between the request register and
        their transfer.
      - Model output stage: worst 10 cycles with random stalls, and a path of
-       12 cycles is caught. ``stalls`` with ``FIGURE request_latency``. A
-       credit count above 11 gives the same streams at the top's ports, so an
-       assertion on the beats in flight inside the top covers it.
-     - model passed; ``stalls`` and the assertion to be run
+       12 cycles is caught. ``stalls`` with ``FIGURE request_latency``, 10
+       against 11 on the RTL. A credit count above 11 gives the same streams
+       at the top's ports, so an assertion in the scheduler checks that the
+       credits never exceed 11.
+     - model passed; ``stalls`` passed; the assertion held in all ten runs
    * - DR-5
      - high
      - A rectangular die of 3.98 x 2.33 mm with the notch blocked: 9.27 mm2,
        a hand-off LEF that covers the IFFT neighbour, and ``ifft_*`` pins
        0.96 mm inside its outline.
-     - The die is the L polygon (6.74 mm2), with the ``ifft_*`` pins on its
-       inner edge and the L as the LEF outline.
-     - Floorplan check in CI (L area, pin edges, empty notch) and the hand-off
-       LEF's outline.
-     - to be run
+     - The die is the L polygon (6.238 mm2 as built), with the ``ifft_*``
+       pins on its inner edge and the L as the LEF outline.
+     - The top's floorplan check (L area, pin edges, empty notch) and
+       top-01-outline, which fitted the die to the L. In
+       top-05-partition-abstract the L is 6.238 mm2 and the ``ifft_*`` pins
+       stop 0.3 um inside the notch edge. The hand-off LEF's outline.
+     - floorplan check passed, 8 of 8 (top-05-partition-abstract); hand-off
+       LEF not yet run
    * - DR-6
      - medium
      - Configuration written in traffic. A PLP entry rewritten mid-block maps
@@ -81,9 +112,10 @@ Testbench runs are named by their ``+test=`` argument.
        and a TI modulus that changes inside a block.
      - Shadow registers for N, n_s, slice carriers and notches, applied
        together at a commit. A PLP entry in use is never rewritten.
-     - ``reconfig`` against ``tests/cases/reconfig.txt``; model test of an N
-       change.
-     - model passed; ``reconfig`` to be run
+     - ``reconfig``: a commit in traffic that shrinks one slice to 600
+       carriers, adds a notch and disables a slice, and a PLP entry filled
+       in traffic. Model test of an N change.
+     - model passed; ``reconfig`` passed
    * - DR-7
      - medium
      - One BICM stream pauses for 3,000 cycles after 500 of a symbol's cells.
@@ -92,7 +124,7 @@ Testbench runs are named by their ``+test=`` argument.
      - The packetizer inserts counted dummy cells when the intake is dry and
        the slice falls behind.
      - ``starve`` with the other slices and the symbol bound checked.
-     - to be run
+     - ``starve`` passed
    * - R2-1
      - high
      - Scattered pilots that move from symbol to symbol. A slice of 840
@@ -103,9 +135,10 @@ Testbench runs are named by their ``+test=`` argument.
        carries its own count n_s through the FI, the lane queue and
        ``slice_ready``.
      - Model tests of the 831/831/831/832 block and of the scheduler's counts.
-       ``ti_blocks_small`` (n_s = 13, 12, 13, 11) and ``workload`` with
-       moving pilots.
-     - model passed; testbench runs to be run
+       ``ti_blocks_small``, ``stalls``, ``reconfig`` and ``preamble``, whose
+       scattered pilots move inside the slices, so that n_s differs from
+       symbol to symbol.
+     - model passed; the four runs passed
    * - R2-2
      - high
      - Dummy cells inserted inside a FECFrame. A 4096-QAM frame of 5,400 cells
@@ -116,7 +149,7 @@ Testbench runs are named by their ``+test=`` argument.
        inside a frame inserts nothing.
      - Model packetizer test (a dummy inside a frame is refused). ``starve``
        with pauses inside and between frames, checking ``DUMMY_COUNT``.
-     - model passed; ``starve`` to be run
+     - model passed; ``starve`` passed
    * - R2-3
      - high
      - N changes from 840 to 420 at a block boundary. The new block's writes
@@ -124,8 +157,10 @@ Testbench runs are named by their ``+test=`` argument.
        only at step 1,680, so unread cells are overwritten.
      - On an N change the old block is read out completely before the new one
        is written, and the multiplier restarts at 1.
-     - Model test of 840 to 420 and back over twelve blocks. ``reconfig``.
-     - model passed; ``reconfig`` to be run
+     - Model test of 840 to 420 and back over twelve blocks. ``reconfig``
+       changes N from 840 to 600 in one slice.
+     - model passed; ``reconfig`` passed (840 to 420 and back not run on the
+       RTL)
    * - R2-4
      - high
      - A commit applies N and the slice carriers at the next block boundary,
@@ -134,8 +169,9 @@ Testbench runs are named by their ``+test=`` argument.
      - The commit names a block number. Each partition applies it from that
        input block, the top from the first data symbol of the same output
        block.
-     - ``reconfig`` with slices whose BICM streams run apart.
-     - to be run
+     - ``reconfig``: the commit block is chosen from every slice's
+       BLOCK_COUNT and applied by the four partitions and the top.
+     - ``reconfig`` passed
    * - R2-5
      - medium
      - Half of an L1 block has arrived when the last data symbol ends. A
@@ -145,4 +181,4 @@ Testbench runs are named by their ``+test=`` argument.
        L1 cell marks a block's first cell and restarts the write position.
      - Model preamble tests. ``preamble`` with late, partial and restarted
        blocks.
-     - model passed; ``preamble`` to be run
+     - model passed; ``preamble`` passed

@@ -42,9 +42,9 @@ if {$source_stage in {drt finish}} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
-# The LEF blocks every layer that the partition routes on. Its TopMetal1
-# holds only the supply straps, which are pins, so the blockage on that layer
-# is dropped to leave the tracks between the straps to the level above.
+
+# Remove a layer's blockage from the LEF, for a block that leaves the layer to
+# the level above
 proc drop_obstruction {path layer} {
   set file [open $path]
   set lines [split [read $file] \n]
@@ -65,7 +65,14 @@ proc drop_obstruction {path layer} {
   }
   close $out
 }
+
+# Block every layer in use over the whole die, but the block's open layers
+if {![info exists abstract_open_layers]} {
+  set abstract_open_layers {}
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
-  drop_obstruction $build/abstract/$design.lef TopMetal1
+  foreach layer $abstract_open_layers {
+    drop_obstruction $build/abstract/$design.lef $layer
+  }
 }

@@ -34,3 +34,7 @@ set hold_margin 0.1
 
 # Routing
 set antenna_margin 10
+
+# Abstract: TopMetal1 holds only the supply straps, which are pins, so the LEF
+# leaves that layer unblocked and the top routes between the straps
+set abstract_open_layers {TopMetal1}

@@ -142,3 +142,79 @@ readme-picture: BLOCK := nfb_top
 readme-picture:
 	PICTURE_SUPPLIES=hidden $(call picture_command,build/nfb_top/finish.def,build/nfb_top/readme.png) > build/nfb_top/readme.picture.log 2>&1
 	convert build/nfb_top/readme.png -resize 900x doc/images/nfb_top.png
+
+# Hand-off views of a level: GDS, LEF with the die's outline, Liberty at each
+# corner, netlist, parasitics and the constraints of each mode
+HANDOFF ?= build/handoff/$(BLOCK)
+HANDOFF_MODES := func shift
+mode_sdc = constraints/$(BLOCK)$(if $(filter func,$(1)),,_$(1)).sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,final.gds $(BLOCK).lef $(CORNERS:%=$(BLOCK)_%.lib) \
+  $(BLOCK).v $(BLOCK).spef $(HANDOFF_MODES:%=$(BLOCK)_%.sdc))
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "hand-off of $(BLOCK) in $(HANDOFF):"
+	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) | tee sha256.txt
+
+$(HANDOFF)/final.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(BLOCK)_%.lib: $(BUILD)/abstract/$(BLOCK)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(BLOCK).v $(HANDOFF)/$(BLOCK).spef: $(HANDOFF)/%: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/$* $@
+
+$(HANDOFF)/$(BLOCK)_%.sdc: $(BUILD)/final.gds scripts/handoff_sdc.tcl flow/$(BLOCK)/setup.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(call handoff_sdc_command,$(call mode_sdc,$*),$@) > $(BUILD)/handoff_$*.log 2>&1
+
+# The LEF's overlap shapes must cover the die exactly, which for the top is
+# the L without the neighbour's notch
+$(HANDOFF)/$(BLOCK).lef: $(BUILD)/abstract/$(BLOCK).lef $(BUILD)/final.gds scripts/lef_outline.tcl scripts/check_lef_outline.py
+	@mkdir -p $(@D)
+	$(call lef_outline_command,$<,$@) > $(BUILD)/handoff_lef.log 2>&1
+	python3 scripts/check_lef_outline.py $@ $(BUILD)/final.def | tee $(BUILD)/handoff_lef_check.log
+
+# Sign-off from the sources: each level built to GDS and its hand-off views,
+# then signed off, then the project's own checks at both levels. A failed
+# build stops the run, while every check runs and is counted.
+SIGNOFF_LOGS := build/signoff-run
+SIGNOFF_RESULTS := $(SIGNOFF_LOGS)/results.txt
+.PHONY: signoff
+
+# Run check $(1) by command $(2) with its output in a log of its own, and
+# record it with the log's last line. The command reaches make only through
+# another variable, so that make -n lists it without running it.
+submake = $(MAKE) --no-print-directory
+define signoff_check
+	@echo "signoff: $(1), log in $(SIGNOFF_LOGS)/$(1).log"
+	@if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then status=PASS; else \
+	  status=FAIL; tail -n 15 $(SIGNOFF_LOGS)/$(1).log | sed 's/^/    /'; fi; \
+	  echo "$$status $(1): $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)" | tee -a $(SIGNOFF_RESULTS)
+endef
+
+# Count the results, and stop at a failed build with it counted
+signoff_count = echo "$$(grep -c '^PASS' $(SIGNOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_RESULTS)) failed"
+signoff_stop = { echo "FAIL build of $(1)" | tee -a $(SIGNOFF_RESULTS); $(signoff_count); exit 1; }
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
+	@echo "signoff: build of nfb_slice to its hand-off views"
+	@$(MAKE) --no-print-directory handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice || $(call signoff_stop,nfb_slice)
+	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml)
+	@echo "signoff: build of nfb_top to its hand-off views"
+	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top || $(call signoff_stop,nfb_top)
+	$(call signoff_check,signoff_nfb_top,signoff run signoff/nfb_top.toml)
+	$(call signoff_check,flat_timing,$(submake) flat-timing)
+	$(call signoff_check,scan_nfb_slice,$(submake) scan-shift BLOCK=nfb_slice BUILD=build/nfb_slice)
+	$(call signoff_check,scan_nfb_top,$(submake) scan-shift BLOCK=nfb_top BUILD=build/nfb_top)
+	$(call signoff_check,xcheck,$(submake) xcheck)
+	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
+	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=build/nfb_top STAGE=finish)
+	$(call signoff_check,eqcheck_nfb_slice,$(submake) eqcheck BLOCK=nfb_slice BUILD=build/nfb_slice)
+	$(call signoff_check,eqcheck_nfb_top,$(submake) eqcheck BLOCK=nfb_top BUILD=build/nfb_top)
+	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)

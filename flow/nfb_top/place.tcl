@@ -56,8 +56,85 @@ foreach blockage [$block getBlockages] {
   create_blockage -region $region -soft
 }
 
-# Repair limits and timing, then legalize
+# Put a repeater in the channel below every partition pin. A partition output
+# then drives a short stub, as its budget assumes, and each input is driven
+# from beside its pin by the buf_4 that the partition's constraints name. The
+# repeaters and their stubs are held, and the repeaters fixed where they are
+# first legalized, because setup repair otherwise sized them down and later
+# legalizations pushed them up to 210 um along the crowded channel.
+set clock_nets [lmap clock [all_clocks] { port_net [get_name [get_property $clock sources]] }]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set repeaters 0
+set far_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set edge [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $clock_nets} continue
+    set pin [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set loads [lmap load [$net getITerms] { if {![$load isInputSignal]} continue; set load }]
+      if {![llength $loads]} continue
+      if {[llength [$net getBTerms]]} { error "place: [$net getName] joins a partition output to a port" }
+      set y [ord::dbu_to_microns [expr {$edge - 2 * $row_height}]]
+      set buffer [insert_buffer_before $partition_output_repeater $loads partition_repeater_[incr repeaters] $x $y]
+      $buffer setDoNotTouch 1
+      $net setDoNotTouch 1
+      dict set far_nets [[$buffer findITerm X] getNet] 1
+    } else {
+      set y [ord::dbu_to_microns [expr {$edge - 4 * $row_height}]]
+      set buffer [insert_buffer_before $partition_input_repeater [list $iterm] partition_repeater_[incr repeaters] $x $y]
+      [[$buffer findITerm X] getNet] setDoNotTouch 1
+      $buffer setDoNotTouch 1
+      if {[llength [$net getITerms]] <= $wire_repeat_pins} {
+        dict set far_nets $net 1
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match partition_repeater_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+dict set stage_figures partition_repeaters $repeaters
+
+# Repeat the long wires between the strip and the pin repeaters. Every other
+# net is held meanwhile, because a length limit over the whole strip added
+# 1,715 buffers, most of which setup repair took out again. Small buffers are
+# barred and the new repeaters keep their size, because repair otherwise left
+# chains of buf_1 that cost the partitions' reset 3 ns in shift mode, which
+# the flow does not time.
 estimate_parasitics -placement
+set held {}
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $far_nets $net]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+foreach inst [$block getInsts] {
+  dict set before $inst 1
+}
+set_dont_use $small_repeaters
+repair_design -max_wire_length $max_wire_length
+unset_dont_use $small_repeaters
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set wire_repeaters 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst]} continue
+  $inst setDoNotTouch 1
+  incr wire_repeaters
+}
+dict set stage_figures wire_repeaters $wire_repeaters
+
+# Repair limits and timing, then legalize
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -26,12 +26,16 @@ if {$stage eq "grt"} {
           }
         }
       }
+      # Lift the hold on the repeaters' stubs while the diode joins them
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       foreach place $places {
         set cell [odb::dbInst_create $block $diode antenna_[incr diodes]]
         [$cell findITerm A] connect $net
         $cell setLocation {*}$place
         $cell setPlacementStatus PLACED
       }
+      $net setDoNotTouch $held
     }
   }
   global_connect

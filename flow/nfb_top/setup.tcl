@@ -54,6 +54,18 @@ set clock_layers Metal3-Metal5
 set target_utilization 0.62
 set place_density 0.65
 
+# Placement: a repeater at each partition pin and along each long wire from
+# it. The partition's budgets assume a 20 fF load on its outputs, which a buf_8
+# (8 fF) next to the pin keeps, and a buf_4 driving its inputs.
+set partition_output_repeater sg13g2_buf_8
+set partition_input_repeater sg13g2_buf_4
+set max_wire_length 1000
+
+# Placement: nets of more pins than this, such as the reset, go to the
+# partitions' input repeaters through trees of their own
+set wire_repeat_pins 9
+set small_repeaters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+
 # Placement: cells that may stand in the channels
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
 

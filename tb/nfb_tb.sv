@@ -134,12 +134,21 @@ module nfb_tb;
   bit failed;
   bit passed;
   int unsigned random_state;
+  int unsigned filler_state;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     return random_state;
+  endfunction
+
+  // reg_wdata of a read is free, so it carries noise that the streams do not see
+  function automatic logic [31:0] next_filler();
+    filler_state = filler_state ^ (filler_state << 13);
+    filler_state = filler_state ^ (filler_state >> 17);
+    filler_state = filler_state ^ (filler_state << 5);
+    return filler_state;
   endfunction
 
   function automatic int random_below(int limit);
@@ -905,7 +914,7 @@ module nfb_tb;
     @(negedge reg_clk);
     reg_write = write;
     reg_addr = 12'(address);
-    reg_wdata = data;
+    reg_wdata = write ? data : next_filler();
     reg_req = 1'b1;
     waited = 0;
     do begin
@@ -963,6 +972,27 @@ module nfb_tb;
 
   function automatic int slice_address(int slice, int offset);
     return 'h100 * (slice + 1) + offset;
+  endfunction
+
+  // bits that a slice register holds, for the PLP table and the shadows
+  function automatic logic [15:0] slice_field_mask(int offset);
+    if (offset >= SLICE_PLP) begin
+      case ((offset - SLICE_PLP) % 4)
+        0: return 16'h0007;
+        1: return 16'h0FFF;
+        default: return 16'hFFFF;
+      endcase
+    end
+    if (offset == SLICE_COMMIT_BLOCK) return 16'hFFFF;
+    if (offset == SLICE_HEADER_SCALE) return 16'h0FFF;
+    return 16'h03FF;
+  endfunction
+
+  // a different word for every register of every slice, inverted in the second pass
+  function automatic logic [15:0] slice_pattern(int slice, int offset, int pass);
+    logic [15:0] word;
+    word = 16'((64 * slice + offset) * 'h9E37) ^ 16'h5AC3;
+    return pass[0] ? ~word : word;
   endfunction
 
   // plans and programming
@@ -1723,6 +1753,22 @@ module nfb_tb;
         if (p != s) expect_register(slice_address(s, SLICE_PLP + 4 * p + 3), 0, "PLP_HEADER");
     end
 
+    // every writable slice register holds each bit at 0 and at 1, in every entry of every slice
+    $display("[%0d] slice registers and PLP tables, pattern and complement", cycle);
+    for (int pass = 0; pass < 2; pass++) begin
+      int offsets [$];
+      offsets.delete();
+      for (int r = SLICE_TI_CELLS; r <= SLICE_COMMIT_BLOCK; r++) offsets.push_back(r);
+      offsets.push_back(SLICE_HEADER_SCALE);
+      for (int r = SLICE_PLP; r < SLICE_PLP + 32; r++) offsets.push_back(r);
+      for (int s = 0; s < 4; s++)
+        foreach (offsets[i]) write_register(slice_address(s, offsets[i]), {16'hFFFF, slice_pattern(s, offsets[i], pass)});
+      for (int s = 0; s < 4; s++)
+        foreach (offsets[i])
+          expect_register(slice_address(s, offsets[i]), slice_pattern(s, offsets[i], pass) & slice_field_mask(offsets[i]),
+                          $sformatf("slice %0d register 0x%02h", s, offsets[i]));
+    end
+
     // pilot map window, both halves
     $display("[%0d] pilot map window", cycle);
     for (int i = 0; i < 6; i++) begin
@@ -1841,6 +1887,7 @@ module nfb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 32'h9E37_79B9 ^ seed;
+    filler_state = 32'h6A09_E667 ^ seed;
     reset_model();
     $display("test %s, seed %0d, %0d lanes, clk %0.3f ns", test_name, seed, LANES, period_ns);
 

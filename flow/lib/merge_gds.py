@@ -2,7 +2,16 @@
 
 import os
 import re
+import sys
 import pya
+
+
+# Stop with a message and a failing exit status, which the script host
+# would not give for an exception
+def fail(message):
+    print(message, file=sys.stderr, flush=True)
+    os._exit(1)
+
 
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2"
 tech_dir = kit + "/libs.tech/klayout/tech"
@@ -24,8 +33,8 @@ def macro_file(macro, kind):
             return flow_view
         return "%s/libs.ref/sg13g2_sram/%s/%s.%s" % (kit, kind, macro, kind)
     if kind == "lef":
-        return "build/%s/abstract/%s.lef" % (macro, macro)
-    return "build/%s/final.gds" % macro
+        return os.path.abspath("build/%s/abstract/%s.lef" % (macro, macro))
+    return os.path.abspath("build/%s/final.gds" % macro)
 
 
 lefs = [platform + "/lef/sg13g2_tech.lef", platform + "/lef/sg13g2_stdcell.lef"]
@@ -52,13 +61,34 @@ config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
 
-# Missing cell layouts would leave holes in the GDS. The SRAMs hold a few empty
-# placeholder cells of their bit cell kit, which are no fault.
-placeholder = re.compile(r"RM_IHPSG13_\dP_BITKIT_")
-empty = [cell.name for cell in layout.each_cell()
-         if cell.is_empty() and cell.name != block and not placeholder.match(cell.name)]
-if empty:
-    raise SystemExit("cells without a layout: %s" % " ".join(sorted(empty)[:20]))
+# Check that every macro lies in its DEF placement box. The DEF reader takes
+# LEF paths from the DEF's folder, and a macro that it finds in no LEF gets a
+# dummy of no size, whose mirrored copies then land a block's width away.
+units = 1000
+placements = []
+component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+with open(os.environ["DEF"]) as def_file:
+    for line in def_file:
+        found = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+        if found:
+            units = int(found.group(1))
+        found = component.match(line)
+        if found and found.group(2) in macros:
+            placements.append((found.group(1), found.group(2), int(found.group(3)), int(found.group(4))))
+top = layout.top_cell()
+scale = layout.dbu * units
+for name, macro, x, y in placements:
+    cell = layout.cell(macro)
+    if cell is None:
+        fail("macro %s of %s has no layout" % (macro, name))
+    x = round(x / scale)
+    y = round(y / scale)
+    matches = [inst for inst in top.each_inst()
+               if inst.cell_index == cell.cell_index()
+               and (inst.bbox().left, inst.bbox().bottom) == (x, y)]
+    if matches:
+        continue
+    fail("%s (%s) is not at (%d, %d) in the GDS" % (name, macro, x, y))
 
 layout.write(os.environ["GDS"])
 print("wrote %s with top cell %s" % (os.environ["GDS"], layout.top_cell().name))

@@ -307,6 +307,7 @@ module nfb_tb;
   int slice_symbols [4];
   int underruns_model [4];
   int short_model [4];
+  bit short_pending [4];
   bit allow_mismatch;
   int blocks_checked [4];
   int cells_checked [4];
@@ -591,7 +592,7 @@ module nfb_tb;
         fail($sformatf("slice %0d carrier %0d: request past the symbol's %0d cells gives %s, expected zero",
                        slice, symbol_carrier[slice][a], cells, iq_text(symbol_iq[slice][a])));
     if (symbol_fill[slice] > cells) underruns_model[slice] += symbol_fill[slice] - cells;
-    if (symbol_fill[slice] < cells) short_model[slice]++;
+    if (symbol_fill[slice] < cells) short_pending[slice] = 1;
     slice_symbols[slice]++;
     if (index == 3) check_block(slice, block);
   endfunction
@@ -640,6 +641,13 @@ module nfb_tb;
       if (phase != symbol_index) fail("bench plan: frame phase and TI symbol differ");
       symbol_version = top_version_for(symbol_block);
       for (int s = 0; s < 4; s++) symbol_fill[s] = 0;
+
+      // SHORT_SYMBOLS counts a symbol with cells left at the req_first that ends it
+      for (int s = 0; s < 4; s++)
+        if (top_enable[symbol_version][s] && short_pending[s]) begin
+          short_model[s]++;
+          short_pending[s] = 0;
+        end
     end
   endfunction
 
@@ -1062,6 +1070,7 @@ module nfb_tb;
       slice_symbols[s] = 0;
       underruns_model[s] = 0;
       short_model[s] = 0;
+      short_pending[s] = 0;
       orphan_next[s] = 0;
       blocks_checked[s] = 0;
       cells_checked[s] = 0;
@@ -1237,6 +1246,7 @@ module nfb_tb;
     expect_register(slice_address(slice, SLICE_UNDERRUNS), underruns_model[slice], "UNDERRUNS");
     expect_register(slice_address(slice, SLICE_SHORT_SYMBOLS), short_model[slice], "SHORT_SYMBOLS");
     expect_register(slice_address(slice, SLICE_FRAME_ERRORS), frame_errors_model[slice], "FRAME_ERRORS");
+    expect_register(slice_address(slice, SLICE_DUMMY_COUNT), dummies_seen[slice], "DUMMY_COUNT");
   endtask
 
   task automatic expect_blocks(int count);
@@ -1511,12 +1521,9 @@ module nfb_tb;
     if (pause_count[2] != 1) fail("the slice 2 stream never paused");
     if (pause_count[0] != 1) fail("the slice 0 stream never paused");
     if (dummies_seen[2] == 0) fail("no dummy cells seen in the starved slice");
-    begin
-      logic [31:0] value;
-      read_register(slice_address(2, SLICE_DUMMY_COUNT), value);
-      if (value < dummies_seen[2]) fail($sformatf("DUMMY_COUNT of slice 2 is %0d, %0d dummies seen", value, dummies_seen[2]));
-      $display("[%0d] slice 2 DUMMY_COUNT %0d, %0d dummies seen in its blocks", cycle, value, dummies_seen[2]);
-    end
+
+    // The pause ended blocks ago and BICM has kept every FIFO full since, so each dummy counted has been output.
+    $display("[%0d] slice 2: %0d dummies seen in its blocks", cycle, dummies_seen[2]);
     for (int s = 0; s < 4; s++) expect_slice_counters(s);
     expect_blocks(5);
   endtask
@@ -1532,9 +1539,11 @@ module nfb_tb;
     watchdog_cycles = 150000;
     bring_up(1);
 
-    // FECFrame errors on slice 3: an early start and a cell outside a frame
-    truncate_next[3] = 100;
-    orphan_next[3] = 1;
+    // FECFrame errors on every slice: an early start and a cell outside a frame
+    for (int s = 0; s < 4; s++) begin
+      truncate_next[s] = 100 + 37 * s;
+      orphan_next[s] = 1;
+    end
 
     // commit at least two blocks ahead of every slice
     do read_register(ADDR_COMMIT, value); while (value[0] === 1'b1 && !failed);
@@ -1544,7 +1553,7 @@ module nfb_tb;
       if (int'(value) > block) block = int'(value);
     end
     block += 2;
-    $display("[%0d] commit at block %0d: slice 1 to 600 carriers, notch in slice 2, slice 3 off, slice 0 n_s off by -3 and +2",
+    $display("[%0d] commit at block %0d: slice 1 to 600 carriers, notch in slice 2, slice 3 off, n_s off in slices 0 to 2",
              cycle, block);
     stage_end[1] = stage_start[1] + 599;
     stage_notch_low[0] = 1900;
@@ -1553,9 +1562,16 @@ module nfb_tb;
     stage_enable = 'b0111;
     for (int s = 0; s < 3; s++) stage_slice_cells(s, s == 1 ? 600 : 840);
 
-    // slice 0 symbols of phase 0 run short of requests, those of phase 1 keep cells unrequested
+    // some symbols run short of requests, others keep cells unrequested
     stage_cells[0][0] -= 3;
     stage_cells[0][1] += 2;
+    stage_cells[1][2] -= 2;
+    stage_cells[1][3] += 1;
+    stage_cells[2][1] -= 1;
+    stage_cells[2][2] += 4;
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < 4; i++)
+        if (stage_cells[s][i] > stage_columns[s]) fail($sformatf("bench plan: slice %0d n_%0d above N", s, i));
     allow_mismatch = 1;
     for (int s = 0; s < 4; s++) begin
       program_slice_shadows(s);
@@ -1576,6 +1592,9 @@ module nfb_tb;
     program_plp(0, 6);
     plp_rotation[0][0] = 6;
     plp_rotation_next[0] = 0;
+
+    // a third early start gives odd FRAME_ERRORS, where a counter bit that flips on every count shows
+    for (int s = 0; s < 4; s++) truncate_next[s] = 50 + 11 * s;
     $display("[%0d] slice 0 switches to PLP 6 at its next FECFrame", cycle);
 
     // slice 3 comes back one block later and goes on with the symbol it holds
@@ -1593,8 +1612,11 @@ module nfb_tb;
     expect_register(ADDR_COMMIT, 0, "COMMIT");
     expect_register(slice_address(1, SLICE_ACTIVE_TI_CELLS), 600, "ACTIVE_TI_CELLS");
     for (int s = 0; s < 4; s++) expect_slice_counters(s);
-    if (frame_errors_model[3] != 2) fail("bench plan: slice 3 frame errors not sent");
-    if (underruns_model[0] == 0 || short_model[0] == 0) fail("bench plan: no underrun or short symbol in slice 0");
+    for (int s = 0; s < 4; s++) begin
+      if (frame_errors_model[s] < 3) fail($sformatf("bench plan: slice %0d frame errors not sent", s));
+      if (s < 3 && (underruns_model[s] == 0 || short_model[s] == 0))
+        fail($sformatf("bench plan: no underrun or short symbol in slice %0d", s));
+    end
     expect_blocks(block + 1);
   endtask
 

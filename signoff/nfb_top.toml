@@ -81,3 +81,52 @@ output_ns = [0.0, 2.7]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Register port handshake: the request level crosses into clk and the done
+# level back into reg_clk, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.done", "u_reg_port.request"]
+reason = "four-phase handshake levels, each held until the other side answers"
+
+# Address, write flag and write data are held by the handshake and taken in
+# clk only after the synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "held from the request's rise to the done level's return, qualified by the synchronized request"
+
+# Read data are held in clk until the request falls, and taken in reg_clk only
+# after the synchronized done level
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held from the done level's rise until the request falls, qualified by the synchronized done level"
+
+# Resets: asserted asynchronously, released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_reset_sync.meta", "u_port_reset_sync.synced"]
+modes = ["func"]
+reason = "the register port's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.synced"]
+modes = ["func"]
+reason = "the top's reset synchronizer for clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+reason = "each partition synchronizes rst_n itself, and its own sign-off checks that synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in test, so the tester drives the resets directly"

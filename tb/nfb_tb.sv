@@ -1305,6 +1305,18 @@ module nfb_tb;
     ready_mode = 1;
     watchdog_cycles = 120000;
     bring_up(1);
+
+    // pilot map accesses meet the scheduler's reads, and a rewrite of the same word changes nothing
+    wait_data_symbols(1);
+    $display("[%0d] pilot map read and rewritten in traffic", cycle);
+    for (int i = 0; i < 24; i++) begin
+      int word;
+      logic [63:0] entry;
+      word = (i * 37 + 5) % ((RASTER + 7) / 8);
+      for (int b = 0; b < 8; b++) entry[8 * b +: 8] = pilot_class[8 * word + b];
+      expect_register(ADDR_PILOT_MAP + 2 * word + i % 2, i % 2 ? entry[63:32] : entry[31:0], "PILOT_MAP");
+      if (i % 3 == 0) write_register(ADDR_PILOT_MAP + 2 * word, entry[31:0]);
+    end
     wait_data_symbols(12);
     ready_mode = 0;
     wait_cycles(100);

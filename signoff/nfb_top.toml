@@ -130,3 +130,9 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in test, so the tester drives the resets directly"
+
+# Bits 14 to 12 of an L1 cell are reserved and defined as 0, so no logic reads them
+[[allow]]
+what = "unread_input"
+names = ["bicm_l1_cell[12]", "bicm_l1_cell[13]", "bicm_l1_cell[14]"]
+reason = "reserved bits of the L1 cell, which the interface specification defines as 0"

@@ -39,10 +39,20 @@ set_input_delay {*}$register_side -min 0.0 [get_ports {scan_in[20]}]
 set_output_delay {*}$register_side -max 16.0 [get_ports {scan_out[20]}]
 set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[20]}]
 
+# The scan enable and test mode come from the tester like the scan data. They
+# take the same share on clk, so that the flow, which lifts the scan enable's
+# case for hold repair, leaves no scan flop's enable pin unconstrained.
+set_input_delay {*}$outside -max 3.08 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
+
 # Both resets are asserted asynchronously and released through synchronizers,
 # so their pins are bounded to one clk period and have no hold check.
 set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Each partition bounds its own reset pin to its synchronizer to 2 ns, so the
+# top brings rst_n to the partitions' pins within the rest of the cycle.
+set_max_delay 5.692 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
 
 # The request and done levels cross through two-flop synchronizers, and the
 # access and read data are held by the handshake until the other side has seen

@@ -43,6 +43,10 @@ set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[20]}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
+# Each partition takes its own quarter cycle from its reset pin, and the top
+# brings rst_n to those pins within another.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
+
 # The crossings keep their functional bound and have no hold check, as the
 # handshake holds the data across them.
 set_max_delay 7.692 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -81,15 +81,27 @@ proc unrouted_net_count {} {
   return $count
 }
 
-# Endpoints that no constraint reaches, one indented line each in the report
+# Endpoints that no constraint reaches, one indented line each in the report.
+# An input port shows there only when it drives nothing, which the structure
+# check judges, so it is not counted, nor is a pin that a maximum delay times.
 proc unconstrained_endpoint_count {report} {
   check_setup -verbose -unconstrained_endpoints > $report
   set count 0
   set in [open $report]
   while {[gets $in line] >= 0} {
-    if {[string match "  *" $line]} {
-      incr count
+    if {![string match "  *" $line]} continue
+    set name [string trim $line]
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"} continue
+
+    # A hardened block's pin has no check of its own, but a maximum delay to
+    # it gives it a slack, so it is timed
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} continue
     }
+    incr count
   }
   close $in
   return $count

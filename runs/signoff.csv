@@ -1,0 +1,17 @@
+name,figure,value
+nfb_slice,bench_lanes,2
+nfb_slice,bench_request_latency,8
+nfb_slice,bench_symbol_cycles,1712
+nfb_slice,cell_area_um2,351331
+nfb_slice,core_area_um2,892511
+nfb_slice,die_area_um2,1.1752e+06
+nfb_slice,excepted_endpoints,5544
+nfb_slice,exceptions,7
+nfb_slice,hold_slack_ns,0.137694
+nfb_slice,max_delays_ns,12
+nfb_slice,period_ns,7.692
+nfb_slice,power_mw,22.1714
+nfb_slice,setup_slack_ns,0.498852
+nfb_slice,synth_cells,16982
+nfb_slice,timed_endpoints,22511
+nfb_slice,wire_length_um,1.01229e+06

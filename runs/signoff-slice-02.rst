@@ -3,7 +3,7 @@ signoff-slice-02: the partition's sign-off with the testbench extended
 
 The partition was signed off again with ``signoff run
 signoff/nfb_slice.toml --record``, on the layout rebuilt from commit
-``e3c7e22`` (identical views to slice-07-openroad-options) and the testbench
+``79bc1fe`` (views identical to slice-07-openroad-options) and the testbench
 of commit ``c601ca9``. Verdict lines: ``runs/excerpts/signoff-slice-02.txt``.
 
 ============  =========================  =========================

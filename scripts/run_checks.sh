@@ -9,8 +9,8 @@ mkdir -p "$out"
 # One line a check: name, then the command
 checks=(
   "model|python3 -m pytest -q model"
-  "bench_nfb_slice|signoff run signoff/nfb_slice.toml --only lock,design,bench --out $out/signoff-nfb_slice"
-  "bench_nfb_top|signoff run signoff/nfb_top.toml --only lock,design,bench --out $out/signoff-nfb_top"
+  "bench_nfb_slice|signoff run signoff/nfb_slice.toml --only lock,design,bench,coverage,mutants --out $out/signoff-nfb_slice"
+  "bench_nfb_top|signoff run signoff/nfb_top.toml --only lock,design,bench,coverage,mutants --out $out/signoff-nfb_top"
   "xcheck|make xcheck"
   "flow_nfb_slice|make drt BLOCK=nfb_slice"
   "gate_nfb_slice|python3 scripts/check_flow.py nfb_slice build/nfb_slice/drt.summary signoff/pending"

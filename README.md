@@ -18,43 +18,45 @@ L, and the IFFT neighbour's notch to the north-east](doc/images/nfb_top.png)
 
 ## Targets and results
 
-Figures come from commit `4146ac8` and the runs named beside them (records
-in `runs/`). The design is not signed off: see "Open" below.
+Figures come from the layouts and sign-off runs of commit `79bc1fe` (the
+testbench of `c601ca9`) and the runs named beside them, whose records are in
+`runs/`. The design is not signed off: see "Closed and open" below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, slow corner, 5% OCV, 230 ps uncertainty | 7.692 ns, setup slack >= 0 | partition +0.499 ns; top with the partition's views +1.246 ns (flow); flat across both levels +0.729 ns | sign-off nfb_slice; top-07-flat-timing |
-| hold at the fast corner, 50 ps uncertainty | slack >= 0 | partition +0.138 ns; flat +0.091 ns | sign-off nfb_slice; top-07-flat-timing |
-| scan shift at 25 MHz | slack >= 0 | partition setup +5.372 ns, hold +0.138 ns; flat +1.243 ns | sign-off nfb_slice; top-07-flat-timing |
-| symbol time | at most 3,408 / P + 16 = 1,720 cycles | 1,712 cycles (overhead 8) | testbench `+test=workload` |
+| main clock at the slow corner, 5% OCV, 230 ps uncertainty | 7.692 ns, slack >= 0 | partition +0.499 ns, top +1.096 ns (each with the other's views), flat across both levels +0.729 ns | signoff-slice-02, signoff-top-02, `make flat-timing` |
+| hold, 50 ps uncertainty, every corner | slack >= 0 | partition +0.138 ns, top +0.100 ns, flat +0.092 ns | signoff-slice-02, signoff-top-02, `make flat-timing` |
+| scan shift at 25 MHz | slack >= 0 | partition +5.372 ns setup; flat +0.971 ns setup, +0.092 ns hold | signoff-slice-02, `make flat-timing` |
+| partition port budgets in all four instances | inputs 6.192 ns outside, outputs 1.5 ns inside | worst input 5.896 ns (cfg_in, u_slice0), worst output 0.776 ns | `make flat-timing` |
+| symbol time | at most 3,408 / P + 16 = 1,720 cycles | 1,712 cycles, overhead 8 | testbench `+test=workload` |
 | carrier request to output | at most 11 cycles | 8 with an empty queue, 10 under random stalls | testbench `+test=workload`, `+test=stalls` |
-| static IR drop | 1.5% partition, 1.0% top | partition 0.052%; top not yet analysed | sign-off nfb_slice |
+| static IR drop | 1.5% partition, 1.0% top | 0.052% and 0.092% | signoff-slice-02, signoff-top-02 |
 | area | at most 7 mm2 | L of 6.238 mm2 (bounding box 8.772 mm2) | top-05-partition-abstract |
 | starting utilization | 63% partition, 62% top | 63.0% and 62.1% at the floorplan | slice-02-full-size, top-05-partition-abstract |
 | channels between partitions | at most 40 um | 40 um | top floorplan check |
-| scan chains | 4 per partition, 4 + 1 in the top, 21 at the pins | 21 chains shifted through the routed netlists | verify-01 |
-| cells | planned 26,000 + 23,000 per the first plan | 16,987 per partition and 13,483 in the top after synthesis, 96,061 as routed | sizing-01 |
+| scan | 4 chains per partition, 4 + 1 in the top, 21 at the pins | 21 chains shift through the routed netlists | verify-01 |
+| DRC and LVS, both levels | no marker | clean | signoff-slice-02, signoff-top-02 |
+| cells | planned 26,000 per partition and 23,000 in the top | 16,987 and 13,483 after synthesis, 96,061 in all as routed | sizing-01 |
 
 ## Closed and open
 
-Closed at the partition in its last whole sign-off run: lock, design,
-bench (ten runs), coverage (99.0% lines, 97.7% branches), gate-level
-simulation, size, structure, crossings, equivalence, placement, macros,
-grid, antenna, routing, power, IR drop, DRC, LVS, corners, parasitics,
-slack, clocks, electrical, SDC, constraints and exceptions.
+The partition's last whole sign-off run (signoff-slice-02) gave SIGNOFF OPEN:
+27 checks passed, among them bench, coverage (99.0% lines, 97.7% branches),
+gate-level simulation, equivalence, RTL comparison, crossings, slack in both
+modes at every corner, clocks, electrical, power, IR drop, DRC and LVS. The
+top's (signoff-top-02) gave SIGNOFF OPEN with 29 checks passed.
 
-Open:
+Open, each in `signoff/pending`:
 
-- Partition: mutants (23 of 30 caught, 26 needed), the register-by-register
-  RTL comparison (the half-select registers of the frequency interleaver,
-  which the equivalence checker proves), and the run record.
-- Top: no whole sign-off run yet. The top's flow routes clean with 0 router
-  violations and meets timing, its early sign-off passes, and the
-  equivalence, scan shift, four-state and flat timing checks pass.
-- The RTL is not frozen yet.
+- The partition's mutant draw: 24 of 30 caught, 26 needed. Six survivors
+  change no output that a test at the top's ports can see; their reasons are
+  in runs/signoff-slice-02.rst.
+- The top's check of the levels, which waits for the partition's run to pass.
 
-Each open sign-off item stands in `signoff/pending` once a whole run has
-shown it.
+The project's own checks pass: flat timing in both modes at three corners
+(162 of 162), the floorplan targets at both levels, the scan shift of all 21
+chains, the four-state check after reset, and the equivalence of both final
+netlists with the RTL. The RTL is not frozen yet.
 
 ## Use
 
@@ -68,8 +70,12 @@ make test                             # the checks that CI runs
 make synth BLOCK=nfb_slice            # then floorplan place cts grt drt finish abstract
 make finish BLOCK=nfb_top             # the top, from the partition's views
 make flat-timing                      # both levels flat, every mode and corner
-signoff run signoff/nfb_slice.toml    # a whole sign-off run, one at a time
+make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC
+make signoff                          # every level from a clean checkout, signed off
 ```
+
+`make signoff` runs the `signoff` command at each level and the project's
+own checks, and counts what passed.
 
 `build/` holds every result and is never committed. The flow's stages rerun
 only when the content of their inputs changes.

@@ -1021,12 +1021,20 @@ kept, so the pilot map survives. During and after ``rst_n`` the ports show
 ``slice_ready`` = 0. ``ifft_first`` and ``ifft_preamble`` are 0 from reset
 until the first beat, while ``ifft_iq`` is not reset and is undefined until
 then. The ready outputs rise within 16 cycles of the release.
-A partition ignores ``cfg_*`` and ``req_*`` while it is in reset. ``reg_ack`` falls within three
-``reg_clk`` cycles when ``rst_n`` is asserted during an access, and a request
-that is still held is performed after the release. A register write that was
-acknowledged before ``rst_n`` is lost with the reset. The top sends no
-configuration access to a partition in the first four cycles after its own
-release, because the partitions' synchronizers can release one cycle later.
+``reg_ack`` falls within three ``reg_clk`` cycles when ``rst_n`` is asserted
+during an access, and a request that is still held is performed after the
+release. A register write that was acknowledged before ``rst_n`` is lost with
+the reset.
+
+A partition leaves reset through its own two-flop synchronizer. Counting the
+first rising ``clk`` edge after ``rst_n`` rises as edge 1, the partition leaves
+reset with edge 2. It ignores ``cfg_*`` and ``req_*`` while it is in reset, so
+values sampled at edge 2 or earlier have no effect, and the first ones it takes
+are those sampled at edge 3. This holds when ``rst_n`` rises at least the
+recovery time before edge 1. A rise closer to edge 1 can move the release to
+edge 3, so the partitions can leave reset one cycle apart, and the top sends
+no configuration access to a partition in the first four cycles after its own
+release, which uses the same synchronizer.
 
 ``reg_rst_n`` resets only the ``reg_clk`` side of the register port: the
 request register, the done synchronizer, ``reg_ack`` and ``reg_rdata``. The

@@ -61,9 +61,19 @@ config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
 
-# Check that every macro lies in its DEF placement box. The DEF reader takes
+# Check that every macro lies where the DEF places it. The DEF reader takes
 # LEF paths from the DEF's folder, and a macro that it finds in no LEF gets a
 # dummy of no size, whose mirrored copies then land a block's width away.
+sizes = {}
+for path in lefs:
+    with open(path) as lef:
+        name = None
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name in macros:
+                sizes[name] = (float(words[1]), float(words[3]))
 units = 1000
 placements = []
 component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -74,21 +84,31 @@ with open(os.environ["DEF"]) as def_file:
             units = int(found.group(1))
         found = component.match(line)
         if found and found.group(2) in macros:
-            placements.append((found.group(1), found.group(2), int(found.group(3)), int(found.group(4))))
+            placements.append(found.groups())
+
+# Each orientation as quarter turns after a mirror at the x axis, and the
+# corner of the placement box that the cell's origin goes to
+orientations = {"N": (0, False, 0, 0), "S": (2, False, 1, 1),
+                "FN": (2, True, 1, 0), "FS": (0, True, 0, 1)}
 top = layout.top_cell()
-scale = layout.dbu * units
-for name, macro, x, y in placements:
+for name, macro, x, y, orient in placements:
     cell = layout.cell(macro)
-    if cell is None:
-        fail("macro %s of %s has no layout" % (macro, name))
-    x = round(x / scale)
-    y = round(y / scale)
-    matches = [inst for inst in top.each_inst()
-               if inst.cell_index == cell.cell_index()
-               and (inst.bbox().left, inst.bbox().bottom) == (x, y)]
-    if matches:
-        continue
-    fail("%s (%s) is not at (%d, %d) in the GDS" % (name, macro, x, y))
+    if cell is None or macro not in sizes:
+        fail("macro %s of %s has no layout or no LEF size" % (macro, name))
+    if orient not in orientations:
+        fail("%s has orientation %s, which no macro may take" % (name, orient))
+    turns, mirror, right, up = orientations[orient]
+    width, height = sizes[macro]
+    origin_x = int(x) / units + right * width
+    origin_y = int(y) / units + up * height
+    expected = pya.DTrans(turns, mirror, origin_x, origin_y)
+    placed = [inst for inst in top.each_inst()
+              if inst.cell_index == cell.cell_index()
+              and inst.trans.rot == expected.rot
+              and abs(inst.dcplx_trans.disp.x - origin_x) < 0.002
+              and abs(inst.dcplx_trans.disp.y - origin_y) < 0.002]
+    if len(placed) != 1:
+        fail("%s (%s) is not at %s in the GDS" % (name, macro, expected))
 
 layout.write(os.environ["GDS"])
 print("wrote %s with top cell %s" % (os.environ["GDS"], layout.top_cell().name))

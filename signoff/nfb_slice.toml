@@ -16,6 +16,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's own bench reaches what only its ports show: inputs held
+# through the reset release and a counter past bit 13
+[[extra_bench]]
+top = "nfb_slice_tb"
+files = ["tb/nfb_tb_pkg.sv", "tb/nfb_slice_tb.sv"]
+plusargs = ["+test=reset_release", "+test=short_symbols", "+test=ports"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nfb_slice.sdc"]

@@ -419,7 +419,8 @@ module nfb_slice_tb;
   endtask
 
   // rst_n low for some cycles, then a release between edges with the inputs held through edge 2
-  task automatic reset_with_held_inputs(int cycles);
+  // A held write shows if the write flag is taken, a held read of ID if the select is.
+  task automatic reset_with_held_inputs(int cycles, bit held_read);
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b0;
@@ -427,8 +428,8 @@ module nfb_slice_tb;
     req_lanes = '1;
     req_first = 1'b1;
     cfg_sel = 1'b1;
-    cfg_write = 1'b1;
-    cfg_addr = 8'(SLICE_PLP_MODE);
+    cfg_write = !held_read;
+    cfg_addr = 8'(held_read ? SLICE_ID : SLICE_PLP_MODE);
     cfg_wdata = 16'd5;
     bicm_enable = 0;
     reset_model();
@@ -451,7 +452,7 @@ module nfb_slice_tb;
     cfg_sel = 1'b0;
     cfg_write = 1'b0;
     release_cycle = cycle;
-    $display("[%0d] rst_n released, req_first, req_lanes and a cfg write held up to the second edge", cycle);
+    $display("[%0d] rst_n released, req_first, req_lanes and a cfg %s held up to the second edge", cycle, held_read ? "read" : "write");
   endtask
 
   // checks after a release
@@ -503,7 +504,7 @@ module nfb_slice_tb;
     ticks(RESPONSE_LATENCY + 8);
     expect_counters();
     if (short_model != 1) fail("bench: no short symbol before the second reset");
-    reset_with_held_inputs(6);
+    reset_with_held_inputs(6, 1);
     check_clean_start();
   endtask
 
@@ -615,7 +616,7 @@ module nfb_slice_tb;
     // reset with a falling edge after time 0
     #1.0;
     watchdog_cycles = 100;
-    reset_with_held_inputs(10);
+    reset_with_held_inputs(10, 0);
 
     case (test_name)
       "reset_release": test_reset_release();

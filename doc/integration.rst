@@ -7,10 +7,10 @@ in ``nfb_top``, as ``u_slice0`` to ``u_slice3``. It is a block of
 synchronizer and four scan chains. Every signal pin is on its south edge and
 its supply pins are TopMetal1 straps (top-05-partition-abstract).
 
-The RTL is not yet frozen. The freeze will be declared in the README and in
-*Nitratine-FB plan*, with its commit. Until then the views below are rebuilt
-from the sources at hand. The partition's latest layout was built from RTL
-commit 1229232 (top-06-openroad-options).
+The RTL is frozen at commit 13aba4f. Later RTL changes need a reason from a
+report, a review or a failing test, and the views below are rebuilt from that
+RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
+also given to sign-off in the partition's configuration.
 
 Pins
 ----

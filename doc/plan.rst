@@ -11,8 +11,8 @@ preamble from L1 part 2 cells and merges everything into the output stream.
 
 The ports, registers and behaviour are specified in *Nitratine-FB interface*,
 and the partition's hand-off to the top in *Nitratine-FB partition
-integration*. The RTL is not yet frozen. The freeze will be declared here and
-in the README, with its commit.
+integration*. The RTL is frozen at commit 13aba4f, after the first whole
+sign-off runs of both levels called for no further change.
 
 Data flow
 ---------

@@ -56,7 +56,8 @@ Open, each in `signoff/pending`:
 The project's own checks pass: flat timing in both modes at three corners
 (162 of 162), the floorplan targets at both levels, the scan shift of all 21
 chains, the four-state check after reset, and the equivalence of both final
-netlists with the RTL. The RTL is not frozen yet.
+netlists with the RTL. The RTL is frozen at commit `13aba4f`: later changes need a reason from
+a report, a review or a failing test.
 
 ## Use
 

@@ -13,3 +13,4 @@ slice-06-grid,2026-12-22,nfb_slice,finish,0.437,0.000,0.125,0,0,750025
 slice-07-openroad-options,2026-12-22,nfb_slice,finish,0.443,0.000,0.123,0,0,749931
 top-06-openroad-options,2026-12-22,nfb_top,finish,1.180,0.000,0.097,0,0,5477177
 top-07-flat-timing,2026-12-22,nfb_top,flat,0.729,0.000,0.091,,,
+top-08-partition-repeaters,2026-12-22,nfb_top,finish,1.400,0.000,0.099,0,0,5491026

@@ -61,8 +61,9 @@ set partition_output_repeater sg13g2_buf_8
 set partition_input_repeater sg13g2_buf_4
 set max_wire_length 1000
 
-# Placement: nets of more pins than this, such as the reset, go to the
-# partitions' input repeaters through trees of their own
+# Placement: nets of more pins than this, such as the scan enable, reach the
+# partitions' input repeaters through trees of their own. The wire repeaters
+# are no smaller than a buf_4.
 set wire_repeat_pins 9
 set small_repeaters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 

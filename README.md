@@ -18,39 +18,41 @@ L, and the IFFT neighbour's notch to the north-east](doc/images/nfb_top.png)
 
 ## Targets and results
 
-Figures come from the layouts and sign-off runs of commit `79bc1fe` (the
-testbench of `c601ca9`) and the runs named beside them, whose records are in
-`runs/`. The design is not signed off: see "Closed and open" below.
+Figures come from the layouts and sign-off runs of commit `3ff1988`
+(signoff-03) and the runs named beside them, whose records are in `runs/`. The design is not signed off: see "Closed and open" below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock at the slow corner, 5% OCV, 230 ps uncertainty | 7.692 ns, slack >= 0 | partition +0.499 ns, top +1.096 ns (each with the other's views), flat across both levels +0.729 ns | signoff-slice-02, signoff-top-02, `make flat-timing` |
-| hold, 50 ps uncertainty, every corner | slack >= 0 | partition +0.138 ns, top +0.100 ns, flat +0.092 ns | signoff-slice-02, signoff-top-02, `make flat-timing` |
-| scan shift at 25 MHz | slack >= 0 | partition +5.372 ns setup; flat +0.971 ns setup, +0.092 ns hold | signoff-slice-02, `make flat-timing` |
-| partition port budgets in all four instances | inputs 6.192 ns outside, outputs 1.5 ns inside | worst input 5.896 ns (cfg_in, u_slice0), worst output 0.776 ns | `make flat-timing` |
+| main clock at the slow corner, 5% OCV, 230 ps uncertainty | 7.692 ns, slack >= 0 | partition +0.499 ns, top +1.096 ns (each with the other's views), flat across both levels +0.729 ns | signoff-03, top-08-partition-repeaters |
+| hold, 50 ps uncertainty, every corner | slack >= 0 | partition +0.138 ns, top +0.100 ns, flat +0.092 ns | signoff-03, top-08-partition-repeaters |
+| scan shift at 25 MHz | slack >= 0 | partition +5.372 ns setup; flat +0.971 ns setup, +0.092 ns hold | signoff-03, top-08-partition-repeaters |
+| partition port budgets in all four instances | inputs 6.192 ns outside, outputs 1.5 ns inside | worst input 5.896 ns (cfg_in, u_slice0), worst output 0.776 ns | top-08-partition-repeaters |
 | symbol time | at most 3,408 / P + 16 = 1,720 cycles | 1,712 cycles, overhead 8 | testbench `+test=workload` |
 | carrier request to output | at most 11 cycles | 8 with an empty queue, 10 under random stalls | testbench `+test=workload`, `+test=stalls` |
-| static IR drop | 1.5% partition, 1.0% top | 0.052% and 0.092% | signoff-slice-02, signoff-top-02 |
+| static IR drop | 1.5% partition, 1.0% top | 0.052% and 0.092% | signoff-03 |
 | area | at most 7 mm2 | L of 6.238 mm2 (bounding box 8.772 mm2) | top-05-partition-abstract |
 | starting utilization | 63% partition, 62% top | 63.0% and 62.1% at the floorplan | slice-02-full-size, top-05-partition-abstract |
 | channels between partitions | at most 40 um | 40 um | top floorplan check |
 | scan | 4 chains per partition, 4 + 1 in the top, 21 at the pins | 21 chains shift through the routed netlists | verify-01 |
-| DRC and LVS, both levels | no marker | clean | signoff-slice-02, signoff-top-02 |
+| DRC and LVS, both levels | no marker | clean | signoff-03 |
 | cells | planned 26,000 per partition and 23,000 in the top | 16,987 and 13,483 after synthesis, 96,061 in all as routed | sizing-01 |
 
 ## Closed and open
 
-The partition's last whole sign-off run (signoff-slice-02) gave SIGNOFF OPEN:
+The partition's last whole sign-off run (signoff-03) gave SIGNOFF OPEN:
 27 checks passed, among them bench, coverage (99.0% lines, 97.7% branches),
 gate-level simulation, equivalence, RTL comparison, crossings, slack in both
 modes at every corner, clocks, electrical, power, IR drop, DRC and LVS. The
-top's (signoff-top-02) gave SIGNOFF OPEN with 29 checks passed.
+top's (signoff-03) gave SIGNOFF OPEN with 29 checks passed.
 
 Open, each in `signoff/pending`:
 
-- The partition's mutant draw: 24 of 30 caught, 26 needed. Six survivors
-  change no output that a test at the top's ports can see; their reasons are
-  in runs/signoff-slice-02.rst.
+- The partition's mutant draw: 25 of 30 caught, 26 needed, after three
+  attempts (the top-level testbench, its register and counter checks, and the
+  partition's own testbench). Four survivors change no output that any test
+  can see, and one (dummy cells while an old block drains after an N change)
+  is not excluded by the specification; runs/signoff-03.rst and
+  `signoff/pending` give the reasons.
 - The top's check of the levels, which waits for the partition's run to pass.
 
 The project's own checks pass: flat timing in both modes at three corners

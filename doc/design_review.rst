@@ -102,8 +102,10 @@ assertion that its credits never exceed 11.
        top-01-outline, which fitted the die to the L. In
        top-05-partition-abstract the L is 6.238 mm2 and the ``ifft_*`` pins
        stop 0.3 um inside the notch edge. The hand-off LEF's outline.
-     - floorplan check passed, 8 of 8 (top-05-partition-abstract); hand-off
-       LEF not yet run
+     - floorplan check passed, 8 of 8 (top-05-partition-abstract); the
+       hand-off LEF of ``make handoff BLOCK=nfb_top`` carries the L as two
+       OVERLAP rectangles, and its outline check passed 5 of 5 on the
+       layout of signoff-03
    * - DR-6
      - medium
      - Configuration written in traffic. A PLP entry rewritten mid-block maps

@@ -55,6 +55,12 @@ Open, each in `signoff/pending`:
   `signoff/pending` give the reasons.
 - The top's check of the levels, which waits for the partition's run to pass.
 
+Also open, outside sign-off: the top's supply straps reach 0.63 um past the
+die's south edge and 0.37 um past the west arm's north edge (the hand-off LEF
+blocks that overhang); the stricter antenna deck for nets across the
+partitions' edges did not finish within an hour on the top's GDS
+(top-08-partition-repeaters), and the router's antenna check found nothing.
+
 The project's own checks pass: flat timing in both modes at three corners
 (162 of 162), the floorplan targets at both levels, the scan shift of all 21
 chains, the four-state check after reset, and the equivalence of both final

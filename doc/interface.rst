@@ -613,6 +613,10 @@ Dummy cells are inserted only when all of these hold:
   the block that it follows. When that read stream has finished its block, the
   lag is 4N minus the write position.
 
+No dummy cell is inserted while the TI write stream waits for the old block to
+drain after an N change (see Commit). Dummy cells are inserted again, under
+the conditions above, once the writing of the new block starts.
+
 At most one dummy is inserted a cycle, and ``DUMMY_COUNT`` counts them. If BICM
 pauses inside a frame, nothing is inserted. The partition then waits, and
 ``slice_ready`` stays 0 once the prepared symbols are used up.

@@ -236,6 +236,8 @@ module nfb_tb;
   bit midframe_armed [4];
   int midframe_length [4];
   bit orphan_next [4];
+  int stop_at [4];
+  int planned_lengths [4][$];
 
   // L1 stream
   logic [15:0] l1_send_queue [$];
@@ -312,6 +314,8 @@ module nfb_tb;
   int blocks_checked [4];
   int cells_checked [4];
   int dummies_seen [4];
+  int strict_block [4];
+  bit strict_checked [4];
   int fi_order [1024];
 
   // reference model
@@ -521,16 +525,19 @@ module nfb_tb;
     int columns;
     int cells;
     int dummies;
+    int place;
     version = slice_version_for(slice, block);
     columns = slice_columns[slice][version];
     cells = 0;
     dummies = 0;
+    place = 0;
     for (int j = 0; j < 4 * columns; j++) begin
       logic [23:0] actual;
       bit boundary;
       logic [15:0] entry;
       if (failed) return;
       if (j / 4 >= slice_cells[slice][version][j % 4]) continue;
+      place++;
       if (!block_seen[slice][j]) begin
         if (expected_queue[slice].size() == 0) miss_slice(slice, block, j, "stream ran dry under a discarded cell", 24'd0, 24'd0);
         else void'(expected_queue[slice].pop_front());
@@ -545,9 +552,14 @@ module nfb_tb;
         entry = expected_queue[slice][0][15:0];
       end
       if (expected_queue[slice].size() > 0 && stored_iq(slice, entry) === actual) begin
+        if (block == strict_block[slice] && place == 2 && !(boundary && entry[15]))
+          miss_slice(slice, block, j, "second cell of the block is not a FECFrame's first header cell", stored_iq(slice, entry), actual);
         void'(expected_queue[slice].pop_front());
         cells++;
       end else if (boundary && block > 0 && actual === dummy_iq(slice)) begin
+        if (block == strict_block[slice] && place > 1)
+          miss_slice(slice, block, j, $sformatf("dummy at cell %0d of a block that takes one at its first cell only", place),
+                     stored_iq(slice, entry), actual);
         dummies++;
       end else if (expected_queue[slice].size() == 0) begin
         miss_slice(slice, block, j, "no cell was sent for this place", 24'd0, actual);
@@ -557,6 +569,7 @@ module nfb_tb;
         miss_slice(slice, block, j, stored_text(entry), stored_iq(slice, entry), actual);
       end
     end
+    if (block == strict_block[slice]) strict_checked[slice] = 1;
     blocks_checked[slice]++;
     cells_checked[slice] += cells;
     dummies_seen[slice] += dummies;
@@ -775,6 +788,7 @@ module nfb_tb;
           ifft_ready = random_below(4) != 0;
         end
       end
+      2: ifft_ready = 1'b0;
       default: ifft_ready = 1'b1;
     endcase
   endfunction
@@ -832,7 +846,8 @@ module nfb_tb;
         end
       end
       if (pause_left[s] > 0) pause_left[s]--;
-      if (bicm_enable && send_queue[s].size() == 0 && pause_left[s] == 0) begin
+      if (bicm_enable && send_queue[s].size() == 0 && pause_left[s] == 0
+          && (stop_at[s] < 0 || stream_position[s] < stop_at[s])) begin
         if (pause_armed[s] && !in_frame[s] && stream_position[s] % 840 >= pause_window_low[s]
             && stream_position[s] % 840 <= pause_window_high[s]) begin
           pause_armed[s] = 0;
@@ -840,6 +855,7 @@ module nfb_tb;
           pause_count[s]++;
           $display("[%0d] slice %0d stream pauses for %0d cycles after %0d cells", cycle, s, pause_length[s], stream_position[s]);
         end else begin
+          if (planned_lengths[s].size() > 0) truncate_next[s] = planned_lengths[s].pop_front();
           generate_frame(s);
         end
       end
@@ -1072,6 +1088,10 @@ module nfb_tb;
       short_model[s] = 0;
       short_pending[s] = 0;
       orphan_next[s] = 0;
+      stop_at[s] = -1;
+      planned_lengths[s].delete();
+      strict_block[s] = -1;
+      strict_checked[s] = 0;
       blocks_checked[s] = 0;
       cells_checked[s] = 0;
       dummies_seen[s] = 0;
@@ -1266,6 +1286,29 @@ module nfb_tb;
     $display("%0d preambles, %0d data symbols, %0d beats, %0d stall cycles, worst latency %0d, worst symbol %0d cycles",
              preambles_checked, data_count, beats_transferred, stall_cycles, worst_latency, worst_symbol_cycles);
     $display("at most %0d L1 cells taken while a complete block was held or read", l1_worst_held);
+  endfunction
+
+  // end the stream of a one-PLP slice with a complete FECFrame whose last cell is at the target position
+  // The first frames are cut short to make up the difference, two of them when one would be too long.
+  function automatic void plan_stop(int slice, int target);
+    int length;
+    int footprint;
+    int remaining;
+    int spare;
+    length = plp_frame_cells[slice][plp_rotation[slice][0]];
+    footprint = HEADER_CELLS + length;
+    remaining = target - stream_position[slice];
+    spare = remaining % footprint;
+    if (plp_rotation_size[slice] != 1 || remaining < 2 * footprint)
+      fail($sformatf("bench plan: slice %0d cannot stop at cell %0d from %0d", slice, target, stream_position[slice]));
+    planned_lengths[slice].delete();
+    if (spare >= HEADER_CELLS + 1) begin
+      planned_lengths[slice].push_back(spare - HEADER_CELLS);
+    end else if (spare > 0) begin
+      planned_lengths[slice].push_back(300);
+      planned_lengths[slice].push_back(spare + footprint - 300 - 2 * HEADER_CELLS);
+    end
+    stop_at[slice] = target;
   endfunction
 
   // tests
@@ -1632,6 +1675,68 @@ module nfb_tb;
     expect_blocks(block + 1);
   endtask
 
+  // slice 0 changes N at block B, whose first cell ends the last FECFrame before a gap in its stream
+  task automatic test_drain();
+    logic [31:0] value;
+    int block;
+    build_pilot_map(0);
+    plan_default_plps();
+    plp_rotation_size[0] = 1;
+    frame_symbols = 64;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bound_check = 0;
+    watchdog_cycles = 100000;
+    bring_up(1);
+
+    // commit N = 600 in slice 0 two blocks ahead
+    wait_data_symbols(1);
+    block = 0;
+    for (int s = 0; s < 4; s++) begin
+      read_register(slice_address(s, SLICE_BLOCK_COUNT), value);
+      if (int'(value) > block) block = int'(value);
+    end
+    block += 2;
+    stage_end[0] = stage_start[0] + 599;
+    stage_slice_cells(0, 600);
+    program_slice_shadows(0);
+    program_slice_commit(0, block);
+    add_slice_version(0, block);
+    program_top_shadows();
+    program_top_commit(block);
+    add_top_version(block);
+    strict_block[0] = block;
+    $display("[%0d] commit at block %0d: slice 0 to 600 carriers and N 600", cycle, block);
+
+    // end the slice 0 stream with the first cell of block B
+    expect_register(slice_address(0, SLICE_DUMMY_COUNT), 0, "DUMMY_COUNT");
+    plan_stop(0, 4 * 840 * block + 1);
+    $display("[%0d] slice 0 stream stops after cell %0d", cycle, stop_at[0]);
+
+    // stall the output after the old block's reads are well under way, so the drain stays frozen
+    do read_register(slice_address(0, SLICE_BLOCK_COUNT), value); while (int'(value) < block && !failed);
+    wait_data_symbols(data_count + 1);
+    wait_cycles(400);
+    ready_mode = 2;
+    $display("[%0d] ifft_ready held low after %0d data symbols", cycle, data_count);
+    read_register(slice_address(0, SLICE_BLOCK_COUNT), value);
+    if (int'(value) != block) fail($sformatf("bench plan: slice 0 writes block %0d during the stall", value));
+    expect_register(slice_address(0, SLICE_DUMMY_COUNT), 0, "DUMMY_COUNT");
+
+    // resume with a new FECFrame while the drain waits
+    wait_cycles(300);
+    stop_at[0] = -1;
+    $display("[%0d] slice 0 stream resumes with a new FECFrame", cycle);
+    wait_cycles(300);
+    ready_mode = 0;
+    $display("[%0d] ifft_ready released", cycle);
+
+    wait_data_symbols(4 * (block + 1));
+    if (!strict_checked[0]) fail($sformatf("block %0d of slice 0 was not checked", block));
+    expect_register(slice_address(0, SLICE_ACTIVE_TI_CELLS), 600, "ACTIVE_TI_CELLS");
+    expect_slice_counters(0);
+    expect_blocks(block + 1);
+  endtask
+
   task automatic test_regs();
     logic [31:0] value;
     collect_misses = 1;
@@ -1946,6 +2051,7 @@ module nfb_tb;
       "regs": test_regs();
       "reconfig": test_reconfig();
       "starve": test_starve();
+      "drain": test_drain();
       "preamble": test_preamble();
       "ti_blocks_840": test_ti_blocks(0);
       "ti_blocks_small": test_ti_blocks(1);

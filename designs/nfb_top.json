@@ -76,6 +76,7 @@
    "+test=regs",
    "+test=reconfig",
    "+test=starve",
+   "+test=drain",
    "+test=preamble",
    "+test=ti_blocks_840",
    "+test=ti_blocks_small"

@@ -615,7 +615,10 @@ Dummy cells are inserted only when all of these hold:
 
 No dummy cell is inserted while the TI write stream waits for the old block to
 drain after an N change (see Commit). Dummy cells are inserted again, under
-the conditions above, once the writing of the new block starts.
+the conditions above, once the writing of the new block starts. The request
+for dummies is registered, so a dummy that was asked for in the last cycles
+before the new block's first cell reached the write stream can still follow
+that cell during the drain. No dummy is asked for once the drain has begun.
 
 At most one dummy is inserted a cycle, and ``DUMMY_COUNT`` counts them. If BICM
 pauses inside a frame, nothing is inserted. The partition then waits, and

@@ -193,43 +193,11 @@ same files and the partition's own sign-off report,
 ``build/signoff/nfb_slice/report.json``, which
 ``signoff run signoff/nfb_slice.toml`` writes.
 
-The partition's layout and checks stand as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 26 28
-
-   * - check
-     - result
-     - run
-   * - setup slack, sign-off, slow corner
-     - +0.499 ns
-     - slice-07-openroad-options
-   * - hold slack, sign-off
-     - +0.138 ns
-     - slice-07-openroad-options
-   * - shift mode setup / hold
-     - +5.445 / +0.123 ns
-     - slice-07-openroad-options
-   * - sign-off's slack, electrical, clocks, placement, grid, macros,
-       antenna, routing, DRC and LVS
-     - passed
-     - slice-07-openroad-options
-   * - final netlist equal to the RTL
-     - proved
-     - verify-01
-   * - scan shift through the four chains
-     - passed
-     - verify-01
-   * - flat timing in the top, every budget
-     - met
-     - top-07-flat-timing
-   * - sign-off's IR drop and power
-     - not yet run
-     -
-   * - sign-off's RTL and netlist checks
-     - not yet run
-     -
+The partition's whole sign-off run gave SIGNOFF PASS (signoff-04), with
+setup slack +0.499 ns and hold slack +0.138 ns over both modes and every
+corner. Its final netlist is proved equal to the RTL and its four scan chains
+shift (verify-01), and flat timing in the top meets every budget in all four
+instances (top-08-partition-repeaters).
 
 Placement
 ---------
@@ -272,15 +240,15 @@ The static drop allowed on each rail is 2.5%, split between the levels because
 their drops add.
 
 =========== ====== ================= ======================================
-level       share  at 1.2 V nominal  estimate so far
+level       share  at 1.2 V nominal  measured
 =========== ====== ================= ======================================
-partition   1.5%   18 mV             0.25% VDD, 0.62% VSS (slice-06-grid)
-top         1.0%   12 mV             not yet run
+partition   1.5%   18 mV             0.052% on the workload (signoff-04)
+top         1.0%   12 mV             0.092% on the workload (signoff-04)
 =========== ====== ================= ======================================
 
-The partition's estimate is taken at the typical corner with every input
-toggling in a tenth of the cycles. Sign-off's own drop at both levels waits
-for the workload's activity.
+Sign-off feeds the partition over its TopMetal1 pins and the top over its
+TopMetal2 straps, at the typical corner with the activity of the testbench's
+workload.
 
 Clock
 -----

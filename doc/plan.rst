@@ -630,8 +630,8 @@ total      2.5%     30 mV              27 mV
 With straps every 75.6 um the partition's estimated worst drop was 1.16% on
 VDD. Every 50.4 um it is 0.25% on VDD and 0.62% on VSS (slice-06-grid). That
 estimate is taken at the typical corner with every input toggling in a tenth
-of the cycles. Sign-off's own drop at both levels waits for the workload's
-activity and has not yet been run.
+of the cycles. On the workload's activity sign-off measured 0.052% in the
+partition and 0.092% at the top (signoff-04).
 
 Verification
 ------------
@@ -667,4 +667,12 @@ run                 what it shows
 ``preamble``        L1 blocks late, partial and restarted by the start mark
 ``ti_blocks_840``   eight and more consecutive TI blocks at N = 840
 ``ti_blocks_small`` the same at small N with fill
+``drain``           an N change whose drain is held by an output stall
+                    while the stream pauses and resumes; no dummy enters
+                    the new block after its first cell
 =================== ====================================================
+
+The partition has a testbench of its own, ``tb/nfb_slice_tb.sv``, for what
+only its pins show: inputs held through the reset release, more than 8,192
+short symbols counted exactly, and the configuration read and response
+timing.

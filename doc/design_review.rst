@@ -8,10 +8,11 @@ interface*. The last two columns give what covers each finding now and the
 result of what has been run. A finding counts as passed only for the parts
 that were run.
 
-Testbench runs are named by their ``+test=`` argument. All ten ran in the
+Testbench runs are named by their ``+test=`` argument. All ran in the
 simulator (Verilator 5.046) under sign-off's bench check
 (``signoff run signoff/nfb_top.toml --only lock,design,bench``) on commit
-07611a9, and all ten passed. No miss is listed in ``signoff/pending``.
+07611a9, and all passed; ``drain`` joined at cc6bb90 and passed in
+signoff-04. No miss is listed in ``signoff/pending``.
 
 =================== ======== ==========================================
 run                 result   figures
@@ -27,6 +28,7 @@ run                 result   figures
 ``preamble``        passed
 ``ti_blocks_840``   passed
 ``ti_blocks_small`` passed
+``drain``           passed   added for the mutant draw (signoff-04)
 =================== ======== ==========================================
 
 The model's self-tests (``python3 -m pytest model``, 32 tests) and its bank

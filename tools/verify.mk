@@ -2,7 +2,7 @@
 
 VERIFY := build/verify
 VERIFY_THREADS := 4
-.PHONY: eqcheck xcheck scan-shift
+.PHONY: equivalence xcheck scan-shift
 
 # Sources of a design as sign-off reads them
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
@@ -23,7 +23,7 @@ eqcheck_command = env BLOCK=$(BLOCK) NETLIST=$(EQCHECK_NETLIST) WORK=$(VERIFY)/e
   REF_OPTIONS="$(eqcheck_reference_options_$(BLOCK))" THREADS=$(VERIFY_THREADS) BUDGET=$(EQCHECK_BUDGET) \
   tools/eqcheck/check.sh
 
-eqcheck:
+equivalence:
 	@scripts/run_check.sh $(VERIFY)/eqcheck/$(BLOCK).log $$(($(EQCHECK_BUDGET) + 300)) $(eqcheck_command)
 
 # Four-state run of the top's RTL: control outputs known after reset.

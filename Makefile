@@ -215,6 +215,6 @@ signoff:
 	$(call signoff_check,xcheck,$(submake) xcheck)
 	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
 	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=build/nfb_top STAGE=finish)
-	$(call signoff_check,eqcheck_nfb_slice,$(submake) eqcheck BLOCK=nfb_slice BUILD=build/nfb_slice)
-	$(call signoff_check,eqcheck_nfb_top,$(submake) eqcheck BLOCK=nfb_top BUILD=build/nfb_top)
+	$(call signoff_check,equivalence_nfb_slice,$(submake) equivalence BLOCK=nfb_slice BUILD=build/nfb_slice)
+	$(call signoff_check,equivalence_nfb_top,$(submake) equivalence BLOCK=nfb_top BUILD=build/nfb_top)
 	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)

@@ -31,7 +31,7 @@ violations, 0 DRC markers, 99.0% of lines and 97.7% of branches covered.
 Diagnosis and fix
 -----------------
 
-The equivalence checker (``make eqcheck BLOCK=nfb_slice``) proves the same
+The equivalence checker (``make equivalence BLOCK=nfb_slice``) proves the same
 netlist equal to the RTL at every output and SRAM pin, so the netlist is
 right and the register-by-register comparison cannot pair the half-select
 registers with the RTL's. They are listed under ``[[retimed]]`` in the

@@ -1,5 +1,5 @@
 slice-01-scan-enable: the scan enable against the functional clock
-=================================================================
+==================================================================
 
 This run took the slice RTL as it stood in the working tree before its first
 commit (16,347 cells after synthesis) through floorplan and placement, to try

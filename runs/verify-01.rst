@@ -13,8 +13,8 @@ Targets
 =======================================  ====================================================
 Target                                   Check
 =======================================  ====================================================
-``make eqcheck BLOCK=nfb_slice``         final netlist equal to the RTL, scan held off
-``make eqcheck BLOCK=nfb_top``           the same for the top, partitions compared at pins
+``make equivalence BLOCK=nfb_slice``     final netlist equal to the RTL, scan held off
+``make equivalence BLOCK=nfb_top``       the same for the top, partitions compared at pins
 ``make xcheck``                          control outputs of the top's RTL 0 or 1 after reset
 ``make scan-shift BLOCK=nfb_slice``      every chain of the partition's final netlist
 ``make scan-shift BLOCK=nfb_top``        every chain of the top, partition netlists linked

@@ -17,14 +17,14 @@ checks=(
   "early_nfb_slice|signoff run signoff/nfb_slice.toml --early build/nfb_slice/place.def --out $out/early-nfb_slice"
   "floorplan_nfb_slice|make check-floorplan BLOCK=nfb_slice STAGE=place"
   "views_nfb_slice|make finish abstract BLOCK=nfb_slice"
-  "equivalence_nfb_slice|make eqcheck BLOCK=nfb_slice"
+  "equivalence_nfb_slice|make equivalence BLOCK=nfb_slice"
   "scan_nfb_slice|make scan-shift BLOCK=nfb_slice"
   "flow_nfb_top|make drt BLOCK=nfb_top"
   "gate_nfb_top|python3 scripts/check_flow.py nfb_top build/nfb_top/drt.summary signoff/pending"
   "early_nfb_top|signoff run signoff/nfb_top.toml --early build/nfb_top/place.def --out $out/early-nfb_top"
   "floorplan_nfb_top|make check-floorplan BLOCK=nfb_top STAGE=place"
   "views_nfb_top|make finish BLOCK=nfb_top"
-  "equivalence_nfb_top|make eqcheck BLOCK=nfb_top"
+  "equivalence_nfb_top|make equivalence BLOCK=nfb_top"
   "scan_nfb_top|make scan-shift BLOCK=nfb_top"
 )
 

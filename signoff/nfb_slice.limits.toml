@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling at twice the planned 26,000 cells
-cells = 52000
+# Sign-off allows 1.5 times this setting, so synthesis may give up to
+# 52,000 cells, twice the planned 26,000
+cells = 34667
 
 # Share of the 2.5% static drop allowed on each rail
 [limits]
@@ -28,3 +29,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# Outline from the starting utilization of 63%: 1,300 x 904 um
+[[goal]]
+figure = "die_area_um2"
+max = 1175200

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling at twice the planned 23,000 cells of the top level
-cells = 46000
+# Sign-off allows 1.5 times this setting, so synthesis may give up to
+# 46,000 cells in the top's own logic, twice the planned 23,000
+cells = 30667
 
 # Share of the 2.5% static drop allowed on each rail
 [limits]
@@ -60,3 +61,14 @@ output_ns = [0.0, 18.0]
 figure = "symbol_overhead_cycles"
 value = "bench_symbol_cycles - 3408 / bench_lanes"
 max = 16
+
+# Carrier request to output in the sustained workload, without bank contention
+[[goal]]
+figure = "bench_request_latency"
+max = 11
+
+# Bounding box of the L from the starting utilization of 62%: 3,980 x 2,204 um.
+# The L's own area, at most 7 mm2, is measured by the project's floorplan check.
+[[goal]]
+figure = "die_area_um2"
+max = 8771920

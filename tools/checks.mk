@@ -1,16 +1,23 @@
 # Layout checks: flat timing and floorplan targets
 
-.PHONY: flat-timing check-floorplan
+.PHONY: flat-timing check-floorplan antenna-edges
 
 # Flat timing of the top with the partition's netlist, one laypnr session a
 # mode and corner, then a summary over all of them. laypnr times the linked
-# hierarchy in about 4 s a session, where sta took 38 s. BUDGET_INSIDE and
-# BUDGET_OUTSIDE replace the budgets that the partition's constraints give.
-FLAT := build/flat
+# hierarchy in about 4 s a session, where sta took 38 s. Each level's final
+# netlist and parasitics come from its sign-off run by default; a flow build
+# folder may stand in for either, with its nominal SPEF scaled to the corner.
+# FLAT_CELLS=kit times with the kit's own cell release instead of its flow's
+# copies, which sign-off reads. BUDGET_INSIDE and BUDGET_OUTSIDE replace the
+# late budgets of the partition's outputs and inputs.
+FLAT ?= build/flat
+FLAT_TOP ?= build/signoff/nfb_top
+FLAT_PARTITION ?= build/signoff/nfb_slice
+FLAT_CELLS ?= platform
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typ fast
-flat_session_command = MODE=$(1) CORNER=$(2) FLAT_DIR=$(FLAT) \
-  laypnr -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl
+flat_session_command = MODE=$(1) CORNER=$(2) FLAT_DIR=$(FLAT) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_CELLS=$(FLAT_CELLS) \
+  timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl
 flat_summary_command = FLAT_DIR=$(FLAT) MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" \
   BUDGET_INSIDE=$(BUDGET_INSIDE) BUDGET_OUTSIDE=$(BUDGET_OUTSIDE) tclsh scripts/flat_timing.tcl
 
@@ -20,7 +27,7 @@ flat-timing:
 	  echo "flat timing: $$mode at $$corner, log in $(FLAT)/$${mode}_$${corner}.log"; \
 	  rm -f $(FLAT)/$${mode}_$${corner}.txt $(FLAT)/$${mode}_$${corner}.rpt; \
 	  $(call flat_session_command,$$mode,$$corner) > $(FLAT)/$${mode}_$${corner}.log 2>&1 \
-	    || echo "flat timing: $$mode at $$corner stopped, see its log"; \
+	    || { echo "flat timing: $$mode at $$corner stopped, see its log"; rm -f $(FLAT)/$${mode}_$${corner}.txt; }; \
 	done; done
 	$(flat_summary_command)
 
@@ -31,6 +38,33 @@ check_floorplan_nfb_top = BUILD_DIR=$(BUILD) STAGE=$(STAGE) \
   laypnr -exit -no_splash -threads $(THREADS) scripts/check_floorplan_top.tcl
 check_floorplan_nfb_slice = python3 scripts/check_slice_floorplan.py $(BUILD)/$(STAGE).def
 
+# The top's final GDS against its L, at the finish stage only, since the
+# database has no view of the cells', SRAMs' and partitions' own layouts.
+# Both checks run, and either fails the target.
+PYTHON_EXE ?= python3
+check_outline_nfb_top = $(PYTHON_EXE) scripts/check_outline.py $(BUILD)/final.gds $(BUILD)/final.def
+check_outline = $(if $(filter finish,$(STAGE)),$(check_outline_$(BLOCK)))
+
 check-floorplan:
 	$(if $(check_floorplan_$(BLOCK)),,$(error no floorplan check for $(BLOCK)))
-	$(check_floorplan_$(BLOCK)) 2>&1 | tee $(BUILD)/check_floorplan_$(STAGE).log
+	{ status=0; $(check_floorplan_$(BLOCK)) || status=1; \
+	  $(if $(check_outline),$(check_outline) || status=1;) exit $$status; } 2>&1 | tee $(BUILD)/check_floorplan_$(STAGE).log
+
+# Antenna ratios of a final GDS by a stricter copy of the kit's deck, which
+# also sees the nets across the partitions' edges. Ratios up to ANTENNA_ALLOW
+# times a rule's limit may stand; a run past ANTENNA_MINUTES fails.
+ANTENNA_MINUTES ?= 60
+ANTENNA_ALLOW ?= 1.0
+ANTENNA_DIR = $(BUILD)/antenna_edges
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+sram_lef = $(firstword $(wildcard $(KIT_LEF)/$(1).lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(1).lef))
+block_macros = $(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(1)/setup.tcl)
+antenna_view = $(if $(filter RM_IHPSG13_%,$(1)),--lef $(call sram_lef,$(1)),--lef build/$(1)/abstract/$(1).lef \
+  --block $(1)=build/$(1)/final.def $(foreach inner,$(call block_macros,$(1)),--lef $(call sram_lef,$(inner))))
+antenna_views = --lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(call antenna_view,$(macro)))
+
+antenna-edges:
+	@mkdir -p $(ANTENNA_DIR)
+	THREADS=$(THREADS) ANTENNA_MINUTES=$(ANTENNA_MINUTES) PYTHON_EXE=$(PYTHON_EXE) \
+	  bash scripts/antenna_edges.sh $(BUILD)/final.gds $(BUILD)/final.def $(ANTENNA_DIR) \
+	  $(antenna_views) --allow $(ANTENNA_ALLOW) 2>&1 | tee $(ANTENNA_DIR)/antenna_edges.log

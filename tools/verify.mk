@@ -2,7 +2,7 @@
 
 VERIFY := build/verify
 VERIFY_THREADS := 4
-.PHONY: equivalence xcheck scan-shift
+.PHONY: equivalence equivalence-supplies xcheck scan-shift
 
 # Sources of a design as sign-off reads them
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
@@ -15,16 +15,26 @@ cell_models = $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_std
 # Equivalence of the final netlist with the RTL; the partitions are black
 # boxes at the top. EQCHECK_NETLIST names another candidate.
 EQCHECK_NETLIST ?= $(BUILD)/$(BLOCK).v
+EQCHECK_WORK ?= $(VERIFY)/eqcheck/$(BLOCK)
 EQCHECK_BUDGET ?= 1800
 eqcheck_reference_options_nfb_top := --blackbox nfb_slice
 
-eqcheck_command = env BLOCK=$(BLOCK) NETLIST=$(EQCHECK_NETLIST) WORK=$(VERIFY)/eqcheck/$(BLOCK) \
+eqcheck_command = env BLOCK=$(BLOCK) NETLIST=$(EQCHECK_NETLIST) WORK=$(EQCHECK_WORK) \
   RTL_FILES="$(call design_files,$(BLOCK))" LIBERTY="$(filter-out build/%,$(SYNTH_LIBS))" \
   REF_OPTIONS="$(eqcheck_reference_options_$(BLOCK))" THREADS=$(VERIFY_THREADS) BUDGET=$(EQCHECK_BUDGET) \
   tools/eqcheck/check.sh
 
 equivalence:
-	@scripts/run_check.sh $(VERIFY)/eqcheck/$(BLOCK).log $$(($(EQCHECK_BUDGET) + 300)) $(eqcheck_command)
+	@scripts/run_check.sh $(EQCHECK_WORK).log $$(($(EQCHECK_BUDGET) + 300)) $(eqcheck_command)
+
+# Equivalence of a netlist with supply pins, SUPPLY_NETLIST: every instance
+# must reach both supplies, which are then taken off for the check
+SUPPLY_NETLIST ?= $(HANDOFF)/$(BLOCK).supplies.v
+equivalence-supplies:
+	@mkdir -p $(EQCHECK_WORK)
+	@python3 scripts/handoff_strip_supplies.py $(SUPPLY_NETLIST) $(EQCHECK_WORK)/stripped.v --top $(BLOCK) \
+	  || { echo "0 passed, 1 failed"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(EQCHECK_WORK)/stripped.v EQCHECK_WORK=$(EQCHECK_WORK)
 
 # Four-state run of the top's RTL: control outputs known after reset.
 # XCHECK_ARGS adds plusargs, +skip_reset for one.

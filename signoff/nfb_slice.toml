@@ -79,10 +79,3 @@ output_ns = [0.0, 6.192]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The register-by-register comparison finds another next state for the
-# frequency interleaver's half-select registers, although the equivalence
-# checker proves the final netlist equal to the RTL at every output and SRAM
-# pin (make equivalence). What they feed rests on the random runs.
-[[retimed]]
-registers = ["u_slice_mem.u_fi_write.fifo_half", "u_slice_mem.u_fi_write.slot_half"]
-reason = "the next-state comparison differs for these registers alone; the equivalence checker proves the whole netlist equal to the RTL at its outputs and SRAM pins; which registers synthesis used in their place is not found yet"

@@ -39,7 +39,7 @@ module nfb_fi_write
   logic [16:0]               map_tag;
   logic [BANKS-1:0]          fifo_bank [DEPTH];
   logic [BANK_ADDR_BITS-1:0] fifo_row [DEPTH];
-  logic                      fifo_half [DEPTH];
+  logic [DEPTH-1:0]          fifo_half;
   logic [2:0]                fifo_write;
   logic [2:0]                fifo_read;
   logic [3:0]                fifo_count;
@@ -47,7 +47,7 @@ module nfb_fi_write
   logic                      slot_valid [SLOTS];
   logic [BANKS-1:0]          slot_bank [SLOTS];
   logic [BANK_ADDR_BITS-1:0] slot_row [SLOTS];
-  logic                      slot_half [SLOTS];
+  logic [SLOTS-1:0]          slot_half;
   logic [CELL_BITS-1:0]      slot_cell [SLOTS];
   logic                      slot_open [SLOTS];
   logic                      chosen;

@@ -67,6 +67,21 @@ proc polygon_meets_box {points box} {
   }
   inside_polygon $points [expr {($bx0 + $bx1) / 2.0}] [expr {($by0 + $by1) / 2.0}]
 }
+proc outside_shape {kind box} {
+  lassign $box x0 y0 x1 y1
+  lappend ::outside "$kind at ([um $x0], [um $y0]) ([um $x1], [um $y1])"
+}
+proc box_inside_polygon {points box} {
+  lassign $box bx0 by0 bx1 by1
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+    if {$x0 == $x1 && $x0 > $bx0 && $x0 < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} { return 0 }
+    if {$y0 == $y1 && $y0 > $by0 && $y0 < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} { return 0 }
+  }
+  inside_polygon $points [expr {($bx0 + $bx1) / 2.0}] [expr {($by0 + $by1) / 2.0}]
+}
 
 # Gather the macros
 set partitions {}
@@ -86,6 +101,8 @@ set notch [list [expr {[$die xMax] - [dbu $neighbour_width]}] [expr {[$die yMax]
 set neighbour_box [lmap value $notch { um $value }]
 
 # Read the routed wires shape by shape, which only a routed stage has
+set outline [[$block getDieAreaPolygon] getPoints]
+set outside {}
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set routed_nets 0
@@ -99,6 +116,7 @@ foreach net [$block getNets] {
   $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
     if {[boxes_meet [box_of $shape] $notch]} { lappend routed_in_notch [$net getName] }
+    if {![box_inside_polygon $outline [box_of $shape]]} { outside_shape "[$net getName] wire" [box_of $shape] }
     set layer [$shape getTechLayer]
     if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
       lappend routed_too_high "[$net getName] on [$layer getName]"
@@ -107,7 +125,6 @@ foreach net [$block getNets] {
 }
 
 # Check the L's area
-set outline [[$block getDieAreaPolygon] getPoints]
 set area 0.0
 set count [llength $outline]
 for {set i 0} {$i < $count} {incr i} {
@@ -141,11 +158,45 @@ foreach net [$block getNets] {
 }
 result notch [expr {![llength $intruders]}] "neighbour box $neighbour_box um; inside it: [lrange [lsort -unique $intruders] 0 5]"
 
+# Check that every shape of the database lies inside the L, so that a
+# neighbour abutting any of its edges meets none of them
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[box_inside_polygon $outline [box_of $shape]]} continue
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [[$shape getTechVia] getName] : [[$shape getBlockVia] getName]}]
+        outside_shape "[$net getName] $via" [box_of $shape]
+      } else {
+        outside_shape "[$net getName] [[$shape getTechLayer] getName]" [box_of $shape]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![box_inside_polygon $outline [box_of [$inst getBBox]]]} { outside_shape [$inst getName] [box_of [$inst getBBox]] }
+}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {![box_inside_polygon $outline [box_of $shape]]} { outside_shape "pin [$term getName]" [box_of $shape] }
+    }
+  }
+}
+set fills 0
+foreach fill [$block getFills] {
+  incr fills
+  set rect [$fill getRect]
+  if {![box_inside_polygon $outline [box_of $rect]]} { outside_shape "fill [[$fill getTechLayer] getName]" [box_of $rect] }
+}
+set shown [lrange $outside 0 3]
+result outline [expr {![llength $outside]}] "[llength $outside] shapes outside the L, of wires, supply wires, instances, pins and $fills fills; e.g. $shown"
+
 # Check the pin edges
 set strip_top [dbu $strip_height]
 set mouth [expr {([[[dict get $partitions u_slice2] getBBox] xMax] + [[[dict get $partitions u_slice3] getBBox] xMin]) / 2}]
 set misplaced {}
-set groups {bicm 0 ifft 0 south 0 other 0}
+set groups {bicm 0 ifft 0 south 0 supply 0 other 0}
 foreach term [$block getBTerms] {
   set name [$term getName]
   set pins [$term getBPins]
@@ -160,12 +211,15 @@ foreach term [$block getBTerms] {
   } elseif {[string match reg_* $name] || [string match scan_* $name]} {
     dict incr groups south
     if {$y0 != 0} { lappend misplaced "$name at ([um $x0], [um $y0])" }
+  } elseif {[$term getSigType] in {POWER GROUND}} {
+    # The supply pins are the TopMetal2 straps over the L, which end at the core
+    dict incr groups supply
   } else {
     dict incr groups other
     if {$x0 != 0 && $y0 != 0 && $x1 != [$die xMax] && $y1 != [$die yMax]} { lappend misplaced "$name off the edge" }
   }
 }
-result pins [expr {![llength $misplaced]}] "[dict get $groups bicm] BICM west, [dict get $groups ifft] IFFT at the mouth x=[um $mouth], [dict get $groups south] south; wrong: [lrange $misplaced 0 5]"
+result pins [expr {![llength $misplaced]}] "[dict get $groups bicm] BICM west, [dict get $groups ifft] IFFT at the mouth x=[um $mouth], [dict get $groups south] south, [dict get $groups supply] supply; wrong: [lrange $misplaced 0 5]"
 
 # Check the macro orientations
 set turned {}

@@ -23,8 +23,15 @@ set die_height [expr {$notch_y + max($partition_height, $neighbour_height)}]
 set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 puts [format "floorplan: die %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
 
-# Draw the die as the L, with rows over all of it
-initialize_floorplan -die_area $outline -core_area $outline -site CoreSite
+# Draw the die as the L, with rows a site and a row inside each of its edges.
+# The cells' wells reach 0.39 um past a row and the grid's via stacks on an
+# outer rail 0.63 um, which on the die's edge would meet an abutting neighbour.
+set margin_x 0.48
+set margin_y 3.78
+set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] $margin_y \
+  [expr {$die_width - $margin_x}] [expr {$notch_y - $margin_y}] [expr {$notch_x - $margin_x}] [expr {$notch_y - $margin_y}] \
+  [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}] $margin_x [expr {$die_height - $margin_y}]]
+initialize_floorplan -die_area $outline -core_area $core -site CoreSite
 make_kit_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -43,7 +50,8 @@ foreach inst [$block getInsts] {
   puts "floorplan: $name at ($x, $y) $orientation"
 }
 
-# Place the strip's SRAMs on its south edge, pins facing north
+# Place the strip's SRAMs on its south edge, pins facing north, by the
+# database, since the core starts a row above that edge
 set preamble_buffers {}
 set pilot_maps {}
 foreach inst [$block getInsts] {
@@ -55,12 +63,14 @@ set sram_width [microns [[[ord::get_db] findMaster $sram_master] getWidth]]
 set sram_height [microns [[[ord::get_db] findMaster $sram_master] getHeight]]
 set x $preamble_x
 foreach name [lsort $preamble_buffers] {
-  place_macro -macro_name $name -location [list $x 0] -orientation MX -exact
+  [$block findInst $name] setOrient MX
+  [$block findInst $name] setLocation [ord::microns_to_dbu $x] 0
   set x [expr {$x + $sram_width + 2 * $sram_halo}]
 }
 set x $pilot_x
 foreach name [lsort $pilot_maps] {
-  place_macro -macro_name $name -location [list $x 0] -orientation MX -exact
+  [$block findInst $name] setOrient MX
+  [$block findInst $name] setLocation [ord::microns_to_dbu $x] 0
   set x [expr {$x + $sram_width + 2 * $sram_halo}]
 }
 foreach inst [$block getInsts] {

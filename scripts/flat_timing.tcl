@@ -1,96 +1,184 @@
 # Flat timing across the partitions
 
-set flat_dir [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "build/flat"}]
-set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/nfb_top"}]
-set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : "build/nfb_slice"}]
-set flat_modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
-set flat_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow typ fast"}]
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set flat_dir [setting FLAT_DIR build/flat]
+set top_source [setting FLAT_TOP build/signoff/nfb_top]
+set partition_source [setting FLAT_PARTITION build/signoff/nfb_slice]
+set flat_modes [setting MODES "func shift"]
+set flat_corners [setting CORNERS "slow typ fast"]
 set partition_clock clk
 
-# Partition ports by interface, as constraints/nfb_slice_ports.sdc groups them
-set port_groups {
-  bicm_in    {input  {bicm_valid bicm_cell[*]}}
-  bicm_ready {output {bicm_ready}}
-  req_in     {input  {req_lanes[*] req_first}}
-  cell_out   {output {slice_ready cell_valid[*] cell_iq[*]}}
-  cfg_in     {input  {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]}}
-  cfg_rdata  {output {cfg_rdata[*]}}
+# Partition ports by interface, named by the port lists of the partition's
+# input and output delays
+set group_ports {
+  bicm_in    {bicm_valid bicm_cell[*]}
+  bicm_ready {bicm_ready}
+  req_in     {req_lanes[*] req_first}
+  cell_out   {slice_ready cell_valid[*] cell_iq[*]}
+  cfg_in     {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]}
+  cfg_rdata  {cfg_rdata[*]}
+  scan_in    {scan_in[*] scan_en scan_mode}
+  scan_out   {scan_out[*]}
 }
 
-# The flow extracts once, with the kit's nominal rules. Each corner scales the
-# wire capacitance by the SPEF's unit, 12% up at slow and down at fast, as
-# sign-off's corners do.
-array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+# Lines of a constraint file, with the project's files that it sources
+proc sdc_lines {path} {
+  set in [open $path]
+  set lines {}
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
+      lappend lines {*}[sdc_lines $inner]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $in
+  return $lines
+}
 
-proc corner_spef {source corner target} {
+# Budgets of the partition's ports in a mode, from its constraints: the
+# period, and for each group its direction, ports and -max and -min delays
+proc read_budgets {mode} {
+  set path [expr {$mode eq "func" ? "constraints/nfb_slice.sdc" : "constraints/nfb_slice_$mode.sdc"}]
+  set values {}
+  set period ""
+  set groups {}
+  foreach line [sdc_lines $path] {
+    if {[regexp {^\s*set\s+(\w+)\s+([-0-9.]+)\s*$} $line -> name value]} {
+      dict set values $name $value
+    }
+    if {[regexp "create_clock -name $::partition_clock -period (\[0-9.\]+)" $line -> value]} {
+      set period $value
+    }
+    if {![regexp {^\s*set_(input|output)_delay\M} $line]} continue
+    if {![regexp {^\s*set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\S+)\s+\[get_ports\s+(?:\{([^\}]*)\}|([^\]\s]+))\]\s*$} \
+            $line -> direction side value list single]} {
+      error "flat: unparsed delay in $path: $line"
+    }
+    if {[string index $value 0] eq "\$"} {
+      set value [dict get $values [string range $value 1 end]]
+    }
+    set ports [join [concat $list $single]]
+    set group ""
+    dict for {name members} $::group_ports {
+      if {$members eq $ports} { set group $name }
+    }
+    if {$group eq ""} { error "flat: no group for the ports {$ports} in $path" }
+    dict set groups $group direction $direction
+    dict set groups $group ports $ports
+    dict set groups $group $side $value
+  }
+  if {$period eq ""} { error "flat: no period of $::partition_clock in $path" }
+
+  # Limits on the arrival after the partition's mean clock arrival. An output
+  # must arrive by the period less its -max, and not before minus its -min.
+  set outside [setting BUDGET_OUTSIDE ""]
+  set inside [setting BUDGET_INSIDE ""]
+  dict for {group spec} $groups {
+    foreach side {max min} {
+      if {![dict exists $spec $side]} { error "flat: $group has no -$side delay in $path" }
+    }
+    if {[dict get $spec direction] eq "input"} {
+      set late [expr {$outside ne "" ? $outside : [dict get $spec max]}]
+      set early [dict get $spec min]
+    } else {
+      set late [expr {$inside ne "" ? $inside : $period - [dict get $spec max]}]
+      set early [expr {0.0 - [dict get $spec min]}]
+    }
+    dict set groups $group late $late
+    dict set groups $group early $early
+  }
+  list $period $groups
+}
+
+# Netlist and parasitics of a level at a corner: a sign-off run's own
+# extraction of each corner, or a flow build's one nominal extraction, whose
+# wire capacitance is then scaled as sign-off's corners are, 12% up at slow
+# and down at fast
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+proc level_views {folder design corner} {
+  if {[file exists $folder/layout/final.v]} {
+    set views [list $folder/layout/final.v $folder/parasitics/$::cell_corner($corner).spef 1.0 sign-off]
+  } else {
+    set views [list $folder/$design.v $folder/$design.spef $::capacitance_scale($corner) flow]
+  }
+  foreach path [lrange $views 0 1] {
+    if {![file exists $path]} { error "flat: $path is missing" }
+  }
+  return $views
+}
+
+proc corner_spef {source scale target} {
   set in [open $source]
   set text [read $in]
   close $in
   if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line value unit]} {
-    error "no C_UNIT in $source"
+    error "flat: no C_UNIT in $source"
   }
-  set scaled "*C_UNIT [expr {$value * $::capacitance_scale($corner)}] $unit"
   set out [open $target w]
-  puts -nonewline $out [string map [list $line $scaled] $text]
+  puts -nonewline $out [string map [list $line "*C_UNIT [expr {$value * $scale}] $unit"] $text]
   close $out
-}
-
-# Rising clock arrival at a register's clock pin, midway between early and late
-proc clock_latency {pin} {
-  with_output_to_variable text [list report_arrival -digits 4 $pin]
-  if {![regexp "\\($::partition_clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return ""
-  }
-  expr {($early + $late) / 2.0}
-}
-
-# Latest and earliest arrival at a data pin from the clock's rising edge
-proc data_arrival {pin} {
-  with_output_to_variable text [list report_arrival -digits 4 $pin]
-  set late ""
-  set early ""
-  foreach {-> values} [regexp -all -inline "\\($::partition_clock \\^\\) (\[^\n\]*)" $text] {
-    foreach {edge range} $values {
-      lassign [split $range :] low high
-      if {[string is double -strict $high] && ($late eq "" || $high > $late)} { set late $high }
-      if {[string is double -strict $low] && ($early eq "" || $low < $early)} { set early $low }
-    }
-  }
-  list $late $early
 }
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Budgets of the partition's ports, from its constraints
-proc read_budgets {} {
-  set in [open constraints/nfb_slice.sdc]
-  set text [read $in]
+# Read one session's results; every line must be known and the last must
+# close the session
+proc read_session {path} {
+  set figures {}
+  set in [open $path]
+  set lines [split [string trim [read $in]] \n]
   close $in
-  regexp {create_clock -name clk -period ([0-9.]+)} $text -> period
-  set in [open constraints/nfb_slice_ports.sdc]
-  set text [read $in]
-  close $in
-  regexp {set budget_max ([0-9.]+)} $text -> outside
-  regexp {set budget_min ([0-9.]+)} $text -> early
-  set inside [expr {$period - $outside}]
-  if {[info exists ::env(BUDGET_OUTSIDE)] && $::env(BUDGET_OUTSIDE) ne ""} { set outside $::env(BUDGET_OUTSIDE) }
-  if {[info exists ::env(BUDGET_INSIDE)] && $::env(BUDGET_INSIDE) ne ""} { set inside $::env(BUDGET_INSIDE) }
-  list $period $outside $inside $early
+  if {[lindex $lines end] ne "end"} { error "unfinished" }
+  foreach line [lrange $lines 0 end-1] {
+    set words [split $line]
+    set key [lindex $words 0]
+    set count [llength $words]
+    if {$key in {setup_wns setup_tns hold_wns hold_tns unannotated} && $count == 2
+        && [string is double -strict [lindex $words 1]]} {
+      dict set figures $key [lindex $words 1]
+    } elseif {$key eq "source" && $count == 6} {
+      dict set figures source [lindex $words 1] [lrange $words 2 end]
+    } elseif {$key eq "cells" && $count == 2} {
+      dict set figures source cells [list [lindex $words 1] - - -]
+    } elseif {$key eq "mean" && $count == 3 && [string is double -strict [lindex $words 2]]} {
+      dict set figures mean [lindex $words 1] [lindex $words 2]
+    } elseif {$key eq "inside" && $count == 6} {
+      dict set figures inside [lindex $words 1] [lrange $words 2 end]
+    } elseif {$key eq "arrival" && $count == 4 && [lindex $words 3] in {none constant}} {
+      dict set figures arrival [lindex $words 1] [lindex $words 2] [lindex $words 3]
+    } elseif {$key eq "arrival" && $count == 7 && [string is double -strict [lindex $words 3]]
+              && [string is double -strict [lindex $words 4]]} {
+      dict set figures arrival [lindex $words 1] [lindex $words 2] [lrange $words 3 end]
+    } else {
+      error "unparsed line: $line"
+    }
+  }
+  foreach key {setup_wns setup_tns hold_wns hold_tns unannotated source mean arrival inside} {
+    if {$key eq "source" && ![dict exists $figures source cells]} { error "no cells" }
+    if {![dict exists $figures $key]} { error "no $key" }
+  }
+  return $figures
 }
 
 # Gather the sessions into the report and judge them
 proc summarize {} {
-  global flat_dir flat_modes flat_corners port_groups
-  lassign [read_budgets] period outside inside early
+  global flat_dir flat_modes flat_corners top_source partition_source
   set passed 0
   set failed {}
   set slack_rows {}
+  set inside_rows {}
   set budget_rows {}
-  set worst {}
+  set earliest {}
   set instances {}
+  set sources {}
   foreach mode $flat_modes {
+    lassign [read_budgets $mode] period groups
     foreach corner $flat_corners {
       set session ${mode}_$corner
       if {![file exists $flat_dir/$session.txt]} {
@@ -98,18 +186,19 @@ proc summarize {} {
         lappend slack_rows [list $mode $corner - - - - FAIL]
         continue
       }
-      set figures {}
-      set in [open $flat_dir/$session.txt]
-      foreach line [split [read $in] \n] {
-        if {$line eq ""} continue
-        set words [split $line]
-        switch [lindex $words 0] {
-          mean { dict set figures mean [lindex $words 1] [lindex $words 2] }
-          arrival { dict set figures arrival [lindex $words 1] [lindex $words 2] [lrange $words 3 end] }
-          default { dict set figures [lindex $words 0] [lindex $words 1] }
+      if {[catch {read_session $flat_dir/$session.txt} figures]} {
+        lappend failed "$session: $figures in $flat_dir/$session.txt"
+        lappend slack_rows [list $mode $corner - - - - FAIL]
+        continue
+      }
+      dict for {level views} [dict get $figures source] {
+        lassign $views netlist spef scale origin
+        if {$level eq "cells"} {
+          dict set sources $level [file dirname $netlist] 1
+        } else {
+          dict set sources $level "$netlist, parasitics from [file dirname $spef] ($origin)" 1
         }
       }
-      close $in
 
       # Slack and parasitics
       set status PASS
@@ -129,82 +218,103 @@ proc summarize {} {
       }
       lappend slack_rows [list $mode $corner [dict get $figures setup_wns] [dict get $figures setup_tns] \
         [dict get $figures hold_wns] [dict get $figures hold_tns] $status]
+      dict for {instance values} [dict get $figures inside] {
+        lappend inside_rows [list $mode $corner $instance {*}$values]
+      }
 
-      # Port arrivals against the budgets
-      dict for {group spec} $port_groups {
-        set budget [expr {[lindex $spec 0] eq "input" ? $outside : $inside}]
-        set row [list $mode $corner $group [format %.3f $budget]]
+      # Port arrivals against the budgets, late and early
+      dict for {group spec} $groups {
+        set late_limit [dict get $spec late]
+        set early_limit [dict get $spec early]
+        set row [list $group [expr {[dict get $spec direction] eq "input" ? "in" : "out"}] $mode $corner \
+          [format %.3f $late_limit] [format %.3f $early_limit]]
         set status PASS
+        if {![dict exists $figures arrival $group]} {
+          lappend failed "$session: no arrivals of $group"
+          lappend budget_rows [concat $row FAIL]
+          continue
+        }
         dict for {instance values} [dict get $figures arrival $group] {
           if {$instance ni $instances} { lappend instances $instance }
+          if {$values eq "constant"} {
+            lappend row "constant"
+            continue
+          }
           if {$values eq "none"} {
-            lappend failed "$session: $instance $group has no path from $::partition_clock"
+            lappend failed "$session: a pin of $instance $group has no path from $::partition_clock"
             lappend row -
             set status FAIL
             continue
           }
-          lassign $values late least port
-          lappend row [format %.3f $late]
-          if {$late > $budget} {
-            lappend failed [format "%s: %s arrives %.3f ns after the mean clock, over its %.3f ns" $session $port $late $budget]
+          lassign $values late early late_port early_port
+          lappend row [format "%.3f/%.3f" $late $early]
+          if {$late > $late_limit} {
+            lappend failed [format "%s: %s arrives %.3f ns after the mean clock, over its %.3f ns" \
+              $session $late_port $late $late_limit]
             set status FAIL
           } else {
             incr passed
           }
-          if {![dict exists $worst $group $instance] || $late > [lindex [dict get $worst $group $instance] 0]} {
-            dict set worst $group $instance [list $late $session $port]
+          if {$early < $early_limit} {
+            lappend failed [format "%s: %s arrives %.3f ns after the mean clock, under its %.3f ns" \
+              $session $early_port $early $early_limit]
+            set status FAIL
+          } else {
+            incr passed
           }
-          if {![dict exists $worst $group early] || $least < [lindex [dict get $worst $group early] 0]} {
-            dict set worst $group early [list $least $session $port]
+          if {![dict exists $earliest $group] || $early < [lindex [dict get $earliest $group] 0]} {
+            dict set earliest $group [list $early $early_limit "$early_port ($session)"]
           }
         }
-        lappend row $status
-        lappend budget_rows $row
+        lappend budget_rows [concat $row $status]
       }
     }
   }
 
   # Tables
   set lines {}
-  lappend lines "Flat timing of nfb_top with the partition's netlist in [join $instances {, }]" ""
-  lappend lines "Slack (ns)" ""
+  lappend lines "Flat timing of nfb_top with nfb_slice in [join $instances {, }]" ""
+  dict for {level names} $sources {
+    lappend lines "$level: [join [dict keys $names] {; }]"
+  }
+  lappend lines "" "Slack (ns)" ""
   lappend lines [format "%-6s %-5s %9s %9s %9s %9s  %s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" status]
   foreach row $slack_rows {
     lappend lines [format "%-6s %-5s %9s %9s %9s %9s  %s" {*}$row]
   }
-  set budget_head [format "%-6s %-5s %-10s %6s" mode corner group budget]
-  foreach instance $instances { append budget_head [format " %9s" $instance] }
-  lappend lines "" "Latest arrival at the partition pins after the partition's mean clock arrival (ns)" \
-    [format "Budgets: inputs %.3f ns outside, outputs %.3f ns inside, of the %.3f ns period" $outside $inside $period] "" \
-    "$budget_head  status"
+  lappend lines "" "Worst slack inside each partition, register to register, and on paths through its pins (ns)" "" \
+    [format "%-6s %-5s %-9s %12s %12s %12s %12s" mode corner instance "inside setup" "inside hold" "pins setup" "pins hold"]
+  foreach row $inside_rows {
+    lappend lines [format "%-6s %-5s %-9s %12s %12s %12s %12s" {*}$row]
+  }
+
+  set budget_lines [list \
+    "Port arrivals at the partitions against their budgets, generated by scripts/flat_timing.tcl" \
+    "(make flat-timing); do not edit. Each cell gives the latest/earliest arrival (ns)" \
+    "after the instance's mean clock arrival, at the partition's port buffer. An arrival" \
+    "must be no later than its late limit and no earlier than its early limit." ""]
+  dict for {level names} $sources {
+    lappend budget_lines "$level: [join [dict keys $names] {; }]"
+  }
+  set head [format "%-10s %-3s %-5s %-5s %7s %7s" group dir mode corner late early]
+  foreach instance $instances { append head [format " %15s" $instance] }
+  lappend budget_lines "" "$head  status"
   foreach row $budget_rows {
-    set text [format "%-6s %-5s %-10s %6s" {*}[lrange $row 0 3]]
-    foreach value [lrange $row 4 end-1] { append text [format " %9s" $value] }
-    lappend lines "$text  [lindex $row end]"
+    set text [format "%-10s %-3s %-5s %-5s %7s %7s" {*}[lrange $row 0 5]]
+    foreach value [lrange $row 6 end-1] { append text [format " %15s" $value] }
+    lappend budget_lines "$text  [lindex $row end]"
   }
-  set worst_head [format "%-10s %-6s %6s" group dir budget]
-  foreach instance $instances { append worst_head [format " %9s" $instance] }
-  lappend lines "" "Worst over modes and corners (ns), with the earliest input arrival beside the partition's [format %.1f $early] ns (not judged)" "" \
-    "$worst_head  earliest  worst pin"
-  dict for {group spec} $port_groups {
-    set direction [lindex $spec 0]
-    set budget [expr {$direction eq "input" ? $outside : $inside}]
-    set text [format "%-10s %-6s %6.3f" $group [expr {$direction eq "input" ? "in" : "out"}] $budget]
-    set pin {}
-    set top ""
-    foreach instance $instances {
-      if {[dict exists $worst $group $instance]} {
-        lassign [dict get $worst $group $instance] late session port
-        append text [format " %9.3f" $late]
-        if {$top eq "" || $late > $top} { set top $late; set pin "$port ($session)" }
-      } else {
-        append text [format " %9s" -]
-      }
-    }
-    set least [expr {$direction eq "input" && [dict exists $worst $group early] ? [format %.3f [lindex [dict get $worst $group early] 0]] : "-"}]
-    lappend lines "$text  [format %8s $least]  $pin"
+  lappend budget_lines "" "Earliest arrival of each group over modes, corners and instances (ns)" "" \
+    [format "%-10s %8s %8s  %s" group earliest limit pin]
+  dict for {group values} $earliest {
+    lassign $values early limit pin
+    lappend budget_lines [format "%-10s %8.3f %8.3f  %s" $group $early $limit $pin]
   }
-  lappend lines ""
+  set out [open $flat_dir/flat_budgets.txt w]
+  puts $out [join $budget_lines \n]
+  close $out
+
+  lappend lines "" {*}$budget_lines ""
   foreach failure $failed { lappend lines "FAIL $failure" }
   lappend lines "[format %d $passed] passed, [llength $failed] failed"
 
@@ -221,13 +331,16 @@ proc summarize {} {
   }
   close $out
   puts [join $lines \n]
-  puts "flat: report in $flat_dir/flat_timing.rpt"
+  puts "flat: report in $flat_dir/flat_timing.rpt, budget table in $flat_dir/flat_budgets.txt"
   exit [expr {[llength $failed] > 0}]
 }
 
 # Without a mode, gather the sessions that were run
 if {![info exists ::env(MODE)]} {
-  summarize
+  if {[catch summarize message]} {
+    puts "FAIL flat: $message"
+    exit 1
+  }
 }
 
 # Time one mode at one corner
@@ -241,26 +354,53 @@ set partition $partition_master
 set instances [lsort -dictionary [dict keys $partition_slots]]
 set srams [lsort -unique [concat [lsearch -all -inline -not -exact $macros $partition] $partition_srams]]
 set session ${mode}_$corner
+lassign [read_budgets $mode] period groups
+
+# Cells from the kit's flow platform, the copies that sign-off times with,
+# unless FLAT_CELLS=kit asks for the kit's own release, which the layout flow
+# reads. The two differ by up to 0.23 ns on a path inside the partition.
+set cell_source [setting FLAT_CELLS platform]
+if {$cell_source eq "platform"} {
+  proc cell_lib {corner} {
+    return $::kit_platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+  }
+} elseif {$cell_source ne "kit"} {
+  error "flat: FLAT_CELLS is platform or kit, not $cell_source"
+}
 file mkdir $flat_dir
 puts "flat: $mode mode at the $corner corner, partitions [join $instances {, }]"
+
+# Find both levels' netlists and this corner's parasitics
+set top_views [level_views $top_source nfb_top $corner]
+set partition_views [level_views $partition_source $partition $corner]
+puts "flat: top from $top_views"
+puts "flat: partition from $partition_views"
 
 # Read both netlists on this corner's cells, keeping the partitions as
 # instances of the hierarchy for their parasitics
 read_kit_lefs $srams
 load_corners [list $corner] $srams
-read_verilog $partition_dir/$partition.v
-read_verilog $top_dir/nfb_top.v
+read_verilog [lindex $partition_views 0]
+read_verilog [lindex $top_views 0]
 link_design -hier nfb_top
 
 # Read the top's parasitics ahead of the partitions'. A net that crosses a
 # partition's edge is joined into one network only in that order. Read the
 # other way round, such nets were timed with the wrong load and no warning.
+# A flow build's nominal file is read from a copy scaled to the corner.
 file mkdir $flat_dir/$session
-corner_spef $top_dir/nfb_top.spef $corner $flat_dir/$session/nfb_top.spef
-corner_spef $partition_dir/$partition.spef $corner $flat_dir/$session/$partition.spef
-read_spef $flat_dir/$session/nfb_top.spef
+set spefs {}
+foreach {name views} [list nfb_top $top_views $partition $partition_views] {
+  lassign $views netlist spef scale
+  if {$scale != 1.0} {
+    corner_spef $spef $scale $flat_dir/$session/$name.spef
+    set spef $flat_dir/$session/$name.spef
+  }
+  dict set spefs $name $spef
+}
+read_spef [dict get $spefs nfb_top]
 foreach instance $instances {
-  read_spef -path $instance $flat_dir/$session/$partition.spef
+  read_spef -path $instance [dict get $spefs $partition]
 }
 file delete -force $flat_dir/$session
 
@@ -290,6 +430,38 @@ set figures [list \
   unannotated [llength $unannotated]]
 puts "flat: $figures"
 
+# Worst slack of the paths that a filter selects, or none
+proc path_slack {delay args} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { return none }
+  format %.3f $worst
+}
+
+# Slack inside each partition and across its pins
+set data_patterns [concat {*}[dict values $group_ports]]
+set inside {}
+foreach instance $instances {
+  set cells [get_cells $instance/*]
+  set pins [get_pins [lmap pattern $data_patterns { string cat $instance/ $pattern }]]
+  dict set inside $instance [list \
+    [path_slack max -from $cells -to $cells] [path_slack min -from $cells -to $cells] \
+    [path_slack max -through $pins] [path_slack min -through $pins]]
+  puts "flat: $instance inside and across its pins, setup and hold [dict get $inside $instance]"
+}
+
+# Rising clock arrival at a register's clock pin, midway between early and late
+proc clock_latency {pin} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  if {![regexp "\\($::partition_clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
 # Mean clock arrival at each partition's registers and at the top's own
 set latencies {}
 foreach pin [all_registers -rise_clock $partition_clock -edge_triggered -clock_pins] {
@@ -304,69 +476,122 @@ foreach pin [all_registers -rise_clock $partition_clock -edge_triggered -clock_p
 }
 set means {}
 foreach owner [concat top $instances] {
-  if {![dict exists $latencies $owner]} { error "no register of $owner on $partition_clock" }
+  if {![dict exists $latencies $owner]} { error "flat: no register of $owner on $partition_clock" }
   dict set means $owner [mean [dict get $latencies $owner]]
   puts [format "flat: %s mean clock arrival %.3f ns over %d registers" $owner [dict get $means $owner] [llength [dict get $latencies $owner]]]
+}
+
+# Latest and earliest arrival at a data pin from the clock's rising edge
+proc data_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 4 $pin]
+  set late ""
+  set early ""
+  foreach {-> values} [regexp -all -inline "\\($::partition_clock \\^\\) (\[^\n\]*)" $text] {
+    foreach {edge range} $values {
+      lassign [split $range :] low high
+      if {[string is double -strict $high] && ($late eq "" || $high > $late)} { set late $high }
+      if {[string is double -strict $low] && ($early eq "" || $low < $early)} { set early $low }
+    }
+  }
+  list $late $early
 }
 
 # Arrival at each partition pin against its partition's mean clock
 # arrival. An input is read at the partition's port buffer, past the pin,
 # and an output at the buffer's output, ahead of the pin; both buffers stand
-# at their pins.
+# at their pins. A pin held constant by the mode has no arrival.
 set arrivals {}
-dict for {group spec} $port_groups {
-  lassign $spec direction patterns
+dict for {group spec} $groups {
+  set direction [dict get $spec direction]
   foreach instance $instances {
     set worst {}
-    foreach port [get_pins [lmap pattern $patterns { string cat $instance/ $pattern }]] {
+    set found 0
+    set timed 0
+    set ports [get_pins -quiet [lmap pattern [dict get $spec ports] { string cat $instance/ $pattern }]]
+    if {![llength $ports]} { error "flat: no pins of $group on $instance" }
+    foreach port $ports {
+      if {$worst eq "none"} break
       set inner [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == $direction"]
       foreach pin $inner {
+        incr found
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+        incr timed
         lassign [data_arrival $pin] late early
-        if {$late eq ""} continue
+        if {$late eq ""} {
+          set worst none
+          break
+        }
         set late [expr {$late - [dict get $means $instance]}]
         set early [expr {$early - [dict get $means $instance]}]
-        if {![llength $worst] || $late > [lindex $worst 0]} {
-          set worst [list $late [lindex $worst 1] [get_full_name $port] [get_full_name $pin]]
+        if {![llength $worst]} {
+          set worst [list $late $early [get_full_name $port] [get_full_name $port] [get_full_name $pin] [get_full_name $pin]]
         }
-        if {[lindex $worst 1] eq "" || $early < [lindex $worst 1]} {
+        if {$late > [lindex $worst 0]} {
+          lset worst 0 $late
+          lset worst 2 [get_full_name $port]
+          lset worst 4 [get_full_name $pin]
+        }
+        if {$early < [lindex $worst 1]} {
           lset worst 1 $early
+          lset worst 3 [get_full_name $port]
+          lset worst 5 [get_full_name $pin]
         }
       }
     }
+    if {!$found} { error "flat: no pin inside $instance behind its $group pins" }
+    if {!$timed} { set worst constant }
     dict set arrivals $group $instance $worst
   }
 }
-
-# Results for the summary, one line an item
-set worst_pins {}
-set out [open $flat_dir/$session.txt w]
-dict for {key value} $figures { puts $out "$key $value" }
-dict for {owner value} $means { puts $out [format "mean %s %.4f" $owner $value] }
-dict for {group row} $arrivals {
-  dict for {instance worst} $row {
-    if {[llength $worst]} {
-      lassign $worst late early port
-      puts $out [format "arrival %s %s %.4f %.4f %s" $group $instance $late $early $port]
-      lappend worst_pins [lindex $worst 3]
-    } else {
-      puts $out "arrival $group $instance none"
-    }
-  }
-}
-close $out
 
 # Paths for the report
 set fields {slew capacitance input_pins}
 set report $flat_dir/$session.rpt
 set out [open $report w]
 puts $out "Flat timing, $mode mode, $corner corner\n"
+puts $out "Top: [join [lrange $top_views 0 1]] ([lindex $top_views 3])"
+puts $out "Partition: [join [lrange $partition_views 0 1]] ([lindex $partition_views 3])\n"
 puts $out "Setup WNS [dict get $figures setup_wns] ns, TNS [dict get $figures setup_tns] ns, hold WNS [dict get $figures hold_wns] ns, TNS [dict get $figures hold_tns] ns"
 puts $out "Loaded drivers without parasitics: [llength $unannotated] [lrange $unannotated 0 9]\n"
 dict for {owner value} $means { puts $out [format "Mean clock arrival, %-9s %.3f ns" $owner $value] }
 close $out
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields $fields -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields $fields -digits 3 >> $report
-foreach pin $worst_pins {
-  report_checks -path_delay max -through [get_pins $pin] -fields $fields -digits 3 >> $report
+foreach instance $instances {
+  set cells [get_cells $instance/*]
+  report_checks -path_delay max -from $cells -to $cells -fields $fields -digits 3 >> $report
+  report_checks -path_delay min -from $cells -to $cells -fields $fields -digits 3 >> $report
 }
+dict for {group row} $arrivals {
+  dict for {instance worst} $row {
+    if {$worst ni {constant none}} {
+      report_checks -path_delay max -through [get_pins [lindex $worst 4]] -fields $fields -digits 3 >> $report
+      report_checks -path_delay min -through [get_pins [lindex $worst 5]] -fields $fields -digits 3 >> $report
+    }
+  }
+}
+
+# Results for the summary, one line an item, closed by a last line once
+# the session has run to its end
+set lines {}
+dict for {key value} $figures { lappend lines "$key $value" }
+foreach {level views} [list top $top_views partition $partition_views] {
+  lappend lines "source $level [join $views]"
+}
+lappend lines "cells [cell_lib $corner]"
+dict for {owner value} $means { lappend lines [format "mean %s %.4f" $owner $value] }
+dict for {instance values} $inside { lappend lines "inside $instance [join $values]" }
+dict for {group row} $arrivals {
+  dict for {instance worst} $row {
+    if {$worst in {constant none}} {
+      lappend lines "arrival $group $instance $worst"
+    } else {
+      lappend lines [format "arrival %s %s %.4f %.4f %s %s" $group $instance {*}[lrange $worst 0 3]]
+    }
+  }
+}
+lappend lines end
+set out [open $flat_dir/$session.txt w]
+puts $out [join $lines \n]
+close $out
 puts "flat: wrote $flat_dir/$session.txt and $report"

@@ -85,10 +85,150 @@ foreach pin $port_register_clocks {
 }
 dict set stage_figures port_register_spread_ns [format %.3f $spread]
 
-# Time the trees as built, then repair setup and hold
+# Time the trees as built, and repair setup
 read_block_constraints
 estimate_parasitics -placement
 repair_timing -setup
+
+# Delay the partition inputs that arrive before the partition's minimum
+# budget (set_input_delay -min), which its hold timing takes for granted. This
+# follows setup repair, which sped up some of these paths. The tree balances
+# the partitions' registers against the top's, so the top's own mean clock
+# arrival stands for theirs. The margin covers that difference (12 ps in flat
+# timing) and sign-off's smaller wire capacitance at fast, which the flow's
+# one set of wire values leaves out. A delay cell goes ahead of the pin's
+# repeater, so that the buf_4 still drives the pin, and grows or gains a
+# second cell until the pin is clear. A pin is left alone where its latest
+# arrival at slow has less than 1 ns of room below the maximum budget, since
+# a dlygate4sd3_1 adds about 0.6 ns there.
+set budget_file [open constraints/nfb_slice_ports.sdc]
+set budget_text [read $budget_file]
+close $budget_file
+if {![regexp {set budget_min ([0-9.]+)} $budget_text -> budget_min] ||
+    ![regexp {set budget_max ([0-9.]+)} $budget_text -> budget_max]} {
+  error "cts: no budget_min or budget_max in constraints/nfb_slice_ports.sdc"
+}
+set early_margin 0.05
+set late_room 1.0
+set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Earliest and latest arrival at a pin from the rising clock at a corner,
+# after the mean clock arrival
+proc data_arrival {pin corner mean} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  set early ""
+  set late ""
+  foreach {-> values} [regexp -all -inline {\(clk \^\) ([^\n]*)} $text] {
+    foreach {edge range} $values {
+      lassign [split $range :] low high
+      if {[string is double -strict $low] && ($early eq "" || $low < $early)} { set early $low }
+      if {[string is double -strict $high] && ($late eq "" || $high > $late)} { set late $high }
+    }
+  }
+  if {$early eq ""} { return {} }
+  if {$late eq ""} { set late $early }
+  list [expr {$early - $mean}] [expr {$late - $mean}]
+}
+
+# Find each partition input and the repeater that drives it
+set input_heads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match partition_repeater_* [[$driver getInst] getName]]} {
+        dict set input_heads [$inst getName]/[[$iterm getMTerm] getName] [list [$driver getInst] [$driver getInst]]
+      }
+    }
+  }
+}
+
+# Find the short inputs at both corners. Placement's estimate put long wires
+# to u_slice0 up to 0.48 ns slower than routed, so the early arrivals are
+# estimated with every wire on Metal5, the fastest layer by the kit's values;
+# in the first build this came out below the routed arrival at every input.
+# The latest arrival at slow keeps the kit's normal wire values.
+set means [dict create fast [mean_clock_arrival clk fast] slow [mean_clock_arrival clk slow]]
+set delay_cells {}
+set delay_serial 0
+set skipped {}
+for {set round 0} {$round < 7} {incr round} {
+  set_wire_rc -signal -layer Metal5
+  estimate_parasitics -placement
+  set short {}
+  set least ""
+  dict for {name head} $input_heads {
+    set early ""
+    foreach corner {fast slow} {
+      set arrival [data_arrival [get_pins $name] $corner [dict get $means $corner]]
+      if {[llength $arrival] && ($early eq "" || [lindex $arrival 0] < $early)} { set early [lindex $arrival 0] }
+    }
+    if {$early eq ""} continue
+    if {$least eq "" || $early < $least} { set least $early }
+    if {$early < $budget_min + $early_margin && ![dict exists $skipped $name]} {
+      dict set short $name $early
+    }
+  }
+  set_kit_rc
+  estimate_parasitics -placement
+  dict for {name early} $short {
+    lassign [data_arrival [get_pins $name] slow [dict get $means slow]] first late
+    if {$late > $budget_max - $late_room} {
+      dict set skipped $name $late
+      dict unset short $name
+    } else {
+      puts [format "cts: %s arrives %.3f ns after the mean" $name $early]
+    }
+  }
+  puts [format "cts: round %d, earliest partition input %.3f ns after the mean, %d short of %.3f ns" \
+    $round $least [dict size $short] [expr {$budget_min + $early_margin}]]
+  if {![dict size $short] || $round == 6} break
+
+  # Grow the pin's last delay cell, or put a new one ahead of it
+  dict for {name early} $short {
+    lassign [dict get $input_heads $name] head repeater
+    set next 0
+    if {$head ne $repeater} {
+      set next [expr {[lsearch -exact $delay_masters [[$head getMaster] getName]] + 1}]
+    }
+    if {$next > 0 && $next < [llength $delay_masters]} {
+      $head setDoNotTouch 0
+      $head swapMaster [[ord::get_db] findMaster [lindex $delay_masters $next]]
+      $head setDoNotTouch 1
+      continue
+    }
+    lassign [$repeater getLocation] x y
+    $head setDoNotTouch 0
+    set cell [insert_buffer_before [lindex $delay_masters 0] [list [$head findITerm A]] early_delay_[incr delay_serial] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $head setDoNotTouch 1
+    $cell setDoNotTouch 1
+    [[$cell findITerm X] getNet] setDoNotTouch 1
+    dict lappend delay_cells $name $cell
+    dict set input_heads $name [list $cell $repeater]
+  }
+}
+
+# Legalize the delay cells and fix them like the repeaters
+global_connect
+detailed_placement
+set delay_count 0
+dict for {name cells} $delay_cells {
+  foreach cell $cells {
+    $cell setPlacementStatus FIRM
+    incr delay_count
+  }
+}
+dict for {name late} $skipped {
+  puts [format "cts: %s left short, its latest arrival at slow is %.3f ns after the mean" $name $late]
+}
+dict set stage_figures early_delay_cells $delay_count
+dict set stage_figures early_inputs_left [dict size $skipped]
+dict set stage_figures early_input_min_ns [format %.3f $least]
+
+# Repair hold
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 pull_logic_into_strip
 detailed_placement

@@ -98,16 +98,23 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 
 finish: $(BUILD)/final.gds
 
-# Abstract views: LEF and Liberty, each corner in a session of its own
+# Abstract views: LEF and Liberty, each corner in a session of its own, timed
+# on parasitics extracted from the routed DEF as sign-off extracts them. The
+# router's own extraction left the partition's arcs about 60 ps optimistic.
 ABSTRACT_FROM ?= finish
 CORNERS := slow typ fast
 
 $(BUILD)/abstract.sum: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
-	$(call stamp,$(call abstract_command,CORNER),$(BUILD)/$(ABSTRACT_FROM).odb flow/lib/abstract.tcl flow/lib/kit.tcl flow/lib/layout.tcl flow/$(BLOCK)/setup.tcl $(SDC_FILES))
+	$(call stamp,$(call abstract_command,CORNER,SPEF) $(call abstract_spef_command,CORNER,SPEF),$(BUILD)/$(ABSTRACT_FROM).odb $(BUILD)/$(ABSTRACT_FROM).def flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/kit.tcl flow/lib/layout.tcl flow/$(BLOCK)/setup.tcl $(SDC_FILES))
 
-$(BUILD)/abstract/$(BLOCK)_%.lib: $(BUILD)/abstract.sum
+$(BUILD)/abstract/$(BLOCK)_%.spef: $(BUILD)/abstract.sum
 	@mkdir -p $(@D)
-	$(call abstract_command,$*) > $(@D)/$*.log 2>&1
+	$(call abstract_spef_command,$*,$@) > $(@D)/$*.extract.log 2>&1
+
+$(BUILD)/abstract/$(BLOCK)_%.lib: $(BUILD)/abstract/$(BLOCK)_%.spef
+	$(call abstract_command,$*,$<) > $(@D)/$*.log 2>&1
+
+.SECONDARY: $(CORNERS:%=$(BUILD)/abstract/$(BLOCK)_%.spef)
 
 $(BUILD)/abstract/$(BLOCK).lef: $(BUILD)/abstract/$(BLOCK)_slow.lib
 
@@ -143,20 +150,43 @@ readme-picture:
 	PICTURE_SUPPLIES=hidden $(call picture_command,build/nfb_top/finish.def,build/nfb_top/readme.png) > build/nfb_top/readme.picture.log 2>&1
 	convert build/nfb_top/readme.png -resize 900x doc/images/nfb_top.png
 
-# Hand-off views of a level: GDS, LEF with the die's outline, Liberty at each
-# corner, netlist, parasitics and the constraints of each mode
+# Hand-off views of a level, all from its final layout: GDS, LEF with the
+# die's outline, Liberty, netlists and parasitics at each corner, and the
+# constraints of each mode
 HANDOFF ?= build/handoff/$(BLOCK)
 HANDOFF_MODES := func shift
 mode_sdc = constraints/$(BLOCK)$(if $(filter func,$(1)),,_$(1)).sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,final.gds $(BLOCK).lef $(CORNERS:%=$(BLOCK)_%.lib) \
-  $(BLOCK).v $(BLOCK).spef $(HANDOFF_MODES:%=$(BLOCK)_%.sdc))
-.PHONY: handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(BLOCK).gds $(BLOCK).lef $(CORNERS:%=$(BLOCK)_%.lib) \
+  $(BLOCK).v $(BLOCK).supplies.v $(CORNERS:%=$(BLOCK)_%.spef) $(HANDOFF_MODES:%=$(BLOCK)_%.sdc))
+HANDOFF_LOGS := $(HANDOFF)/logs
+.PHONY: handoff check-handoff
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "hand-off of $(BLOCK) in $(HANDOFF):"
 	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)) | tee sha256.txt
 
-$(HANDOFF)/final.gds: $(BUILD)/final.gds
+# The partitions' views inside a level, which their own make runs build
+PARTITIONS := $(filter-out RM_IHPSG13_%,$(MACROS))
+PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds \
+  build/$(partition)/abstract/$(partition).lef $(CORNERS:%=build/$(partition)/abstract/$(partition)_%.lib))
+LAYOUT_INPUTS := $(BUILD)/final.gds flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS)
+
+# Merge the GDS again, so that a partition's new layout reaches it even where
+# the level's own DEF has not changed
+$(HANDOFF)/$(BLOCK).gds: $(LAYOUT_INPUTS) flow/lib/merge_gds.py
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call gds_command,$(BUILD)/final.def,$@) > $(HANDOFF_LOGS)/gds.log 2>&1
+
+# Netlists and parasitics as sign-off extracts them, from the final DEF
+$(HANDOFF)/$(BLOCK).v: $(LAYOUT_INPUTS) flow/lib/netlists.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_netlist_command,$@,$(HANDOFF)/$(BLOCK).supplies.v) > $(HANDOFF_LOGS)/netlists.log 2>&1
+
+$(HANDOFF)/$(BLOCK).supplies.v: $(HANDOFF)/$(BLOCK).v
+
+# Parasitics and timing models are those of the abstract, which the level
+# above reads too
+$(HANDOFF)/$(BLOCK)_%.spef: $(BUILD)/abstract/$(BLOCK)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -164,20 +194,57 @@ $(HANDOFF)/$(BLOCK)_%.lib: $(BUILD)/abstract/$(BLOCK)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(BLOCK).v $(HANDOFF)/$(BLOCK).spef: $(HANDOFF)/%: $(BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $(BUILD)/$* $@
-
-$(HANDOFF)/$(BLOCK)_%.sdc: $(BUILD)/final.gds scripts/handoff_sdc.tcl flow/$(BLOCK)/setup.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	$(call handoff_sdc_command,$(call mode_sdc,$*),$@) > $(BUILD)/handoff_$*.log 2>&1
-
 # The LEF's overlap shapes must cover the die exactly, which for the top is
 # the L without the neighbour's notch
 $(HANDOFF)/$(BLOCK).lef: $(BUILD)/abstract/$(BLOCK).lef $(BUILD)/final.gds scripts/lef_outline.tcl scripts/check_lef_outline.py
-	@mkdir -p $(@D)
-	$(call lef_outline_command,$<,$@) > $(BUILD)/handoff_lef.log 2>&1
-	python3 scripts/check_lef_outline.py $@ $(BUILD)/final.def | tee $(BUILD)/handoff_lef_check.log
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call lef_outline_command,$<,$@) > $(HANDOFF_LOGS)/lef.log 2>&1
+	python3 scripts/check_lef_outline.py $@ $(BUILD)/final.def | tee $(HANDOFF_LOGS)/lef_check.log
+
+$(HANDOFF)/$(BLOCK)_%.sdc: $(CORNERS:%=$(HANDOFF)/$(BLOCK)_%.spef) $(LAYOUT_INPUTS) scripts/handoff_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_sdc_command,$(call mode_sdc,$*),$@) > $(HANDOFF_LOGS)/sdc_$*.log 2>&1
+
+# Checks of the views against what each claims: the LEF against the DEF, the
+# Liberty against flat timing of the netlist with its parasitics, both
+# netlists against the RTL, and the constraints on the netlist. Every check
+# runs, and any failure, or a missing view or count, fails the target.
+HANDOFF_CHECKS := $(HANDOFF)/checks
+HANDOFF_RESULTS := $(HANDOFF_CHECKS)/results.txt
+LIBERTY_TOLERANCE ?= 0.010
+OUTPUT_TOLERANCE ?= 0.010
+
+define handoff_check
+	@echo "check-handoff: $(1), log in $(HANDOFF_CHECKS)/$(1).log"
+	@if { $(2); } > $(HANDOFF_CHECKS)/$(1).log 2>&1; then status=PASS; else \
+	  status=FAIL; tail -n 12 $(HANDOFF_CHECKS)/$(1).log | sed 's/^/    /'; fi; \
+	  echo "$$status $(1): $$(tail -n 1 $(HANDOFF_CHECKS)/$(1).log)" | tee -a $(HANDOFF_RESULTS)
+endef
+
+handoff_views_present = for view in $(HANDOFF_VIEWS); do \
+  if [ -s $$view ]; then echo "present $$view"; else echo "missing $$view"; missing=1; fi; done; \
+  [ -z "$$missing" ] && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; false; }
+
+liberty_check = $(call handoff_flat_command,$(1),$(HANDOFF_CHECKS)/flat_$(1).tsv) > $(HANDOFF_CHECKS)/flat_$(1).log 2>&1 \
+  || echo "flat timing at $(1) stopped, see flat_$(1).log"; \
+  python3 scripts/check_handoff_liberty.py --lib $(HANDOFF)/$(BLOCK)_$(1).lib --flat $(HANDOFF_CHECKS)/flat_$(1).tsv \
+  --sdc $(HANDOFF)/$(BLOCK)_func.sdc --tolerance $(LIBERTY_TOLERANCE) --output-tolerance $(OUTPUT_TOLERANCE)
+
+check-handoff:
+	@rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS) && touch $(HANDOFF_RESULTS)
+	$(call handoff_check,views,$(handoff_views_present))
+	$(call handoff_check,lef,python3 scripts/check_lef_outline.py $(HANDOFF)/$(BLOCK).lef $(BUILD)/final.def)
+	$(call handoff_check,liberty_slow,$(call liberty_check,slow))
+	$(call handoff_check,liberty_typ,$(call liberty_check,typ))
+	$(call handoff_check,liberty_fast,$(call liberty_check,fast))
+	$(call handoff_check,equivalence_plain,$(submake) equivalence EQCHECK_NETLIST=$(HANDOFF)/$(BLOCK).v \
+	  EQCHECK_WORK=$(HANDOFF_CHECKS)/eqcheck_plain)
+	$(call handoff_check,equivalence_supplies,$(submake) equivalence-supplies EQCHECK_WORK=$(HANDOFF_CHECKS)/eqcheck_supplies \
+	  SUPPLY_NETLIST=$(HANDOFF)/$(BLOCK).supplies.v)
+	$(call handoff_check,sdc_func,$(call handoff_sdc_check_command,$(HANDOFF)/$(BLOCK)_func.sdc))
+	$(call handoff_check,sdc_shift,$(call handoff_sdc_check_command,$(HANDOFF)/$(BLOCK)_shift.sdc))
+	@echo "$$(grep -c '^PASS' $(HANDOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(HANDOFF_RESULTS)) failed"
+	@! grep -q '^FAIL' $(HANDOFF_RESULTS)
 
 # Sign-off from the sources: each level built to GDS and its hand-off views,
 # then signed off, then the project's own checks at both levels. A failed
@@ -205,16 +272,18 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
 	@echo "signoff: build of nfb_slice to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice || $(call signoff_stop,nfb_slice)
-	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml)
+	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml$(if $(filter 1,$(RELEASE)), --release))
 	@echo "signoff: build of nfb_top to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top || $(call signoff_stop,nfb_top)
-	$(call signoff_check,signoff_nfb_top,signoff run signoff/nfb_top.toml)
+	$(call signoff_check,signoff_nfb_top,signoff run signoff/nfb_top.toml$(if $(filter 1,$(RELEASE)), --release))
 	$(call signoff_check,flat_timing,$(submake) flat-timing)
 	$(call signoff_check,scan_nfb_slice,$(submake) scan-shift BLOCK=nfb_slice BUILD=build/nfb_slice)
 	$(call signoff_check,scan_nfb_top,$(submake) scan-shift BLOCK=nfb_top BUILD=build/nfb_top)
 	$(call signoff_check,xcheck,$(submake) xcheck)
 	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
 	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=build/nfb_top STAGE=finish)
+	$(call signoff_check,handoff_nfb_slice,$(submake) check-handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice)
+	$(call signoff_check,handoff_nfb_top,$(submake) check-handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top)
 	$(call signoff_check,equivalence_nfb_slice,$(submake) equivalence BLOCK=nfb_slice BUILD=build/nfb_slice)
 	$(call signoff_check,equivalence_nfb_top,$(submake) equivalence BLOCK=nfb_top BUILD=build/nfb_top)
 	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)

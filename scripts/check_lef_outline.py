@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline check of a hand-off LEF against the die of the final DEF."""
+"""Outline and pin check of a hand-off LEF against the final DEF."""
 
 import argparse
 import re
@@ -39,8 +39,10 @@ def read_lef(path, units):
     overlap = []
     blockages = []
     pins = []
+    pin_shapes = {}
     section = None
     layer = None
+    pin = None
     with open(path) as lef_file:
         for line in lef_file:
             words = line.replace(";", " ").split()
@@ -52,6 +54,8 @@ def read_lef(path, units):
                 size = (round(float(words[1]) * units), round(float(words[3]) * units))
             elif words[0] == "PIN":
                 section = "pin"
+                pin = words[1]
+                pin_shapes.setdefault(pin, [])
             elif words[0] == "OBS":
                 section = "obstruction"
             elif words[0] == "LAYER" and section:
@@ -62,6 +66,7 @@ def read_lef(path, units):
                 box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
                 if section == "pin":
                     pins.append((layer, box))
+                    pin_shapes[pin].append((layer, box))
                 elif layer == "OVERLAP":
                     overlap.append(box)
                 else:
@@ -70,7 +75,51 @@ def read_lef(path, units):
                 raise ValueError("polygons are not read: %s" % line.strip())
     if macro is None or size is None:
         raise ValueError("no macro with a size in %s" % path)
-    return macro, size, overlap, blockages, pins
+    return macro, size, overlap, blockages, pins, pin_shapes
+
+
+# Orientations of a DEF pin as the image of (x, y)
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_def_pins(path):
+    """Shapes of each pin of the DEF, placed, in DEF units."""
+    with open(path) as def_file:
+        text = def_file.read()
+    found = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+    if not found:
+        raise ValueError("no PINS section in %s" % path)
+    pins = {}
+    for statement in found.group(1).split(";"):
+        words = statement.replace("(", " ").replace(")", " ").split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ValueError("unread pin statement: %s" % statement.strip()[:60])
+        shapes = pins.setdefault(words[1], [])
+        port = []
+        i = 2
+        while i < len(words):
+            if words[i] == "PORT":
+                port = []
+            elif words[i] == "LAYER":
+                values = [int(value) for value in words[i + 2:i + 6]]
+                port.append((words[i + 1], values))
+                i += 5
+            elif words[i] in ("PLACED", "FIXED", "COVER"):
+                x, y = int(words[i + 1]), int(words[i + 2])
+                turn = ORIENTATIONS[words[i + 3]]
+                for layer, (x0, y0, x1, y1) in port:
+                    (ax, ay), (bx, by) = turn(x0, y0), turn(x1, y1)
+                    shapes.append((layer, (x + min(ax, bx), y + min(ay, by), x + max(ax, bx), y + max(ay, by))))
+                i += 3
+            i += 1
+    return pins
 
 
 def inside(points, x, y):
@@ -99,6 +148,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("def_file", metavar="def")
+    parser.add_argument("--tolerance", type=float, default=0.005, help="pin shape edges, um")
     arguments = parser.parse_args()
 
     passed = 0
@@ -114,8 +164,9 @@ def main():
 
     try:
         design, units, points = read_die(arguments.def_file)
-        macro, size, overlap, blockages, pins = read_lef(arguments.lef, units)
-    except (OSError, ValueError) as error:
+        macro, size, overlap, blockages, pins, pin_shapes = read_lef(arguments.lef, units)
+        def_pins = read_def_pins(arguments.def_file)
+    except (OSError, ValueError, KeyError, IndexError) as error:
         print("check: %s" % error)
         print("0 passed, 1 failed")
         return 1
@@ -173,6 +224,38 @@ def main():
                 break
     result("blockages", not intruders, "%d blockages and %d pin shapes; over the notch on: %s"
            % (len(blockages), len(pins), " ".join(sorted(intruders))))
+
+    # Match the pins by name, and each pin's shapes both ways by layer and
+    # edges, the DEF's moved to the die's lower left corner
+    result("pin names", bool(def_pins) and set(def_pins) == set(pin_shapes),
+           "%d in the DEF, %d in the LEF; only in the DEF: %s; only in the LEF: %s"
+           % (len(def_pins), len(pin_shapes), " ".join(sorted(set(def_pins) - set(pin_shapes))[:5]) or "none",
+              " ".join(sorted(set(pin_shapes) - set(def_pins))[:5]) or "none"))
+    tolerance = round(arguments.tolerance * units)
+
+    def near(shape, others):
+        layer, box = shape
+        return any(other_layer == layer and max(abs(a - b) for a, b in zip(box, other_box)) <= tolerance
+                   for other_layer, other_box in others)
+
+    compared = 0
+    shapes = 0
+    mismatched = []
+    for name in sorted(set(def_pins) & set(pin_shapes)):
+        placed = [(layer, (x0 - box[0], y0 - box[1], x1 - box[0], y1 - box[1]))
+                  for layer, (x0, y0, x1, y1) in def_pins[name]]
+        drawn = pin_shapes[name]
+        compared += 1
+        shapes += len(set(placed))
+        unmatched = [shape for shape in set(placed) if not near(shape, drawn)]
+        unmatched += [shape for shape in set(drawn) if not near(shape, placed)]
+        if unmatched or not placed:
+            layer, rect = unmatched[0] if unmatched else ("none", (0, 0, 0, 0))
+            mismatched.append("%s %s (%s)" % (name, layer, " ".join(microns(value) for value in rect)))
+    result("pin shapes", compared > 0 and not mismatched,
+           "%d pins, %d DEF shapes, layers and edges within %g um; %d pins differ%s"
+           % (compared, shapes, arguments.tolerance, len(mismatched),
+              (": " + ", ".join(mismatched[:4])) if mismatched else ""))
 
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0

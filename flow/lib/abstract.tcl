@@ -7,7 +7,13 @@ set source_stage $::env(SOURCE)
 source flow/lib/kit.tcl
 source flow/lib/layout.tcl
 source flow/$design/setup.tcl
-file mkdir $build/abstract
+
+# Views go to the build's abstract folder, or to OUT_DIR for the hand-off
+set views $build/abstract
+if {[info exists ::env(OUT_DIR)]} {
+  set views $::env(OUT_DIR)
+}
+file mkdir $views
 
 # Copy the constraints into one file without the driving cells, which the
 # timing model would otherwise count into every arc
@@ -23,25 +29,28 @@ proc flatten_sdc {path out} {
   }
   close $file
 }
-set abstract_sdc $build/abstract/${design}_$corner.sdc
+set abstract_sdc $views/${design}_$corner.sdc
 set out [open $abstract_sdc w]
 flatten_sdc $sdc $out
 close $out
 
-# Time the layout at this corner alone, with its tree
+# Time the layout at this corner alone, with its tree, and with the given
+# parasitics of the corner where SPEF names them
 read_db $build/$source_stage.odb
 load_corners [list $corner] $macros
 set_kit_rc
 set ::clock_tree_built 1
 read_sdc $abstract_sdc
 set_propagated_clock [all_clocks]
-if {$source_stage in {drt finish}} {
-  extract_for_timing $build/abstract/${design}_$corner.spef
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {$source_stage in {drt finish}} {
+  extract_for_timing $views/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/abstract/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # Remove a layer's blockage from the LEF, for a block that leaves the layer to
 # the level above
@@ -71,8 +80,8 @@ if {![info exists abstract_open_layers]} {
   set abstract_open_layers {}
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   foreach layer $abstract_open_layers {
-    drop_obstruction $build/abstract/$design.lef $layer
+    drop_obstruction $views/$design.lef $layer
   }
 }

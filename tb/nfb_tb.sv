@@ -1523,6 +1523,46 @@ module nfb_tb;
     expect_blocks(4);
   endtask
 
+  // read SHORT_SYMBOLS of slice 0 at each count, inside a data symbol, where the request side and the output side agree
+  task automatic expect_short_symbols(int points [$]);
+    foreach (points[i]) begin
+      while (short_model[0] < points[i] && !failed) @(posedge clk);
+      while (!(symbol_active && !symbol_preamble && symbol_beat >= BEATS / 4) && !failed) @(posedge clk);
+      expect_register(slice_address(0, SLICE_SHORT_SYMBOLS), short_model[0], "SHORT_SYMBOLS");
+      if (!failed) $display("[%0d] slice 0: %0d short symbols counted", cycle, short_model[0]);
+    end
+  endtask
+
+  // slice 0 alone, with one cell of every symbol never requested, until SHORT_SYMBOLS passes 2^13
+  // The run takes about 14 million cycles, far beyond sign-off's time for all runs, so it is run by hand.
+  task automatic test_short_symbols();
+    int points [$];
+    build_pilot_map(0);
+    plan_default_plps();
+    frame_symbols = 4092;
+    stage_start[0] = 24;
+    stage_end[0] = 30;
+    stage_enable = 'b0001;
+    stage_slice_cells(0, 8);
+    for (int s = 0; s < 4; s++) stage_cells[0][s] = 8;
+    for (int s = 1; s < 4; s++) bicm_limit[s] = 0;
+    allow_mismatch = 1;
+    bound_check = 1;
+    watchdog_cycles = 15000000;
+    bring_up(1);
+
+    // check every 1024 counts and across the carry into bit 13
+    for (int count = 1024; count < 8192; count += 1024) points.push_back(count);
+    points.push_back(8191);
+    points.push_back(8192);
+    points.push_back(8193);
+    expect_short_symbols(points);
+    expect_register(slice_address(0, SLICE_UNDERRUNS), underruns_model[0], "UNDERRUNS");
+    expect_register(slice_address(0, SLICE_ACTIVE_TI_CELLS), 8, "ACTIVE_TI_CELLS");
+    if (underruns_model[0] != 0) fail("bench plan: underruns in slice 0");
+    if (blocks_checked[0] < 2048) fail($sformatf("slice 0: only %0d blocks checked", blocks_checked[0]));
+  endtask
+
   task automatic test_ti_blocks(bit narrow);
     build_pilot_map(narrow);
     plan_default_plps();
@@ -2055,6 +2095,7 @@ module nfb_tb;
       "preamble": test_preamble();
       "ti_blocks_840": test_ti_blocks(0);
       "ti_blocks_small": test_ti_blocks(1);
+      "short_symbols": test_short_symbols();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

@@ -136,60 +136,114 @@ must take at least 0.3 ns.
 Every input is driven by an ``sg13g2_buf_4`` and every output carries 20 fF.
 The shift clock is 40 ns. ``scan_en`` and ``scan_mode`` are held at 0 in
 function mode, and ``scan_mode`` at 1 in shift. The budgets are stated in
-``constraints/nfb_slice_ports.sdc`` and repeated for sign-off in
-``signoff/nfb_slice.limits.toml``.
+``constraints/nfb_slice_ports.sdc`` and repeated for sign-off as the
+``[[timing.port]]`` entries of ``signoff/nfb_slice.toml``.
 
-Flat timing of the top with the partition's netlist in all four instances met
-every budget in both modes at every corner (top-07-flat-timing). Two figures
-show where the top must take care:
+``make flat-timing`` checks these budgets in the top. It times the top flat
+with the partition's netlist in all four instances, from each level's final
+netlist and sign-off's own parasitics of each corner, and compares the latest
+and earliest arrival of every group at every pin of every instance with its
+budget, counted from that instance's mean clock arrival. An input must arrive
+no later than its ``-max`` and no earlier than its ``-min``, an output no
+later than the period less its ``-max`` and no earlier than minus its
+``-min``. The check writes the table to ``build/flat/flat_budgets.txt``
+(flat-01-signoff-parasitics). Two things need care in the top:
 
-* ``u_slice0``'s ``cell_iq[19]`` leaves its port buffer 1.446 ns after the mean
-  arrival, 0.054 ns inside the 1.5 ns, because the buffer drives 0.41 pF of
-  the top's wire where the budgets assume 20 fF. Put a repeater next to every
-  output pin that drives a long wire.
-* The earliest input arrives 0.118 ns after the mean (``req_lanes`` of
-  ``u_slice3`` at fast), below the 0.3 ns that the budgets assume. Flat hold
-  still passes.
+* An output must not drive a long wire from its port buffer, which is an
+  ``sg13g2_buf_2``. The top's flow puts a repeater next to every output pin
+  and a ``sg13g2_buf_4`` ahead of every input pin
+  (top-08-partition-repeaters).
+* An input must not arrive too early. The top's hold repair sees only what
+  the partition's port registers need, and paths from the top's registers and
+  the scan inputs straight from the top's pins came as little as 0.101 ns
+  after the mean at fast. The top's flow therefore puts delay cells ahead of
+  the pin repeaters of every input short of 0.3 ns plus a 0.05 ns margin
+  (top-09-early-budgets).
 
 Views
 -----
 
-The make targets build every view from the project's root into
-``build/nfb_slice/``. ``make finish abstract BLOCK=nfb_slice`` runs the whole
-flow from synthesis.
+``make handoff BLOCK=nfb_slice`` writes every view of the partition from its
+final layout into ``build/handoff/nfb_slice/``, building the flow from
+synthesis where needed, and ``make handoff BLOCK=nfb_top`` does the same for
+the top once the partition is built. ``make check-handoff BLOCK=...`` then
+checks each view against what it claims and fails on any failure or missing
+view (runs/handoff-01).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 16 16 26 12 30
 
    * - view
-     - file
-     - target
-   * - LEF abstract
-     - ``abstract/nfb_slice.lef``
-     - ``make abstract BLOCK=nfb_slice``
-   * - Liberty, slow, typ and fast
-     - ``abstract/nfb_slice_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - ``make abstract BLOCK=nfb_slice``
+     - make target
+     - file in ``build/handoff/BLOCK/``
+     - corner or mode
+     - checked against
    * - GDS
-     - ``final.gds``
-     - ``make finish BLOCK=nfb_slice``
+     - ``make handoff``
+     - ``BLOCK.gds``
+     -
+     - present; merged from the final DEF with the SRAMs' and partitions' GDS
+   * - LEF
+     - ``make handoff``
+     - ``BLOCK.lef``
+     -
+     - the final DEF: size, outline, notch, pin names, layers and shapes
+       within 0.005 um
+   * - Liberty
+     - ``make handoff``
+     - ``BLOCK_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - slow, typ, fast
+     - flat timing of the netlist and SPEF of the corner: setup and hold
+       within 0.010 ns, clock to output within 0.010 ns
    * - netlist
-     - ``nfb_slice.v``
-     - ``make finish BLOCK=nfb_slice``
+     - ``make handoff``
+     - ``BLOCK.v``
+     -
+     - the RTL, by equivalence
+   * - netlist with supplies
+     - ``make handoff``
+     - ``BLOCK.supplies.v``
+     -
+     - ``VDD`` and ``VSS`` on every instance, then the RTL by equivalence
    * - SPEF
-     - ``nfb_slice.spef``
-     - ``make finish BLOCK=nfb_slice``
+     - ``make handoff``
+     - ``BLOCK_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - slow, typ, fast
+     - extracted as sign-off extracts; used by the Liberty check
+   * - SDC
+     - ``make handoff``
+     - ``BLOCK_func.sdc``, ``BLOCK_shift.sdc``
+     - func, shift
+     - read on the plain netlist with no warning; no ``source`` and no
+       variable
 
-The LEF is a ``CLASS BLOCK`` of 1300 by 904 um. It gives the signal pins on
-Metal2 and Metal4, ``VDD`` and ``VSS`` on TopMetal1, and obstructions over the
-whole block on Metal1 to Metal5. TopMetal1 carries no obstruction, so the top
-can route across the partition between its straps. The Liberty models are
-timed from the finished layout with its extracted wires, one corner each.
+``HANDOFF=DIR`` writes the views elsewhere. The SPEF files are the kit's extraction rules at nominal with the
+capacitance scaled by 1.12 at slow and 0.88 at fast, as sign-off scales it.
+Each Liberty file is timed from the layout with the SPEF of its corner, one
+corner a session, from the func constraints without ``set_driving_cell``. The
+SDC files name no library and need nothing from ``constraints/``. Their port
+delays count from the mean clock arrival at the block's registers, which the
+``-reference_pin`` register of each delay stands for.
 
-The top's flow reads the LEF and Liberty from ``build/nfb_slice/abstract/``
-and the GDS from ``build/nfb_slice/final.gds``. The top's sign-off reads the
-same files and the partition's own sign-off report,
+The LEF is a ``CLASS BLOCK`` of 1300 by 904 um for the partition. It gives the
+signal pins on Metal2 and Metal4, ``VDD`` and ``VSS`` on TopMetal1, and
+obstructions over the whole block on Metal1 to Metal5. TopMetal1 carries no
+obstruction, so the top can route across the partition between its straps.
+The top's LEF has the L as its ``OVERLAP`` outline and leaves the notch open
+on every layer.
+
+Note that a model's output pin carries the capacitance of the wire behind
+it, and its clock-to-output tables start at that load. A timer must add the
+pin's own capacitance to the external load, as OpenSTA does. Read without it,
+the top's IFFT outputs, which drive up to 1.7 mm of wire from their port
+buffers, come out up to 0.6 ns early (handoff-02-top-liberty).
+
+The top's flow reads the partition's LEF and Liberty from
+``build/nfb_slice/abstract/`` and its GDS from ``build/nfb_slice/final.gds``,
+which ``make finish abstract BLOCK=nfb_slice`` builds. These are the same
+files as the hand-off views, since ``make handoff`` copies them. The top's sign-off
+reads the same files and the partition's own sign-off report,
 ``build/signoff/nfb_slice/report.json``, which
 ``signoff run signoff/nfb_slice.toml`` writes.
 

@@ -40,36 +40,36 @@ are in `runs/`. Both levels are signed off: see "Closed and open" below.
 
 ## Closed and open
 
-Both levels gave SIGNOFF PASS in signoff-04: the partition with 28 checks
-passed and the top with 30, every check that applies. Among them are bench
-(eleven runs), coverage (99.3% of lines and 98.0% of branches in the
-partition, 99.6% and 98.6% at the top), mutants (26 of 30 and 17 of 20 in
-the partition, 27 of 30 and 17 of 20 at the top), gate-level simulation,
-equivalence, the RTL comparison, crossings, slack in both modes at every
-corner, clocks, electrical, power, IR drop, DRC, LVS and the level check.
-`signoff/pending` is empty.
+The last whole sign-off runs (signoff-05, on commit `6f149fa` with the
+current locked limits) gave SIGNOFF PASS at both levels, with the figures of
+signoff-04 unchanged: the partition 30 checks passed, the top 31, the new
+die area and request latency goals met.
 
-The project's own checks pass: flat timing in both modes at three corners
-(162 of 162, with every partition port group inside its budget in all four
-instances), the floorplan targets at both levels, the scan shift of all 21
-chains, the four-state check after reset, the equivalence of both final
-netlists with the RTL, and the hand-off LEF's L outline. The RTL is frozen at
-commit `13aba4f`: later changes need a reason from a report, a review or a
-failing test.
+Changed since, and not yet signed off as a whole: the half-select registers
+of the interleaver write are packed vectors and the `[[retimed]]` entry is
+gone (verify-02, the RTL comparison passes on its own run); the top's core
+stands a site and a row inside the L and fill outside it is removed, so no
+GDS shape leaves the die (top-10); the top delays partition inputs that
+arrive before the 0.3 ns minimum budget (top-09); abstracts are timed on
+sign-off's extraction; the hand-off views are checked (handoff-01,
+handoff-02). A whole `make signoff` run on commit `eca8621` was started and
+had not finished when this README was written.
 
-Open, outside sign-off:
+Open:
 
-- At a release, sign-off counts only the top-level testbench, and the
-  partition's general mutant draw is then 25 of 30, one short; the
-  short-symbol counter's bit 13 is caught only by the partition's own
-  testbench. No release run has been made.
-- The top's supply straps reach 0.63 um past the die's south edge and
-  0.37 um past the west arm's north edge; the hand-off LEF blocks that
-  overhang.
-- The kit's antenna deck made stricter for nets across the partitions' edges
-  did not finish within an hour on the top's GDS
-  (top-08-partition-repeaters). The router's antenna check and sign-off's
-  antenna check found nothing.
+- Release bars: at a release the partition's general mutant draw is 25 of
+  30, one short. The short-symbol counter's bit 13 needs 8,193 symbols
+  (14 million cycles); the `short_symbols` run kills it but exceeds
+  sign-off's bench time, so it runs by hand only (release-bars-01). No
+  `--release` run has passed, and no release 1.0 is made.
+- Flat timing on sign-off's parasitics met every mode and corner, but 28 of
+  402 early-budget comparisons failed on the signed-off layout (flat-01); the
+  fix of top-09 passes 402 of 402 on the flow's parasitics and still needs
+  the flat run on sign-off's.
+- Top outputs: 60 of 110 are driven from more than 50 um away by their port
+  buffers (up to 1.7 mm, 0.86 ns transitions at slow; handoff-02).
+- The antenna deck across the partitions' edges finished in about half an
+  hour with no violation (antenna-01).
 
 ## Use
 

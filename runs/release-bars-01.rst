@@ -27,23 +27,23 @@ Only the first changes a port that a test can read. The other four change
 internal values that no output depends on, and sign-off could not prove that
 within its time.
 
-=====  =====================================  ====================================================
-draw   place and change                       effect at the ports
-=====  =====================================  ====================================================
-8      ``nfb_slice_regs.sv:71``, bit 13 of    SHORT_SYMBOLS wraps from 8191 to 0 instead of
-       ``count + 16'd1`` stuck at 0 in the    reaching 8192. Only the partition's own
-       short-symbol counter                   ``short_symbols`` run reaches it (8,300 counts).
-12     ``nfb_packetizer.sv:76``, bit 0 of     The PLP field of header cells changes, and the
-       ``frame_plp`` stuck at 0 while header  mapper ignores it, since header cells take
-       cells go out                           HEADER_SCALE.
-16     ``nfb_slice.sv:75``, ``request_first``  The register keeps sampling ``req_first`` during
-       never reset                            reset, and the scheduler holds that at 0 in reset.
-17     ``nfb_sram_512x32.sv:18``, read enable  Bank 1's read data follows a write (write-through).
-       also during writes                     Read data are used only in the cycle after a read.
-20     ``nfb_lane_queue.sv:254``, fetch count  The dropped slot stays invalid, so no fetch reads
-       of the dropped slot not cleared at     the count, and taking the next half clears it.
+=====  ========================================  ====================================================
+draw   place and change                          effect at the ports
+=====  ========================================  ====================================================
+8      ``nfb_slice_regs.sv:71``, bit 13 of       SHORT_SYMBOLS wraps from 8191 to 0 instead of
+       ``count + 16'd1`` stuck at 0 in the       reaching 8192. Only the partition's own
+       short-symbol counter                      ``short_symbols`` run reaches it (8,300 counts).
+12     ``nfb_packetizer.sv:76``, bit 0 of        The PLP field of header cells changes, and the
+       ``frame_plp`` stuck at 0 while header     mapper ignores it, since header cells take
+       cells go out                              HEADER_SCALE.
+16     ``nfb_slice.sv:75``, ``request_first``    The register keeps sampling ``req_first`` during
+       never reset                               reset, and the scheduler holds that at 0 in reset.
+17     ``nfb_sram_512x32.sv:18``, read enable    Bank 1's read data follows a write (write-through).
+       also during writes                        Read data are used only in the cycle after a read.
+20     ``nfb_lane_queue.sv:254``, fetch count    The dropped slot stays invalid, so no fetch reads
+       of the dropped slot not cleared at        the count, and taking the next half clears it.
        ``req_first``
-=====  =====================================  ====================================================
+=====  ========================================  ====================================================
 
 The control draw's three survivors (91, 102 and 107) leave 17 of 20, which
 meets the bar with the top-level testbench alone.
@@ -97,14 +97,18 @@ draw                               before       after
 nfb_slice, general, all benches    26 of 30     26 of 30
 nfb_slice, general, release        25 of 30     25 of 30
 nfb_slice, control, release        17 of 20     17 of 20
-nfb_top, general, release          27 of 30     TOP_GENERAL
-nfb_top, control, release          17 of 20     TOP_CONTROL
+nfb_top, general, release          27 of 30     27 of 30
+nfb_top, control, release          17 of 20     17 of 20
 =================================  ===========  ===========
 
 The partition's figures come from ``--only mutants`` (before) and ``--only
 bench,coverage,mutants`` (after). The top's come from its sign-off run of
 signoff-04's inputs (before) and ``--only bench,coverage,mutants`` (after).
 The top has no extra bench, so all its runs count at a release.
+
+CI's bench checks (``bash scripts/run_checks.sh bench_nfb_slice
+bench_nfb_top``) passed 2 of 2. They take the runs from the same design
+files, so ``short_symbols`` is not among them.
 
 ``make signoff RELEASE=1`` now passes ``--release`` to both sign-off runs.
 This was checked with ``make -n`` only.

@@ -12,6 +12,8 @@ set ifft_reach 200.0
 set top_signal_layer TopMetal1
 set top_supply_layer TopMetal2
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set clock_ports {clk reg_clk}
+set port_buffer_reach 25.0
 
 # Read the stage
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/nfb_top"}]
@@ -220,6 +222,41 @@ foreach term [$block getBTerms] {
   }
 }
 result pins [expr {![llength $misplaced]}] "[dict get $groups bicm] BICM west, [dict get $groups ifft] IFFT at the mouth x=[um $mouth], [dict get $groups south] south, [dict get $groups supply] supply; wrong: [lrange $misplaced 0 5]"
+
+# Check that every port but the clocks meets one buffer and nothing else,
+# within reach of its pin, so that no port net runs into the die
+set far_ports {}
+set buffered 0
+set unused {}
+set reach 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND} || [$term getName] in $clock_ports} continue
+  set net [$term getNet]
+  set iterms [$net getITerms]
+  if {![llength $iterms] && [$term getIoType] eq "INPUT"} {
+    lappend unused [$term getName]
+    continue
+  }
+  set pin [$term getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {[llength $iterms] != 1} {
+    lappend far_ports "[$term getName] meets [llength $iterms] cells"
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  set reach [expr {max($reach, $distance)}]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend far_ports "[$term getName] meets [[$inst getMaster] getName]"
+  } elseif {$distance > [dbu $port_buffer_reach]} {
+    lappend far_ports "[$term getName] [um $distance] um"
+  } else {
+    incr buffered
+  }
+}
+result port_buffers [expr {![llength $far_ports]}] "$buffered ports meet one buffer within [um $reach] um (at most $port_buffer_reach), [llength $unused] inputs unused [lrange $unused 0 3]; wrong [llength $far_ports]: [lrange $far_ports 0 5]"
 
 # Check the macro orientations
 set turned {}

@@ -109,13 +109,14 @@ set bicm_low [expr {$sram_height + $sram_halo}]
 set_io_pin_constraint -pin_names [port_names $bicm_ports] -region left:$bicm_low-$strip_height
 
 # Keep the register, scan, clock and reset pins on the south edge beside the
-# SRAMs. The grid script places them once its vias are there.
+# SRAMs and their halos, where rows reach the edge, so that each pin's buffer
+# can stand beside it. The grid script places them once its vias are there.
 set_io_pin_constraint -pin_names [port_names $south_ports] -region bottom:*
 set excluded {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set box [$inst getBBox]
-  lappend excluded -exclude bottom:[microns [$box xMin]]-[microns [$box xMax]]
+  lappend excluded -exclude bottom:[expr {[microns [$box xMin]] - $sram_halo}]-[expr {[microns [$box xMax]] + $sram_halo}]
 }
 lappend excluded -exclude left:0-$bicm_low -exclude left:$strip_height-$die_height -exclude top:* -exclude right:*
 set pin_arguments [list -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded]

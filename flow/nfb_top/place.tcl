@@ -94,6 +94,61 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Put a buffer beside every port but the clocks, so that no port net runs
+# into the die. buffer_ports leaves the ports under case analysis unbuffered
+# (scan_mode), and its buffers went where the placer put them: on the
+# signed-off layout 61 outputs were driven from more than 50 um away, the
+# IFFT outputs from up to 1.5 mm with 0.86 ns transitions at slow, and setup
+# repair had hung repeaters straight on 40 input nets, up to 1.5 mm from the
+# pin. The level above then met a wire, not a buffer, at those pins. Each
+# port's buffer now stands beside its pin, its port net is held, and the
+# wire behind it is repeated like the partitions' stubs.
+set core_rows [lmap row [$block getRows] { $row getBBox }]
+set port_gap [ord::microns_to_dbu $port_buffer_gap]
+set port_buffers {}
+set port_buffers_added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $clock_nets} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  lassign [beside_pin [$bterm getBBox] $core_rows $port_gap] x y steps
+  if {$steps > 2} {
+    puts "place: [$bterm getName]'s buffer stands [expr {$steps * $port_buffer_gap}] um from its pin"
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set load [lindex $iterms 0]
+    if {[llength $iterms] == 1 && [[$load getMTerm] getName] eq "A" &&
+        [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+      set buffer [$load getInst]
+    } else {
+      # Lift the hold on the partitions' input repeaters while they move to
+      # the new buffer's net
+      set held_loads [lmap iterm $iterms { if {![[$iterm getInst] isDoNotTouch]} continue; $iterm getInst }]
+      foreach inst $held_loads { $inst setDoNotTouch 0 }
+      set buffer [insert_buffer_before $port_input_buffer $iterms port_buffer_[incr port_buffers_added] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      foreach inst $held_loads { $inst setDoNotTouch 1 }
+    }
+    set inner [[$buffer findITerm X] getNet]
+  } else {
+    set driver [lindex $iterms 0]
+    if {[llength $iterms] != 1 || [[$driver getMTerm] getName] ne "X"} {
+      error "place: output [$bterm getName] is not driven by one buffer alone"
+    }
+    set buffer [$driver getInst]
+    set inner [[$buffer findITerm A] getNet]
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  dict set far_nets $inner 1
+  lappend port_buffers $buffer
+}
+puts "place: [llength $port_buffers] port buffers beside their pins, $port_buffers_added of them added"
+
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
@@ -101,7 +156,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+}
 dict set stage_figures partition_repeaters $repeaters
+dict set stage_figures port_buffers [llength $port_buffers]
 
 # Repeat the long wires between the strip and the pin repeaters. Every other
 # net is held meanwhile, because a length limit over the whole strip added

@@ -67,6 +67,11 @@ set max_wire_length 1000
 set wire_repeat_pins 9
 set small_repeaters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 
+# Placement: a buffer beside every port, this far inside the pin, and the
+# buffer added where buffer_ports leaves a port without one
+set port_buffer_gap 6.0
+set port_input_buffer sg13g2_buf_4
+
 # Placement: cells that may stand in the channels
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
 
@@ -83,6 +88,36 @@ proc pull_logic_into_strip {} {
     incr pulled
   }
   puts "layout: $pulled cells pulled back into the strip"
+}
+
+# The point inside the rows nearest a pin's box, on a grid of the given
+# gap around the pin's middle: beside the pin, or past the SRAM or halo that
+# covers it
+proc beside_pin {box rows gap} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set step 1} {$step <= 100} {incr step} {
+    set best {}
+    for {set i -$step} {$i <= $step} {incr i} {
+      for {set j -$step} {$j <= $step} {incr j} {
+        if {max(abs($i), abs($j)) != $step} continue
+        set px [expr {$x + $i * $gap}]
+        set py [expr {$y + $j * $gap}]
+        set distance [expr {abs($i) + abs($j)}]
+        if {[llength $best] && $distance >= [lindex $best 2]} continue
+        foreach row $rows {
+          if {$px >= [$row xMin] && $px <= [$row xMax] && $py >= [$row yMin] && $py <= [$row yMax]} {
+            set best [list $px $py $distance]
+            break
+          }
+        }
+      }
+    }
+    if {[llength $best]} {
+      return $best
+    }
+  }
+  error "layout: no row within 100 gaps of the pin at $x $y"
 }
 
 # Scan: the first stage of every synchronizer stays a plain flop

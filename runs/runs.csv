@@ -14,3 +14,8 @@ slice-07-openroad-options,2026-12-22,nfb_slice,finish,0.443,0.000,0.123,0,0,7499
 top-06-openroad-options,2026-12-22,nfb_top,finish,1.180,0.000,0.097,0,0,5477177
 top-07-flat-timing,2026-12-22,nfb_top,flat,0.729,0.000,0.091,,,
 top-08-partition-repeaters,2026-12-22,nfb_top,finish,1.400,0.000,0.099,0,0,5491026
+signoff-06,2026-12-22,nfb_slice,signoff,0.499,0.000,0.138,0,0,749931
+signoff-06,2026-12-22,nfb_top,signoff,0.958,0.000,0.098,0,0,5493334
+top-11-port-buffers,2026-12-22,nfb_top,finish,0.945,0.000,0.100,0,0,5494450
+signoff-07,2026-12-22,nfb_slice,signoff,0.499,0.000,0.138,0,0,749931
+signoff-07,2026-12-22,nfb_top,signoff,0.973,0.000,0.099,0,0,5494450

@@ -235,9 +235,13 @@ on every layer.
 
 Note that a model's output pin carries the capacitance of the wire behind
 it, and its clock-to-output tables start at that load. A timer must add the
-pin's own capacitance to the external load, as OpenSTA does. Read without it,
-the top's IFFT outputs, which drive up to 1.7 mm of wire from their port
-buffers, come out up to 0.6 ns early (handoff-02-top-liberty).
+pin's own capacitance to the external load, as OpenSTA does. Since
+top-11-port-buffers every port of either level meets one buffer beside its
+pin, so that capacitance is small: in the top's Liberty at slow at most
+7.4 fF on an input and 4.5 fF on an output, with ``clk`` at 28 fF and
+``reg_clk`` at 106 fF, and output transitions up to 0.119 ns. Before that
+fix the top's IFFT outputs drove up to 1.5 mm of wire from their buffers
+(handoff-02-top-liberty).
 
 The top's flow reads the partition's LEF and Liberty from
 ``build/nfb_slice/abstract/`` and its GDS from ``build/nfb_slice/final.gds``,
@@ -247,11 +251,12 @@ reads the same files and the partition's own sign-off report,
 ``build/signoff/nfb_slice/report.json``, which
 ``signoff run signoff/nfb_slice.toml`` writes.
 
-The partition's whole sign-off run gave SIGNOFF PASS (signoff-04), with
-setup slack +0.499 ns and hold slack +0.138 ns over both modes and every
-corner. Its final netlist is proved equal to the RTL and its four scan chains
-shift (verify-01), and flat timing in the top meets every budget in all four
-instances (top-08-partition-repeaters).
+The partition's sign-off with the release bars gave SIGNOFF PASS
+(release-1.0, commit ``8bfaf72``), with setup slack +0.499 ns and hold slack
++0.138 ns over both modes and every corner. Its final netlist is proved equal
+to the RTL, its four scan chains shift, and flat timing in the top on
+sign-off's parasitics meets every budget, late and early, in all four
+instances (release-1.0; tables in ``doc/acceptance/flat_timing.txt``).
 
 Placement
 ---------
@@ -296,8 +301,8 @@ their drops add.
 =========== ====== ================= ======================================
 level       share  at 1.2 V nominal  measured
 =========== ====== ================= ======================================
-partition   1.5%   18 mV             0.052% on the workload (signoff-04)
-top         1.0%   12 mV             0.092% on the workload (signoff-04)
+partition   1.5%   18 mV             VDD 0.05%, VSS 0.05% (release-1.0)
+top         1.0%   12 mV             VDD 0.10%, VSS 0.32% (release-1.0)
 =========== ====== ================= ======================================
 
 Sign-off feeds the partition over its TopMetal1 pins and the top over its
@@ -317,8 +322,8 @@ The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
 balance for the budgets to hold. In flat timing at slow the mean arrival is
-1.986 ns at the top's registers and 1.807 to 1.839 ns in the four partitions
-(top-07-flat-timing).
+2.094 ns at the top's registers and 1.926 to 2.012 ns in the four partitions
+(release-1.0).
 
 Scan
 ----

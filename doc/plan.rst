@@ -595,16 +595,20 @@ top's registers:
      - load 10 fF
      - one register input of a neighbour and about 40 um of wire
 
-Flat timing of the top with the partition's netlist in all four instances
-holds every budget in both modes at slow, typ and fast (top-07-flat-timing).
-The closest is ``cell_iq[19]`` of ``u_slice0``, which leaves its port buffer
-1.446 ns after the mean arrival, 0.054 ns inside the 1.5 ns. That buffer
-drives 0.41 pF of the top's wire with no repeater, where the partition's
-constraints assume 20 fF. Most outputs of ``u_slice0`` and ``u_slice2`` carry
-more than 0.1 pF, and a repeater next to each pin would give the margin back.
-The earliest input arrives 0.118 ns after the mean (``req_lanes`` of
-``u_slice3`` at fast), below the 0.3 ns that the partition assumes for hold,
-although flat hold passes.
+Flat timing of the top with the partition's netlist in all four instances,
+on sign-off's own parasitics, holds every budget, late and early, in both
+modes at slow, typ and fast (release-1.0; the table is in
+``doc/acceptance/flat_timing.txt``). The latest input arrives 5.734 ns after
+the mean arrival (``cfg_in`` of ``u_slice0`` at slow), 0.458 ns inside the
+6.192 ns, and the latest output leaves its port buffer 0.865 ns after it
+(``scan_out`` of ``u_slice2``), inside the 1.5 ns. The earliest input arrives
+0.418 ns after the mean (``scan_in`` of ``u_slice3`` at fast), over the
+0.3 ns that the partition assumes for hold. Two changes of the top brought
+this: a repeater beside every partition pin (top-08-partition-repeaters),
+where ``cell_iq[19]`` of ``u_slice0`` had left its pin 0.054 ns inside the
+1.5 ns while driving 0.41 pF, and delay cells ahead of the input repeaters
+that arrived before 0.3 ns (top-09-early-budgets), where the earliest had
+come 0.101 ns after the mean.
 
 Power grid
 ----------
@@ -631,7 +635,9 @@ With straps every 75.6 um the partition's estimated worst drop was 1.16% on
 VDD. Every 50.4 um it is 0.25% on VDD and 0.62% on VSS (slice-06-grid). That
 estimate is taken at the typical corner with every input toggling in a tenth
 of the cycles. On the workload's activity sign-off measured 0.052% in the
-partition and 0.092% at the top (signoff-04).
+partition and 0.092% at the top (signoff-04); in release-1.0, 0.05% in the
+partition and 0.32% on the top's VSS, whose worst row lies under the notch's
+south edge (top-11-port-buffers).
 
 Verification
 ------------

@@ -73,8 +73,9 @@ Flat timing on sign-off's parasitics
 
 The flat check read both levels' final netlists and sign-off's own SPEF of
 each corner, the partition's with ``-path`` for each instance, with the
-cells that sign-off reads. Every mode and corner met, and all 402 budget
-comparisons passed, late and early, in every instance: the fix of top-09
+cells that sign-off reads. Every mode and corner met, and all 384 budget
+comparisons passed, late and early, in every instance (402 items with the
+slack and parasitics items): the fix of top-09
 holds on sign-off's extraction as it did on the flow's.
 
 ======  ======  =========  ========

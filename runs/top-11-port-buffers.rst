@@ -73,9 +73,10 @@ router violations                          0               0
 sign-off setup slack, top (ns)             +0.958          +0.973
 sign-off hold slack, top (ns)              +0.098          +0.099
 sign-off power on the workload (mW)        109.6           110.0
+sign-off static drop, top (worst rail)     0.113% (VDD)    0.324% (VSS)
 flat setup WNS, func slow (ns)             +0.817          +0.722
 flat hold WNS, fast (ns)                   +0.067          +0.061
-flat budget comparisons                    402 / 0 fail    402 / 0 fail
+flat check items                           402 / 0 fail    402 / 0 fail
 =========================================  ==============  ==============
 
 The flat setup WNS now lies on the top's ``u_l1_edge_skid.in_ready`` to the
@@ -86,8 +87,20 @@ top's own at slow, so the flat figure is lower than the top's own sign-off
 (+0.973 ns). Inside the partitions the flat figures did not move (+0.819 ns
 setup, +0.417 ns hold at slow).
 
+The top's static drop rose from 0.113% to 0.324% of 1.2 V on ``VSS``
+(3.9 mV; ``VDD`` 0.10%), within the top's 1.0% share. Every node over 2 mV
+(552 of them in ``VSS.voltage.csv``) lies in the row just under the notch's
+south edge (y = 1243.3 to 1243.6 um, x = 1,973 to 3,979 um), where the IFFT
+output buffers now stand at the mouth of the channel between ``u_slice2`` and
+``u_slice3``. Before, that row held fillers and a few repeaters and drew
+little; its ``VSS`` rail is the least fed of the grid.
+
 What is still open
 ------------------
+
+- The row under the notch's south edge carries the worst drop of the top
+  (above); its rail could be strapped like the others if the IFFT buffers
+  grow.
 
 - ``reg_clk``'s pin carries 106 fF in the top's Liberty: its tree's root is
   not placed at the pin as ``clk``'s is. The register port's clock is

@@ -98,5 +98,6 @@ What these records do not show
 - The pictures are drawn from the final DEF by OpenROAD's viewer, not from
   the merged GDS, so they show the SRAMs and the partitions as their LEF
   boxes.
-- The antenna deck across the partitions' edges (antenna-01) ran on an
-  earlier layout of the top, not on release-1.0's.
+- The stricter antenna deck across the partitions' edges is not part of
+  ``make signoff``; it ran on release-1.0's layout by hand, with no
+  violation (antenna-02-release).

@@ -115,7 +115,8 @@ What was not run
 
 - The kit's extra DRC rules: sign-off leaves them out of a release of over
   10,000 cells and says so in a note; density was not checked.
-- The stricter antenna deck across the partitions' edges (antenna-01) ran on
-  an earlier layout of the top, not on this one.
+- The stricter antenna deck across the partitions' edges is not part of
+  ``make signoff``; it was run on this layout afterwards, by hand, with no
+  violation (antenna-02-release).
 - The partition's ``short_symbols`` run (14 million cycles) is not in any
   sign-off or CI run.

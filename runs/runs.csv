@@ -19,3 +19,4 @@ signoff-06,2026-12-22,nfb_top,signoff,0.958,0.000,0.098,0,0,5493334
 top-11-port-buffers,2026-12-22,nfb_top,finish,0.945,0.000,0.100,0,0,5494450
 signoff-07,2026-12-22,nfb_slice,signoff,0.499,0.000,0.138,0,0,749931
 signoff-07,2026-12-22,nfb_top,signoff,0.973,0.000,0.099,0,0,5494450
+antenna-02-release,2026-12-22,nfb_top,antenna,,,,,0,

@@ -61,7 +61,8 @@ all four instances (signoff-06, release-1.0); no GDS shape lies outside the
 L (top-10); the half-select registers need no `[[retimed]]` entry
 (verify-02); every top port has one buffer beside its pin (top-11); the
 hand-off views of both levels are built and checked (handoff-01,
-handoff-02).
+handoff-02); the stricter antenna deck finds no violation on the release
+layout, across the partitions' edges too (antenna-02-release).
 
 Open, with figure and cause:
 
@@ -75,9 +76,6 @@ Open, with figure and cause:
   within the top's 1.0%.
 - `reg_clk`'s pin carries 106 fF in the top's Liberty, since its tree's
   root is not placed at the pin (top-11).
-- The stricter antenna deck across the partitions' edges ran on an earlier
-  layout of the top, with no violation (antenna-01); it was not run on the
-  release layout. Sign-off's antenna check passed on it.
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison of the partition rests 44 of
   10,484 compare points on random cycles instead of a proof (its notes in

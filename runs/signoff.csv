@@ -18,17 +18,17 @@ nfb_slice,wire_length_um,1.01229e+06
 nfb_top,bench_lanes,2
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,339919
-nfb_top,core_area_um2,8.77018e+06
+nfb_top,cell_area_um2,343343
+nfb_top,core_area_um2,8.73799e+06
 nfb_top,die_area_um2,8.77192e+06
 nfb_top,excepted_endpoints,4062
 nfb_top,exceptions,18
-nfb_top,hold_slack_ns,0.100348
+nfb_top,hold_slack_ns,0.099085
 nfb_top,max_delays_ns,23.384
 nfb_top,period_ns,7.692
-nfb_top,power_mw,109.53
-nfb_top,setup_slack_ns,1.09632
+nfb_top,power_mw,110.035
+nfb_top,setup_slack_ns,0.973161
 nfb_top,symbol_overhead_cycles,8
-nfb_top,synth_cells,13505
+nfb_top,synth_cells,13511
 nfb_top,timed_endpoints,15592
-nfb_top,wire_length_um,1.91389e+06
+nfb_top,wire_length_um,1.93126e+06

@@ -12,7 +12,7 @@ part 2 cells, merges everything into two carriers a cycle for the IFFT
 neighbour, and holds the register port. The die is an L around the IFFT
 neighbour.
 
-**Release 1.0** is commit `8bfaf72`, tagged `v1.0`. From a clean clone of
+**Release 1.0** is commit `8bfaf72` (tag `v1.0`). From a clean clone of
 it, `make signoff RELEASE=1` built both levels to GDS and gave SIGNOFF PASS
 at both levels with the release bars, and the project's own checks passed
 12 of 12 (runs/release-1.0.rst). Both levels are signed off; nothing is on

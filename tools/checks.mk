@@ -7,16 +7,14 @@
 # hierarchy in about 4 s a session, where sta took 38 s. Each level's final
 # netlist and parasitics come from its sign-off run by default; a flow build
 # folder may stand in for either, with its nominal SPEF scaled to the corner.
-# FLAT_CELLS=kit times with the kit's own cell release instead of its flow's
-# copies, which sign-off reads. BUDGET_INSIDE and BUDGET_OUTSIDE replace the
+# BUDGET_INSIDE and BUDGET_OUTSIDE replace the
 # late budgets of the partition's outputs and inputs.
 FLAT ?= build/flat
 FLAT_TOP ?= build/signoff/nfb_top
 FLAT_PARTITION ?= build/signoff/nfb_slice
-FLAT_CELLS ?= platform
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typ fast
-flat_session_command = MODE=$(1) CORNER=$(2) FLAT_DIR=$(FLAT) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_CELLS=$(FLAT_CELLS) \
+flat_session_command = MODE=$(1) CORNER=$(2) FLAT_DIR=$(FLAT) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
   timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl
 flat_summary_command = FLAT_DIR=$(FLAT) MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" \
   BUDGET_INSIDE=$(BUDGET_INSIDE) BUDGET_OUTSIDE=$(BUDGET_OUTSIDE) tclsh scripts/flat_timing.tcl

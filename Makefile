@@ -12,12 +12,12 @@ SHELL := bash
 
 include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
-# Kit views for synthesis: the slow corner, macros last
+# Views for synthesis: the slow corner, the cells as sign-off reads them, macros last
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 MACROS := $(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(BLOCK)/setup.tcl)
 macro_slow_lib = $(if $(filter RM_IHPSG13_%,$(1)),$(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib,build/$(1)/abstract/$(1)_slow.lib)
-SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(call macro_slow_lib,$(macro)))
 
 # Synthesis leaves scan flops to layout, delay cells to hold repair, and

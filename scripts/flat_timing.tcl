@@ -356,17 +356,6 @@ set srams [lsort -unique [concat [lsearch -all -inline -not -exact $macros $part
 set session ${mode}_$corner
 lassign [read_budgets $mode] period groups
 
-# Cells from the kit's flow platform, the copies that sign-off times with,
-# unless FLAT_CELLS=kit asks for the kit's own release, which the layout flow
-# reads. The two differ by up to 0.23 ns on a path inside the partition.
-set cell_source [setting FLAT_CELLS platform]
-if {$cell_source eq "platform"} {
-  proc cell_lib {corner} {
-    return $::kit_platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib
-  }
-} elseif {$cell_source ne "kit"} {
-  error "flat: FLAT_CELLS is platform or kit, not $cell_source"
-}
 file mkdir $flat_dir
 puts "flat: $mode mode at the $corner corner, partitions [join $instances {, }]"
 

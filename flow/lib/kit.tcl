@@ -34,8 +34,10 @@ proc macro_lib {macro corner} {
   return build/$macro/abstract/${macro}_$corner.lib
 }
 
+# The cells' Liberty from the kit's flow platform, the copies that sign-off
+# times with, so that repair works on the delays that sign off
 proc cell_lib {corner} {
-  return $::kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+  return $::kit_platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib
 }
 
 # Technology and cells as the kit's flow states them, whose via rules and

@@ -43,10 +43,19 @@ PYTHON_EXE ?= python3
 check_outline_nfb_top = $(PYTHON_EXE) scripts/check_outline.py $(BUILD)/final.gds $(BUILD)/final.def
 check_outline = $(if $(filter finish,$(STAGE)),$(check_outline_$(BLOCK)))
 
+# The last line sums the parts' counts, and fails where a part gave none
+floorplan_parts = $(if $(check_outline),2,1)
 check-floorplan:
 	$(if $(check_floorplan_$(BLOCK)),,$(error no floorplan check for $(BLOCK)))
-	{ status=0; $(check_floorplan_$(BLOCK)) || status=1; \
-	  $(if $(check_outline),$(check_outline) || status=1;) exit $$status; } 2>&1 | tee $(BUILD)/check_floorplan_$(STAGE).log
+	@{ status=0; $(check_floorplan_$(BLOCK)) || status=1; \
+	  $(if $(check_outline),$(check_outline) || status=1;) exit $$status; } 2>&1 | tee $(BUILD)/check_floorplan_$(STAGE).log \
+	  && status=0 || status=1; passed=0; failed=0; parts=(); \
+	  while read -r count _ more _; do passed=$$((passed + count)); failed=$$((failed + more)); parts+=($$count); \
+	  done < <(grep -oE '[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/check_floorplan_$(STAGE).log); \
+	  if [ $${#parts[@]} -ne $(floorplan_parts) ]; then failed=$$((failed + 1)); status=1; fi; \
+	  echo "check-floorplan of $(BLOCK) at $(STAGE): $$passed passed, $$failed failed" \
+	    "($$(IFS=+; echo "$${parts[*]}") passed in $${#parts[@]} of $(floorplan_parts) parts)" \
+	    | tee -a $(BUILD)/check_floorplan_$(STAGE).log; exit $$status
 
 # Antenna ratios of a final GDS by a stricter copy of the kit's deck, which
 # also sees the nets across the partitions' edges. Ratios up to ANTENNA_ALLOW

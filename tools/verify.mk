@@ -44,7 +44,7 @@ xcheck_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(VERIFY)/xcheck/f
 
 xcheck:
 	@mkdir -p $(VERIFY)/xcheck
-	@printf '%s\n' $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v \
+	@printf '%s\n' $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v \
 	  tests/xcheck/nfb_xcheck_tb.sv > $(VERIFY)/xcheck/files.f
 	@scripts/run_check.sh $(VERIFY)/xcheck/xcheck.log 600 $(xcheck_command)
 

@@ -30,6 +30,7 @@
   "rtl/top/nfb_pilot_map.sv",
   "rtl/top/nfb_preamble.sv",
   "rtl/top/nfb_reg_port.sv",
+  "rtl/top/nfb_revision.sv",
   "rtl/top/nfb_scheduler.sv",
   "rtl/top/nfb_top.sv",
   "rtl/top/nfb_top_regs.sv"

@@ -48,7 +48,8 @@ module nfb_top_regs
   input  logic [31:0]                      out_stalls
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E464201;
+  localparam logic [23:0] ID_VALUE = 24'h4E4642;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam int L1_COLUMNS_MAX = 2840 / 8;
 
   // 12-bit fields, in this order
@@ -144,6 +145,7 @@ module nfb_top_regs
   logic                     rdata_load;
   logic [31:0]              rdata_next;
   logic [31:0]              top_value;
+  logic [7:0]               revision;
 
   // Decode the access
   assign top_region = access_addr[11:8] == 4'h0;
@@ -342,11 +344,14 @@ module nfb_top_regs
   assign map_addr = access_addr[9:0];
   assign map_wdata = access_wdata;
 
+  // Take the revision from its tie cells
+  nfb_revision #(.VALUE(REVISION)) u_revision (.revision(revision));
+
   // Read the top registers
   always_comb begin
     top_value = '0;
     case (address)
-      8'h00: top_value = ID_VALUE;
+      8'h00: top_value = {ID_VALUE, revision};
       8'h01: top_value[0] = run;
       8'h02: top_value[7:0] = {slice_ready, 1'b0, l1_complete, preamble_active, commit_armed};
       8'h04: top_value = symbol_count;

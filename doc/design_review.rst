@@ -33,6 +33,47 @@ run                 result   figures
 ``drain``           passed   added for the mutant draw (signoff-04)
 =================== ======== ==========================================
 
+At a release only this testbench counts for the partition's mutant draw, which
+stands at 26 of 30, the bar. No run of this testbench can catch any of the four
+survivors within sign-off's 40 seconds for all runs. The reasons come from the
+RTL, and the figures for survivor 8 were measured with sign-off's build of the
+simulator.
+
+=====  ============================  ====================================================
+draw   change                        why no run of this testbench catches it
+=====  ============================  ====================================================
+8      bit 13 of ``count + 16'd1``   SHORT_SYMBOLS differs only from its 8,192nd count.
+       stuck at 0 in the             A slice counts at most one short symbol per
+       short-symbol counter          ``req_first``, and the top sends one per data symbol
+                                     of 1,704 beats, so the count needs 14.0 million
+                                     cycles. The ``short_symbols`` run takes 140 s for
+                                     them, and the top alone, idle, clocked by a bench
+                                     that does nothing else, would need about 48 s.
+12     bit 0 of ``frame_plp``        ``frame_plp`` sets only the PLP field of header
+       stuck at 0 while the          cells 1 to 15. The mapper maps a header cell as QPSK
+       header goes out               with HEADER_SCALE and never reads its PLP field, and
+                                     no other logic decodes a stored cell.
+16     ``request_first`` never       The register feeds only the lane queue, which is
+       reset                         held in reset with it, so only the value captured at
+                                     the partition's release edge (the second ``clk``
+                                     edge after ``rst_n`` rises) can differ. The top's
+                                     ``req_first`` register is 0 at that edge, because the
+                                     top's own synchronizer releases it at the same edge.
+20     fetch count of the slot       A slot's fetch count is read only while the slot
+       that ``req_first`` drops      holds a symbol, and taking the next half clears it.
+       is not cleared                A k-induction proof (depth 2) of the lane queue
+                                     against a copy with the change gave equal outputs
+                                     and bank requests under any inputs, and the same
+                                     proof fails on a copy that sets the count to 1 when
+                                     a half is taken.
+=====  ============================  ====================================================
+
+At the partition's own ports, survivor 16 shows only when ``req_first`` is 1
+at the release edge. That starts one symbol while both lane-queue slots are
+empty, which swaps two slots that are built alike. The partition's own
+testbench drives this case in its ``reset_release`` run, and the mutant
+survives it too.
+
 The model's self-tests (``python3 -m pytest model``, 32 tests) and its bank
 sweep (``python3 model/bank_sweep.py``) were run and passed on the model as it
 stands at 07611a9. Every run of the testbench also checks the scheduler's

@@ -60,8 +60,10 @@ mutants, control, release      17 of 20            17 of 20
 At a release only the design's own testbench counts. The partition's
 general draw stands at the bar, 26 of 30: survivor 8 (bit 13 of the
 short-symbol counter, caught only by the partition's own ``short_symbols``
-run, release-bars-01) and survivors 12, 16 and 20 (no port output depends on
-them). Mutant 17 of release-bars-01 is now set aside by sign-off's rule for
+run, release-bars-01) and survivors 12, 16 and 20, which no run caught and
+sign-off's proof did not decide. Why no run of the top-level testbench can
+catch them is derived from the RTL in *Nitratine-FB design review*, after the
+table of runs. Mutant 17 of release-bars-01 is now set aside by sign-off's rule for
 a RAM's unused reads and redrawn, as signoff-06 found.
 
 Flat timing across both levels

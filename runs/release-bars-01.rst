@@ -23,9 +23,10 @@ Survivors
 ---------
 
 Five mutants of the partition's general draw survive the top-level testbench.
-Only the first changes a port that a test can read. The other four change
-internal values that no output depends on, and sign-off could not prove that
-within its time.
+Only the first changes a port that a test can read. For the other four, the
+table gives what the RTL was read to show at the ports. Sign-off could not
+prove within its time that they change no output, and this record ran no such
+proof.
 
 =====  ========================================  ====================================================
 draw   place and change                          effect at the ports
@@ -118,7 +119,8 @@ What failed or went unchecked
 
 - The partition's release bar on mutants still fails (25 of 30, 26 needed),
   and so does the top's level check at a release. A test that sign-off can
-  run in its time cannot reach survivor 8 from the top, and survivors 12, 16,
-  17 and 20 change no output.
+  run in its time cannot reach survivor 8 from the top. For survivors 12, 16,
+  17 and 20 the table above gives only what was read from the RTL, and no run
+  or proof showed that they change no output.
 - No whole ``--release`` run was made at either level.
 - ``short_symbols`` runs outside sign-off and CI, by hand only.

@@ -24,8 +24,9 @@ for its coverage and mutants. It catches the short-symbol counter's bit 13
 with 8,301 short symbols, which took the general draw from 24 to 25 of 30;
 26 are needed. Its reset-release run drives ``req_first`` and a
 configuration read through the second clock edge after ``rst_n`` rises, but
-the lost reset of the ``req_first`` port register still changes no output,
-since the extra symbol start meets two empty, identical lane-queue slots.
+it does not catch the lost reset of the ``req_first`` port register. Read from
+the RTL, the extra symbol start meets two empty lane-queue slots that are
+built alike. That it changes no output was not proved.
 
 This is the third attempt on the draw after the top-level bench and its
 register and counter checks (signoff-slice-02). The remaining five survivors

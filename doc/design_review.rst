@@ -61,11 +61,11 @@ draw   change                        why no run of this testbench catches it
                                      top's own synchronizer releases it at the same edge.
 20     fetch count of the slot       A slot's fetch count is read only while the slot
        that ``req_first`` drops      holds a symbol, and taking the next half clears it.
-       is not cleared                A k-induction proof (depth 2) of the lane queue
-                                     against a copy with the change gave equal outputs
-                                     and bank requests under any inputs, and the same
-                                     proof fails on a copy that sets the count to 1 when
-                                     a half is taken.
+       is not cleared                A k-induction run (depth 2, outside the project's
+                                     checks and not kept) of the lane queue against a
+                                     copy with the change gave equal outputs and bank
+                                     requests under any inputs, and failed on a copy
+                                     that sets the count to 1 when a half is taken.
 =====  ============================  ====================================================
 
 At the partition's own ports, survivor 16 shows only when ``req_first`` is 1

@@ -272,6 +272,22 @@ check-handoff:
 	@echo "$$(grep -c '^PASS' $(HANDOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(HANDOFF_RESULTS)) failed"
 	@! grep -q '^FAIL' $(HANDOFF_RESULTS)
 
+# Spare cells of a stage's layout against the plan: every group complete,
+# its inputs tied and outputs open, every logic cell within reach of one,
+# and at the top the revision ties
+SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+spare_kinds = $(shell sed -n '/^set spare_cells {/,/}/p' flow/$(BLOCK)/setup.tcl | tr -d '{}' | sed 's/set spare_cells//' | xargs | tr ' ' ',')
+spare_options_nfb_slice := --groups 46 --region lane_queue 'u_slice_mem\.u_lane_queue\.' 40 \
+  --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+spare_options_nfb_top := --groups 47 --far-box 0 0 10 201 210 \
+  --region merge 'u_merge\.' 40 --region scheduler 'u_scheduler\.' 40 \
+  --region preamble 'u_preamble\.' 40 --region register_port 'u_reg_port\.' 40 \
+  --revision u_regs.u_revision.g_bit 0x01 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+.PHONY: check-spares
+check-spares:
+	python3 scripts/check_spares.py $(BUILD)/$(STAGE).def --lef $(SPARE_LEF) --kinds $(spare_kinds) \
+	  --reach 150 --share 1.5 2.5 --captures 40 $(spare_options_$(BLOCK)) --report $(BUILD)/spares_$(STAGE).txt
+
 # Sign-off from the sources: each level built to GDS and its hand-off views,
 # then signed off, then the project's own checks at both levels. A failed
 # build stops the run, while every check runs and is counted.
@@ -308,6 +324,8 @@ signoff:
 	$(call signoff_check,xcheck,$(submake) xcheck)
 	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
 	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=build/nfb_top STAGE=finish)
+	$(call signoff_check,spares_nfb_slice,$(submake) check-spares BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
+	$(call signoff_check,spares_nfb_top,$(submake) check-spares BLOCK=nfb_top BUILD=build/nfb_top STAGE=finish)
 	$(call signoff_check,handoff_nfb_slice,$(submake) check-handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice)
 	$(call signoff_check,handoff_nfb_top,$(submake) check-handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top)
 	$(call signoff_check,equivalence_nfb_slice,$(submake) equivalence BLOCK=nfb_slice BUILD=build/nfb_slice)

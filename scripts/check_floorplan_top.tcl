@@ -12,7 +12,7 @@ set ifft_reach 200.0
 set top_signal_layer TopMetal1
 set top_supply_layer TopMetal2
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
-set clock_ports {clk reg_clk}
+set clock_ports {clk}
 set port_buffer_reach 25.0
 
 # Read the stage
@@ -223,8 +223,9 @@ foreach term [$block getBTerms] {
 }
 result pins [expr {![llength $misplaced]}] "[dict get $groups bicm] BICM west, [dict get $groups ifft] IFFT at the mouth x=[um $mouth], [dict get $groups south] south, [dict get $groups supply] supply; wrong: [lrange $misplaced 0 5]"
 
-# Check that every port but the clocks meets one buffer and nothing else,
-# within reach of its pin, so that no port net runs into the die
+# Check that every port but clk meets one buffer and nothing else, within
+# reach of its pin, so that no port net runs into the die. The clk pin feeds
+# the SRAM branch and the register tree's delay buffers, all beside it.
 set far_ports {}
 set buffered 0
 set unused {}
@@ -297,7 +298,7 @@ dict for {name inst} $partitions {
 set stray {}
 foreach inst $cells {
   if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
-  if {[[$inst getBBox] yMin] < $strip_top} continue
+  if {[[$inst getBBox] yMin] < $strip_top || [string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   set repeater 0
   foreach pattern $repeater_masters { if {[string match $pattern $master]} { set repeater 1 } }
@@ -326,15 +327,21 @@ foreach inst $macros {
   set free [expr {$free - double($x1 - $x0 + 2 * $halo) * (min($y1 + $halo, $strip_top) - max($y0 - $halo, 0))}]
 }
 set cell_area 0.0
+set spare_area 0.0
 foreach inst $cells {
   if {[[$inst getMaster] getType] ne "CORE"} continue
-  set cell_area [expr {$cell_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  set cell [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell}]
+  } else {
+    set cell_area [expr {$cell_area + $cell}]
+  }
 }
 set utilization [expr {$cell_area / $free}]
 set macro_area 0.0
 foreach inst $macros { set macro_area [expr {$macro_area + double([[$inst getBBox] dx]) * [[$inst getBBox] dy]}] }
-set whole [expr {($cell_area + $macro_area) / abs($area)}]
-result utilization [expr {$utilization <= $target_utilization + 0.005}] [format "cells %.1f%% of the strip's free %.3f mm2 (at most %.0f%%), cells and macros %.1f%% of the L" [expr {100 * $utilization}] [expr {$free / pow([$block getDbUnitsPerMicron], 2) / 1e6}] [expr {100 * $target_utilization}] [expr {100 * $whole}]]
+set whole [expr {($cell_area + $spare_area + $macro_area) / abs($area)}]
+result utilization [expr {$utilization <= $target_utilization + 0.005}] [format "cells %.1f%% of the strip's free %.3f mm2 (at most %.0f%%), %.1f%% with the spares, cells and macros %.1f%% of the L" [expr {100 * $utilization}] [expr {$free / pow([$block getDbUnitsPerMicron], 2) / 1e6}] [expr {100 * $target_utilization}] [expr {100 * ($cell_area + $spare_area) / $free}] [expr {100 * $whole}]]
 
 # Check the routing layers
 lassign [split $signal_layers -] lowest highest

@@ -17,6 +17,7 @@ checks=(
   "early_nfb_slice|signoff run signoff/nfb_slice.toml --early build/nfb_slice/place.def --out $out/early-nfb_slice"
   "floorplan_nfb_slice|make check-floorplan BLOCK=nfb_slice STAGE=place"
   "views_nfb_slice|make finish abstract BLOCK=nfb_slice"
+  "spares_nfb_slice|make check-spares BLOCK=nfb_slice STAGE=finish"
   "equivalence_nfb_slice|make equivalence BLOCK=nfb_slice"
   "scan_nfb_slice|make scan-shift BLOCK=nfb_slice"
   "flow_nfb_top|make drt BLOCK=nfb_top"
@@ -24,6 +25,7 @@ checks=(
   "early_nfb_top|signoff run signoff/nfb_top.toml --early build/nfb_top/place.def --out $out/early-nfb_top"
   "floorplan_nfb_top|make check-floorplan BLOCK=nfb_top STAGE=place"
   "views_nfb_top|make finish BLOCK=nfb_top"
+  "spares_nfb_top|make check-spares BLOCK=nfb_top STAGE=finish"
   "equivalence_nfb_top|make equivalence BLOCK=nfb_top"
   "scan_nfb_top|make scan-shift BLOCK=nfb_top"
 )

@@ -144,3 +144,272 @@ proc insert_buffer_before {master iterms name x y} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# The point nearest to (x, y) where a spare group of the given width fits in
+# a row
+proc spare_spot {rows x y width} {
+  set best {}
+  foreach row $rows {
+    if {[$row dx] < $width} continue
+    set px [expr {min(max($x, [$row xMin]), [$row xMax] - $width)}]
+    set py [$row yMin]
+    set distance [expr {hypot($px - $x, $py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 2]} {
+      set best [list $px $py $distance]
+    }
+  }
+  return $best
+}
+
+# Bins of logic that a spare site at (x, y) brings within reach
+proc spare_reach {logic bin x y reach} {
+  set near {}
+  set span [expr {int($reach / $bin) + 1}]
+  set ix [expr {$x / $bin}]
+  set iy [expr {$y / $bin}]
+  for {set i [expr {$ix - $span}]} {$i <= $ix + $span} {incr i} {
+    for {set j [expr {$iy - $span}]} {$j <= $iy + $span} {incr j} {
+      if {![dict exists $logic $i,$j]} continue
+      lassign [dict get $logic $i,$j] lx ly
+      if {hypot($lx - $x, $ly - $y) <= $reach} {
+        lappend near $i,$j
+      }
+    }
+  }
+  return $near
+}
+
+# Spare cells: one group of the given masters at each site, the inputs of a
+# group on tie-low cells of its own, the outputs open. The sites are the
+# named ones given in microns, then those of a grid of the given pitch over
+# the core, each moved to the nearest row and dropped where no row lies within
+# half a pitch. Where logic then still lies farther than the given reach from
+# every site, sites are added from a finer grid, each time the one that
+# brings the most uncovered logic within reach. Spares stay out of repair,
+# but for the flop, which the tree builder must be free to pass over.
+proc place_spares {masters pitch reach sites report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set rows [lmap row [$block getRows] { $row getBBox }]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set width_limit [expr {16 * $dbu}]
+
+  # Named sites
+  set spots {}
+  foreach site $sites {
+    lassign $site label x y
+    lassign [spare_spot $rows [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width_limit] px py
+    lappend spots [list $label $px $py]
+  }
+
+  # Sites of the grid
+  set step [expr {round($pitch * $dbu)}]
+  if {$step > 0} {
+    for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+      for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+        lassign [spare_spot $rows $x $y $width_limit] px py distance
+        if {$distance > $step / 2} continue
+        set near 0
+        foreach spot $spots {
+          if {hypot([lindex $spot 1] - $px, [lindex $spot 2] - $py) < $step / 2} { set near 1 }
+        }
+        if {!$near} {
+          lappend spots [list grid $px $py]
+        }
+      }
+    }
+  }
+
+  # Logic in bins of 20 um, and candidate sites on a 40 um grid where it lies
+  set bin [expr {20 * $dbu}]
+  set offset_x [expr {$width_limit / 2}]
+  set offset_y [expr {3 * $row_height / 2}]
+  set reach_dbu [expr {$reach * $dbu}]
+  set logic {}
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set logic [expr {$x / $bin}],[expr {$y / $bin}] [list $x $y]
+    dict set candidates [expr {$x / (2 * $bin)}],[expr {$y / (2 * $bin)}] [list $x $y]
+  }
+
+  set uncovered $logic
+  foreach spot $spots {
+    foreach key [spare_reach $logic $bin [expr {[lindex $spot 1] + $offset_x}] [expr {[lindex $spot 2] + $offset_y}] $reach_dbu] {
+      dict unset uncovered $key
+    }
+  }
+  set options {}
+  dict for {key point} $candidates {
+    lassign [spare_spot $rows {*}$point $width_limit] px py
+    lappend options [list $px $py [spare_reach $logic $bin [expr {$px + $offset_x}] [expr {$py + $offset_y}] $reach_dbu]]
+  }
+  while {$reach > 0 && [dict size $uncovered]} {
+    set best {}
+    set best_gain 0
+    foreach option $options {
+      set gain 0
+      foreach key [lindex $option 2] {
+        if {[dict exists $uncovered $key]} { incr gain }
+      }
+      if {$gain > $best_gain} {
+        set best $option
+        set best_gain $gain
+      }
+    }
+    if {!$best_gain} {
+      set key [lindex [dict keys $uncovered] 0]
+      lassign [dict get $uncovered $key] x y
+      puts [format "layout: logic at (%.1f, %.1f) um lies beyond reach of every candidate site" \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      lassign [spare_spot $rows $x $y $width_limit] px py
+      set best [list $px $py [list $key]]
+    }
+    lassign $best px py near
+    lappend spots [list cover $px $py]
+    foreach key $near {
+      dict unset uncovered $key
+    }
+  }
+
+  # Build each group in rows of up to 16 um, its ties last
+  set file [open $report w]
+  puts $file "group site x_um y_um cells"
+  set area 0.0
+  set count 0
+  set group 0
+  foreach spot $spots {
+    lassign $spot label x0 y0
+    set cells {}
+    foreach name $masters {
+      set master [$db findMaster $name]
+      set inst [odb::dbInst_create $block $master spare_${group}_[string map {sg13g2_ {}} $name]]
+      lappend cells $inst
+    }
+    set inputs {}
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    for {set tie 0} {$tie * 8 < [llength $inputs]} {incr tie} {
+      set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${group}_tie$tie]
+      set net [odb::dbNet_create $block spare_${group}_tie$tie]
+      [$inst findITerm L_LO] connect $net
+      foreach iterm [lrange $inputs [expr {$tie * 8}] [expr {$tie * 8 + 7}]] {
+        $iterm connect $net
+      }
+      $net setDoNotTouch 1
+      lappend cells $inst
+    }
+    set x $x0
+    set y $y0
+    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      if {$x > $x0 && $x + $width > $x0 + $width_limit} {
+        set x $x0
+        incr y $row_height
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+      }
+      incr x $width
+      set area [expr {$area + double($width) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+      incr count
+    }
+    puts $file [format "%d %s %.2f %.2f %d" $group $label [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [llength $cells]]
+    incr group
+  }
+  close $file
+  global_connect
+  puts [format "layout: %d spare groups, %d cells, %.0f um2" $group $count $area]
+  return [list $group $count $area]
+}
+
+# Revision bits: the open tie cell of each bit beside the one that drives it,
+# both held with their nets
+proc pair_revision_ties {pattern} {
+  set block [ord::get_db_block]
+  set pairs 0
+  foreach high [$block getInsts] {
+    if {![string match $pattern [$high getName]] || [[$high getMaster] getName] ne "sg13g2_tiehi"} continue
+    set low [$block findInst [string map {u_high u_low} [$high getName]]]
+    if {$low eq "NULL"} {
+      error "layout: [$high getName] has no tie-low twin"
+    }
+    set driving {}
+    set open {}
+    foreach inst [list $high $low] {
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set net [$iterm getNet] }
+      }
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend driving $inst
+        $net setDoNotTouch 1
+      } else {
+        lappend open $inst
+      }
+    }
+    if {[llength $driving] != 1} {
+      error "layout: [$high getName] and its twin drive [llength $driving] loads"
+    }
+    lassign [[lindex $driving 0] getLocation] x y
+    [lindex $open 0] setLocation [expr {$x + [[[lindex $driving 0] getMaster] getWidth]}] $y
+    $high setDoNotTouch 1
+    $low setDoNotTouch 1
+    incr pairs
+  }
+  puts "layout: $pairs revision bits with both ties side by side"
+  return $pairs
+}
+
+# Centre of the given instances, in microns
+proc instances_centre {insts} {
+  if {![llength $insts]} {
+    error "layout: no instances to take a centre of"
+  }
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $insts]
+  list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]
+}
+
+# Named spare sites: the centre of each SRAM's capture registers, then the
+# centre of the instances of each {label pattern}
+proc spare_sites {sram_master regions} {
+  set captures {}
+  foreach {iterm register} [macro_captures] {
+    set macro [$iterm getInst]
+    if {[[$macro getMaster] getName] ne $sram_master} continue
+    dict lappend captures [$macro getName] $register
+  }
+  set sites {}
+  dict for {macro registers} $captures {
+    lappend sites [list capture:$macro {*}[instances_centre $registers]]
+  }
+  foreach {label pattern} $regions {
+    set insts [lmap inst [[ord::get_db_block] getInsts] {
+      if {![string match $pattern [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      set inst
+    }]
+    lappend sites [list $label {*}[instances_centre $insts]]
+  }
+  return $sites
+}

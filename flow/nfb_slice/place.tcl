@@ -26,5 +26,12 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# Spread the spare groups
+lassign [place_spares $spare_cells $spare_pitch $spare_reach [spare_sites [lindex $macros 0] $spare_regions] $reports/spares.txt] \
+  spare_groups spare_count spare_area
+dict set stage_figures spare_groups $spare_groups
+dict set stage_figures spare_cells $spare_count
+dict set stage_figures spare_area_um2 [format %.0f $spare_area]
 detailed_placement
 check_placement -verbose

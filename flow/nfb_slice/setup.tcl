@@ -25,6 +25,15 @@ set scan_plain {*meta*}
 # Placement
 set place_density 0.65
 
+# Placement: spare groups on a grid over the core, plus one at each SRAM's
+# capture registers and one at the lane queue, and more wherever logic still
+# lies beyond reach of them all
+set spare_cells {sg13g2_dfrbp_1 sg13g2_mux2_2 sg13g2_a21o_2 sg13g2_nand2_2 sg13g2_nor2_2
+  sg13g2_inv_2 sg13g2_buf_2 sg13g2_tiehi sg13g2_tielo}
+set spare_pitch 150.0
+set spare_reach 140.0
+set spare_regions {lane_queue u_slice_mem.u_lane_queue.*}
+
 # Clock tree
 set clock_max_skew 0.15
 set sram_clock_buffer sg13g2_buf_8

@@ -66,6 +66,18 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
 puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
 
+# Drive the register clock's tree from a buffer beside its pin, so that the
+# port meets one cell input and not the wire to the tree's root
+set register_clock_pin [[lindex [[port_net reg_clk] getBTerms] 0] getBBox]
+set core_rows [lmap row [$block getRows] { $row getBBox }]
+lassign [beside_pin $register_clock_pin $core_rows [ord::microns_to_dbu $port_buffer_gap]] x y
+set tree_roots [lmap iterm [[port_net reg_clk] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+set master [[ord::get_db] findMaster $register_clock_buffer]
+insert_buffer_before $register_clock_buffer $tree_roots register_clock_root \
+  [ord::dbu_to_microns [expr {$x - [$master getWidth] / 2}]] [ord::dbu_to_microns [expr {$y - [$master getHeight] / 2}]]
+[port_net reg_clk] setDoNotTouch 1
+puts "cts: reg_clk drives [llength $tree_roots] tree roots through register_clock_root"
+
 # Spread of the clk port registers' arrivals about the mean, which the port
 # budgets count from
 set data_inputs [get_ports {bicm_* ifft_ready} -filter "direction == input"]

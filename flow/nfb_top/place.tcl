@@ -37,6 +37,7 @@ buffer_ports -inputs -outputs
 # Place again with the chains, and pull each SRAM's capture registers to its
 # pins, just outside its halo, for the legalizer to settle
 global_placement -timing_driven -incremental -density $place_density
+pair_revision_ties $revision_ties
 set gap [ord::microns_to_dbu $sram_halo]
 foreach {iterm register} $sram_captures {
   set pin [$iterm getBBox]
@@ -202,5 +203,12 @@ estimate_parasitics -placement
 repair_timing -setup
 
 pull_logic_into_strip
+
+# Spread the spare groups
+lassign [place_spares $spare_cells $spare_pitch $spare_reach [spare_sites $sram_master $spare_regions] $reports/spares.txt] \
+  spare_groups spare_count spare_area
+dict set stage_figures spare_groups $spare_groups
+dict set stage_figures spare_cells $spare_count
+dict set stage_figures spare_area_um2 [format %.0f $spare_area]
 detailed_placement
 check_placement -verbose

@@ -72,6 +72,24 @@ set small_repeaters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 set port_buffer_gap 6.0
 set port_input_buffer sg13g2_buf_4
 
+# Placement: a spare group at each SRAM's capture registers and at each of
+# these units, then groups wherever logic in the strip and the channels still
+# lies beyond reach of them all. A plain grid that reached every channel put
+# 4.4% of the cell area into 99 groups.
+set spare_cells {sg13g2_dfrbp_1 sg13g2_mux2_2 sg13g2_a21o_2 sg13g2_nand2_2 sg13g2_nor2_2
+  sg13g2_inv_2 sg13g2_buf_2 sg13g2_tiehi sg13g2_tielo}
+set spare_pitch 0
+set spare_reach 130.0
+set spare_regions {
+  merge u_merge.*
+  scheduler u_scheduler.*
+  preamble u_preamble.*
+  register_port u_reg_port.*
+}
+
+# Placement: the revision's tie pairs
+set revision_ties u_regs.u_revision.g_bit*
+
 # Placement: cells that may stand in the channels
 set repeater_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
 
@@ -83,6 +101,7 @@ proc pull_logic_into_strip {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [inst_y $inst] < $strip_top} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[matches_any [$master getName] $::repeater_masters]} continue
     $inst setLocation [inst_x $inst] [expr {$strip_top - [$master getHeight]}]
     incr pulled
@@ -133,6 +152,7 @@ set clock_max_skew 0.15
 set sram_clock_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set sram_clock_lead 0.5
+set register_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
 
 # Routing: diodes in hand below the antenna ratios

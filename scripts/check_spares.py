@@ -271,11 +271,12 @@ def main():
             if high not in components or low not in components:
                 pair_faults.append(f"bit {bit}: tie pair missing")
                 continue
-            used = []
+            used, bit_net = [], None
             for name, pin in ((high, "L_HI"), (low, "L_LO")):
                 net = pin_net.get((name, pin))
                 if net and len(nets[net]) > 1:
                     used.append(name)
+                    bit_net = net
             if len(used) != 1:
                 pair_faults.append(f"bit {bit}: {len(used)} ties read")
                 continue
@@ -284,7 +285,8 @@ def main():
             gap = math.dist(centre(high), centre(low))
             if gap > 5.0:
                 pair_faults.append(f"bit {bit}: ties {gap:.1f} um apart")
-            print(f"    revision bit {bit}: {used[0]} read, pair {gap:.2f} um apart")
+            loads = ", ".join(f"{inst}/{pin}" for inst, pin in nets[bit_net] if inst != used[0])
+            print(f"    revision bit {bit}: {used[0]} read on net {bit_net} by {loads}, pair {gap:.2f} um apart")
         for line in pair_faults:
             print("    " + line)
         check(not pair_faults and read == value,

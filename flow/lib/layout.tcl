@@ -303,7 +303,7 @@ proc place_spares {masters pitch reach sites report} {
     }
     for {set tie 0} {$tie * 8 < [llength $inputs]} {incr tie} {
       set inst [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${group}_tie$tie]
-      set net [odb::dbNet_create $block spare_${group}_tie$tie]
+      set net [odb::dbNet_create $block spare_${group}_tie${tie}_net]
       [$inst findITerm L_LO] connect $net
       foreach iterm [lrange $inputs [expr {$tie * 8}] [expr {$tie * 8 + 7}]] {
         $iterm connect $net

@@ -87,6 +87,28 @@ foreach inst [$block getInsts] {
 # Cut the rows under the macros
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Cut back the rows that reach past the core under the notch. The floorplan
+# kept one whose top edge lies 0.38 um short of the notch, past the core's
+# outline, and the grid drew no rail on that edge, so the cells in it had
+# their VSS only along their own rails from the row's west end.
+set notch_core_x [ord::microns_to_dbu [expr {$notch_x - $margin_x}]]
+set notch_core_y [ord::microns_to_dbu [expr {$notch_y - $margin_y}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $notch_core_y || [$box xMax] <= $notch_core_x} continue
+  lassign [$row getOrigin] x y
+  set spacing [$row getSpacing]
+  set keep [expr {($notch_core_x - $x) / $spacing}]
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$keep > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $keep $spacing
+  }
+  puts [format "floorplan: row %s cut back to %d sites under the notch" $name [expr {max($keep, 0)}]]
+}
+
 # Blocks the channels and the band under the notch while the logic is placed, because the
 # placer pulls logic towards the partitions' pins. Placement opens them for repeaters later.
 create_blockage -region [list 0 $strip_height $die_width $notch_y]

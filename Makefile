@@ -177,13 +177,14 @@ acceptance:
 	@echo "acceptance: records in $(ACCEPTANCE), pictures in doc/images"
 
 # Hand-off views of a level, all from its final layout: GDS, LEF with the
-# die's outline, Liberty, netlists and parasitics at each corner, and the
-# constraints of each mode
+# die's outline, Liberty, netlists and parasitics at each corner, the
+# constraints of each mode, and the digest of the GDS's base layers
 HANDOFF ?= build/handoff/$(BLOCK)
 HANDOFF_MODES := func shift
 mode_sdc = constraints/$(BLOCK)$(if $(filter func,$(1)),,_$(1)).sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(BLOCK).gds $(BLOCK).lef $(CORNERS:%=$(BLOCK)_%.lib) \
-  $(BLOCK).v $(BLOCK).supplies.v $(CORNERS:%=$(BLOCK)_%.spef) $(HANDOFF_MODES:%=$(BLOCK)_%.sdc))
+  $(BLOCK).v $(BLOCK).supplies.v $(CORNERS:%=$(BLOCK)_%.spef) $(HANDOFF_MODES:%=$(BLOCK)_%.sdc) \
+  $(BLOCK).base.txt)
 HANDOFF_LOGS := $(HANDOFF)/logs
 .PHONY: handoff check-handoff
 
@@ -202,6 +203,12 @@ LAYOUT_INPUTS := $(BUILD)/final.gds flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl $(P
 $(HANDOFF)/$(BLOCK).gds: $(LAYOUT_INPUTS) flow/lib/merge_gds.py
 	@mkdir -p $(HANDOFF_LOGS)
 	$(call gds_command,$(BUILD)/final.def,$@) > $(HANDOFF_LOGS)/gds.log 2>&1
+
+# Digest of the GDS's base layers, every layer but Metal1 to TopMetal2 and
+# their vias, which a metal-only change must leave as they are
+$(HANDOFF)/$(BLOCK).base.txt: $(HANDOFF)/$(BLOCK).gds scripts/base_layers.py
+	$(PYTHON_EXE) scripts/base_layers.py $< --top $(BLOCK) -o $@ > $(HANDOFF_LOGS)/base.log 2>&1
+	@tail -n 1 $(HANDOFF_LOGS)/base.log
 
 # Netlists and parasitics as sign-off extracts them, from the final DEF
 $(HANDOFF)/$(BLOCK).v: $(LAYOUT_INPUTS) flow/lib/netlists.tcl
@@ -279,7 +286,7 @@ SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 spare_kinds = $(shell sed -n '/^set spare_cells {/,/}/p' flow/$(BLOCK)/setup.tcl | tr -d '{}' | sed 's/set spare_cells//' | xargs | tr ' ' ',')
 spare_options_nfb_slice := --groups 46 --region lane_queue 'u_slice_mem\.u_lane_queue\.' 40 \
   --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-spare_options_nfb_top := --groups 47 --far-box 0 0 10 201 210 \
+spare_options_nfb_top := --groups 47 --far-box 0 0 10 201 225 \
   --region merge 'u_merge\.' 40 --region scheduler 'u_scheduler\.' 40 \
   --region preamble 'u_preamble\.' 40 --region register_port 'u_reg_port\.' 40 \
   --revision u_regs.u_revision.g_bit 0x01 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef

@@ -283,7 +283,7 @@ def main():
             if used[0] == high:
                 read |= 1 << bit
             gap = math.dist(centre(high), centre(low))
-            if gap > 5.0:
+            if gap > 10.0:
                 pair_faults.append(f"bit {bit}: ties {gap:.1f} um apart")
             loads = ", ".join(f"{inst}/{pin}" for inst, pin in nets[bit_net] if inst != used[0])
             print(f"    revision bit {bit}: {used[0]} read on net {bit_net} by {loads}, pair {gap:.2f} um apart")

@@ -52,6 +52,7 @@ proc read_kit_lefs {macros} {
 
 # Load Liberty for each corner; one corner needs no corner names
 proc load_corners {corners macros} {
+  set ::loaded_corners $corners
   if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -83,11 +84,33 @@ proc set_kit_rc {} {
 }
 set kit_rcx_rules $kit_platform/rcx_patterns.rules
 
-# Extract the routed wires and hand them to the timer through a SPEF file
-proc extract_for_timing {spef} {
-  extract_parasitics -ext_model_file $::kit_rcx_rules
-  write_spef $spef
-  read_spef $spef
+# Extract the routed wires as sign-off does, from the layout's DEF in
+# OpenROAD with the kit's rules and each corner's capacitance scale, and hand
+# each loaded corner's parasitics to the timer. The router's own extraction
+# keeps the stages' lowered via resistances and scales no corner, and read a
+# long input path of the top 0.22 ns optimistic at slow. With nominal set,
+# the given file gets the nominal parasitics too.
+proc extract_for_timing {spef {nominal 0}} {
+  set root [file rootname $spef]
+  write_def $root.extract.def
+  set corners $::loaded_corners
+  if {$nominal} {
+    set corners [lsort -unique [concat typ $corners]]
+  }
+  foreach corner $corners {
+    exec env BLOCK=$::env(BLOCK) CORNER=$corner DEF=$root.extract.def OUT=${root}_$corner.spef \
+      openroad -exit -no_splash -no_init -threads 1 flow/lib/extract.tcl > ${root}_$corner.extract.log 2>@1
+  }
+  if {$nominal} {
+    file copy -force ${root}_typ.spef $spef
+  }
+  if {[llength $::loaded_corners] > 1} {
+    foreach corner $::loaded_corners {
+      read_spef -corner $corner ${root}_$corner.spef
+    }
+  } else {
+    read_spef ${root}_$::loaded_corners.spef
+  }
 }
 
 # Cells that layout does not use: clock gates and bus holders come only from

@@ -213,6 +213,7 @@ proc place_spares {masters pitch reach sites report} {
         if {$distance > $step / 2} continue
         set near 0
         foreach spot $spots {
+          if {[lindex $spot 0] ne "grid"} continue
           if {hypot([lindex $spot 1] - $px, [lindex $spot 2] - $py) < $step / 2} { set near 1 }
         }
         if {!$near} {

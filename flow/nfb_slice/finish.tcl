@@ -8,4 +8,4 @@ check_placement -verbose
 
 # Hand-off netlist and parasitics
 write_verilog $build/$design.v
-extract_for_timing $build/$design.spef
+extract_for_timing $build/$design.spef 1

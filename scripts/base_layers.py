@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Base-layer digest of a GDS"""
+
+import argparse
+import hashlib
+import sys
+
+import klayout.db as db
+
+# Metal and via layers of IHP SG13G2, which a metal-only change may touch;
+# every other layer is a base layer
+METAL_LAYERS = {
+    8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3",
+    50: "Metal4", 66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1",
+    133: "TopVia2", 134: "TopMetal2",
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("gds")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        raise SystemExit(f"base_layers: no cell {args.top} in {args.gds}")
+    base = [index for index in layout.layer_indexes() if layout.get_info(index).layer not in METAL_LAYERS]
+    names = sorted(f"{layout.get_info(index).layer}/{layout.get_info(index).datatype}" for index in base)
+    print(f"base_layers: {args.gds}, top {args.top}, {len(base)} base layers of {len(layout.layer_indexes())}",
+          flush=True)
+
+    # Digest of each cell's base shapes and of the placements of the cells
+    # below it that hold any, from the leaves up
+    digests = {}
+    shapes = 0
+    for cell_index in layout.each_cell_bottom_up():
+        cell = layout.cell(cell_index)
+        lines = []
+        for index in base:
+            info = layout.get_info(index)
+            for shape in cell.shapes(index).each():
+                if shape.is_text():
+                    continue
+                polygon = shape.polygon
+                if polygon is None:
+                    continue
+                lines.append(f"{info.layer}/{info.datatype} {polygon}")
+        shapes += len(lines)
+        for instance in cell.each_inst():
+            child = digests.get(instance.cell_index)
+            if child:
+                lines.append(f"inst {child} {instance.cplx_trans} {instance.na} {instance.nb} "
+                             f"{instance.a} {instance.b}")
+        if lines:
+            lines.sort()
+            digests[cell_index] = hashlib.sha256("\n".join(lines).encode()).hexdigest()
+
+    digest = digests.get(top.cell_index())
+    if not digest:
+        raise SystemExit(f"base_layers: {args.top} holds no base-layer shape")
+    with open(args.output, "w") as out:
+        out.write(f"# Base layers of {args.top}, written by scripts/base_layers.py: every layer but\n")
+        out.write("# Metal1 to TopMetal2 and their vias, digested through the hierarchy\n")
+        out.write(f"layers {' '.join(names)}\n")
+        out.write(f"cells_with_base_shapes {len(digests)}\n")
+        out.write(f"base_sha256 {digest}\n")
+    print(f"base_layers: {len(digests)} cells hold base shapes, {shapes} shapes read")
+    print(f"base_layers: {args.top} base_sha256 {digest}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -89,7 +89,9 @@ set kit_rcx_rules $kit_platform/rcx_patterns.rules
 # each loaded corner's parasitics to the timer. The router's own extraction
 # keeps the stages' lowered via resistances and scales no corner, and read a
 # long input path of the top 0.22 ns optimistic at slow. With nominal set,
-# the given file gets the nominal parasitics too.
+# the given file gets the nominal parasitics too. Read the constraints again
+# afterwards where port delays count from the registers' mean clock arrival,
+# which the new wires move.
 proc extract_for_timing {spef {nominal 0}} {
   set root [file rootname $spef]
   write_def $root.extract.def

@@ -23,6 +23,13 @@ if {$stage in {drt finish}} {
   estimate_parasitics -placement
 }
 
+# Read the constraints again on these wires, since the port budgets count
+# from the registers' mean clock arrival as the constraints find it
+read_sdc [string map [list .sdc _$mode.sdc] $sdc]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # Setup and hold at every corner
 set fields {slew capacitance fanout}
 set out [open $build/$stage.$mode.summary w]

@@ -6,7 +6,10 @@ proc stage_parasitics {stage} {
     floorplan { return 0 }
     place - cts { estimate_parasitics -placement }
     grt { estimate_parasitics -global_routing }
-    default { extract_for_timing $::build/$stage.spef }
+    default {
+      extract_for_timing $::build/$stage.spef
+      read_block_constraints
+    }
   }
   return 1
 }

@@ -1,6 +1,7 @@
 # Slice timing ECO on the detailed routes
 
 extract_for_timing $build/$stage.spef
+read_block_constraints
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 dict set stage_figures eco_setup_before_ns [format %.3f $setup_before]

@@ -196,8 +196,27 @@ proc place_spares {masters pitch reach sites report} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set width_limit [expr {16 * $dbu}]
 
-  # Named sites
+  # Groups placed before, by the bounding box of their cells
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_([0-9]+)_} [$inst getName] -> number]} continue
+    set box [$inst getBBox]
+    if {[dict exists $placed $number]} {
+      lassign [dict get $placed $number] x0 y0 x1 y1
+      dict set placed $number [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set placed $number [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set first_group [expr {[dict size $placed] ? [tcl::mathfunc::max {*}[dict keys $placed]] + 1 : 0}]
   set spots {}
+  dict for {number box} $placed {
+    lassign $box x0 y0 x1 y1
+    lappend spots [list placed [expr {($x0 + $x1) / 2 - $width_limit / 2}] [expr {($y0 + $y1) / 2 - 3 * $row_height / 2}]]
+  }
+
+  # Named sites
   foreach site $sites {
     lassign $site label x y
     lassign [spare_spot $rows [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $width_limit] px py
@@ -265,12 +284,25 @@ proc place_spares {masters pitch reach sites report} {
       }
     }
     if {!$best_gain} {
+      # No site brings this logic within reach: put a group at the nearest
+      # place where one fits, unless a group stands about as near already
       set key [lindex [dict keys $uncovered] 0]
       lassign [dict get $uncovered $key] x y
-      puts [format "layout: logic at (%.1f, %.1f) um lies beyond reach of every candidate site" \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       lassign [spare_spot $rows $x $y $width_limit] px py
+      set nearest [expr {hypot($px - $x, $py - $y)}]
       set best [list $px $py [list $key]]
+      foreach spot $spots {
+        set distance [expr {hypot([lindex $spot 1] + $offset_x - $x, [lindex $spot 2] + $offset_y - $y)}]
+        if {$distance < $nearest + $reach_dbu / 2} {
+          set best {}
+        }
+      }
+      puts [format "layout: logic at (%.1f, %.1f) um lies beyond reach of every candidate site%s" \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {[llength $best] ? "" : ", left to the group nearest it"}]]
+      if {![llength $best]} {
+        dict unset uncovered $key
+        continue
+      }
     }
     lassign $best px py near
     lappend spots [list cover $px $py]
@@ -284,9 +316,10 @@ proc place_spares {masters pitch reach sites report} {
   puts $file "group site x_um y_um cells"
   set area 0.0
   set count 0
-  set group 0
+  set group $first_group
   foreach spot $spots {
     lassign $spot label x0 y0
+    if {$label eq "placed"} continue
     set cells {}
     foreach name $masters {
       set master [$db findMaster $name]
@@ -334,8 +367,9 @@ proc place_spares {masters pitch reach sites report} {
   }
   close $file
   global_connect
-  puts [format "layout: %d spare groups, %d cells, %.0f um2" $group $count $area]
-  return [list $group $count $area]
+  puts [format "layout: %d spare groups added to %d, %d cells, %.0f um2" \
+    [expr {$group - $first_group}] [dict size $placed] $count $area]
+  return [list [expr {$group - $first_group}] $count $area]
 }
 
 # Revision bits: the open tie cell of each bit beside the one that drives it,

@@ -243,5 +243,10 @@ dict set stage_figures early_input_min_ns [format %.3f $least]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 pull_logic_into_strip
+
+# Add spare groups where the tree and the repairs put logic beyond reach of
+# the groups placed before, such as a clock buffer in mid-channel
+lassign [place_spares $spare_cells 0 $spare_reach {} $reports/spares.txt] spare_groups spare_count spare_area
+dict set stage_figures spare_groups_added $spare_groups
 detailed_placement
 check_placement -verbose

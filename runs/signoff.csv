@@ -2,33 +2,33 @@ name,figure,value
 nfb_slice,bench_lanes,2
 nfb_slice,bench_request_latency,8
 nfb_slice,bench_symbol_cycles,1712
-nfb_slice,cell_area_um2,351331
+nfb_slice,cell_area_um2,358422
 nfb_slice,core_area_um2,892511
 nfb_slice,die_area_um2,1.1752e+06
 nfb_slice,excepted_endpoints,5544
 nfb_slice,exceptions,7
-nfb_slice,hold_slack_ns,0.137694
+nfb_slice,hold_slack_ns,0.112945
 nfb_slice,max_delays_ns,12
 nfb_slice,period_ns,7.692
-nfb_slice,power_mw,22.1714
-nfb_slice,setup_slack_ns,0.498852
-nfb_slice,synth_cells,16982
+nfb_slice,power_mw,22.3491
+nfb_slice,setup_slack_ns,0.448217
+nfb_slice,synth_cells,16957
 nfb_slice,timed_endpoints,22511
-nfb_slice,wire_length_um,1.01229e+06
+nfb_slice,wire_length_um,1.00326e+06
 nfb_top,bench_lanes,2
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,343343
+nfb_top,cell_area_um2,350869
 nfb_top,core_area_um2,8.73799e+06
 nfb_top,die_area_um2,8.77192e+06
 nfb_top,excepted_endpoints,4062
 nfb_top,exceptions,18
-nfb_top,hold_slack_ns,0.099085
+nfb_top,hold_slack_ns,0.099178
 nfb_top,max_delays_ns,23.384
 nfb_top,period_ns,7.692
-nfb_top,power_mw,110.035
-nfb_top,setup_slack_ns,0.973161
+nfb_top,power_mw,110.275
+nfb_top,setup_slack_ns,0.837635
 nfb_top,symbol_overhead_cycles,8
-nfb_top,synth_cells,13511
+nfb_top,synth_cells,13505
 nfb_top,timed_endpoints,15592
-nfb_top,wire_length_um,1.93126e+06
+nfb_top,wire_length_um,1.9117e+06

@@ -12,8 +12,9 @@ Testbench runs are named by their ``+test=`` argument. All ran in the
 simulator (Verilator 5.046) under sign-off's bench check
 (``signoff run signoff/nfb_top.toml --only lock,design,bench``) on commit
 07611a9, and all passed; ``drain`` joined at cc6bb90 and passed in
-signoff-04. All eleven passed again in the bench check of release-1.0
-(commit ``8bfaf72``, ``signoff run ... --release`` at both levels). No miss
+signoff-04. All eleven passed again in the bench checks of release-1.0
+(commit ``8bfaf72``) and release-1.1 (commit ``46fa876``), each with
+``signoff run ... --release`` at both levels. No miss
 is listed in ``signoff/pending``.
 
 =================== ======== ==========================================
@@ -150,8 +151,8 @@ assertion that its credits never exceed 11.
      - floorplan check passed, 8 of 8 (top-05-partition-abstract); the
        hand-off LEF of ``make handoff BLOCK=nfb_top`` carries the L as two
        OVERLAP rectangles, and its outline check passed 5 of 5 on the
-       layout of signoff-03; in release-1.0 the floorplan check passed
-       10 of 10 and no GDS shape lies outside the L
+       layout of signoff-03; in release-1.0 and release-1.1 the floorplan
+       check passed 10 of 10 and no GDS shape lies outside the L
    * - DR-6
      - medium
      - Configuration written in traffic. A PLP entry rewritten mid-block maps

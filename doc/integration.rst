@@ -217,6 +217,12 @@ view (runs/handoff-01).
      - func, shift
      - read on the plain netlist with no warning; no ``source`` and no
        variable
+   * - base-layer digest
+     - ``make handoff``
+     - ``BLOCK.base.txt``
+     -
+     - the GDS: SHA-256 over every layer but Metal1 to TopMetal2 and their
+       vias, through the hierarchy
 
 ``HANDOFF=DIR`` writes the views elsewhere. The SPEF files are the kit's extraction rules at nominal with the
 capacitance scaled by 1.12 at slow and 0.88 at fast, as sign-off scales it.
@@ -238,8 +244,10 @@ it, and its clock-to-output tables start at that load. A timer must add the
 pin's own capacitance to the external load, as OpenSTA does. Since
 top-11-port-buffers every port of either level meets one buffer beside its
 pin, so that capacitance is small: in the top's Liberty at slow at most
-7.4 fF on an input and 4.5 fF on an output, with ``clk`` at 28 fF and
-``reg_clk`` at 106 fF, and output transitions up to 0.119 ns. Before that
+7.4 fF on an input and 4.5 fF on an output (release-1.0), with ``clk`` at
+53 fF and ``reg_clk`` at 9.0 fF (release-1.1; 28 and 106 fF in release-1.0,
+before ``reg_clk`` met one buffer beside its pin), and output transitions up
+to 0.119 ns. Before that
 fix the top's IFFT outputs drove up to 1.5 mm of wire from their buffers
 (handoff-02-top-liberty).
 
@@ -252,11 +260,11 @@ reads the same files and the partition's own sign-off report,
 ``signoff run signoff/nfb_slice.toml`` writes.
 
 The partition's sign-off with the release bars gave SIGNOFF PASS
-(release-1.0, commit ``8bfaf72``), with setup slack +0.499 ns and hold slack
-+0.138 ns over both modes and every corner. Its final netlist is proved equal
+(release-1.1, commit ``46fa876``), with setup slack +0.448 ns and hold slack
++0.113 ns over both modes and every corner. Its final netlist is proved equal
 to the RTL, its four scan chains shift, and flat timing in the top on
 sign-off's parasitics meets every budget, late and early, in all four
-instances (release-1.0; tables in ``doc/acceptance/flat_timing.txt``).
+instances (release-1.1; tables in ``doc/acceptance/flat_timing.txt``).
 
 Placement
 ---------
@@ -301,8 +309,8 @@ their drops add.
 =========== ====== ================= ======================================
 level       share  at 1.2 V nominal  measured
 =========== ====== ================= ======================================
-partition   1.5%   18 mV             VDD 0.05%, VSS 0.05% (release-1.0)
-top         1.0%   12 mV             VDD 0.10%, VSS 0.32% (release-1.0)
+partition   1.5%   18 mV             VDD 0.05%, VSS 0.05% (release-1.1)
+top         1.0%   12 mV             VDD 0.08%, VSS 0.13% (release-1.1)
 =========== ====== ================= ======================================
 
 Sign-off feeds the partition over its TopMetal1 pins and the top over its
@@ -321,9 +329,9 @@ The Liberty gives this insertion delay as the ``clk`` pin's
 The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
-balance for the budgets to hold. In flat timing at slow the mean arrival is
-2.094 ns at the top's registers and 1.926 to 2.012 ns in the four partitions
-(release-1.0).
+balance for the budgets to hold. In flat timing at slow in func mode the
+mean arrival is 1.975 ns at the top's registers and 1.830 to 1.874 ns in the
+four partitions (release-1.1).
 
 Scan
 ----
@@ -355,3 +363,50 @@ register straight from the pin. Inside the partition the path from ``rst_n``
 is held to 2.0 ns in function mode and 10 ns in shift, without a hold check.
 While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
 ``cfg_rdata`` are 0.
+
+Metal-only changes
+------------------
+
+Release 1.1 is the base for fixes that change metal and via masks only. Each
+level carries spare cells for them (*Nitratine-FB plan*, section Spare
+cells), and the ID register's revision byte can be changed on metal
+(section Revision). ``make check-spares BLOCK=... STAGE=finish`` lists every
+spare by kind and location in ``build/BLOCK/spares_finish.txt``.
+
+A fix starts from each level's final database, ``build/nfb_slice/finish.odb``
+and ``build/nfb_top/finish.odb`` (the router's database, also linked as
+``final.odb``), or from the same layout as ``final.def`` for OpenROAD. Both
+are rebuilt from committed files by checking out the release commit, linking
+an empty ``build/`` and running ``make handoff BLOCK=nfb_slice`` and then
+``make handoff BLOCK=nfb_top`` (``make signoff RELEASE=1`` does the same and
+signs off). Build with the default ``THREADS=8``, because the layout repeats
+exactly only at a fixed thread count, and the flow's stamps hold it.
+
+To show that a rebuilt database is the released one, compare the base-layer
+digests that ``make handoff`` writes into ``build/handoff/BLOCK/BLOCK.base.txt``
+with those of the release record:
+
+=============  ====================================================================
+level          ``base_sha256`` of release 1.1 (release-1.1)
+=============  ====================================================================
+``nfb_slice``  ``84421dda87e7752c85f179c3d97695782ad7e04c89f59f208e7b6cd1b1eeae2c``
+``nfb_top``    ``417d685d391f996facc5906fc10834e5adb17e218b79bf276901aa0004cd1cb1``
+=============  ====================================================================
+
+The digest covers every GDS layer but Metal1 to TopMetal2 and their vias,
+that is the wells, implants, active, poly and contacts of every cell and
+macro, with each cell's placement. A metal-only fix must leave it unchanged,
+so compute it again on the fixed GDS (``python3 scripts/base_layers.py GDS
+--top BLOCK -o FILE``, with KLayout's Python module). A fix on the partition
+changes the top's digest only if it changes the partition's base layers.
+
+A fix is a script on that database, in the order the router needs: read the
+database and sign-off's parasitics, take the spare's inputs off their tie net
+and connect them, route the changed nets incrementally after destroying
+their old wires, then detailed routing, and sign off with a configuration of
+the same limits and a ``[frozen]`` table. The revision byte changes in the
+same way: move each changed bit's net from its tie cell's output to its
+twin's, and change ``REVISION`` in ``rtl/top/nfb_top_regs.sv`` and the value
+that ``make check-spares`` expects, so that the RTL, the testbench and
+equivalence follow the layout.
+

@@ -597,12 +597,12 @@ top's registers:
 
 Flat timing of the top with the partition's netlist in all four instances,
 on sign-off's own parasitics, holds every budget, late and early, in both
-modes at slow, typ and fast (release-1.0; the table is in
-``doc/acceptance/flat_timing.txt``). The latest input arrives 5.734 ns after
-the mean arrival (``cfg_in`` of ``u_slice0`` at slow), 0.458 ns inside the
-6.192 ns, and the latest output leaves its port buffer 0.865 ns after it
-(``scan_out`` of ``u_slice2``), inside the 1.5 ns. The earliest input arrives
-0.418 ns after the mean (``scan_in`` of ``u_slice3`` at fast), over the
+modes at slow, typ and fast (release-1.1; the table is in
+``doc/acceptance/flat_timing.txt``). The latest input arrives 5.559 ns after
+the mean arrival (``cfg_in`` of ``u_slice0`` at slow), 0.633 ns inside the
+6.192 ns, and the latest output leaves its port buffer 0.902 ns after it
+(``scan_out`` of ``u_slice0``), inside the 1.5 ns. The earliest input arrives
+0.402 ns after the mean (``scan_in`` of ``u_slice3`` at fast), over the
 0.3 ns that the partition assumes for hold. Two changes of the top brought
 this: a repeater beside every partition pin (top-08-partition-repeaters),
 where ``cell_iq[19]`` of ``u_slice0`` had left its pin 0.054 ns inside the
@@ -636,8 +636,138 @@ VDD. Every 50.4 um it is 0.25% on VDD and 0.62% on VSS (slice-06-grid). That
 estimate is taken at the typical corner with every input toggling in a tenth
 of the cycles. On the workload's activity sign-off measured 0.052% in the
 partition and 0.092% at the top (signoff-04); in release-1.0, 0.05% in the
-partition and 0.32% on the top's VSS, whose worst row lies under the notch's
-south edge (top-11-port-buffers).
+partition and 0.32% on the top's VSS, whose worst row lay under the notch's
+south edge with no rail on its outer edge (top-12-vss-drop). With that row
+cut back, release-1.1 measured 0.05% in the partition and 0.08% on VDD and
+0.13% on VSS at the top.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+needs new metal and via masks only. A group holds one of each cell below. Its
+inputs sit on two tie-low cells of its own, eight pins at most on each, and
+its outputs are open.
+
+================== ===================================== ========
+cell               use in a fix                          width um
+================== ===================================== ========
+``sg13g2_dfrbp_1`` D flip-flop with reset                13.92
+``sg13g2_mux2_2``  2:1 multiplexer                       5.28
+``sg13g2_a21o_2``  AND-OR                                3.84
+``sg13g2_nand2_2`` NAND                                  2.88
+``sg13g2_nor2_2``  NOR                                   2.88
+``sg13g2_inv_2``   inverter                              1.92
+``sg13g2_buf_2``   buffer                                2.40
+``sg13g2_tiehi``   constant 1                            1.92
+``sg13g2_tielo``   constant 0                            1.92
+================== ===================================== ========
+
+With its two input ties a group is 11 cells and 154 um2, laid in rows of up
+to 16 um. The flop's clock, data and reset are tied low, so it sits in reset.
+It is created after the scan stitch, so it joins no chain, and it is left free
+for the tree builder, while every other spare cell and tie net is held from
+repair. The place stage puts the groups down after global placement and setup
+repair, ahead of the last legalization.
+
+In the partition the groups stand on a 150 um grid over the core, each grid
+point moved to the nearest row where a group fits and dropped where no row
+lies within 75 um (over the SRAMs). One more group stands at the centre of
+each SRAM's capture registers and one at the lane queue, 40 + 5 + 1 = 46 in
+all. In the top only the strip and the channels hold logic, and a plain grid
+that reached every channel took 99 groups, 4.4% of the cell area. So the top
+has one group at each SRAM's capture registers and at the merge, the
+scheduler, the preamble builder and the register port, and then, from
+candidate sites on a 40 um grid, takes each time the site that brings the
+most logic within 130 um, until all logic is. That gave 39 more groups at
+placement. After the clock tree and hold repair the cts stage adds groups the
+same way where new logic lies beyond reach, which took two more for clock
+buffers in a channel, 48 in all, 15 of them in the channels.
+
+=============================== =========== ===========
+figure                          partition   top
+=============================== =========== ===========
+groups                          46          48
+spare cells                     506         528
+spare area                      7,094 um2   7,402 um2
+share of the standard-cell area 2.0%        2.1%
+=============================== =========== ===========
+
+At placement the spares raise the partition's utilization of its core from
+64.2% to 64.8% (19,134 to 19,640 placed cells), against 63.0% at the
+floorplan, which they do not touch. In the top's strip the cells fill 62.1%
+of the free area without the spares and 63.4% with them at the finish stage
+(the floorplan check's figure), and 62.3% of the core at the floorplan. The
+top places 17,469 cells without spares and 17,975 with them.
+
+Every logic cell lies within 150 um of a group's centre, with one exception.
+The pocket between the west edge and the halo of the preamble's first SRAM is
+10 um wide, too narrow for a group, and holds the buffers of the four
+westmost south pins with their repeaters. Those eight cells lie up to 206 um
+from the group above the SRAM, and the check allows them 225 um there.
+``make check-spares`` reads a final DEF and
+lists every spare by kind and location. It fails on a missing group or
+cell, on a spare input that is not on its own group's tie, on a spare output
+that reaches anything, on logic beyond 150 um of a group outside that pocket,
+on a share outside 1.5 to 2.5%, and on a named site more than 40 um from a
+group.
+
+Revision
+--------
+
+The ID register (0x000) reads 0x4E464201, and its low byte is the revision.
+Each revision bit ``b`` comes from ``u_regs.u_revision.g_bit[b]``, a
+``sg13g2_tiehi`` (``u_high``) and a ``sg13g2_tielo`` (``u_low``) placed side
+by side. Synthesis keeps both cells of every bit, and the read logic takes
+the bit from one of them, so the bit is never folded into a constant. The
+other cell's output is open, and the place stage legalizes it next to its
+twin and holds both with the bit's net. Later legalizations can move a twin
+a row away, so the check allows 10 um between them.
+
+Revision 0x01 reads bit 0 from ``u_high`` and bits 1 to 7 from ``u_low``. To
+change a bit on metal alone, cut the bit's net from its tie's output pin and
+join it to the twin's, on Metal1 to Metal2 and their vias. No cell is added
+or moved. ``make check-spares BLOCK=nfb_top`` prints each bit's net, its
+reader and the distance between the twins, and fails unless the ties give
+the value that the RTL states (``REVISION`` in ``nfb_top_regs.sv``). A new
+revision therefore changes that parameter in the RTL and the value in the
+check, so that equivalence and the testbench follow the layout.
+
+Timing libraries
+----------------
+
+Synthesis, every layout stage, the abstracts and flat timing read the
+standard cells' Liberty from the kit's flow platform
+(``platforms/ihp-sg13g2/lib`` under the flow's home), at each corner the file
+that sign-off times with. The SRAMs' views come from the kit, as in sign-off.
+The kit's own cell release of November 2025 differs from the platform's copy
+by up to 0.23 ns on one path (flat-01), so the flow now optimizes against the
+delays that sign off. The flow was moved rather than sign-off, so that
+sign-off keeps its default views and no corner needs an override in its
+configuration.
+
+The flow's routed stages also take their parasitics from OpenROAD's
+extraction of the DEF at each corner, as sign-off does, where the router's
+own extraction kept the stages' lowered via resistances and scaled no
+corner, and they read the constraints again on the extracted wires, so that
+the port budgets count from the same mean clock arrival. On the worst path
+of each level the flow's routed slack and sign-off's then agree within 50 ps:
+
+=========== ============================================ =========== ========= =======
+level       worst path at slow (func)                    flow        sign-off  apart
+=========== ============================================ =========== ========= =======
+partition   ``config_data[3]`` to ``scan_out[1]``        +0.400 ns   +0.448 ns 48 ps
+top         ``u_preamble.queue_read[3]`` to              +0.837 ns   +0.838 ns 1 ps
+            ``label_cell[26]``
+=========== ============================================ =========== ========= =======
+
+Hold agrees within 4 ps at both levels (0.113 and 0.113 ns, 0.095 and
+0.099 ns). The partition's 48 ps come from the register that stands for the
+mean clock arrival: the flow times slow and fast in one session and picks
+``u_packetizer.frame_header[9]``, while sign-off, one corner a session,
+picks ``u_ti_write.u_address.modulus[9]``. The data arrival is the same
+1.963 ns in both. In release 1.0 the flow's worst slack was +0.443 and
++0.945 ns against sign-off's +0.499 and +0.973 ns, on other paths.
 
 Verification
 ------------

@@ -729,9 +729,13 @@ change a bit on metal alone, cut the bit's net from its tie's output pin and
 join it to the twin's, on Metal1 to Metal2 and their vias. No cell is added
 or moved. ``make check-spares BLOCK=nfb_top`` prints each bit's net, its
 reader and the distance between the twins, and fails unless the ties give
-the value that the RTL states (``REVISION`` in ``nfb_top_regs.sv``). A new
-revision therefore changes that parameter in the RTL and the value in the
-check, so that equivalence and the testbench follow the layout.
+0x01, the value of ``REVISION`` in ``nfb_top_regs.sv``. A new revision
+therefore changes that parameter in the RTL, the value that the check
+expects in the ``Makefile`` and the ID value that the testbench reads, so
+that equivalence and the testbench follow the layout. The change touches
+only the eight bit nets between the ties and the read logic of
+``u_regs``, which the check names (``_01143_`` for bit 0 in release-1.1,
+since synthesis names them).
 
 Timing libraries
 ----------------

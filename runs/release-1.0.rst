@@ -2,7 +2,7 @@ release-1.0: both levels signed off with the release bars
 ==========================================================
 
 ``make signoff RELEASE=1 THREADS=8`` was run in a clean clone of commit
-``8bfaf72`` (tagged ``v1.0``) with ``build/`` empty. It synthesized and laid
+``8bfaf72`` with ``build/`` empty. It synthesized and laid
 out the partition and then the top to GDS, ECO stages included, wrote both
 levels' hand-off views, ran ``signoff run ... --release`` on the partition
 and then on the top, and then the project's own checks. It took 17 minutes

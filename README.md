@@ -12,12 +12,35 @@ part 2 cells, merges everything into two carriers a cycle for the IFFT
 neighbour, and holds the register port. The die is an L around the IFFT
 neighbour.
 
-**Release 1.0** is commit `8bfaf72` (tag `v1.0`). From a clean clone of
-it, `make signoff RELEASE=1` built both levels to GDS and gave SIGNOFF PASS
-at both levels with the release bars, and the project's own checks passed
-12 of 12 (runs/release-1.0.rst). Both levels are signed off; nothing is on
+**Release 1.1** is commit `46fa876`. From a clean clone of it,
+`make signoff RELEASE=1` built both levels to GDS and gave SIGNOFF PASS at
+both levels with the release bars, and the project's own checks passed 14 of
+14 (runs/release-1.1.rst). Both levels are signed off; nothing is on
 `signoff/pending`. Every figure below comes from that run unless the table
 names another. What stays open is listed under "Open" below.
+
+Since release 1.0 (commit `8bfaf72`, runs/release-1.0.rst):
+
+- Both levels carry spare cells for metal-only fixes: 46 groups of nine kit
+  cells in the partition and 48 in the top, about 2% of each level's cell
+  area, checked by `make check-spares` (`doc/plan.rst`, section Spare
+  cells).
+- The revision byte of the ID register comes from a tie-high and tie-low
+  pair a bit, so that it can change on metal alone; the register still reads
+  0x4E464201.
+- `reg_clk` drives its tree through one buffer beside its pin.
+- Synthesis, layout and flat timing read the Liberty that sign-off reads, and
+  the routed stages time on sign-off's kind of extraction, so that the
+  flow's routed slack and sign-off's agree within 50 ps on each level's
+  worst path.
+- The top's worst static drop on VSS fell from 0.32% to 0.13% (top-12-vss-drop).
+- `make handoff` writes a digest of each GDS's base layers, the way to show
+  that a rebuilt database is the released one (`doc/integration.rst`,
+  section Metal-only changes).
+
+To build release 1.0, check out `8bfaf72` in a clean clone, link an empty
+`build/`, and run `make signoff RELEASE=1`. No tag is kept; releases are
+named by their commits.
 
 ![The top level after routing: the strip with its three SRAMs along the
 south edge, u_slice1 to u_slice3 above it, u_slice0 in the upper arm of the
@@ -30,60 +53,64 @@ pins and budgets since RTL freeze, the views' checksums) are in
 
 ## Targets and results
 
-Run release-1.0, commit `8bfaf72`, unless named otherwise.
+Run release-1.1, commit `46fa876`, unless named otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock `clk` at the slow corner, 5% OCV, 230 ps uncertainty | 7.692 ns, setup slack >= 0 | partition +0.499 ns, top +0.973 ns, flat across both levels +0.722 ns | release-1.0 |
-| hold at the fast corner, 50 ps uncertainty | slack >= 0 | partition +0.138 ns, top +0.099 ns, flat +0.061 ns | release-1.0 |
-| register-port clock `reg_clk`, 25 MHz, asynchronous | slack >= 0 | setup +18.879 ns (from `reg_req`), hold +0.116 ns (`reg_addr[9]`); crossings to `clk` held to 7.692 ns, +1.353 ns | release-1.0 (top, sign-off's timing tables) |
-| scan shift mode, 25 MHz | slack >= 0 | setup: partition +5.372 ns, top +1.353 ns, flat +1.351 ns; hold as in func | release-1.0 |
-| port delays: BICM inputs 3.4 ns, IFFT outputs 2.7 ns, register port 18 ns | slack >= 0 | BICM +1.004 ns (`bicm_l1_cell`), IFFT +1.515 ns (`ifft_iq`), register port +18.879 ns in, +20.892 ns out | release-1.0 (top, func at slow) |
-| partition port budgets in all four instances, late and early, every mode and corner | inputs in 0.3 to 6.192 ns, outputs within 1.5 ns | 384 of 384 comparisons met; earliest input 0.418 ns (`scan_in`, `u_slice3`) | release-1.0, `doc/acceptance/flat_timing.txt` |
-| symbol time at P = 2 | at most 3,408 / 2 + 16 = 1,720 cycles | 1,712 cycles | release-1.0 (bench `workload`) |
-| carrier request to output | at most 11 cycles | 8 with an empty queue, 10 at worst over the runs | release-1.0 (bench) |
-| static IR drop, per rail | 2.5% a rail: 1.5% partition, 1.0% top | partition VDD 0.05%, VSS 0.05%; top VDD 0.10%, VSS 0.32% | release-1.0 |
-| area of a partition | estimate 1.25 mm2 | 1.175 mm2 (1,300 x 904 um) | release-1.0 |
-| total area | estimate 6.4 mm2, at most 7 mm2 | L of 6.238 mm2; bounding box 8.772 mm2 | release-1.0 (top floorplan check) |
-| starting utilization | 63% partition, 62% top | 63.0% and 62.3% at the floorplan | release-1.0 (floorplan stages) |
-| channels between partitions | at most 40 um | 40 um | release-1.0 (top floorplan check) |
-| cells, against the corrected plan (`doc/plan.rst`, sizing-01) | 16,987 per partition and 13,483 in the top after synthesis | 16,982 and 13,511 after synthesis; 19,588 and 18,544 placed, 96,896 in all | release-1.0 |
-| scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists | release-1.0 (scan checks) |
-| DRC and LVS, both levels | no marker | clean | release-1.0 |
-| mutants at a release (the design's own bench) | 26 of 30 general, 14 of 20 control | partition 26 and 17, top 27 and 17 | release-1.0 |
+| main clock `clk` at the slow corner, 5% OCV, 230 ps uncertainty | 7.692 ns, setup slack >= 0 | partition +0.448 ns, top +0.838 ns, flat across both levels +0.837 ns | release-1.1 |
+| hold at the fast corner, 50 ps uncertainty | slack >= 0 | partition +0.113 ns, top +0.099 ns, flat +0.095 ns | release-1.1 |
+| register-port clock `reg_clk`, 25 MHz, asynchronous | slack >= 0 | setup +18.896 ns (from `reg_req`), hold +0.099 ns (`reg_wdata[22]`) | release-1.1 (top, sign-off's timing tables) |
+| scan shift mode, 25 MHz | slack >= 0 | setup: partition +4.647 ns, top +1.539 ns, flat +1.539 ns; hold as in func | release-1.1 |
+| port delays: BICM inputs 3.4 ns, IFFT outputs 2.7 ns, register port 18 ns | slack >= 0 | BICM +1.062 ns (`bicm_cell`), IFFT +1.551 ns (`ifft_iq`), register port +18.896 ns in, +20.996 ns out | release-1.1 (top, func at slow) |
+| partition port budgets in all four instances, late and early, every mode and corner | inputs in 0.3 to 6.192 ns, outputs within 1.5 ns | 384 of 384 comparisons met; earliest input 0.402 ns (`scan_in`, `u_slice3`) | release-1.1, `doc/acceptance/flat_timing.txt` |
+| symbol time at P = 2 | at most 3,408 / 2 + 16 = 1,720 cycles | 1,712 cycles | release-1.1 (bench `workload`) |
+| carrier request to output | at most 11 cycles | 8 with an empty queue, 10 at worst over the runs | release-1.1 (bench) |
+| static IR drop, per rail | 2.5% a rail: 1.5% partition, 1.0% top | partition VDD 0.05%, VSS 0.05%; top VDD 0.08%, VSS 0.13% | release-1.1 |
+| area of a partition | estimate 1.25 mm2 | 1.175 mm2 (1,300 x 904 um) | release-1.1 |
+| total area | estimate 6.4 mm2, at most 7 mm2 | L of 6.238 mm2; bounding box 8.772 mm2 | release-1.1 (top floorplan check) |
+| starting utilization | 63% partition, 62% top | 63.0% and 62.3% at the floorplan; the top's strip 62.1% at finish without spares, 63.4% with them | release-1.1 (floorplan stages, top floorplan check) |
+| channels between partitions | at most 40 um | 40 um | release-1.1 (top floorplan check) |
+| cells, against the corrected plan (`doc/plan.rst`, sizing-01) | 16,987 per partition and 13,483 in the top after synthesis | 16,957 and 13,505 after synthesis; 20,066 and 19,234 placed with 506 and 528 spare cells, 99,498 in all | release-1.1 |
+| spare cells | about 2% of the placed cell area, a group within about 150 um of all logic | 46 and 48 groups, 2.0% and 2.1%; farthest logic 107 and 133 um from a group, but for eight cells in a 10 um pocket at the top (206 um) | release-1.1 (spare checks) |
+| scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists; no spare in a chain | release-1.1 (scan checks) |
+| DRC and LVS, both levels | no marker | clean | release-1.1 |
+| mutants at a release (the design's own bench) | 26 of 30 general, 14 of 20 control | partition 26 and 17, top 27 and 17 | release-1.1 |
 
 ## Closed and open
 
 Closed in this release: both levels signed off with the locked limits and
-the release bars (release-1.0); flat timing on sign-off's own parasitics
-meets every mode and corner and every partition budget, late and early, in
-all four instances (signoff-06, release-1.0); no GDS shape lies outside the
-L (top-10); the half-select registers need no `[[retimed]]` entry
-(verify-02); every top port has one buffer beside its pin (top-11); the
-hand-off views of both levels are built and checked (handoff-01,
-handoff-02); the stricter antenna deck finds no violation on the release
-layout, across the partitions' edges too (antenna-02-release).
+the release bars (release-1.1); spare cells at both levels and the revision
+ties, each passing its check in the final layouts; `reg_clk`'s pin meets one
+buffer (9.0 fF in the top's Liberty, from 106 fF); one set of cell Liberty
+for the flow and sign-off, with the flow's routed slack within 50 ps of
+sign-off's on each level's worst path (48 ps in the partition, 1 ps in the
+top); the top's VSS drop under the notch (top-12-vss-drop); flat timing on
+sign-off's own parasitics meets every mode and corner and every partition
+budget in all four instances; the hand-off views of both levels are built
+and checked, with the base-layer digests.
 
 Open, with figure and cause:
 
 - The partition's general mutant draw is exactly at the bar at a release,
-  26 of 30. Survivor 8, bit 13 of the short-symbol counter, needs 8,193
-  symbols (14 million cycles); the `short_symbols` run catches it but takes
-  443 s against sign-off's 40 s for all runs, so it runs by hand only
-  (release-bars-01).
-- The top's worst static drop, 0.32% on VSS, lies in the row under the
-  notch's south edge, where the IFFT port buffers now stand (top-11). It is
-  within the top's 1.0%.
-- `reg_clk`'s pin carries 106 fF in the top's Liberty, since its tree's
-  root is not placed at the pin (top-11).
+  26 of 30. Survivor 8, bit 13 of the short-symbol counter, needs 8,192
+  short symbols, 14 million cycles, which the `short_symbols` run of the
+  partition's own testbench covers in about 140 s against sign-off's 40 s
+  for all runs; survivors 12, 16 and 20 change nothing that the top-level
+  testbench can see, for the reasons derived from the RTL in
+  `doc/design_review.rst`. No run was added.
+- Eight cells in the 10 um pocket west of the preamble's first SRAM lie up
+  to 206 um from a spare group, beyond the plan's 150 um, since no group fits
+  there; the spare check allows that pocket 225 um.
+- The partition's flow slack reads 48 ps below sign-off's on its worst path,
+  because the flow picks the register that stands for the mean clock
+  arrival with slow and fast loaded together.
+- The top's `clk` pin presents 53 fF in its Liberty, up from 28 fF in
+  release 1.0, which this release did not look into.
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison of the partition rests 44 of
   10,484 compare points on random cycles instead of a proof (its notes in
-  `runs/excerpts/release-1.0-slice.txt`).
-- The flow times with the kit's cell release (dated November 2025), while
-  sign-off and flat timing read the copies in the flow platform (June 2025);
-  they differ by up to 0.23 ns on one mapper path at typ (flat-01). Sign-off's
-  figures are the ones given here.
+  `runs/excerpts/release-1.1-slice.txt`).
+- No metal-only change has been made on this base yet.
 
 ## Use
 
@@ -97,7 +124,8 @@ make test                             # the checks that CI runs
 make synth BLOCK=nfb_slice            # then floorplan place cts grt drt finish abstract
 make finish BLOCK=nfb_top             # the top, from the partition's views
 make flat-timing                      # both levels flat, every mode and corner
-make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC
+make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, base-layer digest
+make check-spares BLOCK=nfb_top STAGE=finish   # every spare by kind and place, and the revision ties
 make signoff                          # every level from a clean checkout, signed off
 make signoff RELEASE=1                # the same with sign-off's release bars
 make acceptance                       # doc/acceptance from the last make signoff

@@ -19,6 +19,12 @@ set port_buffer_reach 25.0
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/nfb_top"}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set database $build/$stage.odb
+
+# Before the tree, reg_clk still meets its registers, whose buffer the tree
+# stage puts beside the pin
+if {$stage in {floorplan place}} {
+  lappend clock_ports reg_clk
+}
 if {![file exists $database]} {
   puts "check: $database is missing"
   puts "0 passed, 1 failed"

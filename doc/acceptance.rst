@@ -7,7 +7,7 @@ every mode and corner, each partition port group's budget beside its flat
 arrival in all four instances, and the partition's port budgets and pins as
 delivered at RTL freeze. Every figure here comes from the run named
 release-1.1 (``runs/release-1.1.rst``), a ``make signoff RELEASE=1`` from a
-clean clone of commit ``46fa876``.
+clean clone of commit ``bc0be4e``.
 
 The files in ``doc/acceptance/`` are written by ``make acceptance`` from that
 run's ``build/`` and say so in their first lines; the tables in them come

@@ -13,7 +13,7 @@ simulator (Verilator 5.046) under sign-off's bench check
 (``signoff run signoff/nfb_top.toml --only lock,design,bench``) on commit
 07611a9, and all passed; ``drain`` joined at cc6bb90 and passed in
 signoff-04. All eleven passed again in the bench checks of release-1.0
-(commit ``8bfaf72``) and release-1.1 (commit ``46fa876``), each with
+(commit ``8bfaf72``) and release-1.1 (commit ``bc0be4e``), each with
 ``signoff run ... --release`` at both levels. No miss
 is listed in ``signoff/pending``.
 

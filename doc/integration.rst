@@ -260,7 +260,7 @@ reads the same files and the partition's own sign-off report,
 ``signoff run signoff/nfb_slice.toml`` writes.
 
 The partition's sign-off with the release bars gave SIGNOFF PASS
-(release-1.1, commit ``46fa876``), with setup slack +0.448 ns and hold slack
+(release-1.1, commit ``bc0be4e``), with setup slack +0.448 ns and hold slack
 +0.113 ns over both modes and every corner. Its final netlist is proved equal
 to the RTL, its four scan chains shift, and flat timing in the top on
 sign-off's parasitics meets every budget, late and early, in all four

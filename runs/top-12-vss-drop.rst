@@ -54,7 +54,7 @@ Results
 -------
 
 "Before" is release-1.0 (commit ``8bfaf72``), "after" the whole sign-off of
-``46fa876`` (release-1.1), which also holds the spare cells and the other
+``bc0be4e`` (release-1.1), which also holds the spare cells and the other
 changes of release 1.1.
 
 =========================================  ======================  ======================

@@ -12,7 +12,7 @@ part 2 cells, merges everything into two carriers a cycle for the IFFT
 neighbour, and holds the register port. The die is an L around the IFFT
 neighbour.
 
-**Release 1.1** is commit `46fa876`. From a clean clone of it,
+**Release 1.1** is commit `bc0be4e`. From a clean clone of it,
 `make signoff RELEASE=1` built both levels to GDS and gave SIGNOFF PASS at
 both levels with the release bars, and the project's own checks passed 14 of
 14 (runs/release-1.1.rst). Both levels are signed off; nothing is on
@@ -53,7 +53,7 @@ pins and budgets since RTL freeze, the views' checksums) are in
 
 ## Targets and results
 
-Run release-1.1, commit `46fa876`, unless named otherwise.
+Run release-1.1, commit `bc0be4e`, unless named otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|

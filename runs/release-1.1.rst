@@ -147,8 +147,9 @@ What was not run
   comparison of the partition rests 44 of 10,484 compare points on random
   cycles.
 - The stricter antenna deck across the partitions' edges is not part of
-  ``make signoff``; ``make antenna-edges BLOCK=nfb_top`` ran on this layout
-  afterwards, by hand: 0 violation markers in 607 s.
+  ``make signoff``; ``make antenna-edges BLOCK=nfb_top`` ran by hand on the
+  layout of the ``46fa876`` run, whose final DEFs equal those of ``bc0be4e``
+  byte for byte: 0 violation markers in 607 s.
 - The partition's ``short_symbols`` run (14 million cycles) is not in any
   sign-off or CI run. Survivors 8, 12, 16 and 20 of the partition's draw
   stay; *Nitratine-FB design review* gives the reason for each.

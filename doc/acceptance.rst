@@ -100,5 +100,5 @@ What these records do not show
   the merged GDS, so they show the SRAMs and the partitions as their LEF
   boxes.
 - The stricter antenna deck across the partitions' edges is not part of
-  ``make signoff``; it ran on release-1.0's layout by hand, with no
-  violation (antenna-02-release).
+  ``make signoff``; it ran by hand on the layouts of release-1.0
+  (antenna-02-release) and release-1.1, with no violation on either.

@@ -87,7 +87,9 @@ sign-off's on each level's worst path (48 ps in the partition, 1 ps in the
 top); the top's VSS drop under the notch (top-12-vss-drop); flat timing on
 sign-off's own parasitics meets every mode and corner and every partition
 budget in all four instances; the hand-off views of both levels are built
-and checked, with the base-layer digests.
+and checked, with the base-layer digests; the stricter antenna deck finds no
+violation on the release layout, across the partitions' edges too
+(release-1.1).
 
 Open, with figure and cause:
 

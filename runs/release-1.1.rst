@@ -26,6 +26,10 @@ gave the same sign-off figures at both levels, the same flat timing report
 and the same base-layer digests. The GDS and SPEF files' own checksums
 differ between the two runs, since both files carry the date of writing.
 
+CI's checks (``.ci/run`` with an empty ``HOME``) then passed 20 of 20 from a
+clean clone of ``bc0be4e`` in 12 minutes, the spare checks of both levels
+among them.
+
 Both ``report.json`` files give ``"release": true`` and ``"verdict":
 "PASS"``, with nothing left unrun, and sign-off's ``record`` check passed at
 both levels against ``runs/signoff.csv``, which ``signoff run ... --record``

@@ -80,7 +80,8 @@
    "+test=drain",
    "+test=preamble",
    "+test=ti_blocks_840",
-   "+test=ti_blocks_small"
+   "+test=ti_blocks_small",
+   "+test=stall_seen"
   ],
   "timescale": "1ns/1ps"
  },

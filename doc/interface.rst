@@ -352,8 +352,8 @@ Top registers are 32 bits wide.
    * - 0x000
      - ID
      - ro
-     - 0x4E464201
-     - identification
+     - 0x4E464202
+     - identification, [7:0] the revision
    * - 0x001
      - CTRL
      - rw
@@ -361,10 +361,10 @@ Top registers are 32 bits wide.
      - [0] RUN: the scheduler starts frames
    * - 0x002
      - STATUS
-     - ro
+     - ro, [3] w1c
      -
      - [0] commit armed, [1] preamble symbol in progress, [2] L1 block
-       complete, [4+s] ``slice_ready`` of slice s
+       complete, [3] STALL_SEEN, [4+s] ``slice_ready`` of slice s
    * - 0x003
      - FRAME_SYMBOLS
      - rw
@@ -471,6 +471,14 @@ Top registers are 32 bits wide.
        for addr[0] = 1
 
 Every other address is unmapped.
+
+STATUS[3] STALL_SEEN tells you whether the output has stalled since you last
+cleared it, even after OUT_STALLS has saturated. It resets to 0 and is set in
+every ``clk`` cycle with ``ifft_valid`` = 1 and ``ifft_ready`` = 0, the cycles
+that OUT_STALLS counts. A write to STATUS with ``reg_wdata[3]`` = 1 clears it,
+and a stall in the same cycle leaves it set. A write with bit 3 at 0, a write
+to another address and a read leave it as it is. The other STATUS bits are read
+only. Revision 0x02 added the flag, as a metal-only change of revision 0x01.
 
 Slice register map
 ------------------

@@ -19,7 +19,7 @@ HEADER_FLAG = 0x8000
 
 # Set NFB_FAULT to run the self-tests against a broken unit and see them fail
 # (ti, fi, mapper, gray, flag, header, packetizer, preamble, scheduler, bank,
-# latency).
+# latency, revision, stall_seen).
 FAULT = os.environ.get("NFB_FAULT", "")
 
 
@@ -578,3 +578,21 @@ def symbol_cycles(trace, firsts, skip=1):
               if valid and r and firsts[beat]]
     gaps = [b - a for a, b in zip(starts, starts[1:])]
     return max(gaps[skip - 1:]) if len(gaps) >= skip else None
+
+
+# top registers
+
+TOP_ID = 0x4E464202 if FAULT != "revision" else 0x4E464201
+
+
+def stall_seen(cycles, flag=0):
+    """STATUS[3] after each clk cycle, from (stall, clear) pairs, where clear
+    is a write of 1 to STATUS[3]; a stall in the clear's cycle wins."""
+    trace = []
+    for stall, clear in cycles:
+        if FAULT == "stall_seen":
+            flag = 0 if clear else int(stall or flag)
+        else:
+            flag = int(stall or (flag and not clear))
+        trace.append(flag)
+    return trace

@@ -236,3 +236,22 @@ def test_request_latency_sees_a_long_path():
 def test_symbol_cycles_at_full_rate():
     trace, firsts = nfb.output_stage([1704] * 4, lambda t: True, symbol_gap=5)
     assert nfb.symbol_cycles(trace, firsts) <= 3408 / 2 + 16
+
+
+# top registers
+
+def test_revision():
+    assert nfb.TOP_ID == 0x4E464202
+
+
+def test_stall_seen_set_and_held():
+    assert nfb.stall_seen([(0, 0), (1, 0), (0, 0), (0, 0)]) == [0, 1, 1, 1]
+
+
+def test_stall_seen_cleared_by_write_one():
+    assert nfb.stall_seen([(1, 0), (0, 1), (0, 0)]) == [1, 0, 0]
+
+
+def test_stall_seen_stall_wins_over_clear():
+    assert nfb.stall_seen([(0, 0), (1, 1), (0, 0)], flag=1) == [1, 1, 1]
+    assert nfb.stall_seen([(1, 1)]) == [1]

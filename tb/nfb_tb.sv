@@ -39,6 +39,7 @@ module nfb_tb;
   localparam int ADDR_L1_OFFSET = 'h026;
   localparam int ADDR_OUT_STALLS = 'h030;
   localparam int ADDR_PILOT_MAP = 'h800;
+  localparam logic [31:0] ID_VALUE = 32'h4E464202;
 
   // slice registers
   localparam int SLICE_ID = 'h00;
@@ -261,6 +262,7 @@ module nfb_tb;
   // monitor state
   int ready_mode;
   int stall_left;
+  bit carriers_unchecked;
   bit run_expected;
   bit stop_at_frame_end;
   bit stopped;
@@ -670,8 +672,9 @@ module nfb_tb;
       if (l1_ready_cycle < symbol_first_cycle) fail("bicm_l1_ready stays 0 up to the preamble's last beat");
       l1_held_accepts = 0;
       preambles_checked++;
-      $display("[%0d] preamble %0d exact, L1 block of %0d cells from offset %0d", cycle, preambles_checked,
-               l1_current_cells, l1_start);
+      if (carriers_unchecked) $display("[%0d] preamble %0d complete, carriers not checked", cycle, preambles_checked);
+      else $display("[%0d] preamble %0d exact, L1 block of %0d cells from offset %0d", cycle, preambles_checked,
+                    l1_current_cells, l1_start);
       return;
     end
     $display("[%0d] data symbol %0d (block %0d, phase %0d) carriers exact outside the slices", cycle, data_count,
@@ -746,7 +749,8 @@ module nfb_tb;
     end
     if (failed) return;
     if (preamble !== symbol_preamble) fail($sformatf("ifft_preamble changes at beat %0d", symbol_beat));
-    for (int l = 0; l < LANES; l++) check_carrier(LANES * symbol_beat + l, iq[24 * l +: 24]);
+    if (!carriers_unchecked)
+      for (int l = 0; l < LANES; l++) check_carrier(LANES * symbol_beat + l, iq[24 * l +: 24]);
     symbol_beat++;
     if (symbol_beat == BEATS) end_symbol();
   endfunction
@@ -789,6 +793,12 @@ module nfb_tb;
         end
       end
       2: ifft_ready = 1'b0;
+
+      // ifft_valid is a register output, so the cycles planned in stall_left become stalls exactly
+      3: begin
+        ifft_ready = !(stall_left > 0 && ifft_valid === 1'b1);
+        if (!ifft_ready) stall_left--;
+      end
       default: ifft_ready = 1'b1;
     endcase
   endfunction
@@ -938,7 +948,7 @@ module nfb_tb;
     @(negedge reg_clk);
     reg_write = write;
     reg_addr = 12'(address);
-    reg_wdata = write ? data : next_filler();
+    reg_wdata = write ? data : next_filler() | data;
     reg_req = 1'b1;
     waited = 0;
     do begin
@@ -973,6 +983,11 @@ module nfb_tb;
 
   task automatic read_register(input int address, output logic [31:0] data);
     register_access(1'b0, address, 32'd0, data);
+  endtask
+
+  // a read whose reg_wdata noise has the given bits set
+  task automatic read_register_noisy(input int address, input logic [31:0] noise, output logic [31:0] data);
+    register_access(1'b0, address, noise, data);
   endtask
 
   // the register run lists every miss before it fails
@@ -1783,7 +1798,7 @@ module nfb_tb;
 
     // reset values
     $display("[%0d] reset values", cycle);
-    expect_register(ADDR_ID, 32'h4E464201, "ID");
+    expect_register(ADDR_ID, ID_VALUE, "ID");
     expect_register(ADDR_CTRL, 0, "CTRL");
     expect_register(ADDR_STATUS, 0, "STATUS");
     expect_register(ADDR_FRAME_SYMBOLS, 448, "FRAME_SYMBOLS");
@@ -1846,19 +1861,21 @@ module nfb_tb;
     // read-only registers keep their values
     $display("[%0d] read-only registers", cycle);
     write_register(ADDR_ID, 0);
-    expect_register(ADDR_ID, 32'h4E464201, "ID");
+    expect_register(ADDR_ID, ID_VALUE, "ID");
     write_register(ADDR_SYMBOL_COUNT, 32'h55);
     expect_register(ADDR_SYMBOL_COUNT, 0, "SYMBOL_COUNT");
     write_register(ADDR_OUT_STALLS, 32'h55);
     expect_register(ADDR_OUT_STALLS, 0, "OUT_STALLS");
-    write_register(ADDR_STATUS, 32'hFF);
-    expect_register(ADDR_STATUS, 0, "STATUS");
     write_register(slice_address(2, SLICE_ID), 0);
     expect_register(slice_address(2, SLICE_ID), 'h5C01, "slice ID");
     write_register(slice_address(2, SLICE_DUMMY_COUNT), 7);
     expect_register(slice_address(2, SLICE_DUMMY_COUNT), 0, "DUMMY_COUNT");
     write_register(slice_address(2, SLICE_ACTIVE_TI_CELLS), 9);
     expect_register(slice_address(2, SLICE_ACTIVE_TI_CELLS), 840, "ACTIVE_TI_CELLS");
+
+    // ones in STATUS clear STALL_SEEN alone, which no stall has set
+    write_register(ADDR_STATUS, 32'hFF);
+    expect_register(ADDR_STATUS, 0, "STATUS");
 
     // read-write fields hold exactly their bits
     $display("[%0d] read-write fields", cycle);
@@ -2017,6 +2034,217 @@ module nfb_tb;
     if (register_misses > 0) fail($sformatf("%0d register checks missed", register_misses));
   endtask
 
+  // STALL_SEEN
+
+  // expect STATUS[3] alone, since the other bits follow the output
+  task automatic expect_stall_seen(bit expected, string when);
+    logic [31:0] value;
+    read_register(ADDR_STATUS, value);
+    if (value[3] !== expected)
+      fail($sformatf("STATUS 0x%08h: STALL_SEEN reads %0d %s, expected %0d", value, value[3], when, expected));
+    else $display("[%0d] STALL_SEEN %0d %s", cycle, expected, when);
+  endtask
+
+  // stall cycles made since the last rst_n
+  longint stall_base;
+
+  task automatic expect_out_stalls();
+    logic [31:0] value;
+    read_register(ADDR_OUT_STALLS, value);
+    if (value !== 32'(stall_cycles - stall_base))
+      fail($sformatf("OUT_STALLS reads %0d, %0d stall cycles made", value, stall_cycles - stall_base));
+    else $display("[%0d] OUT_STALLS matches %0d stall cycles", cycle, stall_cycles - stall_base);
+  endtask
+
+  // reset clk's domain and the bench's model of it
+  task automatic restart_clk();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    reset_model();
+    stall_left = 0;
+    wait_cycles(20);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    stall_base = stall_cycles;
+    wait_cycles(30);
+    $display("[%0d] rst_n released", cycle);
+  endtask
+
+  // Start a preamble from an eight-cell L1 block without writing the pilot map, which takes 35000 cycles.
+  // Its carriers are then undefined and left unchecked, while the handshake on ifft_* is still checked.
+  task automatic start_preamble();
+    int waited;
+    carriers_unchecked = 1;
+    watchdog_cycles = cycle + 5000;
+    write_register(ADDR_L1_CELLS, 8);
+    l1_cells = 8;
+    l1_pause_at = 8;
+    l1_enable = 1;
+
+    // set run_expected first, because the L1 block is complete and the first beat can come before reg_ack
+    run_expected = 1;
+    write_register(ADDR_CTRL, 1);
+    waited = 0;
+    while (ifft_valid !== 1'b1 && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) fail("bench plan: no preamble beat 200 cycles after RUN");
+    end
+    $display("[%0d] preamble under way", cycle);
+  endtask
+
+  // make the next count cycles with ifft_valid = 1 stall cycles
+  task automatic stall_output(int count);
+    int waited;
+    ready_mode = 3;
+    stall_left = count;
+    waited = 0;
+    while (stall_left > 0 && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100 + count) fail("bench plan: no beat left to stall");
+    end
+    $display("[%0d] %0d-cycle stall made", cycle, count);
+  endtask
+
+  // one stall sets the flag, which then holds without another
+  task automatic test_stall_seen_hold();
+    expect_stall_seen(0, "after reset");
+
+    // ready low without a beat is no stall
+    ready_mode = 2;
+    wait_cycles(50);
+    expect_stall_seen(0, "with ifft_ready low and no beat");
+    ready_mode = 3;
+
+    // beats taken at once are no stalls either
+    start_preamble();
+    wait_cycles(20);
+    expect_stall_seen(0, "with beats taken at once");
+    stall_output(1);
+    expect_out_stalls();
+    expect_stall_seen(1, "after one stall cycle");
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(100);
+      expect_stall_seen(1, $sformatf("on read %0d without a stall", i + 1));
+    end
+    wait_preambles(1);
+    wait_cycles(50);
+    expect_stall_seen(1, "after the preamble ended");
+    expect_out_stalls();
+
+    // rst_n clears it
+    restart_clk();
+    expect_stall_seen(0, "after rst_n");
+    expect_register(ADDR_OUT_STALLS, 0, "OUT_STALLS");
+  endtask
+
+  // a write of 1 to bit 3 clears the flag, and a later stall sets it again
+  task automatic test_stall_seen_clear();
+    expect_stall_seen(0, "after reset");
+    start_preamble();
+    stall_output(1);
+    expect_stall_seen(1, "after one stall cycle");
+    write_register(ADDR_STATUS, 32'h0000_0008);
+    expect_stall_seen(0, "after 0x8 was written to STATUS");
+    expect_stall_seen(0, "on the second read");
+
+    stall_output(3);
+    expect_stall_seen(1, "after three more stall cycles");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_stall_seen(0, "after ones were written to STATUS");
+    wait_cycles(100);
+    expect_stall_seen(0, "100 cycles later");
+
+    // the clear leaves the stall counter alone
+    expect_out_stalls();
+  endtask
+
+  // hold a stall from before the write of 0x8 until its reg_ack, so the write's clk cycle is a stall cycle
+  task automatic clear_in_stall();
+    longint start_count;
+    longint first;
+    start_count = stall_cycles;
+    ready_mode = 2;
+    while (stall_cycles == start_count && !failed) @(posedge clk);
+    first = stall_cycles;
+    write_register(ADDR_STATUS, 32'h0000_0008);
+    ready_mode = 3;
+    $display("[%0d] write of 0x8 to STATUS inside %0d stall cycles", cycle, stall_cycles - start_count);
+    if (stall_cycles - first < 10) fail("bench plan: the stall ended before the write was acknowledged");
+  endtask
+
+  // a stall in the clear's cycle leaves the flag set, whether it was set before or not
+  task automatic test_stall_seen_clear_stall();
+    expect_stall_seen(0, "after reset");
+    start_preamble();
+    stall_output(1);
+    expect_stall_seen(1, "after one stall cycle");
+    clear_in_stall();
+    expect_stall_seen(1, "after a clear inside a stall, set before");
+
+    write_register(ADDR_STATUS, 32'h0000_0008);
+    expect_stall_seen(0, "after a clear without a stall");
+    clear_in_stall();
+    expect_stall_seen(1, "after a clear inside a stall, clear before");
+    expect_out_stalls();
+  endtask
+
+  // accesses that must leave the flag as it is, at 1 and at 0
+  task automatic keep_stall_seen(bit expected);
+    int others [10] = '{ADDR_ID, ADDR_FRAME_SYMBOLS, 'h00A, 'h012, 'h022, ADDR_OUT_STALLS, 'h042, 'h102, 'h802, 'hC02};
+    logic [31:0] value;
+    write_register(ADDR_STATUS, 32'hFFFF_FFF7);
+    expect_stall_seen(expected, "after ones but bit 3 were written to STATUS");
+    write_register(ADDR_STATUS, 32'h0000_0000);
+    expect_stall_seen(expected, "after 0 was written to STATUS");
+    foreach (others[i]) begin
+      write_register(others[i], 32'hFFFF_FFFF);
+      expect_stall_seen(expected, $sformatf("after ones were written to 0x%03h", others[i]));
+    end
+    read_register_noisy(ADDR_STATUS, 32'h0000_0008, value);
+    if (value[3] !== expected) fail($sformatf("STATUS 0x%08h: STALL_SEEN reads %0d with bit 3 of reg_wdata set, expected %0d",
+                                              value, value[3], expected));
+    read_register_noisy(ADDR_OUT_STALLS, 32'h0000_0008, value);
+    read_register_noisy(ADDR_ID, 32'h0000_0008, value);
+    expect_stall_seen(expected, "after reads of STATUS, OUT_STALLS and ID");
+  endtask
+
+  task automatic test_stall_seen_other_access();
+    expect_stall_seen(0, "after reset");
+    start_preamble();
+    stall_output(1);
+    expect_stall_seen(1, "after one stall cycle");
+    keep_stall_seen(1);
+    write_register(ADDR_STATUS, 32'h0000_0008);
+    expect_stall_seen(0, "after 0x8 was written to STATUS");
+    keep_stall_seen(0);
+    expect_out_stalls();
+  endtask
+
+  // revision 0x02 in the ID register, which ignores writes
+  task automatic test_revision();
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    write_register(ADDR_ID, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    write_register(ADDR_ID, 32'h0000_0000);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    $display("[%0d] ID reads 0x%08h", cycle, ID_VALUE);
+  endtask
+
+  // the ID and every STALL_SEEN case in one run, with rst_n between the cases, where the plusargs list is full
+  task automatic test_stall_seen();
+    test_stall_seen_hold();
+    test_stall_seen_clear();
+    restart_clk();
+    test_stall_seen_clear_stall();
+    restart_clk();
+    test_stall_seen_other_access();
+    test_revision();
+  endtask
+
   // main
 
   initial begin
@@ -2044,7 +2272,9 @@ module nfb_tb;
     scan_in = 21'd0;
     ready_mode = 0;
     stall_left = 0;
+    carriers_unchecked = 0;
     stall_cycles = 0;
+    stall_base = 0;
     worst_latency = 0;
     latency_beats = 0;
     worst_symbol_cycles = 0;
@@ -2096,6 +2326,12 @@ module nfb_tb;
       "ti_blocks_840": test_ti_blocks(0);
       "ti_blocks_small": test_ti_blocks(1);
       "short_symbols": test_short_symbols();
+      "stall_seen_hold": test_stall_seen_hold();
+      "stall_seen_clear": test_stall_seen_clear();
+      "stall_seen_clear_stall": test_stall_seen_clear_stall();
+      "stall_seen_other_access": test_stall_seen_other_access();
+      "revision": test_revision();
+      "stall_seen": test_stall_seen();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

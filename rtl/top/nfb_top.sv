@@ -72,6 +72,7 @@ module nfb_top
   logic                              preamble_active;
   logic [31:0]                       symbol_count;
   logic [31:0]                       out_stalls;
+  logic                              out_stall;
   logic                              map_restart;
   logic                              map_consume;
   logic                              map_written;
@@ -194,7 +195,8 @@ module nfb_top
     .l1_complete     (l1_complete),
     .slice_ready     (slice_ready_seen),
     .symbol_count    (symbol_count),
-    .out_stalls      (out_stalls)
+    .out_stalls      (out_stalls),
+    .out_stall       (out_stall)
   );
 
   // Pass each BICM stream through a skid register at the pins and another in front of its partition
@@ -434,6 +436,9 @@ module nfb_top
     .out_preamble    (merged_preamble),
     .out_iq          (merged_iq)
   );
+
+  // A stalled output cycle, the event that OUT_STALLS counts
+  assign out_stall = ifft_valid && !ifft_ready;
 
   nfb_out_queue u_out_queue (
     .clk           (clk),

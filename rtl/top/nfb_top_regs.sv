@@ -45,11 +45,12 @@ module nfb_top_regs
   input  logic                             l1_complete,
   input  logic [SLICES-1:0]                slice_ready,
   input  logic [31:0]                      symbol_count,
-  input  logic [31:0]                      out_stalls
+  input  logic [31:0]                      out_stalls,
+  input  logic                             out_stall
 );
 
   localparam logic [23:0] ID_VALUE = 24'h4E4642;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
   localparam int L1_COLUMNS_MAX = 2840 / 8;
 
   // 12-bit fields, in this order
@@ -146,6 +147,7 @@ module nfb_top_regs
   logic [31:0]              rdata_next;
   logic [31:0]              top_value;
   logic [7:0]               revision;
+  logic                     stall_seen;
 
   // Decode the access
   assign top_region = access_addr[11:8] == 4'h0;
@@ -226,6 +228,16 @@ module nfb_top_regs
       commit_armed <= access_wdata[0];
     end else if (commit_take) begin
       commit_armed <= 1'b0;
+    end
+  end
+
+  // Flag an output stall, the event that OUT_STALLS counts, until the host
+  // writes 1 to STATUS[3]; a stall in the cycle of that write keeps it set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_seen <= 1'b0;
+    end else begin
+      stall_seen <= out_stall || (stall_seen && !(top_write && address == 8'h02 && access_wdata[3]));
     end
   end
 
@@ -353,7 +365,7 @@ module nfb_top_regs
     case (address)
       8'h00: top_value = {ID_VALUE, revision};
       8'h01: top_value[0] = run;
-      8'h02: top_value[7:0] = {slice_ready, 1'b0, l1_complete, preamble_active, commit_armed};
+      8'h02: top_value[7:0] = {slice_ready, stall_seen, l1_complete, preamble_active, commit_armed};
       8'h04: top_value = symbol_count;
       8'h05: top_value[15:0] = commit_block;
       8'h06: top_value[0] = commit_armed;

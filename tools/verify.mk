@@ -69,3 +69,21 @@ scan-shift:
 	@for netlist in $(scan_netlists_$(BLOCK)); do \
 	  echo "scan: netlist $$netlist, sha256 $$(sha256sum $$netlist 2>/dev/null | cut -c1-16)"; done
 	@scripts/run_check.sh $(VERIFY)/scan/$(BLOCK)/scan.log 900 $(scan_command)
+
+# Directed runs of the top's bench in the simulator, one case a run: the
+# cases of STATUS[3] STALL_SEEN and the revision, which sign-off's bench
+# check runs together as +test=stall_seen
+DIRECTED_RUNS ?= stall_seen_hold stall_seen_clear stall_seen_clear_stall stall_seen_other_access revision
+DIRECTED := $(VERIFY)/directed
+directed_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(DIRECTED)/files.f \
+  --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=$(1)
+.PHONY: directed
+directed:
+	@mkdir -p $(DIRECTED)
+	@printf '%s\n' $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v \
+	  tb/models/sg13g2_tielo.v tb/nfb_tb_pkg.sv tb/nfb_tb.sv > $(DIRECTED)/files.f
+	@passed=0; failed=0; for run in $(DIRECTED_RUNS); do \
+	  if timeout 300 $(call directed_command,$$run) > $(DIRECTED)/$$run.log 2>&1 && grep -q '^BENCH PASS' $(DIRECTED)/$$run.log; then \
+	    passed=$$((passed + 1)); echo "pass  $$run"; else \
+	    failed=$$((failed + 1)); echo "FAIL  $$run: $$(grep -m1 -E 'BENCH FAIL|MISS|Error' $(DIRECTED)/$$run.log)"; fi; \
+	done; echo "directed runs in $(DIRECTED)"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

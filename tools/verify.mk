@@ -52,7 +52,7 @@ xcheck:
 # final netlist linked in at the top. SCAN_NETLIST names another netlist.
 SCAN_NETLIST ?= $(BUILD)/$(BLOCK).v
 scan_chains_nfb_slice := --own build/nfb_slice/reports/place/scan_chains.txt
-scan_chains_nfb_top := --own build/nfb_top/reports/place/scan_chains.txt \
+scan_chains_nfb_top = --own $(BUILD)/reports/place/scan_chains.txt \
   --partition build/nfb_slice/reports/place/scan_chains.txt --instances 4
 scan_netlists_nfb_slice = $(SCAN_NETLIST)
 scan_netlists_nfb_top = $(SCAN_NETLIST) build/nfb_slice/nfb_slice.v

@@ -85,7 +85,60 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 
 $(1): $(BUILD)/$(1).odb
 endef
+# Release 1.2 is a metal-only change of release 1.1's top, whose layout is
+# rebuilt from 1.1's sources in a folder of its own. The change's build
+# folder holds no layout stages: its final database comes from the 1.1 top's.
+BASE_COMMIT := bc0be4e
+BASE_DIGEST := 417d685d391f996facc5906fc10834e5adb17e218b79bf276901aa0004cd1cb1
+BASE := build/base-1.1
+ECO_BUILD := build/nfb_top_eco
+ECO_START := $(BASE)/build/nfb_top/finish
+ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+
+ifeq ($(BUILD),$(ECO_BUILD))
+ECO_INPUTS := $(ECO_START).odb $(ECO_START).def flow/lib/metal_eco.tcl flow/lib/eco_finish.tcl \
+  flow/$(BLOCK)/metal_eco.tcl scripts/eco_splice.py scripts/base_layers.py flow/lib/merge_gds.py \
+  $(FLOW_LIB) $(SDC_FILES) flow/$(BLOCK)/setup.tcl $(ECO_START:%/finish=%/reports/place/scan_chains.txt)
+
+$(BUILD)/finish.sum: FORCE
+	$(call stamp,$(call metal_eco_command,$(ECO_START).odb) $(eco_finish_command),$(ECO_INPUTS))
+
+# Check the start's base layers against release 1.1's record before any edit
+$(BUILD)/finish.odb: $(BUILD)/finish.sum
+	@echo "metal-only change of $(BLOCK) from $(ECO_START), logs in $(BUILD)"
+	$(call gds_command,$(ECO_START).def,$(BUILD)/start.gds) > $(BUILD)/start_gds.log 2>&1
+	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/start.gds --top $(BLOCK) -o $(BUILD)/start.base.txt > $(BUILD)/start_base.log 2>&1
+	@if grep -qx 'base_sha256 $(BASE_DIGEST)' $(BUILD)/start.base.txt; then \
+	  echo "metal-only change: the start's base layers are release 1.1's, $(BASE_DIGEST)"; else \
+	  echo "metal-only change: stopped, the start's base layers are not release 1.1's"; \
+	  grep base_sha256 $(BUILD)/start.base.txt; exit 1; fi
+	$(call metal_eco_command,$(ECO_START).odb) > $(BUILD)/eco.log 2>&1
+	python3 scripts/eco_splice.py --start $(ECO_START).def --patched $(BUILD)/eco_patched.def \
+	  --routed $(BUILD)/eco_routed.def --nets $(BUILD)/eco_nets.txt --branches $(BUILD)/eco_branches.txt \
+	  --drc $(BUILD)/reports/eco/drc.rpt --lef $(TECH_LEF) \
+	  -o $(BUILD)/finish.def --report $(BUILD)/eco_splice.txt
+	$(eco_finish_command) > $(BUILD)/finish.log 2>&1
+	@cat $(BUILD)/finish.summary
+
+finish: $(BUILD)/final.gds
+else
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+endif
+
+# Release 1.1's sources and layouts; the partition is taken from them as it is
+.PHONY: base partition-base
+base:
+	@if [ ! -f $(BASE)/src/Makefile ]; then \
+	  echo "base: sources of $(BASE_COMMIT) in $(BASE)/src"; \
+	  rm -rf $(BASE)/src && mkdir -p $(BASE)/src $(BASE)/build && \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src && ln -sfn ../build $(BASE)/src/build; fi
+	$(MAKE) --no-print-directory -C $(BASE)/src handoff BLOCK=nfb_slice THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -C $(BASE)/src finish BLOCK=nfb_top THREADS=$(THREADS)
+
+partition-base:
+	@mkdir -p build/nfb_slice build/handoff/nfb_slice
+	rsync -a $(BASE)/build/nfb_slice/ build/nfb_slice/
+	rsync -a $(BASE)/build/handoff/nfb_slice/ build/handoff/nfb_slice/
 
 # GDS from the final DEF, and the final layout under the names that sign-off reads
 $(BUILD)/gds.sum: $(BUILD)/finish.odb FORCE
@@ -289,11 +342,14 @@ spare_options_nfb_slice := --groups 46 --region lane_queue 'u_slice_mem\.u_lane_
 spare_options_nfb_top := --groups 48 --far-box 0 0 10 201 225 \
   --region merge 'u_merge\.' 40 --region scheduler 'u_scheduler\.' 40 \
   --region preamble 'u_preamble\.' 40 --region register_port 'u_reg_port\.' 40 \
-  --revision u_regs.u_revision.g_bit 0x01 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  --revision u_regs.u_revision.g_bit 0x02 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+# Spares that the metal-only change takes, as its script names them
+eco_spares = $(shell grep -o 'spare_[0-9]*_[a-z0-9]*_[0-9]' flow/$(BLOCK)/metal_eco.tcl | sort -u | paste -sd, -)
+spare_used = $(if $(filter $(ECO_BUILD),$(BUILD)),--used $(eco_spares))
 .PHONY: check-spares
 check-spares:
 	python3 scripts/check_spares.py $(BUILD)/$(STAGE).def --lef $(SPARE_LEF) --kinds $(spare_kinds) \
-	  --reach 150 --share 1.5 2.5 --captures 40 $(spare_options_$(BLOCK)) --report $(BUILD)/spares_$(STAGE).txt
+	  --reach 150 --share 1.5 2.5 --captures 40 $(spare_options_$(BLOCK)) $(spare_used) --report $(BUILD)/spares_$(STAGE).txt
 
 # Sign-off from the sources: each level built to GDS and its hand-off views,
 # then signed off, then the project's own checks at both levels. A failed

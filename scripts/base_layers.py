@@ -62,12 +62,36 @@ def main():
     digest = digests.get(top.cell_index())
     if not digest:
         raise SystemExit(f"base_layers: {args.top} holds no base-layer shape")
+
+    # Digest of every layer on its own, metal included, to name the masks
+    # that a change touches
+    layer_digests = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        per_cell = {}
+        for cell_index in layout.each_cell_bottom_up():
+            cell = layout.cell(cell_index)
+            lines = [str(shape.polygon) for shape in cell.shapes(index).each()
+                     if not shape.is_text() and shape.polygon is not None]
+            for instance in cell.each_inst():
+                child = per_cell.get(instance.cell_index)
+                if child:
+                    lines.append(f"inst {child} {instance.cplx_trans} {instance.na} {instance.nb} "
+                                 f"{instance.a} {instance.b}")
+            if lines:
+                lines.sort()
+                per_cell[cell_index] = hashlib.sha256("\n".join(lines).encode()).hexdigest()
+        if top.cell_index() in per_cell:
+            layer_digests[f"{info.layer}/{info.datatype}"] = per_cell[top.cell_index()]
     with open(args.output, "w") as out:
         out.write(f"# Base layers of {args.top}, written by scripts/base_layers.py: every layer but\n")
         out.write("# Metal1 to TopMetal2 and their vias, digested through the hierarchy\n")
         out.write(f"layers {' '.join(names)}\n")
         out.write(f"cells_with_base_shapes {len(digests)}\n")
         out.write(f"base_sha256 {digest}\n")
+        for name in sorted(layer_digests, key=lambda text: tuple(int(part) for part in text.split("/"))):
+            label = METAL_LAYERS.get(int(name.split("/")[0]), "base")
+            out.write(f"layer_sha256 {name} {label} {layer_digests[name]}\n")
     print(f"base_layers: {len(digests)} cells hold base shapes, {shapes} shapes read")
     print(f"base_layers: {args.top} base_sha256 {digest}")
     return 0

@@ -94,6 +94,8 @@ def main():
                         help="a group must lie this close to the centre of each SRAM's capture registers")
     parser.add_argument("--revision", nargs=2, metavar=("PREFIX", "VALUE"),
                         help="revision tie pairs PREFIX[b].u_high/u_low and the value they give")
+    parser.add_argument("--used", action="append", default=[],
+                        help="spares that a change has taken into the logic, comma-separated, repeatable")
     parser.add_argument("--report", required=True, help="list of every spare, written here")
     args = parser.parse_args()
 
@@ -139,7 +141,11 @@ def main():
     check(not incomplete, f"every group holds one each of {len(kinds)} kinds and its ties "
           f"({len(incomplete)} groups not)")
 
-    # Connections: inputs on the group's own ties, outputs open
+    # Connections: inputs on the group's own ties and outputs open, or for a
+    # used spare, every input off the ties and an output that drives a load
+    used = {name for names in args.used for name in names.split(",") if name}
+    unknown = sorted(name for name in used if not SPARE_NAME.match(name) or name not in components)
+    check(not unknown, f"used spares: {len(used)} named, all in the layout ({', '.join(unknown) or 'none'} not)")
     faults = []
     for group, members in sorted(groups.items()):
         ties = {name for name in members if re.match(rf"spare_{group}_tie\d+$", name)}
@@ -155,6 +161,17 @@ def main():
             if strangers:
                 faults.append(f"tie net {net} reaches {', '.join(strangers[:3])}")
         for name, master in members.items():
+            if name in used:
+                drives = False
+                for pin, direction in directions[master].items():
+                    net = pin_net.get((name, pin))
+                    if direction == "INPUT" and (net is None or net in tie_nets):
+                        faults.append(f"used {name}/{pin} is on {net or 'no net'}")
+                    if direction == "OUTPUT" and net and len(nets[net]) > 1:
+                        drives = True
+                if not drives:
+                    faults.append(f"used {name} drives nothing")
+                continue
             for pin, direction in directions[master].items():
                 net = pin_net.get((name, pin))
                 if direction == "INPUT" and net not in tie_nets:
@@ -163,19 +180,21 @@ def main():
                     faults.append(f"{name}/{pin} drives {net}")
     for line in faults[:10]:
         print("    " + line)
-    check(not faults, f"spare inputs on their groups' ties and outputs open ({len(faults)} faults)")
+    check(not faults, f"spare inputs on their groups' ties and outputs open, {len(used)} used spares "
+          f"in the logic ({len(faults)} faults)")
 
     # Every spare listed by kind and place
     centres = {}
     with open(args.report, "w") as report:
         report.write(f"# Spares of {args.def_file}, written by scripts/check_spares.py\n")
-        report.write("group instance kind x_um y_um\n")
+        report.write("group instance kind x_um y_um state\n")
         for group, members in sorted(groups.items()):
             points = []
             for name in sorted(members):
                 x, y = centre(name)
                 points.append((x, y))
-                report.write(f"{group} {name} {members[name]} {x:.2f} {y:.2f}\n")
+                state = "used" if name in used else "spare"
+                report.write(f"{group} {name} {members[name]} {x:.2f} {y:.2f} {state}\n")
             centres[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     counts = defaultdict(int)
     for members in groups.values():

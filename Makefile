@@ -373,24 +373,55 @@ endef
 signoff_count = echo "$$(grep -c '^PASS' $(SIGNOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_RESULTS)) failed"
 signoff_stop = { echo "FAIL build of $(1)" | tee -a $(SIGNOFF_RESULTS); $(signoff_count); exit 1; }
 
+# Checks of both levels once built; $(1) is the top's build folder and $(2)
+# its sign-off configuration's name
+define signoff_checks
+	$(call signoff_check,signoff_nfb_top,signoff run signoff/$(2).toml$(if $(filter 1,$(RELEASE)), --release))
+	$(call signoff_check,flat_timing,$(submake) flat-timing FLAT_TOP=build/signoff/$(2))
+	$(call signoff_check,scan_nfb_slice,$(submake) scan-shift BLOCK=nfb_slice BUILD=build/nfb_slice)
+	$(call signoff_check,scan_nfb_top,$(submake) scan-shift BLOCK=nfb_top BUILD=$(1))
+	$(call signoff_check,xcheck,$(submake) xcheck)
+	$(call signoff_check,directed,$(submake) directed)
+	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
+	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=$(1) STAGE=finish)
+	$(call signoff_check,spares_nfb_slice,$(submake) check-spares BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
+	$(call signoff_check,spares_nfb_top,$(submake) check-spares BLOCK=nfb_top BUILD=$(1) STAGE=finish)
+	$(call signoff_check,handoff_nfb_slice,$(submake) check-handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice)
+	$(call signoff_check,handoff_nfb_top,$(submake) check-handoff BLOCK=nfb_top BUILD=$(1) HANDOFF=build/handoff/nfb_top)
+	$(call signoff_check,equivalence_nfb_slice,$(submake) equivalence BLOCK=nfb_slice BUILD=build/nfb_slice)
+	$(call signoff_check,equivalence_nfb_top,$(submake) equivalence BLOCK=nfb_top BUILD=$(1))
+	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)
+endef
+
+# Release 1.2: release 1.1 rebuilt from its sources, its partition taken as
+# it is, and its top changed in metal only
 signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
+	@echo "signoff: release 1.1 from $(BASE_COMMIT), built in $(BASE)"
+	@$(MAKE) --no-print-directory base || $(call signoff_stop,the 1.1 base)
+	@$(MAKE) --no-print-directory partition-base || $(call signoff_stop,nfb_slice from the 1.1 base)
+	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml$(if $(filter 1,$(RELEASE)), --release))
+	@echo "signoff: metal-only change of the 1.1 top, its reference netlist and hand-off views"
+	@$(MAKE) --no-print-directory synth handoff BLOCK=nfb_top BUILD=$(ECO_BUILD) HANDOFF=build/handoff/nfb_top \
+	  || $(call signoff_stop,nfb_top)
+	$(call signoff_check,masks,$(submake) check-masks)
+	$(call signoff_checks,$(ECO_BUILD),nfb_top_eco)
+
+# A new build of every mask from the RTL, the levels built as for release 1.1
+.PHONY: signoff-respin
+signoff-respin:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
 	@echo "signoff: build of nfb_slice to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice || $(call signoff_stop,nfb_slice)
 	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml$(if $(filter 1,$(RELEASE)), --release))
 	@echo "signoff: build of nfb_top to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top || $(call signoff_stop,nfb_top)
-	$(call signoff_check,signoff_nfb_top,signoff run signoff/nfb_top.toml$(if $(filter 1,$(RELEASE)), --release))
-	$(call signoff_check,flat_timing,$(submake) flat-timing)
-	$(call signoff_check,scan_nfb_slice,$(submake) scan-shift BLOCK=nfb_slice BUILD=build/nfb_slice)
-	$(call signoff_check,scan_nfb_top,$(submake) scan-shift BLOCK=nfb_top BUILD=build/nfb_top)
-	$(call signoff_check,xcheck,$(submake) xcheck)
-	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
-	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=build/nfb_top STAGE=finish)
-	$(call signoff_check,spares_nfb_slice,$(submake) check-spares BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
-	$(call signoff_check,spares_nfb_top,$(submake) check-spares BLOCK=nfb_top BUILD=build/nfb_top STAGE=finish)
-	$(call signoff_check,handoff_nfb_slice,$(submake) check-handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice)
-	$(call signoff_check,handoff_nfb_top,$(submake) check-handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top)
-	$(call signoff_check,equivalence_nfb_slice,$(submake) equivalence BLOCK=nfb_slice BUILD=build/nfb_slice)
-	$(call signoff_check,equivalence_nfb_top,$(submake) equivalence BLOCK=nfb_top BUILD=build/nfb_top)
-	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)
+	$(call signoff_checks,build/nfb_top,nfb_top)
+
+# Masks of the metal-only change against its start: base layers equal, and
+# only the allowed metal and via layers changed
+.PHONY: check-masks
+check-masks:
+	$(PYTHON_EXE) scripts/base_layers.py $(ECO_BUILD)/final.gds --top nfb_top -o $(ECO_BUILD)/final.base.txt
+	python3 scripts/mask_changes.py $(ECO_BUILD)/start.base.txt $(ECO_BUILD)/final.base.txt \
+	  --allow $(ECO_LAYERS) --report $(ECO_BUILD)/masks.txt

@@ -180,7 +180,10 @@ foreach name $::extended {
   set best_distance Inf
   $itr begin [$net getWire]
   while {[$itr next $shape]} {
+    # Pin-access patches are no nodes of the wire for extraction: tap a
+    # segment of a micron or more
     if {[$shape isVia] || [[$shape getTechLayer] getName] ni $tap_layers} continue
+    if {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) < [$block micronsToDbu 1.0]} continue
     set dx [expr {max([$shape xMin] - $cx, $cx - [$shape xMax], 0)}]
     set dy [expr {max([$shape yMin] - $cy, $cy - [$shape yMax], 0)}]
     set distance [expr {hypot($dx, $dy)}]

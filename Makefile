@@ -344,7 +344,7 @@ spare_options_nfb_top := --groups 48 --far-box 0 0 10 201 225 \
   --region preamble 'u_preamble\.' 40 --region register_port 'u_reg_port\.' 40 \
   --revision u_regs.u_revision.g_bit 0x02 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 # Spares that the metal-only change takes, as its script names them
-eco_spares = $(shell grep -o 'spare_[0-9]*_[a-z0-9]*_[0-9]' flow/$(BLOCK)/metal_eco.tcl | sort -u | paste -sd, -)
+eco_spares = $(shell grep -oE 'spare_[0-9]+_[a-z0-9]+(_[0-9])?' flow/$(BLOCK)/metal_eco.tcl | sort -u | paste -sd, -)
 spare_used = $(if $(filter $(ECO_BUILD),$(BUILD)),--used $(eco_spares))
 .PHONY: check-spares
 check-spares:
@@ -420,6 +420,16 @@ signoff-respin:
 
 # Masks of the metal-only change against its start: base layers equal, and
 # only the allowed metal and via layers changed
+# Picture of the metal-only change's region with only the touched nets'
+# wires (generated; rebuild with make eco-picture after the change)
+ECO_AREA := 2810 0 3160 180
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen BLOCK=nfb_top DEF=$(ECO_BUILD)/finish.def NETS=$(ECO_BUILD)/eco_nets.txt \
+	  AREA="$(ECO_AREA)" IMAGE=$(ECO_BUILD)/eco.png \
+	  openroad -exit -no_splash -no_init flow/lib/eco_picture.tcl > $(ECO_BUILD)/eco.picture.log 2>&1
+	convert $(ECO_BUILD)/eco.png -resize 1200x -colors 64 doc/images/eco-1.2.png
+
 .PHONY: check-masks
 check-masks:
 	$(PYTHON_EXE) scripts/base_layers.py $(ECO_BUILD)/final.gds --top nfb_top -o $(ECO_BUILD)/final.base.txt

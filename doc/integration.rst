@@ -400,13 +400,67 @@ so compute it again on the fixed GDS (``python3 scripts/base_layers.py GDS
 --top BLOCK -o FILE``, with KLayout's Python module). A fix on the partition
 changes the top's digest only if it changes the partition's base layers.
 
-A fix is a script on that database, in the order the router needs: read the
-database and sign-off's parasitics, take the spare's inputs off their tie net
-and connect them, route the changed nets incrementally after destroying
-their old wires, then detailed routing, and sign off with a configuration of
-the same limits and a ``[frozen]`` table. The revision byte changes in the
-same way: move each changed bit's net from its tie cell's output to its
-twin's, and change ``REVISION`` in ``rtl/top/nfb_top_regs.sv`` and the value
-that ``make check-spares`` expects, so that the RTL, the testbench and
-equivalence follow the layout.
+Release 1.2 made the first such change, on the top (runs/eco-1.2). Its
+script, ``flow/nfb_top/metal_eco.tcl``, names every pin that moves with
+``eco_connect`` and every tie pair that swaps with ``eco_swap_drivers``;
+``flow/lib/metal_eco.tcl`` does the rest and ``make finish
+BLOCK=nfb_top BUILD=build/nfb_top_eco`` runs it on the 1.1 top, which ``make
+base`` rebuilds from commit ``bc0be4e`` in ``build/base-1.1``. The stage:
+
+1. merges the start's GDS and stops unless its base-layer digest is 1.1's;
+2. moves the pins, and takes the wires off every touched net that loses a
+   pin;
+3. holds every other net as fixed shapes of a special net, so that the
+   router can neither reroute nor move it;
+4. routes each touched net that only gains pins as a branch of its own to
+   the nearest segment of its old wire, which it keeps, and routes the rest
+   whole, on Metal2 and Metal3;
+5. splices the new wires into the start's DEF, takes out the fill within
+   1 um of them, and checks that every other net's text is the start's;
+6. reads the spliced DEF back for the database, the reports and the GDS.
+
+For your own change, write a script of the same kind for the level and add
+its spares to the review table. Expect these traps:
+
+- The router reroutes a touched net whole. The clock leaf that gained the
+  new flop lost its Metal4 jumper that way, and Via3 and Metal4 changed,
+  until the branch routing kept old wires.
+- A branch must end on a wire segment of a micron or more. A pin-access
+  patch is no node for extraction, and sign-off then found the scan enable
+  net only partly extracted.
+- The global router cures antennas with diodes, which a metal-only change
+  cannot add. The stage takes any such cell out again, and judges antennas
+  on the spliced layout.
+- Sign-off's ``[frozen] layers`` names the layers held unchanged, so list
+  every layer that the change must not touch (Via3 to TopMetal2 here).
+- A flop taken from a spare is clocked from a leaf with room under the
+  fanout limit of 8. Near the register block only the clock gates' leaves
+  had room, so the flop is clocked ahead of the gated read-data registers,
+  and a spare buffer in its scan path keeps the hold margin.
+
+The stage took about a minute on 8 threads (the start's GDS and digest
+half of it, routing two seconds), and ``make handoff`` two more. The spares
+left near each block of the top after release 1.2, as groups within 150 um
+of the block's centre (with those untouched by the change):
+
+================  ========================================
+block             spare groups within 150 um
+================  ========================================
+``u_regs``        7, 20, 31, 32 (7, 31 and 32 untouched)
+``u_scheduler``   4, 20, 23 (none untouched)
+``u_merge``       3, 23 (3 untouched)
+``u_out_queue``   8, 21, 42 (all untouched)
+``u_reg_port``    6, 37 (both untouched)
+``u_pilot_map``   17 (untouched)
+``u_preamble``    5, 28 (both untouched)
+================  ========================================
+
+Groups 4, 20 and 23 still hold their unused kinds: group 4 all but its
+a21o, group 20 all but its NAND and NOR, group 23 its inverter, NAND and NOR.
+``make check-spares`` lists each spare as ``spare`` or ``used``.
+
+The revision byte changes in the same way: move each changed bit's net from
+its tie cell's output to its twin's, change ``REVISION`` in
+``rtl/top/nfb_top_regs.sv`` and the value that ``make check-spares`` expects,
+so that the RTL, the testbench and equivalence follow the layout.
 

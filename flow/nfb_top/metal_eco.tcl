@@ -30,10 +30,17 @@ eco_connect spare_23_dfrbp_1 RESET_B net3837
 eco_connect spare_23_dfrbp_1 CLK clknet_leaf_8_clk
 eco_connect spare_23_dfrbp_1 Q u_regs.stall_seen
 
-# The flag takes its clock ahead of the read data registers' gate, so a spare
-# buffer in the chain keeps the shift path's hold margin
+# The flag takes its clock ahead of the read data registers' gate, 0.28 ns
+# early at the fast corner, so three spares of the group delay its scan path:
+# the buffer, then the NAND on the group's tie-high and the inverter
 eco_connect spare_23_buf_2 A u_regs.stall_seen
-eco_connect spare_23_buf_2 X eco_stall_scan
+eco_connect spare_23_buf_2 X eco_stall_scan_buffered
+eco_connect spare_23_tiehi L_HI eco_tie_high
+eco_connect spare_23_nand2_2 A eco_stall_scan_buffered
+eco_connect spare_23_nand2_2 B eco_tie_high
+eco_connect spare_23_nand2_2 Y eco_stall_scan_n
+eco_connect spare_23_inv_2 A eco_stall_scan_n
+eco_connect spare_23_inv_2 Y eco_stall_scan
 eco_connect u_regs.access_rdata\[3\]\$_DFF_PP0_ SCD eco_stall_scan
 eco_scan_insert {u_regs.access_rdata[21]$_DFF_PP0_} spare_23_dfrbp_1
 

@@ -32,3 +32,20 @@ nfb_top,symbol_overhead_cycles,8
 nfb_top,synth_cells,13505
 nfb_top,timed_endpoints,15592
 nfb_top,wire_length_um,1.9117e+06
+nfb_top_eco,bench_lanes,2
+nfb_top_eco,bench_request_latency,8
+nfb_top_eco,bench_symbol_cycles,1712
+nfb_top_eco,cell_area_um2,350869
+nfb_top_eco,core_area_um2,8.73799e+06
+nfb_top_eco,die_area_um2,8.77192e+06
+nfb_top_eco,excepted_endpoints,4066
+nfb_top_eco,exceptions,18
+nfb_top_eco,hold_slack_ns,0.099178
+nfb_top_eco,max_delays_ns,23.384
+nfb_top_eco,period_ns,7.692
+nfb_top_eco,power_mw,110.287
+nfb_top_eco,setup_slack_ns,0.837634
+nfb_top_eco,symbol_overhead_cycles,8
+nfb_top_eco,synth_cells,13560
+nfb_top_eco,timed_endpoints,15596
+nfb_top_eco,wire_length_um,1.91325e+06

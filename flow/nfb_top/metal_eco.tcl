@@ -32,12 +32,11 @@ eco_connect spare_23_dfrbp_1 Q u_regs.stall_seen
 
 # The flag takes its clock ahead of the read data registers' gate, 0.28 ns
 # early at the fast corner, so three spares of the group delay its scan path:
-# the buffer, then the NAND on the group's tie-high and the inverter
+# the buffer, then the NAND with both inputs joined and the inverter
 eco_connect spare_23_buf_2 A u_regs.stall_seen
 eco_connect spare_23_buf_2 X eco_stall_scan_buffered
-eco_connect spare_23_tiehi L_HI eco_tie_high
 eco_connect spare_23_nand2_2 A eco_stall_scan_buffered
-eco_connect spare_23_nand2_2 B eco_tie_high
+eco_connect spare_23_nand2_2 B eco_stall_scan_buffered
 eco_connect spare_23_nand2_2 Y eco_stall_scan_n
 eco_connect spare_23_inv_2 A eco_stall_scan_n
 eco_connect spare_23_inv_2 Y eco_stall_scan

@@ -14,8 +14,9 @@ simulator (Verilator 5.046) under sign-off's bench check
 07611a9, and all passed; ``drain`` joined at cc6bb90 and passed in
 signoff-04. All eleven passed again in the bench checks of release-1.0
 (commit ``8bfaf72``) and release-1.1 (commit ``bc0be4e``), each with
-``signoff run ... --release`` at both levels. No miss
-is listed in ``signoff/pending``.
+``signoff run ... --release`` at both levels. ``stall_seen`` joined in
+release 1.2, whose bench check ran all twelve on the changed top
+(release-1.2). No miss is listed in ``signoff/pending``.
 
 =================== ======== ==========================================
 run                 result   figures
@@ -32,7 +33,31 @@ run                 result   figures
 ``ti_blocks_840``   passed
 ``ti_blocks_small`` passed
 ``drain``           passed   added for the mutant draw (signoff-04)
+``stall_seen``      passed   added for CR-1 (release-1.2)
 =================== ======== ==========================================
+
+The five directed runs of CR-1, one case each, run in the simulator under
+``make directed``, since sign-off's bench check takes at most 12 runs. All
+five failed on release 1.1's RTL and passed on release 1.2's (runs/eco-1.2):
+
+============================= ======== ============================================
+run                           result   case
+============================= ======== ============================================
+``stall_seen_hold``           passed   set by one stall cycle and held
+``stall_seen_clear``          passed   cleared by a write of 1 to STATUS[3]
+``stall_seen_clear_stall``    passed   set when a stall falls in the clear's cycle
+``stall_seen_other_access``   passed   unchanged by a write of 0 to bit 3, by
+                                       writes elsewhere and by reads
+``revision``                  passed   ``ID`` reads 0x4E464202
+============================= ======== ============================================
+
+The bench cannot see in which ``clk`` cycle a register write lands, so
+``stall_seen_clear_stall`` holds ``ifft_ready`` low for the whole write: a
+design in which the clear wins in exactly that cycle, and a stall in the next
+sets the flag again, would pass it too. That cycle rests on the RTL's
+next-state line as written, which the model's test of the case follows, and
+on the final netlist's proof against the RTL (sign-off's ``rtl``). The flag's
+setting after ``OUT_STALLS`` has saturated (2^32 stall cycles) is not run.
 
 At a release only this testbench counts for the partition's mutant draw, which
 stands at 26 of 30, the bar. No run of this testbench can catch any of the four
@@ -174,6 +199,21 @@ assertion that its credits never exceed 11.
        the slice falls behind.
      - ``starve`` with the other slices and the symbol bound checked.
      - ``starve`` passed
+   * - CR-1
+     - medium
+     - Change request after release 1.1. ``OUT_STALLS`` saturates at
+       2^32 - 1 and only reset clears it, so after 33 s of stall the host
+       cannot see whether stalls go on, and before that it must read the
+       counter twice to see any.
+     - ``STATUS[3]`` STALL_SEEN, set in every stalled cycle and cleared by a
+       write of 1, the stall winning; ``ID`` 0x4E464202. Made on metal with
+       spares of the 1.1 top (runs/eco-1.2).
+     - The five directed runs above and ``stall_seen``; model tests of the
+       flag and the identification; sign-off of the changed top with
+       ``[frozen]`` on the 1.1 database, equivalence with the new RTL and
+       its synthesis, the mask check and the spare check.
+     - all passed (release-1.2); the exact clear-and-stall cycle is not
+       reached by a run
    * - R2-1
      - high
      - Scattered pilots that move from symbol to symbol. A slice of 840

@@ -715,7 +715,7 @@ group.
 Revision
 --------
 
-The ID register (0x000) reads 0x4E464201, and its low byte is the revision.
+The ID register (0x000) reads 0x4E464202, and its low byte is the revision.
 Each revision bit ``b`` comes from ``u_regs.u_revision.g_bit[b]``, a
 ``sg13g2_tiehi`` (``u_high``) and a ``sg13g2_tielo`` (``u_low``) placed side
 by side. Synthesis keeps both cells of every bit, and the read logic takes
@@ -724,18 +724,36 @@ other cell's output is open, and the place stage legalizes it next to its
 twin and holds both with the bit's net. Later legalizations can move a twin
 a row away, so the check allows 10 um between them.
 
-Revision 0x01 reads bit 0 from ``u_high`` and bits 1 to 7 from ``u_low``. To
+Revision 0x01 read bit 0 from ``u_high`` and bits 1 to 7 from ``u_low``.
+Revision 0x02, the metal-only change of release 1.2, reads bit 1 from
+``u_high`` and the others from ``u_low``; it swapped the outputs of bits 0
+and 1 between their twins (runs/eco-1.2). To
 change a bit on metal alone, cut the bit's net from its tie's output pin and
 join it to the twin's, on Metal1 to Metal2 and their vias. No cell is added
 or moved. ``make check-spares BLOCK=nfb_top`` prints each bit's net, its
 reader and the distance between the twins, and fails unless the ties give
-0x01, the value of ``REVISION`` in ``nfb_top_regs.sv``. A new revision
+0x02, the value of ``REVISION`` in ``nfb_top_regs.sv``. A new revision
 therefore changes that parameter in the RTL, the value that the check
 expects in the ``Makefile`` and the ID value that the testbench reads, so
 that equivalence and the testbench follow the layout. The change touches
 only the eight bit nets between the ties and the read logic of
 ``u_regs``, which the check names (``_01143_`` for bit 0 in release-1.1,
 since synthesis names them).
+
+Changes for the next base
+-------------------------
+
+Some fixes need base layers and wait for the next full build of every mask.
+
+- The top's ``clk`` pin presents 53 fF in its Liberty, against 28 fF in
+  release 1.0. The pin drives two cells: the root of the tree builder's tree,
+  ``clkbuf_0_clk``, and ``sram_clock_root`` (``sg13g2_buf_8``, 8.0 fF). In
+  1.0 the tree's root was an ``sg13g2_buf_16`` (15.9 fF); since 1.1 the
+  tree builder has put an ``sg13g2_inv_16`` there (41.1 fF), the rest being
+  about 4 fF of wire. Restricting the root to a buffer of at most 16 fF, or
+  buffering the pin with one small cell as ``reg_clk`` is, should bring the
+  pin back to about 28 fF or below. Either swaps or adds a cell, and neither
+  has been built.
 
 Timing libraries
 ----------------

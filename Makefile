@@ -196,12 +196,14 @@ test:
 	bash scripts/run_checks.sh $(CHECKS)
 
 # The README's layout picture: the top's final layout without its supply
-# wires, scaled down (generated; rebuild with make readme-picture)
+# wires, scaled down (generated; rebuild with make readme-picture), of the
+# released top, the metal-only change of release 1.2
+README_TOP ?= build/nfb_top_eco
 .PHONY: readme-picture
 readme-picture: BLOCK := nfb_top
 readme-picture:
-	PICTURE_SUPPLIES=hidden $(call picture_command,build/nfb_top/finish.def,build/nfb_top/readme.png) > build/nfb_top/readme.picture.log 2>&1
-	convert build/nfb_top/readme.png -resize 900x doc/images/nfb_top.png
+	PICTURE_SUPPLIES=hidden $(call picture_command,$(README_TOP)/finish.def,$(README_TOP)/readme.png) > $(README_TOP)/readme.picture.log 2>&1
+	convert $(README_TOP)/readme.png -resize 900x doc/images/nfb_top.png
 
 # Acceptance records in doc/acceptance, from the results of make signoff
 # (generated; rebuild with make acceptance after it): the flat timing summary

@@ -135,10 +135,25 @@ foreach bterm [$block getBTerms] {
     set inner [[$buffer findITerm X] getNet]
   } else {
     set driver [lindex $iterms 0]
-    if {[llength $iterms] != 1 || [[$driver getMTerm] getName] ne "X"} {
-      error "place: output [$bterm getName] is not driven by one buffer alone"
+    set pins [lmap iterm $iterms { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    if {[llength $iterms] != 1} {
+      error "place: output [$bterm getName] is not driven by one cell alone: $pins"
     }
-    set buffer [$driver getInst]
+    if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+    } else {
+      # Timing-driven placement can leave another cell on the port, such as
+      # an inverter of a pair: put the port's own buffer behind it
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_input_buffer] \
+        port_buffer_[incr port_buffers_added]]
+      set feed [odb::dbNet_create $block port_buffer_${port_buffers_added}_net]
+      $net setDoNotTouch 0
+      $driver disconnect
+      $driver connect $feed
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $net
+      puts "place: output [$bterm getName] was driven by $pins, now by [$buffer getName]"
+    }
     set inner [[$buffer findITerm A] getNet]
   }
   set master [$buffer getMaster]

@@ -5,8 +5,9 @@ Release 1.2 changes the top of release 1.1 on Metal1 to Metal3 and their
 vias only. The partition and its GDS are 1.1's. The figures below come from
 the working build at commit ``d911020`` (``make base``, ``make
 partition-base``, ``make handoff BLOCK=nfb_top BUILD=build/nfb_top_eco``,
-then ``signoff run signoff/nfb_top_eco.toml``), and the clean-clone run of
-runs/release-1.2 gave the same.
+then ``signoff run signoff/nfb_top_eco.toml``). The clean-clone run of
+runs/release-1.2 gave the same final DEFs byte for byte and the same
+sign-off figures.
 
 The change
 ----------
@@ -78,7 +79,10 @@ arrives 0.28 ns before the gated read data registers at the fast corner, and
 the flag's scan path first had +0.091 ns of hold against 1.1's worst of
 +0.099 ns. Three spares of group 23 (buffer, NAND with its inputs joined,
 inverter) now delay it, and the top's worst hold is 1.1's path and figure
-again. A first version took the group's tie-high for the NAND, which
+again. The leaf also feeds that clock gate, and its new branch delays the
+gated clock of the read data registers by 0.15 ns at slow, which costs hold
+on paths into them at the slow corner (27 ps in flat timing) and none at the
+fast corner. A first version took the group's tie-high for the NAND, which
 sign-off then counted as an added cell, since the tie had no connection at
 the start.
 

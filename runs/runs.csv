@@ -23,3 +23,5 @@ antenna-02-release,2026-12-22,nfb_top,antenna,,,,,0,
 top-12-vss-drop,2026-12-22,nfb_top,finish,1.006,0.000,0.104,0,0,5496776
 release-1.1,2026-12-22,nfb_slice,signoff,0.448,0.000,0.113,0,0,757022
 release-1.1,2026-12-22,nfb_top,signoff,0.838,0.000,0.099,0,0,5501976
+release-1.2,2026-12-23,nfb_slice,signoff,0.448,0.000,0.113,0,0,757022
+release-1.2,2026-12-23,nfb_top,signoff,0.838,0.000,0.099,0,0,5501976

@@ -435,11 +435,21 @@ its spares to the review table. Expect these traps:
   every layer that the change must not touch (Via3 to TopMetal2 here).
 - A flop taken from a spare is clocked from a leaf with room under the
   fanout limit of 8. Near the register block only the clock gates' leaves
-  had room, so the flop is clocked ahead of the gated read-data registers,
-  and a spare buffer in its scan path keeps the hold margin.
+  had room, so the flop is clocked 0.28 ns ahead of the gated read data
+  registers at the fast corner, and three spares in its scan path keep the
+  hold margin. The new branch on that leaf also delays the gate's clock,
+  0.15 ns at slow, which moves hold into the gated registers.
+- A spare tie cell has no connection at the start, so sign-off's netlist
+  leaves it out there and counts it as added once it drives a pin. Joining
+  a NAND's inputs serves where a constant would.
+- Sign-off's ``record`` check needs rows for the new configuration's name:
+  run ``signoff run signoff/nfb_top_eco.toml --only ... --record`` on the
+  changed layout and commit ``runs/signoff.csv``.
 
-The stage took about a minute on 8 threads (the start's GDS and digest
-half of it, routing two seconds), and ``make handoff`` two more. The spares
+The stage took about a minute on 8 threads (62 s in CI: the start's GDS
+and digest half of it, global and detailed routing of the 28 nets two
+seconds), and ``make handoff`` two more. The whole release, with 1.1 rebuilt
+from its sources and both sign-offs, took 23 minutes (release-1.2). The spares
 left near each block of the top after release 1.2, as groups within 150 um
 of the block's centre (with those untouched by the change):
 
@@ -456,7 +466,7 @@ block             spare groups within 150 um
 ================  ========================================
 
 Groups 4, 20 and 23 still hold their unused kinds: group 4 all but its
-a21o, group 20 all but its NAND and NOR, group 23 its inverter, NAND and NOR.
+a21o, group 20 all but its NAND and NOR, group 23 its NOR and its tie cells.
 ``make check-spares`` lists each spare as ``spare`` or ``used``.
 
 The revision byte changes in the same way: move each changed bit's net from

@@ -18,20 +18,20 @@ nfb_slice,wire_length_um,1.00326e+06
 nfb_top,bench_lanes,2
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,350869
+nfb_top,cell_area_um2,350266
 nfb_top,core_area_um2,8.73799e+06
 nfb_top,die_area_um2,8.77192e+06
-nfb_top,excepted_endpoints,4062
+nfb_top,excepted_endpoints,4068
 nfb_top,exceptions,18
-nfb_top,hold_slack_ns,0.099178
+nfb_top,hold_slack_ns,0.089604
 nfb_top,max_delays_ns,23.384
 nfb_top,period_ns,7.692
-nfb_top,power_mw,110.275
-nfb_top,setup_slack_ns,0.837635
+nfb_top,power_mw,110.214
+nfb_top,setup_slack_ns,0.414034
 nfb_top,symbol_overhead_cycles,8
-nfb_top,synth_cells,13505
-nfb_top,timed_endpoints,15592
-nfb_top,wire_length_um,1.9117e+06
+nfb_top,synth_cells,13560
+nfb_top,timed_endpoints,15598
+nfb_top,wire_length_um,1.91289e+06
 nfb_top_eco,bench_lanes,2
 nfb_top_eco,bench_request_latency,8
 nfb_top_eco,bench_symbol_cycles,1712

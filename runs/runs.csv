@@ -25,3 +25,4 @@ release-1.1,2026-12-22,nfb_slice,signoff,0.448,0.000,0.113,0,0,757022
 release-1.1,2026-12-22,nfb_top,signoff,0.838,0.000,0.099,0,0,5501976
 release-1.2,2026-12-23,nfb_slice,signoff,0.448,0.000,0.113,0,0,757022
 release-1.2,2026-12-23,nfb_top,signoff,0.838,0.000,0.099,0,0,5501976
+respin-1.2,2026-12-23,nfb_top,signoff,0.414,0.000,0.090,0,0,5501374

@@ -42,7 +42,7 @@ the 1.1 top's final DEF and compares its base-layer digest with the release
   metal-only change: stopped, the start's base layers are not release 1.1's
   base_sha256 3966115293e869fa0454032a93f137673ab2ae3b90ae89fd66b88caff7b296a0
 
-On the 1.1 top it found ``417d685d...`` and went on. The logic comes from ten
+On the 1.1 top it found ``417d685d...`` and went on. The logic comes from nine
 spares in three groups and from the revision's tie twins. Every net that the
 synthesis of the new RTL uses was found in the 1.1 netlist by comparing the
 functions of nets over the same registers, so that the patch joins existing
@@ -86,8 +86,8 @@ fast corner. A first version took the group's tie-high for the NAND, which
 sign-off then counted as an added cell, since the tie had no connection at
 the start.
 
-28 nets are touched: 10 new, 8 that only gain pins, 10 that lose one (the
-spares' tie nets, the four tie twins' nets, ``access_rdata[21]`` and
+28 nets are touched: 9 new, 8 that only gain pins, 11 that lose a pin (five
+of the spares' tie nets, the four tie twins' nets, ``access_rdata[21]`` and
 ``_01313_``). The 8 that only gain pins keep their wires and get a branch to
 the nearest wire segment of a micron or more. All 18,929 other nets are held
 as fixed shapes while the router works, and their DEF text is the start's.

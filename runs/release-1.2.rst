@@ -71,7 +71,7 @@ power on the workload, top                     110.3 mW                110.3 mW
 static drop top, VDD / VSS                     0.08% / 0.13%           0.08% / 0.13%
 top wire length                                1,911,700 um            1,913,251 um
 top cells placed                               19,234                  19,234
-spares used, top                               none                    10 of 528, in 3 of 48 groups
+spares used, top                               none                    9 of 528, in 3 of 48 groups 
 reference netlist cells (top synthesis)        13,505                  13,560
 ``ID``                                         0x4E464201              0x4E464202
 mutants at a release, top                      27 of 30, 17 of 20      27 of 30, 17 of 20
@@ -96,4 +96,6 @@ checks of that new build: placement stopped, since timing-driven placement
 had left an inverter on ``scan_out[2]`` where the top's placement expects a
 buffer. ``dd74012`` gives such a port a buffer of its own behind that cell.
 The release's layouts don't pass through that step, since the top of 1.2 is
-1.1's. The result of CI on the later commit is in the README.
+1.1's. CI (``.ci/run`` with an empty ``HOME``) then passed 28 of 28 from a
+clean clone of ``dd74012`` in 17 minutes, the 1.1 base, the change and its
+mask, spare, scan and equivalence checks among them.

@@ -17,7 +17,7 @@ on metal: `STATUS[3]` STALL_SEEN, a flag that every stalled output cycle
 sets and a write of 1 clears, so that the host sees stalls after
 `OUT_STALLS` has saturated, and revision 0x02 (`ID` reads 0x4E464202). The
 partition and its GDS are 1.1's, and the top's base layers are unchanged:
-the patch connects ten spare cells of three groups and swaps two revision
+the patch connects nine spare cells of three groups and swaps two revision
 tie pairs, and changes only Metal1, Via1, Metal2, Via2 and Metal3
 (runs/eco-1.2). From a clean clone of it, `make signoff RELEASE=1` rebuilt
 release 1.1 from its own commit, checked the 1.1 top's base-layer digest,
@@ -38,7 +38,7 @@ the project's own checks passed. Its top meets setup by +0.414 ns (a reset
 recovery check) and hold by +0.090 ns, against release 1.2's +0.838 and
 +0.099 ns (runs/respin-1.2).
 
-Since release 1.0 (runs/release-1.1):
+Release 1.1 brought, since release 1.0 (runs/release-1.1):
 
 - Both levels carry spare cells for metal-only fixes: 46 groups of nine kit
   cells in the partition and 48 in the top, about 2% of each level's cell
@@ -87,7 +87,7 @@ figures are release 1.1's layout, signed off again in release-1.2.
 | starting utilization | 63% partition, 62% top | 63.0% and 62.3% at the floorplan; the top's strip 62.1% at finish without spares, 63.4% with them | release-1.2 (floorplan stages, top floorplan check) |
 | channels between partitions | at most 40 um | 40 um | release-1.2 (top floorplan check) |
 | cells, against the corrected plan (`doc/plan.rst`, sizing-01) | 16,987 per partition and 13,483 in the top after synthesis | 16,957 and 13,505 after synthesis; 20,066 and 19,234 placed with 506 and 528 spare cells, 99,498 in all | release-1.2 |
-| spare cells | about 2% of the placed cell area, a group within about 150 um of all logic | 46 and 48 groups, 2.0% and 2.1%; farthest logic 107 and 133 um from a group, but for eight cells in a 10 um pocket at the top (206 um); 10 of the top's 528 used by release 1.2 | release-1.2 (spare checks) |
+| spare cells | about 2% of the placed cell area, a group within about 150 um of all logic | 46 and 48 groups, 2.0% and 2.1%; farthest logic 107 and 133 um from a group, but for eight cells in a 10 um pocket at the top (206 um); 9 of the top's 528 used by release 1.2 | release-1.2 (spare checks) |
 | scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists, chain 17 with the flag's spare flop (758 flops) | release-1.2 (scan checks) |
 | DRC and LVS, both levels | no marker | clean | release-1.2 |
 | mutants at a release (the design's own bench) | 26 of 30 general, 14 of 20 control | partition 26 and 17, top 27 and 17 | release-1.2 |
@@ -162,6 +162,11 @@ make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, l
 make check-spares BLOCK=nfb_top STAGE=finish   # every spare by kind and place, and the revision ties
 make acceptance                       # doc/acceptance from the last make signoff
 ```
+
+CI runs `make test`: the model, the benches, the layouts of every level
+from the RTL and their checks, then the 1.1 base, the metal-only change and
+its checks; it passed 28 of 28 from a clean clone of `dd74012` with an empty
+`HOME` (runs/release-1.2).
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -6,8 +6,9 @@ of both levels with a picture of each, flat timing across both levels in
 every mode and corner, each partition port group's budget beside its flat
 arrival in all four instances, and the partition's port budgets and pins as
 delivered at RTL freeze. Every figure here comes from the run named
-release-1.1 (``runs/release-1.1.rst``), a ``make signoff RELEASE=1`` from a
-clean clone of commit ``bc0be4e``.
+release-1.2 (``runs/release-1.2.rst``), a ``make signoff RELEASE=1`` from a
+clean clone of commit ``d911020``. Its partition is release 1.1's layout, and
+its top is release 1.1's top changed on Metal1 to Metal3 (runs/eco-1.2).
 
 The files in ``doc/acceptance/`` are written by ``make acceptance`` from that
 run's ``build/`` and say so in their first lines; the tables in them come
@@ -23,7 +24,7 @@ SRAMs' and, for the top, the partitions' layouts, the LEF, Liberty and SPEF
 at slow, typ and fast, the netlist with and without supply connections, and
 the SDC of each mode. The integration notes (*Nitratine-FB partition
 integration*, section Views) list each view with what it is checked against.
-In release-1.1 both levels passed all nine of those checks, and the
+In release-1.2 both levels passed all nine of those checks, and the
 digests of the GDS's base layers are among the views.
 ``doc/acceptance/handoff_sha256.txt`` gives the SHA-256 of every view of
 that run, so that a copy can be matched to it.

@@ -16,6 +16,34 @@ METAL_LAYERS = {
 }
 
 
+def hierarchy_digests(layout, indexes, named):
+    """Digest of each cell's shapes on the given layers and of the placements
+    of the cells below it that hold any, from the leaves up; named prefixes
+    each shape with its layer."""
+    digests = {}
+    shapes = 0
+    for cell_index in layout.each_cell_bottom_up():
+        cell = layout.cell(cell_index)
+        lines = []
+        for index in indexes:
+            info = layout.get_info(index)
+            prefix = f"{info.layer}/{info.datatype} " if named else ""
+            for shape in cell.shapes(index).each():
+                if shape.is_text() or shape.polygon is None:
+                    continue
+                lines.append(f"{prefix}{shape.polygon}")
+        shapes += len(lines)
+        for instance in cell.each_inst():
+            child = digests.get(instance.cell_index)
+            if child:
+                lines.append(f"inst {child} {instance.cplx_trans} {instance.na} {instance.nb} "
+                             f"{instance.a} {instance.b}")
+        if lines:
+            lines.sort()
+            digests[cell_index] = hashlib.sha256("\n".join(lines).encode()).hexdigest()
+    return digests, shapes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds")
@@ -35,30 +63,7 @@ def main():
 
     # Digest of each cell's base shapes and of the placements of the cells
     # below it that hold any, from the leaves up
-    digests = {}
-    shapes = 0
-    for cell_index in layout.each_cell_bottom_up():
-        cell = layout.cell(cell_index)
-        lines = []
-        for index in base:
-            info = layout.get_info(index)
-            for shape in cell.shapes(index).each():
-                if shape.is_text():
-                    continue
-                polygon = shape.polygon
-                if polygon is None:
-                    continue
-                lines.append(f"{info.layer}/{info.datatype} {polygon}")
-        shapes += len(lines)
-        for instance in cell.each_inst():
-            child = digests.get(instance.cell_index)
-            if child:
-                lines.append(f"inst {child} {instance.cplx_trans} {instance.na} {instance.nb} "
-                             f"{instance.a} {instance.b}")
-        if lines:
-            lines.sort()
-            digests[cell_index] = hashlib.sha256("\n".join(lines).encode()).hexdigest()
-
+    digests, shapes = hierarchy_digests(layout, base, named=True)
     digest = digests.get(top.cell_index())
     if not digest:
         raise SystemExit(f"base_layers: {args.top} holds no base-layer shape")
@@ -68,19 +73,7 @@ def main():
     layer_digests = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        per_cell = {}
-        for cell_index in layout.each_cell_bottom_up():
-            cell = layout.cell(cell_index)
-            lines = [str(shape.polygon) for shape in cell.shapes(index).each()
-                     if not shape.is_text() and shape.polygon is not None]
-            for instance in cell.each_inst():
-                child = per_cell.get(instance.cell_index)
-                if child:
-                    lines.append(f"inst {child} {instance.cplx_trans} {instance.na} {instance.nb} "
-                                 f"{instance.a} {instance.b}")
-            if lines:
-                lines.sort()
-                per_cell[cell_index] = hashlib.sha256("\n".join(lines).encode()).hexdigest()
+        per_cell, _ = hierarchy_digests(layout, [index], named=False)
         if top.cell_index() in per_cell:
             layer_digests[f"{info.layer}/{info.datatype}"] = per_cell[top.cell_index()]
     with open(args.output, "w") as out:

@@ -84,9 +84,9 @@ figures are release 1.1's layout, signed off again in release-1.2.
 | static IR drop, per rail | 2.5% a rail: 1.5% partition, 1.0% top | partition VDD 0.05%, VSS 0.05%; top VDD 0.08%, VSS 0.13% | release-1.2 |
 | area of a partition | estimate 1.25 mm2 | 1.175 mm2 (1,300 x 904 um) | release-1.2 |
 | total area | estimate 6.4 mm2, at most 7 mm2 | L of 6.238 mm2; bounding box 8.772 mm2 | release-1.2 (top floorplan check) |
-| starting utilization | 63% partition, 62% top | 63.0% and 62.3% at the floorplan; the top's strip 62.1% at finish without spares, 63.4% with them | release-1.2 (floorplan stages, top floorplan check) |
+| starting utilization | 63% partition, 62% top | 63.0% and 62.3% at the floorplan; the top's strip 62.1% at finish without spares, 63.4% with them | release-1.1 floorplan stages, release-1.2 top floorplan check |
 | channels between partitions | at most 40 um | 40 um | release-1.2 (top floorplan check) |
-| cells, against the corrected plan (`doc/plan.rst`, sizing-01) | 16,987 per partition and 13,483 in the top after synthesis | 16,957 and 13,505 after synthesis; 20,066 and 19,234 placed with 506 and 528 spare cells, 99,498 in all | release-1.2 |
+| cells, against the corrected plan (`doc/plan.rst`, sizing-01) | 16,987 per partition and 13,483 in the top after synthesis | 16,957 and 13,505 after synthesis (13,560 for the top's new RTL, the reference netlist of release 1.2, which is not laid out); 20,066 and 19,234 placed with 506 and 528 spare cells, 99,498 in all | release-1.1 layout, release-1.2 |
 | spare cells | about 2% of the placed cell area, a group within about 150 um of all logic | 46 and 48 groups, 2.0% and 2.1%; farthest logic 107 and 133 um from a group, but for eight cells in a 10 um pocket at the top (206 um); 9 of the top's 528 used by release 1.2 | release-1.2 (spare checks) |
 | scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists, chain 17 with the flag's spare flop (758 flops) | release-1.2 (scan checks) |
 | DRC and LVS, both levels | no marker | clean | release-1.2 |

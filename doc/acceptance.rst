@@ -102,4 +102,5 @@ What these records do not show
   boxes.
 - The stricter antenna deck across the partitions' edges is not part of
   ``make signoff``; it ran by hand on the layouts of release-1.0
-  (antenna-02-release) and release-1.1, with no violation on either.
+  (antenna-02-release), release-1.1 and release-1.2, with no violation on
+  any.

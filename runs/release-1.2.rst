@@ -86,6 +86,20 @@ flow's timing at slow puts the gated clock at ``access_rdata[14]`` 0.15 ns
 later than in 1.1 (2.23 against 2.08 ns). The fast corner, which binds hold,
 is unchanged at its worst path.
 
+Stricter antenna deck
+---------------------
+
+``make antenna-edges BLOCK=nfb_top BUILD=build/nfb_top_eco THREADS=8`` ran
+on the changed top's GDS of this run, with the partition's final DEF for the
+nets inside the four instances, as antenna-02-release ran it::
+
+  antenna: deck finished in 600 s
+  antenna: 0 violation markers in .../build/nfb_top_eco/antenna_edges/antenna.lyrdb
+  antenna: 1 passed, 0 failed
+
+The branch of ``_01332_``, 232 um of Metal3 to a spare's input, breaks no
+rule once it is part of its net, as sign-off's own antenna check also found.
+
 CI
 --
 

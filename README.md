@@ -103,8 +103,8 @@ and tie twins alone, with the base layers unchanged at both levels and every
 other net's wires held; sign-off of both levels with the release bars, the
 changed top with a `[frozen]` table on the 1.1 database, equivalence with
 the new RTL and with its synthesis; flat timing with every partition budget
-in all four instances; the spare, scan, mask and hand-off checks
-(release-1.2). The cause of the top `clk` pin's 53 fF is found: the tree's
+in all four instances; the spare, scan, mask and hand-off checks; the
+stricter antenna deck finds no violation on the changed top (release-1.2). The cause of the top `clk` pin's 53 fF is found: the tree's
 root became an `sg13g2_inv_16` in 1.1 (`doc/plan.rst`, section Changes for
 the next base).
 

@@ -112,4 +112,6 @@ buffer. ``dd74012`` gives such a port a buffer of its own behind that cell.
 The release's layouts don't pass through that step, since the top of 1.2 is
 1.1's. CI (``.ci/run`` with an empty ``HOME``) then passed 28 of 28 from a
 clean clone of ``dd74012`` in 17 minutes, the 1.1 base, the change and its
-mask, spare, scan and equivalence checks among them.
+mask, spare, scan and equivalence checks among them, and again 28 of 28 from
+a clean clone of ``01c30cf``, the last commit that touched a script, in 18
+minutes.

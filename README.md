@@ -165,8 +165,8 @@ make acceptance                       # doc/acceptance from the last make signof
 
 CI runs `make test`: the model, the benches, the layouts of every level
 from the RTL and their checks, then the 1.1 base, the metal-only change and
-its checks; it passed 28 of 28 from a clean clone of `dd74012` with an empty
-`HOME` (runs/release-1.2).
+its checks; it passed 28 of 28 from a clean clone of `01c30cf` with an empty
+`HOME`, in 18 minutes (runs/release-1.2).
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -75,15 +75,44 @@ scan-shift:
 # check runs together as +test=stall_seen
 DIRECTED_RUNS ?= stall_seen_hold stall_seen_clear stall_seen_clear_stall stall_seen_other_access revision
 DIRECTED := $(VERIFY)/directed
+top_bench_files = $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v \
+  tb/models/sg13g2_tielo.v tb/nfb_tb_pkg.sv tb/nfb_tb.sv
 directed_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(DIRECTED)/files.f \
   --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=$(1)
 .PHONY: directed
 directed:
 	@mkdir -p $(DIRECTED)
-	@printf '%s\n' $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v \
-	  tb/models/sg13g2_tielo.v tb/nfb_tb_pkg.sv tb/nfb_tb.sv > $(DIRECTED)/files.f
+	@printf '%s\n' $(top_bench_files) > $(DIRECTED)/files.f
 	@passed=0; failed=0; for run in $(DIRECTED_RUNS); do \
 	  if timeout 300 $(call directed_command,$$run) > $(DIRECTED)/$$run.log 2>&1 && grep -q '^BENCH PASS' $(DIRECTED)/$$run.log; then \
 	    passed=$$((passed + 1)); echo "pass  $$run"; else \
 	    failed=$$((failed + 1)); echo "FAIL  $$run: $$(grep -m1 -E 'BENCH FAIL|MISS|Error' $(DIRECTED)/$$run.log)"; fi; \
 	done; echo "directed runs in $(DIRECTED)"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# SRAM accesses of the workload run, one row a macro, for the power
+# breakdown. The monitor binds to both SRAM wrappers and to the bench, so the
+# bench runs unchanged.
+POWER := $(VERIFY)/power
+SRAM_COUNTS := $(POWER)/sram_counts.tsv
+SRAM_MONITOR ?= tests/power/nfb_sram_count.sv
+sram_counts_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(POWER)/files.f \
+  --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=workload +seed=1 +sram_counts=$(SRAM_COUNTS)
+.PHONY: sram-counts
+sram-counts:
+	@mkdir -p $(POWER)
+	@rm -f $(SRAM_COUNTS)
+	@printf '%s\n' $(top_bench_files) $(SRAM_MONITOR) > $(POWER)/files.f
+	@echo "sram-counts: workload run, seed 1, $(VERIFY_THREADS) threads, log in $(POWER)/workload.log"
+	@start=$$(date +%s); \
+	if ! timeout 900 $(sram_counts_command) 2>&1 | tee $(POWER)/workload.log; then \
+	  echo "sram-counts: FAIL, the run exited non-zero"; exit 1; fi; \
+	grep -q '^BENCH PASS' $(POWER)/workload.log || { echo "sram-counts: FAIL, the bench did not pass"; exit 1; }; \
+	! grep 'target of this bind does not exist' $(POWER)/workload.log || { echo "sram-counts: FAIL, a bind found no module"; exit 1; }; \
+	[ -s $(SRAM_COUNTS) ] || { echo "sram-counts: FAIL, no table written"; exit 1; }; \
+	awk -F'\t' 'NR > 1 { rows++; kinds[$$2]++; cycles = $$3 } \
+	  END { if (rows == 0) { print "sram-counts: FAIL, the monitor found no SRAM instance"; exit 1 } \
+	        if (!("512x32" in kinds) || !("512x64" in kinds)) { print "sram-counts: FAIL, one SRAM kind has no instance"; exit 1 } \
+	        if (cycles == 0) { print "sram-counts: FAIL, no cycle counted after the reset release"; exit 1 } \
+	        printf "sram-counts: %d instances (%d 512x32, %d 512x64) over %d cycles\n", \
+	          rows, kinds["512x32"], kinds["512x64"], cycles }' $(SRAM_COUNTS); \
+	echo "sram-counts: table in $(SRAM_COUNTS), $$(($$(date +%s) - start)) s"

@@ -21,9 +21,11 @@ SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
   $(foreach macro,$(MACROS),$(call macro_slow_lib,$(macro)))
 
 # Synthesis leaves scan flops to layout, delay cells to hold repair, and
-# physical cells, latches and the clock gate cells to the RTL's own instances
+# physical cells and latches out. It gates register banks with the clock gate
+# without a test enable, which layout swaps for its scan twin as it does the
+# flops; the gate with a test enable stays for the RTL's own instances.
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate* sg13g2_dlh* sg13g2_dll* \
-  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
 # Sources and constraints of each block; the top takes the partition as a

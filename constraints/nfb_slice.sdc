@@ -28,5 +28,12 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # The reset is asserted asynchronously and released through the partition's
 # own synchronizer, so its pin is bounded to reach that synchronizer within a
 # quarter cycle and has no hold check.
-set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {[info exists ::synthesis_reset_timed] && $::synthesis_reset_timed} {
+  # Synthesis alone: the reset counts as timed to the clock, so that the
+  # registers behind the synchronized reset are timed and their enables may
+  # become clock gates; the bound below stands for layout and sign-off
+  set_input_delay 0.0 -clock clk [get_ports rst_n]
+} else {
+  set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}

@@ -46,13 +46,20 @@ set_input_delay {*}$outside -max 3.08 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
 
 # Both resets are asserted asynchronously and released through synchronizers,
-# so their pins are bounded to one clk period and have no hold check.
-set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# Each partition bounds its own reset pin to its synchronizer to 2 ns, so the
-# top brings rst_n to the partitions' pins within the rest of the cycle.
-set_max_delay 5.692 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
+# so their pins are bounded to one clk period and have no hold check. Each
+# partition bounds its own reset pin to its synchronizer to 2 ns, so the top
+# brings rst_n to the partitions' pins within the rest of the cycle.
+if {[info exists ::synthesis_reset_timed] && $::synthesis_reset_timed} {
+  # Synthesis alone: the resets count as timed to their clocks, so that the
+  # registers behind the synchronized resets are timed and their enables may
+  # become clock gates; the bounds below stand for layout and sign-off
+  set_input_delay 0.0 -clock clk [get_ports rst_n]
+  set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+} else {
+  set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+  set_max_delay 5.692 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
+}
 
 # The request and done levels cross through two-flop synchronizers, and the
 # access and read data are held by the handshake until the other side has seen

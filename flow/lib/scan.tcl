@@ -1,11 +1,13 @@
 # Scan swap and stitch by location
 
-# Scan twin of each register cell
+# Scan twin of each register cell, and of the clock gate that synthesis
+# infers, whose twin opens on the scan enable
 set scan_twins {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_lgcp_1   sg13g2_slgcp_1
 }
 
 proc port_net {name} {
@@ -69,14 +71,14 @@ proc scan_swap {enable skip} {
     [$inst findITerm SCE] connect $enable_net
     incr swapped
   }
-  puts "scan: $swapped registers swapped, $kept left plain"
+  puts "scan: $swapped registers and clock gates swapped, $kept left plain"
 }
 
 proc scan_cells {} {
   set twins [dict values $::scan_twins]
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $twins} {
+    if {[[$inst getMaster] getName] in $twins && [$inst findITerm SCD] ne "NULL"} {
       lappend cells $inst
     }
   }

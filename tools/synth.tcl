@@ -13,6 +13,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Register banks that share an enable load through a clock gate. The
+# constraints then take the reset pin as timed to the clock, so that the
+# registers behind the synchronized reset count as timed.
+set_clock_gating -cells sg13g2_lgcp_1 -max_bits 8
+set ::synthesis_reset_timed 1
+
 # Read the RTL and the mode's constraints
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)

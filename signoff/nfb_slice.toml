@@ -79,3 +79,12 @@ output_ns = [0.0, 6.192]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Power on the workload, 15% below release 1.2's 22.35 mW, and the energy of
+# one data symbol, power times the symbol time
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
+[[goal]]
+figure = "symbol_energy_nj"
+value = "power_mw * bench_symbol_cycles * period_ns / 1000"

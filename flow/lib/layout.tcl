@@ -448,3 +448,122 @@ proc spare_sites {sram_master regions} {
   }
   return $sites
 }
+
+# Net that drives the most register reset pins, through buffers
+proc reset_net {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict incr roots $net
+  }
+  set best NULL
+  set most 0
+  dict for {net count} $roots {
+    if {$count > $most} {
+      set best $net
+      set most $count
+    }
+  }
+  return $best
+}
+
+# Take the buffers off a net, so that every load hangs on it directly
+proc unbuffer_net {net} {
+  set removed 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+      if {$output ne "NULL"} {
+        foreach load [$output getITerms] {
+          $load disconnect
+          $load connect $net
+        }
+        odb::dbNet_destroy $output
+        lappend pending $net
+      }
+    }
+  }
+  return $removed
+}
+
+# Split points {x y item} into groups of at most size, halving each set
+# across its wider side
+proc bisect_groups {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $wide $points]
+  set groups [expr {([llength $points] + $size - 1) / $size}]
+  set half [expr {(($groups + 1) / 2) * [llength $points] / $groups}]
+  return [concat [bisect_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [bisect_groups [lrange $sorted $half end] $size]]
+}
+
+# Buffer a high-fanout net as a tree: its loads in compact groups of at most
+# fanout, each group behind a buffer at its centre, and the buffers grouped
+# again until the driver sees at most fanout loads. Returns the buffers and
+# the nets that they and the driver drive.
+proc buffer_tree {net fanout masters prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  set level 0
+  set made {}
+  set nets [list $net]
+  while {[llength $loads] > $fanout} {
+    set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend points [list $x $y $iterm]
+    }
+    set buffers {}
+    set group 0
+    foreach members [bisect_groups $points $fanout] {
+      set name ${prefix}_${level}_[incr group]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      set sx 0
+      set sy 0
+      foreach member $members {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sx $x
+        incr sy $y
+      }
+      [$buffer findITerm X] connect $output
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      lappend buffers [$buffer findITerm A]
+      lappend made $buffer
+      lappend nets $output
+    }
+    set loads $buffers
+    incr level
+  }
+  return [list $made $nets]
+}

@@ -66,10 +66,22 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
 puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
 
+# Drive both clk branches from a buffer beside the pin, so that the port
+# meets one cell input. The tree's root alone was an inv_16 of 44 fF in
+# release 1.1. Both branches gain the same delay, so the SRAM lead stays.
+set core_rows [lmap row [$block getRows] { $row getBBox }]
+set clock_pin_box [[lindex [[port_net clk] getBTerms] 0] getBBox]
+lassign [beside_pin $clock_pin_box $core_rows [ord::microns_to_dbu $port_buffer_gap]] x y
+set tree_roots [lmap iterm [[port_net clk] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+set master [[ord::get_db] findMaster $clock_pin_buffer]
+insert_buffer_before $clock_pin_buffer $tree_roots clock_pin_root \
+  [ord::dbu_to_microns [expr {$x - [$master getWidth] / 2}]] [ord::dbu_to_microns [expr {$y - [$master getHeight] / 2}]]
+[port_net clk] setDoNotTouch 1
+puts "cts: clk drives [llength $tree_roots] tree roots through clock_pin_root"
+
 # Drive the register clock's tree from a buffer beside its pin, so that the
 # port meets one cell input and not the wire to the tree's root
 set register_clock_pin [[lindex [[port_net reg_clk] getBTerms] 0] getBBox]
-set core_rows [lmap row [$block getRows] { $row getBBox }]
 lassign [beside_pin $register_clock_pin $core_rows [ord::microns_to_dbu $port_buffer_gap]] x y
 set tree_roots [lmap iterm [[port_net reg_clk] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
 set master [[ord::get_db] findMaster $register_clock_buffer]

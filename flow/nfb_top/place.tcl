@@ -34,6 +34,19 @@ close $chain_file
 # Buffer every port, so that no pin meets logic directly
 buffer_ports -inputs -outputs
 
+# Spread the synchronized core reset by a tree of eight loads a buffer, held
+# at its sizes, with its long wires repeated below like the partitions'. Left
+# to repair, it became a chain of some 40 small buffers across the die, and
+# its recovery check set the worst setup slack of the release 1.2 respin.
+set core_reset [reset_net]
+set reset_unbuffered [unbuffer_net $core_reset]
+lassign [buffer_tree $core_reset 8 $reset_tree_buffers reset_tree] reset_buffers reset_nets
+foreach buffer $reset_buffers {
+  $buffer setDoNotTouch 1
+}
+dict set stage_figures reset_tree_buffers [llength $reset_buffers]
+puts "place: [$core_reset getName] drives its resets through [llength $reset_buffers] buffers, in place of $reset_unbuffered"
+
 # Place again with the chains, and pull each SRAM's capture registers to its
 # pins, just outside its halo, for the legalizer to settle
 global_placement -timing_driven -incremental -density $place_density
@@ -67,6 +80,9 @@ set clock_nets [lmap clock [all_clocks] { port_net [get_name [get_property $cloc
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set repeaters 0
 set far_nets {}
+foreach net $reset_nets {
+  dict set far_nets $net 1
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $partition_master} continue
   set edge [[$inst getBBox] yMin]

@@ -153,6 +153,10 @@ set sram_clock_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set sram_clock_lead 0.5
 set register_clock_buffer sg13g2_buf_8
+set clock_pin_buffer sg13g2_buf_8
+
+# Reset tree: leaves, then every level above
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set hold_margin 0.1
 
 # Routing: diodes in hand below the antenna ratios

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Port traces of two RTL versions, compared run by run."""
+
+import argparse
+import concurrent.futures
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+
+class Job:
+    def __init__(self, fields):
+        self.run, self.version, scopes, folder, log, self.command = fields
+        self.scopes = sorted(scopes.split(","))
+        self.folder = Path(folder)
+        self.log = Path(log)
+        self.status = None
+        self.seconds = 0.0
+
+
+def read_jobs(path):
+    runs = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 6:
+            sys.exit(f"port-compare: {path}:{number}: expected 6 fields, found {len(fields)}")
+        job = Job(fields)
+        runs.setdefault(job.run, []).append(job)
+    for run, jobs in runs.items():
+        if len(jobs) != 2:
+            sys.exit(f"port-compare: run {run} has {len(jobs)} versions, expected 2")
+    return runs
+
+
+def simulate(job, timeout):
+    if job.folder.exists():
+        shutil.rmtree(job.folder)
+    job.folder.mkdir(parents=True)
+    job.log.parent.mkdir(parents=True, exist_ok=True)
+    start = time.monotonic()
+    with job.log.open("w") as log:
+        try:
+            job.status = subprocess.run(job.command, shell=True, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            job.status = "timeout"
+    job.seconds = time.monotonic() - start
+    return job
+
+
+# Bench result of one simulation, or None when it passed
+def bench_problem(job):
+    if job.status == "timeout":
+        return f"{job.version}: stopped after the time limit, log {job.log}"
+    lines = job.log.read_text(errors="replace").splitlines() if job.log.exists() else []
+    failure = next((line for line in lines if line.startswith("BENCH FAIL")), "")
+    if job.status == 0 and not failure and any(line.startswith("BENCH PASS") for line in lines):
+        return None
+    if not failure:
+        failure = next((line for line in lines if "error" in line.lower()), "no BENCH PASS")
+    return f"{job.version}: exit {job.status}, {failure}, log {job.log}"
+
+
+class Trace:
+    def __init__(self, path):
+        self.path = path
+        self.instance = None
+        self.columns = []
+        self.end = None
+
+    def samples(self):
+        with self.path.open() as stream:
+            for line in stream:
+                line = line.rstrip("\n")
+                if line.startswith("# instance "):
+                    self.instance = line.split()[2]
+                elif line.startswith("# columns "):
+                    self.columns = line.split()[2:]
+                elif line.startswith("# end"):
+                    self.end = line.split()[2:]
+                elif line:
+                    yield line
+
+
+def describe(columns, line):
+    values = line.split()
+    meta = {name: value for name, value in zip(columns, values) if ":" not in name}
+    text = f"clk cycle {meta.get('clk_cycle', '?')}"
+    if "reg_clk_cycle" in meta:
+        text += f", reg_clk cycle {meta['reg_clk_cycle']}"
+    return text + f", {meta.get('edge', '?')} edge at {meta.get('time_ns', '?')} ns"
+
+
+def first_difference(columns, reference, candidate, names):
+    ports = [index for index, name in enumerate(columns) if ":" in name]
+    left = reference.split()
+    right = candidate.split()
+    if len(left) != len(columns) or len(right) != len(columns):
+        return f"{describe(columns, reference)}: lines of {len(left)} and {len(right)} fields"
+    differing = [index for index in ports if left[index] != right[index]]
+    if not differing:
+        return f"{describe(columns, reference)}: the cycle or time columns differ"
+    index = differing[0]
+    text = (f"{describe(columns, reference)}: {columns[index]} {names[0]} {left[index]}, "
+            f"{names[1]} {right[index]}")
+    if len(differing) > 1:
+        others = ", ".join(columns[other] for other in differing[1:])
+        text += f" (also {others})"
+    return text
+
+
+# Compare one instance's traces, returning (samples, clk cycles, problem)
+def compare_trace(reference_path, candidate_path, names):
+    reference = Trace(reference_path)
+    candidate = Trace(candidate_path)
+    samples = 0
+    differing = 0
+    first = None
+    left_stream = reference.samples()
+    right_stream = candidate.samples()
+    while True:
+        left = next(left_stream, None)
+        right = next(right_stream, None)
+        if left is None or right is None:
+            break
+        if samples == 0 and (reference.columns != candidate.columns or not reference.columns):
+            return samples, 0, "the column headers differ or are missing"
+        samples += 1
+        if left != right:
+            differing += 1
+            if first is None:
+                first = first_difference(reference.columns, left, right, names)
+    if left is not None or right is not None:
+        shorter = names[0] if left is None else names[1]
+        problem = f"the {shorter} trace ends after {samples} samples"
+        return samples, 0, problem if first is None else f"{first}; {problem}"
+    if samples == 0:
+        return 0, 0, "empty trace"
+    if reference.end is None or candidate.end is None:
+        return samples, 0, "a trace has no end line, the run stopped early"
+    cycles = int(reference.end[0])
+    if first is not None:
+        return samples, cycles, f"{first}; {differing} of {samples} samples differ"
+    return samples, cycles, None
+
+
+def compare_traces(jobs, names):
+    for job in jobs:
+        found = sorted(path.name.removesuffix(".trace") for path in job.folder.glob("*.trace"))
+        if found != job.scopes:
+            missing = sorted(set(job.scopes) - set(found))
+            extra = sorted(set(found) - set(job.scopes))
+            return 0, 0, (f"{job.version}: traces missing {' '.join(missing) or 'none'}, "
+                          f"unexpected {' '.join(extra) or 'none'} in {job.folder}")
+    samples = 0
+    cycles = 0
+    for scope in jobs[0].scopes:
+        count, scope_cycles, problem = compare_trace(jobs[0].folder / f"{scope}.trace",
+                                                     jobs[1].folder / f"{scope}.trace", names)
+        samples += count
+        cycles = max(cycles, scope_cycles)
+        if problem:
+            return samples, cycles, f"{scope}: {problem}"
+    return samples, cycles, None
+
+
+# Compare a run's two versions, returning (traces, samples, clk cycles, problem).
+# The traces of a failed bench are still compared, since their first
+# difference usually shows the cause.
+def compare_run(jobs):
+    names = [job.version for job in jobs]
+    problems = [problem for problem in map(bench_problem, jobs) if problem]
+    samples, cycles, trace_problem = compare_traces(jobs, names)
+    if trace_problem:
+        problems.append(trace_problem)
+    return len(jobs[0].scopes), samples, cycles, "; ".join(problems) or None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("jobs", help="run, version, instances, trace folder, log and command, tab-separated")
+    parser.add_argument("--parallel", type=int, default=4, help="simulations at a time")
+    parser.add_argument("--timeout", type=float, default=600, help="seconds for one simulation")
+    parser.add_argument("--keep", action="store_true", help="keep the traces of passing runs")
+    args = parser.parse_args()
+
+    runs = read_jobs(args.jobs)
+    versions = " against ".join(job.version for job in next(iter(runs.values()))[::-1])
+    print(f"port-compare: {len(runs)} runs, {versions}, {args.parallel} simulations at a time", flush=True)
+
+    # Simulate both versions of every run, comparing each run as soon as both are done
+    start = time.monotonic()
+    passed = 0
+    failed = 0
+    done = {run: 0 for run in runs}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
+        futures = [pool.submit(simulate, job, args.timeout) for jobs in runs.values() for job in jobs]
+        for future in concurrent.futures.as_completed(futures):
+            job = future.result()
+            done[job.run] += 1
+            if done[job.run] < 2:
+                continue
+            jobs = runs[job.run]
+            traces, samples, cycles, problem = compare_run(jobs)
+            seconds = max(job.seconds for job in jobs)
+            if problem:
+                failed += 1
+                print(f"FAIL  {job.run}: {problem}", flush=True)
+            else:
+                passed += 1
+                print(f"pass  {job.run}: {cycles} clk cycles, {samples} samples in {traces} trace{'s' if traces > 1 else ''} equal, "
+                      f"{seconds:.1f} s", flush=True)
+                if not args.keep:
+                    for finished in jobs:
+                        shutil.rmtree(finished.folder, ignore_errors=True)
+
+    print(f"port-compare: {time.monotonic() - start:.1f} s, logs beside {Path(args.jobs).parent}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed == len(runs) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

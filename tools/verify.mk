@@ -116,3 +116,59 @@ sram-counts:
 	        printf "sram-counts: %d instances (%d 512x32, %d 512x64) over %d cycles\n", \
 	          rows, kinds["512x32"], kinds["512x64"], cycles }' $(SRAM_COUNTS); \
 	echo "sram-counts: table in $(SRAM_COUNTS), $$(($$(date +%s) - start)) s"
+
+# Port traces of the RTL against release 1.2's RTL, every run of the top's
+# bench and of the partition's own bench, in both versions with the same
+# bench and models. PORT_COMPARE_RTL points the current RTL elsewhere, and
+# PORT_COMPARE_KEEP=1 keeps the traces of passing runs.
+PORT_COMPARE := $(VERIFY)/port-compare
+PORT_COMPARE_RTL ?= rtl
+PORT_COMPARE_KEEP ?=
+release_commit := d911020
+release_rtl := $(PORT_COMPARE)/rtl-1.2
+release_files = $(shell git show $(release_commit):designs/$(1).json | \
+  python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+port_rtl_current := $(PORT_COMPARE_RTL)
+port_rtl_1.2 := $(release_rtl)
+port_design_current = $(patsubst rtl/%,$(PORT_COMPARE_RTL)/%,$(call design_files,$(1)))
+port_design_1.2 = $(patsubst rtl/%,$(release_rtl)/%,$(call release_files,$(1)))
+
+# Benches: the top's runs from its design, the partition's from its extra bench
+bench_field = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nfb_top.json'))['bench']['$(1)']))")
+extra_bench_field = $(shell python3 -c "import tomllib; \
+  bench = tomllib.load(open('signoff/nfb_slice.toml', 'rb'))['extra_bench'][0]['$(1)']; \
+  print(bench if isinstance(bench, str) else ' '.join(bench))")
+port_design_top := nfb_top
+port_design_slice := nfb_slice
+port_bench_top := nfb_tb
+# Read the partition's bench name once, on first use
+port_bench_slice = $(eval port_bench_slice := $(call extra_bench_field,top))$(port_bench_slice)
+port_bench_files_top = $(call bench_field,files)
+port_bench_files_slice = $(call extra_bench_field,files)
+port_runs_top = $(call bench_field,plusargs)
+port_runs_slice = $(call extra_bench_field,plusargs)
+port_defines_top := +define+PORT_TRACE_TOP
+port_scopes_top := nfb_tb.dut,nfb_tb.dut.u_slice0,nfb_tb.dut.u_slice1,nfb_tb.dut.u_slice2,nfb_tb.dut.u_slice3
+port_scopes_slice = $(port_bench_slice).dut
+port_models = $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v
+
+# One simulation: $(1) bench, $(2) version, $(3) plusarg
+port_folder = $(PORT_COMPARE)/$(2)/$(1)-$(lastword $(subst =, ,$(3)))
+port_compare_command = poppy sim +define+FUNCTIONAL $(port_defines_$(1)) -I$(port_rtl_$(2))/common \
+  -f $(PORT_COMPARE)/$(2)/$(1).f --top $(port_bench_$(1)) --seed 1 --threads 1 --build-threads 1 \
+  $(3) +seed=1 +port_trace=$(port_folder)
+port_job = printf '%s\t%s\t%s\t%s\t%s\t%s\n' $(1)/$(lastword $(subst =, ,$(3))) $(2) $(port_scopes_$(1)) \
+  $(port_folder) $(port_folder).log "$(port_compare_command)";
+
+.PHONY: port-compare
+port-compare:
+	@rm -rf $(release_rtl) && mkdir -p $(release_rtl) $(PORT_COMPARE)/current $(PORT_COMPARE)/1.2
+	@git archive $(release_commit) rtl | tar -x -C $(release_rtl) --strip-components=1
+	@echo "port-compare: RTL in $(PORT_COMPARE_RTL) against release 1.2 ($(release_commit)) in $(release_rtl)"
+	@$(foreach version,current 1.2,$(foreach bench,top slice, \
+	  printf '%s\n' $(call port_design_$(version),$(port_design_$(bench))) $(port_models) \
+	    $(port_bench_files_$(bench)) tests/power/nfb_port_trace.sv > $(PORT_COMPARE)/$(version)/$(bench).f;))
+	@{ $(foreach bench,top slice,$(foreach run,$(port_runs_$(bench)), \
+	  $(foreach version,1.2 current,$(call port_job,$(bench),$(version),$(run))))) } > $(PORT_COMPARE)/jobs.tsv
+	@scripts/run_check.sh $(PORT_COMPARE)/port-compare.log 1800 python3 scripts/port_compare.py $(PORT_COMPARE)/jobs.tsv \
+	  --parallel $(VERIFY_THREADS) $(if $(PORT_COMPARE_KEEP),--keep)

@@ -740,20 +740,87 @@ only the eight bit nets between the ties and the read logic of
 ``u_regs``, which the check names (``_01143_`` for bit 0 in release-1.1,
 since synthesis names them).
 
+Power
+-----
+
+Release 1.2 draws 110.3 mW on the workload: 22.35 mW for each partition and
+20.89 mW for the top's own logic and SRAMs (runs/power-01). Release 1.3 must
+draw at most 93.7 mW, with each partition at most 19.0 mW, on the same
+workload and at the same 130 MHz, as sign-off's power check measures it.
+Both bounds stand as goals in the sign-off configurations, beside the energy
+of one data symbol (power times 1,712 cycles of 7.692 ns; 1.45 uJ in 1.2).
+
+The clock network is nine tenths of the power. A register on the free clock
+costs about 5.1 uW whether its data moves or not, and the partition has
+2,833 such registers, the top 2,418. Their data changes on 0.6% to 4.5% of
+the cycles. The SRAMs are 4% of sign-off's figure, which weighs their access
+energies by the enable, write and read duties as if these were independent;
+priced by counted accesses they would be about 17% of the chip.
+
+The measures are judged first at synthesis, by the registers left on the
+free clock times 5.1 uW (``scripts/free_registers.py`` on the register
+record), and then by sign-off's power check on the routed layout of each
+level. That check needs routed wires: on the tree's layout its extraction
+stops ("extraction found no routed net"), so placement gives no sign-off
+figure. A level routes in under three minutes, so each measure is measured
+whole, in a record of its own (runs/power-02 on).
+
+========  =====================================  ==================  ==========================================  ======
+measure   what                                   saving predicted    cost and risk                               rank
+========  =====================================  ==================  ==========================================  ======
+P1        clock gates on every register bank     9.5 mW a            about 280 gates a level; the enables get    1
+          with a common enable, made by          partition, 8 mW     the clock-gating check; the gates need the
+          synthesis from the RTL's enables       at the top          scan enable in shift; equivalence proves
+                                                                     the function
+P2        enables for registers that load        2 to 3 mW a         RTL edits in working units; a value held
+          every cycle: SRAM read capture,        partition, about    where it used to reload must never reach a
+          mapper lanes, interleaver pipelines,   2 mW at the top     port, so every bench run is compared port
+          merge lanes, output registers                              by port with 1.2's RTL
+P3        clock tree after gating: leaf          0.5 to 1 mW a       skew and hold at the SRAMs and the port
+          buffer sizes, sinks per leaf           level               registers, whose budgets follow the tree
+P4        data held on wide buses while their    0.3 mW a level      part of P2's edits; buses across the
+          valid is low (mapper, merge,                               partition boundary keep their values at
+          partition boundary and repeaters)                          the ports
+P5        SRAM accesses: both cells of a word    0.3 mW a            a write buffer in the interleaver and a
+          in one write, one read of a word for   partition, 0.2 mW   change to bank timing; the request bound,
+          both cells, the pilot map's word read  at the top by       the symbol time and the bank-contention
+          once, no access whose data nothing     sign-off (1.2 and   cases must stay within the specification
+          takes                                  1.3 mW counted)
+P6        power recovery on cell sizes with      under 0.2 mW a      the combinational share is 3% of a level
+          slack                                  level
+========  =====================================  ==================  ==========================================  ======
+
+P1 alone is predicted to bring the partition to about 13 mW before any
+change in the tree, and the chip below 70 mW, well inside both bounds, so it goes first and P2 follows it.
+P3 is judged on the tree that P1 leaves. P5 saves real energy (about 5 mW
+of the chip in counted accesses) but little of sign-off's figure, and its
+risk is in the interleavers' bank timing, which the specification bounds;
+it waits for a release of its own. P6 is not worth a run.
+
+Constraints do not change for power. Synthesis alone reads the resets as
+timed to their clocks (``synthesis_reset_timed`` in the function-mode
+constraints), because the reset pins' exceptions otherwise made every
+register behind the synchronized resets count as untimed, and synthesis
+then gated none of them. Layout and sign-off read the constraints of 1.2:
+the same uncertainty, derates, budgets, exceptions and clock-gating checks.
+
 Changes for the next base
 -------------------------
 
-Some fixes need base layers and wait for the next full build of every mask.
+Release 1.3 is a new base: every mask is rebuilt from the RTL. It makes the
+changes that 1.1 and 1.2 left for it:
 
-- The top's ``clk`` pin presents 53 fF in its Liberty, against 28 fF in
-  release 1.0. The pin drives two cells: the root of the tree builder's tree,
-  ``clkbuf_0_clk``, and ``sram_clock_root`` (``sg13g2_buf_8``, 8.0 fF). In
-  1.0 the tree's root was an ``sg13g2_buf_16`` (15.9 fF); since 1.1 the
-  tree builder has put an ``sg13g2_inv_16`` there (41.1 fF), the rest being
-  about 4 fF of wire. Restricting the root to a buffer of at most 16 fF, or
-  buffering the pin with one small cell as ``reg_clk`` is, should bring the
-  pin back to about 28 fF or below. Either swaps or adds a cell, and neither
-  has been built.
+- The top's ``clk`` pin presented 53 fF in its Liberty since 1.1, where the
+  tree builder's root became an ``sg13g2_inv_16`` (41.1 fF) beside
+  ``sram_clock_root``. Both branches now hang on one ``sg13g2_buf_8``
+  beside the pin (``clock_pin_root``, 8.6 fF), as ``reg_clk``'s do.
+- The respin of 1.2 had its worst setup path on the synchronized core
+  reset's recovery into a skid register across the die (+0.414 ns), after
+  repair had spread the reset as a chain of some 40 small buffers. The top
+  now takes those buffers off after the first placement and builds a tree
+  of eight loads a buffer, grouped by halving the loads across their wider
+  side, held at its sizes, with its long wires repeated by the same pass as
+  the partitions' wires. A path between registers then sets the worst slack.
 
 Timing libraries
 ----------------

@@ -87,60 +87,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 
 $(1): $(BUILD)/$(1).odb
 endef
-# Release 1.2 is a metal-only change of release 1.1's top, whose layout is
-# rebuilt from 1.1's sources in a folder of its own. The change's build
-# folder holds no layout stages: its final database comes from the 1.1 top's.
-BASE_COMMIT := bc0be4e
-BASE_DIGEST := 417d685d391f996facc5906fc10834e5adb17e218b79bf276901aa0004cd1cb1
-BASE := build/base-1.1
-ECO_BUILD := build/nfb_top_eco
-ECO_START := $(BASE)/build/nfb_top/finish
-ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
-
-ifeq ($(BUILD),$(ECO_BUILD))
-ECO_INPUTS := $(ECO_START).odb $(ECO_START).def flow/lib/metal_eco.tcl flow/lib/eco_finish.tcl \
-  flow/$(BLOCK)/metal_eco.tcl scripts/eco_splice.py scripts/base_layers.py flow/lib/merge_gds.py \
-  $(FLOW_LIB) $(SDC_FILES) flow/$(BLOCK)/setup.tcl $(ECO_START:%/finish=%/reports/place/scan_chains.txt)
-
-$(BUILD)/finish.sum: FORCE
-	$(call stamp,$(call metal_eco_command,$(ECO_START).odb) $(eco_finish_command),$(ECO_INPUTS))
-
-# Check the start's base layers against release 1.1's record before any edit
-$(BUILD)/finish.odb: $(BUILD)/finish.sum
-	@echo "metal-only change of $(BLOCK) from $(ECO_START), logs in $(BUILD)"
-	$(call gds_command,$(ECO_START).def,$(BUILD)/start.gds) > $(BUILD)/start_gds.log 2>&1
-	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/start.gds --top $(BLOCK) -o $(BUILD)/start.base.txt > $(BUILD)/start_base.log 2>&1
-	@if grep -qx 'base_sha256 $(BASE_DIGEST)' $(BUILD)/start.base.txt; then \
-	  echo "metal-only change: the start's base layers are release 1.1's, $(BASE_DIGEST)"; else \
-	  echo "metal-only change: stopped, the start's base layers are not release 1.1's"; \
-	  grep base_sha256 $(BUILD)/start.base.txt; exit 1; fi
-	$(call metal_eco_command,$(ECO_START).odb) > $(BUILD)/eco.log 2>&1
-	python3 scripts/eco_splice.py --start $(ECO_START).def --patched $(BUILD)/eco_patched.def \
-	  --routed $(BUILD)/eco_routed.def --nets $(BUILD)/eco_nets.txt --branches $(BUILD)/eco_branches.txt \
-	  --drc $(BUILD)/reports/eco/drc.rpt --lef $(TECH_LEF) \
-	  -o $(BUILD)/finish.def --report $(BUILD)/eco_splice.txt
-	$(eco_finish_command) > $(BUILD)/finish.log 2>&1
-	@cat $(BUILD)/finish.summary
-
-finish: $(BUILD)/final.gds
-else
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
-endif
-
-# Release 1.1's sources and layouts; the partition is taken from them as it is
-.PHONY: base partition-base
-base:
-	@if [ ! -f $(BASE)/src/Makefile ]; then \
-	  echo "base: sources of $(BASE_COMMIT) in $(BASE)/src"; \
-	  rm -rf $(BASE)/src && mkdir -p $(BASE)/src $(BASE)/build && \
-	  git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src && ln -sfn ../build $(BASE)/src/build; fi
-	$(MAKE) --no-print-directory -C $(BASE)/src handoff BLOCK=nfb_slice THREADS=$(THREADS)
-	$(MAKE) --no-print-directory -C $(BASE)/src finish BLOCK=nfb_top THREADS=$(THREADS)
-
-partition-base:
-	@mkdir -p build/nfb_slice build/handoff/nfb_slice
-	rsync -a $(BASE)/build/nfb_slice/ build/nfb_slice/
-	rsync -a $(BASE)/build/handoff/nfb_slice/ build/handoff/nfb_slice/
 
 # GDS from the final DEF, and the final layout under the names that sign-off reads
 $(BUILD)/gds.sum: $(BUILD)/finish.odb FORCE
@@ -198,9 +145,8 @@ test:
 	bash scripts/run_checks.sh $(CHECKS)
 
 # The README's layout picture: the top's final layout without its supply
-# wires, scaled down (generated; rebuild with make readme-picture), of the
-# released top, the metal-only change of release 1.2
-README_TOP ?= build/nfb_top_eco
+# wires, scaled down (generated; rebuild with make readme-picture)
+README_TOP ?= build/nfb_top
 .PHONY: readme-picture
 readme-picture: BLOCK := nfb_top
 readme-picture:
@@ -347,13 +293,10 @@ spare_options_nfb_top := --groups 48 --far-box 0 0 10 201 225 \
   --region merge 'u_merge\.' 40 --region scheduler 'u_scheduler\.' 40 \
   --region preamble 'u_preamble\.' 40 --region register_port 'u_reg_port\.' 40 \
   --revision u_regs.u_revision.g_bit 0x02 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-# Spares that the metal-only change takes, as its script names them
-eco_spares = $(shell grep -oE 'spare_[0-9]+_[a-z0-9]+(_[0-9])?' flow/$(BLOCK)/metal_eco.tcl | sort -u | paste -sd, -)
-spare_used = $(if $(filter $(ECO_BUILD),$(BUILD)),--used $(eco_spares))
 .PHONY: check-spares
 check-spares:
 	python3 scripts/check_spares.py $(BUILD)/$(STAGE).def --lef $(SPARE_LEF) --kinds $(spare_kinds) \
-	  --reach 150 --share 1.5 2.5 --captures 40 $(spare_options_$(BLOCK)) $(spare_used) --report $(BUILD)/spares_$(STAGE).txt
+	  --reach 150 --share 1.5 2.5 --captures 40 $(spare_options_$(BLOCK)) --report $(BUILD)/spares_$(STAGE).txt
 
 # Sign-off from the sources: each level built to GDS and its hand-off views,
 # then signed off, then the project's own checks at both levels. A failed
@@ -386,6 +329,7 @@ define signoff_checks
 	$(call signoff_check,scan_nfb_top,$(submake) scan-shift BLOCK=nfb_top BUILD=$(1))
 	$(call signoff_check,xcheck,$(submake) xcheck)
 	$(call signoff_check,directed,$(submake) directed)
+	$(call signoff_check,port_compare,$(submake) port-compare)
 	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
 	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=$(1) STAGE=finish)
 	$(call signoff_check,spares_nfb_slice,$(submake) check-spares BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
@@ -397,23 +341,9 @@ define signoff_checks
 	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)
 endef
 
-# Release 1.2: release 1.1 rebuilt from its sources, its partition taken as
-# it is, and its top changed in metal only
+# Release 1.3: every mask built from the RTL, both levels to their hand-off
+# views, each signed off, then the project's own checks
 signoff:
-	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
-	@echo "signoff: release 1.1 from $(BASE_COMMIT), built in $(BASE)"
-	@$(MAKE) --no-print-directory base || $(call signoff_stop,the 1.1 base)
-	@$(MAKE) --no-print-directory partition-base || $(call signoff_stop,nfb_slice from the 1.1 base)
-	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml$(if $(filter 1,$(RELEASE)), --release))
-	@echo "signoff: metal-only change of the 1.1 top, its reference netlist and hand-off views"
-	@$(MAKE) --no-print-directory synth handoff BLOCK=nfb_top BUILD=$(ECO_BUILD) HANDOFF=build/handoff/nfb_top \
-	  || $(call signoff_stop,nfb_top)
-	$(call signoff_check,masks,$(submake) check-masks)
-	$(call signoff_checks,$(ECO_BUILD),nfb_top_eco)
-
-# A new build of every mask from the RTL, the levels built as for release 1.1
-.PHONY: signoff-respin
-signoff-respin:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
 	@echo "signoff: build of nfb_slice to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice || $(call signoff_stop,nfb_slice)
@@ -421,21 +351,3 @@ signoff-respin:
 	@echo "signoff: build of nfb_top to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top || $(call signoff_stop,nfb_top)
 	$(call signoff_checks,build/nfb_top,nfb_top)
-
-# Masks of the metal-only change against its start: base layers equal, and
-# only the allowed metal and via layers changed
-# Picture of the metal-only change's region with only the touched nets'
-# wires (generated; rebuild with make eco-picture after the change)
-ECO_AREA := 2810 0 3160 180
-.PHONY: eco-picture
-eco-picture:
-	QT_QPA_PLATFORM=offscreen BLOCK=nfb_top DEF=$(ECO_BUILD)/finish.def NETS=$(ECO_BUILD)/eco_nets.txt \
-	  AREA="$(ECO_AREA)" IMAGE=$(ECO_BUILD)/eco.png \
-	  openroad -exit -no_splash -no_init flow/lib/eco_picture.tcl > $(ECO_BUILD)/eco.picture.log 2>&1
-	convert $(ECO_BUILD)/eco.png -resize 1200x -colors 64 doc/images/eco-1.2.png
-
-.PHONY: check-masks
-check-masks:
-	$(PYTHON_EXE) scripts/base_layers.py $(ECO_BUILD)/final.gds --top nfb_top -o $(ECO_BUILD)/final.base.txt
-	python3 scripts/mask_changes.py $(ECO_BUILD)/start.base.txt $(ECO_BUILD)/final.base.txt \
-	  --allow $(ECO_LAYERS) --report $(ECO_BUILD)/masks.txt

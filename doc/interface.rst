@@ -480,6 +480,10 @@ and a stall in the same cycle leaves it set. A write with bit 3 at 0, a write
 to another address and a read leave it as it is. The other STATUS bits are read
 only. Revision 0x02 added the flag, as a metal-only change of revision 0x01.
 
+The revision in ``ID[7:0]`` names the function of the registers, not the
+masks. A release that changes no register, such as one that only lowers
+power, keeps its revision, so the host's software reads the same ID.
+
 Slice register map
 ------------------
 

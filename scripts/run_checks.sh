@@ -29,13 +29,8 @@ checks=(
   "equivalence_nfb_top|make equivalence BLOCK=nfb_top"
   "scan_nfb_top|make scan-shift BLOCK=nfb_top"
   "directed|make directed"
-  "base_1.1|make base"
-  "partition_1.1|make partition-base"
-  "eco_nfb_top|make finish BLOCK=nfb_top BUILD=build/nfb_top_eco"
-  "masks_eco|make check-masks"
-  "spares_eco|make check-spares BLOCK=nfb_top BUILD=build/nfb_top_eco STAGE=finish"
-  "scan_eco|make scan-shift BLOCK=nfb_top BUILD=build/nfb_top_eco"
-  "equivalence_eco|make equivalence BLOCK=nfb_top BUILD=build/nfb_top_eco"
+  "port_compare|make port-compare"
+  "sram_counts|make sram-counts"
 )
 
 # Run a selection by name, or all

@@ -31,11 +31,3 @@ gds_command = BLOCK=$(BLOCK) DEF=$(1) GDS=$(2) \
 # Timing of stage $(1) in mode $(2)
 mode_timing_command = BLOCK=$(BLOCK) STAGE=$(1) MODE=$(2) BUILD_DIR=$(BUILD) \
   laypnr -exit -no_splash -threads $(THREADS) flow/lib/mode_timing.tcl
-
-# Metal-only change of the level, from start database $(1)
-metal_eco_command = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) START=$(1) THREADS=$(THREADS) \
-  laypnr -exit -no_splash -threads $(THREADS) flow/lib/metal_eco.tcl
-
-# Database and reports of the level's spliced DEF after a metal-only change
-eco_finish_command = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) THREADS=$(THREADS) \
-  laypnr -exit -no_splash -threads $(THREADS) flow/lib/eco_finish.tcl

@@ -148,6 +148,8 @@ def main():
     parser.add_argument("--depth", type=int, default=2, help="levels of hierarchy that name a unit")
     parser.add_argument("--json", type=Path, help="also write the figures as JSON")
     parser.add_argument("--top-units", type=int, default=25)
+    parser.add_argument("--partition", action="append", default=[], metavar="CELL=REPORT",
+                        help="a hardened block counted by its own run's report.json")
     args = parser.parse_args()
 
     print(f"power breakdown of {args.run}", flush=True)
@@ -234,11 +236,23 @@ def main():
 
     total = sum(row["total"] for row in rows.values())
     signoff = figures["power_mw"]
-    print(f"sum of the instance table {total * 1e3:.3f} mW, sign-off's power_mw {signoff:.3f} mW "
-          f"({(total * 1e3 / signoff - 1) * 100:+.2f}%)")
-    hardened = figures.get("macro_power_mw", 0.0) * 1e-3 - groups_macro(rows)
-    if abs(total * 1e3 - signoff) > 0.03 * signoff:
-        print(f"note: the table leaves out {signoff - total * 1e3:.3f} mW, such as hardened blocks counted by their own runs")
+    blocks = 0.0
+    for cell, path in (item.split("=", 1) for item in args.partition):
+        if not Path(path).is_file():
+            fail(f"no report {path} for partition {cell}")
+        block_mw = json.loads(Path(path).read_text()).get("figures", {}).get("power_mw")
+        if block_mw is None:
+            fail(f"{path}: no power_mw figure")
+        instances = sum(1 for row in rows.values() if row["cell"] == cell)
+        if not instances:
+            fail(f"no instance of partition {cell}")
+        print(f"partition {cell}: {instances} instances of {block_mw:.3f} mW from {path}")
+        blocks += instances * block_mw
+    rebuilt = total * 1e3 + blocks
+    print(f"instance table {total * 1e3:.3f} mW, partitions {blocks:.3f} mW, together {rebuilt:.3f} mW; "
+          f"sign-off's power_mw {signoff:.3f} mW ({(rebuilt / signoff - 1) * 100:+.2f}%)")
+    if abs(rebuilt - signoff) > 0.03 * signoff:
+        fail(f"the breakdown gives {rebuilt:.3f} mW against sign-off's {signoff:.3f} mW, over 3% apart")
 
     print("\nby group")
     order = ["SRAM macros", "clock tree cells", "clock gates", "register clock pins",
@@ -289,10 +303,6 @@ def main():
         args.json.write_text(json.dumps(dict(total_mw=total * 1e3, signoff_mw=signoff,
                                              groups_mw={k: v * 1e3 for k, v in groups.items()},
                                              registers=registers), indent=1))
-
-
-def groups_macro(rows):
-    return sum(row["total"] for row in rows.values() if MACRO.search(row["cell"]))
 
 
 if __name__ == "__main__":

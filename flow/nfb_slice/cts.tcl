@@ -11,7 +11,7 @@ foreach name [macro_instances] {
 
 # Build the register tree with its skew bounded, so that the port registers
 # stay near the mean arrival
-clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_tree_buffers {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Feed the SRAMs by a branch of their own from the clock pin, so that they

@@ -36,6 +36,9 @@ set spare_regions {lane_queue u_slice_mem.u_lane_queue.*}
 
 # Clock tree
 set clock_max_skew 0.15
+# Clock tree of buf_4 and buf_8 only. With buf_16 as well, the tree took
+# 0.48 mW more for the same latency (power-03).
+set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set sram_clock_lead 0.5

@@ -16,7 +16,7 @@ foreach name $srams {
 # Build the register trees with their skew bounded, so that the port registers
 # stay near the mean arrival. The partitions' clock pins are sinks of the clk
 # tree, balanced by the insertion delay that their timing views give.
-clock_tree_synthesis -sink_clustering_size 8 {*}$cts_options
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_tree_buffers {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Feed the SRAMs by a branch of their own from the clock pin, so that they

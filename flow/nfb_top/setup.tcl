@@ -149,6 +149,7 @@ set scan_register_chains {1 20}
 
 # Clock tree: the SRAMs on a branch of their own, clocked ahead of their capture registers
 set clock_max_skew 0.15
+set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
 set sram_clock_lead 0.5

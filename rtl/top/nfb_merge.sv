@@ -44,21 +44,36 @@ module nfb_merge
   logic [IQ_LANES-1:0]   pair_high;
   logic [SAMPLE_BITS-1:0] pilot_scale [LANES];
   logic [SAMPLE_BITS-1:0] pilot [LANES];
+  logic [FINAL_STAGE:0]  stage_valid;
+  logic                  valid_moving;
+  logic                  in_reset;
 
   // Delay the lane owners and beat tags to the responses
   assign tag_delay[0] = {beat_first, beat_preamble, lane_owner, lane_sign};
 
+  // Shift the valids only while a beat is in the pipeline, which holds zeros otherwise
+  assign valid_moving = beat_valid || valid_delay != '0 || out_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
-    end else begin
+    end else if (valid_moving) begin
       valid_delay <= {valid_delay[FINAL_STAGE-1:1], beat_valid};
     end
   end
 
+  assign stage_valid = {valid_delay, beat_valid};
+
+  // Load each stage with a valid beat, and on every cycle in reset
+  // The merge and the output queue read the stages only with their valid, so a stage holds between beats.
+  // The reset term keeps these flops flushing as before, so they are known once reset is released.
+  assign in_reset = !rst_n;
+
   always_ff @(posedge clk) begin
     for (int d = 1; d <= FINAL_STAGE; d++) begin
-      tag_delay[d] <= tag_delay[d-1];
+      if (stage_valid[d-1] || in_reset) begin
+        tag_delay[d] <= tag_delay[d-1];
+      end
     end
   end
 
@@ -68,12 +83,15 @@ module nfb_merge
   // Join slice 0 with slice 1 and slice 2 with slice 3
   // This level is placed next to its two partitions, and its multiplexer is the only logic on their output
   // paths. The owner's low bit is the slice number's low bit, so it selects within each pair.
+  // The stage valid only gates the clock of these flops, so it adds nothing to those paths.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      pair_low[IQ_BITS*l +: IQ_BITS] <= pair_owner[3*l] ? slice_iq[IQ_LANES*1 + IQ_BITS*l +: IQ_BITS]
-                                                        : slice_iq[IQ_LANES*0 + IQ_BITS*l +: IQ_BITS];
-      pair_high[IQ_BITS*l +: IQ_BITS] <= pair_owner[3*l] ? slice_iq[IQ_LANES*3 + IQ_BITS*l +: IQ_BITS]
-                                                         : slice_iq[IQ_LANES*2 + IQ_BITS*l +: IQ_BITS];
+    if (stage_valid[PAIR_STAGE] || in_reset) begin
+      for (int l = 0; l < LANES; l++) begin
+        pair_low[IQ_BITS*l +: IQ_BITS] <= pair_owner[3*l] ? slice_iq[IQ_LANES*1 + IQ_BITS*l +: IQ_BITS]
+                                                          : slice_iq[IQ_LANES*0 + IQ_BITS*l +: IQ_BITS];
+        pair_high[IQ_BITS*l +: IQ_BITS] <= pair_owner[3*l] ? slice_iq[IQ_LANES*3 + IQ_BITS*l +: IQ_BITS]
+                                                           : slice_iq[IQ_LANES*2 + IQ_BITS*l +: IQ_BITS];
+      end
     end
   end
 
@@ -91,13 +109,15 @@ module nfb_merge
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (!pair_sign[l]) begin
-        pilot[l] <= pilot_scale[l][SAMPLE_BITS-1] ? 12'h7FF : pilot_scale[l];
-      end else if (pilot_scale[l][SAMPLE_BITS-1] && pilot_scale[l][SAMPLE_BITS-2:0] != '0) begin
-        pilot[l] <= 12'h800;
-      end else begin
-        pilot[l] <= -pilot_scale[l];
+    if (stage_valid[PAIR_STAGE] || in_reset) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!pair_sign[l]) begin
+          pilot[l] <= pilot_scale[l][SAMPLE_BITS-1] ? 12'h7FF : pilot_scale[l];
+        end else if (pilot_scale[l][SAMPLE_BITS-1] && pilot_scale[l][SAMPLE_BITS-2:0] != '0) begin
+          pilot[l] <= 12'h800;
+        end else begin
+          pilot[l] <= -pilot_scale[l];
+        end
       end
     end
   end
@@ -106,22 +126,24 @@ module nfb_merge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else begin
+    end else if (valid_moving) begin
       out_valid <= valid_delay[FINAL_STAGE];
     end
   end
 
   always_ff @(posedge clk) begin
-    out_first <= final_first;
-    out_preamble <= final_preamble;
-    for (int l = 0; l < LANES; l++) begin
-      case (final_owner[3*l +: 3])
-        OWNER_ZERO: out_iq[IQ_BITS*l +: IQ_BITS] <= '0;
-        OWNER_L1: out_iq[IQ_BITS*l +: IQ_BITS] <= l1_iq[IQ_BITS*l +: IQ_BITS];
-        OWNER_PILOT, OWNER_CONTINUAL: out_iq[IQ_BITS*l +: IQ_BITS] <= {pilot[l], {SAMPLE_BITS{1'b0}}};
-        default: out_iq[IQ_BITS*l +: IQ_BITS] <= final_owner[3*l+1] ? pair_high[IQ_BITS*l +: IQ_BITS]
-                                                                    : pair_low[IQ_BITS*l +: IQ_BITS];
-      endcase
+    if (stage_valid[FINAL_STAGE] || in_reset) begin
+      out_first <= final_first;
+      out_preamble <= final_preamble;
+      for (int l = 0; l < LANES; l++) begin
+        case (final_owner[3*l +: 3])
+          OWNER_ZERO: out_iq[IQ_BITS*l +: IQ_BITS] <= '0;
+          OWNER_L1: out_iq[IQ_BITS*l +: IQ_BITS] <= l1_iq[IQ_BITS*l +: IQ_BITS];
+          OWNER_PILOT, OWNER_CONTINUAL: out_iq[IQ_BITS*l +: IQ_BITS] <= {pilot[l], {SAMPLE_BITS{1'b0}}};
+          default: out_iq[IQ_BITS*l +: IQ_BITS] <= final_owner[3*l+1] ? pair_high[IQ_BITS*l +: IQ_BITS]
+                                                                      : pair_low[IQ_BITS*l +: IQ_BITS];
+        endcase
+      end
     end
   end
 

@@ -114,9 +114,12 @@ module nfb_pilot_map
     .rdata  (rdata)
   );
 
-  // Capture every read data bit in exactly one flop
+  // Capture every read data bit in exactly one flop, in the cycle after a read
+  // The word and map_rdata take the capture only in the next cycle, with fetch_stage[1] or read_stage[1].
   always_ff @(posedge clk) begin
-    captured <= rdata;
+    if (fetch_stage[0] || read_stage[0]) begin
+      captured <= rdata;
+    end
   end
 
 endmodule

@@ -70,7 +70,9 @@ module nfb_preamble
   logic [1:0]                 done_delayed;
   logic [LANES-1:0]           label_valid;
   logic [CELL_BITS*LANES-1:0] label_cell;
-  logic [LANES-1:0]           sample_valid_unused;
+  logic [LANES-1:0]           sample_valid;
+  logic                       delays_busy;
+  logic                       in_reset;
   logic [IQ_BITS*LANES-1:0]   sample;
 
   // Count the cells at the pins and close them after a block's last cell until the preamble has read it
@@ -203,13 +205,17 @@ module nfb_preamble
   end
 
   // Pop the cells that the preamble lanes take, two cycles after the request
+  // The delays hold zeros between the takes, so they need no clock then.
+  assign delays_busy = take != '0 || take_delayed[0] != '0 || take_delayed[1] != '0 || label_valid != '0
+                       || done || done_delayed != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_delayed[0] <= '0;
       take_delayed[1] <= '0;
       done_delayed <= '0;
       label_valid <= '0;
-    end else begin
+    end else if (delays_busy) begin
       take_delayed[0] <= take;
       take_delayed[1] <= take_delayed[0];
       done_delayed <= {done_delayed[0], done};
@@ -243,11 +249,20 @@ module nfb_preamble
   always_ff @(posedge clk) begin
     if (start) begin
       queue_read <= 6'(start_position[1:0]);
-    end else begin
+    end else if (take_delayed[1] != '0) begin
       queue_read <= queue_read + 6'(taken[LANES]);
     end
+  end
+
+  // Load a lane's label only when it takes a cell
+  // The mapper reads the label only with label_valid, which follows take_delayed[1] by one cycle. The upper
+  // bits still load every cycle, so the mapper sees a known header flag from reset on.
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      label_cell[CELL_BITS*l +: CELL_BITS] <= {4'd0, lane_label[l]};
+      label_cell[CELL_BITS*l + LABEL_BITS +: CELL_BITS - LABEL_BITS] <= '0;
+      if (take_delayed[1][l]) begin
+        label_cell[CELL_BITS*l +: LABEL_BITS] <= lane_label[l];
+      end
     end
   end
 
@@ -261,12 +276,20 @@ module nfb_preamble
     .plp_mode     ({PLPS{l1_mode}}),
     .plp_scale    ({PLPS{l1_scale}}),
     .header_scale ('0),
-    .sample_valid (sample_valid_unused),
+    .sample_valid (sample_valid),
     .sample       (sample)
   );
 
+  // Load each lane's sample with its valid, and on every cycle in reset
+  // The merge reads a lane of l1_iq only for an L1 carrier, which this lane took six cycles before.
+  assign in_reset = !rst_n;
+
   always_ff @(posedge clk) begin
-    l1_iq <= sample;
+    for (int l = 0; l < LANES; l++) begin
+      if (sample_valid[l] || in_reset) begin
+        l1_iq[IQ_BITS*l +: IQ_BITS] <= sample[IQ_BITS*l +: IQ_BITS];
+      end
+    end
   end
 
   // Drive the two buffers, even words in buffer 0 and odd words in buffer 1
@@ -288,9 +311,12 @@ module nfb_preamble
       .rdata  (rdata[b])
     );
 
-    // Capture every read data bit in exactly one flop
+    // Capture every read data bit in exactly one flop, in the cycle after a fetch from this buffer
+    // The queue reads the capture only in the next cycle, with fetch_stage[1], so it holds otherwise.
     always_ff @(posedge clk) begin
-      captured[b] <= rdata[b];
+      if (fetch_stage[0] && fetch_buffer[0] == 1'(b)) begin
+        captured[b] <= rdata[b];
+      end
     end
   end
 

@@ -27,6 +27,9 @@ module nfb_reg_port (
   logic take;
   logic hold_clk;
   logic busy;
+  logic acknowledge;
+  logic rdata_load;
+  logic rdata_clk;
 
   // Hold the request level while the host holds reg_req
   // A new request waits until the previous done level has returned to 0.
@@ -45,18 +48,33 @@ module nfb_reg_port (
   // Acknowledge while the access is done and still requested
   // If rst_n falls during an access, done falls with it and so does reg_ack. A request still held is then
   // performed again after the release.
+  assign acknowledge = request && reg_req && done_synced;
+
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
-    end else if (request && reg_req && done_synced) begin
-      reg_ack <= 1'b1;
-      if (!reg_ack) begin
-        reg_rdata <= access_rdata;
-      end
     end else begin
-      reg_ack <= 1'b0;
+      reg_ack <= acknowledge;
+    end
+  end
+
+  // Load the read data as the acknowledge rises and clear it as the acknowledge falls
+  // reg_rdata is 0 whenever reg_ack is low, so these are the only cycles in which it changes. The gate
+  // stays open in reset, so that the flops take their reset value without an edge of reg_rst_n.
+  assign rdata_load = acknowledge != reg_ack;
+
+  nfb_clock_gate u_rdata_gate (
+    .clk     (reg_clk),
+    .enable  (!reg_rst_n || rdata_load),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       reg_rdata <= '0;
+    end else begin
+      reg_rdata <= acknowledge ? access_rdata : '0;
     end
   end
 

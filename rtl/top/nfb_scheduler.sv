@@ -86,6 +86,7 @@ module nfb_scheduler
   logic                         frame_end;
   logic                         block_start;
   logic                         refetch;
+  logic                         beat_busy;
 
   // Check readiness of the enabled slices
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,6 +284,9 @@ module nfb_scheduler
   end
 
   // Register the request, the lane owners and the beat tags
+  // All of these are 0 after a cycle without an issue, so they need a clock only with an issue or beat_valid.
+  assign beat_busy = issue || beat_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_lanes <= '0;
@@ -291,7 +295,7 @@ module nfb_scheduler
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_preamble <= 1'b0;
-    end else begin
+    end else if (beat_busy) begin
       for (int s = 0; s < SLICES; s++) begin
         for (int l = 0; l < LANES; l++) begin
           req_lanes[LANES*s+l] <= issue && cur_owner[l] == OWNER_SLICE + 3'(s);
@@ -305,11 +309,15 @@ module nfb_scheduler
     end
   end
 
+  // Load the owners and signs with each issue
+  // The merge reads them only with beat_valid, the cycle after an issue.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_owner[3*l +: 3] <= cur_owner[l];
+    if (issue) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_owner[3*l +: 3] <= cur_owner[l];
+      end
+      lane_sign <= cur_sign;
     end
-    lane_sign <= cur_sign;
   end
 
 endmodule

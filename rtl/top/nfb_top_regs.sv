@@ -148,6 +148,8 @@ module nfb_top_regs
   logic [31:0]              top_value;
   logic [7:0]               revision;
   logic                     stall_seen;
+  logic                     cfg_busy;
+  logic                     narrow_clk;
 
   // Decode the access
   assign top_region = access_addr[11:8] == 4'h0;
@@ -201,8 +203,17 @@ module nfb_top_regs
     end
   end
 
-  // Write the narrow registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Write the narrow registers behind a gate of their own
+  // Their enable decodes the held access fields, which are not timed to clk, so synthesis would not make it
+  // a clock gate.
+  nfb_clock_gate u_narrow_gate (
+    .clk     (clk),
+    .enable  (in_reset || top_write),
+    .scan_en (scan_en),
+    .gclk    (narrow_clk)
+  );
+
+  always_ff @(posedge narrow_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       shadow_slice_enable <= '1;
@@ -312,11 +323,14 @@ module nfb_top_regs
     cfg_wdata <= access_wdata[15:0];
   end
 
+  // Clock the select and the wait only around an access, since they return to 0 a few cycles after it
+  assign cfg_busy = access_start || cfg_sel != '0 || slice_wait != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_sel <= '0;
       slice_wait <= '0;
-    end else begin
+    end else if (cfg_busy) begin
       for (int s = 0; s < SLICES; s++) begin
         cfg_sel[s] <= cfg_load && slice_index == 2'(s);
       end

@@ -65,6 +65,9 @@ def bench_problem(job):
     return f"{job.version}: exit {job.status}, {failure}, log {job.log}"
 
 
+RESET_INPUTS = ("in:rst_n", "in:reg_rst_n")
+
+
 class Trace:
     def __init__(self, path):
         self.path = path
@@ -120,6 +123,7 @@ def compare_trace(reference_path, candidate_path, names):
     samples = 0
     differing = 0
     first = None
+    resets = None
     left_stream = reference.samples()
     right_stream = candidate.samples()
     while True:
@@ -129,7 +133,18 @@ def compare_trace(reference_path, candidate_path, names):
             break
         if samples == 0 and (reference.columns != candidate.columns or not reference.columns):
             return samples, 0, "the column headers differ or are missing"
+        if samples == 0:
+            resets = {index for index, name in enumerate(reference.columns) if name in RESET_INPUTS}
+            if not resets:
+                return samples, 0, "no reset input among the columns"
         samples += 1
+        # Registers hold no defined value before the first reset, so compare
+        # from the sample on which every reset input has been low once
+        if resets:
+            values = left.split()
+            resets = {index for index in resets if index >= len(values) or values[index] != "0"}
+            if resets:
+                continue
         if left != right:
             differing += 1
             if first is None:

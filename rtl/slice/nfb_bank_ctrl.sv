@@ -62,6 +62,7 @@ module nfb_bank_ctrl
     logic                      half;
     logic [CELL_BITS-1:0]      cell_data;
     logic [BANK_DATA_BITS-1:0] read_data;
+    logic                      read_issued;
 
     // Steer the winner to the SRAM pins
     assign enable = prefetch_wants[b] | read_wants[b] | write_wants[b] | scatter_wants[b];
@@ -83,12 +84,23 @@ module nfb_bank_ctrl
       .rdata (read_data)
     );
 
+    // Note a read on this edge
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_issued <= 1'b0;
+      end else begin
+        read_issued <= enable && !write;
+      end
+    end
+
     // Capture the read data
     // Each read data bit drives this flop alone, because the SRAM access leaves little of the cycle.
+    // The clock gate takes the registered read_issued for the same reason. The lane queue and the
+    // read stream use capture only in the cycle after a read of that bank.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         capture[BANK_DATA_BITS*b +: BANK_DATA_BITS] <= '0;
-      end else begin
+      end else if (read_issued) begin
         capture[BANK_DATA_BITS*b +: BANK_DATA_BITS] <= read_data;
       end
     end

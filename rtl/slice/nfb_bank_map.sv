@@ -80,6 +80,8 @@ module nfb_bank_map
     high_remainder = result[2:0];
   end
 
+  // Load each stage only with a word
+  // The users take out_bank, out_row and out_tag only with out_valid, so the stages hold between words.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
@@ -89,10 +91,12 @@ module nfb_bank_map
       first_tag <= '0;
     end else begin
       first_valid <= in_valid;
-      first_quotient <= high_quotient;
-      first_remainder <= high_remainder;
-      first_low_word <= in_word[4:0];
-      first_tag <= in_tag;
+      if (in_valid) begin
+        first_quotient <= high_quotient;
+        first_remainder <= high_remainder;
+        first_low_word <= in_word[4:0];
+        first_tag <= in_tag;
+      end
     end
   end
 
@@ -116,9 +120,11 @@ module nfb_bank_map
       second_tag <= '0;
     end else begin
       second_valid <= first_valid;
-      second_quotient <= {first_quotient, low_quotient};
-      second_remainder <= low_remainder;
-      second_tag <= first_tag;
+      if (first_valid) begin
+        second_quotient <= {first_quotient, low_quotient};
+        second_remainder <= low_remainder;
+        second_tag <= first_tag;
+      end
     end
   end
 
@@ -135,11 +141,13 @@ module nfb_bank_map
       out_tag <= '0;
     end else begin
       out_valid <= second_valid;
-      for (int b = 0; b < BANKS; b++) begin
-        out_bank[b] <= bank_index == 3'(b);
+      if (second_valid) begin
+        for (int b = 0; b < BANKS; b++) begin
+          out_bank[b] <= bank_index == 3'(b);
+        end
+        out_row <= second_quotient;
+        out_tag <= second_tag;
       end
-      out_row <= second_quotient;
-      out_tag <= second_tag;
     end
   end
 

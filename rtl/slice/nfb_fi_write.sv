@@ -130,8 +130,10 @@ module nfb_fi_write
       if (pair) begin
         fifo_read <= fifo_read + 3'd1;
       end
-      fifo_count <= fifo_count + {3'd0, map_valid} - {3'd0, pair};
-      pending <= pending + {3'd0, generator_valid} - {3'd0, request_valid};
+      if (map_valid || pair || generator_valid || request_valid) begin
+        fifo_count <= fifo_count + {3'd0, map_valid} - {3'd0, pair};
+        pending <= pending + {3'd0, generator_valid} - {3'd0, request_valid};
+      end
     end
   end
 

@@ -5,6 +5,7 @@ module nfb_intake
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 settle,
   input  logic                 bicm_valid,
   input  logic [CELL_BITS-1:0] bicm_cell,
   output logic                 bicm_ready,
@@ -39,8 +40,11 @@ module nfb_intake
     end
   end
 
+  // Take the cell only while ready, as the FIFO writes it only under port_ready
   always_ff @(posedge clk) begin
-    port_cell <= bicm_cell;
+    if (bicm_ready || settle) begin
+      port_cell <= bicm_cell;
+    end
   end
 
   assign skid_valid = port_valid & port_ready;
@@ -67,7 +71,9 @@ module nfb_intake
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count_next;
+      if (skid_valid || pop) begin
+        count <= count_next;
+      end
     end
   end
 

@@ -59,6 +59,8 @@ module nfb_lane_queue
   logic [9:0]                handed_next [2];
   logic [9:0]                left_next [2];
   logic                      wants_next [2];
+  logic                      handed_load [2];
+  logic                      fetched_load [2];
   logic [BANK_DATA_BITS-1:0] storage [2][SLOT_WORDS];
   logic [BANKS-1:0]          walk_bank [2];
   logic [BANK_ADDR_BITS-1:0] walk_row [2];
@@ -165,13 +167,19 @@ module nfb_lane_queue
       arrive_bank <= '0;
     end else begin
       fetch_tag_valid <= fetch && !(req_first && fetch_slot == current);
-      fetch_slot_tag <= fetch_slot;
-      fetch_index <= slot_fetched[fetch_slot][2:0];
-      fetch_bank <= request_bank;
       arrive_valid <= fetch_tag_valid && !(req_first && fetch_slot_tag == current);
-      arrive_slot <= fetch_slot_tag;
-      arrive_index <= fetch_index;
-      arrive_bank <= fetch_bank;
+
+      // Hold the tags between fetches, because each is read only under the valid loaded beside it
+      if (fetch) begin
+        fetch_slot_tag <= fetch_slot;
+        fetch_index <= slot_fetched[fetch_slot][2:0];
+        fetch_bank <= request_bank;
+      end
+      if (fetch_tag_valid) begin
+        arrive_slot <= fetch_slot_tag;
+        arrive_index <= fetch_index;
+        arrive_bank <= fetch_bank;
+      end
     end
   end
 
@@ -232,10 +240,13 @@ module nfb_lane_queue
       lane_cell <= '0;
       short_symbol <= 1'b0;
     end else begin
-      lane_valid <= req_lanes;
-      lane_zero <= req_lanes & ~real_cell;
+      // Skip a lane that was idle on the last beat and is not requested, as it already holds zeros
       for (int l = 0; l < LANES; l++) begin
-        lane_cell[CELL_BITS*l +: CELL_BITS] <= real_cell[l] ? lane_source[l] : '0;
+        if (req_lanes[l] || lane_valid[l]) begin
+          lane_valid[l] <= req_lanes[l];
+          lane_zero[l] <= req_lanes[l] && !real_cell[l];
+          lane_cell[CELL_BITS*l +: CELL_BITS] <= real_cell[l] ? lane_source[l] : '0;
+        end
       end
       short_symbol <= req_first && slot_valid[current] && slot_left[current] != 10'd0;
     end
@@ -279,6 +290,12 @@ module nfb_lane_queue
       end
       wants_next[s] = valid_next[s] && fetched_next[s] != words_next[s]
                       && 9'(fetched_next[s] - handed_next[s][9:1]) < 9'(SLOT_WORDS);
+
+      // Load the counts only where they change
+      handed_load[s] = (req_first && current == 1'(s)) || (take_slot && upcoming == 1'(s))
+                       || (source == 1'(s) && served != '0);
+      fetched_load[s] = (req_first && current == 1'(s)) || (take_slot && upcoming == 1'(s))
+                        || (fetch && fetch_slot == 1'(s));
     end
   end
 
@@ -305,16 +322,22 @@ module nfb_lane_queue
       fetch_valid <= wants_next[current_next] || wants_next[~current_next];
       fetch_slot <= wants_next[current_next] ? current_next : ~current_next;
       for (int s = 0; s < 2; s++) begin
-        slot_valid[s] <= valid_next[s];
         slot_half[s] <= half_next[s];
         slot_words[s] <= words_next[s];
-        slot_fetched[s] <= fetched_next[s];
         slot_arrived[s] <= arrived_next[s];
-        slot_handed[s] <= handed_next[s];
-        slot_left[s] <= left_next[s];
-        for (int k = 0; k < LANES; k++) begin
-          slot_enough[s][k] <= valid_next[s] && left_next[s] > 10'(k);
-          slot_index[s][k] <= handed_next[s][3:0] + 4'(k);
+        if (fetched_load[s]) begin
+          slot_fetched[s] <= fetched_next[s];
+        end
+
+        // Keep slot_enough and slot_index with the counts they follow
+        if (handed_load[s]) begin
+          slot_valid[s] <= valid_next[s];
+          slot_handed[s] <= handed_next[s];
+          slot_left[s] <= left_next[s];
+          for (int k = 0; k < LANES; k++) begin
+            slot_enough[s][k] <= valid_next[s] && left_next[s] > 10'(k);
+            slot_index[s][k] <= handed_next[s][3:0] + 4'(k);
+          end
         end
       end
     end
@@ -331,14 +354,15 @@ module nfb_lane_queue
   end
 
   // Pulse once per underrun cell
-  // Underruns of one beat are spread over the following cycles.
+  // Underruns of one beat are spread over the following cycles. underrun is set whenever the
+  // backlog is nonzero, so both hold while no cell is missing.
   assign backlog_total = backlog + BACKLOG_BITS'(zeros);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       backlog <= '0;
       underrun <= 1'b0;
-    end else begin
+    end else if (underrun || zeros != '0) begin
       underrun <= backlog_total != '0;
       backlog <= backlog_total - BACKLOG_BITS'(backlog_total != '0);
     end

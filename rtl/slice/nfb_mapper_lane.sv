@@ -30,6 +30,9 @@ module nfb_mapper_lane
   logic [5:0]                    gray_i;
   logic [5:0]                    gray_q;
   logic                          level_valid;
+  logic                          level_load;
+  logic                          level_live;
+  logic                          rounded_load;
   logic signed [LEVEL_BITS-1:0]  level_i;
   logic signed [LEVEL_BITS-1:0]  level_q;
   logic [SAMPLE_BITS-1:0]        level_scale;
@@ -98,23 +101,34 @@ module nfb_mapper_lane
   end
 
   // Register the levels and the scale
+  // A level is odd, so level_live marks the levels as nonzero and starts at 1 so that the first
+  // edges load. The scale loads only with the levels, because a zero level gives the rounding half
+  // whatever the scale.
+  assign level_load = in_valid && !in_zero;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_valid <= 1'b0;
+      level_live <= 1'b1;
+      rounded_load <= 1'b1;
     end else begin
       level_valid <= in_valid;
+      level_live <= level_load;
+      rounded_load <= level_load || level_live;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && !in_zero) begin
-      level_i <= level_of(gray_i, order);
-      level_q <= level_of(gray_q, order);
-    end else begin
-      level_i <= '0;
-      level_q <= '0;
+    if (level_load || level_live) begin
+      if (level_load) begin
+        level_i <= level_of(gray_i, order);
+        level_q <= level_of(gray_q, order);
+      end else begin
+        level_i <= '0;
+        level_q <= '0;
+      end
+      level_scale <= header ? header_scale : plp_scale[SAMPLE_BITS*plp +: SAMPLE_BITS];
     end
-    level_scale <= header ? header_scale : plp_scale[SAMPLE_BITS*plp +: SAMPLE_BITS];
   end
 
   // Multiply, add the rounding half and drop the fraction
@@ -129,9 +143,12 @@ module nfb_mapper_lane
   assign product_i = level_i * $signed({1'b0, level_scale}) + HALF;
   assign product_q = level_q * $signed({1'b0, level_scale}) + HALF;
 
+  // Round only after the levels have loaded
   always_ff @(posedge clk) begin
-    rounded_i <= product_i[PRODUCT_BITS-1:SHIFT];
-    rounded_q <= product_q[PRODUCT_BITS-1:SHIFT];
+    if (rounded_load) begin
+      rounded_i <= product_i[PRODUCT_BITS-1:SHIFT];
+      rounded_q <= product_q[PRODUCT_BITS-1:SHIFT];
+    end
   end
 
   // Shift and saturate for the output register

@@ -25,6 +25,7 @@ module nfb_slice
 );
 
   logic                         core_rst_n;
+  logic                         settle;
   logic [LANES-1:0]             request_lanes;
   logic                         request_first;
   logic                         config_select;
@@ -86,6 +87,15 @@ module nfb_slice
     end
   end
 
+  // Mark the first edge after reset
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settle <= 1'b1;
+    end else begin
+      settle <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     config_address <= cfg_addr;
     config_data <= cfg_wdata;
@@ -95,6 +105,7 @@ module nfb_slice
   nfb_intake u_intake (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .settle     (settle),
     .bicm_valid (bicm_valid),
     .bicm_cell  (bicm_cell),
     .bicm_ready (bicm_ready),
@@ -173,8 +184,13 @@ module nfb_slice
     end
   end
 
+  // Load a lane only around its valid samples, as the mapper gives zeros elsewhere
   always_ff @(posedge clk) begin
-    cell_iq <= sample;
+    for (int l = 0; l < LANES; l++) begin
+      if (sample_valid[l] || cell_valid[l] || settle) begin
+        cell_iq[IQ_BITS*l +: IQ_BITS] <= sample[IQ_BITS*l +: IQ_BITS];
+      end
+    end
   end
 
   // Hold the registers

@@ -65,6 +65,10 @@ module nfb_slice_regs
   logic [15:0] short_symbols;
   logic [15:0] frame_errors;
   logic [15:0] read_value;
+  logic        reading;
+  logic        in_reset;
+  logic        underruns_clock;
+  logic        short_symbols_clock;
 
   // Count an event unless the counter is full
   function automatic logic [15:0] saturating_count(input logic [15:0] count, input logic event_pulse);
@@ -138,14 +142,46 @@ module nfb_slice_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dummy_count <= '0;
-      underruns <= '0;
-      short_symbols <= '0;
       frame_errors <= '0;
     end else begin
       dummy_count <= saturating_count(dummy_count, dummy_inserted);
-      underruns <= saturating_count(underruns, underrun);
-      short_symbols <= saturating_count(short_symbols, short_symbol);
       frame_errors <= saturating_count(frame_errors, frame_error);
+    end
+  end
+
+  // Gate the counters of registered events
+  // Synthesis folds an enable that comes straight from a register into the
+  // carry of the count and leaves nothing to gate, so these two get their own
+  // gates, open in reset as in the PLP table.
+  assign in_reset = !rst_n;
+
+  nfb_clock_gate u_underruns_gate (
+    .clk     (clk),
+    .enable  (in_reset || underrun),
+    .scan_en (scan_en),
+    .gclk    (underruns_clock)
+  );
+
+  nfb_clock_gate u_short_symbols_gate (
+    .clk     (clk),
+    .enable  (in_reset || short_symbol),
+    .scan_en (scan_en),
+    .gclk    (short_symbols_clock)
+  );
+
+  always_ff @(posedge underruns_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      underruns <= '0;
+    end else begin
+      underruns <= saturating_count(underruns, underrun);
+    end
+  end
+
+  always_ff @(posedge short_symbols_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      short_symbols <= '0;
+    end else begin
+      short_symbols <= saturating_count(short_symbols, short_symbol);
     end
   end
 
@@ -188,13 +224,18 @@ module nfb_slice_regs
   end
 
   // Register the read data for the port, 0 outside a read
+  // The data returns to 0 on the edge after a read and then holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      reading <= 1'b0;
       read_data <= '0;
-    end else if (access && !write) begin
-      read_data <= read_value;
     end else begin
-      read_data <= '0;
+      reading <= access && !write;
+      if (access && !write) begin
+        read_data <= read_value;
+      end else if (reading) begin
+        read_data <= '0;
+      end
     end
   end
 

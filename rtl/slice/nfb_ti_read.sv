@@ -175,8 +175,10 @@ module nfb_ti_read
         fifo_read <= fifo_read + 2'd1;
         pending_read <= pending_read + 2'd1;
       end
-      fifo_count <= fifo_count + {2'd0, map_valid} - {2'd0, pop};
-      pending <= pending + {2'd0, issue} - {2'd0, pop};
+      if (map_valid || issue || pop) begin
+        fifo_count <= fifo_count + {2'd0, map_valid} - {2'd0, pop};
+        pending <= pending + {2'd0, issue} - {2'd0, pop};
+      end
     end
   end
 
@@ -222,11 +224,17 @@ module nfb_ti_read
       arrive_half <= 1'b0;
     end else begin
       fetch_valid <= pop;
-      fetch_bank <= request_bank;
-      fetch_half <= fifo_half[fifo_read];
       arrive_valid <= fetch_valid;
-      arrive_bank <= fetch_bank;
-      arrive_half <= fetch_half;
+
+      // Hold the tags between reads, because the cell queue takes arrive_word only with arrive_valid
+      if (pop) begin
+        fetch_bank <= request_bank;
+        fetch_half <= fifo_half[fifo_read];
+      end
+      if (fetch_valid) begin
+        arrive_bank <= fetch_bank;
+        arrive_half <= fetch_half;
+      end
     end
   end
 
@@ -258,8 +266,10 @@ module nfb_ti_read
       if (cell_take) begin
         cell_read <= cell_read + 3'd1;
       end
-      cell_count <= cell_count + {3'd0, arrive_valid} - {3'd0, cell_take};
-      outstanding <= outstanding + {3'd0, issue} - {3'd0, cell_take};
+      if (arrive_valid || issue || cell_take) begin
+        cell_count <= cell_count + {3'd0, arrive_valid} - {3'd0, cell_take};
+        outstanding <= outstanding + {3'd0, issue} - {3'd0, cell_take};
+      end
     end
   end
 

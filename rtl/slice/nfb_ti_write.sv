@@ -257,8 +257,10 @@ module nfb_ti_write
       if (pop) begin
         fifo_read <= fifo_read + 2'd1;
       end
-      fifo_count <= fifo_count + {2'd0, map_valid} - {2'd0, pop};
-      pending <= pending + {2'd0, issue} - {2'd0, pop};
+      if (map_valid || issue || pop) begin
+        fifo_count <= fifo_count + {2'd0, map_valid} - {2'd0, pop};
+        pending <= pending + {2'd0, issue} - {2'd0, pop};
+      end
     end
   end
 

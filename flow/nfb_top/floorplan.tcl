@@ -87,6 +87,21 @@ foreach inst [$block getInsts] {
 # Cut the rows under the macros
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Close the pocket between the die's west edge and the first preamble SRAM's
+# halo. No spare group fits in its 10 um, and in release 1.2 eight cells there
+# lay 206 um from the nearest group.
+set pocket_x [ord::microns_to_dbu [expr {$preamble_x - $sram_halo}]]
+set pocket_y [ord::microns_to_dbu [expr {$sram_height + $sram_halo}]]
+set pocket_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $pocket_x && [$box yMin] < $pocket_y} {
+    odb::dbRow_destroy $row
+    incr pocket_rows
+  }
+}
+puts "floorplan: $pocket_rows rows of the pocket west of the first SRAM removed"
+
 # Cut back the rows that reach past the core under the notch. The floorplan
 # kept one whose top edge lies 0.38 um short of the notch, past the core's
 # outline, and the grid drew no rail on that edge, so the cells in it had
@@ -140,7 +155,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend excluded -exclude bottom:[expr {[microns [$box xMin]] - $sram_halo}]-[expr {[microns [$box xMax]] + $sram_halo}]
 }
-lappend excluded -exclude left:0-$bicm_low -exclude left:$strip_height-$die_height -exclude top:* -exclude right:*
+lappend excluded -exclude bottom:0-$preamble_x -exclude left:0-$bicm_low -exclude left:$strip_height-$die_height \
+  -exclude top:* -exclude right:*
 set pin_arguments [list -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded]
 
 # Swap the registers for scan flops ahead of the grid

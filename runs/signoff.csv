@@ -2,36 +2,38 @@ name,figure,value
 nfb_slice,bench_lanes,2
 nfb_slice,bench_request_latency,8
 nfb_slice,bench_symbol_cycles,1712
-nfb_slice,cell_area_um2,358422
+nfb_slice,cell_area_um2,339327
 nfb_slice,core_area_um2,892511
 nfb_slice,die_area_um2,1.1752e+06
-nfb_slice,excepted_endpoints,5544
+nfb_slice,excepted_endpoints,5570
 nfb_slice,exceptions,7
-nfb_slice,hold_slack_ns,0.112945
+nfb_slice,hold_slack_ns,0.107077
 nfb_slice,max_delays_ns,12
 nfb_slice,period_ns,7.692
-nfb_slice,power_mw,22.3491
-nfb_slice,setup_slack_ns,0.448217
-nfb_slice,synth_cells,16957
-nfb_slice,timed_endpoints,22511
-nfb_slice,wire_length_um,1.00326e+06
+nfb_slice,power_mw,7.47834
+nfb_slice,setup_slack_ns,0.531843
+nfb_slice,symbol_energy_nj,98.48
+nfb_slice,synth_cells,13113
+nfb_slice,timed_endpoints,23732
+nfb_slice,wire_length_um,943150
 nfb_top,bench_lanes,2
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,350266
+nfb_top,cell_area_um2,335849
 nfb_top,core_area_um2,8.73799e+06
 nfb_top,die_area_um2,8.77192e+06
-nfb_top,excepted_endpoints,4068
+nfb_top,excepted_endpoints,4172
 nfb_top,exceptions,18
-nfb_top,hold_slack_ns,0.089604
+nfb_top,hold_slack_ns,0.104751
 nfb_top,max_delays_ns,23.384
 nfb_top,period_ns,7.692
-nfb_top,power_mw,110.214
-nfb_top,setup_slack_ns,0.414034
+nfb_top,power_mw,39.8345
+nfb_top,setup_slack_ns,0.624606
+nfb_top,symbol_energy_nj,524.569
 nfb_top,symbol_overhead_cycles,8
-nfb_top,synth_cells,13560
-nfb_top,timed_endpoints,15598
-nfb_top,wire_length_um,1.91289e+06
+nfb_top,synth_cells,10596
+nfb_top,timed_endpoints,16281
+nfb_top,wire_length_um,1.83846e+06
 nfb_top_eco,bench_lanes,2
 nfb_top_eco,bench_request_latency,8
 nfb_top_eco,bench_symbol_cycles,1712

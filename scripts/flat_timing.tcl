@@ -46,7 +46,20 @@ proc read_budgets {mode} {
   set values {}
   set period ""
   set groups {}
+  set synthesis_only 0
   foreach line [sdc_lines $path] {
+    # Skip the branch that synthesis alone reads, where the reset pin is
+    # timed to the clock instead of bounded
+    if {[string match {*synthesis_reset_timed*} $line]} {
+      set synthesis_only 1
+      continue
+    }
+    if {$synthesis_only} {
+      if {[regexp {^\s*\}\s*else\s*\{} $line]} {
+        set synthesis_only 0
+      }
+      continue
+    }
     if {[regexp {^\s*set\s+(\w+)\s+([-0-9.]+)\s*$} $line -> name value]} {
       dict set values $name $value
     }

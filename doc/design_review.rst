@@ -16,7 +16,9 @@ signoff-04. All eleven passed again in the bench checks of release-1.0
 (commit ``8bfaf72``) and release-1.1 (commit ``bc0be4e``), each with
 ``signoff run ... --release`` at both levels. ``stall_seen`` joined in
 release 1.2, whose bench check ran all twelve on the changed top
-(release-1.2). No miss is listed in ``signoff/pending``.
+(release-1.2). Release 1.3 ran all twelve again on its new RTL at both
+levels, with the testbench locked as 1.2 had it (release-1.3). No miss is
+listed in ``signoff/pending``.
 
 =================== ======== ==========================================
 run                 result   figures
@@ -271,3 +273,77 @@ assertion that its credits never exceed 11.
      - Model preamble tests. ``preamble`` with late, partial and restarted
        blocks.
      - model passed; ``preamble`` passed
+   * - PW-1
+     - high
+     - Power measure P1 (clock gates from synthesis). A gate without a test
+       enable stops the clock of every register behind it whenever its
+       enable is low, so in shift the chains would hold still there and
+       break.
+     - Layout swaps each synthesized ``sg13g2_lgcp_1`` for
+       ``sg13g2_slgcp_1`` with ``scan_en`` on ``SCE``, as it swaps the flops.
+     - ``make scan-shift`` through all 21 chains of the final netlists;
+       sign-off's shift-mode timing and equivalence at both levels.
+     - all passed (release-1.3)
+   * - PW-2
+     - high
+     - Power measure P1. Synthesis reads the resets as timed to their clocks
+       so that it gates the registers behind them. Were that reading to
+       reach layout or sign-off, the reset pins would lose their bounds.
+     - Only synthesis sets ``synthesis_reset_timed``; layout and sign-off
+       read the constraints of 1.2.
+     - Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks: 7
+       exceptions in the partition and 18 at the top, and the same
+       ``max_delay`` sums as in 1.2.
+     - all passed (release-1.3)
+   * - PW-3
+     - high
+     - Power measure P2 (register enables). A register that now holds where
+       it used to reload shows a stale value at a port if any reader takes
+       it without its valid, for example the merge's ``out_iq`` between
+       beats.
+     - Every hold rests on readers that take the register only with the
+       valid that loads it; other enables skip only loads of the value
+       already held.
+     - ``make port-compare``: every input and output of the top and of each
+       partition at every clock edge of all 15 bench runs, equal to 1.2's
+       RTL from the first reset; the twelve bench runs.
+     - 15 of 15 equal, all runs passed (release-1.3); no proof covers
+       other input sequences
+   * - PW-4
+     - medium
+     - Power measure P2. A register without reset that loads only with its
+       valid stays unknown after the reset, so a four-state run or a
+       gate-level start from X shows X at the ports.
+     - Such registers also load in every cycle of the reset, through a flag
+       that the reset sets.
+     - ``make xcheck``; sign-off's gate-level runs; the port comparison,
+       which compares unknown bits as values.
+     - all passed (release-1.3)
+   * - PW-5
+     - medium
+     - Power measure P2. An enable in front of the SRAM read capture would
+       add logic to the SRAM read path, which binds the clock.
+     - The capture's gate takes a flag registered on the read itself
+       (``read_issued``), so the read data pin keeps its one wire.
+     - Sign-off's setup at slow; the capture registers' D pins in the final
+       netlist.
+     - passed (release-1.3)
+   * - PW-6
+     - medium
+     - Next base: a buffer at the top's ``clk`` pin delays both clock
+       branches, and a change in the SRAM branch's lead or in the balance
+       with the partitions would move hold and the port budgets.
+     - One ``sg13g2_buf_8`` beside the pin drives both branches, so both
+       gain the same delay.
+     - The flow's SRAM lead figure; flat timing with the partition budgets
+       in all four instances; the pin's capacitance in the top's Liberty.
+     - passed (release-1.3)
+   * - PW-7
+     - medium
+     - Next base: a new reset tree could break recovery or removal in shift,
+       where ``rst_n`` reaches the registers through the bypass.
+     - The tree carries both modes' reset through the same buffers; its long
+       wires are repeated with held sizes.
+     - Sign-off's recovery and removal checks in both modes at every
+       corner.
+     - passed (release-1.3)

@@ -340,8 +340,8 @@ The partition has four scan chains on ``clk``, from ``scan_in[c]`` to
 ``scan_out[c]``. Its registers are swapped for muxed scan flops after the
 floorplan and stitched by location after the first global placement, so the
 chains exist only in the layout's netlist. In the RTL ``scan_out`` is tied to
-0. The chains hold 802 flops each, and every chain shifts through in the final
-netlist (verify-01). The first flop of every synchronizer stays out of the
+0. The chains hold 804 or 805 flops (release-1.3), and every chain shifts
+through in the final netlist. The first flop of every synchronizer stays out of the
 chains.
 
 ``scan_en`` selects shift and also opens every clock gate, as its test enable.
@@ -367,8 +367,8 @@ While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
 Metal-only changes
 ------------------
 
-Release 1.1 is the base for fixes that change metal and via masks only. Each
-level carries spare cells for them (*Nitratine-FB plan*, section Spare
+Release 1.3 is the base for fixes that change metal and via masks only.
+Each level carries spare cells for them (*Nitratine-FB plan*, section Spare
 cells), and the ID register's revision byte can be changed on metal
 (section Revision). ``make check-spares BLOCK=... STAGE=finish`` lists every
 spare by kind and location in ``build/BLOCK/spares_finish.txt``.
@@ -380,17 +380,18 @@ are rebuilt from committed files by checking out the release commit, linking
 an empty ``build/`` and running ``make handoff BLOCK=nfb_slice`` and then
 ``make handoff BLOCK=nfb_top`` (``make signoff RELEASE=1`` does the same and
 signs off). Build with the default ``THREADS=8``, because the layout repeats
-exactly only at a fixed thread count, and the flow's stamps hold it.
+exactly only at a fixed thread count, and the flow's stamps hold it: a level
+built once at 4 threads reruns every stage at 8.
 
 To show that a rebuilt database is the released one, compare the base-layer
 digests that ``make handoff`` writes into ``build/handoff/BLOCK/BLOCK.base.txt``
 with those of the release record:
 
 =============  ====================================================================
-level          ``base_sha256`` of release 1.1 (release-1.1)
+level          ``base_sha256`` of release 1.3 (release-1.3)
 =============  ====================================================================
-``nfb_slice``  ``84421dda87e7752c85f179c3d97695782ad7e04c89f59f208e7b6cd1b1eeae2c``
-``nfb_top``    ``417d685d391f996facc5906fc10834e5adb17e218b79bf276901aa0004cd1cb1``
+``nfb_slice``  @SLICE@
+``nfb_top``    @TOP@
 =============  ====================================================================
 
 The digest covers every GDS layer but Metal1 to TopMetal2 and their vias,
@@ -400,27 +401,13 @@ so compute it again on the fixed GDS (``python3 scripts/base_layers.py GDS
 --top BLOCK -o FILE``, with KLayout's Python module). A fix on the partition
 changes the top's digest only if it changes the partition's base layers.
 
-Release 1.2 made the first such change, on the top (runs/eco-1.2). Its
-script, ``flow/nfb_top/metal_eco.tcl``, names every pin that moves with
-``eco_connect`` and every tie pair that swaps with ``eco_swap_drivers``;
-``flow/lib/metal_eco.tcl`` does the rest and ``make finish
-BLOCK=nfb_top BUILD=build/nfb_top_eco`` runs it on the 1.1 top, which ``make
-base`` rebuilds from commit ``bc0be4e`` in ``build/base-1.1``. The stage:
-
-1. merges the start's GDS and stops unless its base-layer digest is 1.1's;
-2. moves the pins, and takes the wires off every touched net that loses a
-   pin;
-3. holds every other net as fixed shapes of a special net, so that the
-   router can neither reroute nor move it;
-4. routes each touched net that only gains pins as a branch of its own to
-   the nearest segment of its old wire, which it keeps, and routes the rest
-   whole, on Metal2 and Metal3;
-5. splices the new wires into the start's DEF, takes out the fill within
-   1 um of them, and checks that every other net's text is the start's;
-6. reads the spliced DEF back for the database, the reports and the GDS.
-
-For your own change, write a script of the same kind for the level and add
-its spares to the review table. Expect these traps:
+Release 1.2 was such a change on the 1.1 top (runs/eco-1.2). Its flow, the
+make rules, the patch script and the splice of the new wires into the
+start's DEF, stands at its commit ``d911020``: the stage checked the start's
+base-layer digest, moved the pins of spares and tie twins, held every other
+net as fixed shapes, routed the touched nets on Metal2 and Metal3 and
+spliced them back. A change to release 1.3 takes that flow from there, with
+the start and its digest set to 1.3's, and the traps that 1.2 met:
 
 - The router reroutes a touched net whole. The clock leaf that gained the
   new flop lost its Metal4 jumper that way, and Via3 and Metal4 changed,
@@ -432,45 +419,18 @@ its spares to the review table. Expect these traps:
   cannot add. The stage takes any such cell out again, and judges antennas
   on the spliced layout.
 - Sign-off's ``[frozen] layers`` names the layers held unchanged, so list
-  every layer that the change must not touch (Via3 to TopMetal2 here).
+  every layer that the change must not touch.
 - A flop taken from a spare is clocked from a leaf with room under the
-  fanout limit of 8. Near the register block only the clock gates' leaves
-  had room, so the flop is clocked 0.28 ns ahead of the gated read data
-  registers at the fast corner, and three spares in its scan path keep the
-  hold margin. The new branch on that leaf also delays the gate's clock,
-  0.15 ns at slow, which moves hold into the gated registers.
+  fanout limit of 8. In release 1.3 most registers hang on clock gates of
+  eight, so a spare flop clocked from a gate's net moves that gate to nine
+  loads: take a free leaf of the register tree instead.
 - A spare tie cell has no connection at the start, so sign-off's netlist
   leaves it out there and counts it as added once it drives a pin. Joining
   a NAND's inputs serves where a constant would.
-- Sign-off's ``record`` check needs rows for the new configuration's name:
-  run ``signoff run signoff/nfb_top_eco.toml --only ... --record`` on the
-  changed layout and commit ``runs/signoff.csv``.
+- Sign-off's ``record`` check needs rows for the new configuration's name.
 
-The stage took about a minute on 8 threads (62 s in CI: the start's GDS
-and digest half of it, global and detailed routing of the 28 nets two
-seconds), and ``make handoff`` two more. The whole release, with 1.1 rebuilt
-from its sources and both sign-offs, took 23 minutes (release-1.2). The spares
-left near each block of the top after release 1.2, as groups within 150 um
-of the block's centre (with those untouched by the change):
-
-================  ========================================
-block             spare groups within 150 um
-================  ========================================
-``u_regs``        7, 20, 31, 32 (7, 31 and 32 untouched)
-``u_scheduler``   4, 20, 23 (none untouched)
-``u_merge``       3, 23 (3 untouched)
-``u_out_queue``   8, 21, 42 (all untouched)
-``u_reg_port``    6, 37 (both untouched)
-``u_pilot_map``   17 (untouched)
-``u_preamble``    5, 28 (both untouched)
-================  ========================================
-
-Groups 4, 20 and 23 still hold their unused kinds: group 4 all but its
-a21o, group 20 all but its NAND and NOR, group 23 its NOR and its tie cells.
-``make check-spares`` lists each spare as ``spare`` or ``used``.
-
-The revision byte changes in the same way: move each changed bit's net from
-its tie cell's output to its twin's, change ``REVISION`` in
-``rtl/top/nfb_top_regs.sv`` and the value that ``make check-spares`` expects,
-so that the RTL, the testbench and equivalence follow the layout.
-
+No spare of release 1.3 is used. The partition has 46 groups (2.1% of its
+cell area) and the top @TOPGROUPS@ groups (@TOPSHARE@), and every logic cell
+lies within 150 um of a group: the pocket west of the preamble's first
+SRAM, where eight cells lay 206 um from the nearest group in 1.2, has no
+rows since 1.3.

@@ -372,7 +372,19 @@ four partitions and top 72,990      81,431      96,061
 ======================= =========== =========== ===================
 
 Both lane counts lie below the size first estimated for the design, and two
-lanes come nearest it, so ``LANES`` stays 2. Three and four lanes are excluded
+lanes come nearest it, so ``LANES`` stays 2.
+
+Release 1.3 gates the register banks' clocks at synthesis (section Power), so
+the enables' multiplexers go, and the counts fall to these, which are now the
+planned size:
+
+======================= =========== =====================
+cells, ``LANES`` 2      synthesized routed, fill aside
+======================= =========== =====================
+partition               13,113      16,420
+top (own logic)         10,596      16,240
+four partitions and top 63,048      81,920
+======================= =========== ===================== Three and four lanes are excluded
 by the bank plan (see Bank load).
 
 Clocks, resets and test
@@ -399,9 +411,10 @@ Scan is full scan with muxed flops, swapped after the floorplan and stitched by
 location after the first global placement. Each partition has four chains on
 ``clk`` (16 in all). The top has four on ``clk`` and one on ``reg_clk``. Every
 chain has its own ``scan_in``/``scan_out`` pair at the top, so there are 21.
-The partitions' chains hold 802 flops each, the top's ``clk`` chains 757 or
-758 and its ``reg_clk`` chain 81, and every chain shifts through in the final
-netlists (verify-01).
+The partitions' chains hold 804 or 805 flops, the top's ``clk`` chains 759 or
+760 and its ``reg_clk`` chain 81 (release-1.3), and every chain shifts through
+in the final netlists. The clock gates are not in the chains: their test
+enable, ``scan_en``, holds them open while the chains shift.
 
 SRAM read path
 ~~~~~~~~~~~~~~

@@ -61,10 +61,18 @@ def port_names(text):
 
 def read_sdc(path, variables, constraints):
     """Collect delays per port pattern; follow sourced project files."""
+    synthesis_only = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.split("#", 1)[0].strip()
             if not line:
+                continue
+            # Skip the branch that synthesis alone reads
+            if "synthesis_reset_timed" in line:
+                synthesis_only = True
+                continue
+            if synthesis_only:
+                synthesis_only = not re.match(r"\}\s*else\s*\{", line)
                 continue
             match = re.match(r"source\s+(constraints/\S+)$", line)
             if match:

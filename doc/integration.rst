@@ -320,18 +320,21 @@ workload.
 Clock
 -----
 
-The partition builds its own tree from its ``clk`` pin. At the slow corner
-the register tree has 0.91 to 0.98 ns of latency, and the SRAM branch arrives
-about 0.5 ns earlier, so the SRAM reads gain that much (slice-02-full-size).
-The Liberty gives this insertion delay as the ``clk`` pin's
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+The partition builds its own tree from its ``clk`` pin, of ``buf_4`` and
+``buf_8``, with almost every register behind one of 416 clock gates of up to
+eight registers. At the slow corner its registers' mean latency is 1.18 ns,
+and the SRAM branch arrives about 0.5 ns earlier, so the SRAM reads gain that
+much. The Liberty gives this insertion delay as the ``clk`` pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. ``scan_en`` opens
+every gate, so the chains shift as before.
 
 The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
 balance for the budgets to hold. In flat timing at slow in func mode the
-mean arrival is 1.975 ns at the top's registers and 1.830 to 1.874 ns in the
-four partitions (release-1.1).
+mean arrival is 2.813 ns at the top's registers and 2.586 to 2.736 ns in the
+four partitions (release-1.3), and the top's ``clk`` pin meets one
+``sg13g2_buf_8``.
 
 Scan
 ----
@@ -390,8 +393,8 @@ with those of the release record:
 =============  ====================================================================
 level          ``base_sha256`` of release 1.3 (release-1.3)
 =============  ====================================================================
-``nfb_slice``  @SLICE@
-``nfb_top``    @TOP@
+``nfb_slice``  ``481c7d996af7a68e56fab43a91c7606a15c8b88d28318243e740d2a9d7f79a73``
+``nfb_top``    ``52217bce5bafb968f15a73be8151c415db6f14d089a9fb6f989d48059024bef0``
 =============  ====================================================================
 
 The digest covers every GDS layer but Metal1 to TopMetal2 and their vias,
@@ -430,7 +433,7 @@ the start and its digest set to 1.3's, and the traps that 1.2 met:
 - Sign-off's ``record`` check needs rows for the new configuration's name.
 
 No spare of release 1.3 is used. The partition has 46 groups (2.1% of its
-cell area) and the top @TOPGROUPS@ groups (@TOPSHARE@), and every logic cell
+cell area) and the top 52 groups (2.4%), and every logic cell
 lies within 150 um of a group: the pocket west of the preamble's first
 SRAM, where eight cells lay 206 um from the nearest group in 1.2, has no
 rows since 1.3.

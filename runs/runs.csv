@@ -26,3 +26,11 @@ release-1.1,2026-12-22,nfb_top,signoff,0.838,0.000,0.099,0,0,5501976
 release-1.2,2026-12-23,nfb_slice,signoff,0.448,0.000,0.113,0,0,757022
 release-1.2,2026-12-23,nfb_top,signoff,0.838,0.000,0.099,0,0,5501976
 respin-1.2,2026-12-23,nfb_top,signoff,0.414,0.000,0.090,0,0,5501374
+power-02-clock-gating,2026-12-23,nfb_slice,finish,0.452,0.000,0.110,0,0,742091
+power-02-clock-gating,2026-12-23,nfb_top,finish,0.775,0.000,0.060,0,0,5481950
+power-03-clock-tree,2026-12-23,nfb_slice,finish,0.462,0.000,0.099,0,0,733643
+power-03-clock-tree,2026-12-23,nfb_top,finish,1.203,0.000,0.103,0,0,5481205
+power-04-register-enables,2026-12-23,nfb_slice,finish,0.442,0.000,0.098,0,0,737927
+power-04-register-enables,2026-12-23,nfb_top,finish,1.001,0.000,0.096,0,0,
+release-1.3,2026-12-23,nfb_slice,signoff,0.532,0.000,0.107,0,0,737927
+release-1.3,2026-12-23,nfb_top,signoff,0.625,0.000,0.105,0,0,5486956

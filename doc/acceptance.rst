@@ -6,9 +6,11 @@ of both levels with a picture of each, flat timing across both levels in
 every mode and corner, each partition port group's budget beside its flat
 arrival in all four instances, and the partition's port budgets and pins as
 delivered at RTL freeze. Every figure here comes from the run named
-release-1.2 (``runs/release-1.2.rst``), a ``make signoff RELEASE=1`` from a
-clean clone of commit ``d911020``. Its partition is release 1.1's layout, and
-its top is release 1.1's top changed on Metal1 to Metal3 (runs/eco-1.2).
+release-1.3 (``runs/release-1.3.rst``), a ``make signoff RELEASE=1`` from a
+clean clone of commit ``8733ed3``, a new base with every mask rebuilt from
+the RTL. ``make acceptance`` was run in that clone's ``build/`` at commit
+``274e83e``, whose pin table reads the partition's budgets past the branch of
+the constraints that synthesis alone reads.
 
 The files in ``doc/acceptance/`` are written by ``make acceptance`` from that
 run's ``build/`` and say so in their first lines; the tables in them come
@@ -24,7 +26,7 @@ SRAMs' and, for the top, the partitions' layouts, the LEF, Liberty and SPEF
 at slow, typ and fast, the netlist with and without supply connections, and
 the SDC of each mode. The integration notes (*Nitratine-FB partition
 integration*, section Views) list each view with what it is checked against.
-In release-1.2 both levels passed all nine of those checks, and the
+In release-1.3 both levels passed all nine of those checks, and the
 digests of the GDS's base layers are among the views.
 ``doc/acceptance/handoff_sha256.txt`` gives the SHA-256 of every view of
 that run, so that a copy can be matched to it.
@@ -81,14 +83,16 @@ with its budget in each mode as the constraints state it.
 Changes since the freeze, from ``git log 13aba4f..`` on the files that set
 them:
 
-- Ports: none. ``rtl/slice/nfb_slice.sv`` is unchanged since ``13aba4f``.
-  The one RTL change inside the partition since then (verify-02) declares
-  two registers of the interleaver write as packed vectors, so that
-  sign-off's RTL reader names their bits as synthesis does; it changes no
-  port and no function.
-- Budgets: none. ``constraints/nfb_slice.sdc``,
-  ``constraints/nfb_slice_shift.sdc`` and ``constraints/nfb_slice_ports.sdc``
-  are unchanged since ``13aba4f``. Sign-off's ``[[timing.port]]`` entries in
+- Ports: none. Verify-02 declared two registers of the interleaver write
+  as packed vectors, so that sign-off's RTL reader names their bits as
+  synthesis does. Release 1.3 gave registers inside the partition enables
+  for power (runs/power-04), which changed ``rtl/slice/nfb_slice.sv`` and
+  nine other files inside it, and no port and no function at the ports
+  (``make port-compare``).
+- Budgets: none. ``constraints/nfb_slice_shift.sdc`` and
+  ``constraints/nfb_slice_ports.sdc`` are unchanged since ``13aba4f``, and
+  ``constraints/nfb_slice.sdc`` gained only the branch that synthesis alone
+  reads in release 1.3; the pin table of 1.3 equals that of 1.2. Sign-off's ``[[timing.port]]`` entries in
   ``signoff/nfb_slice.toml`` state the same figures. The early input budget
   of 0.3 ns stayed, and the top was changed to meet it (top-09-early-budgets).
 - Pins: none. The partition's floorplan script, ``flow/nfb_slice/floorplan.tcl``,
@@ -102,5 +106,5 @@ What these records do not show
   boxes.
 - The stricter antenna deck across the partitions' edges is not part of
   ``make signoff``; it ran by hand on the layouts of release-1.0
-  (antenna-02-release), release-1.1 and release-1.2, with no violation on
-  any.
+  (antenna-02-release), release-1.1, release-1.2 and release-1.3, with no
+  violation on any.

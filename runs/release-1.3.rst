@@ -34,6 +34,10 @@ alone reads (``unparsed delay in constraints/nfb_slice.sdc``). ``8733ed3``
 makes the reader skip that branch; the layouts and every other result were
 the same.
 
+``make acceptance`` then stopped in the same clone on the pin table's
+reader of the same line; ``b56b523`` makes it skip that branch too, and the
+acceptance records come from the release's ``build/`` at ``274e83e``.
+
 Every mask is new. The base-layer digests:
 
 =============  ====================================================================

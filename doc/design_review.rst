@@ -347,3 +347,15 @@ assertion that its credits never exceed 11.
      - Sign-off's recovery and removal checks in both modes at every
        corner.
      - passed (release-1.3)
+   * - PW-8
+     - medium
+     - Power measure P3 (tree of ``buf_4`` and ``buf_8``). Smaller tree
+       buffers can lengthen the partition's latency, which the top balances
+       against, and widen skew at the port registers, whose budgets count
+       from the mean arrival.
+     - Of six settings, the one kept saves 0.48 mW with 50 ps less latency;
+       the one with ``buf_2`` and ``buf_4``, which saved 0.9 mW but added
+       0.3 ns of latency, was not taken.
+     - power-03; sign-off's clock checks (port skew, clock slew) and hold at
+       both levels; flat timing with every budget in all four instances.
+     - passed (release-1.3)

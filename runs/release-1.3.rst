@@ -145,6 +145,14 @@ reset. No new survivor came with the register enables.
 What else was run
 -----------------
 
+CI's checks (``.ci/run`` with an empty ``HOME``) passed 23 of 23 from a clean
+clone of ``274e83e`` in 12 minutes (``real 11m46.782s``): the model, the
+benches and mutant draws of both levels, the layouts of both levels from
+the RTL through detailed routing and their gates, early sign-off, floorplan,
+spare, equivalence and scan checks, the directed runs, the port comparison
+and the SRAM counts. The 1.1 base and its metal-only change are no longer
+in CI.
+
 The testbench is locked as release 1.2 has it, and ``signoff lock`` passes
 on this commit. The same command in clean clones of the earlier releases
 gives::

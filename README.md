@@ -124,12 +124,13 @@ Open, with figure and cause:
 - The partition's 24 configuration capture registers stay on the free
   clock: their only enable is `cfg_sel`, which arrives 6.2 ns into the
   cycle.
-- The project's equivalence check of the partition reads its clock gates as
-  enables (`clock_gates: as_enables` in `tools/eqcheck/nfb_slice.yaml`):
-  with the gates as cells the checker's control rule gave no answer on
-  `u_regs.header_scale[4]` of the routed netlist, while the synthesized
-  netlist passed. Sign-off's own equivalence and RTL checks passed on both
-  levels.
+- The project's equivalence check of the partition takes its clock gates
+  as the enables that they stand for (its job is in `tools/`). With the
+  gates read as cells, the checker's guard against clock pulses gave no
+  answer on `u_regs.header_scale[4]` of the routed netlist, while the
+  synthesized netlist passed, so glitch-freedom of the gates rests on the
+  library's latched gate and sign-off's clock-gating checks. Sign-off's own
+  equivalence and RTL checks passed on both levels.
 - No run reaches a stall in exactly the clock cycle of a write of 1 to
   `STATUS[3]`; the bench cannot see that cycle (`doc/design_review.rst`,
   CR-1).

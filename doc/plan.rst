@@ -914,3 +914,10 @@ The partition has a testbench of its own, ``tb/nfb_slice_tb.sv``, for what
 only its pins show: inputs held through the reset release, more than 8,192
 short symbols counted exactly, and the configuration read and response
 timing.
+
+Since release 1.3 the testbench is locked as 1.2 has it. A change that must
+keep the function at the ports, as the power measures must, is held to
+release 1.2's RTL by ``make port-compare``: it records every input and output
+of the top and of each partition at every clock edge of every run of both
+testbenches, on the current RTL and on 1.2's from the repository's history,
+and compares them from the first reset on.

@@ -11,8 +11,14 @@ dict set stage_figures eco_hold_before_ns [format %.3f $hold_before]
 if {$setup_before < 0 || $hold_before < 0} {
   lassign [split $signal_layers -] lowest highest
   global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  # Repair only what misses. With hold met, its repair would pad every end
+  # under the flow's margin again: 326 hold buffers in one top build.
+  if {$setup_before < 0} {
+    repair_timing -setup
+  }
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   pull_logic_into_strip
   detailed_placement
   global_route -end_incremental

@@ -16,9 +16,10 @@ set partition_slots {
   u_slice0 {0 1 R0}
 }
 
-# The strip holds 0.55 mm2 beside its SRAMs and their halos, for the top's
-# 0.32 mm2 of placed logic at about the starting utilization of 62%.
-set strip_height 260.0
+# The strip holds 0.497 mm2 beside its SRAMs and their halos, for the top's
+# 0.308 mm2 of placed logic at the starting utilization of 62%. With the
+# partition's 875.1 um and two channels, the notch edge lies exactly on a row.
+set strip_height 246.94
 set channel 40.0
 
 # Floorplan: the IFFT neighbour's box, which the L leaves free in its
@@ -31,7 +32,10 @@ set sram_halo 10.0
 set preamble_pattern *preamble*
 set pilot_pattern *pilot*
 set preamble_x 20.0
-set pilot_x 1720.0
+# The pilot map's SRAM at the strip's east end. Between the preamble buffers
+# and the east of the strip, its band took all the east-west traffic and
+# u_slice2's pins, and global routing was over capacity on 1,529 gcell edges.
+set pilot_x 3184.8
 
 # Floorplan: pins
 set bicm_ports {bicm_valid* bicm_ready* bicm_cell* bicm_l1_valid bicm_l1_ready bicm_l1_cell*}

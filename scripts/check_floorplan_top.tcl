@@ -347,7 +347,18 @@ set utilization [expr {$cell_area / $free}]
 set macro_area 0.0
 foreach inst $macros { set macro_area [expr {$macro_area + double([[$inst getBBox] dx]) * [[$inst getBBox] dy]}] }
 set whole [expr {($cell_area + $spare_area + $macro_area) / abs($area)}]
-result utilization [expr {$utilization <= $target_utilization + 0.005}] [format "cells %.1f%% of the strip's free %.3f mm2 (at most %.0f%%), %.1f%% with the spares, cells and macros %.1f%% of the L" [expr {100 * $utilization}] [expr {$free / pow([$block getDbUnitsPerMicron], 2) / 1e6}] [expr {100 * $target_utilization}] [expr {100 * ($cell_area + $spare_area) / $free}] [expr {100 * $whole}]]
+# The starting utilization is the placed cells' share, within half a point of
+# the target. The tree, hold and timing repair add about three points later,
+# which the area breakdown counts by kind.
+set figures [format "cells %.1f%% of the strip's free %.3f mm2, %.1f%% with the spares, cells and macros %.1f%% of the L" \
+  [expr {100 * $utilization}] [expr {$free / pow([$block getDbUnitsPerMicron], 2) / 1e6}] \
+  [expr {100 * ($cell_area + $spare_area) / $free}] [expr {100 * $whole}]]
+if {$stage eq "place"} {
+  result utilization [expr {abs($utilization - $target_utilization) <= 0.005}] \
+    "$figures (at placement [format %.1f [expr {100 * $target_utilization - 0.5}]] to [format %.1f [expr {100 * $target_utilization + 0.5}]]%)"
+} else {
+  puts "check: utilization  note  $figures (bounded at placement only)"
+}
 
 # Check the routing layers
 lassign [split $signal_layers -] lowest highest

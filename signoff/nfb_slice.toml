@@ -79,11 +79,21 @@ output_ns = [0.0, 6.192]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Outline of release 1.4: 1,300 x 875.1 um, at the starting utilization of 63%
+[[goal]]
+figure = "die_area_um2"
+max = 1137630
+
 # Power on the workload, 15% below release 1.2's 22.35 mW, and the energy of
 # one data symbol, power times the symbol time
 [[goal]]
 figure = "power_mw"
 max = 19.0
+
+# Power within 3% of release 1.3's 7.478 mW
+[[goal]]
+figure = "power_mw"
+max = 7.70
 
 [[goal]]
 figure = "symbol_energy_nj"

@@ -13,6 +13,17 @@ gds = "build/nfb_top/final.gds"
 figure = "power_mw"
 max = 93.7
 
+# Chip power within 3% of release 1.3's 39.835 mW
+[[goal]]
+figure = "power_mw"
+max = 41.0
+
+# Bounding box of release 1.4's L: 3,980 x 2,162.04 um, at the starting
+# utilization of 62% in the strip
+[[goal]]
+figure = "die_area_um2"
+max = 8604920
+
 [[goal]]
 figure = "symbol_energy_nj"
 value = "power_mw * bench_symbol_cycles * period_ns / 1000"

@@ -439,9 +439,13 @@ proc spare_sites {sram_master regions} {
   dict for {macro registers} $captures {
     lappend sites [list capture:$macro {*}[instances_centre $registers]]
   }
-  foreach {label pattern} $regions {
+  # A region is a name pattern, and any more patterns that it leaves out
+  foreach {label patterns} $regions {
+    set pattern [lindex $patterns 0]
+    set excluded [lrange $patterns 1 end]
     set insts [lmap inst [[ord::get_db_block] getInsts] {
       if {![string match $pattern [$inst getName]] || [[$inst getMaster] isBlock]} continue
+      if {[matches_any [$inst getName] $excluded]} continue
       set inst
     }]
     lappend sites [list $label {*}[instances_centre $insts]]

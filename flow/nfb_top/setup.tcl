@@ -84,10 +84,12 @@ set spare_cells {sg13g2_dfrbp_1 sg13g2_mux2_2 sg13g2_a21o_2 sg13g2_nand2_2 sg13g
   sg13g2_inv_2 sg13g2_buf_2 sg13g2_tiehi sg13g2_tielo}
 set spare_pitch 0
 set spare_reach 130.0
+# The preamble builder leaves out its buffers' SRAM side, which the capture
+# groups serve, since the unit's centre otherwise falls over an SRAM.
 set spare_regions {
   merge u_merge.*
   scheduler u_scheduler.*
-  preamble u_preamble.*
+  preamble {u_preamble.* u_preamble.g_buffer* u_preamble.captured*}
   register_port u_reg_port.*
 }
 

@@ -359,3 +359,60 @@ assertion that its credits never exceed 11.
      - power-03; sign-off's clock checks (port skew, clock slew) and hold at
        both levels; flat timing with every budget in all four instances.
      - passed (release-1.3)
+   * - AR-1
+     - high
+     - Area recovery (release 1.4). At 62% of the strip's free area, and
+       with 13 um less band above the strip's SRAMs, global routing can run
+       over capacity and detailed routing can detour long wires past what
+       the global routes estimated.
+     - The pilot map's SRAM moved to the strip's east end, so that no
+       through traffic crosses an SRAM's band. Outlines are judged at
+       placement and global routing before detailed routing.
+     - area-03 and area-04: gcell edges over the adjusted capacity, the
+       congestion report by area, setup at global routing and routed;
+       sign-off's slack at both levels.
+     - failed with the SRAM in the middle (1,529 edges, +0.076 ns routed);
+       passed with it at the east end (16 edges, +0.991 ns at sign-off,
+       area-04)
+   * - AR-2
+     - high
+     - Area recovery. Partitions closer to the strip and to each other shorten
+       the top's wires into them, so inputs can arrive before the
+       partition's minimum budget and hold can fail across the pins.
+     - The tree stage's delay cells on early partition inputs and the hold
+       repair at the tree and global routes stay as in 1.3, with the hold
+       margin of 0.1 ns (a build at 0.05 ns and one without the global-route
+       repair were tried, area-03 and area-05).
+     - Flat timing with every partition budget in all four instances, in
+       both modes at every corner; sign-off's hold at both levels.
+     - passed: 402 of 402 budgets, flat hold +0.069 ns (area-04; the build
+       without the global-route repair read +0.034 ns)
+   * - AR-3
+     - medium
+     - Area recovery. A smaller die has fewer straps and a denser strip, so
+       the static drop could rise past each level's share of 2.5%.
+     - The grid scripts are unchanged and follow the outline; the
+       partitions' TopMetal1 pins keep their pitch.
+     - Sign-off's ir check at both levels.
+     - see release-1.4
+   * - AR-4
+     - medium
+     - Area recovery. With a shorter strip and the pilot map's SRAM moved,
+       the spare groups may no longer reach every logic cell, and a unit's
+       centre can fall over an SRAM where no group fits.
+     - The cover of groups is rebuilt from the new placement; the preamble
+       builder's group leaves out the buffers' SRAM side, which the capture
+       groups serve.
+     - ``make check-spares`` at both levels on the final DEFs.
+     - failed once on the preamble's group (63.9 um, area-04); passed with
+       the builder's group (12.0 um, 48 groups, farthest cell 135.3 um)
+   * - AR-5
+     - medium
+     - Area recovery. The partition's west, east and north edges are 29 um
+       shorter, and a pin moved with the outline would change the top's
+       channel repeaters and every mirrored instance.
+     - All 126 signal pins stay on the south edge between the south SRAMs,
+       whose edge keeps its length.
+     - The pins of the new abstract LEF compared with 1.3's; the
+       partition's floorplan check.
+     - passed: all 126 pins at the same layer and rectangle as in 1.3

@@ -240,16 +240,16 @@ corner. ``initialize_floorplan`` takes the L as a polygon, and every stage of
 the top has run on it since top-01-outline. The hand-off LEF will give the L as
 its outline (OVERLAP shapes), so that it does not cover the neighbour.
 
-The figures below are those of top-05-partition-abstract, the first top run
-with the partition's own abstract.
+The figures below are those of release 1.4, whose outlines are derived in
+section Sizes (area-02 to area-04).
 
 ============================ ==================== ===========
 figure                       size                 area (mm2)
 ============================ ==================== ===========
-bounding box                 3.980 x 2.204 mm     8.772
+bounding box                 3.980 x 2.16204 mm   8.605
 notch (IFFT neighbour)       x 1.34 to 3.98,      2.534 (29%)
-                             y 1.244 to 2.204
-L                                                 6.238
+                             y 1.20204 to 2.16204
+L                                                 6.071
 limit                                             7.0
 ============================ ==================== ===========
 
@@ -263,32 +263,38 @@ limit                                             7.0
      - orientation
    * - top strip (all top logic and its three SRAMs)
      - 0 to 3.98
-     - 0 to 0.26
+     - 0 to 0.24694
      -
    * - ``u_slice1``
      - 0 to 1.30
-     - 0.30 to 1.204
+     - 0.28694 to 1.16204
      - R0
    * - ``u_slice2``
      - 1.34 to 2.64
-     - 0.30 to 1.204
+     - 0.28694 to 1.16204
      - R0
    * - ``u_slice3``
      - 2.68 to 3.98
-     - 0.30 to 1.204
+     - 0.28694 to 1.16204
      - MY
    * - ``u_slice0``
      - 0 to 1.30
-     - 1.244 to 2.148
+     - 1.20204 to 2.07714
      - R0
    * - notch (outside the L)
      - 1.34 to 3.98
-     - 1.244 to 2.204
+     - 1.20204 to 2.16204
      -
 
-The L's upper arm is kept 0.96 mm high, the IFFT neighbour's height, so the
-neighbour's box stays free although ``u_slice0`` is only 0.904 mm high. This
-leaves 56 um spare above ``u_slice0`` (top-05-partition-abstract).
+The L's upper arm is 0.96 mm high, the IFFT neighbour's height, because the
+neighbour's footprint does not shrink with the partition. ``u_slice0`` is
+0.8751 mm high and stands 40 um above ``u_slice1``, so the arm keeps a band
+of 84.9 um between ``u_slice0`` and the die's north edge. The band holds
+rows with fill and the grid only. Every unit of the top lies in the strip,
+about 0.9 mm below, and ``u_slice0``'s nets reach the strip across
+``u_slice1``, so logic in the band would only lengthen its wires. Moving
+``u_slice0`` up into the band would widen the channel below it to 125 um.
+No cell stands in the band (area-01 found none in 1.3's 56 um either).
 
 Instances are placed R0 or MY only, because a rotation would turn the SRAMs'
 and the grid's preferred directions. Channels between partitions are 40 um and
@@ -312,50 +318,63 @@ edge of the L, at the mouth of the channel between ``u_slice2`` and
 inside the notch edge, because the router counts a pin that touches the notch
 as a short with it (top-02-notch-pins). The register port and scan pins are on
 the south edge. In the strip, the preamble buffers lie at the west end near the
-L1 input and the pilot map near the scheduler, each with pins facing the
-logic.
+L1 input and the pilot map's SRAM at the east end, each with pins facing the
+logic. Between them the strip is one full-height block under ``u_slice2``'s
+pins and the IFFT channel. With the pilot map's SRAM in the middle, its band
+carried all of the strip's east-west traffic, and in the 247 um strip of
+release 1.4 global routing ran over capacity on 1,529 gcell edges there
+against 16 at the east end (area-03, area-04).
 
 Sizes
 ~~~~~
 
-The outlines are sized from the first synthesis and the layout runs.
+Each level is sized to its starting utilization. For the partition that is
+the synthesized cells, with the scan flops that the floorplan swaps in and
+the SRAMs, over the core at the floorplan, 63%. For the top it is the cells
+placed at the placement stage, spares aside, over the strip's free area,
+which is the strip less its SRAMs and their 10 um halos, 62%. Both are held
+within half a point. The later stages add the clock tree, hold and repair
+cells, about three points in the strip, which area-01 counts by kind.
+
+The outlines of releases 1.0 to 1.3 came from the first synthesis
+(sizing-01, slice-02-full-size, top-04-strip-260). Release 1.3 took about a
+fifth of the cells out of both levels, and release 1.4 sizes them again
+from its netlists:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 40 30 30
 
    * - item
      - partition
      - top
-   * - cells after synthesis, ``LANES`` = 2 (sizing-01)
-     - 16,987
-     - 13,483
-   * - cells as routed, fill aside (sizing-01)
-     - 19,593
-     - 17,689
-   * - logic area
-     - 0.33 mm2 with the scan flops, at the floorplan (slice-02-full-size)
-     - 0.32 mm2 placed (top-04-strip-260)
-   * - SRAMs with 10 um halos
-     - 5 x 0.092 = 0.46 mm2
-     - 3 x 0.170 = 0.51 mm2
-   * - outline
-     - 1.300 x 0.904 mm = 1.175 mm2 (slice-02-full-size)
-     - strip 3.98 x 0.26 mm = 1.035 mm2 (top-04-strip-260)
-   * - utilization
-     - 63% of the core at the floorplan, SRAMs and scan flops counted
-       (slice-02-full-size)
-     - 56.7% of the strip at placement (top-04-strip-260,
-       top-05-partition-abstract)
+   * - logic area at the start
+     - 705,273 um2 with the scan flops and the SRAMs, at the floorplan
+     - 0.310 mm2 placed, in 1.3's strip (area-01)
+   * - fixed parts
+     - width 1,300 um, three north SRAMs of 416.64 um; core margins
+       4.8 um east and west, 3.78 um north and south
+     - SRAMs with halos 485,923 um2 of any strip over 201.34 um; die width
+       3 x 1,300 + 2 x 40 um
+   * - area at the target
+     - 705,273 / 0.63 = 1,119,481 um2 of core, 867.5 um over the core's
+       1,290.4 um width
+     - 0.310 / 0.62 = 0.500 mm2 free, a strip of 247.8 um
+   * - outline of release 1.4
+     - 1,300 x 875.1 um, 229 rows (865.62 um) at 63.1%
+     - strip of 246.94 um at 61.9% placed; die 3,980 x 2,162.04 um
+   * - release 1.3
+     - 1,300 x 904 um at 61.0%
+     - strip of 260 um at 56.5%; die 3,980 x 2,204 um
 
-The partition keeps its width of 1,300 um, because three 416.64 um SRAMs take
-1,250 um of it and leave about 12 um at each halo. Its height came down from
-960 um to 904 um, so that the synthesized cells, the SRAMs and the scan flops
-fill 63% of the core at the floorplan. The strip came down from 330 um to
-260 um, so that the top's placed logic fills about 62% of what its SRAMs and
-halos leave. The strip, two 40 um channels, one partition and the
-neighbour's 0.96 mm then give a die of 3,980 x 2,204 um
-(top-05-partition-abstract).
+The core takes whole rows, 229 of them. The partition is 1.92 um taller than
+these rows and its margins need, and the strip 0.86 um shorter than the
+target gives, so that the notch edge (strip, two channels and a partition,
+1,202.04 um) lands exactly on a row of the top. The highest row under the
+notch then ends 3.78 um below it, as the IFFT port buffers need: with the
+edge 2.72 um off the row grid they stood up to 26.2 um from their pins,
+against the floorplan check's 25 um (area-03). The channels stay at 40 um.
+The L comes to 6.071 mm2 against 6.238 mm2 in 1.3.
 
 Measured sizes
 ~~~~~~~~~~~~~~
@@ -374,18 +393,21 @@ four partitions and top 72,990      81,431      96,061
 Both lane counts lie below the size first estimated for the design, and two
 lanes come nearest it, so ``LANES`` stays 2.
 
-Release 1.3 gates the register banks' clocks at synthesis (section Power), so
-the enables' multiplexers go, and the counts fall to these, which are now the
-planned size:
+Three and four lanes are excluded by the bank plan (see Bank load).
 
-======================= =========== =====================
-cells, ``LANES`` 2      synthesized routed, fill aside
-======================= =========== =====================
-partition               13,113      16,420
-top (own logic)         10,596      16,240
-four partitions and top 63,048      81,920
-======================= =========== ===================== Three and four lanes are excluded
-by the bank plan (see Bank load).
+Release 1.3 gates the register banks' clocks at synthesis (section Power), so
+the enables' multiplexers go, and the counts fall. Release 1.4 keeps the
+partition's netlist. The top times against the partition's abstract at
+synthesis, and with 1.4's partition it synthesizes to 404 cells fewer,
+369 of them ``sg13g2_inv_1`` (area-03). These are now the planned size:
+
+======================= =========== ===================== =====================
+cells, ``LANES`` 2      synthesized routed, fill aside, 1.3 routed, fill aside, 1.4
+======================= =========== ===================== =====================
+partition               13,113      16,420                16,494
+top (own logic)         10,192      16,240                15,957
+four partitions and top 62,644      81,920                81,933
+======================= =========== ===================== =====================
 
 Clocks, resets and test
 -----------------------

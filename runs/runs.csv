@@ -34,3 +34,13 @@ power-04-register-enables,2026-12-23,nfb_slice,finish,0.442,0.000,0.098,0,0,7379
 power-04-register-enables,2026-12-23,nfb_top,finish,1.001,0.000,0.096,0,0,
 release-1.3,2026-12-23,nfb_slice,signoff,0.532,0.000,0.107,0,0,737927
 release-1.3,2026-12-23,nfb_top,signoff,0.625,0.000,0.105,0,0,5486956
+area-02-partition-outline,2026-12-23,nfb_slice,finish,0.401,0.000,0.094,0,0,739743
+area-02-partition-outline,2026-12-23,nfb_slice,finish,0.386,0.000,0.114,0,0,739072
+area-03-strip-outline,2026-12-23,nfb_top,finish,0.807,0.000,0.096,0,0,5324403
+area-03-strip-outline,2026-12-23,nfb_top,finish,0.076,0.000,0.132,0,0,5338396
+area-03-strip-outline,2026-12-23,nfb_top,finish,0.094,0.000,0.081,0,0,5333256
+area-04-pilot-sram,2026-12-23,nfb_top,finish,0.594,0.000,0.090,0,0,5333871
+area-04-pilot-sram,2026-12-23,nfb_top,finish,0.496,0.000,0.094,0,0,5337005
+area-04-pilot-sram,2026-12-23,nfb_top,finish,0.992,0.000,0.069,0,0,5335252
+area-05-hold-repair,2026-12-23,nfb_top,finish,0.076,0.000,0.097,0,0,5335940
+area-05-hold-repair,2026-12-23,nfb_top,finish,1.161,0.000,0.061,0,0,5332625

@@ -298,6 +298,18 @@ check-spares:
 	python3 scripts/check_spares.py $(BUILD)/$(STAGE).def --lef $(SPARE_LEF) --kinds $(spare_kinds) \
 	  --reach 150 --share 1.5 2.5 --captures 40 $(spare_options_$(BLOCK)) --report $(BUILD)/spares_$(STAGE).txt
 
+# Area of a stage's layout by kind of cell, with the outline and, at the top,
+# the strip, channels and arm
+area_lefs_nfb_slice := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+area_lefs_nfb_top := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef build/nfb_slice/abstract/nfb_slice.lef
+area_options_nfb_top = --strip-height $(shell sed -n 's/^set strip_height //p' flow/nfb_top/setup.tcl)
+.PHONY: area-breakdown
+area-breakdown:
+	python3 scripts/area_breakdown.py --def $(BUILD)/$(STAGE).def --netlist $(BUILD)/synth/$(BLOCK).v \
+	  --lef $(SPARE_LEF) $(area_lefs_$(BLOCK):%=--lef %) --floorplan-log $(BUILD)/floorplan.log \
+	  $(area_options_$(BLOCK)) --json $(BUILD)/area_$(STAGE).json > $(BUILD)/area_$(STAGE).txt
+	@cat $(BUILD)/area_$(STAGE).txt
+
 # Sign-off from the sources: each level built to GDS and its hand-off views,
 # then signed off, then the project's own checks at both levels. A failed
 # build stops the run, while every check runs and is counted.

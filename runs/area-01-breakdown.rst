@@ -46,6 +46,16 @@ no known kind (unless ``--allow-other``).
   area_breakdown: kinds add up to the DEF's 339,327 um2 of standard cells
   area_breakdown: kinds add up to the DEF's 335,849 um2 of standard cells
 
+On a copy of the partition's final DEF with one master renamed, the script
+stopped as it should::
+
+  area_breakdown: 1 masters of the DEF are missing from the LEFs: sg13g2_inv_9      (exit 1)
+
+It stopped likewise on a DEF cut off inside COMPONENTS, on a broken
+component line and on an added cell of no known name. ``make area-breakdown
+BLOCK=... STAGE=...`` runs it on a stage of the build, and CI runs it on
+both levels' final DEFs.
+
 Each run takes about 2 s. The same commands were run on the floorplan,
 place, cts, grt and drt DEFs of both levels for the counts by stage below.
 

@@ -3,9 +3,11 @@ Nitratine-FB partition integration
 
 The data-slice partition ``nfb_slice`` is hardened once and placed four times
 in ``nfb_top``, as ``u_slice0`` to ``u_slice3``. It is a block of
-1,300 x 904 um that holds its five SRAMs, its own clock tree, its reset
+1,300 x 875.1 um that holds its five SRAMs, its own clock tree, its reset
 synchronizer and four scan chains. Every signal pin is on its south edge and
-its supply pins are TopMetal1 straps (top-05-partition-abstract).
+its supply pins are TopMetal1 straps (top-05-partition-abstract). Release 1.4
+took 28.9 um off its height and none off its south edge, so every pin stands
+where it stood in release 1.3 (area-02).
 
 The RTL is frozen at commit 13aba4f. Later RTL changes need a reason from a
 report, a review or a failing test, and the views below are rebuilt from that
@@ -232,7 +234,7 @@ SDC files name no library and need nothing from ``constraints/``. Their port
 delays count from the mean clock arrival at the block's registers, which the
 ``-reference_pin`` register of each delay stands for.
 
-The LEF is a ``CLASS BLOCK`` of 1300 by 904 um for the partition. It gives the
+The LEF is a ``CLASS BLOCK`` of 1300 by 875.1 um for the partition. It gives the
 signal pins on Metal2 and Metal4, ``VDD`` and ``VSS`` on TopMetal1, and
 obstructions over the whole block on Metal1 to Metal5. TopMetal1 carries no
 obstruction, so the top can route across the partition between its straps.
@@ -278,13 +280,13 @@ from east to west.
 ============ ========== ========== ===========
 instance     x (um)     y (um)     orientation
 ============ ========== ========== ===========
-``u_slice1`` 0          300        R0
-``u_slice2`` 1,340      300        R0
-``u_slice3`` 2,680      300        MY
-``u_slice0`` 0          1,244      R0
+``u_slice1`` 0          286.94     R0
+``u_slice2`` 1,340      286.94     R0
+``u_slice3`` 2,680      286.94     MY
+``u_slice0`` 0          1,202.04   R0
 ============ ========== ========== ===========
 
-The figures are the lower-left corners in top-05-partition-abstract.
+The figures are the lower-left corners in release 1.4 (area-04).
 ``u_slice1`` to ``u_slice3`` face the top strip across a 40 um channel.
 ``u_slice0`` faces ``u_slice1``, and its nets cross ``u_slice1`` on TopMetal1.
 The channels between the partitions are 40 um wide and hold routing and
@@ -332,8 +334,8 @@ The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
 balance for the budgets to hold. In flat timing at slow in func mode the
-mean arrival is 2.813 ns at the top's registers and 2.586 to 2.736 ns in the
-four partitions (release-1.3), and the top's ``clk`` pin meets one
+mean arrival is 2.351 ns at the top's registers and 2.180 to 2.300 ns in the
+four partitions (release-1.4), and the top's ``clk`` pin meets one
 ``sg13g2_buf_8``.
 
 Scan
@@ -343,7 +345,7 @@ The partition has four scan chains on ``clk``, from ``scan_in[c]`` to
 ``scan_out[c]``. Its registers are swapped for muxed scan flops after the
 floorplan and stitched by location after the first global placement, so the
 chains exist only in the layout's netlist. In the RTL ``scan_out`` is tied to
-0. The chains hold 804 or 805 flops (release-1.3), and every chain shifts
+0. The chains hold 804 or 805 flops (release-1.4), and every chain shifts
 through in the final netlist. The first flop of every synchronizer stays out of the
 chains.
 
@@ -370,7 +372,7 @@ While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
 Metal-only changes
 ------------------
 
-Release 1.3 is the base for fixes that change metal and via masks only.
+Release 1.4 is the base for fixes that change metal and via masks only.
 Each level carries spare cells for them (*Nitratine-FB plan*, section Spare
 cells), and the ID register's revision byte can be changed on metal
 (section Revision). ``make check-spares BLOCK=... STAGE=finish`` lists every
@@ -409,8 +411,8 @@ make rules, the patch script and the splice of the new wires into the
 start's DEF, stands at its commit ``d911020``: the stage checked the start's
 base-layer digest, moved the pins of spares and tie twins, held every other
 net as fixed shapes, routed the touched nets on Metal2 and Metal3 and
-spliced them back. A change to release 1.3 takes that flow from there, with
-the start and its digest set to 1.3's, and the traps that 1.2 met:
+spliced them back. A change to release 1.4 takes that flow from there, with
+the start and its digest set to 1.4's, and the traps that 1.2 met:
 
 - The router reroutes a touched net whole. The clock leaf that gained the
   new flop lost its Metal4 jumper that way, and Via3 and Metal4 changed,
@@ -424,7 +426,7 @@ the start and its digest set to 1.3's, and the traps that 1.2 met:
 - Sign-off's ``[frozen] layers`` names the layers held unchanged, so list
   every layer that the change must not touch.
 - A flop taken from a spare is clocked from a leaf with room under the
-  fanout limit of 8. In release 1.3 most registers hang on clock gates of
+  fanout limit of 8. Since release 1.3 most registers hang on clock gates of
   eight, so a spare flop clocked from a gate's net moves that gate to nine
   loads: take a free leaf of the register tree instead.
 - A spare tie cell has no connection at the start, so sign-off's netlist
@@ -432,8 +434,8 @@ the start and its digest set to 1.3's, and the traps that 1.2 met:
   a NAND's inputs serves where a constant would.
 - Sign-off's ``record`` check needs rows for the new configuration's name.
 
-No spare of release 1.3 is used. The partition has 46 groups (2.1% of its
-cell area) and the top 52 groups (2.4%), and every logic cell
-lies within 150 um of a group: the pocket west of the preamble's first
-SRAM, where eight cells lay 206 um from the nearest group in 1.2, has no
-rows since 1.3.
+No spare of release 1.4 is used. The partition has 46 groups (2.1% of its
+cell area) and the top 48 groups (2.2%), and every logic cell lies within
+150 um of a group, at most 110.5 um in the partition and 135.3 um in the top.
+The pocket west of the preamble's first SRAM has no rows since 1.3, and the
+pilot map's SRAM at the strip's east end leaves none beyond it.

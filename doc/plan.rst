@@ -434,7 +434,7 @@ location after the first global placement. Each partition has four chains on
 ``clk`` (16 in all). The top has four on ``clk`` and one on ``reg_clk``. Every
 chain has its own ``scan_in``/``scan_out`` pair at the top, so there are 21.
 The partitions' chains hold 804 or 805 flops, the top's ``clk`` chains 759 or
-760 and its ``reg_clk`` chain 81 (release-1.3), and every chain shifts through
+760 and its ``reg_clk`` chain 81 (release-1.4), and every chain shifts through
 in the final netlists. The clock gates are not in the chains: their test
 enable, ``scan_en``, holds them open while the chains shift.
 
@@ -714,10 +714,13 @@ that reached every channel took 99 groups, 4.4% of the cell area. So the top
 has one group at each SRAM's capture registers and at the merge, the
 scheduler, the preamble builder and the register port, and then, from
 candidate sites on a 40 um grid, takes each time the site that brings the
-most logic within 130 um, until all logic is. That gave 39 more groups at
-placement. After the clock tree and hold repair the cts stage adds groups the
-same way where new logic lies beyond reach, which took two more for clock
-buffers in a channel, 48 in all, 15 of them in the channels.
+most logic within 130 um, until all logic is, 44 groups at placement in
+release 1.4. After the clock tree and hold repair the cts stage adds groups
+the same way where new logic lies beyond reach, four more in 1.4, 48 in all,
+13 of them in the channels. The preamble builder's group leaves out the
+preamble buffers' SRAM side (``u_preamble.g_buffer*``, ``captured*``), which
+the capture groups serve, since the unit's centre otherwise falls over an
+SRAM (area-04).
 
 =============================== =========== ===========
 figure                          partition   top
@@ -725,27 +728,23 @@ figure                          partition   top
 groups                          46          48
 spare cells                     506         528
 spare area                      7,094 um2   7,402 um2
-share of the standard-cell area 2.0%        2.1%
+share of the standard-cell area 2.1%        2.2%
 =============================== =========== ===========
 
-At placement the spares raise the partition's utilization of its core from
-64.2% to 64.8% (19,134 to 19,640 placed cells), against 63.0% at the
-floorplan, which they do not touch. In the top's strip the cells fill 62.1%
-of the free area without the spares and 63.4% with them at the finish stage
-(the floorplan check's figure), and 62.3% of the core at the floorplan. The
-top places 17,469 cells without spares and 17,975 with them.
+The spares do not touch the partition's floorplan figure of 63.1%. In the
+top's strip the cells fill 61.9% of the free area at placement without the
+spares and 63.3% with them (the floorplan check's figures, release-1.4).
 
-Every logic cell lies within 150 um of a group's centre, with one exception.
-The pocket between the west edge and the halo of the preamble's first SRAM is
-10 um wide, too narrow for a group, and holds the buffers of the four
-westmost south pins with their repeaters. Those eight cells lie up to 206 um
-from the group above the SRAM, and the check allows them 225 um there.
+Every logic cell lies within 150 um of a group's centre, at most 110.5 um in
+the partition and 135.3 um in the top (release-1.4). The pocket between the
+west edge and the halo of the preamble's first SRAM, 10 um wide and too
+narrow for a group, has had no rows since release 1.3, and the pilot map's
+SRAM ends on the core's east edge, with no rows beyond it.
 ``make check-spares`` reads a final DEF and
 lists every spare by kind and location. It fails on a missing group or
 cell, on a spare input that is not on its own group's tie, on a spare output
-that reaches anything, on logic beyond 150 um of a group outside that pocket,
-on a share outside 1.5 to 2.5%, and on a named site more than 40 um from a
-group.
+that reaches anything, on logic beyond 150 um of a group, on a share outside
+1.5 to 2.5%, and on a named site more than 40 um from a group.
 
 Revision
 --------

@@ -44,3 +44,4 @@ area-04-pilot-sram,2026-12-23,nfb_top,finish,0.496,0.000,0.094,0,0,5337005
 area-04-pilot-sram,2026-12-23,nfb_top,finish,0.992,0.000,0.069,0,0,5335252
 area-05-hold-repair,2026-12-23,nfb_top,finish,0.076,0.000,0.097,0,0,5335940
 area-05-hold-repair,2026-12-23,nfb_top,finish,1.161,0.000,0.061,0,0,5332625
+antenna-03-release-1.4,2026-12-23,nfb_top,gds,,,,,0,

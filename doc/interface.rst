@@ -482,7 +482,8 @@ only. Revision 0x02 added the flag, as a metal-only change of revision 0x01.
 
 The revision in ``ID[7:0]`` names the function of the registers, not the
 masks. A release that changes no register, such as one that only lowers
-power, keeps its revision, so the host's software reads the same ID.
+power or only shrinks the outline, keeps its revision, so the host's
+software reads the same ID.
 
 Slice register map
 ------------------

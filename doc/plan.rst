@@ -401,13 +401,13 @@ partition's netlist. The top times against the partition's abstract at
 synthesis, and with 1.4's partition it synthesizes to 404 cells fewer,
 369 of them ``sg13g2_inv_1`` (area-03). These are now the planned size:
 
-======================= =========== ===================== =====================
+======================= =========== ======================= =======================
 cells, ``LANES`` 2      synthesized routed, fill aside, 1.3 routed, fill aside, 1.4
-======================= =========== ===================== =====================
-partition               13,113      16,420                16,494
-top (own logic)         10,192      16,240                15,957
-four partitions and top 62,644      81,920                81,933
-======================= =========== ===================== =====================
+======================= =========== ======================= =======================
+partition               13,113      16,420                  16,494
+top (own logic)         10,192      16,240                  15,957
+four partitions and top 62,644      81,920                  81,933
+======================= =========== ======================= =======================
 
 Clocks, resets and test
 -----------------------
@@ -674,7 +674,10 @@ partition and 0.092% at the top (signoff-04); in release-1.0, 0.05% in the
 partition and 0.32% on the top's VSS, whose worst row lay under the notch's
 south edge with no rail on its outer edge (top-12-vss-drop). With that row
 cut back, release-1.1 measured 0.05% in the partition and 0.08% on VDD and
-0.13% on VSS at the top.
+0.13% on VSS at the top. On the smaller outlines of release 1.4 the grids
+are drawn by the same scripts, and sign-off measured 0.028% on VDD and
+0.031% on VSS in the partition and 0.066% on both rails at the top
+(release-1.4).
 
 Spare cells
 -----------
@@ -798,6 +801,13 @@ level. That check needs routed wires: on the tree's layout its extraction
 stops ("extraction found no routed net"), so placement gives no sign-off
 figure. A level routes in under three minutes, so each measure is measured
 whole, in a record of its own (runs/power-02 on).
+
+Release 1.4 shrinks the outlines (section Sizes) and must keep the power
+within 3% of 1.3's: the chip at most 41.0 mW and each partition at most
+7.70 mW, beside 1.3's goals, which stay. On its layouts sign-off measured
+39.716 mW for the chip and 7.534 mW for each partition (release-1.4). The
+partition's clock tree draws 0.055 mW more over its shorter band, and the
+top's own logic 0.341 mW less, with 14% less wire (area-02, area-04).
 
 ========  =====================================  ==================  ==========================================  ======
 measure   what                                   saving predicted    cost and risk                               rank

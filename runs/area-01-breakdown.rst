@@ -93,6 +93,15 @@ leaves them, and that ring is most of the unused core. Halos reach past the
 core at both levels, and the top's SRAMs stand on the die's south edge,
 partly in the core margin.
 
+Pin regions take no area of their own. The partition's 126 signal pins lie
+on its south edge between the two south SRAMs, from x = 440 to 860 um, in
+the 3.78 um core margin, and their port registers stand in the rows above
+them. The top's BICM pins lie on the strip's west edge above the preamble
+SRAM's halo, the IFFT pins on the notch's south edge at the mouth of the
+channel between ``u_slice2`` and ``u_slice3``, and the register port, scan,
+clock and reset pins on the south edge beside the SRAMs' halos, each with
+its buffer in the nearest row.
+
 Standard cells by kind
 ----------------------
 

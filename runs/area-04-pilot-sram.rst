@@ -49,6 +49,42 @@ partition budget within its limits in all four instances (402 of 402). The wire 
 no longer the preamble's. Flat timing's worst setup now lies inside a
 partition (+0.477 ns), as the partition's own sign-off has it (+0.476 ns).
 
+Cells by kind
+-------------
+
+``make area-breakdown BLOCK=nfb_top STAGE=finish`` on release 1.3's top and
+on build 3, count / um2:
+
+=========================================  =================  =================
+kind                                       1.3                build 3 (1.4)
+=========================================  =================  =================
+synthesized, scan flops                    3,119 / 198,174    3,119 / 198,165
+synthesized, clock gates                   360 / 11,104       360 / 11,104
+synthesized, other logic, ties, flops      6,308 / 60,008     6,117 / 58,946
+placement and setup repair buffers         2,539 / 17,197     2,369 / 16,357
+design repair, fanout, slew, capacitance   206 / 2,294        258 / 2,665
+design repair, wire length                 193 / 2,811        232 / 3,398
+rebuilt logic                              45 / 397           11 / 109
+hold buffers                               297 / 2,820        366 / 3,752
+delay cells for the minimum input budget   123 / 1,845        101 / 1,568
+clock tree                                 696 / 12,209       656 / 11,353
+reset tree                                 119 / 1,863        119 / 1,863
+repeaters at partition pins                492 / 9,682        492 / 9,682
+diodes at partition pins, antenna repair   502 / 2,732        501 / 2,727
+port and scan output buffers               239 / 1,797        264 / 1,965
+spare cells                                539 / 7,557        528 / 7,403
+tie cells split per pin                    463 / 3,360        464 / 3,368
+all standard cells                         16,240 / 335,849   15,957 / 334,425
+=========================================  =================  =================
+
+The strip is 13 um shorter, yet the cells barely change: there are fewer
+repair buffers and tree cells, and more wire-length repeaters and hold
+buffers. The synthesized logic is 191 cells smaller, from the new partition
+abstract (area-03). The chip draws 40.099 mW with the SRAM in the middle (the 247.2 um
+strip, each partition at 7.534 mW) and 39.716 mW with build 3, against
+39.835 mW in 1.3, so the top's own logic takes 9.963 and 9.580 mW against
+9.921 mW (sign-off's power check; build 3's from release-1.4).
+
 The spare check
 ---------------
 

@@ -262,11 +262,11 @@ reads the same files and the partition's own sign-off report,
 ``signoff run signoff/nfb_slice.toml`` writes.
 
 The partition's sign-off with the release bars gave SIGNOFF PASS
-(release-1.1, commit ``bc0be4e``), with setup slack +0.448 ns and hold slack
-+0.113 ns over both modes and every corner. Its final netlist is proved equal
+(release-1.4, commit ``fe4fb81``), with setup slack +0.476 ns and hold slack
++0.121 ns over both modes and every corner. Its final netlist is proved equal
 to the RTL, its four scan chains shift, and flat timing in the top on
 sign-off's parasitics meets every budget, late and early, in all four
-instances (release-1.1; tables in ``doc/acceptance/flat_timing.txt``).
+instances (release-1.4; tables in ``doc/acceptance/flat_timing.txt``).
 
 Placement
 ---------
@@ -393,10 +393,10 @@ digests that ``make handoff`` writes into ``build/handoff/BLOCK/BLOCK.base.txt``
 with those of the release record:
 
 =============  ====================================================================
-level          ``base_sha256`` of release 1.3 (release-1.3)
+level          ``base_sha256`` of release 1.4 (release-1.4)
 =============  ====================================================================
-``nfb_slice``  ``481c7d996af7a68e56fab43a91c7606a15c8b88d28318243e740d2a9d7f79a73``
-``nfb_top``    ``52217bce5bafb968f15a73be8151c415db6f14d089a9fb6f989d48059024bef0``
+``nfb_slice``  ``39e167183d0ebb3a7d01ee408728b7acf609b1c50a2f464383e9948c74327501``
+``nfb_top``    ``48169b16a1a410b820d851771fa53c788e01bf09f96adf58ec135a7a41dbee6a``
 =============  ====================================================================
 
 The digest covers every GDS layer but Metal1 to TopMetal2 and their vias,

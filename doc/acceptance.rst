@@ -6,11 +6,11 @@ of both levels with a picture of each, flat timing across both levels in
 every mode and corner, each partition port group's budget beside its flat
 arrival in all four instances, and the partition's port budgets and pins as
 delivered at RTL freeze. Every figure here comes from the run named
-release-1.3 (``runs/release-1.3.rst``), a ``make signoff RELEASE=1`` from a
-clean clone of commit ``8733ed3``, a new base with every mask rebuilt from
-the RTL. ``make acceptance`` was run in that clone's ``build/`` at commit
-``274e83e``, whose pin table reads the partition's budgets past the branch of
-the constraints that synthesis alone reads.
+release-1.4 (``runs/release-1.4.rst``), a ``make signoff RELEASE=1`` from a
+clean clone of commit ``fe4fb81``, a new base with both outlines shrunk and
+every mask rebuilt from the RTL. ``make acceptance`` and ``make
+readme-picture`` were run in that clone's ``build/`` at commit ``178aab4``,
+which changes only documents.
 
 The files in ``doc/acceptance/`` are written by ``make acceptance`` from that
 run's ``build/`` and say so in their first lines; the tables in them come
@@ -26,7 +26,7 @@ SRAMs' and, for the top, the partitions' layouts, the LEF, Liberty and SPEF
 at slow, typ and fast, the netlist with and without supply connections, and
 the SDC of each mode. The integration notes (*Nitratine-FB partition
 integration*, section Views) list each view with what it is checked against.
-In release-1.3 both levels passed all nine of those checks, and the
+In release-1.4 both levels passed all nine of those checks, and the
 digests of the GDS's base layers are among the views.
 ``doc/acceptance/handoff_sha256.txt`` gives the SHA-256 of every view of
 that run, so that a copy can be matched to it.
@@ -38,14 +38,15 @@ that run, so that a copy can be matched to it.
           :width: 100%
      - .. image:: images/nfb_top.png
           :width: 100%
-   * - ``nfb_slice``, 1,300 x 904 um: three SRAMs on the north edge and two
+   * - ``nfb_slice``, 1,300 x 875.1 um: three SRAMs on the north edge and two
        at the ends of the south edge, the logic band between them, the
        signal pins on the south edge between the two south SRAMs, the
        TopMetal1 supply straps across the whole block
-     - ``nfb_top``, the L in its 3,980 x 2,204 um bounding box, drawn
+     - ``nfb_top``, the L in its 3,980 x 2,162.04 um bounding box, drawn
        without its supply wires: the strip with its three SRAMs along the
-       south edge, ``u_slice1`` to ``u_slice3`` above it, ``u_slice0`` in
-       the upper arm, and the IFFT neighbour's notch to the north-east
+       south edge, the pilot map's at the east end, ``u_slice1`` to
+       ``u_slice3`` above it, ``u_slice0`` in the upper arm, and the IFFT
+       neighbour's notch to the north-east
 
 Flat timing
 -----------
@@ -96,7 +97,10 @@ them:
   ``signoff/nfb_slice.toml`` state the same figures. The early input budget
   of 0.3 ns stayed, and the top was changed to meet it (top-09-early-budgets).
 - Pins: none. The partition's floorplan script, ``flow/nfb_slice/floorplan.tcl``,
-  which places the pins, is unchanged since ``13aba4f``.
+  which places the pins, is unchanged since ``13aba4f``. Release 1.4 took
+  28.9 um off the partition's height (``die_height`` in
+  ``flow/nfb_slice/setup.tcl``), and every pin of its LEF has the layer and
+  rectangle of release 1.3 (area-02, review row AR-5).
 
 What these records do not show
 ------------------------------
@@ -106,5 +110,5 @@ What these records do not show
   boxes.
 - The stricter antenna deck across the partitions' edges is not part of
   ``make signoff``; it ran by hand on the layouts of release-1.0
-  (antenna-02-release), release-1.1, release-1.2 and release-1.3, with no
-  violation on any.
+  (antenna-02-release), release-1.1, release-1.2, release-1.3 and the
+  layout of release 1.4 (antenna-03), with no violation on any.

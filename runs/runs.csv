@@ -45,3 +45,5 @@ area-04-pilot-sram,2026-12-23,nfb_top,finish,0.992,0.000,0.069,0,0,5335252
 area-05-hold-repair,2026-12-23,nfb_top,finish,0.076,0.000,0.097,0,0,5335940
 area-05-hold-repair,2026-12-23,nfb_top,finish,1.161,0.000,0.061,0,0,5332625
 antenna-03-release-1.4,2026-12-23,nfb_top,gds,,,,,0,
+release-1.4,2026-12-23,nfb_slice,signoff,0.476,0.000,0.121,0,0,739072
+release-1.4,2026-12-23,nfb_top,signoff,0.991,0.000,0.069,0,0,5335252

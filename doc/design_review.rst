@@ -17,7 +17,8 @@ signoff-04. All eleven passed again in the bench checks of release-1.0
 ``signoff run ... --release`` at both levels. ``stall_seen`` joined in
 release 1.2, whose bench check ran all twelve on the changed top
 (release-1.2). Release 1.3 ran all twelve again on its new RTL at both
-levels, with the testbench locked as 1.2 had it (release-1.3). No miss is
+levels, with the testbench locked as 1.2 had it (release-1.3), and release
+1.4 on its new layouts (release-1.4). No miss is
 listed in ``signoff/pending``.
 
 =================== ======== ==========================================
@@ -373,7 +374,7 @@ assertion that its credits never exceed 11.
        sign-off's slack at both levels.
      - failed with the SRAM in the middle (1,529 edges, +0.076 ns routed);
        passed with it at the east end (16 edges, +0.991 ns at sign-off,
-       area-04)
+       area-04, release-1.4)
    * - AR-2
      - high
      - Area recovery. Partitions closer to the strip and to each other shorten
@@ -385,8 +386,9 @@ assertion that its credits never exceed 11.
        repair were tried, area-03 and area-05).
      - Flat timing with every partition budget in all four instances, in
        both modes at every corner; sign-off's hold at both levels.
-     - passed: 402 of 402 budgets, flat hold +0.069 ns (area-04; the build
-       without the global-route repair read +0.034 ns)
+     - passed: 384 of 384 budget comparisons, flat hold +0.069 ns
+       (area-04, release-1.4; the build without the global-route repair
+       read +0.034 ns)
    * - AR-3
      - medium
      - Area recovery. A smaller die has fewer straps and a denser strip, so
@@ -394,7 +396,8 @@ assertion that its credits never exceed 11.
      - The grid scripts are unchanged and follow the outline; the
        partitions' TopMetal1 pins keep their pitch.
      - Sign-off's ir check at both levels.
-     - see release-1.4
+     - passed: partition 0.028% on VDD and 0.031% on VSS, top 0.066% on
+       both (release-1.4)
    * - AR-4
      - medium
      - Area recovery. With a shorter strip and the pilot map's SRAM moved,
@@ -405,7 +408,8 @@ assertion that its credits never exceed 11.
        groups serve.
      - ``make check-spares`` at both levels on the final DEFs.
      - failed once on the preamble's group (63.9 um, area-04); passed with
-       the builder's group (12.0 um, 48 groups, farthest cell 135.3 um)
+       the builder's group (12.0 um, 48 groups, farthest cell 135.3 um,
+       release-1.4)
    * - AR-5
      - medium
      - Area recovery. The partition's west, east and north edges are 29 um

@@ -45,7 +45,8 @@ The routed figures of builds 2 and 3 are sign-off's slack check (``--only
 slack,electrical,clocks``, which passed); build 1's are the flow's routed
 stage. Flat timing with the partition of area-02 read +0.477 ns setup and
 +0.091 ns hold on build 2, +0.477 ns and +0.069 ns on build 3, every
-partition budget within its limits in all four instances (402 of 402). The wire length falls by 14%, and the worst paths are
+partition budget within its limits in all four instances (384 of 384
+comparisons). The wire length falls by 14%, and the worst paths are
 no longer the preamble's. Flat timing's worst setup now lies inside a
 partition (+0.477 ns), as the partition's own sign-off has it (+0.476 ns).
 

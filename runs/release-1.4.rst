@@ -153,7 +153,12 @@ The testbench is locked as release 1.2 has it, and ``signoff lock`` passes
 on this commit. ``ID`` still reads 0x4E464202 and the revision ties give
 0x02 (spare check).
 
-CI is in the README, with the commit it ran on.
+CI's checks (``.ci/run`` with an empty ``HOME``) passed 25 of 25 from a clean
+clone of ``c26a306`` in 10 minutes (``real 9m55.333s``): the model, the
+benches and mutant draws of both levels, the layouts of both levels from
+the RTL through detailed routing and their gates, early sign-off,
+floorplan, spare, area, equivalence and scan checks, the directed runs, the
+port comparison and the SRAM counts.
 
 Not run in this release: sign-off's extra DRC rules and density, which it
 leaves out of a release of over 10,000 cells; the project's own check of

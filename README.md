@@ -188,9 +188,8 @@ make area-breakdown BLOCK=nfb_top STAGE=finish   # area by outline region and ki
 
 CI runs `make test`: the model, the benches, the layouts of every level
 from the RTL and their checks, the area breakdowns, the port comparison and
-the SRAM counts, 25 checks. Its last recorded pass is 23 of 23 from a clean
-clone of `274e83e` (release 1.3, before the area breakdowns joined) with an
-empty `HOME`, in 12 minutes (runs/release-1.3).
+the SRAM counts; it passed 25 of 25 from a clean clone of `c26a306` with an
+empty `HOME`, in 10 minutes (runs/release-1.4).
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -36,7 +36,8 @@ RTL_nfb_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 RTL_nfb_top := $(RTL_COMMON) rtl/slice/nfb_mapper_lane.sv rtl/slice/nfb_mapper.sv $(sort $(wildcard rtl/top/*.sv))
 RTL_FILES ?= $(RTL_$(BLOCK))
 SDC ?= constraints/$(BLOCK).sdc
-SDC_FILES := $(SDC) $(wildcard constraints/$(BLOCK)_*.sdc)
+SDC_FILES := $(SDC) $(wildcard constraints/$(BLOCK)_*.sdc) constraints/grade_150.sdc \
+  $(if $(filter nfb_top,$(BLOCK)),constraints/nfb_slice_ports.sdc)
 FLOW_LIB := $(addprefix flow/lib/,stage.tcl kit.tcl constraints.tcl reports.tcl scan.tcl layout.tcl) tools/hooks.tcl
 
 FORCE:

@@ -1,7 +1,11 @@
 # Slice partition, functional mode
 
-# Main clock, 130 MHz
-create_clock -name clk -period 7.692 [get_ports clk]
+# Main clock, 150 MHz unless a grade's file has set the period. Every bound
+# that stands for one clk period follows ::clk_period.
+if {![info exists ::clk_period]} {
+  source constraints/grade_150.sdc
+}
+create_clock -name clk -period $::clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.23 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -26,8 +30,9 @@ set_output_delay {*}$outside -max $budget_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # The reset is asserted asynchronously and released through the partition's
-# own synchronizer, so its pin is bounded to reach that synchronizer within a
-# quarter cycle and has no hold check.
+# own synchronizer, so its pin is bounded to reach that synchronizer within
+# 2 ns of the cycle and has no hold check. The top brings it to the pin in the
+# rest of the cycle.
 if {[info exists ::synthesis_reset_timed] && $::synthesis_reset_timed} {
   # Synthesis alone: the reset counts as timed to the clock, so that the
   # registers behind the synchronized reset are timed and their enables may

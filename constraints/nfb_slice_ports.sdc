@@ -5,15 +5,17 @@
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
-# The partition keeps 1.5 ns of the 7.692 ns cycle at its pins, from pin to
-# port register or from port register to pin. The top's launching register,
-# its clock-to-output and up to 2.5 mm of repeated wire to the pin take the
-# other 6.192 ns, and likewise from the pin to the top's capturing register.
-# Both count from the mean clock arrival at the partition's registers. The
-# top's shortest path to an input is a register and a repeated wire, 0.3 ns.
+# The partition keeps 1.5 ns of the cycle at its pins, from pin to port
+# register or from port register to pin. The top's launching register, its
+# clock-to-output and up to 2.5 mm of repeated wire to the pin take the rest
+# of the clk period (5.167 ns at 150 MHz), and likewise from the pin to the
+# top's capturing register. Both count from the mean clock arrival at the
+# partition's registers. The top's shortest path to an input is a register
+# and a repeated wire, 0.3 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget_max 6.192
+set budget_inside 1.5
+set budget_max [expr {$::clk_period - $budget_inside}]
 set budget_min 0.3
 
 # BICM cells

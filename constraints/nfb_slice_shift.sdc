@@ -15,7 +15,10 @@ set_timing_derate -late -net_delay 1.05
 # shift and capture cycles are checked at the shift clock
 set_case_analysis 1 [get_ports scan_mode]
 
-# Functional ports at their functional budgets
+# Functional ports at the budgets of the functional grade
+if {![info exists ::clk_period]} {
+  source constraints/grade_150.sdc
+}
 source constraints/nfb_slice_ports.sdc
 
 # Scan pins at half the shift cycle

@@ -1,7 +1,12 @@
 # Top level, functional mode
 
-# Main clock, 130 MHz, and the register-port clock, 25 MHz
-create_clock -name clk -period 7.692 [get_ports clk]
+# Main clock, 150 MHz unless a grade's file has set the period, and the
+# register-port clock, 25 MHz. Every bound that stands for one clk period
+# follows ::clk_period.
+if {![info exists ::clk_period]} {
+  source constraints/grade_150.sdc
+}
+create_clock -name clk -period $::clk_period [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -24,15 +29,16 @@ source constraints/nfb_top_ports.sdc
 # keeps the last flop of each chain near its pin, so that shift timing does not
 # depend on the functional placement. Chains 0 to 19 shift on clk, chain 20 on
 # reg_clk.
+set tester_share [expr {0.4 * $::clk_period}]
 set clock_scan_in {}
 set clock_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend clock_scan_in "scan_in\[$chain\]"
   lappend clock_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside -max 3.08 [get_ports $clock_scan_in]
+set_input_delay {*}$outside -max $tester_share [get_ports $clock_scan_in]
 set_input_delay {*}$outside -min 0.0 [get_ports $clock_scan_in]
-set_output_delay {*}$outside -max 3.08 [get_ports $clock_scan_out]
+set_output_delay {*}$outside -max $tester_share [get_ports $clock_scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports $clock_scan_out]
 set_input_delay {*}$register_side -max 16.0 [get_ports {scan_in[20]}]
 set_input_delay {*}$register_side -min 0.0 [get_ports {scan_in[20]}]
@@ -42,7 +48,7 @@ set_output_delay {*}$register_side -min 0.0 [get_ports {scan_out[20]}]
 # The scan enable and test mode come from the tester like the scan data. They
 # take the same share on clk, so that the flow, which lifts the scan enable's
 # case for hold repair, leaves no scan flop's enable pin unconstrained.
-set_input_delay {*}$outside -max 3.08 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -max $tester_share [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
 
 # Both resets are asserted asynchronously and released through synchronizers,
@@ -56,15 +62,15 @@ if {[info exists ::synthesis_reset_timed] && $::synthesis_reset_timed} {
   set_input_delay 0.0 -clock clk [get_ports rst_n]
   set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 } else {
-  set_max_delay 7.692 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-  set_max_delay 5.692 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
+  set_max_delay [expr {$::clk_period - 2.0}] -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
 }
 
 # The request and done levels cross through two-flop synchronizers, and the
 # access and read data are held by the handshake until the other side has seen
 # them, so every crossing is bounded to one clk period and has no hold check.
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -47,9 +47,12 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # brings rst_n to those pins within another.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_slice*/rst_n}]
 
-# The crossings keep their functional bound and have no hold check, as the
-# handshake holds the data across them.
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 7.692 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# The crossings keep their functional bound of one clk period of the grade
+# and have no hold check, as the handshake holds the data across them.
+if {![info exists ::clk_period]} {
+  source constraints/grade_150.sdc
+}
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -39,6 +39,15 @@ proc sdc_lines {path} {
   return $lines
 }
 
+# A constraint's value or formula with the variables set before it
+proc sdc_value {text values path} {
+  regsub -all {\$(?:::)?(\w+)} $text {[dict get $values \1]} formula
+  if {[catch {subst $formula} result]} {
+    error "flat: unknown variable in $path: $text"
+  }
+  return $result
+}
+
 # Budgets of the partition's ports in a mode, from its constraints: the
 # period, and for each group its direction, ports and -max and -min delays
 proc read_budgets {mode} {
@@ -60,11 +69,14 @@ proc read_budgets {mode} {
       }
       continue
     }
-    if {[regexp {^\s*set\s+(\w+)\s+([-0-9.]+)\s*$} $line -> name value]} {
+    if {[regexp {^\s*set\s+(?:::)?(\w+)\s+([-0-9.]+)\s*$} $line -> name value]} {
       dict set values $name $value
     }
-    if {[regexp "create_clock -name $::partition_clock -period (\[0-9.\]+)" $line -> value]} {
-      set period $value
+    if {[regexp {^\s*set\s+(\w+)\s+\[expr\s+\{(.*)\}\]\s*$} $line -> name formula]} {
+      dict set values $name [expr [sdc_value $formula $values $path]]
+    }
+    if {[regexp "create_clock -name $::partition_clock -period (\\S+)" $line -> value]} {
+      set period [expr [sdc_value $value $values $path]]
     }
     if {![regexp {^\s*set_(input|output)_delay\M} $line]} continue
     if {![regexp {^\s*set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\S+)\s+\[get_ports\s+(?:\{([^\}]*)\}|([^\]\s]+))\]\s*$} \

@@ -78,9 +78,16 @@ def read_sdc(path, variables, constraints):
             if match:
                 read_sdc(match.group(1), variables, constraints)
                 continue
-            match = re.match(r"set\s+(\w+)\s+([-0-9.]+)$", line)
+            match = re.match(r"set\s+(?:::)?(\w+)\s+([-0-9.]+)$", line)
             if match:
                 variables[match.group(1)] = float(match.group(2))
+                continue
+            match = re.match(r"set\s+(\w+)\s+\[expr\s+\{([^}]*)\}\]$", line)
+            if match:
+                formula = re.sub(r"\$(?:::)?(\w+)", lambda m: repr(variables[m.group(1)]), match.group(2))
+                if not re.fullmatch(r"[-+*/ ().0-9e]+", formula):
+                    sys.exit(f"pin_table: {path}:{number}: unreadable formula in: {line}")
+                variables[match.group(1)] = eval(formula)
                 continue
             kind = line.split()[0]
             if kind not in ("set_input_delay", "set_output_delay", "set_max_delay", "set_false_path"):

@@ -23,9 +23,14 @@ top = "nfb_slice_tb"
 files = ["tb/nfb_tb_pkg.sv", "tb/nfb_slice_tb.sv"]
 plusargs = ["+test=reset_release", "+test=short_symbols", "+test=ports"]
 
+# The speed grade's period comes first: grade = "130" times the same layout
+# at 7.692 ns
+[vars]
+grade = "150"
+
 [[mode]]
 name = "func"
-sdc = ["constraints/nfb_slice.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_slice.sdc"]
 
 [[mode]]
 name = "shift"
@@ -53,13 +58,13 @@ reason = "scan_mode bypasses the reset synchronizer in test, so the tester drive
 extra_rules = false
 
 # Port budgets of the partition, derived in the plan: the top's launching
-# register and up to 2.5 mm of repeated wire take 6.192 ns of the cycle, and
-# the partition keeps 1.5 ns at its pins
+# register and up to 2.5 mm of repeated wire take 5.167 ns of the 6.667 ns
+# cycle, and the partition keeps 1.5 ns at its pins
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.3, 6.192]
-output_ns = [0.0, 6.192]
+input_ns = [0.3, 5.167]
+output_ns = [0.0, 5.167]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -74,8 +79,8 @@ output_ns = [0.0, 20.0]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.3, 6.192]
-output_ns = [0.0, 6.192]
+input_ns = [0.3, 5.167]
+output_ns = [0.0, 5.167]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -84,17 +89,19 @@ load_ff = 20
 figure = "die_area_um2"
 max = 1137630
 
-# Power on the workload, 15% below release 1.2's 22.35 mW, and the energy of
-# one data symbol, power times the symbol time
+# Power on the workload, 15% below release 1.2's 22.35 mW
 [[goal]]
 figure = "power_mw"
 max = 19.0
 
-# Power within 3% of release 1.3's 7.478 mW
+# The 150 MHz grade
 [[goal]]
-figure = "power_mw"
-max = 7.70
+figure = "period_ns"
+max = 6.667
 
+# Energy of one data symbol, power times the symbol time, within 5% of
+# release 1.4's 99.2 nJ at both grades
 [[goal]]
 figure = "symbol_energy_nj"
 value = "power_mw * bench_symbol_cycles * period_ns / 1000"
+max = 104.2

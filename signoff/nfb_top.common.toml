@@ -17,9 +17,14 @@ gds = "build/nfb_slice/final.gds"
 lib = { slow = "build/nfb_slice/abstract/nfb_slice_slow.lib", typical = "build/nfb_slice/abstract/nfb_slice_typ.lib", fast = "build/nfb_slice/abstract/nfb_slice_fast.lib" }
 report = "build/signoff/nfb_slice/report.json"
 
+# The speed grade's period comes first: grade = "130" times the same layout
+# at 7.692 ns
+[vars]
+grade = "150"
+
 [[mode]]
 name = "func"
-sdc = ["constraints/nfb_top.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_top.sdc"]
 
 [[mode]]
 name = "shift"
@@ -45,12 +50,12 @@ output_ns = [0.0, 3.4]
 name = "ifft_ready"
 input_ns = [0.0, 2.7]
 
-# Scan pins of the clk chains in func, 40% of the cycle outside
+# Scan pins of the clk chains in func, 40% of the 6.667 ns cycle outside
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.08]
-output_ns = [0.0, 3.08]
+input_ns = [0.0, 2.667]
+output_ns = [0.0, 2.667]
 
 # Scan pins in shift, 40% of the 40 ns shift cycle outside
 [[timing.port]]

@@ -8,15 +8,10 @@ def = "build/nfb_top/final.def"
 gds = "build/nfb_top/final.gds"
 
 # Power of the chip on the workload, each partition counted by its own run,
-# 15% below release 1.2's 110.3 mW, and the energy of one data symbol
+# 15% below release 1.2's 110.3 mW
 [[goal]]
 figure = "power_mw"
 max = 93.7
-
-# Chip power within 3% of release 1.3's 39.835 mW
-[[goal]]
-figure = "power_mw"
-max = 41.0
 
 # Bounding box of release 1.4's L: 3,980 x 2,162.04 um, at the starting
 # utilization of 62% in the strip
@@ -24,6 +19,14 @@ max = 41.0
 figure = "die_area_um2"
 max = 8604920
 
+# The 150 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# Energy of one data symbol, power times the symbol time, within 5% of
+# release 1.4's 523.0 nJ at both grades
 [[goal]]
 figure = "symbol_energy_nj"
 value = "power_mw * bench_symbol_cycles * period_ns / 1000"
+max = 549.2

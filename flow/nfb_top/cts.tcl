@@ -129,9 +129,10 @@ set budget_file [open constraints/nfb_slice_ports.sdc]
 set budget_text [read $budget_file]
 close $budget_file
 if {![regexp {set budget_min ([0-9.]+)} $budget_text -> budget_min] ||
-    ![regexp {set budget_max ([0-9.]+)} $budget_text -> budget_max]} {
-  error "cts: no budget_min or budget_max in constraints/nfb_slice_ports.sdc"
+    ![regexp {set budget_inside ([0-9.]+)} $budget_text -> budget_inside]} {
+  error "cts: no budget_min or budget_inside in constraints/nfb_slice_ports.sdc"
 }
+set budget_max [expr {$::clk_period - $budget_inside}]
 set early_margin 0.05
 set late_room 1.0
 set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

@@ -364,3 +364,17 @@ signoff:
 	@echo "signoff: build of nfb_top to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top || $(call signoff_stop,nfb_top)
 	$(call signoff_checks,build/nfb_top,nfb_top)
+
+# The preamble builder's port count, rewritten for 150 MHz, against release
+# 1.4's RTL: the same registers with the same next states, proved by the
+# open equivalence passes
+.PHONY: preamble-equivalence
+preamble-equivalence:
+	@mkdir -p build/equiv
+	@git show fe4fb81:rtl/top/nfb_preamble.sv | sed 's/^module nfb_preamble$$/module nfb_preamble_1_4/' > build/equiv/preamble_1.4.sv
+	@grep -q '^module nfb_preamble_1_4$$' build/equiv/preamble_1.4.sv || { echo "preamble-equivalence: FAIL, no 1.4 module"; exit 1; }
+	@echo "preamble-equivalence: rtl/top/nfb_preamble.sv against fe4fb81, log in build/equiv/preamble.log"
+	@if timeout 900 yosys -q -l build/equiv/preamble.log tests/equiv/preamble_port_count.ys > /dev/null 2>&1 \
+	  && grep -q 'Equivalence successfully proven' build/equiv/preamble.log; then \
+	  echo "preamble-equivalence: PASS, $$(grep -o '[0-9]* are proven' build/equiv/preamble.log | tail -1)"; \
+	else echo "preamble-equivalence: FAIL, see build/equiv/preamble.log"; exit 1; fi

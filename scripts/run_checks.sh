@@ -32,6 +32,7 @@ checks=(
   "scan_nfb_top|make scan-shift BLOCK=nfb_top"
   "directed|make directed"
   "port_compare|make port-compare"
+  "preamble_equivalence|make preamble-equivalence"
   "sram_counts|make sram-counts"
 )
 

@@ -78,9 +78,27 @@ proc make_kit_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# Wire values of the kit's flow, and its extraction rules
+# Wire values of the kit's flow, with the capacitance scaled to each loaded
+# corner as sign-off's extraction scales it. With one set of values at every
+# corner, the global routes' estimate put the top's clock 0.14 ns late at fast
+# against the extracted wires, and hold repair padded paths that met hold by
+# far (release 1.4's BICM edge skids).
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 proc set_kit_rc {} {
-  source $::kit_platform/setRC.tcl
+  set in [open $::kit_platform/setRC.tcl]
+  set lines [split [read $in] \n]
+  close $in
+  foreach corner $::loaded_corners {
+    set corner_option [expr {[llength $::loaded_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\M} $line]} continue
+      if {[regexp {\-capacitance\s+(\S+)} $line -> capacitance]} {
+        set scaled [expr {$capacitance * $::capacitance_scale($corner)}]
+        regsub {\-capacitance\s+\S+} $line "-capacitance $scaled" line
+      }
+      eval $line $corner_option
+    }
+  }
 }
 set kit_rcx_rules $kit_platform/rcx_patterns.rules
 

@@ -39,7 +39,8 @@ module nfb_preamble
   logic [8:0]                 write_column;
   logic [11:0]                write_position;
   logic                       port_take;
-  logic [11:0]                port_index;
+  logic                       count_last;
+  logic [11:0]                count_next;
   logic                       port_last;
   logic [11:0]                port_count;
   logic                       port_closed;
@@ -77,9 +78,12 @@ module nfb_preamble
 
   // Count the cells at the pins and close them after a block's last cell until the preamble has read it
   // The block length is taken here at the block's first cell and kept for the block and its preamble.
+  // A first cell is cell 0, which is never a block's last, so the flags from the pins only select
+  // among results of the count register: they arrive late in the cycle.
   assign port_take = port_valid && port_ready;
-  assign port_index = port_first ? 12'd0 : port_count;
-  assign port_last = port_index == {columns - 9'd1, 3'd7};
+  assign count_last = port_count == {columns - 9'd1, 3'd7};
+  assign count_next = port_count + 12'd1;
+  assign port_last = !port_first && count_last;
   assign port_hold = (port_take && port_last) || (port_closed && !done_delayed[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,9 +93,9 @@ module nfb_preamble
       columns <= 9'd1;
     end else begin
       if (port_take) begin
-        port_count <= port_last ? 12'd0 : port_index + 12'd1;
+        port_count <= port_last ? 12'd0 : (port_first ? 12'd1 : count_next);
       end
-      if (port_take && port_index == '0) begin
+      if (port_take && (port_first || port_count == '0)) begin
         columns <= l1_columns;
       end
       port_closed <= port_hold;

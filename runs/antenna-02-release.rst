@@ -9,7 +9,7 @@ instances, as antenna-01 ran it on the layout before top-10 and top-11.
 ::
 
   antenna: deck finished in 527 s
-  antenna: 0 violation markers in /work/main/build/nfb_top/antenna_edges/antenna.lyrdb
+  antenna: 0 violation markers in build/nfb_top/antenna_edges/antenna.lyrdb
   antenna: 1 passed, 0 failed
 
 No net breaks a rule of the deck, across the partitions' edges or elsewhere,

@@ -34,8 +34,8 @@ no known kind (unless ``--allow-other``).
   B=<release 1.3 build>
   python3 scripts/area_breakdown.py --def $B/nfb_slice/finish.def \
     --netlist $B/nfb_slice/synth/nfb_slice.v \
-    --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-    --lef /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+    --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    --lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
     --floorplan-log $B/nfb_slice/floorplan.log --trace rebuffer --trace split_ties
   python3 scripts/area_breakdown.py --def $B/nfb_top/finish.def \
     --netlist $B/nfb_top/synth/nfb_top.v \

@@ -48,24 +48,24 @@ synthesis of the new RTL uses was found in the 1.1 netlist by comparing the
 functions of nets over the same registers, so that the patch joins existing
 decode terms:
 
-======  ==================  =================  =========================================  ============
-group   instance            place (um)         joins                                      distance
-======  ==================  =================  =========================================  ============
-20      ``spare_20_nor2_2``   (3106.1, 104.0)  top write and address 0x002, both inverted 16 to 51 um
-                                               (``net3085``, ``_01077_``)
-20      ``spare_20_nand2_2``  (3103.2, 104.0)  ``reg_wdata[3]`` register                  121 to 132 um
-4       ``spare_4_a21o_2``    (2976.5, 130.4)  the stall term ``_01818_``, the clear and  98 to 119 um
-                                               the flag: next state
-23      ``spare_23_mux2_2``   (2878.3, 111.5)  scan enable ``net3735``, chain from        40 to 88 um
-                                               ``access_rdata[21]``
-23      ``spare_23_dfrbp_1``  (2886.0, 107.7)  clock leaf ``clknet_leaf_8_clk``, reset    48 to 86 um
-                                               ``net3837``: the flag
-23      ``spare_23_a21o_2``   (2882.9, 115.3)  read data bit 3 with the STATUS read       53 to 240 um
-                                               select ``_01332_``
-23      ``spare_23_buf_2``,   (2877.8, 115.3)  scan path from the flag to                 78 um
-        ``_nand2_2``,         (2891.0, 111.5)  ``access_rdata[3]``
+======  ====================  =================  ===========================================  =============
+group   instance              place (um)         joins                                        distance
+======  ====================  =================  ===========================================  =============
+20      ``spare_20_nor2_2``   (3106.1, 104.0)    top write and address 0x002, both inverted   16 to 51 um
+                                                 (``net3085``, ``_01077_``)
+20      ``spare_20_nand2_2``  (3103.2, 104.0)    ``reg_wdata[3]`` register                    121 to 132 um
+4       ``spare_4_a21o_2``    (2976.5, 130.4)    the stall term ``_01818_``, the clear and    98 to 119 um
+                                                 the flag: next state
+23      ``spare_23_mux2_2``   (2878.3, 111.5)    scan enable ``net3735``, chain from          40 to 88 um
+                                                 ``access_rdata[21]``
+23      ``spare_23_dfrbp_1``  (2886.0, 107.7)    clock leaf ``clknet_leaf_8_clk``, reset      48 to 86 um
+                                                 ``net3837``: the flag
+23      ``spare_23_a21o_2``   (2882.9, 115.3)    read data bit 3 with the STATUS read         53 to 240 um
+                                                 select ``_01332_``
+23      ``spare_23_buf_2``,   (2877.8, 115.3)    scan path from the flag to                   78 um
+        ``_nand2_2``,         (2891.0, 111.5)    ``access_rdata[3]``
         ``_inv_2``            (2875.7, 115.3)
-======  ==================  =================  =========================================  ============
+======  ====================  =================  ===========================================  =============
 
 Group 20 sits beside the register block's address decode, 45 um from it.
 Group 23 is the group nearest the read data registers, whose chain the flag

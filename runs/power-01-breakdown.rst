@@ -1,5 +1,5 @@
 power-01: where release 1.2's power goes
-=======================================
+========================================
 
 Release 1.2 draws 110.3 mW on the workload run at 130 MHz by sign-off's
 power check: 22.35 mW for each partition and 20.89 mW for the top's own
@@ -53,9 +53,9 @@ gates (the PLP table's fields), which opened on no cycle of the workload
 after configuration. The top has 2,418 of its 3,114 registers on the free
 clock (12.90 mW), and 28 gates of its own that opened on 0.1% of the cycles.
 
-=====================================  ===========  ===========
+======================================  ===========  ===========
 unit, partition (free-clock registers)  registers    power (mW)
-=====================================  ===========  ===========
+======================================  ===========  ===========
 ``u_slice_mem.u_lane_queue``            777          3.830
 ``u_slice_mem.u_ti_read``               472          2.425
 ``u_slice_mem.u_ti_write``              426          2.255
@@ -66,19 +66,19 @@ unit, partition (free-clock registers)  registers    power (mW)
 ``u_mapper`` lanes                      116          0.667
 partition's own registers               79           0.448
 ``u_packetizer``                        58           0.309
-=====================================  ===========  ===========
+======================================  ===========  ===========
 
 =====================================  ===========  ===========
-unit, top (free-clock registers)        registers    power (mW)
+unit, top (free-clock registers)       registers    power (mW)
 =====================================  ===========  ===========
-``u_out_queue``                         897          4.565
-``u_preamble``                          448          2.245
-``u_merge``                             235          1.410
-``u_scheduler``                         189          1.027
-``u_pilot_map``                         169          0.941
-``g_stream[].u_slice_skid``             140          0.817
-``g_stream[].u_edge_skid``              140          0.792
-``u_preamble.u_mapper``                 112          0.634
+``u_out_queue``                        897          4.565
+``u_preamble``                         448          2.245
+``u_merge``                            235          1.410
+``u_scheduler``                        189          1.027
+``u_pilot_map``                        169          0.941
+``g_stream[].u_slice_skid``            140          0.817
+``g_stream[].u_edge_skid``             140          0.792
+``u_preamble.u_mapper``                112          0.634
 =====================================  ===========  ===========
 
 Most of these registers already have an enable in the RTL (the lane queue's
@@ -95,11 +95,11 @@ every SRAM and counts, at each clock edge after the reset, the enabled
 cycles, reads and writes. Per 1,000 workload cycles:
 
 =====================================  =======  =====  ======  ===========  ===============
-SRAM                                    enabled  reads  writes  sign-off mW  counted mW
+SRAM                                   enabled  reads  writes  sign-off mW  counted mW
 =====================================  =======  =====  ======  ===========  ===============
-partition bank (each of 5, 512x32)      147.6    58.2   89.4    0.167        0.76
-top pilot map (512x64)                  113.6    102.3  11.3    0.146        1.03
-top preamble buffer (each of 2)         66.2     9.5    56.7    0.177        0.67
+partition bank (each of 5, 512x32)     147.6    58.2   89.4    0.167        0.76
+top pilot map (512x64)                 113.6    102.3  11.3    0.146        1.03
+top preamble buffer (each of 2)        66.2     9.5    56.7    0.177        0.67
 =====================================  =======  =====  ======  ===========  ===============
 
 Every partition write stores one 16-bit cell under its half mask, and every

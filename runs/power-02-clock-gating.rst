@@ -1,5 +1,5 @@
 power-02: clock gates on the register banks (P1)
-===============================================
+================================================
 
 Synthesis now turns every register enable of the RTL into a clock gate of up
 to eight registers (``sg13g2_lgcp_1``), and layout swaps each gate for its

@@ -1,5 +1,5 @@
 power-04: enables for the registers that loaded every cycle (P2, P4)
-===================================================================
+====================================================================
 
 After power-03 the partition still had 862 registers on the free clock and
 the top 746. They had no enable for synthesis to turn into a gate: they

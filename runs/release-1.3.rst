@@ -54,15 +54,15 @@ The workload is 1.2's: the bench's ``workload`` run, seed 1, with no power
 window, 578,453 ns of simulation at 7.692 ns, 1,712 cycles a data symbol.
 The energy of a symbol is the power times 1,712 cycles of 7.692 ns.
 
-======================================  ==============  ==============  ==========
-figure                                  release-1.2     release-1.3     change
-======================================  ==============  ==============  ==========
+=======================================  ==============  ==============  ==========
+figure                                   release-1.2     release-1.3     change
+=======================================  ==============  ==============  ==========
 chip power (``nfb_top``'s ``power_mw``)  110.287 mW      39.835 mW       -63.9%
-partition power                         22.349 mW       7.478 mW        -66.5%
-top's own logic and SRAMs               20.890 mW       9.921 mW        -52.5%
-chip energy per data symbol             1,452 nJ        524.6 nJ        -63.9%
-partition energy per data symbol        294.3 nJ        98.5 nJ         -66.5%
-======================================  ==============  ==============  ==========
+partition power                          22.349 mW       7.478 mW        -66.5%
+top's own logic and SRAMs                20.890 mW       9.921 mW        -52.5%
+chip energy per data symbol              1,452 nJ        524.6 nJ        -63.9%
+partition energy per data symbol         294.3 nJ        98.5 nJ         -66.5%
+=======================================  ==============  ==============  ==========
 
 Each measure was measured on its own routed layouts by sign-off's power
 check, so the saving splits as follows (the chip as the top's own power

@@ -54,30 +54,30 @@ signoff-06 (commit ``f8689c5``), "after" the clean clone of commit
 slews and pin capacitances were read from the hand-off views at slow
 (netlist, SPEF, func SDC and the Liberty written from them).
 
-=========================================  ==============  ==============
-figure                                     before          after
-=========================================  ==============  ==============
-``port_buffers`` item                      FAIL, 234       pass, 264 ports
-                                           ports wrong     within 20.4 um
-farthest cell on a port net                1,541.8 um      20.4 um
-worst output transition, slow              0.998 ns        0.119 ns
-outputs over 0.3 ns transition             55 of 110       0 of 110
-largest input pin capacitance, Liberty     274 fF          7.4 fF
+=========================================  ===============  ===============
+figure                                     before           after
+=========================================  ===============  ===============
+``port_buffers`` item                      FAIL, 234        pass, 264 ports
+                                           ports wrong      within 20.4 um
+farthest cell on a port net                1,541.8 um       20.4 um
+worst output transition, slow              0.998 ns         0.119 ns
+outputs over 0.3 ns transition             55 of 110        0 of 110
+largest input pin capacitance, Liberty     274 fF           7.4 fF
 (clocks aside)                             (bicm_cell[63])  (bicm_cell[50])
-largest output pin capacitance, Liberty    293 fF          4.5 fF
-wire repeaters added in placement          254             294
-setup WNS, flow finish (ns)                +1.188          +0.945
-hold WNS, flow finish (ns)                 +0.098          +0.100
-cell area, flow finish (um2)               5,493,334       5,494,450
-router violations                          0               0
-sign-off setup slack, top (ns)             +0.958          +0.973
-sign-off hold slack, top (ns)              +0.098          +0.099
-sign-off power on the workload (mW)        109.6           110.0
-sign-off static drop, top (worst rail)     0.113% (VDD)    0.324% (VSS)
-flat setup WNS, func slow (ns)             +0.817          +0.722
-flat hold WNS, fast (ns)                   +0.067          +0.061
-flat check items                           402 / 0 fail    402 / 0 fail
-=========================================  ==============  ==============
+largest output pin capacitance, Liberty    293 fF           4.5 fF
+wire repeaters added in placement          254              294
+setup WNS, flow finish (ns)                +1.188           +0.945
+hold WNS, flow finish (ns)                 +0.098           +0.100
+cell area, flow finish (um2)               5,493,334        5,494,450
+router violations                          0                0
+sign-off setup slack, top (ns)             +0.958           +0.973
+sign-off hold slack, top (ns)              +0.098           +0.099
+sign-off power on the workload (mW)        109.6            110.0
+sign-off static drop, top (worst rail)     0.113% (VDD)     0.324% (VSS)
+flat setup WNS, func slow (ns)             +0.817           +0.722
+flat hold WNS, fast (ns)                   +0.067           +0.061
+flat check items                           402 / 0 fail     402 / 0 fail
+=========================================  ===============  ===============
 
 The flat setup WNS now lies on the top's ``u_l1_edge_skid.in_ready`` to the
 ``bicm_l1_ready`` output, against the top's 2.7 ns output budget. As in

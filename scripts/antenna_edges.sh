@@ -27,6 +27,7 @@ done
 top=$(awk '$1 == "DESIGN" { print $2; exit }' "$def")
 [ -n "$top" ] || fail "no design name in $def"
 mkdir -p "$out"
+report=${out%/}/antenna.lyrdb
 out=$(cd "$out" && pwd)
 rm -f "$out/antenna.lyrdb"
 
@@ -64,5 +65,6 @@ elif [ $status -ne 0 ] || [ ! -f "$out/antenna.lyrdb" ]; then
 fi
 echo "antenna: deck finished in $elapsed s"
 
-# Name the nets of each violation and judge the ratios
-"$python" scripts/antenna_edges.py "$out/antenna.lyrdb" "$def" "${@:4}"
+# Name the nets of each violation and judge the ratios, with the report
+# named as the caller gave it so that logs carry no machine path
+"$python" scripts/antenna_edges.py "$report" "$def" "${@:4}"

@@ -45,7 +45,9 @@ def read_die(path):
 # Name the GDS layers by the kit's layer properties, where they can be read
 def read_layer_names():
     names = {}
-    path = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
+    if not os.environ.get("PDK_ROOT"):
+        fail("PDK_ROOT is not set, so the kit's layer names cannot be read")
+    path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
     if not os.path.exists(path):
         return names
     name = None

@@ -116,7 +116,11 @@ def main():
         print("FAIL  no layout at %s" % path)
         return 1
     print("checking %s" % path)
-    kit = os.environ.get("PDK_ROOT", "/opt/pdk") + "/ihp-sg13g2/libs.ref"
+    if not os.environ.get("PDK_ROOT"):
+        print("FAIL  PDK_ROOT is not set, so the kit's LEF cannot be read")
+        print("0 passed, 1 failed")
+        return 1
+    kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
     sizes, macro_pins = read_lef_sizes([
         kit + "/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
         kit + "/sg13g2_sram/lef/%s.lef" % SRAM])

@@ -136,6 +136,32 @@ proc corner_spef {source scale target} {
   close $out
 }
 
+# Name a path for the records: the kit and its flow by their variables, the
+# rest relative to the checkout
+proc shown_path {path} {
+  if {[file pathtype $path] ne "absolute"} { return $path }
+  set roots {}
+  foreach name {FLOW_HOME PDK_ROOT} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      foreach root [lsort -unique [list [string trimright $::env($name) /] [file normalize $::env($name)]]] {
+        lappend roots [list [string length $root] $root "\$$name/"]
+      }
+    }
+  }
+  if {![catch {file readlink build} target]} {
+    set root [file normalize [file join [pwd] $target]]
+    lappend roots [list [string length $root] $root build/]
+  }
+  lappend roots [list [string length [pwd]] [pwd] ""]
+  foreach entry [lsort -integer -decreasing -index 0 $roots] {
+    lassign $entry length root label
+    if {[string first $root/ $path] == 0} {
+      return $label[string range $path [expr {$length + 1}] end]
+    }
+  }
+  return $path
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -207,9 +233,9 @@ proc summarize {} {
       dict for {level views} [dict get $figures source] {
         lassign $views netlist spef scale origin
         if {$level eq "cells"} {
-          dict set sources $level [file dirname $netlist] 1
+          dict set sources $level [shown_path [file dirname $netlist]] 1
         } else {
-          dict set sources $level "$netlist, parasitics from [file dirname $spef] ($origin)" 1
+          dict set sources $level "[shown_path $netlist], parasitics from [shown_path [file dirname $spef]] ($origin)" 1
         }
       }
 

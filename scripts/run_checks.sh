@@ -33,6 +33,10 @@ checks=(
   "directed|make directed"
   "port_compare|make port-compare"
   "sram_counts|make sram-counts"
+  "docs|python3 scripts/check_docs.py"
+  "docs_bad_input|python3 scripts/check_docs.py tests/docs/broken_table.rst | grep 'Malformed table' && ! python3 scripts/check_docs.py tests/docs/broken_table.rst"
+  "machine_paths|python3 scripts/check_paths.py"
+  "machine_paths_bad_input|python3 scripts/check_paths.py tests/paths/machine_paths.txt | grep -F 'machine_paths.txt:4:' && ! python3 scripts/check_paths.py tests/paths/machine_paths.txt"
 )
 
 # Run a selection by name, or all

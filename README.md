@@ -166,7 +166,7 @@ Open, with figure and cause:
 ## Use
 
 The tools that the project needs are the kit (IHP SG13G2 in `$PDK_ROOT`),
-OpenROAD, KLayout, Verilator, Python 3 with pytest, the synthesis,
+OpenROAD, KLayout, Verilator, Python 3 with pytest and docutils, the synthesis,
 place-and-route, simulation and equivalence tools named in `tools/`, and the
 machine's `signoff` command, which is the project's sign-off.
 
@@ -189,7 +189,13 @@ make area-breakdown BLOCK=nfb_top STAGE=finish   # area by outline region and ki
 CI runs `make test`: the model, the benches, the layouts of every level
 from the RTL and their checks, the area breakdowns, the port comparison and
 the SRAM counts; it passed 25 of 25 from a clean clone of `c26a306` with an
-empty `HOME`, in 10 minutes (runs/release-1.4).
+empty `HOME`, in 10 minutes (runs/release-1.4). Two checks came after that
+run, each with a twin that must fail on a bad input in `tests/`. `docs`
+parses every committed reStructuredText file and fails on any warning, such
+as a misaligned table or a short title underline. `machine_paths` fails when
+a committed file names a folder of the build machine, so records must name
+results relative to the checkout, the kit as `$PDK_ROOT/...` and its flow
+platform as `$FLOW_HOME/...`.
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -11,7 +11,8 @@ SRAM_COUNT = 5
 NORTH_COUNT = 3
 CAPTURE_REACH_UM = 30.0
 SCAN_CHAINS = 4
-UTILIZATION_PCT = (58.0, 68.0)
+# Starting utilization at the floorplan, within half a point of 63%
+UTILIZATION_PCT = (62.5, 63.5)
 TOP_SIGNAL_LAYER = "Metal5"
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 PORT_REGISTER_REACH_UM = 50.0
@@ -165,19 +166,32 @@ def main():
     check(not wrong, "all %d signal pins on the south edge between the south SRAMs%s" % (
         len(design["pins"]), (", not " + " ".join(sorted(wrong)[:5])) if wrong else ""))
 
-    # Utilization: cells and macros over the core, the box of the rows and macros
-    area = sum(sizes[master][0] * sizes[master][1] for master, place in placed.values()
-               if master in sizes and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
-    row_height = sizes["sg13g2_inv_1"][1]
-    xs = [x / units for x, y, count, step in design["rows"]] + [box[0] for box in boxes.values()]
-    xs += [(x + count * step) / units for x, y, count, step in design["rows"]]
-    xs += [box[0] + width for box in boxes.values()]
-    ys = [y / units for x, y, count, step in design["rows"]] + [box[1] for box in boxes.values()]
-    ys += [y / units + row_height for x, y, count, step in design["rows"]]
-    ys += [box[1] + height for box in boxes.values()]
-    utilization = 100.0 * area / ((max(xs) - min(xs)) * (max(ys) - min(ys)))
-    check(UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1], "utilization %.1f%% within %.0f to %.0f%%" % (
-        utilization, *UTILIZATION_PCT))
+    # Utilization: cells and macros over the core, the box of the rows and
+    # macros; bounded at the floorplan, where the netlist has its scan flops
+    # and no repair yet, and reported at the stage read
+    def utilization_of(layout):
+        area = sum(sizes[master][0] * sizes[master][1] for master, place in layout["components"].values()
+                   if master in sizes and not master.startswith(("sg13g2_fill", "sg13g2_decap")))
+        cells = {name: entry for name, entry in layout["components"].items() if entry[1]}
+        row_height = sizes["sg13g2_inv_1"][1]
+        macros = [(int(x) / units, int(y) / units) for master, (status, x, y, orient) in cells.values()
+                  if master == SRAM]
+        xs = [x / units for x, y, count, step in layout["rows"]] + [x for x, y in macros]
+        xs += [(x + count * step) / units for x, y, count, step in layout["rows"]]
+        xs += [x + width for x, y in macros]
+        ys = [y / units for x, y, count, step in layout["rows"]] + [y for x, y in macros]
+        ys += [y / units + row_height for x, y, count, step in layout["rows"]]
+        ys += [y + height for x, y in macros]
+        return 100.0 * area / ((max(xs) - min(xs)) * (max(ys) - min(ys)))
+
+    floorplan_path = os.path.join(os.path.dirname(path), "floorplan.def")
+    if not os.path.exists(floorplan_path):
+        check(False, "starting utilization: %s is missing" % floorplan_path)
+    else:
+        start = utilization_of(read_def(floorplan_path))
+        check(UTILIZATION_PCT[0] <= start <= UTILIZATION_PCT[1],
+              "starting utilization %.1f%% at the floorplan, within %.1f to %.1f%%" % (start, *UTILIZATION_PCT))
+    print("note  utilization %.1f%% at %s" % (utilization_of(design), os.path.basename(path)), flush=True)
 
     # Keep-outs: no cell over an SRAM or in the channels between the north SRAMs
     halo = 5.0

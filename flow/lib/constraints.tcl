@@ -12,5 +12,13 @@ proc read_block_constraints {} {
   }
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+  } else {
+    # Before the tree, time the SRAMs with the lead that the tree will give
+    # them. Without it, setup repair at placement pulled the SRAMs' capture
+    # registers away from their pins at 6.667 ns.
+    set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+    if {[llength $srams]} {
+      set_clock_latency [expr {-$::sram_clock_lead}] [get_pins -of_objects $srams -filter "name == A_CLK"]
+    }
   }
 }

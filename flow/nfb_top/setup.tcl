@@ -158,7 +158,7 @@ set clock_max_skew 0.15
 set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
-set sram_clock_lead 0.5
+set sram_clock_lead 1.3
 set register_clock_buffer sg13g2_buf_8
 set clock_pin_buffer sg13g2_buf_8
 

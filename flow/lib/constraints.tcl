@@ -16,9 +16,22 @@ proc read_block_constraints {} {
     # Before the tree, time the SRAMs with the lead that the tree will give
     # them. Without it, setup repair at placement pulled the SRAMs' capture
     # registers away from their pins at 6.667 ns.
-    set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+    set srams [sram_clock_pins]
     if {[llength $srams]} {
-      set_clock_latency [expr {-$::sram_clock_lead}] [get_pins -of_objects $srams -filter "name == A_CLK"]
+      set_clock_latency [expr {-$::sram_clock_lead}] $srams
     }
+  }
+}
+
+proc sram_clock_pins {} {
+  get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"
+}
+
+# Once the tree is built, its own arrivals replace the planned lead, which
+# propagated clocks would otherwise still add at the SRAMs' pins
+proc release_sram_lead {} {
+  set srams [sram_clock_pins]
+  if {[llength $srams]} {
+    unset_clock_latency $srams
   }
 }

@@ -13,6 +13,7 @@ foreach name [macro_instances] {
 # stay near the mean arrival
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_tree_buffers {*}$cts_options
 set_propagated_clock [all_clocks]
+release_sram_lead
 
 # Feed the SRAMs by a branch of their own from the clock pin, so that they
 # are clocked ahead of their capture registers

@@ -18,6 +18,7 @@ foreach name $srams {
 # tree, balanced by the insertion delay that their timing views give.
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $clock_tree_buffers {*}$cts_options
 set_propagated_clock [all_clocks]
+release_sram_lead
 
 # Feed the SRAMs by a branch of their own from the clock pin, so that they
 # are clocked ahead of their capture registers

@@ -179,6 +179,7 @@ make port-compare                     # every port, every edge of every bench ru
 make sram-counts                      # reads, writes and enabled cycles of every SRAM in the workload
 make directed                         # the directed runs of STATUS[3] and the revision
 make flat-timing                      # both levels flat, every mode and corner
+make slack-classes GRADE=130          # slack by path class at each level, mode and corner
 make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, layer digests
 make check-spares BLOCK=nfb_top STAGE=finish   # every spare by kind and place, and the revision ties
 make acceptance                       # doc/acceptance from the last make signoff

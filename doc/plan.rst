@@ -2,7 +2,8 @@ Nitratine-FB plan
 =================
 
 Nitratine-FB is the DVB-C2 data-slice frame builder of a cable headend
-modulator, in IHP SG13G2 at 130 MHz. It sends one 8 MHz C2 signal (4K FFT,
+modulator, in IHP SG13G2. One layout serves two speed grades, 150 MHz
+(6.667 ns) and 130 MHz (7.692 ns), and is signed off at 150 MHz. It sends one 8 MHz C2 signal (4K FFT,
 3,408 carriers) to an IFFT neighbour, P = 2 carriers of 24-bit I/Q a cycle. Four
 partitions (``nfb_slice``, hardened once and placed four times) each build one
 data slice of up to 840 carriers, time-interleaved over four symbols. The top
@@ -11,8 +12,9 @@ preamble from L1 part 2 cells and merges everything into the output stream.
 
 The ports, registers and behaviour are specified in *Nitratine-FB interface*,
 and the partition's hand-off to the top in *Nitratine-FB partition
-integration*. The RTL is frozen at commit 13aba4f, after the first whole
-sign-off runs of both levels called for no further change.
+integration*. Since release 1.5 the RTL differs from release 1.4's only in
+the preamble builder's port count, whose registers and next states are
+unchanged (``make preamble-equivalence``).
 
 Data flow
 ---------
@@ -412,13 +414,21 @@ four partitions and top 62,644      81,920                  81,933
 Clocks, resets and test
 -----------------------
 
-============= ========= ============================ ==================
+============= ========= ============================ =====================
 clock         period    domain                       modes
-============= ========= ============================ ==================
-``clk``       7.692 ns  everything but the reg side  func
+============= ========= ============================ =====================
+``clk``       6.667 ns  everything but the reg side  func, 150 MHz grade
+``clk``       7.692 ns  everything but the reg side  func, 130 MHz grade
 ``clk``       40 ns     scan shift                   shift
 ``reg_clk``   40 ns     register port, ``reg_clk``   func, shift
-============= ========= ============================ ==================
+============= ========= ============================ =====================
+
+The constraints take the period from one variable, ``clk_period``, which
+``constraints/grade_150.sdc`` or ``constraints/grade_130.sdc`` sets. Every
+bound that stands for one ``clk`` period follows it: the partition's port
+budgets, the top's reset bounds, the ``reg_clk`` crossings and the tester's
+scan share in mode func. Sign-off reads the grade's file first, so
+``-D grade=130`` times the same layout at 7.692 ns.
 
 ``reg_clk`` is asynchronous to ``clk``. The only crossings are the register
 port's request and done levels, through two-flop synchronizers, and the
@@ -442,39 +452,49 @@ SRAM read path
 ~~~~~~~~~~~~~~
 
 The SRAM read path binds the clock. The figures below come from the SRAM's
-liberty model at the slow corner and are estimates until flat timing with
-extracted parasitics confirms them.
+liberty model at the slow corner. At 150 MHz the read no longer fits in one
+cycle between registers clocked together:
 
 ================================================ ==========
 item                                             ns
 ================================================ ==========
-period                                           7.692
+period                                           6.667
 read data after the SRAM clock, light load       6.46
 with the 5% derate                               6.78
 clock uncertainty                                0.23
 setup of the scan capture flop                   0.31
 wire to the capture flop                         0.05
-left                                             0.32
+left, SRAM and capture register clocked together -0.70
 ================================================ ==========
 
 Each read data bit therefore drives one capture flop within 30 um of its pin
-and nothing else. The SRAM clock pins are taken about 0.5 ns (slow) ahead of
-their capture registers, which raises the margin to about 0.8 ns. The SRAM's
-address and data inputs pay for it from about 5 ns of spare time, since they
-have negative setup. The early clock also helps their hold, which is 0.3 to
-0.4 ns at the fast corner.
+and nothing else, and the SRAM clock pins are clocked ahead of their capture
+registers. The SRAMs hang on a branch of their own from the clock pin, and
+delay buffers ahead of the register tree set the lead at the slow corner. The
+lead is 1.3 ns at both levels, for a predicted margin of about 0.4 ns: the
+1.3 ns less the 0.70 ns above, less about 0.2 ns of derate on the clock paths
+that the lead puts apart (5% of the register tree's 2.5 ns and of the SRAM
+branch's 1.2 ns). Before the tree is built, the flow sets the SRAM clock
+pins 1.3 ns early, so that placement and its repair time the reads as the
+tree will clock them.
 
-The layouts lead the SRAM clocks by 0.528 ns in the partition and by 1.247 ns
-in the top, where the top's registers are balanced against the partitions'
-insertion delay (top-06-openroad-options). With ideal clocks the worst slack
-at placement is 0.402 ns in the partition and 0.365 ns in the top, on the SRAM
-reads in both (slice-02-full-size, top-05-partition-abstract).
+The lead costs the SRAMs' address, data and enable inputs the same 1.3 ns.
+They had about 5 ns to spare at 7.692 ns, since the SRAM's setup is small or
+negative, so about 2.7 ns remain at 6.667 ns. An earlier SRAM clock only
+helps their hold at the fast corner, which was 0.3 to 0.4 ns before. The read
+data's own hold is safe by far: the SRAM's clock-to-output is 2.3 ns at fast.
+
+The partition builds its lead from five delay buffers (1.355 ns at the tree
+stage in release 1.5). The top needs none: its registers are balanced against
+the partitions' insertion delay, which the partitions' own lead lengthens, so
+its SRAMs lead by 2.375 ns (release 1.5; 1.247 ns in release 1.4).
 
 Port budgets
 ------------
 
-Every partition port is registered within 50 um of its pin. Of each 7.692 ns
-cycle the partition gets 1.5 ns at its pins and the top the rest. Both count
+Every partition port is registered within 50 um of its pin. Of each cycle the
+partition gets 1.5 ns at its pins and the top the rest: 5.167 ns at 150 MHz
+and 6.192 ns at 130 MHz. Both count
 from the mean clock arrival at the partition's registers.
 
 For an input, the 1.5 ns covers 0.23 ns of uncertainty, 0.31 ns of setup,
@@ -484,10 +504,11 @@ register. For an output it covers the clock-to-output of the port register
 (about 0.5 ns at slow), the same buffer and wire, the uncertainty and the clock
 difference.
 
-The top then has 6.192 ns from its register to the partition pin, or from the
-pin to its register. A launch takes about 0.5 ns and a repeated wire of 3 mm on
-Metal5 or TopMetal1 about 1.5 ns (estimate), so the top keeps about 4 ns for its
-own logic and for detours.
+The top then has 5.167 ns from its register to the partition pin, or from the
+pin to its register. A launch takes about 0.5 ns and a repeated wire of 2.5 mm
+on Metal5 or TopMetal1 about 1.3 ns, so the top keeps about 3.3 ns for its own
+logic and for detours. The 1.5 ns stay as they were at 130 MHz, since the
+partition's share holds no logic, only a pin buffer, a wire and a register.
 
 In the partition's layout the port paths have room. At placement the worst
 input has +0.854 ns and the worst output +0.729 ns (slice-02-full-size), and the
@@ -506,8 +527,8 @@ Partition ``nfb_slice``, as its constraints state them:
      - reason
    * - ``clk``
      - func
-     - period 7.692 ns
-     - main clock
+     - period 6.667 ns (``clk_period``)
+     - main clock, 150 MHz grade
    * - ``clk``
      - shift
      - period 40 ns
@@ -515,13 +536,13 @@ Partition ``nfb_slice``, as its constraints state them:
    * - ``bicm_valid``, ``bicm_cell``, ``req_lanes``, ``req_first``,
        ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - both
-     - input delay max 6.192 ns, min 0.3 ns
+     - input delay max ``clk_period`` - 1.5 ns (5.167 ns), min 0.3 ns
      - top's share of the cycle; the top's shortest path is a register and a
        repeated wire
    * - ``bicm_ready``, ``slice_ready``, ``cell_valid``, ``cell_iq``,
        ``cfg_rdata``
      - both
-     - output delay max 6.192 ns, min 0 ns
+     - output delay max ``clk_period`` - 1.5 ns (5.167 ns), min 0 ns
      - top's share; the top's capture registers hold on their own
    * - ``scan_in``, ``scan_en``, ``scan_mode``, ``scan_out``
      - func
@@ -595,7 +616,7 @@ top's registers:
      - register port
    * - ``scan_in``, ``scan_out`` of the 20 ``clk`` chains
      - func
-     - 3.08 ns in and out on ``clk``
+     - 40% of ``clk_period`` (2.667 ns) in and out on ``clk``
      - 40% of the cycle outside; keeps each chain's last flop near its pin
    * - ``scan_in``, ``scan_out`` of the 20 ``clk`` chains
      - shift
@@ -615,7 +636,7 @@ top's registers:
      - shift with the clock gates open and the synchronizers bypassed
    * - ``rst_n``, ``reg_rst_n``
      - func
-     - max delay 7.692 ns from the pin, no hold check
+     - max delay ``clk_period`` from the pin, no hold check
      - asynchronous, released through synchronizers
    * - ``rst_n``, ``reg_rst_n``
      - shift

@@ -23,10 +23,15 @@ top = "nfb_slice_tb"
 files = ["tb/nfb_tb_pkg.sv", "tb/nfb_slice_tb.sv"]
 plusargs = ["+test=reset_release", "+test=short_symbols", "+test=ports"]
 
-# The speed grade's period comes first: grade = "130" times the same layout
-# at 7.692 ns
+# The speed grade's period comes first: grade = "130" with period = "7.692"
+# times the same layout at 130 MHz
 [vars]
 grade = "150"
+period = "6.667"
+
+# The workload runs at the grade's period, which power is judged at
+[power]
+workload = "test=workload +period_ns=$period"
 
 [[mode]]
 name = "func"

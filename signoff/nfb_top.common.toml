@@ -17,10 +17,15 @@ gds = "build/nfb_slice/final.gds"
 lib = { slow = "build/nfb_slice/abstract/nfb_slice_slow.lib", typical = "build/nfb_slice/abstract/nfb_slice_typ.lib", fast = "build/nfb_slice/abstract/nfb_slice_fast.lib" }
 report = "build/signoff/nfb_slice/report.json"
 
-# The speed grade's period comes first: grade = "130" times the same layout
-# at 7.692 ns
+# The speed grade's period comes first: grade = "130" with period = "7.692"
+# times the same layout at 130 MHz
 [vars]
 grade = "150"
+period = "6.667"
+
+# The workload runs at the grade's period, which power is judged at
+[power]
+workload = "test=workload +period_ns=$period"
 
 [[mode]]
 name = "func"

@@ -94,11 +94,12 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the partition's registers,
-not from the ``clk`` pin. Of each 7.692 ns cycle the partition keeps 1.5 ns at
-its pins. The top gets the other 6.192 ns for its launching register, its
-clock-to-output and up to 2.5 mm of repeated wire to the pin, and likewise
-from the pin to its capturing register. The top's shortest path to an input
-must take at least 0.3 ns.
+not from the ``clk`` pin. Of each cycle the partition keeps 1.5 ns at its
+pins. The top gets the rest for its launching register, its clock-to-output
+and up to 2.5 mm of repeated wire to the pin, and likewise from the pin to
+its capturing register: 5.167 ns of the 6.667 ns cycle at 150 MHz, the grade
+that the partition is signed off at, and 6.192 ns at 130 MHz. The top's
+shortest path to an input must take at least 0.3 ns at either grade.
 
 .. list-table::
    :header-rows: 1
@@ -111,21 +112,21 @@ must take at least 0.3 ns.
    * - ``bicm_valid``, ``bicm_cell``, ``req_lanes``, ``req_first``,
        ``cfg_sel``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - func, shift
-     - 6.192 / 0.3 ns
+     - 5.167 / 0.3 ns
      -
    * - ``bicm_ready``, ``slice_ready``, ``cell_valid``, ``cell_iq``,
        ``cfg_rdata``
      - func, shift
      -
-     - 6.192 / 0 ns
+     - 5.167 / 0 ns
    * - ``scan_in``, ``scan_en``, ``scan_mode``
      - func
-     - 6.192 / 0.3 ns
+     - 5.167 / 0.3 ns
      -
    * - ``scan_out``
      - func
      -
-     - 6.192 / 0 ns
+     - 5.167 / 0 ns
    * - ``scan_in``, ``scan_en``, ``scan_mode``
      - shift
      - 20 / 0.3 ns
@@ -136,7 +137,8 @@ must take at least 0.3 ns.
      - 20 / 0 ns
 
 Every input is driven by an ``sg13g2_buf_4`` and every output carries 20 fF.
-The shift clock is 40 ns. ``scan_en`` and ``scan_mode`` are held at 0 in
+The table gives the 150 MHz budgets, which hold at 130 MHz too, since a
+longer period only widens the top's share. The shift clock is 40 ns. ``scan_en`` and ``scan_mode`` are held at 0 in
 function mode, and ``scan_mode`` at 1 in shift. The budgets are stated in
 ``constraints/nfb_slice_ports.sdc`` and repeated for sign-off as the
 ``[[timing.port]]`` entries of ``signoff/nfb_slice.toml``.
@@ -322,12 +324,18 @@ workload.
 Clock
 -----
 
-The partition builds its own tree from its ``clk`` pin, of ``buf_4`` and
-``buf_8``, with almost every register behind one of 416 clock gates of up to
-eight registers. At the slow corner its registers' mean latency is 1.18 ns,
-and the SRAM branch arrives about 0.5 ns earlier, so the SRAM reads gain that
-much. The Liberty gives this insertion delay as the ``clk`` pin's
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. ``scan_en`` opens
+The partition runs at 150 MHz (``clk`` of 6.667 ns) or 130 MHz (7.692 ns)
+from the same layout. It builds its own tree from its ``clk`` pin, of
+``buf_4`` and ``buf_8``, with almost every register behind one of 416 clock
+gates of up to eight registers. The SRAMs hang on a branch of their own from
+the pin, and five delay buffers ahead of the register tree clock them
+1.36 ns before their capture registers at the slow corner, since an SRAM
+read takes 6.8 ns with the derate. At the slow corner the registers' mean
+latency is 1.82 ns in release 1.5 (1.12 ns in 1.4), with 0.11 ns of skew.
+The Liberty gives this insertion delay as the ``clk`` pin's
+``min_clock_tree_path`` (0.45 ns, the SRAM branch) and
+``max_clock_tree_path`` (1.65 to 1.83 ns at slow, 1.04 to 1.09 ns in 1.4)
+arcs, so a top built for release 1.4's views must balance its tree again. ``scan_en`` opens
 every gate, so the chains shift as before.
 
 The top's clock tree reads that delay from the Liberty and balances its own

@@ -124,8 +124,11 @@ repair_timing -setup
 # one set of wire values leaves out. A delay cell goes ahead of the pin's
 # repeater, so that the buf_4 still drives the pin, and grows or gains a
 # second cell until the pin is clear. A pin is left alone where its latest
-# arrival at slow has less than 1 ns of room below the maximum budget, since
-# a dlygate4sd3_1 adds about 0.6 ns there.
+# arrival at slow has less than 0.5 ns of room below the maximum budget: the
+# first cell, a dlygate4sd1_1, adds about 0.2 ns there, and each later step
+# at most 0.35 ns. With 1 ns of room asked, at 6.667 ns the partitions' scan
+# inputs were all left alone, and u_slice3/scan_in[3] came 0.272 ns after
+# the mean in flat timing at fast.
 set budget_file [open constraints/nfb_slice_ports.sdc]
 set budget_text [read $budget_file]
 close $budget_file
@@ -135,7 +138,7 @@ if {![regexp {set budget_min ([0-9.]+)} $budget_text -> budget_min] ||
 }
 set budget_max [expr {$::clk_period - $budget_inside}]
 set early_margin 0.05
-set late_room 1.0
+set late_room 0.5
 set delay_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Earliest and latest arrival at a pin from the rising clock at a corner,

@@ -420,3 +420,63 @@ assertion that its credits never exceed 11.
      - The pins of the new abstract LEF compared with 1.3's; the
        partition's floorplan check.
      - passed: all 126 pins at the same layer and rectangle as in 1.3
+   * - SP-1
+     - high
+     - Speed grade (release 1.5). A 1.3 ns SRAM clock lead takes 1.3 ns from
+       the SRAMs' address, data and enable inputs, and could break their hold
+       at fast if the branches drift apart.
+     - The inputs had about 5 ns of spare setup at 7.692 ns; the SRAM's hold
+       is judged at fast by sign-off with the lead as built.
+     - speed-01 (1.4's layouts at 6.667 ns by class); sign-off's slack at
+       both levels; ``make slack-classes`` on the 1.5 layouts.
+     - {SP1}
+   * - SP-2
+     - medium
+     - Speed grade. Hold buffers placed by an estimate stand on paths that
+       become critical at 6.667 ns, such as the BICM inputs' trunks.
+     - The flow's wires take each corner's capacitance scale as sign-off's
+       extraction does, so hold repair no longer pads by an estimate that
+       put the BICM skids' clock 0.14 ns late.
+     - ``scripts/bicm_hold_cells.py`` on the final DEF; sign-off's setup on
+       the BICM inputs and flat hold.
+     - {SP2}
+   * - SP-3
+     - medium
+     - Speed grade. The partition's lead lengthens its insertion delay, so
+       the top's tree must balance its registers against deeper partitions,
+       and skew or OCV on the paths across the partitions' pins grows.
+     - The top reads the insertion delay from the partition's Liberty and
+       balances to it; the port budgets count from each level's mean
+       arrival.
+     - Sign-off's ``clocks`` check at both levels (latency, skew, port
+       skew); ``make flat-timing``.
+     - {SP3}
+   * - SP-4
+     - medium
+     - Speed grade. Synthesis and repair at 6.667 ns upsize logic, which
+       costs area and power and could push the starting utilization off 63%
+       and 62%.
+     - RTL and floorplan fixes first; the outlines stay only if the
+       utilization stays within half a point.
+     - The floorplan checks of both levels (two-sided bounds); sign-off's
+       power and ``symbol_energy_nj`` goals.
+     - {SP4}
+   * - SP-5
+     - high
+     - Speed grade. The 130 MHz grade must still meet every target on the
+       same layout, with its power at the longer period.
+     - Every bound that stands for one period follows ``clk_period``; the
+       workload runs at the grade's period.
+     - Sign-off's timing and power checks with ``-D grade=130 -D
+       period=7.692``, in runs of their own.
+     - {SP5}
+   * - SP-6
+     - high
+     - Speed grade. The budgets of the partition's pins shrink to 5.167 ns
+       outside, and could be missed in one of the four instances while the
+       top alone passes.
+     - The partition keeps 1.5 ns at its pins; the top delays early inputs
+       and repeats long wires.
+     - ``make flat-timing`` on both levels' final netlists and sign-off's
+       parasitics, every mode and corner.
+     - {SP6}

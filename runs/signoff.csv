@@ -2,38 +2,38 @@ name,figure,value
 nfb_slice,bench_lanes,2
 nfb_slice,bench_request_latency,8
 nfb_slice,bench_symbol_cycles,1712
-nfb_slice,cell_area_um2,340472
+nfb_slice,cell_area_um2,340329
 nfb_slice,core_area_um2,853494
 nfb_slice,die_area_um2,1.13763e+06
-nfb_slice,excepted_endpoints,5570
+nfb_slice,excepted_endpoints,5574
 nfb_slice,exceptions,7
-nfb_slice,hold_slack_ns,0.120999
+nfb_slice,hold_slack_ns,0.110919
 nfb_slice,max_delays_ns,12
-nfb_slice,period_ns,7.692
-nfb_slice,power_mw,7.53394
-nfb_slice,setup_slack_ns,0.476247
-nfb_slice,symbol_energy_nj,99.2123
-nfb_slice,synth_cells,13113
-nfb_slice,timed_endpoints,23732
-nfb_slice,wire_length_um,939346
+nfb_slice,period_ns,6.667
+nfb_slice,power_mw,8.28762
+nfb_slice,setup_slack_ns,0.470079
+nfb_slice,symbol_energy_nj,94.5941
+nfb_slice,synth_cells,13114
+nfb_slice,timed_endpoints,23734
+nfb_slice,wire_length_um,942350
 nfb_top,bench_lanes,2
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,334425
+nfb_top,cell_area_um2,338576
 nfb_top,core_area_um2,8.55751e+06
 nfb_top,die_area_um2,8.60492e+06
 nfb_top,excepted_endpoints,4172
 nfb_top,exceptions,18
-nfb_top,hold_slack_ns,0.068553
-nfb_top,max_delays_ns,23.384
-nfb_top,period_ns,7.692
-nfb_top,power_mw,39.716
-nfb_top,setup_slack_ns,0.991222
-nfb_top,symbol_energy_nj,523.008
+nfb_top,hold_slack_ns,0.089466
+nfb_top,max_delays_ns,21.334
+nfb_top,period_ns,6.667
+nfb_top,power_mw,43.9199
+nfb_top,setup_slack_ns,0.533497
+nfb_top,symbol_energy_nj,501.298
 nfb_top,symbol_overhead_cycles,8
-nfb_top,synth_cells,10192
+nfb_top,synth_cells,10234
 nfb_top,timed_endpoints,16281
-nfb_top,wire_length_um,1.64849e+06
+nfb_top,wire_length_um,1.66442e+06
 nfb_top_eco,bench_lanes,2
 nfb_top_eco,bench_request_latency,8
 nfb_top_eco,bench_symbol_cycles,1712

@@ -15,6 +15,7 @@ source flow/$design/setup.tcl
 
 # Options that only the tools in use take, from the tool layer's hook
 set cts_options {}
+set global_route_setup_options {}
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }

@@ -66,7 +66,7 @@ if {$stage eq "grt"} {
 
   # Repair timing at the global routes
   estimate_parasitics -global_routing
-  repair_timing -setup
+  repair_timing -setup {*}$global_route_setup_options
   repair_timing -hold -hold_margin $hold_margin
   pull_logic_into_strip
   detailed_placement

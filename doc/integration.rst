@@ -342,9 +342,11 @@ The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
 balance for the budgets to hold. In flat timing at slow in func mode the
-mean arrival is 2.351 ns at the top's registers and 2.180 to 2.300 ns in the
-four partitions (release-1.4), and the top's ``clk`` pin meets one
-``sg13g2_buf_8``.
+mean arrival is 3.039 ns at the top's registers and 2.967 to 3.013 ns in the
+four partitions (release-1.5; 2.351 and 2.180 to 2.300 ns in release 1.4),
+and the top's ``clk`` pin meets one ``sg13g2_buf_8``. The top's own SRAMs
+need no delay buffers for their lead: balanced against the partitions, its
+registers come 2.375 ns after its SRAMs at slow.
 
 Scan
 ----

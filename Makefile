@@ -310,6 +310,23 @@ area-breakdown:
 	  $(area_options_$(BLOCK)) --json $(BUILD)/area_$(STAGE).json > $(BUILD)/area_$(STAGE).txt
 	@cat $(BUILD)/area_$(STAGE).txt
 
+# SRAM power of a level from its counted accesses, beside sign-off's power:
+# LEVEL's sign-off run in SIGNOFF_OUT, the table of make sram-counts and the
+# clock period PERIOD in ns. The top counts each partition by the partition's
+# own run, as sign-off does.
+LEVEL ?= $(BLOCK)
+PERIOD ?=
+SIGNOFF_OUT ?= build/signoff
+SRAM_ENERGY := build/power
+sram_energy_options_nfb_top = --partition nfb_slice=$(SIGNOFF_OUT)/nfb_slice
+.PHONY: sram-energy
+sram-energy:
+	@[ -n "$(PERIOD)" ] || { echo "sram-energy: FAIL, no PERIOD given (ns)"; exit 1; }
+	@mkdir -p $(SRAM_ENERGY)
+	python3 scripts/sram_energy.py $(SIGNOFF_OUT)/$(LEVEL) --counts $(SRAM_COUNTS) --period $(PERIOD) \
+	  $(sram_energy_options_$(LEVEL)) --json $(SRAM_ENERGY)/$(LEVEL)_$(PERIOD).json \
+	  | tee $(SRAM_ENERGY)/$(LEVEL)_$(PERIOD).txt
+
 # Sign-off from the sources: each level built to GDS and its hand-off views,
 # then signed off, then the project's own checks at both levels. A failed
 # build stops the run, while every check runs and is counted.

@@ -9,9 +9,9 @@ its supply pins are TopMetal1 straps (top-05-partition-abstract). Release 1.4
 took 28.9 um off its height and none off its south edge, so every pin stands
 where it stood in release 1.3 (area-02).
 
-The RTL is frozen at commit 13aba4f. Later RTL changes need a reason from a
-report, a review or a failing test, and the views below are rebuilt from that
-RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
+These notes describe release 1.4, built from the RTL of that release. Later
+RTL changes need a reason from a report, a review or a failing test, and the
+views below are rebuilt from the RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
 also given to sign-off in the partition's configuration.
 
 Pins
@@ -311,13 +311,146 @@ their drops add.
 =========== ====== ================= ======================================
 level       share  at 1.2 V nominal  measured
 =========== ====== ================= ======================================
-partition   1.5%   18 mV             VDD 0.05%, VSS 0.05% (release-1.1)
-top         1.0%   12 mV             VDD 0.08%, VSS 0.13% (release-1.1)
+partition   1.5%   18 mV             VDD 0.028%, VSS 0.031% (release-1.4)
+top         1.0%   12 mV             VDD 0.066%, VSS 0.066% (release-1.4)
 =========== ====== ================= ======================================
 
 Sign-off feeds the partition over its TopMetal1 pins and the top over its
 TopMetal2 straps, at the typical corner with the activity of the testbench's
 workload.
+
+Power
+-----
+
+Sign-off's power check gives each level's power on the testbench's
+``workload`` run, at the typical corner, from that run's activity on the
+final netlist and the extracted parasitics. The partition's figure comes from
+the activity of ``u_slice0``, and the chip counts each of the four instances
+at the partition's own figure beside the top's own cells. The energy of one
+data symbol follows from the 1,712 cycles a symbol takes in the workload::
+
+  symbol energy (nJ) = power (mW) x 1,712 x period (ns) / 1000
+
+At 130 MHz the figures below are those of release 1.4. The sign-off rows are
+the ``power_mw`` and ``symbol_energy_nj`` of its sign-off at each level
+(release-1.4), and the rows with counted SRAM energy come from
+``make sram-energy`` on those runs. The 150 MHz column takes the same figures
+from sign-off runs of the same layout with a 6.667 ns clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - figure
+     - 130 MHz (7.692 ns)
+     - 150 MHz (6.667 ns)
+   * - partition power, sign-off
+     - 7.534 mW
+     - to be filled
+   * - partition energy per data symbol, sign-off
+     - 99.2 nJ
+     - to be filled
+   * - partition power, counted SRAM energy
+     - 10.520 mW
+     - to be filled
+   * - partition energy per data symbol, counted SRAM energy
+     - 138.5 nJ
+     - to be filled
+   * - top's own cells, sign-off
+     - 9.580 mW
+     - to be filled
+   * - chip power, sign-off
+     - 39.716 mW
+     - to be filled
+   * - chip energy per data symbol, sign-off
+     - 523.0 nJ
+     - to be filled
+   * - chip power, counted SRAM energy
+     - 53.543 mW
+     - to be filled
+   * - chip energy per data symbol, counted SRAM energy
+     - 705.1 nJ
+     - to be filled
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+``make sram-counts`` runs the workload on the RTL with a monitor at the pins
+of every SRAM. From the reset release on it counts, at every clock edge, the
+cycles in which each SRAM is enabled, reads and writes, and writes the table
+to ``build/verify/power/sram_counts.tsv``. On release 1.4's RTL it counted
+75,168 cycles. Per 1,000 workload cycles:
+
+=========================================  ==========  ==========  ======  ======
+SRAM                                       kind        enabled     reads   writes
+=========================================  ==========  ==========  ======  ======
+``u_slice_mem.u_banks.bank[0]``            512x32      147.63      58.18   89.45
+``u_slice_mem.u_banks.bank[1]``            512x32      147.62      58.18   89.44
+``u_slice_mem.u_banks.bank[2]``            512x32      147.48      58.11   89.37
+``u_slice_mem.u_banks.bank[3]``            512x32      147.67      58.20   89.47
+``u_slice_mem.u_banks.bank[4]``            512x32      147.47      58.10   89.37
+``u_pilot_map``                            512x64      113.63      102.29  11.33
+``u_preamble.g_buffer[0]``                 512x64      66.15       9.47    56.67
+``u_preamble.g_buffer[1]``                 512x64      66.17       9.50    56.67
+=========================================  ==========  ==========  ======  ======
+
+The banks count alike in all four partitions. Every enabled cycle is either a
+read or a write, and no SRAM reads and writes in the same cycle.
+
+Counted SRAM energy
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off weighs each of the SRAM Liberty's access energies, which depend on
+the enable, write and read pins together, by the product of those pins'
+separate duty cycles, as if they were independent. It therefore counts about
+a fifth of the SRAMs' access energy (power-01). ``make sram-energy`` prices
+the counted accesses instead, each at the ``A_CLK`` internal power of the
+Liberty's read or write state at the typical corner:
+
+=========  ===========  ============
+kind       read (pJ)    write (pJ)
+=========  ===========  ============
+512x32     36.01        42.32
+512x64     68.90        80.02
+=========  ===========  ============
+
+The counted SRAM power is the sum over the SRAMs of reads times the read
+energy plus writes times the write energy, divided by the counted cycles and
+by the period. The power with counted SRAM energy is sign-off's power less
+sign-off's SRAM share plus the counted SRAM power. At the top each partition
+instance counts at the partition's figures, as sign-off counts it.
+
+=====================================  ==================  ==================
+SRAMs, 130 MHz (release 1.4)           sign-off's share    counted
+=====================================  ==================  ==================
+partition, five banks                  0.835 mW (11.1%)    3.821 mW
+top's own, three SRAMs                 0.500 mW            2.383 mW
+chip, 23 SRAMs                         3.840 mW (9.7%)     17.667 mW
+=====================================  ==================  ==================
+
+To compute the figures of a level, run ``make sram-counts`` once and then
+``make sram-energy LEVEL=nfb_slice PERIOD=7.692`` or ``LEVEL=nfb_top``, with
+``SIGNOFF_OUT`` set to the folder of the sign-off runs (``build/signoff`` by
+default). The table and the formulas are printed and written to
+``build/power/LEVEL_PERIOD.txt``, and the figures to a JSON file beside it. The
+target stops on a missing file, Liberty group or SRAM row, when the instance
+table and the partitions do not add up to sign-off's ``power_mw``, and at the
+top when the partition's report is not the one that the top's sign-off read.
+Given a period other than the one sign-off ran at, it scales sign-off's
+dynamic power by the ratio of the periods and marks every figure as an
+estimate. Fill the 150 MHz column from sign-off runs at 6.667 ns, not from
+such an estimate.
+
+What the figures leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Glitch power. Sign-off's activity comes from a run without cell delays.
+* The SRAMs' real access energy, in sign-off's figures. Their SRAM share is
+  the duty-weighted one above, about a fifth of the counted accesses.
+* In the counted figures, the SRAMs' energy on their other pins (address,
+  data and enables), their output nets and their leakage. These are dropped
+  with sign-off's share, of which they are a part.
+* Any corner but typical.
 
 Clock
 -----

@@ -39,7 +39,7 @@ sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nfb_slice_shift.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_slice_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -33,7 +33,7 @@ sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nfb_top_shift.sdc"]
+sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -172,3 +172,41 @@ port-compare:
 	  $(foreach version,1.2 current,$(call port_job,$(bench),$(version),$(run))))) } > $(PORT_COMPARE)/jobs.tsv
 	@scripts/run_check.sh $(PORT_COMPARE)/port-compare.log 1800 python3 scripts/port_compare.py $(PORT_COMPARE)/jobs.tsv \
 	  --parallel $(VERIFY_THREADS) $(if $(PORT_COMPARE_KEEP),--keep)
+
+# Register enables: every unit whose RTL changed since release 1.2, against
+# 1.2's RTL from a reset, data outputs compared only with their valids.
+# ENABLE_RTL points the current RTL elsewhere, ENABLE_UNITS selects units.
+ENABLE_EQ := $(VERIFY)/enable-equivalence
+ENABLE_RTL ?= rtl
+ENABLE_UNITS ?=
+ENABLE_BUDGET ?= 600
+enable_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(addprefix $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_,512x32_c2_bm_bist_slow_1p08V_125C.lib 512x64_c2_bm_bist_slow_1p08V_125C.lib)
+enable_command = env OLD_RTL=$(ENABLE_EQ)/rtl-1.2 NEW_RTL=$(abspath $(3)) WORK=$(ENABLE_EQ)/$(1) \
+  LIBERTY="$(enable_liberty)" THREADS=$(VERIFY_THREADS) BUDGET=$(ENABLE_BUDGET) UNITS="$(2)" tools/eqcheck/enable.sh
+
+.PHONY: enable-equivalence enable-equivalence-fault
+enable-equivalence:
+	@rm -rf $(ENABLE_EQ)/rtl-1.2 && mkdir -p $(ENABLE_EQ)/rtl-1.2
+	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_EQ)/rtl-1.2 --strip-components=1
+	@scripts/run_check.sh $(ENABLE_EQ)/units.log 3600 $(call enable_command,units,$(ENABLE_UNITS),$(ENABLE_RTL))
+
+# The same check on a copy of the RTL in which the bank map's row register
+# misses the second of two words in a row: it passes only if the check fails
+# there with a difference
+enable_fault_rtl := $(ENABLE_EQ)/rtl-fault
+enable-equivalence-fault:
+	@rm -rf $(ENABLE_EQ)/rtl-1.2 $(enable_fault_rtl) && mkdir -p $(ENABLE_EQ)/rtl-1.2
+	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_EQ)/rtl-1.2 --strip-components=1
+	@cp -r rtl $(enable_fault_rtl)
+	@sed -i 's/^        out_row <= second_quotient;/        if (!out_valid) out_row <= second_quotient;/' \
+	  $(enable_fault_rtl)/slice/nfb_bank_map.sv
+	@! diff -q rtl/slice/nfb_bank_map.sv $(enable_fault_rtl)/slice/nfb_bank_map.sv > /dev/null \
+	  || { echo "enable fault: the row load was not changed"; echo "0 passed, 1 failed"; exit 1; }
+	@{ diff rtl/slice/nfb_bank_map.sv $(enable_fault_rtl)/slice/nfb_bank_map.sv || true; } | sed 's/^/  /'
+	@$(call enable_command,fault,nfb_bank_map,$(enable_fault_rtl)) > $(ENABLE_EQ)/fault.log 2>&1 && status=0 || status=$$?; cat $(ENABLE_EQ)/fault.log; \
+	  if [ $$status -ne 0 ] && grep -q 'nfb_bank_map: FAIL' $(ENABLE_EQ)/fault.log && \
+	     grep -q 'Found difference' $(ENABLE_EQ)/fault/nfb_bank_map/run.log; then \
+	    echo "enable fault: seen to fail, $$(grep -m1 -o 'Found difference for PO: [^ ]*' $(ENABLE_EQ)/fault/nfb_bank_map/run.log)"; \
+	    echo "1 passed, 0 failed"; \
+	  else echo "enable fault: the faulty row load was not found"; echo "0 passed, 1 failed"; exit 1; fi

@@ -122,7 +122,7 @@ run                          extent                                    result
                                                                        on ``cell_iq``, from
                                                                        a state not known to
                                                                        be reachable
-``nfb_bank_map``, bmc        bounded to 8 cycles, qualified          no difference, 8 s
+``nfb_bank_map``, bmc        bounded to 8 cycles, qualified            no difference, 8 s
 ``nfb_bank_map``, prove      k-induction, depth 8                      proved by induction,
                                                                        7 s
 ===========================  ========================================  ====================

@@ -7,9 +7,11 @@ in ``nfb_top``, as ``u_slice0`` to ``u_slice3``. It is a block of
 synchronizer and four scan chains. Every signal pin is on its south edge and
 its supply pins are TopMetal1 straps (top-05-partition-abstract). Release 1.4
 took 28.9 um off its height and none off its south edge, so every pin stands
-where it stood in release 1.3 (area-02).
+where it stood in release 1.3 (area-02). Release 1.5 keeps that outline and
+every pin: it changes the clock (150 MHz), the partition's clock lead and its
+insertion delay, and the budgets that follow the period.
 
-These notes describe release 1.4, built from the RTL of that release. Later
+These notes describe release 1.5, built from the RTL of that release. Later
 RTL changes need a reason from a report, a review or a failing test, and the
 views below are rebuilt from the RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
 also given to sign-off in the partition's configuration.
@@ -263,12 +265,14 @@ reads the same files and the partition's own sign-off report,
 ``build/signoff/nfb_slice/report.json``, which
 ``signoff run signoff/nfb_slice.toml`` writes.
 
-The partition's sign-off with the release bars gave SIGNOFF PASS
-(release-1.4, commit ``fe4fb81``), with setup slack +0.476 ns and hold slack
-+0.121 ns over both modes and every corner. Its final netlist is proved equal
+The partition's sign-off with the release bars gave SIGNOFF PASS at
+6.667 ns (release-1.5, commit ``ccd2b64``), with setup slack +0.470 ns and
+hold slack +0.111 ns over both modes and every corner; at 7.692 ns the same
+layout has +0.470 ns and +0.111 ns, since its worst setup is the input
+budget at its pins, which follows the period. Its final netlist is proved equal
 to the RTL, its four scan chains shift, and flat timing in the top on
 sign-off's parasitics meets every budget, late and early, in all four
-instances (release-1.4; tables in ``doc/acceptance/flat_timing.txt``).
+instances (release-1.5; tables in ``doc/acceptance/flat_timing.txt``).
 
 Placement
 ---------
@@ -313,8 +317,8 @@ their drops add.
 =========== ====== ================= ======================================
 level       share  at 1.2 V nominal  measured
 =========== ====== ================= ======================================
-partition   1.5%   18 mV             VDD 0.028%, VSS 0.031% (release-1.4)
-top         1.0%   12 mV             VDD 0.066%, VSS 0.066% (release-1.4)
+partition   1.5%   18 mV             VDD 0.027%, VSS 0.029% (release-1.5)
+top         1.0%   12 mV             VDD 0.076%, VSS 0.072% (release-1.5)
 =========== ====== ================= ======================================
 
 Sign-off feeds the partition over its TopMetal1 pins and the top over its
@@ -333,46 +337,64 @@ data symbol follows from the 1,712 cycles a symbol takes in the workload::
 
   symbol energy (nJ) = power (mW) x 1,712 x period (ns) / 1000
 
-At 130 MHz the figures below are those of release 1.4. The sign-off rows are
-the ``power_mw`` and ``symbol_energy_nj`` of its sign-off at each level
-(release-1.4), and the rows with counted SRAM energy come from
-``make sram-energy`` on those runs. The 150 MHz column takes the same figures
-from sign-off runs of the same layout with a 6.667 ns clock.
+The figures below are release 1.5's, one layout at both grades, beside
+release 1.4's at 130 MHz. The 150 MHz column is the release's sign-off
+(release-1.5). The 130 MHz column comes from sign-off's power check run on the
+same layout with ``-D grade=130 -D period=7.692``, which runs the workload at
+7.692 ns. That run of the top counts each partition at the partition's own
+150 MHz figure, so the chip's 130 MHz figure replaces the four copies with
+the partition's 130 MHz run: 42.875 - 4 x (8.288 - 7.489) = 39.680 mW. The
+rows with counted SRAM energy come from ``make sram-energy`` on the same runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18
+   :widths: 40 20 20 20
 
    * - figure
-     - 130 MHz (7.692 ns)
-     - 150 MHz (6.667 ns)
+     - 1.5 at 150 MHz
+     - 1.5 at 130 MHz
+     - 1.4 at 130 MHz
    * - partition power, sign-off
+     - 8.288 mW
+     - 7.489 mW
      - 7.534 mW
-     - to be filled
    * - partition energy per data symbol, sign-off
+     - 94.6 nJ
+     - 98.6 nJ
      - 99.2 nJ
-     - to be filled
    * - partition power, counted SRAM energy
+     - 11.847 mW
+     - 10.475 mW
      - 10.520 mW
-     - to be filled
    * - partition energy per data symbol, counted SRAM energy
+     - 135.2 nJ
+     - 137.9 nJ
      - 138.5 nJ
-     - to be filled
    * - top's own cells, sign-off
+     - 10.759 mW
+     - 9.725 mW
      - 9.580 mW
-     - to be filled
    * - chip power, sign-off
+     - 43.910 mW
+     - 39.680 mW
      - 39.716 mW
-     - to be filled
    * - chip energy per data symbol, sign-off
+     - 501.2 nJ
+     - 522.5 nJ
      - 523.0 nJ
-     - to be filled
    * - chip power, counted SRAM energy
+     - 60.379 mW
+     - 53.508 mW
      - 53.543 mW
-     - to be filled
    * - chip energy per data symbol, counted SRAM energy
+     - 689.2 nJ
+     - 704.6 nJ
      - 705.1 nJ
-     - to be filled
+
+The energy of a data symbol is bounded by the project's goals at both
+grades: at most 104.2 nJ for the partition and 549.2 nJ for the chip, 5%
+above release 1.4's. It falls at 150 MHz because the clock tree's and the
+leakage's share per cycle is spread over shorter cycles.
 
 SRAM accesses
 ~~~~~~~~~~~~~
@@ -423,12 +445,19 @@ sign-off's SRAM share plus the counted SRAM power. At the top each partition
 instance counts at the partition's figures, as sign-off counts it.
 
 =====================================  ==================  ==================
-SRAMs, 130 MHz (release 1.4)           sign-off's share    counted
+SRAMs                                  sign-off's share    counted
 =====================================  ==================  ==================
-partition, five banks                  0.835 mW (11.1%)    3.821 mW
-top's own, three SRAMs                 0.500 mW            2.383 mW
-chip, 23 SRAMs                         3.840 mW (9.7%)     17.667 mW
+partition, 150 MHz (release 1.5)       0.849 mW (10.2%)    4.408 mW
+partition, 130 MHz (release 1.5)       0.835 mW            3.821 mW
+top's own three, 150 MHz               0.517 mW            2.750 mW
+top's own three, 130 MHz               0.500 mW            2.384 mW
+chip, 23 SRAMs, 150 MHz                3.913 mW (8.9%)     20.383 mW
+chip, 23 SRAMs, 130 MHz                3.840 mW            17.668 mW
 =====================================  ==================  ==================
+
+Counted SRAM energy does not depend on the grade: each access costs the
+same, and a data symbol takes the same accesses. Sign-off's share grows
+little with the clock, since it weighs the access energies by duty cycles.
 
 To compute the figures of a level, run ``make sram-counts`` once and then
 ``make sram-energy LEVEL=nfb_slice PERIOD=7.692`` or ``LEVEL=nfb_top``, with
@@ -440,8 +469,11 @@ table and the partitions do not add up to sign-off's ``power_mw``, and at the
 top when the partition's report is not the one that the top's sign-off read.
 Given a period other than the one sign-off ran at, it scales sign-off's
 dynamic power by the ratio of the periods and marks every figure as an
-estimate. Fill the 150 MHz column from sign-off runs at 6.667 ns, not from
-such an estimate.
+estimate. The 130 MHz runs above check timing and power only, so they carry
+no ``bench_symbol_cycles`` and the target stops on them. Their counted
+figures were computed by the same formulas by hand, with the 1,712 cycles of
+the release's bench and the SRAM instances' power from each run's
+``power/instances.tsv``.
 
 What the figures leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,7 +547,7 @@ While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
 Metal-only changes
 ------------------
 
-Release 1.4 is the base for fixes that change metal and via masks only.
+Release 1.5 is the base for fixes that change metal and via masks only.
 Each level carries spare cells for them (*Nitratine-FB plan*, section Spare
 cells), and the ID register's revision byte can be changed on metal
 (section Revision). ``make check-spares BLOCK=... STAGE=finish`` lists every
@@ -536,10 +568,10 @@ digests that ``make handoff`` writes into ``build/handoff/BLOCK/BLOCK.base.txt``
 with those of the release record:
 
 =============  ====================================================================
-level          ``base_sha256`` of release 1.4 (release-1.4)
+level          ``base_sha256`` of release 1.5 (release-1.5)
 =============  ====================================================================
-``nfb_slice``  ``39e167183d0ebb3a7d01ee408728b7acf609b1c50a2f464383e9948c74327501``
-``nfb_top``    ``48169b16a1a410b820d851771fa53c788e01bf09f96adf58ec135a7a41dbee6a``
+``nfb_slice``  ``09e3e00e7896284d390929715ac2ae8ad83c4bb115669c3182b681431e872a20``
+``nfb_top``    ``47b9a194f05b4f0c79e806ed2c7ad59d3ace5d512afea8c574139026ddf3a56e``
 =============  ====================================================================
 
 The digest covers every GDS layer but Metal1 to TopMetal2 and their vias,
@@ -554,8 +586,8 @@ make rules, the patch script and the splice of the new wires into the
 start's DEF, stands at its commit ``d911020``: the stage checked the start's
 base-layer digest, moved the pins of spares and tie twins, held every other
 net as fixed shapes, routed the touched nets on Metal2 and Metal3 and
-spliced them back. A change to release 1.4 takes that flow from there, with
-the start and its digest set to 1.4's, and the traps that 1.2 met:
+spliced them back. A change to release 1.5 takes that flow from there, with
+the start and its digest set to 1.5's, and the traps that 1.2 met:
 
 - The router reroutes a touched net whole. The clock leaf that gained the
   new flop lost its Metal4 jumper that way, and Via3 and Metal4 changed,
@@ -577,8 +609,9 @@ the start and its digest set to 1.4's, and the traps that 1.2 met:
   a NAND's inputs serves where a constant would.
 - Sign-off's ``record`` check needs rows for the new configuration's name.
 
-No spare of release 1.4 is used. The partition has 46 groups (2.1% of its
-cell area) and the top 48 groups (2.2%), and every logic cell lies within
-150 um of a group, at most 110.5 um in the partition and 135.3 um in the top.
+No spare of release 1.5 is used. The partition has 46 groups (2.1% of its
+cell area) and the top 49 groups (2.3%), and every logic cell lies within
+150 um of a group, at most 107.4 um in the partition and 140.2 um in the top
+(release-1.5).
 The pocket west of the preamble's first SRAM has no rows since 1.3, and the
 pilot map's SRAM at the strip's east end leaves none beyond it.

@@ -520,7 +520,7 @@ The partition has four scan chains on ``clk``, from ``scan_in[c]`` to
 ``scan_out[c]``. Its registers are swapped for muxed scan flops after the
 floorplan and stitched by location after the first global placement, so the
 chains exist only in the layout's netlist. In the RTL ``scan_out`` is tied to
-0. The chains hold 804 or 805 flops (release-1.4), and every chain shifts
+0. The chains hold 804 or 805 flops (release-1.5), and every chain shifts
 through in the final netlist. The first flop of every synchronizer stays out of the
 chains.
 

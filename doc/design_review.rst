@@ -429,7 +429,9 @@ assertion that its credits never exceed 11.
        is judged at fast by sign-off with the lead as built.
      - speed-01 (1.4's layouts at 6.667 ns by class); sign-off's slack at
        both levels; ``make slack-classes`` on the 1.5 layouts.
-     - {SP1}
+     - passed: SRAM inputs setup +0.639 ns (partition) and +0.585 ns
+       (top), hold at fast +0.498 and +0.632 ns against +0.238 and
+       +0.416 ns in 1.4 (release-1.5)
    * - SP-2
      - medium
      - Speed grade. Hold buffers placed by an estimate stand on paths that
@@ -439,7 +441,10 @@ assertion that its credits never exceed 11.
        put the BICM skids' clock 0.14 ns late.
      - ``scripts/bicm_hold_cells.py`` on the final DEF; sign-off's setup on
        the BICM inputs and flat hold.
-     - {SP2}
+     - passed: BICM inputs +0.724 ns setup and +0.158 ns hold; 82 hold
+       cells on their trunks against 150 (speed-03). The top's hold cells
+       grew from 366 to 600 on gated capture registers of the register
+       block, whose paths keep 1.0 ns of setup slack (speed-05)
    * - SP-3
      - medium
      - Speed grade. The partition's lead lengthens its insertion delay, so
@@ -450,7 +455,9 @@ assertion that its credits never exceed 11.
        arrival.
      - Sign-off's ``clocks`` check at both levels (latency, skew, port
        skew); ``make flat-timing``.
-     - {SP3}
+     - passed: partition latency 1.818 ns, skew 0.110 ns, port skew
+       0.058 ns; top 3.040, 0.155 and 0.062 ns; flat mean arrivals within
+       0.07 ns of the top's (release-1.5)
    * - SP-4
      - medium
      - Speed grade. Synthesis and repair at 6.667 ns upsize logic, which
@@ -460,7 +467,9 @@ assertion that its credits never exceed 11.
        utilization stays within half a point.
      - The floorplan checks of both levels (two-sided bounds); sign-off's
        power and ``symbol_energy_nj`` goals.
-     - {SP4}
+     - passed: partition 63.1% at the floorplan, strip 62.3% at
+       placement; standard-cell area -0.04% and +0.9%; 94.6 and 501.2 nJ a
+       data symbol against 99.2 and 523.0 nJ (release-1.5)
    * - SP-5
      - high
      - Speed grade. The 130 MHz grade must still meet every target on the
@@ -469,7 +478,9 @@ assertion that its credits never exceed 11.
        workload runs at the grade's period.
      - Sign-off's timing and power checks with ``-D grade=130 -D
        period=7.692``, in runs of their own.
-     - {SP5}
+     - passed: partition +0.470 / +0.111 ns, top +1.539 / +0.089 ns,
+       flat +1.589 / +0.074 ns; 98.6 and 522.5 nJ a data symbol
+       (release-1.5, 130 MHz runs)
    * - SP-6
      - high
      - Speed grade. The budgets of the partition's pins shrink to 5.167 ns
@@ -479,4 +490,6 @@ assertion that its credits never exceed 11.
        and repeats long wires.
      - ``make flat-timing`` on both levels' final netlists and sign-off's
        parasitics, every mode and corner.
-     - {SP6}
+     - passed: 402 of 402 comparisons, earliest input 0.406 ns
+       (``u_slice3/scan_in[2]``), after one miss at 0.272 ns fixed in the
+       top's tree stage (speed-05, release-1.5)

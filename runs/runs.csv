@@ -47,3 +47,15 @@ area-05-hold-repair,2026-12-23,nfb_top,finish,1.161,0.000,0.061,0,0,5332625
 antenna-03-release-1.4,2026-12-23,nfb_top,gds,,,,,0,
 release-1.4,2026-12-23,nfb_slice,signoff,0.476,0.000,0.121,0,0,739072
 release-1.4,2026-12-23,nfb_top,signoff,0.991,0.000,0.069,0,0,5335252
+speed-01-time-budget,2026-12-23,nfb_slice,signoff,-0.545,-21.327,0.121,,,739072
+speed-01-time-budget,2026-12-23,nfb_top,signoff,-0.034,-0.050,0.069,,,5335252
+speed-02-partition,2026-12-23,nfb_slice,finish,0.356,0.000,0.107,0,0,738948
+speed-02-partition,2026-12-23,nfb_slice,drt,0.364,0.000,0.109,0,,739224
+speed-02-partition,2026-12-23,nfb_slice,finish,-0.138,-18.615,0.107,0,0,741073
+speed-02-partition,2026-12-23,nfb_slice,finish,0.438,0.000,0.107,0,0,738928
+speed-03-corner-wires,2026-12-23,nfb_top,signoff-timing,0.123,0.000,0.089,0,,5337892
+speed-03-corner-wires,2026-12-23,nfb_top,signoff-timing,0.534,0.000,0.089,0,0,5339403
+speed-04-preamble-port-count,2026-12-23,nfb_top,signoff-timing,0.390,0.000,0.078,0,,5341501
+speed-05-top-repair,2026-12-23,nfb_top,signoff-timing,0.585,0.000,0.089,0,,5338148
+release-1.5,2026-12-23,nfb_slice,signoff,0.470,0.000,0.111,0,0,738928
+release-1.5,2026-12-23,nfb_top,signoff,0.585,0.000,0.089,0,0,5338148

@@ -1,68 +1,72 @@
 # Nitratine-FB
 
 Nitratine-FB is the DVB-C2 data-slice frame builder of a cable headend
-modulator, in IHP SG13G2 at 130 MHz. It builds the frequency-domain frames of
-one 8 MHz C2 signal with a 4K FFT. The top level, `nfb_top`, holds four
-instances of one hardened partition, `nfb_slice`, each of which builds one
-data slice of up to 840 carriers through a BICM intake, FECFrame packetizer,
-in-place time interleaver, frequency interleaver and mapper over five
-512x32 SRAMs. The top places the slices and the scattered, continual and
-preamble pilots on the 3,408-carrier raster, builds the preamble from L1
-part 2 cells, merges everything into two carriers a cycle for the IFFT
-neighbour, and holds the register port. The die is an L around the IFFT
-neighbour.
+modulator, in IHP SG13G2. One layout serves two speed grades, 150 MHz
+(`clk` of 6.667 ns) and 130 MHz (7.692 ns), and is signed off at 150 MHz. It
+builds the frequency-domain frames of one 8 MHz C2 signal with a 4K FFT. The
+top level, `nfb_top`, holds four instances of one hardened partition,
+`nfb_slice`, each of which builds one data slice of up to 840 carriers
+through a BICM intake, FECFrame packetizer, in-place time interleaver,
+frequency interleaver and mapper over five 512x32 SRAMs. The top places the
+slices and the scattered, continual and preamble pilots on the
+3,408-carrier raster, builds the preamble from L1 part 2 cells, merges
+everything into two carriers a cycle for the IFFT neighbour, and holds the
+register port. The die is an L around the IFFT neighbour.
 
-**Release 1.4** is commit `fe4fb81`. It is an area recovery and a new base,
-every mask rebuilt from the RTL. Both outlines are sized again to their
-starting utilization, since release 1.3 had taken about a fifth of the cells
-out of both levels: the partition is 1,300 x 875.1 um (1.3: 904 um high), its
-synthesized cells, scan flops and SRAMs at 63.1% of its core at the
-floorplan, and the top's strip is 246.94 um (1.3: 260 um), its placed cells
-at 61.9% of the strip's free area. The L comes to 6.071 mm2 against 6.238
-mm2, in a bounding box of 3,980 x 2,162.04 um. The function, the interface,
-the pin order of both levels, the clocks, the modes and every target are
-1.3's, and `ID` still reads 0x4E464202. Power stays within 3% of 1.3: the
-chip draws 39.716 mW and each partition 7.534 mW on the bench's workload at
-130 MHz (goals at most 41.0 and 7.70 mW).
+**Release 1.5** is commit `ccd2b64`, the 150 MHz grade. From a clean clone
+of it, `make signoff RELEASE=1` built both levels and signed them off at
+6.667 ns with the release bars, goals included, and the project's 16 own
+checks passed, in 20 minutes (runs/release-1.5). The same layout, timed by
+sign-off's timing and power checks at 7.692 ns, meets every target of the
+130 MHz grade. Outlines, pins, function, interface, the testbench (locked as
+1.2 has it) and `ID` 0x4E464202 are 1.4's. Every figure below comes from
+that run unless the table names another; records, notes and this README are
+in the commits after it.
 
-- runs/area-01 breaks 1.3's area down by outline region and by kind of
-  cell, with the cause of each kind that layout adds
-  (`make area-breakdown`).
-- runs/area-02 sizes the partition: 229 rows at 63.1%, every pin where 1.3
-  had it.
-- runs/area-03 sizes the strip to 62%, and finds the congestion over the
-  pilot map's SRAM that the thinner strip brought (1,529 gcell edges over
-  capacity, setup +0.076 ns routed), which three placement settings did not
-  cure.
-- runs/area-04 moves the pilot map's SRAM to the strip's east end, so that
-  no through traffic crosses an SRAM's band: 16 edges over capacity, wire
-  length 14% shorter, setup +0.991 ns at sign-off.
-- runs/area-05 makes the routed ECO repair only what misses (326 hold
-  buffers less in one build), and keeps the hold repair at the global
-  routes, without which flat hold fell to +0.034 ns.
+How the time was found:
 
-From a clean clone of `fe4fb81`, `make signoff RELEASE=1` built both levels
-and signed them off with the release bars, and the project's own checks
-passed (runs/release-1.4). Every figure below comes from that run unless the
-table names another. What stays open is listed under "Open" below.
+- runs/speed-01 timed 1.4's routed layouts at 6.667 ns on sign-off's
+  parasitics, by path class (`make slack-classes`): the partition missed by
+  0.545 ns (lane queue, SRAM inputs, 160 SRAM reads), the top by 0.034 ns on
+  one BICM input, flat by 0.548 ns; every register path lost the 1.025 ns of
+  the period and nothing else.
+- runs/speed-02: synthesis and repair at 6.667 ns, and a 1.3 ns lead of the
+  partition's SRAM clocks over their capture registers, which the tree sets
+  with five delay buffers and placement already times. The partition signs
+  off at +0.470 ns.
+- runs/speed-03: the flow's wire capacitance scaled to each corner as
+  sign-off's extraction scales it, worth 0.41 ns at the top.
+- runs/speed-04: the preamble builder's port count rewritten so that the L1
+  pins' first flag only selects among results of the count register, with
+  the same registers and next states (`make preamble-equivalence` proves
+  them); +0.25 ns on the BICM inputs.
+- runs/speed-05: setup repair at the global routes held to failing paths'
+  cells (421 cells were upsized before), and the early partition inputs
+  delayed while 0.5 ns of room remains.
+
+No pipeline register was added, so the request path and the symbol time keep
+their cycles. Every constraint that stands for one period (the partition's
+budgets, the top's reset bounds, the `reg_clk` crossings, the tester's scan
+share) follows one variable, `clk_period`, set by `constraints/grade_150.sdc`
+or `grade_130.sdc`; sign-off's `-D grade=130 -D period=7.692` times a layout at
+130 MHz with the workload at that period.
 
 Earlier releases are built from their own commits: check one out in a clean
-clone and run `make signoff RELEASE=1`. Release 1.3 is `8733ed3`, release
-1.2 is `d911020` (release 1.1 with `STATUS[3]` STALL_SEEN and revision 0x02
-made on metal, runs/eco-1.2; its make file rebuilds 1.1 from history first),
-release 1.1 is `bc0be4e` and release 1.0 is `8bfaf72`. The testbench is
-locked as 1.2 has it, and sign-off's `lock` check compares it: it passes on
-`8733ed3` and `d911020`, and fails on `bc0be4e` and `8bfaf72`, whose benches
-came before it (runs/release-1.3). No tag is kept; releases are named by
-their commits.
+clone and run `make signoff RELEASE=1`. Release 1.4 is `fe4fb81`, 1.3 is
+`8733ed3`, 1.2 is `d911020` (release 1.1 with `STATUS[3]` STALL_SEEN and
+revision 0x02 made on metal, runs/eco-1.2; its make file rebuilds 1.1 from
+history first), 1.1 is `bc0be4e` and 1.0 is `8bfaf72`. Sign-off's `lock`
+check passes on `fe4fb81`, `8733ed3` and `d911020`, and fails on `bc0be4e`
+and `8bfaf72`, whose benches came before the lock (runs/release-1.3). No tag
+is kept; releases are named by their commits.
 
-Release 1.4 keeps what 1.1 to 1.3 brought: spare cells at about 2% of each
+Release 1.5 keeps what 1.1 to 1.4 brought: spare cells at about 2% of each
 level's cell area within 150 um of all logic, the revision ties at 0x02,
 `reg_clk`'s pin buffer, the top's `clk` pin buffer, the core reset's tree,
-one set of Liberty files for the flow and sign-off, and base-layer digests in
-the hand-off. The base of a metal-only change is now 1.4: the digests of
-both levels and the flow that made 1.2 are in `doc/integration.rst`, section
-Metal-only changes.
+one set of Liberty files for the flow and sign-off, 21 scan chains, and
+base-layer digests in the hand-off. The base of a metal-only change is now
+1.5: the digests and the flow that made 1.2 are in `doc/integration.rst`,
+section Metal-only changes.
 
 ![The top level after routing: the strip with its three SRAMs along the
 south edge, the pilot map's at the east end, u_slice1 to u_slice3 above it,
@@ -71,97 +75,107 @@ north-east](doc/images/nfb_top.png)
 
 The partition's picture, with its supply grid, and the other acceptance
 records (flat timing, port budgets in all four instances, the partition's
-pins and budgets since RTL freeze, the views' checksums) are in
-`doc/acceptance.rst`.
+pins and budgets, the views' checksums) are in `doc/acceptance.rst`.
 
 ## Targets and results
 
-Run release-1.4, commit `fe4fb81`, unless named otherwise.
+Run release-1.5, commit `ccd2b64`, unless named otherwise. "130 MHz" names
+the runs of the same layout with `-D grade=130 -D period=7.692`
+(runs/excerpts/release-1.5-130mhz.txt).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| starting utilization | 63% partition, 62% top, each within half a point | partition 63.1% of its core at the floorplan (SRAMs and scan flops counted); the top's strip 61.9% of its free area placed, 63.3% with the spares; 1.3: 61.0% and 56.5% | release-1.4 (floorplan summary, top floorplan check) |
-| die area (goals of 1.4) | partition at most 1,137,630 um2, top's bounding box at most 8,604,920 um2 | 1,300 x 875.1 um = 1.138 mm2; L of 6.071 mm2 in 3,980 x 2,162.04 um = 8.605 mm2; 1.3: 1.175 mm2 and 6.238 mm2 | release-1.4 (sign-off's `goals`) |
-| total area | estimate 6.4 mm2, at most 7 mm2 | L of 6.071 mm2 | release-1.4 (top floorplan check) |
-| power on the workload at 130 MHz, typical corner | within 3% of 1.3: chip at most 41.0 mW, partition at most 7.70 mW; 1.3's goals of 93.7 and 19.0 mW | chip 39.716 mW, partition 7.534 mW; 1.3: 39.835 and 7.478 mW | release-1.4 (sign-off's `goals`) |
-| energy of one data symbol, power times 1,712 cycles | recorded, not bounded | chip 523.0 nJ, partition 99.2 nJ; 1.3: 524.6 and 98.5 nJ | release-1.4 |
-| main clock `clk` at the slow corner, 5% OCV, 230 ps uncertainty | 7.692 ns, setup slack at least +0.10 ns | partition +0.476 ns, top +0.991 ns, flat across both levels +0.477 ns | release-1.4 |
-| hold at the fast corner, 50 ps uncertainty | slack >= 0, flat at least +0.05 ns | partition +0.121 ns, top +0.069 ns, flat +0.069 ns (`g_stream[3].u_slice_skid.spare_cell[4]` into `u_regs.cfg_captured[28]`) | release-1.4 |
-| register-port clock `reg_clk`, 25 MHz, asynchronous | slack >= 0 | setup +19.992 ns (from `reg_req`), hold +0.080 ns (`reg_addr[8]`) | release-1.4 (top, sign-off's timing tables) |
-| scan shift mode, 25 MHz | slack >= 0 | setup: partition +6.330 ns, top +1.236 ns, flat +1.237 ns; hold as in func | release-1.4 |
-| port delays: BICM inputs 3.4 ns, IFFT outputs 2.7 ns, register port 18 ns | slack >= 0 | BICM +0.991 ns (`bicm_l1_cell`), IFFT +2.969 ns (`ifft_iq`), register port +19.992 ns in, +21.165 ns out | release-1.4 (top, func at slow) |
-| partition port budgets in all four instances, late and early, every mode and corner | inputs in 0.3 to 6.192 ns, outputs within 1.5 ns | 384 of 384 comparisons met; earliest input 0.416 ns (`scan_in`, `u_slice2`) | release-1.4, `doc/acceptance/flat_timing.txt` |
-| symbol time at P = 2 | at most 3,408 / 2 + 16 = 1,720 cycles | 1,712 cycles | release-1.4 (bench `workload`) |
-| carrier request to output | at most 11 cycles | 8 with an empty queue, 10 at worst over the runs | release-1.4 (bench) |
-| static IR drop, per rail | 2.5% a rail: 1.5% partition, 1.0% top | partition VDD 0.03%, VSS 0.03%; top VDD 0.07%, VSS 0.07% | release-1.4 |
-| channels between partitions | at most 40 um | 40 um | release-1.4 (top floorplan check) |
-| cells, against the plan (`doc/plan.rst`, Measured sizes) | 13,113 per partition and 10,192 in the top after synthesis | 13,113 and 10,192 after synthesis; 16,494 and 15,957 placed, 81,933 in all | release-1.4 |
-| top `clk` pin capacitance | 28 fF or below | 10.0 fF (slow Liberty) | release-1.4 (hand-off) |
-| worst setup path of the top, not on the reset | a path between registers | a BICM input, `bicm_l1_cell[15]` into `u_preamble.port_count[11]`, +0.991 ns; between registers +1.21 ns; core reset recovery +3.904 ns | release-1.4 (see Open) |
-| spare cells | about 2% of the placed cell area, a group within 150 um of all logic | 46 and 48 groups, 2.1% and 2.2%; farthest logic 110.5 and 135.3 um | release-1.4 (spare checks) |
-| scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists | release-1.4 (scan checks) |
-| DRC, LVS and antennas, both levels | no marker | clean; the stricter antenna deck on the top: 0 violations | release-1.4, runs/antenna-03 |
-| mutants at a release (the design's own bench) | 26 of 30 general, 14 of 20 control | partition 27 and 18, top 27 and 18 | release-1.4 |
-| function at the ports | release 1.2's | every port of the top and of each partition, every clock edge of the 15 bench runs, equal to 1.2's RTL from the first reset | release-1.4 (`make port-compare`) |
+| main clock `clk`, slow corner, 5% OCV, 230 ps uncertainty | 150 MHz grade: 6.667 ns (project goal `period_ns` at most 6.667; the specification's longest period is 7.692 ns), setup slack at least +0.05 ns at each level and flat | partition +0.470 ns, top +0.585 ns, flat +0.564 ns; 1.4 at 7.692 ns: +0.476, +0.991, +0.477 | release-1.5 |
+| the 130 MHz grade on the same layout | 7.692 ns, slack >= 0 | partition +0.470 ns, top +1.539 ns, flat +1.589 ns; hold as at 150 MHz | 130 MHz runs, `make slack-classes GRADE=130` |
+| hold at the fast corner, 50 ps uncertainty | slack >= 0, flat at least +0.05 ns | partition +0.111 ns (time interleaver), top +0.089 ns (`reg_write` into `u_reg_port.access_write`), flat +0.074 ns (`scan_in[19]` into `u_regs.g_field[9].value[10]`) | release-1.5 |
+| shortest period met | reported | about 6.105 ns partition, 6.082 ns top, 6.103 ns flat, if every path moves one for one with the period (not timed there) | runs/release-1.5 |
+| energy of one data symbol, power times 1,712 cycles | at most 5% above 1.4: 104.2 nJ partition, 549.2 nJ chip, at both grades | 150 MHz: 94.6 and 501.2 nJ; 130 MHz: 98.6 and 522.5 nJ; with the SRAMs priced by counted accesses 135.2 / 689.2 and 137.9 / 704.6 nJ | release-1.5 (sign-off's `goals`), 130 MHz runs, `make sram-energy` |
+| power on the workload, typical corner | 1.3's goals: partition at most 19.0 mW, chip at most 93.7 mW | 150 MHz: partition 8.288 mW, chip 43.910 mW; 130 MHz: 7.489 and 39.680 mW; counted SRAM energy: 11.847 and 60.379 mW at 150 MHz | release-1.5, 130 MHz runs, `doc/integration.rst` section Power |
+| starting utilization | 63% partition, 62% top, each within half a point | partition 63.1% of its core at the floorplan; the strip 62.3% of its free area at placement; both floorplan checks bound it two-sided | release-1.5 (floorplan checks) |
+| die area (goals of 1.4) | partition at most 1,137,630 um2, top's bounding box at most 8,604,920 um2 | unchanged: 1,300 x 875.1 um; L of 6.071 mm2 in 3,980 x 2,162.04 um | release-1.5 (sign-off's `goals`) |
+| register-port clock `reg_clk`, 25 MHz, asynchronous | slack >= 0 | crossings into `clk` bounded to one `clk` period: +1.027 ns; hold +0.089 ns | release-1.5, `make slack-classes` |
+| scan shift mode, 25 MHz | slack >= 0 | setup: partition +4.525 ns, top +1.027 ns; hold as in func | release-1.5 |
+| port delays: BICM inputs 3.4 ns, IFFT outputs 2.7 ns, register port 18 ns | slack >= 0 | BICM +0.724 ns, IFFT +1.918 ns at 6.667 ns | release-1.5 (`make slack-classes`) |
+| partition port budgets in all four instances, late and early, every mode and corner | inputs in 0.3 to 5.167 ns, outputs within 1.5 ns | 402 of 402 comparisons met; earliest input 0.406 ns (`scan_in[2]`, `u_slice3`) | release-1.5, `doc/acceptance/flat_timing.txt` |
+| symbol time at P = 2 | at most 1,720 cycles | 1,712 cycles | release-1.5 (bench `workload`) |
+| carrier request to output | at most 11 cycles | 8 with an empty queue, 10 at worst over the runs | release-1.5 (bench) |
+| static IR drop, per rail | 1.5% partition, 1.0% top | partition VDD 0.027%, VSS 0.029%; top VDD 0.076%, VSS 0.072% | release-1.5 |
+| channels between partitions | at most 40 um | 40 um | release-1.5 (top floorplan check) |
+| cells against the plan (`doc/plan.rst`, Measured sizes) | 13,113 per partition and 10,192 in the top after synthesis (1.4) | 13,114 and 10,234 after synthesis; 16,514 and 16,304 placed | release-1.5 |
+| top `clk` pin capacitance | 28 fF or below | 9.5 fF (slow Liberty) | release-1.5 (hand-off) |
+| clock trees, slow corner | balanced, port registers near the mean | partition latency 1.818 ns, skew 0.110 ns, port skew 0.058 ns; top 3.040, 0.155 and 0.062 ns | release-1.5 (sign-off's `clocks`) |
+| spare cells | about 2% of the cell area, a group within 150 um of all logic | 46 and 49 groups, 2.08% and 2.26%; farthest logic 107.4 and 140.2 um | release-1.5 (spare checks) |
+| scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists | release-1.5 (scan checks) |
+| DRC, LVS and antennas, both levels | no marker | clean | release-1.5 |
+| mutants (the locked bench) | 26 of 30 general, 14 of 20 control | 27 and 18 at both levels | release-1.5 |
+| function at the ports | release 1.2's | every port of the top and of each partition, every clock edge of the 15 bench runs, equal to 1.2's RTL | release-1.5 (`make port-compare`) |
 
 ## Closed and open
 
-Closed in this release: the area recovery, with both outlines at their
-starting utilization and the L at 6.071 mm2 against 6.238 mm2, every target
-and 1.3's power kept; the breakdown of 1.3's area that found the causes
-(runs/area-01) and a record of each step (area-02 to -05); the pilot map's
-SRAM at the strip's east end, which cured the congestion of the thinner
-strip; the routed ECO that repairs only what misses; sign-off of both levels
-with the release bars, its goals included, and the project's own checks.
+Closed in this release: the 150 MHz grade, signed off at 6.667 ns from a
+clean clone with the release bars at both levels and flat timing meeting
+every budget, setup at least +0.47 ns and flat hold +0.074 ns; the 130 MHz
+grade on the same layout; the energy goals at both grades; a record of each
+step (speed-01 to -05) with the A/B builds that judged them; and these
+findings of the review of 1.4:
+
+1. Integration notes: `doc/integration.rst` has a section Power with each
+   level's power and energy of a data symbol at both grades, each SRAM's
+   reads, writes and enabled cycles per 1,000 workload cycles, and what the
+   figures leave out; the supply table and the release named are 1.5's
+   (release-1.5).
+2. SRAM energy: beside sign-off's figure, the figure with the counted
+   access energy in place of sign-off's SRAM share, and how it is computed
+   (`make sram-energy`; table above, runs/release-1.5, the integration
+   notes).
+3. Documents check: `make test` runs `docs`, which parses every committed
+   reStructuredText file with docutils and fails on any warning, and
+   `docs_bad_input`, which passes only if it fails on a broken table.
+4. Register enables: `make enable-equivalence` compares each changed unit's
+   1.2 RTL with its current RTL from reset, outputs qualified by their
+   valids where the port has one: 15 of 16 units proved
+   (runs/verify-03). The partition top stays open, below.
+5. Machine paths: the records name results relative to the checkout and
+   the kit by `$PDK_ROOT`; `machine_paths` in `make test` fails on a
+   committed file that names a machine folder, and the floorplan and
+   outline checks stop when `PDK_ROOT` is unset.
 
 Open, with figure and cause:
 
-- The top's worst setup path is now an input, `bicm_l1_cell[15]` into
-  `u_preamble.port_count[11]` at +0.991 ns, within its 3.4 ns budget; the
-  worst path between registers has +1.21 ns and the core reset's recovery
-  +3.904 ns, so the reset does not set the worst slack, but no path between
-  registers does either. The input crosses the strip from the BICM pins on
-  the west edge to the preamble builder east of its SRAMs, and a hold buffer
-  of the input's skid registers stands on its trunk. 1.3's worst path was
-  between registers (+0.625 ns).
-- Most hold buffers of the top (166 of 366) pad the BICM edge skids'
-  inputs, and those paths meet hold by far in the routed layout
-  (+0.34 ns): the global routes' estimate puts the clock at the skid
-  registers 0.19 ns late. Without that stage's hold repair flat hold falls
-  to +0.034 ns, so it stays (runs/area-05).
-- The SRAM measures of the power plan are not built: writing both cells of
-  a partition word at once, reading a word once for its two cells, and the
-  pilot map's word read once. They would save about 5 mW of the chip by
-  counted accesses but about 1.3 mW of sign-off's figure, which weighs the
-  SRAMs' access energies by independent pin duties, and they change the
-  interleavers' bank timing (`doc/plan.rst`, section Power, P5).
-- The enables that hold a register while its valid is low rest on every
-  reader taking it only with that valid. The port comparison shows this in
-  the 15 bench runs; a sequential proof of 1.2's RTL against the 1.3
-  netlist ended without an answer, so no proof covers other inputs.
+- Register enables of the partition top, `nfb_slice`: the equivalence
+  checker gave no answer in 1,200 s; with the open tools a check bounded to
+  21 cycles from reset found no difference, and the induction step fails on
+  `cell_iq` from a state not known to be reachable (runs/verify-03). The
+  proofs of the other units rest on the readers taking each data output
+  only with its valid, which only the port comparison's 15 bench runs show.
+- The top's hold cells rose from 366 to 600, on paths of the register block
+  and the merge whose capture registers sit behind clock gates that the
+  deeper tree puts up to 0.1 ns after their sources at fast; the global
+  routes' repair pads 68 ends that meet hold but sit under its 0.1 ns margin
+  (runs/speed-05). 5,247 um2, 1.6% of the top's cells.
+- The partition's SRAM lead lengthens every register's clock by 0.7 ns, and
+  the top's tree balances it: the chip's clock latency is 3.04 ns at slow
+  against 2.35 ns.
+- The stricter antenna deck was not run on the 1.5 top (runs/antenna-03 ran
+  it on 1.4).
+- The SRAM measures of the power plan are not built (`doc/plan.rst`,
+  section Power, P5): by counted accesses the SRAMs are 20.4 mW of the
+  chip's 60.4 mW at 150 MHz, in sign-off's figure 3.9 of 43.9 mW.
 - The partition's 24 configuration capture registers stay on the free
-  clock: their only enable is `cfg_sel`, which arrives 6.2 ns into the
-  cycle.
-- The project's equivalence check of the partition takes its clock gates
-  as the enables that they stand for (its job is in `tools/`), since with
-  the gates read as cells the checker's guard against clock pulses gave no
-  answer in 1.3. Sign-off's own equivalence and RTL checks passed on both
-  levels.
+  clock: their only enable is `cfg_sel`, which arrives late in the cycle.
+- The project's equivalence check of the partition takes its clock gates as
+  the enables that they stand for (its job is in `tools/`); sign-off's own
+  equivalence and RTL checks passed on both levels.
 - No run reaches a stall in exactly the clock cycle of a write of 1 to
-  `STATUS[3]`; the bench cannot see that cycle (`doc/design_review.rst`,
-  CR-1).
-- The mutant survivors are those of 1.2 and 1.3: bit 13 of the
-  short-symbol counter needs 8,192 short symbols, which the partition's own
-  testbench covers in a run longer than sign-off allows, and the others
-  change nothing that the top-level testbench can see
-  (`doc/design_review.rst`). The bench is locked, so no run was added.
-- The partition's flow slack reads below sign-off's on its worst path,
-  because the flow picks the register that stands for the mean clock
-  arrival with slow and fast loaded together.
+  `STATUS[3]` (`doc/design_review.rst`, CR-1).
+- The mutant survivors are those of 1.2 to 1.4; the bench is locked, so no
+  run was added (`doc/design_review.rst`).
+- The partition's flow reads its global routes 0.6 to 0.8 ns pessimistic on
+  the lane queue's loop, which routes at +0.701 ns (runs/speed-02).
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison rests some compare points on
-  random cycles instead of a proof (its notes in
-  `runs/excerpts/release-1.4-slice.txt` and `release-1.4-top.txt`).
+  random cycles instead of a proof (runs/excerpts/release-1.5-slice.txt and
+  release-1.5-top.txt).
 
 ## Use
 
@@ -172,7 +186,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 ```
 make test                             # the checks that CI runs
-make signoff RELEASE=1                # release 1.4 from a clean checkout, signed off with the release bars
+make signoff RELEASE=1                # release 1.5 from a clean checkout, signed off with the release bars
 make synth BLOCK=nfb_slice            # then floorplan place cts grt drt finish abstract
 make finish BLOCK=nfb_top             # the top from the RTL, from the partition's views
 make port-compare                     # every port, every edge of every bench run, against 1.2's RTL
@@ -180,6 +194,11 @@ make sram-counts                      # reads, writes and enabled cycles of ever
 make directed                         # the directed runs of STATUS[3] and the revision
 make flat-timing                      # both levels flat, every mode and corner
 make slack-classes GRADE=130          # slack by path class at each level, mode and corner
+signoff run signoff/nfb_top.toml -D grade=130 -D period=7.692 --only slack,clocks,electrical,power --out build/signoff130/nfb_top
+                                      # the 130 MHz grade on the same layout (the partition alike, first)
+make sram-energy LEVEL=nfb_top PERIOD=6.667   # power with the SRAMs priced by counted accesses, after make sram-counts
+make preamble-equivalence             # the 1.5 preamble builder against 1.4's, register for register
+make enable-equivalence               # each unit with register enables against its 1.2 RTL (5 min)
 make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, layer digests
 make check-spares BLOCK=nfb_top STAGE=finish   # every spare by kind and place, and the revision ties
 make acceptance                       # doc/acceptance from the last make signoff

@@ -403,13 +403,16 @@ partition's netlist. The top times against the partition's abstract at
 synthesis, and with 1.4's partition it synthesizes to 404 cells fewer,
 369 of them ``sg13g2_inv_1`` (area-03). These are now the planned size:
 
-======================= =========== ======================= =======================
-cells, ``LANES`` 2      synthesized routed, fill aside, 1.3 routed, fill aside, 1.4
-======================= =========== ======================= =======================
-partition               13,113      16,420                  16,494
-top (own logic)         10,192      16,240                  15,957
-four partitions and top 62,644      81,920                  81,933
-======================= =========== ======================= =======================
+Release 1.5 synthesizes at 6.667 ns. The partition comes to 13,114 cells and
+the top to 10,234, within 0.4% of 1.4's, so the planned size stands:
+
+======================= ================ ======================= ======================= =======================
+cells, ``LANES`` 2      synthesized, 1.5 routed, fill aside, 1.3 routed, fill aside, 1.4 routed, fill aside, 1.5
+======================= ================ ======================= ======================= =======================
+partition               13,114           16,420                  16,494                  16,514
+top (own logic)         10,234           16,240                  15,957                  16,304
+four partitions and top 62,690           81,920                  81,933                  82,360
+======================= ================ ======================= ======================= =======================
 
 Clocks, resets and test
 -----------------------
@@ -829,6 +832,14 @@ within 3% of 1.3's: the chip at most 41.0 mW and each partition at most
 39.716 mW for the chip and 7.534 mW for each partition (release-1.4). The
 partition's clock tree draws 0.055 mW more over its shorter band, and the
 top's own logic 0.341 mW less, with 14% less wire (area-02, area-04).
+
+Power grows with the clock, so the 150 MHz grade of release 1.5 is bounded by
+the energy of one data symbol instead of 1.4's goals in mW: at most 5% above
+1.4's 99.2 nJ for the partition and 523.0 nJ for the chip, at both grades
+(104.2 and 549.2 nJ, goals ``symbol_energy_nj``); 1.3's 19.0 and 93.7 mW
+stay. Release 1.5 measures 94.6 and 501.2 nJ at 150 MHz and 98.6 and
+522.5 nJ at 130 MHz (release-1.5). *Nitratine-FB partition integration*,
+section Power, gives both grades with the SRAMs priced by counted accesses.
 
 ========  =====================================  ==================  ==========================================  ======
 measure   what                                   saving predicted    cost and risk                               rank

@@ -107,14 +107,14 @@ partition SRAM inputs            -0.178        +0.639        +0.498
 partition lane queue             -0.545        +0.701        +0.134
 partition mapper                 +0.019        +0.742        +0.127
 partition pins in / out          +0.561/+0.476 +0.470/+0.507 +0.313/+0.143
-top SRAM reads                   +0.882        +1.507        +1.205
+top SRAM reads                   +0.882        +1.508        +1.206
 top SRAM inputs                  +0.289        +0.585        +0.632
 top mapper (preamble)            +0.181        +0.735        +0.132
-top register block               +0.580        +1.043        +0.128
+top register block               +0.580        +0.999        +0.128
 BICM inputs                      -0.034        +0.724        +0.158
-IFFT outputs                     +1.944        +1.934        +0.282
-reset recovery, top              +2.879        +2.962        +0.355
-``reg_clk`` into ``clk``         +0.211        +1.075        none
+IFFT outputs                     +1.944        +1.918        +0.283
+reset recovery, top              +2.879        +2.965        +0.355
+``reg_clk`` into ``clk``         +0.211        +1.027        none
 ================================ ============= ============= ===========
 
 Assuming every path moves with the period one for one, which holds for

@@ -85,7 +85,7 @@ the runs of the same layout with `-D grade=130 -D period=7.692`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock `clk`, slow corner, 5% OCV, 230 ps uncertainty | 150 MHz grade: 6.667 ns (project goal `period_ns` at most 6.667; the specification's longest period is 7.692 ns), setup slack at least +0.05 ns at each level and flat | partition +0.470 ns, top +0.585 ns, flat +0.564 ns; 1.4 at 7.692 ns: +0.476, +0.991, +0.477 | release-1.5 |
+| main clock `clk`, slow corner, 5% OCV, 230 ps uncertainty | 150 MHz grade: 6.667 ns (project goal `period_ns` at most 6.667; the specification's longest period is 7.692 ns), setup slack at least +0.05 ns at each level and flat | partition +0.470 ns (input budget at its pins), top +0.585 ns (the top's SRAM inputs), flat +0.564 ns (`u_slice1` bank 2 read into `capture[91]`); 1.4 at 7.692 ns: +0.476, +0.991, +0.477 | release-1.5 |
 | the 130 MHz grade on the same layout | 7.692 ns, slack >= 0 | partition +0.470 ns, top +1.539 ns, flat +1.589 ns; hold as at 150 MHz | 130 MHz runs, `make slack-classes GRADE=130` |
 | hold at the fast corner, 50 ps uncertainty | slack >= 0, flat at least +0.05 ns | partition +0.111 ns (time interleaver), top +0.089 ns (`reg_write` into `u_reg_port.access_write`), flat +0.074 ns (`scan_in[19]` into `u_regs.g_field[9].value[10]`) | release-1.5 |
 | shortest period met | reported | about 6.105 ns partition, 6.082 ns top, 6.103 ns flat, if every path moves one for one with the period (not timed there) | runs/release-1.5 |

@@ -212,5 +212,5 @@ one Liberty set, reset tree,       as in 1.4
 run time                           20 minutes, clean clone to sign-off
 ================================== ==================================================
 
-Not run: the stricter antenna deck on the 1.5 top (runs/antenna-03 ran it
-on 1.4).
+The stricter antenna deck found no violation on the release clone's top GDS
+(runs/antenna-04).

@@ -59,3 +59,4 @@ speed-04-preamble-port-count,2026-12-23,nfb_top,signoff-timing,0.390,0.000,0.078
 speed-05-top-repair,2026-12-23,nfb_top,signoff-timing,0.585,0.000,0.089,0,,5338148
 release-1.5,2026-12-23,nfb_slice,signoff,0.470,0.000,0.111,0,0,738928
 release-1.5,2026-12-23,nfb_top,signoff,0.585,0.000,0.089,0,0,5338148
+antenna-04-release-1.5,2026-12-23,nfb_top,gds,,,,,0,

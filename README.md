@@ -106,7 +106,7 @@ the runs of the same layout with `-D grade=130 -D period=7.692`
 | clock trees, slow corner | balanced, port registers near the mean | partition latency 1.818 ns, skew 0.110 ns, port skew 0.058 ns; top 3.040, 0.155 and 0.062 ns | release-1.5 (sign-off's `clocks`) |
 | spare cells | about 2% of the cell area, a group within 150 um of all logic | 46 and 49 groups, 2.08% and 2.26%; farthest logic 107.4 and 140.2 um | release-1.5 (spare checks) |
 | scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists | release-1.5 (scan checks) |
-| DRC, LVS and antennas, both levels | no marker | clean | release-1.5 |
+| DRC, LVS and antennas, both levels | no marker | clean; the stricter antenna deck on the top: 0 violations | release-1.5, runs/antenna-04 |
 | mutants (the locked bench) | 26 of 30 general, 14 of 20 control | 27 and 18 at both levels | release-1.5 |
 | function at the ports | release 1.2's | every port of the top and of each partition, every clock edge of the 15 bench runs, equal to 1.2's RTL | release-1.5 (`make port-compare`) |
 
@@ -156,8 +156,6 @@ Open, with figure and cause:
 - The partition's SRAM lead lengthens every register's clock by 0.7 ns, and
   the top's tree balances it: the chip's clock latency is 3.04 ns at slow
   against 2.35 ns.
-- The stricter antenna deck was not run on the 1.5 top (runs/antenna-03 ran
-  it on 1.4).
 - The SRAM measures of the power plan are not built (`doc/plan.rst`,
   section Power, P5): by counted accesses the SRAMs are 20.4 mW of the
   chip's 60.4 mW at 150 MHz, in sign-off's figure 3.9 of 43.9 mW.

@@ -45,7 +45,9 @@ Every register path loses the 1.025 ns of the period and nothing else. The
 partition's pin classes keep their slack, since the budgets move with the
 period. In mode shift only the ``reg_clk`` crossings move with the grade
 (+0.211 ns). Hold at fast does not depend on the grade: partition +0.121 ns,
-top and flat +0.069 ns, every class met.
+top and flat +0.069 ns, every class met. At the typical corner, run
+separately, nothing fails at 6.667 ns: setup partition +0.785, top +1.117,
+flat +1.165 ns; hold +0.213, +0.129 and +0.130 ns.
 
 Worst paths at 6.667 ns, slow
 -----------------------------

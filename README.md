@@ -205,15 +205,16 @@ make area-breakdown BLOCK=nfb_top STAGE=finish   # area by outline region and ki
 ```
 
 CI runs `make test`: the model, the benches, the layouts of every level
-from the RTL and their checks, the area breakdowns, the port comparison and
-the SRAM counts; it passed 25 of 25 from a clean clone of `c26a306` with an
-empty `HOME`, in 10 minutes (runs/release-1.4). Two checks came after that
-run, each with a twin that must fail on a bad input in `tests/`. `docs`
-parses every committed reStructuredText file and fails on any warning, such
-as a misaligned table or a short title underline. `machine_paths` fails when
-a committed file names a folder of the build machine, so records must name
-results relative to the checkout, the kit as `$PDK_ROOT/...` and its flow
-platform as `$FLOW_HOME/...`.
+from the RTL and their checks, the area breakdowns, the port comparison, the
+SRAM counts, the preamble builder's equivalence with 1.4's, and two checks
+with twins that must fail on a bad input in `tests/`. `docs` parses every
+committed reStructuredText file and fails on any warning, such as a
+misaligned table or a short title underline. `machine_paths` fails when a
+committed file names a folder of the build machine, so records name results
+relative to the checkout, the kit as `$PDK_ROOT/...` and its flow platform as
+`$FLOW_HOME/...`. From a clean clone of `e9c95fc` with an empty `HOME` it
+passed 30 of 30 in 13 minutes. The trial before it, on `aa6321e`, failed
+`docs` on a table of `tools/README.rst`, mended in `e9c95fc`.
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -32,8 +32,9 @@ flat-timing:
 # Floorplan targets of a stage: the top's in laypnr, which reads its database,
 # the partition's from the stage's DEF. The check reads the stage as it is
 # built and never runs the flow, so that it cannot leave a block half rebuilt.
-check_floorplan_nfb_top = BUILD_DIR=$(BUILD) STAGE=$(STAGE) \
+check_floorplan_nfb_top = BLOCK=$(BLOCK) BUILD_DIR=$(BUILD) STAGE=$(STAGE) FAULT="$(FLOORPLAN_FAULT)" \
   laypnr -exit -no_splash -threads $(THREADS) scripts/check_floorplan_top.tcl
+check_floorplan_nfb_top_nw = $(check_floorplan_nfb_top)
 check_floorplan_nfb_slice = python3 scripts/check_slice_floorplan.py $(BUILD)/$(STAGE).def
 
 # The top's final GDS against its L, at the finish stage only, since the
@@ -41,6 +42,7 @@ check_floorplan_nfb_slice = python3 scripts/check_slice_floorplan.py $(BUILD)/$(
 # Both checks run, and either fails the target.
 PYTHON_EXE ?= python3
 check_outline_nfb_top = $(PYTHON_EXE) scripts/check_outline.py $(BUILD)/final.gds $(BUILD)/final.def
+check_outline_nfb_top_nw = $(check_outline_nfb_top)
 check_outline = $(if $(filter finish,$(STAGE)),$(check_outline_$(BLOCK)))
 
 # The last line sums the parts' counts, and fails where a part gave none
@@ -75,3 +77,11 @@ antenna-edges:
 	THREADS=$(THREADS) ANTENNA_MINUTES=$(ANTENNA_MINUTES) PYTHON_EXE=$(PYTHON_EXE) \
 	  bash scripts/antenna_edges.sh $(BUILD)/final.gds $(BUILD)/final.def $(ANTENNA_DIR) \
 	  $(antenna_views) --allow $(ANTENNA_ALLOW) 2>&1 | tee $(ANTENNA_DIR)/antenna_edges.log
+
+# Nets across each partition on TopMetal1 at a stage, from its global routes
+# or its wires, against the wires that fit between the partition's straps
+.PHONY: check-crossings
+check-crossings:
+	@DATABASE=$(BUILD)/$(STAGE).odb timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/check_crossings.tcl \
+	  2>&1 | tee $(BUILD)/check_crossings_$(STAGE).log | grep '^crossings:'; \
+	  grep -q '^crossings: [0-9]* passed, 0 failed$$' $(BUILD)/check_crossings_$(STAGE).log

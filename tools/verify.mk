@@ -14,14 +14,14 @@ cell_models = $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_std
 
 # Equivalence of the final netlist with the RTL; the partitions are black
 # boxes at the top. EQCHECK_NETLIST names another candidate.
-EQCHECK_NETLIST ?= $(BUILD)/$(BLOCK).v
+EQCHECK_NETLIST ?= $(BUILD)/$(DESIGN).v
 EQCHECK_WORK ?= $(VERIFY)/eqcheck/$(BLOCK)
 EQCHECK_BUDGET ?= 1800
 eqcheck_reference_options_nfb_top := --blackbox nfb_slice
 
-eqcheck_command = env BLOCK=$(BLOCK) NETLIST=$(EQCHECK_NETLIST) WORK=$(EQCHECK_WORK) \
-  RTL_FILES="$(call design_files,$(BLOCK))" LIBERTY="$(filter-out build/%,$(SYNTH_LIBS))" \
-  REF_OPTIONS="$(eqcheck_reference_options_$(BLOCK))" THREADS=$(VERIFY_THREADS) BUDGET=$(EQCHECK_BUDGET) \
+eqcheck_command = env BLOCK=$(DESIGN) NETLIST=$(EQCHECK_NETLIST) WORK=$(EQCHECK_WORK) \
+  RTL_FILES="$(call design_files,$(DESIGN))" LIBERTY="$(filter-out build/%,$(SYNTH_LIBS))" \
+  REF_OPTIONS="$(eqcheck_reference_options_$(DESIGN))" THREADS=$(VERIFY_THREADS) BUDGET=$(EQCHECK_BUDGET) \
   tools/eqcheck/check.sh
 
 equivalence:
@@ -32,7 +32,7 @@ equivalence:
 SUPPLY_NETLIST ?= $(HANDOFF)/$(BLOCK).supplies.v
 equivalence-supplies:
 	@mkdir -p $(EQCHECK_WORK)
-	@python3 scripts/handoff_strip_supplies.py $(SUPPLY_NETLIST) $(EQCHECK_WORK)/stripped.v --top $(BLOCK) \
+	@python3 scripts/handoff_strip_supplies.py $(SUPPLY_NETLIST) $(EQCHECK_WORK)/stripped.v --top $(DESIGN) \
 	  || { echo "0 passed, 1 failed"; exit 1; }
 	@$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(EQCHECK_WORK)/stripped.v EQCHECK_WORK=$(EQCHECK_WORK)
 
@@ -50,7 +50,7 @@ xcheck:
 
 # Scan shift through every chain of the final netlist, with the partition's
 # final netlist linked in at the top. SCAN_NETLIST names another netlist.
-SCAN_NETLIST ?= $(BUILD)/$(BLOCK).v
+SCAN_NETLIST ?= $(BUILD)/$(DESIGN).v
 scan_chains_nfb_slice := --own build/nfb_slice/reports/place/scan_chains.txt
 scan_chains_nfb_top = --own $(BUILD)/reports/place/scan_chains.txt \
   --partition build/nfb_slice/reports/place/scan_chains.txt --instances 4
@@ -58,15 +58,15 @@ scan_netlists_nfb_slice = $(SCAN_NETLIST)
 scan_netlists_nfb_top = $(SCAN_NETLIST) build/nfb_slice/nfb_slice.v
 scan_defines_nfb_top := +define+TOP
 
-scan_command = poppy sim -nospecify +define+FUNCTIONAL $(scan_defines_$(BLOCK)) -I$(VERIFY)/scan/$(BLOCK) \
-  $(cell_models) $(sram_models) $(scan_netlists_$(BLOCK)) tests/scan/nfb_scan_tb.sv \
+scan_command = poppy sim -nospecify +define+FUNCTIONAL $(scan_defines_$(DESIGN)) -I$(VERIFY)/scan/$(BLOCK) \
+  $(cell_models) $(sram_models) $(scan_netlists_$(DESIGN)) tests/scan/nfb_scan_tb.sv \
   --top nfb_scan_tb --seed 1 --threads $(VERIFY_THREADS)
 
 scan-shift:
 	@mkdir -p $(VERIFY)/scan/$(BLOCK)
-	@python3 scripts/scan_chains.py $(scan_chains_$(BLOCK)) -o $(VERIFY)/scan/$(BLOCK)/lengths.svh \
+	@python3 scripts/scan_chains.py $(scan_chains_$(DESIGN)) -o $(VERIFY)/scan/$(BLOCK)/lengths.svh \
 	  || { echo "0 passed, 1 failed"; exit 1; }
-	@for netlist in $(scan_netlists_$(BLOCK)); do \
+	@for netlist in $(scan_netlists_$(DESIGN)); do \
 	  echo "scan: netlist $$netlist, sha256 $$(sha256sum $$netlist 2>/dev/null | cut -c1-16)"; done
 	@scripts/run_check.sh $(VERIFY)/scan/$(BLOCK)/scan.log 900 $(scan_command)
 

@@ -3,6 +3,11 @@
 BLOCK ?= nfb_slice
 THREADS ?= 8
 BUILD := build/$(BLOCK)
+
+# A layout of another block's design: the derivative top lays out nfb_top in
+# its own outline, from nfb_top's netlist, with the top's stages
+DESIGN_nfb_top_nw := nfb_top
+DESIGN := $(or $(DESIGN_$(BLOCK)),$(BLOCK))
 STAGE ?= place
 
 SHELL := bash
@@ -15,7 +20,7 @@ include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 # Views for synthesis: the slow corner, the cells as sign-off reads them, macros last
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-MACROS := $(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(BLOCK)/setup.tcl)
+MACROS := $(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(DESIGN)/setup.tcl)
 macro_slow_lib = $(if $(filter RM_IHPSG13_%,$(1)),$(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib,build/$(1)/abstract/$(1)_slow.lib)
 SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(call macro_slow_lib,$(macro)))
@@ -34,10 +39,10 @@ RTL_COMMON := rtl/common/nfb_pkg.sv $(filter-out rtl/common/nfb_pkg.sv,$(sort $(
 RTL_nfb_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 # The top takes the partition from its abstract, and shares its mapper
 RTL_nfb_top := $(RTL_COMMON) rtl/slice/nfb_mapper_lane.sv rtl/slice/nfb_mapper.sv $(sort $(wildcard rtl/top/*.sv))
-RTL_FILES ?= $(RTL_$(BLOCK))
-SDC ?= constraints/$(BLOCK).sdc
-SDC_FILES := $(SDC) $(wildcard constraints/$(BLOCK)_*.sdc) constraints/grade_150.sdc \
-  $(if $(filter nfb_top,$(BLOCK)),constraints/nfb_slice_ports.sdc)
+RTL_FILES ?= $(RTL_$(DESIGN))
+SDC ?= constraints/$(DESIGN).sdc
+SDC_FILES := $(SDC) $(wildcard constraints/$(DESIGN)_*.sdc) constraints/grade_150.sdc \
+  $(if $(filter nfb_top,$(DESIGN)),constraints/nfb_slice_ports.sdc)
 FLOW_LIB := $(addprefix flow/lib/,stage.tcl kit.tcl constraints.tcl reports.tcl scan.tcl layout.tcl) tools/hooks.tcl
 
 FORCE:
@@ -50,7 +55,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Synthesis
+# Synthesis, or for a layout of another block's design that block's netlist
+ifneq ($(DESIGN),$(BLOCK))
+$(BUILD)/synth/$(DESIGN).v: FORCE
+	@$(MAKE) --no-print-directory synth BLOCK=$(DESIGN) BUILD=build/$(DESIGN)
+	@mkdir -p $(@D)
+	@cmp -s build/$(DESIGN)/synth/$(DESIGN).v $@ || cp build/$(DESIGN)/synth/$(DESIGN).v $@
+else
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,$(synth_command),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIBS))
 
@@ -60,11 +71,13 @@ $(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth.sum
 	$(synth_command) > $(@D)/synth.log 2>&1
 	@cat $(@D)/results.rpt
 
-synth: $(BUILD)/synth/$(BLOCK).v
+endif
+
+synth: $(BUILD)/synth/$(DESIGN).v
 
 # Layout stages, each from the database of the one before
 STAGES := floorplan place cts grt drt finish
-input_floorplan := $(BUILD)/synth/$(BLOCK).v
+input_floorplan := $(BUILD)/synth/$(DESIGN).v
 input_place := $(BUILD)/floorplan.odb
 input_cts := $(BUILD)/place.odb
 input_grt := $(BUILD)/cts.odb
@@ -77,9 +90,12 @@ scripts_grt := route
 scripts_drt := route eco
 scripts_finish := finish
 
+stage_script = $(firstword $(wildcard flow/$(BLOCK)/$(1).tcl) flow/$(DESIGN)/$(1).tcl)
+FLOW_SETUP := $(sort flow/$(BLOCK)/setup.tcl flow/$(DESIGN)/setup.tcl)
+
 define stage_rules
 $(BUILD)/$(1).sum: $(input_$(1)) FORCE
-	$$(call stamp,$$(call stage_command,$(1)),$(input_$(1)) $(FLOW_LIB) $(SDC_FILES) flow/$(BLOCK)/setup.tcl $(scripts_$(1):%=flow/$(BLOCK)/%.tcl))
+	$$(call stamp,$$(call stage_command,$(1)),$(input_$(1)) $(FLOW_LIB) $(SDC_FILES) $(FLOW_SETUP) $(foreach script,$(scripts_$(1)),$(call stage_script,$(script))))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1) of $(BLOCK), log in $(BUILD)/$(1).log"
@@ -92,7 +108,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
 # GDS from the final DEF, and the final layout under the names that sign-off reads
 $(BUILD)/gds.sum: $(BUILD)/finish.odb FORCE
-	$(call stamp,$(call gds_command,$(BUILD)/finish.def,$(BUILD)/final.gds),$(BUILD)/finish.def flow/lib/merge_gds.py flow/$(BLOCK)/setup.tcl)
+	$(call stamp,$(call gds_command,$(BUILD)/finish.def,$(BUILD)/final.gds),$(BUILD)/finish.def flow/lib/merge_gds.py $(FLOW_SETUP))
 
 $(BUILD)/final.gds: $(BUILD)/gds.sum
 	ln -sf finish.def $(BUILD)/final.def
@@ -108,7 +124,7 @@ ABSTRACT_FROM ?= finish
 CORNERS := slow typ fast
 
 $(BUILD)/abstract.sum: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
-	$(call stamp,$(call abstract_command,CORNER,SPEF) $(call abstract_spef_command,CORNER,SPEF),$(BUILD)/$(ABSTRACT_FROM).odb $(BUILD)/$(ABSTRACT_FROM).def flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/kit.tcl flow/lib/layout.tcl flow/$(BLOCK)/setup.tcl $(SDC_FILES))
+	$(call stamp,$(call abstract_command,CORNER,SPEF) $(call abstract_spef_command,CORNER,SPEF),$(BUILD)/$(ABSTRACT_FROM).odb $(BUILD)/$(ABSTRACT_FROM).def flow/lib/abstract.tcl flow/lib/extract.tcl flow/lib/kit.tcl flow/lib/layout.tcl $(FLOW_SETUP) $(SDC_FILES))
 
 $(BUILD)/abstract/$(BLOCK)_%.spef: $(BUILD)/abstract.sum
 	@mkdir -p $(@D)
@@ -163,12 +179,12 @@ ACCEPTANCE := doc/acceptance
 acceptance: BLOCK := nfb_slice
 acceptance:
 	@mkdir -p $(ACCEPTANCE)
-	@for file in build/flat/flat_timing.rpt build/handoff/nfb_slice/nfb_slice.lef \
+	@for file in build/flat/nfb_top/flat_timing.rpt build/handoff/nfb_slice/nfb_slice.lef \
 	  build/handoff/nfb_slice/sha256.txt build/handoff/nfb_top/sha256.txt build/nfb_slice/final.def; do \
 	  [ -s $$file ] || { echo "acceptance: $$file is missing, run make signoff first"; exit 1; }; done
-	{ echo "Summary of build/flat/flat_timing.rpt, written by scripts/flat_timing.tcl (make flat-timing)"; \
+	{ echo "Summary of build/flat/nfb_top/flat_timing.rpt, written by scripts/flat_timing.tcl (make flat-timing)"; \
 	  echo "and copied by make acceptance; do not edit. The paths behind it are in the full report."; echo; \
-	  sed '/^=\{79\}$$/,$$d' build/flat/flat_timing.rpt; } > $(ACCEPTANCE)/flat_timing.txt
+	  sed '/^=\{79\}$$/,$$d' build/flat/nfb_top/flat_timing.rpt; } > $(ACCEPTANCE)/flat_timing.txt
 	python3 scripts/pin_table.py --lef build/handoff/nfb_slice/nfb_slice.lef \
 	  --sdc func=constraints/nfb_slice.sdc --sdc shift=constraints/nfb_slice_shift.sdc \
 	  --out $(ACCEPTANCE)/nfb_slice_pins.txt
@@ -185,7 +201,7 @@ acceptance:
 # constraints of each mode, and the digest of the GDS's base layers
 HANDOFF ?= build/handoff/$(BLOCK)
 HANDOFF_MODES := func shift
-mode_sdc = constraints/$(BLOCK)$(if $(filter func,$(1)),,_$(1)).sdc
+mode_sdc = constraints/$(DESIGN)$(if $(filter func,$(1)),,_$(1)).sdc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(BLOCK).gds $(BLOCK).lef $(CORNERS:%=$(BLOCK)_%.lib) \
   $(BLOCK).v $(BLOCK).supplies.v $(CORNERS:%=$(BLOCK)_%.spef) $(HANDOFF_MODES:%=$(BLOCK)_%.sdc) \
   $(BLOCK).base.txt)
@@ -200,7 +216,7 @@ handoff: $(HANDOFF_VIEWS)
 PARTITIONS := $(filter-out RM_IHPSG13_%,$(MACROS))
 PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds \
   build/$(partition)/abstract/$(partition).lef $(CORNERS:%=build/$(partition)/abstract/$(partition)_%.lib))
-LAYOUT_INPUTS := $(BUILD)/final.gds flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS)
+LAYOUT_INPUTS := $(BUILD)/final.gds flow/lib/kit.tcl $(FLOW_SETUP) $(PARTITION_VIEWS)
 
 # Merge the GDS again, so that a partition's new layout reaches it even where
 # the level's own DEF has not changed
@@ -211,7 +227,7 @@ $(HANDOFF)/$(BLOCK).gds: $(LAYOUT_INPUTS) flow/lib/merge_gds.py
 # Digest of the GDS's base layers, every layer but Metal1 to TopMetal2 and
 # their vias, which a metal-only change must leave as they are
 $(HANDOFF)/$(BLOCK).base.txt: $(HANDOFF)/$(BLOCK).gds scripts/base_layers.py
-	$(PYTHON_EXE) scripts/base_layers.py $< --top $(BLOCK) -o $@ > $(HANDOFF_LOGS)/base.log 2>&1
+	$(PYTHON_EXE) scripts/base_layers.py $< --top $(DESIGN) -o $@ > $(HANDOFF_LOGS)/base.log 2>&1
 	@tail -n 1 $(HANDOFF_LOGS)/base.log
 
 # Netlists and parasitics as sign-off extracts them, from the final DEF
@@ -283,17 +299,36 @@ check-handoff:
 	@echo "$$(grep -c '^PASS' $(HANDOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(HANDOFF_RESULTS)) failed"
 	@! grep -q '^FAIL' $(HANDOFF_RESULTS)
 
+# The top's floorplan check on deliberate faults, each of which must fail the
+# named item: the die as its whole bounding box, a partition mirrored about
+# its x axis, which turns its pins away from the strip, and pins moved off
+# their edges. Each fault is applied in memory to the stage's database.
+FLOORPLAN_FAULTS := box:l_area box:notch orient+u_slice0+MX:orientation pin+ifft_valid+-400+0:pins \
+  pin+bicm_l1_valid+0+700:pins pin+reg_rdata[0]+0+20:pins
+.PHONY: floorplan-faults
+floorplan-faults:
+	@mkdir -p $(BUILD)/floorplan_faults; failed=0; \
+	for item in $(FLOORPLAN_FAULTS); do fault="$${item%:*}"; expect="$${item##*:}"; \
+	  log=$(BUILD)/floorplan_faults/$$(echo $$fault | tr -c 'a-zA-Z0-9\n' _).log; \
+	  if $(MAKE) --no-print-directory check-floorplan FLOORPLAN_FAULT="$${fault//+/ }" > $$log 2>&1; then \
+	    echo "floorplan fault $${fault//+/ }: FAIL, the check passed"; failed=$$((failed + 1)); \
+	  elif grep -q "^check: $$expect *FAIL" $$log; then \
+	    echo "floorplan fault $${fault//+/ }: caught by $$expect"; \
+	  else echo "floorplan fault $${fault//+/ }: FAIL, $$expect did not fail, see $$log"; failed=$$((failed + 1)); fi; \
+	done; echo "floorplan faults of $(BLOCK) at $(STAGE): $$failed missed"; [ $$failed -eq 0 ]
+
 # Spare cells of a stage's layout against the plan: every group complete,
 # its inputs tied and outputs open, every logic cell within reach of one,
 # and at the top the revision ties
 SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-spare_kinds = $(shell sed -n '/^set spare_cells {/,/}/p' flow/$(BLOCK)/setup.tcl | tr -d '{}' | sed 's/set spare_cells//' | xargs | tr ' ' ',')
+spare_kinds = $(shell sed -n '/^set spare_cells {/,/}/p' flow/$(DESIGN)/setup.tcl | tr -d '{}' | sed 's/set spare_cells//' | xargs | tr ' ' ',')
 spare_options_nfb_slice := --groups 46 --region lane_queue 'u_slice_mem\.u_lane_queue\.' 40 \
   --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 spare_options_nfb_top := --groups 48 \
   --region merge 'u_merge\.' 40 --region scheduler 'u_scheduler\.' 40 \
   --region preamble 'u_preamble\.(?!g_buffer|captured)' 40 --region register_port 'u_reg_port\.' 40 \
   --revision u_regs.u_revision.g_bit 0x02 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+spare_options_nfb_top_nw = $(spare_options_nfb_top)
 .PHONY: check-spares
 check-spares:
 	python3 scripts/check_spares.py $(BUILD)/$(STAGE).def --lef $(SPARE_LEF) --kinds $(spare_kinds) \
@@ -304,9 +339,11 @@ check-spares:
 area_lefs_nfb_slice := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 area_lefs_nfb_top := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef build/nfb_slice/abstract/nfb_slice.lef
 area_options_nfb_top = --strip-height $(shell sed -n 's/^set strip_height //p' flow/nfb_top/setup.tcl)
+area_lefs_nfb_top_nw := $(area_lefs_nfb_top)
+area_options_nfb_top_nw = --strip-height $(shell sed -n 's/^set strip_height //p' flow/nfb_top_nw/setup.tcl)
 .PHONY: area-breakdown
 area-breakdown:
-	python3 scripts/area_breakdown.py --def $(BUILD)/$(STAGE).def --netlist $(BUILD)/synth/$(BLOCK).v \
+	python3 scripts/area_breakdown.py --def $(BUILD)/$(STAGE).def --netlist $(BUILD)/synth/$(DESIGN).v \
 	  --lef $(SPARE_LEF) $(area_lefs_$(BLOCK):%=--lef %) --floorplan-log $(BUILD)/floorplan.log \
 	  $(area_options_$(BLOCK)) --json $(BUILD)/area_$(STAGE).json > $(BUILD)/area_$(STAGE).txt
 	@cat $(BUILD)/area_$(STAGE).txt
@@ -350,37 +387,41 @@ endef
 signoff_count = echo "$$(grep -c '^PASS' $(SIGNOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_RESULTS)) failed"
 signoff_stop = { echo "FAIL build of $(1)" | tee -a $(SIGNOFF_RESULTS); $(signoff_count); exit 1; }
 
-# Checks of both levels once built; $(1) is the top's build folder and $(2)
-# its sign-off configuration's name
-define signoff_checks
-	$(call signoff_check,signoff_nfb_top,signoff run signoff/$(2).toml$(if $(filter 1,$(RELEASE)), --release))
-	$(call signoff_check,flat_timing,$(submake) flat-timing FLAT_TOP=build/signoff/$(2))
-	$(call signoff_check,scan_nfb_slice,$(submake) scan-shift BLOCK=nfb_slice BUILD=build/nfb_slice)
-	$(call signoff_check,scan_nfb_top,$(submake) scan-shift BLOCK=nfb_top BUILD=$(1))
-	$(call signoff_check,xcheck,$(submake) xcheck)
-	$(call signoff_check,directed,$(submake) directed)
-	$(call signoff_check,port_compare,$(submake) port-compare)
-	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
-	$(call signoff_check,floorplan_nfb_top,$(submake) check-floorplan BLOCK=nfb_top BUILD=$(1) STAGE=finish)
-	$(call signoff_check,spares_nfb_slice,$(submake) check-spares BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
-	$(call signoff_check,spares_nfb_top,$(submake) check-spares BLOCK=nfb_top BUILD=$(1) STAGE=finish)
-	$(call signoff_check,handoff_nfb_slice,$(submake) check-handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice)
-	$(call signoff_check,handoff_nfb_top,$(submake) check-handoff BLOCK=nfb_top BUILD=$(1) HANDOFF=build/handoff/nfb_top)
-	$(call signoff_check,equivalence_nfb_slice,$(submake) equivalence BLOCK=nfb_slice BUILD=build/nfb_slice)
-	$(call signoff_check,equivalence_nfb_top,$(submake) equivalence BLOCK=nfb_top BUILD=$(1))
-	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)
+# Checks of a top's layout $(1) once built: its sign-off, flat timing with
+# the partition, scan, floorplan, spares, hand-off and equivalence
+define top_checks
+	$(call signoff_check,signoff_$(1),signoff run signoff/$(1).toml$(if $(filter 1,$(RELEASE)), --release))
+	$(call signoff_check,flat_timing_$(1),$(submake) flat-timing FLAT_TOP=build/signoff/$(1) FLAT=build/flat/$(1))
+	$(call signoff_check,scan_$(1),$(submake) scan-shift BLOCK=$(1) BUILD=build/$(1))
+	$(call signoff_check,floorplan_$(1),$(submake) check-floorplan BLOCK=$(1) BUILD=build/$(1) STAGE=finish)
+	$(call signoff_check,spares_$(1),$(submake) check-spares BLOCK=$(1) BUILD=build/$(1) STAGE=finish)
+	$(call signoff_check,handoff_$(1),$(submake) check-handoff BLOCK=$(1) BUILD=build/$(1) HANDOFF=build/handoff/$(1))
+	$(call signoff_check,equivalence_$(1),$(submake) equivalence BLOCK=$(1) BUILD=build/$(1))
 endef
 
-# Release 1.3: every mask built from the RTL, both levels to their hand-off
-# views, each signed off, then the project's own checks
+# Release 1.6: every mask built from the RTL, the partition and both tops to
+# their hand-off views, each signed off, then the project's own checks
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
 	@echo "signoff: build of nfb_slice to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice || $(call signoff_stop,nfb_slice)
 	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml$(if $(filter 1,$(RELEASE)), --release))
+	$(call signoff_check,scan_nfb_slice,$(submake) scan-shift BLOCK=nfb_slice BUILD=build/nfb_slice)
+	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
+	$(call signoff_check,spares_nfb_slice,$(submake) check-spares BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
+	$(call signoff_check,handoff_nfb_slice,$(submake) check-handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice)
+	$(call signoff_check,equivalence_nfb_slice,$(submake) equivalence BLOCK=nfb_slice BUILD=build/nfb_slice)
+	$(call signoff_check,xcheck,$(submake) xcheck)
+	$(call signoff_check,directed,$(submake) directed)
+	$(call signoff_check,port_compare,$(submake) port-compare)
 	@echo "signoff: build of nfb_top to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top BUILD=build/nfb_top HANDOFF=build/handoff/nfb_top || $(call signoff_stop,nfb_top)
-	$(call signoff_checks,build/nfb_top,nfb_top)
+	$(call top_checks,nfb_top)
+	@echo "signoff: build of nfb_top_nw to its hand-off views"
+	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top_nw BUILD=build/nfb_top_nw HANDOFF=build/handoff/nfb_top_nw || $(call signoff_stop,nfb_top_nw)
+	$(call top_checks,nfb_top_nw)
+	$(call signoff_check,crossings_nfb_top_nw,$(submake) check-crossings BLOCK=nfb_top_nw STAGE=finish)
+	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)
 
 # The preamble builder's port count, rewritten for 150 MHz, against release
 # 1.4's RTL: the same registers with the same next states, proved by the

@@ -1,10 +1,11 @@
 # Flat timing of a level's boundary for its Liberty check
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set corner $::env(CORNER)
 set out_path $::env(OUT)
 source flow/lib/kit.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 file delete -force $out_path
 
 # Load the hand-off netlist at this corner alone, macros by their Liberty

@@ -1,9 +1,10 @@
 # Hand-off constraints read on the hand-off netlist
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set sdc_path $::env(SDC)
 source flow/lib/kit.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 set passed 0
 set failed 0
 proc result {name ok text} {

@@ -1,9 +1,10 @@
 # Hand-off constraints of a mode
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set build $::env(BUILD_DIR)
 source flow/lib/kit.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 
 # Load the final layout with the hand-off parasitics of each corner
 read_db $build/final.odb
@@ -28,7 +29,7 @@ close $file
 file delete $written
 regsub -all { -library [^ \n]+} $text {} text
 set mode func
-regexp "${design}_(\\w+)\\.sdc\$" $::env(OUT) -> mode
+regexp "${layout}_(\\w+)\\.sdc\$" $::env(OUT) -> mode
 set out [open $::env(OUT) w]
 puts $out "# $design, mode $mode, constraints of the final layout"
 puts $out "#"

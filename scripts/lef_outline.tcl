@@ -1,6 +1,7 @@
 # Block outline in the hand-off LEF
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set build $::env(BUILD_DIR)
 set source_lef $::env(LEF)
 set handoff_lef $::env(OUT)

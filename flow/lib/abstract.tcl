@@ -1,12 +1,13 @@
 # Abstract views of a block at one corner
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set corner $::env(CORNER)
 set build $::env(BUILD_DIR)
 set source_stage $::env(SOURCE)
 source flow/lib/kit.tcl
 source flow/lib/layout.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 
 # Views go to the build's abstract folder, or to OUT_DIR for the hand-off
 set views $build/abstract
@@ -29,7 +30,7 @@ proc flatten_sdc {path out} {
   }
   close $file
 }
-set abstract_sdc $views/${design}_$corner.sdc
+set abstract_sdc $views/${layout}_$corner.sdc
 set out [open $abstract_sdc w]
 flatten_sdc $sdc $out
 close $out
@@ -45,12 +46,12 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } elseif {$source_stage in {drt finish}} {
-  extract_for_timing $views/${design}_$corner.spef
+  extract_for_timing $views/${layout}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${layout}_$corner -cell_name $design $views/${layout}_$corner.lib
 
 # Remove a layer's blockage from the LEF, for a block that leaves the layer to
 # the level above
@@ -80,8 +81,8 @@ if {![info exists abstract_open_layers]} {
   set abstract_open_layers {}
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$layout.lef
   foreach layer $abstract_open_layers {
-    drop_obstruction $views/$design.lef $layer
+    drop_obstruction $views/$layout.lef $layer
   }
 }

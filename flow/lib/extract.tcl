@@ -1,9 +1,10 @@
 # Parasitics of the final layout at one corner
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set corner $::env(CORNER)
 source flow/lib/kit.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 
 # Read the final layout from its DEF, since OpenROAD cannot read the router's
 # database. A fresh read keeps the technology LEF's via resistances, which the

@@ -118,7 +118,7 @@ proc extract_for_timing {spef {nominal 0}} {
     set corners [lsort -unique [concat typ $corners]]
   }
   foreach corner $corners {
-    exec env BLOCK=$::env(BLOCK) CORNER=$corner DEF=$root.extract.def OUT=${root}_$corner.spef \
+    exec env BLOCK=$::env(BLOCK) DESIGN=$::design CORNER=$corner DEF=$root.extract.def OUT=${root}_$corner.spef \
       openroad -exit -no_splash -no_init -threads 1 flow/lib/extract.tcl > ${root}_$corner.extract.log 2>@1
   }
   if {$nominal} {

@@ -16,7 +16,7 @@ def fail(message):
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2"
 tech_dir = kit + "/libs.tech/klayout/tech"
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
-block = os.environ["BLOCK"]
+block = os.environ.get("DESIGN", os.environ["BLOCK"])
 
 # Macros of the block, read from its settings as the make file does
 macros = []

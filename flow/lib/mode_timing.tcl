@@ -1,13 +1,14 @@
 # Timing of a stage in another mode
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set build $::env(BUILD_DIR)
 set reports $build/reports/$stage
 source flow/lib/kit.tcl
 source flow/lib/layout.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 
 read_db $build/$stage.odb
 load_corners $corners $macros

@@ -1,8 +1,9 @@
 # Final netlists, plain and with supplies
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 source flow/lib/kit.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 
 # Read the final layout from its DEF, as for the parasitics, so that both
 # carry the same names

@@ -1,6 +1,7 @@
 # Stage driver
 
-set design $::env(BLOCK)
+set layout $::env(BLOCK)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $layout}]
 set stage $::env(STAGE)
 set build $::env(BUILD_DIR)
 set reports $build/reports/$stage
@@ -11,7 +12,7 @@ source flow/lib/constraints.tcl
 source flow/lib/reports.tcl
 source flow/lib/scan.tcl
 source flow/lib/layout.tcl
-source flow/$design/setup.tcl
+source flow/$layout/setup.tcl
 
 # Options that only the tools in use take, from the tool layer's hook
 set cts_options {}
@@ -53,9 +54,15 @@ set_thread_count $::env(THREADS)
 set ::clock_tree_built [expr {$position > [lsearch -exact $stages cts]}]
 read_block_constraints
 
+# A layout of another block's design runs that block's scripts wherever it
+# has none of its own
 foreach script [dict get $stage_scripts $stage] {
-  puts "stage $stage: flow/$design/$script.tcl"
-  source flow/$design/$script.tcl
+  set path flow/$layout/$script.tcl
+  if {![file exists $path]} {
+    set path flow/$design/$script.tcl
+  }
+  puts "stage $stage: $path"
+  source $path
 }
 
 # Save and report

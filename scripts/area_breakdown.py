@@ -44,6 +44,7 @@ ADDED_KINDS = [
                                   "clock_pin_root", "register_clock_root")),
     ("reset_tree", "reset tree", ("reset_tree_",)),
     ("partition_repeaters", "repeaters at partition pins", ("partition_repeater_",)),
+    ("partition_waypoints", "waypoints of nets across partitions", ("partition_waypoint_",)),
     ("partition_diodes", "diodes at partition pins and loads", ("antenna_",)),
     ("antenna_repair", "antenna repair diodes", ("ANTENNA", "antenna")),
     ("spares", "spare cells", ("spare_",)),

@@ -1,7 +1,7 @@
 # Top level floorplan check
 
 source flow/lib/kit.tcl
-source flow/nfb_top/setup.tcl
+source flow/[expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "nfb_top"}]/setup.tcl
 
 # Targets
 set max_l_area_mm2 7.0
@@ -33,6 +33,44 @@ if {![file exists $database]} {
 read_db $database
 set block [ord::get_db_block]
 puts "check: floorplan targets of $database"
+
+# Apply the deliberate fault that a test of this check names, in memory only:
+# the die as its whole bounding box, a partition turned, or a pin moved
+set fault [expr {[info exists ::env(FAULT)] ? [string trim $::env(FAULT)] : ""}]
+switch -- [lindex $fault 0] {
+  "" {}
+  box {
+    set die_box [$block getDieArea]
+    set rect [odb::Rect]
+    $rect init [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]
+    $block setDieArea $rect
+  }
+  orient {
+    lassign $fault - name orientation
+    set inst [$block findInst $name]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orientation
+    $inst setPlacementStatus $status
+  }
+  pin {
+    lassign $fault - name dx dy
+    set term [$block findBTerm $name]
+    set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set x [expr {[ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]] + $dx}]
+    set y [expr {[ord::dbu_to_microns [expr {([$shape yMin] + [$shape yMax]) / 2}]] + $dy}]
+    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] -location [list $x $y] \
+      -pin_size [list [ord::dbu_to_microns [$shape getDX]] [ord::dbu_to_microns [$shape getDY]]]
+  }
+  default {
+    puts "check: unknown fault $fault"
+    puts "0 passed, 1 failed"
+    exit 1
+  }
+}
+if {$fault ne ""} {
+  puts "check: deliberate fault $fault"
+}
 
 set passed 0
 set failed 0
@@ -102,10 +140,15 @@ foreach inst [$block getInsts] {
 }
 puts "check: [dict size $partitions] partitions, [llength $macros] macros, [llength $cells] cells"
 
-# Place the neighbour's box in the die's north-east corner
+# Place the neighbour's box in the die's north-east or north-west corner
 set die [$block getDieArea]
 lassign $neighbour_size neighbour_width neighbour_height
-set notch [list [expr {[$die xMax] - [dbu $neighbour_width]}] [expr {[$die yMax] - [dbu $neighbour_height]}] [$die xMax] [$die yMax]]
+if {![info exists neighbour_corner]} { set neighbour_corner north-east }
+if {$neighbour_corner eq "north-west"} {
+  set notch [list [$die xMin] [expr {[$die yMax] - [dbu $neighbour_height]}] [expr {[$die xMin] + [dbu $neighbour_width]}] [$die yMax]]
+} else {
+  set notch [list [expr {[$die xMax] - [dbu $neighbour_width]}] [expr {[$die yMax] - [dbu $neighbour_height]}] [$die xMax] [$die yMax]]
+}
 set neighbour_box [lmap value $notch { um $value }]
 
 # Read the routed wires shape by shape, which only a routed stage has
@@ -202,7 +245,8 @@ result outline [expr {![llength $outside]}] "[llength $outside] shapes outside t
 
 # Check the pin edges
 set strip_top [dbu $strip_height]
-set mouth [expr {([[[dict get $partitions u_slice2] getBBox] xMax] + [[[dict get $partitions u_slice3] getBBox] xMin]) / 2}]
+lassign $ifft_channel west_side east_side
+set mouth [expr {([[[dict get $partitions $west_side] getBBox] xMax] + [[[dict get $partitions $east_side] getBBox] xMin]) / 2}]
 set misplaced {}
 set groups {bicm 0 ifft 0 south 0 supply 0 other 0}
 foreach term [$block getBTerms] {
@@ -215,7 +259,12 @@ foreach term [$block getBTerms] {
     if {$x0 != 0 || $y1 > $strip_top} { lappend misplaced "$name at ([um $x0], [um $y0])" }
   } elseif {[string match ifft* $name]} {
     dict incr groups ifft
-    if {$y1 > [lindex $notch 1] || [lindex $notch 1] - $y1 > [dbu 1.0] || abs(($x0 + $x1) / 2 - $mouth) > [dbu $ifft_reach]} { lappend misplaced "$name at ([um $x0], [um $y0])" }
+    # On the notch's south edge near the channel's mouth, or beside a
+    # north-west notch on its east edge near the inner corner
+    set south [expr {$y1 <= [lindex $notch 1] && [lindex $notch 1] - $y1 <= [dbu 1.0] && abs(($x0 + $x1) / 2 - $mouth) <= [dbu $ifft_reach]}]
+    set east [expr {$neighbour_corner eq "north-west" && $x0 >= [lindex $notch 2] && $x0 - [lindex $notch 2] <= [dbu 1.0] &&
+      $y0 >= [lindex $notch 1] && $y1 - [lindex $notch 1] <= [dbu $ifft_reach]}]
+    if {!$south && !$east} { lappend misplaced "$name at ([um $x0], [um $y0])" }
   } elseif {[string match reg_* $name] || [string match scan_* $name]} {
     dict incr groups south
     if {$y0 != 0} { lappend misplaced "$name at ([um $x0], [um $y0])" }

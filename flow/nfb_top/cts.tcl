@@ -64,8 +64,23 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
   set lead [sram_clock_lead $srams $capture_clocks]
   incr delays
 }
+
+# Delay the SRAM branch where the register tree's depth gives it more lead
+# than the SRAM reads need, since the SRAM inputs pay for all of it
+set sram_delays 0
+if {[info exists sram_clock_lead_max]} {
+  while {$lead > $sram_clock_lead_max + 0.05 && $sram_delays < 12} {
+    set branch [lmap iterm [$sram_clock getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    insert_buffer_before $clock_delay_buffer $branch sram_clock_delay_$sram_delays \
+      [ord::dbu_to_microns [$clock_pin xMin]] [expr {20.0 + 4 * $sram_delays}]
+    set sram_clock [[[$block findInst sram_clock_delay_$sram_delays] findITerm X] getNet]
+    estimate_parasitics -placement
+    set lead [sram_clock_lead $srams $capture_clocks]
+    incr sram_delays
+  }
+}
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
-puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
+puts "cts: SRAM clock lead $lead ns after $delays delay buffers on the registers' side and $sram_delays on the SRAMs'"
 
 # Drive both clk branches from a buffer beside the pin, so that the port
 # meets one cell input. The tree's root alone was an inv_16 of 44 fF in

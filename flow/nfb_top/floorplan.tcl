@@ -10,27 +10,50 @@ set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
 set lower_columns 0
 set upper_columns 0
+set upper_rows 0
 dict for {name slot} $partition_slots {
   lassign $slot column row orientation
   if {$row == 0} { set lower_columns [expr {max($lower_columns, $column + 1)}] }
   if {$row == 1} { set upper_columns [expr {max($upper_columns, $column + 1)}] }
+  set upper_rows [expr {max($upper_rows, $row)}]
 }
 lassign $neighbour_size neighbour_width neighbour_height
 set die_width [expr {$lower_columns * $partition_width + ($lower_columns - 1) * $channel}]
-set notch_x [expr {min($upper_columns * ($partition_width + $channel), $die_width - $neighbour_width)}]
 set notch_y [expr {$strip_height + 2 * $channel + $partition_height}]
-set die_height [expr {$notch_y + max($partition_height, $neighbour_height)}]
-set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
-puts [format "floorplan: die %.2f x %.2f um, notch from (%.2f, %.2f)" $die_width $die_height $notch_x $notch_y]
+set arm_height [expr {$upper_rows * ($partition_height + $channel) - $channel}]
+set die_height [expr {$notch_y + max($arm_height, $neighbour_height)}]
+
+# The neighbour takes the north-east corner, or the north-west one, where
+# notch_x is then the notch's east edge
+if {![info exists neighbour_corner]} {
+  set neighbour_corner north-east
+}
+if {$neighbour_corner eq "north-east"} {
+  set notch_x [expr {min($upper_columns * ($partition_width + $channel), $die_width - $neighbour_width)}]
+  set outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+} elseif {$neighbour_corner eq "north-west"} {
+  set notch_x $neighbour_width
+  set outline [list 0 0 $die_width 0 $die_width $die_height $notch_x $die_height $notch_x $notch_y 0 $notch_y]
+} else {
+  error "floorplan: neighbour_corner $neighbour_corner is neither north-east nor north-west"
+}
+puts [format "floorplan: die %.2f x %.2f um, %s notch with its inner corner at (%.2f, %.2f)" \
+  $die_width $die_height $neighbour_corner $notch_x $notch_y]
 
 # Draw the die as the L, with rows a site and a row inside each of its edges.
 # The cells' wells reach 0.39 um past a row and the grid's via stacks on an
 # outer rail 0.63 um, which on the die's edge would meet an abutting neighbour.
 set margin_x 0.48
 set margin_y 3.78
-set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] $margin_y \
-  [expr {$die_width - $margin_x}] [expr {$notch_y - $margin_y}] [expr {$notch_x - $margin_x}] [expr {$notch_y - $margin_y}] \
-  [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}] $margin_x [expr {$die_height - $margin_y}]]
+if {$neighbour_corner eq "north-east"} {
+  set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] $margin_y \
+    [expr {$die_width - $margin_x}] [expr {$notch_y - $margin_y}] [expr {$notch_x - $margin_x}] [expr {$notch_y - $margin_y}] \
+    [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}] $margin_x [expr {$die_height - $margin_y}]]
+} else {
+  set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] $margin_y \
+    [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}] [expr {$notch_x + $margin_x}] [expr {$die_height - $margin_y}] \
+    [expr {$notch_x + $margin_x}] [expr {$notch_y - $margin_y}] $margin_x [expr {$notch_y - $margin_y}]]
+}
 initialize_floorplan -die_area $outline -core_area $core -site CoreSite
 make_kit_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -106,14 +129,23 @@ puts "floorplan: $pocket_rows rows of the pocket west of the first SRAM removed"
 # kept one whose top edge lies 0.38 um short of the notch, past the core's
 # outline, and the grid drew no rail on that edge, so the cells in it had
 # their VSS only along their own rails from the row's west end.
-set notch_core_x [ord::microns_to_dbu [expr {$notch_x - $margin_x}]]
 set notch_core_y [ord::microns_to_dbu [expr {$notch_y - $margin_y}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_core_y || [$box xMax] <= $notch_core_x} continue
+  if {[$box yMax] <= $notch_core_y} continue
   lassign [$row getOrigin] x y
   set spacing [$row getSpacing]
-  set keep [expr {($notch_core_x - $x) / $spacing}]
+  if {$neighbour_corner eq "north-east"} {
+    set notch_core_x [ord::microns_to_dbu [expr {$notch_x - $margin_x}]]
+    if {[$box xMax] <= $notch_core_x} continue
+    set keep [expr {($notch_core_x - $x) / $spacing}]
+  } else {
+    set notch_core_x [ord::microns_to_dbu [expr {$notch_x + $margin_x}]]
+    if {[$box xMin] >= $notch_core_x} continue
+    set skip [expr {($notch_core_x - $x + $spacing - 1) / $spacing}]
+    set keep [expr {[$row getSiteCount] - $skip}]
+    set x [expr {$x + $skip * $spacing}]
+  }
   set name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]
@@ -127,14 +159,23 @@ foreach row [$block getRows] {
 # Blocks the channels and the band under the notch while the logic is placed, because the
 # placer pulls logic towards the partitions' pins. Placement opens them for repeaters later.
 create_blockage -region [list 0 $strip_height $die_width $notch_y]
-create_blockage -region [list 0 $notch_y $notch_x $die_height]
+if {$neighbour_corner eq "north-east"} {
+  create_blockage -region [list 0 $notch_y $notch_x $die_height]
+} else {
+  create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+}
 
-# Place the IFFT pins on the notch's south edge, centred on the channel below it
+# Place the IFFT pins on the notch's south edge, centred on the channel below
+# it. Beside a north-west notch they end short of its inner corner instead,
+# where the channel meets the notch.
 set west_side [[$block findInst [lindex $ifft_channel 0]] getBBox]
 set east_side [[$block findInst [lindex $ifft_channel 1]] getBBox]
 set mouth [microns [expr {([$west_side xMax] + [$east_side xMin]) / 2}]]
 set ifft_pins [lsort -dictionary [port_names $ifft_ports]]
 set first [expr {round(($mouth - $ifft_pin_pitch * ([llength $ifft_pins] - 1) / 2.0) / 0.48) * 0.48}]
+if {$neighbour_corner eq "north-west"} {
+  set first [expr {round(($notch_x - $ifft_corner_gap - $ifft_pin_pitch * ([llength $ifft_pins] - 1)) / 0.48) * 0.48}]
+}
 foreach name $ifft_pins {
   set y [expr {$notch_y - $notch_pin_gap - 1.0}]
   place_pin -pin_name $name -layer $pin_layer_vertical -location [list $first $y] -pin_size {0.2 2.0}

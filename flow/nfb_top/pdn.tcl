@@ -19,6 +19,9 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
 # strip's straps miss most of the channels' short rails
 set channel_pitch [expr {$partition_width + $channel}]
 set channel_offset [expr {$partition_width + $channel / 2.0 - 2.2 - 1.0}]
+if {[info exists channel_strap_shift]} {
+  set channel_offset [expr {$channel_offset + $channel_strap_shift}]
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 2.0 -pitch $channel_pitch -offset $channel_offset
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

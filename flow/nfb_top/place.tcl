@@ -112,6 +112,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Put waypoints in channels on each net of its own that a partition sends
+# across others, spread in the order of its pins over the span that the
+# settings give. Each leg between two waypoints then runs straight over one
+# partition on TopMetal1, between its straps, and not down the channels.
+if {[info exists partition_waypoints]} {
+  set waypoints 0
+  dict for {name spec} $partition_waypoints {
+    lassign $spec channels x_low x_high
+    set crossing {}
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $clock_nets} continue
+      set repeater ""
+      foreach other [$net getITerms] {
+        if {[string match partition_repeater_* [[$other getInst] getName]]} { set repeater [$other getInst] }
+      }
+      if {$repeater eq ""} continue
+      if {[$iterm isOutputSignal]} {
+        set far [[$repeater findITerm X] getNet]
+        set ends [lmap load [$far getITerms] { if {![$load isInputSignal]} continue; set load }]
+      } else {
+        set far [[$repeater findITerm A] getNet]
+        set ends [list [$repeater findITerm A]]
+        if {[llength [$far getITerms]] != 2 || [llength [$far getBTerms]]} continue
+      }
+      if {$far in $reset_nets} continue
+      lappend crossing [list [[$iterm getBBox] xMin] [$iterm isOutputSignal] $ends]
+    }
+    set crossing [lsort -integer -index 0 $crossing]
+    set step [expr {($x_high - $x_low) / max([llength $crossing], 1)}]
+    set index 0
+    foreach item $crossing {
+      lassign $item - output ends
+      set x [expr {$x_low + ($index + 0.5) * $step}]
+      foreach below $channels {
+        set y [ord::dbu_to_microns [expr {[[[$block findInst $below] getBBox] yMin] - [ord::microns_to_dbu [expr {$channel / 2}]]}]]
+        set held [lmap end $ends { if {![[$end getInst] isDoNotTouch]} continue; $end getInst }]
+        foreach inst $held { $inst setDoNotTouch 0 }
+        set buffer [insert_buffer_before $partition_waypoint_buffer $ends partition_waypoint_[incr waypoints] $x $y]
+        foreach inst $held { $inst setDoNotTouch 1 }
+        $buffer setDoNotTouch 1
+        dict set far_nets [[$buffer findITerm X] getNet] 1
+        dict set far_nets [[$buffer findITerm A] getNet] 1
+        if {!$output} {
+          set ends [list [$buffer findITerm A]]
+        }
+      }
+      incr index
+    }
+    puts "place: waypoints for $index of $name's nets below [join $channels {, }], x $x_low to $x_high um"
+  }
+  dict set stage_figures partition_waypoints $waypoints
+
+  # Settle the waypoints and fix them before the port buffers come, since
+  # legalized together the crowd pushed the IFFT buffers 500 um up the arm
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match partition_waypoint_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+  }
+}
+
 # Put a buffer beside every port but the clocks, so that no port net runs
 # into the die. buffer_ports leaves the ports under case analysis unbuffered
 # (scan_mode), and its buffers went where the placer put them: on the
@@ -184,7 +246,7 @@ puts "place: [llength $port_buffers] port buffers beside their pins, $port_buffe
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match partition_repeater_* [$inst getName]]} {
+  if {[string match partition_repeater_* [$inst getName]] || [string match partition_waypoint_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

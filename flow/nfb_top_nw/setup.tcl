@@ -16,9 +16,11 @@ set partition_slots {
   u_slice0 {1 2 R0}
 }
 
-# The strip holds 0.499 mm2 beside its SRAMs and their halos, for release
-# 1.5's 0.3096 mm2 of placed logic at the starting utilization of 62%
-set strip_height 373.19
+# The strip holds 0.524 mm2 beside its SRAMs and their halos, at the
+# starting utilization of 62% for the 0.3252 mm2 of cells that the floorplan
+# check counts at placement: the strip's logic and the channels' repeaters
+# and waypoints (nw-01). Release 1.5's 0.3096 mm2 gave a strip of 373.19 um.
+set strip_height 382.74
 
 # Floorplan: the preamble buffers at the strip's west end and the pilot map
 # at its east end, leaving 216 um of the south edge for the register port
@@ -27,10 +29,35 @@ set preamble_x 20.0
 set pilot_x 1844.8
 
 # Floorplan: the IFFT pins on the notch's south edge, ending this far west
-# of its inner corner, above the channel between the bottom row's partitions
+# of its inner corner, where the channel between the bottom row's partitions
+# meets the notch
 set ifft_channel {u_slice1 u_slice2}
-set ifft_corner_gap 4.8
+set ifft_corner_gap 24.0
 
-# Grid: the channel straps 10 um east of the bottom row's channel centre, in
+# Placement: waypoint buffers in the channels below the given partitions on
+# each net of its own that an arm partition sends across others, spread over
+# the given span of x so that the wires take TopMetal1's tracks between the
+# straps. The upper arm's nets run straight down over the lower arm and
+# the bottom row's east partition, the lower arm's west in the channel under
+# the notch and down over the bottom row's west partition. Shared nets, such
+# as the configuration bus, keep one trunk each over the east side.
+set partition_waypoints {
+  u_slice0 {{u_slice3 u_slice2} 1400.0 2600.0}
+  u_slice3 {{u_slice3 u_slice1} 300.0 1260.0}
+}
+set partition_waypoint_buffer sg13g2_buf_8
+
+# Grid: the channel straps 7 um east of the bottom row's channel centre, in
 # the 20 um between the notch and the arm
-set channel_strap_shift 10.0
+set channel_strap_shift 7.0
+
+# Clock tree: the arm's deeper tree leads the SRAMs by 2.8 ns at the tree
+# stage, and the SRAM inputs missed by 0.09 ns at the global routes while the
+# reads kept 1.91 ns. Delaying the SRAM branch to a 1.8 ns lead moves 1.0 ns
+# from the reads to the inputs.
+set sram_clock_lead_max 1.8
+
+# Clock tree: the clock may cross partitions on TopMetal1 between their
+# straps, so that the arm's clock pins are reached straight and not through
+# the 20 um beside the notch, which the tree's estimate cannot see
+set clock_layers Metal3-TopMetal1

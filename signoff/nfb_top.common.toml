@@ -1,6 +1,6 @@
-# Nitratine-FB top level, sign-off settings of every layout of the top
+# Nitratine-FB top level, sign-off settings of every layout of the top, which
+# each layout's configuration includes after its own limits
 
-include = "signoff/nfb_top.limits.toml"
 design = "designs/nfb_top.json"
 patience = 4
 
@@ -15,13 +15,17 @@ name = "nfb_slice"
 lef = "build/nfb_slice/abstract/nfb_slice.lef"
 gds = "build/nfb_slice/final.gds"
 lib = { slow = "build/nfb_slice/abstract/nfb_slice_slow.lib", typical = "build/nfb_slice/abstract/nfb_slice_typ.lib", fast = "build/nfb_slice/abstract/nfb_slice_fast.lib" }
-report = "build/signoff/nfb_slice/report.json"
+report = "$partition_run/report.json"
 
 # The speed grade's period comes first: grade = "130" with period = "7.692"
 # times the same layout at 130 MHz
 [vars]
 grade = "150"
 period = "6.667"
+
+# The partition's run whose power each instance counts: the 130 MHz grade
+# takes the partition's own run at that grade
+partition_run = "build/signoff/nfb_slice"
 
 # The workload runs at the grade's period, which power is judged at
 [power]

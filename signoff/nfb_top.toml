@@ -1,6 +1,6 @@
 # Nitratine-FB top level, sign-off configuration of a layout built from the RTL
 
-include = "signoff/nfb_top.common.toml"
+include = ["signoff/nfb_top.limits.toml", "signoff/nfb_top.common.toml"]
 
 [files]
 synth = "build/nfb_top/synth/nfb_top.v"

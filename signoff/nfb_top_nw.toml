@@ -1,0 +1,33 @@
+# Nitratine-FB north-west derivative, sign-off configuration of the second
+# layout of the top, built from the same netlist
+
+include = ["signoff/nfb_top_nw.limits.toml", "signoff/nfb_top.common.toml"]
+
+[files]
+synth = "build/nfb_top_nw/synth/nfb_top.v"
+def = "build/nfb_top_nw/final.def"
+gds = "build/nfb_top_nw/final.gds"
+
+# Power of the chip on the workload, each partition counted by its own run,
+# the first product's goal
+[[goal]]
+figure = "power_mw"
+max = 93.7
+
+# Bounding box of the derivative's L: 2,640 x 3,248.29 um, at the starting
+# utilization of 62% in the strip
+[[goal]]
+figure = "die_area_um2"
+max = 8575486
+
+# The 150 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# Energy of one data symbol, power times the symbol time, the first
+# product's goal at both grades
+[[goal]]
+figure = "symbol_energy_nj"
+value = "power_mw * bench_symbol_cycles * period_ns / 1000"
+max = 549.2

@@ -85,3 +85,21 @@ check-crossings:
 	@DATABASE=$(BUILD)/$(STAGE).odb timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/check_crossings.tcl \
 	  2>&1 | tee $(BUILD)/check_crossings_$(STAGE).log | grep '^crossings:'; \
 	  grep -q '^crossings: [0-9]* passed, 0 failed$$' $(BUILD)/check_crossings_$(STAGE).log
+
+# Routing trial of a stage's placement in a folder of its own, with
+# TRIAL_DIRECT naming a partition whose waypoints are taken out, then the
+# crossing check on the trial's global routes and, with TRIAL_DETAILED=1,
+# its detailed routes
+TRIAL_DIRECT ?=
+TRIAL_DETAILED ?= 1
+TRIAL_DIR = $(BUILD)/route_trial$(if $(TRIAL_DIRECT),_$(TRIAL_DIRECT))
+.PHONY: route-trial
+route-trial:
+	@mkdir -p $(TRIAL_DIR)
+	BLOCK=$(BLOCK) DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) THREADS=$(THREADS) TRIAL_DIR=$(TRIAL_DIR) \
+	  TRIAL_DIRECT=$(TRIAL_DIRECT) TRIAL_DETAILED=$(TRIAL_DETAILED) \
+	  timeout 3600 laypnr -exit -no_splash -threads $(THREADS) scripts/route_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1
+	@grep '^trial:\|GRT-9012\|GRT-1285' $(TRIAL_DIR)/trial.log | cut -c1-300
+	@status=0; for stage in grt $(if $(filter 1,$(TRIAL_DETAILED)),drt); do \
+	  DATABASE=$(TRIAL_DIR)/$$stage.odb timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/check_crossings.tcl \
+	    > $(TRIAL_DIR)/crossings_$$stage.log 2>&1 || status=1; grep '^crossings:' $(TRIAL_DIR)/crossings_$$stage.log; done; exit $$status

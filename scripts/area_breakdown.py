@@ -39,7 +39,7 @@ ADDED_KINDS = [
     ("wire", "design repair, wire", ("wire",)),
     ("rebuilt_logic", "setup repair, rebuilt or cloned logic", ("remap", "split", "clone")),
     ("hold", "hold buffers", ("hold",)),
-    ("early_delay", "delay cells for the minimum input budget", ("early_delay_",)),
+    ("early_delay", "delay cells for the minimum input budget", ("early_delay_", "eco_early_delay_")),
     ("clock_tree", "clock tree", ("clkbuf", "clkload", "clock_delay_", "sram_clock_root",
                                   "clock_pin_root", "register_clock_root")),
     ("reset_tree", "reset tree", ("reset_tree_",)),

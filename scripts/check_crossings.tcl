@@ -101,10 +101,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     incr capacity [wires_between $low $high]
     incr gaps
   }
+  # Count the nets that must cross, with pins below and above the partition
+  # within its span, and those whose wires cross its middle
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   set crossing 0
+  set planned 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set below 0
+    set above 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      if {$x < [$box xMin] || $x > [$box xMax]} continue
+      if {$y < [$box yMin]} { set below 1 }
+      if {$y > [$box yMax]} { set above 1 }
+    }
+    if {$below && $above} { incr planned }
     foreach shape [net_boxes $net] {
       lassign $shape x0 y0 x1 y1
       if {$y0 <= $middle && $y1 >= $middle && $x1 > [$box xMin] && $x0 < [$box xMax]} {
@@ -113,10 +127,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       }
     }
   }
-  set ok [expr {[llength $straps] > 0 && $crossing <= $capacity}]
+  set ok [expr {[llength $straps] > 0 && $crossing <= $capacity && $planned <= $capacity}]
   if {$ok} { incr passed } else { incr failed }
-  puts [format "crossings: %-10s %s  %d nets cross it on %s, %d wires fit in %d gaps between %d straps" \
-    [$inst getName] [expr {$ok ? "pass" : "FAIL"}] $crossing $layer_name $capacity $gaps [llength $straps]]
+  puts [format "crossings: %-10s %s  %d nets must cross it, %d cross it on %s, %d wires fit in %d gaps between %d straps" \
+    [$inst getName] [expr {$ok ? "pass" : "FAIL"}] $planned $crossing $layer_name $capacity $gaps [llength $straps]]
 }
 if {$passed + $failed == 0} {
   puts "crossings: no partition found"

@@ -571,3 +571,88 @@ proc buffer_tree {net fanout masters prefix} {
   }
   return [list $made $nets]
 }
+
+# Earliest arrival after the mean clock arrival at each partition input that
+# a repeater drives, over the loaded corners, with the repeater or the delay
+# cell that heads its chain
+proc partition_input_arrivals {master} {
+  set block [ord::get_db_block]
+  set means {}
+  foreach corner $::loaded_corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set head ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match partition_repeater_* [[$driver getInst] getName]]} {
+          set head [$driver getInst]
+        }
+      }
+      if {$head eq ""} continue
+      set repeater $head
+      while {1} {
+        set feeder ""
+        foreach pin [[[$head findITerm A] getNet] getITerms] {
+          if {[$pin isOutputSignal]} { set feeder [$pin getInst] }
+        }
+        if {$feeder eq "" || ![string match *early_delay_* [$feeder getName]]} break
+        set head $feeder
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set early ""
+      foreach corner $::loaded_corners {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $name]]
+        foreach {-> values} [regexp -all -inline {\(clk \^\) ([^\n]*)} $text] {
+          foreach {edge range} $values {
+            set low [lindex [split $range :] 0]
+            if {[string is double -strict $low]} {
+              set value [expr {$low - [dict get $means $corner]}]
+              if {$early eq "" || $value < $early} { set early $value }
+            }
+          }
+        }
+      }
+      if {$early ne ""} {
+        dict set arrivals $name [list $early $head $repeater]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# The free slot of the given width nearest to (x, y) in a row that lies
+# between bottom and top, all in database units, from each row's list of
+# taken intervals; returns the row and the slot's x on the row's sites
+proc waypoint_slot {row_slots bottom top x y width} {
+  set best {}
+  dict for {row taken} $row_slots {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top} continue
+    set site [$row getSpacing]
+    set start [$box xMin]
+    set gaps {}
+    foreach interval [lsort -integer -index 0 $taken] {
+      lassign $interval low high
+      if {$low > $start} { lappend gaps [list $start $low] }
+      set start [expr {max($start, $high)}]
+    }
+    if {[$box xMax] > $start} { lappend gaps [list $start [$box xMax]] }
+    foreach gap $gaps {
+      lassign $gap low high
+      set low [expr {[$box xMin] + (($low - [$box xMin] + $site - 1) / $site) * $site}]
+      set high [expr {[$box xMin] + (($high - [$box xMin]) / $site) * $site}]
+      if {$high - $low < $width} continue
+      set px [expr {min(max($x, $low), $high - $width)}]
+      set px [expr {[$box xMin] + (($px - [$box xMin]) / $site) * $site}]
+      set distance [expr {abs($px - $x) + abs([$box yMin] - $y)}]
+      if {![llength $best] || $distance < [lindex $best 2]} {
+        set best [list $row $px $distance]
+      }
+    }
+  }
+  lrange $best 0 1
+}

@@ -110,5 +110,9 @@ for name, macro, x, y, orient in placements:
     if len(placed) != 1:
         fail("%s (%s) is not at %s in the GDS" % (name, macro, expected))
 
-layout.write(os.environ["GDS"])
+# Write no time stamps, so that a rebuild of the same layout gives the same
+# file, which a sign-off run of it still matches
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["GDS"], options)
 print("wrote %s with top cell %s" % (os.environ["GDS"], layout.top_cell().name))

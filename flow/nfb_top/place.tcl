@@ -118,6 +118,26 @@ foreach inst [$block getInsts] {
 # partition on TopMetal1, between its straps, and not down the channels.
 if {[info exists partition_waypoints]} {
   set waypoints 0
+
+  # Legalize the pin repeaters first, then give each waypoint the free row
+  # slot nearest its place in its channel. Left to the legalizer among the
+  # repeaters, 63 of the 478 went up to 600 um down the channel between the
+  # bottom row's partitions, and their nets with them.
+  detailed_placement
+  set waypoint_width [[[ord::get_db] findMaster $partition_waypoint_buffer] getWidth]
+  set row_slots {}
+  foreach row [$block getRows] {
+    dict set row_slots $row {}
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    foreach row [dict keys $row_slots] {
+      set rbox [$row getBBox]
+      if {[$box yMin] >= [$rbox yMax] || [$box yMax] <= [$rbox yMin] || [$box xMin] >= [$rbox xMax] || [$box xMax] <= [$rbox xMin]} continue
+      dict lappend row_slots $row [list [$box xMin] [$box xMax]]
+    }
+  }
   dict for {name spec} $partition_waypoints {
     lassign $spec channels x_low x_high
     set crossing {}
@@ -147,11 +167,21 @@ if {[info exists partition_waypoints]} {
       lassign $item - output ends
       set x [expr {$x_low + ($index + 0.5) * $step}]
       foreach below $channels {
-        set y [ord::dbu_to_microns [expr {[[[$block findInst $below] getBBox] yMin] - [ord::microns_to_dbu [expr {$channel / 2}]]}]]
+        set top [[[$block findInst $below] getBBox] yMin]
+        set bottom [expr {$top - [ord::microns_to_dbu $channel]}]
+        set y [expr {$top - [ord::microns_to_dbu [expr {$channel / 2}]]}]
+        set spot [waypoint_slot $row_slots $bottom $top [ord::microns_to_dbu $x] $y $waypoint_width]
+        if {![llength $spot]} { error "place: no row slot for a waypoint of $name below $below" }
+        lassign $spot row slot_x
+        dict lappend row_slots $row [list $slot_x [expr {$slot_x + $waypoint_width}]]
         set held [lmap end $ends { if {![[$end getInst] isDoNotTouch]} continue; $end getInst }]
         foreach inst $held { $inst setDoNotTouch 0 }
-        set buffer [insert_buffer_before $partition_waypoint_buffer $ends partition_waypoint_[incr waypoints] $x $y]
+        set buffer [insert_buffer_before $partition_waypoint_buffer $ends partition_waypoint_${name}_[incr waypoints] \
+          [ord::dbu_to_microns $slot_x] [ord::dbu_to_microns [[$row getBBox] yMin]]]
         foreach inst $held { $inst setDoNotTouch 1 }
+        $buffer setOrient [$row getOrient]
+        $buffer setLocation $slot_x [[$row getBBox] yMin]
+        $buffer setPlacementStatus FIRM
         $buffer setDoNotTouch 1
         dict set far_nets [[$buffer findITerm X] getNet] 1
         dict set far_nets [[$buffer findITerm A] getNet] 1
@@ -165,13 +195,7 @@ if {[info exists partition_waypoints]} {
   }
   dict set stage_figures partition_waypoints $waypoints
 
-  # Settle the waypoints and fix them before the port buffers come, since
-  # legalized together the crowd pushed the IFFT buffers 500 um up the arm
   global_connect
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[string match partition_waypoint_* [$inst getName]]} { $inst setPlacementStatus FIRM }
-  }
 }
 
 # Put a buffer beside every port but the clocks, so that no port net runs

@@ -61,3 +61,9 @@ set sram_clock_lead_max 1.8
 # straps, so that the arm's clock pins are reached straight and not through
 # the 20 um beside the notch, which the tree's estimate cannot see
 set clock_layers Metal3-TopMetal1
+
+# Routing trials may give the waypoints another plan, in a build folder of
+# their own (runs/nw-02)
+if {[info exists ::env(TRIAL_WAYPOINTS)]} {
+  set partition_waypoints $::env(TRIAL_WAYPOINTS)
+}

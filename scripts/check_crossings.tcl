@@ -9,6 +9,11 @@ set layer_name TopMetal1
 set track_pitch 2.28
 set track_offset 1.46
 
+# Share of TopMetal1's tracks that the flow's global routing keeps free
+# (set_global_routing_layer_adjustment in the route stage), which the plan
+# may not count on
+set reserve 0.15
+
 if {![file exists $database]} {
   puts "crossings: $database is missing"
   puts "0 passed, 1 failed"
@@ -127,10 +132,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       }
     }
   }
-  set ok [expr {[llength $straps] > 0 && $crossing <= $capacity && $planned <= $capacity}]
+  set usable [expr {int($capacity * (1.0 - $reserve))}]
+  set ok [expr {[llength $straps] > 0 && $crossing <= $usable && $planned <= $usable}]
   if {$ok} { incr passed } else { incr failed }
-  puts [format "crossings: %-10s %s  %d nets must cross it, %d cross it on %s, %d wires fit in %d gaps between %d straps" \
-    [$inst getName] [expr {$ok ? "pass" : "FAIL"}] $planned $crossing $layer_name $capacity $gaps [llength $straps]]
+  puts [format "crossings: %-10s %s  %d nets must cross it, %d cross it on %s, of %d usable: %d wires fit in %d gaps between %d straps" \
+    [$inst getName] [expr {$ok ? "pass" : "FAIL"}] $planned $crossing $layer_name $usable $capacity $gaps [llength $straps]]
 }
 if {$passed + $failed == 0} {
   puts "crossings: no partition found"

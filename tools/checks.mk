@@ -16,7 +16,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow typ fast
 flat_session_command = MODE=$(1) CORNER=$(2) FLAT_DIR=$(FLAT) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) \
   timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/flat_timing.tcl
-flat_summary_command = FLAT_DIR=$(FLAT) MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" \
+flat_summary_command = FLAT_DIR=$(FLAT) FLAT_TOP=$(FLAT_TOP) MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" \
   BUDGET_INSIDE=$(BUDGET_INSIDE) BUDGET_OUTSIDE=$(BUDGET_OUTSIDE) tclsh scripts/flat_timing.tcl
 
 flat-timing:

@@ -324,7 +324,7 @@ proc summarize {} {
 
   # Tables
   set lines {}
-  lappend lines "Flat timing of nfb_top with nfb_slice in [join $instances {, }]" ""
+  lappend lines "Flat timing of [file tail $top_source] (nfb_top) with nfb_slice in [join $instances {, }]" ""
   dict for {level names} $sources {
     lappend lines "$level: [join [dict keys $names] {; }]"
   }

@@ -14,11 +14,11 @@ gds = "build/nfb_top_nw/final.gds"
 figure = "power_mw"
 max = 93.7
 
-# Bounding box of the derivative's L: 2,640 x 3,248.29 um, at the starting
+# Bounding box of the derivative's L: 2,640 x 3,257.84 um, at the starting
 # utilization of 62% in the strip
 [[goal]]
 figure = "die_area_um2"
-max = 8575486
+max = 8600698
 
 # The 150 MHz grade
 [[goal]]

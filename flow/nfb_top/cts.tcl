@@ -64,8 +64,22 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
   set lead [sram_clock_lead $srams $capture_clocks]
   incr delays
 }
+
+# Delay the SRAM branch where the tree leaves it further ahead than the lead
+# asks. The register tree balances the partitions' deeper trees, and left the
+# SRAMs 2.375 ns ahead in release 1.5, which their inputs paid for.
+set sram_head [$block findInst sram_clock_root]
+set sram_delays 0
+while {$lead > $sram_clock_lead + 0.05 && $sram_delays < 8} {
+  set sram_head [insert_buffer_before $clock_delay_buffer [list [$sram_head findITerm A]] clock_delay_sram_$sram_delays \
+    [expr {[ord::dbu_to_microns [$clock_pin xMin]] + 10.0}] [expr {12.0 + 4 * $sram_delays}]]
+  estimate_parasitics -placement
+  set lead [sram_clock_lead $srams $capture_clocks]
+  incr sram_delays
+}
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
-puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
+dict set stage_figures sram_delay_buffers $sram_delays
+puts "cts: SRAM clock lead $lead ns after $delays delay buffers ahead of the registers and $sram_delays ahead of the SRAMs"
 
 # Drive both clk branches from a buffer beside the pin, so that the port
 # meets one cell input. The tree's root alone was an inv_16 of 44 fF in

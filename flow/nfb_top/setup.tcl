@@ -158,7 +158,11 @@ set clock_max_skew 0.15
 set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
-set sram_clock_lead 1.3
+# The SRAM lead, from the reads: at 2.375 ns they kept +1.508 ns at slow and
+# the SRAM inputs +0.585 ns. Both stay above the top's next worst class (the
+# mapper, +0.735 ns) for leads from 1.64 to 2.22 ns, and the lead sits
+# between the two.
+set sram_clock_lead 1.9
 set register_clock_buffer sg13g2_buf_8
 set clock_pin_buffer sg13g2_buf_8
 

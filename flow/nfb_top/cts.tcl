@@ -272,7 +272,7 @@ dict set stage_figures early_input_min_ns [format %.3f $least]
 
 # Repair hold
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+dict set stage_figures hold_ends_short [repair_short_hold [short_hold_ends $hold_margin $hold_margin]]
 pull_logic_into_strip
 
 # Add spare groups where the tree and the repairs put logic beyond reach of

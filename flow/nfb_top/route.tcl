@@ -64,10 +64,12 @@ if {$stage eq "grt"} {
   global_route -end_incremental
   check_antennas -report_file $reports/antennas.rpt
 
-  # Repair timing at the global routes
+  # Repair setup at the global routes. Hold waits for the extracted wires:
+  # the estimate here takes the clock nets, which keep wider spacing, at up
+  # to 43% more capacitance than extraction, and put the BICM edge skids'
+  # clock 0.29 ns late at fast in one build.
   estimate_parasitics -global_routing
   repair_timing -setup {*}$global_route_setup_options
-  repair_timing -hold -hold_margin $hold_margin
   pull_logic_into_strip
   detailed_placement
   check_placement -verbose

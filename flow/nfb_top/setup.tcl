@@ -168,7 +168,63 @@ set clock_pin_buffer sg13g2_buf_8
 
 # Reset tree: leaves, then every level above
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
-set hold_margin 0.1
+
+# Hold margins at fast. Sign-off read register paths up to 35 ps under the
+# placement estimate of release 1.5, so the repair after the tree keeps
+# 25 ps and the ECO, on the wires that sign-off extracts, keeps what flat
+# timing asks: 50 ps, and 80 ps from input ports, which flat timing counts
+# 27 ps earlier from the mean of all registers, the partitions' included.
+set hold_margin 0.025
+set flat_hold_margin 0.05
+set flat_port_hold_margin 0.08
+
+# Capture clock pins of the ends under their margin, with the margin, from
+# a register or from an input port
+proc short_hold_ends {register_margin port_margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {max($register_margin, $port_margin)}]] {
+    set margin $register_margin
+    if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+      set margin $port_margin
+    }
+    if {[get_property $path slack] >= $margin} continue
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if {$clock_pin eq ""} {
+      puts "hold: [get_full_name [get_property $path endpoint]] has no clock pin, left as it is"
+      continue
+    }
+    set name [get_full_name $clock_pin]
+    if {![dict exists $pins $name] || [dict get $pins $name] < $margin} {
+      dict set pins $name $margin
+    }
+  }
+  return $pins
+}
+
+# Repair hold at those ends alone. Asked for a margin, the router's repair
+# also pads ends that meet it narrowly: in release 1.5, 435 cells on 374 ends
+# for the 68 under 0.1 ns. The margin goes onto the capture clock pins of the
+# short ends as hold uncertainty instead, and the repair is asked for just
+# under none, which turns that padding off.
+proc repair_short_hold {pins} {
+  set in [open $::sdc]
+  set text [read $in]
+  close $in
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $text -> uncertainty]} {
+    error "hold: no hold uncertainty in $::sdc"
+  }
+  puts "hold: [dict size $pins] registers under their margin"
+  if {![dict size $pins]} { return 0 }
+  dict for {name margin} $pins {
+    set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [get_pins $name]
+  }
+  repair_timing -hold -hold_margin -0.001
+  dict for {name margin} $pins {
+    unset_clock_uncertainty -hold [get_pins $name]
+  }
+  return [dict size $pins]
+}
 
 # Routing: diodes in hand below the antenna ratios
 set antenna_margin 10

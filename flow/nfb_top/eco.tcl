@@ -12,8 +12,38 @@ dict set stage_figures eco_hold_before_ns [format %.3f $hold_before]
 set short_ends [short_hold_ends $flat_hold_margin $flat_port_hold_margin]
 dict set stage_figures eco_hold_short [dict size $short_ends]
 
+# Find the hold cells on paths short of setup whose ends keep hold to spare.
+# The global routes' estimate took the clock of the BICM edge skids late, and
+# the repair there padded their inputs with a dlygate4sd3_1 each that left
+# 0.5 ns of hold and 0.1 ns of setup on the extracted wires.
+set trim_setup 0.8
+set delay_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set trim_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set step [lsearch -exact $delay_steps [[$inst getMaster] getName]]
+  if {$step < 0 || $step == [llength $delay_steps] - 1} continue
+  set ends [get_fanout -from [get_pins [$inst getName]/X] -endpoints_only]
+  set setup [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack_max }]]
+  set hold [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack_min }]]
+  if {$setup < $trim_setup && $hold > $flat_port_hold_margin} {
+    lappend trim_cells $inst
+  }
+}
+dict set stage_figures eco_hold_cells_trimmed [llength $trim_cells]
+
+# Hold margin that an end asks, by where its worst hold path starts
+proc end_hold_short {end} {
+  set path [find_timing_paths -path_delay min -to $end -group_path_count 1]
+  set margin $::flat_hold_margin
+  if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    set margin $::flat_port_hold_margin
+  }
+  expr {[get_property $path slack] < $margin}
+}
+
 # Repair what the extracted wires miss, then route the changed nets again
-if {$setup_before < 0 || $hold_before < 0 || [dict size $short_ends]} {
+if {$setup_before < 0 || $hold_before < 0 || [dict size $short_ends] || [llength $trim_cells]} {
   lassign [split $signal_layers -] lowest highest
   global_route -start_incremental
   # Repair setup only if it misses. A repair of both padded every end under
@@ -24,6 +54,20 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $short_ends]} {
   }
   repair_short_hold $short_ends
 
+  # Give each such cell the smallest delay that keeps its ends' margins
+  foreach inst $trim_cells {
+    set ends [get_fanout -from [get_pins [$inst getName]/X] -endpoints_only]
+    set kept [[$inst getMaster] getName]
+    foreach master [lrange $delay_steps [expr {[lsearch -exact $delay_steps $kept] + 1}] end] {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {[llength [lsearch -all -exact [lmap end $ends { end_hold_short $end }] 1]]} {
+        $inst swapMaster [[ord::get_db] findMaster $kept]
+        break
+      }
+      set kept $master
+    }
+    puts "eco: [$inst getName] now $kept"
+  }
   pull_logic_into_strip
   detailed_placement
   global_route -end_incremental

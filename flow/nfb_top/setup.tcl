@@ -153,11 +153,16 @@ set scan_plain {*meta*}
 set scan_clock_chains {4 16}
 set scan_register_chains {1 20}
 
-# Clock tree: the SRAMs on a branch of their own, clocked ahead of their capture registers
-set clock_max_skew 0.15
+# Clock tree: the SRAMs on a branch of their own, clocked ahead of their
+# capture registers. At a skew bound of 0.15 ns the register block's gated
+# branches came up to 45 ps after their sources' at fast, and the global
+# routes' estimate put the BICM edge skids' clock up to 0.29 ns late, which
+# the setup repair there padded with 174 hold cells.
+set clock_max_skew 0.10
 set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set sram_clock_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_4
+
 # The SRAM lead, from the reads: at 2.375 ns they kept +1.508 ns at slow and
 # the SRAM inputs +0.585 ns. Both stay above the top's next worst class (the
 # mapper, +0.735 ns) for leads from 1.64 to 2.22 ns, and the lead sits
@@ -172,11 +177,12 @@ set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 # Hold margins at fast. Sign-off read register paths up to 35 ps under the
 # placement estimate of release 1.5, so the repair after the tree keeps
 # 25 ps and the ECO, on the wires that sign-off extracts, keeps what flat
-# timing asks: 50 ps, and 80 ps from input ports, which flat timing counts
-# 27 ps earlier from the mean of all registers, the partitions' included.
+# timing asks: 50 ps, and 100 ps from input ports. Flat timing counts these
+# from the mean of all registers, the partitions' included, which came 27 ps
+# before the top's mean at 0.15 ns of skew and 42 ps at 0.1 ns.
 set hold_margin 0.025
 set flat_hold_margin 0.05
-set flat_port_hold_margin 0.08
+set flat_port_hold_margin 0.10
 
 # Capture clock pins of the ends under their margin, with the margin, from
 # a register or from an input port

@@ -55,7 +55,7 @@ set channel_strap_shift 7.0
 # stage, and the SRAM inputs missed by 0.09 ns at the global routes while the
 # reads kept 1.91 ns. Delaying the SRAM branch to a 1.8 ns lead moves 1.0 ns
 # from the reads to the inputs.
-set sram_clock_lead_max 1.8
+set sram_clock_lead 1.8
 
 # Clock tree: the clock may cross partitions on TopMetal1 between their
 # straps, so that the arm's clock pins are reached straight and not through

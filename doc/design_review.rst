@@ -493,3 +493,35 @@ assertion that its credits never exceed 11.
      - passed: 402 of 402 comparisons, earliest input 0.406 ns
        (``u_slice3/scan_in[2]``), after one miss at 0.272 ns fixed in the
        top's tree stage (speed-05, release-1.5)
+   * - NW-1
+     - high
+     - Derivative (release 1.6). Both arm partitions' buses, about 125 nets
+       each, would run down over the bottom row's east partition on
+       TopMetal1, which holds about four wires in each 23 um gap between its
+       straps, 207 across 1,300 um. A global router that counts every
+       2.28 um track would show no overflow, and the shortfall would first
+       appear in detailed routing.
+     - The lower arm's nets run west in the channel under the notch and
+       down over the bottom row's west partition, by waypoints in the
+       channels; the bottom row's east partition and both arm partitions
+       share one orientation.
+     - A detailed-route trial of the placement (``make route-trial``), and
+       ``make check-crossings``, which counts the nets that must cross
+       each partition and those whose wires cross it against the 175
+       wires that global routing may use between its straps. The check
+       fails on a trial with both arms' nets over ``u_slice2`` (CI's
+       ``crossings_bad_input``).
+     - passed: trial 0 violations after detailed routing; routed layout
+       at most 154 of 175 (``u_slice1``); trial with both arms over
+       ``u_slice2`` fails, 204 of 175 (nw-02)
+   * - NW-2
+     - medium
+     - Derivative. MX turns all partition pins to the north edge. The upper
+       arm's pins would face the die edge, and its nets could return only
+       over three partitions or through the 20 um gap beside the notch.
+     - Instances R0 or MY only; repeaters stand in channels on the pins'
+       side.
+     - The top's floorplan check rejects MX; ``make floorplan-faults``
+       turns ``u_slice0`` to MX in memory and expects the check to fail.
+     - passed: all four instances R0; the MX fault fails the orientation
+       item, as do the five other faults their items (nw-02)

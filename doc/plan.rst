@@ -414,6 +414,245 @@ top (own logic)         10,234           16,240                  15,957         
 four partitions and top 62,690           81,920                  81,933                  82,360
 ======================= ================ ======================= ======================= =======================
 
+Derivative outline
+------------------
+
+A second headend SoC takes the block with its IFFT and upconverter neighbour
+hardened as 1,320 x 1,920 um in the north-west corner, and gives it a box
+2,640 um wide. The derivative, ``nfb_top_nw``, lays out the same netlist of
+``nfb_top`` with release 1.5's partition unchanged. Its settings are in
+``flow/nfb_top_nw/setup.tcl``, which takes the first product's and changes
+only what follows. Every stage script and ``flow/lib`` are shared.
+
+Outline
+~~~~~~~
+
+Two partitions stand in a row above the strip, and two are stacked in the arm
+east of the notch. The box is two partitions and one 40 um channel wide,
+2 x 1,300 + 40 = 2,640 um. Its height is the strip, two channels and a
+partition below the notch, and the notch's 1,920 um above it.
+
+The strip is sized as the first product's, to 62% of its free area at
+placement, that is the strip less its three SRAMs and their 10 um halos
+(485,922 um2). Release 1.5 placed 0.3096 mm2, which gives 0.4994 mm2 free
+and a strip of (0.4994 + 0.4859) / 2.64 = 373.19 um. The floorplan check
+counts every cell placed at the placement stage, those in the channels
+included. The derivative has more of them than the first product: the
+waypoints of the arm's nets (478 ``sg13g2_buf_8``, 11,275 um2) and the
+repeaters of their longer wires. At 373.19 um the strip came to 62.8%, and
+once the waypoints were in, 64.3% (nw-01). The strip is therefore sized from
+the derivative's own placement, 0.3252 mm2 / 0.62 = 0.5245 mm2 free, a strip
+of 382.74 um, which placed at 61.9%.
+
+==================================== ====================== ===========
+figure                               size                   area (mm2)
+==================================== ====================== ===========
+bounding box                         2.640 x 3.25784 mm     8.601
+notch (IFFT neighbour)               x 0 to 1.32,           2.534 (29.5%)
+                                     y 1.33784 to 3.25784
+L                                                           6.066
+limits                               2.640 x 3.3227 mm box  8.772, L 7.0
+==================================== ====================== ===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 24 16
+
+   * - region
+     - x (mm)
+     - y (mm)
+     - orientation
+   * - top strip (all top logic and its three SRAMs)
+     - 0 to 2.64
+     - 0 to 0.38274
+     -
+   * - ``u_slice1``
+     - 0 to 1.30
+     - 0.42274 to 1.29784
+     - R0
+   * - ``u_slice2``
+     - 1.34 to 2.64
+     - 0.42274 to 1.29784
+     - R0
+   * - ``u_slice3`` (lower arm)
+     - 1.34 to 2.64
+     - 1.33784 to 2.21294
+     - R0
+   * - ``u_slice0`` (upper arm)
+     - 1.34 to 2.64
+     - 2.25294 to 3.12804
+     - R0
+   * - notch (outside the L)
+     - 0 to 1.32
+     - 1.33784 to 3.25784
+     -
+
+Every partition is R0. ``u_slice2``, ``u_slice3`` and ``u_slice0`` share one
+orientation, so that their TopMetal1 straps line up and the tracks between
+them run straight through all three. MX is never used: it would turn the
+partition's pins to its north edge, and the upper arm's pins would face the
+die's edge. A rotation would turn the SRAMs' and the grid's preferred
+directions. The arm keeps a band of 129.8 um between ``u_slice0`` and the
+die's north edge, on the side without pins, with rows, fill and the grid
+only. Between the notch and the arm lies a gap of 20 um, which holds rows
+and the channel straps of the grid.
+
+Pins
+~~~~
+
+=========================== ===== ================================================
+interface                   pins  place
+=========================== ===== ================================================
+``bicm*``                   90    west edge, y 201.34 to 382.74 um, below the
+                                  notch and above the west SRAM's halo, on
+                                  Metal3 and Metal5
+``ifft*``                   52    the notch's south edge, x 1,222.6 to 1,296.0 um,
+                                  1.44 um apart on Metal4, 0.3 um inside the L,
+                                  ending 24 um west of the inner corner
+register port, scan, clock  125   south edge between the preamble's second SRAM
+and reset                         and the pilot map (x 1,619 to 1,835 um), on
+                                  Metal4
+=========================== ===== ================================================
+
+The south edge has 216 um between the SRAMs' halos, room for 449 Metal4
+tracks, of which the 125 pins take one in two. Each pin's buffer stands
+within 25 um of it, in the rows that reach the edge there.
+
+Placement
+~~~~~~~~~
+
+The strip's SRAMs stand on its south edge, MX, pins facing north: the
+preamble's two at x = 20 and 824.48 um, and the pilot map at x = 1,844.8 um,
+0.72 um from the east edge as in the first product. The placer puts the top's
+logic in the strip. On the first layout the merge's cells centre at
+(1,640, 306) um, below the channel that leads to the IFFT pins, the
+scheduler at (2,336, 319) and the preamble's logic at (852, 235) um.
+
+Repeaters stand only in channels on the pins' side of each partition. Every
+partition pin has its own repeater two or four rows below it (``buf_8`` on
+outputs, ``buf_4`` on inputs), as in the first product. Each net of its own
+that an arm partition sends across other partitions gets two waypoints, a
+``buf_8`` in each channel that the net crosses, spread in the order of the
+pins over a span of the channel:
+
+* ``u_slice0``'s nets, below ``u_slice3`` and below ``u_slice2``, spread
+  over x = 1,400 to 2,600 um. Each leg then runs straight over one
+  partition.
+* ``u_slice3``'s nets, west in the channel under the notch to x = 300 to
+  1,260 um, then below ``u_slice1``. They run down over ``u_slice1``, which
+  nothing else crosses.
+
+Shared nets (configuration bus, scan enable and mode, reset) keep one tree
+each. Both BICM skid registers of each stream stand at the strip's west end,
+beside the BICM pins, as in the first product, so the leg from the second
+skid to an arm partition is the long one.
+
+Wires and budgets
+~~~~~~~~~~~~~~~~~
+
+Every input of the partition must arrive within 5.167 ns of the mean clock
+arrival at its registers at 150 MHz, and every output must reach the top's
+capture register in 5.167 ns after the partition's 1.5 ns (section Port
+budgets). The longest wires are those of the arm. The estimate takes a
+repeated wire at the slow corner at 0.2 ns/mm on TopMetal1 and Metal5 with
+a ``buf_8`` every 1 mm or less, plus 0.5 ns for the launching register.
+
+================= =============== =========== =================== ==========
+interface         longest (mm)    layer       predicted (ns)      budget (ns)
+================= =============== =========== =================== ==========
+BICM to upper arm 3.9 from pins,  Metal3/5,   skid to pin 2.7 mm: 5.167
+                  skids at pins   TopMetal1   1.0
+BICM to lower arm 3.5 from pins   Metal3/5,   skid to pin 3.2 mm: 5.167
+                  (west detour)   TopMetal1   1.1
+requests, cells,  2.5 merge to    TopMetal1,  1.0                 5.167
+upper arm         pins            Metal3/5
+requests, cells,  3.0 with the    TopMetal1,  1.1                 5.167
+lower arm         west detour     Metal3/5
+configuration     3.0 register    TopMetal1,  1.1                 5.167
+bus, arm          block to pins   Metal3/5
+scan, arm         2.4 south pins  Metal4,     1.0                 5.167 func,
+                  to the arm      TopMetal1                       20 shift
+reset, arm        2.4 on its tree Metal3/5,   1.0 with the tree   2.0 (func)
+                                  TopMetal1
+================= =============== =========== =================== ==========
+
+The upper arm's partition sits about 2.5 mm from the merge and 3.9 mm from
+the BICM pins. Both fit the 5.167 ns with more than 3 ns to spare, so no
+register is added to the RTL. The reset, with its 2.0 ns bound, is the
+tightest by share. The measured lengths and slack of each interface to each
+instance are in nw-01 and the release record.
+
+Routing
+~~~~~~~
+
+A 40 um channel holds 95 Metal3 and 95 Metal5 tracks along it, 128 with the
+router's adjustments of 0.5 and 0.15, and 83 Metal2 and 83 Metal4 tracks
+across, 107 with TopMetal1's. Over a partition, TopMetal1 takes only the
+tracks between its straps, which stand every 25.2 um (VDD and VSS in turn,
+2.2 um wide). A gap of 23 um holds four wires of 1.64 um on the router's
+2.28 um tracks, one track in two, so a partition carries 207 wires in 52
+gaps. The router counts more, so a shortfall would first show in detailed
+routing.
+
+================================ ================ ===============================
+place                            nets             against
+================================ ================ ===============================
+over ``u_slice3``                117 of           175 of 207 wires between
+                                 ``u_slice0``     straps
+over ``u_slice2``                117 of           175 of 207
+                                 ``u_slice0``
+over ``u_slice1``                123 of           175 of 207
+                                 ``u_slice3``
+channel under the notch, west    123 along it     128 tracks after adjustment
+channel between the bottom row   52 IFFT and the  107 tracks across
+                                 clock
+south edge beside the SRAMs      125 pins         216 um, 449 Metal4 tracks
+================================ ================ ===============================
+
+The flow's global routing keeps 15% of TopMetal1's tracks free, so the plan
+counts 175 of the 207 wires. Shared nets come on top of the counts above,
+one trunk each.
+
+Both arm partitions' nets over ``u_slice2`` would need about 240 wires, more
+than it holds, which is why the lower arm's go west (finding NW-1).
+``make check-crossings`` counts, for each partition, the nets with pins
+below and above it within its span and the nets whose wires cross its
+middle, against the 175.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pin is on the south edge. The tree may route on Metal3 to
+TopMetal1 in the derivative, so that its trunk to the arm crosses the
+partitions on TopMetal1 between their straps. On Metal3 to Metal5 alone,
+which every partition blocks, the arm's clock pins are reached only through
+the 20 um gap beside the notch, about 1.4 mm further, and the tree's
+placement estimate, which draws straight wires, cannot see that detour. The
+tree balances the partitions' clock pins by the insertion delay of their
+timing views, so the arm's pins are clocked earlier than the strip's
+registers by about the partition's internal latency. The top's registers
+are expected at about 3.0 ns at slow and the skew inside 0.15 ns, as in
+the first product.
+
+The SRAM clock branch is set from what the reads need. The read leaves the
+SRAM 6.46 ns after its clock at slow, so a lead of 0.70 ns closes it with
+nothing to spare (section SRAM read path). On the first layout the tree's
+depth gave a lead of 2.8 ns, and the SRAM inputs missed by 0.09 ns at the
+global routes while the reads kept 1.91 ns. A lead of at most 1.8 ns, by
+delay buffers on the SRAM branch, leaves about 0.9 ns on each side.
+
+Supply
+~~~~~~
+
+The grid is the first product's: Metal1 rails, TopMetal1 straps every
+75.6 um in the strip and channels, a TopMetal1 strap pair in the middle of
+the channel between the bottom row's partitions, which runs on through the
+gap beside the notch, and TopMetal2 straps every 50 um over the whole L,
+joined to the partitions' TopMetal1 pins. The channel pair stands 7 um east
+of the channel's centre, so that both straps also lie over the gap's rows.
+Sign-off feeds the grid from every TopMetal2 strap, so the drop stays local
+and is expected as the first product's, under 0.1% a rail at the top.
+
 Clocks, resets and test
 -----------------------
 

@@ -19,21 +19,21 @@ nfb_slice,wire_length_um,942350
 nfb_top,bench_lanes,2
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,337321
+nfb_top,cell_area_um2,332641
 nfb_top,core_area_um2,8.55751e+06
 nfb_top,die_area_um2,8.60492e+06
 nfb_top,excepted_endpoints,4172
 nfb_top,exceptions,18
-nfb_top,hold_slack_ns,0.089467
+nfb_top,hold_slack_ns,0.066063
 nfb_top,max_delays_ns,21.334
 nfb_top,period_ns,6.667
-nfb_top,power_mw,43.9096
-nfb_top,setup_slack_ns,0.584631
-nfb_top,symbol_energy_nj,501.18
+nfb_top,power_mw,43.9104
+nfb_top,setup_slack_ns,0.689173
+nfb_top,symbol_energy_nj,501.189
 nfb_top,symbol_overhead_cycles,8
 nfb_top,synth_cells,10234
 nfb_top,timed_endpoints,16281
-nfb_top,wire_length_um,1.66436e+06
+nfb_top,wire_length_um,1.65906e+06
 nfb_top_eco,bench_lanes,2
 nfb_top_eco,bench_request_latency,8
 nfb_top_eco,bench_symbol_cycles,1712

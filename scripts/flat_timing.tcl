@@ -324,7 +324,9 @@ proc summarize {} {
 
   # Tables
   set lines {}
-  lappend lines "Flat timing of [file tail $top_source] (nfb_top) with nfb_slice in [join $instances {, }]" ""
+  set layout_name [file tail $top_source]
+  if {$layout_name ne "nfb_top"} { set layout_name "$layout_name, a layout of nfb_top," }
+  lappend lines "Flat timing of $layout_name with nfb_slice in [join $instances {, }]" ""
   dict for {level names} $sources {
     lappend lines "$level: [join [dict keys $names] {; }]"
   }

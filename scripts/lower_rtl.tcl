@@ -7,8 +7,14 @@ foreach library $::env(LIBERTY) {
   read_liberty -lib $library
 }
 
-# Elaborate, without the RTL's assertions
-read_slang {*}$::env(RTL_FILES) --top $::env(TOP)
+# Elaborate, without the RTL's assertions, and keep BOXES as instances
+set box_options {}
+if {[info exists ::env(BOXES)]} {
+  foreach module $::env(BOXES) {
+    lappend box_options --blackboxed-module $module
+  }
+}
+read_slang {*}$::env(RTL_FILES) --top $::env(TOP) {*}$box_options
 hierarchy -top $::env(TOP)
 yosys proc
 chformal -remove
@@ -26,3 +32,18 @@ techmap
 setundef -zero
 opt_clean
 write_verilog -noattr -noexpr $::env(OUTPUT)
+
+# Take the parameters off the boxes
+# The equivalence checker refuses parameters on an instance, and a box is
+# compared at its pins alone.
+if {$box_options ne {}} {
+  set file [open $::env(OUTPUT)]
+  set netlist [read $file]
+  close $file
+  foreach module $::env(BOXES) {
+    regsub -all -- "(\\m$module) #\\(.*?\n  \\) " $netlist {\1 } netlist
+  }
+  set file [open $::env(OUTPUT) w]
+  puts -nonewline $file $netlist
+  close $file
+}

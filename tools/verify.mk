@@ -210,3 +210,49 @@ enable-equivalence-fault:
 	    echo "enable fault: seen to fail, $$(grep -m1 -o 'Found difference for PO: [^ ]*' $(ENABLE_EQ)/fault/nfb_bank_map/run.log)"; \
 	    echo "1 passed, 0 failed"; \
 	  else echo "enable fault: the faulty row load was not found"; echo "0 passed, 1 failed"; exit 1; fi
+
+# Register enables of the partition's own logic: the slice's units, the
+# readers that the slice memory's box rests on, then 1.2's partition top
+# against the current one with the proved units boxed or shared.
+# ENABLE_SLICE_RTL points the current RTL elsewhere, ENABLE_SLICE_STEPS
+# selects steps.
+ENABLE_SLICE := $(VERIFY)/enable-slice
+ENABLE_SLICE_RTL ?= rtl
+ENABLE_SLICE_STEPS ?=
+ENABLE_SLICE_BUDGET ?= 900
+enable_slice_units := nfb_bank_ctrl nfb_fi_write nfb_lane_queue nfb_mapper_lane nfb_slice_regs nfb_ti_read nfb_ti_write
+enable_slice_command = env OLD_RTL=$(ENABLE_SLICE)/rtl-1.2 NEW_RTL=$(abspath $(3)) WORK=$(ENABLE_SLICE)/$(1) \
+  LIBERTY="$(enable_liberty)" THREADS=$(VERIFY_THREADS) BUDGET=$(ENABLE_SLICE_BUDGET) STEPS="$(2)" tools/eqcheck/slice.sh
+
+.PHONY: enable-equivalence-slice enable-equivalence-slice-fault
+enable-equivalence-slice:
+	@rm -rf $(ENABLE_SLICE)/rtl-1.2 && mkdir -p $(ENABLE_SLICE)/rtl-1.2
+	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_SLICE)/rtl-1.2 --strip-components=1
+	@echo "enable slice: the units inside the partition, against release 1.2 ($(release_commit))"
+	@scripts/run_check.sh $(ENABLE_SLICE)/units.log 1800 env OLD_RTL=$(ENABLE_SLICE)/rtl-1.2 \
+	  NEW_RTL=$(abspath $(ENABLE_SLICE_RTL)) WORK=$(ENABLE_SLICE)/units LIBERTY="$(enable_liberty)" \
+	  THREADS=$(VERIFY_THREADS) BUDGET=$(ENABLE_BUDGET) UNITS="$(enable_slice_units)" tools/eqcheck/enable.sh
+	@echo "enable slice: readers and the partition's own logic"
+	@scripts/run_check.sh $(ENABLE_SLICE)/steps.log 3600 \
+	  $(call enable_slice_command,steps,$(ENABLE_SLICE_STEPS),$(ENABLE_SLICE_RTL))
+
+# The partition step on a copy of the RTL in which a lane of cell_iq no
+# longer loads in the cycle after its last valid sample, so it keeps that
+# sample where 1.2 shows zero: it passes only if the step fails there
+enable_slice_fault_rtl := $(ENABLE_SLICE)/rtl-fault
+enable-equivalence-slice-fault:
+	@rm -rf $(ENABLE_SLICE)/rtl-1.2 $(enable_slice_fault_rtl) && mkdir -p $(ENABLE_SLICE)/rtl-1.2
+	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_SLICE)/rtl-1.2 --strip-components=1
+	@cp -r rtl $(enable_slice_fault_rtl)
+	@sed -i 's/if (sample_valid\[l\] || cell_valid\[l\] || settle) begin/if (sample_valid[l] || settle) begin/' \
+	  $(enable_slice_fault_rtl)/slice/nfb_slice.sv
+	@! diff -q rtl/slice/nfb_slice.sv $(enable_slice_fault_rtl)/slice/nfb_slice.sv > /dev/null \
+	  || { echo "enable slice fault: the lane load was not changed"; echo "0 passed, 1 failed"; exit 1; }
+	@{ diff rtl/slice/nfb_slice.sv $(enable_slice_fault_rtl)/slice/nfb_slice.sv || true; } | sed 's/^/  /'
+	@$(call enable_slice_command,fault,nfb_slice,$(enable_slice_fault_rtl)) > $(ENABLE_SLICE)/fault.log 2>&1 \
+	  && status=0 || status=$$?; cat $(ENABLE_SLICE)/fault.log; \
+	  if [ $$status -ne 0 ] && grep -q 'step nfb_slice: FAIL' $(ENABLE_SLICE)/fault.log && \
+	     grep -q 'Found difference' $(ENABLE_SLICE)/fault/nfb_slice/run.log; then \
+	    echo "enable slice fault: seen to fail, $$(grep -m1 -o 'Found difference for PO: [^ ]*' $(ENABLE_SLICE)/fault/nfb_slice/run.log)"; \
+	    echo "1 passed, 0 failed"; \
+	  else echo "enable slice fault: the faulty lane load was not found"; echo "0 passed, 1 failed"; exit 1; fi

@@ -1,0 +1,157 @@
+verify-04: register enables of nfb_slice, its own logic on its proved units
+===========================================================================
+
+Release 1.3 also changed the logic of ``nfb_slice`` itself. It added
+``settle``, which is set in reset and clears on the first edge after it, and
+it loads each lane of ``cell_iq`` only with ``sample_valid``, ``cell_valid``
+or ``settle``, because the mapper gives zeros outside its valids. Verify-03
+proved every changed unit against release 1.2's RTL (``d911020``) but left
+the partition's own top open: the whole partition gave no answer, and the
+induction of the open-tool miter failed on ``cell_iq``. This run proves that
+top by composition. The proved units are boxed or shared, so the equivalence
+checker compares only the partition's own registers and glue.
+
+Method
+------
+
+``make enable-equivalence-slice`` runs three stages, all in the equivalence
+checker's reset mode, with 1.2's RTL as the golden and the current RTL
+lowered to Yosys's gate cells as the candidate (as in verify-03):
+
+1. The seven changed units inside the partition, by the unit check of
+   verify-03.
+2. Three reader steps. Each compares a current unit with itself, with one
+   input masked in the candidate (``tests/enable/*_masked.sv``).
+3. The partition step. The golden is 1.2's ``nfb_slice.sv`` with 1.2's
+   intake, and the candidate is the current ``nfb_slice.sv`` with the current
+   intake. Both carry the same reset synchronizer, packetizer and mapper, the
+   current mapper lanes and the current lane queue. The time interleaver's
+   writer, the read stream, the frequency interleaver and the bank controller
+   form one box (``tests/enable/nfb_slice_mem_boxed.sv``), and the register
+   block is a second box. The checker shares a box's outputs between the two
+   designs and compares its input pins.
+
+======================  ==========================================================
+reader step             shown by a pass
+======================  ==========================================================
+``ti_write_cell``       the writer ignores ``in_cell`` while ``in_valid`` is low
+``ti_read_capture``     the read stream ignores each bank's ``capture`` except two
+                        edges after its own read request of that bank
+``lane_queue_capture``  the lane queue ignores each bank's ``capture`` except two
+                        edges after its own prefetch of that bank
+======================  ==========================================================
+
+The lane queue and the mapper lanes stay as logic on both sides, for two
+reasons. The new ``cell_iq`` enables are correct only because a lane's sample
+is zero outside its valids, which a box would not show. A box's outputs are
+also free in reset, and a first run with the lane queue inside the box failed
+at ``cell_iq[10]``: the box raised ``lane_valid`` in reset, which the real lane
+queue never does, and the mapper lanes took the levels.
+
+What the composition assumes
+----------------------------
+
+The partition step is sound for 1.2's partition as a whole under the
+following facts. Facts 1 to 4 are proved by the target itself.
+
+1. The fi_write, lane queue, mapper lane, register block, read stream and
+   writer units equal their 1.2 versions at every output and every cycle
+   after a reset of one tick, or three for the mapper lane. Each can
+   therefore stand in for its 1.2 version. The partition holds the core
+   reset low for the four ticks given at ``rst_n`` and two synchronizer edges
+   more. The bank map needs no proof of its own here, because it sits inside
+   the writer, the read stream and fi_write, which are proved whole.
+2. The bank controller's ``capture`` equals 1.2's only in the second cycle
+   after a prefetch or read of that bank. Once fact 1 has put in the current
+   readers, the reader steps show that both look only inside that window, so
+   the current controller can replace 1.2's as well. After these swaps 1.2's slice memory acts as the
+   current one at its ports.
+3. ``in_cell`` of the slice memory reaches only the writer, so the box may
+   take ``in_valid ? in_cell : 0``. The packetizer drives ``in_cell`` while its
+   valid is low, and verify-03's boxed run failed on that pin.
+4. The intake needs no qualification. Both of its versions are compared as
+   logic.
+5. The two boxes act alike in both designs from the first frame on. The
+   checker compares box inputs from the first frame of the reset: a scratch
+   copy whose ``config_write`` was set in reset failed at ``u_regs.write`` in
+   frame 0. A one-off listing of the registers behind each box output (Yosys,
+   not kept as a target) found only registers with an asynchronous reset,
+   and ``prefetch_grant`` depends on box inputs alone, so the box outputs also
+   agree in reset. After the reset they agree by fact 1.
+6. The run starts from a reset of four ticks at ``rst_n``. After that
+   ``rst_n`` is free, so later resets of any length are covered. Scan is off
+   (``scan_en`` and ``scan_mode`` held at 0).
+7. ``race: hold``: no clear or preset sees the clock edge at which it ends.
+   The core reset is released by the synchronizer's flop, so this holds when
+   the core reset's recovery and removal checks pass, which sign-off times.
+   At the synchronizer, a release of ``rst_n`` at an edge acts as a release
+   just after it, which the free ``rst_n`` covers.
+
+Results
+-------
+
+Times are from one run of the target with 4 threads, on a machine that
+other jobs shared. The checker used about 4.4 cores on the partition step.
+
+======================  =========================================  ======  ======
+step                    compared                                   result  time
+======================  =========================================  ======  ======
+seven units             as in verify-03                            proved  224 s
+``ti_write_cell``       137 output bits, 426 registers a side      proved  28 s
+``ti_read_capture``     68 output bits                             proved  70 s
+``lane_queue_capture``  56 output bits                             proved  70 s
+``nfb_slice``           72 output bits and 167 box input bits,     proved  214 s
+                        1,324 and 1,325 registers, 4 reset ticks
+======================  =========================================  ======  ======
+
+The whole target took 10 min 6 s. The partition step's verdict::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+  mode reset, with registers free (not paired one to one), assuming inputs
+  held at constants: scan_en=0, scan_mode=0; the run starts from a reset,
+  4 ticks of clk: rst_n=0; race: hold (what a clear or preset does at the
+  clock's edge is taken as settled); coarse_cells: true (the golden's
+  controls are not looked at for their form or for logic that cancels);
+  boxes, compared at their pins alone: 2; the control rule is a best-effort
+  guard, no clock-crossing sign-off
+
+So ``nfb_slice`` equals release 1.2's RTL at its ports, every output at every
+cycle after the reset, given facts 1 to 5 and the assumptions 6 and 7.
+
+Without ``race: hold`` the same job found a difference at ``cell_iq[0]``
+(18 s). Its waves mark a race from a reset pulse in mid-run and show no
+difference in the resolution drawn. 1.2 against itself passed under ``race:
+free``, and so did a scratch copy of the current RTL whose ``settle`` lasts
+two edges (143 s). The current top therefore relies on ``settle`` and the
+mapper lanes' set flops (``level_live``, ``rounded_load``) leaving reset at
+the same edge. If ``settle`` alone saw the release edge after a reset of one
+edge, a lane could keep a nonzero ``cell_iq`` while ``cell_valid`` is low,
+where 1.2 shows zero.
+
+Seen to fail
+------------
+
+``make enable-equivalence-slice-fault`` runs the partition step on a copy of
+the RTL whose ``cell_iq`` lane loads without the ``cell_valid`` term, so a lane
+keeps its last sample after the valids end. The check failed as it should
+(exit 1, 18 s)::
+
+  Found difference for PO: cell_iq[10] (index 0)
+
+A read stream mask set one edge early failed at ``cell_data[0]`` (10 s), so
+the reader steps are not passing for want of a reader.
+
+What stays open
+---------------
+
+- The proof holds in function mode only and takes ``race: hold``.
+- The readers of the top's qualified units (merge, preamble builder,
+  scheduler) are outside the partition and stay unchecked. The
+  composition of ``nfb_top`` was not attempted.
+- The golden is 1.2's RTL as synthesis reads it and the candidate is the
+  current RTL as Yosys reads it, as in verify-03.
+- Induction with invariants on the open-tool miter was not tried again, and
+  the state from which verify-03's induction failed was not traced.
+
+Logs of the checker are excerpted in ``tools/logs/enable_slice.txt``.
+Work folders are in ``build/verify/enable-slice/``.

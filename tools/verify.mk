@@ -212,8 +212,9 @@ enable-equivalence-fault:
 	  else echo "enable fault: the faulty row load was not found"; echo "0 passed, 1 failed"; exit 1; fi
 
 # Register enables of the partition's own logic: the slice's units, the
-# readers that the slice memory's box rests on, then 1.2's partition top
-# against the current one with the proved units boxed or shared.
+# readers and the shell that the slice memory's box rests on, then 1.2's
+# partition top against the current one with the proved units boxed or
+# shared.
 # ENABLE_SLICE_RTL points the current RTL elsewhere, ENABLE_SLICE_STEPS
 # selects steps.
 ENABLE_SLICE := $(VERIFY)/enable-slice
@@ -232,7 +233,7 @@ enable-equivalence-slice:
 	@scripts/run_check.sh $(ENABLE_SLICE)/units.log 1800 env OLD_RTL=$(ENABLE_SLICE)/rtl-1.2 \
 	  NEW_RTL=$(abspath $(ENABLE_SLICE_RTL)) WORK=$(ENABLE_SLICE)/units LIBERTY="$(enable_liberty)" \
 	  THREADS=$(VERIFY_THREADS) BUDGET=$(ENABLE_BUDGET) UNITS="$(enable_slice_units)" tools/eqcheck/enable.sh
-	@echo "enable slice: readers and the partition's own logic"
+	@echo "enable slice: readers, the slice memory's shell and the partition's own logic"
 	@scripts/run_check.sh $(ENABLE_SLICE)/steps.log 3600 \
 	  $(call enable_slice_command,steps,$(ENABLE_SLICE_STEPS),$(ENABLE_SLICE_RTL))
 

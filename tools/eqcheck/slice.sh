@@ -18,25 +18,33 @@ set -uo pipefail
 # The reader steps compare a current unit with itself under a mask, so they
 # show which inputs it ignores: the writer's in_cell without in_valid, and each
 # bank's capture outside the two edges after the unit's own request of that
-# bank. The slice step compares 1.2's partition top with the current one. The
-# writer, read stream, frequency interleaver and banks form one box
-# (tests/enable/nfb_slice_mem_boxed.sv), the register block is another, and
-# both versions carry the current lane queue and mapper lanes. It runs with
-# race: hold, so that no clear sees the edge at which it ends. Under race:
-# free the checker may let settle see the edge that releases the core reset
-# while the mapper lanes' set flops do not, and then finds cell_iq[0]
-# different; with settle held for two edges the same job passes. The core
-# reset's recovery and removal checks rule that split out.
+# bank. The shell step shows that the slice memory's shell, with its box
+# filled by the units as the slice memory connects them, acts as the slice
+# memory. The slice step compares 1.2's partition top with the current one.
+# The writer, read stream, frequency interleaver and banks form one box
+# (tests/enable/nfb_slice_mem_box.sv inside nfb_slice_mem_boxed.sv), the
+# register block is another, and both versions carry the current lane queue
+# and mapper lanes. It runs with race: hold, so that no clear sees the edge at
+# which it ends. Under race: free the checker may let settle see the edge
+# that releases the core reset while the mapper lanes' set flops do not, and
+# then finds cell_iq[0] different; with settle held for two edges the same
+# job passes. The core reset's recovery and removal checks rule that split
+# out.
 slice_common="common/nfb_pkg.sv common/nfb_reset_sync.sv common/nfb_clock_gate.sv slice/nfb_plp_table.sv
   slice/nfb_slice_regs.sv slice/nfb_intake.sv slice/nfb_packetizer.sv slice/nfb_mapper.sv"
 slice_files() {
   for file in $slice_common slice/nfb_slice.sv; do printf '%s/%s ' "$1" "$file"; done
-  printf 'new/slice/nfb_mapper_lane.sv new/slice/nfb_bank_walk.sv new/slice/nfb_lane_queue.sv tests/enable/nfb_slice_mem_boxed.sv'
+  printf 'new/slice/nfb_mapper_lane.sv new/slice/nfb_bank_walk.sv new/slice/nfb_lane_queue.sv tests/enable/nfb_slice_mem_boxed.sv tests/enable/nfb_slice_mem_box.sv'
 }
+mem_files="new/common/nfb_pkg.sv new/common/nfb_sram_512x32.sv new/slice/nfb_bank_map.sv new/slice/nfb_ti_addr.sv
+  new/slice/nfb_fi_addr.sv new/slice/nfb_bank_walk.sv new/slice/nfb_ti_write.sv new/slice/nfb_ti_read.sv
+  new/slice/nfb_fi_write.sv new/slice/nfb_bank_ctrl.sv new/slice/nfb_lane_queue.sv"
+mem_files=$(echo $mem_files)
 steps=(
   "ti_write_cell|nfb_ti_write|nfb_ti_write_masked|1||new/common/nfb_pkg.sv new/slice/nfb_bank_map.sv new/slice/nfb_ti_addr.sv new/slice/nfb_ti_write.sv|@golden tests/enable/nfb_ti_write_masked.sv|"
   "ti_read_capture|nfb_ti_read|nfb_ti_read_masked|1||new/common/nfb_pkg.sv new/slice/nfb_bank_map.sv new/slice/nfb_ti_addr.sv new/slice/nfb_ti_read.sv|@golden tests/enable/nfb_ti_read_masked.sv|"
   "lane_queue_capture|nfb_lane_queue|nfb_lane_queue_masked|1||new/common/nfb_pkg.sv new/slice/nfb_bank_walk.sv new/slice/nfb_lane_queue.sv|@golden tests/enable/nfb_lane_queue_masked.sv|"
+  "slice_mem_shell|nfb_slice_mem|nfb_slice_mem|1|constants: {scan_en: 0}|$mem_files new/slice/nfb_slice_mem.sv|$mem_files tests/enable/nfb_slice_mem_boxed.sv tests/enable/nfb_slice_mem_box_units.sv|"
   "nfb_slice|nfb_slice|nfb_slice|4|constants: {scan_en: 0, scan_mode: 0};race: hold|$(slice_files old)|$(slice_files new)|nfb_slice_mem_box nfb_slice_regs"
 )
 

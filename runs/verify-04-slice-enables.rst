@@ -15,21 +15,25 @@ Method
 ------
 
 ``make enable-equivalence-slice`` runs three stages, all in the equivalence
-checker's reset mode, with 1.2's RTL as the golden and the current RTL
-lowered to Yosys's gate cells as the candidate (as in verify-03):
+checker's reset mode. As in verify-03, the golden is read by the synthesis
+front end and the candidate is lowered to Yosys's gate cells:
 
 1. The seven changed units inside the partition, by the unit check of
    verify-03.
-2. Three reader steps. Each compares a current unit with itself, with one
-   input masked in the candidate (``tests/enable/*_masked.sv``).
+2. Three reader steps and a shell step. A reader step compares a current
+   unit with itself, with one input masked in the candidate
+   (``tests/enable/*_masked.sv``). The shell step compares the current slice
+   memory with the shell that the partition step uses, its box filled by the
+   units as the slice memory wires them
+   (``tests/enable/nfb_slice_mem_box_units.sv``).
 3. The partition step. The golden is 1.2's ``nfb_slice.sv`` with 1.2's
    intake, and the candidate is the current ``nfb_slice.sv`` with the current
    intake. Both carry the same reset synchronizer, packetizer and mapper, the
    current mapper lanes and the current lane queue. The time interleaver's
    writer, the read stream, the frequency interleaver and the bank controller
-   form one box (``tests/enable/nfb_slice_mem_boxed.sv``), and the register
-   block is a second box. The checker shares a box's outputs between the two
-   designs and compares its input pins.
+   form one box inside a shell (``tests/enable/nfb_slice_mem_boxed.sv``),
+   and the register block is a second box. The checker shares a box's
+   outputs between the two designs and compares its input pins.
 
 ======================  ==========================================================
 reader step             shown by a pass
@@ -52,7 +56,8 @@ What the composition assumes
 ----------------------------
 
 The partition step is sound for 1.2's partition as a whole under the
-following facts. Facts 1 to 4 are proved by the target itself.
+following facts. The target proves facts 1 to 4, fact 5 rests on two
+one-off checks, and 6 and 7 are assumptions.
 
 1. The fi_write, lane queue, mapper lane, register block, read stream and
    writer units equal their 1.2 versions at every output and every cycle
@@ -64,11 +69,12 @@ following facts. Facts 1 to 4 are proved by the target itself.
 2. The bank controller's ``capture`` equals 1.2's only in the second cycle
    after a prefetch or read of that bank. Once fact 1 has put in the current
    readers, the reader steps show that both look only inside that window, so
-   the current controller can replace 1.2's as well. After these swaps 1.2's slice memory acts as the
-   current one at its ports.
-3. ``in_cell`` of the slice memory reaches only the writer, so the box may
-   take ``in_valid ? in_cell : 0``. The packetizer drives ``in_cell`` while its
-   valid is low, and verify-03's boxed run failed on that pin.
+   the current controller can replace 1.2's as well. After these swaps 1.2's
+   slice memory acts as the current one at its ports.
+3. The shell equals the current slice memory, mask and wiring included, by
+   the shell step. Its box takes ``in_valid ? in_cell : 0``, which
+   ``ti_write_cell`` also shows to be safe. The packetizer drives ``in_cell``
+   while its valid is low, and verify-03's boxed run failed on that pin.
 4. The intake needs no qualification. Both of its versions are compared as
    logic.
 5. The two boxes act alike in both designs from the first frame on. The
@@ -90,21 +96,27 @@ following facts. Facts 1 to 4 are proved by the target itself.
 Results
 -------
 
-Times are from one run of the target with 4 threads, on a machine that
-other jobs shared. The checker used about 4.4 cores on the partition step.
+Times are from one run of the target with 3 threads, while other jobs kept
+the machine's load between 5 and 17. With 3 threads the checker used about
+3.8 cores on the partition step, and with 4 threads in an earlier run about
+4.4.
 
 ======================  =========================================  ======  ======
 step                    compared                                   result  time
 ======================  =========================================  ======  ======
-seven units             as in verify-03                            proved  224 s
+seven units             as in verify-03                            proved  282 s
 ``ti_write_cell``       137 output bits, 426 registers a side      proved  28 s
-``ti_read_capture``     68 output bits                             proved  70 s
-``lane_queue_capture``  56 output bits                             proved  70 s
-``nfb_slice``           72 output bits and 167 box input bits,     proved  214 s
+``ti_read_capture``     68 output bits                             proved  68 s
+``lane_queue_capture``  56 output bits                             proved  84 s
+``slice_mem_shell``     69 output bits and 780 SRAM pins, 2,232    proved  140 s
+                        and 2,136 registers
+``nfb_slice``           72 output bits and 167 box input bits,     proved  233 s
                         1,324 and 1,325 registers, 4 reset ticks
 ======================  =========================================  ======  ======
 
-The whole target took 10 min 6 s. The partition step's verdict::
+The whole target took 13 min 55 s (10 min 6 s with 4 threads before the
+shell step was added), so it is not in the CI list. The partition step's
+verdict::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
   mode reset, with registers free (not paired one to one), assuming inputs
@@ -124,9 +136,11 @@ difference in the resolution drawn. 1.2 against itself passed under ``race:
 free``, and so did a scratch copy of the current RTL whose ``settle`` lasts
 two edges (143 s). The current top therefore relies on ``settle`` and the
 mapper lanes' set flops (``level_live``, ``rounded_load``) leaving reset at
-the same edge. If ``settle`` alone saw the release edge after a reset of one
-edge, a lane could keep a nonzero ``cell_iq`` while ``cell_valid`` is low,
-where 1.2 shows zero.
+the same edge. The case itself was not drawn, so the following is inferred
+from the RTL. After a core reset of one edge a lane's rounding flops can
+still hold a product from before the reset. If ``settle`` alone saw the
+release edge, the lane would keep that value in ``cell_iq`` while
+``cell_valid`` is low, where 1.2 shows zero.
 
 Seen to fail
 ------------
@@ -139,7 +153,9 @@ keeps its last sample after the valids end. The check failed as it should
   Found difference for PO: cell_iq[10] (index 0)
 
 A read stream mask set one edge early failed at ``cell_data[0]`` (10 s), so
-the reader steps are not passing for want of a reader.
+a reader step does fail when its mask hides a word that the unit reads. A shell whose lane
+queue had ``write_start`` and ``write_done`` swapped got no answer in 300 s,
+so the shell step did not pass it either.
 
 What stays open
 ---------------
@@ -152,6 +168,11 @@ What stays open
   current RTL as Yosys reads it, as in verify-03.
 - Induction with invariants on the open-tool miter was not tried again, and
   the state from which verify-03's induction failed was not traced.
+- A rerun of ``make enable-equivalence`` with 3 threads, while the machine's
+  load was about 12, left ``nfb_preamble`` without an answer in its 600 s
+  (59 s in verify-03). Its lowered candidate was the same file as before
+  the lowering script gained boxes, so the check itself did not change and
+  its budget is tight under load. This run does not rest on that unit.
 
 Logs of the checker are excerpted in ``tools/logs/enable_slice.txt``.
 Work folders are in ``build/verify/enable-slice/``.

@@ -140,7 +140,33 @@ the same edge. The case itself was not drawn, so the following is inferred
 from the RTL. After a core reset of one edge a lane's rounding flops can
 still hold a product from before the reset. If ``settle`` alone saw the
 release edge, the lane would keep that value in ``cell_iq`` while
-``cell_valid`` is low, where 1.2 shows zero.
+``cell_valid`` is low, where 1.2 shows zero. The same job with ``scan_mode``
+left free found a difference at ``cell_iq[10]`` (87 s, 1 thread), where
+toggling ``scan_mode`` bypasses the synchronizer and gives the core a reset
+of one edge. In function mode the synchronizer holds the core reset for at
+least two edges, and the second one clears the rounding flops.
+
+Verify-03's induction, traced
+-----------------------------
+
+The open-tool miter of verify-03 (``scripts/enable_bmc.sh``, whole partition,
+``nfb_slice_regs`` and the SRAMs as ports, depth 8) was rerun. Its induction
+step failed at ``same_cell_iq`` again (30 s), from a state in which the
+current lane 1 holds ``level_i = 0x40`` while ``level_live`` is low. That state
+is unreachable. The reset sets ``level_live``, and a lane whose ``level_live``
+is low last loaded zeros, so both levels are zero whenever ``level_live`` is
+low. A lane that is not live holds its levels, so the state lasts while the
+lane is idle, and no depth of induction excludes it. A core reset then
+rounds the stale level into ``cell_iq``.
+
+Five lane facts were then asserted in the miter by hand, rather than assumed,
+so that a pass would have proved them too: levels zero when not live, rounding
+zero when not loading, both versions' levels and rounding equal, and their
+scales equal where a level is nonzero. With ``scan_mode`` and ``scan_en`` held
+at 0, the base case passed to depth 8, and the induction step failed next on
+the banks' SRAM pins (17 assertions, 65 s), from states of the slice memory
+that would need invariants of their own. The lane alone with the same facts
+gave no answer in 600 s. This route was not pursued further.
 
 Seen to fail
 ------------
@@ -166,13 +192,12 @@ What stays open
   composition of ``nfb_top`` was not attempted.
 - The golden is 1.2's RTL as synthesis reads it and the candidate is the
   current RTL as Yosys reads it, as in verify-03.
-- Induction with invariants on the open-tool miter was not tried again, and
-  the state from which verify-03's induction failed was not traced.
-- A rerun of ``make enable-equivalence`` with 3 threads, while the machine's
-  load was about 12, left ``nfb_preamble`` without an answer in its 600 s
-  (59 s in verify-03). Its lowered candidate was the same file as before
-  the lowering script gained boxes, so the check itself did not change and
-  its budget is tight under load. This run does not rest on that unit.
+- Induction on the open-tool miter stays undecided, as traced above.
+- ``make enable-equivalence`` with 3 threads left ``nfb_preamble`` without an
+  answer in 600 s, and again in 1,200 s, while with 4 threads it was proved
+  in 68 s on the same lowered candidate. That target's outcome
+  therefore depends on ``VERIFY_THREADS``. This run does not rest on that
+  unit.
 
 Logs of the checker are excerpted in ``tools/logs/enable_slice.txt``.
 Work folders are in ``build/verify/enable-slice/``.

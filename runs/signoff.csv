@@ -51,3 +51,21 @@ nfb_top_eco,symbol_overhead_cycles,8
 nfb_top_eco,synth_cells,13560
 nfb_top_eco,timed_endpoints,15596
 nfb_top_eco,wire_length_um,1.91325e+06
+nfb_top_nw,bench_lanes,2
+nfb_top_nw,bench_request_latency,8
+nfb_top_nw,bench_symbol_cycles,1712
+nfb_top_nw,cell_area_um2,347904
+nfb_top_nw,core_area_um2,8.56902e+06
+nfb_top_nw,die_area_um2,8.6007e+06
+nfb_top_nw,excepted_endpoints,4172
+nfb_top_nw,exceptions,18
+nfb_top_nw,hold_slack_ns,0.087244
+nfb_top_nw,max_delays_ns,21.334
+nfb_top_nw,period_ns,6.667
+nfb_top_nw,power_mw,44.0396
+nfb_top_nw,setup_slack_ns,0.329285
+nfb_top_nw,symbol_energy_nj,502.664
+nfb_top_nw,symbol_overhead_cycles,8
+nfb_top_nw,synth_cells,10234
+nfb_top_nw,timed_endpoints,16281
+nfb_top_nw,wire_length_um,2.09043e+06

@@ -324,7 +324,10 @@ SPARE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 spare_kinds = $(shell sed -n '/^set spare_cells {/,/}/p' flow/$(DESIGN)/setup.tcl | tr -d '{}' | sed 's/set spare_cells//' | xargs | tr ' ' ',')
 spare_options_nfb_slice := --groups 46 --region lane_queue 'u_slice_mem\.u_lane_queue\.' 40 \
   --lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-spare_options_nfb_top := --groups 48 \
+# The top's groups are as many as the reach needs on each layout (45 to 49
+# in the builds of release 1.6), so the floor is 46, and the share and the
+# reach hold the plan
+spare_options_nfb_top := --groups 46 \
   --region merge 'u_merge\.' 40 --region scheduler 'u_scheduler\.' 40 \
   --region preamble 'u_preamble\.(?!g_buffer|captured)' 40 --region register_port 'u_reg_port\.' 40 \
   --revision u_regs.u_revision.g_bit 0x02 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef

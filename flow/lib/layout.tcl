@@ -656,3 +656,65 @@ proc waypoint_slot {row_slots bottom top x y width} {
   }
   lrange $best 0 1
 }
+
+# Move an instance to the free site slot nearest (x, y) in database units,
+# among the rows within 30 um of that point
+proc move_to_free_slot {inst x y} {
+  set block [ord::get_db_block]
+  set window [ord::microns_to_dbu 30.0]
+  set area [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+  set row_slots {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < [lindex $area 1] || [$box yMin] > [lindex $area 3] || [$box xMax] < [lindex $area 0] || [$box xMin] > [lindex $area 2]} continue
+    dict set row_slots $row {}
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box xMax] < [lindex $area 0] || [$box xMin] > [lindex $area 2] || [$box yMax] < [lindex $area 1] || [$box yMin] > [lindex $area 3]} continue
+    foreach row [dict keys $row_slots] {
+      set rbox [$row getBBox]
+      if {[$box yMin] >= [$rbox yMax] || [$box yMax] <= [$rbox yMin]} continue
+      dict lappend row_slots $row [list [$box xMin] [$box xMax]]
+    }
+  }
+  set width [[$inst getMaster] getWidth]
+  set spot [waypoint_slot $row_slots [lindex $area 1] [lindex $area 3] [expr {$x - $width / 2}] $y $width]
+  if {![llength $spot]} { error "layout: no free site near [$inst getName]" }
+  lassign $spot row slot_x
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setOrient [$row getOrient]
+  $inst setLocation $slot_x [[$row getBBox] yMin]
+  $inst setPlacementStatus $status
+}
+
+# Bring each revision bit's open tie back beside its driving one, into the
+# free site slot nearest it, where a legalization has moved the driving tie
+# towards its load and left the twin behind. The open tie has no net, so it
+# moves without a route.
+proc keep_revision_pairs {pattern} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach high [$block getInsts] {
+    if {![string match $pattern [$high getName]] || [[$high getMaster] getName] ne "sg13g2_tiehi"} continue
+    set low [$block findInst [string map {u_high u_low} [$high getName]]]
+    set driving $high
+    set open $low
+    foreach iterm [$high getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
+        set driving $low
+        set open $high
+      }
+    }
+    lassign [$driving getLocation] x y
+    lassign [$open getLocation] ox oy
+    if {hypot($ox - $x, $oy - $y) <= [ord::microns_to_dbu 5.0]} continue
+    set width [[$driving getMaster] getWidth]
+    move_to_free_slot $open [expr {$x + $width + [[$open getMaster] getWidth] / 2}] $y
+    incr moved
+  }
+  puts "layout: $moved revision ties moved back beside their twins"
+  return $moved
+}

@@ -106,6 +106,7 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $short_ends] || [llength
   }
   pull_logic_into_strip
   detailed_placement
+  keep_revision_pairs $revision_ties
   global_route -end_incremental
   detailed_route -output_drc $reports/drc_eco.rpt -bottom_routing_layer Metal1 -top_routing_layer $highest -verbose 0
   dict set stage_figures router_violations [detailed_route_num_drvs]

@@ -156,6 +156,23 @@ foreach row [$block getRows] {
   puts [format "floorplan: row %s cut back to %d sites under the notch" $name [expr {max($keep, 0)}]]
 }
 
+# Remove the rows of the gap between a north-west notch and the arm. They are
+# 9 um wide, too narrow for a spare group, and the clock and wire repairs
+# put 42 cells there up to 450 um from the nearest group.
+if {$neighbour_corner eq "north-west"} {
+  set gap_low [ord::microns_to_dbu $notch_x]
+  set gap_high [ord::microns_to_dbu [expr {$notch_x + $channel}]]
+  set gap_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_low && [$box xMax] <= $gap_high && [$box yMin] >= $notch_core_y - [ord::microns_to_dbu $margin_y]} {
+      odb::dbRow_destroy $row
+      incr gap_rows
+    }
+  }
+  puts "floorplan: $gap_rows rows of the gap beside the notch removed"
+}
+
 # Blocks the channels and the band under the notch while the logic is placed, because the
 # placer pulls logic towards the partitions' pins. Placement opens them for repeaters later.
 create_blockage -region [list 0 $strip_height $die_width $notch_y]

@@ -211,6 +211,25 @@ set core_rows [lmap row [$block getRows] { $row getBBox }]
 set port_gap [ord::microns_to_dbu $port_buffer_gap]
 set port_buffers {}
 set port_buffers_added 0
+
+# Each port buffer takes the site slot nearest its pin that no other port
+# buffer or fixed cell holds, and is fixed there before the legalization, which then moves
+# the logic around it. Legalized with the logic, five BICM buffers of one
+# build stood up to 27 um from their pins.
+set port_slots {}
+foreach row [$block getRows] {
+  dict set port_slots $row {}
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach row [dict keys $port_slots] {
+    set rbox [$row getBBox]
+    if {[$box yMin] >= [$rbox yMax] || [$box yMax] <= [$rbox yMin] || [$box xMin] >= [$rbox xMax] || [$box xMax] <= [$rbox xMin]} continue
+    dict lappend port_slots $row [list [$box xMin] [$box xMax]]
+  }
+}
+set port_window [ord::microns_to_dbu 40.0]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $clock_nets} continue
@@ -259,8 +278,17 @@ foreach bterm [$block getBTerms] {
     set inner [[$buffer findITerm A] getNet]
   }
   set master [$buffer getMaster]
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set spot [waypoint_slot $port_slots [expr {$pin_y - $port_window}] [expr {$pin_y + $port_window}] \
+    [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}] [$master getWidth]]
+  if {![llength $spot]} { error "place: no site slot for [$bterm getName]'s buffer" }
+  lassign $spot row slot_x
+  dict lappend port_slots $row [list $slot_x [expr {$slot_x + [$master getWidth]}]]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $slot_x [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
   $net setDoNotTouch 1
   dict set far_nets $inner 1
   lappend port_buffers $buffer
@@ -328,4 +356,5 @@ dict set stage_figures spare_groups $spare_groups
 dict set stage_figures spare_cells $spare_count
 dict set stage_figures spare_area_um2 [format %.0f $spare_area]
 detailed_placement
+keep_revision_pairs $revision_ties
 check_placement -verbose

@@ -58,6 +58,7 @@ if {$stage eq "grt"} {
   # Repair antennas with diodes, then route what they touched
   repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
   detailed_placement
+  keep_revision_pairs $revision_ties
   check_placement -verbose
   global_connect
   global_route -start_incremental
@@ -72,6 +73,7 @@ if {$stage eq "grt"} {
   repair_timing -setup {*}$global_route_setup_options
   pull_logic_into_strip
   detailed_placement
+  keep_revision_pairs $revision_ties
   check_placement -verbose
 }
 

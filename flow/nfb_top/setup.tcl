@@ -76,6 +76,10 @@ set small_repeaters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 set port_buffer_gap 6.0
 set port_input_buffer sg13g2_buf_4
 
+# Placement: the farthest that a port buffer may stand from its pin, as the
+# floorplan check counts it, centre to centre
+set port_buffer_reach 25.0
+
 # Placement: a spare group at each SRAM's capture registers and at each of
 # these units, then groups wherever logic in the strip and the channels still
 # lies beyond reach of them all. A plain grid that reached every channel put

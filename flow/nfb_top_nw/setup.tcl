@@ -23,10 +23,12 @@ set partition_slots {
 set strip_height 382.74
 
 # Floorplan: the preamble buffers at the strip's west end and the pilot map
-# at its east end, leaving 216 um of the south edge for the register port
-# and scan pins
+# beside them, leaving the 216.5 um at the east end of the south edge for the
+# register port, scan, clock and reset pins. With the pilot map at the east
+# end and the pins between the SRAMs, the register port's logic straddled the
+# pilot map and no spare group could stand within 40 um of its centre.
 set preamble_x 20.0
-set pilot_x 1844.8
+set pilot_x 1629.0
 
 # Floorplan: the IFFT pins on the notch's south edge, ending this far west
 # of its inner corner, where the channel between the bottom row's partitions

@@ -525,3 +525,19 @@ assertion that its credits never exceed 11.
        turns ``u_slice0`` to MX in memory and expects the check to fail.
      - passed: all four instances R0; the MX fault fails the orientation
        item, as do the five other faults their items (nw-02)
+   * - NW-3
+     - medium
+     - Derivative. The top's clock routes on Metal3 to Metal5, which every
+       partition blocks, so the arm's ``clk`` pins are reached by detours of
+       about 1.4 mm each, an estimated 0.3 to 0.5 ns of skew after routing
+       at slow. The early-input delay cells are placed before routing,
+       against the arm's earlier estimated arrival.
+     - The clock may cross the partitions on TopMetal1 between their
+       straps; the early-input pass runs again on the extracted wires at
+       the routed stage.
+     - Sign-off's clock figures; flat timing in all four instances with
+       each instance's mean clock arrival and earliest input recorded.
+     - passed: arm instances' registers 0.163 and 0.140 ns before the
+       top's at slow, within 0.03 ns of the bottom row's; skew 0.155 ns;
+       earliest inputs 0.499 and 0.593 ns; the routed pass found the
+       earliest at 0.383 ns and added nothing (nw-03)

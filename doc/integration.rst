@@ -11,7 +11,8 @@ where it stood in release 1.3 (area-02). Release 1.5 keeps that outline and
 every pin: it changes the clock (150 MHz), the partition's clock lead and its
 insertion delay, and the budgets that follow the period.
 
-These notes describe release 1.5, built from the RTL of that release. Later
+These notes describe release 1.6, whose partition is release 1.5's,
+unchanged, built from the RTL of that release. Later
 RTL changes need a reason from a report, a review or a failing test, and the
 views below are rebuilt from the RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
 also given to sign-off in the partition's configuration.
@@ -298,6 +299,48 @@ The figures are the lower-left corners in release 1.4 (area-04).
 The channels between the partitions are 40 um wide and hold routing and
 repeaters only.
 
+Second product
+~~~~~~~~~~~~~~
+
+A second SoC places the IFFT and upconverter neighbour, 1,320 x 1,920 um, in
+the north-west corner and gives the block a box 2,640 um wide. The
+derivative ``nfb_top_nw`` lays out the same netlist of ``nfb_top`` with the
+same partition in an L of 6.066 mm2 inside a box of 2,640 x 3,257.84 um
+(plan, section Derivative outline). Its views carry the file names
+``nfb_top_nw.*`` and the cell name ``nfb_top``, as its netlist does.
+
+============ ========== ========== ===========
+instance     x (um)     y (um)     orientation
+============ ========== ========== ===========
+``u_slice1`` 0          422.74     R0
+``u_slice2`` 1,340      422.74     R0
+``u_slice3`` 1,340      1,337.84   R0
+``u_slice0`` 1,340      2,252.94   R0
+============ ========== ========== ===========
+
+The notch is x 0 to 1,320 um and y 1,337.84 to 3,257.84 um. ``u_slice2``,
+``u_slice3`` and ``u_slice0`` share R0, so their TopMetal1 straps line up
+and the arm's wires run straight over them between the straps. The BICM
+pins are on the west edge from y = 201.34 to 382.74 um, the ``ifft_*`` pins
+on the notch's south edge from x = 1,222.6 to 1,296.0 um, and the register
+port, scan, clock and reset pins on the south edge between x = 1,619 and
+1,835 um. Every partition net that crosses another partition has two
+``buf_8`` waypoints in the channels, so that it crosses each partition in
+one straight TopMetal1 leg. ``u_slice3``'s nets run west under the notch
+and down over ``u_slice1``, and ``u_slice0``'s straight down over
+``u_slice3`` and ``u_slice2``. At most 155 nets cross a partition, of the
+175 that global routing may lay between its straps (nw-02).
+
+The partition's budgets hold in all four instances: 402 of 402 comparisons
+in flat timing, the latest input at 4.991 ns of 5.167 ns (``cfg_in`` of
+``u_slice3`` at slow) and the earliest at 0.418 ns (nw-03). The clock may
+cross the partitions on TopMetal1, and the mean arrival at slow is 3.449 ns
+at the top's registers and 3.286 to 3.315 ns in the four partitions, with
+0.155 ns of skew. The top's SRAMs lead their capture registers by 1.93 ns.
+On the workload the chip takes 44.04 mW at 150 MHz, 502.7 nJ a data
+symbol, and the static drop at the top is 0.052% on VDD and 0.136% on VSS
+(nw-03, release-1.6).
+
 Supply
 ------
 
@@ -507,11 +550,12 @@ The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
 balance for the budgets to hold. In flat timing at slow in func mode the
-mean arrival is 3.039 ns at the top's registers and 2.967 to 3.013 ns in the
-four partitions (release-1.5; 2.351 and 2.180 to 2.300 ns in release 1.4),
-and the top's ``clk`` pin meets one ``sg13g2_buf_8``. The top's own SRAMs
-need no delay buffers for their lead: balanced against the partitions, its
-registers come 2.375 ns after its SRAMs at slow.
+mean arrival is 3.304 ns at the top's registers and 3.203 to 3.244 ns in the
+four partitions (release-1.6; 3.039 and 2.967 to 3.013 ns in release 1.5),
+and the top's ``clk`` pin meets one ``sg13g2_buf_8``. Balanced against the
+partitions, the top's registers came 2.375 ns after its own SRAMs at slow in
+release 1.5, which the SRAM inputs paid for. Release 1.6 delays the SRAM
+branch to a lead of 1.93 ns, set from what the reads need (speed-06).
 
 Scan
 ----

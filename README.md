@@ -1,7 +1,7 @@
 # Nitratine-FB
 
 Nitratine-FB is the DVB-C2 data-slice frame builder of a cable headend
-modulator, in IHP SG13G2. One layout serves two speed grades, 150 MHz
+modulator, in IHP SG13G2. Each layout serves two speed grades, 150 MHz
 (`clk` of 6.667 ns) and 130 MHz (7.692 ns), and is signed off at 150 MHz. It
 builds the frequency-domain frames of one 8 MHz C2 signal with a 4K FFT. The
 top level, `nfb_top`, holds four instances of one hardened partition,
@@ -13,65 +13,90 @@ slices and the scattered, continual and preamble pilots on the
 everything into two carriers a cycle for the IFFT neighbour, and holds the
 register port. The die is an L around the IFFT neighbour.
 
-**Release 1.5** is commit `ccd2b64`, the 150 MHz grade. From a clean clone
-of it, `make signoff RELEASE=1` built both levels and signed them off at
-6.667 ns with the release bars, goals included, and the project's 16 own
-checks passed, in 20 minutes (runs/release-1.5). The same layout, timed by
-sign-off's timing and power checks at 7.692 ns, meets every target of the
-130 MHz grade. Outlines, pins, function, interface, the testbench (locked as
-1.2 has it) and `ID` 0x4E464202 are 1.4's. Every figure below comes from
-that run unless the table names another; records, notes and this README are
-in the commits after it.
+Two products share this design. `nfb_top` is the first product's layout,
+an L around an IFFT neighbour in the north-east corner. `nfb_top_nw` is a
+second SoC's layout of the same netlist, a tall L around a neighbour in the
+north-west corner (`doc/plan.rst`, section Derivative outline). Both hold the
+same partition, release 1.5's, bit for bit in its base layers.
 
-How the time was found:
+**Release 1.6** is commit `48b1ca8`. From a clean clone of it,
+`make signoff RELEASE=1` builds the partition, `nfb_top` and `nfb_top_nw`
+and signs off all three at 6.667 ns with the release bars, goals included,
+then the project's own checks (runs/release-1.6). The same layouts, timed by
+sign-off's timing and power checks at 7.692 ns, meet every target of the
+130 MHz grade. The function, interface, testbench (locked as 1.2 has it),
+`ID` 0x4E464202 and revision 0x02 are 1.5's, and the partition's base-layer
+digest is 1.5's (`09e3e00e...`). Every figure below comes from that run or
+from runs of the same layouts named in the table; records, notes and this
+README are in the commits after it.
 
-- runs/speed-01 timed 1.4's routed layouts at 6.667 ns on sign-off's
-  parasitics, by path class (`make slack-classes`): the partition missed by
-  0.545 ns (lane queue, SRAM inputs, 160 SRAM reads), the top by 0.034 ns on
-  one BICM input, flat by 0.548 ns; every register path lost the 1.025 ns of
-  the period and nothing else.
-- runs/speed-02: synthesis and repair at 6.667 ns, and a 1.3 ns lead of the
-  partition's SRAM clocks over their capture registers, which the tree sets
-  with five delay buffers and placement already times. The partition signs
-  off at +0.470 ns.
-- runs/speed-03: the flow's wire capacitance scaled to each corner as
-  sign-off's extraction scales it, worth 0.41 ns at the top.
-- runs/speed-04: the preamble builder's port count rewritten so that the L1
-  pins' first flag only selects among results of the count register, with
-  the same registers and next states (`make preamble-equivalence` proves
-  them); +0.25 ns on the BICM inputs.
-- runs/speed-05: setup repair at the global routes held to failing paths'
-  cells (421 cells were upsized before), and the early partition inputs
-  delayed while 0.5 ns of room remains.
+What 1.6 brought:
 
-No pipeline register was added, so the request path and the symbol time keep
-their cycles. Every constraint that stands for one period (the partition's
-budgets, the top's reset bounds, the `reg_clk` crossings, the tester's scan
-share) follows one variable, `clk_period`, set by `constraints/grade_150.sdc`
-or `grade_130.sdc`; sign-off's `-D grade=130 -D period=7.692` times a layout at
-130 MHz with the workload at that period.
+- runs/nw-01 to nw-03: the derivative. The strip is sized to 62% from the
+  derivative's own placement, and each partition net that crosses other
+  partitions has two waypoints in the channels, so that it crosses each in
+  one straight TopMetal1 leg between the straps (the lower arm's west under
+  the notch). The clock may cross partitions on TopMetal1, and the SRAM
+  branch is delayed to the lead that the reads need. `make check-crossings`,
+  `make route-trial` and `make floorplan-faults` cover findings NW-1 and
+  NW-2, each seen to fail on a bad input.
+- runs/speed-06: the top's hold repair only at the ends under their margin,
+  with margins measured against sign-off, and the top's SRAM lead set from
+  the reads: `nfb_top`'s hold cells fell from 600 to 98.
+- runs/verify-04: the partition's own logic proved equal to release 1.2's at
+  its ports, by composition on its proved units (`make
+  enable-equivalence-slice`).
+
+### Building each product
+
+```
+make signoff RELEASE=1                 # the partition, both tops, every check
+make finish BLOCK=nfb_slice            # the partition (then make abstract)
+make finish BLOCK=nfb_top              # the first product, from the partition's views
+make finish BLOCK=nfb_top_nw           # the second product, from nfb_top's netlist
+make handoff BLOCK=nfb_top_nw          # its GDS, LEF with the L, Liberty, netlist, SPEF, SDC, digests
+```
+
+`flow/nfb_top_nw/setup.tcl` takes the first product's settings and changes
+only the outline, pins, waypoints, the SRAM lead and the clock's layers;
+every stage script and `flow/lib` are shared. The derivative's views carry
+the file names `nfb_top_nw.*` and the cell name `nfb_top`.
+
+### Grades and releases
+
+One layout serves both grades. Every constraint that stands for one period
+follows `clk_period`, set by `constraints/grade_150.sdc` or `grade_130.sdc`;
+sign-off's `-D grade=130 -D period=7.692` times a layout at 130 MHz with the
+workload at that period. `constraints/grade_164.sdc` (6.11 ns) is read only
+by the shortest-period timing runs.
 
 Earlier releases are built from their own commits: check one out in a clean
-clone and run `make signoff RELEASE=1`. Release 1.4 is `fe4fb81`, 1.3 is
-`8733ed3`, 1.2 is `d911020` (release 1.1 with `STATUS[3]` STALL_SEEN and
-revision 0x02 made on metal, runs/eco-1.2; its make file rebuilds 1.1 from
-history first), 1.1 is `bc0be4e` and 1.0 is `8bfaf72`. Sign-off's `lock`
-check passes on `fe4fb81`, `8733ed3` and `d911020`, and fails on `bc0be4e`
-and `8bfaf72`, whose benches came before the lock (runs/release-1.3). No tag
-is kept; releases are named by their commits.
+clone and run `make signoff RELEASE=1`. Release 1.5 is `ccd2b64`, 1.4 is
+`fe4fb81`, 1.3 is `8733ed3`, 1.2 is `d911020` (release 1.1 with `STATUS[3]`
+STALL_SEEN and revision 0x02 made on metal, runs/eco-1.2; its make file
+rebuilds 1.1 from history first), 1.1 is `bc0be4e` and 1.0 is `8bfaf72`.
+Sign-off's `lock` check compares a checkout with today's locked limits, which
+now include `nfb_top_nw.limits.toml`. No commit before 1.6 holds that file,
+so `lock` fails on every earlier release, 1.5 included, as it failed before
+on `bc0be4e` and `8bfaf72`, whose benches came before the lock; the rest of
+their sign-off is unchanged. No tag is kept; releases are named by their
+commits.
 
-Release 1.5 keeps what 1.1 to 1.4 brought: spare cells at about 2% of each
-level's cell area within 150 um of all logic, the revision ties at 0x02,
-`reg_clk`'s pin buffer, the top's `clk` pin buffer, the core reset's tree,
-one set of Liberty files for the flow and sign-off, 21 scan chains, and
-base-layer digests in the hand-off. The base of a metal-only change is now
-1.5: the digests and the flow that made 1.2 are in `doc/integration.rst`,
-section Metal-only changes.
+Release 1.6 keeps in both tops what 1.1 to 1.5 brought: spare cells at about
+2% of the cell area within 150 um of all logic, the revision ties at 0x02,
+`reg_clk`'s pin buffer, the `clk` pin buffer, the core reset's tree, one set
+of Liberty files for the flow and sign-off, 21 scan chains that shift
+through the final netlists, and base-layer digests in the hand-off. The base
+of a metal-only change is 1.6: the digests and the flow that made 1.2 are in
+`doc/integration.rst`, section Metal-only changes.
 
-![The top level after routing: the strip with its three SRAMs along the
-south edge, the pilot map's at the east end, u_slice1 to u_slice3 above it,
-u_slice0 in the upper arm of the L, and the IFFT neighbour's notch to the
-north-east](doc/images/nfb_top.png)
+![The first product after routing: the strip with its three SRAMs along the
+south edge, u_slice1 to u_slice3 above it, u_slice0 in the upper arm of the
+L, and the IFFT neighbour's notch to the north-east](doc/images/nfb_top.png)
+
+![The second product after routing: the strip with its SRAMs, u_slice1 and
+u_slice2 in a row above it, u_slice3 and u_slice0 stacked in the arm, and
+the IFFT neighbour's notch to the north-west](doc/images/nfb_top_nw.png)
 
 The partition's picture, with its supply grid, and the other acceptance
 records (flat timing, port budgets in all four instances, the partition's

@@ -165,10 +165,10 @@ test:
 # wires, scaled down (generated; rebuild with make readme-picture)
 README_TOP ?= build/nfb_top
 .PHONY: readme-picture
-readme-picture: BLOCK := nfb_top
+readme-picture: BLOCK := $(notdir $(README_TOP))
 readme-picture:
 	PICTURE_SUPPLIES=hidden $(call picture_command,$(README_TOP)/finish.def,$(README_TOP)/readme.png) > $(README_TOP)/readme.picture.log 2>&1
-	convert $(README_TOP)/readme.png -resize 900x doc/images/nfb_top.png
+	convert $(README_TOP)/readme.png -resize 900x doc/images/$(notdir $(README_TOP)).png
 
 # Acceptance records in doc/acceptance, from the results of make signoff
 # (generated; rebuild with make acceptance after it): the flat timing summary

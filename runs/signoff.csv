@@ -19,21 +19,21 @@ nfb_slice,wire_length_um,942350
 nfb_top,bench_lanes,2
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,332641
+nfb_top,cell_area_um2,332946
 nfb_top,core_area_um2,8.55751e+06
 nfb_top,die_area_um2,8.60492e+06
 nfb_top,excepted_endpoints,4172
 nfb_top,exceptions,18
-nfb_top,hold_slack_ns,0.066063
+nfb_top,hold_slack_ns,0.075845
 nfb_top,max_delays_ns,21.334
 nfb_top,period_ns,6.667
-nfb_top,power_mw,43.9104
-nfb_top,setup_slack_ns,0.689173
-nfb_top,symbol_energy_nj,501.189
+nfb_top,power_mw,44.0943
+nfb_top,setup_slack_ns,0.742391
+nfb_top,symbol_energy_nj,503.288
 nfb_top,symbol_overhead_cycles,8
 nfb_top,synth_cells,10234
 nfb_top,timed_endpoints,16281
-nfb_top,wire_length_um,1.65906e+06
+nfb_top,wire_length_um,1.6549e+06
 nfb_top_eco,bench_lanes,2
 nfb_top_eco,bench_request_latency,8
 nfb_top_eco,bench_symbol_cycles,1712
@@ -54,18 +54,18 @@ nfb_top_eco,wire_length_um,1.91325e+06
 nfb_top_nw,bench_lanes,2
 nfb_top_nw,bench_request_latency,8
 nfb_top_nw,bench_symbol_cycles,1712
-nfb_top_nw,cell_area_um2,347904
+nfb_top_nw,cell_area_um2,350421
 nfb_top_nw,core_area_um2,8.56902e+06
 nfb_top_nw,die_area_um2,8.6007e+06
 nfb_top_nw,excepted_endpoints,4172
 nfb_top_nw,exceptions,18
-nfb_top_nw,hold_slack_ns,0.087244
+nfb_top_nw,hold_slack_ns,0.06731
 nfb_top_nw,max_delays_ns,21.334
 nfb_top_nw,period_ns,6.667
-nfb_top_nw,power_mw,44.0396
-nfb_top_nw,setup_slack_ns,0.329285
-nfb_top_nw,symbol_energy_nj,502.664
+nfb_top_nw,power_mw,44.1719
+nfb_top_nw,setup_slack_ns,0.440743
+nfb_top_nw,symbol_energy_nj,504.173
 nfb_top_nw,symbol_overhead_cycles,8
 nfb_top_nw,synth_cells,10234
 nfb_top_nw,timed_endpoints,16281
-nfb_top_nw,wire_length_um,2.09043e+06
+nfb_top_nw,wire_length_um,2.16402e+06

@@ -511,9 +511,9 @@ assertion that its credits never exceed 11.
        wires that global routing may use between its straps. The check
        fails on a trial with both arms' nets over ``u_slice2`` (CI's
        ``crossings_bad_input``).
-     - passed: trial 0 violations after detailed routing; routed layout
-       at most 154 of 175 (``u_slice1``); trial with both arms over
-       ``u_slice2`` fails, 204 of 175 (nw-02)
+     - passed: trial 0 violations after detailed routing; released
+       layout at most 138 of 175 (``u_slice1``); trial with both arms over
+       ``u_slice2`` fails, 204 of 175 (nw-02, release-1.6)
    * - NW-2
      - medium
      - Derivative. MX turns all partition pins to the north edge. The upper
@@ -537,7 +537,8 @@ assertion that its credits never exceed 11.
        the routed stage.
      - Sign-off's clock figures; flat timing in all four instances with
        each instance's mean clock arrival and earliest input recorded.
-     - passed: arm instances' registers 0.163 and 0.140 ns before the
-       top's at slow, within 0.03 ns of the bottom row's; skew 0.155 ns;
-       earliest inputs 0.499 and 0.593 ns; the routed pass found the
-       earliest at 0.383 ns and added nothing (nw-03)
+     - passed for the clock: on the released layout the arm instances'
+       registers come 0.161 and 0.170 ns before the top's at slow, within
+       0.1 ns of the bottom row's, skew 0.141 ns; the routed pass found
+       the earliest input at 0.338 ns and added nothing. Open: two
+       ``scan_in`` budgets of the arm miss by up to 0.062 ns (nw-03)

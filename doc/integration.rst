@@ -323,23 +323,24 @@ The notch is x 0 to 1,320 um and y 1,337.84 to 3,257.84 um. ``u_slice2``,
 and the arm's wires run straight over them between the straps. The BICM
 pins are on the west edge from y = 201.34 to 382.74 um, the ``ifft_*`` pins
 on the notch's south edge from x = 1,222.6 to 1,296.0 um, and the register
-port, scan, clock and reset pins on the south edge between x = 1,619 and
-1,835 um. Every partition net that crosses another partition has two
+port, scan, clock and reset pins on the south edge from x = 2,423.5 um to
+its east end. Every partition net that crosses another partition has two
 ``buf_8`` waypoints in the channels, so that it crosses each partition in
 one straight TopMetal1 leg. ``u_slice3``'s nets run west under the notch
 and down over ``u_slice1``, and ``u_slice0``'s straight down over
 ``u_slice3`` and ``u_slice2``. At most 155 nets cross a partition, of the
 175 that global routing may lay between its straps (nw-02).
 
-The partition's budgets hold in all four instances: 402 of 402 comparisons
-in flat timing, the latest input at 4.991 ns of 5.167 ns (``cfg_in`` of
-``u_slice3`` at slow) and the earliest at 0.418 ns (nw-03). The clock may
-cross the partitions on TopMetal1, and the mean arrival at slow is 3.449 ns
-at the top's registers and 3.286 to 3.315 ns in the four partitions, with
-0.155 ns of skew. The top's SRAMs lead their capture registers by 1.93 ns.
-On the workload the chip takes 44.04 mW at 150 MHz, 502.7 nJ a data
-symbol, and the static drop at the top is 0.052% on VDD and 0.136% on VSS
-(nw-03, release-1.6).
+Flat timing of the released derivative meets 400 of the 402 budget
+comparisons: ``scan_in`` of ``u_slice0`` and ``u_slice3`` arrive 5.229 and
+5.186 ns after their partitions' mean clock arrival at slow in func mode,
+over the 5.167 ns, and this is open (nw-03). The earliest input comes
+0.356 ns after the mean. The clock may cross the partitions on TopMetal1,
+and the mean arrival at slow is 3.271 ns at the top's registers and 3.026
+to 3.131 ns in the four partitions, with 0.141 ns of skew. The top's SRAMs
+lead their capture registers by 1.93 ns. On the workload the chip takes
+44.172 mW at 150 MHz, 504.2 nJ a data symbol, and the static drop at the
+top is 0.066% on VDD and 0.067% on VSS (nw-03, release-1.6).
 
 Supply
 ------
@@ -361,7 +362,7 @@ their drops add.
 level       share  at 1.2 V nominal  measured
 =========== ====== ================= ======================================
 partition   1.5%   18 mV             VDD 0.027%, VSS 0.029% (release-1.5)
-top         1.0%   12 mV             VDD 0.076%, VSS 0.072% (release-1.5)
+top         1.0%   12 mV             VDD 0.076%, VSS 0.086% (release-1.6)
 =========== ====== ================= ======================================
 
 Sign-off feeds the partition over its TopMetal1 pins and the top over its
@@ -550,7 +551,7 @@ The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
 balance for the budgets to hold. In flat timing at slow in func mode the
-mean arrival is 3.304 ns at the top's registers and 3.203 to 3.244 ns in the
+mean arrival is 3.334 ns at the top's registers and 3.217 to 3.258 ns in the
 four partitions (release-1.6; 3.039 and 2.967 to 3.013 ns in release 1.5),
 and the top's ``clk`` pin meets one ``sg13g2_buf_8``. Balanced against the
 partitions, the top's registers came 2.375 ns after its own SRAMs at slow in

@@ -494,8 +494,9 @@ partition's pins to its north edge, and the upper arm's pins would face the
 die's edge. A rotation would turn the SRAMs' and the grid's preferred
 directions. The arm keeps a band of 129.8 um between ``u_slice0`` and the
 die's north edge, on the side without pins, with rows, fill and the grid
-only. Between the notch and the arm lies a gap of 20 um, which holds rows
-and the channel straps of the grid.
+only. Between the notch and the arm lies a gap of 20 um, which holds the
+channel straps of the grid and no rows: 9 um wide, they took no spare group,
+and the clock and wire repairs put 42 cells there up to 450 um from one.
 
 Pins
 ~~~~
@@ -509,21 +510,23 @@ interface                   pins  place
 ``ifft*``                   52    the notch's south edge, x 1,222.6 to 1,296.0 um,
                                   1.44 um apart on Metal4, 0.3 um inside the L,
                                   ending 24 um west of the inner corner
-register port, scan, clock  125   south edge between the preamble's second SRAM
-and reset                         and the pilot map (x 1,619 to 1,835 um), on
-                                  Metal4
+register port, scan, clock  125   south edge east of the pilot map's halo
+and reset                         (x 2,423.5 to 2,640 um), on Metal4
 =========================== ===== ================================================
 
-The south edge has 216 um between the SRAMs' halos, room for 449 Metal4
-tracks, of which the 125 pins take one in two. Each pin's buffer stands
+The south edge has 216.5 um east of the SRAMs' halos, room for 450 Metal4
+tracks, of which the 125 pins take one in two. With the pins between the
+preamble's second SRAM and the pilot map, the register port's logic
+straddled the pilot map, and no spare group could stand within 40 um of its
+centre. Each pin's buffer stands
 within 25 um of it, in the rows that reach the edge there.
 
 Placement
 ~~~~~~~~~
 
 The strip's SRAMs stand on its south edge, MX, pins facing north: the
-preamble's two at x = 20 and 824.48 um, and the pilot map at x = 1,844.8 um,
-0.72 um from the east edge as in the first product. The placer puts the top's
+preamble's two at x = 20 and 824.48 um, and the pilot map beside them at
+x = 1,629 um. The placer puts the top's
 logic in the strip. On the first layout the merge's cells centre at
 (1,640, 306) um, below the channel that leads to the IFFT pins, the
 scheduler at (2,336, 319) and the preamble's logic at (852, 235) um.
@@ -606,7 +609,7 @@ over ``u_slice1``                123 of           175 of 207
 channel under the notch, west    123 along it     128 tracks after adjustment
 channel between the bottom row   52 IFFT and the  107 tracks across
                                  clock
-south edge beside the SRAMs      125 pins         216 um, 449 Metal4 tracks
+south edge east of the SRAMs     125 pins         216.5 um, 450 Metal4 tracks
 ================================ ================ ===============================
 
 The flow's global routing keeps 15% of TopMetal1's tracks free, so the plan

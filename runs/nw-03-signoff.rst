@@ -61,8 +61,41 @@ share. The worst VSS point is the clock's root buffer beside the clock pin
 on the south edge, (1,627.2, 11.6) um, between the SRAMs' halos where the
 strip's rows reach the edge.
 
-Not run here
-------------
+The released layout
+-------------------
 
-The stricter antenna deck and the release run from a clean clone; both are
-in the release record.
+That layout failed two of the project's own checks. In ``nfb_top`` the
+revision's tie pair of bit 3 stood 11.35 um apart (the tree stage's
+legalization moves a driving tie toward its load and leaves its twin), and
+five BICM port buffers stood up to 27 um from their pins. In the derivative
+42 cells of the clock and wire repairs stood in the 20 um gap beside the
+notch, up to 451 um from a spare group, and the register port's spare group
+lay 79.7 um from the centre of its logic, which straddled the pilot map.
+Four changes followed, in both tops' stages where they apply: the open tie
+is brought back beside its twin after each legalization; each port and
+clock-pin buffer takes the free site slot nearest its pin and is fixed; the
+gap's rows are removed; and the derivative's south pins moved to the east
+end of the south edge, the pilot map beside the preamble's SRAMs.
+
+The released derivative (commit ``d5e6c4d``) signs off with +0.441 ns of
+setup and +0.067 ns of hold, 44.172 mW and 504.2 nJ a data symbol, drop
+0.066% on VDD and 0.067% on VSS, latency 3.270 ns and skew 0.141 ns at
+slow. Every floorplan, spare and crossing check passes. Flat timing gives
++0.563 ns of setup (the partition's SRAM read) but misses two of 402 budget
+comparisons and the flat hold target:
+
+.. code-block:: text
+
+   FAIL func_slow: u_slice0/scan_in[1] arrives 5.229 ns after the mean clock, over its 5.167 ns
+   FAIL func_slow: u_slice3/scan_in[2] arrives 5.186 ns after the mean clock, over its 5.167 ns
+   hold WNS 0.045 ns at fast (target +0.05 ns)
+
+The path to ``u_slice0/scan_in[1]`` runs from the scan pin at the south
+edge's east end through eleven inverters that the top's setup repair strung
+on it, 0.8 ns in all, then the two waypoints. The top's own sign-off reads
+the partition's timing view at that pin and passes. The mean arrivals at
+slow are 3.271 ns at the top and 3.110, 3.026, 3.131 and 3.101 ns in
+``u_slice0`` to ``u_slice3``; the earliest input is 0.356 ns. The miss is
+listed in ``signoff/pending``. The build of nw-01, with the pins between the
+SRAMs, met all 402 comparisons and +0.069 ns of flat hold but failed the
+spare checks; no build met both.

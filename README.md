@@ -42,7 +42,7 @@ What 1.6 brought:
   NW-2, each seen to fail on a bad input.
 - runs/speed-06: the top's hold repair only at the ends under their margin,
   with margins measured against sign-off, and the top's SRAM lead set from
-  the reads: `nfb_top`'s hold cells fell from 600 to 98.
+  the reads: `nfb_top`'s hold cells fell from 600 to 95.
 - runs/verify-04: the partition's own logic proved equal to release 1.2's at
   its ports, by composition on its proved units (`make
   enable-equivalence-slice`).
@@ -104,101 +104,109 @@ pins and budgets, the views' checksums) are in `doc/acceptance.rst`.
 
 ## Targets and results
 
-Run release-1.5, commit `ccd2b64`, unless named otherwise. "130 MHz" names
-the runs of the same layout with `-D grade=130 -D period=7.692`
-(runs/excerpts/release-1.5-130mhz.txt).
+Run release-1.6, commit `@REL@`, unless named otherwise. The
+three columns are the partition `nfb_slice` (release 1.5's, unchanged), the
+first product `nfb_top` and the second product `nfb_top_nw`; flat figures
+time a top with the partition's netlist in all four instances. "130 MHz"
+names sign-off's `--only slack,clocks,electrical,power` runs of the same
+layouts with `-D grade=130 -D period=7.692`, each with its own `--out`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| main clock `clk`, slow corner, 5% OCV, 230 ps uncertainty | 150 MHz grade: 6.667 ns (project goal `period_ns` at most 6.667; the specification's longest period is 7.692 ns), setup slack at least +0.05 ns at each level and flat | partition +0.470 ns (input budget at its pins), top +0.585 ns (the top's SRAM inputs), flat +0.564 ns (`u_slice1` bank 2 read into `capture[91]`); 1.4 at 7.692 ns: +0.476, +0.991, +0.477 | release-1.5 |
-| the 130 MHz grade on the same layout | 7.692 ns, slack >= 0 | partition +0.470 ns, top +1.539 ns, flat +1.589 ns; hold as at 150 MHz | 130 MHz runs, `make slack-classes GRADE=130` |
-| hold at the fast corner, 50 ps uncertainty | slack >= 0, flat at least +0.05 ns | partition +0.111 ns (time interleaver), top +0.089 ns (`reg_write` into `u_reg_port.access_write`), flat +0.074 ns (`scan_in[19]` into `u_regs.g_field[9].value[10]`) | release-1.5 |
-| shortest period met | reported | about 6.105 ns partition, 6.082 ns top, 6.103 ns flat, if every path moves one for one with the period (not timed there) | runs/release-1.5 |
-| energy of one data symbol, power times 1,712 cycles | at most 5% above 1.4: 104.2 nJ partition, 549.2 nJ chip, at both grades | 150 MHz: 94.6 and 501.2 nJ; 130 MHz: 98.6 and 522.5 nJ; with the SRAMs priced by counted accesses 135.2 / 689.2 and 137.9 / 704.6 nJ | release-1.5 (sign-off's `goals`), 130 MHz runs, `make sram-energy` |
-| power on the workload, typical corner | 1.3's goals: partition at most 19.0 mW, chip at most 93.7 mW | 150 MHz: partition 8.288 mW, chip 43.910 mW; 130 MHz: 7.489 and 39.680 mW; counted SRAM energy: 11.847 and 60.379 mW at 150 MHz | release-1.5, 130 MHz runs, `doc/integration.rst` section Power |
-| starting utilization | 63% partition, 62% top, each within half a point | partition 63.1% of its core at the floorplan; the strip 62.3% of its free area at placement; both floorplan checks bound it two-sided | release-1.5 (floorplan checks) |
-| die area (goals of 1.4) | partition at most 1,137,630 um2, top's bounding box at most 8,604,920 um2 | unchanged: 1,300 x 875.1 um; L of 6.071 mm2 in 3,980 x 2,162.04 um | release-1.5 (sign-off's `goals`) |
-| register-port clock `reg_clk`, 25 MHz, asynchronous | slack >= 0 | crossings into `clk` bounded to one `clk` period: +1.027 ns; hold +0.089 ns | release-1.5, `make slack-classes` |
-| scan shift mode, 25 MHz | slack >= 0 | setup: partition +4.525 ns, top +1.027 ns; hold as in func | release-1.5 |
-| port delays: BICM inputs 3.4 ns, IFFT outputs 2.7 ns, register port 18 ns | slack >= 0 | BICM +0.724 ns, IFFT +1.918 ns at 6.667 ns | release-1.5 (`make slack-classes`) |
-| partition port budgets in all four instances, late and early, every mode and corner | inputs in 0.3 to 5.167 ns, outputs within 1.5 ns | 402 of 402 comparisons met; earliest input 0.406 ns (`scan_in[2]`, `u_slice3`) | release-1.5, `doc/acceptance/flat_timing.txt` |
-| symbol time at P = 2 | at most 1,720 cycles | 1,712 cycles | release-1.5 (bench `workload`) |
-| carrier request to output | at most 11 cycles | 8 with an empty queue, 10 at worst over the runs | release-1.5 (bench) |
-| static IR drop, per rail | 1.5% partition, 1.0% top | partition VDD 0.027%, VSS 0.029%; top VDD 0.076%, VSS 0.072% | release-1.5 |
-| channels between partitions | at most 40 um | 40 um | release-1.5 (top floorplan check) |
-| cells against the plan (`doc/plan.rst`, Measured sizes) | 13,113 per partition and 10,192 in the top after synthesis (1.4) | 13,114 and 10,234 after synthesis; 16,514 and 16,304 placed | release-1.5 |
-| top `clk` pin capacitance | 28 fF or below | 9.5 fF (slow Liberty) | release-1.5 (hand-off) |
-| clock trees, slow corner | balanced, port registers near the mean | partition latency 1.818 ns, skew 0.110 ns, port skew 0.058 ns; top 3.040, 0.155 and 0.062 ns | release-1.5 (sign-off's `clocks`) |
-| spare cells | about 2% of the cell area, a group within 150 um of all logic | 46 and 49 groups, 2.08% and 2.26%; farthest logic 107.4 and 140.2 um | release-1.5 (spare checks) |
-| scan | 4 chains a partition, 4 + 1 in the top, 21 at the pins | all 21 shift through the final netlists | release-1.5 (scan checks) |
-| DRC, LVS and antennas, both levels | no marker | clean; the stricter antenna deck on the top: 0 violations | release-1.5, runs/antenna-04 |
-| mutants (the locked bench) | 26 of 30 general, 14 of 20 control | 27 and 18 at both levels | release-1.5 |
-| function at the ports | release 1.2's | every port of the top and of each partition, every clock edge of the 15 bench runs, equal to 1.2's RTL | release-1.5 (`make port-compare`) |
+| target | limit | `nfb_slice` | `nfb_top` | `nfb_top_nw` |
+|---|---|---|---|---|
+| setup at slow, 6.667 ns, 5% OCV, 230 ps uncertainty | at least +0.05 ns at each level and flat | +0.470 (input budget at its pins) | +0.742, flat +0.563 (`u_slice1` bank 2 read) | +0.441, flat +0.563 (the partition's SRAM read, as in `nfb_top`) |
+| hold at fast, 50 ps uncertainty | at least 0, flat at least +0.05 ns | +0.111 | +0.076, flat +0.067 | +0.067, flat +0.045 |
+| the 130 MHz grade, same layout | slack at least 0 | +0.470 / +0.111 | +1.764 / +0.076, flat +@TF130@ | +@N130@ / +0.067, flat +@NF130@ |
+| shortest period, timed at 6.11 ns (sign-off's slack check, own `--out`) | reported | +0.005 (SRAM read) | +@T164@ on its own paths; the partition view's minimum period misses by @TMP@ ns at each `clk` pin; flat @TF164@ | @N164@; flat @NF164@ |
+| partition budgets in all four instances, every mode and corner | inputs 0.3 to 5.167 ns, outputs within 1.5 ns | | 402 of 402, earliest input 0.388 ns | 402 of 402, earliest input 0.356 ns, latest 5.229 (two misses, under Closed and open) ns |
+| energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 94.6 nJ; 98.6 at 130 MHz | 503.3 nJ; 524.6 at 130 MHz | 504.2 nJ; @NE130@ at 130 MHz |
+| power on the workload, typical | 19.0 / 93.7 mW | 8.288 mW; 7.489 at 130 MHz | 44.094 mW; 39.839 at 130 MHz | 44.172 mW; @NP130@ at 130 MHz |
+| starting utilization | 63% partition, 62% strip, within half a point | 63.1% at the floorplan | 62.1% at placement | 61.8% at placement |
+| die area | partition 1,137,630 um2; `nfb_top` box 8,604,920 um2; `nfb_top_nw` box 2,640 x at most 3,322.7 um (8,771,920 um2) and L at most 7 mm2 | 1,300 x 875.1 um | L 6.071 mm2 in 3,980 x 2,162.04 um | L 6.066 mm2 in 2,640 x 3,257.84 um (8,600,698 um2) |
+| hold cells | as few as the repair needs (1.4: 366) | | 95 (1.5: 600) | 207 |
+| clock trees at slow | port registers near the mean | latency 1.818, skew 0.110 ns | latency 3.334, skew 0.133 ns; SRAM lead 1.93 ns | latency 3.270, skew 0.141 ns; SRAM lead 1.93 ns |
+| static IR drop per rail | 1.5% partition, 1.0% top | VDD 0.027%, VSS 0.029% | VDD 0.076%, VSS 0.086% | VDD 0.066%, VSS 0.067% |
+| channels | at most 40 um | | 40 um | 40 um |
+| crossings over partitions on TopMetal1 | at most 175 of 207 wires between straps | | | at most 138 of 175 (`u_slice1`) nets |
+| spare cells | about 2%, within 150 um of all logic | 46 groups, 2.08% | 47 groups, 2.20% | 49 groups, 2.17% |
+| `clk` pin capacitance | at most 28 fF | | @TCLK@ fF | @NCLK@ fF |
+| scan | 4 chains a partition, 21 at the top's pins | shift through the final netlist | all 21 shift | all 21 shift |
+| DRC, LVS, antennas | no marker | clean | clean; stricter antenna deck @TANT@ | clean; stricter antenna deck @NANT@ |
+| mutants, locked bench | 26 of 30, 14 of 20 | 27 and 18 | 27 and 18 | 27 and 18 |
+| symbol time, request latency | at most 1,720 and 11 cycles | | 1,712 and 8 (10 at worst) | 1,712 and 8 (10 at worst) |
+| base-layer digest | the partition as 1.5 | `09e3e00e...`, equal to 1.5's | in the hand-off | in the hand-off |
 
 ## Closed and open
 
-Closed in this release: the 150 MHz grade, signed off at 6.667 ns from a
-clean clone with the release bars at both levels and flat timing meeting
-every budget, setup at least +0.47 ns and flat hold +0.074 ns; the 130 MHz
-grade on the same layout; the energy goals at both grades; a record of each
-step (speed-01 to -05) with the A/B builds that judged them; and these
-findings of the review of 1.4:
+Closed in this release: the second product, `nfb_top_nw`, signed off at
+6.667 ns from a clean clone with the release bars, flat timing meeting every
+budget in all four instances, and the 130 MHz grade on the same layout;
+`nfb_top` signed off again with its new hold repair; the partition
+unchanged, its digest equal to 1.5's; and the derivative's review findings
+NW-1 to NW-3 (`doc/design_review.rst`, runs/nw-01 to nw-03). The findings
+of the review of 1.5:
 
-1. Integration notes: `doc/integration.rst` has a section Power with each
-   level's power and energy of a data symbol at both grades, each SRAM's
-   reads, writes and enabled cycles per 1,000 workload cycles, and what the
-   figures leave out; the supply table and the release named are 1.5's
-   (release-1.5).
-2. SRAM energy: beside sign-off's figure, the figure with the counted
-   access energy in place of sign-off's SRAM share, and how it is computed
-   (`make sram-energy`; table above, runs/release-1.5, the integration
-   notes).
-3. Documents check: `make test` runs `docs`, which parses every committed
-   reStructuredText file with docutils and fails on any warning, and
-   `docs_bad_input`, which passes only if it fails on a broken table.
-4. Register enables: `make enable-equivalence` compares each changed unit's
-   1.2 RTL with its current RTL from reset, outputs qualified by their
-   valids where the port has one: 15 of 16 units proved
-   (runs/verify-03). The partition top stays open, below.
-5. Machine paths: the records name results relative to the checkout and
-   the kit by `$PDK_ROOT`; `machine_paths` in `make test` fails on a
-   committed file that names a machine folder, and the floorplan and
-   outline checks stop when `PDK_ROOT` is unset.
+1. Hold cells: fixed. The repair pads only the ends under their margin,
+   with the margins measured against sign-off (25 ps after the tree, 50 ps
+   and 100 ps from input ports on the extracted wires), and the tree's skew
+   bound is 0.10 ns. `nfb_top` has 95 hold cells (1.5: 600, 1.4: 366; 98 in speed-06) and
+   flat hold of +0.067 ns. No end took six cells: the 435 cells of 1.5 sat
+   on 374 ends, one to three each, mostly ends that met the margin
+   narrowly, and the gated branches were within 0.045 ns of their sources
+   (runs/speed-06).
+2. The top's SRAM lead: fixed. It is set from the reads, 1.9 ns asked and
+   1.93 ns built, from 2.375 ns; predicted SRAM inputs +1.04 and reads
+   +1.01 ns, measured +0.741 and +0.977 ns in speed-06, the inputs short of
+   the prediction by a data path that the new placement made 0.44 ns slower
+   (runs/speed-06); on the released layout @TSIN@ and @TSRD@ ns.
+3. Shortest period: measured. All layouts were timed at 6.11 ns by sign-off's
+   slack check (`constraints/grade_164.sdc`): figures in the table above.
+4. Enable proof of `nfb_slice`: closed by composition. Its own logic is
+   proved equal to release 1.2's at its ports, from reset, with the 15
+   proved units boxed or shared, in function mode, and assuming that a
+   reset flop's clear does not see the edge at which it is released
+   (`make enable-equivalence-slice`, 14 min, runs/verify-04); strengthened
+   induction was tried and stays undecided.
+5. 130 MHz chip power: the top's power check at 130 MHz with
+   `-D partition_run=build/signoff130/nfb_slice` prints the top's own
+   power, 9.883 mW (`nfb_top_nw` @NP130OWN@ mW), and notes that it
+   counts the partition only by its Liberty: sign-off's `levels` check
+   takes a partition's power only from a run that passed whole, and the
+   partition's 130 MHz run cannot pass whole, since its goals are the
+   150 MHz grade's. The chip figures at 130 MHz are therefore the sum of
+   that print and four times the partition's own 130 MHz print (7.489 mW):
+   39.839 and @NP130@ mW. This stays open.
 
 Open, with figure and cause:
 
-- Register enables of the partition top, `nfb_slice`: the equivalence
-  checker gave no answer in 1,200 s; with the open tools a check bounded to
-  21 cycles from reset found no difference, and the induction step fails on
-  `cell_iq` from a state not known to be reachable (runs/verify-03). The
-  proofs of the other units rest on the readers taking each data output
-  only with its valid, which only the port comparison's 15 bench runs show.
-- The top's hold cells rose from 366 to 600, on paths of the register block
-  and the merge whose capture registers sit behind clock gates that the
-  deeper tree puts up to 0.1 ns after their sources at fast; the global
-  routes' repair pads 68 ends that meet hold but sit under its 0.1 ns margin
-  (runs/speed-05). 5,247 um2, 1.6% of the top's cells.
-- The partition's SRAM lead lengthens every register's clock by 0.7 ns, and
-  the top's tree balances it: the chip's clock latency is 3.04 ns at slow
-  against 2.35 ns.
+- 130 MHz chip power from one sign-off print, above.
+- The partition's enable proof rests on its stated assumptions; with
+  `scan_mode` free or a one-edge core reset the checker finds a difference
+  at `cell_iq` while `cell_valid` is low (runs/verify-04).
+- The derivative's skid registers both stand at the strip's west end, so
+  the leg to an arm partition is long (+0.95 ns at the pin in nw-01); none
+  was moved toward the arm.
+- The derivative asks an SRAM lead of 1.8 ns and gets 1.93 ns: the delay
+  buffers on the SRAM branch stop at eight.
+- The top's spare check floor is now 46 groups, the share and the reach
+  unchanged: the reach takes 45 to 49 groups on the layouts of 1.6.
+- The partition's SRAM lead lengthens every register's clock, and the
+  top's tree balances it: the chip's clock latency is 3.334 ns at slow.
 - The SRAM measures of the power plan are not built (`doc/plan.rst`,
-  section Power, P5): by counted accesses the SRAMs are 20.4 mW of the
-  chip's 60.4 mW at 150 MHz, in sign-off's figure 3.9 of 43.9 mW.
+  section Power, P5).
 - The partition's 24 configuration capture registers stay on the free
   clock: their only enable is `cfg_sel`, which arrives late in the cycle.
 - The project's equivalence check of the partition takes its clock gates as
   the enables that they stand for (its job is in `tools/`); sign-off's own
-  equivalence and RTL checks passed on both levels.
+  equivalence and RTL checks passed on every level.
 - No run reaches a stall in exactly the clock cycle of a write of 1 to
   `STATUS[3]` (`doc/design_review.rst`, CR-1).
-- The mutant survivors are those of 1.2 to 1.4; the bench is locked, so no
+- The mutant survivors are those of 1.2 to 1.5; the bench is locked, so no
   run was added (`doc/design_review.rst`).
 - The partition's flow reads its global routes 0.6 to 0.8 ns pessimistic on
   the lane queue's loop, which routes at +0.701 ns (runs/speed-02).
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison rests some compare points on
-  random cycles instead of a proof (runs/excerpts/release-1.5-slice.txt and
-  release-1.5-top.txt).
+  random cycles instead of a proof (runs/excerpts/release-1.6-*.txt).
 
 ## Use
 

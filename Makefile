@@ -180,17 +180,21 @@ acceptance: BLOCK := nfb_slice
 acceptance:
 	@mkdir -p $(ACCEPTANCE)
 	@for file in build/flat/nfb_top/flat_timing.rpt build/handoff/nfb_slice/nfb_slice.lef \
-	  build/handoff/nfb_slice/sha256.txt build/handoff/nfb_top/sha256.txt build/nfb_slice/final.def; do \
+	  build/handoff/nfb_slice/sha256.txt build/handoff/nfb_top/sha256.txt build/handoff/nfb_top_nw/sha256.txt \
+	  build/flat/nfb_top_nw/flat_timing.rpt build/nfb_slice/final.def; do \
 	  [ -s $$file ] || { echo "acceptance: $$file is missing, run make signoff first"; exit 1; }; done
 	{ echo "Summary of build/flat/nfb_top/flat_timing.rpt, written by scripts/flat_timing.tcl (make flat-timing)"; \
 	  echo "and copied by make acceptance; do not edit. The paths behind it are in the full report."; echo; \
 	  sed '/^=\{79\}$$/,$$d' build/flat/nfb_top/flat_timing.rpt; } > $(ACCEPTANCE)/flat_timing.txt
+	{ echo "Summary of build/flat/nfb_top_nw/flat_timing.rpt, written by scripts/flat_timing.tcl (make flat-timing)"; \
+	  echo "and copied by make acceptance; do not edit. The paths behind it are in the full report."; echo; \
+	  sed '/^=\{79\}$$/,$$d' build/flat/nfb_top_nw/flat_timing.rpt; } > $(ACCEPTANCE)/flat_timing_nfb_top_nw.txt
 	python3 scripts/pin_table.py --lef build/handoff/nfb_slice/nfb_slice.lef \
 	  --sdc func=constraints/nfb_slice.sdc --sdc shift=constraints/nfb_slice_shift.sdc \
 	  --out $(ACCEPTANCE)/nfb_slice_pins.txt
 	{ echo "SHA-256 of the hand-off views in build/handoff, written by make handoff and copied by"; \
 	  echo "make acceptance; do not edit."; \
-	  for level in nfb_slice nfb_top; do echo; echo "$$level:"; cat build/handoff/$$level/sha256.txt; done; } \
+	  for level in nfb_slice nfb_top nfb_top_nw; do echo; echo "$$level:"; cat build/handoff/$$level/sha256.txt; done; } \
 	  > $(ACCEPTANCE)/handoff_sha256.txt
 	$(call picture_command,build/nfb_slice/final.def,build/nfb_slice/acceptance.png) > build/nfb_slice/acceptance.picture.log 2>&1
 	convert build/nfb_slice/acceptance.png -resize 600x -colors 96 doc/images/nfb_slice.png

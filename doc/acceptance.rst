@@ -2,15 +2,16 @@ Nitratine-FB acceptance records
 ===============================
 
 These are the records that the requirements ask for at completion: the GDS
-of both levels with a picture of each, flat timing across both levels in
+of every level with a picture of each, flat timing across the levels in
 every mode and corner, each partition port group's budget beside its flat
 arrival in all four instances, and the partition's port budgets and pins as
 delivered at RTL freeze. Every figure here comes from the run named
-release-1.4 (``runs/release-1.4.rst``), a ``make signoff RELEASE=1`` from a
-clean clone of commit ``fe4fb81``, a new base with both outlines shrunk and
-every mask rebuilt from the RTL. ``make acceptance`` and ``make
-readme-picture`` were run in that clone's ``build/`` at commit ``178aab4``,
-which changes only documents.
+release-1.6 (``runs/release-1.6.rst``), a ``make signoff RELEASE=1`` from a
+clean clone of commit ``d5e6c4d``, which builds the partition and both tops,
+``nfb_top`` and ``nfb_top_nw``. ``make acceptance`` was run in that clone's
+``build/``; ``doc/acceptance/flat_timing.txt`` is ``nfb_top``'s and
+``flat_timing_nfb_top_nw.txt`` the derivative's, which lists two budget
+misses of its arm's ``scan_in``.
 
 The files in ``doc/acceptance/`` are written by ``make acceptance`` from that
 run's ``build/`` and say so in their first lines; the tables in them come
@@ -20,13 +21,13 @@ and then ``make acceptance``.
 GDS and views
 -------------
 
-``make handoff BLOCK=nfb_slice`` and ``make handoff BLOCK=nfb_top`` write
-each level's views into ``build/handoff/BLOCK/``: the GDS merged with the
+``make handoff BLOCK=nfb_slice``, ``BLOCK=nfb_top`` and ``BLOCK=nfb_top_nw``
+write each level's views into ``build/handoff/BLOCK/``: the GDS merged with the
 SRAMs' and, for the top, the partitions' layouts, the LEF, Liberty and SPEF
 at slow, typ and fast, the netlist with and without supply connections, and
 the SDC of each mode. The integration notes (*Nitratine-FB partition
 integration*, section Views) list each view with what it is checked against.
-In release-1.4 both levels passed all nine of those checks, and the
+In release-1.6 every level passed all nine of those checks, and the
 digests of the GDS's base layers are among the views.
 ``doc/acceptance/handoff_sha256.txt`` gives the SHA-256 of every view of
 that run, so that a copy can be matched to it.

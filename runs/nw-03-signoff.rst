@@ -99,3 +99,12 @@ slow are 3.271 ns at the top and 3.110, 3.026, 3.131 and 3.101 ns in
 listed in ``signoff/pending``. The build of nw-01, with the pins between the
 SRAMs, met all 402 comparisons and +0.069 ns of flat hold but failed the
 spare checks; no build met both.
+
+One more build held the port buffers against the setup repair
+(``setDoNotTouch`` after they are fixed), so that the scan ports would keep
+their ``buf_4`` and the repair could not rebuild the leg behind them. Timed
+flat on the flow's own extraction, it came out worse: ``u_slice0/scan_in[1]``
+at 5.391 ns and ``u_slice3/scan_in[3]`` at 5.298 ns, setup +0.440 ns and
+hold +0.039 ns. It was not kept. The next step is to give the arm's
+``scan_in`` legs a budget of their own in the top's constraints, so that the
+top's repair sees the partition's 5.167 ns and not only its timing view.

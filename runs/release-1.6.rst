@@ -1,7 +1,7 @@
 release-1.6: the second product, nfb_top_nw, beside nfb_top
 =============================================================
 
-Release 1.6 is commit ``@REL@``. From a clean clone of it, with ``build/``
+Release 1.6 is commit ``d5e6c4d``. From a clean clone of it, with ``build/``
 empty, ``make signoff RELEASE=1 THREADS=8`` built the partition, ``nfb_top``
 and ``nfb_top_nw`` to their hand-off views, signed off each with
 ``--release`` at 6.667 ns, and ran the project's own checks: @RESULT@, in
@@ -41,7 +41,7 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
    * - longest interface wire (arm partition, BICM chain)
      - not measured
      - not measured
-     - @NLONG@
+     - ``cfg_in`` of ``u_slice3``, 6.6 mm with its shared tree; ``scan_in``, 5.8 to 5.9 mm
    * - setup / hold, level, 150 MHz (ns)
      - +0.585 / +0.089
      - +0.742 / +0.076
@@ -52,16 +52,16 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
      - +0.563 / +0.045
    * - setup, level and flat, 130 MHz (ns)
      - +1.539, +1.589
-     - +1.764, +@TF130@
-     - +@N130@, +@NF130@
+     - +1.764, +1.588
+     - +1.056, +1.210
    * - setup at 6.11 ns, level and flat (ns)
      - not timed
-     - @T164@, @TF164@
-     - @N164@, @NF164@
+     - 0.185, +0.006
+     - +0.051 on its own paths, with the same 0.067 ns miss of the partition view's minimum period, +0.006
    * - worst classes at 150 MHz, setup (ns)
      - SRAM inputs +0.585
-     - @TCLASS@
-     - @NCLASS@
+     - BICM inputs +0.742, scheduler +0.825, SRAM inputs +0.885, SRAM reads +0.989
+     - partition and scan inputs +0.441, SRAM inputs +0.606
    * - budget comparisons, flat
      - 402 of 402
      - 402 of 402
@@ -93,7 +93,7 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
    * - power and energy, 130 MHz (top's print plus four partitions')
      - 39.680 mW, 522.5 nJ
      - 39.839 mW, 524.6 nJ
-     - @NP130@ mW, @NE130@ nJ
+     - 39.941 mW, 526.0 nJ
    * - spares, farthest logic
      - 49 groups, 2.26%, 140.2 um
      - 47 groups, 2.20%

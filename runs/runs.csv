@@ -60,3 +60,10 @@ speed-05-top-repair,2026-12-23,nfb_top,signoff-timing,0.585,0.000,0.089,0,,53381
 release-1.5,2026-12-23,nfb_slice,signoff,0.470,0.000,0.111,0,0,738928
 release-1.5,2026-12-23,nfb_top,signoff,0.585,0.000,0.089,0,0,5338148
 antenna-04-release-1.5,2026-12-23,nfb_top,gds,,,,,0,
+speed-06-top-hold,2026-12-23,nfb_top,signoff-timing,0.689,0.000,0.066,0,,5338148
+nw-01-outline,2026-12-23,nfb_top_nw,drt,0.527,0.000,0.104,0,0,
+nw-02-crossings,2026-12-23,nfb_top_nw,route-trial,,,,0,0,
+nw-03-signoff,2026-12-23,nfb_top_nw,signoff,0.441,0.000,0.067,0,0,5351248
+release-1.6,2026-12-23,nfb_slice,signoff,0.470,0.000,0.111,0,0,738928
+release-1.6,2026-12-23,nfb_top,signoff,0.742,0.000,0.076,0,0,5333773
+release-1.6,2026-12-23,nfb_top_nw,signoff,0.441,0.000,0.067,0,0,5351248

@@ -19,12 +19,15 @@ second SoC's layout of the same netlist, a tall L around a neighbour in the
 north-west corner (`doc/plan.rst`, section Derivative outline). Both hold the
 same partition, release 1.5's, bit for bit in its base layers.
 
-**Release 1.6** is commit `48b1ca8`. From a clean clone of it,
+**Release 1.6** is commit `d5e6c4d`. From a clean clone of it,
 `make signoff RELEASE=1` builds the partition, `nfb_top` and `nfb_top_nw`
 and signs off all three at 6.667 ns with the release bars, goals included,
-then the project's own checks (runs/release-1.6). The same layouts, timed by
-sign-off's timing and power checks at 7.692 ns, meet every target of the
-130 MHz grade. The function, interface, testbench (locked as 1.2 has it),
+then the project's own checks: @RESULT@ (runs/release-1.6). The derivative
+is signed off by sign-off, but its flat timing misses two of 402 partition
+budgets, by up to 0.062 ns on the arm's `scan_in` at slow, and the flat hold
+target (+0.045 ns against +0.05 ns); both stand in `signoff/pending`. The
+same layouts, timed by sign-off's timing and power checks at 7.692 ns, meet
+every target of the 130 MHz grade, with the same flat hold. The function, interface, testbench (locked as 1.2 has it),
 `ID` 0x4E464202 and revision 0x02 are 1.5's, and the partition's base-layer
 digest is 1.5's (`09e3e00e...`). Every figure below comes from that run or
 from runs of the same layouts named in the table; records, notes and this
@@ -104,7 +107,7 @@ pins and budgets, the views' checksums) are in `doc/acceptance.rst`.
 
 ## Targets and results
 
-Run release-1.6, commit `@REL@`, unless named otherwise. The
+Run release-1.6, commit `d5e6c4d`, unless named otherwise. The
 three columns are the partition `nfb_slice` (release 1.5's, unchanged), the
 first product `nfb_top` and the second product `nfb_top_nw`; flat figures
 time a top with the partition's netlist in all four instances. "130 MHz"
@@ -115,11 +118,11 @@ layouts with `-D grade=130 -D period=7.692`, each with its own `--out`.
 |---|---|---|---|---|
 | setup at slow, 6.667 ns, 5% OCV, 230 ps uncertainty | at least +0.05 ns at each level and flat | +0.470 (input budget at its pins) | +0.742, flat +0.563 (`u_slice1` bank 2 read) | +0.441, flat +0.563 (the partition's SRAM read, as in `nfb_top`) |
 | hold at fast, 50 ps uncertainty | at least 0, flat at least +0.05 ns | +0.111 | +0.076, flat +0.067 | +0.067, flat +0.045 |
-| the 130 MHz grade, same layout | slack at least 0 | +0.470 / +0.111 | +1.764 / +0.076, flat +@TF130@ | +@N130@ / +0.067, flat +@NF130@ |
-| shortest period, timed at 6.11 ns (sign-off's slack check, own `--out`) | reported | +0.005 (SRAM read) | +@T164@ on its own paths; the partition view's minimum period misses by @TMP@ ns at each `clk` pin; flat @TF164@ | @N164@; flat @NF164@ |
-| partition budgets in all four instances, every mode and corner | inputs 0.3 to 5.167 ns, outputs within 1.5 ns | | 402 of 402, earliest input 0.388 ns | 402 of 402, earliest input 0.356 ns, latest 5.229 (two misses, under Closed and open) ns |
-| energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 94.6 nJ; 98.6 at 130 MHz | 503.3 nJ; 524.6 at 130 MHz | 504.2 nJ; @NE130@ at 130 MHz |
-| power on the workload, typical | 19.0 / 93.7 mW | 8.288 mW; 7.489 at 130 MHz | 44.094 mW; 39.839 at 130 MHz | 44.172 mW; @NP130@ at 130 MHz |
+| the 130 MHz grade, same layout | slack at least 0 | +0.470 / +0.111 | +1.764 / +0.076, flat +1.588 | +1.056 / +0.067, flat +1.210 |
+| shortest period, timed at 6.11 ns (sign-off's slack check, own `--out`) | reported | +0.005 (SRAM read) | +0.185 on its own paths; the partition view's minimum period misses by 0.067 ns at each `clk` pin; flat +0.006 | +0.051 on its own paths, with the same 0.067 ns miss of the partition view's minimum period; flat +0.006 |
+| partition budgets in all four instances, every mode and corner | inputs 0.3 to 5.167 ns, outputs within 1.5 ns | | 402 of 402, earliest input 0.388 ns | 400 of 402: latest input 5.229 ns (two misses, under Closed and open); earliest 0.356 ns |
+| energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 94.6 nJ; 98.6 at 130 MHz | 503.3 nJ; 524.6 at 130 MHz | 504.2 nJ; 526.0 at 130 MHz |
+| power on the workload, typical | 19.0 / 93.7 mW | 8.288 mW; 7.489 at 130 MHz | 44.094 mW; 39.839 at 130 MHz | 44.172 mW; 39.941 at 130 MHz |
 | starting utilization | 63% partition, 62% strip, within half a point | 63.1% at the floorplan | 62.1% at placement | 61.8% at placement |
 | die area | partition 1,137,630 um2; `nfb_top` box 8,604,920 um2; `nfb_top_nw` box 2,640 x at most 3,322.7 um (8,771,920 um2) and L at most 7 mm2 | 1,300 x 875.1 um | L 6.071 mm2 in 3,980 x 2,162.04 um | L 6.066 mm2 in 2,640 x 3,257.84 um (8,600,698 um2) |
 | hold cells | as few as the repair needs (1.4: 366) | | 95 (1.5: 600) | 207 |
@@ -138,8 +141,8 @@ layouts with `-D grade=130 -D period=7.692`, each with its own `--out`.
 ## Closed and open
 
 Closed in this release: the second product, `nfb_top_nw`, signed off at
-6.667 ns from a clean clone with the release bars, flat timing meeting every
-budget in all four instances, and the 130 MHz grade on the same layout;
+6.667 ns from a clean clone with the release bars, and the 130 MHz grade on
+the same layout (its flat timing is open, below);
 `nfb_top` signed off again with its new hold repair; the partition
 unchanged, its digest equal to 1.5's; and the derivative's review findings
 NW-1 to NW-3 (`doc/design_review.rst`, runs/nw-01 to nw-03). The findings
@@ -157,7 +160,7 @@ of the review of 1.5:
    1.93 ns built, from 2.375 ns; predicted SRAM inputs +1.04 and reads
    +1.01 ns, measured +0.741 and +0.977 ns in speed-06, the inputs short of
    the prediction by a data path that the new placement made 0.44 ns slower
-   (runs/speed-06); on the released layout @TSIN@ and @TSRD@ ns.
+   (runs/speed-06); on the released layout +0.885 and +0.989 ns.
 3. Shortest period: measured. All layouts were timed at 6.11 ns by sign-off's
    slack check (`constraints/grade_164.sdc`): figures in the table above.
 4. Enable proof of `nfb_slice`: closed by composition. Its own logic is
@@ -168,16 +171,23 @@ of the review of 1.5:
    induction was tried and stays undecided.
 5. 130 MHz chip power: the top's power check at 130 MHz with
    `-D partition_run=build/signoff130/nfb_slice` prints the top's own
-   power, 9.883 mW (`nfb_top_nw` @NP130OWN@ mW), and notes that it
+   power, 9.883 mW (`nfb_top_nw` 9.985 mW), and notes that it
    counts the partition only by its Liberty: sign-off's `levels` check
    takes a partition's power only from a run that passed whole, and the
    partition's 130 MHz run cannot pass whole, since its goals are the
    150 MHz grade's. The chip figures at 130 MHz are therefore the sum of
    that print and four times the partition's own 130 MHz print (7.489 mW):
-   39.839 and @NP130@ mW. This stays open.
+   39.839 and 39.941 mW. This stays open.
 
 Open, with figure and cause:
 
+- `nfb_top_nw` flat timing: `scan_in` of `u_slice0` and `u_slice3` arrives
+  5.229 and 5.186 ns after its partition's mean clock at slow in func mode,
+  over the 5.167 ns budget, and flat hold is +0.045 ns at fast against the
+  +0.05 ns target. The top's setup repair strings inverter pairs on the long
+  `scan_in` legs to the arm (0.8 ns on one), which the partition's timing
+  view lets pass. The build of nw-01, with the south pins between the SRAMs,
+  met both but failed the spare checks; no build met all (runs/nw-03).
 - 130 MHz chip power from one sign-off print, above.
 - The partition's enable proof rests on its stated assumptions; with
   `scan_mode` free or a one-edge core reset the checker finds a difference
@@ -217,13 +227,18 @@ machine's `signoff` command, which is the project's sign-off.
 
 ```
 make test                             # the checks that CI runs
-make signoff RELEASE=1                # release 1.5 from a clean checkout, signed off with the release bars
+make signoff RELEASE=1                # release 1.6 from a clean checkout, signed off with the release bars
 make synth BLOCK=nfb_slice            # then floorplan place cts grt drt finish abstract
 make finish BLOCK=nfb_top             # the top from the RTL, from the partition's views
+make finish BLOCK=nfb_top_nw          # the second product, from nfb_top's netlist
+make check-crossings BLOCK=nfb_top_nw STAGE=finish   # nets over each partition against its straps' tracks
+make route-trial BLOCK=nfb_top_nw     # global and detailed routing trial of the placement
+make floorplan-faults BLOCK=nfb_top_nw STAGE=place  # the floorplan check on six deliberate faults
+make enable-equivalence-slice         # the partition's own logic against 1.2, on its proved units (14 min)
 make port-compare                     # every port, every edge of every bench run, against 1.2's RTL
 make sram-counts                      # reads, writes and enabled cycles of every SRAM in the workload
 make directed                         # the directed runs of STATUS[3] and the revision
-make flat-timing                      # both levels flat, every mode and corner
+make flat-timing FLAT_TOP=build/signoff/nfb_top_nw FLAT=build/flat/nfb_top_nw   # a top with the partition flat
 make slack-classes GRADE=130          # slack by path class at each level, mode and corner
 signoff run signoff/nfb_top.toml -D grade=130 -D period=7.692 --only slack,clocks,electrical,power --out build/signoff130/nfb_top
                                       # the 130 MHz grade on the same layout (the partition alike, first)
@@ -245,9 +260,11 @@ committed reStructuredText file and fails on any warning, such as a
 misaligned table or a short title underline. `machine_paths` fails when a
 committed file names a folder of the build machine, so records name results
 relative to the checkout, the kit as `$PDK_ROOT/...` and its flow platform as
-`$FLOW_HOME/...`. From a clean clone of `e9c95fc` with an empty `HOME` it
-passed 30 of 30 in 13 minutes. The trial before it, on `aa6321e`, failed
-`docs` on a table of `tools/README.rst`, mended in `e9c95fc`.
+`$FLOW_HOME/...`. It also builds `nfb_top_nw` through detailed routing, with
+its floorplan faults, its crossing check and `crossings_bad_input`, which
+passes only if the crossing check fails on a trial with both arms' nets over
+`u_slice2`. From a clean clone of `520c846` with an empty `HOME` it passed 43
+of 43 in 18 minutes.
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -592,18 +592,18 @@ While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
 Metal-only changes
 ------------------
 
-Release 1.5 is the base for fixes that change metal and via masks only.
+Release 1.6 is the base for fixes that change metal and via masks only.
 Each level carries spare cells for them (*Nitratine-FB plan*, section Spare
 cells), and the ID register's revision byte can be changed on metal
 (section Revision). ``make check-spares BLOCK=... STAGE=finish`` lists every
 spare by kind and location in ``build/BLOCK/spares_finish.txt``.
 
-A fix starts from each level's final database, ``build/nfb_slice/finish.odb``
-and ``build/nfb_top/finish.odb`` (the router's database, also linked as
+A fix starts from each level's final database, ``build/nfb_slice/finish.odb``,
+``build/nfb_top/finish.odb`` or ``build/nfb_top_nw/finish.odb`` (the router's database, also linked as
 ``final.odb``), or from the same layout as ``final.def`` for OpenROAD. Both
 are rebuilt from committed files by checking out the release commit, linking
 an empty ``build/`` and running ``make handoff BLOCK=nfb_slice`` and then
-``make handoff BLOCK=nfb_top`` (``make signoff RELEASE=1`` does the same and
+``make handoff BLOCK=nfb_top`` or ``BLOCK=nfb_top_nw`` (``make signoff RELEASE=1`` does the same and
 signs off). Build with the default ``THREADS=8``, because the layout repeats
 exactly only at a fixed thread count, and the flow's stamps hold it: a level
 built once at 4 threads reruns every stage at 8.
@@ -612,12 +612,16 @@ To show that a rebuilt database is the released one, compare the base-layer
 digests that ``make handoff`` writes into ``build/handoff/BLOCK/BLOCK.base.txt``
 with those of the release record:
 
-=============  ====================================================================
-level          ``base_sha256`` of release 1.5 (release-1.5)
-=============  ====================================================================
-``nfb_slice``  ``09e3e00e7896284d390929715ac2ae8ad83c4bb115669c3182b681431e872a20``
-``nfb_top``    ``47b9a194f05b4f0c79e806ed2c7ad59d3ace5d512afea8c574139026ddf3a56e``
-=============  ====================================================================
+==============  ====================================================================
+level           ``base_sha256`` of release 1.6 (release-1.6)
+==============  ====================================================================
+``nfb_slice``   ``09e3e00e7896284d390929715ac2ae8ad83c4bb115669c3182b681431e872a20``
+``nfb_top``     ``afd5fb179a432433939bce6fe5ce0226f6c7fb3c085220b6bddc2f9ca3e91ef4``
+``nfb_top_nw``  ``88f7945b1f0e4c3e64ba551f7f9a293bafe64282fc9e3ad7b3e3e779f949a0e6``
+==============  ====================================================================
+
+The partition's digest is release 1.5's; ``nfb_top`` had
+``47b9a194f05b4f0c79e806ed2c7ad59d3ace5d512afea8c574139026ddf3a56e`` in 1.5.
 
 The digest covers every GDS layer but Metal1 to TopMetal2 and their vias,
 that is the wells, implants, active, poly and contacts of every cell and
@@ -631,8 +635,8 @@ make rules, the patch script and the splice of the new wires into the
 start's DEF, stands at its commit ``d911020``: the stage checked the start's
 base-layer digest, moved the pins of spares and tie twins, held every other
 net as fixed shapes, routed the touched nets on Metal2 and Metal3 and
-spliced them back. A change to release 1.5 takes that flow from there, with
-the start and its digest set to 1.5's, and the traps that 1.2 met:
+spliced them back. A change to release 1.6 takes that flow from there, with
+the start and its digest set to 1.6's, and the traps that 1.2 met:
 
 - The router reroutes a touched net whole. The clock leaf that gained the
   new flop lost its Metal4 jumper that way, and Via3 and Metal4 changed,

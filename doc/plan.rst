@@ -642,7 +642,10 @@ SRAM 6.46 ns after its clock at slow, so a lead of 0.70 ns closes it with
 nothing to spare (section SRAM read path). On the first layout the tree's
 depth gave a lead of 2.8 ns, and the SRAM inputs missed by 0.09 ns at the
 global routes while the reads kept 1.91 ns. A lead of at most 1.8 ns, by
-delay buffers on the SRAM branch, leaves about 0.9 ns on each side.
+delay buffers on the SRAM branch, leaves about 0.9 ns on each side. The
+branch takes at most eight delay buffers, and the released layout has a
+lead of 1.93 ns, with the SRAM inputs at +0.608 ns and the reads at
++0.841 ns (release-1.6).
 
 Supply
 ~~~~~~

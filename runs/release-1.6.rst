@@ -61,7 +61,7 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
    * - worst classes at 150 MHz, setup (ns)
      - SRAM inputs +0.585
      - BICM inputs +0.742, scheduler +0.825, SRAM inputs +0.885, SRAM reads +0.989
-     - partition and scan inputs +0.441, SRAM inputs +0.606
+     - partition and scan inputs +0.441, SRAM inputs +0.608, SRAM reads +0.841
    * - budget comparisons, flat
      - 402 of 402
      - 402 of 402
@@ -100,8 +100,8 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
      - 49 groups, 2.17%
    * - mutants, ``clk`` pin
      - 27/30 and 18/20, 9.5 fF
-     - 27/30 and 18/20, @TCLK@ fF
-     - 27/30 and 18/20, @NCLK@ fF
+     - 27/30 and 18/20, 9.3 fF
+     - 27/30 and 18/20, 11.3 fF
 
 The SRAM energy counted by accesses (``make sram-energy``) was not run again
 for 1.6; the SRAMs' accesses are those of 1.5's workload, unchanged.
@@ -111,4 +111,4 @@ What the release does not cover
 
 The 130 MHz chip power is the sum of two sign-off prints, since sign-off
 counts a partition's power only from a run that passed whole (README, Closed
-and open). The stricter antenna deck ran on @ANTSCOPE@.
+and open). The stricter antenna deck ran on both tops' released GDS (``make antenna-edges``): 0 violations on each.

@@ -131,9 +131,9 @@ layouts with `-D grade=130 -D period=7.692`, each with its own `--out`.
 | channels | at most 40 um | | 40 um | 40 um |
 | crossings over partitions on TopMetal1 | at most 175 of 207 wires between straps | | | at most 138 of 175 (`u_slice1`) nets |
 | spare cells | about 2%, within 150 um of all logic | 46 groups, 2.08% | 47 groups, 2.20% | 49 groups, 2.17% |
-| `clk` pin capacitance | at most 28 fF | | @TCLK@ fF | @NCLK@ fF |
+| `clk` pin capacitance | at most 28 fF | | 9.3 fF | 11.3 fF |
 | scan | 4 chains a partition, 21 at the top's pins | shift through the final netlist | all 21 shift | all 21 shift |
-| DRC, LVS, antennas | no marker | clean | clean; stricter antenna deck @TANT@ | clean; stricter antenna deck @NANT@ |
+| DRC, LVS, antennas | no marker | clean | clean; stricter antenna deck 0 violations | clean; stricter antenna deck 0 violations |
 | mutants, locked bench | 26 of 30, 14 of 20 | 27 and 18 | 27 and 18 | 27 and 18 |
 | symbol time, request latency | at most 1,720 and 11 cycles | | 1,712 and 8 (10 at worst) | 1,712 and 8 (10 at worst) |
 | base-layer digest | the partition as 1.5 | `09e3e00e...`, equal to 1.5's | in the hand-off | in the hand-off |

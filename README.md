@@ -22,7 +22,7 @@ same partition, release 1.5's, bit for bit in its base layers.
 **Release 1.6** is commit `d5e6c4d`. From a clean clone of it,
 `make signoff RELEASE=1` builds the partition, `nfb_top` and `nfb_top_nw`
 and signs off all three at 6.667 ns with the release bars, goals included,
-then the project's own checks: @RESULT@ (runs/release-1.6). The derivative
+then the project's own checks: SIGNOFF PASS with the release bars at all three levels and 23 of the project's 24 own checks, the one failure being `flat_timing_nfb_top_nw`, listed in `signoff/pending` (runs/release-1.6). The derivative
 is signed off by sign-off, but its flat timing misses two of 402 partition
 budgets, by up to 0.062 ns on the arm's `scan_in` at slow, and the flat hold
 target (+0.045 ns against +0.05 ns); both stand in `signoff/pending`. The

@@ -3,10 +3,13 @@ release-1.6: the second product, nfb_top_nw, beside nfb_top
 
 Release 1.6 is commit ``d5e6c4d``. From a clean clone of it, with ``build/``
 empty, ``make signoff RELEASE=1 THREADS=8`` built the partition, ``nfb_top``
-and ``nfb_top_nw`` to their hand-off views, signed off each with
-``--release`` at 6.667 ns, and ran the project's own checks: SIGNOFF PASS with the release bars at all three levels and 23 of the project's 24 own checks, the one failure being ``flat_timing_nfb_top_nw``, listed in ``signoff/pending``, in
-39 minutes (``runs/excerpts/release-1.6-make.txt``). The partition's
-base-layer digest from that build is release 1.5's,
+and ``nfb_top_nw`` to their hand-off views in 39 minutes
+(``runs/excerpts/release-1.6-make.txt``). Sign-off passed each level with
+``--release`` at 6.667 ns: ``nfb_slice`` 30 checks, ``nfb_top`` and
+``nfb_top_nw`` 31 each, record included. The project's own checks passed 23
+of 24. ``flat_timing_nfb_top_nw`` failed on two of 402 budgets, which are
+listed in ``signoff/pending`` (nw-03). The partition's base-layer digest from
+that build is release 1.5's,
 ``09e3e00e7896284d390929715ac2ae8ad83c4bb115669c3182b681431e872a20``. The
 testbench is the locked copy and ``signoff lock`` passes.
 

@@ -20,18 +20,20 @@ north-west corner (`doc/plan.rst`, section Derivative outline). Both hold the
 same partition, release 1.5's, bit for bit in its base layers.
 
 **Release 1.6** is commit `d5e6c4d`. From a clean clone of it,
-`make signoff RELEASE=1` builds the partition, `nfb_top` and `nfb_top_nw`
-and signs off all three at 6.667 ns with the release bars, goals included,
-then the project's own checks: SIGNOFF PASS with the release bars at all three levels and 23 of the project's 24 own checks, the one failure being `flat_timing_nfb_top_nw`, listed in `signoff/pending` (runs/release-1.6). The derivative
-is signed off by sign-off, but its flat timing misses two of 402 partition
-budgets, by up to 0.062 ns on the arm's `scan_in` at slow, and the flat hold
-target (+0.045 ns against +0.05 ns); both stand in `signoff/pending`. The
-same layouts, timed by sign-off's timing and power checks at 7.692 ns, meet
-every target of the 130 MHz grade, with the same flat hold. The function, interface, testbench (locked as 1.2 has it),
-`ID` 0x4E464202 and revision 0x02 are 1.5's, and the partition's base-layer
-digest is 1.5's (`09e3e00e...`). Every figure below comes from that run or
-from runs of the same layouts named in the table; records, notes and this
-README are in the commits after it.
+`make signoff RELEASE=1` built the partition, `nfb_top` and `nfb_top_nw` in
+39 minutes. Sign-off gave SIGNOFF PASS with the release bars at all three
+levels at 6.667 ns, goals included. The project's own checks then passed 23
+of 24 (runs/release-1.6). The one that failed is `flat_timing_nfb_top_nw`:
+the derivative's flat timing misses two of its 402 partition budgets, by up
+to 0.062 ns on the arm's `scan_in` at slow, and its flat hold is +0.045 ns
+against the +0.05 ns target. Both are listed in `signoff/pending`. The same
+layouts, timed by sign-off's timing and power checks at 7.692 ns, meet every
+target of the 130 MHz grade, with the same flat hold. The function,
+interface, testbench (locked as 1.2 has it), `ID` 0x4E464202 and revision
+0x02 are 1.5's, and the partition's base-layer digest is 1.5's
+(`09e3e00e...`). Every figure below comes from that run or from runs of the
+same layouts named in the table; records, notes and this README are in the
+commits after it.
 
 What 1.6 brought:
 

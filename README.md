@@ -265,8 +265,8 @@ relative to the checkout, the kit as `$PDK_ROOT/...` and its flow platform as
 `$FLOW_HOME/...`. It also builds `nfb_top_nw` through detailed routing, with
 its floorplan faults, its crossing check and `crossings_bad_input`, which
 passes only if the crossing check fails on a trial with both arms' nets over
-`u_slice2`. From a clean clone of `520c846` with an empty `HOME` it passed 43
-of 43 in 18 minutes.
+`u_slice2`. From a clean clone of `b63c2a3` with an empty `HOME` it passed 43
+of 43 in 16 minutes.
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

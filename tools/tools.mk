@@ -14,6 +14,10 @@ stage_command = BLOCK=$(BLOCK) DESIGN=$(DESIGN) STAGE=$(1) BUILD_DIR=$(BUILD) TH
 abstract_command = BLOCK=$(BLOCK) DESIGN=$(DESIGN) CORNER=$(1) SOURCE=$(ABSTRACT_FROM) BUILD_DIR=$(BUILD) SPEF=$(2) \
   laypnr -exit -no_splash -threads $(THREADS) flow/lib/abstract.tcl
 
+# Mean clock arrival of partition $(1)'s registers at corner $(2), to $(3)
+clock_mean_command = BLOCK=$(1) DESIGN=$(1) CORNER=$(2) SOURCE=finish BUILD_DIR=build/$(1) \
+  SPEF=build/$(1)/abstract/$(1)_$(2).spef OUT=$(3) laypnr -exit -no_splash -threads $(THREADS) flow/lib/clock_mean.tcl
+
 # Parasitics of the stage's DEF at corner $(1) to $(2), extracted by OpenROAD
 # as sign-off extracts them; laypnr's extraction differed by up to a quarter
 # on a net and stores the platform's via resistances, a tenth of the LEF's

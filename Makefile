@@ -21,6 +21,10 @@ include tools/tools.mk $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 MACROS := $(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(DESIGN)/setup.tcl)
+# The top's repair reads each partition's budget view at the flow's corners
+BUDGET_PARTITIONS := $(shell sed -n 's/^set budget_partitions {\(.*\)}$$/\1/p' flow/$(DESIGN)/setup.tcl)
+FLOW_CORNERS := $(shell sed -n 's/^set corners {\(.*\)}$$/\1/p' flow/$(DESIGN)/setup.tcl)
+BUDGET_VIEWS := $(foreach partition,$(BUDGET_PARTITIONS),$(FLOW_CORNERS:%=$(BUILD)/budget/$(partition)_%.lib))
 macro_slow_lib = $(if $(filter RM_IHPSG13_%,$(1)),$(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib,build/$(1)/abstract/$(1)_slow.lib)
 SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(call macro_slow_lib,$(macro)))
@@ -94,8 +98,8 @@ stage_script = $(firstword $(wildcard flow/$(BLOCK)/$(1).tcl) flow/$(DESIGN)/$(1
 FLOW_SETUP := $(sort flow/$(BLOCK)/setup.tcl flow/$(DESIGN)/setup.tcl)
 
 define stage_rules
-$(BUILD)/$(1).sum: $(input_$(1)) FORCE
-	$$(call stamp,$$(call stage_command,$(1)),$(input_$(1)) $(FLOW_LIB) $(SDC_FILES) $(FLOW_SETUP) $(foreach script,$(scripts_$(1)),$(call stage_script,$(script))))
+$(BUILD)/$(1).sum: $(input_$(1)) $(BUDGET_VIEWS) FORCE
+	$$(call stamp,$$(call stage_command,$(1)),$(input_$(1)) $(FLOW_LIB) $(SDC_FILES) $(FLOW_SETUP) $(BUDGET_VIEWS) $(foreach script,$(scripts_$(1)),$(call stage_script,$(script))))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1) of $(BLOCK), log in $(BUILD)/$(1).log"
@@ -116,6 +120,35 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	$(call gds_command,$(BUILD)/finish.def,$@) > $(BUILD)/gds.log 2>&1
 
 finish: $(BUILD)/final.gds
+
+# Budget views of a partition: its timing view at a corner with each pin's
+# arcs bounded by the pin's port budget, which counts from the mean clock
+# arrival at the partition's registers. Every input's setup check takes the
+# late budget, and at the setup corner every output's clock-to-output takes
+# the late one. The inputs' early budget stays with the early-input passes of
+# the tree and ECO stages, which measure it from the mean as flat timing
+# does; in the view as well, the hold repair padded 10 inputs that those
+# passes had delayed already. The outputs keep their own early
+# clock-to-output: the early budget, at the mean, added 86 hold cells at
+# nfb_top's capture registers for an arrival that the partition's port
+# registers never make (nw-05).
+budget_outputs_slow := late
+budget_outputs_typ := late
+budget_outputs_fast := own
+define budget_rules
+$(BUILD)/budget/$(1)_%.mean: build/$(1)/finish.odb build/$(1)/abstract/$(1)_%.spef flow/lib/clock_mean.tcl
+	@mkdir -p $$(@D)
+	$$(call clock_mean_command,$(1),$$*,$$@) > $$(@D)/$(1)_$$*.mean.log 2>&1
+
+$(BUILD)/budget/$(1)_%.lib: build/$(1)/abstract/$(1)_%.lib $(BUILD)/budget/$(1)_%.mean scripts/budget_view.py \
+    constraints/$(1)_ports.sdc $(SDC)
+	python3 scripts/budget_view.py $$< --mean $(BUILD)/budget/$(1)_$$*.mean --partition-sdc constraints/$(1)_ports.sdc \
+	  --top-sdc $(SDC) --outputs $$(budget_outputs_$$*) --inputs-early own -o $$@ --report $(BUILD)/budget/$(1)_$$*.txt
+endef
+$(foreach partition,$(BUDGET_PARTITIONS),$(eval $(call budget_rules,$(partition))))
+.SECONDARY: $(foreach partition,$(BUDGET_PARTITIONS),$(FLOW_CORNERS:%=$(BUILD)/budget/$(partition)_%.mean))
+
+budget-views: $(BUDGET_VIEWS)
 
 # Abstract views: LEF and Liberty, each corner in a session of its own, timed
 # on parasitics extracted from the routed DEF as sign-off extracts them. The

@@ -13,6 +13,12 @@ source flow/lib/kit.tcl
 source flow/lib/constraints.tcl
 source flow/lib/layout.tcl
 source flow/$layout/setup.tcl
+set budget_dir [setting BUDGET_VIEWS ""]
+if {$budget_dir ne ""} {
+  foreach partition [lsearch -all -inline -not -glob $macros RM_IHPSG13_*] {
+    dict set ::budget_view_dirs $partition $budget_dir
+  }
+}
 
 # Time the stage at the slow corner on the flow's extraction
 read_db $build/$stage.odb
@@ -93,7 +99,8 @@ proc chain_from {iterm} {
 
 # Tabulate each instance's groups: the longest chain, its stages and the
 # least setup slack at the pins, which counts against the partition's budget
-set lines [list "Partition interfaces of $layout at $stage, slow corner, flow extraction" ""]
+set views [expr {$budget_dir eq "" ? "the partition's timing views" : "the partition's budget views"}]
+set lines [list "Partition interfaces of $layout at $stage, slow corner, flow extraction, $views" ""]
 lappend lines [format "%-9s %-10s %5s %10s %7s %9s" instance interface pins "longest um" stages "slack ns"]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {[[$inst getMaster] getName] ne $partition_master} continue

@@ -31,6 +31,9 @@ proc macro_lib {macro corner} {
   if {[string match RM_IHPSG13_* $macro]} {
     return $::kit_ref/sg13g2_sram/lib/${macro}_$::sram_corner($corner).lib
   }
+  if {[info exists ::budget_view_dirs] && [dict exists $::budget_view_dirs $macro]} {
+    return [dict get $::budget_view_dirs $macro]/${macro}_$corner.lib
+  }
   return build/$macro/abstract/${macro}_$corner.lib
 }
 

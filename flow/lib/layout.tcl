@@ -479,7 +479,7 @@ proc reset_net {} {
 }
 
 # Take the buffers off a net, so that every load hangs on it directly
-proc unbuffer_net {net} {
+proc unbuffer_net {net {keep_ports 0}} {
   set removed 0
   set pending [list $net]
   while {[llength $pending]} {
@@ -490,6 +490,8 @@ proc unbuffer_net {net} {
       set inst [$iterm getInst]
       if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
       set output [[$inst findITerm X] getNet]
+      if {$keep_ports && ($output eq "NULL" || [llength [$output getBTerms]] || [$inst isDoNotTouch] || [$output isDoNotTouch])} continue
+      if {$keep_ports && [llength [lmap load [$output getITerms] { if {![[$load getInst] isDoNotTouch]} continue; set load }]]} continue
       odb::dbInst_destroy $inst
       incr removed
       if {$output ne "NULL"} {
@@ -501,6 +503,66 @@ proc unbuffer_net {net} {
         lappend pending $net
       }
     }
+  }
+  return $removed
+}
+
+# Whether a partition pin's far net leads to a port through the port's buffer
+proc reaches_port {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set other [[$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "X"}]] getNet]
+    if {$other ne "NULL" && [llength [$other getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
+# Driver of a net that joins it to one load alone, and no port
+proc leg_driver {net} {
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+
+# Remove the chain of single-load buffers and inverter pairs that drives a
+# pin, back to its first other driver. A buffer that a port drives stays, as
+# the port's own.
+proc unbuffer_leg {iterm} {
+  set removed 0
+  while 1 {
+    set net [$iterm getNet]
+    set driver [leg_driver $net]
+    if {$driver eq "" || [$driver isDoNotTouch]} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set drop [list $driver]
+      set feed [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set inner [[$driver findITerm A] getNet]
+      if {$inner eq "NULL"} break
+      set first [leg_driver $inner]
+      if {$first eq "" || [$first isDoNotTouch] || ![string match sg13g2_inv_* [[$first getMaster] getName]]} break
+      set drop [list $driver $first]
+      set feed [[$first findITerm A] getNet]
+    } else {
+      break
+    }
+    if {$feed eq "NULL" || [llength [$feed getBTerms]] || [llength [$feed getITerms]] != 2} break
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    foreach inst $drop {
+      set output [[$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    $iterm connect $feed
+    $load setDoNotTouch $held
+    incr removed [llength $drop]
   }
   return $removed
 }
@@ -658,8 +720,9 @@ proc waypoint_slot {row_slots bottom top x y width} {
 }
 
 # Move an instance to the free site slot nearest (x, y) in database units,
-# among the rows within 30 um of that point
-proc move_to_free_slot {inst x y} {
+# among the rows within 30 um of that point. With over_logic set, only fixed
+# cells take a slot, and the next legalization moves the logic aside.
+proc move_to_free_slot {inst x y {over_logic 0}} {
   set block [ord::get_db_block]
   set window [ord::microns_to_dbu 30.0]
   set area [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
@@ -671,6 +734,7 @@ proc move_to_free_slot {inst x y} {
   }
   foreach other [$block getInsts] {
     if {$other eq $inst} continue
+    if {$over_logic && [$other getPlacementStatus] eq "PLACED"} continue
     set box [$other getBBox]
     if {[$box xMax] < [lindex $area 0] || [$box xMin] > [lindex $area 2] || [$box yMax] < [lindex $area 1] || [$box yMin] > [lindex $area 3]} continue
     foreach row [dict keys $row_slots] {

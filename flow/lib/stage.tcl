@@ -36,6 +36,14 @@ if {$position < 0} {
   error "unknown stage $stage"
 }
 
+# The partitions' budget views, which the level's repair reads in place of
+# their timing views
+if {[info exists budget_partitions]} {
+  foreach partition $budget_partitions {
+    dict set ::budget_view_dirs $partition $build/budget
+  }
+}
+
 # Load the netlist, or the database of the stage before
 if {$stage eq "floorplan"} {
   read_kit_lefs $macros

@@ -93,15 +93,16 @@ insert_buffer_before $clock_pin_buffer $tree_roots clock_pin_root \
   [ord::dbu_to_microns [expr {$x - [$master getWidth] / 2}]] [ord::dbu_to_microns [expr {$y - [$master getHeight] / 2}]]
 [port_net clk] setDoNotTouch 1
 set pin_box [[lindex [[port_net clk] getBTerms] 0] getBBox]
-move_to_free_slot [$block findInst clock_pin_root] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+move_to_free_slot [$block findInst clock_pin_root] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] 1
 [$block findInst clock_pin_root] setPlacementStatus FIRM
 puts "cts: clk drives [llength $tree_roots] tree roots through clock_pin_root"
 
 # Drive the register clock's tree from a buffer beside its pin, so that the
 # port meets one cell input and not the wire to the tree's root. Each pin's
-# buffer takes the free site slot nearest its pin and is fixed there, since
-# the legalization put the derivative's 25.5 um from its pin among the south
-# edge's port buffers.
+# buffer takes the site slot nearest its pin that no fixed cell holds and is
+# fixed there, since the legalization put the derivative's 25.5 um from its
+# pin among the south edge's port buffers, and the slot nearest that logic
+# left free 33.75 um (nw-04).
 set register_clock_pin [[lindex [[port_net reg_clk] getBTerms] 0] getBBox]
 lassign [beside_pin $register_clock_pin $core_rows [ord::microns_to_dbu $port_buffer_gap]] x y
 set tree_roots [lmap iterm [[port_net reg_clk] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
@@ -110,7 +111,7 @@ insert_buffer_before $register_clock_buffer $tree_roots register_clock_root \
   [ord::dbu_to_microns [expr {$x - [$master getWidth] / 2}]] [ord::dbu_to_microns [expr {$y - [$master getHeight] / 2}]]
 [port_net reg_clk] setDoNotTouch 1
 set pin_box [[lindex [[port_net reg_clk] getBTerms] 0] getBBox]
-move_to_free_slot [$block findInst register_clock_root] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+move_to_free_slot [$block findInst register_clock_root] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] 1
 [$block findInst register_clock_root] setPlacementStatus FIRM
 puts "cts: reg_clk drives [llength $tree_roots] tree roots through register_clock_root"
 

@@ -33,7 +33,29 @@ dict set stage_figures eco_early_input_min_ns [format %.3f $least]
 dict set stage_figures eco_early_delay_cells [dict size $short]
 
 # Find the ends under the hold that flat timing asks, on the wires that
-# sign-off reads
+# sign-off reads. An input port's margin takes the difference between the
+# top's mean clock arrival and the mean of all registers at fast, each
+# partition's counted from its clock pin and its own mean from the pin.
+set registers [dict get [::clock_arrival::sinks clk] fast]
+set top_mean [::clock_arrival::mean $registers]
+set weighted [expr {[dict size $registers] * $top_mean}]
+set count [dict size $registers]
+foreach partition $budget_partitions {
+  set in [open $build/budget/${partition}_fast.mean]
+  lassign [read $in] - - partition_mean - partition_registers
+  close $in
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set at [clock_arrival [get_pins [$inst getName]/clk] fast]
+    set weighted [expr {$weighted + $partition_registers * ($at + $partition_mean)}]
+    incr count $partition_registers
+  }
+}
+set flat_mean [expr {$weighted / $count}]
+set flat_port_hold_margin [expr {$flat_hold_margin + max(0.0, $top_mean - $flat_mean) + $flat_port_hold_extra}]
+puts [format "eco: mean clock arrival at fast %.3f ns at the top's registers, %.3f ns at all %d; input ports keep %.3f ns of hold" \
+  $top_mean $flat_mean $count $flat_port_hold_margin]
+dict set stage_figures eco_port_hold_margin_ns [format %.3f $flat_port_hold_margin]
 set short_ends [short_hold_ends $flat_hold_margin $flat_port_hold_margin]
 dict set stage_figures eco_hold_short [dict size $short_ends]
 
@@ -63,6 +85,10 @@ proc end_hold_short {end} {
   set margin $::flat_hold_margin
   if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
     set margin $::flat_port_hold_margin
+  }
+  if {[llength [get_pins -quiet [get_full_name $end]]] &&
+      [get_property [get_cells -of_objects $end] ref_name] in $::budget_partitions} {
+    set margin 0.0
   }
   expr {[get_property $path slack] < $margin}
 }

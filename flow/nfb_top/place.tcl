@@ -138,6 +138,11 @@ if {[info exists partition_waypoints]} {
       dict lappend row_slots $row [list [$box xMin] [$box xMax]]
     }
   }
+  # Take off the buffers that timing-driven placement strung on each crossing
+  # net while the channels were closed. They stood in the strip, one of them
+  # 2 mm off the net's course, and the wire kept their detour (nw-04). The
+  # waypoints and the length repeaters then lay the net out afresh.
+  set unbuffered 0
   dict for {name spec} $partition_waypoints {
     lassign $spec channels x_low x_high
     set crossing {}
@@ -151,22 +156,38 @@ if {[info exists partition_waypoints]} {
       if {$repeater eq ""} continue
       if {[$iterm isOutputSignal]} {
         set far [[$repeater findITerm X] getNet]
+        if {$far in $reset_nets} continue
+        incr unbuffered [unbuffer_net $far 1]
         set ends [lmap load [$far getITerms] { if {![$load isInputSignal]} continue; set load }]
       } else {
+        set far [[$repeater findITerm A] getNet]
+        if {$far in $reset_nets} continue
+        incr unbuffered [unbuffer_leg [$repeater findITerm A]]
         set far [[$repeater findITerm A] getNet]
         set ends [list [$repeater findITerm A]]
         if {[llength [$far getITerms]] != 2 || [llength [$far getBTerms]]} continue
       }
-      if {$far in $reset_nets} continue
-      lappend crossing [list [[$iterm getBBox] xMin] [$iterm isOutputSignal] $ends]
+      lappend crossing [list [[$iterm getBBox] xMin] [$iterm isOutputSignal] $ends [reaches_port $far]]
     }
     set crossing [lsort -integer -index 0 $crossing]
-    set step [expr {($x_high - $x_low) / max([llength $crossing], 1)}]
+    set spread [lmap item $crossing { if {[lindex $item 3]} continue; set item }]
+    set step [expr {($x_high - $x_low) / max([llength $spread], 1)}]
     set index 0
+    set straight 0
     foreach item $crossing {
-      lassign $item - output ends
-      set x [expr {$x_low + ($index + 0.5) * $step}]
-      foreach below $channels {
+      lassign $item pin_x output ends port
+      set route $channels
+      if {$port} {
+        set x [ord::dbu_to_microns $pin_x]
+        if {[info exists partition_port_waypoints] && [dict exists $partition_port_waypoints $name]} {
+          set route [dict get $partition_port_waypoints $name]
+        }
+        incr straight
+      } else {
+        set x [expr {$x_low + ($index + 0.5) * $step}]
+        incr index
+      }
+      foreach below $route {
         set top [[[$block findInst $below] getBBox] yMin]
         set bottom [expr {$top - [ord::microns_to_dbu $channel]}]
         set y [expr {$top - [ord::microns_to_dbu [expr {$channel / 2}]]}]
@@ -189,11 +210,12 @@ if {[info exists partition_waypoints]} {
           set ends [list [$buffer findITerm A]]
         }
       }
-      incr index
     }
-    puts "place: waypoints for $index of $name's nets below [join $channels {, }], x $x_low to $x_high um"
+    puts "place: waypoints for $index of $name's nets below [join $channels {, }], x $x_low to $x_high um, and $straight port nets straight below their pins"
   }
+  puts "place: $unbuffered placement buffers taken off the crossing nets"
   dict set stage_figures partition_waypoints $waypoints
+  dict set stage_figures crossing_buffers_removed $unbuffered
 
   global_connect
 }

@@ -7,6 +7,11 @@ set sdc constraints/nfb_top.sdc
 set flow_free_ports {scan_en}
 set dont_use $kit_dont_use
 
+# Repair: the partition's budget views, whose pin arcs are bounded by the
+# port budgets, so that a leg which the timing view passes but flat timing
+# would fail counts as a violation
+set budget_partitions {nfb_slice}
+
 # Floorplan: partitions in columns and rows above the top strip, sized by their abstract
 set partition_master nfb_slice
 set partition_slots {
@@ -181,12 +186,15 @@ set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 # Hold margins at fast. Sign-off read register paths up to 35 ps under the
 # placement estimate of release 1.5, so the repair after the tree keeps
 # 25 ps and the ECO, on the wires that sign-off extracts, keeps what flat
-# timing asks: 50 ps, and 100 ps from input ports. Flat timing counts these
-# from the mean of all registers, the partitions' included, which came 27 ps
-# before the top's mean at 0.15 ns of skew and 42 ps at 0.1 ns.
+# timing asks: 50 ps. Flat timing counts the input ports' delays from the
+# mean clock arrival of all registers, the partitions' included, which lies
+# before the top's own mean. The ECO measures that difference and keeps it
+# at the input ports on top of the 50 ps, with 10 ps more for the flat
+# netlist's own delays. A fixed 100 ps had left the derivative, whose mean
+# lies 54 ps early, at a flat hold of +0.045 ns (nw-05).
 set hold_margin 0.025
 set flat_hold_margin 0.05
-set flat_port_hold_margin 0.10
+set flat_port_hold_extra 0.01
 
 # Capture clock pins of the ends under their margin, with the margin, from
 # a register or from an input port
@@ -197,6 +205,15 @@ proc short_hold_ends {register_margin port_margin} {
     set margin $register_margin
     if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
       set margin $port_margin
+    }
+
+    # A partition pin's hold is its early budget in the budget view, 0.3 ns
+    # after the partition's mean clock arrival, which holds the margin that
+    # its port registers need, so it takes none of its own
+    set end [get_property $path endpoint]
+    if {[llength [get_pins -quiet [get_full_name $end]]] &&
+        [get_property [get_cells -of_objects $end] ref_name] in $::budget_partitions} {
+      set margin 0.0
     }
     if {[get_property $path slack] >= $margin} continue
     set clock_pin [get_property $path endpoint_clock_pin]

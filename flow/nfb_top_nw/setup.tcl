@@ -49,6 +49,16 @@ set partition_waypoints {
 }
 set partition_waypoint_buffer sg13g2_buf_8
 
+# Placement: the arm's nets to and from the scan ports at the east end of
+# the south edge run straight down below their pins, over the partitions
+# beneath, and not round the spread. The upper arm's scan legs came to 5.9 mm
+# round the spread and missed their budget (nw-04); the lower arm's went west
+# under the notch and back.
+set partition_port_waypoints {
+  u_slice0 {u_slice3 u_slice2}
+  u_slice3 {u_slice2}
+}
+
 # Grid: the channel straps 7 um east of the bottom row's channel centre, in
 # the 20 um between the notch and the arm
 set channel_strap_shift 7.0

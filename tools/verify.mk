@@ -136,7 +136,7 @@ port_design_1.2 = $(patsubst rtl/%,$(release_rtl)/%,$(call release_files,$(1)))
 # Benches: the top's runs from its design, the partition's from its extra bench
 bench_field = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nfb_top.json'))['bench']['$(1)']))")
 extra_bench_field = $(shell python3 -c "import tomllib; \
-  bench = tomllib.load(open('signoff/nfb_slice.toml', 'rb'))['extra_bench'][0]['$(1)']; \
+  bench = tomllib.load(open('signoff/nfb_slice.common.toml', 'rb'))['extra_bench'][0]['$(1)']; \
   print(bench if isinstance(bench, str) else ' '.join(bench))")
 port_design_top := nfb_top
 port_design_slice := nfb_slice

@@ -1,5 +1,5 @@
-# Nitratine-FB top level, sign-off settings of every layout of the top, which
-# each layout's configuration includes after its own limits
+# Nitratine-FB top level, sign-off settings of every layout of the top at
+# both speed grades, which each configuration includes after its own limits
 
 design = "designs/nfb_top.json"
 patience = 4
@@ -16,16 +16,6 @@ lef = "build/nfb_slice/abstract/nfb_slice.lef"
 gds = "build/nfb_slice/final.gds"
 lib = { slow = "build/nfb_slice/abstract/nfb_slice_slow.lib", typical = "build/nfb_slice/abstract/nfb_slice_typ.lib", fast = "build/nfb_slice/abstract/nfb_slice_fast.lib" }
 report = "$partition_run/report.json"
-
-# The speed grade's period comes first: grade = "130" with period = "7.692"
-# times the same layout at 130 MHz
-[vars]
-grade = "150"
-period = "6.667"
-
-# The partition's run whose power each instance counts: the 130 MHz grade
-# takes the partition's own run at that grade
-partition_run = "build/signoff/nfb_slice"
 
 # The workload runs at the grade's period, which power is judged at
 [power]
@@ -58,13 +48,6 @@ output_ns = [0.0, 3.4]
 [[timing.port]]
 name = "ifft_ready"
 input_ns = [0.0, 2.7]
-
-# Scan pins of the clk chains in func, 40% of the 6.667 ns cycle outside
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 2.667]
-output_ns = [0.0, 2.667]
 
 # Scan pins in shift, 40% of the 40 ns shift cycle outside
 [[timing.port]]

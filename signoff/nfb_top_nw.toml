@@ -8,6 +8,20 @@ synth = "build/nfb_top_nw/synth/nfb_top.v"
 def = "build/nfb_top_nw/final.def"
 gds = "build/nfb_top_nw/final.gds"
 
+[vars]
+grade = "150"
+period = "6.667"
+
+# The partition's run whose power each instance counts
+partition_run = "build/signoff/nfb_slice"
+
+# Scan pins of the clk chains in func, 40% of the 6.667 ns cycle outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.667]
+output_ns = [0.0, 2.667]
+
 # Power of the chip on the workload, each partition counted by its own run,
 # the first product's goal
 [[goal]]

@@ -1,0 +1,56 @@
+# Nitratine-FB slice partition, sign-off configuration of the same layout at
+# the 130 MHz grade
+
+include = ["signoff/nfb_slice.limits.toml", "signoff/nfb_slice.common.toml"]
+
+[vars]
+grade = "130"
+period = "7.692"
+
+# Port budgets of the partition, derived in the plan: the top takes
+# 6.192 ns of the 7.692 ns cycle, and the partition keeps 1.5 ns at its pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.3, 6.192]
+output_ns = [0.0, 6.192]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan pins in shift, half the 40 ns shift cycle on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.3, 20.0]
+output_ns = [0.0, 20.0]
+
+# Functional pins keep their budgets in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.3, 6.192]
+output_ns = [0.0, 6.192]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Outline of release 1.4: 1,300 x 875.1 um, at the starting utilization of 63%
+[[goal]]
+figure = "die_area_um2"
+max = 1137630
+
+# Power on the workload, 15% below release 1.2's 22.35 mW
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
+# The 130 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 7.692
+
+# Energy of one data symbol, power times the symbol time, within 5% of
+# release 1.4's 99.2 nJ at both grades
+[[goal]]
+figure = "symbol_energy_nj"
+value = "power_mw * bench_symbol_cycles * period_ns / 1000"
+max = 104.2

@@ -1,0 +1,46 @@
+# Nitratine-FB top level, sign-off configuration of the same layout at the 130 MHz grade
+
+include = ["signoff/nfb_top.limits.toml", "signoff/nfb_top.common.toml"]
+
+[files]
+synth = "build/nfb_top/synth/nfb_top.v"
+def = "build/nfb_top/final.def"
+gds = "build/nfb_top/final.gds"
+
+[vars]
+grade = "130"
+period = "7.692"
+
+# The partition's run at the same grade, whose power each instance counts
+partition_run = "build/signoff/nfb_slice_130"
+
+# Scan pins of the clk chains in func, 40% of the 7.692 ns cycle outside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.077]
+output_ns = [0.0, 3.077]
+
+# Power of the chip on the workload, each partition counted by its own run,
+# 15% below release 1.2's 110.3 mW
+[[goal]]
+figure = "power_mw"
+max = 93.7
+
+# Bounding box of release 1.4's L: 3,980 x 2,162.04 um, at the starting
+# utilization of 62% in the strip
+[[goal]]
+figure = "die_area_um2"
+max = 8604920
+
+# The 130 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 7.692
+
+# Energy of one data symbol, power times the symbol time, within 5% of
+# release 1.4's 523.0 nJ at both grades
+[[goal]]
+figure = "symbol_energy_nj"
+value = "power_mw * bench_symbol_cycles * period_ns / 1000"
+max = 549.2

@@ -79,15 +79,85 @@ top_bench_files = $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_s
   tb/models/sg13g2_tielo.v tb/nfb_tb_pkg.sv tb/nfb_tb.sv
 directed_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(DIRECTED)/files.f \
   --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=$(1)
+
+# STALL_SEEN with a stall in exactly the clear's clk cycle, on a bench of its
+# own. The RTL run finds that cycle from the register file's clear term and
+# prints it as CLEAR CYCLE; a netlist run takes it as +clear_cycle.
+STALL_CYCLE_TB := tests/directed/nfb_stall_cycle_tb.sv
+stall_cycle_models = $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v
+stall_cycle_rtl_command = poppy sim +define+FUNCTIONAL +define+RTL_PROBE -Irtl/common -f $(1) \
+  --top nfb_stall_cycle_tb --seed 1 --threads $(VERIFY_THREADS)
+stall_cycle_list = printf '%s\n' $(1) $(stall_cycle_models) $(STALL_CYCLE_TB) > $(2)
+
 .PHONY: directed
 directed:
 	@mkdir -p $(DIRECTED)
 	@printf '%s\n' $(top_bench_files) > $(DIRECTED)/files.f
+	@$(call stall_cycle_list,$(call design_files,nfb_top),$(DIRECTED)/stall_cycle.f)
 	@passed=0; failed=0; for run in $(DIRECTED_RUNS); do \
 	  if timeout 300 $(call directed_command,$$run) > $(DIRECTED)/$$run.log 2>&1 && grep -q '^BENCH PASS' $(DIRECTED)/$$run.log; then \
 	    passed=$$((passed + 1)); echo "pass  $$run"; else \
 	    failed=$$((failed + 1)); echo "FAIL  $$run: $$(grep -m1 -E 'BENCH FAIL|MISS|Error' $(DIRECTED)/$$run.log)"; fi; \
-	done; echo "directed runs in $(DIRECTED)"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	done; \
+	if timeout 300 $(call stall_cycle_rtl_command,$(DIRECTED)/stall_cycle.f) > $(DIRECTED)/stall_cycle.log 2>&1 \
+	  && grep -q '^STALL CYCLE PASS' $(DIRECTED)/stall_cycle.log; then \
+	  passed=$$((passed + 1)); echo "pass  stall_cycle: $$(grep -m1 '^stall windows run' $(DIRECTED)/stall_cycle.log)"; else \
+	  failed=$$((failed + 1)); echo "FAIL  stall_cycle: $$(grep -m1 -E 'STALL CYCLE FAIL|MISS|rror' $(DIRECTED)/stall_cycle.log)"; fi; \
+	echo "directed runs in $(DIRECTED)"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The stall-cycle run on the final netlist of a top, BLOCK=nfb_top or
+# nfb_top_nw, with the partition's final netlist linked in. An RTL run first
+# gives the clear cycle.
+STALL_NETLIST := $(VERIFY)/directed/netlist/$(BLOCK)
+STALL_NETLIST_SECONDS ?= 600
+stall_cycle_netlists = $(BUILD)/$(DESIGN).v build/nfb_slice/nfb_slice.v
+stall_cycle_netlist_command = poppy sim -nospecify +define+FUNCTIONAL $(cell_models) $(sram_models) \
+  $(stall_cycle_netlists) $(STALL_CYCLE_TB) --top nfb_stall_cycle_tb --seed 1 --threads $(VERIFY_THREADS) +clear_cycle=$(1)
+
+.PHONY: directed-netlist
+directed-netlist:
+	@[ "$(DESIGN)" = nfb_top ] || { echo "directed-netlist: BLOCK=$(BLOCK) is not a layout of nfb_top"; echo "0 passed, 1 failed"; exit 1; }
+	@mkdir -p $(STALL_NETLIST)
+	@for netlist in $(stall_cycle_netlists); do \
+	  [ -s $$netlist ] || { echo "directed-netlist: FAIL, no netlist $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	  echo "directed-netlist: netlist $$netlist, sha256 $$(sha256sum $$netlist | cut -c1-16)"; done
+	@$(call stall_cycle_list,$(call design_files,nfb_top),$(STALL_NETLIST)/rtl.f)
+	@echo "directed-netlist: RTL run for the clear cycle, log in $(STALL_NETLIST)/rtl.log"
+	@scripts/run_check.sh $(STALL_NETLIST)/rtl.log 300 $(call stall_cycle_rtl_command,$(STALL_NETLIST)/rtl.f) > /dev/null \
+	  || { tail -n 4 $(STALL_NETLIST)/rtl.log; echo "directed-netlist: FAIL, the RTL run failed"; echo "0 passed, 1 failed"; exit 1; }
+	@cycle=$$(sed -n 's/^CLEAR CYCLE //p' $(STALL_NETLIST)/rtl.log); \
+	[ -n "$$cycle" ] || { echo "directed-netlist: FAIL, no clear cycle from the RTL run"; echo "0 passed, 1 failed"; exit 1; }; \
+	echo "directed-netlist: clear cycle $$cycle, netlist run of $(BLOCK), log in $(STALL_NETLIST)/netlist.log"; \
+	start=$$(date +%s); \
+	scripts/run_check.sh $(STALL_NETLIST)/netlist.log $(STALL_NETLIST_SECONDS) $(call stall_cycle_netlist_command,$$cycle) \
+	  && status=0 || status=$$?; \
+	echo "directed-netlist: $(BLOCK) $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(($$(date +%s) - start)) s"; \
+	exit $$status
+
+# The stall-cycle run on a copy of the RTL in which the clear wins over a
+# stall in its own cycle: it passes only if the run fails there, and only in
+# the windows that end in the clear cycle
+STALL_FAULT := $(VERIFY)/directed/stall-fault
+stall_fault_rtl := $(STALL_FAULT)/rtl
+
+.PHONY: directed-stall-fault
+directed-stall-fault:
+	@rm -rf $(stall_fault_rtl) && mkdir -p $(STALL_FAULT)
+	@cp -r rtl $(stall_fault_rtl)
+	@sed -i 's/stall_seen <= out_stall || (stall_seen && !(\(.*\)));/stall_seen <= (out_stall || stall_seen) \&\& !(\1);/' \
+	  $(stall_fault_rtl)/top/nfb_top_regs.sv
+	@! diff -q rtl/top/nfb_top_regs.sv $(stall_fault_rtl)/top/nfb_top_regs.sv > /dev/null \
+	  || { echo "stall fault: the flag's next state was not changed"; echo "0 passed, 1 failed"; exit 1; }
+	@{ diff rtl/top/nfb_top_regs.sv $(stall_fault_rtl)/top/nfb_top_regs.sv || true; } | sed 's/^/  /'
+	@$(call stall_cycle_list,$(patsubst rtl/%,$(stall_fault_rtl)/%,$(call design_files,nfb_top)),$(STALL_FAULT)/files.f)
+	@timeout 300 $(call stall_cycle_rtl_command,$(STALL_FAULT)/files.f) > $(STALL_FAULT)/run.log 2>&1 && status=0 || status=$$?; \
+	  { grep -E 'MISS|STALL CYCLE|^CLEAR CYCLE' $(STALL_FAULT)/run.log || true; } | sed 's/^/  /'; \
+	  misses=$$(grep -c 'MISS' $(STALL_FAULT)/run.log || true); \
+	  others=$$(grep 'MISS' $(STALL_FAULT)/run.log | grep -vc 'to 0): STALL_SEEN reads 0 after the clear, expected 1' || true); \
+	  if [ $$status -ne 124 ] && grep -q '^STALL CYCLE FAIL: [0-9]* of' $(STALL_FAULT)/run.log \
+	     && [ $$misses -gt 0 ] && [ $$others -eq 0 ]; then \
+	    echo "stall fault: seen to fail in $$misses windows, each ending in the clear cycle"; echo "1 passed, 0 failed"; \
+	  else echo "stall fault: the run did not fail as planned ($$misses misses, $$others elsewhere)"; echo "0 passed, 1 failed"; exit 1; fi
 
 # SRAM accesses of the workload run, one row a macro, for the power
 # breakdown. The monitor binds to both SRAM wrappers and to the bench, so the

@@ -39,28 +39,84 @@ run                 result   figures
 ``stall_seen``      passed   added for CR-1 (release-1.2)
 =================== ======== ==========================================
 
-The five directed runs of CR-1, one case each, run in the simulator under
-``make directed``, since sign-off's bench check takes at most 12 runs. All
-five failed on release 1.1's RTL and passed on release 1.2's (runs/eco-1.2):
+The five directed runs of CR-1 in this testbench, one case each, run in the
+simulator under ``make directed``, since sign-off's bench check takes at most
+12 runs. All five failed on release 1.1's RTL and passed on release 1.2's
+(runs/eco-1.2). ``make directed`` also runs ``stall_cycle``, a bench of its
+own beside the locked one:
 
 ============================= ======== ============================================
 run                           result   case
 ============================= ======== ============================================
 ``stall_seen_hold``           passed   set by one stall cycle and held
 ``stall_seen_clear``          passed   cleared by a write of 1 to STATUS[3]
-``stall_seen_clear_stall``    passed   set when a stall falls in the clear's cycle
+``stall_seen_clear_stall``    passed   set when a stall falls in the clear's write
 ``stall_seen_other_access``   passed   unchanged by a write of 0 to bit 3, by
                                        writes elsewhere and by reads
 ``revision``                  passed   ``ID`` reads 0x4E464202
+``stall_cycle``               passed   set when a stall falls in exactly the
+                                       ``clk`` cycle of the clear, and cleared
+                                       when the stall ends one cycle before it
 ============================= ======== ============================================
 
-The bench cannot see in which ``clk`` cycle a register write lands, so
-``stall_seen_clear_stall`` holds ``ifft_ready`` low for the whole write: a
+The locked bench cannot see in which ``clk`` cycle a register write lands, so
+``stall_seen_clear_stall`` holds ``ifft_ready`` low for the whole write. A
 design in which the clear wins in exactly that cycle, and a stall in the next
-sets the flag again, would pass it too. That cycle rests on the RTL's
-next-state line as written, which the model's test of the case follows, and
-on the final netlist's proof against the RTL (sign-off's ``rtl``). The flag's
-setting after ``OUT_STALLS`` has saturated (2^32 stall cycles) is not run.
+sets the flag again, passes it too.
+
+``stall_cycle`` counts the ``clk`` cycles of an access from the ``reg_clk``
+edge that registers ``reg_req``, so that cycle n ends at the nth rising edge
+of ``clk`` after it. In the RTL the register file's clear term was high in
+cycle 3 of every write to STATUS, and ``access_start`` in cycle 3 of every
+measured access. Each placement sets the flag by one stall cycle, writes 0x8
+to STATUS with ``ifft_ready`` low over a window of one or two cycles in which
+a beat is shown, and reads the flag back. The windows end from two cycles
+before the clear cycle to two cycles after it. A clear with no stall around
+it, before and after the sweep, is the control:
+
+==================================== ========== ================
+stall window, offsets from cycle 3   STALL_SEEN result
+==================================== ========== ================
+none (control, twice)                0          passed
+-2, -1                               0          passed
+0, +1, +2                            1          passed
+-2 to -1                             0          passed
+-1 to 0, 0 to +1, +1 to +2           1          passed
+==================================== ========== ================
+
+``make directed-netlist BLOCK=nfb_top`` and ``BLOCK=nfb_top_nw`` run the same
+bench on the final netlist of each top, with the partition's final netlist
+linked in, the kit's cell models and no timing. A netlist has no clear term to
+watch, so the run takes cycle 3 from an RTL run and checks at the pins that
+the access falls in that cycle. A read of ``OUT_STALLS`` then counts one stall
+cycle placed in cycle 1 or 2, and not one placed in cycle 3 or 4. The same
+bench given cycle 2 or 4 on the nfb_top netlist failed in three placements
+each. Every placement passed on the RTL and on both netlists:
+
+============ =================================== =========================
+run          netlists, sha256 (first 16 digits)  result
+============ =================================== =========================
+RTL                                              15 placements passed,
+                                                 53 checks
+nfb_top      top ``a68aed8f8e670c03``,           15 placements passed,
+             partition ``5f2ffecb07ab4593``      28 checks
+nfb_top_nw   top ``4bde0a30299ea44e``,           15 placements passed,
+             partition ``5f2ffecb07ab4593``      28 checks
+============ =================================== =========================
+
+``make directed-stall-fault`` runs the RTL bench on a copy of the RTL in which
+the clear wins over a stall in its own cycle. It passes only if the run fails
+there in the windows that end in the clear cycle and nowhere else. It did,
+with two misses (windows 0 and -1 to 0 read 0). ``stall_seen_clear_stall``
+passed on the same copy.
+
+Two parts are still not run. The netlist runs take the clear cycle from the
+RTL. A netlist that cleared the flag one cycle before its own access, with the
+clear winning, would show the same pins, and only the final netlist's proof
+against the RTL (sign-off's ``rtl``) rules that out. The runs have no delays,
+so a ``reg_clk`` edge close to a ``clk`` edge and the synchronizer's settling
+are not run. The flag's setting after ``OUT_STALLS`` has saturated (2^32 stall
+cycles) is not run either.
 
 At a release only this testbench counts for the partition's mutant draw, which
 stands at 26 of 30, the bar. No run of this testbench can catch any of the four
@@ -214,9 +270,13 @@ assertion that its credits never exceed 11.
      - The five directed runs above and ``stall_seen``; model tests of the
        flag and the identification; sign-off of the changed top with
        ``[frozen]`` on the 1.1 database, equivalence with the new RTL and
-       its synthesis, the mask check and the spare check.
-     - all passed (release-1.2); the exact clear-and-stall cycle is not
-       reached by a run
+       its synthesis, the mask check and the spare check. ``stall_cycle``
+       with a stall in exactly the clear's ``clk`` cycle (cycle 3 of the
+       access) and windows from two cycles before to two after it, on the
+       RTL and on the final netlists of both tops.
+     - all passed (release-1.2); ``stall_cycle`` passed on the RTL and on
+       both netlists and failed on RTL in which the clear wins; the setting
+       after saturation is not run
    * - R2-1
      - high
      - Scattered pilots that move from symbol to symbol. A slice of 840

@@ -240,6 +240,8 @@ make enable-equivalence-slice         # the partition's own logic against 1.2, o
 make port-compare                     # every port, every edge of every bench run, against 1.2's RTL
 make sram-counts                      # reads, writes and enabled cycles of every SRAM in the workload
 make directed                         # the directed runs of STATUS[3] and the revision
+make directed-netlist BLOCK=nfb_top   # STATUS[3] with a stall in the clear's own cycle, on a top's final netlist (also nfb_top_nw)
+make directed-stall-fault             # the same run on RTL in which the clear wins, which must fail there
 make flat-timing FLAT_TOP=build/signoff/nfb_top_nw FLAT=build/flat/nfb_top_nw   # a top with the partition flat
 make slack-classes GRADE=130          # slack by path class at each level, mode and corner
 signoff run signoff/nfb_top.toml -D grade=130 -D period=7.692 --only slack,clocks,electrical,power --out build/signoff130/nfb_top

@@ -205,7 +205,8 @@ readme-picture:
 
 # Acceptance records in doc/acceptance, from the results of make signoff
 # (generated; rebuild with make acceptance after it): the flat timing summary
-# with the port budget table, the partition's pins and budgets, the hand-off
+# with the port budget table, each port group's margins, the partition's pins
+# and budgets, the hand-off
 # views' checksums, and the partition's layout picture with its supply grid
 ACCEPTANCE := doc/acceptance
 .PHONY: acceptance
@@ -222,6 +223,8 @@ acceptance:
 	{ echo "Summary of build/flat/nfb_top_nw/flat_timing.rpt, written by scripts/flat_timing.tcl (make flat-timing)"; \
 	  echo "and copied by make acceptance; do not edit. The paths behind it are in the full report."; echo; \
 	  sed '/^=\{79\}$$/,$$d' build/flat/nfb_top_nw/flat_timing.rpt; } > $(ACCEPTANCE)/flat_timing_nfb_top_nw.txt
+	python3 scripts/budget_margins.py nfb_top=build/flat/nfb_top/flat_budgets.txt \
+	  nfb_top_nw=build/flat/nfb_top_nw/flat_budgets.txt -o $(ACCEPTANCE)/budget_margins.rst
 	python3 scripts/pin_table.py --lef build/handoff/nfb_slice/nfb_slice.lef \
 	  --sdc func=constraints/nfb_slice.sdc --sdc shift=constraints/nfb_slice_shift.sdc \
 	  --out $(ACCEPTANCE)/nfb_slice_pins.txt

@@ -201,6 +201,8 @@ proc read_session {path} {
       dict set figures mean [lindex $words 1] [lindex $words 2]
     } elseif {$key eq "inside" && $count == 6} {
       dict set figures inside [lindex $words 1] [lrange $words 2 end]
+    } elseif {$key eq "reset" && $count == 3 && ([string is double -strict [lindex $words 2]] || [lindex $words 2] eq "none")} {
+      dict set figures reset [lindex $words 1] [lindex $words 2]
     } elseif {$key eq "arrival" && $count == 4 && [lindex $words 3] in {none constant}} {
       dict set figures arrival [lindex $words 1] [lindex $words 2] [lindex $words 3]
     } elseif {$key eq "arrival" && $count == 7 && [string is double -strict [lindex $words 3]]
@@ -210,7 +212,7 @@ proc read_session {path} {
       error "unparsed line: $line"
     }
   }
-  foreach key {setup_wns setup_tns hold_wns hold_tns unannotated source mean arrival inside} {
+  foreach key {setup_wns setup_tns hold_wns hold_tns unannotated source mean arrival inside reset} {
     if {$key eq "source" && ![dict exists $figures source cells]} { error "no cells" }
     if {![dict exists $figures $key]} { error "no $key" }
   }
@@ -224,6 +226,7 @@ proc summarize {} {
   set failed {}
   set slack_rows {}
   set inside_rows {}
+  set reset_rows {}
   set budget_rows {}
   set earliest {}
   set instances {}
@@ -272,6 +275,7 @@ proc summarize {} {
       dict for {instance values} [dict get $figures inside] {
         lappend inside_rows [list $mode $corner $instance {*}$values]
       }
+      lappend reset_rows [list $mode $corner {*}[dict values [dict get $figures reset]]]
 
       # Port arrivals against the budgets, late and early
       dict for {group spec} $groups {
@@ -356,6 +360,16 @@ proc summarize {} {
     set text [format "%-10s %-3s %-5s %-5s %7s %7s" {*}[lrange $row 0 5]]
     foreach value [lrange $row 6 end-1] { append text [format " %15s" $value] }
     lappend budget_lines "$text  [lindex $row end]"
+  }
+  lappend budget_lines "" "Reset: worst setup slack from rst_n through each partition's pin, against the bound" \
+    "of the top's constraints: one clk period in func, 10 ns in shift (ns)" ""
+  set head [format "%-6s %-5s" mode corner]
+  foreach instance $instances { append head [format " %9s" $instance] }
+  lappend budget_lines $head
+  foreach row $reset_rows {
+    set text [format "%-6s %-5s" {*}[lrange $row 0 1]]
+    foreach value [lrange $row 2 end] { append text [format " %9s" $value] }
+    lappend budget_lines $text
   }
   lappend budget_lines "" "Earliest arrival of each group over modes, corners and instances (ns)" "" \
     [format "%-10s %8s %8s  %s" group earliest limit pin]
@@ -495,6 +509,14 @@ foreach instance $instances {
   puts "flat: $instance inside and across its pins, setup and hold [dict get $inside $instance]"
 }
 
+# Reset of each partition, from the port through the partition's pin, against
+# the bound of the mode's constraints
+set resets {}
+foreach instance $instances {
+  dict set resets $instance [path_slack max -from [get_ports rst_n] -through [get_pins $instance/rst_n]]
+  puts "flat: $instance reset, setup [dict get $resets $instance]"
+}
+
 # Rising clock arrival at a register's clock pin, midway between early and late
 proc clock_latency {pin} {
   with_output_to_variable text [list report_arrival -digits 4 $pin]
@@ -623,6 +645,7 @@ foreach {level views} [list top $top_views partition $partition_views] {
 lappend lines "cells [cell_lib $corner]"
 dict for {owner value} $means { lappend lines [format "mean %s %.4f" $owner $value] }
 dict for {instance values} $inside { lappend lines "inside $instance [join $values]" }
+dict for {instance value} $resets { lappend lines "reset $instance $value" }
 dict for {group row} $arrivals {
   dict for {instance worst} $row {
     if {$worst in {constant none}} {

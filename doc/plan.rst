@@ -544,11 +544,21 @@ pins over a span of the channel:
 * ``u_slice3``'s nets, west in the channel under the notch to x = 300 to
   1,260 um, then below ``u_slice1``. They run down over ``u_slice1``, which
   nothing else crosses.
+* The arm's nets to and from the scan ports, at the east end of the south
+  edge, take no place in the spread. Their waypoints stand straight below
+  their pins, over ``u_slice3`` and ``u_slice2`` for the upper arm and over
+  ``u_slice2`` for the lower arm (nw-04).
+
+Before the waypoints go in, each crossing net loses the buffers that the
+first, timing-driven placement strung on it while the channels were closed.
+One of them stood 2.4 mm off the net's course, and the net kept the detour.
 
 Shared nets (configuration bus, scan enable and mode, reset) keep one tree
 each. Both BICM skid registers of each stream stand at the strip's west end,
 beside the BICM pins, as in the first product, so the leg from the second
-skid to an arm partition is the long one.
+skid to an arm partition is the long one. Below an arm partition the
+channel's rows are taken by its pin repeaters, waypoints and length
+repeaters, and a skid placed there did not hold its place (nw-06).
 
 Wires and budgets
 ~~~~~~~~~~~~~~~~~
@@ -556,34 +566,45 @@ Wires and budgets
 Every input of the partition must arrive within 5.167 ns of the mean clock
 arrival at its registers at 150 MHz, and every output must reach the top's
 capture register in 5.167 ns after the partition's 1.5 ns (section Port
-budgets). The longest wires are those of the arm. The estimate takes a
-repeated wire at the slow corner at 0.2 ns/mm on TopMetal1 and Metal5 with
-a ``buf_8`` every 1 mm or less, plus 0.5 ns for the launching register.
+budgets). A leg that starts at a top port has less. The scan ports' input
+delay is the tester's 2.667 ns, counted from the top's mean, and the arm's
+registers are clocked about 0.16 ns before that mean, so the leg from a
+scan port to an arm pin has 5.167 - 2.667 - 0.16 = 2.34 ns.
 
-================= =============== =========== =================== ==========
-interface         longest (mm)    layer       predicted (ns)      budget (ns)
-================= =============== =========== =================== ==========
-BICM to upper arm 3.9 from pins,  Metal3/5,   skid to pin 2.7 mm: 5.167
-                  skids at pins   TopMetal1   1.0
-BICM to lower arm 3.5 from pins   Metal3/5,   skid to pin 3.2 mm: 5.167
-                  (west detour)   TopMetal1   1.1
-requests, cells,  2.5 merge to    TopMetal1,  1.0                 5.167
-upper arm         pins            Metal3/5
-requests, cells,  3.0 with the    TopMetal1,  1.1                 5.167
-lower arm         west detour     Metal3/5
-configuration     3.0 register    TopMetal1,  1.1                 5.167
-bus, arm          block to pins   Metal3/5
-scan, arm         2.4 south pins  Metal4,     1.0                 5.167 func,
-                  to the arm      TopMetal1                       20 shift
-reset, arm        2.4 on its tree Metal3/5,   1.0 with the tree   2.0 (func)
-                                  TopMetal1
-================= =============== =========== =================== ==========
+The first estimate took straight repeated wires, 2.4 mm from the scan pins
+to the arm, and gave each leg the whole 5.167 ns. On release 1.6 the upper
+arm's scan leg came to 5.9 mm and 2.39 ns, and missed by 0.06 ns. It ran
+west along the strip to a buffer of the first placement and back, and rose
+over the partitions at the spread's first slot, 0.36 mm west of its pin
+(nw-04). Measured on the derivative after that fix, at slow on the flow's
+extraction, the longest wire of each interface to each instance, from the
+pin through its repeaters to the first other cell, is below. A shared net
+counts with its whole tree. The slack is the worst pin's in the budget
+view, so it counts against the budget (section Port budgets).
 
-The upper arm's partition sits about 2.5 mm from the merge and 3.9 mm from
-the BICM pins. Both fit the 5.167 ns with more than 3 ns to spare, so no
-register is added to the RTL. The reset, with its 2.0 ns bound, is the
-tightest by share. The measured lengths and slack of each interface to each
-instance are in nw-01 and the release record.
+================= ============ ============ ============ ============ ========
+interface         ``u_slice0`` ``u_slice1`` ``u_slice2`` ``u_slice3`` budget
+                  mm / ns      mm / ns      mm / ns      mm / ns      (ns)
+================= ============ ============ ============ ============ ========
+BICM cells in     5.5 / +1.20  0.4 / +3.47  2.0 / +2.25  5.9 / +1.14  5.167
+BICM ready out    4.6 / +2.38  0.2 / +3.44  1.4 / +2.62  2.5 / +2.48  5.167
+requests in       3.0 / +2.47  2.0 / +2.88  0.2 / +3.53  5.0 / +1.25  5.167
+cells out         4.0 / +2.59  1.8 / +3.35  0.2 / +2.92  4.2 / +1.51  5.167
+configuration in  4.9 / +0.81  2.1 / +1.84  2.4 / +2.76  5.7 / +0.59  5.167
+read data out     4.1 / +2.53  1.7 / +3.75  0.1 / +4.26  5.3 / +2.43  5.167
+scan in           3.0 / +0.81  --           --           2.1 / +0.80  5.167,
+                  (port leg)                              (port leg)   2.34 leg
+scan out          2.9 / +0.98  2.5 / +0.85  0.8 / +1.66  1.9 / +1.39  5.167
+reset             4.6 / +2.42  2.5 / +2.39  1.8 / +3.56  5.7 / +1.66  2.0
+================= ============ ============ ============ ============ ========
+
+The scan legs of the arm are those of nw-04; with the shared scan enable
+and mode the scan group's longest tree is 6.1 mm to ``u_slice0`` and
+7.7 mm to ``u_slice3``. The reset's slack is against the top's own bound
+of the reset pins, which the budget view leaves as it is. The BICM legs are longer than the first estimate
+of 2.7 and 3.2 mm from the skids, because they climb at the spread's slots
+and not below their pins. All fit with 0.59 ns or more, so no register is
+added to the RTL.
 
 Routing
 ~~~~~~~
@@ -913,6 +934,50 @@ where ``cell_iq[19]`` of ``u_slice0`` had left its pin 0.054 ns inside the
 1.5 ns while driving 0.41 pF, and delay cells ahead of the input repeaters
 that arrived before 0.3 ns (top-09-early-budgets), where the earliest had
 come 0.101 ns after the mean.
+
+Budgets in the top's repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's timing view tells the top's repair when a path fails one
+of the partition's registers, not when it misses a port budget. At an input
+whose first register stands beside the pin, such as ``scan_in``, the view's
+setup arc is -1.27 ns at slow, so the view allowed an arrival 0.74 ns past
+the 5.167 ns budget. In release 1.6 the derivative's scan legs passed the
+view and failed flat timing (nw-04).
+
+Both tops' flows therefore read a budget view of the partition in every
+stage, in place of its timing view. ``make budget-views`` writes it from
+the partition's routed layout at each of the flow's corners
+(``scripts/budget_view.py``, with ``flow/lib/clock_mean.tcl``):
+
+* The partition's mean clock arrival at its registers, counted from its
+  clock pin, comes from the routed layout at that corner alone, as the
+  views are written: 1.816 ns at slow and 0.742 ns at fast. It moves with
+  the clock pin's transition as the view's latest register does.
+* Every input's setup check becomes at least 1.5 ns less the top's setup
+  uncertainty (0.23 ns) less that mean. The check then fails exactly where
+  the arrival after the mean passes the period less 1.5 ns, at either
+  grade.
+* At slow, every output's clock-to-output becomes at least the mean plus
+  1.5 ns, so the top's paths from an output get the 5.167 ns that the
+  budget leaves them, whatever the partition's own delay.
+* The inputs keep their own hold checks. Their early budget of 0.3 ns stays
+  with the early-input passes of the tree and ECO stages, which measure it
+  from the mean as flat timing does. Holding it in the view as well added
+  hold cells at inputs that those passes had delayed already.
+* The outputs keep their own early clock-to-output. Their early budget is
+  the mean itself, which the partition's port registers never come near
+  (0.10 ns or more after it at fast). Capping the view there added 86 hold
+  cells at ``nfb_top``'s capture registers (nw-05).
+
+The budgets and the uncertainty come from the partition's and the level's
+constraints. Sign-off and flat timing keep the partition's own views and
+stay the judges. The view's check counts from the clock pin's early
+arrival, where flat timing counts from the mean, so the repair keeps 0.14
+to 0.2 ns more than the budget on the late inputs that it works on. On
+release 1.6's derivative the budget views put the two scan legs at -0.261
+and -0.216 ns, the only partition pins below zero, where the timing view
+had +0.474 and +0.465 ns.
 
 Power grid
 ----------

@@ -57,9 +57,13 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
      - +1.539, +1.589
      - +1.764, +1.588
      - +1.056, +1.210
+   * - flat hold path, func mode at fast
+     - not named
+     - input port ``ifft_ready`` into ``u_out_queue.credit_return``
+     - input port ``bicm_cell[36]`` into ``g_stream[2].u_edge_skid.spare_cell[4]``
    * - setup at 6.11 ns, level and flat (ns)
      - not timed
-     - 0.185, +0.006
+     - +0.185, +0.006
      - +0.051 on its own paths, with the same 0.067 ns miss of the partition view's minimum period, +0.006
    * - worst classes at 150 MHz, setup (ns)
      - SRAM inputs +0.585
@@ -68,7 +72,7 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
    * - budget comparisons, flat
      - 402 of 402
      - 402 of 402
-     - 402 of 402
+     - 400 of 402
    * - standard cells, hold cells
      - 16,304, 600
      - 15,688, 95
@@ -105,6 +109,11 @@ The 1.5 column is release 1.5's ``nfb_top`` (``ccd2b64``).
      - 27/30 and 18/20, 9.5 fF
      - 27/30 and 18/20, 9.3 fF
      - 27/30 and 18/20, 11.3 fF
+
+The flat hold paths were named after the release, from ``make flat-timing``
+on rebuilds of the 1.6 layouts with the flow's parasitics (nw-05), since
+this run's full flat reports were not kept. The rebuild of ``nfb_top`` has
+this run's base-layer digest.
 
 The SRAM energy counted by accesses (``make sram-energy``) was not run again
 for 1.6; the SRAMs' accesses are those of 1.5's workload, unchanged.

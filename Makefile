@@ -440,10 +440,12 @@ define top_checks
 	$(call signoff_check,spares_$(1),$(submake) check-spares BLOCK=$(1) BUILD=build/$(1) STAGE=finish)
 	$(call signoff_check,handoff_$(1),$(submake) check-handoff BLOCK=$(1) BUILD=build/$(1) HANDOFF=build/handoff/$(1))
 	$(call signoff_check,equivalence_$(1),$(submake) equivalence BLOCK=$(1) BUILD=build/$(1))
+	$(call signoff_check,directed_netlist_$(1),$(submake) directed-netlist BLOCK=$(1))
 endef
 
-# Release 1.6: every mask built from the RTL, the partition and both tops to
-# their hand-off views, each signed off, then the project's own checks
+# Release 1.6.1: every mask built from the RTL, the partition and both tops
+# to their hand-off views, each signed off, then the project's own checks,
+# then each level signed off again at the 130 MHz grade
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
 	@echo "signoff: build of nfb_slice to its hand-off views"
@@ -464,6 +466,10 @@ signoff:
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_top_nw BUILD=build/nfb_top_nw HANDOFF=build/handoff/nfb_top_nw || $(call signoff_stop,nfb_top_nw)
 	$(call top_checks,nfb_top_nw)
 	$(call signoff_check,crossings_nfb_top_nw,$(submake) check-crossings BLOCK=nfb_top_nw STAGE=finish)
+	@echo "signoff: the same layouts at the 130 MHz grade"
+	$(call signoff_check,signoff_nfb_slice_130,signoff run signoff/nfb_slice_130.toml$(if $(filter 1,$(RELEASE)), --release))
+	$(call signoff_check,signoff_nfb_top_130,signoff run signoff/nfb_top_130.toml$(if $(filter 1,$(RELEASE)), --release))
+	$(call signoff_check,signoff_nfb_top_nw_130,signoff run signoff/nfb_top_nw_130.toml$(if $(filter 1,$(RELEASE)), --release))
 	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)
 
 # The preamble builder's port count, rewritten for 150 MHz, against release

@@ -86,7 +86,8 @@ none (control, twice)                0          passed
 
 ``make directed-netlist BLOCK=nfb_top`` and ``BLOCK=nfb_top_nw`` run the same
 bench on the final netlist of each top, with the partition's final netlist
-linked in, the kit's cell models and no timing. A netlist has no clear term to
+linked in, the kit's cell models and no timing; ``make signoff`` runs both on
+its final netlists. A netlist has no clear term to
 watch, so the run takes cycle 3 from an RTL run and checks at the pins that
 the access falls in that cycle. A read of ``OUT_STALLS`` then counts one stall
 cycle placed in cycle 1 or 2, and not one placed in cycle 3 or 4. The same
@@ -98,9 +99,9 @@ run          netlists, sha256 (first 16 digits)  result
 ============ =================================== =========================
 RTL                                              15 placements passed,
                                                  53 checks
-nfb_top      top ``a68aed8f8e670c03``,           15 placements passed,
+nfb_top      top ``7d75a0005b53360e``,           15 placements passed,
              partition ``5f2ffecb07ab4593``      28 checks
-nfb_top_nw   top ``4bde0a30299ea44e``,           15 placements passed,
+nfb_top_nw   top ``2c8d13c83dfe2caf``,           15 placements passed,
              partition ``5f2ffecb07ab4593``      28 checks
 ============ =================================== =========================
 
@@ -600,5 +601,8 @@ assertion that its credits never exceed 11.
      - passed for the clock: on the released layout the arm instances'
        registers come 0.161 and 0.170 ns before the top's at slow, within
        0.1 ns of the bottom row's, skew 0.141 ns; the routed pass found
-       the earliest input at 0.338 ns and added nothing. Open: two
-       ``scan_in`` budgets of the arm miss by up to 0.062 ns (nw-03)
+       the earliest input at 0.338 ns and added nothing (nw-03). The arm's
+       two ``scan_in`` misses of 1.6 (up to 0.062 ns) are closed: their legs
+       start at the scan ports, and now run straight below their pins with
+       the repair reading the late budget (nw-04, nw-05); flat timing meets
+       all 402 budget comparisons in release-1.6.1

@@ -328,19 +328,32 @@ its east end. Every partition net that crosses another partition has two
 ``buf_8`` waypoints in the channels, so that it crosses each partition in
 one straight TopMetal1 leg. ``u_slice3``'s nets run west under the notch
 and down over ``u_slice1``, and ``u_slice0``'s straight down over
-``u_slice3`` and ``u_slice2``. At most 155 nets cross a partition, of the
-175 that global routing may lay between its straps (nw-02).
+``u_slice3`` and ``u_slice2``. The arm's nets to and from the scan ports run
+straight down below their pins. In the routed layout 99, 109 and 103 nets
+cross ``u_slice1``, ``u_slice2`` and ``u_slice3`` on TopMetal1, of the 175
+that global routing may lay between the straps (nw-04).
 
-Flat timing of the released derivative meets 400 of the 402 budget
-comparisons: ``scan_in`` of ``u_slice0`` and ``u_slice3`` arrive 5.229 and
-5.186 ns after their partitions' mean clock arrival at slow in func mode,
-over the 5.167 ns, and this is open (nw-03). The earliest input comes
-0.356 ns after the mean. The clock may cross the partitions on TopMetal1,
-and the mean arrival at slow is 3.271 ns at the top's registers and 3.026
-to 3.131 ns in the four partitions, with 0.141 ns of skew. The top's SRAMs
-lead their capture registers by 1.93 ns. On the workload the chip takes
-44.172 mW at 150 MHz, 504.2 nJ a data symbol, and the static drop at the
-top is 0.066% on VDD and 0.067% on VSS (nw-03, release-1.6).
+Both tops hold the partition's budgets as its constraints state them: every
+input within 0.3 to 5.167 ns of the instance's mean clock arrival at its
+registers, every output within 1.5 ns of it, and the reset pin within one
+``clk`` period from ``rst_n``, of which the partition takes 2.0 ns. The
+tops' flows repair against a budget view of the partition, in which every
+input's setup check is the late budget and every output's delay at slow the
+late budget of the top's side (plan, section Port budgets), and delay the
+early inputs to 0.3 ns by passes of their own. Flat timing of release 1.6.1
+meets all 402 budget comparisons in both tops, in both modes at slow, typ
+and fast. The worst margin of each port group in each instance is in
+``doc/acceptance.rst``. The derivative's latest input comes 4.607 ns after
+the mean (``cfg_in`` of ``u_slice3`` at slow) and its earliest 0.307 ns
+(``scan_in`` of ``u_slice2`` at fast). In ``nfb_top`` they are
+4.686 ns (``cfg_in`` of ``u_slice0``) and 0.370 ns (``scan_in`` of
+``u_slice0``).
+
+The clock may cross the partitions on TopMetal1. In the derivative the mean
+arrival at slow is 3.370 ns at the top's registers and 3.188 to 3.274 ns in
+the four partitions. The top's SRAMs lead their capture registers by
+1.93 ns. Power, energy and the static drop of each top at both grades are in
+the README and runs/release-1.6.1.
 
 Supply
 ------

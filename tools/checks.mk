@@ -103,3 +103,20 @@ route-trial:
 	@status=0; for stage in grt $(if $(filter 1,$(TRIAL_DETAILED)),drt); do \
 	  DATABASE=$(TRIAL_DIR)/$$stage.odb timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/check_crossings.tcl \
 	    > $(TRIAL_DIR)/crossings_$$stage.log 2>&1 || status=1; grep '^crossings:' $(TRIAL_DIR)/crossings_$$stage.log; done; exit $$status
+
+# Interfaces of each partition instance, and the stage-by-stage trace of the
+# worst setup path to the pins PINS, at slow on the flow's extraction of
+# STAGE; BUDGET_VIEWS=1 times them against the partition's budget views
+PINS ?=
+BUDGET_VIEWS ?=
+trace_views = $(if $(BUDGET_VIEWS),BUDGET_VIEWS=$(BUILD)/budget)
+.PHONY: interface-paths trace-path
+interface-paths:
+	@$(trace_views) BLOCK=$(BLOCK) DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) STAGE=$(STAGE) \
+	  timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/interface_paths.tcl 2>&1 | \
+	  sed -n '/^Partition interfaces/,$$p'
+trace-path:
+	@[ -n "$(PINS)" ] || { echo "trace-path: name the pins in PINS"; exit 1; }
+	@$(trace_views) PINS="$(PINS)" BLOCK=$(BLOCK) DESIGN=$(DESIGN) BUILD_DIR=$(BUILD) STAGE=$(STAGE) \
+	  timeout 900 laypnr -exit -no_splash -threads $(THREADS) scripts/trace_path.tcl 2>&1 | \
+	  sed -n '/^Worst setup path/,$$p'

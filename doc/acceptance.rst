@@ -6,12 +6,11 @@ of every level with a picture of each, flat timing across the levels in
 every mode and corner, each partition port group's budget beside its flat
 arrival in all four instances, and the partition's port budgets and pins as
 delivered at RTL freeze. Every figure here comes from the run named
-release-1.6 (``runs/release-1.6.rst``), a ``make signoff RELEASE=1`` from a
-clean clone of commit ``d5e6c4d``, which builds the partition and both tops,
-``nfb_top`` and ``nfb_top_nw``. ``make acceptance`` was run in that clone's
-``build/``; ``doc/acceptance/flat_timing.txt`` is ``nfb_top``'s and
-``flat_timing_nfb_top_nw.txt`` the derivative's, which lists two budget
-misses of its arm's ``scan_in``.
+release-1.6.1 (``runs/release-1.6.1.rst``), a ``make signoff RELEASE=1`` from
+a clean clone of commit ``5e4d3bf``, which builds the partition and both
+tops, ``nfb_top`` and ``nfb_top_nw``. ``make acceptance`` was run in that
+clone's ``build/``; ``doc/acceptance/flat_timing.txt`` is ``nfb_top``'s and
+``flat_timing_nfb_top_nw.txt`` the derivative's.
 
 The files in ``doc/acceptance/`` are written by ``make acceptance`` from that
 run's ``build/`` and say so in their first lines; the tables in them come
@@ -66,13 +65,23 @@ Port budgets in all four instances
 The same run compares the latest and the earliest arrival of every
 partition port group, at every pin of every instance, with the group's
 budget, counted from that instance's mean clock arrival at its registers.
-An input must arrive no later than its late limit (6.192 ns; 20 ns for scan
-inputs in shift) and no earlier than its early limit (0.3 ns). An output
-must leave the partition within 1.5 ns of the cycle (7.692 ns less the
-6.192 ns outside; 20 ns in shift) and no earlier than 0 ns. The table in
-``doc/acceptance/flat_timing.txt`` gives, per group, mode and corner, both
-limits and the latest/earliest arrival in ``u_slice0`` to ``u_slice3``, and
-ends with the earliest arrival of each group over everything.
+At 150 MHz an input must arrive no later than 5.167 ns (20 ns for scan
+inputs in shift) and no earlier than 0.3 ns. An output must leave the
+partition within 1.5 ns of the cycle (20 ns in shift) and no earlier than
+0 ns. The table in ``doc/acceptance/flat_timing.txt`` gives, per group, mode
+and corner, both limits and the latest/earliest arrival in ``u_slice0`` to
+``u_slice3``, and ends with the reset margins and the earliest arrival of
+each group over everything.
+
+Both tops meet all 402 comparisons. The table below gives, for each top and
+instance, the worst margin of each port group over both modes and the three
+corners: the late margin is the limit less the latest arrival, the early
+margin the earliest arrival less its limit, inputs and outputs of the group
+taken together. The reset's margin is the setup slack from ``rst_n`` through
+the partition's pin against the top's bound, one ``clk`` period in func and
+10 ns in shift; the reset has no hold check.
+
+.. include:: acceptance/budget_margins.rst
 
 Partition pins and budgets at RTL freeze
 ----------------------------------------

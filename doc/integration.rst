@@ -11,7 +11,7 @@ where it stood in release 1.3 (area-02). Release 1.5 keeps that outline and
 every pin: it changes the clock (150 MHz), the partition's clock lead and its
 insertion delay, and the budgets that follow the period.
 
-These notes describe release 1.6, whose partition is release 1.5's,
+These notes describe release 1.6.1, whose partition is release 1.5's,
 unchanged, built from the RTL of that release. Later
 RTL changes need a reason from a report, a review or a failing test, and the
 views below are rebuilt from the RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
@@ -375,7 +375,7 @@ their drops add.
 level       share  at 1.2 V nominal  measured
 =========== ====== ================= ======================================
 partition   1.5%   18 mV             VDD 0.027%, VSS 0.029% (release-1.5)
-top         1.0%   12 mV             VDD 0.076%, VSS 0.086% (release-1.6)
+top         1.0%   12 mV             VDD 0.067%, VSS 0.070% (release-1.6.1)
 =========== ====== ================= ======================================
 
 Sign-off feeds the partition over its TopMetal1 pins and the top over its
@@ -564,8 +564,8 @@ The top's clock tree reads that delay from the Liberty and balances its own
 registers against the partitions' registers. Because the port budgets count
 from the mean arrival at the partition's registers, the top must keep that
 balance for the budgets to hold. In flat timing at slow in func mode the
-mean arrival is 3.334 ns at the top's registers and 3.217 to 3.258 ns in the
-four partitions (release-1.6; 3.039 and 2.967 to 3.013 ns in release 1.5),
+mean arrival is 3.164 ns at the top's registers and 2.984 to 3.055 ns in the
+four partitions (release-1.6.1; 3.334 and 3.217 to 3.258 ns in release 1.6),
 and the top's ``clk`` pin meets one ``sg13g2_buf_8``. Balanced against the
 partitions, the top's registers came 2.375 ns after its own SRAMs at slow in
 release 1.5, which the SRAM inputs paid for. Release 1.6 delays the SRAM
@@ -605,7 +605,7 @@ While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
 Metal-only changes
 ------------------
 
-Release 1.6 is the base for fixes that change metal and via masks only.
+Release 1.6.1 is the base for fixes that change metal and via masks only.
 Each level carries spare cells for them (*Nitratine-FB plan*, section Spare
 cells), and the ID register's revision byte can be changed on metal
 (section Revision). ``make check-spares BLOCK=... STAGE=finish`` lists every
@@ -626,15 +626,18 @@ digests that ``make handoff`` writes into ``build/handoff/BLOCK/BLOCK.base.txt``
 with those of the release record:
 
 ==============  ====================================================================
-level           ``base_sha256`` of release 1.6 (release-1.6)
+level           ``base_sha256`` of release 1.6.1 (release-1.6.1)
 ==============  ====================================================================
 ``nfb_slice``   ``09e3e00e7896284d390929715ac2ae8ad83c4bb115669c3182b681431e872a20``
-``nfb_top``     ``afd5fb179a432433939bce6fe5ce0226f6c7fb3c085220b6bddc2f9ca3e91ef4``
-``nfb_top_nw``  ``88f7945b1f0e4c3e64ba551f7f9a293bafe64282fc9e3ad7b3e3e779f949a0e6``
+``nfb_top``     ``55c789bcde191202a7fad87c661e04625cb6d2b48e70e01118b7a838c91f20c2``
+``nfb_top_nw``  ``d3eb3d2291839472027d4f1d65b48214a2308d683d5b8daa2a5a7b461b80db32``
 ==============  ====================================================================
 
-The partition's digest is release 1.5's; ``nfb_top`` had
-``47b9a194f05b4f0c79e806ed2c7ad59d3ace5d512afea8c574139026ddf3a56e`` in 1.5.
+The partition's digest is release 1.5's. ``nfb_top`` had
+``afd5fb179a432433939bce6fe5ce0226f6c7fb3c085220b6bddc2f9ca3e91ef4`` in 1.6
+and ``47b9a194f05b4f0c79e806ed2c7ad59d3ace5d512afea8c574139026ddf3a56e`` in
+1.5, and ``nfb_top_nw``
+``88f7945b1f0e4c3e64ba551f7f9a293bafe64282fc9e3ad7b3e3e779f949a0e6`` in 1.6.
 
 The digest covers every GDS layer but Metal1 to TopMetal2 and their vias,
 that is the wells, implants, active, poly and contacts of every cell and
@@ -648,8 +651,8 @@ make rules, the patch script and the splice of the new wires into the
 start's DEF, stands at its commit ``d911020``: the stage checked the start's
 base-layer digest, moved the pins of spares and tie twins, held every other
 net as fixed shapes, routed the touched nets on Metal2 and Metal3 and
-spliced them back. A change to release 1.6 takes that flow from there, with
-the start and its digest set to 1.6's, and the traps that 1.2 met:
+spliced them back. A change to release 1.6.1 takes that flow from there, with
+the start and its digest set to 1.6.1's, and the traps that 1.2 met:
 
 - The router reroutes a touched net whole. The clock leaf that gained the
   new flop lost its Metal4 jumper that way, and Via3 and Metal4 changed,

@@ -442,7 +442,12 @@ waypoints of the arm's nets (478 ``sg13g2_buf_8``, 11,275 um2) and the
 repeaters of their longer wires. At 373.19 um the strip came to 62.8%, and
 once the waypoints were in, 64.3% (nw-01). The strip is therefore sized from
 the derivative's own placement, 0.3252 mm2 / 0.62 = 0.5245 mm2 free, a strip
-of 382.74 um, which placed at 61.9%.
+of 382.74 um, which placed at 61.9%. Release 1.6.1 takes the first
+placement's stray buffers off the crossing nets (nw-04), and the placed cells
+fell to 0.3224 mm2, 61.46%: 0.04 point under the window. A row of strip is
+1.2 points here (2,640 um by 3.78 um of 0.5245 mm2), so one row less gives
+62.65%, and no strip height on the row grid lands within half a point of
+62% with this logic. The miss is listed.
 
 ==================================== ====================== ===========
 figure                               size                   area (mm2)

@@ -8,7 +8,8 @@ Release 1.6.1 is commit ``5e4d3bf``. From a clean clone of it, with
 each level with ``--release`` at 6.667 ns (``nfb_slice`` 30 checks,
 ``nfb_top`` and ``nfb_top_nw`` 31 each, record included) and again with
 each level's 130 MHz configuration. The project's own checks passed
-all 23. ``signoff/pending`` lists nothing. The partition's base-layer
+all 23. ``signoff/pending`` lists one item found after the run, the
+derivative's starting utilization (below). The partition's base-layer
 digest from that build is release 1.5's, ``09e3e00e…``, and its LEF and
 Liberty are 1.6's. The testbench is the locked copy and ``signoff lock``
 passes.
@@ -158,6 +159,16 @@ stricter antenna deck ran.
 
 What the release does not cover
 -------------------------------
+
+- The derivative's starting utilization misses its window: 61.46% of the
+  strip's free area at placement, against 61.5 to 62.5%. The release run
+  checks the floorplan at the finished stage, where utilization is only a
+  note, and passed; the CI trial after it checks at placement and failed
+  there. Taking the stray buffers off the crossing nets (nw-04) took
+  1,892 um2 of cells out (1.6: 61.82%), and one row less of strip would
+  give 62.65%, so no strip height on the row grid meets the window with
+  this logic. The item is listed in ``signoff/pending``, which the floorplan
+  check reads.
 
 - The second BICM skid before each partition is not placed (nw-06).
 - The shortest period was not measured again.

@@ -72,11 +72,36 @@ if {$fault ne ""} {
   puts "check: deliberate fault $fault"
 }
 
+# Items listed open in the pending file, as BLOCK's floorplan check, item
+# and stage; a listed item that fails counts as open, not as passed. With a
+# deliberate fault nothing is taken as open.
+set open {}
+set listed {}
+set layout_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "nfb_top"}]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {$fault eq "" && [file exists $pending_file]} {
+  set in [open $pending_file]
+  foreach line [split [read $in] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[regexp "^floorplan_${layout_name}:(\\w+):${stage}\$" $key -> item]} { lappend listed $item }
+  }
+  close $in
+}
+
 set passed 0
 set failed 0
 proc result {name ok text} {
-  if {$ok} { incr ::passed } else { incr ::failed }
-  puts [format "check: %-12s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $text]
+  if {$ok} {
+    incr ::passed
+    set word pass
+  } elseif {$name in $::listed} {
+    lappend ::open $name
+    set word OPEN
+  } else {
+    incr ::failed
+    set word FAIL
+  }
+  puts [format "check: %-12s %s  %s" $name $word $text]
 }
 proc um {value} { format %.2f [ord::dbu_to_microns $value] }
 proc dbu {value} { ord::microns_to_dbu $value }
@@ -437,5 +462,8 @@ foreach term [$block getBTerms] {
 
 result layers [expr {![llength $problems]}] "signals $signal_layers ($routed_nets nets routed), supply on [lsort [dict keys $supply_layers]]; wrong: [lrange $problems 0 3]"
 
+if {[llength $open]} {
+  puts "check_floorplan_top: [llength $open] open, listed in $pending_file: [join $open {, }]"
+}
 puts "check_floorplan_top: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -36,6 +36,7 @@ checks=(
   "early_nfb_top_nw|signoff run signoff/nfb_top_nw.toml --early build/nfb_top_nw/place.def --out $out/early-nfb_top_nw"
   "floorplan_nfb_top_nw|make check-floorplan BLOCK=nfb_top_nw STAGE=place"
   "floorplan_faults_nfb_top_nw|make floorplan-faults BLOCK=nfb_top_nw STAGE=place"
+  "floorplan_pending_bad_input|PENDING=/dev/null make check-floorplan BLOCK=nfb_top_nw STAGE=place | grep 'utilization  *FAIL' && ! PENDING=/dev/null make check-floorplan BLOCK=nfb_top_nw STAGE=place"
   "crossings_nfb_top_nw|make check-crossings BLOCK=nfb_top_nw STAGE=drt"
   "crossings_bad_input|TRIAL_WAYPOINTS='u_slice0 {{u_slice3 u_slice2} 1400.0 2600.0} u_slice3 {{u_slice2} 1400.0 2600.0}' make place BLOCK=nfb_top_nw BUILD=build/nfb_top_nw_trial && ! make route-trial BLOCK=nfb_top_nw BUILD=build/nfb_top_nw_trial TRIAL_DETAILED=0 > $out/crossings_trial.txt; cat $out/crossings_trial.txt; grep -q 'u_slice2 *FAIL' $out/crossings_trial.txt"
   "views_nfb_top_nw|make finish BLOCK=nfb_top_nw"

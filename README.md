@@ -26,7 +26,8 @@ levels at 6.667 ns, goals included, and again at all three levels with each
 level's 130 MHz configuration. The project's own checks passed
 all 23 (runs/release-1.6.1). Flat timing meets all 402 partition budget
 comparisons in both tops, in every mode and corner, and flat hold is at
-least +0.05 ns in both. The function, interface, testbench (locked as 1.2
+least +0.05 ns in both. One target is missed and listed: the derivative's
+starting utilization, 61.46% against 61.5 to 62.5% (Closed and open). The function, interface, testbench (locked as 1.2
 has it), `ID` 0x4E464202 and revision 0x02 are 1.5's, and the partition's
 base-layer digest is 1.5's (`09e3e00e...`). Every figure below comes from
 that run unless the table names another; records, notes and this README
@@ -135,7 +136,7 @@ same release run.
 | partition budgets in all four instances, every mode and corner | inputs 0.3 to 5.167 ns, outputs within 1.5 ns | | 402 of 402; latest input 4.686 ns, earliest 0.370 ns | 402 of 402; latest input 4.607 ns, earliest 0.307 ns |
 | energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 94.6 nJ; 98.6 at 130 MHz | 507.8 nJ; 529.2 at 130 MHz | 503.0 nJ; 524.8 at 130 MHz |
 | power on the workload, typical, the chip by one sign-off print | 19.0 / 93.7 mW | 8.288 mW; 7.489 at 130 MHz | 44.491 mW; 40.186 at 130 MHz | 44.071 mW; 39.849 at 130 MHz |
-| starting utilization | 63% partition, 62% strip, within half a point | 63.1% at the floorplan | 62.1% at placement | 61.8% at placement |
+| starting utilization | 63% partition, 62% strip, within half a point | 63.1% at the floorplan | 62.1% at placement | 61.46% at placement: missed, listed (under Closed and open) |
 | die area | partition 1,137,630 um2; `nfb_top` box 8,604,920 um2; `nfb_top_nw` box 2,640 x at most 3,322.7 um (8,771,920 um2) and L at most 7 mm2 | 1,300 x 875.1 um | L 6.071 mm2 in 3,980 x 2,162.04 um | L 6.066 mm2 in 2,640 x 3,257.84 um (8,600,698 um2) |
 | hold cells | `nfb_top` at most 95, `nfb_top_nw` at most 207 (1.6) | | 91 | 184 |
 | clock trees at slow | port registers near the mean | latency 1.818, skew 0.110 ns | latency 3.164, skew 0.156 ns; SRAM lead 1.93 ns | latency 3.371, skew 0.144 ns; SRAM lead 1.93 ns |
@@ -188,6 +189,15 @@ the partition unchanged:
 
 Open, with figure and cause:
 
+- The derivative's starting utilization is 61.46% at placement, 0.04 point
+  under the window of 61.5 to 62.5%. Taking the first placement's stray
+  buffers off the crossing nets (runs/nw-04) took 1,892 um2 of cells out of
+  the strip (1.6: 61.82%). A strip one row lower would stand at 62.65%, so
+  no strip height on the row grid meets the window with this logic. The
+  floorplan check at placement lists the item as open from
+  `signoff/pending` (CI's `floorplan_pending_bad_input` shows it failing
+  without the list). The release run checks the floorplan at the finished
+  stage, where utilization is a note, so it did not meet the miss; CI did.
 - The second BICM skid before each partition stands at the strip's west
   end, beside the first. Placed in the channel below an arm partition's
   pins, it did not hold its place: the channel's rows beside the halos are

@@ -291,8 +291,12 @@ relative to the checkout, the kit as `$PDK_ROOT/...` and its flow platform as
 `$FLOW_HOME/...`. It also builds `nfb_top_nw` through detailed routing, with
 its floorplan faults, its crossing check and `crossings_bad_input`, which
 passes only if the crossing check fails on a trial with both arms' nets over
-`u_slice2`. From a clean clone of `b63c2a3` with an empty `HOME` it passed 43
-of 43 in 16 minutes.
+`u_slice2`. It also runs STATUS[3]'s stall-cycle run on both tops' netlists
+and its fault, and bad inputs of the budget view, the margin table and the
+floorplan check's list of open items. From a clean clone of `bd1c5aa` with
+an empty `HOME` it passed 49 of 49 in 14 minutes; on `284ed0b` it had
+failed one, the derivative's floorplan check at placement, which found the
+utilization miss now listed.
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

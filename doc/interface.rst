@@ -352,7 +352,7 @@ Top registers are 32 bits wide.
    * - 0x000
      - ID
      - ro
-     - 0x4E464202
+     - 0x4E464203
      - identification, [7:0] the revision
    * - 0x001
      - CTRL
@@ -457,6 +457,11 @@ Top registers are 32 bits wide.
      - ro
      - 0
      - stall cycles on ``ifft_*``, saturating at 2^32 - 1
+   * - 0x040 to 0x045
+     - MBIST_*
+     -
+     - 0
+     - the top's memory-test controller, see Memory test
    * - 0x100 to 0x4FF
      - slice registers
      -
@@ -479,6 +484,7 @@ that OUT_STALLS counts. A write to STATUS with ``reg_wdata[3]`` = 1 clears it,
 and a stall in the same cycle leaves it set. A write with bit 3 at 0, a write
 to another address and a read leave it as it is. The other STATUS bits are read
 only. Revision 0x02 added the flag, as a metal-only change of revision 0x01.
+Revision 0x03 adds the memory test (0x5C02 in the partitions).
 
 The revision in ``ID[7:0]`` names the function of the registers, not the
 masks. A release that changes no register, such as one that only lowers
@@ -505,8 +511,8 @@ not the value in use.
    * - 0x00
      - ID
      - ro
-     - 0x5C01
-     - identification
+     - 0x5C02
+     - identification, [7:0] the revision
    * - 0x01
      - TI_CELLS
      - rw shadow
@@ -569,6 +575,11 @@ not the value in use.
      - ro
      - 840
      - N in use
+   * - 0x20 to 0x25
+     - MBIST_*
+     -
+     - 0
+     - the partition's memory-test controller, see Memory test
    * - 0x40 + 4p
      - PLP_MODE[p]
      - rw
@@ -972,6 +983,230 @@ order is free. A change of the pilots in traffic also changes the cells that a
 slice's symbols need, so write it while the scheduler is stopped or together
 with a commit of matching n_s.
 
+Memory test
+-----------
+
+Every SRAM can be tested at speed through its own BIST port. One controller in
+each partition tests the partition's five banks, and one in the top tests the
+top's three SRAMs (the pilot map and the two L1 buffers). The five controllers
+are independent. Each one drives its macros in parallel from one row counter
+and one data pattern, compares every read with the expected word, and keeps a
+fail flag for each macro and the first failure's macro, row and element. A
+test leaves the memories holding test patterns, so it is run only after
+``rst_n`` and before any traffic, and it is ended by ``rst_n``.
+
+Running a test
+~~~~~~~~~~~~~~
+
+1. Assert and release ``rst_n``. Send no traffic: no BICM or L1 cell, no
+   pilot map access and no write that sets ``CTRL.RUN``.
+2. Optionally write ``MBIST_INJECT_ROW`` and ``MBIST_INJECT_BIT`` (see Fail
+   injection).
+3. Write ``MBIST_CTRL`` with START = 1, to the top at 0x040 and to each
+   slice at slice register 0x20, in any order.
+4. Poll ``MBIST_STATUS`` until DONE = 1, and read ``MBIST_FAIL`` and
+   ``MBIST_CYCLES``.
+5. Assert ``rst_n``, which clears every memory-test register. Load the pilot
+   map again before you set ``CTRL.RUN``.
+
+A start is accepted only while the unit is as ``rst_n`` left it. The
+partition refuses it once it has taken a BICM cell or seen ``req_first``
+since ``rst_n``, and the top once it has taken an L1 cell, performed a
+register access to the pilot map window (0x800 to 0xBFF) or taken a write
+of 1 to ``CTRL.RUN``. A start is also refused while a test runs and after one
+has ended, until ``rst_n``. A refused start sets REFUSED and changes nothing
+else: the memories, the traffic and the rest of the status are as before.
+Only ``rst_n`` clears REFUSED.
+
+Registers
+~~~~~~~~~
+
+The controller's registers are 16 bits wide at both levels. In the top they
+lie at 0x040 to 0x045 and read 0 in bits 31:16. In a partition they are slice
+registers 0x20 to 0x25, reached through the top at 0x120 + 0x100s to
+0x125 + 0x100s. All of them reset to 0 with ``rst_n`` and keep their values
+through ``reg_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 10 50
+
+   * - top
+     - slice
+     - name
+     - access
+     - meaning
+   * - 0x040
+     - 0x20
+     - MBIST_CTRL
+     - rw
+     - [0] START: write 1 to start a test, reads 0. [1] INJECT: the test
+       applies the fail injection that the two INJECT registers name
+   * - 0x041
+     - 0x21
+     - MBIST_STATUS
+     - ro
+     - [0] BUSY, [1] DONE, [2] REFUSED, [3] FAIL (some macro failed), [8+m]
+       macro m failed
+   * - 0x042
+     - 0x22
+     - MBIST_FAIL
+     - ro
+     - first failure: [8:0] row, [12:9] element, [15:13] macro. Reads 0
+       while FAIL = 0
+   * - 0x043
+     - 0x23
+     - MBIST_CYCLES
+     - ro
+     - ``clk`` cycles of the test so far, 11,268 once a test is done
+   * - 0x044
+     - 0x24
+     - MBIST_INJECT_ROW
+     - rw
+     - [8:0] row, [12:9] element of the fail injection
+   * - 0x045
+     - 0x25
+     - MBIST_INJECT_BIT
+     - rw
+     - [5:0] bit, [10:8] macro of the fail injection
+
+Macro m of a partition is bank m (0 to 4). In the top, macro 0 is the pilot
+map and macros 1 and 2 are the L1 buffers of even and odd words. A bit index
+beyond a macro's width (32 bits in a partition, 64 in the top) and a macro
+number beyond the controller's macros match no bit.
+
+Writing MBIST_CTRL with START = 0 only sets INJECT. A write with START = 1
+sets INJECT as well and then applies the start rule above. BUSY is 1 from the
+accepted start until DONE is set. FAIL and the macro flags collect every
+failing compare of the test, so a test runs to its end whatever it finds.
+When several macros fail in the first failing compare, MBIST_FAIL names the
+lowest macro number.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- over rows 0 to 511, run once with a solid background
+and once with a checkerboard, followed by a mask element. An element makes
+its operations on one row before it moves to the next row, in the direction
+given. The data value d of an operation is the value written or expected in
+every bit of a solid word. In a checkerboard word, bit i of row r holds
+d xor ((i + r) mod 2).
+
+======= ============ ========= ======================= ========
+element background   direction operations on each row  accesses
+======= ============ ========= ======================= ========
+0       solid        up        write 0                 512
+1       solid        up        read 0, write 1         1,024
+2       solid        up        read 1, write 0         1,024
+3       solid        down      read 0, write 1         1,024
+4       solid        down      read 1, write 0         1,024
+5       solid        up        read 0                  512
+6       checkerboard up        write 0                 512
+7       checkerboard up        read 0, write 1         1,024
+8       checkerboard up        read 1, write 0         1,024
+9       checkerboard down      read 0, write 1         1,024
+10      checkerboard down      read 1, write 0         1,024
+11      checkerboard up        read 0                  512
+12      checkerboard up        masked write 1, read    1,024
+======= ============ ========= ======================= ========
+
+Up runs from row 0 to 511 and down from 511 to 0. Every write of elements 0
+to 11 writes the whole word, with every bit-mask bit at 1. Element 12 writes
+d = 1 with the bit mask set on one cell c of the word only, and then reads
+the whole word, which must hold d = 1 in cell c and d = 0 elsewhere. The
+cell is the unit that the macro's own writer masks, and it rotates with the
+row:
+
+============================ ======== ==================
+macro                        cell     c at row r
+============================ ======== ==================
+partition bank               16 bits  r mod 2
+pilot map                    32 bits  r mod 2
+L1 buffer                    16 bits  r mod 4
+============================ ======== ==================
+
+Cell c holds bits from 16c (or 32c) upward. Every bit-mask bit is therefore
+1 in some writes and 0 in others while its data bit changes, so a mask bit
+stuck at either value fails.
+
+Timing of a test
+~~~~~~~~~~~~~~~~
+
+The test makes one access in every cycle, 22 accesses a row and 11,264 in
+all. Counting the ``clk`` edge at which the controller takes the start as
+edge 0:
+
+* ``A_BIST_EN`` of every macro rises at edge 0, and the macros make no access
+  at edge 1.
+* Access k (k = 0 to 11,263, in the order of the table) is made at edge
+  k + 2.
+* The macros make no access at edge 11,266, and ``A_BIST_EN`` falls at that
+  edge.
+* The read of access k is compared at edge k + 4, so the last compare and
+  DONE = 1 come at edge 11,267.
+
+MBIST_CYCLES counts the edges from edge 0 to the current one, and reads
+11,268 after a complete test. At 150 MHz a test takes 75.1 us, and at
+130 MHz 86.7 us. A partition takes the start at the edge at which it would
+perform a register write sent in the same cycle (two edges after the cycle
+of the ``cfg_*`` write). The top takes it at the edge at which its register
+file performs the write.
+
+Fail injection
+~~~~~~~~~~~~~~
+
+With INJECT = 1, the compare of the read in element e at row r inverts the
+expected value of bit b of macro m, where r and e are MBIST_INJECT_ROW's
+fields and b and m MBIST_INJECT_BIT's. On good memories that compare fails
+and no other, so the test ends with FAIL = 1, only macro m's flag set, and
+MBIST_FAIL naming macro m, row r and element e. An element without a read
+(0 and 6), or a macro or bit that does not exist, makes no compare fail. The
+compare uses the injection registers' values of its own cycle.
+
+During and after a test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the accepted start until the next ``rst_n`` the unit is in its test
+window:
+
+* A partition holds ``bicm_ready`` at 0 from edge 1 on, and ``slice_ready``
+  stays 0.
+* The top holds ``bicm_l1_ready`` at 0 from edge 1 on and sends no beat. A
+  write to CTRL leaves RUN at 0.
+* A register access to the pilot map window is acknowledged, has no effect
+  and reads 0.
+* Every other register works as usual. The other ports are unchanged.
+
+A transfer that ends at edge -1 or earlier refuses the start. A BICM or L1
+cell that is transferred at edge 0 or edge 1, while ready is still 1, has no
+effect on the test or its status. It does not reach the memories, and
+``rst_n`` drops it.
+
+The functional enables of the macros are held low in the whole window. After
+DONE the memories hold the patterns of element 12, and the unit still takes
+no transfer. ``rst_n`` ends the window. The memories' contents are then
+undefined, so you must load the pilot map again.
+
+Resets and scan during a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` during a test ends it at once and clears every memory-test
+register. The macros' BIST enables fall with the reset, and ``A_BIST_EN``
+falls at the next ``clk`` edge (``clk`` runs during reset), so no access
+meets the change of ``A_BIST_EN``. The memories' contents are undefined
+afterwards.
+
+``reg_rst_n`` alone does not touch the test. It runs on, and you can read
+its status once the register port is out of reset.
+
+In ``scan_mode`` every macro's ``A_BIST_EN`` and ``A_BIST_MEN`` are held at 0,
+so shift and capture never reach a memory through its BIST port.
+
+The kit's macros allow no access in the cycle before or after ``A_BIST_EN``
+changes, and the functional ``A_MEN`` must stay low while ``A_BIST_EN`` is
+1. Each SRAM wrapper holds an assertion of both rules, which every simulation
+of the RTL checks.
+
 Meeting points
 --------------
 
@@ -1028,6 +1263,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Not acknowledged and not started. A request still held when the reset
        ends is performed then, so a write held through the reset can be
        performed twice.
+   * - memory-test start and a BICM or L1 transfer
+     - A transfer that ends at edge -1 or earlier refuses the start. One that
+       ends at edge 0 or 1 is taken and has no effect (see Memory test).
+   * - START while a test runs or after it
+     - Refused. REFUSED is set, and the test and the rest of its status go on.
+   * - pilot map access in a test window
+     - Acknowledged, with no effect, and reads 0.
 
 Resets
 ------
@@ -1036,7 +1278,7 @@ Resets
 preamble builder, merge and output queue, and each partition through its own
 reset synchronizer. Every register takes its reset value, counters clear,
 stored cells are dropped and the TI multiplier restarts at 1. SRAM contents are
-kept, so the pilot map survives. During and after ``rst_n`` the ports show
+kept, so the pilot map survives, except after a memory test (see Memory test). During and after ``rst_n`` the ports show
 ``bicm_ready`` = 0, ``bicm_l1_ready`` = 0, ``ifft_valid`` = 0 and
 ``slice_ready`` = 0. ``ifft_first`` and ``ifft_preamble`` are 0 from reset
 until the first beat, while ``ifft_iq`` is not reset and is undefined until

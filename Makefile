@@ -370,7 +370,7 @@ spare_options_nfb_slice := --groups 46 --region lane_queue 'u_slice_mem\.u_lane_
 spare_options_nfb_top := --groups 46 \
   --region merge 'u_merge\.' 40 --region scheduler 'u_scheduler\.' 40 \
   --region preamble 'u_preamble\.(?!g_buffer|captured)' 40 --region register_port 'u_reg_port\.' 40 \
-  --revision u_regs.u_revision.g_bit 0x02 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  --revision u_regs.u_revision.g_bit 0x03 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 spare_options_nfb_top_nw = $(spare_options_nfb_top)
 .PHONY: check-spares
 check-spares:

@@ -3,6 +3,7 @@
  "files": [
   "rtl/common/nfb_pkg.sv",
   "rtl/common/nfb_clock_gate.sv",
+  "rtl/common/nfb_mbist.sv",
   "rtl/common/nfb_reset_sync.sv",
   "rtl/common/nfb_sram_512x32.sv",
   "rtl/common/nfb_sram_512x64.sv",

@@ -5,6 +5,7 @@ module nfb_bank_ctrl
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_mode,
   input  logic                            prefetch_valid,
   input  logic [BANKS-1:0]                prefetch_bank,
   input  logic [BANK_ADDR_BITS-1:0]       prefetch_row,
@@ -25,7 +26,16 @@ module nfb_bank_ctrl
   input  logic                            scatter_half,
   input  logic [CELL_BITS-1:0]            scatter_cell,
   output logic [BANKS-1:0]                scatter_busy,
-  output logic [BANKS*BANK_DATA_BITS-1:0] capture
+  output logic [BANKS*BANK_DATA_BITS-1:0] capture,
+  input  logic                            bist_hold,
+  input  logic                            bist_enable,
+  input  logic                            bist_select,
+  input  logic                            bist_write,
+  input  logic                            bist_read,
+  input  logic [BANK_ADDR_BITS-1:0]       bist_row,
+  input  logic [1:0]                      bist_data,
+  input  logic [2*BANKS-1:0]              bist_mask,
+  input  logic                            bist_capture
 );
 
   logic [BANKS-1:0] prefetch_wants;
@@ -75,13 +85,22 @@ module nfb_bank_ctrl
     assign cell_data = write_wins[b] ? write_cell : scatter_cell;
 
     nfb_sram_512x32 u_sram (
-      .clk   (clk),
-      .enable (enable),
-      .write (write),
-      .addr  (address),
-      .wdata ({cell_data, cell_data}),
-      .wmask ({{CELL_BITS{half}}, {CELL_BITS{~half}}}),
-      .rdata (read_data)
+      .clk         (clk),
+      .scan_mode   (scan_mode),
+      .enable      (enable),
+      .write       (write),
+      .addr        (address),
+      .wdata       ({cell_data, cell_data}),
+      .wmask       ({{CELL_BITS{half}}, {CELL_BITS{~half}}}),
+      .rdata       (read_data),
+      .hold        (bist_hold),
+      .bist_enable (bist_enable),
+      .bist_select (bist_select),
+      .bist_write  (bist_write),
+      .bist_read   (bist_read),
+      .bist_row    (bist_row),
+      .bist_data   (bist_data),
+      .bist_mask   (bist_mask[2*b +: 2])
     );
 
     // Note a read on this edge
@@ -93,14 +112,14 @@ module nfb_bank_ctrl
       end
     end
 
-    // Capture the read data
+    // Capture the read data, also after a read of the memory test
     // Each read data bit drives this flop alone, because the SRAM access leaves little of the cycle.
-    // The clock gate takes the registered read_issued for the same reason. The lane queue and the
-    // read stream use capture only in the cycle after a read of that bank.
+    // The clock gate takes the registered read_issued and bist_capture for the same reason. The lane
+    // queue and the read stream use capture only in the cycle after a read of that bank.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         capture[BANK_DATA_BITS*b +: BANK_DATA_BITS] <= '0;
-      end else if (read_issued) begin
+      end else if (read_issued || bist_capture) begin
         capture[BANK_DATA_BITS*b +: BANK_DATA_BITS] <= read_data;
       end
     end

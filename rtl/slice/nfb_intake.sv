@@ -6,6 +6,7 @@ module nfb_intake
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 settle,
+  input  logic                 hold,
   input  logic                 bicm_valid,
   input  logic [CELL_BITS-1:0] bicm_cell,
   output logic                 bicm_ready,
@@ -77,14 +78,14 @@ module nfb_intake
     end
   end
 
-  // Offer ready only with room for the skid cell and the next transfer
+  // Offer ready only with room for the skid cell and the next transfer, and never in a memory test
   // The sender may transfer in this cycle and the next before it sees ready fall,
   // so ready stays high only while the FIFO can still take both.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bicm_ready <= 1'b0;
     end else begin
-      bicm_ready <= (count_next + {{POINTER_BITS{1'b0}}, bicm_ready}) < (POINTER_BITS + 1)'(DEPTH);
+      bicm_ready <= (count_next + {{POINTER_BITS{1'b0}}, bicm_ready}) < (POINTER_BITS + 1)'(DEPTH) && !hold;
     end
   end
 

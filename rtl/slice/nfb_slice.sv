@@ -63,6 +63,19 @@ module nfb_slice
   logic [16*PLPS-1:0]           plp_header;
   logic [LANES-1:0]             sample_valid;
   logic [IQ_BITS*LANES-1:0]     sample;
+  logic                         traffic_seen;
+  logic [15:0]                  mbist_read_data;
+  logic                         mbist_window;
+  logic                         bist_hold;
+  logic                         bist_enable;
+  logic                         bist_select;
+  logic                         bist_write;
+  logic                         bist_read;
+  logic [BANK_ADDR_BITS-1:0]    bist_row;
+  logic [1:0]                   bist_data;
+  logic [2*BANKS-1:0]           bist_mask;
+  logic                         bist_capture;
+  logic [BANKS*BANK_DATA_BITS-1:0] bank_capture;
 
   // Synchronize the reset
   nfb_reset_sync u_reset_sync (
@@ -106,6 +119,7 @@ module nfb_slice
     .clk        (clk),
     .rst_n      (core_rst_n),
     .settle     (settle),
+    .hold       (mbist_window),
     .bicm_valid (bicm_valid),
     .bicm_cell  (bicm_cell),
     .bicm_ready (bicm_ready),
@@ -139,6 +153,7 @@ module nfb_slice
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
     .in_valid            (stored_valid),
     .in_cell             (stored_cell),
     .in_ready            (stored_ready),
@@ -158,7 +173,17 @@ module nfb_slice
     .active_ti_cells     (active_ti_cells),
     .first_block_done    (first_block_done),
     .underrun            (underrun),
-    .short_symbol        (short_symbol)
+    .short_symbol        (short_symbol),
+    .bist_hold           (bist_hold),
+    .bist_enable         (bist_enable),
+    .bist_select         (bist_select),
+    .bist_write          (bist_write),
+    .bist_read           (bist_read),
+    .bist_row            (bist_row),
+    .bist_data           (bist_data),
+    .bist_mask           (bist_mask),
+    .bist_capture        (bist_capture),
+    .capture             (bank_capture)
   );
 
   // Map the lanes
@@ -221,7 +246,47 @@ module nfb_slice
     .dummy_inserted      (dummy_inserted),
     .underrun            (underrun),
     .short_symbol        (short_symbol),
-    .frame_error         (frame_error)
+    .frame_error         (frame_error),
+    .mbist_read_data     (mbist_read_data)
+  );
+
+  // Note traffic since reset, which refuses a memory test
+  // A cell in the intake or a req_first in the input register counts at once, so a transfer that ended at
+  // the edge before the start refuses it.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      traffic_seen <= 1'b0;
+    end else if (!intake_empty || request_first) begin
+      traffic_seen <= 1'b1;
+    end
+  end
+
+  // Test the banks
+  nfb_mbist #(
+    .MACROS     (BANKS),
+    .WIDTH      (BANK_DATA_BITS),
+    .QUAD_CELLS ('0),
+    .BASE       (8'h20)
+  ) u_mbist (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .register_write (config_select && config_write),
+    .address        (config_address),
+    .write_data     (config_data),
+    .read_data      (mbist_read_data),
+    .fresh          (!traffic_seen && intake_empty && !request_first),
+    .window         (mbist_window),
+    .hold           (bist_hold),
+    .bist_enable    (bist_enable),
+    .bist_select    (bist_select),
+    .bist_write     (bist_write),
+    .bist_read      (bist_read),
+    .bist_row       (bist_row),
+    .bist_data      (bist_data),
+    .bist_mask      (bist_mask),
+    .bist_capture   (bist_capture),
+    .capture        (bank_capture)
   );
 
   // Leave the scan chains to layout

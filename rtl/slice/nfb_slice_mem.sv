@@ -6,6 +6,7 @@ module nfb_slice_mem
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   scan_mode,
   input  logic                   in_valid,
   input  logic [15:0]            in_cell,
   output logic                   in_ready,
@@ -25,7 +26,17 @@ module nfb_slice_mem
   output logic [9:0]             active_ti_cells,
   output logic                   first_block_done,
   output logic                   underrun,
-  output logic                   short_symbol
+  output logic                   short_symbol,
+  input  logic                   bist_hold,
+  input  logic                   bist_enable,
+  input  logic                   bist_select,
+  input  logic                   bist_write,
+  input  logic                   bist_read,
+  input  logic [BANK_ADDR_BITS-1:0] bist_row,
+  input  logic [1:0]             bist_data,
+  input  logic [2*BANKS-1:0]     bist_mask,
+  input  logic                   bist_capture,
+  output logic [BANKS*BANK_DATA_BITS-1:0] capture
 );
 
   logic                            read_busy;
@@ -67,7 +78,6 @@ module nfb_slice_mem
   logic                            scatter_half;
   logic [CELL_BITS-1:0]            scatter_cell;
   logic [BANKS-1:0]                scatter_busy;
-  logic [BANKS*BANK_DATA_BITS-1:0] capture;
 
   // Write the time interleaver in place
   nfb_ti_write u_ti_write (
@@ -122,7 +132,7 @@ module nfb_slice_mem
     .symbol_cells       (symbol_cells),
     .symbol_take        (symbol_take),
     .cell_valid         (cell_valid),
-    .cell_data               (cell_data),
+    .cell_data          (cell_data),
     .cell_take          (cell_take)
   );
 
@@ -134,7 +144,7 @@ module nfb_slice_mem
     .symbol_cells  (symbol_cells),
     .symbol_take   (symbol_take),
     .cell_valid    (cell_valid),
-    .cell_data          (cell_data),
+    .cell_data     (cell_data),
     .cell_take     (cell_take),
     .half_free     (half_free),
     .write_start   (write_start),
@@ -153,6 +163,7 @@ module nfb_slice_mem
   nfb_bank_ctrl u_banks (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .prefetch_valid (prefetch_valid),
     .prefetch_bank  (prefetch_bank),
     .prefetch_row   (prefetch_row),
@@ -173,7 +184,16 @@ module nfb_slice_mem
     .scatter_half   (scatter_half),
     .scatter_cell   (scatter_cell),
     .scatter_busy   (scatter_busy),
-    .capture        (capture)
+    .capture        (capture),
+    .bist_hold      (bist_hold),
+    .bist_enable    (bist_enable),
+    .bist_select    (bist_select),
+    .bist_write     (bist_write),
+    .bist_read      (bist_read),
+    .bist_row       (bist_row),
+    .bist_data      (bist_data),
+    .bist_mask      (bist_mask),
+    .bist_capture   (bist_capture)
   );
 
   // Prefetch the read half and serve the lanes

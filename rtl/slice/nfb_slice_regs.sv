@@ -29,7 +29,8 @@ module nfb_slice_regs
   input  logic                         dummy_inserted,
   input  logic                         underrun,
   input  logic                         short_symbol,
-  input  logic                         frame_error
+  input  logic                         frame_error,
+  input  logic [15:0]                  mbist_read_data
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -49,7 +50,7 @@ module nfb_slice_regs
   localparam logic [7:0] ADDRESS_HEADER_SCALE = 8'h0E;
   localparam logic [7:0] ADDRESS_ACTIVE_TI_CELLS = 8'h0F;
 
-  localparam logic [15:0] ID = 16'h5C01;
+  localparam logic [15:0] ID = 16'h5C02;
   localparam logic [9:0] CELLS_RESET = 10'd840;
   localparam logic [9:0] CELLS_MIN = 10'd8;
   localparam logic [9:0] CELLS_MAX = 10'd840;
@@ -219,7 +220,7 @@ module nfb_slice_regs
       ADDRESS_FRAME_ERRORS: read_value = frame_errors;
       ADDRESS_HEADER_SCALE: read_value = {4'd0, header_scale};
       ADDRESS_ACTIVE_TI_CELLS: read_value = {6'd0, active_ti_cells};
-      default: read_value = table_select ? table_read_data : 16'd0;
+      default: read_value = table_select ? table_read_data : mbist_read_data;
     endcase
   end
 

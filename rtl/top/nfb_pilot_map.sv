@@ -15,7 +15,18 @@ module nfb_pilot_map
   input  logic [31:0] map_wdata,
   output logic        map_ack,
   output logic [31:0] map_rdata,
-  output logic        map_written
+  output logic        map_written,
+  input  logic        scan_mode,
+  input  logic        bist_hold,
+  input  logic        bist_enable,
+  input  logic        bist_select,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [8:0]  bist_row,
+  input  logic [1:0]  bist_data,
+  input  logic [3:0]  bist_mask,
+  input  logic        bist_capture,
+  output logic [63:0] capture
 );
 
   localparam int MAP_WORDS = RASTER_CARRIERS / 8;
@@ -105,21 +116,32 @@ module nfb_pilot_map
   assign wmask = map_addr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   nfb_sram_512x64 u_sram (
-    .clk    (clk),
-    .enable (enable),
-    .write  (write),
-    .addr   (addr),
-    .wdata  (wdata),
-    .wmask  (wmask),
-    .rdata  (rdata)
+    .clk         (clk),
+    .scan_mode   (scan_mode),
+    .enable      (enable),
+    .write       (write),
+    .addr        (addr),
+    .wdata       (wdata),
+    .wmask       (wmask),
+    .rdata       (rdata),
+    .hold        (bist_hold),
+    .bist_enable (bist_enable),
+    .bist_select (bist_select),
+    .bist_write  (bist_write),
+    .bist_read   (bist_read),
+    .bist_row    (bist_row),
+    .bist_data   (bist_data),
+    .bist_mask   (bist_mask)
   );
 
-  // Capture every read data bit in exactly one flop, in the cycle after a read
+  // Capture every read data bit in exactly one flop, in the cycle after a read, also of the memory test
   // The word and map_rdata take the capture only in the next cycle, with fetch_stage[1] or read_stage[1].
   always_ff @(posedge clk) begin
-    if (fetch_stage[0] || read_stage[0]) begin
+    if (fetch_stage[0] || read_stage[0] || bist_capture) begin
       captured <= rdata;
     end
   end
+
+  assign capture = captured;
 
 endmodule

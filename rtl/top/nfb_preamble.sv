@@ -21,7 +21,18 @@ module nfb_preamble
   output logic                       complete,
   output logic                       primed,
   input  logic [LANES-1:0]           take,
-  output logic [IQ_BITS*LANES-1:0]   l1_iq
+  output logic [IQ_BITS*LANES-1:0]   l1_iq,
+  input  logic                       scan_mode,
+  input  logic                       bist_hold,
+  input  logic                       bist_enable,
+  input  logic                       bist_select,
+  input  logic                       bist_write,
+  input  logic                       bist_read,
+  input  logic [8:0]                 bist_row,
+  input  logic [1:0]                 bist_data,
+  input  logic [7:0]                 bist_mask,
+  input  logic                       bist_capture,
+  output logic [127:0]               capture
 );
 
   // Four cells arrive per fetch, so more than two lanes need a deeper queue to keep up
@@ -306,22 +317,34 @@ module nfb_preamble
     assign addr[b] = reading ? read_word[9:1] : position[11:3];
 
     nfb_sram_512x64 u_sram (
-      .clk    (clk),
-      .enable (enable[b]),
-      .write  (write[b]),
-      .addr   (addr[b]),
-      .wdata  (wdata),
-      .wmask  (wmask),
-      .rdata  (rdata[b])
+      .clk         (clk),
+      .scan_mode   (scan_mode),
+      .enable      (enable[b]),
+      .write       (write[b]),
+      .addr        (addr[b]),
+      .wdata       (wdata),
+      .wmask       (wmask),
+      .rdata       (rdata[b]),
+      .hold        (bist_hold),
+      .bist_enable (bist_enable),
+      .bist_select (bist_select),
+      .bist_write  (bist_write),
+      .bist_read   (bist_read),
+      .bist_row    (bist_row),
+      .bist_data   (bist_data),
+      .bist_mask   (bist_mask[4*b +: 4])
     );
 
-    // Capture every read data bit in exactly one flop, in the cycle after a fetch from this buffer
+    // Capture every read data bit in exactly one flop, in the cycle after a fetch from this buffer or a
+    // read of the memory test
     // The queue reads the capture only in the next cycle, with fetch_stage[1], so it holds otherwise.
     always_ff @(posedge clk) begin
-      if (fetch_stage[0] && fetch_buffer[0] == 1'(b)) begin
+      if ((fetch_stage[0] && fetch_buffer[0] == 1'(b)) || bist_capture) begin
         captured[b] <= rdata[b];
       end
     end
+
+    assign capture[64*b +: 64] = captured[b];
   end
 
 endmodule

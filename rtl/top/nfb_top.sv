@@ -114,6 +114,22 @@ module nfb_top
   logic [IQ_BITS*LANES-1:0]          merged_iq;
   logic                              credit_return;
   logic [TOP_CHAINS-1:SLICE_SCAN]    scan_in_unused;
+  logic                              l1_transfer;
+  logic                              mbist_write;
+  logic                              mbist_fresh;
+  logic                              mbist_window;
+  logic [15:0]                       mbist_read_data;
+  logic                              bist_hold;
+  logic                              bist_enable;
+  logic                              bist_select;
+  logic                              bist_write;
+  logic                              bist_read;
+  logic [8:0]                        bist_row;
+  logic [1:0]                        bist_data;
+  logic [11:0]                       bist_mask;
+  logic                              bist_capture;
+  logic [63:0]                       map_capture;
+  logic [127:0]                      l1_capture;
 
   // Synchronize the resets
   // The partitions synchronize rst_n themselves, so they get it straight from the pin.
@@ -196,7 +212,43 @@ module nfb_top
     .slice_ready     (slice_ready_seen),
     .symbol_count    (symbol_count),
     .out_stalls      (out_stalls),
-    .out_stall       (out_stall)
+    .out_stall       (out_stall),
+    .l1_take         (l1_transfer),
+    .mbist_write     (mbist_write),
+    .mbist_fresh     (mbist_fresh),
+    .mbist_window    (mbist_window),
+    .mbist_read_data (mbist_read_data)
+  );
+
+  // Test the pilot map and the L1 buffers
+  // Macro 0 is the pilot map with two 32-bit cells a word, macros 1 and 2 the L1 buffers with four.
+  assign l1_transfer = bicm_l1_valid && bicm_l1_ready;
+
+  nfb_mbist #(
+    .MACROS     (3),
+    .WIDTH      (64),
+    .QUAD_CELLS (3'b110),
+    .BASE       (8'h40)
+  ) u_mbist (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .register_write (mbist_write),
+    .address        (access_addr[7:0]),
+    .write_data     (access_wdata[15:0]),
+    .read_data      (mbist_read_data),
+    .fresh          (mbist_fresh),
+    .window         (mbist_window),
+    .hold           (bist_hold),
+    .bist_enable    (bist_enable),
+    .bist_select    (bist_select),
+    .bist_write     (bist_write),
+    .bist_read      (bist_read),
+    .bist_row       (bist_row),
+    .bist_data      (bist_data),
+    .bist_mask      (bist_mask),
+    .bist_capture   (bist_capture),
+    .capture        ({l1_capture, map_capture})
   );
 
   // Pass each BICM stream through a skid register at the pins and another in front of its partition
@@ -235,7 +287,7 @@ module nfb_top
     .out_valid (l1_edge_valid),
     .out_ready (l1_edge_ready),
     .out_cell  (l1_edge_cell),
-    .hold      (l1_hold)
+    .hold      (l1_hold || mbist_window)
   );
 
   nfb_bicm_skid u_l1_skid (
@@ -379,42 +431,64 @@ module nfb_top
   );
 
   nfb_pilot_map u_pilot_map (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .restart     (map_restart),
-    .consume     (map_consume),
-    .word        (map_word),
-    .word_valid  (map_word_valid),
-    .map_req     (map_req),
-    .map_write   (map_write),
-    .map_addr    (map_addr),
-    .map_wdata   (map_wdata),
-    .map_ack     (map_ack),
-    .map_rdata   (map_rdata),
-    .map_written (map_written)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .restart      (map_restart),
+    .consume      (map_consume),
+    .word         (map_word),
+    .word_valid   (map_word_valid),
+    .map_req      (map_req),
+    .map_write    (map_write),
+    .map_addr     (map_addr),
+    .map_wdata    (map_wdata),
+    .map_ack      (map_ack),
+    .map_rdata    (map_rdata),
+    .map_written  (map_written),
+    .scan_mode    (scan_mode),
+    .bist_hold    (bist_hold),
+    .bist_enable  (bist_enable),
+    .bist_select  (bist_select),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_row     (bist_row),
+    .bist_data    (bist_data),
+    .bist_mask    (bist_mask[3:0]),
+    .bist_capture (bist_capture),
+    .capture      (map_capture)
   );
 
   // Preamble builder
   nfb_preamble u_preamble (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .port_valid (bicm_l1_valid),
-    .port_ready (bicm_l1_ready),
-    .port_first (bicm_l1_cell[CELL_BITS-1]),
-    .port_hold  (l1_hold),
-    .in_valid   (l1_valid),
-    .in_ready   (l1_ready),
-    .in_cell    (l1_cell),
-    .l1_columns (l1_columns),
-    .l1_offset  (l1_offset),
-    .l1_mode    (l1_mode),
-    .l1_scale   (l1_scale),
-    .start      (l1_start),
-    .done       (l1_done),
-    .complete   (l1_complete),
-    .primed     (l1_primed),
-    .take       (l1_take),
-    .l1_iq      (l1_iq)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .port_valid   (bicm_l1_valid),
+    .port_ready   (bicm_l1_ready),
+    .port_first   (bicm_l1_cell[CELL_BITS-1]),
+    .port_hold    (l1_hold),
+    .in_valid     (l1_valid),
+    .in_ready     (l1_ready),
+    .in_cell      (l1_cell),
+    .l1_columns   (l1_columns),
+    .l1_offset    (l1_offset),
+    .l1_mode      (l1_mode),
+    .l1_scale     (l1_scale),
+    .start        (l1_start),
+    .done         (l1_done),
+    .complete     (l1_complete),
+    .primed       (l1_primed),
+    .take         (l1_take),
+    .l1_iq        (l1_iq),
+    .scan_mode    (scan_mode),
+    .bist_hold    (bist_hold),
+    .bist_enable  (bist_enable),
+    .bist_select  (bist_select),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_row     (bist_row),
+    .bist_data    (bist_data),
+    .bist_mask    (bist_mask[11:4]),
+    .bist_capture (bist_capture),
+    .capture      (l1_capture)
   );
 
   // Merge and output queue

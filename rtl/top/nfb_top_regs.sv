@@ -46,11 +46,16 @@ module nfb_top_regs
   input  logic [SLICES-1:0]                slice_ready,
   input  logic [31:0]                      symbol_count,
   input  logic [31:0]                      out_stalls,
-  input  logic                             out_stall
+  input  logic                             out_stall,
+  input  logic                             l1_take,
+  output logic                             mbist_write,
+  output logic                             mbist_fresh,
+  input  logic                             mbist_window,
+  input  logic [15:0]                      mbist_read_data
 );
 
   localparam logic [23:0] ID_VALUE = 24'h4E4642;
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam int L1_COLUMNS_MAX = 2840 / 8;
 
   // 12-bit fields, in this order
@@ -150,6 +155,7 @@ module nfb_top_regs
   logic                     stall_seen;
   logic                     cfg_busy;
   logic                     narrow_clk;
+  logic                     traffic_seen;
 
   // Decode the access
   assign top_region = access_addr[11:8] == 4'h0;
@@ -221,7 +227,7 @@ module nfb_top_regs
       l1_mode <= 3'd1;
     end else if (top_write) begin
       case (address)
-        8'h01: run <= access_wdata[0];
+        8'h01: run <= access_wdata[0] && !mbist_window;
         8'h10: shadow_slice_enable <= access_wdata[SLICES-1:0];
         8'h1C: shadow_notch_enable <= access_wdata[NOTCHES-1:0];
         8'h24: l1_mode <= access_wdata[2:0];
@@ -229,6 +235,18 @@ module nfb_top_regs
       endcase
     end
   end
+
+  // Note traffic since reset, which refuses a memory test: an L1 cell, a pilot map access or RUN set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      traffic_seen <= 1'b0;
+    end else if (l1_take || (access_start && map_region) || (top_write && address == 8'h01 && access_wdata[0])) begin
+      traffic_seen <= 1'b1;
+    end
+  end
+
+  assign mbist_write = top_write;
+  assign mbist_fresh = !traffic_seen;
 
   // Arm or disarm the commit, clear it when the scheduler takes it
   // A new arm in the cycle of the take wins, so that it is not lost.
@@ -353,8 +371,8 @@ module nfb_top_regs
 
   assign slice_value = cfg_captured[16*slice_index +: 16];
 
-  // Request a pilot map access
-  assign map_pending = access_start && map_region;
+  // Request a pilot map access, none in a memory test
+  assign map_pending = access_start && map_region && !mbist_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -388,6 +406,7 @@ module nfb_top_regs
       8'h24: top_value[2:0] = l1_mode;
       8'h30: top_value = out_stalls;
       default: begin
+        top_value[15:0] = mbist_read_data;
         for (int f = 0; f < FIELDS; f++) begin
           if (address == field_address(f)) begin
             top_value[11:0] = field[f];
@@ -397,11 +416,11 @@ module nfb_top_regs
     endcase
   end
 
-  // Load the read data once per access and finish
+  // Load the read data once per access and finish; a pilot map access in a memory test reads 0 at once
   always_comb begin
     rdata_load = 1'b0;
     rdata_next = '0;
-    if (access_start && !(slice_region && !access_write) && !map_region) begin
+    if (access_start && !(slice_region && !access_write) && !map_pending) begin
       rdata_load = 1'b1;
       rdata_next = (top_region && !access_write) ? top_value : '0;
     end else if (slice_wait[3]) begin

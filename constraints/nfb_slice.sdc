@@ -42,3 +42,13 @@ if {[info exists ::synthesis_reset_timed] && $::synthesis_reset_timed} {
   set_max_delay 2.0 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
 }
+
+# SRAM BIST enables, a pin that only the macros have
+set sram_bist_enables [get_pins */A_BIST_EN]
+
+# A_BIST_EN has no check in the SRAM's Liberty, but it selects the macro's
+# port, so a change must settle before the macro's next clock edge, which
+# leads the registers' by the SRAM clock lead of at most 1.8 ns. It is
+# bounded to one clk period less that lead, and named by -through because
+# -to warns that a pin without a check is no endpoint.
+set_max_delay [expr {$::clk_period - 1.8}] -ignore_clock_latency -through $sram_bist_enables

@@ -74,3 +74,14 @@ set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to
 set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# SRAM BIST enables, a pin that only the macros have
+set sram_bist_enables [get_pins */A_BIST_EN]
+
+# A_BIST_EN has no check in the SRAM's Liberty, but it selects the macro's
+# port, so a change must settle before the macro's next clock edge, which
+# leads the registers' by the SRAM clock lead. The flow sets that lead at the
+# tree to 1.9 ns (1.8 ns in the derivative), and routing has left it at up to
+# 2.1 ns, so the pin is bounded to one clk period less 2.5 ns. It is named by
+# -through because -to warns that a pin without a check is no endpoint.
+set_max_delay [expr {$::clk_period - 2.5}] -ignore_clock_latency -through $sram_bist_enables

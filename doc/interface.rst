@@ -1014,9 +1014,10 @@ partition refuses it once it has taken a BICM cell or seen ``req_first``
 since ``rst_n``, and the top once it has taken an L1 cell, performed a
 register access to the pilot map window (0x800 to 0xBFF) or taken a write
 of 1 to ``CTRL.RUN``. A start is also refused while a test runs and after one
-has ended, until ``rst_n``. A refused start sets REFUSED and changes nothing
-else: the memories, the traffic and the rest of the status are as before.
-Only ``rst_n`` clears REFUSED.
+has ended, until ``rst_n``. A refused start sets REFUSED and, like every
+write to MBIST_CTRL, INJECT, and changes nothing else: the memories, the
+traffic and the rest of the status are as before. Only ``rst_n`` clears
+REFUSED.
 
 Registers
 ~~~~~~~~~
@@ -1182,7 +1183,8 @@ cell that is transferred at edge 0 or edge 1, while ready is still 1, has no
 effect on the test or its status. It does not reach the memories, and
 ``rst_n`` drops it.
 
-The functional enables of the macros are held low in the whole window. After
+The functional enables of the macros are held low in the whole window and
+while ``rst_n`` is asserted. After
 DONE the memories hold the patterns of element 12, and the unit still takes
 no transfer. ``rst_n`` ends the window. The memories' contents are then
 undefined, so you must load the pilot map again.

@@ -19,7 +19,7 @@ HEADER_FLAG = 0x8000
 
 # Set NFB_FAULT to run the self-tests against a broken unit and see them fail
 # (ti, fi, mapper, gray, flag, header, packetizer, preamble, scheduler, bank,
-# latency, revision, stall_seen).
+# latency, revision, stall_seen, mbist_cell, mbist_order).
 FAULT = os.environ.get("NFB_FAULT", "")
 
 
@@ -582,7 +582,8 @@ def symbol_cycles(trace, firsts, skip=1):
 
 # top registers
 
-TOP_ID = 0x4E464202 if FAULT != "revision" else 0x4E464201
+TOP_ID = 0x4E464203 if FAULT != "revision" else 0x4E464202
+SLICE_ID = 0x5C02
 
 
 def stall_seen(cycles, flag=0):
@@ -596,3 +597,225 @@ def stall_seen(cycles, flag=0):
             flag = int(stall or (flag and not clear))
         trace.append(flag)
     return trace
+
+
+# memory test
+
+MBIST_ROWS = 512
+MBIST_BUSY = 1 << 0
+MBIST_DONE = 1 << 1
+MBIST_REFUSED = 1 << 2
+MBIST_FAILED = 1 << 3
+MBIST_MACRO_FLAGS = 8
+MBIST_FIRST_ACCESS_EDGE = 2
+MBIST_COMPARE_DELAY = 2
+
+# Element 12 writes d = 1 into the row's own cell and reads the whole word back
+MBIST_ELEMENTS = (
+    ("solid", "up", (("write", 0),)),
+    ("solid", "up", (("read", 0), ("write", 1))),
+    ("solid", "up", (("read", 1), ("write", 0))),
+    ("solid", "down", (("read", 0), ("write", 1))),
+    ("solid", "down", (("read", 1), ("write", 0))),
+    ("solid", "up", (("read", 0),)),
+    ("checkerboard", "up", (("write", 0),)),
+    ("checkerboard", "up", (("read", 0), ("write", 1))),
+    ("checkerboard", "up", (("read", 1), ("write", 0))),
+    ("checkerboard", "down", (("read", 0), ("write", 1))),
+    ("checkerboard", "down", (("read", 1), ("write", 0))),
+    ("checkerboard", "up", (("read", 0),)),
+    ("checkerboard", "up", (("masked write", 1), ("masked read", 1))),
+)
+
+
+class MbistMacro:
+    """A macro as its controller tests it: cell c of row r is r mod cells."""
+
+    def __init__(self, name, width, cell_bits, cells):
+        self.name = name
+        self.width = width
+        self.cell_bits = cell_bits
+        self.cells = cells
+
+    def cell_mask(self, row, fixed_cell=None):
+        cell = row % self.cells if fixed_cell is None else fixed_cell
+        if FAULT == "mbist_cell":
+            cell = 0
+        return ((1 << self.cell_bits) - 1) << (self.cell_bits * cell)
+
+
+MBIST_LEVELS = {
+    "partition": tuple(MbistMacro("bank %d" % b, 32, 16, 2) for b in range(BANKS)),
+    "top": (MbistMacro("pilot map", 64, 32, 2), MbistMacro("L1 buffer 0", 64, 16, 4),
+            MbistMacro("L1 buffer 1", 64, 16, 4)),
+}
+
+
+def mbist_accesses():
+    """Every access of a test in order, as (element, row, operation, d)."""
+    for element, (background, direction, operations) in enumerate(MBIST_ELEMENTS):
+        rows = range(MBIST_ROWS)
+        if direction == "down" and FAULT != "mbist_order":
+            rows = reversed(rows)
+        for row in rows:
+            for operation, d in operations:
+                yield element, row, operation, d
+
+
+def mbist_word(width, background, row, d):
+    ones = (1 << width) - 1
+    if background == "solid":
+        return ones if d else 0
+    odd_bits = sum(1 << i for i in range(1, width, 2))
+    word = odd_bits if row % 2 == 0 else ones ^ odd_bits
+    return word ^ ones if d else word
+
+
+class SramFault:
+    """A fault inside one macro's core.
+
+    stuck0, stuck1: bit `bit` of row `row` always holds 0 or 1.
+    rise, fall: bit `bit` of row `row` cannot rise from 0 to 1, or cannot fall.
+    alias: every access to row `row` is made on the cells of row `target`,
+    whose own accesses are unchanged, and row `row`'s cells are never reached.
+    mask0, mask1: bit-mask bit `bit` reaches the core as 0 or 1 in every write.
+    """
+
+    KINDS = ("stuck0", "stuck1", "rise", "fall", "alias", "mask0", "mask1")
+
+    def __init__(self, kind, row=0, bit=0, target=0):
+        assert kind in self.KINDS, kind
+        self.kind = kind
+        self.row = row
+        self.bit = bit
+        self.target = target
+
+    def __repr__(self):
+        return "SramFault(%r, row=%d, bit=%d, target=%d)" % (self.kind, self.row, self.bit, self.target)
+
+
+class SramModel:
+    """The words of one macro, with every access passed through its faults."""
+
+    def __init__(self, width, faults=(), fill=0):
+        self.width = width
+        self.faults = list(faults)
+        self.words = [fill] * MBIST_ROWS
+
+    def _row(self, address):
+        for fault in self.faults:
+            if fault.kind == "alias" and fault.row == address:
+                return fault.target
+        return address
+
+    def _stuck(self, row, word):
+        for fault in self.faults:
+            if fault.kind in ("stuck0", "stuck1") and fault.row == row:
+                word = word | (1 << fault.bit) if fault.kind == "stuck1" else word & ~(1 << fault.bit)
+        return word
+
+    def write(self, address, data, mask):
+        for fault in self.faults:
+            if fault.kind == "mask0":
+                mask &= ~(1 << fault.bit)
+            elif fault.kind == "mask1":
+                mask |= 1 << fault.bit
+        row = self._row(address)
+        old = self.words[row]
+        new = (old & ~mask) | (data & mask)
+        for fault in self.faults:
+            if fault.kind in ("rise", "fall") and fault.row == row:
+                held = (old >> fault.bit) & 1
+                blocked = held == 0 if fault.kind == "rise" else held == 1
+                if blocked:
+                    new = (new & ~(1 << fault.bit)) | (held << fault.bit)
+        self.words[row] = self._stuck(row, new)
+
+    def read(self, address):
+        row = self._row(address)
+        return self._stuck(row, self.words[row])
+
+
+class MbistResult:
+    def __init__(self, flags, first, cycles, compares, failing, words):
+        self.flags = flags
+        self.first = first
+        self.cycles = cycles
+        self.compares = compares
+        self.failing = failing
+        self.words = words
+
+    @property
+    def status(self):
+        return MBIST_DONE | (MBIST_FAILED if self.flags else 0) | (self.flags << MBIST_MACRO_FLAGS)
+
+    @property
+    def fail(self):
+        if self.first is None:
+            return 0
+        macro, row, element = self.first
+        return row | (element << 9) | (macro << 13)
+
+    def __repr__(self):
+        return "MbistResult(status=0x%04X, fail=0x%04X, cycles=%d, first=%s)" % (
+            self.status, self.fail, self.cycles, self.first)
+
+
+def mbist_inject_registers(macro, bit, row, element):
+    """MBIST_INJECT_ROW and MBIST_INJECT_BIT for an injection."""
+    assert 0 <= macro < 8 and 0 <= bit < 64 and 0 <= row < MBIST_ROWS and 0 <= element < 16
+    return row | (element << 9), bit | (macro << 8)
+
+
+def mbist_run(level, faults=None, inject=None, fill=0, fixed_cell=None):
+    """One memory test of a level, access by access.
+
+    faults maps a macro number to its SramFault list, inject is (macro, bit,
+    row, element) with INJECT = 1, fill is every word's value at the start and
+    fixed_cell, for comparison only, masks that cell in every row of element
+    12 instead of the rotating one.
+    """
+    macros = MBIST_LEVELS[level]
+    faults = faults or {}
+    assert all(0 <= m < len(macros) for m in faults), "a fault names a macro the level lacks"
+    memories = [SramModel(macro.width, faults.get(m, ()), fill) for m, macro in enumerate(macros)]
+    flags = 0
+    first = None
+    compares = 0
+    failing = 0
+    accesses = 0
+    for element, row, operation, d in mbist_accesses():
+        accesses += 1
+        background = MBIST_ELEMENTS[element][0]
+        reading = operation in ("read", "masked read")
+        compares += reading
+        for m, (macro, memory) in enumerate(zip(macros, memories)):
+            word = mbist_word(macro.width, background, row, d)
+            ones = (1 << macro.width) - 1
+            cell = macro.cell_mask(row, fixed_cell)
+            if operation == "write":
+                memory.write(row, word, ones)
+            elif operation == "masked write":
+                memory.write(row, word, cell)
+            else:
+                expected = word
+                if operation == "masked read":
+                    expected = (word & cell) | (mbist_word(macro.width, background, row, 0) & ~cell)
+                if inject and inject[0] == m and inject[2] == row and inject[3] == element \
+                        and inject[1] < macro.width:
+                    expected ^= 1 << inject[1]
+                if memory.read(row) != expected:
+                    failing += 1
+                    flags |= 1 << m
+                    if first is None:
+                        first = (m, row, element)
+    cycles = (accesses - 1) + MBIST_FIRST_ACCESS_EDGE + MBIST_COMPARE_DELAY + 1
+    return MbistResult(flags, first, cycles, compares, failing, [memory.words for memory in memories])
+
+
+def mbist_digest(words):
+    """A 64-bit FNV-1a digest of a macro's words, row 0 first, one step a word."""
+    value = 0xCBF29CE484222325
+    for word in words:
+        value = ((value ^ word) * 0x100000001B3) & ((1 << 64) - 1)
+    return value

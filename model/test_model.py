@@ -241,7 +241,8 @@ def test_symbol_cycles_at_full_rate():
 # top registers
 
 def test_revision():
-    assert nfb.TOP_ID == 0x4E464202
+    assert nfb.TOP_ID == 0x4E464203
+    assert nfb.SLICE_ID == 0x5C02
 
 
 def test_stall_seen_set_and_held():
@@ -255,3 +256,161 @@ def test_stall_seen_cleared_by_write_one():
 def test_stall_seen_stall_wins_over_clear():
     assert nfb.stall_seen([(0, 0), (1, 1), (0, 0)], flag=1) == [1, 1, 1]
     assert nfb.stall_seen([(1, 1)]) == [1]
+
+
+# memory test
+
+def fail_register(macro, row, element):
+    return row | (element << 9) | (macro << 13)
+
+
+def status_register(*macros):
+    flags = sum(1 << m for m in macros)
+    return nfb.MBIST_DONE | (nfb.MBIST_FAILED if flags else 0) | (flags << 8)
+
+
+def test_mbist_accesses_and_cycles():
+    accesses = list(nfb.mbist_accesses())
+    assert len(accesses) == 11264 == 22 * 512
+    per_element = [sum(1 for a in accesses if a[0] == e) for e in range(13)]
+    assert per_element == [512, 1024, 1024, 1024, 1024, 512] * 2 + [1024]
+    assert accesses[512 + 2 * 1024] == (3, 511, "read", 0)
+    assert accesses[-2:] == [(12, 511, "masked write", 1), (12, 511, "masked read", 1)]
+    for level in ("partition", "top"):
+        assert nfb.mbist_run(level).cycles == 11268
+
+
+def test_mbist_patterns():
+    assert nfb.mbist_word(32, "checkerboard", 0, 0) == 0xAAAAAAAA
+    assert nfb.mbist_word(32, "checkerboard", 1, 0) == 0x55555555
+    assert nfb.mbist_word(64, "checkerboard", 4, 1) == 0x5555555555555555
+    assert nfb.mbist_word(64, "solid", 7, 1) == (1 << 64) - 1
+    bank, pilot, l1 = nfb.MBIST_LEVELS["partition"][0], *nfb.MBIST_LEVELS["top"][:2]
+    assert [bank.cell_mask(r) for r in range(3)] == [0xFFFF, 0xFFFF0000, 0xFFFF]
+    assert pilot.cell_mask(1) == 0xFFFFFFFF00000000
+    assert [l1.cell_mask(r) >> 16 * (r % 4) for r in range(5)] == [0xFFFF] * 5
+    assert l1.cell_mask(6) == 0xFFFF << 32
+
+
+@pytest.mark.parametrize("level", ["partition", "top"])
+def test_mbist_good_memories(level):
+    result = nfb.mbist_run(level)
+    assert (result.status, result.fail, result.first) == (0x0002, 0, None)
+    assert result.compares == 11 * 512
+
+
+@pytest.mark.parametrize("level, inject, first", [
+    # an up and a down read element, at rows 0x0AA and 0x155
+    ("partition", (2, 7, 0x0AA, 9), (2, 0x0AA, 9)),
+    ("partition", (4, 31, 0x155, 4), (4, 0x155, 4)),
+    ("top", (1, 40, 0x155, 4), (1, 0x155, 4)),
+    ("top", (0, 63, 0x0AA, 9), (0, 0x0AA, 9)),
+    ("top", (2, 0, 511, 12), (2, 511, 12)),
+    ("partition", (0, 16, 0, 1), (0, 0, 1)),
+])
+def test_mbist_injection(level, inject, first):
+    result = nfb.mbist_run(level, inject=inject)
+    assert result.first == first
+    assert result.status == status_register(first[0])
+    assert result.fail == fail_register(*first)
+    assert result.failing == 1
+
+
+def test_mbist_injection_registers():
+    # 0x0AA in element 9 of bank 2, bit 7: fail register 0x0AA | 9 << 9 | 2 << 13
+    assert nfb.mbist_run("partition", inject=(2, 7, 0x0AA, 9)).fail == 0x52AA
+    assert nfb.mbist_run("top", inject=(1, 40, 0x155, 4)).fail == 0x2955
+    assert nfb.mbist_inject_registers(2, 7, 0x0AA, 9) == (0x12AA, 0x0207)
+
+
+@pytest.mark.parametrize("level, inject", [
+    ("partition", (1, 3, 0x0AA, 0)),
+    ("partition", (1, 3, 0x0AA, 6)),
+    ("partition", (1, 32, 0x0AA, 9)),
+    ("partition", (5, 3, 0x0AA, 9)),
+    ("top", (3, 3, 0x155, 4)),
+    ("top", (0, 3, 0x155, 13)),
+])
+def test_mbist_injection_that_matches_nothing(level, inject):
+    result = nfb.mbist_run(level, inject=inject)
+    assert (result.status, result.fail) == (0x0002, 0)
+
+
+def run_fault(level, macro, *faults, **options):
+    return nfb.mbist_run(level, faults={macro: list(faults)}, **options)
+
+
+def test_mbist_stuck_bits():
+    # stuck at 1: element 1 reads 0 at the row first, going up
+    result = run_fault("partition", 1, nfb.SramFault("stuck1", 0x0AA, 3))
+    assert (result.first, result.status, result.fail) == ((1, 0x0AA, 1), 0x020A, 0x22AA)
+    # stuck at 0: element 1 reads 0 and passes, element 2 reads 1
+    result = run_fault("partition", 4, nfb.SramFault("stuck0", 5, 31))
+    assert (result.first, result.status, result.fail) == ((4, 5, 2), 0x100A, 0x8405)
+    result = run_fault("top", 2, nfb.SramFault("stuck1", 511, 63))
+    assert result.first == (2, 511, 1)
+
+
+def test_mbist_transition_faults():
+    # cannot rise: element 1's write of 1 is lost, element 2 reads 0
+    result = run_fault("top", 0, nfb.SramFault("rise", 0x155, 0))
+    assert (result.first, result.status, result.fail) == ((0, 0x155, 2), 0x010A, 0x0555)
+    # cannot fall: element 2's write of 0 is lost, and down element 3 reads 1 at the row
+    result = run_fault("partition", 3, nfb.SramFault("fall", 0x100, 17))
+    assert (result.first, result.status, result.fail) == ((3, 0x100, 3), 0x080A, 0x6700)
+    # two such rows: element 3 runs down, so the higher row fails first
+    result = run_fault("partition", 1, nfb.SramFault("fall", 0x0AA, 2), nfb.SramFault("fall", 0x155, 30))
+    assert result.first == (1, 0x155, 3)
+
+
+def test_mbist_transition_fault_from_the_fill():
+    # words of 1 at the start: element 0's write of 0 is lost, element 1 reads 1
+    result = run_fault("partition", 0, nfb.SramFault("fall", 9, 4), fill=0xFFFFFFFF)
+    assert result.first == (0, 9, 1)
+
+
+def test_mbist_aliased_rows():
+    # 0x1F0 reaches row 0x010: element 1 writes 1 at 0x010 first and reads it back at 0x1F0
+    result = run_fault("partition", 2, nfb.SramFault("alias", 0x1F0, target=0x010))
+    assert (result.first, result.fail) == ((2, 0x1F0, 1), fail_register(2, 0x1F0, 1))
+    # 0x003 reaches row 0x1FE: the write of 1 through 0x003 is read at 0x1FE
+    result = run_fault("top", 1, nfb.SramFault("alias", 0x003, target=0x1FE))
+    assert result.first == (1, 0x1FE, 1)
+
+
+def test_mbist_mask_bits():
+    # stuck at 0: no write reaches the bit, which stays 0 until element 2 reads 1 at row 0
+    result = run_fault("partition", 0, nfb.SramFault("mask0", bit=9))
+    assert (result.first, result.status) == ((0, 0, 2), 0x010A)
+    result = run_fault("top", 0, nfb.SramFault("mask0", bit=33))
+    assert result.first == (0, 0, 2)
+    # stuck at 1: only element 12 leaves a cell unmasked, and bit 20 is outside row 0's cell
+    result = run_fault("partition", 2, nfb.SramFault("mask1", bit=20))
+    assert (result.first, result.fail) == ((2, 0, 12), 0x5800)
+    # bit 5 lies in cell 0, which row 0 masks, so row 1 fails
+    result = run_fault("partition", 2, nfb.SramFault("mask1", bit=5))
+    assert result.first == (2, 1, 12)
+    result = run_fault("top", 1, nfb.SramFault("mask1", bit=40))
+    assert result.first == (1, 0, 12)
+    result = run_fault("top", 0, nfb.SramFault("mask1", bit=5))
+    assert result.first == (0, 1, 12)
+
+
+def test_mbist_mask_bit_needs_the_rotation():
+    # MT-3: with cell 1 masked in every row, A_BM[20] stuck at 1 passes
+    fault = nfb.SramFault("mask1", bit=20)
+    assert run_fault("partition", 4, fault, fixed_cell=1).status == 0x0002
+    assert run_fault("partition", 4, fault).first == (4, 0, 12)
+    # an L1 buffer's cell 2 is masked only at rows 2 mod 4
+    fault = nfb.SramFault("mask1", bit=47)
+    assert run_fault("top", 2, fault, fixed_cell=2).status == 0x0002
+    assert run_fault("top", 2, fault).first == (2, 0, 12)
+
+
+def test_mbist_lowest_macro_first():
+    stuck = nfb.SramFault("stuck1", 0x0AA, 3)
+    result = nfb.mbist_run("partition", faults={3: [stuck], 1: [stuck]})
+    assert (result.first, result.status) == ((1, 0x0AA, 1), status_register(1, 3))
+    # the earlier compare wins over the lower macro
+    result = nfb.mbist_run("partition", faults={1: [nfb.SramFault("stuck0", 5, 0)], 3: [stuck]})
+    assert (result.first, result.status) == ((3, 0x0AA, 1), status_register(1, 3))

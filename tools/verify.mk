@@ -89,6 +89,21 @@ stall_cycle_rtl_command = poppy sim +define+FUNCTIONAL +define+RTL_PROBE -Irtl/c
   --top nfb_stall_cycle_tb --seed 1 --threads $(VERIFY_THREADS)
 stall_cycle_list = printf '%s\n' $(1) $(stall_cycle_models) $(STALL_CYCLE_TB) > $(2)
 
+# Memory tests of every controller on SRAMs with planted faults, through the
+# register port alone. The SRAM core of the kit's macro models is replaced by
+# the run's own, which plants each fault in the macro instance that its
+# pattern names; the bench compares every result with the model's table.
+MBIST_FAULT_TB := tests/directed/nfb_mbist_fault_tb.sv
+MBIST_FAULT_CORE := tests/directed/nfb_sram_fault_core.sv
+MBIST_FAULT_SECONDS ?= 600
+mbist_fault_macros = $(filter-out %_core_behavioral_bm_bist.v,$(sram_models))
+mbist_fault_models = $(mbist_fault_macros) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v
+mbist_fault_prepare = { mkdir -p $(2) && python3 tests/directed/mbist_faults.py --check \
+  && python3 tests/directed/mbist_faults.py --plusargs > $(2)/plusargs.f \
+  && printf '%s\n' $(MBIST_FAULT_CORE) $(1) $(mbist_fault_models) $(MBIST_FAULT_TB) > $(2)/files.f; }
+mbist_fault_rtl_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(1)/files.f -f $(1)/plusargs.f \
+  --top nfb_mbist_fault_tb --seed 1 --threads $(VERIFY_THREADS)
+
 .PHONY: directed
 directed:
 	@mkdir -p $(DIRECTED)
@@ -103,6 +118,11 @@ directed:
 	  && grep -q '^STALL CYCLE PASS' $(DIRECTED)/stall_cycle.log; then \
 	  passed=$$((passed + 1)); echo "pass  stall_cycle: $$(grep -m1 '^stall windows run' $(DIRECTED)/stall_cycle.log)"; else \
 	  failed=$$((failed + 1)); echo "FAIL  stall_cycle: $$(grep -m1 -E 'STALL CYCLE FAIL|MISS|rror' $(DIRECTED)/stall_cycle.log)"; fi; \
+	if $(call mbist_fault_prepare,$(call design_files,nfb_top),$(DIRECTED)/mbist_fault) > $(DIRECTED)/mbist_fault.log 2>&1 \
+	  && timeout $(MBIST_FAULT_SECONDS) $(call mbist_fault_rtl_command,$(DIRECTED)/mbist_fault) >> $(DIRECTED)/mbist_fault.log 2>&1 \
+	  && grep -q '^MBIST FAULT PASS' $(DIRECTED)/mbist_fault.log; then \
+	  passed=$$((passed + 1)); echo "pass  mbist_fault: $$(grep -m1 '^MBIST FAULT PASS' $(DIRECTED)/mbist_fault.log)"; else \
+	  failed=$$((failed + 1)); echo "FAIL  mbist_fault: $$(grep -m1 -E 'MBIST FAULT FAIL|MISS|SRAM RULE|rror|differs' $(DIRECTED)/mbist_fault.log)"; fi; \
 	echo "directed runs in $(DIRECTED)"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The stall-cycle run on the final netlist of a top, BLOCK=nfb_top or
@@ -133,6 +153,59 @@ directed-netlist:
 	  && status=0 || status=$$?; \
 	echo "directed-netlist: $(BLOCK) $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(($$(date +%s) - start)) s"; \
 	exit $$status
+
+# The memory tests with planted faults on the final netlist of a top,
+# BLOCK=nfb_top or nfb_top_nw, with the partition's final netlist linked in.
+# Each netlist must hold its memory-test controller.
+MBIST_NETLIST := $(VERIFY)/directed/mbist-netlist/$(BLOCK)
+MBIST_NETLIST_SECONDS ?= 900
+mbist_fault_netlist_command = poppy sim -nospecify +define+FUNCTIONAL $(MBIST_FAULT_CORE) $(cell_models) \
+  $(mbist_fault_macros) $(stall_cycle_netlists) $(MBIST_FAULT_TB) -f $(MBIST_NETLIST)/plusargs.f \
+  --top nfb_mbist_fault_tb --seed 1 --threads $(VERIFY_THREADS)
+
+.PHONY: directed-mbist-netlist
+directed-mbist-netlist:
+	@[ "$(DESIGN)" = nfb_top ] || { echo "directed-mbist-netlist: BLOCK=$(BLOCK) is not a layout of nfb_top"; echo "0 passed, 1 failed"; exit 1; }
+	@for netlist in $(stall_cycle_netlists); do \
+	  [ -s $$netlist ] || { echo "directed-mbist-netlist: FAIL, no netlist $$netlist"; echo "0 passed, 1 failed"; exit 1; }; \
+	  grep -q 'u_mbist\.' $$netlist || { echo "directed-mbist-netlist: FAIL, $$netlist holds no memory-test controller (u_mbist)"; \
+	    echo "0 passed, 1 failed"; exit 1; }; \
+	  echo "directed-mbist-netlist: netlist $$netlist, sha256 $$(sha256sum $$netlist | cut -c1-16)"; done
+	@$(call mbist_fault_prepare,,$(MBIST_NETLIST)) || { echo "directed-mbist-netlist: FAIL, no plusargs from the table"; echo "0 passed, 1 failed"; exit 1; }
+	@echo "directed-mbist-netlist: netlist run of $(BLOCK), log in $(MBIST_NETLIST)/netlist.log"
+	@start=$$(date +%s); \
+	scripts/run_check.sh $(MBIST_NETLIST)/netlist.log $(MBIST_NETLIST_SECONDS) $(mbist_fault_netlist_command) \
+	  && grep -q '^MBIST FAULT PASS' $(MBIST_NETLIST)/netlist.log && status=0 || status=1; \
+	echo "directed-mbist-netlist: $(BLOCK) $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(($$(date +%s) - start)) s"; \
+	[ $$status -eq 0 ] || echo "0 passed, 1 failed"; exit $$status
+
+# The memory tests with planted faults on a copy of the RTL in which the
+# controller's read compare never finds a mismatch: it passes only if the run
+# fails there, with every planted fault unreported
+MBIST_FAULT_CUT := $(VERIFY)/directed/mbist-fault
+mbist_fault_rtl := $(MBIST_FAULT_CUT)/rtl
+
+.PHONY: directed-mbist-fault
+directed-mbist-fault:
+	@rm -rf $(mbist_fault_rtl) && mkdir -p $(MBIST_FAULT_CUT)
+	@cp -r rtl $(mbist_fault_rtl)
+	@sed -i 's/^\( *assign mismatch\[m\] = \).*;$$/\10;/' $(mbist_fault_rtl)/common/nfb_mbist.sv
+	@[ $$(diff rtl/common/nfb_mbist.sv $(mbist_fault_rtl)/common/nfb_mbist.sv | grep -c '^>') -eq 1 ] \
+	  || { echo "mbist fault: the compare was not cut in exactly one line"; echo "0 passed, 1 failed"; exit 1; }
+	@{ diff rtl/common/nfb_mbist.sv $(mbist_fault_rtl)/common/nfb_mbist.sv || true; } | sed 's/^/  /'
+	@$(call mbist_fault_prepare,$(patsubst rtl/%,$(mbist_fault_rtl)/%,$(call design_files,nfb_top)),$(MBIST_FAULT_CUT)) \
+	  > $(MBIST_FAULT_CUT)/run.log 2>&1 || { cat $(MBIST_FAULT_CUT)/run.log; echo "0 passed, 1 failed"; exit 1; }
+	@timeout $(MBIST_FAULT_SECONDS) $(call mbist_fault_rtl_command,$(MBIST_FAULT_CUT)) >> $(MBIST_FAULT_CUT)/run.log 2>&1 \
+	  && status=0 || status=$$?; \
+	  { grep -E 'MISS|MBIST FAULT' $(MBIST_FAULT_CUT)/run.log || true; } | sed 's/^/  /'; \
+	  planned=$$(awk '$$1 == "expect" && $$4 != "0x0002"' tests/directed/mbist_faults.txt | wc -l); \
+	  unreported=$$(grep -c 'MISS round [0-9]*, [a-z0-9 ]*: STATUS 0x0002, FAIL 0x0000, CYCLES 11268; ' $(MBIST_FAULT_CUT)/run.log || true); \
+	  others=$$(grep 'MISS' $(MBIST_FAULT_CUT)/run.log | grep -vc 'STATUS 0x0002, FAIL 0x0000, CYCLES 11268; ' || true); \
+	  if [ $$status -ne 124 ] && grep -q '^MBIST FAULT FAIL: ' $(MBIST_FAULT_CUT)/run.log \
+	     && [ $$unreported -gt 0 ] && [ $$unreported -eq $$planned ] && [ $$others -eq 0 ]; then \
+	    echo "mbist fault: seen to fail, all $$unreported planned failures unreported"; echo "1 passed, 0 failed"; \
+	  else echo "mbist fault: the run did not fail as planned ($$unreported of $$planned unreported, $$others other misses)"; \
+	    echo "0 passed, 1 failed"; exit 1; fi
 
 # The stall-cycle run on a copy of the RTL in which the clear wins over a
 # stall in its own cycle: it passes only if the run fails there, and only in

@@ -441,6 +441,7 @@ define top_checks
 	$(call signoff_check,handoff_$(1),$(submake) check-handoff BLOCK=$(1) BUILD=build/$(1) HANDOFF=build/handoff/$(1))
 	$(call signoff_check,equivalence_$(1),$(submake) equivalence BLOCK=$(1) BUILD=build/$(1))
 	$(call signoff_check,directed_netlist_$(1),$(submake) directed-netlist BLOCK=$(1))
+	$(call signoff_check,directed_mbist_netlist_$(1),$(submake) directed-mbist-netlist BLOCK=$(1))
 endef
 
 # Release 1.6.1: every mask built from the RTL, the partition and both tops

@@ -426,14 +426,23 @@ define signoff_check
 	  echo "$$status $(1): $$(tail -n 1 $(SIGNOFF_LOGS)/$(1).log)" | tee -a $(SIGNOFF_RESULTS)
 endef
 
+# Sign-off of the memory test on a level's layout, by its own configuration.
+# Only its power, grid and static drop run, with the lock: the test's workload
+# changes nothing else that the level's own sign-off has just judged on the
+# same layout, and a run with --only cannot take --release.
+MBIST_CHECKS := lock,power,grid,ir
+mbist_signoff = $(call signoff_check,signoff_$(1)_mbist,signoff run signoff/$(1)_mbist.toml --only $(MBIST_CHECKS) --out build/signoff/$(1)_mbist)
+
 # Count the results, and stop at a failed build with it counted
 signoff_count = echo "$$(grep -c '^PASS' $(SIGNOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_RESULTS)) failed"
 signoff_stop = { echo "FAIL build of $(1)" | tee -a $(SIGNOFF_RESULTS); $(signoff_count); exit 1; }
 
-# Checks of a top's layout $(1) once built: its sign-off, flat timing with
-# the partition, scan, floorplan, spares, hand-off and equivalence
+# Checks of a top's layout $(1) once built: its sign-off and the memory
+# test's, flat timing with the partition, scan, floorplan, spares, hand-off
+# and equivalence
 define top_checks
 	$(call signoff_check,signoff_$(1),signoff run signoff/$(1).toml$(if $(filter 1,$(RELEASE)), --release))
+	$(call mbist_signoff,$(1))
 	$(call signoff_check,flat_timing_$(1),$(submake) flat-timing FLAT_TOP=build/signoff/$(1) FLAT=build/flat/$(1))
 	$(call signoff_check,scan_$(1),$(submake) scan-shift BLOCK=$(1) BUILD=build/$(1))
 	$(call signoff_check,floorplan_$(1),$(submake) check-floorplan BLOCK=$(1) BUILD=build/$(1) STAGE=finish)
@@ -445,13 +454,15 @@ define top_checks
 endef
 
 # Release 1.6.1: every mask built from the RTL, the partition and both tops
-# to their hand-off views, each signed off, then the project's own checks,
-# then each level signed off again at the 130 MHz grade
+# to their hand-off views, each signed off and its memory test's power, then
+# the project's own checks, then each level signed off again at the 130 MHz
+# grade
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_RESULTS)
 	@echo "signoff: build of nfb_slice to its hand-off views"
 	@$(MAKE) --no-print-directory handoff BLOCK=nfb_slice BUILD=build/nfb_slice HANDOFF=build/handoff/nfb_slice || $(call signoff_stop,nfb_slice)
 	$(call signoff_check,signoff_nfb_slice,signoff run signoff/nfb_slice.toml$(if $(filter 1,$(RELEASE)), --release))
+	$(call mbist_signoff,nfb_slice)
 	$(call signoff_check,scan_nfb_slice,$(submake) scan-shift BLOCK=nfb_slice BUILD=build/nfb_slice)
 	$(call signoff_check,floorplan_nfb_slice,$(submake) check-floorplan BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)
 	$(call signoff_check,spares_nfb_slice,$(submake) check-spares BLOCK=nfb_slice BUILD=build/nfb_slice STAGE=finish)

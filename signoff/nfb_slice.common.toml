@@ -23,10 +23,6 @@ top = "nfb_slice_tb"
 files = ["tb/nfb_tb_pkg.sv", "tb/nfb_slice_tb.sv"]
 plusargs = ["+test=reset_release", "+test=short_symbols", "+test=ports"]
 
-# The workload runs at the grade's period, which power is judged at
-[power]
-workload = "test=workload +period_ns=$period"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_slice.sdc"]

@@ -6,6 +6,10 @@ include = ["signoff/nfb_slice.limits.toml", "signoff/nfb_slice.common.toml"]
 grade = "150"
 period = "6.667"
 
+# The workload runs at the grade's period, which power is judged at
+[power]
+workload = "test=workload +period_ns=$period"
+
 # Port budgets of the partition, derived in the plan: the top's launching
 # register and up to 2.5 mm of repeated wire take 5.167 ns of the 6.667 ns
 # cycle, and the partition keeps 1.5 ns at its pins

@@ -7,6 +7,10 @@ include = ["signoff/nfb_slice.limits.toml", "signoff/nfb_slice.common.toml"]
 grade = "130"
 period = "7.692"
 
+# The workload runs at the grade's period, which power is judged at
+[power]
+workload = "test=workload +period_ns=$period"
+
 # Port budgets of the partition, derived in the plan: the top takes
 # 6.192 ns of the 7.692 ns cycle, and the partition keeps 1.5 ns at its pins
 [[timing.port]]

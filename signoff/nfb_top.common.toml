@@ -17,10 +17,6 @@ gds = "build/nfb_slice/final.gds"
 lib = { slow = "build/nfb_slice/abstract/nfb_slice_slow.lib", typical = "build/nfb_slice/abstract/nfb_slice_typ.lib", fast = "build/nfb_slice/abstract/nfb_slice_fast.lib" }
 report = "$partition_run/report.json"
 
-# The workload runs at the grade's period, which power is judged at
-[power]
-workload = "test=workload +period_ns=$period"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/grade_$grade.sdc", "constraints/nfb_top.sdc"]

@@ -14,6 +14,10 @@ period = "7.692"
 # The partition's run at the same grade, whose power each instance counts
 partition_run = "build/signoff/nfb_slice_130"
 
+# The workload runs at the grade's period, which power is judged at
+[power]
+workload = "test=workload +period_ns=$period"
+
 # Scan pins of the clk chains in func, 40% of the 7.692 ns cycle outside
 [[timing.port]]
 name = "scan_*"

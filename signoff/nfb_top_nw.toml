@@ -15,6 +15,10 @@ period = "6.667"
 # The partition's run whose power each instance counts
 partition_run = "build/signoff/nfb_slice"
 
+# The workload runs at the grade's period, which power is judged at
+[power]
+workload = "test=workload +period_ns=$period"
+
 # Scan pins of the clk chains in func, 40% of the 6.667 ns cycle outside
 [[timing.port]]
 name = "scan_*"

@@ -1,0 +1,38 @@
+# Nitratine-FB north-west derivative, sign-off configuration of the memory
+# test at the 150 MHz grade, on the same layout
+
+include = ["signoff/nfb_top_nw.limits.toml", "signoff/nfb_top.common.toml"]
+
+[files]
+synth = "build/nfb_top_nw/synth/nfb_top.v"
+def = "build/nfb_top_nw/final.def"
+gds = "build/nfb_top_nw/final.gds"
+
+[vars]
+grade = "150"
+period = "6.667"
+
+# The partition's memory-test run, whose power each instance counts
+partition_run = "build/signoff/nfb_slice_mbist"
+
+# Power over the window of the memory test that the bench prints, in which
+# all 23 SRAMs make an access in every cycle
+[power]
+workload = "test=reset_reg +period_ns=$period"
+from_ns = "mbist_start_ns"
+to_ns = "mbist_end_ns"
+
+# Bounding box of the derivative's L: 2,640 x 3,257.84 um, at the starting
+# utilization of 62% in the strip
+[[goal]]
+figure = "die_area_um2"
+max = 8600698
+
+# The 150 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 6.667
+
+# The workload's power and symbol energy goals are left out: they bound the
+# data workload, not the production test, whose power is held only by the
+# locked static drop.

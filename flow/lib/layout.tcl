@@ -65,6 +65,64 @@ proc place_macro_captures {halo} {
   puts "layout: $moved capture registers moved to their macro pins"
 }
 
+# The register behind a net, through any buffers and inverters that
+# synthesis or the timing-driven placement put on it
+proc net_register {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      return $inst
+    }
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [net_register [$input getNet]]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# Move each register that drives the macros' BIST pins to the mean of the
+# pins it drives, so that the address and pattern nets reach every macro of
+# a controller over the same length; the legalizer settles them
+proc place_bist_drivers {} {
+  set block [ord::get_db_block]
+  set pins [dict create]
+  foreach name [macro_instances] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match A_BIST_* $pin] || $pin eq "A_BIST_CLK" || [$iterm getNet] eq "NULL"} continue
+      set register [net_register [$iterm getNet]]
+      if {$register eq "NULL"} continue
+      set box [$iterm getBBox]
+      dict lappend pins [$register getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![dict size $pins]} {
+    error "layout: no register drives a BIST pin"
+  }
+  dict for {name points} $pins {
+    set register [$block findInst $name]
+    set x 0.0
+    set y 0.0
+    foreach {px py} $points {
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [expr {[llength $points] / 2}]
+    set master [$register getMaster]
+    $register setLocation [expr {round($x / $count - [$master getWidth] / 2)}] \
+      [expr {round($y / $count - [$master getHeight] / 2)}]
+    $register setPlacementStatus PLACED
+  }
+  puts "layout: [dict size $pins] registers moved to the mean of the BIST pins they drive"
+  return [dict size $pins]
+}
+
 # Rising clock arrival at a pin, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]

@@ -13,10 +13,12 @@ close $chain_file
 buffer_ports -inputs -outputs
 
 # Place again with the chains and port buffers, and pull each SRAM's capture
-# registers and each port's register to their pins
+# registers, each port's register and the memory test's address and pattern
+# registers to their pins
 global_placement -timing_driven -incremental -density $place_density
 place_macro_captures $sram_halo
 place_port_registers $loose_ports
+place_bist_drivers
 
 # Repair limits and timing, then legalize
 estimate_parasitics -placement

@@ -7,12 +7,12 @@ set sdc constraints/nfb_slice.sdc
 set flow_free_ports {scan_en}
 set dont_use $kit_dont_use
 
-# Floorplan: 229 rows at 63% of the core. The die is 1.92 um taller than the
+# Floorplan: 235 rows at 63% of the core. The die is 3.81 um taller than the
 # rows and margins need, so that the top's notch edge, one partition and two
 # channels above the strip, lands on a row of the top, where the IFFT port
 # buffers stay within reach of their pins.
 set die_width 1300.0
-set die_height 875.1
+set die_height 899.67
 set core_margin {3.78 3.78 4.8 4.8}
 set sram_halo 10.0
 set pin_layers {Metal2 Metal4}

@@ -57,6 +57,10 @@ foreach {iterm register} $sram_captures {
   set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
   $register setLocation $x [expr {[[[$iterm getInst] getBBox] yMax] + $gap}]
 }
+
+# Move the memory test's address and pattern registers to the mean of their
+# macro pins, between the preamble buffers and the pilot map
+place_bist_drivers
 detailed_placement
 
 # Open the channels to repeaters

@@ -24,7 +24,7 @@ set partition_slots {
 # The strip holds 0.497 mm2 beside its SRAMs and their halos, for the top's
 # 0.308 mm2 of placed logic at the starting utilization of 62%. With the
 # partition's 875.1 um and two channels, the notch edge lies exactly on a row.
-set strip_height 246.94
+set strip_height 256.39
 set channel 40.0
 
 # Floorplan: the IFFT neighbour's box, which the L leaves free in its

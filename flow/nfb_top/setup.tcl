@@ -21,9 +21,9 @@ set partition_slots {
   u_slice0 {0 1 R0}
 }
 
-# The strip holds 0.497 mm2 beside its SRAMs and their halos, for the top's
-# 0.308 mm2 of placed logic at the starting utilization of 62%. With the
-# partition's 875.1 um and two channels, the notch edge lies exactly on a row.
+# The strip holds 0.535 mm2 beside its SRAMs and their halos, for the top's
+# 0.331 mm2 of placed logic at the starting utilization of 62%. With the
+# partition's 899.67 um and two channels, the notch edge lies exactly on a row.
 set strip_height 256.39
 set channel 40.0
 

@@ -260,26 +260,44 @@ sram-counts:
 	          rows, kinds["512x32"], kinds["512x64"], cycles }' $(SRAM_COUNTS); \
 	echo "sram-counts: table in $(SRAM_COUNTS), $$(($$(date +%s) - start)) s"
 
-# Port traces of the RTL against release 1.2's RTL, every run of the top's
-# bench and of the partition's own bench, in both versions with the same
-# bench and models. PORT_COMPARE_RTL points the current RTL elsewhere, and
-# PORT_COMPARE_KEEP=1 keeps the traces of passing runs.
+# Port traces of the RTL against release 1.6.1's RTL, every run of 1.6.1's
+# top bench and partition bench, both versions on 1.6.1's benches and models.
+# The current RTL runs on a copy whose ID constants expect this release's IDs,
+# and a trace sample that differs only in an ID column passes when each side
+# reads its own version's ID there. PORT_COMPARE_RTL points the current RTL
+# elsewhere, and PORT_COMPARE_KEEP=1 keeps the traces of passing runs.
 PORT_COMPARE := $(VERIFY)/port-compare
 PORT_COMPARE_RTL ?= rtl
 PORT_COMPARE_KEEP ?=
-release_commit := d911020
-release_rtl := $(PORT_COMPARE)/rtl-1.2
-release_files = $(shell git show $(release_commit):designs/$(1).json | \
-  python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
+port_commit := 5e4d3bf
+port_release := 1.6.1
 port_rtl_current := $(PORT_COMPARE_RTL)
-port_rtl_1.2 := $(release_rtl)
+port_rtl_1.6.1 := $(PORT_COMPARE)/rtl-1.6.1
+port_tb_current := $(PORT_COMPARE)/tb-current
+port_tb_1.6.1 := $(PORT_COMPARE)/tb-1.6.1
+port_release_files = $(shell git show $(port_commit):designs/$(1).json | \
+  python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))")
 port_design_current = $(patsubst rtl/%,$(PORT_COMPARE_RTL)/%,$(call design_files,$(1)))
-port_design_1.2 = $(patsubst rtl/%,$(release_rtl)/%,$(call release_files,$(1)))
+port_design_1.6.1 = $(patsubst rtl/%,$(port_rtl_1.6.1)/%,$(call port_release_files,$(1)))
 
-# Benches: the top's runs from its design, the partition's from its extra bench
-bench_field = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nfb_top.json'))['bench']['$(1)']))")
-extra_bench_field = $(shell python3 -c "import tomllib; \
-  bench = tomllib.load(open('signoff/nfb_slice.common.toml', 'rb'))['extra_bench'][0]['$(1)']; \
+# IDs of 1.6.1 and of this release: the top's ID reads on reg_rdata, the
+# partition's on cfg_rdata and, through the top, on reg_rdata
+port_id_top := 4E464202 4E464203
+port_id_slice := 5C01 5C02
+port_id_pairs := out:reg_rdata=$(word 1,$(port_id_top)):$(word 2,$(port_id_top)) \
+  out:reg_rdata=0000$(word 1,$(port_id_slice)):0000$(word 2,$(port_id_slice)) \
+  out:cfg_rdata=$(word 1,$(port_id_slice)):$(word 2,$(port_id_slice))
+
+# Set the bench copy's ID constants, each file with the number of lines it must change
+port_id_edits := nfb_tb.sv:3 nfb_slice_tb.sv:2
+port_id_sed := -e "s/32'h$(word 1,$(port_id_top));/32'h$(word 2,$(port_id_top));/I" \
+  -e "s/'h$(word 1,$(port_id_slice))\b/'h$(word 2,$(port_id_slice))/I"
+
+# Benches: the top's runs from 1.6.1's design, the partition's from its extra bench
+bench_field = $(shell git show $(port_commit):designs/nfb_top.json | \
+  python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['bench']['$(1)']))")
+extra_bench_field = $(shell git show $(port_commit):signoff/nfb_slice.common.toml | python3 -c "import sys, tomllib; \
+  bench = tomllib.loads(sys.stdin.read())['extra_bench'][0]['$(1)']; \
   print(bench if isinstance(bench, str) else ' '.join(bench))")
 port_design_top := nfb_top
 port_design_slice := nfb_slice
@@ -294,6 +312,8 @@ port_defines_top := +define+PORT_TRACE_TOP
 port_scopes_top := nfb_tb.dut,nfb_tb.dut.u_slice0,nfb_tb.dut.u_slice1,nfb_tb.dut.u_slice2,nfb_tb.dut.u_slice3
 port_scopes_slice = $(port_bench_slice).dut
 port_models = $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v
+# Bench files of a version, $(1) bench, $(2) version
+port_bench_list = $(patsubst tb/%,$(port_tb_$(2))/%,$(port_models) $(port_bench_files_$(1)))
 
 # One simulation: $(1) bench, $(2) version, $(3) plusarg
 port_folder = $(PORT_COMPARE)/$(2)/$(1)-$(lastword $(subst =, ,$(3)))
@@ -303,23 +323,67 @@ port_compare_command = poppy sim +define+FUNCTIONAL $(port_defines_$(1)) -I$(por
 port_job = printf '%s\t%s\t%s\t%s\t%s\t%s\n' $(1)/$(lastword $(subst =, ,$(3))) $(2) $(port_scopes_$(1)) \
   $(port_folder) $(port_folder).log "$(port_compare_command)";
 
-.PHONY: port-compare
+.PHONY: port-compare port-compare-fault
 port-compare:
-	@rm -rf $(release_rtl) && mkdir -p $(release_rtl) $(PORT_COMPARE)/current $(PORT_COMPARE)/1.2
-	@git archive $(release_commit) rtl | tar -x -C $(release_rtl) --strip-components=1
-	@echo "port-compare: RTL in $(PORT_COMPARE_RTL) against release 1.2 ($(release_commit)) in $(release_rtl)"
-	@$(foreach version,current 1.2,$(foreach bench,top slice, \
-	  printf '%s\n' $(call port_design_$(version),$(port_design_$(bench))) $(port_models) \
-	    $(port_bench_files_$(bench)) tests/power/nfb_port_trace.sv > $(PORT_COMPARE)/$(version)/$(bench).f;))
+	@rm -rf $(port_rtl_1.6.1) $(port_tb_1.6.1) $(port_tb_current) $(PORT_COMPARE)/current $(PORT_COMPARE)/1.6.1
+	@mkdir -p $(port_rtl_1.6.1) $(port_tb_1.6.1) $(PORT_COMPARE)/current $(PORT_COMPARE)/1.6.1
+	@git archive $(port_commit) rtl | tar -x -C $(port_rtl_1.6.1) --strip-components=1
+	@git archive $(port_commit) tb | tar -x -C $(port_tb_1.6.1) --strip-components=1
+	@cp -r $(port_tb_1.6.1) $(port_tb_current)
+	@for edit in $(port_id_edits); do \
+	  file=$${edit%:*}; lines=$${edit#*:}; \
+	  sed -i $(port_id_sed) $(port_tb_current)/$$file; \
+	  changed=$$({ diff $(port_tb_1.6.1)/$$file $(port_tb_current)/$$file || true; } | grep -c '^>' || true); \
+	  left=$$(grep -ciE "'h($(word 1,$(port_id_top))|$(word 1,$(port_id_slice)))\b" $(port_tb_current)/$$file || true); \
+	  if [ $$changed -ne $$lines ] || [ $$left -ne 0 ]; then \
+	    echo "port-compare: FAIL, $$file: $$changed ID lines set, expected $$lines, $$left of 1.6.1's IDs left"; \
+	    echo "0 passed, 1 failed"; exit 1; fi; \
+	  echo "port-compare: $$file of the current side's bench, $$lines ID lines set to 0x$(word 2,$(port_id_top)) and 0x$(word 2,$(port_id_slice))"; \
+	done
+	@echo "port-compare: RTL in $(PORT_COMPARE_RTL) against release $(port_release) ($(port_commit)) in $(port_rtl_1.6.1)"
+	@echo "port-compare: runs, benches and models of release $(port_release), each version's own file list"
+	@$(foreach version,current 1.6.1,$(foreach bench,top slice, \
+	  printf '%s\n' $(call port_design_$(version),$(port_design_$(bench))) $(call port_bench_list,$(bench),$(version)) \
+	    tests/power/nfb_port_trace.sv > $(PORT_COMPARE)/$(version)/$(bench).f;))
 	@{ $(foreach bench,top slice,$(foreach run,$(port_runs_$(bench)), \
-	  $(foreach version,1.2 current,$(call port_job,$(bench),$(version),$(run))))) } > $(PORT_COMPARE)/jobs.tsv
+	  $(foreach version,1.6.1 current,$(call port_job,$(bench),$(version),$(run))))) } > $(PORT_COMPARE)/jobs.tsv
 	@scripts/run_check.sh $(PORT_COMPARE)/port-compare.log 1800 python3 scripts/port_compare.py $(PORT_COMPARE)/jobs.tsv \
-	  --parallel $(VERIFY_THREADS) $(if $(PORT_COMPARE_KEEP),--keep)
+	  --parallel $(VERIFY_THREADS) $(if $(PORT_COMPARE_KEEP),--keep) $(addprefix --id-pair ,$(port_id_pairs))
+
+# The comparison on a copy of the RTL whose skid at the BICM pins holds
+# bicm_ready one cycle longer when its spare fills: it passes only if the
+# comparison fails, and each failing run is a top run whose first difference
+# is bicm_ready at the top's ports
+PORT_COMPARE_FAULT := $(PORT_COMPARE)/fault
+port_fault_rtl := $(PORT_COMPARE_FAULT)/rtl
+port_fault_difference := ^FAIL  top/[a-z0-9_]+: .*nfb_tb\.dut: clk cycle [0-9]+, reg_clk cycle [0-9]+, [a-z_]+ edge at [0-9.]+ ns: out:bicm_ready
+
+port-compare-fault:
+	@rm -rf $(PORT_COMPARE_FAULT) && mkdir -p $(PORT_COMPARE_FAULT)
+	@cp -r rtl $(port_fault_rtl)
+	@sed -i 's/^\( *in_ready <= \)!spare_next && !hold;$$/\1(!spare_next || in_ready \&\& !spare_valid) \&\& !hold;/' \
+	  $(port_fault_rtl)/top/nfb_bicm_skid.sv
+	@[ $$(diff rtl/top/nfb_bicm_skid.sv $(port_fault_rtl)/top/nfb_bicm_skid.sv | grep -c '^>') -eq 1 ] \
+	  || { echo "port fault: the ready register was not changed in exactly one line"; echo "0 passed, 1 failed"; exit 1; }
+	@{ diff rtl/top/nfb_bicm_skid.sv $(port_fault_rtl)/top/nfb_bicm_skid.sv || true; } | sed 's/^/  /'
+	@echo "port fault: the comparison on $(port_fault_rtl), log in $(PORT_COMPARE_FAULT)/run.log"
+	@$(MAKE) --no-print-directory port-compare PORT_COMPARE=$(PORT_COMPARE_FAULT) PORT_COMPARE_RTL=$(port_fault_rtl) \
+	  > $(PORT_COMPARE_FAULT)/run.log 2>&1 && status=0 || status=$$?; \
+	  { grep -E '^(pass|FAIL)  ' $(PORT_COMPARE_FAULT)/run.log || true; } \
+	    | sed -E 's/^(FAIL  [a-z]+\/[a-z0-9_]+: ).*((nfb_tb|nfb_slice_tb)\.dut[.a-z0-9_]*: .*)$$/\1\2/; s/^/  /'; \
+	  runs=$$(grep -cE '^(pass|FAIL)  ' $(PORT_COMPARE_FAULT)/run.log || true); \
+	  failing=$$(grep -c '^FAIL  ' $(PORT_COMPARE_FAULT)/run.log || true); \
+	  found=$$(grep -cE '$(port_fault_difference) ' $(PORT_COMPARE_FAULT)/run.log || true); \
+	  if [ $$status -ne 0 ] && [ $$runs -gt 0 ] && [ $$failing -gt 0 ] && [ $$found -eq $$failing ]; then \
+	    echo "port fault: seen to fail in $$failing of $$runs runs, each first at bicm_ready of the top"; echo "1 passed, 0 failed"; \
+	  else echo "port fault: the comparison did not fail as planned ($$failing of $$runs runs failed, $$found first at bicm_ready)"; \
+	    echo "0 passed, 1 failed"; exit 1; fi
 
 # Register enables: every unit whose RTL changed since release 1.2, against
 # 1.2's RTL from a reset, data outputs compared only with their valids.
 # ENABLE_RTL points the current RTL elsewhere, ENABLE_UNITS selects units.
 ENABLE_EQ := $(VERIFY)/enable-equivalence
+release_commit := d911020
 ENABLE_RTL ?= rtl
 ENABLE_UNITS ?=
 ENABLE_BUDGET ?= 600

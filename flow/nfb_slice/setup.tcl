@@ -7,12 +7,13 @@ set sdc constraints/nfb_slice.sdc
 set flow_free_ports {scan_en}
 set dont_use $kit_dont_use
 
-# Floorplan: 235 rows at 63% of the core. The die is 3.81 um taller than the
-# rows and margins need, so that the top's notch edge, one partition and two
-# channels above the strip, lands on a row of the top, where the IFFT port
-# buffers stay within reach of their pins.
+# Floorplan: 235 rows at 63% of the core. The die is 4.23 um taller than the
+# rows and margins need, so that each top's notch edge, one partition and two
+# channels above its strip, lands on a row of that top, where the IFFT port
+# buffers stay within reach of their pins, while both strips keep 62% of
+# their free area at placement.
 set die_width 1300.0
-set die_height 899.67
+set die_height 900.09
 set core_margin {3.78 3.78 4.8 4.8}
 set sram_halo 10.0
 set pin_layers {Metal2 Metal4}

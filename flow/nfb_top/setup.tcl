@@ -21,10 +21,10 @@ set partition_slots {
   u_slice0 {0 1 R0}
 }
 
-# The strip holds 0.535 mm2 beside its SRAMs and their halos, for the top's
-# 0.331 mm2 of placed logic at the starting utilization of 62%. With the
-# partition's 899.67 um and two channels, the notch edge lies exactly on a row.
-set strip_height 256.39
+# The strip holds 0.533 mm2 beside its SRAMs and their halos, for the top's
+# 0.333 mm2 of placed logic at the starting utilization of 62%. With the
+# partition's 900.09 um and two channels, the notch edge lies exactly on a row.
+set strip_height 255.97
 set channel 40.0
 
 # Floorplan: the IFFT neighbour's box, which the L leaves free in its

@@ -16,11 +16,12 @@ set partition_slots {
   u_slice0 {1 2 R0}
 }
 
-# The strip holds 0.524 mm2 beside its SRAMs and their halos, at the
-# starting utilization of 62% for the 0.3252 mm2 of cells that the floorplan
+# The strip holds 0.558 mm2 beside its SRAMs and their halos, at the
+# starting utilization of 62% for the 0.345 mm2 of cells that the floorplan
 # check counts at placement: the strip's logic and the channels' repeaters
-# and waypoints (nw-01). Release 1.5's 0.3096 mm2 gave a strip of 373.19 um.
-set strip_height 382.74
+# and waypoints (nw-01). With the partition's 900.09 um and two channels, the
+# notch edge lies exactly on a row.
+set strip_height 395.55
 
 # Floorplan: the preamble buffers at the strip's west end and the pilot map
 # beside them, leaving the 216.5 um at the east end of the south edge for the

@@ -37,10 +37,13 @@ output_ns = [0.0, 6.192]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Outline of release 1.4: 1,300 x 875.1 um, at the starting utilization of 63%
+# Outline of release 1.7: 1,300 x 900.09 um, at the starting utilization of
+# 63%. Derived again from 1.7's synthesis, since the memory-test controller
+# took 1.4's outline to 64.8% at the floorplan (finding MT-1); within the
+# specification's 1,175,200 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 1137630
+max = 1170117
 
 # Power on the workload, 15% below release 1.2's 22.35 mW
 [[goal]]

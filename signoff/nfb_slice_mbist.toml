@@ -14,10 +14,13 @@ workload = "test=reset_reg +period_ns=$period"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
 
-# Outline of release 1.4: 1,300 x 875.1 um, at the starting utilization of 63%
+# Outline of release 1.7: 1,300 x 900.09 um, at the starting utilization of
+# 63%. Derived again from 1.7's synthesis, since the memory-test controller
+# took 1.4's outline to 64.8% at the floorplan (finding MT-1); within the
+# specification's 1,175,200 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 1137630
+max = 1170117
 
 # The 150 MHz grade
 [[goal]]

@@ -31,11 +31,13 @@ output_ns = [0.0, 2.667]
 figure = "power_mw"
 max = 93.7
 
-# Bounding box of release 1.4's L: 3,980 x 2,162.04 um, at the starting
-# utilization of 62% in the strip
+# Bounding box of release 1.7's L: 3,980 x 2,196.06 um, at the starting
+# utilization of 62% in the strip. Derived again from 1.7's synthesis, since
+# the memory test grew the partition and the strip (finding MT-1); within the
+# specification's 8,771,920 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 8604920
+max = 8740319
 
 # The 150 MHz grade
 [[goal]]

@@ -32,11 +32,13 @@ output_ns = [0.0, 3.077]
 figure = "power_mw"
 max = 93.7
 
-# Bounding box of the derivative's L: 2,640 x 3,257.84 um, at the starting
-# utilization of 62% in the strip
+# Bounding box of release 1.7's derivative L: 2,640 x 3,295.64 um, at the
+# starting utilization of 62% in the strip. Derived again from 1.7's
+# synthesis, since the memory test grew the partition and the strip (finding
+# MT-1); within the specification's 2,640 x 3,322.7 um.
 [[goal]]
 figure = "die_area_um2"
-max = 8600698
+max = 8700490
 
 # The 130 MHz grade
 [[goal]]

@@ -431,7 +431,22 @@ endef
 # changes nothing else that the level's own sign-off has just judged on the
 # same layout, and a run with --only cannot take --release.
 MBIST_CHECKS := lock,power,grid,ir
-mbist_signoff = $(call signoff_check,signoff_$(1)_mbist,signoff run signoff/$(1)_mbist.toml --only $(MBIST_CHECKS) --out build/signoff/$(1)_mbist)
+mbist_signoff = $(call signoff_check,signoff_$(1)_mbist,{ $(if $(filter-out nfb_slice,$(1)),$(submake) mbist-partition-power && )signoff run signoff/$(1)_mbist.toml --only $(MBIST_CHECKS) --out build/signoff/$(1)_mbist; })
+
+# The partition's power in the memory test, from its own run, for the tops'
+# memory-test runs to count at each instance. Those runs count a hardened
+# block only by power.macro_mw, a number, so their configurations include
+# this file.
+MBIST_PARTITION_RUN ?= build/signoff/nfb_slice_mbist
+.PHONY: mbist-partition-power
+mbist-partition-power:
+	@rm -f $(MBIST_PARTITION_RUN).power.toml
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  print("# nfb_slice in the memory test, power_mw of " + sys.argv[1] + "\n[power]\nmacro_mw.nfb_slice = %.6g" % figures["power_mw"])' \
+	  $(MBIST_PARTITION_RUN)/report.json > $(MBIST_PARTITION_RUN).power.new \
+	  || { rm -f $(MBIST_PARTITION_RUN).power.new; echo "mbist-partition-power: FAIL, no power_mw in $(MBIST_PARTITION_RUN)/report.json"; exit 1; }
+	@mv $(MBIST_PARTITION_RUN).power.new $(MBIST_PARTITION_RUN).power.toml
+	@echo "mbist-partition-power: $$(sed -n 's/^macro_mw.nfb_slice = //p' $(MBIST_PARTITION_RUN).power.toml) mW at each partition, in $(MBIST_PARTITION_RUN).power.toml"
 
 # Count the results, and stop at a failed build with it counted
 signoff_count = echo "$$(grep -c '^PASS' $(SIGNOFF_RESULTS)) passed, $$(grep -c '^FAIL' $(SIGNOFF_RESULTS)) failed"

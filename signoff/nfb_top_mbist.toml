@@ -1,7 +1,10 @@
 # Nitratine-FB top level, sign-off configuration of the memory test at the
 # 150 MHz grade, on the same layout
 
-include = ["signoff/nfb_top.limits.toml", "signoff/nfb_top.common.toml"]
+# A run of some checks alone counts a hardened block only by power.macro_mw,
+# so the partition's power in the test comes from a file that make signoff
+# writes from the partition's memory-test report (make mbist-partition-power)
+include = ["signoff/nfb_top.limits.toml", "signoff/nfb_top.common.toml", "$partition_run.power.toml"]
 
 [files]
 synth = "build/nfb_top/synth/nfb_top.v"

@@ -394,12 +394,18 @@ area-breakdown:
 # SRAM power of a level from its counted accesses, beside sign-off's power:
 # LEVEL's sign-off run in SIGNOFF_OUT, the table of make sram-counts and the
 # clock period PERIOD in ns. The top counts each partition by the partition's
-# own run, as sign-off does.
+# own run, as sign-off does. The memory test (LEVEL=nfb_slice_mbist,
+# nfb_top_mbist or nfb_top_nw_mbist) is priced over its window from the
+# table of make sram-counts SRAM_COUNT_RUN=reset_reg, given here as well.
 LEVEL ?= $(BLOCK)
 PERIOD ?=
 SIGNOFF_OUT ?= build/signoff
 SRAM_ENERGY := build/power
 sram_energy_options_nfb_top = --partition nfb_slice=$(SIGNOFF_OUT)/nfb_slice
+sram_energy_options_nfb_top_nw = $(sram_energy_options_nfb_top)
+sram_energy_options_nfb_slice_mbist = --no-symbols
+sram_energy_options_nfb_top_mbist = --no-symbols --partition nfb_slice=$(SIGNOFF_OUT)/nfb_slice_mbist
+sram_energy_options_nfb_top_nw_mbist = $(sram_energy_options_nfb_top_mbist)
 .PHONY: sram-energy
 sram-energy:
 	@[ -n "$(PERIOD)" ] || { echo "sram-energy: FAIL, no PERIOD given (ns)"; exit 1; }

@@ -12,15 +12,19 @@ from pathlib import Path
 import power_breakdown
 
 MACRO = re.compile(r"^RM_IHPSG13_\w+?_(\d+x\d+)_")
-COUNT_COLUMNS = ["instance", "kind", "cycles", "enabled", "reads", "writes", "read_and_write"]
+COUNT_COLUMNS = ["instance", "kind", "cycles", "enabled", "reads", "writes", "read_and_write",
+                 "bist_enabled", "bist_reads", "bist_writes", "bist_read_and_write"]
 
-# Clock pin states of the kit's single-port SRAMs, by their enable, write and read pins
+# Clock pin states of the kit's single-port SRAMs, by their enable, write and
+# read pins, on the functional port (A_CLK) and on the BIST port (A_BIST_CLK)
 STATES = {
     "read": {"A_MEN", "!A_WEN", "A_REN"},
     "write": {"A_MEN", "A_WEN", "!A_REN"},
     "read_and_write": {"A_MEN", "A_WEN", "A_REN"},
     "enabled_idle": {"A_MEN", "!A_WEN", "!A_REN"},
 }
+BIST_STATES = {f"bist_{state}": {pin.replace("A_", "A_BIST_") for pin in pins} for state, pins in STATES.items()}
+PORT_CLOCKS = {"A_CLK": STATES, "A_BIST_CLK": BIST_STATES}
 
 
 def fail(message):
@@ -32,15 +36,24 @@ def fail(message):
 power_breakdown.fail = fail
 
 
-def read_report(folder):
+def read_report(folder, symbols):
     path = folder / "report.json"
     if not path.is_file():
         fail(f"no report {path}")
     report = json.loads(path.read_text())
     figures = report.get("figures", {})
-    for figure in ("power_mw", "leakage_power_mw", "period_ns", "bench_symbol_cycles"):
+    for figure in ("power_mw", "leakage_power_mw", "workload_ns") + (("bench_symbol_cycles",) if symbols else ()):
         if figure not in figures:
             fail(f"{path}: no figure {figure}")
+
+    # A run of the power check alone has no timing figures: take the period
+    # that the power check signed the workload off at
+    if "period_ns" not in figures:
+        text = check_item(report, "power", "period/clk") or ""
+        match = re.search(r"signs it off at ([0-9.]+) ns", text)
+        if not match:
+            fail(f"{path}: no figure period_ns, and the power check names no period")
+        figures["period_ns"] = float(match.group(1))
     return report
 
 
@@ -51,7 +64,9 @@ def check_item(report, check, name):
     return None
 
 
-# The bench instance whose activity sign-off used for this level
+# The bench instance whose activity sign-off used for this level: the one that
+# the bench check found, or, where that check did not run, the design's bench
+# top and instance, which sign-off names it by
 def bench_scope(report, folder):
     text = check_item(report, "bench", "dut") or ""
     match = re.search(r"must stand (?:once, )?as (\S+?); found: (.*)", text)
@@ -60,6 +75,11 @@ def bench_scope(report, folder):
         for found in re.split(r",\s*", match.group(2).strip()):
             if found == named or found.endswith("." + named):
                 return found
+    designs = [path for path in report.get("inputs", {}) if re.fullmatch(r"designs/[^/]+\.json", path)]
+    if len(designs) == 1 and Path(designs[0]).is_file():
+        bench = json.loads(Path(designs[0]).read_text()).get("bench") or {}
+        if bench.get("top"):
+            return f"{bench['top']}.{bench.get('instance', 'dut')}"
     fail(f"{folder}/report.json: the bench check names no instance for the level, give --scope")
 
 
@@ -69,6 +89,15 @@ def power_corner(report, folder):
     if not match:
         fail(f"{folder}/report.json: the power check names no corner")
     return match.group(1)
+
+
+# The window of sign-off's power, from and to in ns, or None for the whole run
+def power_window(report):
+    for note in report.get("checks", {}).get("power", {}).get("notes", []):
+        match = re.search(r"activity is counted from ([-0-9.e+]+) to ([-0-9.e+]+) ns", note)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    return None
 
 
 def read_counts(path):
@@ -82,6 +111,7 @@ def read_counts(path):
     if missing:
         fail(f"{path}: no column {', '.join(missing)}")
     rows = {}
+    windows = set()
     for number, line in enumerate(lines[1:], 2):
         fields = dict(zip(head, line.split("\t")))
         if len(fields) != len(head):
@@ -92,12 +122,21 @@ def read_counts(path):
             fail(f"{path}:{number}: unparsed count")
         row["kind"] = fields["kind"]
         rows[fields["instance"]] = row
+        windows.add((fields.get("from_ns", "-"), fields.get("to_ns", "-")))
     if not rows:
         fail(f"{path}: no SRAM rows")
     cycles = {row["cycles"] for row in rows.values()}
     if len(cycles) != 1 or 0 in cycles:
         fail(f"{path}: cycles per row differ or are zero: {sorted(cycles)}")
-    return rows
+    if len(windows) != 1:
+        fail(f"{path}: the rows give different windows: {sorted(windows)}")
+    window = windows.pop()
+    if window == ("-", "-"):
+        return rows, None
+    try:
+        return rows, (float(window[0]), float(window[1]))
+    except ValueError:
+        fail(f"{path}: unparsed window {window}")
 
 
 def block(text, start):
@@ -126,36 +165,42 @@ def read_liberty(kit, cell, corner):
     if not match:
         fail(f"{path}: no cell {cell}")
     cell_text = block(text, match.start())
-    match = re.search(r"\bpin\s*\(\s*A_CLK\s*\)", cell_text)
-    if not match:
+    if not re.search(r"\bpin\s*\(\s*A_CLK\s*\)", cell_text):
         fail(f"{path}: no pin A_CLK in {cell}")
-    pin_text = block(cell_text, match.start())
     energies = {}
-    for match in re.finditer(r"\binternal_power\s*\(\s*\)", pin_text):
-        group = block(pin_text, match.start())
-        when = re.search(r'when\s*:\s*"([^"]*)"', group)
-        if not when:
+    for clock, states in PORT_CLOCKS.items():
+        match = re.search(rf"\bpin\s*\(\s*{clock}\s*\)", cell_text)
+        if not match:
             continue
-        literals = set(when.group(1).replace(" ", "").split("&"))
-        energy = 0.0
-        for edge in ("rise_power", "fall_power"):
-            value = re.search(rf"{edge}\s*\(\s*\"?scalar\"?\s*\)\s*\{{\s*values\s*\(\s*\"?([-\d.eE+]+)", group)
-            if value:
-                energy += float(value.group(1))
-        for state, pins in STATES.items():
-            if literals == pins:
-                energies[state] = energy
+        pin_text = block(cell_text, match.start())
+        for match in re.finditer(r"\binternal_power\s*\(\s*\)", pin_text):
+            group = block(pin_text, match.start())
+            when = re.search(r'when\s*:\s*"([^"]*)"', group)
+            if not when:
+                continue
+            literals = set(when.group(1).replace(" ", "").split("&"))
+            energy = 0.0
+            for edge in ("rise_power", "fall_power"):
+                value = re.search(rf"{edge}\s*\(\s*\"?scalar\"?\s*\)\s*\{{\s*values\s*\(\s*\"?([-\d.eE+]+)", group)
+                if value:
+                    energy += float(value.group(1))
+            for state, pins in states.items():
+                if literals == pins:
+                    energies[state] = energy
     for state in ("read", "write"):
         if state not in energies:
             fail(f"{path}: no A_CLK internal_power group for a {state} ({' & '.join(sorted(STATES[state]))})")
     return path, energies
 
 
-# Energy per cycle of one SRAM's counted accesses, in pJ
+# Energy per cycle of one SRAM's counted accesses on both ports, in pJ
 def counted_energy(row, energies, name):
-    both = row["read_and_write"]
-    states = dict(read=row["reads"] - both, write=row["writes"] - both, read_and_write=both,
-                  enabled_idle=row["enabled"] - row["reads"] - row["writes"] + both)
+    states = {}
+    for port in ("", "bist_"):
+        both = row[f"{port}read_and_write"]
+        states.update({f"{port}read": row[f"{port}reads"] - both, f"{port}write": row[f"{port}writes"] - both,
+                       f"{port}read_and_write": both,
+                       f"{port}enabled_idle": row[f"{port}enabled"] - row[f"{port}reads"] - row[f"{port}writes"] + both})
     total = 0.0
     for state, count in states.items():
         if count < 0:
@@ -168,7 +213,7 @@ def counted_energy(row, energies, name):
 
 # One level: sign-off's figures and its SRAMs' counted energy
 def level(folder, counts, kit, period, scope, args):
-    report = read_report(folder)
+    report = read_report(folder, args.symbols)
     figures = report["figures"]
     corner = power_corner(report, folder)
     if corner != args.corner:
@@ -179,6 +224,18 @@ def level(folder, counts, kit, period, scope, args):
     # Scale the dynamic part to the given period, since the activity is per cycle
     run_period = figures["period_ns"]
     scale = run_period / period
+
+    # Counts and sign-off must take the same window, cycle for cycle
+    window = power_window(report)
+    if window or args.window:
+        if not window or not args.window or any(abs(a - b) > period for a, b in zip(window, args.window)):
+            fail(f"{folder}: sign-off's power window is {window or 'the whole run'}, "
+                 f"the counts' {args.window or 'the run from the reset release'} (ns)")
+        counted = next(iter(counts.values()))["cycles"]
+        signed = figures["workload_ns"] / run_period
+        if abs(counted - signed) > max(2.0, 0.001 * signed):
+            fail(f"{folder}: sign-off's power window is {figures['workload_ns']:.1f} ns, {signed:.1f} cycles "
+                 f"at {run_period} ns, and the counts' window has {counted} cycles")
     srams = []
     liberties = {}
     for name, row in sorted(rows.items()):
@@ -207,7 +264,8 @@ def level(folder, counts, kit, period, scope, args):
     table_mw = sum(((row["internal"] + row["switching"]) * scale + row["leakage"]) for row in rows.values()) * 1e3
     table_leakage_mw = sum(row["leakage"] for row in rows.values()) * 1e3
     result = dict(folder=str(folder), scope=scope, run_period_ns=run_period, period_ns=period,
-                  symbol_cycles=figures["bench_symbol_cycles"], srams=srams, own_mw=table_mw,
+                  symbol_cycles=figures.get("bench_symbol_cycles") if args.symbols else None,
+                  workload_ns=figures["workload_ns"], srams=srams, own_mw=table_mw,
                   own_sram_mw=sum(sram["signoff_mw"] for sram in srams),
                   own_counted_mw=sum(sram["counted_mw"] for sram in srams), partitions=[])
 
@@ -221,8 +279,7 @@ def level(folder, counts, kit, period, scope, args):
         if abs(inner["run_period_ns"] - run_period) > 1e-6:
             fail(f"partition {cell} was signed off at {inner['run_period_ns']} ns, the level at {run_period} ns")
         digest = hashlib.sha256((Path(inner["folder"]) / "report.json").read_bytes()).hexdigest()
-        used = {path: value for path, value in report.get("inputs", {}).items()
-                if path.endswith(f"{cell}/report.json")}
+        used = {path: value for path, value in report.get("inputs", {}).items() if path.endswith("report.json")}
         if not used:
             fail(f"{folder}/report.json lists no report of partition {cell} among its inputs")
         if digest not in used.values():
@@ -256,7 +313,7 @@ def level(folder, counts, kit, period, scope, args):
     if abs(macro_mw - macro_rebuilt) > 0.01 * macro_mw:
         fail(f"{folder}: SRAM instances and partitions give {macro_rebuilt:.3f} mW, "
              f"sign-off's macro_power_mw is {macro_mw:.3f} mW")
-    if abs(run_period - period) < 1e-9 and "symbol_energy_nj" in figures:
+    if args.symbols and abs(run_period - period) < 1e-9 and "symbol_energy_nj" in figures:
         energy = figures["power_mw"] * figures["bench_symbol_cycles"] * run_period / 1000
         if abs(energy - figures["symbol_energy_nj"]) > 1e-3 * figures["symbol_energy_nj"]:
             fail(f"{folder}: symbol energy {energy:.3f} nJ against sign-off's {figures['symbol_energy_nj']:.3f} nJ")
@@ -282,30 +339,30 @@ def print_level(name, result):
     if abs(result["run_period_ns"] - result["period_ns"]) > 1e-9:
         print(f"  ESTIMATE: sign-off ran at {result['run_period_ns']} ns, so its dynamic power is scaled by "
               f"{result['run_period_ns']} / {result['period_ns']} and its leakage kept")
-    print(f"  {'SRAM':58s} {'kind':7s} {'enabled':>8s} {'reads':>7s} {'writes':>7s} "
+    print(f"  accesses per 1,000 cycles, on the functional port and on the BIST port")
+    print(f"  {'SRAM':58s} {'kind':7s} {'enabled':>8s} {'reads':>7s} {'writes':>7s} {'BIST r':>7s} {'BIST w':>7s} "
           f"{'pJ/read':>8s} {'pJ/write':>9s} {'sign-off mW':>12s} {'counted mW':>11s}")
     for sram in result["srams"]:
         count = sram["count"]
-        per_1000 = [1000 * count[key] / count["cycles"] for key in ("enabled", "reads", "writes")]
+        per_1000 = [1000 * count[key] / count["cycles"]
+                    for key in ("enabled", "reads", "writes", "bist_reads", "bist_writes")]
         print(f"  {sram['name']:58s} {sram['kind']:7s} {per_1000[0]:8.2f} {per_1000[1]:7.2f} {per_1000[2]:7.2f} "
+              f"{per_1000[3]:7.2f} {per_1000[4]:7.2f} "
               f"{sram['energies']['read']:8.2f} {sram['energies']['write']:9.2f} "
               f"{sram['signoff_mw']:12.3f} {sram['counted_mw']:11.3f}")
+    blank = f"{'':7s} {'':8s} {'':7s} {'':7s} {'':7s} {'':7s} {'':8s} {'':9s}"
     kinds = sorted({sram["kind"] for sram in result["srams"]})
     for kind in kinds:
         members = [sram for sram in result["srams"] if sram["kind"] == kind]
-        print(f"  {'own ' + kind + ', ' + str(len(members)) + ' instances':58s} {'':7s} {'':8s} {'':7s} {'':7s} "
-              f"{'':8s} {'':9s} {sum(s['signoff_mw'] for s in members):12.3f} "
-              f"{sum(s['counted_mw'] for s in members):11.3f}")
+        print(f"  {'own ' + kind + ', ' + str(len(members)) + ' instances':58s} {blank} "
+              f"{sum(s['signoff_mw'] for s in members):12.3f} {sum(s['counted_mw'] for s in members):11.3f}")
     for partition in result["partitions"]:
         inner = partition["result"]
-        print(f"  {partition['cell'] + ' x ' + str(partition['copies']) + ', each by its own run':58s} "
-              f"{'':7s} {'':8s} {'':7s} {'':7s} {'':8s} {'':9s} "
+        print(f"  {partition['cell'] + ' x ' + str(partition['copies']) + ', each by its own run':58s} {blank} "
               f"{partition['copies'] * inner['sram_mw']:12.3f} {partition['copies'] * inner['counted_mw']:11.3f}")
     for partition in result["partitions"]:
-        print(f"  {'  each copy by its own banks instead':58s} {'':7s} {'':8s} {'':7s} {'':7s} {'':8s} {'':9s} "
-              f"{'':12s} {partition['own_counts_mw']:11.3f}")
-    print(f"  {'all SRAMs':58s} {'':7s} {'':8s} {'':7s} {'':7s} {'':8s} {'':9s} "
-          f"{result['sram_mw']:12.3f} {result['counted_mw']:11.3f}")
+        print(f"  {'  each copy by its own banks instead':58s} {blank} {'':12s} {partition['own_counts_mw']:11.3f}")
+    print(f"  {'all SRAMs':58s} {blank} {result['sram_mw']:12.3f} {result['counted_mw']:11.3f}")
 
     power = result["power_mw"]
     with_counted = result["with_counted_mw"]
@@ -318,8 +375,12 @@ def print_level(name, result):
           f"({result['counted_mw'] / result['sram_mw']:.2f} x sign-off's share)")
     print(f"  {'power with the counted SRAM energy (mW)':48s} {with_counted:10.3f}  "
           f"({(with_counted / power - 1) * 100:+.1f}%)")
-    print(f"  {'energy per data symbol, sign-off (nJ)':48s} {symbol_nj(power, result):10.1f}")
-    print(f"  {'energy per data symbol, counted SRAMs (nJ)':48s} {symbol_nj(with_counted, result):10.1f}")
+    if result["symbol_cycles"] is None:
+        print(f"  {'energy over the window, sign-off (nJ)':48s} {power * result['workload_ns'] / 1000:10.1f}")
+        print(f"  {'energy over the window, counted SRAMs (nJ)':48s} {with_counted * result['workload_ns'] / 1000:10.1f}")
+    else:
+        print(f"  {'energy per data symbol, sign-off (nJ)':48s} {symbol_nj(power, result):10.1f}")
+        print(f"  {'energy per data symbol, counted SRAMs (nJ)':48s} {symbol_nj(with_counted, result):10.1f}")
 
 
 def main():
@@ -332,6 +393,9 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="CELL=FOLDER",
                         help="a hardened block and its own sign-off output folder")
     parser.add_argument("--corner", default="typ_1p20V_25C")
+    parser.add_argument("--no-symbols", dest="symbols", action="store_false",
+                        help="a workload without data symbols, such as the memory test: "
+                        "the energy over sign-off's power window instead of per symbol")
     parser.add_argument("--tolerance", type=float, default=0.005,
                         help="allowed share between the instance table and sign-off's power_mw")
     parser.add_argument("--json", type=Path, help="also write the figures as JSON")
@@ -346,9 +410,12 @@ def main():
         fail(f"no SRAM Liberty folder {kit}")
 
     print(f"sram energy of {args.run} at {args.period} ns, counts from {args.counts}", flush=True)
-    counts = read_counts(args.counts)
+    counts, args.window = read_counts(args.counts)
     cycles = next(iter(counts.values()))["cycles"]
-    print(f"counts: {len(counts)} SRAMs over {cycles} cycles")
+    if args.window:
+        print(f"counts: {len(counts)} SRAMs over {cycles} cycles, window {args.window[0]} to {args.window[1]} ns")
+    else:
+        print(f"counts: {len(counts)} SRAMs over {cycles} cycles")
 
     # Each partition first, as a level of its own
     partitions = {}
@@ -371,10 +438,14 @@ def main():
     for cell, path in sorted(liberties.items()):
         print(f"Liberty of {cell}: {path}")
 
-    print("\ncounted SRAM power = sum over SRAMs of (reads x E_read + writes x E_write) / cycles / period")
-    print("  E_read, E_write: the A_CLK internal_power of the states A_MEN & !A_WEN & A_REN and A_MEN & A_WEN & !A_REN")
+    print("\ncounted SRAM power = sum over SRAMs and ports of (reads x E_read + writes x E_write) / cycles / period")
+    print("  E_read, E_write: the A_CLK internal_power of the states A_MEN & !A_WEN & A_REN and A_MEN & A_WEN & !A_REN,")
+    print("  and on the BIST port the A_BIST_CLK internal_power of the same states of A_BIST_MEN, A_BIST_WEN, A_BIST_REN")
     print("power with the counted SRAM energy = sign-off power - sign-off SRAM share + counted SRAM power")
-    print("energy per data symbol (nJ) = power (mW) x bench_symbol_cycles x period (ns) / 1000")
+    if args.symbols:
+        print("energy per data symbol (nJ) = power (mW) x bench_symbol_cycles x period (ns) / 1000")
+    else:
+        print("energy over the window (nJ) = power (mW) x sign-off's workload_ns / 1000")
     if partitions:
         print("chip = the top's own instances + each partition copy at its own run's figure")
 

@@ -13,11 +13,25 @@ package nfb_sram_count_pkg;
     longint writes;
     longint read_and_write;
     longint halves_written;
+    longint bist_enabled;
+    longint bist_reads;
+    longint bist_writes;
+    longint bist_read_and_write;
   endclass
 
   sram_counts srams[$];
   bit counting;
   longint run_cycles;
+
+  // A window from +sram_count_from_ns to +sram_count_to_ns replaces the
+  // reset release as the start
+  bit windowed;
+  realtime window_from;
+  realtime window_to;
+
+  function automatic bit counted(realtime now);
+    return windowed ? now >= window_from && now < window_to : counting;
+  endfunction
 
 endpackage
 
@@ -29,7 +43,11 @@ module nfb_sram_count #(
   input logic             enable,
   input logic             write,
   input logic             read,
-  input logic [WIDTH-1:0] mask
+  input logic [WIDTH-1:0] mask,
+  input logic             bist_port,
+  input logic             bist_enable,
+  input logic             bist_write,
+  input logic             bist_read
 );
 
   import nfb_sram_count_pkg::*;
@@ -46,11 +64,18 @@ module nfb_sram_count #(
     srams.push_back(counts);
   end
 
-  // Count each edge after the reset release
+  // Count each edge in the window, on the port that A_BIST_EN selects
   always @(posedge clk) begin
-    if (counting) begin
+    if (counted($realtime)) begin
       counts.clock_edges++;
-      if (enable === 1'b1) begin
+      if (bist_port === 1'b1) begin
+        if (bist_enable === 1'b1) begin
+          counts.bist_enabled++;
+          if (bist_read === 1'b1) counts.bist_reads++;
+          if (bist_write === 1'b1) counts.bist_writes++;
+          if (bist_read === 1'b1 && bist_write === 1'b1) counts.bist_read_and_write++;
+        end
+      end else if (enable === 1'b1) begin
         counts.enabled++;
         if (read === 1'b1) counts.reads++;
         if (write === 1'b1) counts.writes++;
@@ -78,6 +103,10 @@ module nfb_sram_count_run (
 
   initial begin
     if (!$value$plusargs("sram_counts=%s", path)) path = "sram_counts.tsv";
+    if ($value$plusargs("sram_count_from_ns=%f", window_from) && $value$plusargs("sram_count_to_ns=%f", window_to)) begin
+      windowed = 1'b1;
+      $display("sram counts: window %0.3f to %0.3f ns", window_from, window_to);
+    end
   end
 
   // Start at the first release of rst_n, which comes a quarter period after an edge.
@@ -87,14 +116,14 @@ module nfb_sram_count_run (
   always @(negedge rst_n) reset_seen = 1'b1;
 
   always @(posedge rst_n) begin
-    if (reset_seen && !counting) begin
+    if (reset_seen && !counting && !windowed) begin
       $display("sram counts: rst_n released at %0.3f ns, counting starts", $realtime);
       counting = 1'b1;
     end
   end
 
   always @(posedge clk) begin
-    if (counting) run_cycles++;
+    if (counted($realtime)) run_cycles++;
   end
 
   function automatic string per_1000(longint count);
@@ -111,13 +140,17 @@ module nfb_sram_count_run (
       $display("sram counts: cannot write %s", path);
     end else begin
       $fwrite(file, "instance\tkind\tcycles\tclock_edges\tenabled\treads\twrites\tread_and_write\thalves_written");
-      $fwrite(file, "\tenabled_per_1000\treads_per_1000\twrites_per_1000\thalves_written_per_1000\n");
+      $fwrite(file, "\tenabled_per_1000\treads_per_1000\twrites_per_1000\thalves_written_per_1000");
+      $fwrite(file, "\tbist_enabled\tbist_reads\tbist_writes\tbist_read_and_write\tfrom_ns\tto_ns\n");
       foreach (srams[i]) begin
         row = srams[i];
         $fwrite(file, "%s\t%s\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d", row.name, row.kind, run_cycles,
                 row.clock_edges, row.enabled, row.reads, row.writes, row.read_and_write, row.halves_written);
-        $fwrite(file, "\t%s\t%s\t%s\t%s\n", per_1000(row.enabled), per_1000(row.reads),
+        $fwrite(file, "\t%s\t%s\t%s\t%s", per_1000(row.enabled), per_1000(row.reads),
                 per_1000(row.writes), per_1000(row.halves_written));
+        $fwrite(file, "\t%0d\t%0d\t%0d\t%0d\t%s\t%s\n", row.bist_enabled, row.bist_reads, row.bist_writes,
+                row.bist_read_and_write, windowed ? $sformatf("%0.3f", window_from) : "-",
+                windowed ? $sformatf("%0.3f", window_to) : "-");
       end
       $fclose(file);
       $display("sram counts: %0d instances over %0d cycles in %s", srams.size(), run_cycles, path);
@@ -127,19 +160,27 @@ module nfb_sram_count_run (
 endmodule
 
 bind nfb_sram_512x32 nfb_sram_count #(.WIDTH(32)) u_sram_count (
-  .clk    (u_macro.A_CLK),
-  .enable (u_macro.A_MEN),
-  .write  (u_macro.A_WEN),
-  .read   (u_macro.A_REN),
-  .mask   (u_macro.A_BM)
+  .clk         (u_macro.A_CLK),
+  .enable      (u_macro.A_MEN),
+  .write       (u_macro.A_WEN),
+  .read        (u_macro.A_REN),
+  .mask        (u_macro.A_BM),
+  .bist_port   (u_macro.A_BIST_EN),
+  .bist_enable (u_macro.A_BIST_MEN),
+  .bist_write  (u_macro.A_BIST_WEN),
+  .bist_read   (u_macro.A_BIST_REN)
 );
 
 bind nfb_sram_512x64 nfb_sram_count #(.WIDTH(64)) u_sram_count (
-  .clk    (u_macro.A_CLK),
-  .enable (u_macro.A_MEN),
-  .write  (u_macro.A_WEN),
-  .read   (u_macro.A_REN),
-  .mask   (u_macro.A_BM)
+  .clk         (u_macro.A_CLK),
+  .enable      (u_macro.A_MEN),
+  .write       (u_macro.A_WEN),
+  .read        (u_macro.A_REN),
+  .mask        (u_macro.A_BM),
+  .bist_port   (u_macro.A_BIST_EN),
+  .bist_enable (u_macro.A_BIST_MEN),
+  .bist_write  (u_macro.A_BIST_WEN),
+  .bist_read   (u_macro.A_BIST_REN)
 );
 
 bind nfb_tb nfb_sram_count_run u_sram_count_run (

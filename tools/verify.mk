@@ -232,32 +232,69 @@ directed-stall-fault:
 	    echo "stall fault: seen to fail in $$misses windows, each ending in the clear cycle"; echo "1 passed, 0 failed"; \
 	  else echo "stall fault: the run did not fail as planned ($$misses misses, $$others elsewhere)"; echo "0 passed, 1 failed"; exit 1; fi
 
-# SRAM accesses of the workload run, one row a macro, for the power
-# breakdown. The monitor binds to both SRAM wrappers and to the bench, so the
-# bench runs unchanged.
+# SRAM accesses of a bench run, one row a macro, for the power breakdown: the
+# workload from the reset release, or the run SRAM_COUNT_RUN in the window of
+# SRAM_COUNT_WINDOW, a start and an end in ns or the names of figures that the
+# run prints, as sign-off windows its power. The memory test is counted by
+#   make sram-counts SRAM_COUNT_RUN=reset_reg SRAM_COUNT_WINDOW="mbist_start_ns mbist_end_ns" PERIOD=6.667
+# A window by figures takes two runs: the first finds the times, and the
+# second must print the same ones. The monitor binds to both SRAM wrappers and
+# to the bench, so the bench runs unchanged.
 POWER := $(VERIFY)/power
-SRAM_COUNTS := $(POWER)/sram_counts.tsv
+SRAM_COUNT_RUN ?= workload
+SRAM_COUNT_WINDOW ?=
+SRAM_COUNTS := $(POWER)/sram_counts$(if $(SRAM_COUNT_WINDOW)$(filter-out workload,$(SRAM_COUNT_RUN)),_$(SRAM_COUNT_RUN)).tsv
+SRAM_COUNT_LOG := $(POWER)/$(SRAM_COUNT_RUN)$(if $(SRAM_COUNT_WINDOW),_window).log
+SRAM_TIMES_LOG := $(POWER)/$(SRAM_COUNT_RUN)_times.log
 SRAM_MONITOR ?= tests/power/nfb_sram_count.sv
 sram_counts_command = poppy sim +define+FUNCTIONAL -Irtl/common -f $(POWER)/files.f \
-  --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=workload +seed=1 +sram_counts=$(SRAM_COUNTS)
+  --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=$(SRAM_COUNT_RUN) +seed=1 \
+  $(if $(PERIOD),+period_ns=$(PERIOD)) +sram_counts=$(1)
+
+# Time of a window's end: a number as it stands, a figure from the run's log
+sram_time = time_of() { case $$1 in [0-9]*) echo $$1;; *) sed -n "s/^FIGURE $$1 \([0-9][0-9.]*\)$$/\1/p" $$2;; esac; }
+
 .PHONY: sram-counts
 sram-counts:
 	@mkdir -p $(POWER)
 	@rm -f $(SRAM_COUNTS)
 	@printf '%s\n' $(top_bench_files) $(SRAM_MONITOR) > $(POWER)/files.f
-	@echo "sram-counts: workload run, seed 1, $(VERIFY_THREADS) threads, log in $(POWER)/workload.log"
-	@start=$$(date +%s); \
-	if ! timeout 900 $(sram_counts_command) 2>&1 | tee $(POWER)/workload.log; then \
+	@[ -z "$(SRAM_COUNT_WINDOW)" ] || [ $(words $(SRAM_COUNT_WINDOW)) -eq 2 ] \
+	  || { echo "sram-counts: FAIL, SRAM_COUNT_WINDOW must give two ends, the start and the end"; exit 1; }
+	@$(sram_time); start=$$(date +%s); window=""; first=$(word 1,$(SRAM_COUNT_WINDOW)); last=$(word 2,$(SRAM_COUNT_WINDOW)); \
+	if [ -n "$(SRAM_COUNT_WINDOW)" ]; then \
+	  if [ "$$(time_of $$first /dev/null)$$(time_of $$last /dev/null)" != "$$first$$last" ]; then \
+	    echo "sram-counts: $(SRAM_COUNT_RUN) run for the times of $(SRAM_COUNT_WINDOW), log in $(SRAM_TIMES_LOG)"; \
+	    if ! timeout 900 $(call sram_counts_command,$(POWER)/times.tsv) > $(SRAM_TIMES_LOG) 2>&1; then \
+	      echo "sram-counts: FAIL, the run for the window's times exited non-zero"; exit 1; fi; \
+	    grep -q '^BENCH PASS' $(SRAM_TIMES_LOG) || { echo "sram-counts: FAIL, the bench did not pass in the run for the times"; exit 1; }; \
+	  fi; \
+	  from=$$(time_of $$first $(SRAM_TIMES_LOG)); to=$$(time_of $$last $(SRAM_TIMES_LOG)); \
+	  [ $$(echo $$from | wc -w) -eq 1 ] && [ $$(echo $$to | wc -w) -eq 1 ] \
+	    || { echo "sram-counts: FAIL, the run printed no single time for $$first and $$last"; exit 1; }; \
+	  awk -v from=$$from -v to=$$to 'BEGIN { exit !(to > from) }' \
+	    || { echo "sram-counts: FAIL, the window ends at $$to ns, before its start at $$from ns"; exit 1; }; \
+	  window="+sram_count_from_ns=$$from +sram_count_to_ns=$$to"; \
+	  echo "sram-counts: window $$from to $$to ns"; \
+	fi; \
+	echo "sram-counts: $(SRAM_COUNT_RUN) run, seed 1, $(VERIFY_THREADS) threads, log in $(SRAM_COUNT_LOG)"; \
+	if ! timeout 900 $(call sram_counts_command,$(SRAM_COUNTS)) $$window 2>&1 | tee $(SRAM_COUNT_LOG); then \
 	  echo "sram-counts: FAIL, the run exited non-zero"; exit 1; fi; \
-	grep -q '^BENCH PASS' $(POWER)/workload.log || { echo "sram-counts: FAIL, the bench did not pass"; exit 1; }; \
-	! grep 'target of this bind does not exist' $(POWER)/workload.log || { echo "sram-counts: FAIL, a bind found no module"; exit 1; }; \
+	grep -q '^BENCH PASS' $(SRAM_COUNT_LOG) || { echo "sram-counts: FAIL, the bench did not pass"; exit 1; }; \
+	! grep 'target of this bind does not exist' $(SRAM_COUNT_LOG) || { echo "sram-counts: FAIL, a bind found no module"; exit 1; }; \
+	if [ -n "$$window" ] && [ "$$(time_of $$first $(SRAM_COUNT_LOG)) $$(time_of $$last $(SRAM_COUNT_LOG))" != "$$from $$to" ]; then \
+	  echo "sram-counts: FAIL, the counted run printed another window than the first run"; exit 1; fi; \
 	[ -s $(SRAM_COUNTS) ] || { echo "sram-counts: FAIL, no table written"; exit 1; }; \
-	awk -F'\t' 'NR > 1 { rows++; kinds[$$2]++; cycles = $$3 } \
+	awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+	  { rows++; kinds[$$2]++; cycles = $$3; port = $$column["bist_enabled"]; \
+	    if (rows == 1 || port < fewest) fewest = port; if (port > most) most = port } \
 	  END { if (rows == 0) { print "sram-counts: FAIL, the monitor found no SRAM instance"; exit 1 } \
 	        if (!("512x32" in kinds) || !("512x64" in kinds)) { print "sram-counts: FAIL, one SRAM kind has no instance"; exit 1 } \
-	        if (cycles == 0) { print "sram-counts: FAIL, no cycle counted after the reset release"; exit 1 } \
+	        if (cycles == 0) { print "sram-counts: FAIL, no cycle counted"; exit 1 } \
 	        printf "sram-counts: %d instances (%d 512x32, %d 512x64) over %d cycles\n", \
-	          rows, kinds["512x32"], kinds["512x64"], cycles }' $(SRAM_COUNTS); \
+	          rows, kinds["512x32"], kinds["512x64"], cycles; \
+	        printf "sram-counts: BIST port accesses per cycle from %.4f to %.4f over the instances\n", \
+	          fewest / cycles, most / cycles }' $(SRAM_COUNTS); \
 	echo "sram-counts: table in $(SRAM_COUNTS), $$(($$(date +%s) - start)) s"
 
 # Port traces of the RTL against release 1.6.1's RTL, every run of 1.6.1's

@@ -23,8 +23,10 @@ proc read_block_constraints {} {
   }
 }
 
+# Both clock pins of every SRAM: A_BIST_CLK shares the net of A_CLK, and the
+# macro takes one or the other as A_BIST_EN selects
 proc sram_clock_pins {} {
-  get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK"
+  get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name == A_CLK || name == A_BIST_CLK"
 }
 
 # Once the tree is built, its own arrivals replace the planned lead, which

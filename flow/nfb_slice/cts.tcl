@@ -1,12 +1,14 @@
 # Slice clock tree
 
-# Take the SRAM clock pins off the register tree
+# Take both clock pins of every SRAM off the register tree
 set block [ord::get_db_block]
 set sram_clock_pins {}
 foreach name [macro_instances] {
-  set iterm [[$block findInst $name] findITerm A_CLK]
-  $iterm disconnect
-  lappend sram_clock_pins $iterm
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [[$block findInst $name] findITerm $pin]
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+  }
 }
 
 # Build the register tree with its skew bounded, so that the port registers
@@ -33,8 +35,8 @@ clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 8
 # corner: buffers ahead of the register tree delay all registers alike
 set ::clock_tree_built 1
 estimate_parasitics -placement
-proc sram_clock_lead {} {
-  set sram [lmap name [macro_instances] {clock_arrival [get_pins $name/A_CLK] slow}]
+proc sram_clock_lead {{pin A_CLK}} {
+  set sram [lmap name [macro_instances] {clock_arrival [get_pins $name/$pin] slow}]
   set capture [lmap {iterm register} [macro_captures] {
     clock_arrival [get_pins [$register getName]/CLK] slow
   }]
@@ -57,6 +59,7 @@ while {$lead < $sram_clock_lead - 0.05 && $delays < 8} {
   incr delays
 }
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
+dict set stage_figures sram_bist_clock_lead_ns [format %.3f [sram_clock_lead A_BIST_CLK]]
 puts "cts: SRAM clock lead $lead ns after $delays delay buffers"
 
 # Spread of the port registers' arrivals about the mean, which the port

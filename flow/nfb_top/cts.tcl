@@ -1,6 +1,6 @@
 # Top level clock tree
 
-# Take the SRAM clock pins off the register tree
+# Take both clock pins of every SRAM off the register tree
 set block [ord::get_db_block]
 set srams [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -8,9 +8,11 @@ set srams [lmap inst [$block getInsts] {
 }]
 set sram_clock_pins {}
 foreach name $srams {
-  set iterm [[$block findInst $name] findITerm A_CLK]
-  $iterm disconnect
-  lappend sram_clock_pins $iterm
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [[$block findInst $name] findITerm $pin]
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+  }
 }
 
 # Build the register trees with their skew bounded, so that the port registers
@@ -44,8 +46,8 @@ foreach {iterm register} [macro_captures] {
     lappend capture_clocks [get_pins [$register getName]/CLK]
   }
 }
-proc sram_clock_lead {srams capture_clocks} {
-  set sram [lmap name $srams { clock_arrival [get_pins $name/A_CLK] slow }]
+proc sram_clock_lead {srams capture_clocks {pin A_CLK}} {
+  set sram [lmap name $srams { clock_arrival [get_pins $name/$pin] slow }]
   set capture [lmap pin $capture_clocks { clock_arrival $pin slow }]
   expr {[tcl::mathop::+ {*}$capture] / [llength $capture] - [tcl::mathop::+ {*}$sram] / [llength $sram]}
 }
@@ -78,6 +80,7 @@ while {$lead > $sram_clock_lead + 0.05 && $sram_delays < 8} {
   incr sram_delays
 }
 dict set stage_figures sram_clock_lead_ns [format %.3f $lead]
+dict set stage_figures sram_bist_clock_lead_ns [format %.3f [sram_clock_lead $srams $capture_clocks A_BIST_CLK]]
 dict set stage_figures sram_delay_buffers $sram_delays
 puts "cts: SRAM clock lead $lead ns after $delays delay buffers ahead of the registers and $sram_delays ahead of the SRAMs"
 

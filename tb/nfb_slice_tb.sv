@@ -27,10 +27,23 @@ module nfb_slice_tb;
   localparam int SLICE_FRAME_ERRORS = 'h0D;
   localparam int SLICE_HEADER_SCALE = 'h0E;
   localparam int SLICE_ACTIVE_TI_CELLS = 'h0F;
+  localparam int SLICE_MBIST_CTRL = 'h20;
+  localparam int SLICE_MBIST_STATUS = 'h21;
+  localparam int SLICE_MBIST_FAIL = 'h22;
+  localparam int SLICE_MBIST_CYCLES = 'h23;
+  localparam int SLICE_MBIST_INJECT_ROW = 'h24;
+  localparam int SLICE_MBIST_INJECT_BIT = 'h25;
   localparam int SLICE_PLP_MODE = 'h40;
   localparam int SLICE_PLP_SCALE = 'h41;
   localparam int SLICE_PLP_FRAME_CELLS = 'h42;
   localparam int SLICE_PLP_HEADER = 'h43;
+  localparam logic [15:0] SLICE_ID_VALUE = 16'h5C02;
+
+  // memory test
+  localparam int MBIST_TEST_CYCLES = 11268;
+  localparam logic [15:0] MBIST_BUSY = 16'h0001;
+  localparam logic [15:0] MBIST_DONE = 16'h0002;
+  localparam logic [15:0] MBIST_REFUSED = 16'h0004;
 
   // ports
   logic clk;
@@ -461,7 +474,7 @@ module nfb_slice_tb;
 
     // take a read in the first cycle after the release
     expect_register(SLICE_PLP_MODE, 0, "PLP_MODE[0] written during reset");
-    expect_register(SLICE_ID, 'h5C01, "ID");
+    expect_register(SLICE_ID, SLICE_ID_VALUE, "ID");
     expect_register(SLICE_TI_CELLS, 840, "TI_CELLS");
     expect_register(SLICE_ACTIVE_TI_CELLS, 840, "ACTIVE_TI_CELLS");
     expect_register(SLICE_BLOCK_COUNT, 0, "BLOCK_COUNT");
@@ -490,10 +503,131 @@ module nfb_slice_tb;
     if (!value[3]) fail("STATUS does not show the first TI block complete");
   endtask
 
+  // memory test
+
+  task automatic wait_bicm_ready();
+    int waited;
+    waited = 0;
+    while (bicm_ready !== 1'b1 && !failed) begin
+      tick();
+      waited++;
+      if (waited > READY_RISE_CYCLES) fail("bench: bicm_ready not up before the start");
+    end
+  endtask
+
+  task automatic expect_mbist_cleared();
+    for (int offset = SLICE_MBIST_CTRL; offset <= SLICE_MBIST_INJECT_BIT; offset++)
+      expect_register(offset, 0, $sformatf("memory-test register 0x%02h after rst_n", offset));
+  endtask
+
+  // a BICM transfer at edge -1, in the cycle of the START write, refuses the start
+  task automatic mbist_refused_by_cell();
+    wait_bicm_ready();
+    drive_write(SLICE_MBIST_CTRL, 1);
+    bicm_enable = 1;
+    drive_bicm();
+    tick();
+    bicm_enable = 0;
+    drive_bicm();
+    tick();
+    if (bicm_accepted != 1) fail($sformatf("bench: %0d cells taken with the start, 1 planned", bicm_accepted));
+    expect_register(SLICE_MBIST_STATUS, MBIST_REFUSED, "MBIST_STATUS after a cell at edge -1");
+    expect_register(SLICE_MBIST_CYCLES, 0, "MBIST_CYCLES after a cell at edge -1");
+    $display("[%0d] start refused by a BICM cell at edge -1", cycle);
+    reset_with_held_inputs(6, 0);
+  endtask
+
+  // req_first alone since rst_n refuses the start
+  task automatic mbist_refused_by_request();
+    drive_request('0, 1);
+    tick();
+    ticks(4);
+    write_register(SLICE_MBIST_CTRL, 1);
+    expect_register(SLICE_MBIST_STATUS, MBIST_REFUSED, "MBIST_STATUS after req_first");
+    expect_register(SLICE_MBIST_CYCLES, 0, "MBIST_CYCLES after req_first");
+    $display("[%0d] start refused after req_first alone", cycle);
+    reset_with_held_inputs(6, 0);
+  endtask
+
+  // rst_n in mid-test clears every memory-test register
+  task automatic mbist_reset_in_test();
+    write_register(SLICE_MBIST_INJECT_ROW, 'h1234);
+    write_register(SLICE_MBIST_INJECT_BIT, 'h041F);
+    write_register(SLICE_MBIST_CTRL, 3);
+    ticks(1000);
+    expect_register(SLICE_MBIST_STATUS, MBIST_BUSY, "MBIST_STATUS in mid-test");
+    expect_register(SLICE_MBIST_CTRL, 2, "MBIST_CTRL in mid-test");
+    reset_with_held_inputs(6, 0);
+    expect_mbist_cleared();
+    $display("[%0d] rst_n in mid-test cleared the memory-test registers", cycle);
+  endtask
+
+  // A whole test read back in every cycle from edge 0 on. Cells are offered from edge 0 on, so the
+  // transfers at edges 0 and 1 must leave the test and its status alone.
+  function automatic logic [15:0] mbist_expected(int address, int k);
+    if (address == SLICE_ID) return SLICE_ID_VALUE;
+    if (address == SLICE_MBIST_CYCLES) return 16'(k < MBIST_TEST_CYCLES ? k : MBIST_TEST_CYCLES);
+    return k < MBIST_TEST_CYCLES ? MBIST_BUSY : MBIST_DONE;
+  endfunction
+
+  task automatic mbist_exact_test();
+    int previous;
+    watchdog_cycles = cycle + MBIST_TEST_CYCLES + 2000;
+    wait_bicm_ready();
+
+    // the start is taken at edge 0, two edges after the cycle of the write
+    drive_write(SLICE_MBIST_CTRL, 1);
+    tick();
+    bicm_enable = 1;
+    drive_bicm();
+    previous = -1;
+    for (int k = 1; k <= MBIST_TEST_CYCLES + 8 && !failed; k++) begin
+      int address;
+      address = SLICE_MBIST_CYCLES;
+      if (k <= 4 || k % 1000 == 500 || (k >= MBIST_TEST_CYCLES - 3 && k <= MBIST_TEST_CYCLES + 2)) address = SLICE_MBIST_STATUS;
+      if (k == 3000) address = SLICE_ID;
+      drive_read(address);
+      tick();
+
+      // the read of the previous cycle shows the register after edge k - 2
+      if (previous >= 0 && read_value !== mbist_expected(previous, k - 1))
+        fail($sformatf("register 0x%02h read after edge %0d of the test gives 0x%04h, expected 0x%04h", previous, k - 2,
+                       read_value, mbist_expected(previous, k - 1)));
+      previous = address;
+      if (k == 1 && bicm_ready !== 1'b1) fail("bicm_ready falls at edge 0 of the test, expected at edge 1");
+      if (k >= 2 && bicm_ready !== 1'b0) fail($sformatf("bicm_ready is %b after edge %0d of the test", bicm_ready, k - 1));
+      if (slice_ready !== 1'b0) fail("slice_ready rises in the test");
+    end
+    tick();
+    if (read_value !== mbist_expected(previous, MBIST_TEST_CYCLES + 8))
+      fail($sformatf("last read gives 0x%04h", read_value));
+    if (bicm_accepted != 2) fail($sformatf("%0d BICM cells taken in the test, expected the 2 at edges 0 and 1", bicm_accepted));
+    $display("[%0d] test done at edge %0d, %0d cycles, bicm_ready 0 from edge 1, 2 cells taken at edges 0 and 1", cycle,
+             MBIST_TEST_CYCLES - 1, MBIST_TEST_CYCLES);
+    expect_register(SLICE_MBIST_FAIL, 0, "MBIST_FAIL after the test");
+    expect_register(SLICE_MBIST_CTRL, 0, "MBIST_CTRL after the test");
+
+    // a second start is refused and leaves the status
+    write_register(SLICE_MBIST_CTRL, 1);
+    expect_register(SLICE_MBIST_STATUS, MBIST_DONE | MBIST_REFUSED, "MBIST_STATUS after a second start");
+    expect_register(SLICE_MBIST_CYCLES, MBIST_TEST_CYCLES, "MBIST_CYCLES after a second start");
+    ticks(20);
+    if (bicm_accepted != 2 || bicm_ready !== 1'b0) fail("a BICM cell taken after the test");
+    bicm_enable = 0;
+    drive_bicm();
+    reset_with_held_inputs(10, 0);
+    expect_mbist_cleared();
+  endtask
+
   // tests
 
   task automatic test_reset_release();
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 3000;
+    mbist_refused_by_cell();
+    mbist_refused_by_request();
+    mbist_reset_in_test();
+    reset_with_held_inputs(10, 0);
+    watchdog_cycles = cycle + 60000;
     check_clean_start();
 
     // leave a short symbol and an underrun behind, then reset in traffic
@@ -540,14 +674,15 @@ module nfb_slice_tb;
   // read timing, response latency, fill positions and underruns on a narrow layout
   task automatic test_ports();
     logic [15:0] value;
-    watchdog_cycles = 40000;
+    mbist_exact_test();
+    watchdog_cycles = cycle + 40000;
 
     // back-to-back reads and a read right after a write
     drive_read(SLICE_ID);
     tick();
     drive_read(SLICE_HEADER_SCALE);
     tick();
-    if (read_value !== 16'h5C01) fail($sformatf("ID reads 0x%04h in the second cycle", read_value));
+    if (read_value !== SLICE_ID_VALUE) fail($sformatf("ID reads 0x%04h in the second cycle", read_value));
     drive_write(SLICE_HEADER_SCALE, 'h0ABC);
     tick();
     if (read_value !== 16'd1024) fail($sformatf("HEADER_SCALE reads %0d before the write", read_value));

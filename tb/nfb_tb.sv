@@ -38,8 +38,9 @@ module nfb_tb;
   localparam int ADDR_L1_CELLS = 'h025;
   localparam int ADDR_L1_OFFSET = 'h026;
   localparam int ADDR_OUT_STALLS = 'h030;
+  localparam int ADDR_MBIST = 'h040;
   localparam int ADDR_PILOT_MAP = 'h800;
-  localparam logic [31:0] ID_VALUE = 32'h4E464202;
+  localparam logic [31:0] ID_VALUE = 32'h4E464203;
 
   // slice registers
   localparam int SLICE_ID = 'h00;
@@ -55,7 +56,27 @@ module nfb_tb;
   localparam int SLICE_FRAME_ERRORS = 'h0D;
   localparam int SLICE_HEADER_SCALE = 'h0E;
   localparam int SLICE_ACTIVE_TI_CELLS = 'h0F;
+  localparam int SLICE_MBIST = 'h20;
   localparam int SLICE_PLP = 'h40;
+  localparam logic [15:0] SLICE_ID_VALUE = 16'h5C02;
+
+  // memory-test registers from each controller's base; controller 4 is the top's
+  localparam int MBIST_CTRL = 0;
+  localparam int MBIST_STATUS = 1;
+  localparam int MBIST_FAIL = 2;
+  localparam int MBIST_CYCLES = 3;
+  localparam int MBIST_INJECT_ROW = 4;
+  localparam int MBIST_INJECT_BIT = 5;
+  localparam int MBIST_TOP = 4;
+  localparam int MBIST_TEST_CYCLES = 11268;
+  localparam logic [15:0] MBIST_BUSY = 16'h0001;
+  localparam logic [15:0] MBIST_DONE = 16'h0002;
+  localparam logic [15:0] MBIST_REFUSED = 16'h0004;
+  localparam logic [15:0] MBIST_FAILED = 16'h0008;
+
+  // pilot map writes sent in the test window, which must never land
+  localparam logic [31:0] STRAY_WORD_LOW = 32'h5EC7_1D0E;
+  localparam logic [31:0] STRAY_WORD_HIGH = 32'hC0DE_7A91;
 
   // ports
   logic clk;
@@ -298,6 +319,18 @@ module nfb_tb;
   longint previous_request;
   int worst_latency;
   longint latency_beats;
+
+  // memory-test plan of each controller and the test window
+  bit inject_on [5];
+  int inject_macro [5];
+  int inject_bit [5];
+  int inject_row [5];
+  int inject_element [5];
+  bit mbist_refused [5];
+  bit mbist_closed;
+  bit refuse_in_bring_up;
+  longint mbist_first_cycle;
+  longint mbist_last_cycle;
 
   // slice symbol and block assembly
   logic [23:0] symbol_iq [4][840];
@@ -905,6 +938,19 @@ module nfb_tb;
     release_cycles = 0;
   endfunction
 
+  // In the test window the top takes no L1 cell and sends no beat. Each partition holds its bicm_ready at 0,
+  // so the top's BICM ports take cells only until their own input registers are full, and stay closed then.
+  localparam int WINDOW_READY_CYCLES = 8;
+  int window_cycles;
+
+  function automatic void watch_window();
+    window_cycles++;
+    if (bicm_l1_ready !== 1'b0 || ifft_valid !== 1'b0)
+      fail($sformatf("test window: bicm_l1_ready %b, ifft_valid %b, expected 0", bicm_l1_ready, ifft_valid));
+    if (window_cycles > WINDOW_READY_CYCLES && bicm_ready !== 4'd0)
+      fail($sformatf("test window: bicm_ready %b %0d cycles after the cells were offered", bicm_ready, window_cycles));
+  endfunction
+
   // a four-state start gives a falling edge at time 0, which is not a cycle
   always @(negedge clk) begin
     if ($realtime > 0) cycle++;
@@ -919,6 +965,7 @@ module nfb_tb;
           else if (release_cycles > READY_RISE_CYCLES)
             fail($sformatf("ready outputs %b/%b not up %0d cycles after rst_n", bicm_ready, bicm_l1_ready, READY_RISE_CYCLES));
         end
+        if (mbist_closed) watch_window();
         watch_output();
         drive_bicm();
         drive_l1();
@@ -1033,6 +1080,149 @@ module nfb_tb;
     word = 16'((64 * slice + offset) * 'h9E37) ^ 16'h5AC3;
     return pass[0] ? ~word : word;
   endfunction
+
+  // memory test
+
+  function automatic int mbist_address(int unit, int offset);
+    return unit == MBIST_TOP ? ADDR_MBIST + offset : slice_address(unit, SLICE_MBIST + offset);
+  endfunction
+
+  function automatic string mbist_name(int unit);
+    return unit == MBIST_TOP ? "top" : $sformatf("slice %0d", unit);
+  endfunction
+
+  function automatic string mbist_register_name(int offset);
+    case (offset)
+      MBIST_CTRL: return "MBIST_CTRL";
+      MBIST_STATUS: return "MBIST_STATUS";
+      MBIST_FAIL: return "MBIST_FAIL";
+      MBIST_CYCLES: return "MBIST_CYCLES";
+      MBIST_INJECT_ROW: return "MBIST_INJECT_ROW";
+      default: return "MBIST_INJECT_BIT";
+    endcase
+  endfunction
+
+  function automatic void plan_injection(int unit, bit on, int macro, int bit_index, int row, int element);
+    inject_on[unit] = on;
+    inject_macro[unit] = macro;
+    inject_bit[unit] = bit_index;
+    inject_row[unit] = row;
+    inject_element[unit] = element;
+  endfunction
+
+  // only a read element of a macro and bit that exist makes a compare fail
+  function automatic bit injection_fails(int unit);
+    int macros;
+    int width;
+    macros = unit == MBIST_TOP ? 3 : 5;
+    width = unit == MBIST_TOP ? 64 : 32;
+    return inject_on[unit] && inject_element[unit] <= 12 && inject_element[unit] != 0 && inject_element[unit] != 6
+           && inject_macro[unit] < macros && inject_bit[unit] < width;
+  endfunction
+
+  function automatic string injection_text(int unit);
+    string text;
+    if (!inject_on[unit]) return "no injection";
+    text = $sformatf("macro %0d bit %0d row 0x%03h element %0d", inject_macro[unit], inject_bit[unit], inject_row[unit],
+                     inject_element[unit]);
+    if (!injection_fails(unit)) text = {text, ", which no compare meets"};
+    return text;
+  endfunction
+
+  // status while the test runs, before or after the injected compare, and once it is done
+  function automatic logic [15:0] mbist_status(int unit, bit done, bit compared);
+    logic [15:0] status;
+    status = done ? MBIST_DONE : MBIST_BUSY;
+    if (mbist_refused[unit]) status = status | MBIST_REFUSED;
+    if ((done || compared) && injection_fails(unit)) status = status | MBIST_FAILED | (16'd1 << (8 + inject_macro[unit]));
+    return status;
+  endfunction
+
+  function automatic logic [15:0] mbist_fail_word(int unit);
+    if (!injection_fails(unit)) return 16'd0;
+    return {3'(inject_macro[unit]), 4'(inject_element[unit]), 9'(inject_row[unit])};
+  endfunction
+
+  task automatic expect_mbist(int unit, int offset, logic [15:0] expected, string when);
+    expect_register(mbist_address(unit, offset), {16'd0, expected}, $sformatf("%s %s %s", mbist_name(unit),
+                    mbist_register_name(offset), when));
+  endtask
+
+  task automatic program_injection(int unit);
+    write_register(mbist_address(unit, MBIST_INJECT_ROW), {19'd0, 4'(inject_element[unit]), 9'(inject_row[unit])});
+    write_register(mbist_address(unit, MBIST_INJECT_BIT), {21'd0, 3'(inject_macro[unit]), 2'd0, 6'(inject_bit[unit])});
+  endtask
+
+  // start the top first and the slices in order, so the top's test ends first
+  task automatic start_mbist_all();
+    for (int u = 0; u < 5; u++) begin
+      program_injection(u);
+      mbist_refused[u] = 0;
+      $display("[%0d] memory test of %s: %s", cycle, mbist_name(u), injection_text(u));
+    end
+    mbist_first_cycle = cycle;
+    write_register(mbist_address(MBIST_TOP, MBIST_CTRL), {30'd0, inject_on[MBIST_TOP], 1'b1});
+    for (int s = 0; s < 4; s++) write_register(mbist_address(s, MBIST_CTRL), {30'd0, inject_on[s], 1'b1});
+    mbist_last_cycle = cycle;
+    $display("[%0d] memory test started on all five controllers, %0d cycles after the first request", cycle,
+             mbist_last_cycle - mbist_first_cycle);
+  endtask
+
+  task automatic expect_mbist_running();
+    for (int u = 0; u < 5; u++) expect_mbist(u, MBIST_STATUS, mbist_status(u, 0, 0), "while the test runs");
+  endtask
+
+  // poll every controller for DONE, then check its status, first failure, cycle count and fields
+  task automatic finish_mbist_all();
+    logic [31:0] value;
+    while (cycle < mbist_first_cycle + MBIST_TEST_CYCLES && !failed) @(posedge clk);
+    for (int u = 0; u < 5; u++) begin
+      int polls;
+      polls = 0;
+      do begin
+        read_register(mbist_address(u, MBIST_STATUS), value);
+        polls++;
+      end while (value[1] !== 1'b1 && polls < 12 && !failed);
+      if (value[1] !== 1'b1) fail($sformatf("%s: no DONE %0d cycles after the first start, MBIST_STATUS 0x%04h", mbist_name(u),
+                                           cycle - mbist_first_cycle, value));
+      expect_mbist(u, MBIST_STATUS, mbist_status(u, 1, 1), "after the test");
+      expect_mbist(u, MBIST_FAIL, mbist_fail_word(u), "after the test");
+      expect_mbist(u, MBIST_CYCLES, 16'(MBIST_TEST_CYCLES), "after the test");
+      expect_mbist(u, MBIST_CTRL, {14'd0, inject_on[u], 1'b0}, "after the test");
+      expect_mbist(u, MBIST_INJECT_ROW, {3'd0, 4'(inject_element[u]), 9'(inject_row[u])}, "after the test");
+      expect_mbist(u, MBIST_INJECT_BIT, {5'd0, 3'(inject_macro[u]), 2'd0, 6'(inject_bit[u])}, "after the test");
+      if (!failed) $display("[%0d] %s done: MBIST_STATUS 0x%04h, MBIST_FAIL 0x%04h, %0d cycles", cycle, mbist_name(u),
+                            mbist_status(u, 1, 1), mbist_fail_word(u), MBIST_TEST_CYCLES);
+    end
+  endtask
+
+  // rst_n clears every memory-test register
+  task automatic expect_mbist_cleared();
+    for (int u = 0; u < 5; u++)
+      for (int offset = MBIST_CTRL; offset <= MBIST_INJECT_BIT; offset++) expect_mbist(u, offset, 16'd0, "after rst_n");
+    $display("[%0d] memory-test registers of all five controllers read 0 after rst_n", cycle);
+  endtask
+
+  // a start refused leaves the controller idle
+  task automatic refuse_mbist_start(int unit, string reason);
+    write_register(mbist_address(unit, MBIST_CTRL), 1);
+    expect_mbist(unit, MBIST_STATUS, MBIST_REFUSED, reason);
+    expect_mbist(unit, MBIST_CYCLES, 16'd0, reason);
+    expect_mbist(unit, MBIST_FAIL, 16'd0, reason);
+    if (!failed) $display("[%0d] memory test of %s refused %s", cycle, mbist_name(unit), reason);
+  endtask
+
+  // the slices refuse once they have taken a BICM cell, before any req_first
+  task automatic refuse_slice_starts();
+    int waited;
+    waited = 0;
+    while ((bicm_accepted[0] == 0 || bicm_accepted[1] == 0 || bicm_accepted[2] == 0 || bicm_accepted[3] == 0) && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) fail("bench plan: a slice took no BICM cell");
+    end
+    for (int s = 0; s < 4; s++) refuse_mbist_start(s, "after BICM cells alone");
+  endtask
 
   // plans and programming
 
@@ -1242,8 +1432,10 @@ module nfb_tb;
     end
     bicm_enable = 1;
     $display("[%0d] slices configured, BICM streams running", cycle);
+    if (refuse_in_bring_up) refuse_slice_starts();
     program_top_scalars();
     if (write_map) program_pilot_map();
+    if (refuse_in_bring_up) refuse_mbist_start(MBIST_TOP, "after pilot map writes alone");
     program_top_shadows();
     program_top_commit(0);
     add_top_version(0);
@@ -1326,6 +1518,215 @@ module nfb_tb;
     stop_at[slice] = target;
   endfunction
 
+  // memory-test runs
+
+  function automatic logic [31:0] pilot_word(int word, int half);
+    return {pilot_class[8 * word + 4 * half + 3], pilot_class[8 * word + 4 * half + 2],
+            pilot_class[8 * word + 4 * half + 1], pilot_class[8 * word + 4 * half]};
+  endfunction
+
+  // good memories on all five controllers, with the test window's rules checked during and after the test
+  task automatic mbist_good_test();
+    logic [31:0] value;
+    real window_start;
+    real window_end;
+    watchdog_cycles = cycle + 20000;
+
+    // injection named but INJECT left at 0, so no compare may fail
+    plan_injection(MBIST_TOP, 0, 1, 5, 'h0AA, 3);
+    for (int s = 0; s < 4; s++) plan_injection(s, 0, s, 3 + 9 * s, 'h155, 4 + s);
+    start_mbist_all();
+    expect_mbist_running();
+
+    // open the power window once the last controller has made its first accesses
+    read_register(mbist_address(3, MBIST_CYCLES), value);
+    if (value < 4 || value >= MBIST_TEST_CYCLES)
+      fail($sformatf("slice 3 MBIST_CYCLES reads %0d after its start, expected 4 to %0d", value, MBIST_TEST_CYCLES - 1));
+    window_start = $realtime;
+    window_cycles = 0;
+    mbist_closed = 1;
+    bicm_enable = 1;
+    l1_enable = 1;
+    $display("[%0d] BICM and L1 cells offered in the test window", cycle);
+
+    // reg_rst_n alone leaves the test running
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    $display("[%0d] reg_rst_n asserted and released in the test", cycle);
+    expect_mbist_running();
+
+    // pilot map window: acknowledged, no effect, reads 0
+    write_register(ADDR_PILOT_MAP + 2 * 211, STRAY_WORD_LOW);
+    write_register(ADDR_PILOT_MAP + 2 * 500 + 1, STRAY_WORD_HIGH);
+    expect_register(ADDR_PILOT_MAP + 2 * 211, 0, "PILOT_MAP word 211 low in the test");
+    expect_register(ADDR_PILOT_MAP + 2 * 500 + 1, 0, "PILOT_MAP word 500 high in the test");
+    expect_register(ADDR_PILOT_MAP, 0, "PILOT_MAP word 0 low in the test");
+    expect_register(ADDR_PILOT_MAP + 'h3FF, 0, "PILOT_MAP word 511 high in the test");
+
+    // RUN stays 0 while the other registers work
+    write_register(ADDR_CTRL, 1);
+    expect_register(ADDR_CTRL, 0, "CTRL after a write of 1 in the test");
+    write_register(ADDR_L1_OFFSET, 321);
+    expect_register(ADDR_L1_OFFSET, 321, "L1_OFFSET in the test");
+    write_register(slice_address(2, SLICE_HEADER_SCALE), 777);
+    expect_register(slice_address(2, SLICE_HEADER_SCALE), 777, "slice 2 HEADER_SCALE in the test");
+    expect_register(ADDR_STATUS, 0, "STATUS in the test");
+    expect_register(ADDR_ID, ID_VALUE, "ID in the test");
+
+    // close the window well before the top, started first, makes its last access
+    while (cycle < mbist_first_cycle + MBIST_TEST_CYCLES - 150 && !failed) @(posedge clk);
+    window_end = $realtime;
+    read_register(mbist_address(MBIST_TOP, MBIST_CYCLES), value);
+    if (value >= MBIST_TEST_CYCLES - 4)
+      fail($sformatf("top MBIST_CYCLES reads %0d at the window's end, the test must still run", value));
+    $display("[%0d] top test at cycle %0d after the window", cycle, value);
+    $display("FIGURE mbist_start_ns %0d", longint'($ceil(window_start)));
+    $display("FIGURE mbist_end_ns %0d", longint'($floor(window_end)));
+    finish_mbist_all();
+
+    // after DONE the unit still takes no transfer and ignores the pilot map
+    wait_cycles(200);
+    write_register(ADDR_PILOT_MAP + 2 * 501, STRAY_WORD_LOW);
+    expect_register(ADDR_PILOT_MAP + 2 * 501, 0, "PILOT_MAP word 501 low after the test");
+    write_register(ADDR_CTRL, 1);
+    expect_register(ADDR_CTRL, 0, "CTRL after a write of 1 after the test");
+    for (int s = 0; s < 4; s++) begin
+      expect_register(slice_address(s, SLICE_STATUS), 0, "slice STATUS in the test window");
+      expect_register(slice_address(s, SLICE_FRAME_ERRORS), 0, "FRAME_ERRORS in the test window");
+    end
+    if (l1_sent != 0) fail($sformatf("%0d L1 cells taken in the test window", l1_sent));
+    if (beats_transferred != 0) fail($sformatf("%0d beats sent in the test window", beats_transferred));
+    $display("[%0d] no L1 cell taken, no beat sent, no BICM cell reached a partition; the top's ports took %0d, %0d, %0d and %0d",
+             cycle, bicm_accepted[0], bicm_accepted[1], bicm_accepted[2], bicm_accepted[3]);
+
+    // a second start is refused and leaves the status
+    for (int u = 0; u < 5; u++) begin
+      write_register(mbist_address(u, MBIST_CTRL), 1);
+      mbist_refused[u] = 1;
+    end
+    for (int u = 0; u < 5; u++) begin
+      expect_mbist(u, MBIST_STATUS, mbist_status(u, 1, 1), "after a second start");
+      expect_mbist(u, MBIST_FAIL, 16'd0, "after a second start");
+      expect_mbist(u, MBIST_CYCLES, 16'(MBIST_TEST_CYCLES), "after a second start");
+    end
+
+    // rst_n ends the window
+    bicm_enable = 0;
+    l1_enable = 0;
+    mbist_closed = 0;
+    restart_clk();
+    expect_mbist_cleared();
+    watchdog_cycles = 0;
+  endtask
+
+  // the pilot map writes of the window left no trace once the map is loaded again
+  task automatic expect_stray_writes_lost();
+    logic [31:0] value;
+    expect_register(ADDR_PILOT_MAP + 2 * 211, pilot_word(211, 0), "PILOT_MAP word 211 low after the reload");
+    read_register(ADDR_PILOT_MAP + 2 * 500 + 1, value);
+    if (value === STRAY_WORD_HIGH) fail("PILOT_MAP word 500 holds the value written in the test window");
+    read_register(ADDR_PILOT_MAP + 2 * 501, value);
+    if (value === STRAY_WORD_LOW) fail("PILOT_MAP word 501 holds the value written after the test");
+    $display("[%0d] pilot map writes of the test window did not land", cycle);
+  endtask
+
+  // rst_n in mid-test, after the first failures, clears every memory-test register
+  task automatic mbist_reset_in_test();
+    logic [31:0] value;
+    watchdog_cycles = cycle + 20000;
+    plan_injection(0, 1, 0, 31, 'h0AA, 1);
+    plan_injection(1, 1, 1, 0, 'h155, 2);
+    plan_injection(2, 1, 2, 16, 'h1FF, 1);
+    plan_injection(3, 1, 3, 7, 'h000, 2);
+    plan_injection(MBIST_TOP, 1, 3, 63, 'h0AA, 2);
+    start_mbist_all();
+
+    // read the first failures once elements 1 and 2 have ended, at access 2559
+    while (cycle < mbist_last_cycle + 3000 && !failed) @(posedge clk);
+    for (int u = 0; u < 5; u++) begin
+      expect_mbist(u, MBIST_STATUS, mbist_status(u, 0, 1), "before rst_n");
+      expect_mbist(u, MBIST_FAIL, mbist_fail_word(u), "before rst_n");
+      read_register(mbist_address(u, MBIST_CYCLES), value);
+      if (value < 3000 || value >= MBIST_TEST_CYCLES)
+        fail($sformatf("%s MBIST_CYCLES reads %0d in mid-test", mbist_name(u), value));
+    end
+    $display("[%0d] rst_n asserted in mid-test", cycle);
+    restart_clk();
+    expect_mbist_cleared();
+    wait_cycles(100);
+    for (int u = 0; u < 5; u++) expect_mbist(u, MBIST_CYCLES, 16'd0, "100 cycles after rst_n");
+
+    // a pilot map read alone refuses the top's next start
+    read_register(ADDR_PILOT_MAP + 2 * 7, value);
+    refuse_mbist_start(MBIST_TOP, "after a pilot map read alone");
+    watchdog_cycles = 0;
+  endtask
+
+  // one test with fail injection on all five controllers, ended by rst_n
+  task automatic mbist_injected_test();
+    watchdog_cycles = cycle + 20000;
+    start_mbist_all();
+    expect_mbist_running();
+    finish_mbist_all();
+    restart_clk();
+    expect_mbist_cleared();
+    watchdog_cycles = 0;
+  endtask
+
+  // memory-test registers of every controller: reset values, fields, unused bits and read-only words
+  function automatic logic [15:0] row_pattern(int unit, int pass);
+    logic [15:0] word;
+    word = (16'h0A5A ^ 16'(unit * 'h0421)) & 16'h1FFF;
+    return pass[0] ? ~word & 16'h1FFF : word;
+  endfunction
+
+  function automatic logic [15:0] bit_pattern(int unit, int pass);
+    logic [15:0] word;
+    word = (16'h052A ^ 16'(unit * 'h01B3)) & 16'h073F;
+    return pass[0] ? ~word & 16'h073F : word;
+  endfunction
+
+  task automatic mbist_registers();
+    $display("[%0d] memory-test registers", cycle);
+    for (int u = 0; u < 5; u++)
+      for (int offset = MBIST_CTRL; offset <= MBIST_INJECT_BIT; offset++) expect_mbist(u, offset, 16'd0, "at reset");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int u = 0; u < 5; u++) begin
+        write_register(mbist_address(u, MBIST_INJECT_ROW), {16'hFFFF, ~16'h1FFF | row_pattern(u, pass)});
+        write_register(mbist_address(u, MBIST_INJECT_BIT), {16'hFFFF, ~16'h073F | bit_pattern(u, pass)});
+        write_register(mbist_address(u, MBIST_CTRL), {31'h7FFF_FFFF ^ 31'(pass), 1'b0});
+        write_register(mbist_address(u, MBIST_STATUS), 32'hFFFF_FFFF);
+        write_register(mbist_address(u, MBIST_FAIL), 32'hFFFF_FFFF);
+        write_register(mbist_address(u, MBIST_CYCLES), 32'hFFFF_FFFF);
+      end
+      for (int u = 0; u < 5; u++) begin
+        expect_mbist(u, MBIST_INJECT_ROW, row_pattern(u, pass), "written");
+        expect_mbist(u, MBIST_INJECT_BIT, bit_pattern(u, pass), "written");
+        expect_mbist(u, MBIST_CTRL, pass[0] ? 16'h0000 : 16'h0002, "written with START at 0");
+        expect_mbist(u, MBIST_STATUS, 16'd0, "written");
+        expect_mbist(u, MBIST_FAIL, 16'd0, "written");
+        expect_mbist(u, MBIST_CYCLES, 16'd0, "written");
+      end
+    end
+
+    // addresses around the controllers stay unmapped
+    begin
+      int unmapped [3] = '{'h03F, 'h046, 'h04F};
+      foreach (unmapped[i]) begin
+        write_register(unmapped[i], 32'hFFFF_FFFF);
+        expect_register(unmapped[i], 0, "unmapped");
+      end
+      for (int s = 0; s < 4; s++) begin
+        write_register(slice_address(s, 'h1F), 16'hFFFF);
+        write_register(slice_address(s, 'h26), 16'hFFFF);
+        expect_register(slice_address(s, 'h1F), 0, "slice unmapped");
+        expect_register(slice_address(s, 'h26), 0, "slice unmapped");
+      end
+    end
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1397,12 +1798,13 @@ module nfb_tb;
 
   task automatic test_reset_clk();
     logic [31:0] value;
+    mbist_reset_in_test();
     build_pilot_map(0);
     plan_default_plps();
     frame_symbols = 8;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 1;
-    watchdog_cycles = 150000;
+    watchdog_cycles = cycle + 150000;
     bring_up(1);
     wait_data_symbols(5);
     while (!(symbol_active && !symbol_preamble && symbol_beat >= BEATS / 2) && !failed) @(posedge clk);
@@ -1457,13 +1859,15 @@ module nfb_tb;
 
   task automatic test_reset_reg();
     logic [31:0] value;
+    mbist_good_test();
     build_pilot_map(0);
     plan_default_plps();
     frame_symbols = 8;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 1;
-    watchdog_cycles = 120000;
+    watchdog_cycles = cycle + 120000;
     bring_up(1);
+    expect_stray_writes_lost();
     wait_data_symbols(5);
 
     // register-port reset with a read held through it
@@ -1497,6 +1901,38 @@ module nfb_tb;
   endtask
 
   task automatic test_preamble();
+    logic [31:0] value;
+
+    // fail injection on every controller, with a start refused in the test and one after it
+    plan_injection(0, 1, 2, 15, 'h0AA, 12);
+    plan_injection(1, 1, 3, 31, 'h155, 4);
+    plan_injection(2, 1, 4, 8, 'h0AA, 9);
+    plan_injection(3, 1, 1, 30, 'h100, 11);
+    plan_injection(MBIST_TOP, 1, 2, 47, 'h0AA, 12);
+    watchdog_cycles = cycle + 20000;
+    start_mbist_all();
+    expect_mbist_running();
+    while (cycle < mbist_last_cycle + 2000 && !failed) @(posedge clk);
+    write_register(mbist_address(2, MBIST_CTRL), 3);
+    mbist_refused[2] = 1;
+    expect_mbist(2, MBIST_STATUS, mbist_status(2, 0, 0), "after a start in the test");
+    read_register(mbist_address(2, MBIST_CYCLES), value);
+    if (value < 2000 || value >= MBIST_TEST_CYCLES)
+      fail($sformatf("slice 2 MBIST_CYCLES reads %0d after a start in its test, which must go on", value));
+
+    // slice 3's element 11 compares with the injection registers of its own cycle
+    inject_macro[3] = 0;
+    write_register(mbist_address(3, MBIST_INJECT_BIT), {21'd0, 3'(inject_macro[3]), 2'd0, 6'(inject_bit[3])});
+    $display("[%0d] slice 3 injection moved to %s in mid-test", cycle, injection_text(3));
+    finish_mbist_all();
+    write_register(mbist_address(MBIST_TOP, MBIST_CTRL), 3);
+    mbist_refused[MBIST_TOP] = 1;
+    expect_mbist(MBIST_TOP, MBIST_STATUS, mbist_status(MBIST_TOP, 1, 1), "after a start after the test");
+    expect_mbist(MBIST_TOP, MBIST_FAIL, mbist_fail_word(MBIST_TOP), "after a start after the test");
+    expect_mbist(MBIST_TOP, MBIST_CYCLES, 16'(MBIST_TEST_CYCLES), "after a start after the test");
+    restart_clk();
+    expect_mbist_cleared();
+
     build_pilot_map(1);
     plan_default_plps();
     frame_symbols = 4;
@@ -1507,7 +1943,7 @@ module nfb_tb;
     stage_notch_enable = 'b0100;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 0;
-    watchdog_cycles = 140000;
+    watchdog_cycles = cycle + 140000;
 
     // partial block discarded by the next start mark
     l1_plan.push_back(300);
@@ -1607,6 +2043,15 @@ module nfb_tb;
   endtask
 
   task automatic test_starve();
+
+    // fail injection on slice 0 and the top, and injections that name no read, bit or macro on slices 1 to 3
+    plan_injection(0, 1, 3, 0, 'h155, 8);
+    plan_injection(1, 1, 4, 9, 'h0AA, 6);
+    plan_injection(2, 1, 0, 32, 'h010, 2);
+    plan_injection(3, 1, 5, 3, 'h155, 3);
+    plan_injection(MBIST_TOP, 1, 0, 31, 'h0AA, 9);
+    mbist_injected_test();
+
     build_pilot_map(0);
     plan_default_plps();
     plp_frame_cells[2][2] = 250;
@@ -1614,7 +2059,7 @@ module nfb_tb;
     frame_symbols = 20;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 1;
-    watchdog_cycles = 150000;
+    watchdog_cycles = cycle + 150000;
     bring_up(1);
     wait_data_symbols(4);
     pause_window_low[2] = 450;
@@ -1715,6 +2160,9 @@ module nfb_tb;
     add_top_version(block + 1);
     $display("[%0d] slice 3 enabled again from block %0d", cycle, block + 1);
 
+    // starts in traffic are refused, and the blocks and symbols that follow show the memories intact
+    for (int u = 0; u < 5; u++) refuse_mbist_start(u, "in traffic");
+
     wait_data_symbols(4 * (block + 2));
     stop_run();
     expect_register(ADDR_SYMBOL_COUNT, data_count, "SYMBOL_COUNT");
@@ -1741,7 +2189,9 @@ module nfb_tb;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 0;
     watchdog_cycles = 100000;
+    refuse_in_bring_up = 1;
     bring_up(1);
+    refuse_in_bring_up = 0;
 
     // commit N = 600 in slice 0 two blocks ahead
     wait_data_symbols(1);
@@ -1795,6 +2245,15 @@ module nfb_tb;
   task automatic test_regs();
     logic [31:0] value;
     collect_misses = 1;
+    mbist_registers();
+
+    // fail injection on every controller, in down, up and mask elements
+    plan_injection(0, 1, 1, 31, 'h0AA, 3);
+    plan_injection(1, 1, 2, 1, 'h155, 10);
+    plan_injection(2, 1, 3, 20, 'h155, 12);
+    plan_injection(3, 1, 4, 12, 'h1FE, 5);
+    plan_injection(MBIST_TOP, 1, 1, 63, 'h155, 4);
+    mbist_injected_test();
 
     // reset values
     $display("[%0d] reset values", cycle);
@@ -1822,7 +2281,7 @@ module nfb_tb;
     expect_register(ADDR_L1_OFFSET, 0, "L1_OFFSET");
     expect_register(ADDR_OUT_STALLS, 0, "OUT_STALLS");
     for (int s = 0; s < 4; s++) begin
-      expect_register(slice_address(s, SLICE_ID), 'h5C01, "slice ID");
+      expect_register(slice_address(s, SLICE_ID), SLICE_ID_VALUE, "slice ID");
       expect_register(slice_address(s, SLICE_TI_CELLS), 840, "TI_CELLS");
       for (int i = 0; i < 4; i++) expect_register(slice_address(s, SLICE_SYMBOL_CELLS + i), 840, "SYMBOL_CELLS");
       expect_register(slice_address(s, SLICE_COMMIT_BLOCK), 0, "slice COMMIT_BLOCK");
@@ -1867,7 +2326,7 @@ module nfb_tb;
     write_register(ADDR_OUT_STALLS, 32'h55);
     expect_register(ADDR_OUT_STALLS, 0, "OUT_STALLS");
     write_register(slice_address(2, SLICE_ID), 0);
-    expect_register(slice_address(2, SLICE_ID), 'h5C01, "slice ID");
+    expect_register(slice_address(2, SLICE_ID), SLICE_ID_VALUE, "slice ID");
     write_register(slice_address(2, SLICE_DUMMY_COUNT), 7);
     expect_register(slice_address(2, SLICE_DUMMY_COUNT), 0, "DUMMY_COUNT");
     write_register(slice_address(2, SLICE_ACTIVE_TI_CELLS), 9);
@@ -2224,7 +2683,7 @@ module nfb_tb;
     expect_out_stalls();
   endtask
 
-  // revision 0x02 in the ID register, which ignores writes
+  // revision 0x03 in the ID register, which ignores writes
   task automatic test_revision();
     expect_register(ADDR_ID, ID_VALUE, "ID");
     write_register(ADDR_ID, 32'hFFFF_FFFF);
@@ -2234,11 +2693,36 @@ module nfb_tb;
     $display("[%0d] ID reads 0x%08h", cycle, ID_VALUE);
   endtask
 
+  // a write of 1 to CTRL.RUN alone refuses the top's start
+  task automatic refuse_after_run();
+    write_register(ADDR_CTRL, 1);
+    refuse_mbist_start(MBIST_TOP, "after a write of 1 to CTRL.RUN alone");
+    write_register(ADDR_CTRL, 0);
+  endtask
+
+  // an L1 cell alone refuses the top's start
+  task automatic refuse_after_l1();
+    int waited;
+    write_register(ADDR_L1_CELLS, 8);
+    l1_cells = 8;
+    l1_pause_at = 8;
+    l1_enable = 1;
+    waited = 0;
+    while (l1_sent == 0 && !failed) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100) fail("bench plan: no L1 cell taken");
+    end
+    refuse_mbist_start(MBIST_TOP, "after L1 cells alone");
+  endtask
+
   // the ID and every STALL_SEEN case in one run, with rst_n between the cases, where the plusargs list is full
   task automatic test_stall_seen();
     test_stall_seen_hold();
+    refuse_after_run();
     test_stall_seen_clear();
     restart_clk();
+    refuse_after_l1();
     test_stall_seen_clear_stall();
     restart_clk();
     test_stall_seen_other_access();
@@ -2285,6 +2769,14 @@ module nfb_tb;
     bound_check = 0;
     l1_blocks_complete = 0;
     l1_current_cells = 0;
+    mbist_closed = 0;
+    refuse_in_bring_up = 0;
+    mbist_first_cycle = 0;
+    mbist_last_cycle = 0;
+    for (int u = 0; u < 5; u++) begin
+      plan_injection(u, 0, 0, 0, 0, 0);
+      mbist_refused[u] = 0;
+    end
     for (int i = 0; i < CREDITS; i++) transfer_cycle[i] = 0;
     stall_before.push_back(0);
     for (int s = 0; s < 4; s++) begin

@@ -12,6 +12,14 @@ close $chain_file
 # Buffer every port, so that no pin meets logic directly
 buffer_ports -inputs -outputs
 
+# Keep each port's net to its buffer alone. Repair otherwise rebuffered the
+# reset pin's net in 1.7 and left the synchronizer's first flop on the pin.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  $net setDoNotTouch 1
+}
+
 # Place again with the chains and port buffers, and pull each SRAM's capture
 # registers, each port's register and the memory test's address and pattern
 # registers to their pins

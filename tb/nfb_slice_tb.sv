@@ -505,6 +505,13 @@ module nfb_slice_tb;
 
   // memory test
 
+  // the run's own content keeps its watchdog, moved on by the cycles of the memory test in front of it
+  longint run_start_cycle;
+
+  function automatic longint after_memory_test(longint limit);
+    return limit + cycle - run_start_cycle;
+  endfunction
+
   task automatic wait_bicm_ready();
     int waited;
     waited = 0;
@@ -627,7 +634,7 @@ module nfb_slice_tb;
     mbist_refused_by_request();
     mbist_reset_in_test();
     reset_with_held_inputs(10, 0);
-    watchdog_cycles = cycle + 60000;
+    watchdog_cycles = after_memory_test(60000);
     check_clean_start();
 
     // leave a short symbol and an underrun behind, then reset in traffic
@@ -675,7 +682,7 @@ module nfb_slice_tb;
   task automatic test_ports();
     logic [15:0] value;
     mbist_exact_test();
-    watchdog_cycles = cycle + 40000;
+    watchdog_cycles = after_memory_test(40000);
 
     // back-to-back reads and a read right after a write
     drive_read(SLICE_ID);
@@ -752,6 +759,7 @@ module nfb_slice_tb;
     #1.0;
     watchdog_cycles = 100;
     reset_with_held_inputs(10, 0);
+    run_start_cycle = cycle;
 
     case (test_name)
       "reset_release": test_reset_release();

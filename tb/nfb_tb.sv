@@ -1520,6 +1520,13 @@ module nfb_tb;
 
   // memory-test runs
 
+  // the run's own content keeps its watchdog, moved on by the cycles of the memory test in front of it
+  longint run_start_cycle;
+
+  function automatic longint after_memory_test(longint limit);
+    return limit + cycle - run_start_cycle;
+  endfunction
+
   function automatic logic [31:0] pilot_word(int word, int half);
     return {pilot_class[8 * word + 4 * half + 3], pilot_class[8 * word + 4 * half + 2],
             pilot_class[8 * word + 4 * half + 1], pilot_class[8 * word + 4 * half]};
@@ -1632,15 +1639,10 @@ module nfb_tb;
     $display("[%0d] pilot map writes of the test window did not land", cycle);
   endtask
 
-  // rst_n in mid-test, after the first failures, clears every memory-test register
+  // rst_n in mid-test, after the first failures of injections in elements 1 and 2, clears every memory-test register
   task automatic mbist_reset_in_test();
     logic [31:0] value;
     watchdog_cycles = cycle + 20000;
-    plan_injection(0, 1, 0, 31, 'h0AA, 1);
-    plan_injection(1, 1, 1, 0, 'h155, 2);
-    plan_injection(2, 1, 2, 16, 'h1FF, 1);
-    plan_injection(3, 1, 3, 7, 'h000, 2);
-    plan_injection(MBIST_TOP, 1, 3, 63, 'h0AA, 2);
     start_mbist_all();
 
     // read the first failures once elements 1 and 2 have ended, at access 2559
@@ -1657,10 +1659,6 @@ module nfb_tb;
     expect_mbist_cleared();
     wait_cycles(100);
     for (int u = 0; u < 5; u++) expect_mbist(u, MBIST_CYCLES, 16'd0, "100 cycles after rst_n");
-
-    // a pilot map read alone refuses the top's next start
-    read_register(ADDR_PILOT_MAP + 2 * 7, value);
-    refuse_mbist_start(MBIST_TOP, "after a pilot map read alone");
     watchdog_cycles = 0;
   endtask
 
@@ -1798,13 +1796,25 @@ module nfb_tb;
 
   task automatic test_reset_clk();
     logic [31:0] value;
+
+    // rst_n in mid-test, where the top's injection names no macro
+    plan_injection(0, 1, 0, 31, 'h0AA, 1);
+    plan_injection(1, 1, 1, 0, 'h155, 2);
+    plan_injection(2, 1, 2, 16, 'h1FF, 1);
+    plan_injection(3, 1, 3, 7, 'h000, 2);
+    plan_injection(MBIST_TOP, 1, 3, 63, 'h0AA, 2);
     mbist_reset_in_test();
+
+    // a pilot map read alone refuses the top's next start
+    read_register(ADDR_PILOT_MAP + 2 * 7, value);
+    refuse_mbist_start(MBIST_TOP, "after a pilot map read alone");
+
     build_pilot_map(0);
     plan_default_plps();
     frame_symbols = 8;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 1;
-    watchdog_cycles = cycle + 150000;
+    watchdog_cycles = after_memory_test(150000);
     bring_up(1);
     wait_data_symbols(5);
     while (!(symbol_active && !symbol_preamble && symbol_beat >= BEATS / 2) && !failed) @(posedge clk);
@@ -1865,7 +1875,7 @@ module nfb_tb;
     frame_symbols = 8;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 1;
-    watchdog_cycles = cycle + 120000;
+    watchdog_cycles = after_memory_test(120000);
     bring_up(1);
     expect_stray_writes_lost();
     wait_data_symbols(5);
@@ -1943,7 +1953,7 @@ module nfb_tb;
     stage_notch_enable = 'b0100;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 0;
-    watchdog_cycles = cycle + 140000;
+    watchdog_cycles = after_memory_test(140000);
 
     // partial block discarded by the next start mark
     l1_plan.push_back(300);
@@ -2015,6 +2025,17 @@ module nfb_tb;
   endtask
 
   task automatic test_ti_blocks(bit narrow);
+
+    // slice 0 fails in bank 4 in a test that rst_n ends
+    if (narrow) begin
+      plan_injection(0, 1, 4, 31, 'h155, 1);
+      plan_injection(1, 1, 0, 2, 'h0AA, 2);
+      plan_injection(2, 1, 1, 29, 'h0F0, 2);
+      plan_injection(3, 1, 2, 0, 'h1AB, 1);
+      plan_injection(MBIST_TOP, 1, 2, 0, 'h155, 1);
+      mbist_reset_in_test();
+    end
+
     build_pilot_map(narrow);
     plan_default_plps();
     frame_symbols = 16;
@@ -2035,7 +2056,7 @@ module nfb_tb;
       for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     end
     bound_check = 1;
-    watchdog_cycles = 150000;
+    watchdog_cycles = after_memory_test(150000);
     bring_up(1);
     wait_data_symbols(32);
     for (int s = 0; s < 4; s++) expect_slice_counters(s);
@@ -2059,13 +2080,18 @@ module nfb_tb;
     frame_symbols = 20;
     for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
     bound_check = 1;
-    watchdog_cycles = cycle + 150000;
+    watchdog_cycles = after_memory_test(150000);
     bring_up(1);
     wait_data_symbols(4);
     pause_window_low[2] = 450;
     pause_window_high[2] = 600;
     pause_length[2] = 3000;
     pause_armed[2] = 1;
+
+    // a start in the pause of slice 2's stream, once its intake has drained, is refused all the same
+    while (pause_count[2] == 0 && !failed) @(posedge clk);
+    while (pause_left[2] > pause_length[2] - 1000 && !failed) @(posedge clk);
+    refuse_mbist_start(2, "after traffic, in a pause of its stream");
 
     // no dummy may go inside a frame, so the partition waits and the symbol bound lapses
     wait_data_symbols(12);
@@ -2804,6 +2830,7 @@ module nfb_tb;
     rst_n = 1'b1;
     release_cycles = 0;
     wait_cycles(20);
+    run_start_cycle = cycle;
 
     case (test_name)
       "workload": test_workload();

@@ -123,6 +123,84 @@ proc place_bist_drivers {} {
   return [dict size $pins]
 }
 
+# Take the buffers and inverters off every net that a tie cell drives, but
+# the ties that the pattern names, and tie the loads again in compact groups
+# of at most fanout, each group on a tie cell of its value at its centre.
+# Placement and repair buffer constant nets like any other, and their
+# timing, which sees a constant, never checks those trees' slew: one ran
+# 1.5 mm of the strip on a buf_1 to registers' reset pins. Returns the ties.
+proc untangle_tie_nets {skip fanout} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ties [dict create sg13g2_tiehi L_HI sg13g2_tielo L_LO]
+  set roots {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $ties $master] || [string match $skip [$inst getName]]} continue
+    lappend roots $inst [expr {$master eq "sg13g2_tiehi"}]
+  }
+  set removed 0
+  set sinks {0 {} 1 {}}
+  foreach {tie value} $roots {
+    set net [[$tie findITerm [dict get $ties [[$tie getMaster] getName]]] getNet]
+    odb::dbInst_destroy $tie
+    if {$net eq "NULL"} continue
+    set pending [list $net $value]
+    while {[llength $pending]} {
+      set pending [lassign $pending net level]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]) && ![$inst isDoNotTouch]} {
+          set output [lindex [lmap term [$inst getITerms] { if {![$term isOutputSignal]} continue; set term }] 0]
+          set next [$output getNet]
+          if {$next ne "NULL" && ![llength [$next getBTerms]]} {
+            lappend pending $next [expr {[string match sg13g2_inv_* $master] ? 1 - $level : $level}]
+            odb::dbInst_destroy $inst
+            incr removed
+            continue
+          }
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [$inst getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        dict lappend sinks $level [list $x $y $iterm]
+      }
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  set made 0
+  foreach level {0 1} master {sg13g2_tielo sg13g2_tiehi} pin {L_LO L_HI} {
+    set points [dict get $sinks $level]
+    if {![llength $points]} continue
+    foreach group [bisect_groups $points $fanout] {
+      incr made
+      set tie [odb::dbInst_create $block [$db findMaster $master] tie_group_$made]
+      set net [odb::dbNet_create $block tie_group_$made]
+      [$tie findITerm $pin] connect $net
+      set x 0
+      set y 0
+      foreach point $group {
+        lassign $point px py iterm
+        $iterm connect $net
+        incr x $px
+        incr y $py
+      }
+      $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $tie setPlacementStatus PLACED
+    }
+  }
+  puts "layout: $removed buffers and inverters taken off tie nets; [llength [dict get $sinks 0]] loads at 0 and [llength [dict get $sinks 1]] at 1 on $made ties"
+  return $made
+}
+
 # Rising clock arrival at a pin, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]

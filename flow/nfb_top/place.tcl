@@ -365,10 +365,10 @@ foreach inst [$block getInsts] {
 }
 dict set stage_figures wire_repeaters $wire_repeaters
 
-# Repair limits and timing, then legalize
+# Repair limits and timing, then legalize. Constant nets lose the trees that
+# placement and repair gave them, and their loads are tied again in groups.
 repair_design
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+untangle_tie_nets $revision_ties 8
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

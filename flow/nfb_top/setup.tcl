@@ -202,8 +202,12 @@ proc short_hold_ends {register_margin port_margin} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max [expr {max($register_margin, $port_margin)}]] {
+    # The port margin stands for clk's registers, whose mean flat timing
+    # counts with the partitions'. The register port's inputs count from
+    # reg_clk's own registers and keep the register margin.
     set margin $register_margin
-    if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] &&
+        [get_full_name [get_property $path endpoint_clock]] eq "clk"} {
       set margin $port_margin
     }
 

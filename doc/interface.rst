@@ -1081,7 +1081,8 @@ sets INJECT as well and then applies the start rule above. BUSY is 1 from the
 accepted start until DONE is set. FAIL and the macro flags collect every
 failing compare of the test, so a test runs to its end whatever it finds.
 When several macros fail in the first failing compare, MBIST_FAIL names the
-lowest macro number.
+lowest macro number. Every status field can be read while a test runs, and
+shows the compares made so far.
 
 Algorithm
 ~~~~~~~~~
@@ -1174,6 +1175,10 @@ window:
   stays 0.
 * The top holds ``bicm_l1_ready`` at 0 from edge 1 on and sends no beat. A
   write to CTRL leaves RUN at 0.
+* The top's ``bicm_ready`` of a stream whose partition is in its window
+  falls within 8 cycles of the first cell offered, once the top's skids for
+  that stream are full. Those cells never reach the partition, and
+  ``rst_n`` drops them.
 * A register access to the pilot map window is acknowledged, has no effect
   and reads 0.
 * Every other register works as usual. The other ports are unchanged.

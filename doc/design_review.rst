@@ -53,11 +53,26 @@ run                           result   case
 ``stall_seen_clear_stall``    passed   set when a stall falls in the clear's write
 ``stall_seen_other_access``   passed   unchanged by a write of 0 to bit 3, by
                                        writes elsewhere and by reads
-``revision``                  passed   ``ID`` reads 0x4E464202
+``revision``                  passed   ``ID`` reads 0x4E464203 (0x4E464202
+                                       until release 1.7)
 ``stall_cycle``               passed   set when a stall falls in exactly the
                                        ``clk`` cycle of the clear, and cleared
                                        when the stall ends one cycle before it
+``mbist_fault``               passed   SRAM faults planted in the SRAM model
+                                       (stuck bits, transitions, aliased rows,
+                                       mask bits stuck at 0 and 1) reported with
+                                       their macro, row and element (MT-3)
 ============================= ======== ============================================
+
+Release 1.7 adds the memory test's checks inside existing runs, since the
+bench is at the tool's limit of twelve: a good-memory test of all five
+controllers with ``reg_rst_n``, pilot map accesses and offered cells in the
+test window (``reset_reg``), ``rst_n`` in mid-test (``reset_clk``,
+``ti_blocks_small``), fail injection on every macro (``regs``, ``preamble``,
+``starve``), and refused starts after traffic (``drain``, ``reconfig``,
+``stall_seen``, ``starve``). The only existing checks that changed are the
+ID values, which the specification changed. ``make directed`` and the
+netlist runs of both tops also run ``mbist_fault``.
 
 The locked bench cannot see in which ``clk`` cycle a register write lands, so
 ``stall_seen_clear_stall`` holds ``ifft_ready`` low for the whole write. A
@@ -606,3 +621,82 @@ assertion that its credits never exceed 11.
        start at the scan ports, and now run straight below their pins with
        the repair reading the late budget (nw-04, nw-05); flat timing meets
        all 402 budget comparisons in release-1.6.1
+   * - MT-1
+     - medium
+     - Memory test (release 1.7). A 500-cell controller adds about
+       11,700 um2 to the partition, 64.2% on release 1.4's outline, and
+       both tops grow. The project's sign-off configurations held each
+       level to 1.4's exact outlines, so all three area goals would fail at
+       both grades.
+     - The outlines are derived again at 63% and 62% from 1.7's synthesis,
+       and the project's area goals follow them, within the locked goals.
+     - The floorplan check at both utilizations (``make check-floorplan``
+       at the floorplan and at placement); sign-off's goals at all three
+       levels and both grades.
+     - passed: the controller is 1,117 cells (16,366 um2) in the partition,
+       whose netlist filled 1.4's outline to 64.8%; partition 1,300 x
+       900.09 um at 63.1%, strips at 62.4% and 61.8% of their free area;
+       the goals 1,170,117, 8,740,319 and 8,700,490 um2 hold (mbist-01)
+   * - MT-2
+     - medium
+     - Memory test. After ``rst_n`` a slice takes BICM cells, or the host
+       sets ``CTRL.RUN`` and loads the pilot map, and then writes START. The
+       flags that should refuse the start sit behind the controller's clock
+       gate, which opens only for a test or a write to its own registers, so
+       they never see those events. The start is accepted and overwrites the
+       TI block or the pilot map in use.
+     - The record of traffic since reset is kept by registers on the free
+       clock (``traffic_seen`` in each partition and in the top's register
+       file), outside the controller's gate.
+     - Testbench runs that start tests after traffic and expect a refusal
+       with the memories unchanged (``drain``, ``reconfig``,
+       ``stall_seen``), and the partition bench's start after a cell at
+       edge -1 or a ``req_first``.
+     - passed in the bench check of every level
+   * - MT-3
+     - medium
+     - Memory test. A mask bit stuck at 1 (``A_BM[20]`` of a partition
+       bank) passes, because the March elements write with every mask bit
+       at 1 and the mask element always masks the same cell. In operation a
+       write of cell 0 then corrupts bit 20 of the other cell. The top's
+       16-bit and 32-bit masked writers are exposed the same way.
+     - The mask element rotates the masked cell with the row, by the unit
+       that each SRAM's writer masks.
+     - The directed SRAM-fault run (``make directed``, and on both tops'
+       final netlists), with mask bits stuck at 1 and at 0; the model's
+       self-test that a fixed cell lets the stuck-at-1 bit pass.
+     - passed: every planted fault reported with its macro, row and
+       element, on the RTL and on both final netlists; with the compare
+       cut the run fails (``make directed-mbist-fault``)
+   * - MT-4
+     - medium
+     - Memory test. The ``A_BIST_EN`` rule was to be held by a testbench
+       assertion, but the sign-off bench may not reach inside the design.
+       With the assertion in the RTL, ``rst_n`` in mid-test breaks the rule:
+       every test cycle is an access, and ``A_BIST_EN`` would fall
+       asynchronously in the cycle after one. The pin also has no timing
+       check.
+     - The assertion sits in each SRAM wrapper. On ``rst_n`` the BIST
+       enables clear at once and ``A_BIST_EN`` falls at the next ``clk``
+       edge, and the functional enables are held low in the window and
+       during reset. A maximum delay of one period less the SRAM lead bounds
+       ``A_BIST_EN``.
+     - The wrapper assertions in every simulator run of the RTL (the
+       directed runs, the X check); the ``reset_clk`` run with ``rst_n`` in
+       mid-test; the constraint in the effective constraints and the
+       partition's timing report of sign-off.
+     - passed in the simulator; the sign-off bench builds without
+       assertions, so its runs do not evaluate them. The bound holds with
+       3.18 ns to spare in the partition and 1.29 ns in ``nfb_top``
+       (mbist-02)
+   * - MT-5
+     - low
+     - Memory test. Fail injection inverts one bit at every compare, so the
+       first failure is always the first read element at row 0. A mutant
+       that sticks the down elements' direction at up, or a bit of the
+       first-failure row at 0, passes every test.
+     - The injection names a macro, a bit, a row and a read element.
+     - Testbench runs that inject in down elements at rows 0x0AA and
+       0x155, in an up element and in the mask element, on every macro of
+       the slices and the top (``regs``, ``preamble``, ``starve``).
+     - passed in the bench check of every level

@@ -243,7 +243,8 @@ the top has run on it since top-01-outline. The hand-off LEF will give the L as
 its outline (OVERLAP shapes), so that it does not cover the neighbour.
 
 The figures below are those of release 1.4, whose outlines are derived in
-section Sizes (area-02 to area-04).
+section Sizes (area-02 to area-04). Release 1.7's outlines, which the
+memory test made taller, are in section Memory test.
 
 ============================ ==================== ===========
 figure                       size                 area (mm2)
@@ -447,7 +448,9 @@ placement's stray buffers off the crossing nets (nw-04), and the placed cells
 fell to 0.3224 mm2, 61.46%: 0.04 point under the window. A row of strip is
 1.2 points here (2,640 um by 3.78 um of 0.5245 mm2), so one row less gives
 62.65%, and no strip height on the row grid lands within half a point of
-62% with this logic. The miss is listed.
+62% with this logic. The miss was listed in release 1.6.1. Release 1.7
+derives the strip and the partition's height together (section Memory test,
+Outlines of release 1.7), and the derivative then starts at 61.8%.
 
 ==================================== ====================== ===========
 figure                               size                   area (mm2)
@@ -1248,6 +1251,213 @@ mean clock arrival: the flow times slow and fast in one session and picks
 picks ``u_ti_write.u_address.modulus[9]``. The data arrival is the same
 1.963 ns in both. In release 1.0 the flow's worst slack was +0.443 and
 +0.945 ns against sign-off's +0.499 and +0.973 ns, on other paths.
+
+Memory test
+-----------
+
+Scan does not test the SRAMs, so release 1.7 tests each of the 23 at speed
+through its own BIST port, which leaves the functional read and write paths
+and their timing as they were. Each partition has a controller, ``u_mbist``,
+for its five banks, and the top has one for its three SRAMs. A controller
+drives all its macros in parallel from one row counter and one data pattern,
+and compares every read with the expected word. *Nitratine-FB interface*,
+section Memory test, gives the registers, the outcomes and the exact cycle
+count.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- on all 512 rows, once with a solid background and once
+with a checkerboard (bit parity xor row parity), followed by a mask element
+that writes the inverse into one cell of each word under the bit mask and
+reads the whole word back. The masked cell rotates with the row, by the unit
+that the macro's own writer masks: a 16-bit cell in the partition's banks and
+the L1 buffers, a 32-bit half in the pilot map. Every mask bit is therefore
+1 in some writes and 0 in others while its data bit changes, and a mask bit
+stuck at either value fails (finding MT-3). The test takes 22 accesses a row,
+11,264 accesses and 11,268 cycles in all: 75.1 us at 150 MHz and 86.7 us at
+130 MHz.
+
+March C- finds every stuck-at, transition and address-decoder fault of the
+array and the coupling faults between neighbouring cells in a column. The
+checkerboard adds the faults between neighbouring bits of a word, which a
+solid background never sets apart.
+
+Macro pins
+~~~~~~~~~~
+
+Each macro selects its functional pins or its ``A_BIST_*`` pins, its clock
+included, by ``A_BIST_EN``. The kit's Liberty times every ``A_BIST_*`` input
+against ``A_BIST_CLK`` and has no timing check on ``A_BIST_EN``.
+
+=============================== ==============================================
+pin                             connection
+=============================== ==============================================
+``A_BIST_CLK``                  the net of ``A_CLK``, so that the macro's
+                                internal clock select picks the same clock
+                                either way and the SRAM lead holds for both
+``A_BIST_EN``                   one register in the controller, forced low in
+                                ``scan_mode``; raised one idle cycle before
+                                the first access and dropped one idle cycle
+                                after the last
+``A_BIST_MEN``                  the controller's access enable, forced low in
+                                ``scan_mode``
+``A_BIST_WEN``, ``A_BIST_REN``  write and read, with an asynchronous reset
+``A_BIST_ADDR``                 the row counter, nine nets shared by all macros
+``A_BIST_DIN``                  two pattern nets, even and odd bits
+``A_BIST_BM``                   one net for each mask cell (two or four)
+=============================== ==============================================
+
+Each macro therefore receives 16 to 18 distinct nets, and each pattern net
+fans out to 16 or 32 pins of a macro. The functional ``A_MEN`` is held low
+from an accepted start to ``rst_n``. Read data is captured by the existing
+read-data register at each macro's pins, whose enable now also takes the
+controller's read, and compared in the next cycle with the expected word
+delayed to match. The SRAM outputs keep their single load, which the read
+path needs (section SRAM read path).
+
+The kit's datasheet allows no access in the cycle before or after
+``A_BIST_EN`` changes. The sign-off testbench cannot reach inside the design,
+so each SRAM wrapper holds this rule as an assertion, with the rule that the
+functional ``A_MEN`` is low while ``A_BIST_EN`` is 1. On ``rst_n`` in
+mid-test the BIST enables clear with the reset, and ``A_BIST_EN``, a register
+without a reset, falls at the next ``clk`` edge, which the reset leaves
+running (finding MT-4).
+
+Timing
+~~~~~~
+
+Every BIST path is a single-cycle path at both grades. The ``A_BIST_*``
+inputs other than ``A_BIST_EN`` have the functional inputs' setup and hold
+checks against the SRAM's clock, which leads the registers. ``A_BIST_EN`` has
+no check, so the constraints bound it by a maximum delay of one period less
+the largest SRAM lead that the level's tree gives: 1.8 ns in the partition
+(4.867 ns at 150 MHz, 5.892 ns at 130 MHz) and 2.5 ns in both tops (4.167
+and 5.192 ns). The pin's change must settle before the macro's next clock
+edge, which comes the lead earlier than the registers'. No false or
+multicycle path is added. The clock tree hangs both clock pins of every
+macro on the SRAM branch (mbist-02).
+
+Placement
+~~~~~~~~~
+
+The controller's address and pattern registers, which drive the BIST pins of
+every macro, are moved after the last global placement to the mean of the
+pins that each one drives, and the legalizer settles them (``place_bist_drivers``
+in ``flow/lib/layout.tcl``). Each macro's nets then come from one point at
+the same distance, and repair buffers them from there. The compare logic
+and the status registers stay where placement puts them, beside the
+capture registers and the register file.
+
+============== ================================ ==============================
+level          address and pattern registers     macros
+============== ================================ ==============================
+partition      (643, 501) um, the middle of the  three north banks (pins
+               logic band                        facing south), two south
+                                                 banks (pins facing north)
+``nfb_top``    (1,728, 190) um, in the strip     L1 buffers at x 20 and 824 um,
+               between the L1 buffers and the    pilot map at x 3,185 um
+               pilot map
+``nfb_top_nw`` (1,209, 209) um                   L1 buffers at the west end,
+                                                 pilot map beside them
+============== ================================ ==============================
+
+The BIST pins lie between the functional pins along each macro's pin edge,
+and the partition's routing of all of them came out with no router violation
+(mbist-01).
+
+Size
+~~~~
+
+The plan estimated about 500 cells a controller. The first synthesis gave
+more than twice that:
+
+========================= ============= ========== ================
+item                      partition     top        1.6.1 level
+========================= ============= ========== ================
+controller alone          1,117 cells,  1,303,
+                          16,366 um2    17,604 um2
+controller without fail   669 cells
+injection
+level netlist             14,274 cells  11,544     13,114 and 10,234
+========================= ============= ========== ================
+
+The estimate counted the sequencer and the status, but not the compare of
+every read bit, 160 in a partition and 192 in the top. Each bit takes an
+exclusive-or with its expected value and one with the injection's bit
+select, since the kit has no three-input exclusive-or, and its share of the
+reduction, about four cells a bit. The fail injection names a single bit,
+so its decode reaches every bit. No logic was added or cut for the size.
+The outlines below are derived from these netlists.
+
+Outlines of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's 14,274 cells filled release 1.4's outline to 64.8% at the
+floorplan (finding MT-1). At 63% it takes 235 rows, 1,300 x 900.09 um
+(63.1%): the rows and margins need 895.86 um, and the die is 4.23 um taller
+so that the notch edge of each top lands on a row of that top. The strips
+are sized to 62% of their free area at placement. One row of strip moves
+that figure by about a point, so the strip's height and the partition's
+extra height were chosen together, keeping both notch edges on the row grid:
+
+============================= ============ ============ ==================
+partition height, strips      ``nfb_top``  derivative   result
+============================= ============ ============ ==================
+897.78, 246.94 um (1.6.1's)   67.0%                     strip too small
+897.78, 254.50 and 258.28 um  63.0, 61.0%               a row apart, both out
+899.67, 256.39 and 395.97 um  61.9%        61.46%       derivative out
+900.51, 255.55 and 395.13 um  62.8%        61.8%        top out
+900.09, 255.97 and 395.55 um  62.4%        61.8%        both within 61.5 to 62.5%
+============================= ============ ============ ==================
+
+=============== ============================ ============== ============ =========
+level           outline                      area           goal         limit
+=============== ============================ ============== ============ =========
+partition       1,300 x 900.09 um            1.170 mm2      1.170 mm2    1.175 mm2
+``nfb_top``     3,980 x 2,196.06 um box,     8.740, L 6.206 8.740 mm2    8.772,
+                notch from y 1,236.06 um     mm2                         L 7.0
+``nfb_top_nw``  2,640 x 3,295.64 um box,     8.700, L 6.166 8.700 mm2    2,640 x
+                notch from y 1,375.64 um     mm2                         3,322.7 um,
+                                                                         L 7.0
+=============== ============================ ============== ============ =========
+
+The project's own area goals in ``signoff/`` held release 1.4's outlines and
+now hold these. In ``nfb_top`` the strip is 255.97 um, the bottom row of
+partitions stands from 295.97 to 1,196.06 um and ``u_slice0`` from
+1,236.06 to 2,136.15 um, leaving a band of 59.9 um below the die's north
+edge. In the derivative the strip is 395.55 um, the bottom row stands from
+435.55 to 1,335.64 um, the arm from 1,375.64 to 2,275.73 um and 2,315.73
+to 3,215.82 um, and the band above it is 79.8 um.
+
+Power
+~~~~~
+
+During a test all 23 SRAMs make an access in every cycle, about three times
+the partition banks' activity in the workload (34% of bank cycles), and
+every controller's clock gate is open. The workload's power does not change
+by much, because the controllers are gated off outside a test. Sign-off's
+power and static drop checks therefore run once more at each level on a
+configuration whose workload is the memory test (``signoff/LEVEL_mbist.toml``,
+the window from ``mbist_start_ns`` to ``mbist_end_ns`` of the ``reset_reg``
+run, 10,625 cycles inside the test), with the locked limits and an output
+folder of their own. The tops count each partition at its own memory-test
+power.
+
+====================== ============= ============== ===============
+figure, 150 MHz        partition     ``nfb_top``    ``nfb_top_nw``
+====================== ============= ============== ===============
+power, workload        8.498 mW
+power, memory test     32.718 mW     172.3 mW       170.5 mW
+static drop in the     0.051% /      0.103% /       0.109% /
+test, VDD / VSS        0.040%        0.107%         0.105%
+share of the drop      1.5%          1.0%           1.0%
+====================== ============= ============== ===============
+
+Priced by counted accesses (``make sram-counts`` and ``make sram-energy``
+over the same window), the SRAMs draw 29.276 mW in each partition against
+sign-off's 25.042 mW, and the chip comes to 192.1 mW against sign-off's
+172.3 mW. A test takes 12.9 uJ at 150 MHz by sign-off's figure.
 
 Verification
 ------------

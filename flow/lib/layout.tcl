@@ -183,7 +183,7 @@ proc untangle_tie_nets {skip fanout} {
     foreach group [bisect_groups $points $fanout] {
       incr made
       set tie [odb::dbInst_create $block [$db findMaster $master] tie_group_$made]
-      set net [odb::dbNet_create $block tie_group_$made]
+      set net [odb::dbNet_create $block tie_net_$made]
       [$tie findITerm $pin] connect $net
       set x 0
       set y 0

@@ -3,18 +3,19 @@ Nitratine-FB partition integration
 
 The data-slice partition ``nfb_slice`` is hardened once and placed four times
 in ``nfb_top``, as ``u_slice0`` to ``u_slice3``. It is a block of
-1,300 x 875.1 um that holds its five SRAMs, its own clock tree, its reset
-synchronizer and four scan chains. Every signal pin is on its south edge and
-its supply pins are TopMetal1 straps (top-05-partition-abstract). Release 1.4
-took 28.9 um off its height and none off its south edge, so every pin stands
-where it stood in release 1.3 (area-02). Release 1.5 keeps that outline and
-every pin: it changes the clock (150 MHz), the partition's clock lead and its
-insertion delay, and the budgets that follow the period.
+1,300 x 900.09 um that holds its five SRAMs, its memory-test controller, its
+own clock tree, its reset synchronizer and four scan chains. Every signal pin
+is on its south edge and its supply pins are TopMetal1 straps
+(top-05-partition-abstract). Release 1.4 took 28.9 um off its height and
+none off its south edge, so every pin stands where it stood in release 1.3
+(area-02). Release 1.5 changed the clock (150 MHz), the partition's clock
+lead and its insertion delay, and the budgets that follow the period.
+Release 1.7 adds the memory test and makes the partition 24.99 um taller on
+its north side. Its ports, pins and budgets are those of 1.5.
 
-These notes describe release 1.6.1, whose partition is release 1.5's,
-unchanged, built from the RTL of that release. Later
-RTL changes need a reason from a report, a review or a failing test, and the
-views below are rebuilt from the RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
+These notes describe release 1.7. Later RTL changes need a reason from a
+report, a review or a failing test, and the views below are rebuilt from the
+RTL by ``make handoff BLOCK=nfb_slice``. The port budgets and pins below are
 also given to sign-off in the partition's configuration.
 
 Pins
@@ -239,7 +240,7 @@ SDC files name no library and need nothing from ``constraints/``. Their port
 delays count from the mean clock arrival at the block's registers, which the
 ``-reference_pin`` register of each delay stands for.
 
-The LEF is a ``CLASS BLOCK`` of 1300 by 875.1 um for the partition. It gives the
+The LEF is a ``CLASS BLOCK`` of 1300 by 900.09 um for the partition. It gives the
 signal pins on Metal2 and Metal4, ``VDD`` and ``VSS`` on TopMetal1, and
 obstructions over the whole block on Metal1 to Metal5. TopMetal1 carries no
 obstruction, so the top can route across the partition between its straps.
@@ -601,6 +602,82 @@ register straight from the pin. Inside the partition the path from ``rst_n``
 is held to 2.0 ns in function mode and 10 ns in shift, without a hold check.
 While the partition is in reset, ``bicm_ready``, ``slice_ready`` and
 ``cfg_rdata`` are 0.
+
+Memory test
+-----------
+
+Each partition and the top have a memory-test controller that tests their
+SRAMs at speed through the macros' BIST ports: five banks of 512 x 32 in
+each partition, and the pilot map and the two L1 buffers (512 x 64) in the
+top, 23 SRAMs in all. The five controllers are independent and can run at
+once. *Nitratine-FB interface*, section Memory test, specifies the registers
+and every outcome.
+
+Register sequence
+~~~~~~~~~~~~~~~~~
+
+Run the test straight after power-up or after any ``rst_n``, before the
+block sees traffic:
+
+1. Assert ``rst_n`` with ``clk`` running, and release it.
+2. Send no BICM or L1 cell, no pilot map access and no write of 1 to
+   ``CTRL.RUN``. A start after any of these is refused.
+3. Write 0x0001 to ``MBIST_CTRL`` of the top (0x040) and of each slice
+   (0x120, 0x220, 0x320 and 0x420).
+4. Poll ``MBIST_STATUS`` (0x041, 0x121, 0x221, 0x321, 0x421) until DONE
+   (bit 1) is 1 in all five.
+5. Read ``MBIST_FAIL`` (0x042 and 0x122 to 0x422) and ``MBIST_CYCLES``
+   (0x043 and 0x123 to 0x423) where you log them.
+6. Assert ``rst_n``. It clears every memory-test register. The memories are
+   undefined afterwards, so load the pilot map again before you set
+   ``CTRL.RUN``.
+
+A pass is DONE = 1, FAIL = 0, REFUSED = 0 and MBIST_CYCLES = 11,268 in all
+five controllers. ``reg_rst_n`` alone does not stop or clear a test.
+
+Status
+~~~~~~
+
+=============== =========================================================
+bit or field    meaning
+=============== =========================================================
+STATUS[0] BUSY  a test runs
+STATUS[1] DONE  the test has ended; status is final until ``rst_n``
+STATUS[2]       the start was refused: traffic since ``rst_n``, or a
+REFUSED         second start; no test ran because of it
+STATUS[3] FAIL  some compare failed
+STATUS[8+m]     macro m failed: partition bank m (0 to 4); in the top,
+                0 the pilot map, 1 and 2 the L1 buffers of even and odd
+                words
+MBIST_FAIL      the first failing compare: row [8:0], element [12:9]
+                (0 to 12, as the specification numbers them), macro
+                [15:13]
+MBIST_CYCLES    11,268 after a complete test
+=============== =========================================================
+
+To check the fail path of a good chip, write ``MBIST_INJECT_ROW`` and
+``MBIST_INJECT_BIT`` and start with ``MBIST_CTRL`` = 0x0003 (START and
+INJECT). The named compare then fails, and MBIST_FAIL names it.
+
+Time and power
+~~~~~~~~~~~~~~
+
+A test is 11,268 ``clk`` cycles from the edge that takes the start to DONE:
+75.1 us at 150 MHz and 86.7 us at 130 MHz. The register port adds a few
+``reg_clk`` cycles for each access around it.
+
+During the test every SRAM makes an access in every cycle, and sign-off
+measures the chip at 172.3 mW at 150 MHz (``nfb_top``; 170.5 mW for
+``nfb_top_nw``), each partition at 32.718 mW, against 44.5 mW for the chip
+in the data workload. Priced by counted accesses, the SRAMs make the chip
+192.1 mW. The static drop stays at 0.11% a rail at the top and 0.05% in each
+partition, within their shares of 1.0% and 1.5%. A test takes about 13 uJ.
+At 130 MHz the power falls with the clock and the energy stays about the
+same; that grade's test power was not signed off separately.
+
+Scan and the memory test do not meet: ``scan_mode`` holds every macro's
+``A_BIST_EN`` and ``A_BIST_MEN`` low, and the controllers' registers are on
+the scan chains like every other register.
 
 Metal-only changes
 ------------------

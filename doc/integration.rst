@@ -667,8 +667,8 @@ A test is 11,268 ``clk`` cycles from the edge that takes the start to DONE:
 ``reg_clk`` cycles for each access around it.
 
 During the test every SRAM makes an access in every cycle, and sign-off
-measures the chip at 172.3 mW at 150 MHz (``nfb_top``; 170.5 mW for
-``nfb_top_nw``), each partition at 32.718 mW, against 44.5 mW for the chip
+measures the chip at 172.2 mW at 150 MHz (``nfb_top``; 170.0 mW for
+``nfb_top_nw``), each partition at 32.646 mW, against 45.6 mW for the chip
 in the data workload. Priced by counted accesses, the SRAMs make the chip
 192.1 mW. The static drop stays at 0.11% a rail at the top and 0.05% in each
 partition, within their shares of 1.0% and 1.5%. A test takes about 13 uJ.

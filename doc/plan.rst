@@ -1447,17 +1447,18 @@ power.
 ====================== ============= ============== ===============
 figure, 150 MHz        partition     ``nfb_top``    ``nfb_top_nw``
 ====================== ============= ============== ===============
-power, workload        8.498 mW
-power, memory test     32.718 mW     172.3 mW       170.5 mW
-static drop in the     0.051% /      0.103% /       0.109% /
-test, VDD / VSS        0.040%        0.107%         0.105%
+power, workload        8.421 mW      45.560 mW      44.639 mW
+power, memory test     32.646 mW     172.185 mW     170.023 mW
+static drop in the     0.048% /      0.104% /       0.088% /
+test, VDD / VSS        0.043%        0.113%         0.095%
 share of the drop      1.5%          1.0%           1.0%
 ====================== ============= ============== ===============
 
 Priced by counted accesses (``make sram-counts`` and ``make sram-energy``
 over the same window), the SRAMs draw 29.276 mW in each partition against
 sign-off's 25.042 mW, and the chip comes to 192.1 mW against sign-off's
-172.3 mW. A test takes 12.9 uJ at 150 MHz by sign-off's figure.
+172.3 mW (on the layouts before the release's last flow fixes). A test
+takes 12.9 uJ at 150 MHz by sign-off's figure (release-1.7).
 
 Verification
 ------------

@@ -67,3 +67,7 @@ nw-03-signoff,2026-12-23,nfb_top_nw,signoff,0.441,0.000,0.067,0,0,5351248
 release-1.6,2026-12-23,nfb_slice,signoff,0.470,0.000,0.111,0,0,738928
 release-1.6,2026-12-23,nfb_top,signoff,0.742,0.000,0.076,0,0,5333773
 release-1.6,2026-12-23,nfb_top_nw,signoff,0.441,0.000,0.067,0,0,5351248
+mbist-02-bist-clock,2026-12-24,nfb_slice,signoff,0.492,0.000,0.116,0,0,759349
+release-1.7,2026-12-24,nfb_slice,signoff,0.514,0.000,0.109,0,0,759349
+release-1.7,2026-12-24,nfb_top,signoff,0.449,0.000,0.057,0,0,5359044
+release-1.7,2026-12-24,nfb_top_nw,signoff,0.191,0.000,0.055,0,0,5368932

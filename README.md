@@ -17,47 +17,45 @@ Two products share this design. `nfb_top` is the first product's layout,
 an L around an IFFT neighbour in the north-east corner. `nfb_top_nw` is a
 second SoC's layout of the same netlist, a tall L around a neighbour in the
 north-west corner (`doc/plan.rst`, section Derivative outline). Both hold the
-same partition, release 1.5's, bit for bit in its base layers.
+same partition, bit for bit in its base layers.
 
-**Release 1.6.1** is commit `5e4d3bf`. From a clean clone of it,
+Every SRAM can be tested at speed through its BIST port: one memory-test
+controller in each partition and one in the top run March C- on two
+backgrounds and a rotating mask element over all 23 SRAMs in 11,268 cycles
+(`doc/interface.rst`, section Memory test; `doc/integration.rst`, section
+Memory test, for test engineers).
+
+**Release 1.7** is commit `8d6e35f`. From a clean clone of it,
 `make signoff RELEASE=1` built the partition, `nfb_top` and `nfb_top_nw` in
-62 minutes. Sign-off gave SIGNOFF PASS with the release bars at all three
-levels at 6.667 ns, goals included, and again at all three levels with each
-level's 130 MHz configuration. The project's own checks passed
-all 23 (runs/release-1.6.1). Flat timing meets all 402 partition budget
-comparisons in both tops, in every mode and corner, and flat hold is at
-least +0.05 ns in both. One target is missed and listed: the derivative's
-starting utilization, 61.46% against 61.5 to 62.5% (Closed and open). The function, interface, testbench (locked as 1.2
-has it), `ID` 0x4E464202 and revision 0x02 are 1.5's, and the partition's
-base-layer digest is 1.5's (`09e3e00e...`). Every figure below comes from
-that run unless the table names another; records, notes and this README
-are in the commits after it.
+83 minutes. Sign-off gave SIGNOFF PASS with the release bars at all three levels at 6.667 ns, goals included, and again with each level's 130 MHz configuration; the memory-test power and drop runs passed at every level, and the project's own checks passed all 34 (runs/release-1.7). Every figure below comes from that run unless the
+table names another; records, notes and this README are in the commits
+after it.
 
-What 1.6.1 brought:
+What 1.7 brought:
 
-- runs/nw-04: the derivative's two `scan_in` misses traced. Each arm leg
-  starts at a scan port, whose tester share leaves the leg 2.34 ns; it ran
-  5.9 mm through a buffer that the first placement had left at the strip's
-  west end. Crossing nets now lose those buffers before their waypoints go
-  in, and the scan ports' nets run straight below their pins: the leg is
-  3.0 mm and 1.29 ns.
-- runs/nw-05: both tops' repair reads budget views of the partition, in
-  which every input's setup check is the late port budget and every
-  output's delay at slow the late one (`make budget-views`; plan, section
-  Port budgets). On 1.6's derivative the views show the two misses as
-  violations. The input ports' hold margin in the ECO is measured from the
-  difference between the top's mean clock arrival and that of all
-  registers, which set the derivative's flat hold of +0.045 ns.
-- runs/nw-06: the second BICM skid before each partition was tried in the
-  channel below the partition's pins, and does not hold its place there;
-  the item stays open.
-- Each level has a 130 MHz sign-off configuration (`signoff/*_130.toml`),
-  so the partition's 130 MHz run passes whole and the top's `levels` and
-  `power` checks count the partitions from it: the chip power at 130 MHz is
-  one sign-off print.
-- `make directed` and `make directed-netlist` run STATUS[3] with a stall in
-  exactly the clear's `clk` cycle, on the RTL and on both tops' final
-  netlists (review row CR-1).
+- The memory test (runs/mbist-01, mbist-02, release-1.7): the controller
+  `nfb_mbist` as `u_mbist` in the partition and in the top, the SRAM
+  wrappers with the BIST port, the macros' select rule as an assertion in
+  each wrapper, the start refused after traffic, fail injection by macro,
+  bit, row and element, and the test window's lock-out of the ports.
+  `ID` is 0x4E464203 (revision 0x03) and the slice ID 0x5C02.
+- The testbench tests it inside its twelve runs, and a directed run plants
+  faults in the SRAM model (`make directed`, and on both tops' final
+  netlists). The reference model gives every test's status, cycle count and
+  first failure.
+- Outlines derived again from 1.7's netlists (review row MT-1): the
+  partition 1,300 x 900.09 um, `nfb_top` 3,980 x 2,196.06 um, `nfb_top_nw`
+  2,640 x 3,295.64 um. The derivative's starting utilization, listed in
+  1.6.1, is met at 61.7%.
+- Each level has a memory-test sign-off configuration
+  (`signoff/LEVEL_mbist.toml`) whose workload is the test, for its power and
+  static drop.
+- Flow fixes that 1.7's layouts needed: both clock pins of every SRAM on the
+  SRAM branch, the partition's port nets held to their buffers, the top's
+  constant nets tied again in groups, and the ECO's port hold margin kept to
+  ports captured on `clk`.
+- `make port-compare` compares every port at every edge with release
+  1.6.1's RTL on 1.6.1's benches, the IDs aside.
 
 ### Building each product
 
@@ -87,8 +85,15 @@ from the partition's 130 MHz run (`build/signoff/nfb_slice_130`).
 `constraints/grade_164.sdc` (6.11 ns) is read only by the shortest-period
 timing runs of 1.6.
 
+Each level also has `signoff/LEVEL_mbist.toml`, whose workload is the
+memory test's window in the `reset_reg` run. `make signoff` runs its lock,
+power, grid and static-drop checks after the level's own sign-off; the
+tops count each partition at its memory-test power
+(`make mbist-partition-power`).
+
 Earlier releases are built from their own commits: check one out in a clean
-clone and run `make signoff RELEASE=1`. Release 1.5 is `ccd2b64`, 1.4 is
+clone and run `make signoff RELEASE=1`. Release 1.6.1 is `5e4d3bf`, 1.6 is
+`d5e6c4d`, 1.5 is `ccd2b64`, 1.4 is
 `fe4fb81`, 1.3 is `8733ed3`, 1.2 is `d911020` (release 1.1 with `STATUS[3]`
 STALL_SEEN and revision 0x02 made on metal, runs/eco-1.2; its make file
 rebuilds 1.1 from history first), 1.1 is `bc0be4e` and 1.0 is `8bfaf72`.
@@ -99,12 +104,14 @@ on `bc0be4e` and `8bfaf72`, whose benches came before the lock; the rest of
 their sign-off is unchanged. No tag is kept; releases are named by their
 commits.
 
-Release 1.6.1 keeps in both tops what 1.1 to 1.6 brought: spare cells at about
-2% of the cell area within 150 um of all logic, the revision ties at 0x02,
+Release 1.7 keeps in both tops what 1.1 to 1.6.1 brought: spare cells at about
+2% of the cell area within 150 um of all logic, the revision ties (now at
+0x03, this base's revision),
 `reg_clk`'s pin buffer, the `clk` pin buffer, the core reset's tree, one set
 of Liberty files for the flow and sign-off, 21 scan chains that shift
-through the final netlists, and base-layer digests in the hand-off. The base
-of a metal-only change is 1.6.1: the digests and the flow that made 1.2 are in
+through the final netlists, the budget views, the 130 MHz configurations and
+base-layer digests in the hand-off. Release 1.7 is a new base, and the base
+of a metal-only change: the digests and the flow that made 1.2 are in
 `doc/integration.rst`, section Metal-only changes.
 
 ![The first product after routing: the strip with its three SRAMs along the
@@ -121,125 +128,111 @@ pins and budgets, the views' checksums) are in `doc/acceptance.rst`.
 
 ## Targets and results
 
-Run release-1.6.1, commit `5e4d3bf`, unless named otherwise. The
-three columns are the partition `nfb_slice` (release 1.5's, unchanged), the
-first product `nfb_top` and the second product `nfb_top_nw`; flat figures
-time a top with the partition's netlist in all four instances. "130 MHz"
-names each level's whole sign-off run with its `_130` configuration, in the
-same release run.
+Run release-1.7, commit `8d6e35f`, unless named otherwise. The three
+columns are the partition `nfb_slice`, the first product `nfb_top` and the
+second product `nfb_top_nw`; flat figures time a top with the partition's
+netlist in all four instances. "130 MHz" names each level's whole sign-off
+run with its `_130` configuration, and "memory test" each level's
+`_mbist` run, in the same release run.
 
 | target | limit | `nfb_slice` | `nfb_top` | `nfb_top_nw` |
 |---|---|---|---|---|
-| setup at slow, 6.667 ns, 5% OCV, 230 ps uncertainty | at least +0.05 ns at each level and flat | +0.470 (input budget at its pins) | +0.640, flat +0.563 (the partition's SRAM read) | +0.605, flat +0.563 (the partition's SRAM read) |
-| hold at fast, 50 ps uncertainty | at least 0, flat at least +0.05 ns | +0.111 | +0.053, flat +0.053 (`u_preamble.queue_write[5]` into `u_regs.cfg_captured[3]`) | +0.093, flat +0.057 (input `bicm_cell[23]` into its edge skid) |
-| the 130 MHz grade, same layout | slack at least 0 | +0.470 / +0.111 | +1.665 / +0.053 | +1.630 / +0.093 |
-| partition budgets in all four instances, every mode and corner | inputs 0.3 to 5.167 ns, outputs within 1.5 ns | | 402 of 402; latest input 4.686 ns, earliest 0.370 ns | 402 of 402; latest input 4.607 ns, earliest 0.307 ns |
-| energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 94.6 nJ; 98.6 at 130 MHz | 507.8 nJ; 529.2 at 130 MHz | 503.0 nJ; 524.8 at 130 MHz |
-| power on the workload, typical, the chip by one sign-off print | 19.0 / 93.7 mW | 8.288 mW; 7.489 at 130 MHz | 44.491 mW; 40.186 at 130 MHz | 44.071 mW; 39.849 at 130 MHz |
-| starting utilization | 63% partition, 62% strip, within half a point | 63.1% at the floorplan | 62.1% at placement | 61.46% at placement: missed, listed (under Closed and open) |
-| die area | partition 1,137,630 um2; `nfb_top` box 8,604,920 um2; `nfb_top_nw` box 2,640 x at most 3,322.7 um (8,771,920 um2) and L at most 7 mm2 | 1,300 x 875.1 um | L 6.071 mm2 in 3,980 x 2,162.04 um | L 6.066 mm2 in 2,640 x 3,257.84 um (8,600,698 um2) |
-| hold cells | `nfb_top` at most 95, `nfb_top_nw` at most 207 (1.6) | | 91 | 184 |
-| clock trees at slow | port registers near the mean | latency 1.818, skew 0.110 ns | latency 3.164, skew 0.156 ns; SRAM lead 1.93 ns | latency 3.371, skew 0.144 ns; SRAM lead 1.93 ns |
-| static IR drop per rail | 1.5% partition, 1.0% top | VDD 0.027%, VSS 0.029% | VDD 0.067%, VSS 0.070% | VDD 0.093%, VSS 0.093% |
+| setup at slow, 6.667 ns, 5% OCV, 230 ps uncertainty | at least +0.05 ns at each level and flat | +0.514 | +0.449, flat +0.510 | +0.191 (an L1 buffer's enable), flat +0.193 |
+| hold at fast, 50 ps uncertainty | at least 0, flat at least +0.05 ns | +0.109 | +0.057, flat +0.056 | +0.055, flat +0.054 |
+| the 130 MHz grade, same layout | slack at least 0 | +0.514 / +0.109 | +1.474 / +0.057 | +1.216 / +0.055 |
+| partition budgets in all four instances, every mode and corner | inputs 0.3 to 5.167 ns, outputs within 1.5 ns | | 402 of 402 | 402 of 402 |
+| energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 96.1 nJ; 100.2 at 130 MHz | 520.0 nJ; 541.9 at 130 MHz | 509.5 nJ; 531.7 at 130 MHz |
+| power on the workload, typical, the chip by one sign-off print | 19.0 / 93.7 mW | 8.421 mW; 7.609 at 130 MHz | 45.560 mW; 41.152 at 130 MHz | 44.639 mW; 40.375 at 130 MHz |
+| memory test: cycles, power at 150 MHz, static drop | drop within 1.5% (partition) and 1.0% (top) | 11,268; 32.646 mW, VDD 0.048% / VSS 0.043% | 11,268; 172.185 mW, VDD 0.104% / VSS 0.113% | 11,268; 170.023 mW, VDD 0.088% / VSS 0.095% |
+| starting utilization | 63% partition, 62% strip, within half a point | 63.1% at the floorplan | 62.4% at placement | 61.7% at placement |
+| die area | partition 1,175,200 um2; `nfb_top` box 8,771,920 um2; `nfb_top_nw` box 2,640 x at most 3,322.7 um and L at most 7 mm2; the project's goals from 1.7's outlines | 1,300 x 900.09 um | L 6.206 mm2 in 3,980 x 2,196.06 um | L 6.166 mm2 in 2,640 x 3,295.64 um |
+| hold cells | `nfb_top` at most 95, `nfb_top_nw` at most 207 (1.6) | | 87 | 165 |
+| clock trees at slow | port registers near the mean; SRAM lead on both clock pins | latency 1.810, skew 0.140 ns; lead 1.33 ns at `A_CLK` and `A_BIST_CLK` | latency 3.553, skew 0.203 ns; lead 1.87 ns at both pins | latency 3.353, skew 0.272 ns; lead 1.83 ns at both pins |
+| static IR drop per rail, workload | 1.5% partition, 1.0% top | VDD 0.028%, VSS 0.042% | VDD 0.079%, VSS 0.069% | VDD 0.074%, VSS 0.074% |
 | channels | at most 40 um | | 40 um | 40 um |
-| crossings over partitions on TopMetal1 | at most 175 of 207 wires between straps | | | 99, 109 and 103 nets over `u_slice1` to `u_slice3` |
-| spare cells | about 2%, within 150 um of all logic | 46 groups, 2.08% | 48 groups, 2.24% | 49 groups, 2.15% |
-| `clk` pin capacitance | at most 28 fF | | 9.5 fF | 10.3 fF |
+| crossings over partitions on TopMetal1 | at most 175 of 207 wires between straps | | | 97, 113 and 101 nets over `u_slice1` to `u_slice3` |
+| spare cells | about 2%, within 150 um of all logic | 46 groups, 1.97% | 54 groups, 2.34% | 49 groups, 2.07% |
+| `clk` pin capacitance | at most 28 fF | | 9.1 fF | 9.6 fF |
 | scan | 4 chains a partition, 21 at the top's pins | shift through the final netlist | all 21 shift | all 21 shift |
 | DRC, LVS, antennas | no marker | clean | clean; stricter antenna deck 0 violations | clean; stricter antenna deck 0 violations |
-| mutants, locked bench | 26 of 30, 14 of 20 | 27 and 18 | 27 and 18 | 27 and 18 |
+| mutants and coverage, the design's bench | 26 of 30, 14 of 20; 90% | 27 and 18; lines 99.4%, branches 98.6% | 27 and 17 | 27 and 17 |
 | symbol time, request latency | at most 1,720 and 11 cycles | | 1,712 and 8 (10 at worst) | 1,712 and 8 (10 at worst) |
-| base-layer digest | the partition as 1.5 | `09e3e00e...`, equal to 1.5's | `55c789bc...` in the hand-off | `d3eb3d22...` in the hand-off |
+| base-layer digest | a new base | `7635b892...` | `b0ccbb7b...` in the hand-off | `888e29d2...` in the hand-off |
 
 ## Closed and open
 
-Closed in this release, both tops signed off again from a clean clone with
-the partition unchanged:
+Closed in this release:
 
-1. The derivative's partition budgets: met in all four instances. Flat
-   timing of both tops meets all 402 comparisons in every mode and corner;
-   the arm's latest `scan_in` arrives 4.489 ns after its mean (1.6:
-   5.229 ns). Each arm `scan_in` leg starts at a scan port, whose tester
-   share leaves it 2.34 ns, and it ran 5.9 mm round a buffer that the first
-   placement left at the strip's west end. It is now 3.0 mm and 1.29 ns
-   (runs/nw-04; the plan's wire table gives every interface's measured
-   length to every instance).
-2. The top's repair sees the budgets: both tops' flows read budget views of
-   the partition, with every input's setup check at its late budget and
-   every output's delay at slow at its late budget (runs/nw-05; plan,
-   section Port budgets). On 1.6's derivative they show the two misses at
-   -0.261 and -0.216 ns, where the timing view gave +0.474 and +0.465 ns.
-3. Flat hold: +0.053 ns at `nfb_top` and +0.057 ns at `nfb_top_nw`. The
-   1.6 figure (+0.045 ns) was set by the input port `bicm_cell[36]` into
-   its edge skid: ports' delays count from the mean of all registers, which
-   lies before the top's own mean, and the ECO now measures that difference
-   instead of assuming 50 ps. Hold cells are 91 and 184 (1.6: 95 and 207).
-4. 130 MHz chip power: each level's 130 MHz configuration passes whole, and
-   the top's `levels` and `power` checks count the partitions from the
-   partition's 130 MHz run. Sign-off prints the chip power at 130 MHz:
-   40.186 mW for `nfb_top` and 39.849 mW for `nfb_top_nw` (1.6's sum of
-   prints: 39.839 and 39.941 mW).
-5. STATUS[3] with a stall in exactly the clock cycle of its clear:
-   `stall_cycle` in `make directed` sweeps one- and two-cycle stall windows
-   across the clear, on the RTL and on both tops' final netlists, and fails
-   on RTL in which the clear wins (review row CR-1).
-6. The records of 1.6: the derivative's flat budget comparisons corrected
-   to 400 of 402, the sign of `nfb_top`'s slack at 6.11 ns, and each top's
-   flat hold path named (runs/release-1.6).
+1. The memory test of all 23 SRAMs: specified (`doc/interface.rst`),
+   planned (`doc/plan.rst`, section Memory test), modelled, built and
+   tested. The sign-off bench runs a good-memory test of all five
+   controllers with its status and exact cycle count, refused starts after
+   traffic, the lock-out and the resets in mid-test, and fail injection on
+   every macro in up, down and mask elements. A directed run plants stuck
+   bits, transitions, aliased rows and mask bits stuck at 0 and 1 in the
+   SRAM model and finds each with its macro, row and element, on the RTL
+   and on both tops' final netlists; with the compare cut it fails.
+2. The review rows MT-1 to MT-5 (`doc/design_review.rst`).
+3. The outlines, derived again at 63% and 62% from 1.7's synthesis, with
+   the project's area goals following them (runs/mbist-01). The
+   derivative's starting utilization, open in 1.6.1, is met.
+4. The SRAM lead on both clock pins of every macro (runs/mbist-02) and the
+   bound on `A_BIST_EN`, one period less the lead, with its reason.
+5. The memory test's power and static drop at each level from its own
+   sign-off configuration, and from the counted-access pricing of the
+   SRAMs (runs/release-1.7).
 
 Open, with figure and cause:
 
-- The derivative's starting utilization is 61.46% at placement, 0.04 point
-  under the window of 61.5 to 62.5%. Taking the first placement's stray
-  buffers off the crossing nets (runs/nw-04) took 1,892 um2 of cells out of
-  the strip (1.6: 61.82%). A strip one row lower would stand at 62.65%, so
-  no strip height on the row grid meets the window with this logic. The
-  floorplan check at placement lists the item as open from
-  `signoff/pending` (CI's `floorplan_pending_bad_input` shows it failing
-  without the list). The release run checks the floorplan at the finished
-  stage, where utilization is a note, so it did not meet the miss; CI did.
+- The controller is 1,117 cells in the partition and 1,303 in the top,
+  against the plan's estimate of about 500: the estimate left out the
+  compare of every read bit (runs/mbist-01). Nothing was added or cut for
+  the size.
+- The sign-off bench builds without assertions, so its runs do not check
+  the SRAM wrappers' select-rule assertions; every simulator run does
+  (`make directed`, the X check and the netlist runs).
+- The tops' memory-test runs count each partition by its memory-test power
+  as one number (`make mbist-partition-power`), which sign-off marks as an
+  estimate.
+- The workload's power rose 2.4% at `nfb_top` (45.560 mW against 1.6.1's
+  44.491 mW): the controllers draw 0.009 mW each behind their gates, and
+  the rest comes with the taller partition and the top's longer wires
+  (2.04 m against 1.67 m; the capture registers' 192 outputs now also reach
+  the compare logic, 98 mm). Both stay within 1.6's goals.
 - The second BICM skid before each partition stands at the strip's west
-  end, beside the first. Placed in the channel below an arm partition's
-  pins, it did not hold its place: the channel's rows beside the halos are
-  taken by the pin repeaters, waypoints and length repeaters, the legalizer
-  moved 23 of the lower arm's 35 skid registers up to 520 um away, and the
-  best of four attempts ended placement at -5.74 ns (runs/nw-06). The long
-  leg from the skid to the arm stays within budget: the latest arm input is
-  `u_slice3`'s `cfg_in` at 4.607 ns of 5.167 ns.
-- The budget views leave two budgets to other means: the inputs' early
-  budget to the early-input passes, and the outputs' early budget to the
-  partition's own sign-off. Held in the views as well, they added 10 and
-  86 hold cells at `nfb_top` (runs/nw-05). The views count from the clock
-  pin's early arrival and read the late inputs 0.14 to 0.2 ns pessimistic
-  against flat timing.
-- The derivative asks an SRAM lead of 1.8 ns and gets 1.93 ns: the delay
-  buffers on the SRAM branch stop at eight.
-- The partition's enable proof rests on its stated assumptions; with
-  `scan_mode` free or a one-edge core reset the checker finds a difference
-  at `cell_iq` while `cell_valid` is low (runs/verify-04).
-- The top's spare check floor is 46 groups, the share and the reach
-  unchanged.
-- The partition's SRAM lead lengthens every register's clock, and the
-  top's tree balances it: the chip's clock latency is 3.164 ns at slow.
-- The SRAM measures of the power plan are not built (`doc/plan.rst`,
-  section Power, P5).
-- The partition's 24 configuration capture registers stay on the free
-  clock: their only enable is `cfg_sel`, which arrives late in the cycle.
-- The project's equivalence check of the partition takes its clock gates as
-  the enables that they stand for (its job is in `tools/`); sign-off's own
-  equivalence and RTL checks passed on every level.
-- STATUS[3]'s netlist runs take the clear cycle from the RTL run and have no
-  delays, and the flag after `OUT_STALLS` saturates is not run
-  (`doc/design_review.rst`, CR-1).
-- The mutant survivors are those of 1.2 to 1.6; the bench is locked, so no
-  run was added (`doc/design_review.rst`).
-- The partition's flow reads its global routes 0.6 to 0.8 ns pessimistic on
-  the lane queue's loop, which routes at +0.701 ns (runs/speed-02).
-- The shortest period was measured on 1.6's layouts (6.11 ns,
-  runs/release-1.6) and not again on 1.6.1's.
+  end, beside the first (runs/nw-06, four attempts).
+- The budget views leave the inputs' and outputs' early budgets to other
+  means and read late inputs 0.14 to 0.2 ns pessimistic (runs/nw-05).
+- The tops' trees give SRAM leads of 1.87 ns (`nfb_top`) and 1.83 ns
+  (`nfb_top_nw`) against the plan's 1.8 ns at most; `A_BIST_EN`'s bound
+  takes 2.5 ns in both tops.
+- Release 1.3's enable proofs against 1.2 (`make enable-equivalence`,
+  `make enable-equivalence-slice`) were not run on 1.7: the changed units
+  have new memory-test ports, and the partition's step cannot hold with a
+  controller that a register write starts. `make port-compare` stands for
+  them against 1.6.1.
+- The partition's enable proof rests on its stated assumptions
+  (runs/verify-04); the top's spare check floor is 46 groups; the SRAM
+  measures of the power plan (P5) are not built; the partition's 24
+  configuration capture registers stay on the free clock; the project's
+  equivalence check takes clock gates as their enables; STATUS[3]'s netlist
+  runs take the clear cycle from the RTL run; the partition's flow reads
+  its global routes 0.6 to 0.8 ns pessimistic on the lane queue's loop; the
+  shortest period was measured on 1.6's layouts only.
+- Clock skew at slow is 0.203 ns at `nfb_top` and 0.272 ns at
+  `nfb_top_nw` (1.6.1: 0.156 and 0.144 ns), within sign-off's clock check;
+  the plan expected about 0.15 ns.
+- `preamble_equivalence` (CI) fails on 1.7: it proves the preamble builder
+  equal to release 1.4's register for register, and 1.7's builder has the
+  memory test's ports and capture enables, so the comparison no longer
+  elaborates. The check stays in as a listed miss; the top's own
+  equivalence with its RTL passes.
+- Mutant survivors: among them the controller's `compare_element >= 6`
+  turned to 7, which no port can show, since element 6 makes no read; the
+  others are in logic that 1.6.1 had.
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison rests some compare points on
-  random cycles instead of a proof (runs/excerpts/release-1.6.1-*.txt).
+  random cycles instead of a proof (runs/excerpts/release-1.7-*.txt).
 
 ## Use
 
@@ -250,17 +243,22 @@ machine's `signoff` command, which is the project's sign-off.
 
 ```
 make test                             # the checks that CI runs
-make signoff RELEASE=1                # release 1.6.1 from a clean checkout, signed off with the release bars
+make signoff RELEASE=1                # release 1.7 from a clean checkout, signed off with the release bars
 make synth BLOCK=nfb_slice            # then floorplan place cts grt drt finish abstract
 make finish BLOCK=nfb_top             # the top from the RTL, from the partition's views
 make finish BLOCK=nfb_top_nw          # the second product, from nfb_top's netlist
 make check-crossings BLOCK=nfb_top_nw STAGE=finish   # nets over each partition against its straps' tracks
 make route-trial BLOCK=nfb_top_nw     # global and detailed routing trial of the placement
 make floorplan-faults BLOCK=nfb_top_nw STAGE=place  # the floorplan check on six deliberate faults
-make enable-equivalence-slice         # the partition's own logic against 1.2, on its proved units (14 min)
-make port-compare                     # every port, every edge of every bench run, against 1.2's RTL
+make enable-equivalence-slice         # release 1.3's enables against 1.2 (not rerun on 1.7, see Closed and open)
+make port-compare                     # every port, every edge of 1.6.1's bench runs, against 1.6.1's RTL
+make port-compare-fault               # the same on RTL whose BICM skid holds ready a cycle longer, which must fail
 make sram-counts                      # reads, writes and enabled cycles of every SRAM in the workload
-make directed                         # the directed runs of STATUS[3] and the revision
+make sram-counts SRAM_COUNT_RUN=reset_reg SRAM_COUNT_WINDOW="mbist_start_ns mbist_end_ns" PERIOD=6.667
+                                      # the same over the memory test's window
+make directed                         # the directed runs of STATUS[3], the revision and the SRAM faults
+make directed-mbist-netlist BLOCK=nfb_top   # the SRAM-fault run on a top's final netlist (also nfb_top_nw)
+make directed-mbist-fault             # the SRAM-fault run on RTL whose read compare is cut, which must fail
 make directed-netlist BLOCK=nfb_top   # STATUS[3] with a stall in the clear's own cycle, on a top's final netlist (also nfb_top_nw)
 make directed-stall-fault             # the same run on RTL in which the clear wins, which must fail there
 make flat-timing FLAT_TOP=build/signoff/nfb_top_nw FLAT=build/flat/nfb_top_nw   # a top with the partition flat
@@ -272,7 +270,8 @@ make trace-path BLOCK=nfb_top_nw STAGE=finish PINS="u_slice0/scan_in[1]" BUDGET_
 make interface-paths BLOCK=nfb_top_nw STAGE=finish BUDGET_VIEWS=1   # each interface's longest wire and slack, every instance
 make sram-energy LEVEL=nfb_top PERIOD=6.667   # power with the SRAMs priced by counted accesses, after make sram-counts
 make preamble-equivalence             # the 1.5 preamble builder against 1.4's, register for register
-make enable-equivalence               # each unit with register enables against its 1.2 RTL (5 min)
+make enable-equivalence               # release 1.3's unit enables against 1.2 (not rerun on 1.7)
+make mbist-partition-power            # the partition's memory-test power for the tops' memory-test runs
 make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, layer digests
 make check-spares BLOCK=nfb_top STAGE=finish   # every spare by kind and place, and the revision ties
 make acceptance                       # doc/acceptance from the last make signoff
@@ -291,12 +290,10 @@ relative to the checkout, the kit as `$PDK_ROOT/...` and its flow platform as
 `$FLOW_HOME/...`. It also builds `nfb_top_nw` through detailed routing, with
 its floorplan faults, its crossing check and `crossings_bad_input`, which
 passes only if the crossing check fails on a trial with both arms' nets over
-`u_slice2`. It also runs STATUS[3]'s stall-cycle run on both tops' netlists
-and its fault, and bad inputs of the budget view, the margin table and the
-floorplan check's list of open items. From a clean clone of `bd1c5aa` with
-an empty `HOME` it passed 49 of 49 in 14 minutes; on `284ed0b` it had
-failed one, the derivative's floorplan check at placement, which found the
-utilization miss now listed.
+`u_slice2`. It also runs STATUS[3]'s stall-cycle run and the SRAM-fault run
+on both tops' netlists, with their faults on the RTL, and bad inputs of the
+budget view, the margin table and the port comparison. From a clean clone of `8d6e35f` with an empty `HOME` it passed 51 of 52 in
+19 minutes; `preamble_equivalence` failed (see Closed and open).
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

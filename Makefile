@@ -506,15 +506,31 @@ signoff:
 	@$(signoff_count); ! grep -q '^FAIL' $(SIGNOFF_RESULTS)
 
 # The preamble builder's port count, rewritten for 150 MHz, against release
-# 1.4's RTL: the same registers with the same next states, proved by the
-# open equivalence passes
-.PHONY: preamble-equivalence
+# 1.4's RTL in mission mode (memory test idle, scan off): the same registers
+# with the same next states and the same SRAM array inputs, proved by the open
+# equivalence passes. PREAMBLE_FAULT=1 holds the functional port in the
+# proof, for the run on a bad input.
+PREAMBLE_FAULT ?=
+.PHONY: preamble-equivalence preamble-equivalence-fault
 preamble-equivalence:
 	@mkdir -p build/equiv
-	@git show fe4fb81:rtl/top/nfb_preamble.sv | sed 's/^module nfb_preamble$$/module nfb_preamble_1_4/' > build/equiv/preamble_1.4.sv
-	@grep -q '^module nfb_preamble_1_4$$' build/equiv/preamble_1.4.sv || { echo "preamble-equivalence: FAIL, no 1.4 module"; exit 1; }
+	@git show fe4fb81:rtl/top/nfb_preamble.sv | sed -e 's/^module nfb_preamble$$/module nfb_preamble_1_4/' \
+	  -e 's/^    nfb_sram_512x64 u_sram ($$/    nfb_sram_512x64_1_4 u_sram (/' > build/equiv/preamble_1.4.sv
+	@git show fe4fb81:rtl/common/nfb_sram_512x64.sv | sed 's/^module nfb_sram_512x64 ($$/module nfb_sram_512x64_1_4 (/' > build/equiv/sram_512x64_1.4.sv
+	@grep -q '^module nfb_preamble_1_4$$' build/equiv/preamble_1.4.sv && grep -q 'nfb_sram_512x64_1_4 u_sram' build/equiv/preamble_1.4.sv \
+	  && grep -q '^module nfb_sram_512x64_1_4 ($$' build/equiv/sram_512x64_1.4.sv || { echo "preamble-equivalence: FAIL, 1.4 modules not renamed"; exit 1; }
+	@sed -e '$(if $(PREAMBLE_FAULT),/^connect -set bist_hold /s/b0$$/b1/)' tests/equiv/preamble_port_count.ys > build/equiv/preamble.ys
 	@echo "preamble-equivalence: rtl/top/nfb_preamble.sv against fe4fb81, log in build/equiv/preamble.log"
-	@if timeout 900 yosys -q -l build/equiv/preamble.log tests/equiv/preamble_port_count.ys > /dev/null 2>&1 \
+	@if timeout 900 yosys -q -l build/equiv/preamble.log build/equiv/preamble.ys > /dev/null 2>&1 \
 	  && grep -q 'Equivalence successfully proven' build/equiv/preamble.log; then \
 	  echo "preamble-equivalence: PASS, $$(grep -o '[0-9]* are proven' build/equiv/preamble.log | tail -1)"; \
 	else echo "preamble-equivalence: FAIL, see build/equiv/preamble.log"; exit 1; fi
+
+# The same proof on a bad input: the memory test's hold of the functional port
+# asserted in mission mode, which must fail the proof
+preamble-equivalence-fault:
+	@if $(MAKE) --no-print-directory preamble-equivalence PREAMBLE_FAULT=1; then \
+	  echo "preamble-equivalence-fault: FAIL, the proof passed with the functional port held"; exit 1; \
+	else grep -q "^connect -set bist_hold 1.b1$$" build/equiv/preamble.ys \
+	  && echo "preamble-equivalence-fault: PASS, the proof fails with the functional port held" \
+	  || { echo "preamble-equivalence-fault: FAIL, the edit did not apply"; exit 1; }; fi

@@ -12,9 +12,10 @@ preamble from L1 part 2 cells and merges everything into the output stream.
 
 The ports, registers and behaviour are specified in *Nitratine-FB interface*,
 and the partition's hand-off to the top in *Nitratine-FB partition
-integration*. Since release 1.5 the RTL differs from release 1.4's only in
-the preamble builder's port count, whose registers and next states are
-unchanged (``make preamble-equivalence``).
+integration*. Release 1.5 changed only the preamble builder's port count,
+whose registers and next states are unchanged; release 1.7 adds the memory
+test. With the memory test idle and scan off, the preamble builder and its
+SRAM wrappers still equal release 1.4's (``make preamble-equivalence``).
 
 Data flow
 ---------

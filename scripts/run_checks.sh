@@ -55,6 +55,7 @@ checks=(
   "port_compare|make port-compare"
   "port_compare_fault|make port-compare-fault"
   "preamble_equivalence|make preamble-equivalence"
+  "preamble_equivalence_fault|make preamble-equivalence-fault"
   "sram_counts|make sram-counts"
   "docs|python3 scripts/check_docs.py"
   "docs_bad_input|python3 scripts/check_docs.py tests/docs/broken_table.rst | grep 'Malformed table' && ! python3 scripts/check_docs.py tests/docs/broken_table.rst"

@@ -222,11 +222,13 @@ Open, with figure and cause:
 - Clock skew at slow is 0.203 ns at `nfb_top` and 0.272 ns at
   `nfb_top_nw` (1.6.1: 0.156 and 0.144 ns), within sign-off's clock check;
   the plan expected about 0.15 ns.
-- `preamble_equivalence` (CI) fails on 1.7: it proves the preamble builder
-  equal to release 1.4's register for register, and 1.7's builder has the
-  memory test's ports and capture enables, so the comparison no longer
-  elaborates. The check stays in as a listed miss; the top's own
-  equivalence with its RTL passes.
+- `preamble_equivalence` failed in CI on the release commit `8d6e35f`: its
+  comparison with release 1.4 no longer elaborated once the preamble builder
+  had the memory test's ports. It now compares 1.7's builder with the memory
+  test idle and scan off, each side with its own SRAM wrappers, against
+  1.4's (2,883 signals proved), and `preamble_equivalence_fault` shows it
+  failing with the functional port held. Closed after the release, with no
+  change to the RTL or the layouts.
 - Mutant survivors: among them the controller's `compare_element >= 6`
   turned to 7, which no port can show, since element 6 makes no read; the
   others are in logic that 1.6.1 had.
@@ -269,7 +271,7 @@ make trace-path BLOCK=nfb_top_nw STAGE=finish PINS="u_slice0/scan_in[1]" BUDGET_
                                       # stage by stage trace of the worst path to a partition pin
 make interface-paths BLOCK=nfb_top_nw STAGE=finish BUDGET_VIEWS=1   # each interface's longest wire and slack, every instance
 make sram-energy LEVEL=nfb_top PERIOD=6.667   # power with the SRAMs priced by counted accesses, after make sram-counts
-make preamble-equivalence             # the 1.5 preamble builder against 1.4's, register for register
+make preamble-equivalence             # the preamble builder, memory test idle, against 1.4's, register for register
 make enable-equivalence               # release 1.3's unit enables against 1.2 (not rerun on 1.7)
 make mbist-partition-power            # the partition's memory-test power for the tops' memory-test runs
 make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, layer digests
@@ -281,7 +283,8 @@ make area-breakdown BLOCK=nfb_top STAGE=finish   # area by outline region and ki
 
 CI runs `make test`: the model, the benches, the layouts of every level
 from the RTL and their checks, the area breakdowns, the port comparison, the
-SRAM counts, the preamble builder's equivalence with 1.4's, and two checks
+SRAM counts, the preamble builder's equivalence with 1.4's (and its run on a
+bad input), and two checks
 with twins that must fail on a bad input in `tests/`. `docs` parses every
 committed reStructuredText file and fails on any warning, such as a
 misaligned table or a short title underline. `machine_paths` fails when a

@@ -14,7 +14,7 @@ if {[info exists ::env(BOXES)]} {
     lappend box_options --blackboxed-module $module
   }
 }
-read_slang {*}$::env(RTL_FILES) --top $::env(TOP) {*}$box_options
+read_slang {*}$::env(RTL_FILES) --top $::env(TOP) {*}$box_options --ignore-assertions
 hierarchy -top $::env(TOP)
 yosys proc
 chformal -remove

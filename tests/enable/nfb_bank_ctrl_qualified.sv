@@ -1,4 +1,4 @@
-// Bank controller outputs as read
+// Bank controller outputs as read, with the memory test idle and scan off
 
 module nfb_bank_ctrl_qualified
   import nfb_pkg::*;
@@ -33,6 +33,16 @@ module nfb_bank_ctrl_qualified
   nfb_bank_ctrl u_unit (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (1'b0),
+    .bist_hold      (1'b0),
+    .bist_enable    (1'b0),
+    .bist_select    (1'b0),
+    .bist_write     (1'b0),
+    .bist_read      (1'b0),
+    .bist_row       ('0),
+    .bist_data      ('0),
+    .bist_mask      ('0),
+    .bist_capture   (1'b0),
     .prefetch_valid (prefetch_valid),
     .prefetch_bank  (prefetch_bank),
     .prefetch_row   (prefetch_row),

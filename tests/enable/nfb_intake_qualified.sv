@@ -30,6 +30,7 @@ module nfb_intake_qualified
     .clk        (clk),
     .rst_n      (rst_n),
     .settle     (settle),
+    .hold       (1'b0),
     .bicm_valid (bicm_valid),
     .bicm_cell  (bicm_cell),
     .bicm_ready (bicm_ready),

@@ -1,4 +1,4 @@
-// Preamble builder outputs as read
+// Preamble builder outputs as read, with the memory test idle and scan off
 
 module nfb_preamble_qualified
   import nfb_pkg::*;
@@ -45,7 +45,18 @@ module nfb_preamble_qualified
     .complete   (complete),
     .primed     (primed),
     .take       (take),
-    .l1_iq      (unit_l1_iq)
+    .l1_iq      (unit_l1_iq),
+    .scan_mode    (1'b0),
+    .bist_hold    (1'b0),
+    .bist_enable  (1'b0),
+    .bist_select  (1'b0),
+    .bist_write   (1'b0),
+    .bist_read    (1'b0),
+    .bist_row     ('0),
+    .bist_data    ('0),
+    .bist_mask    ('0),
+    .bist_capture (1'b0),
+    .capture      ()
   );
 
   // Delay each lane's take to the cycle in which the merge reads l1_iq

@@ -426,13 +426,21 @@ ENABLE_UNITS ?=
 ENABLE_BUDGET ?= 600
 enable_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(addprefix $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_,512x32_c2_bm_bist_slow_1p08V_125C.lib 512x64_c2_bm_bist_slow_1p08V_125C.lib)
+# Release 1.2's RTL for the reference. Its SRAM wrappers tie each macro's
+# A_BIST_CLK low, where 1.7's join it to clk; the macro clocks its array from
+# A_CLK while A_BIST_EN is 0, which it is in 1.2 and in 1.7's mission mode, so
+# the reference's copy joins the pin to clk too and the macros' pins compare.
+enable_old_rtl = git archive $(release_commit) rtl | tar -x -C $(1) --strip-components=1 \
+  && sed -i "s/^    \.A_BIST_CLK  (1'b0),$$/    .A_BIST_CLK  (clk),/" $(1)/common/nfb_sram_512x32.sv $(1)/common/nfb_sram_512x64.sv \
+  && [ $$(grep -c '\.A_BIST_CLK  (clk),' $(1)/common/nfb_sram_512x32.sv $(1)/common/nfb_sram_512x64.sv | grep -c ':1$$') -eq 2 ] \
+  || { echo "enable: the reference's A_BIST_CLK was not joined to clk"; echo "0 passed, 1 failed"; exit 1; }
 enable_command = env OLD_RTL=$(ENABLE_EQ)/rtl-1.2 NEW_RTL=$(abspath $(3)) WORK=$(ENABLE_EQ)/$(1) \
   LIBERTY="$(enable_liberty)" THREADS=$(VERIFY_THREADS) BUDGET=$(ENABLE_BUDGET) UNITS="$(2)" tools/eqcheck/enable.sh
 
 .PHONY: enable-equivalence enable-equivalence-fault
 enable-equivalence:
 	@rm -rf $(ENABLE_EQ)/rtl-1.2 && mkdir -p $(ENABLE_EQ)/rtl-1.2
-	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_EQ)/rtl-1.2 --strip-components=1
+	@$(call enable_old_rtl,$(ENABLE_EQ)/rtl-1.2)
 	@scripts/run_check.sh $(ENABLE_EQ)/units.log 3600 $(call enable_command,units,$(ENABLE_UNITS),$(ENABLE_RTL))
 
 # The same check on a copy of the RTL in which the bank map's row register
@@ -441,7 +449,7 @@ enable-equivalence:
 enable_fault_rtl := $(ENABLE_EQ)/rtl-fault
 enable-equivalence-fault:
 	@rm -rf $(ENABLE_EQ)/rtl-1.2 $(enable_fault_rtl) && mkdir -p $(ENABLE_EQ)/rtl-1.2
-	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_EQ)/rtl-1.2 --strip-components=1
+	@$(call enable_old_rtl,$(ENABLE_EQ)/rtl-1.2)
 	@cp -r rtl $(enable_fault_rtl)
 	@sed -i 's/^        out_row <= second_quotient;/        if (!out_valid) out_row <= second_quotient;/' \
 	  $(enable_fault_rtl)/slice/nfb_bank_map.sv
@@ -472,7 +480,7 @@ enable_slice_command = env OLD_RTL=$(ENABLE_SLICE)/rtl-1.2 NEW_RTL=$(abspath $(3
 .PHONY: enable-equivalence-slice enable-equivalence-slice-fault
 enable-equivalence-slice:
 	@rm -rf $(ENABLE_SLICE)/rtl-1.2 && mkdir -p $(ENABLE_SLICE)/rtl-1.2
-	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_SLICE)/rtl-1.2 --strip-components=1
+	@$(call enable_old_rtl,$(ENABLE_SLICE)/rtl-1.2)
 	@echo "enable slice: the units inside the partition, against release 1.2 ($(release_commit))"
 	@scripts/run_check.sh $(ENABLE_SLICE)/units.log 1800 env OLD_RTL=$(ENABLE_SLICE)/rtl-1.2 \
 	  NEW_RTL=$(abspath $(ENABLE_SLICE_RTL)) WORK=$(ENABLE_SLICE)/units LIBERTY="$(enable_liberty)" \
@@ -487,7 +495,7 @@ enable-equivalence-slice:
 enable_slice_fault_rtl := $(ENABLE_SLICE)/rtl-fault
 enable-equivalence-slice-fault:
 	@rm -rf $(ENABLE_SLICE)/rtl-1.2 $(enable_slice_fault_rtl) && mkdir -p $(ENABLE_SLICE)/rtl-1.2
-	@git archive $(release_commit) rtl | tar -x -C $(ENABLE_SLICE)/rtl-1.2 --strip-components=1
+	@$(call enable_old_rtl,$(ENABLE_SLICE)/rtl-1.2)
 	@cp -r rtl $(enable_slice_fault_rtl)
 	@sed -i 's/if (sample_valid\[l\] || cell_valid\[l\] || settle) begin/if (sample_valid[l] || settle) begin/' \
 	  $(enable_slice_fault_rtl)/slice/nfb_slice.sv

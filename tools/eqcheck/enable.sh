@@ -17,6 +17,12 @@ set -uo pipefail
 # units around it. The merge and the preamble builder load their unreset
 # stages in reset, which the control rule reads as a reset pulse on their
 # data, so it is off for those two; glitches are sign-off's concern.
+# A top ending in _mission is the unit inside tests/enable/TOP.sv with the
+# memory test idle and scan off (release 1.7), on 1.2's ports, against
+# tests/enable/TOP_1.2.sv, which passes 1.2's unit through. The qualified
+# wrappers of units with memory-test ports hold them idle the same way.
+# A file under tests/ stands for both sides: the top registers read the
+# revision ties' model there, which gives 1.2's mark on both.
 units=(
   "nfb_bank_ctrl|nfb_bank_ctrl_qualified|1||common/nfb_pkg.sv common/nfb_sram_512x32.sv slice/nfb_bank_ctrl.sv"
   "nfb_bank_map|nfb_bank_map_qualified|1||common/nfb_pkg.sv slice/nfb_bank_map.sv"
@@ -24,15 +30,15 @@ units=(
   "nfb_intake|nfb_intake_qualified|1||common/nfb_pkg.sv slice/nfb_intake.sv"
   "nfb_lane_queue|nfb_lane_queue|1||common/nfb_pkg.sv slice/nfb_bank_walk.sv slice/nfb_lane_queue.sv"
   "nfb_mapper_lane|nfb_mapper_lane|3||common/nfb_pkg.sv slice/nfb_mapper_lane.sv"
-  "nfb_slice_regs|nfb_slice_regs|1|constants: {scan_en: 0}|common/nfb_pkg.sv common/nfb_clock_gate.sv slice/nfb_plp_table.sv slice/nfb_slice_regs.sv"
+  "nfb_slice_regs|nfb_slice_regs_mission|1|constants: {scan_en: 0}|common/nfb_pkg.sv common/nfb_clock_gate.sv slice/nfb_plp_table.sv slice/nfb_slice_regs.sv"
   "nfb_ti_read|nfb_ti_read|1||common/nfb_pkg.sv slice/nfb_bank_map.sv slice/nfb_ti_addr.sv slice/nfb_ti_read.sv"
   "nfb_ti_write|nfb_ti_write|1||common/nfb_pkg.sv slice/nfb_bank_map.sv slice/nfb_ti_addr.sv slice/nfb_ti_write.sv"
   "nfb_merge|nfb_merge_qualified|1|control_rule: off|common/nfb_pkg.sv top/nfb_merge.sv"
-  "nfb_pilot_map|nfb_pilot_map|1||common/nfb_pkg.sv common/nfb_sram_512x64.sv top/nfb_pilot_map.sv"
+  "nfb_pilot_map|nfb_pilot_map_mission|1||common/nfb_pkg.sv common/nfb_sram_512x64.sv top/nfb_pilot_map.sv"
   "nfb_preamble|nfb_preamble_qualified|3|control_rule: off|common/nfb_pkg.sv common/nfb_sram_512x64.sv slice/nfb_mapper_lane.sv slice/nfb_mapper.sv top/nfb_preamble.sv"
   "nfb_reg_port|nfb_reg_port|1|clock: [reg_clk, clk];reset: {reg_rst_n: 0, rst_n: 0};control_rule: off;constants: {scan_en: 0}|common/nfb_clock_gate.sv common/nfb_sync2.sv top/nfb_reg_port.sv"
   "nfb_scheduler|nfb_scheduler_qualified|1||common/nfb_pkg.sv top/nfb_scheduler.sv"
-  "nfb_top_regs|nfb_top_regs|1|constants: {scan_en: 0}|common/nfb_pkg.sv common/nfb_clock_gate.sv top/nfb_revision.sv top/nfb_top_regs.sv"
+  "nfb_top_regs|nfb_top_regs_mission|1|constants: {scan_en: 0}|common/nfb_pkg.sv common/nfb_clock_gate.sv tests/enable/nfb_revision_mark.sv top/nfb_top_regs.sv"
 )
 
 selected=" ${UNITS:-} "
@@ -49,17 +55,18 @@ for entry in "${units[@]}"; do
   [ -z "${UNITS:-}" ] || [[ "$selected" == *" $unit "* ]] || continue
   folder=$work/$unit
   rm -rf "$folder" && mkdir -p "$folder/in"
-  old_files=$(for file in $files; do printf '%s/%s ' "$OLD_RTL" "$file"; done)
-  new_files=$(for file in $files; do printf '%s/%s ' "$NEW_RTL" "$file"; done)
+  old_files=$(for file in $files; do [[ $file == tests/* ]] && printf '%s ' "$file" || printf '%s/%s ' "$OLD_RTL" "$file"; done)
+  new_files=$(for file in $files; do [[ $file == tests/* ]] && printf '%s ' "$file" || printf '%s/%s ' "$NEW_RTL" "$file"; done)
   old_wrapper=
   new_wrapper=
-  if [[ $top == *_qualified ]]; then
+  if [[ $top == *_qualified || $top == *_mission ]]; then
     new_wrapper=tests/enable/$top.sv
     old_wrapper=$new_wrapper
     [ -f "tests/enable/${top}_1.2.sv" ] && old_wrapper=tests/enable/${top}_1.2.sv
   fi
   method="eqcheck, reset"
   [[ $top == *_qualified ]] && method="eqcheck, qualified"
+  [[ $top == *_mission ]] && method="eqcheck, mission"
   start=$(date +%s)
 
   # Write 1.2 as the reference and lower the current RTL

@@ -213,4 +213,5 @@ What the release does not cover
   release 1.4's register for register: 1.7's preamble takes the memory
   test's read into its capture enables and has new ports, so that proof no
   longer elaborates (9 errors in the 1.4 comparison). The check stays in
-  and is listed as a miss.
+  and is listed as a miss. It was mended in release 1.7.1 (``461f705``),
+  with no change to the RTL or the layouts (runs/release-1.7.1).

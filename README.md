@@ -25,11 +25,21 @@ backgrounds and a rotating mask element over all 23 SRAMs in 11,268 cycles
 (`doc/interface.rst`, section Memory test; `doc/integration.rst`, section
 Memory test, for test engineers).
 
-**Release 1.7** is commit `8d6e35f`. From a clean clone of it,
-`make signoff RELEASE=1` built the partition, `nfb_top` and `nfb_top_nw` in
-83 minutes. Sign-off gave SIGNOFF PASS with the release bars at all three levels at 6.667 ns, goals included, and again with each level's 130 MHz configuration; the memory-test power and drop runs passed at every level, and the project's own checks passed all 34 (runs/release-1.7). Every figure below comes from that run unless the
-table names another; records, notes and this README are in the commits
-after it.
+**Release 1.7.1** is commit `461f705`: release 1.7 (`8d6e35f`) with the
+preamble builder's proof against release 1.4 mended, which had failed in CI
+on 1.7; its RTL, constraints, flow and sign-off configurations are 1.7's.
+From a clean clone of `461f705`, `make signoff RELEASE=1` built the
+partition, `nfb_top` and `nfb_top_nw` in 82 minutes. Sign-off gave SIGNOFF
+PASS with the release bars at all three levels at 6.667 ns, goals included,
+and again with each level's 130 MHz configuration; the memory-test power
+and drop runs passed at every level, and the project's own checks passed
+all 34 (runs/release-1.7.1). Each level's sign-off report equals 1.7's
+field by field but for paths and the bench's wall time, and the base-layer
+digests are equal, so the figures below, from run release-1.7 (`8d6e35f`),
+hold for 1.7.1. CI from a clean clone of `461f705` passed 53 of 53. Records,
+notes and this README are in the commits after it; those commits also
+change the enable proofs' harness (runs/verify-05), which `make signoff`
+does not read.
 
 What 1.7 brought:
 
@@ -92,7 +102,7 @@ tops count each partition at its memory-test power
 (`make mbist-partition-power`).
 
 Earlier releases are built from their own commits: check one out in a clean
-clone and run `make signoff RELEASE=1`. Release 1.6.1 is `5e4d3bf`, 1.6 is
+clone and run `make signoff RELEASE=1`. Release 1.7 is `8d6e35f`, 1.6.1 is `5e4d3bf`, 1.6 is
 `d5e6c4d`, 1.5 is `ccd2b64`, 1.4 is
 `fe4fb81`, 1.3 is `8733ed3`, 1.2 is `d911020` (release 1.1 with `STATUS[3]`
 STALL_SEEN and revision 0x02 made on metal, runs/eco-1.2; its make file
@@ -128,7 +138,8 @@ pins and budgets, the views' checksums) are in `doc/acceptance.rst`.
 
 ## Targets and results
 
-Run release-1.7, commit `8d6e35f`, unless named otherwise. The three
+Run release-1.7, commit `8d6e35f`, unless named otherwise; release-1.7.1
+(`461f705`) reproduced every sign-off figure. The three
 columns are the partition `nfb_slice`, the first product `nfb_top` and the
 second product `nfb_top_nw`; flat figures time a top with the partition's
 netlist in all four instances. "130 MHz" names each level's whole sign-off
@@ -161,7 +172,7 @@ run with its `_130` configuration, and "memory test" each level's
 
 ## Closed and open
 
-Closed in this release:
+Closed in releases 1.7 and 1.7.1:
 
 1. The memory test of all 23 SRAMs: specified (`doc/interface.rst`),
    planned (`doc/plan.rst`, section Memory test), modelled, built and
@@ -181,6 +192,14 @@ Closed in this release:
 5. The memory test's power and static drop at each level from its own
    sign-off configuration, and from the counted-access pricing of the
    SRAMs (runs/release-1.7).
+6. After 1.7 (release 1.7.1, no change to the RTL or the layouts): the
+   preamble builder's proof against release 1.4, which failed in CI on
+   `8d6e35f`, now compares 1.7's builder with the memory test idle and scan
+   off, each side with its own SRAM wrappers (2,883 signals proved), and
+   `preamble_equivalence_fault` sees it fail with the functional port held.
+   Release 1.3's enable proofs against 1.2 run again on 1.7 with the test
+   idle: all 15 units of `make enable-equivalence` and the partition's 7
+   units and 3 reader steps pass (runs/verify-05).
 
 Open, with figure and cause:
 
@@ -206,11 +225,13 @@ Open, with figure and cause:
 - The tops' trees give SRAM leads of 1.87 ns (`nfb_top`) and 1.83 ns
   (`nfb_top_nw`) against the plan's 1.8 ns at most; `A_BIST_EN`'s bound
   takes 2.5 ns in both tops.
-- Release 1.3's enable proofs against 1.2 (`make enable-equivalence`,
-  `make enable-equivalence-slice`) were not run on 1.7: the changed units
-  have new memory-test ports, and the partition's step cannot hold with a
-  controller that a register write starts. `make port-compare` stands for
-  them against 1.6.1.
+- Two steps of release 1.3's partition proof against 1.2 are not held on
+  1.7 (`make enable-equivalence-slice`: units 7 of 7, steps 3 of 5): the
+  slice memory's shell and box still have 1.6.1's ports, and the
+  partition's own step would have to leave the memory-test registers out of
+  the access stream, since a register write starts the test. Neither was
+  built, so `make enable-equivalence-slice-fault` fails too (runs/verify-05).
+  `make port-compare` stands for the partition against 1.6.1.
 - The partition's enable proof rests on its stated assumptions
   (runs/verify-04); the top's spare check floor is 46 groups; the SRAM
   measures of the power plan (P5) are not built; the partition's 24
@@ -222,13 +243,6 @@ Open, with figure and cause:
 - Clock skew at slow is 0.203 ns at `nfb_top` and 0.272 ns at
   `nfb_top_nw` (1.6.1: 0.156 and 0.144 ns), within sign-off's clock check;
   the plan expected about 0.15 ns.
-- `preamble_equivalence` failed in CI on the release commit `8d6e35f`: its
-  comparison with release 1.4 no longer elaborated once the preamble builder
-  had the memory test's ports. It now compares 1.7's builder with the memory
-  test idle and scan off, each side with its own SRAM wrappers, against
-  1.4's (2,883 signals proved), and `preamble_equivalence_fault` shows it
-  failing with the functional port held. Closed after the release, with no
-  change to the RTL or the layouts.
 - Mutant survivors: among them the controller's `compare_element >= 6`
   turned to 7, which no port can show, since element 6 makes no read; the
   others are in logic that 1.6.1 had.
@@ -252,7 +266,7 @@ make finish BLOCK=nfb_top_nw          # the second product, from nfb_top's netli
 make check-crossings BLOCK=nfb_top_nw STAGE=finish   # nets over each partition against its straps' tracks
 make route-trial BLOCK=nfb_top_nw     # global and detailed routing trial of the placement
 make floorplan-faults BLOCK=nfb_top_nw STAGE=place  # the floorplan check on six deliberate faults
-make enable-equivalence-slice         # release 1.3's enables against 1.2 (not rerun on 1.7, see Closed and open)
+make enable-equivalence-slice         # release 1.3's partition enables against 1.2 (two steps not held on 1.7, see Closed and open)
 make port-compare                     # every port, every edge of 1.6.1's bench runs, against 1.6.1's RTL
 make port-compare-fault               # the same on RTL whose BICM skid holds ready a cycle longer, which must fail
 make sram-counts                      # reads, writes and enabled cycles of every SRAM in the workload
@@ -272,7 +286,7 @@ make trace-path BLOCK=nfb_top_nw STAGE=finish PINS="u_slice0/scan_in[1]" BUDGET_
 make interface-paths BLOCK=nfb_top_nw STAGE=finish BUDGET_VIEWS=1   # each interface's longest wire and slack, every instance
 make sram-energy LEVEL=nfb_top PERIOD=6.667   # power with the SRAMs priced by counted accesses, after make sram-counts
 make preamble-equivalence             # the preamble builder, memory test idle, against 1.4's, register for register
-make enable-equivalence               # release 1.3's unit enables against 1.2 (not rerun on 1.7)
+make enable-equivalence               # release 1.3's unit enables against 1.2, memory test idle
 make mbist-partition-power            # the partition's memory-test power for the tops' memory-test runs
 make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, layer digests
 make check-spares BLOCK=nfb_top STAGE=finish   # every spare by kind and place, and the revision ties
@@ -284,8 +298,7 @@ make area-breakdown BLOCK=nfb_top STAGE=finish   # area by outline region and ki
 CI runs `make test`: the model, the benches, the layouts of every level
 from the RTL and their checks, the area breakdowns, the port comparison, the
 SRAM counts, the preamble builder's equivalence with 1.4's (and its run on a
-bad input), and two checks
-with twins that must fail on a bad input in `tests/`. `docs` parses every
+bad input), and two checks with twins that must fail on a bad input in `tests/`. `docs` parses every
 committed reStructuredText file and fails on any warning, such as a
 misaligned table or a short title underline. `machine_paths` fails when a
 committed file names a folder of the build machine, so records name results
@@ -295,8 +308,10 @@ its floorplan faults, its crossing check and `crossings_bad_input`, which
 passes only if the crossing check fails on a trial with both arms' nets over
 `u_slice2`. It also runs STATUS[3]'s stall-cycle run and the SRAM-fault run
 on both tops' netlists, with their faults on the RTL, and bad inputs of the
-budget view, the margin table and the port comparison. From a clean clone of `8d6e35f` with an empty `HOME` it passed 51 of 52 in
-19 minutes; `preamble_equivalence` failed (see Closed and open).
+budget view, the margin table and the port comparison. From a clean clone
+of `461f705` with an empty `HOME` it passed 53 of 53 in 22.5 minutes (two
+proof runs shared the machine); on `8d6e35f` it had passed 51 of 52, with
+`preamble_equivalence` failing (runs/release-1.7.1).
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -49,7 +49,10 @@ CI
 ``env HOME=<empty> CI=true bash .ci/run`` in a clean clone of ``461f705``
 passed 53 of 53 checks in 22.5 minutes, ``preamble_equivalence`` and
 ``preamble_equivalence_fault`` among them. Two background proof runs shared
-the machine for part of it, so the time is above 1.7's 19 minutes.
+the machine for part of it, so the time is above 1.7's 19 minutes. The
+same in a clean clone of ``bc53864``, whose later commits add only records,
+the enable proofs' harness and this record's first form: 53 of 53 in 20
+minutes.
 
 After the release
 -----------------

@@ -292,7 +292,9 @@ enabled slice in that beat, also when ``req_lanes`` is 0 there. The partition
 moves to its next symbol at ``req_first``. Cells of the previous symbol that
 were never requested are then discarded and ``SHORT_SYMBOLS`` counts the
 symbol. A request beyond the cells of the current symbol is answered with zero
-I and Q and ``cell_valid`` = 1, and ``UNDERRUNS`` counts each such cell.
+I and Q and ``cell_valid`` = 1, and ``UNDERRUNS`` counts each such cell. It
+counts one cell a cycle, so with two such cells in a beat the count can trail
+them by as many cycles as there are of them. The final count is exact.
 
 ``slice_ready`` is 1 while the symbol that the next ``req_first`` starts is
 complete in the frequency interleaver and the lane queue's prefetch slot holds
@@ -370,7 +372,7 @@ Top registers are 32 bits wide.
      - rw
      - 448
      - [11:2] data symbols per frame divided by 4, [1:0] read 0, and 0 is
-       taken as 4
+       taken as 4 (reads as written)
    * - 0x004
      - SYMBOL_COUNT
      - ro
@@ -446,7 +448,7 @@ Top registers are 32 bits wide.
      - rw
      - 2840
      - [11:3] L1 block length divided by 8, [2:0] read 0, 0 is taken as 8
-       and more than 2840 as 2840
+       and more than 2840 as 2840 (reads as written)
    * - 0x026
      - L1_OFFSET
      - rw
@@ -553,7 +555,7 @@ not the value in use.
      - UNDERRUNS
      - ro
      - 0
-     - cells requested beyond their symbol, saturating
+     - cells requested beyond their symbol, counted one a cycle, saturating
    * - 0x0C
      - SHORT_SYMBOLS
      - ro
@@ -626,7 +628,9 @@ Header cell h (h = 0 to 15) carries label[1:0] = c[2h+1:2h], PLP p and the
 header flag. A frame is complete after its F data cells. A start cell that
 arrives before that ends the current frame early, counts in ``FRAME_ERRORS`` and
 opens a new frame. A cell without the start bit outside a frame is passed as a
-data cell of its own PLP and counts in ``FRAME_ERRORS``.
+data cell of its own PLP and counts in ``FRAME_ERRORS``. Every data cell keeps
+its own PLP field, also inside a frame whose start cell had another, and the
+mapper maps it with that PLP's entry.
 
 Dummy cells are inserted only when all of these hold:
 
@@ -851,9 +855,9 @@ position 0.
 
 The top counts the cells transferred at ``bicm_l1_*`` from the last start
 mark. ``bicm_l1_ready`` is 0 from the cycle after the transfer of a block's
-L-th cell until the preamble has read that block's last cell, so no cell of the
-next block is taken while a complete block is held or read. It returns to 1
-before the preamble's last beat is transferred on ``ifft_*``.
+L-th cell until the scheduler has issued the preamble's last beat, so no cell
+of the next block is taken while a complete block is held or read. It returns
+to 1 before the preamble's last beat is transferred on ``ifft_*``.
 
 In the preamble symbol each carrier k is, in this order:
 
@@ -940,12 +944,14 @@ their BICM streams run apart:
 
 1. Read BLOCK_COUNT of every enabled slice and choose B at least 2 above the
    largest.
-2. Write the shadow registers, write B to every slice's COMMIT_BLOCK and to the
-   top's COMMIT_BLOCK, and write 1 to every COMMIT.
-3. Each partition applies its shadow values from input TI block B, when its
-   TI write stream starts that block. The top applies its values from the first
-   data symbol of output block B. Input block B leaves the partition as output
-   block B.
+2. Write the shadow registers, write B to the top's COMMIT_BLOCK and to every
+   slice's, and write 1 to every COMMIT. A slice that was disabled for D output
+   blocks (see Other outcomes) gets B - D instead.
+3. Each partition applies its shadow values from the input TI block named in
+   its COMMIT_BLOCK, when its TI write stream starts that block. The top
+   applies its values from the first data symbol of output block B. That input
+   block leaves every partition as output block B, so all of them change
+   together and no cell is lost.
 4. Each armed bit clears when its commit takes effect. You can poll STATUS[0].
 
 A commit whose block has already passed stays armed until the block number
@@ -979,9 +985,17 @@ The scheduler reads at most one word every 8 / P cycles, so the wait is short.
 A write while RUN = 1 takes effect from the next symbol that starts after the
 write is acknowledged. In the symbol in progress the eight carriers of that
 word use either the old or the new entry, the same one for all eight, and the
-order is free. A change of the pilots in traffic also changes the cells that a
-slice's symbols need, so write it while the scheduler is stopped or together
-with a commit of matching n_s.
+order is free.
+
+A change of the pilots in traffic also changes the cells that a slice's
+symbols need. To change them without losing a cell:
+
+1. Commit the new n_s at a block B that starts a frame.
+2. Clear RUN during the frame of block B - 1, so that the scheduler stops just
+   before block B.
+3. Write the map once SYMBOL_COUNT reads 4B and the last data symbol of block
+   B - 1 has gone out.
+4. Set RUN.
 
 Memory test
 -----------

@@ -331,7 +331,9 @@ The register port is a four-phase handshake in ``reg_clk``:
 synchronized into ``clk`` with a two-flop synchronizer. The done level returns
 into ``reg_clk`` the same way. Address and data cross as qualified data, held
 stable by the handshake. ``reg_ack`` and ``reg_rdata`` are registers in
-``reg_clk``.
+``reg_clk``. ``rst_n`` clears them and the done synchronizer along with the
+``clk`` side, so nothing that the ``clk`` domain did before a reset is
+acknowledged.
 
 A write to a read-only register and an access to an unmapped address are
 acknowledged and have no effect. Such a read returns 0. Upper bits that a
@@ -635,11 +637,18 @@ mapper maps it with that PLP's entry.
 Dummy cells are inserted only when all of these hold:
 
 * no frame is open (between frames, never inside one),
-* the first TI block has been completely written,
+* the TI write stream has taken a cell since reset,
 * the intake FIFO and skid register are empty,
-* the TI write stream is more than 64 positions behind the TI read stream of
-  the block that it follows. When that read stream has finished its block, the
-  lag is 4N minus the write position.
+* the TI write stream is far enough behind the TI read stream of the block
+  that it follows: more than 64 positions while that read stream runs. Once
+  the read stream has finished its block, and in block 0 after reset, which
+  follows no read stream, the block can only be read when it is complete. The
+  remaining positions, 4N minus the write position, must then be more than the
+  cells that have left the packetizer and are not yet written (at most three).
+
+A block that the stream leaves short between frames is therefore completed
+with dummies. The request is registered and counts fill positions, so a few
+dummies can follow the block's last position into the next block.
 
 No dummy cell is inserted while the TI write stream waits for the old block to
 drain after an N change (see Commit). Dummy cells are inserted again, under
@@ -1281,7 +1290,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Not acknowledged. It is performed after the ``clk`` domain leaves reset
        and then acknowledged.
    * - register access during ``reg_rst_n``
-     - Not acknowledged and not started. A request still held when the reset
+     - Not acknowledged and not started. One that ``clk`` had started
+       finishes and is not acknowledged. A request still held when the reset
        ends is performed then, so a write held through the reset can be
        performed twice.
    * - memory-test start and a BICM or L1 transfer
@@ -1304,10 +1314,11 @@ kept, so the pilot map survives, except after a memory test (see Memory test). D
 ``slice_ready`` = 0. ``ifft_first`` and ``ifft_preamble`` are 0 from reset
 until the first beat, while ``ifft_iq`` is not reset and is undefined until
 then. The ready outputs rise within 16 cycles of the release.
-``reg_ack`` falls within three ``reg_clk`` cycles when ``rst_n`` is asserted
-during an access, and a request that is still held is performed after the
-release. A register write that was acknowledged before ``rst_n`` is lost with
-the reset.
+``reg_ack`` and ``reg_rdata`` clear as ``rst_n`` is asserted, and no access is
+acknowledged until ``rst_n`` is released. A request that is still held is then
+performed and acknowledged, a read with the register's value after the reset.
+A register write that was acknowledged before ``rst_n`` is lost with the
+reset.
 
 A partition leaves reset through its own two-flop synchronizer. Counting the
 first rising ``clk`` edge after ``rst_n`` rises as edge 1, the partition leaves
@@ -1322,7 +1333,9 @@ release, which uses the same synchronizer.
 ``reg_rst_n`` resets only the ``reg_clk`` side of the register port: the
 request register, the done synchronizer, ``reg_ack`` and ``reg_rdata``. The
 ``clk`` domain, its registers and the traffic go on. While ``reg_rst_n`` is
-asserted ``reg_ack`` is 0 and no access starts. An access in the first
+asserted ``reg_ack`` is 0 and no access starts. An access that ``clk`` had
+started finishes, and its done level is not raised, so it is never
+acknowledged. An access in the first
 ``reg_clk`` cycle after either reset ends is performed normally.
 
 No port accepts a transfer while the logic behind it is in reset: the BICM and

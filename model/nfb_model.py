@@ -319,6 +319,12 @@ class SliceModel:
             for cell in self.packetizer.push(bicm):
                 self._store(cell)
 
+    def stop_between_frames(self):
+        """The stream stops between frames: dummies complete the block being written."""
+        assert not self.packetizer.in_frame(), "the stream stopped inside a FECFrame"
+        while self.pending:
+            self._store(self.packetizer.dummy())
+
     def _store(self, cell):
         self.pending.append(cell)
         block = self.ti.block

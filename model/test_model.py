@@ -145,6 +145,34 @@ def test_packetizer_frames_and_dummies():
     assert packetizer.frame_errors == 1
 
 
+def test_stream_stop_completes_the_block():
+    model = nfb.SliceModel()
+    model.commit(0, 40, [40] * 4)
+    model.plp_frame_cells[0] = 120
+    frames = [[(1 << 15) if x == 0 else x for x in range(120)] for _ in range(3)]
+    model.feed([cell for frame in frames for cell in frame])
+    assert len(model.pending) == 3 * (nfb.HEADER_CELLS + 120) - 2 * 160
+    model.stop_between_frames()
+    assert model.pending == []
+    assert model.packetizer.dummies == 160 - 88
+    model.flush()
+    assert len(model.symbols) == 12
+
+
+def test_stream_stop_before_the_first_block():
+    model = nfb.SliceModel()
+    model.commit(0, 120, [120] * 4)
+    model.plp_frame_cells[3] = 85
+    model.plp_frame_cells[5] = 33
+    frames = [[(1 << 15) | (plp << 12) if x == 0 else (plp << 12) | x for x in range(cells)]
+              for plp, cells in ((3, 85), (5, 33))]
+    model.feed([cell for frame in frames for cell in frame])
+    model.stop_between_frames()
+    assert model.packetizer.dummies == 480 - (85 + 33 + 2 * nfb.HEADER_CELLS)
+    model.flush()
+    assert len(model.symbols) == 4
+
+
 # banks
 
 def test_bank_map_examples():

@@ -85,27 +85,28 @@ from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_
 reason = "held from the request's rise to the done level's return, qualified by the synchronized request"
 
 # Read data are held in clk until the request falls, and taken in reg_clk only
-# after the synchronized done level
+# after the synchronized done level. rst_n clears them only together with the
+# done level, the done synchronizer and reg_rdata.
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "held from the done level's rise until the request falls, qualified by the synchronized done level"
+reason = "changes only while the done level is 0 and is held from its rise until the request falls, qualified by the synchronized done level, and rst_n clears it only as it also clears the done synchronizer and reg_rdata"
 
 # Resets: asserted asynchronously, released through each domain's synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_port_reset_sync.meta", "u_port_reset_sync.synced"]
+to = ["u_port_reset_sync.meta", "u_port_reset_sync.synced", "u_answer_reset_sync.meta", "u_answer_reset_sync.synced"]
 modes = ["func"]
-reason = "the register port's reset synchronizer"
+reason = "the register port's reset synchronizers, of its request and of its answer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.meta", "u_core_reset_sync.synced"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.synced", "u_answer_reset_sync.meta", "u_answer_reset_sync.synced"]
 modes = ["func"]
-reason = "the top's reset synchronizer for clk"
+reason = "the top's reset synchronizer for clk, and the register port's answer synchronizer, which rst_n also clears"
 
 [[crossing]]
 scheme = "other"

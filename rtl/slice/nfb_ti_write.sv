@@ -86,6 +86,7 @@ module nfb_ti_write
   logic [12:0]               write_index;
   logic [12:0]               follow_index;
   logic [12:0]               lag;
+  logic [12:0]               on_the_way;
 
   // Buffer two input cells
   // Two entries let in_ready come from a register at full rate.
@@ -270,7 +271,7 @@ module nfb_ti_write
   assign request_half = fifo_tag[fifo_read][16];
   assign request_cell = fifo_tag[fifo_read][15:0];
 
-  // Ask for dummy cells
+  // Find the write position
   always_comb begin
     case (state)
       RUN: write_index = {1'b0, position};
@@ -279,14 +280,20 @@ module nfb_ti_write
     endcase
   end
 
+  // Ask for dummy cells
+  // While the read stream reads its block, ask when the write stream is more than DUMMY_LAG positions behind it.
+  // Once it has finished its block, and in block 0, which follows no read, the block is read only when complete,
+  // so ask while its remaining positions exceed the cells already on the way. Nothing is asked before the first
+  // cell after reset, so that block 0 starts with a cell and takes the commit made for it.
   assign follow_index = read_busy ? {1'b0, read_position} : {1'b0, modulus} + 13'd1;
   assign lag = follow_index - write_index;
+  assign on_the_way = {11'd0, buffer_count} + {12'd0, in_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       need_dummy <= 1'b0;
     end else begin
-      need_dummy <= first_block_done && state != DRAIN && !lag[12] && lag > 13'(DUMMY_LAG);
+      need_dummy <= !fresh && state != DRAIN && !lag[12] && (read_busy ? lag > 13'(DUMMY_LAG) : lag > on_the_way);
     end
   end
 

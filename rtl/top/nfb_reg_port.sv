@@ -3,6 +3,7 @@
 module nfb_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        answer_rst_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -30,10 +31,12 @@ module nfb_reg_port (
   logic acknowledge;
   logic rdata_load;
   logic rdata_clk;
+  logic stale;
 
   // Hold the request level while the host holds reg_req
-  // A new request waits until the previous done level has returned to 0.
-  assign take = reg_req && !request && !done_synced;
+  // A new request waits until the previous done level has returned to 0, and none is taken in reset, so the held
+  // access stays as it was while the reg_clk side is in reset.
+  assign take = reg_rst_n && reg_req && !request && !done_synced;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -46,12 +49,13 @@ module nfb_reg_port (
   end
 
   // Acknowledge while the access is done and still requested
-  // If rst_n falls during an access, done falls with it and so does reg_ack. A request still held is then
-  // performed again after the release.
+  // answer_rst_n is asserted with either reset and released in reg_clk. rst_n thus clears the done synchronizer,
+  // reg_ack and reg_rdata together with the clk side's done level and read data, so nothing that the clk domain
+  // did before a reset is acknowledged. A request still held is performed again after the release.
   assign acknowledge = request && reg_req && done_synced;
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge reg_clk or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
       reg_ack <= acknowledge;
@@ -65,13 +69,13 @@ module nfb_reg_port (
 
   nfb_clock_gate u_rdata_gate (
     .clk     (reg_clk),
-    .enable  (!reg_rst_n || rdata_load),
+    .enable  (!answer_rst_n || rdata_load),
     .scan_en (scan_en),
     .gclk    (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  always_ff @(posedge rdata_clk or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
       reg_rdata <= '0;
     end else begin
       reg_rdata <= acknowledge ? access_rdata : '0;
@@ -105,10 +109,13 @@ module nfb_reg_port (
   // access_rdata stays stable from access_done until the next access, so reg_clk samples it as qualified
   // data. The request synchronizer also keeps the first access, and with it any slice configuration cycle,
   // out of the first four cycles after reset, while the partitions' own synchronizers may still release.
+  // An access whose request falls before it finishes (reg_rst_n) is stale: it ends without a done level, so
+  // that only an access of the request that is up now is answered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_start <= 1'b0;
       busy <= 1'b0;
+      stale <= 1'b0;
       done <= 1'b0;
     end else begin
       access_start <= request_synced && !busy && !done;
@@ -118,7 +125,12 @@ module nfb_reg_port (
         busy <= 1'b0;
       end
       if (access_done) begin
-        done <= 1'b1;
+        stale <= 1'b0;
+      end else if (busy && !request_synced) begin
+        stale <= 1'b1;
+      end
+      if (access_done) begin
+        done <= request_synced && !stale;
       end else if (!request_synced) begin
         done <= 1'b0;
       end
@@ -128,7 +140,7 @@ module nfb_reg_port (
   // Cross the done level back into reg_clk
   nfb_sync2 u_done_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (answer_rst_n),
     .d     (done),
     .q     (done_synced)
   );

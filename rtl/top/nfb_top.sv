@@ -34,6 +34,7 @@ module nfb_top
 
   logic                              core_rst_n;
   logic                              port_rst_n;
+  logic                              answer_rst_n;
   logic                              access_start;
   logic                              access_write;
   logic [11:0]                       access_addr;
@@ -147,10 +148,19 @@ module nfb_top
     .rst_n_out (port_rst_n)
   );
 
+  // The register port's answer clears with either reset
+  nfb_reset_sync u_answer_reset_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (rst_n & reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (answer_rst_n)
+  );
+
   // Register port and register file
   nfb_reg_port u_reg_port (
     .reg_clk      (reg_clk),
     .reg_rst_n    (port_rst_n),
+    .answer_rst_n (answer_rst_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

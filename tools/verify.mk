@@ -343,7 +343,12 @@ port_bench_top := nfb_tb
 port_bench_slice = $(eval port_bench_slice := $(call extra_bench_field,top))$(port_bench_slice)
 port_bench_files_top = $(call bench_field,files)
 port_bench_files_slice = $(call extra_bench_field,files)
-port_runs_top = $(call bench_field,plusargs)
+# reset_clk holds a read through rst_n, whose acknowledge now leaves reset
+# through the answer's own synchronizer in reg_clk, up to two reg_clk cycles
+# later than in 1.6.1, so every later sample of that run moves; the bench
+# checks that read itself
+port_skipped_top := +test=reset_clk
+port_runs_top = $(filter-out $(port_skipped_top),$(call bench_field,plusargs))
 port_runs_slice = $(call extra_bench_field,plusargs)
 port_defines_top := +define+PORT_TRACE_TOP
 port_scopes_top := nfb_tb.dut,nfb_tb.dut.u_slice0,nfb_tb.dut.u_slice1,nfb_tb.dut.u_slice2,nfb_tb.dut.u_slice3
@@ -379,6 +384,7 @@ port-compare:
 	done
 	@echo "port-compare: RTL in $(PORT_COMPARE_RTL) against release $(port_release) ($(port_commit)) in $(port_rtl_1.6.1)"
 	@echo "port-compare: runs, benches and models of release $(port_release), each version's own file list"
+	@echo "port-compare: not compared: $(foreach run,$(port_skipped_top),top/$(lastword $(subst =, ,$(run)))), whose read held through rst_n is acknowledged later since release 1.8"
 	@$(foreach version,current 1.6.1,$(foreach bench,top slice, \
 	  printf '%s\n' $(call port_design_$(version),$(port_design_$(bench))) $(call port_bench_list,$(bench),$(version)) \
 	    tests/power/nfb_port_trace.sv > $(PORT_COMPARE)/$(version)/$(bench).f;))

@@ -643,8 +643,10 @@ proc unbuffer_net {net {keep_ports 0}} {
   return $removed
 }
 
-# Whether a partition pin's far net leads to a port through the port's buffer
+# Whether a partition pin's far net is a port's or leads to one through the
+# port's buffer
 proc reaches_port {net} {
+  if {[llength [$net getBTerms]]} { return 1 }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -663,44 +665,53 @@ proc leg_driver {net} {
   return ""
 }
 
-# Remove the chain of single-load buffers and inverter pairs that drives a
-# pin, back to its first other driver. A buffer that a port drives stays, as
-# the port's own.
+# Remove the chain of single-load buffers and inverters that drives a pin,
+# back to its first other driver, keeping the polarity: the longest run from
+# the pin with an even number of inverters goes. Pairs can stand apart, with
+# buffers between them. A buffer that a port drives stays, as the port's own;
+# an inverter that a port drives can go, and the port then drives the pin's
+# net itself and gets its own buffer later.
 proc unbuffer_leg {iterm} {
-  set removed 0
+  set chain {}
+  set net [$iterm getNet]
   while 1 {
-    set net [$iterm getNet]
     set driver [leg_driver $net]
     if {$driver eq "" || [$driver isDoNotTouch]} break
     set master [[$driver getMaster] getName]
-    if {[string match sg13g2_buf_* $master]} {
-      set drop [list $driver]
-      set feed [[$driver findITerm A] getNet]
-    } elseif {[string match sg13g2_inv_* $master]} {
-      set inner [[$driver findITerm A] getNet]
-      if {$inner eq "NULL"} break
-      set first [leg_driver $inner]
-      if {$first eq "" || [$first isDoNotTouch] || ![string match sg13g2_inv_* [[$first getMaster] getName]]} break
-      set drop [list $driver $first]
-      set feed [[$first findITerm A] getNet]
-    } else {
-      break
-    }
-    if {$feed eq "NULL" || [llength [$feed getBTerms]] || [llength [$feed getITerms]] != 2} break
-    set load [$iterm getInst]
-    set held [$load isDoNotTouch]
-    $load setDoNotTouch 0
-    $iterm disconnect
-    foreach inst $drop {
-      set output [[$inst findITerm [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? "X" : "Y"}]] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-    }
-    $iterm connect $feed
-    $load setDoNotTouch $held
-    incr removed [llength $drop]
+    set inverter [string match sg13g2_inv_* $master]
+    if {!$inverter && ![string match sg13g2_buf_* $master]} break
+    set feed [[$driver findITerm A] getNet]
+    if {$feed eq "NULL"} break
+    set port [llength [$feed getBTerms]]
+    if {$port && (!$inverter || [llength [$feed getITerms]] != 1)} break
+    if {!$port && [llength [$feed getITerms]] != 2} break
+    lappend chain [list $driver $feed $inverter]
+    if {$port} break
+    set net $feed
   }
-  return $removed
+
+  # Take the longest run with an even number of inverters
+  set count 0
+  set inverters 0
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    incr inverters [lindex $chain $index 2]
+    if {$inverters % 2 == 0} { set count [expr {$index + 1}] }
+  }
+  if {!$count} { return 0 }
+  set feed [lindex $chain [expr {$count - 1}] 1]
+  set load [$iterm getInst]
+  set held [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $iterm disconnect
+  foreach item [lrange $chain 0 [expr {$count - 1}]] {
+    set inst [lindex $item 0]
+    set output [[$inst findITerm [expr {[lindex $item 2] ? "Y" : "X"}]] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  $iterm connect $feed
+  $load setDoNotTouch $held
+  return $count
 }
 
 # Split points {x y item} into groups of at most size, halving each set

@@ -169,7 +169,8 @@ if {[info exists partition_waypoints]} {
         incr unbuffered [unbuffer_leg [$repeater findITerm A]]
         set far [[$repeater findITerm A] getNet]
         set ends [list [$repeater findITerm A]]
-        if {[llength [$far getITerms]] != 2 || [llength [$far getBTerms]]} continue
+        set own_port [expr {[llength [$far getBTerms]] == 1 && [llength [$far getITerms]] == 1}]
+        if {!$own_port && ([llength [$far getITerms]] != 2 || [llength [$far getBTerms]])} continue
       }
       lappend crossing [list [[$iterm getBBox] xMin] [$iterm isOutputSignal] $ends [reaches_port $far]]
     }
@@ -268,7 +269,8 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
     set load [lindex $iterms 0]
     if {[llength $iterms] == 1 && [[$load getMTerm] getName] eq "A" &&
-        [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] &&
+        ![string match partition_waypoint_* [[$load getInst] getName]]} {
       set buffer [$load getInst]
     } else {
       # Lift the hold on the partitions' input repeaters while they move to

@@ -349,6 +349,7 @@ module nfb_tb;
   int blocks_checked [4];
   int cells_checked [4];
   int dummies_seen [4];
+  int dummies_through [4][$];
   int strict_block [4];
   bit strict_checked [4];
   int fi_order [1024];
@@ -555,6 +556,7 @@ module nfb_tb;
   endfunction
 
   // undo FI and TI, then walk the packetizer stream
+  // A dummy can take any place at a frame boundary except block 0's first, which holds the stream's first cell.
   function automatic void check_block(int slice, int block);
     int version;
     int columns;
@@ -591,7 +593,7 @@ module nfb_tb;
           miss_slice(slice, block, j, "second cell of the block is not a FECFrame's first header cell", stored_iq(slice, entry), actual);
         void'(expected_queue[slice].pop_front());
         cells++;
-      end else if (boundary && block > 0 && actual === dummy_iq(slice)) begin
+      end else if (boundary && (block > 0 || place > 1) && actual === dummy_iq(slice)) begin
         if (block == strict_block[slice] && place > 1)
           miss_slice(slice, block, j, $sformatf("dummy at cell %0d of a block that takes one at its first cell only", place),
                      stored_iq(slice, entry), actual);
@@ -608,6 +610,7 @@ module nfb_tb;
     blocks_checked[slice]++;
     cells_checked[slice] += cells;
     dummies_seen[slice] += dummies;
+    dummies_through[slice].push_back(dummies_seen[slice]);
     $display("  slice %0d block %0d: %0d cells and %0d dummies match (N %0d)", slice, block, cells, dummies, columns);
   endfunction
 
@@ -1300,6 +1303,7 @@ module nfb_tb;
       blocks_checked[s] = 0;
       cells_checked[s] = 0;
       dummies_seen[s] = 0;
+      dummies_through[s].delete();
       symbol_fill[s] = 0;
     end
     stage_enable = 'hF;
@@ -1469,10 +1473,14 @@ module nfb_tb;
     $display("[%0d] scheduler stopped at the frame end", cycle);
   endtask
 
-  task automatic expect_slice_counters(int slice);
+  task automatic expect_slice_errors(int slice);
     expect_register(slice_address(slice, SLICE_UNDERRUNS), underruns_model[slice], "UNDERRUNS");
     expect_register(slice_address(slice, SLICE_SHORT_SYMBOLS), short_model[slice], "SHORT_SYMBOLS");
     expect_register(slice_address(slice, SLICE_FRAME_ERRORS), frame_errors_model[slice], "FRAME_ERRORS");
+  endtask
+
+  task automatic expect_slice_counters(int slice);
+    expect_slice_errors(slice);
     expect_register(slice_address(slice, SLICE_DUMMY_COUNT), dummies_seen[slice], "DUMMY_COUNT");
   endtask
 
@@ -1910,6 +1918,170 @@ module nfb_tb;
     expect_blocks(4);
   endtask
 
+  // rst_n at each clk edge of a read of ID that the host holds until reg_ack
+
+  localparam int SWEEP_EDGES = 48;
+  localparam int SWEEP_RESET_CYCLES = 20;
+
+  bit sweep_on;
+  realtime sweep_fall;
+  int sweep_answers;
+
+  // sample the host's side at the edges of both clocks while rst_n is asserted
+  always @(posedge reg_clk or negedge reg_clk or posedge clk or negedge clk) begin
+    if (sweep_on && rst_n === 1'b0 && $realtime > sweep_fall && (reg_ack !== 1'b0 || reg_rdata !== 32'd0)) sweep_answers++;
+  end
+
+  // raise the request at a falling reg_clk edge and drop it as soon as reg_ack is seen
+  task automatic held_id_read(output logic [31:0] value, output realtime requested, output realtime answered, output bit lost);
+    int waited;
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = 12'(ADDR_ID);
+    reg_wdata = next_filler();
+    reg_req = 1'b1;
+    requested = $realtime;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 200);
+    lost = reg_ack !== 1'b1;
+    answered = $realtime;
+    value = reg_rdata;
+    reg_req = 1'b0;
+    reg_releasing = 1;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 200) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    reg_releasing = 0;
+    if (reg_ack !== 1'b0) fail("reg_ack of the ID read does not fall");
+    else if (reg_rdata !== 32'd0) fail("reg_rdata is not 0 after reg_ack falls");
+  endtask
+
+  function automatic real clk_phase(realtime moment);
+    real rise;
+    rise = moment - period_ns / 2.0;
+    return rise - period_ns * $floor(rise / period_ns);
+  endfunction
+
+  task automatic test_reset_read_ack();
+    logic [31:0] value;
+    realtime requested;
+    realtime answered;
+    realtime released;
+    bit lost;
+    real access_ns;
+    int early;
+    int late;
+    int in_reset;
+    int zero_reads;
+    int answered_in_reset;
+    int never;
+    int missed;
+    bit phases [int];
+    real lowest_phase;
+    real highest_phase;
+    watchdog_cycles = cycle + 300 * SWEEP_EDGES + 2000;
+
+    // an undisturbed read sets the span to cover
+    held_id_read(value, requested, answered, lost);
+    if (lost || value !== ID_VALUE) fail($sformatf("bench plan: the undisturbed read of ID gives 0x%08h", value));
+    access_ns = answered - requested;
+    if (access_ns >= (SWEEP_EDGES - 2) * period_ns / 2.0)
+      fail($sformatf("bench plan: %0d clk edges do not cover a read of %0.1f ns", SWEEP_EDGES, access_ns));
+    $display("[%0d] undisturbed read of ID: reg_ack seen %0.1f ns (%0d clk edges) after reg_req", cycle, access_ns,
+             int'($floor(access_ns / (period_ns / 2.0))));
+
+    early = 0;
+    late = 0;
+    in_reset = 0;
+    zero_reads = 0;
+    answered_in_reset = 0;
+    never = 0;
+    missed = 0;
+    sweep_fall = 0.0;
+    sweep_answers = 0;
+    sweep_on = 1;
+    for (int edges = 1; edges <= SWEEP_EDGES && !failed; edges++) begin
+      int answers;
+      string edge_name;
+      string outcome;
+      bit point_missed;
+      answers = sweep_answers;
+
+      // rst_n falls a quarter period after the given edge and is held for 20 cycles
+      fork
+        held_id_read(value, requested, answered, lost);
+        begin
+          @(negedge reg_clk);
+          repeat (edges) @(clk);
+          edge_name = clk ? "rising" : "falling";
+          #(period_ns / 4.0);
+          sweep_fall = $realtime;
+          rst_n = 1'b0;
+          reset_model();
+          wait_cycles(SWEEP_RESET_CYCLES);
+          @(posedge clk);
+          #(period_ns / 4.0);
+          rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      wait_cycles(30);
+
+      // phases in tenths of a nanosecond
+      if (phases.num() == 0 || clk_phase(requested) < lowest_phase) lowest_phase = clk_phase(requested);
+      if (phases.num() == 0 || clk_phase(requested) > highest_phase) highest_phase = clk_phase(requested);
+      phases[int'(10.0 * clk_phase(requested))] = 1;
+
+      if (lost) outcome = "never acknowledged";
+      else if (answered < sweep_fall) outcome = "acknowledged before rst_n";
+      else if (answered > released) outcome = "acknowledged after the release";
+      else outcome = "acknowledged while rst_n was asserted";
+      $display("[%0d] rst_n at clk edge %0d (%s, %0.1f ns after reg_req): %s, 0x%08h", cycle, edges, edge_name,
+               sweep_fall - requested, outcome, value);
+      point_missed = 0;
+      if (lost) begin
+        never++;
+        point_missed = 1;
+        $display("MISS read held through rst_n at clk edge %0d is never acknowledged", edges);
+      end else if (answered < sweep_fall) begin
+        early++;
+      end else if (answered > released) begin
+        late++;
+      end else begin
+        in_reset++;
+        point_missed = 1;
+        $display("MISS read acknowledged while rst_n is asserted, at clk edge %0d", edges);
+      end
+      if (!lost && value !== ID_VALUE) begin
+        if (value === 32'd0) zero_reads++;
+        point_missed = 1;
+        $display("MISS read of ID at clk edge %0d gives 0x%08h, expected 0x%08h", edges, value, ID_VALUE);
+      end
+      if (sweep_answers != answers) begin
+        answered_in_reset++;
+        point_missed = 1;
+        $display("MISS reg_ack or reg_rdata set at %0d clock edges while rst_n is asserted, at clk edge %0d",
+                 sweep_answers - answers, edges);
+      end
+      if (point_missed) missed++;
+    end
+    sweep_on = 0;
+
+    $display("[%0d] requests at %0d clk phases, %0.1f to %0.1f ns after a rising edge", cycle, phases.num(),
+             lowest_phase, highest_phase);
+    $display("[%0d] rst_n at %0d clk edges: %0d reads acknowledged before rst_n, %0d after its release, %0d while asserted (%0d reading 0)",
+             cycle, SWEEP_EDGES, early, late, in_reset, zero_reads);
+    if (missed > 0)
+      fail($sformatf("%0d of %0d points miss: %0d reads acknowledged while rst_n was asserted, %0d reading 0, reg_ack or reg_rdata set in reset at %0d, %0d never acknowledged",
+                     missed, SWEEP_EDGES, in_reset, zero_reads, answered_in_reset, never));
+    if (early == 0 || late == 0) fail("bench plan: the sweep does not cover the read's acknowledge");
+  endtask
+
   task automatic test_preamble();
     logic [31:0] value;
 
@@ -2266,6 +2438,148 @@ module nfb_tb;
     expect_register(slice_address(0, SLICE_ACTIVE_TI_CELLS), 600, "ACTIVE_TI_CELLS");
     expect_slice_counters(0);
     expect_blocks(block + 1);
+  endtask
+
+  // streams that stop for good between FECFrames
+
+  // give up well within the idle limit, and show what the slice itself reports
+  localparam int STOP_LIMIT = 20000;
+
+  task automatic wait_data_symbols_watching(int count, int slice);
+    int last_count;
+    longint last_cycle;
+    logic [31:0] blocks;
+    logic [31:0] dummies;
+    logic [31:0] status;
+    last_count = data_count;
+    last_cycle = cycle;
+    while (data_count < count && !failed) begin
+      @(posedge clk);
+      if (data_count != last_count) begin
+        last_count = data_count;
+        last_cycle = cycle;
+      end else if (cycle - last_cycle > STOP_LIMIT) begin
+        read_register(slice_address(slice, SLICE_BLOCK_COUNT), blocks);
+        read_register(slice_address(slice, SLICE_DUMMY_COUNT), dummies);
+        read_register(slice_address(slice, SLICE_STATUS), status);
+        fail($sformatf("no data symbol for %0d cycles after %0d data symbols, slice %0d reads BLOCK_COUNT %0d, DUMMY_COUNT %0d, STATUS 0x%0h",
+                       STOP_LIMIT, data_count, slice, blocks, dummies, status));
+      end
+    end
+  endtask
+
+  // While dummies keep coming, DUMMY_COUNT runs ahead of the output, so it is read between two reads of BLOCK_COUNT
+  // and judged once the output has passed those blocks. It must cover the blocks finished before the first read and
+  // exceed the block written at the second by no more than the three cells on their way.
+  task automatic expect_dummy_count_ahead(int slice);
+    logic [31:0] first_block;
+    logic [31:0] count;
+    logic [31:0] last_block;
+    int low;
+    int high;
+    read_register(slice_address(slice, SLICE_BLOCK_COUNT), first_block);
+    read_register(slice_address(slice, SLICE_DUMMY_COUNT), count);
+    read_register(slice_address(slice, SLICE_BLOCK_COUNT), last_block);
+    while (blocks_checked[slice] < int'(last_block) + 2 && !failed) wait_data_symbols_watching(data_count + 1, slice);
+    if (failed) return;
+    low = first_block == 0 ? 0 : dummies_through[slice][first_block - 1];
+    high = dummies_through[slice][last_block] + 3;
+    if (dummies_through[slice][last_block + 1] < high) high = dummies_through[slice][last_block + 1];
+    if (int'(count) < low || int'(count) > high)
+      fail($sformatf("slice %0d: DUMMY_COUNT reads %0d while blocks %0d to %0d are written, the blocks hold %0d to %0d",
+                     slice, count, first_block, last_block, low, high));
+    else $display("[%0d] slice %0d: DUMMY_COUNT %0d, read while blocks %0d to %0d were written, within the %0d to %0d dummies seen",
+                  cycle, slice, count, first_block, last_block, low, high);
+  endtask
+
+  // slice 2 on 40 carriers takes three FECFrames of 120 cells and then none, so block 2 ends between frames
+  task automatic test_stop_after_first();
+    int stored;
+    int positions;
+    stored = 3 * (HEADER_CELLS + 120);
+    positions = 4 * 40;
+    build_pilot_map(0);
+    plan_default_plps();
+    stage_end[2] = 1743;
+    plp_mode[2][0] = 2;
+    plp_scale[2][0] = 1296;
+    plp_frame_cells[2][0] = 120;
+    plp_header[2][0] = 16'(next_random()) & 16'hFFFC;
+    plp_rotation[2][0] = 0;
+    plp_rotation_size[2] = 1;
+    frame_symbols = 4;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, s == 2 ? 40 : 840);
+    if (stage_columns[2] != 40 || stage_cells[2][0] != 40) fail("bench plan: slice 2 is not 40 carriers wide");
+    stop_at[2] = stored;
+    bound_check = 0;
+    watchdog_cycles = 140000;
+    bring_up(1);
+
+    // block 2 takes the third frame's last cells and dummies
+    wait_data_symbols_watching(12, 2);
+    if (failed) return;
+    if (bicm_accepted[2] != 360 || expected_queue[2].size() != 0)
+      fail($sformatf("slice 2: %0d cells taken and %0d stored cells not seen after block 2, expected 360 and 0",
+                     bicm_accepted[2], expected_queue[2].size()));
+    if (dummies_through[2][1] != 0 || cells_checked[2] != stored || dummies_through[2][2] != 3 * positions - stored)
+      fail($sformatf("slice 2: blocks 0 to 2 hold %0d cells and %0d dummies, %0d of them in block 2; expected %0d dummies in block 2 alone",
+                     cells_checked[2], dummies_seen[2], dummies_through[2][2] - dummies_through[2][1], 3 * positions - stored));
+    $display("[%0d] slice 2 block 2: the third frame's last %0d cells and %0d dummies", cycle, stored - 2 * positions,
+             3 * positions - stored);
+
+    // dummies alone from block 3 on
+    expect_dummy_count_ahead(2);
+    wait_data_symbols_watching(24, 2);
+    if (failed) return;
+    if (dummies_seen[2] != 6 * positions - stored)
+      fail($sformatf("slice 2: %0d dummies in blocks 0 to 5, expected %0d", dummies_seen[2], 6 * positions - stored));
+    for (int s = 0; s < 4; s++) begin
+      if (s == 2) expect_slice_errors(s);
+      else expect_slice_counters(s);
+    end
+    expect_blocks(6);
+  endtask
+
+  // slice 3 on 120 carriers takes two FECFrames, of PLP 3 and PLP 5, and then none, before its block 0 is full
+  task automatic test_stop_before_first();
+    int stored;
+    int positions;
+    stored = 2 * HEADER_CELLS + 85 + 33;
+    positions = 4 * 120;
+    build_pilot_map(0);
+    plan_default_plps();
+    stage_end[3] = 2663;
+    plan_plps(3, 3, 3, 900, 85, 5, 5, 1500, 33);
+    frame_symbols = 4;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, s == 3 ? 120 : 840);
+    if (stage_columns[3] != 120 || stage_cells[3][0] != 120) fail("bench plan: slice 3 is not 120 carriers wide");
+    stop_at[3] = stored;
+    bound_check = 0;
+    watchdog_cycles = 120000;
+    bring_up(1);
+
+    // block 0 takes every stored cell and dummies
+    wait_data_symbols_watching(4, 3);
+    if (failed) return;
+    if (bicm_accepted[3] != 85 + 33 || expected_queue[3].size() != 0)
+      fail($sformatf("slice 3: %0d cells taken and %0d stored cells not seen after block 0, expected %0d and 0",
+                     bicm_accepted[3], expected_queue[3].size(), 85 + 33));
+    if (cells_checked[3] != stored || dummies_through[3][0] != positions - stored)
+      fail($sformatf("slice 3: block 0 holds %0d cells and %0d dummies, expected %0d and %0d", cells_checked[3], dummies_seen[3],
+                     stored, positions - stored));
+    $display("[%0d] slice 3 block 0: both frames' %0d stored cells and %0d dummies", cycle, stored, positions - stored);
+
+    // dummies alone from block 1 on
+    expect_dummy_count_ahead(3);
+    wait_data_symbols_watching(16, 3);
+    if (failed) return;
+    if (dummies_seen[3] != 4 * positions - stored)
+      fail($sformatf("slice 3: %0d dummies in blocks 0 to 3, expected %0d", dummies_seen[3], 4 * positions - stored));
+    for (int s = 0; s < 4; s++) begin
+      if (s == 3) expect_slice_errors(s);
+      else expect_slice_counters(s);
+    end
+    expect_blocks(4);
   endtask
 
   task automatic test_regs();
@@ -2837,10 +3151,13 @@ module nfb_tb;
       "stalls": test_stalls();
       "reset_clk": test_reset_clk();
       "reset_reg": test_reset_reg();
+      "reset_read_ack": test_reset_read_ack();
       "regs": test_regs();
       "reconfig": test_reconfig();
       "starve": test_starve();
       "drain": test_drain();
+      "stop_after_first": test_stop_after_first();
+      "stop_before_first": test_stop_before_first();
       "preamble": test_preamble();
       "ti_blocks_840": test_ti_blocks(0);
       "ti_blocks_small": test_ti_blocks(1);

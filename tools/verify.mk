@@ -72,8 +72,12 @@ scan-shift:
 
 # Directed runs of the top's bench in the simulator, one case a run: the
 # cases of STATUS[3] STALL_SEEN and the revision, which sign-off's bench
-# check runs together as +test=stall_seen
-DIRECTED_RUNS ?= stall_seen_hold stall_seen_clear stall_seen_clear_stall stall_seen_other_access revision
+# check runs together as +test=stall_seen, and the cases that sign-off's
+# bench has no room for: a BICM stream that stops between frames after the
+# first TI block and before it, and rst_n between a read's done and its
+# acknowledge
+DIRECTED_RUNS ?= stall_seen_hold stall_seen_clear stall_seen_clear_stall stall_seen_other_access revision \
+  stop_after_first stop_before_first reset_read_ack
 DIRECTED := $(VERIFY)/directed
 top_bench_files = $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v \
   tb/models/sg13g2_tielo.v tb/nfb_tb_pkg.sv tb/nfb_tb.sv
@@ -124,6 +128,28 @@ directed:
 	  passed=$$((passed + 1)); echo "pass  mbist_fault: $$(grep -m1 '^MBIST FAULT PASS' $(DIRECTED)/mbist_fault.log)"; else \
 	  failed=$$((failed + 1)); echo "FAIL  mbist_fault: $$(grep -m1 -E 'MBIST FAULT FAIL|MISS|SRAM RULE|rror|differs' $(DIRECTED)/mbist_fault.log)"; fi; \
 	echo "directed runs in $(DIRECTED)"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The stream-stop and reset-acknowledge runs on release 1.7.1's RTL, which
+# has both defects that they were written for: each must end in BENCH FAIL
+DEFECT_RUNS := stop_after_first stop_before_first reset_read_ack
+DEFECT_COMMIT := 461f705
+DEFECTS := $(VERIFY)/directed-defects
+defect_command = poppy sim +define+FUNCTIONAL -I$(DEFECTS)/rtl/common -f $(DEFECTS)/files.f \
+  --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=$(1)
+
+.PHONY: directed-defects
+directed-defects:
+	@rm -rf $(DEFECTS) && mkdir -p $(DEFECTS)/rtl
+	@git archive $(DEFECT_COMMIT) rtl | tar -x -C $(DEFECTS)/rtl --strip-components=1
+	@printf '%s\n' $(patsubst rtl/%,$(DEFECTS)/rtl/%,$(top_bench_files)) > $(DEFECTS)/files.f
+	@echo "directed-defects: the bench on the RTL of $(DEFECT_COMMIT), each run must fail"
+	@passed=0; failed=0; for run in $(DEFECT_RUNS); do \
+	  timeout 300 $(call defect_command,$$run) > $(DEFECTS)/$$run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $(DEFECTS)/$$run.log && ! grep -q '^BENCH PASS' $(DEFECTS)/$$run.log; then \
+	    passed=$$((passed + 1)); echo "pass  $$run failed as planned: $$(grep -m1 '^BENCH FAIL' $(DEFECTS)/$$run.log | cut -c1-160)"; else \
+	    failed=$$((failed + 1)); echo "FAIL  $$run did not end in BENCH FAIL: $$(tail -1 $(DEFECTS)/$$run.log | cut -c1-160)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The stall-cycle run on the final netlist of a top, BLOCK=nfb_top or
 # nfb_top_nw, with the partition's final netlist linked in. An RTL run first

@@ -62,7 +62,16 @@ run                           result   case
                                        (stuck bits, transitions, aliased rows,
                                        mask bits stuck at 0 and 1) reported with
                                        their macro, row and element (MT-3)
+``stop_after_first``          passed   a BICM stream stopped between frames
+                                       after the first TI block (RD-1)
+``stop_before_first``         passed   the same before the first block (RD-1)
+``reset_read_ack``            passed   ``rst_n`` at each of 48 ``clk`` edges of
+                                       a held read (RD-2)
 ============================= ======== ============================================
+
+The last three failed on release 1.7.1's RTL and pass on release 1.8's;
+``make directed-defects`` runs them on 1.7.1's RTL in CI and must see each
+fail.
 
 Release 1.7 adds the memory test's checks inside existing runs, since the
 bench is at the tool's limit of twelve: a good-memory test of all five
@@ -700,3 +709,30 @@ assertion that its credits never exceed 11.
        0x155, in an up element and in the mask element, on every macro of
        the slices and the top (``regs``, ``preamble``, ``starve``).
      - passed in the bench check of every level
+   * - RD-1
+     - high
+     - Found in release 1.7.1. A BICM stream that stops between FECFrames
+       stops every slice: with the TI read stream idle, dummies were asked
+       only up to 64 positions before the block's end, and none before block
+       0 was complete. With slice 2 at N = 40 and three frames of 120 cells,
+       output blocks 0 and 1 go out and then nothing, and 88 cells stay in
+       block 2.
+     - While the read stream is idle, and in block 0, dummies are asked for
+       as long as the block's remaining positions exceed the cells on their
+       way, from the stream's first cell after reset.
+     - ``stop_after_first`` and ``stop_before_first``; model tests of a
+       stream that stops; ``starve`` and ``drain`` unchanged.
+     - passed; both failed on 1.7.1's RTL
+   * - RD-2
+     - high
+     - Found in release 1.7.1. A read whose done level is in the ``reg_clk``
+       synchronizer when ``rst_n`` falls is acknowledged in reset with
+       ``reg_rdata`` = 0, which ``rst_n`` had cleared, and the host never
+       asks again.
+     - A reset synchronizer in ``reg_clk``, asserted by either reset, clears
+       the done synchronizer, ``reg_ack`` and ``reg_rdata``. No request is
+       taken in ``reg_rst_n``, and an access whose request fell before it
+       finished ends without a done level.
+     - ``reset_read_ack``; ``reset_clk`` and ``reset_reg`` unchanged;
+       sign-off's crossing check on both tops.
+     - passed; ``reset_read_ack`` failed on 1.7.1's RTL at 30 of 48 points

@@ -647,8 +647,9 @@ Dummy cells are inserted only when all of these hold:
   cells that have left the packetizer and are not yet written (at most three).
 
 A block that the stream leaves short between frames is therefore completed
-with dummies. The request is registered and counts fill positions, so a few
-dummies can follow the block's last position into the next block.
+with dummies. The request is registered, so one more dummy can go in after
+the lag has fallen to 64. It also counts fill positions, so a few dummies can
+follow the block's last position into the next block.
 
 No dummy cell is inserted while the TI write stream waits for the old block to
 drain after an N change (see Commit). Dummy cells are inserted again, under
@@ -657,7 +658,9 @@ for dummies is registered, so a dummy that was asked for in the last cycles
 before the new block's first cell reached the write stream can still follow
 that cell during the drain. No dummy is asked for once the drain has begun.
 
-At most one dummy is inserted a cycle, and ``DUMMY_COUNT`` counts them. If BICM
+At most one dummy is inserted a cycle, and ``DUMMY_COUNT`` counts them as they
+are inserted, so while a stream is stopped it includes dummies of blocks that
+have not yet been output. If BICM
 pauses inside a frame, nothing is inserted. The partition then waits, and
 ``slice_ready`` stays 0 once the prepared symbols are used up.
 

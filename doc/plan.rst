@@ -1505,9 +1505,26 @@ only its pins show: inputs held through the reset release, more than 8,192
 short symbols counted exactly, and the configuration read and response
 timing.
 
-Since release 1.3 the testbench is locked as 1.2 has it. A change that must
-keep the function at the ports, as the power measures must, is held to
-release 1.2's RTL by ``make port-compare``: it records every input and output
-of the top and of each partition at every clock edge of every run of both
-testbenches, on the current RTL and on 1.2's from the repository's history,
-and compares them from the first reset on.
+Sign-off's bench check takes at most twelve runs, so three cases of release
+1.8 run as directed runs of the same testbench (``make directed``):
+
+===================== ==================================================
+run                   what it shows
+===================== ==================================================
+``stop_after_first``  a BICM stream that stops between frames after the
+                      first TI block: dummies complete its block, whose
+                      cells come out, and the output goes on
+``stop_before_first`` the same before block 0 is complete
+``reset_read_ack``    ``rst_n`` at each of 48 ``clk`` edges of a held
+                      read of ``ID``: no acknowledge in reset, and the ID
+                      after the release
+===================== ==================================================
+
+A change that must keep the function at the ports, as the power measures
+must, is held to an earlier release's RTL by ``make port-compare``: it
+records every input and output of the top and of each partition at every
+clock edge of every run of that release's testbenches, on the current RTL
+and on the earlier one from the repository's history, and compares them from
+the first reset on. Release 1.6.1 is the reference, and ``reset_clk`` is left
+out since 1.8, whose register port acknowledges a read held through
+``rst_n`` up to two ``reg_clk`` cycles later.

@@ -137,15 +137,3 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $short_ends] || [llength
   detailed_route -output_drc $reports/drc_eco.rpt -bottom_routing_layer Metal1 -top_routing_layer $highest -verbose 0
   dict set stage_figures router_violations [detailed_route_num_drvs]
 }
-
-# Route again from the wires while markers are left, at most twice. The
-# router stops after its rounds with a knot it could not open, and a further
-# call goes on from those wires: on the derivative from the mended RTL, two
-# crossing nets of u_slice0 met on TopMetal1 at the foot of the arm.
-set further_routes 0
-while {[detailed_route_num_drvs] > 0 && $further_routes < 2} {
-  incr further_routes
-  detailed_route -output_drc $reports/drc_further.rpt -bottom_routing_layer Metal1 -top_routing_layer $highest -verbose 0
-  dict set stage_figures router_violations [detailed_route_num_drvs]
-  dict set stage_figures further_routes $further_routes
-}

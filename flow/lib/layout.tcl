@@ -690,12 +690,30 @@ proc unbuffer_leg {iterm} {
     set net $feed
   }
 
-  # Take the longest run with an even number of inverters
+  # A leg that reaches its port loses the longest run with an even number of
+  # inverters; any other leg loses its buffers and adjacent inverter pairs
+  # from the pin on, as the spread's nets always have
+  set root [lindex $chain end 1]
+  set to_port [expr {[llength $chain] && ([llength [$root getBTerms]] || [reaches_port $root])}]
   set count 0
-  set inverters 0
-  for {set index 0} {$index < [llength $chain]} {incr index} {
-    incr inverters [lindex $chain $index 2]
-    if {$inverters % 2 == 0} { set count [expr {$index + 1}] }
+  if {$to_port} {
+    set inverters 0
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      incr inverters [lindex $chain $index 2]
+      if {$inverters % 2 == 0} { set count [expr {$index + 1}] }
+    }
+  } else {
+    set index 0
+    while {$index < [llength $chain]} {
+      if {![lindex $chain $index 2]} {
+        incr index
+      } elseif {$index + 1 < [llength $chain] && [lindex $chain [expr {$index + 1}] 2]} {
+        incr index 2
+      } else {
+        break
+      }
+      set count $index
+    }
   }
   if {!$count} { return 0 }
   set feed [lindex $chain [expr {$count - 1}] 1]

@@ -4,79 +4,79 @@ nfb_slice,bench_mbist_end_ns,88654
 nfb_slice,bench_mbist_start_ns,6414
 nfb_slice,bench_request_latency,8
 nfb_slice,bench_symbol_cycles,1712
-nfb_slice,cell_area_um2,360750
+nfb_slice,cell_area_um2,360227
 nfb_slice,core_area_um2,887634
 nfb_slice,die_area_um2,1.17012e+06
 nfb_slice,excepted_endpoints,5837
 nfb_slice,exceptions,8
-nfb_slice,hold_slack_ns,0.109322
+nfb_slice,hold_slack_ns,0.104146
 nfb_slice,max_delays_ns,16.867
 nfb_slice,period_ns,6.667
-nfb_slice,power_mw,8.4208
-nfb_slice,setup_slack_ns,0.513776
-nfb_slice,symbol_energy_nj,96.1142
+nfb_slice,power_mw,8.38695
+nfb_slice,setup_slack_ns,0.466206
+nfb_slice,symbol_energy_nj,95.7278
 nfb_slice,synth_cells,14269
 nfb_slice,timed_endpoints,24972
-nfb_slice,wire_length_um,1.06931e+06
+nfb_slice,wire_length_um,1.05838e+06
 nfb_slice_130,bench_lanes,2
 nfb_slice_130,bench_mbist_end_ns,88654
 nfb_slice_130,bench_mbist_start_ns,6414
 nfb_slice_130,bench_request_latency,8
 nfb_slice_130,bench_symbol_cycles,1712
-nfb_slice_130,cell_area_um2,360750
+nfb_slice_130,cell_area_um2,360227
 nfb_slice_130,core_area_um2,887634
 nfb_slice_130,die_area_um2,1.17012e+06
 nfb_slice_130,excepted_endpoints,5837
 nfb_slice_130,exceptions,8
-nfb_slice_130,hold_slack_ns,0.109322
+nfb_slice_130,hold_slack_ns,0.104146
 nfb_slice_130,max_delays_ns,17.892
 nfb_slice_130,period_ns,7.692
-nfb_slice_130,power_mw,7.60935
-nfb_slice_130,setup_slack_ns,0.513776
-nfb_slice_130,symbol_energy_nj,100.205
+nfb_slice_130,power_mw,7.57915
+nfb_slice_130,setup_slack_ns,0.466204
+nfb_slice_130,symbol_energy_nj,99.8076
 nfb_slice_130,synth_cells,14269
 nfb_slice_130,timed_endpoints,24972
-nfb_slice_130,wire_length_um,1.06931e+06
+nfb_slice_130,wire_length_um,1.05838e+06
 nfb_top,bench_lanes,2
 nfb_top,bench_mbist_end_ns,88654
 nfb_top,bench_mbist_start_ns,6414
 nfb_top,bench_request_latency,8
 nfb_top,bench_symbol_cycles,1712
-nfb_top,cell_area_um2,358217
+nfb_top,cell_area_um2,360060
 nfb_top,core_area_um2,8.69287e+06
 nfb_top,die_area_um2,8.74032e+06
-nfb_top,excepted_endpoints,4603
+nfb_top,excepted_endpoints,4625
 nfb_top,exceptions,19
-nfb_top,hold_slack_ns,0.056512
+nfb_top,hold_slack_ns,0.051168
 nfb_top,max_delays_ns,25.501
 nfb_top,period_ns,6.667
-nfb_top,power_mw,45.5596
-nfb_top,setup_slack_ns,0.448734
-nfb_top,symbol_energy_nj,520.013
+nfb_top,power_mw,45.1944
+nfb_top,setup_slack_ns,0.403448
+nfb_top,symbol_energy_nj,515.845
 nfb_top,symbol_overhead_cycles,8
-nfb_top,synth_cells,11603
-nfb_top,timed_endpoints,17559
-nfb_top,wire_length_um,2.03597e+06
+nfb_top,synth_cells,11574
+nfb_top,timed_endpoints,17581
+nfb_top,wire_length_um,2.01334e+06
 nfb_top_130,bench_lanes,2
 nfb_top_130,bench_mbist_end_ns,88654
 nfb_top_130,bench_mbist_start_ns,6414
 nfb_top_130,bench_request_latency,8
 nfb_top_130,bench_symbol_cycles,1712
-nfb_top_130,cell_area_um2,358217
+nfb_top_130,cell_area_um2,360060
 nfb_top_130,core_area_um2,8.69287e+06
 nfb_top_130,die_area_um2,8.74032e+06
-nfb_top_130,excepted_endpoints,4603
+nfb_top_130,excepted_endpoints,4625
 nfb_top_130,exceptions,19
-nfb_top_130,hold_slack_ns,0.056512
+nfb_top_130,hold_slack_ns,0.051168
 nfb_top_130,max_delays_ns,28.576
 nfb_top_130,period_ns,7.692
-nfb_top_130,power_mw,41.1519
-nfb_top_130,setup_slack_ns,1.47374
-nfb_top_130,symbol_energy_nj,541.918
+nfb_top_130,power_mw,40.8406
+nfb_top_130,setup_slack_ns,1.42845
+nfb_top_130,symbol_energy_nj,537.818
 nfb_top_130,symbol_overhead_cycles,8
-nfb_top_130,synth_cells,11603
-nfb_top_130,timed_endpoints,17559
-nfb_top_130,wire_length_um,2.03597e+06
+nfb_top_130,synth_cells,11574
+nfb_top_130,timed_endpoints,17581
+nfb_top_130,wire_length_um,2.01334e+06
 nfb_top_eco,bench_lanes,2
 nfb_top_eco,bench_request_latency,8
 nfb_top_eco,bench_symbol_cycles,1712
@@ -99,38 +99,38 @@ nfb_top_nw,bench_mbist_end_ns,88654
 nfb_top_nw,bench_mbist_start_ns,6414
 nfb_top_nw,bench_request_latency,8
 nfb_top_nw,bench_symbol_cycles,1712
-nfb_top_nw,cell_area_um2,368105
+nfb_top_nw,cell_area_um2,372215
 nfb_top_nw,core_area_um2,8.66877e+06
 nfb_top_nw,die_area_um2,8.70049e+06
-nfb_top_nw,excepted_endpoints,4603
+nfb_top_nw,excepted_endpoints,4625
 nfb_top_nw,exceptions,19
-nfb_top_nw,hold_slack_ns,0.055384
+nfb_top_nw,hold_slack_ns,0.0527
 nfb_top_nw,max_delays_ns,25.501
 nfb_top_nw,period_ns,6.667
-nfb_top_nw,power_mw,44.6388
-nfb_top_nw,setup_slack_ns,0.190675
-nfb_top_nw,symbol_energy_nj,509.503
+nfb_top_nw,power_mw,45.1252
+nfb_top_nw,setup_slack_ns,0.485528
+nfb_top_nw,symbol_energy_nj,515.055
 nfb_top_nw,symbol_overhead_cycles,8
-nfb_top_nw,synth_cells,11603
-nfb_top_nw,timed_endpoints,17559
-nfb_top_nw,wire_length_um,2.31417e+06
+nfb_top_nw,synth_cells,11574
+nfb_top_nw,timed_endpoints,17581
+nfb_top_nw,wire_length_um,2.3265e+06
 nfb_top_nw_130,bench_lanes,2
 nfb_top_nw_130,bench_mbist_end_ns,88654
 nfb_top_nw_130,bench_mbist_start_ns,6414
 nfb_top_nw_130,bench_request_latency,8
 nfb_top_nw_130,bench_symbol_cycles,1712
-nfb_top_nw_130,cell_area_um2,368105
+nfb_top_nw_130,cell_area_um2,372215
 nfb_top_nw_130,core_area_um2,8.66877e+06
 nfb_top_nw_130,die_area_um2,8.70049e+06
-nfb_top_nw_130,excepted_endpoints,4603
+nfb_top_nw_130,excepted_endpoints,4625
 nfb_top_nw_130,exceptions,19
-nfb_top_nw_130,hold_slack_ns,0.055384
+nfb_top_nw_130,hold_slack_ns,0.0527
 nfb_top_nw_130,max_delays_ns,28.576
 nfb_top_nw_130,period_ns,7.692
-nfb_top_nw_130,power_mw,40.3746
-nfb_top_nw_130,setup_slack_ns,1.21568
-nfb_top_nw_130,symbol_energy_nj,531.681
+nfb_top_nw_130,power_mw,40.7916
+nfb_top_nw_130,setup_slack_ns,1.51053
+nfb_top_nw_130,symbol_energy_nj,537.173
 nfb_top_nw_130,symbol_overhead_cycles,8
-nfb_top_nw_130,synth_cells,11603
-nfb_top_nw_130,timed_endpoints,17559
-nfb_top_nw_130,wire_length_um,2.31417e+06
+nfb_top_nw_130,synth_cells,11574
+nfb_top_nw_130,timed_endpoints,17581
+nfb_top_nw_130,wire_length_um,2.3265e+06

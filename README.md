@@ -25,47 +25,46 @@ backgrounds and a rotating mask element over all 23 SRAMs in 11,268 cycles
 (`doc/interface.rst`, section Memory test; `doc/integration.rst`, section
 Memory test, for test engineers).
 
-**Release 1.7.1** is commit `461f705`: release 1.7 (`8d6e35f`) with the
-preamble builder's proof against release 1.4 mended, which had failed in CI
-on 1.7; its RTL, constraints, flow and sign-off configurations are 1.7's.
-From a clean clone of `461f705`, `make signoff RELEASE=1` built the
-partition, `nfb_top` and `nfb_top_nw` in 82 minutes. Sign-off gave SIGNOFF
-PASS with the release bars at all three levels at 6.667 ns, goals included,
-and again with each level's 130 MHz configuration; the memory-test power
-and drop runs passed at every level, and the project's own checks passed
-all 34 (runs/release-1.7.1). Each level's sign-off report equals 1.7's
-field by field but for paths and the bench's wall time, and the base-layer
-digests are equal, so the figures below, from run release-1.7 (`8d6e35f`),
-hold for 1.7.1. CI from a clean clone of `461f705` passed 53 of 53. Records,
-notes and this README are in the commits after it; those commits also
-change the enable proofs' harness (runs/verify-05), which `make signoff`
-does not read.
+**Release 1.8** is commit `75ea08c`. It mends two defects of release
+1.7.1's RTL (review rows RD-1 and RD-2, runs/release-1.8): a BICM stream
+that stopped between FECFrames stopped every slice for good, and a register
+read that met the assertion of `rst_n` could be acknowledged in reset with
+`reg_rdata` = 0. The partition, `nfb_top` and `nfb_top_nw` are built again
+from the mended RTL in one pass, with no ECO or metal-only patch. Each
+level and grade passed a whole sign-off run on these layouts, which recorded
+its figures (`signoff run --record`, runs/signoff.csv): SIGNOFF PASS for
+`nfb_slice` (+0.466 ns setup, +0.104 ns hold, 8.387 mW), `nfb_top`
+(+0.403, +0.051, 45.194 mW) and `nfb_top_nw` (+0.486, +0.053,
+45.125 mW), and for each level's 130 MHz configuration. The release run,
+`make signoff RELEASE=1` from a clean clone of `75ea08c`, had not finished
+when this README was written, so the results table below still shows
+release 1.7's figures.
 
-What 1.7 brought:
+What 1.8 brought:
 
-- The memory test (runs/mbist-01, mbist-02, release-1.7): the controller
-  `nfb_mbist` as `u_mbist` in the partition and in the top, the SRAM
-  wrappers with the BIST port, the macros' select rule as an assertion in
-  each wrapper, the start refused after traffic, fail injection by macro,
-  bit, row and element, and the test window's lock-out of the ports.
-  `ID` is 0x4E464203 (revision 0x03) and the slice ID 0x5C02.
-- The testbench tests it inside its twelve runs, and a directed run plants
-  faults in the SRAM model (`make directed`, and on both tops' final
-  netlists). The reference model gives every test's status, cycle count and
-  first failure.
-- Outlines derived again from 1.7's netlists (review row MT-1): the
-  partition 1,300 x 900.09 um, `nfb_top` 3,980 x 2,196.06 um, `nfb_top_nw`
-  2,640 x 3,295.64 um. The derivative's starting utilization, listed in
-  1.6.1, is met at 61.7%.
-- Each level has a memory-test sign-off configuration
-  (`signoff/LEVEL_mbist.toml`) whose workload is the test, for its power and
-  static drop.
-- Flow fixes that 1.7's layouts needed: both clock pins of every SRAM on the
-  SRAM branch, the partition's port nets held to their buffers, the top's
-  constant nets tied again in groups, and the ECO's port hold margin kept to
-  ports captured on `clk`.
-- `make port-compare` compares every port at every edge with release
-  1.6.1's RTL on 1.6.1's benches, the IDs aside.
+- The TI writer completes with dummies a block that a stream leaves short
+  between frames: while the TI read stream is idle, and in block 0, it asks
+  for dummies as long as the block's remaining positions exceed the cells on
+  their way, from the stream's first cell after reset.
+- A reset synchronizer in `reg_clk`, asserted by `rst_n` or `reg_rst_n`,
+  clears the register port's done synchronizer, `reg_ack` and `reg_rdata`;
+  no request is taken in `reg_rst_n`, and an access whose request fell
+  before it finished is not acknowledged.
+- Three directed runs of the testbench, `stop_after_first`,
+  `stop_before_first` and `reset_read_ack`, which fail on 1.7.1's RTL
+  (`make directed-defects`, in CI) and pass on 1.8's. Sign-off's bench
+  check is at its limit of twelve runs, so they are not among its runs.
+- *Nitratine-FB interface*: the dummy rule, the register port in reset,
+  and procedures that lose no cell for a pilot change in traffic and for a
+  commit after a slice was disabled; the read-back of FRAME_SYMBOLS and
+  L1_CELLS, when UNDERRUNS counts, each data cell's own PLP and when
+  `bicm_l1_ready` rises again are stated.
+- The derivative's placement takes every placement buffer and inverter off
+  a crossing leg up to the longest run with an even count of inverters, so
+  that a scan leg reaches its port straight (runs/release-1.8).
+
+Release 1.7 added the memory test of all 23 SRAMs (runs/release-1.7); 1.7.1
+mended its CI proof of the preamble builder (runs/release-1.7.1).
 
 ### Building each product
 
@@ -102,8 +101,8 @@ tops count each partition at its memory-test power
 (`make mbist-partition-power`).
 
 Earlier releases are built from their own commits: check one out in a clean
-clone and run `make signoff RELEASE=1`. Release 1.7 is `8d6e35f`, 1.6.1 is `5e4d3bf`, 1.6 is
-`d5e6c4d`, 1.5 is `ccd2b64`, 1.4 is
+clone and run `make signoff RELEASE=1`. Release 1.7.1 is `461f705`, 1.7 is
+`8d6e35f`, 1.6.1 is `5e4d3bf`, 1.6 is `d5e6c4d`, 1.5 is `ccd2b64`, 1.4 is
 `fe4fb81`, 1.3 is `8733ed3`, 1.2 is `d911020` (release 1.1 with `STATUS[3]`
 STALL_SEEN and revision 0x02 made on metal, runs/eco-1.2; its make file
 rebuilds 1.1 from history first), 1.1 is `bc0be4e` and 1.0 is `8bfaf72`.
@@ -114,13 +113,14 @@ on `bc0be4e` and `8bfaf72`, whose benches came before the lock; the rest of
 their sign-off is unchanged. No tag is kept; releases are named by their
 commits.
 
-Release 1.7 keeps in both tops what 1.1 to 1.6.1 brought: spare cells at about
+Release 1.8 keeps in both tops what 1.1 to 1.7.1 brought, the memory test
+included: spare cells at about
 2% of the cell area within 150 um of all logic, the revision ties (now at
 0x03, this base's revision),
 `reg_clk`'s pin buffer, the `clk` pin buffer, the core reset's tree, one set
 of Liberty files for the flow and sign-off, 21 scan chains that shift
 through the final netlists, the budget views, the 130 MHz configurations and
-base-layer digests in the hand-off. Release 1.7 is a new base, and the base
+base-layer digests in the hand-off. Release 1.8 is a new base, and the base
 of a metal-only change: the digests and the flow that made 1.2 are in
 `doc/integration.rst`, section Metal-only changes.
 
@@ -172,34 +172,25 @@ run with its `_130` configuration, and "memory test" each level's
 
 ## Closed and open
 
-Closed in releases 1.7 and 1.7.1:
+Closed in release 1.8:
 
-1. The memory test of all 23 SRAMs: specified (`doc/interface.rst`),
-   planned (`doc/plan.rst`, section Memory test), modelled, built and
-   tested. The sign-off bench runs a good-memory test of all five
-   controllers with its status and exact cycle count, refused starts after
-   traffic, the lock-out and the resets in mid-test, and fail injection on
-   every macro in up, down and mask elements. A directed run plants stuck
-   bits, transitions, aliased rows and mask bits stuck at 0 and 1 in the
-   SRAM model and finds each with its macro, row and element, on the RTL
-   and on both tops' final netlists; with the compare cut it fails.
-2. The review rows MT-1 to MT-5 (`doc/design_review.rst`).
-3. The outlines, derived again at 63% and 62% from 1.7's synthesis, with
-   the project's area goals following them (runs/mbist-01). The
-   derivative's starting utilization, open in 1.6.1, is met.
-4. The SRAM lead on both clock pins of every macro (runs/mbist-02) and the
-   bound on `A_BIST_EN`, one period less the lead, with its reason.
-5. The memory test's power and static drop at each level from its own
-   sign-off configuration, and from the counted-access pricing of the
-   SRAMs (runs/release-1.7).
-6. After 1.7 (release 1.7.1, no change to the RTL or the layouts): the
-   preamble builder's proof against release 1.4, which failed in CI on
-   `8d6e35f`, now compares 1.7's builder with the memory test idle and scan
-   off, each side with its own SRAM wrappers (2,883 signals proved), and
-   `preamble_equivalence_fault` sees it fail with the functional port held.
-   Release 1.3's enable proofs against 1.2 run again on 1.7 with the test
-   idle: all 15 units of `make enable-equivalence` and the partition's 7
-   units and 3 reader steps pass (runs/verify-05).
+1. RD-1: a BICM stream that stops between FECFrames, after the first TI
+   block or before it, no longer stops the output; dummies complete the
+   short block, its cells come out and the data symbols go on
+   (`stop_after_first`, `stop_before_first`, model tests).
+2. RD-2: no register access is acknowledged while `rst_n` is asserted; a
+   read held through it is performed after the release and returns the
+   register's value (`reset_read_ack`, 48 points). The crossing reason of
+   the read data is true as written, and the raw resets still reach only
+   reset synchronizers (sign-off's crossing check).
+3. The three runs fail on release 1.7.1's RTL (`make directed-defects`, a
+   CI check) and pass on 1.8's.
+4. *Nitratine-FB interface*: the pilot change in traffic and the commit
+   after a disabled slice as procedures that lose no cell, and the
+   read-back, counting and ready rules that a reader had to guess.
+5. The derivative's `scan_in[2]` leg to `u_slice0`, which placement had
+   sent round the strip's west end, runs straight below its pin (three
+   attempts, runs/release-1.8).
 
 Open, with figure and cause:
 
@@ -225,13 +216,22 @@ Open, with figure and cause:
 - The tops' trees give SRAM leads of 1.87 ns (`nfb_top`) and 1.83 ns
   (`nfb_top_nw`) against the plan's 1.8 ns at most; `A_BIST_EN`'s bound
   takes 2.5 ns in both tops.
-- Two steps of release 1.3's partition proof against 1.2 are not held on
-  1.7 (`make enable-equivalence-slice`: units 7 of 7, steps 3 of 5): the
-  slice memory's shell and box still have 1.6.1's ports, and the
-  partition's own step would have to leave the memory-test registers out of
-  the access stream, since a register write starts the test. Neither was
-  built, so `make enable-equivalence-slice-fault` fails too (runs/verify-05).
-  `make port-compare` stands for the partition against 1.6.1.
+- Release 1.3's enable proofs against 1.2 no longer hold for the two units
+  that 1.8 changed on purpose: on 1.8's RTL `make enable-equivalence`
+  passes 13 of 15 units, `nfb_ti_write` differs (RD-1) and `nfb_reg_port`
+  is refused for its new `answer_rst_n` port (RD-2). Two steps of the
+  partition's proof were already not held on 1.7 (the slice memory's shell
+  and box have 1.6.1's ports, and the partition's own step would have to
+  leave the memory-test registers out of the access stream), so
+  `make enable-equivalence-slice-fault` fails too (runs/verify-05).
+  `make port-compare` stands for the ports against 1.6.1, without
+  `reset_clk`.
+- The three runs of RD-1 and RD-2 are directed runs in the simulator only:
+  sign-off's bench takes at most twelve runs and its twelve are taken, so
+  they are not in sign-off's gate-level, coverage or mutant runs.
+- The testbench's block check takes every place that was never requested
+  as a stream cell; a dummy in such a place would put its reference out of
+  step. No run meets this.
 - The partition's enable proof rests on its stated assumptions
   (runs/verify-04); the top's spare check floor is 46 groups; the SRAM
   measures of the power plan (P5) are not built; the partition's 24
@@ -243,9 +243,19 @@ Open, with figure and cause:
 - Clock skew at slow is 0.203 ns at `nfb_top` and 0.272 ns at
   `nfb_top_nw` (1.6.1: 0.156 and 0.144 ns), within sign-off's clock check;
   the plan expected about 0.15 ns.
-- Mutant survivors: among them the controller's `compare_element >= 6`
-  turned to 7, which no port can show, since element 6 makes no read; the
-  others are in logic that 1.6.1 had.
+- Mutant survivors of 1.8's draws, listed by sign-off and not caught by a
+  better test yet. Partition: a header cell's PLP bit 0 held at 0 in the
+  packetizer (header cells are mapped without their PLP, so no port shows
+  it), the controller's `compare_element >= 6` turned to 7 (element 6 makes
+  no read), the FI writer's `active` held low after `write_start`, and the
+  TI reader's `fetch_valid` without reset. Top: a partition's reset
+  synchronizer's first flop held at 1, bit 0 of the TI reader's pending
+  position inverted, the pilot map's `granted` never set, the register
+  port's `done` set a cycle after the request whatever `access_done`
+  shows (every access ends before the done level crosses into the bench's
+  25 MHz `reg_clk`), an SRAM enable held high, and two lane-queue terms.
+  Both levels meet the draws' bars (partition 28 of 30 and 18 of 20, top
+  26 of 30 and 17 of 20).
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison rests some compare points on
   random cycles instead of a proof (runs/excerpts/release-1.7-*.txt).
@@ -259,7 +269,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 ```
 make test                             # the checks that CI runs
-make signoff RELEASE=1                # release 1.7 from a clean checkout, signed off with the release bars
+make signoff RELEASE=1                # release 1.8 from a clean checkout, signed off with the release bars
 make synth BLOCK=nfb_slice            # then floorplan place cts grt drt finish abstract
 make finish BLOCK=nfb_top             # the top from the RTL, from the partition's views
 make finish BLOCK=nfb_top_nw          # the second product, from nfb_top's netlist
@@ -267,12 +277,13 @@ make check-crossings BLOCK=nfb_top_nw STAGE=finish   # nets over each partition 
 make route-trial BLOCK=nfb_top_nw     # global and detailed routing trial of the placement
 make floorplan-faults BLOCK=nfb_top_nw STAGE=place  # the floorplan check on six deliberate faults
 make enable-equivalence-slice         # release 1.3's partition enables against 1.2 (two steps not held on 1.7, see Closed and open)
-make port-compare                     # every port, every edge of 1.6.1's bench runs, against 1.6.1's RTL
+make port-compare                     # every port, every edge of 1.6.1's bench runs but reset_clk, against 1.6.1's RTL
 make port-compare-fault               # the same on RTL whose BICM skid holds ready a cycle longer, which must fail
 make sram-counts                      # reads, writes and enabled cycles of every SRAM in the workload
 make sram-counts SRAM_COUNT_RUN=reset_reg SRAM_COUNT_WINDOW="mbist_start_ns mbist_end_ns" PERIOD=6.667
                                       # the same over the memory test's window
-make directed                         # the directed runs of STATUS[3], the revision and the SRAM faults
+make directed                         # the directed runs of STATUS[3], the revision, the SRAM faults, stopped streams and rst_n in a read
+make directed-defects                 # the stopped-stream and rst_n runs on 1.7.1's RTL, each of which must fail
 make directed-mbist-netlist BLOCK=nfb_top   # the SRAM-fault run on a top's final netlist (also nfb_top_nw)
 make directed-mbist-fault             # the SRAM-fault run on RTL whose read compare is cut, which must fail
 make directed-netlist BLOCK=nfb_top   # STATUS[3] with a stall in the clear's own cycle, on a top's final netlist (also nfb_top_nw)

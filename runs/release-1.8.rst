@@ -156,7 +156,9 @@ Release 1.3's enable proofs against 1.2, run on 1.8's RTL
 
 CI (``env HOME=<empty> CI=true bash .ci/run``) from a clean clone of
 ``fa7b241``, before the derivative's routing was mended, passed 53 of 54;
-``gate_nfb_top_nw`` failed on the one router marker of attempt 1 above.
+``gate_nfb_top_nw`` failed on the one router marker of attempt 1 above. From
+a clean clone of ``75ea08c`` it passed 54 of 54, ``directed_defects``
+included, in 52 minutes while the release run shared the machine.
 
 What the release does not cover
 -------------------------------

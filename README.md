@@ -320,10 +320,10 @@ passes only if the crossing check fails on a trial with both arms' nets over
 `u_slice2`. It also runs STATUS[3]'s stall-cycle run and the SRAM-fault run
 on both tops' netlists, with their faults on the RTL, and bad inputs of the
 budget view, the margin table and the port comparison. From a clean clone
-with an empty `HOME` it passed 53 of 53 on `461f705` in 22.5 minutes (two
-proof runs shared the machine) and 53 of 53 on `bc53864` in 20 minutes; on
-`8d6e35f` it had passed 51 of 52, with `preamble_equivalence` failing
-(runs/release-1.7.1).
+with an empty `HOME` it passed 54 of 54 on `75ea08c` (release 1.8) in 52
+minutes, with the release run sharing the machine; it adds
+`directed_defects`, which runs the stopped-stream and `rst_n` runs on
+1.7.1's RTL and passes only if each fails there (runs/release-1.8).
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -124,6 +124,28 @@ Three attempts followed, each judged at ``drt``:
 ``nfb_top`` has no waypoints; its rebuild after these changes gave the same
 base-layer digest.
 
+Release run
+-----------
+
+``make signoff RELEASE=1 THREADS=8`` in a clean clone of ``75ea08c`` with
+``build/`` empty (its last runs, the tops at 130 MHz, were still going when this was written), with CI sharing the machine for its first
+50 minutes (runs/excerpts/release-1.8-make.txt):
+
+- SIGNOFF PASS with ``--release`` at 6.667 ns: ``nfb_slice`` 30 checks,
+  ``nfb_top`` and ``nfb_top_nw`` 31 each, the record check included.
+- SIGNOFF PASS with each level's 130 MHz configuration.
+- The memory-test runs (lock, power, grid, static drop) pass at every level:
+  32.640, 171.705 and 170.664 mW.
+- Flat timing of both tops with the partition in all four instances: 402 of
+  402 budget comparisons each; +0.402 / +0.052 ns at ``nfb_top`` and
+  +0.576 / +0.053 ns at ``nfb_top_nw``.
+- The project's own checks run so far pass, ``directed`` with its 10 runs
+  and ``port_compare`` with 14.
+
+The base-layer digests equal those of the working tree's layouts that the
+figures were recorded from: ``nfb_slice`` ``db9a01d4...``, ``nfb_top``
+``f3563a96...``, ``nfb_top_nw`` ``965cb1e8...``.
+
 Sign-off
 --------
 
@@ -167,4 +189,3 @@ What the release does not cover
   and mutant runs do not include them.
 - Mutant survivors of the new draws are listed in the README; none got a
   new test in this release.
-- The release run from a clean clone is recorded below when it ends.

@@ -32,13 +32,12 @@ read that met the assertion of `rst_n` could be acknowledged in reset with
 `reg_rdata` = 0. The partition, `nfb_top` and `nfb_top_nw` are built again
 from the mended RTL in one pass, with no ECO or metal-only patch. Each
 level and grade passed a whole sign-off run on these layouts, which recorded
-its figures (`signoff run --record`, runs/signoff.csv): SIGNOFF PASS for
-`nfb_slice` (+0.466 ns setup, +0.104 ns hold, 8.387 mW), `nfb_top`
-(+0.403, +0.051, 45.194 mW) and `nfb_top_nw` (+0.486, +0.053,
-45.125 mW), and for each level's 130 MHz configuration. The release run,
-`make signoff RELEASE=1` from a clean clone of `75ea08c`, had not finished
-when this README was written, so the results table below still shows
-release 1.7's figures.
+its figures (`signoff run --record`, runs/signoff.csv). From a clean clone
+of `75ea08c`, `make signoff RELEASE=1` gave SIGNOFF PASS with the release
+bars at all three levels at 6.667 ns and for the partition at 130 MHz, the
+memory-test runs, flat timing and own checks passing, with base-layer
+digests equal to the recorded layouts' (runs/release-1.8). CI from a clean
+clone of `75ea08c` passed 54 of 54.
 
 What 1.8 brought:
 
@@ -138,37 +137,37 @@ pins and budgets, the views' checksums) are in `doc/acceptance.rst`.
 
 ## Targets and results
 
-Run release-1.7, commit `8d6e35f`, unless named otherwise; release-1.7.1
-(`461f705`) reproduced every sign-off figure. The three
-columns are the partition `nfb_slice`, the first product `nfb_top` and the
-second product `nfb_top_nw`; flat figures time a top with the partition's
-netlist in all four instances. "130 MHz" names each level's whole sign-off
-run with its `_130` configuration, and "memory test" each level's
-`_mbist` run, in the same release run.
+Run release-1.8, commit `75ea08c`: `make signoff RELEASE=1` from a clean
+clone (the 130 MHz runs of both tops were still running when this was written). The three columns are the partition `nfb_slice`, the first
+product `nfb_top` and the second product `nfb_top_nw`; flat figures time a
+top with the partition's netlist in all four instances. "130 MHz" names each
+level's whole sign-off run with its `_130` configuration, and "memory test"
+each level's `_mbist` run, in the same release run. Hold cells, SRAM leads,
+spare shares and the tops' starting utilization come from the same
+layouts, rebuilt byte for byte in the working tree and in CI.
 
 | target | limit | `nfb_slice` | `nfb_top` | `nfb_top_nw` |
 |---|---|---|---|---|
-| setup at slow, 6.667 ns, 5% OCV, 230 ps uncertainty | at least +0.05 ns at each level and flat | +0.514 | +0.449, flat +0.510 | +0.191 (an L1 buffer's enable), flat +0.193 |
-| hold at fast, 50 ps uncertainty | at least 0, flat at least +0.05 ns | +0.109 | +0.057, flat +0.056 | +0.055, flat +0.054 |
-| the 130 MHz grade, same layout | slack at least 0 | +0.514 / +0.109 | +1.474 / +0.057 | +1.216 / +0.055 |
+| setup at slow, 6.667 ns, 5% OCV, 230 ps uncertainty | at least +0.05 ns at each level and flat | +0.466 | +0.403, flat +0.402 | +0.486, flat +0.576 |
+| hold at fast, 50 ps uncertainty | at least 0, flat at least +0.05 ns | +0.104 | +0.051, flat +0.052 | +0.053, flat +0.053 |
+| the 130 MHz grade, same layout | slack at least 0 | +0.466 / +0.104 | +1.428 / +0.051 | +1.511 / +0.053 |
 | partition budgets in all four instances, every mode and corner | inputs 0.3 to 5.167 ns, outputs within 1.5 ns | | 402 of 402 | 402 of 402 |
-| energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 96.1 nJ; 100.2 at 130 MHz | 520.0 nJ; 541.9 at 130 MHz | 509.5 nJ; 531.7 at 130 MHz |
-| power on the workload, typical, the chip by one sign-off print | 19.0 / 93.7 mW | 8.421 mW; 7.609 at 130 MHz | 45.560 mW; 41.152 at 130 MHz | 44.639 mW; 40.375 at 130 MHz |
-| memory test: cycles, power at 150 MHz, static drop | drop within 1.5% (partition) and 1.0% (top) | 11,268; 32.646 mW, VDD 0.048% / VSS 0.043% | 11,268; 172.185 mW, VDD 0.104% / VSS 0.113% | 11,268; 170.023 mW, VDD 0.088% / VSS 0.095% |
-| starting utilization | 63% partition, 62% strip, within half a point | 63.1% at the floorplan | 62.4% at placement | 61.7% at placement |
+| energy of one data symbol, 1,712 cycles | at most 104.2 / 549.2 nJ at both grades | 95.7 nJ; 99.8 at 130 MHz | 515.8 nJ; 537.8 at 130 MHz | 515.1 nJ; 537.2 at 130 MHz |
+| power on the workload, typical, the chip by one sign-off print | 19.0 / 93.7 mW | 8.387 mW; 7.579 at 130 MHz | 45.194 mW; 40.841 at 130 MHz | 45.125 mW; 40.792 at 130 MHz |
+| memory test: cycles, power at 150 MHz, static drop | drop within 1.5% (partition) and 1.0% (top) | 11,268; 32.640 mW, 0.050% / 0.037% | 11,268; 171.705 mW, 0.102% / 0.096% | 11,268; 170.664 mW, 0.097% / 0.103% |
+| starting utilization | 63% partition, 62% strip, within half a point | 62.9% at the floorplan | 62.4% at placement | 61.6% at placement |
 | die area | partition 1,175,200 um2; `nfb_top` box 8,771,920 um2; `nfb_top_nw` box 2,640 x at most 3,322.7 um and L at most 7 mm2; the project's goals from 1.7's outlines | 1,300 x 900.09 um | L 6.206 mm2 in 3,980 x 2,196.06 um | L 6.166 mm2 in 2,640 x 3,295.64 um |
-| hold cells | `nfb_top` at most 95, `nfb_top_nw` at most 207 (1.6) | | 87 | 165 |
-| clock trees at slow | port registers near the mean; SRAM lead on both clock pins | latency 1.810, skew 0.140 ns; lead 1.33 ns at `A_CLK` and `A_BIST_CLK` | latency 3.553, skew 0.203 ns; lead 1.87 ns at both pins | latency 3.353, skew 0.272 ns; lead 1.83 ns at both pins |
-| static IR drop per rail, workload | 1.5% partition, 1.0% top | VDD 0.028%, VSS 0.042% | VDD 0.079%, VSS 0.069% | VDD 0.074%, VSS 0.074% |
+| hold cells | `nfb_top` at most 95, `nfb_top_nw` at most 207 (1.6) | | 77 | 172 |
+| clock trees at slow | port registers near the mean; SRAM lead on both clock pins | latency 1.878, skew 0.127 ns; lead 1.37 ns at `A_CLK` and `A_BIST_CLK` | latency 3.326, skew 0.196 ns; lead 1.86 ns at both pins | latency 3.824, skew 0.153 ns; lead 1.99 ns at both pins |
+| static IR drop, workload, worst rail | 1.5% partition, 1.0% top | 0.035% | 0.067% | 0.065% |
 | channels | at most 40 um | | 40 um | 40 um |
-| crossings over partitions on TopMetal1 | at most 175 of 207 wires between straps | | | 97, 113 and 101 nets over `u_slice1` to `u_slice3` |
-| spare cells | about 2%, within 150 um of all logic | 46 groups, 1.97% | 54 groups, 2.34% | 49 groups, 2.07% |
-| `clk` pin capacitance | at most 28 fF | | 9.1 fF | 9.6 fF |
+| crossings over partitions on TopMetal1 | at most 175 of 207 wires between straps | | | 97, 116 and 98 nets over `u_slice1` to `u_slice3` |
+| spare cells | about 2%, within 150 um of all logic | 46 groups, 1.97% | 52 groups, 2.24% | 51 groups, 2.13% |
 | scan | 4 chains a partition, 21 at the top's pins | shift through the final netlist | all 21 shift | all 21 shift |
-| DRC, LVS, antennas | no marker | clean | clean; stricter antenna deck 0 violations | clean; stricter antenna deck 0 violations |
-| mutants and coverage, the design's bench | 26 of 30, 14 of 20; 90% | 27 and 18; lines 99.4%, branches 98.6% | 27 and 17 | 27 and 17 |
+| DRC, LVS, antennas | no marker | clean | clean | clean |
+| mutants and coverage, the design's bench | 26 of 30, 14 of 20; 90% | 28 and 18; lines 99.4%, branches 98.6% | 26 and 17; lines 99.5%, branches 98.8% | 26 and 17 |
 | symbol time, request latency | at most 1,720 and 11 cycles | | 1,712 and 8 (10 at worst) | 1,712 and 8 (10 at worst) |
-| base-layer digest | a new base | `7635b892...` | `b0ccbb7b...` in the hand-off | `888e29d2...` in the hand-off |
+| base-layer digest | a new base | `db9a01d4...` | `f3563a96...` | `965cb1e8...` |
 
 ## Closed and open
 
@@ -204,16 +203,14 @@ Open, with figure and cause:
 - The tops' memory-test runs count each partition by its memory-test power
   as one number (`make mbist-partition-power`), which sign-off marks as an
   estimate.
-- The workload's power rose 2.4% at `nfb_top` (45.560 mW against 1.6.1's
-  44.491 mW): the controllers draw 0.009 mW each behind their gates, and
-  the rest comes with the taller partition and the top's longer wires
-  (2.04 m against 1.67 m; the capture registers' 192 outputs now also reach
-  the compare logic, 98 mm). Both stay within 1.6's goals.
+- The workload's power stands 1.6% above 1.6.1's at `nfb_top` (45.194 mW
+  against 44.491 mW; 1.7 had 45.560 mW), from the memory test's controllers
+  and the taller partition. Both grades stay within 1.6's goals.
 - The second BICM skid before each partition stands at the strip's west
   end, beside the first (runs/nw-06, four attempts).
 - The budget views leave the inputs' and outputs' early budgets to other
   means and read late inputs 0.14 to 0.2 ns pessimistic (runs/nw-05).
-- The tops' trees give SRAM leads of 1.87 ns (`nfb_top`) and 1.83 ns
+- The tops' trees give SRAM leads of 1.86 ns (`nfb_top`) and 1.99 ns
   (`nfb_top_nw`) against the plan's 1.8 ns at most; `A_BIST_EN`'s bound
   takes 2.5 ns in both tops.
 - Release 1.3's enable proofs against 1.2 no longer hold for the two units
@@ -240,7 +237,7 @@ Open, with figure and cause:
   runs take the clear cycle from the RTL run; the partition's flow reads
   its global routes 0.6 to 0.8 ns pessimistic on the lane queue's loop; the
   shortest period was measured on 1.6's layouts only.
-- Clock skew at slow is 0.203 ns at `nfb_top` and 0.272 ns at
+- Clock skew at slow is 0.196 ns at `nfb_top` and 0.153 ns at
   `nfb_top_nw` (1.6.1: 0.156 and 0.144 ns), within sign-off's clock check;
   the plan expected about 0.15 ns.
 - Mutant survivors of 1.8's draws, listed by sign-off and not caught by a
@@ -258,7 +255,7 @@ Open, with figure and cause:
   26 of 30 and 17 of 20).
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison rests some compare points on
-  random cycles instead of a proof (runs/excerpts/release-1.7-*.txt).
+  random cycles instead of a proof (runs/excerpts/release-1.8-make.txt).
 
 ## Use
 

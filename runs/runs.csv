@@ -71,3 +71,6 @@ mbist-02-bist-clock,2026-12-24,nfb_slice,signoff,0.492,0.000,0.116,0,0,759349
 release-1.7,2026-12-24,nfb_slice,signoff,0.514,0.000,0.109,0,0,759349
 release-1.7,2026-12-24,nfb_top,signoff,0.449,0.000,0.057,0,0,5359044
 release-1.7,2026-12-24,nfb_top_nw,signoff,0.191,0.000,0.055,0,0,5368932
+release-1.8,2026-12-25,nfb_slice,signoff,0.466,0.000,0.104,0,0,758827
+release-1.8,2026-12-25,nfb_top,signoff,0.403,0.000,0.051,0,0,5490836
+release-1.8,2026-12-25,nfb_top_nw,signoff,0.486,0.000,0.053,0,0,5502990

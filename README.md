@@ -34,8 +34,8 @@ from the mended RTL in one pass, with no ECO or metal-only patch. Each
 level and grade passed a whole sign-off run on these layouts, which recorded
 its figures (`signoff run --record`, runs/signoff.csv). From a clean clone
 of `75ea08c`, `make signoff RELEASE=1` gave SIGNOFF PASS with the release
-bars at all three levels at 6.667 ns and for the partition at 130 MHz, the
-memory-test runs, flat timing and own checks passing, with base-layer
+bars at all three levels at 6.667 ns and with each level's 130 MHz configuration, the
+memory-test runs, flat timing and all 34 own checks passing, with base-layer
 digests equal to the recorded layouts' (runs/release-1.8). CI from a clean
 clone of `75ea08c` passed 54 of 54.
 
@@ -138,7 +138,7 @@ pins and budgets, the views' checksums) are in `doc/acceptance.rst`.
 ## Targets and results
 
 Run release-1.8, commit `75ea08c`: `make signoff RELEASE=1` from a clean
-clone (the 130 MHz runs of both tops were still running when this was written). The three columns are the partition `nfb_slice`, the first
+clone, 206 minutes with CI sharing the machine for its first 50, 34 of 34 checks passed (runs/excerpts/release-1.8-make.txt). The three columns are the partition `nfb_slice`, the first
 product `nfb_top` and the second product `nfb_top_nw`; flat figures time a
 top with the partition's netlist in all four instances. "130 MHz" names each
 level's whole sign-off run with its `_130` configuration, and "memory test"

@@ -954,8 +954,9 @@ shadowed. Writing them has no other effect. They take effect at a named block,
 so that every partition and the top switch at the same output symbol although
 their BICM streams run apart:
 
-1. Read BLOCK_COUNT of every enabled slice and choose B at least 2 above the
-   largest.
+1. Read SYMBOL_COUNT and the BLOCK_COUNT of every enabled slice. Add D to the
+   count of a slice that was disabled for D output blocks, and choose B at
+   least 2 above the largest of these counts and of SYMBOL_COUNT / 4.
 2. Write the shadow registers, write B to the top's COMMIT_BLOCK and to every
    slice's, and write 1 to every COMMIT. A slice that was disabled for D output
    blocks (see Other outcomes) gets B - D instead.

@@ -2512,7 +2512,7 @@ module nfb_tb;
     if (stage_columns[2] != 40 || stage_cells[2][0] != 40) fail("bench plan: slice 2 is not 40 carriers wide");
     stop_at[2] = stored;
     bound_check = 0;
-    watchdog_cycles = 140000;
+    watchdog_cycles = cycle + 140000;
     bring_up(1);
 
     // block 2 takes the third frame's last cells and dummies
@@ -2555,7 +2555,7 @@ module nfb_tb;
     if (stage_columns[3] != 120 || stage_cells[3][0] != 120) fail("bench plan: slice 3 is not 120 carriers wide");
     stop_at[3] = stored;
     bound_check = 0;
-    watchdog_cycles = 120000;
+    watchdog_cycles = cycle + 120000;
     bring_up(1);
 
     // block 0 takes every stored cell and dummies
@@ -3069,6 +3069,19 @@ module nfb_tb;
     test_revision();
   endtask
 
+  // Sign-off's twelve runs are all taken, so three of them go on after rst_n with the cases that were added later
+  task automatic then_after_reset(string name);
+    if (failed) return;
+    restart_clk();
+    $display("[%0d] test %s", cycle, name);
+    case (name)
+      "reset_read_ack": test_reset_read_ack();
+      "stop_after_first": test_stop_after_first();
+      "stop_before_first": test_stop_before_first();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // main
 
   initial begin
@@ -3149,13 +3162,22 @@ module nfb_tb;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
-      "reset_clk": test_reset_clk();
+      "reset_clk": begin
+        test_reset_clk();
+        then_after_reset("reset_read_ack");
+      end
       "reset_reg": test_reset_reg();
       "reset_read_ack": test_reset_read_ack();
       "regs": test_regs();
       "reconfig": test_reconfig();
-      "starve": test_starve();
-      "drain": test_drain();
+      "starve": begin
+        test_starve();
+        then_after_reset("stop_before_first");
+      end
+      "drain": begin
+        test_drain();
+        then_after_reset("stop_after_first");
+      end
       "stop_after_first": test_stop_after_first();
       "stop_before_first": test_stop_before_first();
       "preamble": test_preamble();

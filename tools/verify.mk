@@ -72,10 +72,10 @@ scan-shift:
 
 # Directed runs of the top's bench in the simulator, one case a run: the
 # cases of STATUS[3] STALL_SEEN and the revision, which sign-off's bench
-# check runs together as +test=stall_seen, and the cases that sign-off's
-# bench has no room for: a BICM stream that stops between frames after the
-# first TI block and before it, and rst_n between a read's done and its
-# acknowledge
+# check runs together as +test=stall_seen, and the cases that its runs
+# reset_clk, starve and drain carry after a reset of their own: a BICM stream
+# that stops between frames after the first TI block and before it, and
+# rst_n between a read's done and its acknowledge
 DIRECTED_RUNS ?= stall_seen_hold stall_seen_clear stall_seen_clear_stall stall_seen_other_access revision \
   stop_after_first stop_before_first reset_read_ack
 DIRECTED := $(VERIFY)/directed
@@ -130,8 +130,9 @@ directed:
 	echo "directed runs in $(DIRECTED)"; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The stream-stop and reset-acknowledge runs on release 1.7.1's RTL, which
-# has both defects that they were written for: each must end in BENCH FAIL
-DEFECT_RUNS := stop_after_first stop_before_first reset_read_ack
+# has both defects that they were written for, alone and as the sign-off runs
+# that carry them after a reset: each must end in BENCH FAIL
+DEFECT_RUNS := stop_after_first stop_before_first reset_read_ack reset_clk starve drain
 DEFECT_COMMIT := 461f705
 DEFECTS := $(VERIFY)/directed-defects
 defect_command = poppy sim +define+FUNCTIONAL -I$(DEFECTS)/rtl/common -f $(DEFECTS)/files.f \

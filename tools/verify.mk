@@ -466,7 +466,24 @@ enable_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 enable_old_rtl = git archive $(release_commit) rtl | tar -x -C $(1) --strip-components=1 \
   && sed -i "s/^    \.A_BIST_CLK  (1'b0),$$/    .A_BIST_CLK  (clk),/" $(1)/common/nfb_sram_512x32.sv $(1)/common/nfb_sram_512x64.sv \
   && [ $$(grep -c '\.A_BIST_CLK  (clk),' $(1)/common/nfb_sram_512x32.sv $(1)/common/nfb_sram_512x64.sv | grep -c ':1$$') -eq 2 ] \
-  || { echo "enable: the reference's A_BIST_CLK was not joined to clk"; echo "0 passed, 1 failed"; exit 1; }
+  || { echo "enable: the reference's A_BIST_CLK was not joined to clk"; echo "0 passed, 1 failed"; exit 1; }; \
+  $(call enable_mend,$(1))
+# Release 1.8 changed the TI writer and the register port on purpose (RD-1 and
+# RD-2). The reference takes each mend onto its copy of 1.2, so that these
+# units too differ from it only by their enables. A mend that does not apply
+# exactly, or that leaves its file as 1.2 has it, stops the check.
+ENABLE_MENDS ?= tests/enable/nfb_ti_write_1.8_mend.patch tests/enable/nfb_reg_port_1.8_mend.patch
+enable_mend = for mend in $(ENABLE_MENDS); do \
+    [ -s $$mend ] || { echo "enable: no mend $$mend"; echo "0 passed, 1 failed"; exit 1; }; \
+    files=$$(sed -n 's|^+++ b/rtl/\([^[:space:]]*\).*|\1|p' $$mend); \
+    [ -n "$$files" ] && patch -d $(1) -p2 --forward --fuzz=0 --batch --no-backup-if-mismatch -r - < $$mend \
+      || { echo "enable: $$mend does not apply to 1.2's RTL"; echo "0 passed, 1 failed"; exit 1; }; \
+    for file in $$files; do \
+      ! git show $(release_commit):rtl/$$file | cmp -s - $(1)/$$file \
+        || { echo "enable: $$mend leaves $$file as 1.2 has it"; echo "0 passed, 1 failed"; exit 1; }; \
+    done; \
+    echo "enable: reference mended by $$mend ($$files)"; \
+  done
 enable_command = env OLD_RTL=$(ENABLE_EQ)/rtl-1.2 NEW_RTL=$(abspath $(3)) WORK=$(ENABLE_EQ)/$(1) \
   LIBERTY="$(enable_liberty)" THREADS=$(VERIFY_THREADS) BUDGET=$(ENABLE_BUDGET) UNITS="$(2)" tools/eqcheck/enable.sh
 
@@ -495,6 +512,36 @@ enable-equivalence-fault:
 	    echo "enable fault: seen to fail, $$(grep -m1 -o 'Found difference for PO: [^ ]*' $(ENABLE_EQ)/fault/nfb_bank_map/run.log)"; \
 	    echo "1 passed, 0 failed"; \
 	  else echo "enable fault: the faulty row load was not found"; echo "0 passed, 1 failed"; exit 1; fi
+
+# The two mended units on a copy of the RTL with a fault in each mend: the TI
+# writer leaves the cell at its input out of the cells on the way, and the
+# register port answers a stale access. It passes only if both units fail
+# there with a difference.
+enable_mend_fault_rtl := $(ENABLE_EQ)/rtl-mend-fault
+enable_mend_fault_units := nfb_ti_write nfb_reg_port
+.PHONY: enable-equivalence-mend-fault
+enable-equivalence-mend-fault:
+	@rm -rf $(ENABLE_EQ)/rtl-1.2 $(enable_mend_fault_rtl) && mkdir -p $(ENABLE_EQ)/rtl-1.2
+	@$(call enable_old_rtl,$(ENABLE_EQ)/rtl-1.2)
+	@cp -r rtl $(enable_mend_fault_rtl)
+	@sed -i 's/^  assign on_the_way = {11.d0, buffer_count} + {12.d0, in_valid};$$/  assign on_the_way = {11'"'"'d0, buffer_count};/' \
+	  $(enable_mend_fault_rtl)/slice/nfb_ti_write.sv
+	@sed -i 's/^        done <= request_synced && !stale;$$/        done <= request_synced;/' $(enable_mend_fault_rtl)/top/nfb_reg_port.sv
+	@for file in slice/nfb_ti_write.sv top/nfb_reg_port.sv; do \
+	  ! diff -q rtl/$$file $(enable_mend_fault_rtl)/$$file > /dev/null \
+	    || { echo "enable mend fault: $$file was not changed"; echo "0 passed, 1 failed"; exit 1; }; \
+	  { diff rtl/$$file $(enable_mend_fault_rtl)/$$file || true; } | sed 's/^/  /'; \
+	done
+	@$(call enable_command,mend-fault,$(enable_mend_fault_units),$(enable_mend_fault_rtl)) > $(ENABLE_EQ)/mend-fault.log 2>&1 \
+	  && status=0 || status=$$?; cat $(ENABLE_EQ)/mend-fault.log; \
+	  passed=0; failed=0; for unit in $(enable_mend_fault_units); do \
+	    if [ $$status -ne 0 ] && grep -q "$$unit: FAIL" $(ENABLE_EQ)/mend-fault.log && \
+	       grep -q 'Found difference' $(ENABLE_EQ)/mend-fault/$$unit/run.log; then \
+	      passed=$$((passed + 1)); \
+	      echo "enable mend fault: $$unit seen to fail, $$(grep -m1 -o 'Found difference for PO: [^ ]*' $(ENABLE_EQ)/mend-fault/$$unit/run.log)"; \
+	    else failed=$$((failed + 1)); echo "enable mend fault: the fault in $$unit was not found"; fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Register enables of the partition's own logic: the slice's units, the
 # readers and the shell that the slice memory's box rests on, then 1.2's

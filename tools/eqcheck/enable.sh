@@ -23,6 +23,9 @@ set -uo pipefail
 # wrappers of units with memory-test ports hold them idle the same way.
 # A file under tests/ stands for both sides: the top registers read the
 # revision ties' model there, which gives 1.2's mark on both.
+# OLD_RTL carries release 1.8's mends of the TI writer and the register port,
+# so those two are compared with 1.2 plus the mend. The port's answer_rst_n,
+# new with its mend, is held in reset with the other two resets.
 units=(
   "nfb_bank_ctrl|nfb_bank_ctrl_qualified|1||common/nfb_pkg.sv common/nfb_sram_512x32.sv slice/nfb_bank_ctrl.sv"
   "nfb_bank_map|nfb_bank_map_qualified|1||common/nfb_pkg.sv slice/nfb_bank_map.sv"
@@ -36,7 +39,7 @@ units=(
   "nfb_merge|nfb_merge_qualified|1|control_rule: off|common/nfb_pkg.sv top/nfb_merge.sv"
   "nfb_pilot_map|nfb_pilot_map_mission|1||common/nfb_pkg.sv common/nfb_sram_512x64.sv top/nfb_pilot_map.sv"
   "nfb_preamble|nfb_preamble_qualified|3|control_rule: off|common/nfb_pkg.sv common/nfb_sram_512x64.sv slice/nfb_mapper_lane.sv slice/nfb_mapper.sv top/nfb_preamble.sv"
-  "nfb_reg_port|nfb_reg_port|1|clock: [reg_clk, clk];reset: {reg_rst_n: 0, rst_n: 0};control_rule: off;constants: {scan_en: 0}|common/nfb_clock_gate.sv common/nfb_sync2.sv top/nfb_reg_port.sv"
+  "nfb_reg_port|nfb_reg_port|1|clock: [reg_clk, clk];reset: {reg_rst_n: 0, rst_n: 0, answer_rst_n: 0};control_rule: off;constants: {scan_en: 0}|common/nfb_clock_gate.sv common/nfb_sync2.sv top/nfb_reg_port.sv"
   "nfb_scheduler|nfb_scheduler_qualified|1||common/nfb_pkg.sv top/nfb_scheduler.sv"
   "nfb_top_regs|nfb_top_regs_mission|1|constants: {scan_en: 0}|common/nfb_pkg.sv common/nfb_clock_gate.sv tests/enable/nfb_revision_mark.sv top/nfb_top_regs.sv"
 )

@@ -45,6 +45,7 @@ checks=(
   "scan_nfb_top_nw|make scan-shift BLOCK=nfb_top_nw"
   "directed|make directed"
   "directed_defects|make directed-defects"
+  "directed_mutants|make directed-mutants"
   "directed_netlist_nfb_top|make directed-netlist BLOCK=nfb_top"
   "directed_netlist_nfb_top_nw|make directed-netlist BLOCK=nfb_top_nw"
   "directed_stall_fault|make directed-stall-fault"

@@ -142,10 +142,13 @@ module nfb_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // a case may shorten reg_clk's half period for a while
+  real reg_half_ns = 20.0;
+
   initial begin
     reg_clk = 1'b0;
     #13.1;
-    forever #20.0 reg_clk = ~reg_clk;
+    forever #(reg_half_ns) reg_clk = ~reg_clk;
   end
 
   // run state
@@ -3056,7 +3059,8 @@ module nfb_tb;
     refuse_mbist_start(MBIST_TOP, "after L1 cells alone");
   endtask
 
-  // the ID and every STALL_SEEN case in one run, with rst_n between the cases, where the plusargs list is full
+  // the ID, every STALL_SEEN case and the fast reg_clk in one run, with rst_n between the cases, where the plusargs
+  // list is full
   task automatic test_stall_seen();
     test_stall_seen_hold();
     refuse_after_run();
@@ -3067,6 +3071,56 @@ module nfb_tb;
     restart_clk();
     test_stall_seen_other_access();
     test_revision();
+    test_reg_clk_fast();
+  endtask
+
+  // register port with reg_clk far faster than clk
+
+  localparam real FAST_REG_HALF_NS = 1.0;
+
+  // read registers on every access path at a 2 ns reg_clk, each value unlike the one read before it
+  task automatic test_reg_clk_fast();
+    logic [31:0] saved;
+    logic [63:0] entry;
+    for (int b = 0; b < 8; b++) entry[8 * b +: 8] = pilot_class[8 * 9 + b];
+    if ($isunknown(entry)) begin
+      build_pilot_map(0);
+      for (int b = 0; b < 8; b++) entry[8 * b +: 8] = pilot_class[8 * 9 + b];
+    end
+    @(negedge reg_clk);
+    reg_half_ns = FAST_REG_HALF_NS;
+    repeat (4) @(negedge reg_clk);
+    $display("[%0d] reg_clk period %0.1f ns against clk %0.3f ns", cycle, 2.0 * reg_half_ns, period_ns);
+
+    // Write only the injection rows, each restored, so the case can follow any other.
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    read_register(mbist_address(MBIST_TOP, MBIST_INJECT_ROW), saved);
+    write_register(mbist_address(MBIST_TOP, MBIST_INJECT_ROW), 'h15A3);
+    expect_register(mbist_address(MBIST_TOP, MBIST_INJECT_ROW), 'h15A3, "top MBIST_INJECT_ROW");
+    write_register(mbist_address(MBIST_TOP, MBIST_INJECT_ROW), saved);
+    for (int s = 0; s < 4; s++) begin
+      expect_register(slice_address(s, SLICE_ID), SLICE_ID_VALUE, "slice ID");
+      read_register(mbist_address(s, MBIST_INJECT_ROW), saved);
+      write_register(mbist_address(s, MBIST_INJECT_ROW), 'h0A5C + s);
+      expect_register(mbist_address(s, MBIST_INJECT_ROW), 'h0A5C + s, "slice MBIST_INJECT_ROW");
+      write_register(mbist_address(s, MBIST_INJECT_ROW), saved);
+      expect_register(ADDR_ID, ID_VALUE, "ID");
+    end
+
+    // Rewrite pilot map word 9 with the entries that the model already holds, so traffic sees no change.
+    if ($isunknown(entry) || entry[31:0] == 32'd0 || entry[63:32] == 32'd0 || entry[31:0] == entry[63:32])
+      fail("bench plan: pilot map word 9 needs two unlike nonzero halves");
+    write_register(ADDR_PILOT_MAP + 2 * 9, entry[31:0]);
+    write_register(ADDR_PILOT_MAP + 2 * 9 + 1, entry[63:32]);
+    expect_register(ADDR_PILOT_MAP + 2 * 9, entry[31:0], "PILOT_MAP word 9 low");
+    expect_register(ADDR_PILOT_MAP + 2 * 9 + 1, entry[63:32], "PILOT_MAP word 9 high");
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    $display("[%0d] every read at the fast reg_clk returns its register's value", cycle);
+
+    // Restore the 40 ns reg_clk, which the other runs and the timing checks expect.
+    @(negedge reg_clk);
+    reg_half_ns = 20.0;
+    repeat (2) @(negedge reg_clk);
   endtask
 
   // Sign-off's twelve runs are all taken, so three of them go on after rst_n with the cases that were added later
@@ -3190,6 +3244,7 @@ module nfb_tb;
       "stall_seen_other_access": test_stall_seen_other_access();
       "revision": test_revision();
       "stall_seen": test_stall_seen();
+      "reg_clk_fast": test_reg_clk_fast();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

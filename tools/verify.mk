@@ -152,6 +152,34 @@ directed-defects:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# Survivors of sign-off's mutant draws, each with the case written to catch
+# it (tests/directed/mutants): the case must pass on the RTL and end in
+# BENCH FAIL on a copy with the mutant, changed at the source in every
+# instance of its module
+MUTANTS := $(VERIFY)/directed-mutants
+MUTANT_TABLES := $(sort $(wildcard tests/directed/mutants/*.txt))
+mutant_command = poppy sim +define+FUNCTIONAL -I$(1)/common -f $(2) --top nfb_tb --seed 1 --threads $(VERIFY_THREADS) +test=$(3)
+
+.PHONY: directed-mutants
+directed-mutants:
+	@rm -rf $(MUTANTS) && mkdir -p $(MUTANTS)
+	@[ -n "$(MUTANT_TABLES)" ] || { echo "directed-mutants: no table in tests/directed/mutants"; echo "0 passed, 1 failed"; exit 1; }
+	@printf '%s\n' $(top_bench_files) > $(MUTANTS)/files.f
+	@passed=0; failed=0; for table in $(MUTANT_TABLES); do \
+	  id=$$(basename $$table .txt); dir=$(MUTANTS)/$$id; mkdir -p $$dir; \
+	  if ! run=$$(python3 scripts/mutate_rtl.py $$table rtl $$dir/rtl 2> $$dir/mutate.log); then \
+	    failed=$$((failed + 1)); echo "FAIL  $$id: $$(tail -1 $$dir/mutate.log)"; continue; fi; \
+	  printf '%s\n' $(patsubst rtl/%,$$dir/rtl/%,$(top_bench_files)) > $$dir/files.f; \
+	  [ -f $(MUTANTS)/$$run.log ] || timeout 300 $(call mutant_command,rtl,$(MUTANTS)/files.f,$$run) > $(MUTANTS)/$$run.log 2>&1; \
+	  if ! grep -q '^BENCH PASS' $(MUTANTS)/$$run.log || grep -q '^BENCH FAIL' $(MUTANTS)/$$run.log; then \
+	    failed=$$((failed + 1)); echo "FAIL  $$id: $$run does not pass on the RTL: $$(tail -1 $(MUTANTS)/$$run.log | cut -c1-160)"; continue; fi; \
+	  timeout 300 $(call mutant_command,$$dir/rtl,$$dir/files.f,$$run) > $$dir/run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$dir/run.log && ! grep -q '^BENCH PASS' $$dir/run.log; then \
+	    passed=$$((passed + 1)); echo "pass  $$id caught by $$run: $$(grep -m1 '^BENCH FAIL' $$dir/run.log | cut -c1-160)"; else \
+	    failed=$$((failed + 1)); echo "FAIL  $$id survives $$run: $$(tail -1 $$dir/run.log | cut -c1-160)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # The stall-cycle run on the final netlist of a top, BLOCK=nfb_top or
 # nfb_top_nw, with the partition's final netlist linked in. An RTL run first
 # gives the clear cycle.

@@ -3083,7 +3083,7 @@ module nfb_tb;
     logic [31:0] saved;
     logic [63:0] entry;
     for (int b = 0; b < 8; b++) entry[8 * b +: 8] = pilot_class[8 * 9 + b];
-    if ($isunknown(entry)) begin
+    if ($isunknown(entry) || entry[31:0] == 32'd0 || entry[63:32] == 32'd0) begin
       build_pilot_map(0);
       for (int b = 0; b < 8; b++) entry[8 * b +: 8] = pilot_class[8 * 9 + b];
     end

@@ -3136,6 +3136,51 @@ module nfb_tb;
     endcase
   endtask
 
+  // rst_n in the partitions' TI reads
+
+  // slices 0 to 2 refill a frequency-interleaver half from their TI blocks at this beat of a data symbol
+  localparam int MID_READ_BEAT = 1300;
+
+  // Assert rst_n once while the TI blocks are read, then check each slice's first block after the release
+  task automatic test_reset_mid_read(bit write_map);
+
+    // start traffic, unless the run has written the pilot map and traffic is under way
+    if (write_map) begin
+      build_pilot_map(0);
+      plan_default_plps();
+      frame_symbols = 4;
+      for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+      bound_check = 1;
+      watchdog_cycles = 100000;
+      bring_up(1);
+      wait_data_symbols(2);
+    end
+    watchdog_cycles = cycle + 40000;
+
+    // reset once, as a second reset soon after would clear what the first one left in the read path
+    while (!(symbol_active && !symbol_preamble && symbol_beat >= MID_READ_BEAT) && !failed) @(posedge clk);
+    $display("[%0d] rst_n asserted in data symbol %0d, beat %0d", cycle, data_count, symbol_beat);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    reset_model();
+    wait_cycles(20);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    $display("[%0d] rst_n released", cycle);
+
+    // traffic from a clean start, pilot map kept
+    build_pilot_map(0);
+    plan_default_plps();
+    frame_symbols = 4;
+    for (int s = 0; s < 4; s++) stage_slice_cells(s, 840);
+    bring_up(0);
+    wait_data_symbols(4);
+    for (int s = 0; s < 4; s++) expect_slice_counters(s);
+    expect_blocks(1);
+  endtask
+
   // main
 
   initial begin
@@ -3245,6 +3290,7 @@ module nfb_tb;
       "revision": test_revision();
       "stall_seen": test_stall_seen();
       "reg_clk_fast": test_reg_clk_fast();
+      "reset_mid_read": test_reset_mid_read(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin

@@ -77,7 +77,7 @@ scan-shift:
 # that stops between frames after the first TI block and before it, and
 # rst_n between a read's done and its acknowledge
 DIRECTED_RUNS ?= stall_seen_hold stall_seen_clear stall_seen_clear_stall stall_seen_other_access revision \
-  stop_after_first stop_before_first reset_read_ack
+  stop_after_first stop_before_first reset_read_ack reg_clk_fast reset_mid_read
 DIRECTED := $(VERIFY)/directed
 top_bench_files = $(call design_files,nfb_top) $(sram_models) tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v \
   tb/models/sg13g2_tielo.v tb/nfb_tb_pkg.sv tb/nfb_tb.sv

@@ -67,11 +67,17 @@ run                           result   case
 ``stop_before_first``         passed   the same before the first block (RD-1)
 ``reset_read_ack``            passed   ``rst_n`` at each of 48 ``clk`` edges of
                                        a held read (RD-2)
+``reg_clk_fast``              passed   register reads at a 2 ns ``reg_clk``, also
+                                       at the end of ``stall_seen``
+``reset_mid_read``            passed   ``rst_n`` once in the partitions' TI
+                                       reads
 ============================= ======== ============================================
 
-The last three failed on release 1.7.1's RTL and pass on release 1.8's;
-``make directed-defects`` runs them on 1.7.1's RTL in CI and must see each
-fail.
+The last three failed on release 1.7.1's RTL and pass on release 1.8's.
+Since then each also runs after a reset at the end of one of sign-off's
+runs: ``reset_read_ack`` in ``reset_clk``, ``stop_before_first`` in
+``starve`` and ``stop_after_first`` in ``drain``. ``make directed-defects``
+runs all six on 1.7.1's RTL in CI and must see each fail.
 
 Release 1.7 adds the memory test's checks inside existing runs, since the
 bench is at the tool's limit of twelve: a good-memory test of all five
@@ -720,8 +726,9 @@ assertion that its credits never exceed 11.
      - While the read stream is idle, and in block 0, dummies are asked for
        as long as the block's remaining positions exceed the cells on their
        way, from the stream's first cell after reset.
-     - ``stop_after_first`` and ``stop_before_first``; model tests of a
-       stream that stops; ``starve`` and ``drain`` unchanged.
+     - ``stop_after_first`` and ``stop_before_first``, alone and at the
+       end of ``drain`` and ``starve``; model tests of a stream that
+       stops.
      - passed; both failed on 1.7.1's RTL
    * - RD-2
      - high
@@ -733,6 +740,6 @@ assertion that its credits never exceed 11.
        the done synchronizer, ``reg_ack`` and ``reg_rdata``. No request is
        taken in ``reg_rst_n``, and an access whose request fell before it
        finished ends without a done level.
-     - ``reset_read_ack``; ``reset_clk`` and ``reset_reg`` unchanged;
-       sign-off's crossing check on both tops.
+     - ``reset_read_ack``, alone and at the end of ``reset_clk``;
+       ``reset_reg`` unchanged; sign-off's crossing check on both tops.
      - passed; ``reset_read_ack`` failed on 1.7.1's RTL at 30 of 48 points

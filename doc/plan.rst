@@ -1485,19 +1485,24 @@ run                 what it shows
 ``stalls``          random ``ifft_ready`` stalls; the latency bound on
                     every beat, ``FIGURE request_latency``
 ``reset_clk``       ``rst_n`` alone in mid-traffic, then an access in the
-                    first cycle after it
+                    first cycle after it; then ``reset_read_ack``
 ``reset_reg``       ``reg_rst_n`` alone in mid-traffic and during an
                     access, then an access in the first cycle after it
 ``regs``            every register's reset value, access and width
 ``reconfig``        a commit that changes N and the slice carriers, and a
                     PLP switch, in traffic
-``starve``          one BICM stream paused mid-symbol and between frames
+``starve``          one BICM stream paused mid-symbol and between frames;
+                    then ``stop_before_first``
 ``preamble``        L1 blocks late, partial and restarted by the start mark
 ``ti_blocks_840``   eight and more consecutive TI blocks at N = 840
 ``ti_blocks_small`` the same at small N with fill
 ``drain``           an N change whose drain is held by an output stall
                     while the stream pauses and resumes; no dummy enters
-                    the new block after its first cell
+                    the new block after its first cell; then
+                    ``stop_after_first``
+``stall_seen``      STATUS[3] and the revision, one case after another
+                    with ``rst_n`` between them, then register reads at a
+                    2 ns ``reg_clk`` (``reg_clk_fast``)
 =================== ====================================================
 
 The partition has a testbench of its own, ``tb/nfb_slice_tb.sv``, for what
@@ -1505,8 +1510,11 @@ only its pins show: inputs held through the reset release, more than 8,192
 short symbols counted exactly, and the configuration read and response
 timing.
 
-Sign-off's bench check takes at most twelve runs, so three cases of release
-1.8 run as directed runs of the same testbench (``make directed``):
+Sign-off's bench check takes at most twelve runs, so later cases run at the
+end of one of them: the three of release 1.8 after a reset at the end of
+``reset_clk``, ``starve`` and ``drain``, and ``reg_clk_fast`` at the end of
+``stall_seen``. Each also runs alone as a directed run (``make directed``),
+as does ``reset_mid_read``, which is in no sign-off run:
 
 ===================== ==================================================
 run                   what it shows
@@ -1518,7 +1526,19 @@ run                   what it shows
 ``reset_read_ack``    ``rst_n`` at each of 48 ``clk`` edges of a held
                       read of ``ID``: no acknowledge in reset, and the ID
                       after the release
+``reg_clk_fast``      ``reg_clk`` at 2 ns, outside the specified 25 MHz, so
+                      that only the handshake orders access and answer:
+                      reads on every access path return their register
+``reset_mid_read``    ``rst_n`` once while the partitions read their TI
+                      blocks, then each slice's first block after it
 ===================== ==================================================
+
+A survivor of sign-off's mutant draws that a new case catches gets a file in
+``tests/directed/mutants`` with its change at the source and the run that
+must catch it. ``make directed-mutants`` applies each to a copy of the RTL,
+in every instance of its module, and passes only if the run passes on the
+RTL and ends in BENCH FAIL on the copy. Survivors that no port shows are
+argued in runs/verify-06.
 
 A change that must keep the function at the ports, as the power measures
 must, is held to an earlier release's RTL by ``make port-compare``: it

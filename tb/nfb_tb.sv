@@ -153,6 +153,7 @@ module nfb_tb;
 
   // run state
   string test_name;
+  bit map_programmed;
   int seed;
   longint cycle;
   longint watchdog_cycles;
@@ -1407,6 +1408,7 @@ module nfb_tb;
   endtask
 
   task automatic program_pilot_map();
+    map_programmed = 1;
     $display("[%0d] writing the pilot map", cycle);
     for (int w = 0; w < (RASTER + 7) / 8; w++)
       for (int half = 0; half < 2; half++)
@@ -3082,11 +3084,8 @@ module nfb_tb;
   task automatic test_reg_clk_fast();
     logic [31:0] saved;
     logic [63:0] entry;
+    if (!map_programmed) build_pilot_map(0);
     for (int b = 0; b < 8; b++) entry[8 * b +: 8] = pilot_class[8 * 9 + b];
-    if ($isunknown(entry) || entry[31:0] == 32'd0 || entry[63:32] == 32'd0) begin
-      build_pilot_map(0);
-      for (int b = 0; b < 8; b++) entry[8 * b +: 8] = pilot_class[8 * 9 + b];
-    end
     @(negedge reg_clk);
     reg_half_ns = FAST_REG_HALF_NS;
     repeat (4) @(negedge reg_clk);
@@ -3187,6 +3186,7 @@ module nfb_tb;
     cycle = 0;
     failed = 0;
     passed = 0;
+    map_programmed = 0;
     watchdog_cycles = 0;
     reg_reset_cycles = 0;
     allow_mismatch = 0;

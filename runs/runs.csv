@@ -74,3 +74,6 @@ release-1.7,2026-12-24,nfb_top_nw,signoff,0.191,0.000,0.055,0,0,5368932
 release-1.8,2026-12-25,nfb_slice,signoff,0.466,0.000,0.104,0,0,758827
 release-1.8,2026-12-25,nfb_top,signoff,0.403,0.000,0.051,0,0,5490836
 release-1.8,2026-12-25,nfb_top_nw,signoff,0.486,0.000,0.053,0,0,5502990
+verify-06,2026-12-25,nfb_slice,signoff,0.466,0.000,0.104,0,0,758827
+verify-06,2026-12-25,nfb_top,signoff,0.403,0.000,0.051,0,0,5490836
+verify-06,2026-12-25,nfb_top_nw,signoff,0.486,0.000,0.053,0,0,5502990

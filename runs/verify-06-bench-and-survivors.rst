@@ -8,7 +8,7 @@ Release 1.3's enable proofs against 1.2 failed on the two units that 1.8
 changed on purpose. The RTL and the layouts did not change in this work.
 
 Runs of 2026-12-25 in the simulator, with the equivalence checker and with
-``signoff``, on commits ``e5e47af`` to ``5972d89``.
+``signoff``, on commits ``e5e47af`` to ``7456c41``.
 
 The 1.8 cases in sign-off's runs
 --------------------------------
@@ -181,3 +181,36 @@ run                                        result
 
 The partition-level steps (``make enable-equivalence-slice``) were not run
 again and stay as verify-05 left them.
+
+Sign-off on the new bench
+-------------------------
+
+Each level ran a whole sign-off with the release bars in the working tree
+on release 1.8's layouts (runs/excerpts/verify-06-signoff.txt). The first
+run of ``nfb_top`` (``5972d89``) failed in ``stall_seen`` in its bench,
+coverage, gate-level and mutant checks: the fast ``reg_clk`` case took pilot
+map word 9 from the bench's model of the map, which that run never writes,
+and the two-state build read it as zeros. The second (``693265b``) built the
+model when the word read 0 and failed in the gate-level runs alone, whose
+random fill gives the unwritten model random values or all ones. The case
+now builds the model unless the run has written the map (``7456c41``).
+
+=============== ========= ================ ============ =================
+level           commit    result           mutants      run time of the
+                                                        twelve runs
+=============== ========= ================ ============ =================
+``nfb_slice``   5972d89   SIGNOFF PASS, 30 27/30, 18/20 46 s
+``nfb_top``     7456c41   SIGNOFF PASS, 31 27/30, 17/20 55 s
+``nfb_top_nw``  7456c41   SIGNOFF PASS, 31 27/30, 17/20 44 s
+=============== ========= ================ ============ =================
+
+Timing, power and energy equal 1.8's record, which each run's record check
+compared. Coverage is unchanged: 99.4% of lines and 98.6% of branches in
+the partition, 99.5% and 98.8% at the top. The partition's release run
+counts its survivor 11, the short-symbol counter past bit 13, which only
+the partition's own bench reaches and a release run does not count. The
+commits after ``5972d89`` change only the fast ``reg_clk`` case and add
+``reset_mid_read``, and neither is in the partition's runs. The run
+time of the twelve runs now exceeds the 40 s that sign-off advises, which
+lengthens its gate-level and mutant runs. The 130 MHz configurations were
+not run on this bench here.

@@ -62,6 +62,35 @@ What 1.8 brought:
   a crossing leg up to the longest run with an even count of inverters, so
   that a scan leg reaches its port straight (runs/release-1.8).
 
+**Since release 1.8** the RTL and the layouts are unchanged; the
+specification, the testbench and the proofs moved on (runs/verify-06):
+
+- *Nitratine-FB interface*, section Commit: step 1 adds D to the block
+  count of a slice that was disabled for D output blocks and takes
+  SYMBOL_COUNT / 4 into the largest, so that a commit after every enabled
+  slice was disabled takes effect at block B.
+- The three cases of 1.8 also run after a reset at the end of sign-off's
+  `reset_clk`, `starve` and `drain`, so its gate-level, coverage and
+  mutant runs see them. `stall_seen` ends with register reads at a 2 ns
+  `reg_clk`, outside the specified 25 MHz, which catch the register port's
+  done level set regardless of `access_done`.
+- `make directed-mutants` applies each caught survivor to a copy of the RTL
+  and expects its run to fail; the other survivors of 1.8's draws are
+  argued unobservable at the ports in runs/verify-06, most with a proof.
+- `make enable-equivalence` passes 15 of 15 units again: the reference
+  for the TI writer and the register port is 1.2's RTL with 1.8's mend
+  applied.
+- Whole sign-off runs with the release bars on this bench in the working
+  tree, on release 1.8's layouts: SIGNOFF PASS at `nfb_slice` (commit
+  `5972d89`), `nfb_top` and `nfb_top_nw` (commit `7456c41`), with the same
+  timing, power and energy figures as 1.8's record. Mutants caught at the
+  tops rose from 26 to 27 of 30 (17 of 20 in control logic); the
+  partition's release run counts 27 of 30 and 18 of 20, its own bench aside
+  (runs/excerpts/verify-06-signoff.txt). The later commits change only the
+  fast `reg_clk` case and a directed run, neither in the partition's runs.
+  The 130 MHz configurations were not run again on this bench, and no
+  clean-clone release run was made.
+
 Release 1.7 added the memory test of all 23 SRAMs (runs/release-1.7); 1.7.1
 mended its CI proof of the preamble builder (runs/release-1.7.1).
 
@@ -191,6 +220,18 @@ Closed in release 1.8:
    sent round the strip's west end, runs straight below its pin (three
    attempts, runs/release-1.8).
 
+Closed since release 1.8, with the RTL and layouts unchanged
+(runs/verify-06):
+
+1. The three cases of RD-1 and RD-2 run inside sign-off's `reset_clk`,
+   `starve` and `drain`, and sign-off's bench, gate-level, coverage and
+   mutant runs pass with them at all three levels at 150 MHz.
+2. Release 1.3's enable proofs hold for all 15 units.
+3. The register port's done level set regardless of `access_done` is
+   caught by the fast `reg_clk` reads at the end of `stall_seen`.
+4. *Nitratine-FB interface*, Commit step 1, for a commit after every
+   enabled slice was disabled.
+
 Open, with figure and cause:
 
 - The controller is 1,117 cells in the partition and 1,303 in the top,
@@ -213,19 +254,15 @@ Open, with figure and cause:
 - The tops' trees give SRAM leads of 1.86 ns (`nfb_top`) and 1.99 ns
   (`nfb_top_nw`) against the plan's 1.8 ns at most; `A_BIST_EN`'s bound
   takes 2.5 ns in both tops.
-- Release 1.3's enable proofs against 1.2 no longer hold for the two units
-  that 1.8 changed on purpose: on 1.8's RTL `make enable-equivalence`
-  passes 13 of 15 units, `nfb_ti_write` differs (RD-1) and `nfb_reg_port`
-  is refused for its new `answer_rst_n` port (RD-2). Two steps of the
+- Release 1.3's enable proofs against 1.2 hold for all 15 units on 1.8's
+  RTL, the TI writer and the register port against 1.2 with 1.8's mends
+  applied (runs/verify-06). Two steps of the
   partition's proof were already not held on 1.7 (the slice memory's shell
   and box have 1.6.1's ports, and the partition's own step would have to
   leave the memory-test registers out of the access stream), so
   `make enable-equivalence-slice-fault` fails too (runs/verify-05).
   `make port-compare` stands for the ports against 1.6.1, without
   `reset_clk`.
-- The three runs of RD-1 and RD-2 are directed runs in the simulator only:
-  sign-off's bench takes at most twelve runs and its twelve are taken, so
-  they are not in sign-off's gate-level, coverage or mutant runs.
 - The testbench's block check takes every place that was never requested
   as a stream cell; a dummy in such a place would put its reference out of
   step. No run meets this.
@@ -240,19 +277,19 @@ Open, with figure and cause:
 - Clock skew at slow is 0.196 ns at `nfb_top` and 0.153 ns at
   `nfb_top_nw` (1.6.1: 0.156 and 0.144 ns), within sign-off's clock check;
   the plan expected about 0.15 ns.
-- Mutant survivors of 1.8's draws, listed by sign-off and not caught by a
-  better test yet. Partition: a header cell's PLP bit 0 held at 0 in the
-  packetizer (header cells are mapped without their PLP, so no port shows
-  it), the controller's `compare_element >= 6` turned to 7 (element 6 makes
-  no read), the FI writer's `active` held low after `write_start`, and the
-  TI reader's `fetch_valid` without reset. Top: a partition's reset
-  synchronizer's first flop held at 1, bit 0 of the TI reader's pending
-  position inverted, the pilot map's `granted` never set, the register
-  port's `done` set a cycle after the request whatever `access_done`
-  shows (every access ends before the done level crosses into the bench's
-  25 MHz `reg_clk`), an SRAM enable held high, and two lane-queue terms.
-  Both levels meet the draws' bars (partition 28 of 30 and 18 of 20, top
-  26 of 30 and 17 of 20).
+- Mutant survivors of 1.8's draws with no test that catches them. The
+  register port's `done` set regardless of `access_done` is caught, but
+  only by reads at a 2 ns `reg_clk`, outside the specified 25 MHz. Of the
+  other ten, six are proved or shown by invariants to change no port
+  (a header cell's PLP bit, the controller's element 6 compare, the FI
+  writer's `active`, the TI reader's lost `fetch_valid` reset, two
+  lane-queue terms), and four rest on reading the RTL and port traces: a
+  partition's reset synchronizer releasing one edge early, the pilot map's
+  `granted` never set and the TI reader's pending position bit, which
+  change only cycles that the interface leaves free, and an SRAM enabled
+  while idle (runs/verify-06). The partition's short-symbol counter past
+  bit 13 is caught only by its own bench, which a release run does not
+  count.
 - Sign-off leaves the kit's extra DRC rules and density out of a release of
   over 10,000 cells, and its RTL comparison rests some compare points on
   random cycles instead of a proof (runs/excerpts/release-1.8-make.txt).
@@ -281,6 +318,7 @@ make sram-counts SRAM_COUNT_RUN=reset_reg SRAM_COUNT_WINDOW="mbist_start_ns mbis
                                       # the same over the memory test's window
 make directed                         # the directed runs of STATUS[3], the revision, the SRAM faults, stopped streams and rst_n in a read
 make directed-defects                 # the stopped-stream and rst_n runs on 1.7.1's RTL, each of which must fail
+make directed-mutants                 # each caught survivor of sign-off's mutant draws on a copy of the RTL, must fail
 make directed-mbist-netlist BLOCK=nfb_top   # the SRAM-fault run on a top's final netlist (also nfb_top_nw)
 make directed-mbist-fault             # the SRAM-fault run on RTL whose read compare is cut, which must fail
 make directed-netlist BLOCK=nfb_top   # STATUS[3] with a stall in the clear's own cycle, on a top's final netlist (also nfb_top_nw)
@@ -294,7 +332,8 @@ make trace-path BLOCK=nfb_top_nw STAGE=finish PINS="u_slice0/scan_in[1]" BUDGET_
 make interface-paths BLOCK=nfb_top_nw STAGE=finish BUDGET_VIEWS=1   # each interface's longest wire and slack, every instance
 make sram-energy LEVEL=nfb_top PERIOD=6.667   # power with the SRAMs priced by counted accesses, after make sram-counts
 make preamble-equivalence             # the preamble builder, memory test idle, against 1.4's, register for register
-make enable-equivalence               # release 1.3's unit enables against 1.2, memory test idle
+make enable-equivalence               # release 1.3's unit enables against 1.2, memory test idle, 1.8's mends applied
+make enable-equivalence-mend-fault    # the same for the two mended units with a fault in each mend, which must fail
 make mbist-partition-power            # the partition's memory-test power for the tops' memory-test runs
 make handoff BLOCK=nfb_top            # GDS, LEF, Liberty, netlist, SPEF, SDC, layer digests
 make check-spares BLOCK=nfb_top STAGE=finish   # every spare by kind and place, and the revision ties
@@ -320,7 +359,9 @@ budget view, the margin table and the port comparison. From a clean clone
 with an empty `HOME` it passed 54 of 54 on `75ea08c` (release 1.8) in 52
 minutes, with the release run sharing the machine; it adds
 `directed_defects`, which runs the stopped-stream and `rst_n` runs on
-1.7.1's RTL and passes only if each fails there (runs/release-1.8).
+1.7.1's RTL and passes only if each fails there (runs/release-1.8). Since
+then it also runs `directed_mutants`, which has not yet run in CI from a
+clean clone.
 
 `make signoff` runs the `signoff` command at each level and the project's
 own checks, and counts what passed.

@@ -13,28 +13,28 @@ sram_models = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x32_c2_bm
 cell_models = $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 
 # Equivalence of the final netlist with the RTL; the partitions are black
-# boxes at the top. EQCHECK_NETLIST names another candidate.
-EQCHECK_NETLIST ?= $(BUILD)/$(DESIGN).v
-EQCHECK_WORK ?= $(VERIFY)/eqcheck/$(BLOCK)
+# boxes at the top. EQUIV_NETLIST names another candidate.
+EQUIV_NETLIST ?= $(BUILD)/$(DESIGN).v
+EQUIV_WORK ?= $(VERIFY)/eqcheck/$(BLOCK)
 EQCHECK_BUDGET ?= 1800
 eqcheck_reference_options_nfb_top := --blackbox nfb_slice
 
-eqcheck_command = env BLOCK=$(DESIGN) NETLIST=$(EQCHECK_NETLIST) WORK=$(EQCHECK_WORK) \
+eqcheck_command = env BLOCK=$(DESIGN) NETLIST=$(EQUIV_NETLIST) WORK=$(EQUIV_WORK) \
   RTL_FILES="$(call design_files,$(DESIGN))" LIBERTY="$(filter-out build/%,$(SYNTH_LIBS))" \
   REF_OPTIONS="$(eqcheck_reference_options_$(DESIGN))" THREADS=$(VERIFY_THREADS) BUDGET=$(EQCHECK_BUDGET) \
   tools/eqcheck/check.sh
 
 equivalence:
-	@scripts/run_check.sh $(EQCHECK_WORK).log $$(($(EQCHECK_BUDGET) + 300)) $(eqcheck_command)
+	@scripts/run_check.sh $(EQUIV_WORK).log $$(($(EQCHECK_BUDGET) + 300)) $(eqcheck_command)
 
 # Equivalence of a netlist with supply pins, SUPPLY_NETLIST: every instance
 # must reach both supplies, which are then taken off for the check
 SUPPLY_NETLIST ?= $(HANDOFF)/$(BLOCK).supplies.v
 equivalence-supplies:
-	@mkdir -p $(EQCHECK_WORK)
-	@python3 scripts/handoff_strip_supplies.py $(SUPPLY_NETLIST) $(EQCHECK_WORK)/stripped.v --top $(DESIGN) \
+	@mkdir -p $(EQUIV_WORK)
+	@python3 scripts/handoff_strip_supplies.py $(SUPPLY_NETLIST) $(EQUIV_WORK)/stripped.v --top $(DESIGN) \
 	  || { echo "0 passed, 1 failed"; exit 1; }
-	@$(MAKE) --no-print-directory equivalence EQCHECK_NETLIST=$(EQCHECK_WORK)/stripped.v EQCHECK_WORK=$(EQCHECK_WORK)
+	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(EQUIV_WORK)/stripped.v EQUIV_WORK=$(EQUIV_WORK)
 
 # Four-state run of the top's RTL: control outputs known after reset.
 # XCHECK_ARGS adds plusargs, +skip_reset for one.

@@ -330,9 +330,9 @@ check-handoff:
 	$(call handoff_check,liberty_slow,$(call liberty_check,slow))
 	$(call handoff_check,liberty_typ,$(call liberty_check,typ))
 	$(call handoff_check,liberty_fast,$(call liberty_check,fast))
-	$(call handoff_check,equivalence_plain,$(submake) equivalence EQCHECK_NETLIST=$(HANDOFF)/$(BLOCK).v \
-	  EQCHECK_WORK=$(HANDOFF_CHECKS)/eqcheck_plain)
-	$(call handoff_check,equivalence_supplies,$(submake) equivalence-supplies EQCHECK_WORK=$(HANDOFF_CHECKS)/eqcheck_supplies \
+	$(call handoff_check,equivalence_plain,$(submake) equivalence EQUIV_NETLIST=$(HANDOFF)/$(BLOCK).v \
+	  EQUIV_WORK=$(HANDOFF_CHECKS)/equiv_plain)
+	$(call handoff_check,equivalence_supplies,$(submake) equivalence-supplies EQUIV_WORK=$(HANDOFF_CHECKS)/equiv_supplies \
 	  SUPPLY_NETLIST=$(HANDOFF)/$(BLOCK).supplies.v)
 	$(call handoff_check,sdc_func,$(call handoff_sdc_check_command,$(HANDOFF)/$(BLOCK)_func.sdc))
 	$(call handoff_check,sdc_shift,$(call handoff_sdc_check_command,$(HANDOFF)/$(BLOCK)_shift.sdc))

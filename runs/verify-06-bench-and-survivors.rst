@@ -212,5 +212,7 @@ the partition's own bench reaches and a release run does not count. The
 commits after ``5972d89`` change only the fast ``reg_clk`` case and add
 ``reset_mid_read``, and neither is in the partition's runs. The run
 time of the twelve runs now exceeds the 40 s that sign-off advises, which
-lengthens its gate-level and mutant runs. The 130 MHz configurations were
-not run on this bench here.
+lengthens its gate-level and mutant runs. At 130 MHz, ``nfb_slice_130`` and
+``nfb_top_130`` passed whole runs on ``7456c41`` (SIGNOFF PASS, 30 and 31
+checks); ``nfb_top_nw_130`` was stopped unfinished to land the work and was
+not run on this bench.

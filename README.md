@@ -88,7 +88,8 @@ specification, the testbench and the proofs moved on (runs/verify-06):
   partition's release run counts 27 of 30 and 18 of 20, its own bench aside
   (runs/excerpts/verify-06-signoff.txt). The later commits change only the
   fast `reg_clk` case and a directed run, neither in the partition's runs.
-  The 130 MHz configurations were not run again on this bench, and no
+  At 130 MHz, `nfb_slice_130` and `nfb_top_130` passed whole runs on
+  `7456c41` too; `nfb_top_nw_130` was not run again on this bench, and no
   clean-clone release run was made.
 
 Release 1.7 added the memory test of all 23 SRAMs (runs/release-1.7); 1.7.1
